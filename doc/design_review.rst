@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it. A second reading of the plan added the
+cases R1 to R6. Each row gives the failing case, its severity, the fix now in
+the specification, and the test or run that covers it. Bench runs are named
+by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A 64-byte packet 2 bytes into a line covers three lines but sends two beats, so one line per beat leaves a line unread and the slot never freed. A 1,500-byte packet at offset 2 had a 254-byte first burst, which Interlaken cannot carry in mid-packet.
+     - Serious
+     - Every burst but a packet's last carries 256 bytes. Every burst of a misaligned packet is rotated, and a burst reads ``ceil((r + bytes) / 32)`` lines.
+     - ``misaligned``; the receiver's check that every burst without EOP carries 256 bytes, in every run
+   * - D2
+     - A channel at credit 1 whose first burst runs into the next block holds one slot that is never freed. 64 channels of 1,500-byte packets at offset 0x040 take all slots with first reads.
+     - Serious
+     - The last free slot is a reserve for a read that completes a channel's next burst.
+     - Message model; ``credit``
+   * - D3
+     - A busy channel could not be granted again, so one channel reached 0.800 lines per ns against 0.806 needed.
+     - Serious
+     - A grant moves the burst pointer at once, and a queue of two granted bursts keeps the segmenter reading.
+     - ``single`` (``single_line_rate_pct`` of 100)
+   * - D4
+     - 64 descriptor reads returned back to back bring 64 descriptors while the cache writes one a cycle and ``rc_ready`` stays high.
+     - Serious
+     - At most eight descriptor reads in flight, an eight-descriptor staging FIFO, cache writes ahead of reads.
+     - ``descriptors``
+   * - D5
+     - A beat can complete two lines. A 48-byte packet on a 512-byte boundary made a line readable in cycle 7, and 16-byte packets at offset 24 brought two line writes a cycle.
+     - Serious
+     - Groups of one or two lines, one group written a cycle, two write paths per quarter.
+     - Pipeline model; ``misaligned``; the reorder unit bench (``cpl_to_readable_cycles``)
+   * - D6
+     - A UR completion without data never fills its slot, so the packet is never sent and the slot never freed. A failed descriptor read stayed outstanding.
+     - Serious
+     - A bad completion ends its request and raises the fill to the request's end. The packet goes out at its length with ``ilk_err``. A failed descriptor read stops its channel with a latched error.
+     - ``errors``
+   * - D7
+     - A core reset alone cleared the write pointer in one step, so the Interlaken side could read stale entries.
+     - Serious
+     - A reset of either side flushes the FIFO through synchronized resets, and the Interlaken side closes the open burst.
+     - ``reset_core``, ``reset_ilk``
+   * - D8
+     - A placed trunk with flat clock gates leaves gated branches unbalanced, past the 80 ps skew cap.
+     - Serious
+     - The tree is built from the root pin with clock wires estimated on M5, and the macros hang on the register tree.
+     - First clock tree run, with the project's insertion and skew script
+   * - D9
+     - A posted head write-back has no end event, so "one outstanding" stops the second.
+     - Minor
+     - One write-back waits per channel, and a newer head replaces it.
+     - Every run: written heads only move forward and the last equals the packet count
+   * - D10
+     - A synchronously reset ready or valid register keeps its value until the first edge of a reset.
+     - Minor
+     - Every ready and valid output is forced low by the raw reset.
+     - ``reset_core`` (reset asserted just before an edge with a handshake pending)
+   * - D11
+     - A clock gate whose enable is low in reset never clocks the synchronous reset in.
+     - Minor
+     - The domain's reset is ORed into every gate's enable.
+     - ``reset_core``; the four-state simulation after reset
+   * - D12
+     - A 1.0 ns bound on the Gray pointers plus launch skew exceeded the source period, so two changes could arrive swapped.
+     - Minor
+     - Crossings are bounded to 0.8 ns.
+     - Sign-off ``sdc`` and ``constrained``
+   * - D13
+     - "The later state wins" lost a fill or a grant that touched one channel in one cycle.
+     - Minor
+     - The ready bit is computed from both, with the fill bypassed into the new pointer.
+     - Pipeline model
+   * - D14
+     - The Interlaken external delay was rounded to 0.621 ns.
+     - Minor
+     - 0.6212 ns in the constraints.
+     - Sign-off ``sdc``
+   * - D15
+     - The size estimate left out scan and hold buffers, and the output FIFO column did not fit its band.
+     - Minor
+     - The outline comes from the synthesized area with those allowances, and the FIFO column runs along the east edge.
+     - First synthesis and floorplan
+   * - R1
+     - A packet at block byte 240: burst 0 reads lines 7 to 15, burst 1 needs the rest of line 15. Freeing the slot on the first read of its last line lets another channel overwrite line 15 while the channel is XOFF.
+     - Serious
+     - A slot is freed only when the last byte requested into it has been read for a burst.
+     - Message model; ``reorder`` (slot-reuse case)
+   * - R2
+     - One channel at credit 1 with a 1,024-byte packet at block offset 128 holds one slot whose second burst needs the next block; the credit check refuses it while 63 slots are free.
+     - Serious
+     - A read needed to complete the channel's next burst skips the credit check, however many slots are free.
+     - Message model; ``credit``
+   * - R3
+     - After a core reset only the packet in mid-burst was closed; packets of other channels between bursts stayed open at the receiver.
+     - Serious
+     - One open-packet bit per channel in clk_ilk; after a core reset one closing beat with ``ilk_eop`` and ``ilk_err`` for each open packet, before any new burst.
+     - ``reset_core``
+   * - R4
+     - With every channel at credit 1, the channel that takes the last free slot goes XOFF during its read; no slot is free and the other channels stop.
+     - Serious
+     - The reserve goes only to an XON channel. If it is XOFF once the read has ended and its burst is not granted, the slot is discarded and the block read again later.
+     - Message model; ``credit``
+   * - R5
+     - The other domain's reset, asserted asynchronously into running flip-flops with synchronous resets, is an unsynchronized change on their inputs.
+     - Serious
+     - Each domain sees the other's reset through a two-flop synchronizer for assertion and release alike.
+     - ``reset_core``, ``reset_ilk``; sign-off ``crossings``
+   * - R6
+     - A 34-byte packet at line offset 31 needs three reads for two beats, so a mix of short misaligned packets missed the line rate with one read a cycle.
+     - Serious
+     - The first beat of a burst reads two lines in one cycle, through a second mux and data register per quarter, so every burst of ``n`` beats takes ``n`` read cycles.
+     - ``misaligned`` (mixed lengths at line rate)
