@@ -48,25 +48,29 @@ Completion latency
 ~~~~~~~~~~~~~~~~~~
 
 From the cycle a beat is accepted to the first cycle in which a read of its
-line can be presented is at most 6 cycles without a bank conflict:
+line can be presented is at most 6 cycles without a bank conflict. The
+pipeline has five stages, so a line whose bytes all arrive in one beat is
+readable after 5 cycles, and a line whose bytes span two beats 6 cycles after
+the first of them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cycle
+   * - Cycle after the beat is accepted
      - Stage
    * - 1
-     - Input register
+     - Input register and tag lookup
    * - 2
-     - Header decode and tag lookup
+     - Checks and tag table update; a completion right behind a one-beat completion of the same tag gets that update bypassed in
    * - 3
-     - Alignment
+     - Alignment, written straight into the write queue
    * - 4
-     - Write queue and bank select
+     - SRAM write of the head group, both lines in one cycle
    * - 5
-     - SRAM write
-   * - 6
-     - Fill event, burst-ready update; a read may be presented in cycle 7 at the latest
+     - Fill event to the scheduler; the burst-ready update follows in the scheduler's own pipeline
+
+The write queue holds four groups. ``rd_block`` is high exactly in the
+cycles when the queue is full.
 
 A line's bytes are counted only in the cycle after its SRAM write, so the
 segmenter never reads a line before it is written.
@@ -125,7 +129,7 @@ yet fully requested; otherwise it is a read-ahead.
    * - Read-ahead
      - The channel holds fewer slots than its credit, and at least two slots are free.
    * - Needed
-     - At least two slots are free, whatever the credit; or exactly one slot is free, this read completes the request of the channel's next burst, and the channel's synchronized XON is high. A slot taken in this last way is the *reserve* slot.
+     - At least two slots are free, whatever the credit; or exactly one slot is free, this read completes the request of the channel's next burst, that burst already has bytes in a slot the channel holds, and the channel's synchronized XON is high. A slot taken in this last way is the *reserve* slot.
 
 A channel that holds the reserve slot issues no further read until the burst
 that needed it is granted, which ends the reservation. If the channel's XON
@@ -134,7 +138,10 @@ granted, the slot's data is discarded, the slot is freed, and the channel's
 read pointer goes back to the start of that block, which is read again
 later.
 
-A burst needs at most two blocks, since it is at most 256 bytes. Without the
+A burst needs at most two blocks, since it is at most 256 bytes. A
+packet's first read never takes the reserve: if it did, 64 channels of
+1,500-byte packets at block offset 0x040 would fill every slot with first
+reads whose bursts all run into a second block. Without the
 reserve, channels that each hold one slot whose next burst runs into the
 next block wait on each other for ever; without the XON condition, one XOFF
 channel holding the reserve stops every other channel.

@@ -80,9 +80,18 @@ Request and segment side
    * - ``rq_data, rq_last, rq_valid, rq_ready``
      - port
      - The request stream, registered at the pins inside this unit.
-   * - ``desc_valid``, ``desc_channel[5:0]``, ``desc_addr[63:0]``, ``desc_length[14:0]``, ``desc_ready``
-     - in/out
-     - The next packet of a channel, from the prefetch unit. ``desc_want[C-1:0]`` (out) says which channels can take one: the issuer holds at most one packet in progress per channel and takes the next once the current one is fully requested.
+   * - ``desc_avail[C-1:0]``
+     - in
+     - From the prefetch unit: the channel's head descriptor (its next packet) is in the descriptor cache. Falls in the cycle after a ``desc_pop`` of the channel if no further descriptor is cached.
+   * - ``desc_read_valid``, ``desc_read_channel[5:0]``, ``desc_read_ready``
+     - out/in
+     - A read of the channel's head descriptor from the cache. The prefetch unit's own cache writes come first, so ``desc_read_ready`` can be low.
+   * - ``desc_data_valid``, ``desc_data_channel[5:0]``, ``desc_addr[63:0]``, ``desc_length[14:0]``
+     - in
+     - The descriptor read, exactly two cycles after the cycle in which ``desc_read`` was accepted, from registers.
+   * - ``desc_pop_valid``, ``desc_pop_channel[5:0]``
+     - out
+     - The issuer has finished the channel's head descriptor: every read of the packet has been issued and none of its slots can still be given back as a reserve. The next cached descriptor, if any, becomes the head. The issuer keeps no copy of a descriptor's address; it reads the head descriptor again for each data read.
    * - ``dreq_valid``, ``dreq_channel[5:0]``, ``dreq_addr[63:0]``, ``dreq_count[2:0]``, ``dreq_ready``
      - in/out
      - A descriptor read of ``dreq_count`` (1 to 4) descriptors, from the prefetch unit.
@@ -145,7 +154,8 @@ updates and the scheduler's head advances, each as a read-modify-write of one
 entry of ``u_ring_ctx``, one every two cycles. It issues ``wb_*``.
 ``rdma_prefetch`` keeps up to four descriptors per channel in
 ``u_desc_cache_lo/hi``, issues ``dreq_*``, takes ``dcpl_*`` into an eight-entry
-staging FIFO and feeds ``desc_*``. ``rdma_regs`` holds the global registers
+staging FIFO, and serves the issuer's ``desc_read`` and ``desc_pop``. A
+descriptor read counts as outstanding until its ``dcpl_last``. ``rdma_regs`` holds the global registers
 and the per-channel ``CONFIG`` mirror (enable, credit) in flip-flops.
 ``rdma_reg_port`` is the clk_cfg side of the register handshake.
 ``rdma_out_fifo`` is the 64-entry asynchronous FIFO (``u_out_fifo_w0..3``,
