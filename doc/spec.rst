@@ -70,7 +70,10 @@ the first of them.
      - Fill event to the scheduler; the burst-ready update follows in the scheduler's own pipeline
 
 The write queue holds four groups. ``rd_block`` is high exactly in the
-cycles when the queue is full.
+cycles that begin with the queue full, and the segmenter holds its burst in
+place while it is high, so no queue depth can overflow. The fill raise of a
+bad completion enters the write queue behind the earlier groups of its slot,
+as an entry that writes nothing, so a slot's fill never moves back.
 
 A line's bytes are counted only in the cycle after its SRAM write, so the
 segmenter never reads a line before it is written.
@@ -110,7 +113,9 @@ one pipeline from the completion side's fill events and the scheduler's
 grants. A grant moves the channel's burst pointer at once, so the same
 channel can be granted again for the burst after it. When a fill event and a
 grant touch one channel in one cycle, the ready bit is computed from both,
-the fill bypassed into the new pointer. The round robin grants among
+so neither is lost. A burst's ready bit covers every slot the burst touches,
+and a fill event for either slot of a spanning burst updates it, because the
+two reads can complete in either order. The round robin grants among
 channels that are ready and XON into a queue of two granted bursts. A burst
 is started only when the FIFO has room for all its beats, so it never stalls
 on the FIFO.
@@ -131,8 +136,9 @@ yet fully requested; otherwise it is a read-ahead.
    * - Needed
      - At least two slots are free, whatever the credit; or exactly one slot is free, this read completes the request of the channel's next burst, that burst already has bytes in a slot the channel holds, and the channel's synchronized XON is high. A slot taken in this last way is the *reserve* slot.
 
-A channel that holds the reserve slot issues no further read until the burst
-that needed it is granted, which ends the reservation. If the channel's XON
+A channel that holds the reserve slot takes no new descriptor and issues no
+further read until the burst that needed it is granted, which ends the
+reservation. If the channel's XON
 is low once the reserve slot's read has ended, and the burst has not been
 granted, the slot's data is discarded, the slot is freed, and the channel's
 read pointer goes back to the start of that block, which is read again
@@ -141,7 +147,14 @@ later.
 A burst needs at most two blocks, since it is at most 256 bytes. A
 packet's first read never takes the reserve: if it did, 64 channels of
 1,500-byte packets at block offset 0x040 would fill every slot with first
-reads whose bursts all run into a second block. Without the
+reads whose bursts all run into a second block.
+
+A channel whose XON is low keeps the slots it holds, other than the reserve
+slot. XOFF channels that hold all slots but one therefore stall an XON
+channel whose next burst needs two new slots until one of them is XON again.
+An XON channel whose next burst needs at most one more slot proceeds once the
+reserve slot is free. A dropped reserve slot takes its bad mark with it, so a
+packet is bad only if a block whose data is sent was read with an error. Without the
 reserve, channels that each hold one slot whose next burst runs into the
 next block wait on each other for ever; without the XON condition, one XOFF
 channel holding the reserve stops every other channel.
