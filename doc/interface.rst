@@ -97,7 +97,10 @@ Doorbell stream
 A doorbell sets the channel's producer index to the value given; the number
 of descriptors available is the producer index less the fetch index, modulo
 65536. A doorbell to a disabled channel still sets its producer index. The
-block takes at least one doorbell every two cycles in steady state.
+ring unit makes one ring context update every two cycles and shares it among
+doorbells, descriptor fetches, head advances and register accesses, so a
+doorbell waits at most a few updates and is never starved. ``db_ready`` is
+low while a doorbell waits.
 
 Register port
 -------------

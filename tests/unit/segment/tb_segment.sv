@@ -1,0 +1,800 @@
+`timescale 1ns / 1ps
+
+module tb_segment #(
+  parameter int CHANNELS = 64
+);
+
+
+  localparam int SLOTS = 64;
+
+  logic clk = 1'b0;
+  logic reset = 1'b1;
+
+  always #0.5 clk = ~clk;
+
+  // issuer ports
+  logic [255:0]          rq_data;
+  logic                  rq_last;
+  logic                  rq_valid;
+  logic                  rq_ready = 1'b1;
+  logic                  desc_valid = 1'b0;
+  logic [5:0]            desc_channel = '0;
+  logic [63:0]           desc_addr = '0;
+  logic [14:0]           desc_length = '0;
+  logic                  desc_ready;
+  logic [CHANNELS-1:0]   desc_want;
+  logic                  dreq_valid = 1'b0;
+  logic [5:0]            dreq_channel = '0;
+  logic [63:0]           dreq_addr = '0;
+  logic [2:0]            dreq_count = 3'd1;
+  logic                  dreq_ready;
+  logic                  wb_valid = 1'b0;
+  logic [5:0]            wb_channel = '0;
+  logic [63:0]           wb_addr = '0;
+  logic [15:0]           wb_head = '0;
+  logic                  wb_ready;
+  logic                  alloc_valid;
+  logic [5:0]            alloc_slot;
+  logic [9:0]            alloc_start;
+  logic [9:0]            alloc_end;
+  logic                  dalloc_valid;
+  logic [5:0]            dalloc_channel;
+  logic [6:0]            dalloc_start;
+  logic [6:0]            dalloc_bytes;
+  logic                  slot_issue_valid;
+  logic [5:0]            slot_issue_channel;
+  logic [5:0]            slot_issue_slot;
+  logic [9:0]            slot_issue_start;
+  logic [9:0]            slot_issue_end;
+  logic                  slot_issue_sop;
+  logic                  slot_issue_eop;
+  logic [14:0]           slot_issue_length;
+  logic                  slot_free_valid;
+  logic [5:0]            slot_free_slot;
+  logic                  free_valid;
+  logic [5:0]            free_slot;
+  logic [CHANNELS-1:0]   need;
+  logic [CHANNELS-1:0]   xon_core = '1;
+  logic                  reserve_drop_valid;
+  logic [5:0]            reserve_drop_channel;
+  logic [7*CHANNELS-1:0] credit = '0;
+  logic                  enable = 1'b1;
+  logic [CHANNELS-1:0]   chan_enable = '1;
+
+  // completion side
+  logic                  fill_valid = 1'b0;
+  logic [5:0]            fill_slot = '0;
+  logic [9:0]            fill_end = '0;
+  logic                  fill_bad = 1'b0;
+  logic                  fill_done = 1'b0;
+  logic                  rd_valid;
+  logic [9:0]            rd_line0;
+  logic                  rd_two;
+  logic [9:0]            rd_line1;
+  logic [255:0]          rd_data0 = '0;
+  logic [255:0]          rd_data1 = '0;
+  logic                  rd_block = 1'b0;
+
+  // output FIFO side
+  logic                  ofifo_valid;
+  logic [255:0]          ofifo_data;
+  logic [5:0]            ofifo_channel;
+  logic                  ofifo_sop;
+  logic                  ofifo_eop;
+  logic                  ofifo_err;
+  logic [8:0]            ofifo_bytes;
+  logic [6:0]            ofifo_space = '0;
+  logic                  ofifo_flush = 1'b0;
+  logic                  pkt_done_valid;
+  logic [5:0]            pkt_done_channel;
+  logic                  pkt_done_dropped;
+
+  // between scheduler and segmenter
+  logic                  burst_valid;
+  logic [5:0]            burst_channel;
+  logic [5:0]            burst_slot_a;
+  logic [5:0]            burst_slot_b;
+  logic [8:0]            burst_offset;
+  logic [8:0]            burst_bytes;
+  logic [3:0]            burst_beats;
+  logic [3:0]            burst_lines;
+  logic                  burst_sop;
+  logic                  burst_eop;
+  logic                  burst_err;
+  logic                  burst_free_a;
+  logic                  burst_free_b;
+  logic                  burst_pop;
+  logic                  seg_free_valid;
+  logic [5:0]            seg_free_slot;
+  logic                  seg_free_ready;
+
+  rdma_issuer #(.CHANNELS(CHANNELS)) u_issuer (
+    .clk, .reset, .scan_en(1'b0),
+    .rq_data, .rq_last, .rq_valid, .rq_ready,
+    .desc_valid, .desc_channel, .desc_addr, .desc_length, .desc_ready, .desc_want,
+    .dreq_valid, .dreq_channel, .dreq_addr, .dreq_count, .dreq_ready,
+    .wb_valid, .wb_channel, .wb_addr, .wb_head, .wb_ready,
+    .alloc_valid, .alloc_slot, .alloc_start, .alloc_end,
+    .dalloc_valid, .dalloc_channel, .dalloc_start, .dalloc_bytes,
+    .slot_issue_valid, .slot_issue_channel, .slot_issue_slot, .slot_issue_start, .slot_issue_end,
+    .slot_issue_sop, .slot_issue_eop, .slot_issue_length,
+    .slot_free_valid, .slot_free_slot,
+    .need, .xon_core,
+    .reserve_drop_valid, .reserve_drop_channel,
+    .credit, .enable, .chan_enable
+  );
+
+  rdma_scheduler #(.CHANNELS(CHANNELS)) u_scheduler (
+    .clk, .reset, .scan_en(1'b0),
+    .slot_issue_valid, .slot_issue_channel, .slot_issue_slot, .slot_issue_start, .slot_issue_end,
+    .slot_issue_sop, .slot_issue_eop, .slot_issue_length,
+    .fill_valid, .fill_slot, .fill_end, .fill_bad, .fill_done,
+    .xon_core, .need,
+    .reserve_drop_valid, .reserve_drop_channel,
+    .slot_free_valid, .slot_free_slot, .free_valid, .free_slot,
+    .burst_valid, .burst_channel, .burst_slot_a, .burst_slot_b, .burst_offset, .burst_bytes,
+    .burst_beats, .burst_lines, .burst_sop, .burst_eop, .burst_err, .burst_free_a, .burst_free_b,
+    .burst_pop,
+    .seg_free_valid, .seg_free_slot, .seg_free_ready
+  );
+
+  rdma_segmenter #(.CHANNELS(CHANNELS)) u_segmenter (
+    .clk, .reset, .scan_en(1'b0),
+    .burst_valid, .burst_channel, .burst_slot_a, .burst_slot_b, .burst_offset, .burst_bytes,
+    .burst_beats, .burst_lines, .burst_sop, .burst_eop, .burst_err, .burst_free_a, .burst_free_b,
+    .burst_pop,
+    .rd_valid, .rd_line0, .rd_two, .rd_line1, .rd_data0, .rd_data1, .rd_block,
+    .ofifo_valid, .ofifo_data, .ofifo_channel, .ofifo_sop, .ofifo_eop, .ofifo_err, .ofifo_bytes,
+    .ofifo_space, .ofifo_flush,
+    .pkt_done_valid, .pkt_done_channel, .pkt_done_dropped,
+    .seg_free_valid, .seg_free_slot, .seg_free_ready
+  );
+
+  // test settings
+  string test_name;
+  int    errors = 0;
+  int    cycle = 0;
+  int    fill_delay_min = 20;
+  int    fill_delay_max = 120;
+  int    fill_permille = 700;
+  int    block_permille = 0;
+  int    drain_permille = 806;
+  int    bad_every = 0;
+  int    data_reads = 0;
+  int    max_cycles = 200000;
+  bit    xon_on_reserve = 1'b0;
+  int    xoff_hold = 300;
+
+  function automatic logic [7:0] host_byte(input logic [63:0] address);
+    logic [63:0] x;
+    x = address ^ (address >> 8) ^ (address >> 19) ^ (address >> 33);
+    return x[7:0] ^ 8'h5A;
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // packets
+  typedef struct {
+    logic [63:0] address;
+    int          length;
+    bit          bad;
+  } packet_t;
+
+  packet_t packets [64][$];
+  int      handed [CHANNELS];
+  int      delivered [CHANNELS];
+  int      total_packets = 0;
+  int      done_packets = 0;
+  int      dropped_packets = 0;
+  int      error_packets = 0;
+
+  task automatic add_packet(input int channel, input logic [63:0] address, input int length);
+    packet_t p;
+    p.address = address;
+    p.length = length;
+    p.bad = 1'b0;
+    packets[channel].push_back(p);
+    total_packets++;
+  endtask
+
+  function automatic logic [63:0] channel_base(input int channel);
+    return 64'h0000_0123_0000_0000 + (64'(channel) << 26);
+  endfunction
+
+  // descriptor source: one descriptor presented at a time, held until taken
+  int desc_pointer = 0;
+
+  always @(posedge clk) begin
+    int taken;
+    taken = -1;
+    if (reset) begin
+      desc_valid <= 1'b0;
+    end else begin
+      if (desc_valid && desc_ready) begin
+        taken = int'(desc_channel);
+        handed[taken]++;
+        issue_packet[taken] = handed[taken] - 1;
+        issue_block[taken] = 0;
+        desc_valid <= 1'b0;
+      end
+      if (!desc_valid || taken >= 0) begin
+        for (int i = 0; i < CHANNELS; i++) begin
+          int c;
+          c = (desc_pointer + i) % CHANNELS;
+          if (c != taken && desc_want[c] && handed[c] < packets[c].size()) begin
+            desc_valid <= 1'b1;
+            desc_channel <= 6'(c);
+            desc_addr <= packets[c][handed[c]].address;
+            desc_length <= 15'(packets[c][handed[c]].length);
+            desc_pointer = c + 1;
+            break;
+          end
+        end
+      end
+    end
+  end
+
+  // slot model of the completion side
+  logic [7:0]  memory [SLOTS][512];
+  bit          slot_allocated [SLOTS];
+  bit          slot_done [SLOTS];
+  bit          slot_bad [SLOTS];
+  int          slot_channel [SLOTS];
+  int          slot_packet [SLOTS];
+  int          slot_start [SLOTS];
+  int          slot_end [SLOTS];
+  int          slot_progress [SLOTS];
+  int          slot_ready [SLOTS];
+  logic [63:0] slot_block [SLOTS];
+  int          slot_last_line_reads [SLOTS];
+  int          slots_in_use = 0;
+  int          held [CHANNELS];
+  int          issue_packet [CHANNELS];
+  int          issue_block [CHANNELS];
+  int          reserve_drops = 0;
+  int          xoff_until [CHANNELS];
+  int          reuse_slot = -1;
+  int          xoff_since [CHANNELS];
+  int          reserve_xoffs = 0;
+
+  // request checks and allocation
+  always @(posedge clk) begin
+    if (!reset && rq_valid && rq_ready) begin
+      logic [31:0] dw0, dw1, dw2, dw3, dw4;
+      logic [63:0] address;
+      int          dwords;
+      int          tag;
+      dw0 = rq_data[31:0];
+      dw1 = rq_data[63:32];
+      dw2 = rq_data[95:64];
+      dw3 = rq_data[127:96];
+      dw4 = rq_data[159:128];
+      address = {dw2, dw3[31:2], 2'b00};
+      dwords = int'(dw0[9:0]);
+      tag = int'(dw1[15:8]);
+      if (!rq_last) fail("rq_last low");
+      if (rq_data[255:160] != '0) fail("request beat has data past DW 4");
+      if (dw0[31:29] == 3'b011) begin
+        if (dw0[9:0] != 10'd1 || tag != 0 || dw1[7:0] != 8'h0F || dw4[31:16] != 16'd0) fail("write-back header");
+        if (alloc_valid || dalloc_valid) fail("write-back allocates");
+      end else if (dw0[31:29] != 3'b001 || dw0[28:24] != 5'd0) begin
+        fail("request format");
+      end else if (tag >= 64) begin
+        if (!dalloc_valid || alloc_valid || int'(dalloc_channel) != tag - 64) fail("descriptor read allocation");
+        if (int'(dalloc_bytes) != dwords * 4 || dalloc_start != address[6:0]) fail("descriptor read fields");
+        if (dw1[7:0] != 8'hFF) fail("descriptor read byte enables");
+      end else begin
+        int c;
+        int p;
+        int k;
+        int first;
+        int stop;
+        logic [63:0] expect_address;
+        c = int'(slot_issue_channel);
+        if (!alloc_valid || !slot_issue_valid || dalloc_valid) fail("data read without allocation");
+        if (int'(alloc_slot) != tag || int'(slot_issue_slot) != tag) fail("slot and tag differ");
+        if (slot_allocated[tag]) fail($sformatf("slot %0d allocated twice", tag));
+        p = issue_packet[c];
+        k = issue_block[c];
+        if (p < 0 || p >= handed[c]) begin
+          fail($sformatf("read for channel %0d without a packet", c));
+        end else begin
+          packet_t pk;
+          logic [63:0] block;
+          pk = packets[c][p];
+          block = {pk.address[63:9], 9'd0} + 64'(k) * 512;
+          first = k == 0 ? int'(pk.address[8:0]) : 0;
+          stop = (pk.address + 64'(pk.length) - block > 512) ? 512 : int'(pk.address + 64'(pk.length) - block);
+          expect_address = block + 64'(first & ~3);
+          if (address != expect_address) fail($sformatf("channel %0d read address %h, expected %h", c, address, expect_address));
+          if (dwords != (((stop + 3) & ~3) - (first & ~3)) / 4) fail($sformatf("channel %0d read length %0d", c, dwords));
+          if (dw1[3:0] != 4'hF || dw1[7:4] != (dwords == 1 ? 4'h0 : 4'hF)) fail("data read byte enables");
+          if (int'(alloc_start) != (first & ~3) || int'(alloc_end) != ((stop + 3) & ~3)) fail("alloc offsets");
+          if (int'(slot_issue_start) != first || int'(slot_issue_end) != stop) fail("slot_issue offsets");
+          if (slot_issue_sop != (k == 0) || slot_issue_eop != (pk.address + 64'(pk.length) - block <= 512)) fail("slot_issue sop/eop");
+          if (int'(slot_issue_length) != pk.length) fail("slot_issue length");
+          issue_block[c] = k + 1;
+          slot_allocated[tag] = 1'b1;
+          slot_done[tag] = 1'b0;
+          slot_bad[tag] = 1'b0;
+          slot_channel[tag] = c;
+          slot_packet[tag] = p;
+          slot_start[tag] = first & ~3;
+          slot_end[tag] = (stop + 3) & ~3;
+          slot_progress[tag] = first & ~3;
+          slot_ready[tag] = cycle + fill_delay_min + int'($urandom % (fill_delay_max - fill_delay_min + 1));
+          slot_block[tag] = block;
+          slot_last_line_reads[tag] = 0;
+          data_reads++;
+          if (bad_every != 0 && data_reads % bad_every == 5) begin
+            slot_bad[tag] = 1'b1;
+            packets[c][p].bad = 1'b1;
+          end
+          for (int b = 0; b < 512; b++) begin
+            memory[tag][b] = 8'($urandom);
+          end
+          slots_in_use++;
+          held[c]++;
+          if (reuse_slot < 0 && test_name == "slot_reuse") reuse_slot = tag;
+          if (held[c] > ((int'(credit[7*c +: 7]) == 0) ? 1 : int'(credit[7*c +: 7])) + 4) begin
+            fail($sformatf("channel %0d holds %0d slots", c, held[c]));
+          end
+          if (slots_in_use == SLOTS && !xon_core[c] && cycle - xoff_since[c] > 8) begin
+            fail($sformatf("channel %0d took the last slot while XOFF", c));
+          end
+          if (xon_on_reserve && slots_in_use == SLOTS && reserve_xoffs < 6) begin
+            reserve_xoffs++;
+            xon_core[c] <= 1'b0;
+            xoff_until[c] = cycle + xoff_hold;
+          end
+        end
+      end
+    end else if (!reset && (alloc_valid || dalloc_valid || slot_issue_valid)) begin
+      fail("allocation outside a request acceptance");
+    end
+  end
+
+  // completions, one fill event a cycle, split at 64-byte boundaries
+  int fill_pointer = 0;
+
+  always @(posedge clk) begin
+    fill_valid <= 1'b0;
+    if (!reset && int'($urandom % 1000) < fill_permille) begin
+      bit found;
+      found = 1'b0;
+      fill_pointer = int'($urandom % SLOTS);
+      for (int i = 0; i < SLOTS && !found; i++) begin
+        int s;
+        s = (fill_pointer + i) % SLOTS;
+        if (slot_allocated[s] && !slot_done[s] && slot_ready[s] <= cycle) begin
+          int stop;
+          found = 1'b1;
+          if (slot_bad[s]) begin
+            stop = slot_end[s];
+          end else begin
+            stop = ((slot_progress[s] / 64) + 1) * 64;
+            if (stop > slot_end[s]) stop = slot_end[s];
+            for (int b = slot_progress[s]; b < stop; b++) begin
+              memory[s][b] = host_byte(slot_block[s] + 64'(b));
+            end
+          end
+          slot_progress[s] = stop;
+          slot_done[s] = stop == slot_end[s];
+          fill_valid <= 1'b1;
+          fill_slot <= 6'(s);
+          fill_end <= 10'(stop);
+          fill_done <= stop == slot_end[s];
+          fill_bad <= slot_bad[s];
+        end
+      end
+    end
+  end
+
+  // reads: data two cycles after the read is presented
+  logic [255:0] read_stage0;
+  logic [255:0] read_stage1;
+
+  function automatic logic [255:0] line_data(input logic [9:0] line);
+    logic [255:0] d;
+    for (int b = 0; b < 32; b++) begin
+      d[8*b +: 8] = memory[line[9:4]][32 * int'(line[3:0]) + b];
+    end
+    return d;
+  endfunction
+
+  task automatic check_read(input logic [9:0] line);
+    int s;
+    s = int'(line[9:4]);
+    if (!slot_allocated[s]) begin
+      fail($sformatf("read of line %0d of free slot %0d", line[3:0], s));
+    end else if (!slot_done[s] && 32 * int'(line[3:0]) >= slot_progress[s]) begin
+      fail($sformatf("read of unfilled line %0d of slot %0d", line[3:0], s));
+    end
+    if (slot_allocated[s] && int'(line[3:0]) == (slot_end[s] - 1) / 32) begin
+      slot_last_line_reads[s]++;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    rd_block <= block_permille != 0 && int'($urandom % 1000) < block_permille;
+    if (!reset && rd_valid) begin
+      if (rd_block) fail("read presented while rd_block is high");
+      check_read(rd_line0);
+      if (rd_two) begin
+        check_read(rd_line1);
+        if (rd_line0[1:0] == rd_line1[1:0]) fail("two reads in one bank");
+      end
+    end
+    read_stage0 <= rd_valid ? line_data(rd_line0) : 'x;
+    read_stage1 <= (rd_valid && rd_two) ? line_data(rd_line1) : 'x;
+    rd_data0 <= read_stage0;
+    rd_data1 <= read_stage1;
+  end
+
+  // releases
+  int last_line_reads_at_free [SLOTS];
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      if (free_valid != slot_free_valid || free_slot != slot_free_slot) fail("free and slot_free differ");
+      if (free_valid) begin
+        int s;
+        s = int'(free_slot);
+        if (!slot_allocated[s]) fail($sformatf("free of unallocated slot %0d", s));
+        if (!slot_done[s]) fail($sformatf("free of slot %0d before its request ended", s));
+        last_line_reads_at_free[s] = slot_last_line_reads[s];
+        slot_allocated[s] = 1'b0;
+        slots_in_use--;
+        held[slot_channel[s]]--;
+      end
+      if (reserve_drop_valid) begin
+        int c;
+        c = int'(reserve_drop_channel);
+        reserve_drops++;
+        issue_block[c]--;
+        if (xon_core[c]) fail($sformatf("reserve of channel %0d dropped while XON", c));
+      end
+    end
+  end
+
+  // output FIFO and its checker
+  int fifo_count = 0;
+  int stream_channel = -1;
+  int stream_left = 0;
+  int stream_bytes = 0;
+  bit cut [CHANNELS];
+  int out_offset [CHANNELS];
+  int beats_after_xoff [CHANNELS];
+  int first_beat_cycle = -1;
+  int last_beat_cycle = 0;
+  int beats_written = 0;
+
+  always @(posedge clk) begin
+    int write;
+    int read;
+    write = 0;
+    read = 0;
+    if (!reset && ofifo_valid) begin
+      int c;
+      c = int'(ofifo_channel);
+      write = 1;
+      beats_written++;
+      if (first_beat_cycle < 0) first_beat_cycle = cycle;
+      last_beat_cycle = cycle;
+      if (ofifo_flush) fail("write during flush");
+      if (!xon_core[c]) begin
+        beats_after_xoff[c]++;
+        if (beats_after_xoff[c] > 32) fail($sformatf("channel %0d: %0d beats after XOFF", c, beats_after_xoff[c]));
+      end
+      if (delivered[c] >= handed[c]) begin
+        fail($sformatf("beat on channel %0d with no packet", c));
+      end else begin
+        packet_t pk;
+        int      left;
+        int      expect_bytes;
+        pk = packets[c][delivered[c]];
+        left = pk.length - out_offset[c];
+        if (cut[c]) fail($sformatf("channel %0d continues a packet cut by a flush", c));
+        if (stream_left == 0) begin
+          expect_bytes = left > 256 ? 256 : left;
+          stream_channel = c;
+          stream_left = expect_bytes;
+          stream_bytes = expect_bytes;
+          if (int'(ofifo_bytes) != expect_bytes) fail($sformatf("channel %0d burst of %0d bytes, expected %0d", c, ofifo_bytes, expect_bytes));
+        end else if (stream_channel != c) begin
+          fail($sformatf("burst of channel %0d interleaved with channel %0d", stream_channel, c));
+        end else if (int'(ofifo_bytes) != stream_bytes) begin
+          fail("bytes changed within a burst");
+        end
+        if (ofifo_sop != (out_offset[c] == 0)) fail($sformatf("channel %0d sop %0d at offset %0d", c, ofifo_sop, out_offset[c]));
+        for (int b = 0; b < 32 && b < left && b < stream_left; b++) begin
+          logic [7:0] expect_byte;
+          expect_byte = host_byte(pk.address + 64'(out_offset[c] + b));
+          if (!pk.bad && ofifo_data[8*b +: 8] != expect_byte) begin
+            fail($sformatf("channel %0d packet %0d byte %0d: %h, expected %h", c, delivered[c],
+                           out_offset[c] + b, ofifo_data[8*b +: 8], expect_byte));
+            break;
+          end
+        end
+        begin
+          int step;
+          step = stream_left > 32 ? 32 : stream_left;
+          out_offset[c] += step;
+          stream_left -= step;
+        end
+        if (ofifo_eop != (out_offset[c] >= pk.length)) fail($sformatf("channel %0d eop at offset %0d of %0d", c, out_offset[c], pk.length));
+        if (ofifo_err != (ofifo_eop && pk.bad)) fail($sformatf("channel %0d err %0d", c, ofifo_err));
+        if (ofifo_err) error_packets++;
+        if (ofifo_eop && !(pkt_done_valid && int'(pkt_done_channel) == c && !pkt_done_dropped)) fail("eop without pkt_done");
+      end
+    end
+    if (!reset && pkt_done_valid) begin
+      int c;
+      c = int'(pkt_done_channel);
+      if (pkt_done_dropped) begin
+        dropped_packets++;
+        if (test_name != "flush") fail("packet dropped without a flush");
+        cut[c] = 1'b0;
+      end else if (cut[c]) begin
+        fail($sformatf("channel %0d: packet cut by a flush not dropped", c));
+      end else if (!ofifo_valid || ofifo_channel != pkt_done_channel || !ofifo_eop) begin
+        fail("pkt_done without eop");
+      end
+      delivered[c]++;
+      out_offset[c] = 0;
+      done_packets++;
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (xon_core[c]) begin
+        beats_after_xoff[c] = 0;
+        xoff_since[c] = cycle + 1;
+      end
+    end
+    if (ofifo_flush) begin
+      fifo_count = 0;
+      ofifo_space <= '0;
+      stream_left = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (out_offset[c] != 0) cut[c] = 1'b1;
+      end
+    end else begin
+      if (fifo_count > 0 && int'($urandom % 1000) < drain_permille) read = 1;
+      fifo_count = fifo_count + write - read;
+      if (fifo_count > 64) fail("FIFO overflow");
+      ofifo_space <= 7'(64 - fifo_count);
+    end
+  end
+
+  // XON restored after a hold
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (xoff_until[c] != 0 && cycle >= xoff_until[c]) begin
+        xon_core[c] <= 1'b1;
+        xoff_until[c] = 0;
+      end
+    end
+  end
+
+  // descriptor reads and write-backs on the side
+  int side_requests = 0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      dreq_valid <= 1'b0;
+      wb_valid <= 1'b0;
+    end else begin
+      if (dreq_valid && dreq_ready) begin
+        dreq_valid <= 1'b0;
+        side_requests++;
+      end else if (!dreq_valid && test_name == "bytes" && int'($urandom % 100) == 0) begin
+        dreq_valid <= 1'b1;
+        dreq_channel <= 6'($urandom);
+        dreq_addr <= {32'h0000_0042, $urandom} & ~64'hF;
+        dreq_count <= 3'(1 + $urandom % 4);
+      end
+      if (wb_valid && wb_ready) begin
+        wb_valid <= 1'b0;
+        side_requests++;
+      end else if (!wb_valid && test_name == "bytes" && int'($urandom % 100) == 0) begin
+        wb_valid <= 1'b1;
+        wb_channel <= 6'($urandom);
+        wb_addr <= {32'h0000_0077, $urandom} & ~64'h3;
+        wb_head <= 16'($urandom);
+      end
+    end
+  end
+
+  // tests
+  function automatic void set_credit(input int channel, input int value);
+    credit[7*channel +: 7] = 7'(value);
+  endfunction
+
+  initial begin
+    int limit;
+    for (int c = 0; c < CHANNELS; c++) begin
+      handed[c] = 0;
+      delivered[c] = 0;
+      held[c] = 0;
+      issue_packet[c] = -1;
+      issue_block[c] = 0;
+      out_offset[c] = 0;
+      cut[c] = 1'b0;
+      beats_after_xoff[c] = 0;
+      xoff_until[c] = 0;
+      xoff_since[c] = 0;
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_allocated[s] = 1'b0;
+      slot_done[s] = 1'b0;
+      slot_bad[s] = 1'b0;
+      slot_progress[s] = 0;
+      slot_end[s] = 0;
+      slot_ready[s] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) test_name = "bytes";
+
+    case (test_name)
+      "bytes": begin
+        int lengths [6] = '{1, 34, 40, 64, 1500, 16384};
+        int rotations [5] = '{0, 2, 16, 28, 31};
+        int n;
+        n = 0;
+        block_permille = 50;
+        bad_every = 37;
+        for (int c = 0; c < CHANNELS; c++) set_credit(c, 4);
+        // carries through the upper address bits
+        add_packet(30, 64'h0000_00FF_FFFF_E007, 16384);
+        add_packet(31, 64'h7FFF_FFFF_FFFF_F3C0, 3000);
+        for (int r = 0; r < 5; r++) begin
+          for (int l = 0; l < 6; l++) begin
+            for (int rep = 0; rep < 2; rep++) begin
+              int c;
+              c = n % 24;
+              add_packet(c, channel_base(c) + 64'(n) * 64'h10000 + 64'(32 * ((n * 7) % 16) + rotations[r]) +
+                         64'(rep * 256), lengths[l]);
+              n++;
+            end
+          end
+        end
+      end
+      "line_rate": begin
+        fill_delay_min = 4;
+        fill_delay_max = 8;
+        fill_permille = 1000;
+        drain_permille = 1000;
+        set_credit(5, 64);
+        for (int p = 0; p < 6; p++) begin
+          add_packet(5, channel_base(5) + 64'(p) * 64'h8000 + (p < 3 ? 64'd0 : 64'd2), 16384);
+        end
+      end
+      "credit1": begin
+        set_credit(9, 1);
+        add_packet(9, channel_base(9) + 64'd128, 1024);
+        add_packet(9, channel_base(9) + 64'h10000 + 64'd128, 1024);
+        max_cycles = 20000;
+      end
+      "slot_reuse": begin
+        set_credit(3, 4);
+        add_packet(3, channel_base(3) + 64'd240, 1024);
+        max_cycles = 20000;
+      end
+      "reserve": begin
+        xon_on_reserve = 1'b1;
+        for (int c = 0; c < CHANNELS; c++) begin
+          set_credit(c, 1);
+          add_packet(c, channel_base(c) + 64'h140, 600);
+        end
+        for (int c = 0; c < 60; c++) begin
+          xon_core[c] = 1'b0;
+          xoff_until[c] = 1500;
+        end
+        max_cycles = 100000;
+      end
+      "pool": begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          set_credit(c, 1);
+          add_packet(c, channel_base(c) + 64'h040, 1500);
+          add_packet(c, channel_base(c) + 64'h10000 + 64'h140, 1500);
+        end
+        fill_delay_min = 40;
+        fill_delay_max = 400;
+        block_permille = 30;
+        drain_permille = 300;
+        max_cycles = 200000;
+      end
+      "small": begin
+        drain_permille = 300;
+        fill_delay_min = 10;
+        fill_delay_max = 40;
+        for (int c = 0; c < 32; c++) begin
+          set_credit(c, 8);
+          for (int p = 0; p < 24; p++) begin
+            add_packet(c, channel_base(c) + 64'(p) * 64'h200 + 64'((p * 13 + c) % 480), 1 + (p * 7 + c * 3) % 40);
+          end
+        end
+      end
+      "flush": begin
+        for (int c = 0; c < 16; c++) begin
+          set_credit(c, 3);
+          for (int p = 0; p < 6; p++) begin
+            add_packet(c, channel_base(c) + 64'(p) * 64'h4000 + 64'(p * 37 % 512), 64 + (p * 733 + c * 97) % 3000);
+          end
+        end
+      end
+      default: begin
+        $display("unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+
+    // released on a falling edge: released on the rising edge, it races the clock gates
+    // in this simulator and the gated flip-flops load as if out of reset a cycle early
+    repeat (8) @(posedge clk);
+    @(negedge clk);
+    reset = 1'b0;
+
+    limit = max_cycles;
+    while (done_packets < total_packets && cycle < limit) begin
+      @(posedge clk);
+      if (test_name == "slot_reuse") begin
+        // XOFF once the first burst is on its way, so the second waits
+        if (beats_written == 1) xon_core[3] <= 1'b0;
+        if (beats_written >= 1 && cycle % 400 == 0) xon_core[3] <= 1'b1;
+      end
+      if (test_name == "flush" && (cycle == 3000 || cycle == 9000)) begin
+        ofifo_flush <= 1'b1;
+      end
+      if (test_name == "flush" && (cycle == 3040 || cycle == 9005)) begin
+        ofifo_flush <= 1'b0;
+      end
+      if (test_name == "bytes" && cycle % 97 == 0) begin
+        xon_core <= xon_core ^ (CHANNELS'(1) << ($urandom % CHANNELS));
+      end
+      if (test_name == "bytes" && cycle % 1000 == 0) begin
+        xon_core <= '1;
+      end
+    end
+    repeat (50) @(posedge clk);
+
+    if (done_packets < total_packets) begin
+      fail($sformatf("hang: %0d of %0d packets done after %0d cycles, %0d slots in use", done_packets,
+                     total_packets, cycle, slots_in_use));
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (delivered[c] < packets[c].size()) begin
+          $display("  channel %0d: handed %0d delivered %0d of %0d, held %0d, need %0d, xon %0d", c, handed[c],
+                   delivered[c], packets[c].size(), held[c], need[c], xon_core[c]);
+        end
+      end
+    end
+    if (slots_in_use != 0) fail($sformatf("%0d slots still in use", slots_in_use));
+    if (test_name == "reserve" && reserve_drops == 0) fail("no reserve was dropped");
+    if (test_name == "flush" && dropped_packets == 0) fail("no packet was dropped");
+    if (test_name == "bytes" && side_requests < 10) fail("too few descriptor reads and write-backs");
+    if (test_name == "slot_reuse" && (reuse_slot < 0 || last_line_reads_at_free[reuse_slot] < 2)) begin
+      fail("first slot released before the second burst read its last line");
+    end
+    if (test_name == "line_rate") begin
+      real rate;
+      rate = real'(beats_written) / real'(last_beat_cycle - first_beat_cycle + 1);
+      $display("FIGURE segment_beat_rate %0.3f", rate);
+      if (rate < 0.97) fail($sformatf("beat rate %0.3f below one a cycle", rate));
+    end
+
+    $display("%s: %0d packets, %0d dropped, %0d with err, %0d beats, %0d reserve drops, %0d cycles", test_name,
+             done_packets, dropped_packets, error_packets, beats_written, reserve_drops, cycle);
+    if (test_name == "bytes" && error_packets == 0) fail("no packet ended with err");
+    if (errors == 0) begin
+      $display("PASS %s", test_name);
+    end else begin
+      $display("FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  end
+
+endmodule
