@@ -171,7 +171,6 @@ module rawson_dma #(
   logic         pkt_done_dropped;
 
   // output FIFO read side, clk_ilk
-  logic         fifo_read_ready;
   logic         fifo_pop;
   logic         beat_valid;
   logic [255:0] beat_data;
@@ -184,12 +183,16 @@ module rawson_dma #(
   logic [CHANNELS-1:0] xon_core;
 
   // descriptors
-  logic                desc_valid;
-  logic [5:0]          desc_channel;
+  logic [CHANNELS-1:0] desc_avail;
+  logic                desc_read_valid;
+  logic [5:0]          desc_read_channel;
+  logic                desc_read_ready;
+  logic                desc_data_valid;
+  logic [5:0]          desc_data_channel;
   logic [63:0]         desc_addr;
   logic [14:0]         desc_length;
-  logic                desc_ready;
-  logic [CHANNELS-1:0] desc_want;
+  logic                desc_pop_valid;
+  logic [5:0]          desc_pop_channel;
   logic                dreq_valid;
   logic [5:0]          dreq_channel;
   logic [63:0]         dreq_addr;
@@ -236,7 +239,6 @@ module rawson_dma #(
   logic                  enable;
   logic [CHANNELS-1:0]   chan_enable;
   logic [7*CHANNELS-1:0] credit;
-  logic [4*CHANNELS-1:0] ring_size;
 
   // events
   logic evt_cpl_status;
@@ -299,12 +301,16 @@ module rawson_dma #(
     .rq_last(rq_last),
     .rq_valid(rq_valid_unit),
     .rq_ready(rq_ready),
-    .desc_valid(desc_valid),
-    .desc_channel(desc_channel),
+    .desc_avail(desc_avail),
+    .desc_read_valid(desc_read_valid),
+    .desc_read_channel(desc_read_channel),
+    .desc_read_ready(desc_read_ready),
+    .desc_data_valid(desc_data_valid),
+    .desc_data_channel(desc_data_channel),
     .desc_addr(desc_addr),
     .desc_length(desc_length),
-    .desc_ready(desc_ready),
-    .desc_want(desc_want),
+    .desc_pop_valid(desc_pop_valid),
+    .desc_pop_channel(desc_pop_channel),
     .dreq_valid(dreq_valid),
     .dreq_channel(dreq_channel),
     .dreq_addr(dreq_addr),
@@ -447,7 +453,6 @@ module rawson_dma #(
     .ofifo_bytes(ofifo_bytes),
     .ofifo_space(ofifo_space),
     .ofifo_flush(ofifo_flush),
-    .read_ready(fifo_read_ready),
     .pop(fifo_pop),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
@@ -466,7 +471,6 @@ module rawson_dma #(
     .reset(reset_ilk),
     .scan_en(scan_en),
     .clk_core(clk_core),
-    .read_ready(fifo_read_ready),
     .pop(fifo_pop),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
@@ -506,7 +510,6 @@ module rawson_dma #(
     .chan_done_valid(chan_done_valid),
     .chan_done_rdata(chan_done_rdata),
     .chan_enable(chan_enable),
-    .ring_size(ring_size),
     .fetch_req_valid(fetch_req_valid),
     .fetch_req_ready(fetch_req_ready),
     .fetch_req_channel(fetch_req_channel),
@@ -565,12 +568,16 @@ module rawson_dma #(
     .dcpl_data(dcpl_data),
     .dcpl_last(dcpl_last),
     .dcpl_error(dcpl_error),
-    .desc_valid(desc_valid),
-    .desc_channel(desc_channel),
+    .desc_avail(desc_avail),
+    .desc_read_valid(desc_read_valid),
+    .desc_read_channel(desc_read_channel),
+    .desc_read_ready(desc_read_ready),
+    .desc_data_valid(desc_data_valid),
+    .desc_data_channel(desc_data_channel),
     .desc_addr(desc_addr),
     .desc_length(desc_length),
-    .desc_ready(desc_ready),
-    .desc_want(desc_want),
+    .desc_pop_valid(desc_pop_valid),
+    .desc_pop_channel(desc_pop_channel),
     .evt_descriptor(evt_descriptor)
   );
 
@@ -597,7 +604,6 @@ module rawson_dma #(
     .enable(enable),
     .chan_enable(chan_enable),
     .credit(credit),
-    .ring_size(ring_size),
     .evt_cpl_status(evt_cpl_status),
     .evt_unexpected(evt_unexpected),
     .evt_malformed(evt_malformed),

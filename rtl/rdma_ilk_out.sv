@@ -6,7 +6,6 @@ module rdma_ilk_out #(
   input  logic                scan_en,
   input  logic                clk_core,
 
-  input  logic                read_ready,
   output logic                pop,
   input  logic                beat_valid,
   input  logic [255:0]        beat_data,
@@ -33,22 +32,9 @@ module rdma_ilk_out #(
   logic                accept;
   logic                out_free;
   logic                incoming;
-  logic                from_skid;
-  logic                load_data;
   logic                load_sideband;
-  logic                load_skid;
-  logic [1:0]          occupancy;
   logic                out_data_clk;
   logic                out_sideband_clk;
-  logic                skid_clk;
-
-  logic                skid_valid;
-  logic [255:0]        skid_data;
-  logic [5:0]          skid_channel;
-  logic                skid_sop;
-  logic                skid_eop;
-  logic                skid_err;
-  logic [8:0]          skid_bytes;
 
   logic [CHANNELS-1:0] open_packet;
   logic                core_reset_last;
@@ -58,15 +44,15 @@ module rdma_ilk_out #(
   logic                close_emit;
   logic [CHANNELS-1:0] xon_pins;
 
-  // beats in flight are dropped while the core is in reset, but the one already offered stays
+  // the FIFO presents its head entry until it is popped. beats are ignored while the
+  // core is in reset, but the beat already offered stays
   assign accept = ilk_valid && ilk_ready;
   assign out_free = !ilk_valid || ilk_ready;
-  assign incoming = beat_valid && !core_reset_seen;
-  assign occupancy = {1'b0, ilk_valid} + {1'b0, skid_valid} + {1'b0, beat_valid};
-  assign pop = read_ready && !closing && !core_reset_seen && occupancy <= {1'b0, accept} + 2'd1;
+  assign incoming = beat_valid && !core_reset_seen && !closing;
+  assign pop = incoming && out_free;
 
   // closing beats after a core reset, one per open packet, before any other beat
-  assign close_step = closing && !ilk_valid && !skid_valid && !beat_valid;
+  assign close_step = closing && !ilk_valid;
   assign close_emit = close_step && open_packet[close_channel];
 
   always_ff @(posedge clk) begin
@@ -88,39 +74,26 @@ module rdma_ilk_out #(
     end
   end
 
-  // output register and skid
-  assign from_skid = skid_valid && !core_reset_seen;
-  assign load_data = out_free && (from_skid || incoming);
-  assign load_sideband = load_data || close_emit;
-  assign load_skid = incoming && (from_skid || !out_free);
+  // output register
+  assign load_sideband = pop || close_emit;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ilk_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (out_free) begin
-        ilk_valid <= load_sideband;
-      end
-      if (core_reset_seen) begin
-        skid_valid <= 1'b0;
-      end else if (out_free) begin
-        skid_valid <= from_skid && incoming;
-      end else if (incoming) begin
-        skid_valid <= 1'b1;
-      end
+    end else if (out_free) begin
+      ilk_valid <= load_sideband;
     end
   end
 
   rdma_clock_gate u_out_data_gate (
     .clk(clk),
-    .enable(load_data | reset),
+    .enable(pop | reset),
     .test_enable(scan_en),
     .gated_clk(out_data_clk)
   );
 
   always_ff @(posedge out_data_clk) begin
-    ilk_data <= from_skid ? skid_data : beat_data;
+    ilk_data <= beat_data;
   end
 
   rdma_clock_gate u_out_sideband_gate (
@@ -137,13 +110,7 @@ module rdma_ilk_out #(
       ilk_eop <= 1'b0;
       ilk_err <= 1'b0;
       ilk_bytes <= '0;
-    end else if (from_skid) begin
-      ilk_channel <= skid_channel;
-      ilk_sop <= skid_sop;
-      ilk_eop <= skid_eop;
-      ilk_err <= skid_err;
-      ilk_bytes <= skid_bytes;
-    end else if (incoming) begin
+    end else if (pop) begin
       ilk_channel <= beat_channel;
       ilk_sop <= beat_sop;
       ilk_eop <= beat_eop;
@@ -156,22 +123,6 @@ module rdma_ilk_out #(
       ilk_err <= 1'b1;
       ilk_bytes <= 9'd1;
     end
-  end
-
-  rdma_clock_gate u_skid_gate (
-    .clk(clk),
-    .enable(load_skid | reset),
-    .test_enable(scan_en),
-    .gated_clk(skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= beat_data;
-    skid_channel <= beat_channel;
-    skid_sop <= beat_sop;
-    skid_eop <= beat_eop;
-    skid_err <= beat_err;
-    skid_bytes <= beat_bytes;
   end
 
   // open packets, as seen at the pins

@@ -15,7 +15,6 @@ module rdma_out_fifo (
   output logic [6:0]   ofifo_space,
   output logic         ofifo_flush,
 
-  output logic         read_ready,
   input  logic         pop,
   output logic         beat_valid,
   output logic [255:0] beat_data,
@@ -69,12 +68,17 @@ module rdma_out_fifo (
   logic       read_hold;
   logic [6:0] read_pointer;
   logic [6:0] read_pointer_next;
+  logic [6:0] read_pointer_reset;
   logic [6:0] read_gray;
+  logic       read_enable;
+  logic [5:0] read_address;
   logic [6:0] write_gray_ilk;
   logic [6:0] write_pointer_ilk;
 
   sideband_t  sideband [64];
   sideband_t  sideband_read;
+  logic       head_present;
+  logic       next_present;
 
   // each side learns of the other's reset and of the other's flush
   rdma_sync u_ilk_reset_sync (
@@ -167,8 +171,8 @@ module rdma_out_fifo (
     .waddr(write_pointer[5:0]),
     .wdata(ofifo_data[63:0]),
     .rclk(clk_ilk),
-    .re(read_ready),
-    .raddr(read_pointer[5:0]),
+    .re(read_enable),
+    .raddr(read_address),
     .rdata(beat_data[63:0])
   );
 
@@ -178,8 +182,8 @@ module rdma_out_fifo (
     .waddr(write_pointer[5:0]),
     .wdata(ofifo_data[127:64]),
     .rclk(clk_ilk),
-    .re(read_ready),
-    .raddr(read_pointer[5:0]),
+    .re(read_enable),
+    .raddr(read_address),
     .rdata(beat_data[127:64])
   );
 
@@ -189,8 +193,8 @@ module rdma_out_fifo (
     .waddr(write_pointer[5:0]),
     .wdata(ofifo_data[191:128]),
     .rclk(clk_ilk),
-    .re(read_ready),
-    .raddr(read_pointer[5:0]),
+    .re(read_enable),
+    .raddr(read_address),
     .rdata(beat_data[191:128])
   );
 
@@ -200,8 +204,8 @@ module rdma_out_fifo (
     .waddr(write_pointer[5:0]),
     .wdata(ofifo_data[255:192]),
     .rclk(clk_ilk),
-    .re(read_ready),
-    .raddr(read_pointer[5:0]),
+    .re(read_enable),
+    .raddr(read_address),
     .rdata(beat_data[255:192])
   );
 
@@ -262,6 +266,8 @@ module rdma_out_fifo (
     end
   end
 
+  assign read_pointer_reset = (reset_ilk || core_reset_seen) ? 7'd0 : read_pointer_next;
+
   rdma_sync #(
     .WIDTH(7)
   ) u_write_gray_sync (
@@ -270,29 +276,35 @@ module rdma_out_fifo (
     .q(write_gray_ilk)
   );
 
+  assign write_pointer_ilk = gray_to_binary(write_gray_ilk);
+
+  // the head entry is read in every cycle, and read again until a pop takes it, so a beat
+  // refused by the Interlaken side needs no skid register. a pop moves the read to the
+  // next entry in the same cycle, which makes ilk_ready a path to the macro address, so
+  // both choices of the read enable are registered ahead. these registers are also the
+  // extra stage after the pointer synchronizer
   always_ff @(posedge clk_ilk) begin
-    write_pointer_ilk <= gray_to_binary(write_gray_ilk);
+    head_present <= write_pointer_ilk != read_pointer_reset;
+    next_present <= write_pointer_ilk != read_pointer_reset + 7'd1;
   end
 
-  assign read_ready = !read_hold && write_pointer_ilk != read_pointer;
-
-  // the head entry is read in every cycle the FIFO holds one, and a pop takes it
-  assign sideband_read = sideband[read_pointer[5:0]];
+  assign read_address = pop ? read_pointer[5:0] + 6'd1 : read_pointer[5:0];
+  assign read_enable = !read_hold && (pop ? next_present : head_present);
 
   always_ff @(posedge clk_ilk) begin
     if (reset_ilk) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= pop;
+      beat_valid <= read_enable;
     end
   end
 
-  always_ff @(posedge clk_ilk) begin
-    beat_channel <= sideband_read.channel;
-    beat_sop <= sideband_read.sop;
-    beat_eop <= sideband_read.eop;
-    beat_err <= sideband_read.err;
-    beat_bytes <= sideband_read.bytes;
-  end
+  // the beat presented is always the entry at the read pointer
+  assign sideband_read = sideband[read_pointer[5:0]];
+  assign beat_channel = sideband_read.channel;
+  assign beat_sop = sideband_read.sop;
+  assign beat_eop = sideband_read.eop;
+  assign beat_err = sideband_read.err;
+  assign beat_bytes = sideband_read.bytes;
 
 endmodule

@@ -38,12 +38,16 @@ module rdma_prefetch #(
   input  logic                dcpl_last,
   input  logic                dcpl_error,
 
-  output logic                desc_valid,
-  output logic [5:0]          desc_channel,
+  output logic [CHANNELS-1:0] desc_avail,
+  input  logic                desc_read_valid,
+  input  logic [5:0]          desc_read_channel,
+  output logic                desc_read_ready,
+  output logic                desc_data_valid,
+  output logic [5:0]          desc_data_channel,
   output logic [63:0]         desc_addr,
   output logic [14:0]         desc_length,
-  input  logic                desc_ready,
-  input  logic [CHANNELS-1:0] desc_want,
+  input  logic                desc_pop_valid,
+  input  logic [5:0]          desc_pop_channel,
 
   output logic                evt_descriptor
 );
@@ -54,9 +58,12 @@ module rdma_prefetch #(
     logic [5:0]  channel;
     logic        last;
     logic        bad;
+  } staged_t;
+
+  typedef struct packed {
     logic [63:0] addr;
     logic [14:0] length;
-  } staged_t;
+  } descriptor_t;
 
   typedef struct packed {
     logic [5:0]  channel;
@@ -64,35 +71,42 @@ module rdma_prefetch #(
     logic [2:0]  count;
   } dreq_t;
 
-  typedef struct packed {
-    logic [5:0]  channel;
-    logic [63:0] addr;
-    logic [14:0] length;
-  } desc_t;
-
   // per-channel state
   logic [2:0]          cached [CHANNELS];
   logic [1:0]          first [CHANNELS];
   logic [CHANNELS-1:0] busy;
   logic [CHANNELS-1:0] pending;
   logic [CHANNELS-1:0] failed;
-  logic [CHANNELS-1:0] discard;
   logic [CHANNELS-1:0] report;
-  logic [CHANNELS-1:0] delivering;
 
-  // fetch requests
+  // fetch pick, two levels over groups of eight
   logic [CHANNELS-1:0] fetch_candidate;
-  logic                fetch_ok;
-  logic [6:0]          fetch_pick_next;
+  logic [63:0]         pick_request;
+  logic [7:0]          last_group_request;
+  logic [7:0]          group_any;
+  logic [7:0][2:0]     group_lowest;
+  logic                upper_any;
+  logic [2:0]          upper_lowest;
+  logic [7:0]          group_any_q;
+  logic [7:0][2:0]     group_lowest_q;
+  logic                upper_any_q;
+  logic [2:0]          upper_lowest_q;
+  logic [2:0]          last_group_q;
+  logic [7:0]          later_groups;
+  logic [2:0]          pick_group;
   logic                fetch_pick_valid;
   logic [5:0]          fetch_pick_channel;
   logic [5:0]          fetch_last;
+
+  // fetch requests
+  logic                pick_still;
+  logic                pick_report;
+  logic                fetch_ok;
   logic                fetch_load;
   logic                return_load;
   logic                returning;
   logic [5:0]          return_channel;
   logic [2:0]          return_count;
-  logic                fetch_load_error;
   logic [1:0]          fetches;
   logic [3:0]          reads;
   logic                rsp_empty;
@@ -108,13 +122,18 @@ module rdma_prefetch #(
   logic       dreq_drop;
 
   // staging
-  staged_t    staged [8];
-  staged_t    staged_head;
+  staged_t     staged [8];
+  descriptor_t staged_descriptor [8];
+  staged_t     staged_head;
+  descriptor_t staged_write;
   logic [2:0] stage_write_pointer;
   logic [2:0] stage_read_pointer;
   logic [3:0] stage_count;
   logic       stage_push;
   logic       stage_pop;
+  logic       stage_valid;
+  staged_t    stage;
+  logic [2:0] stage_entry;
   logic [5:0] stage_channel;
   logic       stage_discard;
   logic       stage_write;
@@ -123,87 +142,92 @@ module rdma_prefetch #(
   logic [1:0] stage_slot;
 
   // cache access
-  logic        cache_valid;
-  logic        cache_we;
+  logic        write_pending;
+  logic [7:0]  write_addr;
+  logic [2:0]  write_entry;
+  logic        read_accept;
+  logic        cache_ce;
   logic [7:0]  cache_addr;
-  logic [63:0] cache_wdata_lo;
-  logic [63:0] cache_wdata_hi;
   logic [63:0] cache_rdata_lo;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] cache_rdata_hi;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic        cache_clk;
+  logic        read_valid;
+  logic [5:0]  read_channel;
+  logic        data_clk;
 
-  // delivery
-  logic [CHANNELS-1:0] deliver_candidate;
-  logic [6:0]          deliver_pick_next;
-  logic                deliver_pick_valid;
-  logic [5:0]          deliver_pick_channel;
-  logic [5:0]          deliver_last;
-  logic                deliver_issued;
-  logic                deliver_issue;
-  logic                read1_valid;
-  logic [5:0]          read1_channel;
-  logic                read2_valid;
-  logic [5:0]          read2_channel;
-  desc_t               desc_entry [2];
-  desc_t               desc_head;
-  logic [1:0]          desc_count_entries;
-  logic                desc_write_pointer;
-  logic                desc_read_pointer;
-  logic                desc_pop;
-  logic [1:0]          desc_inflight;
-  logic                accepted;
-  logic [5:0]          accepted_channel;
-
-  function automatic logic [6:0] round_robin(input logic [CHANNELS-1:0] request, input logic [5:0] last);
-    logic [CHANNELS-1:0] upper;
-    logic                found;
-    logic [5:0]          index;
-    for (int i = 0; i < CHANNELS; i++) begin
-      upper[i] = request[i] && i > int'(last);
-    end
-    found = 1'b0;
+  function automatic logic [2:0] lowest(input logic [7:0] bits);
+    logic [2:0] index;
     index = '0;
-    for (int i = CHANNELS - 1; i >= 0; i--) begin
-      if (request[i]) begin
-        found = 1'b1;
-        index = 6'(i);
+    for (int i = 7; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 3'(i);
       end
     end
-    for (int i = CHANNELS - 1; i >= 0; i--) begin
-      if (upper[i]) begin
-        index = 6'(i);
-      end
-    end
-    return {found, index};
+    return index;
   endfunction
 
-  // error reports first, then channels with posted descriptors and room in the cache.
-  // at most two fetches are between the ring and the issuer, and eight reads outstanding
-  assign fetch_ok = fetches < 2'd2 && reads < 4'(MAX_READS);
+  function automatic logic [7:0] above(input logic [2:0] position);
+    logic [7:0] mask;
+    for (int i = 0; i < 8; i++) begin
+      mask[i] = 3'(i) > position;
+    end
+    return mask;
+  endfunction
 
+  // fetch candidates: error reports, and channels with posted descriptors and room in the cache
   for (genvar c = 0; c < CHANNELS; c++) begin : g_candidate
-    assign fetch_candidate[c] = report[c] || (fetch_ok && enable && chan_enable[c] && pending[c] && !busy[c] && !failed[c] && cached[c] != 3'd4);
+    assign fetch_candidate[c] = report[c] || (chan_enable[c] && pending[c] && !busy[c] && !failed[c] && cached[c] != 3'd4);
   end
 
-  assign fetch_pick_next = round_robin(fetch_candidate, fetch_last);
+  assign pick_request = 64'(fetch_candidate);
+
+  // pick stage 1: the lowest request of each group, and the lowest above the last pick in its group
+  for (genvar g = 0; g < 8; g++) begin : g_group
+    assign group_any[g] = |pick_request[8*g +: 8];
+    assign group_lowest[g] = lowest(pick_request[8*g +: 8]);
+  end
+
+  assign last_group_request = pick_request[8*fetch_last[5:3] +: 8] & above(fetch_last[2:0]);
+  assign upper_any = |last_group_request;
+  assign upper_lowest = lowest(last_group_request);
+
+  always_ff @(posedge clk) begin
+    group_any_q <= group_any;
+    group_lowest_q <= group_lowest;
+    upper_any_q <= upper_any;
+    upper_lowest_q <= upper_lowest;
+    last_group_q <= fetch_last[5:3];
+  end
+
+  // pick stage 2: the last group's upper part, then the groups after it, then from group 0
+  assign later_groups = group_any_q & above(last_group_q);
+  assign pick_group = (|later_groups) ? lowest(later_groups) : lowest(group_any_q);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fetch_pick_valid <= 1'b0;
       fetch_pick_channel <= '0;
     end else begin
-      fetch_pick_valid <= fetch_pick_next[6];
-      fetch_pick_channel <= fetch_pick_next[5:0];
+      fetch_pick_valid <= upper_any_q || (|group_any_q);
+      if (upper_any_q) begin
+        fetch_pick_channel <= {last_group_q, upper_lowest_q};
+      end else begin
+        fetch_pick_channel <= {pick_group, group_lowest_q[pick_group]};
+      end
     end
   end
 
-  // the request register is loaded only while empty, so a pick is never older than the last load.
+  // a pick is two cycles old, so it is taken only if the channel is still a candidate.
+  // at most two fetches are between the ring and the issuer, and eight reads outstanding
+  assign pick_still = fetch_candidate[fetch_pick_channel];
+  assign pick_report = report[fetch_pick_channel];
+  assign fetch_ok = enable && fetches < 2'd2 && reads < 4'(MAX_READS);
+
+  // the request register is loaded only while empty.
   // descriptors fetched for a channel disabled before its read was issued are given back first
   assign return_load = !fetch_req_valid && returning;
-  assign fetch_load = !fetch_req_valid && !returning && fetch_pick_valid;
-  assign fetch_load_error = report[fetch_pick_channel];
+  assign fetch_load = !fetch_req_valid && !returning && fetch_pick_valid && pick_still && (pick_report || fetch_ok);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -229,7 +253,7 @@ module rdma_prefetch #(
       fetch_req_room <= return_count;
     end else if (fetch_load) begin
       fetch_req_channel <= fetch_pick_channel;
-      fetch_req_error <= fetch_load_error;
+      fetch_req_error <= pick_report;
       fetch_req_return <= 1'b0;
       fetch_req_room <= 3'd4 - cached[fetch_pick_channel];
     end
@@ -238,6 +262,7 @@ module rdma_prefetch #(
   // an empty response ends the fetch, the others wait for the issuer
   assign rsp_empty = fetch_rsp_valid && fetch_rsp_count == 3'd0;
   assign rsp_queue = fetch_rsp_valid && fetch_rsp_count != 3'd0;
+
   // a read for a channel disabled since its fetch is dropped here, since the issuer never takes it,
   // and its descriptors are returned to the ring's fetch index
   assign dreq_drop = dreq_valid && !chan_enable[dreq_channel] && !returning;
@@ -260,13 +285,14 @@ module rdma_prefetch #(
     end
   end
 
+  // reads are outstanding from the fetch until dcpl_last
   always_ff @(posedge clk) begin
     if (reset) begin
       fetches <= '0;
       reads <= '0;
     end else begin
-      fetches <= fetches + {1'b0, fetch_load && !fetch_load_error} - {1'b0, rsp_empty} - {1'b0, dreq_pop};
-      reads <= reads + {3'd0, fetch_load && !fetch_load_error} - {3'd0, rsp_empty} - {3'd0, dreq_drop} - {3'd0, stage_pop && stage_end};
+      fetches <= fetches + {1'b0, fetch_load && !pick_report} - {1'b0, rsp_empty} - {1'b0, dreq_pop};
+      reads <= reads + {3'd0, fetch_load && !pick_report} - {3'd0, rsp_empty} - {3'd0, dreq_drop} - {3'd0, dcpl_valid && dcpl_last};
     end
   end
 
@@ -312,23 +338,16 @@ module rdma_prefetch #(
   assign dreq_addr = dreq_head.addr;
   assign dreq_count = dreq_head.count;
 
-  // staging, written to the cache ahead of any read
+  // staging, emptied one descriptor a cycle into the cache
   assign stage_push = dcpl_valid;
   assign stage_pop = stage_count != 4'd0;
   assign staged_head = staged[stage_read_pointer];
-  assign stage_channel = staged_head.channel;
-  assign stage_end = staged_head.last;
-  assign stage_discard = discard[stage_channel];
-  assign stage_fail = stage_pop && !stage_discard && staged_head.bad;
-  assign stage_write = stage_pop && !stage_discard && !staged_head.bad;
-  assign stage_slot = first[stage_channel] + cached[stage_channel][1:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_count <= '0;
       stage_write_pointer <= '0;
       stage_read_pointer <= '0;
-      evt_descriptor <= 1'b0;
     end else begin
       stage_count <= stage_count + {3'd0, stage_push} - {3'd0, stage_pop};
       if (stage_push) begin
@@ -337,13 +356,47 @@ module rdma_prefetch #(
       if (stage_pop) begin
         stage_read_pointer <= stage_read_pointer + 3'd1;
       end
+    end
+  end
+
+  // a popped descriptor is checked against its channel in the next cycle, and written
+  // in the cycle after from its staging register, which no push reaches before
+  // seven more descriptors have arrived
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= stage_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_pop) begin
+      stage <= staged_head;
+      stage_entry <= stage_read_pointer;
+    end
+  end
+
+  assign stage_channel = stage.channel;
+  assign stage_end = stage.last;
+  // the rest of a read is dropped after a bad descriptor, until its last
+  assign stage_discard = failed[stage_channel] && busy[stage_channel];
+  assign stage_fail = stage_valid && !stage_discard && stage.bad;
+  assign stage_write = stage_valid && !stage_discard && !stage.bad;
+  assign stage_slot = first[stage_channel] + cached[stage_channel][1:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      evt_descriptor <= 1'b0;
+    end else begin
       evt_descriptor <= stage_fail;
     end
   end
 
   for (genvar e = 0; e < 8; e++) begin : g_stage_entry
-    logic entry_clk;
-    staged_t entry;
+    logic        entry_clk;
+    staged_t     entry;
+    descriptor_t descriptor;
     logic [15:0] length;
 
     assign length = dcpl_data[79:64];
@@ -360,79 +413,46 @@ module rdma_prefetch #(
       entry.channel <= dcpl_channel;
       entry.last <= dcpl_last;
       entry.bad <= dcpl_error || length == 16'd0 || length > 16'd16384;
-      entry.addr <= dcpl_data[63:0];
-      entry.length <= length[14:0];
+      descriptor.addr <= dcpl_data[63:0];
+      descriptor.length <= length[14:0];
     end
 
     assign staged[e] = entry;
+    assign staged_descriptor[e] = descriptor;
   end
-
-  // a channel is skipped while its descriptor is on the way, and in the cycle after the
-  // issuer took it, until desc_want has caught up
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_deliver
-    assign deliver_candidate[c] = desc_want[c] && cached[c] != 3'd0 && !delivering[c] && !(accepted && accepted_channel == 6'(c));
-  end
-
-  assign deliver_pick_next = round_robin(deliver_candidate, deliver_last);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      deliver_pick_valid <= 1'b0;
-      deliver_pick_channel <= '0;
-      deliver_last <= '0;
-      deliver_issued <= 1'b0;
+      write_pending <= 1'b0;
     end else begin
-      deliver_pick_valid <= deliver_pick_next[6];
-      deliver_pick_channel <= deliver_pick_next[5:0];
-      deliver_issued <= deliver_issue;
-      if (deliver_issue) begin
-        deliver_last <= deliver_pick_channel;
-      end
+      write_pending <= stage_write;
     end
   end
 
-  // a pick made in the cycle of the last issue may name the same channel with its old count
-  assign deliver_issue = !stage_pop && deliver_pick_valid && cached[deliver_pick_channel] != 3'd0 &&
-                         !(deliver_issued && deliver_pick_channel == deliver_last) &&
-                         3'(desc_count_entries) + 3'(desc_inflight) < 3'd2;
-
-  // cache access register
   always_ff @(posedge clk) begin
-    if (reset) begin
-      cache_valid <= 1'b0;
-      cache_we <= 1'b0;
-    end else begin
-      cache_valid <= stage_write || deliver_issue;
-      cache_we <= stage_write;
-    end
-  end
-
-  rdma_clock_gate u_cache_gate (
-    .clk(clk),
-    .enable(stage_write | deliver_issue | reset),
-    .test_enable(scan_en),
-    .gated_clk(cache_clk)
-  );
-
-  always_ff @(posedge cache_clk) begin
     if (stage_write) begin
-      cache_addr <= {stage_channel, stage_slot};
-    end else begin
-      cache_addr <= {deliver_pick_channel, first[deliver_pick_channel]};
+      write_addr <= {stage_channel, stage_slot};
+      write_entry <= stage_entry;
     end
-    cache_wdata_lo <= staged_head.addr;
-    cache_wdata_hi <= {49'd0, staged_head.length};
   end
+
+  assign staged_write = staged_descriptor[write_entry];
+
+  // cache writes come first, so the issuer's read waits in a write cycle
+  assign desc_read_ready = !write_pending;
+  assign read_accept = desc_read_valid && !write_pending;
+  assign cache_ce = write_pending || desc_read_valid;
+  assign cache_addr = write_pending ? write_addr : {desc_read_channel, first[desc_read_channel]};
 
   rdma_sram_sp #(
     .WORDS(256),
     .BITS(64)
   ) u_desc_cache_lo (
     .clk(clk),
-    .ce(cache_valid),
-    .we(cache_we),
+    .ce(cache_ce),
+    .we(write_pending),
     .addr(cache_addr),
-    .wdata(cache_wdata_lo),
+    .wdata(staged_write.addr),
     .rdata(cache_rdata_lo)
   );
 
@@ -441,70 +461,42 @@ module rdma_prefetch #(
     .BITS(64)
   ) u_desc_cache_hi (
     .clk(clk),
-    .ce(cache_valid),
-    .we(cache_we),
+    .ce(cache_ce),
+    .we(write_pending),
     .addr(cache_addr),
-    .wdata(cache_wdata_hi),
+    .wdata({49'd0, staged_write.length}),
     .rdata(cache_rdata_hi)
   );
 
-  // read data is captured in the cycle after the access
+  // read data, registered in the cycle after the access
   always_ff @(posedge clk) begin
     if (reset) begin
-      read1_valid <= 1'b0;
-      read2_valid <= 1'b0;
-      desc_count_entries <= '0;
-      desc_write_pointer <= 1'b0;
-      desc_read_pointer <= 1'b0;
-      accepted <= 1'b0;
+      read_valid <= 1'b0;
+      desc_data_valid <= 1'b0;
     end else begin
-      read1_valid <= deliver_issue;
-      read2_valid <= read1_valid;
-      desc_count_entries <= desc_count_entries + {1'b0, read2_valid} - {1'b0, desc_pop};
-      if (read2_valid) begin
-        desc_write_pointer <= !desc_write_pointer;
-      end
-      if (desc_pop) begin
-        desc_read_pointer <= !desc_read_pointer;
-      end
-      accepted <= desc_pop;
+      read_valid <= read_accept;
+      desc_data_valid <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    read1_channel <= deliver_pick_channel;
-    read2_channel <= read1_channel;
-    accepted_channel <= desc_channel;
-  end
-
-  assign desc_inflight = {1'b0, read1_valid} + {1'b0, read2_valid};
-
-  for (genvar e = 0; e < 2; e++) begin : g_desc_entry
-    logic entry_clk;
-    desc_t entry;
-
-    rdma_clock_gate u_gate (
-      .clk(clk),
-      .enable((read2_valid && desc_write_pointer == 1'(e)) | reset),
-      .test_enable(scan_en),
-      .gated_clk(entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry.channel <= read2_channel;
-      entry.addr <= cache_rdata_lo;
-      entry.length <= cache_rdata_hi[14:0];
+    if (read_accept) begin
+      read_channel <= desc_read_channel;
     end
-
-    assign desc_entry[e] = entry;
   end
 
-  assign desc_valid = desc_count_entries != 2'd0;
-  assign desc_head = desc_entry[desc_read_pointer];
-  assign desc_channel = desc_head.channel;
-  assign desc_addr = desc_head.addr;
-  assign desc_length = desc_head.length;
-  assign desc_pop = desc_valid && desc_ready;
+  rdma_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(read_valid | reset),
+    .test_enable(scan_en),
+    .gated_clk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    desc_data_channel <= read_channel;
+    desc_addr <= cache_rdata_lo;
+    desc_length <= cache_rdata_hi[14:0];
+  end
 
   // per-channel state
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
@@ -512,17 +504,16 @@ module rdma_prefetch #(
     logic load_here;
     logic rsp_here;
     logic stage_here;
-    logic issue_here;
     logic pop_here;
     logic drop_here;
 
     assign start_here = start_valid && start_channel == 6'(c);
     assign load_here = fetch_load && fetch_pick_channel == 6'(c);
     assign rsp_here = fetch_rsp_valid && fetch_rsp_channel == 6'(c);
-    assign stage_here = stage_pop && stage_channel == 6'(c);
-    assign issue_here = deliver_issue && deliver_pick_channel == 6'(c);
-    assign pop_here = desc_pop && desc_channel == 6'(c);
+    assign stage_here = stage_valid && stage_channel == 6'(c);
+    assign pop_here = desc_pop_valid && desc_pop_channel == 6'(c);
     assign drop_here = dreq_drop && dreq_channel == 6'(c);
+    assign desc_avail[c] = cached[c] != 3'd0;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -531,21 +522,24 @@ module rdma_prefetch #(
         busy[c] <= 1'b0;
         pending[c] <= 1'b0;
         failed[c] <= 1'b0;
-        discard[c] <= 1'b0;
         report[c] <= 1'b0;
-        delivering[c] <= 1'b0;
       end else begin
+        // a write and a pop of one channel in one cycle leave the count as it was
         if (start_here) begin
           cached[c] <= '0;
-          first[c] <= '0;
-        end else if (stage_here && stage_write) begin
+        end else if (stage_here && stage_write && !pop_here) begin
           cached[c] <= cached[c] + 3'd1;
-        end else if (issue_here) begin
+        end else if (pop_here && !(stage_here && stage_write)) begin
           cached[c] <= cached[c] - 3'd1;
+        end
+
+        if (start_here) begin
+          first[c] <= '0;
+        end else if (pop_here) begin
           first[c] <= first[c] + 2'd1;
         end
 
-        if (load_here && !fetch_load_error) begin
+        if (load_here && !pick_report) begin
           busy[c] <= 1'b1;
         end else if ((rsp_here && fetch_rsp_count == 3'd0) || drop_here || (stage_here && stage_end)) begin
           busy[c] <= 1'b0;
@@ -572,19 +566,6 @@ module rdma_prefetch #(
           report[c] <= 1'b1;
         end else if (load_here) begin
           report[c] <= 1'b0;
-        end
-
-        // the rest of a read is dropped after a bad descriptor
-        if (stage_here && stage_end) begin
-          discard[c] <= 1'b0;
-        end else if (stage_here && stage_fail) begin
-          discard[c] <= 1'b1;
-        end
-
-        if (issue_here) begin
-          delivering[c] <= 1'b1;
-        end else if (pop_here) begin
-          delivering[c] <= 1'b0;
         end
       end
     end

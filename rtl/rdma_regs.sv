@@ -24,7 +24,6 @@ module rdma_regs #(
   output logic                    enable,
   output logic [CHANNELS-1:0]     chan_enable,
   output logic [7*CHANNELS-1:0]   credit,
-  output logic [4*CHANNELS-1:0]   ring_size,
 
   input  logic                    evt_cpl_status,
   input  logic                    evt_unexpected,
@@ -62,7 +61,7 @@ module rdma_regs #(
   logic        rdata_clk;
   logic        mirror_write;
   logic [6:0]  mirror_credit;
-  logic [3:0]  mirror_size;
+  logic        mirror_enable;
 
   logic [6:0]  status;
   logic [6:0]  status_set;
@@ -210,7 +209,8 @@ module rdma_regs #(
   end
 
   // channel configuration mirror, updated once the ring has taken the write.
-  // credit 0 is taken as 1 and above 64 as 64, ring size 0 as 1
+  // credit 0 is taken as 1 and above 64 as 64. the value is shared by every channel and
+  // cleared by the reset, so the channel registers need no reset of their own
   assign mirror_write = finish_channel && access_we && access_word == 3'd4;
 
   always_comb begin
@@ -221,10 +221,10 @@ module rdma_regs #(
     end else begin
       mirror_credit = access_wdata[22:16];
     end
-    if (access_wdata[3:0] == 4'd0) begin
-      mirror_size = 4'd1;
-    end else begin
-      mirror_size = access_wdata[3:0];
+    mirror_enable = access_wdata[31];
+    if (reset) begin
+      mirror_credit = '0;
+      mirror_enable = 1'b0;
     end
   end
 
@@ -232,7 +232,6 @@ module rdma_regs #(
     logic       mirror_clk;
     logic       enable_bit;
     logic [6:0] credit_value;
-    logic [3:0] size_value;
 
     rdma_clock_gate u_gate (
       .clk(clk),
@@ -242,20 +241,12 @@ module rdma_regs #(
     );
 
     always_ff @(posedge mirror_clk) begin
-      if (reset) begin
-        enable_bit <= 1'b0;
-        credit_value <= '0;
-        size_value <= '0;
-      end else begin
-        enable_bit <= access_wdata[31];
-        credit_value <= mirror_credit;
-        size_value <= mirror_size;
-      end
+      enable_bit <= mirror_enable;
+      credit_value <= mirror_credit;
     end
 
     assign chan_enable[c] = enable_bit;
     assign credit[7*c +: 7] = credit_value;
-    assign ring_size[4*c +: 4] = size_value;
   end
 
 endmodule

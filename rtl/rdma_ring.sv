@@ -1,54 +1,53 @@
 module rdma_ring #(
   parameter int CHANNELS = 64
 ) (
-  input  logic                  clk,
-  input  logic                  reset,
-  input  logic                  scan_en,
+  input  logic                clk,
+  input  logic                reset,
+  input  logic                scan_en,
 
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]           db_data,
+  input  logic [31:0]         db_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic                  db_valid,
-  output logic                  db_ready,
+  input  logic                db_valid,
+  output logic                db_ready,
 
-  input  logic                  chan_req_valid,
-  output logic                  chan_req_ready,
-  input  logic                  chan_req_we,
-  input  logic [5:0]            chan_req_channel,
-  input  logic [2:0]            chan_req_word,
-  input  logic [31:0]           chan_req_wdata,
-  output logic                  chan_done_valid,
-  output logic [31:0]           chan_done_rdata,
+  input  logic                chan_req_valid,
+  output logic                chan_req_ready,
+  input  logic                chan_req_we,
+  input  logic [5:0]          chan_req_channel,
+  input  logic [2:0]          chan_req_word,
+  input  logic [31:0]         chan_req_wdata,
+  output logic                chan_done_valid,
+  output logic [31:0]         chan_done_rdata,
 
-  input  logic [CHANNELS-1:0]   chan_enable,
-  input  logic [4*CHANNELS-1:0] ring_size,
+  input  logic [CHANNELS-1:0] chan_enable,
 
-  input  logic                  fetch_req_valid,
-  output logic                  fetch_req_ready,
-  input  logic [5:0]            fetch_req_channel,
-  input  logic [2:0]            fetch_req_room,
-  input  logic                  fetch_req_error,
-  input  logic                  fetch_req_return,
-  output logic                  fetch_rsp_valid,
-  output logic [5:0]            fetch_rsp_channel,
-  output logic [2:0]            fetch_rsp_count,
-  output logic                  fetch_rsp_more,
-  output logic [63:0]           fetch_rsp_addr,
-  output logic                  doorbell_event_valid,
-  output logic [5:0]            doorbell_event_channel,
-  output logic                  start_valid,
-  output logic [5:0]            start_channel,
+  input  logic                fetch_req_valid,
+  output logic                fetch_req_ready,
+  input  logic [5:0]          fetch_req_channel,
+  input  logic [2:0]          fetch_req_room,
+  input  logic                fetch_req_error,
+  input  logic                fetch_req_return,
+  output logic                fetch_rsp_valid,
+  output logic [5:0]          fetch_rsp_channel,
+  output logic [2:0]          fetch_rsp_count,
+  output logic                fetch_rsp_more,
+  output logic [63:0]         fetch_rsp_addr,
+  output logic                doorbell_event_valid,
+  output logic [5:0]          doorbell_event_channel,
+  output logic                start_valid,
+  output logic [5:0]          start_channel,
 
-  input  logic                  pkt_done_valid,
-  input  logic [5:0]            pkt_done_channel,
+  input  logic                pkt_done_valid,
+  input  logic [5:0]          pkt_done_channel,
 
-  output logic                  wb_valid,
-  output logic [5:0]            wb_channel,
-  output logic [63:0]           wb_addr,
-  output logic [15:0]           wb_head,
-  input  logic                  wb_ready,
+  output logic                wb_valid,
+  output logic [5:0]          wb_channel,
+  output logic [63:0]         wb_addr,
+  output logic [15:0]         wb_head,
+  input  logic                wb_ready,
 
-  output logic                  evt_doorbell
+  output logic                evt_doorbell
 );
 
   localparam logic [1:0] KIND_REG = 2'd0;
@@ -64,6 +63,16 @@ module rdma_ring #(
     logic [31:0] data;
   } op_t;
 
+  // the part of a ring context entry that the block keeps: words 0 to 4 as written,
+  // the producer, fetch and head indices and the error bit
+  typedef struct packed {
+    logic [159:0] config_words;
+    logic [15:0]  producer;
+    logic [15:0]  head;
+    logic [15:0]  fetch;
+    logic         error;
+  } entry_t;
+
   // doorbell queue
   logic [1:0]  db_count;
   logic [1:0]  db_count_next;
@@ -78,15 +87,33 @@ module rdma_ring #(
   logic [5:0]  db_head_channel;
   logic [15:0] db_head_producer;
 
-  // per-channel head advance requests
+  // head advances, counted per channel
+  logic                done_valid;
+  logic [5:0]          done_channel;
+  logic [9:0]          done_count;
   logic [9:0]          head_count [CHANNELS];
   logic [CHANNELS-1:0] head_request;
   logic [CHANNELS-1:0] wb_wait;
-  logic                head_pick_valid;
-  logic [5:0]          head_pick_channel;
   logic [5:0]          head_last;
   logic                head_granted;
-  logic [6:0]          head_pick_next;
+  logic                head_granted_before;
+
+  // head pick, two levels over groups of eight
+  logic [63:0]         pick_request;
+  logic [7:0]          last_group_request;
+  logic [7:0]          group_any;
+  logic [7:0][2:0]     group_lowest;
+  logic                upper_any;
+  logic [2:0]          upper_lowest;
+  logic [7:0]          group_any_q;
+  logic [7:0][2:0]     group_lowest_q;
+  logic                upper_any_q;
+  logic [2:0]          upper_lowest_q;
+  logic [2:0]          last_group_q;
+  logic [7:0]          later_groups;
+  logic [2:0]          pick_group;
+  logic                head_pick_valid;
+  logic [5:0]          head_pick_channel;
 
   // arbitration
   logic       load_ok;
@@ -97,92 +124,98 @@ module rdma_ring #(
   logic       grant_doorbell;
   logic       grant_fetch;
   logic       grant_head;
+  logic       grant_any;
   logic [1:0] class_last;
   op_t        op_next;
 
-  // pipeline
-  logic         op0_valid;
-  logic         op1_valid;
-  logic         op2_valid;
-  logic         op3_valid;
-  op_t          op0;
-  op_t          op1;
-  op_t          op2;
-  logic [5:0]   op3_channel;
-  logic [3:0]   op1_size;
-  logic         op1_enabled;
-  logic [3:0]   op2_size;
-  logic         op2_enabled;
-  logic         op3_write;
+  // pipeline: read, capture, modify, write back
+  logic         read_valid;
+  logic         capture_valid;
+  logic         modify_valid;
+  logic         write_valid;
+  op_t          op_early;
+  op_t          op_late;
+  logic         early_clk;
+  logic         late_clk;
+  logic         enabled_capture;
+  logic         enabled_modify;
 
   logic         sram_ce;
-  logic         sram_we;
   logic [5:0]   sram_addr;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [255:0] sram_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [255:0] sram_wdata;
+  entry_t       sram_entry;
+  entry_t       write_entry;
+  entry_t       entry_in;
+  entry_t       read_entry;
   logic         bypass;
-  logic [255:0] entry_in;
-  logic [255:0] read_entry;
-  logic [255:0] write_entry;
-  logic [255:0] modified_entry;
   logic         read_clk;
-  logic         write_clk;
 
-  logic [15:0]  entry_in_producer;
-  logic [15:0]  entry_in_fetch;
-  logic [15:2]  op1_mask;
-  logic [15:0]  available;
-  logic         near_end;
+  logic [3:0]   entry_in_size;
+  logic [15:0]  entry_in_available;
+  logic [14:0]  ring_mask;
+  logic         ring_of_two;
+  logic         available_small;
+  logic [2:0]   available_low;
 
   logic [31:0]  word_in [8];
-  logic [31:0]  word_out [8];
-  logic [15:0]  fetch_index;
-  logic [15:0]  head_index;
-  logic [15:0]  new_head;
   logic         channel_active;
   logic         enabling;
-  logic         available_small;
+  logic         near_end;
   logic [2:0]   limited_room;
   logic [2:0]   to_end;
   logic [2:0]   fetch_count;
   logic         fetch_more;
-  logic [14:0]  fetch_mask;
+  logic [3:0]   fetch_low_sum;
+  logic [12:0]  fetch_high_next;
+  logic [15:0]  new_fetch;
+  logic [15:0]  new_head;
+  logic [14:0]  fetch_position;
+  logic [15:0]  address_low_next;
   logic         modify_write;
+  logic         modify_fetch;
   logic [31:0]  reg_rdata;
+  logic         modify_clk;
+
+  // stage 3 controls, registered at the end of the modify stage
+  logic [15:0]  index_write;
+  logic         write_enabling;
+  logic         write_error;
+  logic         write_fetch;
+  logic         write_head;
+  logic         write_producer;
+  logic         write_word;
+  logic         respond;
+  logic [15:0]  address_low;
+  logic [44:0]  address_high;
+
+  logic [159:0] config_out;
 
   logic         head_writeback;
   logic         wb_free;
   logic         wb_load;
   logic         wb_replace;
-  logic [63:0]  entry_wb_addr;
   logic         wb_clk;
 
-  logic         op3_fetch;
-  logic [2:0]   op3_count;
-  logic         op3_more;
-  logic [14:0]  op3_position;
-
-  // round robin pick of the first requester after the last one served
-  function automatic logic [6:0] round_robin(input logic [CHANNELS-1:0] request, input logic [5:0] last);
-    logic [CHANNELS-1:0] upper;
-    logic                found;
-    logic [5:0]          index;
-    for (int i = 0; i < CHANNELS; i++) begin
-      upper[i] = request[i] && i > int'(last);
-    end
-    found = 1'b0;
+  function automatic logic [2:0] lowest(input logic [7:0] bits);
+    logic [2:0] index;
     index = '0;
-    for (int i = CHANNELS - 1; i >= 0; i--) begin
-      if (request[i]) begin
-        found = 1'b1;
-        index = 6'(i);
+    for (int i = 7; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 3'(i);
       end
     end
-    for (int i = CHANNELS - 1; i >= 0; i--) begin
-      if (upper[i]) begin
-        index = 6'(i);
-      end
+    return index;
+  endfunction
+
+  function automatic logic [7:0] above(input logic [2:0] position);
+    logic [7:0] mask;
+    for (int i = 0; i < 8; i++) begin
+      mask[i] = 3'(i) > position;
     end
-    return {found, index};
+    return mask;
   endfunction
 
   // doorbell queue, written from the pins
@@ -235,27 +268,76 @@ module rdma_ring #(
     assign db_entry_producer[e] = producer;
   end
 
-  // head advance counters
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_head
-    logic done_here;
-    logic taken_here;
-    logic start_here;
+  // head advance counters, one incrementer shared by all channels
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      done_valid <= 1'b0;
+    end else begin
+      done_valid <= pkt_done_valid;
+    end
+  end
 
-    assign done_here = pkt_done_valid && pkt_done_channel == 6'(c);
+  always_ff @(posedge clk) begin
+    done_channel <= pkt_done_channel;
+  end
+
+  assign done_count = head_count[done_channel] + 10'd1;
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_head
+    logic       done_here;
+    logic       taken_here;
+    logic       start_here;
+    logic       clear;
+    logic       count_clk;
+    logic [9:0] count;
+
+    assign done_here = done_valid && done_channel == 6'(c);
     assign taken_here = grant_head && head_pick_channel == 6'(c);
     assign start_here = start_valid && start_channel == 6'(c);
-    assign head_request[c] = head_count[c] != 10'd0 || (wb_wait[c] && !wb_valid);
+    assign clear = reset || start_here || taken_here;
+    assign head_request[c] = count != 10'd0 || (wb_wait[c] && !wb_valid);
+    assign head_count[c] = count;
 
-    always_ff @(posedge clk) begin
-      if (reset || start_here) begin
-        head_count[c] <= '0;
-      end else if (taken_here) begin
-        head_count[c] <= {9'd0, done_here};
-      end else if (done_here) begin
-        head_count[c] <= head_count[c] + 10'd1;
+    rdma_clock_gate u_gate (
+      .clk(clk),
+      .enable(clear | done_here),
+      .test_enable(scan_en),
+      .gated_clk(count_clk)
+    );
+
+    // a count taken in the cycle of a new packet restarts at one
+    always_ff @(posedge count_clk) begin
+      if (clear) begin
+        count <= {9'd0, done_here && !reset && !start_here};
+      end else begin
+        count <= done_count;
       end
     end
   end
+
+  assign pick_request = 64'(head_request);
+
+  // pick stage 1: the lowest request of each group, and the lowest above the last grant in its group
+  for (genvar g = 0; g < 8; g++) begin : g_group
+    assign group_any[g] = |pick_request[8*g +: 8];
+    assign group_lowest[g] = lowest(pick_request[8*g +: 8]);
+  end
+
+  assign last_group_request = pick_request[8*head_last[5:3] +: 8] & above(head_last[2:0]);
+  assign upper_any = |last_group_request;
+  assign upper_lowest = lowest(last_group_request);
+
+  always_ff @(posedge clk) begin
+    group_any_q <= group_any;
+    group_lowest_q <= group_lowest;
+    upper_any_q <= upper_any;
+    upper_lowest_q <= upper_lowest;
+    last_group_q <= head_last[5:3];
+  end
+
+  // pick stage 2: the last group's upper part, then the groups after it, then from group 0
+  assign later_groups = group_any_q & above(last_group_q);
+  assign pick_group = (|later_groups) ? lowest(later_groups) : lowest(group_any_q);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -263,25 +345,29 @@ module rdma_ring #(
       head_pick_channel <= '0;
       head_last <= '0;
       head_granted <= 1'b0;
+      head_granted_before <= 1'b0;
     end else begin
-      head_pick_valid <= head_pick_next[6];
-      head_pick_channel <= head_pick_next[5:0];
+      head_pick_valid <= upper_any_q || (|group_any_q);
+      if (upper_any_q) begin
+        head_pick_channel <= {last_group_q, upper_lowest_q};
+      end else begin
+        head_pick_channel <= {pick_group, group_lowest_q[pick_group]};
+      end
       head_granted <= grant_head;
+      head_granted_before <= head_granted;
       if (grant_head) begin
         head_last <= head_pick_channel;
       end
     end
   end
 
-  assign head_pick_next = round_robin(head_request, head_last);
-
   // register accesses first, then doorbells, fetches and head advances in turn.
   // an operation never starts in the cycle after another one, nor in another one's write cycle
-  assign load_ok = !op0_valid && !op2_valid;
+  assign load_ok = !read_valid && !modify_valid;
   assign want_doorbell = db_head_valid && !db_head_drop;
   assign want_fetch = fetch_req_valid;
-  // a pick made in the cycle of the last grant may name the same channel with its old count
-  assign want_head = head_pick_valid && !(head_granted && head_pick_channel == head_last);
+  // the pick seen two cycles after a grant was made before that grant and may repeat its channel
+  assign want_head = head_pick_valid && !(head_granted_before && head_pick_channel == head_last);
 
   always_comb begin
     grant_reg = 1'b0;
@@ -325,6 +411,7 @@ module rdma_ring #(
     end
   end
 
+  assign grant_any = grant_reg || grant_doorbell || grant_fetch || grant_head;
   assign chan_req_ready = grant_reg;
   assign fetch_req_ready = grant_fetch;
 
@@ -357,10 +444,9 @@ module rdma_ring #(
   always_ff @(posedge clk) begin
     if (reset) begin
       class_last <= KIND_HEAD;
-      op0_valid <= 1'b0;
-      op1_valid <= 1'b0;
-      op2_valid <= 1'b0;
-      op3_valid <= 1'b0;
+      read_valid <= 1'b0;
+      capture_valid <= 1'b0;
+      modify_valid <= 1'b0;
     end else begin
       if (grant_doorbell) begin
         class_last <= KIND_DOORBELL;
@@ -369,28 +455,45 @@ module rdma_ring #(
       end else if (grant_head) begin
         class_last <= KIND_HEAD;
       end
-      op0_valid <= grant_reg || grant_doorbell || grant_fetch || grant_head;
-      op1_valid <= op0_valid;
-      op2_valid <= op1_valid;
-      op3_valid <= op2_valid;
+      read_valid <= grant_any;
+      capture_valid <= read_valid;
+      modify_valid <= capture_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    op0 <= op_next;
-    op1 <= op0;
-    op1_size <= ring_size[4*op0.channel +: 4];
-    op1_enabled <= chan_enable[op0.channel];
-    op2 <= op1;
-    op2_size <= op1_size;
-    op2_enabled <= op1_enabled;
-    op3_channel <= op2.channel;
+  // an operation is held in op_early through its read and capture cycles and in op_late
+  // through its modify and write cycles. operations start at least two cycles apart, so
+  // neither register is overwritten while in use
+  rdma_clock_gate u_early_gate (
+    .clk(clk),
+    .enable(grant_any | reset),
+    .test_enable(scan_en),
+    .gated_clk(early_clk)
+  );
+
+  always_ff @(posedge early_clk) begin
+    op_early <= op_next;
   end
 
-  // ring context, read in stage 0 and written back in stage 3
-  assign sram_we = op3_valid && op3_write;
-  assign sram_ce = op0_valid || sram_we;
-  assign sram_addr = sram_we ? op3_channel : op0.channel;
+  rdma_clock_gate u_late_gate (
+    .clk(clk),
+    .enable(capture_valid | reset),
+    .test_enable(scan_en),
+    .gated_clk(late_clk)
+  );
+
+  always_ff @(posedge late_clk) begin
+    op_late <= op_early;
+    enabled_modify <= enabled_capture;
+  end
+
+  always_ff @(posedge clk) begin
+    enabled_capture <= chan_enable[op_early.channel];
+  end
+
+  // ring context, read in the read cycle and written back in the write cycle
+  assign sram_ce = read_valid || write_valid;
+  assign sram_addr = write_valid ? op_late.channel : op_early.channel;
 
   rdma_sram_sp #(
     .WORDS(64),
@@ -398,57 +501,66 @@ module rdma_ring #(
   ) u_ring_ctx (
     .clk(clk),
     .ce(sram_ce),
-    .we(sram_we),
+    .we(write_valid),
     .addr(sram_addr),
-    .wdata(write_entry),
+    .wdata(sram_wdata),
     .rdata(sram_rdata)
   );
 
-  // stage 1 captures the entry, or the one being written back for the same channel
-  assign bypass = op3_valid && op3_write && op3_channel == op1.channel;
-  assign entry_in = bypass ? write_entry : sram_rdata;
-  assign entry_in_producer = entry_in[5*32 +: 16];
-  assign entry_in_fetch = entry_in[6*32 +: 16];
-  assign op1_mask = 14'(((17'd1 << op1_size) - 17'd1) >> 2);
+  assign sram_entry.config_words = sram_rdata[159:0];
+  assign sram_entry.producer = sram_rdata[175:160];
+  assign sram_entry.fetch = sram_rdata[207:192];
+  assign sram_entry.head = sram_rdata[223:208];
+  assign sram_entry.error = sram_rdata[224];
+
+  // capture the entry, or the one being written back for the same channel
+  assign bypass = write_valid && op_late.channel == op_early.channel;
+  assign entry_in = bypass ? write_entry : sram_entry;
+  assign entry_in_size = entry_in.config_words[131:128];
+  assign entry_in_available = entry_in.producer - entry_in.fetch;
 
   rdma_clock_gate u_read_gate (
     .clk(clk),
-    .enable(op1_valid | reset),
+    .enable(capture_valid | reset),
     .test_enable(scan_en),
     .gated_clk(read_clk)
   );
 
+  // CONFIG.N of 0 is taken as 1
   always_ff @(posedge read_clk) begin
     read_entry <= entry_in;
-    available <= entry_in_producer - entry_in_fetch;
-    near_end <= &(entry_in_fetch[15:2] | ~op1_mask);
+    ring_mask <= 15'((17'd1 << entry_in_size) - 17'd1) | 15'd1;
+    ring_of_two <= entry_in_size[3:1] == 3'd0;
+    available_small <= entry_in_available[15:3] == 13'd0;
+    available_low <= entry_in_available[2:0];
   end
 
-  // stage 2 modifies the entry
-  for (genvar k = 0; k < 8; k++) begin : g_word
-    assign word_in[k] = read_entry[32*k +: 32];
-    assign modified_entry[32*k +: 32] = word_out[k];
-  end
+  // modify
+  assign word_in[0] = read_entry.config_words[31:0];
+  assign word_in[1] = read_entry.config_words[63:32];
+  assign word_in[2] = read_entry.config_words[95:64];
+  assign word_in[3] = read_entry.config_words[127:96];
+  assign word_in[4] = read_entry.config_words[159:128];
+  assign word_in[5] = {16'd0, read_entry.producer};
+  assign word_in[6] = {read_entry.head, read_entry.fetch};
+  assign word_in[7] = {31'd0, read_entry.error};
 
-  assign fetch_index = word_in[6][15:0];
-  assign head_index = word_in[6][31:16];
-  assign new_head = head_index + {6'd0, op2.data[9:0]};
-  assign channel_active = op2_enabled && !word_in[7][0];
-  assign enabling = op2.kind == KIND_REG && op2.flag && op2.word == 3'd4 && op2.data[31] && !op2_enabled;
-  assign fetch_mask = 15'((17'd1 << op2_size) - 17'd1);
+  assign channel_active = enabled_modify && !read_entry.error;
+  assign enabling = op_late.kind == KIND_REG && op_late.flag && op_late.word == 3'd4 && op_late.data[31] && !enabled_modify;
+  assign near_end = &(read_entry.fetch[14:2] | ~ring_mask[14:2]);
+  assign new_head = read_entry.head + {6'd0, op_late.data[9:0]};
 
   // descriptors to fetch, limited by the room asked for, those posted and the ring's end
   always_comb begin
-    available_small = available[15:3] == 13'd0;
-    if (available_small && available[2:0] < op2.data[2:0]) begin
-      limited_room = available[2:0];
+    if (available_small && available_low < op_late.data[2:0]) begin
+      limited_room = available_low;
     end else begin
-      limited_room = op2.data[2:0];
+      limited_room = op_late.data[2:0];
     end
-    if (op2_size == 4'd1) begin
-      to_end = 3'd2 - {2'd0, fetch_index[0]};
+    if (ring_of_two) begin
+      to_end = 3'd2 - {2'd0, read_entry.fetch[0]};
     end else begin
-      to_end = 3'd4 - {1'd0, fetch_index[1:0]};
+      to_end = 3'd4 - {1'd0, read_entry.fetch[1:0]};
     end
     if (!channel_active) begin
       fetch_count = 3'd0;
@@ -457,115 +569,152 @@ module rdma_ring #(
     end else begin
       fetch_count = limited_room;
     end
-    fetch_more = channel_active && !(available_small && available[2:0] == fetch_count);
+    fetch_more = channel_active && !(available_small && available_low == fetch_count);
   end
 
+  // the count arrives late, so only the low three bits wait for it and the rest
+  // chooses between the index and its precomputed increment
+  assign fetch_low_sum = {1'b0, read_entry.fetch[2:0]} + {1'b0, fetch_count};
+  assign fetch_high_next = read_entry.fetch[15:3] + 13'd1;
+
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      word_out[k] = word_in[k];
+    if (op_late.word[0]) begin
+      new_fetch = read_entry.fetch - {13'd0, op_late.data[2:0]};
+    end else if (fetch_low_sum[3]) begin
+      new_fetch = {fetch_high_next, fetch_low_sum[2:0]};
+    end else begin
+      new_fetch = {read_entry.fetch[15:3], fetch_low_sum[2:0]};
     end
+  end
+
+  // what the write cycle changes
+  always_comb begin
     modify_write = 1'b0;
-    case (op2.kind)
+    modify_fetch = 1'b0;
+    case (op_late.kind)
       KIND_REG: begin
-        if (op2.flag && op2.word <= 3'd4) begin
-          word_out[op2.word] = op2.data;
-          modify_write = 1'b1;
-        end
-        if (enabling) begin
-          word_out[5] = '0;
-          word_out[6] = '0;
-          word_out[7] = '0;
-        end
+        modify_write = op_late.flag && op_late.word <= 3'd4;
       end
       KIND_DOORBELL: begin
-        word_out[5] = op2.data;
         modify_write = 1'b1;
       end
       KIND_FETCH: begin
-        if (op2.flag) begin
-          word_out[7] = 32'd1;
-          modify_write = 1'b1;
-        end else if (op2.word[0]) begin
-          word_out[6][15:0] = fetch_index - {13'd0, op2.data[2:0]};
-          modify_write = 1'b1;
-        end else begin
-          word_out[6][15:0] = fetch_index + {13'd0, fetch_count};
-          modify_write = fetch_count != 3'd0;
-        end
+        modify_fetch = !op_late.flag;
+        modify_write = op_late.flag || op_late.word[0] || fetch_count != 3'd0;
       end
       default: begin
-        word_out[6][31:16] = new_head;
-        modify_write = op2.data[9:0] != 10'd0;
+        modify_write = op_late.data[9:0] != 10'd0;
       end
     endcase
   end
 
   // register read data, with the enable bit from the configuration mirror
   always_comb begin
-    reg_rdata = word_in[op2.word];
-    if (op2.word == 3'd4) begin
-      reg_rdata[31] = op2_enabled;
+    reg_rdata = word_in[op_late.word];
+    if (op_late.word == 3'd4) begin
+      reg_rdata[31] = enabled_modify;
     end
   end
 
-  rdma_clock_gate u_write_gate (
+  // descriptor address, the low part here and the carry in the write cycle
+  assign fetch_position = read_entry.fetch[14:0] & ring_mask;
+  assign address_low_next = {1'b0, read_entry.config_words[18:4]} + {1'b0, fetch_position};
+
+  rdma_clock_gate u_modify_gate (
     .clk(clk),
-    .enable(op2_valid | reset),
+    .enable(modify_valid | reset),
     .test_enable(scan_en),
-    .gated_clk(write_clk)
+    .gated_clk(modify_clk)
   );
 
-  always_ff @(posedge write_clk) begin
-    write_entry <= modified_entry;
-    op3_position <= fetch_index[14:0] & fetch_mask;
-    op3_count <= fetch_count;
-    op3_more <= fetch_more;
+  always_ff @(posedge modify_clk) begin
+    index_write <= op_late.kind == KIND_HEAD ? new_head : new_fetch;
+    write_enabling <= enabling;
+    write_error <= op_late.kind == KIND_FETCH && op_late.flag;
+    write_fetch <= modify_fetch;
+    write_head <= op_late.kind == KIND_HEAD;
+    write_producer <= op_late.kind == KIND_DOORBELL;
+    write_word <= op_late.kind == KIND_REG;
+    address_low <= address_low_next;
+    fetch_rsp_count <= fetch_count;
+    fetch_rsp_more <= fetch_more;
     chan_done_rdata <= reg_rdata;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      op3_write <= 1'b0;
-      op3_fetch <= 1'b0;
+      write_valid <= 1'b0;
+      respond <= 1'b0;
       chan_done_valid <= 1'b0;
       doorbell_event_valid <= 1'b0;
       start_valid <= 1'b0;
     end else begin
-      op3_write <= op2_valid && modify_write;
-      op3_fetch <= op2_valid && op2.kind == KIND_FETCH && !op2.flag && !op2.word[0];
-      chan_done_valid <= op2_valid && op2.kind == KIND_REG;
-      doorbell_event_valid <= op2_valid && op2.kind == KIND_DOORBELL;
-      start_valid <= op2_valid && enabling;
+      write_valid <= modify_valid && modify_write;
+      respond <= modify_valid && op_late.kind == KIND_FETCH && !op_late.flag && !op_late.word[0];
+      chan_done_valid <= modify_valid && op_late.kind == KIND_REG;
+      doorbell_event_valid <= modify_valid && op_late.kind == KIND_DOORBELL;
+      start_valid <= modify_valid && enabling;
     end
   end
 
-  assign doorbell_event_channel = op3_channel;
-  assign start_channel = op3_channel;
+  assign doorbell_event_channel = op_late.channel;
+  assign start_channel = op_late.channel;
 
-  // descriptor address, in the write stage
+  // write back: the captured entry with the fields the operation changed
+  always_comb begin
+    config_out = read_entry.config_words;
+    for (int k = 0; k < 5; k++) begin
+      if (write_word && op_late.word == 3'(k)) begin
+        config_out[32*k +: 32] = op_late.data;
+      end
+    end
+    write_entry = read_entry;
+    write_entry.config_words = config_out;
+    if (write_producer) begin
+      write_entry.producer = op_late.data[15:0];
+    end
+    if (write_fetch) begin
+      write_entry.fetch = index_write;
+    end
+    if (write_head) begin
+      write_entry.head = index_write;
+    end
+    if (write_error) begin
+      write_entry.error = 1'b1;
+    end
+    if (write_enabling) begin
+      write_entry.producer = '0;
+      write_entry.fetch = '0;
+      write_entry.head = '0;
+      write_entry.error = 1'b0;
+    end
+  end
+
+  assign sram_wdata = {31'd0, write_entry.error, write_entry.head, write_entry.fetch, 16'd0, write_entry.producer, write_entry.config_words};
+
+  // fetch response, one cycle after the write
   always_ff @(posedge clk) begin
     if (reset) begin
       fetch_rsp_valid <= 1'b0;
     end else begin
-      fetch_rsp_valid <= op3_valid && op3_fetch;
+      fetch_rsp_valid <= respond;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (op3_fetch) begin
-      fetch_rsp_channel <= op3_channel;
-      fetch_rsp_count <= op3_count;
-      fetch_rsp_more <= op3_more;
-      fetch_rsp_addr <= {write_entry[32 +: 32], write_entry[31:4], 4'd0} + {45'd0, op3_position, 4'd0};
+    if (respond) begin
+      fetch_rsp_channel <= op_late.channel;
+      address_high <= read_entry.config_words[63:19] + {44'd0, address_low[15]};
     end
   end
 
+  assign fetch_rsp_addr = {address_high, address_low[14:0], 4'd0};
+
   // head write-back, one waiting per channel, a newer head replacing the one not yet taken
-  assign head_writeback = op2_valid && op2.kind == KIND_HEAD && (op2.data[9:0] != 10'd0 || op2.flag);
+  assign head_writeback = modify_valid && op_late.kind == KIND_HEAD && (op_late.data[9:0] != 10'd0 || op_late.flag);
   assign wb_free = !wb_valid || wb_ready;
   assign wb_load = head_writeback && wb_free;
-  assign wb_replace = head_writeback && !wb_free && wb_channel == op2.channel;
-  assign entry_wb_addr = {word_in[3], word_in[2][31:2], 2'd0};
+  assign wb_replace = head_writeback && !wb_free && wb_channel == op_late.channel;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -583,7 +732,7 @@ module rdma_ring #(
         wb_wait[head_pick_channel] <= 1'b0;
       end
       if (head_writeback) begin
-        wb_wait[op2.channel] <= !(wb_load || wb_replace);
+        wb_wait[op_late.channel] <= !(wb_load || wb_replace);
       end
       if (start_valid) begin
         wb_wait[start_channel] <= 1'b0;
@@ -600,8 +749,8 @@ module rdma_ring #(
 
   always_ff @(posedge wb_clk) begin
     if (wb_load) begin
-      wb_channel <= op2.channel;
-      wb_addr <= entry_wb_addr;
+      wb_channel <= op_late.channel;
+      wb_addr <= {read_entry.config_words[127:64] & ~64'd3};
     end
     wb_head <= new_head;
   end

@@ -22,7 +22,6 @@ module tb_out_fifo;
   logic [6:0]   ofifo_space;
   logic         ofifo_flush;
 
-  logic         read_ready;
   logic         pop;
   logic         beat_valid;
   logic [255:0] beat_data;
@@ -66,7 +65,6 @@ module tb_out_fifo;
     .ofifo_bytes(ofifo_bytes),
     .ofifo_space(ofifo_space),
     .ofifo_flush(ofifo_flush),
-    .read_ready(read_ready),
     .pop(pop),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
@@ -83,7 +81,6 @@ module tb_out_fifo;
     .reset(reset_ilk),
     .scan_en(1'b0),
     .clk_core(clk_core),
-    .read_ready(read_ready),
     .pop(pop),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
@@ -186,6 +183,19 @@ module tb_out_fifo;
 
   // ready pattern, with long stalls at times
   int ready_mode = 0;
+  bit measuring = 1'b0;
+  int measured_cycles = 0;
+  int measured_beats = 0;
+
+  // the writer is faster than the Interlaken side, so with ilk_ready high a beat must go out every cycle
+  always @(posedge clk_ilk) begin
+    if (measuring) begin
+      measured_cycles++;
+      if (ilk_valid && ilk_ready) begin
+        measured_beats++;
+      end
+    end
+  end
 
   always @(posedge clk_ilk) begin
     case (ready_mode)
@@ -334,7 +344,19 @@ module tb_out_fifo;
     for (int mode = 0; mode < 3; mode++) begin
       ready_mode = mode;
       traffic = 1'b1;
-      #4000;
+      if (mode == 0) begin
+        #500;
+        measuring = 1'b1;
+        #3000;
+        measuring = 1'b0;
+        #500;
+        $display("output beats in %0d of %0d clk_ilk cycles with ilk_ready high", measured_beats, measured_cycles);
+        if (measured_beats != measured_cycles) begin
+          fail("a clk_ilk cycle without a beat while the FIFO was full");
+        end
+      end else begin
+        #4000;
+      end
     end
 
     // resets of one side alone, in mid-traffic

@@ -48,7 +48,6 @@ module tb_registers;
   logic                  enable;
   logic [CHANNELS-1:0]   chan_enable;
   logic [7*CHANNELS-1:0] credit;
-  logic [4*CHANNELS-1:0] ring_size;
 
   logic [31:0] db_data = '0;
   logic        db_valid = 1'b0;
@@ -91,12 +90,16 @@ module tb_registers;
   logic [127:0] dcpl_data = '0;
   logic        dcpl_last = 1'b0;
   logic        dcpl_error = 1'b0;
-  logic        desc_valid;
-  logic [5:0]  desc_channel;
+  logic [CHANNELS-1:0] desc_avail;
+  logic        desc_read_valid = 1'b0;
+  logic [5:0]  desc_read_channel = '0;
+  logic        desc_read_ready;
+  logic        desc_data_valid;
+  logic [5:0]  desc_data_channel;
   logic [63:0] desc_addr;
   logic [14:0] desc_length;
-  logic        desc_ready = 1'b0;
-  logic [CHANNELS-1:0] desc_want = '0;
+  logic        desc_pop_valid = 1'b0;
+  logic [5:0]  desc_pop_channel = '0;
 
   logic evt_descriptor;
   logic evt_doorbell;
@@ -119,7 +122,7 @@ module tb_registers;
     .chan_req_valid(chan_req_valid), .chan_req_ready(chan_req_ready), .chan_req_we(chan_req_we),
     .chan_req_channel(chan_req_channel), .chan_req_word(chan_req_word), .chan_req_wdata(chan_req_wdata),
     .chan_done_valid(chan_done_valid), .chan_done_rdata(chan_done_rdata),
-    .enable(enable), .chan_enable(chan_enable), .credit(credit), .ring_size(ring_size),
+    .enable(enable), .chan_enable(chan_enable), .credit(credit),
     .evt_cpl_status(1'b0), .evt_unexpected(1'b0), .evt_malformed(1'b0), .evt_poisoned(1'b0),
     .evt_descriptor(evt_descriptor), .evt_doorbell(evt_doorbell), .evt_dropped(1'b0), .evt_sent(pkt_done_valid)
   );
@@ -130,7 +133,7 @@ module tb_registers;
     .chan_req_valid(chan_req_valid), .chan_req_ready(chan_req_ready), .chan_req_we(chan_req_we),
     .chan_req_channel(chan_req_channel), .chan_req_word(chan_req_word), .chan_req_wdata(chan_req_wdata),
     .chan_done_valid(chan_done_valid), .chan_done_rdata(chan_done_rdata),
-    .chan_enable(chan_enable), .ring_size(ring_size),
+    .chan_enable(chan_enable),
     .fetch_req_valid(fetch_req_valid), .fetch_req_ready(fetch_req_ready), .fetch_req_channel(fetch_req_channel),
     .fetch_req_room(fetch_req_room), .fetch_req_error(fetch_req_error), .fetch_req_return(fetch_req_return),
     .fetch_rsp_valid(fetch_rsp_valid), .fetch_rsp_channel(fetch_rsp_channel), .fetch_rsp_count(fetch_rsp_count),
@@ -153,8 +156,9 @@ module tb_registers;
     .start_valid(start_valid), .start_channel(start_channel),
     .dreq_valid(dreq_valid), .dreq_channel(dreq_channel), .dreq_addr(dreq_addr), .dreq_count(dreq_count), .dreq_ready(dreq_ready),
     .dcpl_valid(dcpl_valid), .dcpl_channel(dcpl_channel), .dcpl_data(dcpl_data), .dcpl_last(dcpl_last), .dcpl_error(dcpl_error),
-    .desc_valid(desc_valid), .desc_channel(desc_channel), .desc_addr(desc_addr), .desc_length(desc_length),
-    .desc_ready(desc_ready), .desc_want(desc_want),
+    .desc_avail(desc_avail), .desc_read_valid(desc_read_valid), .desc_read_channel(desc_read_channel),
+    .desc_read_ready(desc_read_ready), .desc_data_valid(desc_data_valid), .desc_data_channel(desc_data_channel),
+    .desc_addr(desc_addr), .desc_length(desc_length), .desc_pop_valid(desc_pop_valid), .desc_pop_channel(desc_pop_channel),
     .evt_descriptor(evt_descriptor)
   );
 
@@ -169,7 +173,8 @@ module tb_registers;
 
   // host memory
   function automatic logic [63:0] ring_base(input int c);
-    return 64'h0000_0A00_0000_0000 + 64'(c) * 64'h1_0000_0000 + 64'h40;
+    // close below a 512 KB boundary, so descriptor addresses carry into bit 19
+    return 64'h0000_0A00_0007_FE40 + 64'(c) * 64'h1_0000_0000;
   endfunction
 
   function automatic logic [63:0] wb_base(input int c);
@@ -183,6 +188,9 @@ module tb_registers;
   function automatic logic [15:0] packet_length(input int c, input int index, input int epoch);
     if (c == FAIL_LENGTH_CHANNEL && index == FAIL_LENGTH_INDEX && epoch == 0) begin
       return 16'd0;
+    end
+    if (c == FAIL_LENGTH_CHANNEL && index == 1 && epoch == 2) begin
+      return 16'd16385;
     end
     return 16'(1 + (c * 131 + index * 977) % 16384);
   endfunction
@@ -246,12 +254,13 @@ module tb_registers;
   int          fetch_expected [CHANNELS];
   int          producer [CHANNELS];
   int          delivered [CHANNELS];
-  bit          in_progress [CHANNELS];
-  longint      finish_time [CHANNELS];
+  bit          reading [CHANNELS];
+  int          reads_left [CHANNELS];
+  longint      pop_time [CHANNELS];
+  longint      ready_time [CHANNELS];
   int          heads [CHANNELS];
   int          done_queue [$];
   int          wb_last [CHANNELS];
-  bit          stopped [CHANNELS];
   bit          fail_read_armed = 1'b0;
   int          fail_read_done = 0;
   longint      now = 0;
@@ -345,46 +354,115 @@ module tb_registers;
     end
   end
 
-  // packets: one in progress per channel, done some time after the descriptor was taken
+  // issuer stand-in: reads a channel's head descriptor one to three times, pops it some time
+  // after the last read, and reports the packet done later still
+  typedef struct {
+    longint due;
+    int     channel;
+  } head_read_t;
+
+  head_read_t  head_reads [$];
+  longint      cycle = 0;
+  int          read_wait_cycles = 0;
+  int          head_read_count = 0;
+
   always @(posedge clk_core) begin
     pkt_done_valid <= 1'b0;
+    desc_pop_valid <= 1'b0;
+    cycle++;
     if (reset_core) begin
-      desc_ready <= 1'b0;
-    end else begin
-      desc_ready <= ($urandom % 5) != 0;
-      if (desc_valid && desc_ready) begin
-        int c;
-        int index;
-        c = desc_channel;
-        index = delivered[c];
-        if (in_progress[c] || !desc_want[c]) begin
-          fail($sformatf("descriptor for channel %0d, which did not want one", c));
-        end
-        if (stopped[c]) begin
-          fail($sformatf("descriptor for stopped channel %0d", c));
-        end
-        if (desc_addr != buffer_addr(c, index) || 16'(desc_length) != packet_length(c, index, epoch[c])) begin
-          fail($sformatf("channel %0d descriptor %0d: %h %0d", c, index, desc_addr, desc_length));
-        end
-        delivered[c] = (delivered[c] + 1) & 16'hFFFF;
-        in_progress[c] = 1'b1;
-        finish_time[c] = now + 1 + $urandom % 30;
-      end
+      desc_read_valid <= 1'b0;
+      head_reads.delete();
       for (int c = 0; c < CHANNELS; c++) begin
-        if (in_progress[c] && finish_time[c] <= now) begin
-          in_progress[c] = 1'b0;
-          done_queue.push_back(c);
+        reading[c] = 1'b0;
+        pop_time[c] = 0;
+        ready_time[c] = 0;
+      end
+    end else begin
+      int popped;
+      bit presenting;
+
+      // the read data comes exactly two cycles after the accepting cycle
+      if (desc_data_valid) begin
+        int c;
+        if (head_reads.size() == 0 || head_reads[0].due != cycle) begin
+          fail("descriptor data without a read two cycles before");
+        end else begin
+          c = head_reads[0].channel;
+          void'(head_reads.pop_front());
+          if (int'(desc_data_channel) != c) begin
+            fail($sformatf("descriptor data for channel %0d, read for %0d", desc_data_channel, c));
+          end
+          if (desc_addr != buffer_addr(c, delivered[c]) || 16'(desc_length) != packet_length(c, delivered[c], epoch[c])) begin
+            fail($sformatf("channel %0d descriptor %0d: %h %0d", c, delivered[c], desc_addr, desc_length));
+          end
+          reading[c] = 1'b0;
+          reads_left[c]--;
+          if (reads_left[c] == 0) begin
+            pop_time[c] = cycle + 1 + $urandom % 20;
+          end
         end
       end
+      if (head_reads.size() != 0 && head_reads[0].due < cycle) begin
+        fail($sformatf("no descriptor data for the read of channel %0d", head_reads[0].channel));
+        void'(head_reads.pop_front());
+      end
+
+      if (desc_read_valid && desc_read_ready) begin
+        head_read_t r;
+        r.due = cycle + 2;
+        r.channel = desc_read_channel;
+        head_reads.push_back(r);
+        head_read_count++;
+        desc_read_valid <= 1'b0;
+        presenting = 1'b0;
+      end else begin
+        presenting = desc_read_valid;
+        if (desc_read_valid) begin
+          read_wait_cycles++;
+        end
+      end
+
+      // one pop a cycle, and the channel is read again only once its new head is visible
+      popped = -1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (popped < 0 && reads_left[c] == 0 && pop_time[c] != 0 && pop_time[c] <= cycle && ($urandom % 2) == 0) begin
+          popped = c;
+        end
+      end
+      if (popped >= 0) begin
+        desc_pop_valid <= 1'b1;
+        desc_pop_channel <= 6'(popped);
+        pop_time[popped] = 0;
+        ready_time[popped] = cycle + 2;
+        delivered[popped] = (delivered[popped] + 1) & 16'hFFFF;
+        done_queue.push_back(popped);
+      end
+
+      if (!presenting && ($urandom % 3) != 0) begin
+        int start;
+        start = $urandom % CHANNELS;
+        for (int k = 0; k < CHANNELS; k++) begin
+          int c;
+          c = (start + k) % CHANNELS;
+          if (desc_avail[c] && !reading[c] && c != popped && ready_time[c] <= cycle && pop_time[c] == 0 && !presenting) begin
+            if (reads_left[c] == 0) begin
+              reads_left[c] = 1 + $urandom % 3;
+            end
+            reading[c] = 1'b1;
+            desc_read_valid <= 1'b1;
+            desc_read_channel <= 6'(c);
+            presenting = 1'b1;
+          end
+        end
+      end
+
       if (done_queue.size() != 0 && ($urandom % 4) != 0) begin
         int c;
         c = done_queue.pop_front();
         pkt_done_valid <= 1'b1;
         pkt_done_channel <= 6'(c);
         heads[c] = (heads[c] + 1) & 16'hFFFF;
-      end
-      for (int c = 0; c < CHANNELS; c++) begin
-        desc_want[c] <= !in_progress[c];
       end
     end
   end
@@ -411,14 +489,21 @@ module tb_registers;
 
   // doorbells
   semaphore db_lock = new(1);
+  int       db_wait_longest = 0;
 
   task automatic ring(input int c, input int value);
+    int waited;
     db_lock.get(1);
     @(negedge clk_core);
     db_valid = 1'b1;
     db_data = {16'(value), 10'd0, 6'(c)};
+    waited = 0;
     while (!db_ready) begin
       @(negedge clk_core);
+      waited++;
+    end
+    if (waited > db_wait_longest) begin
+      db_wait_longest = waited;
     end
     @(negedge clk_core);
     db_valid = 1'b0;
@@ -441,7 +526,6 @@ module tb_registers;
     delivered[c] = 0;
     heads[c] = 0;
     wb_last[c] = 0;
-    stopped[c] = 1'b0;
   endtask
 
   // post up to the ring size ahead of the head
@@ -511,7 +595,7 @@ module tb_registers;
     reg_expect(channel_reg(2, 'h18), 32'd0, "INDICES after enable");
     reg_write(channel_reg(2, 'h18), 32'hFFFF_FFFF);
     reg_expect(channel_reg(2, 'h18), 32'd0, "INDICES is read-only");
-    if (credit[7*2 +: 7] != 7'd3 || ring_size[4*2 +: 4] != 4'd6 || !chan_enable[2]) begin
+    if (credit[7*2 +: 7] != 7'd3 || !chan_enable[2]) begin
       fail("configuration mirror");
     end
 
@@ -566,6 +650,9 @@ module tb_registers;
     if (delivered[FAIL_LENGTH_CHANNEL] != FAIL_LENGTH_INDEX) begin
       fail($sformatf("channel %0d delivered %0d descriptors", FAIL_LENGTH_CHANNEL, delivered[FAIL_LENGTH_CHANNEL]));
     end
+    if (desc_avail[FAIL_LENGTH_CHANNEL]) begin
+      fail("a descriptor of length 0 became available");
+    end
     reg_expect(channel_reg(FAIL_LENGTH_CHANNEL, 'h1C), 32'd1, "CHANNEL_STATUS after a length error");
     reg_expect(12'h00C, 32'h10, "STATUS.DESCRIPTOR");
     for (int c = 0; c < USED; c++) begin
@@ -582,7 +669,6 @@ module tb_registers;
     // re-enable clears the error and the indices
     $display("%0t re-enable clears the error and the indices", $time);
     reg_write(12'h00C, 32'h10);
-    stopped[FAIL_LENGTH_CHANNEL] = 1'b0;
     epoch[FAIL_LENGTH_CHANNEL] = 1;
     configure(FAIL_LENGTH_CHANNEL, 3, 2);
     reg_expect(channel_reg(FAIL_LENGTH_CHANNEL, 'h1C), 32'd0, "CHANNEL_STATUS after enable");
@@ -590,6 +676,22 @@ module tb_registers;
     reg_expect(channel_reg(FAIL_LENGTH_CHANNEL, 'h14), 32'd0, "PRODUCER after enable");
     post(FAIL_LENGTH_CHANNEL, 20);
     wait_idle(FAIL_LENGTH_CHANNEL, 20);
+
+    // a bad descriptor inside a read drops the rest of that read
+    $display("%0t a bad descriptor inside a read drops the rest of the read", $time);
+    reg_write(12'h00C, 32'h10);
+    epoch[FAIL_LENGTH_CHANNEL] = 2;
+    configure(FAIL_LENGTH_CHANNEL, 3, 2);
+    ring(FAIL_LENGTH_CHANNEL, 4);
+    wait_idle(FAIL_LENGTH_CHANNEL, 1);
+    repeat (200) @(posedge clk_core);
+    if (delivered[FAIL_LENGTH_CHANNEL] != 1 || heads[FAIL_LENGTH_CHANNEL] != 1 || desc_avail[FAIL_LENGTH_CHANNEL]) begin
+      fail($sformatf("channel %0d delivered %0d descriptors of a read with a bad second one", FAIL_LENGTH_CHANNEL, delivered[FAIL_LENGTH_CHANNEL]));
+    end
+    reg_expect(channel_reg(FAIL_LENGTH_CHANNEL, 'h1C), 32'd1, "CHANNEL_STATUS after a length over 16384");
+    reg_expect(channel_reg(FAIL_LENGTH_CHANNEL, 'h18), {16'd1, 16'd4}, "INDICES after a length over 16384");
+    reg_expect(12'h00C, 32'h10, "STATUS.DESCRIPTOR after a length over 16384");
+    reg_write(12'h00C, 32'h10);
 
     // a descriptor read that ends in error stops its channel
     $display("%0t a descriptor read that ends in error stops its channel", $time);
@@ -643,6 +745,12 @@ module tb_registers;
     reg_expect(channel_reg(3, 'h0C), 32'h1234_5678, "write in flight across a clk_cfg reset");
     reg_expect(12'h000, 32'h5244_4D41, "ID after a clk_cfg reset");
 
+    // doorbells share the ring's updates with fetches and head advances, but are never starved
+    $display("longest doorbell wait under traffic: %0d cycles", db_wait_longest);
+    if (db_wait_longest > 20) begin
+      fail($sformatf("a doorbell waited %0d cycles", db_wait_longest));
+    end
+    $display("head reads: %0d, cycles a read waited for a cache write: %0d", head_read_count, read_wait_cycles);
     $display("descriptors delivered: %0d %0d %0d %0d %0d %0d %0d %0d", delivered[0], delivered[1], delivered[2], delivered[3], delivered[4], delivered[5], delivered[6], delivered[7]);
     if (errors == 0) begin
       $display("PASS tb_registers");

@@ -37,7 +37,6 @@ module tb_reset_state;
   logic                  enable;
   logic [CHANNELS-1:0]   chan_enable;
   logic [7*CHANNELS-1:0] credit;
-  logic [4*CHANNELS-1:0] ring_size;
 
   logic        db_ready;
   logic        fetch_req_valid;
@@ -63,8 +62,10 @@ module tb_reset_state;
   logic [5:0]  dreq_channel;
   logic [63:0] dreq_addr;
   logic [2:0]  dreq_count;
-  logic        desc_valid;
-  logic [5:0]  desc_channel;
+  logic [CHANNELS-1:0] desc_avail;
+  logic        desc_read_ready;
+  logic        desc_data_valid;
+  logic [5:0]  desc_data_channel;
   logic [63:0] desc_addr;
   logic [14:0] desc_length;
   logic        evt_descriptor;
@@ -85,7 +86,7 @@ module tb_reset_state;
     .chan_req_valid(chan_req_valid), .chan_req_ready(chan_req_ready), .chan_req_we(chan_req_we),
     .chan_req_channel(chan_req_channel), .chan_req_word(chan_req_word), .chan_req_wdata(chan_req_wdata),
     .chan_done_valid(chan_done_valid), .chan_done_rdata(chan_done_rdata),
-    .enable(enable), .chan_enable(chan_enable), .credit(credit), .ring_size(ring_size),
+    .enable(enable), .chan_enable(chan_enable), .credit(credit),
     .evt_cpl_status(1'b0), .evt_unexpected(1'b0), .evt_malformed(1'b0), .evt_poisoned(1'b0),
     .evt_descriptor(evt_descriptor), .evt_doorbell(evt_doorbell), .evt_dropped(1'b0), .evt_sent(1'b0)
   );
@@ -96,7 +97,7 @@ module tb_reset_state;
     .chan_req_valid(chan_req_valid), .chan_req_ready(chan_req_ready), .chan_req_we(chan_req_we),
     .chan_req_channel(chan_req_channel), .chan_req_word(chan_req_word), .chan_req_wdata(chan_req_wdata),
     .chan_done_valid(chan_done_valid), .chan_done_rdata(chan_done_rdata),
-    .chan_enable(chan_enable), .ring_size(ring_size),
+    .chan_enable(chan_enable),
     .fetch_req_valid(fetch_req_valid), .fetch_req_ready(fetch_req_ready), .fetch_req_channel(fetch_req_channel),
     .fetch_req_room(fetch_req_room), .fetch_req_error(fetch_req_error), .fetch_req_return(fetch_req_return),
     .fetch_rsp_valid(fetch_rsp_valid), .fetch_rsp_channel(fetch_rsp_channel), .fetch_rsp_count(fetch_rsp_count),
@@ -119,8 +120,9 @@ module tb_reset_state;
     .start_valid(start_valid), .start_channel(start_channel),
     .dreq_valid(dreq_valid), .dreq_channel(dreq_channel), .dreq_addr(dreq_addr), .dreq_count(dreq_count), .dreq_ready(1'b1),
     .dcpl_valid(1'b0), .dcpl_channel(6'd0), .dcpl_data(128'd0), .dcpl_last(1'b0), .dcpl_error(1'b0),
-    .desc_valid(desc_valid), .desc_channel(desc_channel), .desc_addr(desc_addr), .desc_length(desc_length),
-    .desc_ready(1'b1), .desc_want('1),
+    .desc_avail(desc_avail), .desc_read_valid(1'b0), .desc_read_channel(6'd0), .desc_read_ready(desc_read_ready),
+    .desc_data_valid(desc_data_valid), .desc_data_channel(desc_data_channel), .desc_addr(desc_addr), .desc_length(desc_length),
+    .desc_pop_valid(1'b0), .desc_pop_channel(6'd0),
     .evt_descriptor(evt_descriptor)
   );
 
@@ -142,7 +144,7 @@ module tb_reset_state;
     expect_known("reg_ack, reg_rdata", {reg_ack, reg_rdata});
     expect_known("cfg_req", cfg_req);
     expect_known("core_ack, core_rdata", {core_ack, core_rdata});
-    expect_known("configuration", {enable, chan_enable, credit, ring_size});
+    expect_known("configuration", {enable, chan_enable, credit});
     expect_known("db_ready", db_ready);
     expect_known("chan_req_valid", chan_req_valid);
     expect_known("chan_done_valid", chan_done_valid);
@@ -151,7 +153,7 @@ module tb_reset_state;
     expect_known("events", {doorbell_event_valid, start_valid, evt_descriptor, evt_doorbell});
     expect_known("wb_valid", wb_valid);
     expect_known("dreq_valid", dreq_valid);
-    expect_known("desc_valid", desc_valid);
+    expect_known("desc_avail, desc_read_ready, desc_data_valid", {desc_avail, desc_read_ready, desc_data_valid});
     if (errors == 0) begin
       $display("PASS tb_reset_state");
     end else begin
