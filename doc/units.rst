@@ -34,10 +34,10 @@ Completion side: ``rdma_reorder``
      - The completion stream, registered at the pins inside this unit.
    * - ``alloc_valid``, ``alloc_slot[5:0]``, ``alloc_start[9:0]``, ``alloc_end[9:0]``
      - in
-     - From the issuer, in the cycle its data read is accepted on ``rq``: slot ``alloc_slot`` now expects bytes ``[alloc_start, alloc_end)`` of its block, both multiples of 4. The tag table marks the tag outstanding with next expected offset ``alloc_start``.
+     - From the issuer, in the cycle after its data read is accepted on ``rq``: slot ``alloc_slot`` now expects bytes ``[alloc_start, alloc_end)`` of its block, both multiples of 4. The tag table marks the tag outstanding with next expected offset ``alloc_start``. A completion cannot arrive earlier than that.
    * - ``dalloc_valid``, ``dalloc_channel[5:0]``, ``dalloc_start[6:0]``, ``dalloc_bytes[6:0]``
      - in
-     - From the issuer, in the cycle a descriptor read is accepted: tag ``64 + channel`` now expects ``dalloc_bytes`` (16 to 64) bytes whose first has address bits 6:0 equal to ``dalloc_start``.
+     - From the issuer, in the cycle after a descriptor read is accepted: tag ``64 + channel`` now expects ``dalloc_bytes`` (16 to 64) bytes whose first has address bits 6:0 equal to ``dalloc_start``.
    * - ``fill_valid``, ``fill_slot[5:0]``, ``fill_end[9:0]``, ``fill_bad``, ``fill_done``
      - out
      - At most one a cycle. Bytes of the slot below ``fill_end`` are written to the SRAM and may be read from the next cycle on. ``fill_done`` marks the request ended (``fill_end`` is then the request's end); ``fill_bad`` marks the slot's data bad. A line's bytes are counted only in the cycle after its SRAM write.
@@ -101,10 +101,10 @@ Request and segment side
    * - ``alloc_*``, ``dalloc_*``
      - out
      - To the completion side, as above.
-   * - ``slot_issue_valid``, ``slot_issue_channel``, ``slot_issue_slot``, ``slot_issue_start[9:0]``, ``slot_issue_end[9:0]``, ``slot_issue_sop``, ``slot_issue_eop``, ``slot_issue_length[14:0]``
+   * - ``slot_issue_valid``, ``slot_issue_channel``, ``slot_issue_slot``, ``slot_issue_offset[8:0]``, ``slot_issue_end[9:0]``, ``slot_issue_eop``, ``slot_issue_reserve``
      - out
-     - To the scheduler, with ``alloc_valid``: the slot joins the tail of the channel's list. ``sop`` marks the packet's first slot, ``eop`` its last; ``length`` is the packet's length. ``start`` is the first packet byte's offset in the slot (for ``sop``, the unrounded one), ``end`` the offset after the last packet byte in the slot.
-   * - ``slot_free_valid``, ``slot_free_slot``
+     - To the scheduler, in the cycle after the issuer commits the read: the slot joins the tail of the channel's list. ``offset`` is the packet's first-byte offset within its 512-byte block (the same on every slot of the packet), ``end`` the offset after the last packet byte in the slot, ``eop`` marks the packet's last slot and ``reserve`` a read that took the reserve slot.
+   * - ``slot_free_valid``, ``slot_free_slot``, ``slot_free_channel``
      - in
      - From the scheduler/segmenter: the slot returns to the pool.
    * - ``need[C-1:0]``, ``xon_core[C-1:0]``
@@ -160,5 +160,5 @@ and the per-channel ``CONFIG`` mirror (enable, credit) in flip-flops.
 ``rdma_reg_port`` is the clk_cfg side of the register handshake.
 ``rdma_out_fifo`` is the 64-entry asynchronous FIFO (``u_out_fifo_w0..3``,
 sideband in flip-flops, Gray pointers), and ``rdma_ilk_out`` drives
-``ilk_*`` with its output register and skid, keeps one open-packet bit per
+``ilk_*`` from its output register, re-reading the FIFO's head entry until it is taken, keeps one open-packet bit per
 channel in clk_ilk, and synchronizes ``ilk_xon``.

@@ -126,13 +126,13 @@ module rawson_dma #(
   logic                slot_issue_valid;
   logic [5:0]          slot_issue_channel;
   logic [5:0]          slot_issue_slot;
-  logic [9:0]          slot_issue_start;
+  logic [8:0]          slot_issue_offset;
   logic [9:0]          slot_issue_end;
-  logic                slot_issue_sop;
   logic                slot_issue_eop;
-  logic [14:0]         slot_issue_length;
+  logic                slot_issue_reserve;
   logic                slot_free_valid;
   logic [5:0]          slot_free_slot;
+  logic [5:0]          slot_free_channel;
   logic [CHANNELS-1:0] need;
   logic                reserve_drop_valid;
   logic [5:0]          reserve_drop_channel;
@@ -145,15 +145,15 @@ module rawson_dma #(
   logic [8:0] burst_offset;
   logic [8:0] burst_bytes;
   logic [3:0] burst_beats;
-  logic [3:0] burst_lines;
   logic       burst_sop;
   logic       burst_eop;
-  logic       burst_err;
+  logic       burst_bad;
   logic       burst_free_a;
   logic       burst_free_b;
   logic       burst_pop;
   logic       seg_free_valid;
   logic [5:0] seg_free_slot;
+  logic [5:0] seg_free_channel;
   logic       seg_free_ready;
 
   // segmenter and output FIFO
@@ -332,13 +332,13 @@ module rawson_dma #(
     .slot_issue_valid(slot_issue_valid),
     .slot_issue_channel(slot_issue_channel),
     .slot_issue_slot(slot_issue_slot),
-    .slot_issue_start(slot_issue_start),
+    .slot_issue_offset(slot_issue_offset),
     .slot_issue_end(slot_issue_end),
-    .slot_issue_sop(slot_issue_sop),
     .slot_issue_eop(slot_issue_eop),
-    .slot_issue_length(slot_issue_length),
+    .slot_issue_reserve(slot_issue_reserve),
     .slot_free_valid(slot_free_valid),
     .slot_free_slot(slot_free_slot),
+    .slot_free_channel(slot_free_channel),
     .need(need),
     .xon_core(xon_core),
     .reserve_drop_valid(reserve_drop_valid),
@@ -357,11 +357,10 @@ module rawson_dma #(
     .slot_issue_valid(slot_issue_valid),
     .slot_issue_channel(slot_issue_channel),
     .slot_issue_slot(slot_issue_slot),
-    .slot_issue_start(slot_issue_start),
+    .slot_issue_offset(slot_issue_offset),
     .slot_issue_end(slot_issue_end),
     .slot_issue_eop(slot_issue_eop),
-    .slot_issue_sop(slot_issue_sop),
-    .slot_issue_length(slot_issue_length),
+    .slot_issue_reserve(slot_issue_reserve),
     .fill_valid(fill_valid),
     .fill_slot(fill_slot),
     .fill_end(fill_end),
@@ -373,6 +372,7 @@ module rawson_dma #(
     .reserve_drop_channel(reserve_drop_channel),
     .slot_free_valid(slot_free_valid),
     .slot_free_slot(slot_free_slot),
+    .slot_free_channel(slot_free_channel),
     .free_valid(free_valid),
     .free_slot(free_slot),
     .burst_valid(burst_valid),
@@ -382,15 +382,15 @@ module rawson_dma #(
     .burst_offset(burst_offset),
     .burst_bytes(burst_bytes),
     .burst_beats(burst_beats),
-    .burst_lines(burst_lines),
     .burst_sop(burst_sop),
     .burst_eop(burst_eop),
-    .burst_err(burst_err),
+    .burst_bad(burst_bad),
     .burst_free_a(burst_free_a),
     .burst_free_b(burst_free_b),
     .burst_pop(burst_pop),
     .seg_free_valid(seg_free_valid),
     .seg_free_slot(seg_free_slot),
+    .seg_free_channel(seg_free_channel),
     .seg_free_ready(seg_free_ready)
   );
 
@@ -407,10 +407,9 @@ module rawson_dma #(
     .burst_offset(burst_offset),
     .burst_bytes(burst_bytes),
     .burst_beats(burst_beats),
-    .burst_lines(burst_lines),
     .burst_sop(burst_sop),
     .burst_eop(burst_eop),
-    .burst_err(burst_err),
+    .burst_bad(burst_bad),
     .burst_free_a(burst_free_a),
     .burst_free_b(burst_free_b),
     .burst_pop(burst_pop),
@@ -435,6 +434,7 @@ module rawson_dma #(
     .pkt_done_dropped(pkt_done_dropped),
     .seg_free_valid(seg_free_valid),
     .seg_free_slot(seg_free_slot),
+    .seg_free_channel(seg_free_channel),
     .seg_free_ready(seg_free_ready)
   );
 

@@ -11,15 +11,17 @@ module rdma_cpl_decode (
   output logic [7:0]   lookup_tag,
   input  logic         lookup_outstanding,
   input  logic         lookup_bad,
-  input  logic [7:0]   lookup_next,
+  input  logic [6:0]   lookup_next,
   input  logic [7:0]   lookup_remaining,
+  input  logic [2:0]   lookup_read,
 
   output logic         update_valid,
-  output logic [6:0]   update_tag,
+  output logic         update_descriptor,
+  output logic [5:0]   update_slot,
+  output logic [2:0]   update_read,
   output logic         update_outstanding,
   output logic         update_bad,
-  output logic [7:0]   update_next,
-  output logic [7:0]   update_remaining,
+  output logic [6:0]   update_next,
 
   output logic         beat_valid,
   output logic         beat_first,
@@ -86,14 +88,17 @@ module rdma_cpl_decode (
   logic         dec_first;
   logic         dec_last;
   logic [255:0] dec_data;
+  logic [255:0] dec_data_n;
   logic         dec_outstanding;
   logic         dec_bad;
-  logic [7:0]   dec_next;
+  logic [6:0]   dec_next;
   logic [7:0]   dec_remaining;
+  logic [2:0]   dec_read;
   logic         dec_follows;
   logic         dec_clk;
 
   assign lookup_tag = in_data[79:72];
+  assign dec_data = ~dec_data_n;
 
   always_ff @(posedge clk)
     if (reset)
@@ -109,15 +114,19 @@ module rdma_cpl_decode (
   );
 
   // dec_follows marks a header right behind a one-beat completion of the
-  // same tag, whose table update lands too late for this lookup
+  // same tag, whose table update lands too late for this lookup. The beat is
+  // held inverted here, so that the registers before and after it load
+  // without an inverter (the library's flip-flops have only an inverted
+  // output).
   always_ff @(posedge dec_clk) begin
     dec_first <= in_first;
     dec_last <= in_last;
-    dec_data <= in_data;
+    dec_data_n <= ~in_data;
     dec_outstanding <= lookup_outstanding;
     dec_bad <= lookup_bad;
     dec_next <= lookup_next;
     dec_remaining <= lookup_remaining;
+    dec_read <= lookup_read;
     dec_follows <= dec_valid && dec_first && in_data[79:72] == dec_data[79:72];
   end
 
@@ -142,12 +151,12 @@ module rdma_cpl_decode (
   logic       last_update_valid;
   logic       last_outstanding;
   logic       last_bad;
-  logic [7:0] last_next;
+  logic [6:0] last_next;
   logic [7:0] last_remaining;
   logic       bypass;
   logic       outstanding;
   logic       bad;
-  logic [7:0] next;
+  logic [6:0] next;
   logic [7:0] remaining;
 
   assign bypass = dec_follows && last_update_valid;
@@ -156,7 +165,7 @@ module rdma_cpl_decode (
   assign next = bypass ? last_next : dec_next;
   assign remaining = bypass ? last_remaining : dec_remaining;
 
-  // checks
+  // checks; a length of 128 DWs ends a whole block, so sums keep 8 bits
   logic       status_fail;
   logic       length_fail;
   logic       address_fail;
@@ -164,6 +173,7 @@ module rdma_cpl_decode (
   logic       failed;
   logic [7:0] next_after;
   logic [7:0] remaining_after;
+  logic [7:0] start_line;
   logic       finished;
   logic       bad_after;
   logic       take;
@@ -174,8 +184,9 @@ module rdma_cpl_decode (
   assign address_fail = lower_address != {next[4:0], 2'b00};
   assign malformed = !status_fail && (length_fail || address_fail);
   assign failed = status_fail || malformed;
-  assign next_after = next + length[7:0];
+  assign next_after = {1'b0, next} + length[7:0];
   assign remaining_after = remaining - length[7:0];
+  assign start_line = {1'b0, next} + 8'd5;
   assign finished = !failed && length[7:0] == remaining;
   assign bad_after = bad || failed || poisoned;
 
@@ -184,11 +195,12 @@ module rdma_cpl_decode (
   assign abort = outstanding && (failed || (descriptor && bad_after && finished));
 
   assign update_valid = head && outstanding;
-  assign update_tag = dec_data[78:72];
+  assign update_descriptor = descriptor;
+  assign update_slot = dec_data[77:72];
+  assign update_read = dec_read;
   assign update_outstanding = !(failed || finished);
   assign update_bad = bad_after;
-  assign update_next = next_after;
-  assign update_remaining = remaining_after;
+  assign update_next = next_after[6:0];
 
   always_ff @(posedge clk)
     if (reset)
@@ -200,7 +212,7 @@ module rdma_cpl_decode (
     last_outstanding <= update_outstanding;
     last_bad <= update_bad;
     last_next <= update_next;
-    last_remaining <= update_remaining;
+    last_remaining <= remaining_after;
   end
 
   // events
@@ -218,12 +230,9 @@ module rdma_cpl_decode (
     end
 
   // completion context, held from the header beat to the last beat
-  logic tlp_take;
-  logic tlp_descriptor;
+  logic       tlp_take;
+  logic       tlp_descriptor;
   logic [2:0] tlp_count;
-  logic [7:0] start_line;
-
-  assign start_line = next + 8'd5;
 
   always_ff @(posedge clk)
     if (reset)
@@ -237,16 +246,16 @@ module rdma_cpl_decode (
       tlp_slot <= dec_data[77:72];
       tlp_rotate <= start_line[2:0];
       tlp_line <= start_line[7:3];
-      tlp_end <= failed ? next + remaining : next_after;
+      tlp_end <= failed ? {1'b0, next} + remaining : next_after;
       tlp_done <= failed || finished;
       tlp_bad <= bad_after;
       tlp_count <= length[4:2];
     end
 
   // payload beats
-  logic         chk_take;
-  logic         chk_descriptor;
-  logic         chk_clk;
+  logic chk_take;
+  logic chk_descriptor;
+  logic chk_clk;
 
   assign chk_take = dec_valid && (head ? take : tlp_take);
   assign chk_descriptor = head ? descriptor : tlp_descriptor;
@@ -312,54 +321,60 @@ module rdma_cpl_decode (
   assign data_b = beat_data[175:96];
 
   // descriptor queue; bytes 10 to 15 are reserved and not kept. A beat can
-  // complete two descriptors while dcpl takes one a cycle: eight reads back to
-  // back leave nine waiting, and sixteen entries also hold when each read
-  // returns ten cycles or more after the dcpl_last of the one before.
+  // complete two descriptors (b only with a), which go to consecutive
+  // entries, swapped by the tail's parity so that every entry loads from one
+  // source. A read counts as outstanding in the prefetch unit until its
+  // dcpl_last, so eight reads returned back to back leave at most nine
+  // entries. A read issued on a dcpl_last adds to that only if its first
+  // beat arrives within 18 cycles of it, and sixteen entries hold for 11
+  // cycles or more. The depth is a power of two, so the pointers wrap by
+  // themselves.
   localparam int DESC_DEPTH = 16;
+  localparam int DESC_POINTER = $clog2(DESC_DEPTH);
 
-  logic [79:0] desc_data [DESC_DEPTH];
-  logic        desc_last [DESC_DEPTH];
-  logic        desc_error [DESC_DEPTH];
-  logic [5:0]  desc_channel [DESC_DEPTH];
-  logic [3:0]  desc_head;
-  logic [3:0]  desc_tail;
-  logic [4:0]  desc_count;
-  logic        desc_pop;
-  logic        dcpl_clk;
-
-  for (genvar e = 0; e < DESC_DEPTH; e++) begin : g_desc
-    logic        write_a;
-    logic        write_b;
-    logic        entry_clk;
+  typedef struct packed {
     logic [79:0] data;
     logic        last;
     logic        error;
     logic [5:0]  channel;
+  } descriptor_t;
 
-    assign write_a = push_a && desc_tail == 4'(e);
-    assign write_b = push_b && desc_tail + 4'd1 == 4'(e);
+  descriptor_t desc_entry [DESC_DEPTH];
+  descriptor_t desc_a;
+  descriptor_t desc_b;
+  descriptor_t desc_even;
+  descriptor_t desc_odd;
+  logic [DESC_POINTER-1:0] desc_head;
+  logic [DESC_POINTER-1:0] desc_tail;
+  logic [DESC_POINTER:0]   desc_count;
+  logic        desc_pop;
+
+  assign desc_a = '{data: data_a, last: last_a, error: desc_abort, channel: tlp_slot};
+  assign desc_b = '{data: data_b, last: last_b, error: 1'b0, channel: tlp_slot};
+  assign desc_even = desc_tail[0] ? desc_b : desc_a;
+  assign desc_odd = desc_tail[0] ? desc_a : desc_b;
+
+  for (genvar e = 0; e < DESC_DEPTH; e++) begin : g_desc
+    logic        write;
+    logic        entry_clk;
+    descriptor_t entry;
+
+    assign write = (push_a && desc_tail == DESC_POINTER'(e)) || (push_b && desc_tail + 1'b1 == DESC_POINTER'(e));
 
     rdma_clock_gate u_gate (
       .clk,
-      .enable(write_a | write_b | reset),
+      .enable(write | reset),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      data <= write_a ? data_a : data_b;
-      last <= write_a ? last_a : last_b;
-      error <= write_a && desc_abort;
-      channel <= tlp_slot;
-    end
+    always_ff @(posedge entry_clk)
+      entry <= e % 2 == 0 ? desc_even : desc_odd;
 
-    assign desc_data[e] = data;
-    assign desc_last[e] = last;
-    assign desc_error[e] = error;
-    assign desc_channel[e] = channel;
+    assign desc_entry[e] = entry;
   end
 
-  assign desc_pop = desc_count != 5'd0;
+  assign desc_pop = desc_count != '0;
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -367,34 +382,22 @@ module rdma_cpl_decode (
       desc_tail <= '0;
       desc_count <= '0;
     end else begin
-      desc_head <= desc_head + 4'(desc_pop);
-      desc_tail <= desc_tail + 4'(push_a) + 4'(push_b);
-      desc_count <= desc_count + 5'(push_a) + 5'(push_b) - 5'(desc_pop);
+      desc_head <= desc_head + DESC_POINTER'(desc_pop);
+      desc_tail <= desc_tail + DESC_POINTER'(push_a) + DESC_POINTER'(push_b);
+      desc_count <= desc_count + (DESC_POINTER+1)'(push_a) + (DESC_POINTER+1)'(push_b) - (DESC_POINTER+1)'(desc_pop);
     end
 
-  always_ff @(posedge clk)
-    if (reset)
-      dcpl_valid <= 1'b0;
-    else
-      dcpl_valid <= desc_pop;
-
-  rdma_clock_gate u_dcpl_gate (
-    .clk,
-    .enable(desc_pop | reset),
-    .test_enable(scan_en),
-    .gated_clk(dcpl_clk)
-  );
-
-  always_ff @(posedge dcpl_clk) begin
-    dcpl_channel <= desc_channel[desc_head];
-    dcpl_data[79:0] <= desc_data[desc_head];
-    dcpl_last <= desc_last[desc_head];
-    dcpl_error <= desc_error[desc_head];
-  end
-
+  assign dcpl_valid = desc_pop;
+  assign dcpl_channel = desc_entry[desc_head].channel;
+  assign dcpl_data[79:0] = desc_entry[desc_head].data;
+  assign dcpl_last = desc_entry[desc_head].last;
+  assign dcpl_error = desc_entry[desc_head].error;
   assign dcpl_data[127:80] = '0;
 
   assert property (@(posedge clk) disable iff (reset)
-    desc_count + 5'(push_a) + 5'(push_b) - 5'(desc_pop) <= 5'(DESC_DEPTH));
+    push_b |-> push_a);
+
+  assert property (@(posedge clk) disable iff (reset)
+    desc_count + (DESC_POINTER+1)'(push_a) + (DESC_POINTER+1)'(push_b) - (DESC_POINTER+1)'(desc_pop) <= (DESC_POINTER+1)'(DESC_DEPTH));
 
 endmodule

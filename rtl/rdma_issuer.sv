@@ -10,12 +10,16 @@ module rdma_issuer #(
   output logic                  rq_valid,
   input  logic                  rq_ready,
 
-  input  logic                  desc_valid,
-  input  logic [5:0]            desc_channel,
+  input  logic [CHANNELS-1:0]   desc_avail,
+  output logic                  desc_read_valid,
+  output logic [5:0]            desc_read_channel,
+  input  logic                  desc_read_ready,
+  input  logic                  desc_data_valid,
+  input  logic [5:0]            desc_data_channel,
   input  logic [63:0]           desc_addr,
   input  logic [14:0]           desc_length,
-  output logic                  desc_ready,
-  output logic [CHANNELS-1:0]   desc_want,
+  output logic                  desc_pop_valid,
+  output logic [5:0]            desc_pop_channel,
 
   input  logic                  dreq_valid,
   input  logic [5:0]            dreq_channel,
@@ -28,8 +32,6 @@ module rdma_issuer #(
   input  logic                  wb_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0]            wb_channel,
-  /* verilator lint_on UNUSEDSIGNAL */
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]           wb_addr,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]           wb_head,
@@ -47,14 +49,14 @@ module rdma_issuer #(
   output logic                  slot_issue_valid,
   output logic [5:0]            slot_issue_channel,
   output logic [5:0]            slot_issue_slot,
-  output logic [9:0]            slot_issue_start,
+  output logic [8:0]            slot_issue_offset,
   output logic [9:0]            slot_issue_end,
-  output logic                  slot_issue_sop,
   output logic                  slot_issue_eop,
-  output logic [14:0]           slot_issue_length,
+  output logic                  slot_issue_reserve,
 
   input  logic                  slot_free_valid,
   input  logic [5:0]            slot_free_slot,
+  input  logic [5:0]            slot_free_channel,
 
   input  logic [CHANNELS-1:0]   need,
   input  logic [CHANNELS-1:0]   xon_core,
@@ -73,37 +75,46 @@ module rdma_issuer #(
   localparam logic [1:0] KIND_WRITE_BACK = 2'd2;
 
   typedef struct packed {
-    logic [31:0] dw4;
-    logic [31:0] dw3;
-    logic [31:0] dw2;
-    logic [31:0] dw1;
-    logic [31:0] dw0;
     logic [1:0]  kind;
-    logic [5:0]  channel;
-    logic [9:0]  issue_start;
-    logic [9:0]  issue_end;
-    logic [9:0]  alloc_end;
-    logic        sop;
-    logic        eop;
-    logic [14:0] length;
-    logic        reserve;
+    logic [61:0] address;
+    logic [7:0]  dwords;
+    logic [5:0]  tag;
+    logic [15:0] write_data;
   } request_t;
 
-  // per-channel packet in progress: buffer address, its last byte counted from the start
-  // of its first block (block and offset), and the block of the next read
-  logic [63:0] chan_base [CHANNELS];
-  logic [5:0]  chan_last_block [CHANNELS];
-  logic [8:0]  chan_last_offset [CHANNELS];
-  logic [5:0]  chan_block [CHANNELS];
-  logic [CHANNELS-1:0] chan_more;
+  function automatic logic [CHANNELS-1:0] channel_row(input logic [5:0] channel);
+    return CHANNELS'(1) << channel;
+  endfunction
+
+  // ones in half the slot vector, added in a tree of pairs
+  function automatic logic [5:0] count(input logic [31:0] bits);
+    logic [5:0] sum [32];
+    for (int i = 0; i < 32; i++) begin
+      sum[i] = {5'd0, bits[i]};
+    end
+    for (int size = 2; size <= 32; size = size * 2) begin
+      for (int i = 0; i < 32; i = i + size) begin
+        sum[i] = sum[i] + sum[i + size / 2];
+      end
+    end
+    return sum[0];
+  endfunction
+
+  // Per-channel state: the block of the next read within the head packet,
+  // the reserve, and full, set when the channel holds as many slots as its
+  // credit and cleared when one of its slots is freed. A reserve read leaves
+  // the block as it is and sets extra, so that a drop only clears extra to
+  // read the block again.
+  logic [5:0]          chan_block [CHANNELS];
+  logic [CHANNELS-1:0] chan_extra;
   logic [CHANNELS-1:0] chan_reserve;
-  logic [6:0]  chan_held [CHANNELS];
-  logic [5:0]  slot_owner [SLOTS];
+  logic [CHANNELS-1:0] chan_full;
 
   // slot pool
   logic [SLOTS-1:0] slot_free;
-  logic [SLOTS-1:0] slot_accepted;
+  logic [5:0]       slot_owner [SLOTS];
   logic [5:0]       first_free;
+  logic [6:0]       free_count;
   logic             free_two;
   logic             free_one;
 
@@ -114,220 +125,284 @@ module rdma_issuer #(
   request_t skid;
   logic     take;
 
-  logic       accepted_valid;
-  logic [5:0] accepted_channel;
-  logic       accepted_reserve;
-  logic       freed_valid;
-  logic [5:0] freed_slot;
-  logic       released_valid;
-  logic [5:0] released_channel;
-
-  // data read pipeline, one pick every other cycle: eligibility, pick, channel state, commit
-  logic                        phase;
-  logic [CHANNELS-1:0]         eligible;
-  logic [CHANNELS-1:0]         pick_request;
-  logic                        pick_any;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [CHANNELS-1:0]         pick_onehot;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [$clog2(CHANNELS)-1:0] pick_index;
+  // data read pipeline: pick, descriptor read, cache access, descriptor, commit
   logic [$clog2(CHANNELS)-1:0] pick_last;
-  logic                        state_valid;
-  logic [5:0]                  state_channel;
-  logic                        commit_valid;
-  logic [5:0]                  commit_channel;
-  logic [63:0]                 commit_base;
-  logic [5:0]                  commit_last_block;
-  logic [8:0]                  commit_last_offset;
-  logic [5:0]                  commit_block;
-  logic                        commit_ahead;
-  logic                        commit_need;
-  logic                        commit_xon;
-  logic                        commit_completes;
-  logic                        commit;
+  logic       read_valid;
+  logic       fetch_valid;
+  logic [5:0] fetch_channel;
+  logic [5:0] fetch_block;
+  logic       data_valid;
+  logic [5:0] data_channel;
+  logic [5:0] data_block;
 
-  // channels with a data read between commit and the cycle after acceptance; their need
-  // input does not yet count that read
+  logic        commit_valid;
+  logic [5:0]  commit_channel;
+  logic [5:0]  commit_block;
+  logic [54:0] commit_address;
+  logic [8:0]  commit_offset;
+  logic [8:0]  commit_last_offset;
+  logic        commit_first;
+  logic        commit_last;
+  logic        commit_past;
+  logic        commit_completes;
+  logic        commit_ahead;
+  logic        commit_full;
+  logic        commit_need;
+  logic        commit_xon;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [6:0]  offset_dwords;
+    logic [7:0]  dwords;
+    logic [5:0]  tag;
+  } acceptance_t;
+
+  logic        accepted_valid;
+  acceptance_t accepted;
+
+  // channels with a data read between pick and the slot's issue to the
+  // scheduler, whose need input does not yet count that read, or whose
+  // descriptor is being given back
   logic [CHANNELS-1:0] in_flight;
+  logic [CHANNELS-1:0] fetch_row;
+  logic [CHANNELS-1:0] data_row;
+  logic [CHANNELS-1:0] commit_channel_row;
+
+  assign fetch_row = channel_row(fetch_channel);
+  assign data_row = channel_row(data_channel);
+  assign commit_channel_row = channel_row(commit_channel);
 
   always_comb begin
     in_flight = '0;
-    if (head_valid && head.kind == KIND_DATA) begin
-      in_flight[head.channel] = 1'b1;
+    if (read_valid) begin
+      in_flight = in_flight | channel_row(6'(pick_last));
     end
-    if (skid_valid && skid.kind == KIND_DATA) begin
-      in_flight[skid.channel] = 1'b1;
+    if (fetch_valid) begin
+      in_flight = in_flight | fetch_row;
     end
-    if (accepted_valid) begin
-      in_flight[accepted_channel] = 1'b1;
+    if (data_valid) begin
+      in_flight = in_flight | data_row;
+    end
+    if (commit_valid || slot_issue_valid || desc_pop_valid) begin
+      in_flight = in_flight | commit_channel_row;
     end
   end
 
   // eligibility
-  logic [CHANNELS-1:0] ahead;
-  logic [CHANNELS-1:0] completes;
   logic [CHANNELS-1:0] need_known;
-
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_eligible
-    logic [6:0] limit;
-
-    assign limit = credit[7*c +: 7] == 7'd0 ? 7'd1 : credit[7*c +: 7];
-    assign ahead[c] = chan_held[c] < limit;
-
-    // the burst this read completes already has bytes in the channel's newest slot: a
-    // later read of a packet whose bursts do not fall on block boundaries
-    assign completes[c] = chan_block[c] != 6'd0 && chan_base[c][7:0] != 8'd0;
-    assign need_known[c] = need[c] && !in_flight[c];
-    assign eligible[c] = chan_more[c] && !chan_reserve[c] && !in_flight[c] &&
-                         ((free_two && (ahead[c] || need_known[c])) ||
-                          (free_one && need_known[c] && xon_core[c] && completes[c]));
-  end
-
+  logic [CHANNELS-1:0] eligible;
   logic [CHANNELS-1:0] eligible_q;
-  logic [CHANNELS-1:0] commit_onehot;
+
+  assign need_known = need & ~in_flight;
+  assign eligible = desc_avail & ~chan_reserve & ~in_flight &
+                    (({CHANNELS{free_two}} & (~chan_full | need)) |
+                     ({CHANNELS{free_one}} & need & xon_core));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       eligible_q <= '0;
-      phase <= 1'b0;
     end else begin
       eligible_q <= eligible & {CHANNELS{enable}};
-      phase <= !phase;
     end
   end
 
-  always_comb begin
-    commit_onehot = '0;
-    if (commit_valid) begin
-      commit_onehot[commit_channel] = 1'b1;
-    end
-  end
-
-  assign pick_request = eligible_q & ~commit_onehot;
+  // pick: a new channel once the descriptor read port is free, so reads are
+  // at least two cycles apart; the last pick is the channel being read
+  logic                        pick_any;
+  logic [$clog2(CHANNELS)-1:0] pick_index;
+  logic                        pick;
 
   rdma_rr_arbiter #(
     .WIDTH(CHANNELS)
   ) u_pick_arbiter (
-    .request(pick_request),
+    .request(eligible_q),
     .last(pick_last),
-    .rotate(1'b1),
     .any(pick_any),
-    .grant(pick_onehot),
     .index(pick_index)
   );
 
+  assign pick = !read_valid && pick_any;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      state_valid <= 1'b0;
+      read_valid <= 1'b0;
+      fetch_valid <= 1'b0;
+      data_valid <= 1'b0;
+      commit_valid <= 1'b0;
       pick_last <= '0;
     end else begin
-      state_valid <= !phase && pick_any;
-      if (!phase && pick_any) begin
+      if (pick) begin
+        read_valid <= 1'b1;
         pick_last <= pick_index;
+      end else if (desc_read_ready) begin
+        read_valid <= 1'b0;
       end
+      fetch_valid <= read_valid && desc_read_ready;
+      data_valid <= fetch_valid;
+      commit_valid <= data_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    state_channel <= 6'(pick_index);
-  end
-
-  // channel state of the pick
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      commit_valid <= 1'b0;
-    end else begin
-      commit_valid <= state_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    commit_channel <= state_channel;
-    commit_base <= chan_base[state_channel];
-    commit_last_block <= chan_last_block[state_channel];
-    commit_last_offset <= chan_last_offset[state_channel];
-    commit_block <= chan_block[state_channel];
-    commit_ahead <= ahead[state_channel];
-    commit_need <= need_known[state_channel];
-    commit_xon <= xon_core[state_channel];
-    commit_completes <= completes[state_channel];
-  end
-
-  // the read: from the packet's first byte in the block, or the block start, to the
-  // packet end or the block end, rounded out to whole DWs; the cases are formed side by
-  // side to keep the commit cycle short
-  logic        read_first;
-  logic        read_last;
-  logic [9:0]  read_start;
-  logic [9:0]  read_stop;
-  logic [6:0]  read_alloc_start;
-  logic [7:0]  last_dword_end;
-  logic [9:0]  read_alloc_end;
-  logic [9:0]  read_dwords;
-  logic [54:0] read_block_address;
-  logic [14:0] packet_length;
-  logic        rule_free;
-  logic        rule_reserve;
-  request_t    data_request;
-
-  assign read_first = commit_block == 6'd0;
-  assign read_last = commit_block == commit_last_block;
-  assign read_start = read_first ? {1'b0, commit_base[8:0]} : 10'd0;
-  assign read_stop = read_last ? {1'b0, commit_last_offset} + 10'd1 : 10'd512;
-  assign read_alloc_start = read_first ? commit_base[8:2] : 7'd0;
-  assign last_dword_end = {1'b0, commit_last_offset[8:2]} + 8'd1;
-  assign read_alloc_end = read_last ? {last_dword_end, 2'b00} : 10'd512;
+  // slots the channel holds, counted from the owners while its descriptor is
+  // read: by halves in the cache access, added up with the descriptor
+  logic [SLOTS-1:0] held_slots;
+  logic [5:0]       held_half [2];
+  logic [6:0]       data_held;
 
   always_comb begin
-    case ({read_first, read_last})
-      2'b00: read_dwords = 10'd128;
-      2'b01: read_dwords = {2'b00, last_dword_end};
-      2'b10: read_dwords = 10'd128 - {3'b000, commit_base[8:2]};
-      default: read_dwords = {2'b00, last_dword_end} - {3'b000, commit_base[8:2]};
-    endcase
+    for (int s = 0; s < SLOTS; s++) begin
+      held_slots[s] = !slot_free[s] && slot_owner[s] == fetch_channel;
+    end
   end
 
-  // block address: the low six bits take the block count, the rest only the carry, whose
-  // increment is formed as a prefix so that no carry ripples through 49 bits
+  always_ff @(posedge clk) begin
+    fetch_channel <= 6'(pick_last);
+    data_channel <= fetch_channel;
+    for (int q = 0; q < 2; q++) begin
+      held_half[q] <= count(held_slots[32*q +: 32]);
+    end
+    data_block <= fetch_block + {5'd0, |(fetch_row & chan_extra)};
+  end
+
+  always_comb begin
+    fetch_block = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      fetch_block = fetch_block | ({6{fetch_row[c]}} & chan_block[c]);
+    end
+  end
+
+  assign desc_read_valid = read_valid;
+  assign desc_read_channel = 6'(pick_last);
+
+  // the read from the descriptor: from the packet's first byte in the block,
+  // or the block start, to the packet end or the block end, in whole DWs
+  logic [14:0] packet_last;
+  logic [5:0]  last_block;
+  logic        read_first;
+  logic        read_last;
   logic [6:0]  block_low;
   logic [48:0] block_high;
   logic [48:0] high_ones_below;
 
-  assign block_low = {1'b0, commit_base[14:9]} + {1'b0, commit_block};
-  assign block_high = commit_base[63:15];
+  assign packet_last = {6'd0, desc_addr[8:0]} + desc_length - 15'd1;
+  assign last_block = packet_last[14:9];
+  assign read_first = data_block == 6'd0;
+  assign read_last = data_block == last_block;
+
+  // block address: the low six bits take the block count, the rest only the
+  // carry, which passes groups of seven bits that are all ones
+  logic [6:0] group_carry;
+
+  assign block_low = {1'b0, desc_addr[14:9]} + {1'b0, data_block};
+  assign block_high = desc_addr[63:15];
 
   always_comb begin
-    logic [48:0] ones;
-    ones = {block_high[47:0], 1'b1};
-    for (int step = 1; step < 49; step = step * 2) begin
-      ones = ones & ((ones << step) | ((49'(1) << step) - 49'(1)));
+    for (int g = 0; g < 7; g++) begin
+      group_carry[g] = 1'b1;
+      for (int h = 0; h < g; h++) begin
+        group_carry[g] = group_carry[g] && &block_high[7*h +: 7];
+      end
     end
-    high_ones_below = ones;
+    for (int i = 0; i < 49; i++) begin
+      high_ones_below[i] = group_carry[i / 7];
+      for (int j = 7 * (i / 7); j < i; j++) begin
+        high_ones_below[i] = high_ones_below[i] && block_high[j];
+      end
+    end
   end
 
-  assign read_block_address = {block_high ^ (high_ones_below & {49{block_low[6]}}), block_low[5:0]};
-  assign packet_length = {commit_last_block, commit_last_offset} + 15'd1 - {6'd0, commit_base[8:0]};
+  logic [6:0] data_credit;
+  logic [6:0] data_limit;
+
+  always_comb begin
+    data_credit = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      data_credit = data_credit | ({7{data_row[c]}} & credit[7*c +: 7]);
+    end
+  end
+
+  assign data_limit = data_credit == 7'd0 ? 7'd1 : data_credit;
+  assign data_held = 7'(held_half[0] + held_half[1]);
+
+  // the commit stage holds until the next descriptor, so a pop a cycle after
+  // it still names its channel
+  logic commit_clk;
+
+  rdma_clock_gate u_commit_gate (
+    .clk(clk),
+    .enable(data_valid | reset),
+    .test_enable(scan_en),
+    .gated_clk(commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
+    commit_channel <= data_channel;
+    commit_block <= data_block;
+    commit_address <= {block_high ^ (high_ones_below & {49{block_low[6]}}), block_low[5:0]};
+    commit_offset <= desc_addr[8:0];
+    commit_last_offset <= packet_last[8:0];
+    commit_first <= read_first;
+    commit_last <= read_last;
+    commit_past <= data_block > last_block;
+    commit_completes <= !read_first && desc_addr[7:0] != 8'd0;
+    commit_ahead <= data_held < data_limit;
+    commit_full <= data_held + 7'd1 >= data_limit;
+    commit_need <= |(data_row & need);
+    commit_xon <= |(data_row & xon_core);
+  end
+
+  // commit: a read-ahead or needed read takes a slot while two are free; the
+  // last one goes only to a read that completes a burst already begun in a
+  // held slot. A read past the packet's end only gives the descriptor back.
+  logic     rule_free;
+  logic     rule_reserve;
+  logic     commit;
+  logic     pop;
+  logic [6:0] start_dword;
+  logic [7:0] end_dword;
+  logic [9:0] end_offset;
+  request_t data_request;
+
+  assign start_dword = commit_first ? commit_offset[8:2] : 7'd0;
+  assign end_dword = commit_last ? {1'b0, commit_last_offset[8:2]} + 8'd1 : 8'd128;
+  assign end_offset = commit_last ? {1'b0, commit_last_offset} + 10'd1 : 10'd512;
 
   assign rule_free = free_two && (commit_ahead || commit_need);
   assign rule_reserve = free_one && commit_need && commit_xon && commit_completes;
-  assign commit = commit_valid && !skid_valid && enable && (rule_free || rule_reserve);
+  assign commit = commit_valid && enable && !commit_past && !skid_valid && (rule_free || rule_reserve);
+  assign pop = commit_valid && enable && (commit_past || (commit && commit_last && rule_free));
 
   always_comb begin
-    data_request = '0;
-    data_request.dw0 = {3'b001, 19'd0, read_dwords};
-    data_request.dw1 = {16'd0, 2'b00, first_free, read_dwords == 10'd1 ? 4'h0 : 4'hF, 4'hF};
-    data_request.dw2 = read_block_address[54:23];
-    data_request.dw3 = {read_block_address[22:0], read_alloc_start[6:0], 2'b00};
     data_request.kind = KIND_DATA;
-    data_request.channel = commit_channel;
-    data_request.issue_start = read_start;
-    data_request.issue_end = read_stop;
-    data_request.alloc_end = read_alloc_end;
-    data_request.sop = read_first;
-    data_request.eop = read_last;
-    data_request.length = packet_length;
-    data_request.reserve = !rule_free;
+    data_request.address = {commit_address, start_dword};
+    data_request.dwords = end_dword - {1'b0, start_dword};
+    data_request.tag = first_free;
+    data_request.write_data = '0;
   end
+
+  // the scheduler learns of the slot in the cycle after the commit, from the
+  // commit stage, which holds until the next descriptor
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      desc_pop_valid <= 1'b0;
+      slot_issue_valid <= 1'b0;
+    end else begin
+      desc_pop_valid <= pop;
+      slot_issue_valid <= commit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_issue_slot <= first_free;
+    slot_issue_reserve <= !rule_free;
+  end
+
+  assign slot_issue_channel = commit_channel;
+  assign slot_issue_offset = commit_offset;
+  assign slot_issue_end = end_offset;
+  assign slot_issue_eop = commit_last;
+
+  assign desc_pop_channel = commit_channel;
 
   // descriptor reads and head write-backs take the cycles the data reads leave
   logic     other_slot;
@@ -356,32 +431,31 @@ module rdma_issuer #(
   end
 
   always_comb begin
-    dreq_request = '0;
-    dreq_request.dw0 = {3'b001, 19'd0, 5'd0, dreq_count, 2'b00};
-    dreq_request.dw1 = {16'd0, 2'b01, dreq_channel, 4'hF, 4'hF};
-    dreq_request.dw2 = dreq_addr[63:32];
-    dreq_request.dw3 = {dreq_addr[31:2], 2'b00};
     dreq_request.kind = KIND_DESCRIPTOR;
-    dreq_request.channel = dreq_channel;
-  end
-
-  always_comb begin
-    wb_request = '0;
-    wb_request.dw0 = {3'b011, 19'd0, 10'd1};
-    wb_request.dw1 = {16'd0, 8'd0, 4'h0, 4'hF};
-    wb_request.dw2 = wb_addr[63:32];
-    wb_request.dw3 = {wb_addr[31:2], 2'b00};
-    wb_request.dw4 = {16'd0, wb_head};
+    dreq_request.address = dreq_addr[63:2];
+    dreq_request.dwords = {3'd0, dreq_count, 2'b00};
+    dreq_request.tag = dreq_channel;
+    dreq_request.write_data = '0;
     wb_request.kind = KIND_WRITE_BACK;
+    wb_request.address = wb_addr[63:2];
+    wb_request.dwords = 8'd1;
+    wb_request.tag = '0;
+    wb_request.write_data = wb_head;
   end
 
   // request queue
   logic     write;
   request_t write_request;
+  logic     head_load;
+  logic     skid_load;
+  logic     head_clk;
+  logic     skid_clk;
 
   assign write = commit || take_dreq || take_wb;
   assign write_request = commit ? data_request : (take_dreq ? dreq_request : wb_request);
   assign take = head_valid && rq_ready;
+  assign head_load = (take && skid_valid) || (write && (!head_valid || take));
+  assign skid_load = write && head_valid && !take;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -390,26 +464,16 @@ module rdma_issuer #(
     end else begin
       if (take && skid_valid) begin
         skid_valid <= 1'b0;
-      end else if (write && head_valid && !take) begin
+      end else if (skid_load) begin
         skid_valid <= 1'b1;
       end
-      if (take && skid_valid) begin
-        head_valid <= 1'b1;
-      end else if (write && (!head_valid || take)) begin
+      if (head_load) begin
         head_valid <= 1'b1;
       end else if (take) begin
         head_valid <= 1'b0;
       end
     end
   end
-
-  logic head_clk;
-  logic skid_clk;
-  logic head_load;
-  logic skid_load;
-
-  assign head_load = (take && skid_valid) || (write && (!head_valid || take));
-  assign skid_load = write && head_valid && !take;
 
   rdma_clock_gate u_head_gate (
     .clk(clk),
@@ -433,227 +497,157 @@ module rdma_issuer #(
     skid <= write_request;
   end
 
+  // header: memory read or write, length, tag, byte enables, address
+  logic [31:0] dw0;
+  logic [31:0] dw1;
+
+  assign dw0 = {head.kind == KIND_WRITE_BACK ? 3'b011 : 3'b001, 19'd0, 2'b00, head.dwords};
+  assign dw1 = {16'd0, head.kind == KIND_DESCRIPTOR ? 2'b01 : 2'b00, head.tag,
+                head.dwords == 8'd1 ? 4'h0 : 4'hF, 4'hF};
+
   assign rq_valid = head_valid;
   assign rq_last = head_valid;
-  assign rq_data = {96'd0, head.dw4, head.dw3, head.dw2, head.dw1, head.dw0};
+  assign rq_data = {96'd0, head.kind == KIND_WRITE_BACK ? {16'd0, head.write_data} : 32'd0,
+                    head.address[29:0], 2'b00, head.address[61:30], dw1, dw0};
 
-  // events of acceptance
-  assign alloc_valid = take && head.kind == KIND_DATA;
-  assign alloc_slot = head.dw1[13:8];
-  assign alloc_start = {head.issue_start[9:2], 2'b00};
-  assign alloc_end = head.alloc_end;
-
-  assign dalloc_valid = take && head.kind == KIND_DESCRIPTOR;
-  assign dalloc_channel = head.channel;
-  assign dalloc_start = {head.dw3[6:2], 2'b00};
-  assign dalloc_bytes = {head.dw0[4:0], 2'b00};
-
-  assign slot_issue_valid = alloc_valid;
-  assign slot_issue_channel = head.channel;
-  assign slot_issue_slot = head.dw1[13:8];
-  assign slot_issue_start = head.issue_start;
-  assign slot_issue_end = head.issue_end;
-  assign slot_issue_sop = head.sop;
-  assign slot_issue_eop = head.eop;
-  assign slot_issue_length = head.length;
-
-  // slot pool: free for the pick, and accepted for the reserve classification the
-  // scheduler makes from the same events
-  logic [SLOTS-1:0] free_onehot;
-  logic [SLOTS-1:0] claim_onehot;
-  logic [SLOTS-1:0] accept_onehot;
-  logic [SLOTS-1:0] first_free_onehot;
-  logic [5:0]       first_free_next;
-  logic             free_any;
-
-  assign free_onehot = slot_free_valid ? (SLOTS'(1) << slot_free_slot) : '0;
-  assign claim_onehot = commit ? (SLOTS'(1) << first_free) : '0;
-  assign accept_onehot = alloc_valid ? (SLOTS'(1) << alloc_slot) : '0;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      slot_free <= '1;
-      slot_accepted <= '0;
-    end else begin
-      slot_free <= (slot_free & ~claim_onehot) | free_onehot;
-      slot_accepted <= (slot_accepted | accept_onehot) & ~free_onehot;
-    end
-  end
-
-  rdma_rr_arbiter #(
-    .WIDTH(SLOTS)
-  ) u_free_pick (
-    .request(slot_free),
-    .last('0),
-    .rotate(1'b0),
-    .any(free_any),
-    .grant(first_free_onehot),
-    .index(first_free_next)
-  );
-
-  // counts from last cycle's vector: a free seen late only delays a read, and a claim
-  // is at least two cycles back when the next one is made
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      first_free <= '0;
-      free_two <= 1'b0;
-      free_one <= 1'b0;
-    end else begin
-      first_free <= first_free_next;
-      free_two <= |(slot_free & ~first_free_onehot);
-      free_one <= free_any && !(|(slot_free & ~first_free_onehot));
-    end
-  end
-
-  // held slots per channel; a release is counted two cycles late, which only delays a read
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      freed_valid <= 1'b0;
-    end else begin
-      freed_valid <= slot_free_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    freed_slot <= slot_free_slot;
-    if (commit) begin
-      slot_owner[first_free] <= commit_channel;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      released_valid <= 1'b0;
-    end else begin
-      released_valid <= freed_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    released_channel <= slot_owner[freed_slot];
-  end
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      if (reset) begin
-        chan_held[c] <= '0;
-      end else begin
-        chan_held[c] <= chan_held[c] + {6'd0, commit && commit_channel == 6'(c)} -
-                        {6'd0, released_valid && released_channel == 6'(c)};
-      end
-    end
-  end
-
-  // reserve: set when a read is committed under the last-slot rule; kept if the pool was
-  // empty in the cycle after acceptance, as the scheduler classifies it; ended when the
-  // channel's next burst needs a read again (the reserve burst was granted) or by a drop
-  logic all_used;
-
-  assign all_used = &slot_accepted;
-
+  // acceptance reaches the completion side and the scheduler a cycle later,
+  // so rq_ready only drives the head
   always_ff @(posedge clk) begin
     if (reset) begin
       accepted_valid <= 1'b0;
     end else begin
-      accepted_valid <= alloc_valid;
+      accepted_valid <= take;
     end
   end
 
   always_ff @(posedge clk) begin
-    accepted_channel <= head.channel;
-    accepted_reserve <= head.reserve;
+    accepted <= '{kind: head.kind, offset_dwords: head.address[6:0], dwords: head.dwords, tag: head.tag};
   end
 
-  // descriptors
-  logic [CHANNELS-1:0] load_row;
-  logic [14:0]         load_last;
+  assign alloc_valid = accepted_valid && accepted.kind == KIND_DATA;
+  assign alloc_slot = accepted.tag;
+  assign alloc_start = {1'b0, accepted.offset_dwords, 2'b00};
+  assign alloc_end = {8'({1'b0, accepted.offset_dwords} + accepted.dwords), 2'b00};
 
-  assign load_last = {6'd0, desc_addr[8:0]} + desc_length - 15'd1;
+  assign dalloc_valid = accepted_valid && accepted.kind == KIND_DESCRIPTOR;
+  assign dalloc_channel = accepted.tag;
+  assign dalloc_start = {accepted.offset_dwords[4:0], 2'b00};
+  assign dalloc_bytes = {accepted.dwords[4:0], 2'b00};
 
-  assign desc_want = ~chan_more & ~chan_reserve & ~in_flight;
-  assign desc_ready = desc_valid && desc_want[desc_channel];
+  // slot pool; the first free slot and the counts come from last cycle's
+  // vector, which is enough because a claim is at least two cycles back when
+  // the next one is made, and a free seen late only delays a read
+  logic [5:0] first_free_next;
+  logic       free_any;
 
-  always_comb begin
-    load_row = '0;
-    if (desc_ready) begin
-      load_row[desc_channel] = 1'b1;
-    end
-  end
+  rdma_priority_encoder #(
+    .WIDTH(SLOTS)
+  ) u_free_pick (
+    .request(slot_free),
+    .any(free_any),
+    .index(first_free_next)
+  );
 
-  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
-    logic        packet_clk;
-    logic        block_clk;
-    logic        commit_here;
-    logic        drop_here;
-    logic [63:0] base_q;
-    logic [14:0] last_q;
-    logic [5:0]  block_q;
+  logic [SLOTS-1:0] claim_row;
+  logic [SLOTS-1:0] release_row;
 
-    assign commit_here = commit && commit_channel == 6'(c);
-    assign drop_here = reserve_drop_valid && reserve_drop_channel == 6'(c);
+  assign claim_row = commit ? (SLOTS'(1) << first_free) : '0;
+  assign release_row = slot_free_valid ? (SLOTS'(1) << slot_free_slot) : '0;
 
-    rdma_clock_gate u_packet_gate (
+  // owners are stored inverted, since the flip-flop has only an inverted
+  // output and the table is read through an AND-OR
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic       owner_clk;
+    logic [5:0] owner_n;
+
+    rdma_clock_gate u_owner_gate (
       .clk(clk),
-      .enable(load_row[c] | reset),
+      .enable(claim_row[s] | reset),
       .test_enable(scan_en),
-      .gated_clk(packet_clk)
+      .gated_clk(owner_clk)
     );
 
-    always_ff @(posedge packet_clk) begin
-      base_q <= desc_addr;
-      last_q <= load_last;
+    always_ff @(posedge owner_clk) begin
+      owner_n <= ~commit_channel;
     end
+
+    assign slot_owner[s] = ~owner_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_free <= '1;
+      first_free <= '0;
+      free_count <= 7'(SLOTS);
+      free_two <= 1'b0;
+      free_one <= 1'b0;
+    end else begin
+      slot_free <= (slot_free & ~claim_row) | release_row;
+      first_free <= first_free_next;
+      free_count <= free_count - {6'd0, commit} + {6'd0, slot_free_valid};
+      free_two <= free_count >= 7'd2;
+      free_one <= free_count == 7'd1;
+    end
+  end
+
+  // channel state
+  logic [CHANNELS-1:0] commit_row;
+  logic [CHANNELS-1:0] drop_row;
+  logic [CHANNELS-1:0] release_channel_row;
+  logic [5:0]          commit_block_next;
+
+  assign commit_row = (commit || pop) ? commit_channel_row : '0;
+  assign drop_row = reserve_drop_valid ? channel_row(reserve_drop_channel) : '0;
+  assign release_channel_row = slot_free_valid ? channel_row(slot_free_channel) : '0;
+  assign commit_block_next = (pop || !commit) ? 6'd0 : commit_block + {5'd0, rule_free};
+
+  // the block table is stored inverted, since the flip-flop has only an
+  // inverted output and the table is read through an AND-OR
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    logic       block_clk;
+    logic [5:0] block_n;
 
     rdma_clock_gate u_block_gate (
       .clk(clk),
-      .enable(load_row[c] | commit_here | drop_here | reset),
+      .enable(commit_row[c] | reset),
       .test_enable(scan_en),
       .gated_clk(block_clk)
     );
 
     always_ff @(posedge block_clk) begin
-      if (reset || load_row[c]) begin
-        block_q <= '0;
-      end else if (commit_here) begin
-        block_q <= commit_block + 6'd1;
+      if (reset) begin
+        block_n <= '1;
       end else begin
-        block_q <= block_q - 6'd1;
+        block_n <= ~commit_block_next;
       end
     end
 
-    assign chan_base[c] = base_q;
-    assign chan_last_block[c] = last_q[14:9];
-    assign chan_last_offset[c] = last_q[8:0];
-    assign chan_block[c] = block_q;
+    assign chan_block[c] = ~block_n;
+  end
 
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        chan_more[c] <= 1'b0;
-        chan_reserve[c] <= 1'b0;
-      end else begin
-        if (load_row[c] || drop_here) begin
-          chan_more[c] <= 1'b1;
-        end else if (commit_here && read_last) begin
-          chan_more[c] <= 1'b0;
-        end
-
-        if (drop_here) begin
-          chan_reserve[c] <= 1'b0;
-        end else if (commit_here && !rule_free) begin
-          chan_reserve[c] <= 1'b1;
-        end else if (accepted_valid && accepted_channel == 6'(c) && accepted_reserve && !all_used) begin
-          chan_reserve[c] <= 1'b0;
-        end else if (need_known[c]) begin
-          chan_reserve[c] <= 1'b0;
-        end
-      end
+  // the reserve ends with a drop, or when the channel's next burst needs a read
+  // again, which means the burst that needed the reserve was granted
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      chan_reserve <= '0;
+      chan_extra <= '0;
+      chan_full <= '0;
+    end else begin
+      chan_reserve <= ((chan_reserve & ~need_known) | ((commit && !rule_free) ? commit_row : '0)) & ~drop_row;
+      chan_extra <= ((chan_extra & ~commit_row) | ((commit && !rule_free) ? commit_row : '0)) & ~drop_row;
+      chan_full <= ((chan_full & ~((commit && !commit_full) ? commit_channel_row : '0)) |
+                    ((commit_valid && (commit ? commit_full : !commit_ahead)) ? commit_channel_row : '0)) &
+                   ~release_channel_row;
     end
   end
 
   assert property (@(posedge clk) disable iff (reset)
-    commit |-> slot_free[first_free]);
+    commit |-> slot_free[first_free] && free_any);
 
   assert property (@(posedge clk) disable iff (reset)
-    commit |-> !phase);
+    data_valid |-> desc_data_valid && desc_data_channel == data_channel);
+
+  assert property (@(posedge clk) disable iff (reset)
+    desc_data_valid |-> data_valid);
 
 endmodule

@@ -51,14 +51,16 @@ module rdma_reorder #(
   logic [7:0]   lookup_tag;
   logic         lookup_outstanding;
   logic         lookup_bad;
-  logic [7:0]   lookup_next;
+  logic [6:0]   lookup_next;
   logic [7:0]   lookup_remaining;
+  logic [2:0]   lookup_read;
   logic         update_valid;
-  logic [6:0]   update_tag;
+  logic         update_descriptor;
+  logic [5:0]   update_slot;
+  logic [2:0]   update_read;
   logic         update_outstanding;
   logic         update_bad;
-  logic [7:0]   update_next;
-  logic [7:0]   update_remaining;
+  logic [6:0]   update_next;
 
   logic         beat_valid;
   logic         beat_first;
@@ -72,15 +74,17 @@ module rdma_reorder #(
   logic         tlp_done;
   logic         tlp_bad;
 
-  logic         group_valid;
-  logic         group_write;
-  logic         group_two;
-  logic [9:0]   group_line;
-  logic [255:0] group_data0;
-  logic [255:0] group_data1;
-  logic [9:0]   group_end;
-  logic         group_done;
-  logic         group_bad;
+  logic         entry_valid;
+  logic         entry_fill;
+  logic         entry_write;
+  logic         entry_two;
+  logic [9:0]   entry_line;
+  logic         entry_lower_odd;
+  logic [2:0]   entry_rotate;
+  logic [7:0]   entry_end;
+  logic         entry_done;
+  logic         entry_bad;
+  logic [255:0] entry_data;
 
   rdma_cpl_decode u_decode (
     .clk,
@@ -95,12 +99,14 @@ module rdma_reorder #(
     .lookup_bad,
     .lookup_next,
     .lookup_remaining,
+    .lookup_read,
     .update_valid,
-    .update_tag,
+    .update_descriptor,
+    .update_slot,
+    .update_read,
     .update_outstanding,
     .update_bad,
     .update_next,
-    .update_remaining,
     .beat_valid,
     .beat_first,
     .beat_last,
@@ -142,18 +148,19 @@ module rdma_reorder #(
     .lookup_bad,
     .lookup_next,
     .lookup_remaining,
+    .lookup_read,
     .update_valid,
-    .update_tag,
+    .update_descriptor,
+    .update_slot,
+    .update_read,
     .update_outstanding,
     .update_bad,
-    .update_next,
-    .update_remaining
+    .update_next
   );
 
   rdma_write_aligner u_aligner (
     .clk,
     .reset,
-    .scan_en,
     .beat_valid,
     .beat_first,
     .beat_last,
@@ -165,30 +172,34 @@ module rdma_reorder #(
     .tlp_end,
     .tlp_done,
     .tlp_bad,
-    .group_valid,
-    .group_write,
-    .group_two,
-    .group_line,
-    .group_data0,
-    .group_data1,
-    .group_end,
-    .group_done,
-    .group_bad
+    .entry_valid,
+    .entry_fill,
+    .entry_write,
+    .entry_two,
+    .entry_line,
+    .entry_lower_odd,
+    .entry_rotate,
+    .entry_end,
+    .entry_done,
+    .entry_bad,
+    .entry_data
   );
 
   rdma_reorder_banks u_banks (
     .clk,
     .reset,
     .scan_en,
-    .group_valid,
-    .group_write,
-    .group_two,
-    .group_line,
-    .group_data0,
-    .group_data1,
-    .group_end,
-    .group_done,
-    .group_bad,
+    .entry_valid,
+    .entry_fill,
+    .entry_write,
+    .entry_two,
+    .entry_line,
+    .entry_lower_odd,
+    .entry_rotate,
+    .entry_end,
+    .entry_done,
+    .entry_bad,
+    .entry_data,
     .rd_valid,
     .rd_line0,
     .rd_two,

@@ -3,15 +3,17 @@ module rdma_reorder_banks (
   input  logic         reset,
   input  logic         scan_en,
 
-  input  logic         group_valid,
-  input  logic         group_write,
-  input  logic         group_two,
-  input  logic [9:0]   group_line,
-  input  logic [255:0] group_data0,
-  input  logic [255:0] group_data1,
-  input  logic [9:0]   group_end,
-  input  logic         group_done,
-  input  logic         group_bad,
+  input  logic         entry_valid,
+  input  logic         entry_fill,
+  input  logic         entry_write,
+  input  logic         entry_two,
+  input  logic [9:0]   entry_line,
+  input  logic         entry_lower_odd,
+  input  logic [2:0]   entry_rotate,
+  input  logic [7:0]   entry_end,
+  input  logic         entry_done,
+  input  logic         entry_bad,
+  input  logic [255:0] entry_data,
 
   input  logic         rd_valid,
   input  logic [9:0]   rd_line0,
@@ -28,101 +30,136 @@ module rdma_reorder_banks (
   output logic         fill_done
 );
 
-  // write queue of line groups, banks and words worked out on entry. At the
-  // full completion rate an entry is gained only on a bank conflict and given
-  // back in the next cycle that brings no group, so a queue deeper than four
-  // groups would only postpone rd_block.
-  localparam int DEPTH = 4;
-  localparam int POINTER = $clog2(DEPTH);
+  // write queue: a ring of aligned beats. A group's lower line takes the
+  // positions under its rotate from the beat in the slot before it, so that
+  // slot is kept until the group is written, and six slots hold five beats.
+  // A header beat that ends no line (kept) leaves with the beat after it.
+  // Beats are held inverted, which saves the inverter that each of the
+  // library's flip-flops needs on its output.
+  localparam int DEPTH = 6;
 
-  logic [255:0]       queue_data0 [DEPTH];
-  logic [255:0]       queue_data1 [DEPTH];
-  logic [3:0]         queue_banks [DEPTH];
-  logic [3:0]         queue_upper [DEPTH];
-  logic [7:0]         queue_word0 [DEPTH];
-  logic [7:0]         queue_word1 [DEPTH];
-  logic [5:0]         queue_slot [DEPTH];
-  logic [9:0]         queue_end [DEPTH];
-  logic               queue_done [DEPTH];
-  logic               queue_bad [DEPTH];
-  logic [POINTER-1:0] head;
-  logic [POINTER-1:0] tail;
-  logic [POINTER:0]   count;
-  logic [POINTER:0]   count_next;
-  logic [3:0]         entry_lower;
-  logic [3:0]         entry_upper;
-  logic [7:0]         entry_word1;
-  logic               pop;
+  typedef struct packed {
+    logic [3:0] banks;
+    logic [5:0] slot;
+    logic [1:0] quarter;
+    logic [1:0] quarter0;
+    logic       lower_odd;
+    logic [2:0] rotate;
+    logic [7:0] filled;
+    logic       done;
+    logic       bad;
+  } entry_t;
 
-  assign entry_lower = group_write ? 4'b0001 << group_line[1:0] : 4'b0000;
-  assign entry_upper = group_write && group_two ? 4'b0001 << 2'(group_line[1:0] + 2'd1) : 4'b0000;
-  assign entry_word1 = 8'((group_line + 10'd1) >> 2);
+  entry_t           entry;
+  entry_t           ring_entry [DEPTH];
+  logic [255:0]     ring_data [DEPTH];
+  logic [DEPTH-1:0] ring_fill;
+  logic [DEPTH-1:0] head;
+  logic [DEPTH-1:0] tail;
+  logic [2:0]       count;
+  logic [2:0]       count_next;
+  logic [1:0]       first_bank;
+  logic [3:0]       second_bank;
 
-  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
-    logic         entry_clk;
-    logic [255:0] data0;
-    logic [255:0] data1;
-    logic [3:0]   banks;
-    logic [3:0]   upper;
-    logic [7:0]   word0;
-    logic [7:0]   word1;
-    logic [5:0]   slot;
-    logic [9:0]   fill;
-    logic         done;
-    logic         bad;
+  // banks and words of the group; when it runs from bank 3 into bank 0,
+  // bank 0 takes the next word
+  assign first_bank = entry_line[1:0];
+  assign second_bank = entry_two ? 4'b0001 << 2'(first_bank + 2'd1) : 4'b0000;
+
+  assign entry.banks = entry_write ? (4'b0001 << first_bank) | second_bank : 4'b0000;
+  assign entry.slot = entry_line[9:4];
+  assign entry.quarter = entry_line[3:2];
+  assign entry.quarter0 = entry_line[3:2] + {1'b0, entry_two && first_bank == 2'd3};
+  assign entry.lower_odd = entry_lower_odd;
+  assign entry.rotate = entry_rotate;
+  assign entry.filled = entry_end;
+  assign entry.done = entry_done;
+  assign entry.bad = entry_bad;
+
+  for (genvar s = 0; s < DEPTH; s++) begin : g_slot
+    logic         slot_clk;
+    entry_t       meta;
+    logic [255:0] data_n;
+    logic         fill;
 
     rdma_clock_gate u_gate (
       .clk,
-      .enable((group_valid && tail == POINTER'(e)) | reset),
+      .enable((entry_valid && tail[s]) | reset),
       .test_enable(scan_en),
-      .gated_clk(entry_clk)
+      .gated_clk(slot_clk)
     );
 
-    always_ff @(posedge entry_clk) begin
-      data0 <= group_data0;
-      data1 <= group_data1;
-      banks <= entry_lower | entry_upper;
-      upper <= entry_upper;
-      word0 <= group_line[9:2];
-      word1 <= entry_word1;
-      slot <= group_line[9:4];
-      fill <= group_end;
-      done <= group_done;
-      bad <= group_bad;
+    always_ff @(posedge slot_clk) begin
+      meta <= entry;
+      data_n <= ~entry_data;
     end
 
-    assign queue_data0[e] = data0;
-    assign queue_data1[e] = data1;
-    assign queue_banks[e] = banks;
-    assign queue_upper[e] = upper;
-    assign queue_word0[e] = word0;
-    assign queue_word1[e] = word1;
-    assign queue_slot[e] = slot;
-    assign queue_end[e] = fill;
-    assign queue_done[e] = done;
-    assign queue_bad[e] = bad;
+    // an empty slot counts as filled, so that no header is kept before the
+    // first beat
+    always_ff @(posedge slot_clk)
+      if (reset)
+        fill <= 1'b1;
+      else
+        fill <= entry_fill;
+
+    assign ring_entry[s] = meta;
+    assign ring_data[s] = ~data_n;
+    assign ring_fill[s] = fill;
   end
 
-  // bank access, a read wins over the head group unless rd_block held it off
-  logic [3:0]         read_banks;
-  logic [3:0]         write_banks;
-  logic [3:0]         bank_ce;
-  logic [3:0]         bank_we;
-  logic [7:0]         bank_addr [4];
-  logic [3:0][255:0]  bank_wdata;
-  logic [3:0][255:0]  bank_rdata;
-  logic [3:0]         head_banks;
-  logic [3:0]         head_upper;
+  // group to write and the beat before it, selected by registers that
+  // follow the head
+  logic             head_kept;
+  logic [DEPTH-1:0] write_select;
+  logic [DEPTH-1:0] residue_select;
+  logic             write_ready;
+  entry_t           write_entry;
+  logic [255:0]     write_data;
+  logic [255:0]     residue_data;
 
-  assign head_banks = count != '0 ? queue_banks[head] : 4'b0000;
-  assign head_upper = queue_upper[head];
+  always_comb begin
+    write_entry = '0;
+    write_data = '0;
+    residue_data = '0;
+    for (int s = 0; s < DEPTH; s++) begin
+      write_entry |= write_select[s] ? ring_entry[s] : entry_t'(0);
+      write_data |= write_select[s] ? ring_data[s] : 256'd0;
+      residue_data |= residue_select[s] ? ring_data[s] : 256'd0;
+    end
+  end
+
+  // lines by bank parity, the lower line's positions under rotate from the
+  // beat before
+  logic [7:0][31:0] write_words;
+  logic [7:0][31:0] residue_words;
+  logic [7:0][31:0] even_words;
+  logic [7:0][31:0] odd_words;
+
+  assign write_words = write_data;
+  assign residue_words = residue_data;
+
+  always_comb
+    for (int p = 0; p < 8; p++) begin
+      even_words[p] = !write_entry.lower_odd && 3'(p) < write_entry.rotate ? residue_words[p] : write_words[p];
+      odd_words[p] = write_entry.lower_odd && 3'(p) < write_entry.rotate ? residue_words[p] : write_words[p];
+    end
+
+  // bank access, a read wins over the group unless rd_block held it off
+  logic [3:0]        read_banks;
+  logic [3:0]        write_banks;
+  logic [3:0]        bank_ce;
+  logic [3:0]        bank_we;
+  logic [7:0]        bank_addr [4];
+  logic [3:0][255:0] bank_wdata;
+  logic [3:0][255:0] bank_rdata;
+  logic              pop;
 
   always_comb
     for (int k = 0; k < 4; k++)
       read_banks[k] = rd_valid && (rd_line0[1:0] == 2'(k) || (rd_two && rd_line1[1:0] == 2'(k)));
 
-  assign pop = count != '0 && (head_banks & read_banks) == 4'b0000;
-  assign write_banks = pop ? head_banks : 4'b0000;
+  assign pop = write_ready && (write_entry.banks & read_banks) == 4'b0000;
+  assign write_banks = pop ? write_entry.banks : 4'b0000;
 
   always_comb
     for (int k = 0; k < 4; k++) begin
@@ -131,8 +168,8 @@ module rdma_reorder_banks (
       if (read_banks[k])
         bank_addr[k] = rd_line0[1:0] == 2'(k) ? rd_line0[9:2] : rd_line1[9:2];
       else
-        bank_addr[k] = head_upper[k] ? queue_word1[head] : queue_word0[head];
-      bank_wdata[k] = head_upper[k] ? queue_data1[head] : queue_data0[head];
+        bank_addr[k] = {write_entry.slot, k == 0 ? write_entry.quarter0 : write_entry.quarter};
+      bank_wdata[k] = k % 2 == 0 ? even_words : odd_words;
     end
 
   // sixteen macros, quarter q of line L in u_reorder_s{q}_b{L[1:0]}
@@ -153,20 +190,52 @@ module rdma_reorder_banks (
   rdma_sram_sp #(.WORDS(256), .BITS(64)) u_reorder_s2_b3 (.clk, .ce(bank_ce[3]), .we(bank_we[3]), .addr(bank_addr[3]), .wdata(bank_wdata[3][191:128]), .rdata(bank_rdata[3][191:128]));
   rdma_sram_sp #(.WORDS(256), .BITS(64)) u_reorder_s3_b3 (.clk, .ce(bank_ce[3]), .we(bank_we[3]), .addr(bank_addr[3]), .wdata(bank_wdata[3][255:192]), .rdata(bank_rdata[3][255:192]));
 
-  // queue pointers; rd_block is raised for the cycles in which the queue is full
-  assign count_next = count + (POINTER+1)'(group_valid) - (POINTER+1)'(pop);
+  // ring pointers; rd_block is raised for the cycles in which the ring is
+  // full. The next selection is worked out with and without a write, since
+  // the write is known late in the cycle.
+  logic [DEPTH-1:0] ring_fill_next;
+  logic [DEPTH-1:0] head_popped;
+  logic             kept_popped;
+  logic             kept_stay;
+  logic [2:0]       count_popped;
+  logic [2:0]       count_stay;
+
+  assign head_popped = head_kept ? {head[DEPTH-3:0], head[DEPTH-1:DEPTH-2]} : {head[DEPTH-2:0], head[DEPTH-1]};
+  assign ring_fill_next = entry_valid ? (ring_fill & ~tail) | (entry_fill ? tail : '0) : ring_fill;
+  assign count_stay = count + 3'(entry_valid);
+  assign count_popped = count_stay - (head_kept ? 3'd2 : 3'd1);
+  assign kept_popped = (head_popped & ~ring_fill_next) != '0;
+  assign kept_stay = (head & ~ring_fill_next) != '0;
+  assign count_next = pop ? count_popped : count_stay;
 
   always_ff @(posedge clk)
     if (reset) begin
-      head <= '0;
-      tail <= '0;
+      head <= DEPTH'(1);
+      tail <= DEPTH'(1);
       count <= '0;
+      head_kept <= 1'b0;
+      write_select <= DEPTH'(1);
+      residue_select <= DEPTH'(1) << (DEPTH - 1);
+      write_ready <= 1'b0;
       rd_block <= 1'b0;
     end else begin
-      head <= head + POINTER'(pop);
-      tail <= tail + POINTER'(group_valid);
+      if (entry_valid)
+        tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
       count <= count_next;
-      rd_block <= count_next == (POINTER+1)'(DEPTH);
+      if (pop) begin
+        head <= head_popped;
+        head_kept <= kept_popped;
+        write_select <= kept_popped ? {head_popped[DEPTH-2:0], head_popped[DEPTH-1]} : head_popped;
+        residue_select <= kept_popped ? head_popped : {head_popped[0], head_popped[DEPTH-1:1]};
+        write_ready <= count_popped > 3'd1 || (count_popped == 3'd1 && !kept_popped);
+        rd_block <= count_popped == 3'(DEPTH - 1);
+      end else begin
+        head_kept <= kept_stay;
+        write_select <= kept_stay ? {head[DEPTH-2:0], head[DEPTH-1]} : head;
+        residue_select <= kept_stay ? head : {head[0], head[DEPTH-1:1]};
+        write_ready <= count_stay > 3'd1 || (count_stay == 3'd1 && !kept_stay);
+        rd_block <= count_stay == 3'(DEPTH - 1);
+      end
     end
 
   // fill event in the cycle after the write
@@ -178,10 +247,10 @@ module rdma_reorder_banks (
 
   always_ff @(posedge clk)
     if (pop) begin
-      fill_slot <= queue_slot[head];
-      fill_end <= queue_end[head];
-      fill_bad <= queue_bad[head];
-      fill_done <= queue_done[head];
+      fill_slot <= write_entry.slot;
+      fill_end <= {write_entry.filled, 2'b00};
+      fill_bad <= write_entry.bad;
+      fill_done <= write_entry.done;
     end
 
   // read data, bank select registered with the address
@@ -233,6 +302,9 @@ module rdma_reorder_banks (
     rd_valid && rd_two |-> rd_line0[1:0] != rd_line1[1:0]);
 
   assert property (@(posedge clk) disable iff (reset)
-    count_next <= (POINTER+1)'(DEPTH));
+    count_next <= 3'(DEPTH - 1));
+
+  assert property (@(posedge clk) disable iff (reset)
+    head_kept && count > 3'd1 |-> (write_select & ring_fill) != '0 && write_entry.banks != 4'b0000);
 
 endmodule

@@ -3,56 +3,59 @@ module rdma_rr_arbiter #(
 ) (
   input  logic [WIDTH-1:0]         request,
   input  logic [$clog2(WIDTH)-1:0] last,
-  input  logic                     rotate,
   output logic                     any,
-  output logic [WIDTH-1:0]         grant,
   output logic [$clog2(WIDTH)-1:0] index
 );
 
   localparam int BITS = $clog2(WIDTH);
+  localparam int GROUPS = (2 ** BITS) / 8;
 
-  logic [WIDTH-1:0] after;
-  logic [WIDTH-1:0] upper;
-  logic [WIDTH-1:0] upper_below;
-  logic [WIDTH-1:0] all_below;
-  logic             upper_any;
-
-  // requests above the last grant win; with rotate low the lowest request wins
-  always_comb begin
-    for (int i = 0; i < WIDTH; i++) begin
-      after[i] = rotate && i > int'(last);
-    end
-  end
-
-  assign upper = request & after;
-  assign upper_any = |upper;
-  assign any = |request;
-
-  // prefix or, in log steps
-  always_comb begin
-    logic [WIDTH-1:0] u;
-    logic [WIDTH-1:0] a;
-    u = upper << 1;
-    a = request << 1;
-    for (int step = 1; step < WIDTH; step = step * 2) begin
-      u = u | (u << step);
-      a = a | (a << step);
-    end
-    upper_below = u;
-    all_below = a;
-  end
-
-  assign grant = upper_any ? (upper & ~upper_below) : (request & ~all_below);
-
-  always_comb begin
-    index = '0;
-    for (int b = 0; b < BITS; b++) begin
-      for (int i = 0; i < WIDTH; i++) begin
-        if (((i >> b) & 1) == 1) begin
-          index[b] = index[b] | grant[i];
-        end
+  function automatic logic [2:0] first(input logic [7:0] bits);
+    logic [2:0] pick;
+    pick = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (bits[i]) begin
+        pick = 3'(i);
       end
     end
+    return pick;
+  endfunction
+
+  // Round robin in two levels of eight: the rest of the last grant's group
+  // first, then the next group with a request after it, wrapping around.
+  logic [8*GROUPS-1:0] padded;
+  logic [7:0]          group_any;
+  logic [BITS-4:0]     last_group;
+  logic [7:0]          own;
+  logic [7:0]          later;
+  logic [BITS-4:0]     next_group;
+  logic [7:0]          next;
+
+  assign padded = (8 * GROUPS)'(request);
+  assign last_group = last[BITS-1:3];
+
+  always_comb begin
+    group_any = '0;
+    later = '0;
+    own = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g] = |padded[8*g +: 8];
+      later[g] = group_any[g] && g > int'(last_group);
+      own = own | ({8{g == int'(last_group)}} & padded[8*g +: 8]);
+    end
+    own = own & (8'hFE << last[2:0]);
   end
+
+  assign next_group = (BITS-3)'(|later ? first(later) : first(group_any));
+
+  always_comb begin
+    next = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      next = next | ({8{g == int'(next_group)}} & padded[8*g +: 8]);
+    end
+  end
+
+  assign any = |group_any;
+  assign index = |own ? {last_group, first(own)} : {next_group, first(next)};
 
 endmodule

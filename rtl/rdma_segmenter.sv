@@ -12,10 +12,9 @@ module rdma_segmenter #(
   input  logic [8:0]   burst_offset,
   input  logic [8:0]   burst_bytes,
   input  logic [3:0]   burst_beats,
-  input  logic [3:0]   burst_lines,
   input  logic         burst_sop,
   input  logic         burst_eop,
-  input  logic         burst_err,
+  input  logic         burst_bad,
   input  logic         burst_free_a,
   input  logic         burst_free_b,
   output logic         burst_pop,
@@ -44,16 +43,13 @@ module rdma_segmenter #(
 
   output logic         seg_free_valid,
   output logic [5:0]   seg_free_slot,
+  output logic [5:0]   seg_free_channel,
   input  logic         seg_free_ready
 );
 
-  localparam logic [1:0] MODE_TWO = 2'd0;
-  localparam logic [1:0] MODE_FIRST = 2'd1;
-  localparam logic [1:0] MODE_NEXT = 2'd2;
-  localparam logic [1:0] MODE_NONE = 2'd3;
-
   typedef struct packed {
-    logic [1:0] mode;
+    logic       first;
+    logic       two;
     logic [4:0] rotate;
     logic [5:0] channel;
     logic       sop;
@@ -89,35 +85,23 @@ module rdma_segmenter #(
 
   logic [CHANNELS-1:0] open;
   logic [CHANNELS-1:0] dropping;
+  logic [CHANNELS-1:0] bad;
 
   logic [2:0] free_count;
   logic [1:0] free_read;
   logic [1:0] free_write;
   logic [5:0] free_entry [4];
+  logic [5:0] free_entry_channel [4];
 
   logic [6:0] pending_beats;
   logic [7:0] space_base;
   logic [3:0] started_beats;
+  logic [7:0] space_room;
 
-  logic       beat1_valid;
-  beat_t      beat1;
-  logic       beat2_valid;
-  beat_t      beat2;
-  logic       beat3_valid;
-  /* verilator lint_off UNUSEDSIGNAL */
-  beat_t      beat3;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [255:0] line_low;
-  logic [255:0] line_high;
-  logic       out_valid;
-  logic [5:0] out_channel;
-  logic       out_sop;
-  logic       out_eop;
-  logic       out_err;
-  logic [8:0] out_bytes;
-  logic       out_drop;
-  logic       out_counted;
-  logic [255:0] out_data;
+  // lines of the burst at the head of the queue
+  logic [3:0] head_lines;
+
+  assign head_lines = 4'(({4'd0, burst_offset[4:0]} + burst_bytes + 9'd31) >> 5);
 
   // read sequencing
   logic last_beat;
@@ -135,10 +119,11 @@ module rdma_segmenter #(
   assign advance = burst_active && (!read_need || !rd_block) && (!last_beat || !frees_any || free_room);
   assign slot_open = !burst_active || (advance && last_beat);
 
-  // a burst starts only when the FIFO has room for all its beats; bursts of a dropped
-  // packet write nothing and may start while the Interlaken side is in reset
-  // the head's drop flag is looked up a cycle ahead, so while a packet is being dropped a
-  // new head waits a cycle, and every burst waits a cycle after a flush
+  // A burst starts only when the FIFO has room for all its beats. Bursts of a
+  // dropped packet write nothing and may start while the Interlaken side is
+  // in reset. The head's drop flag is looked up a cycle ahead, so while a
+  // packet is being dropped a new head waits a cycle, and every burst waits a
+  // cycle after a flush.
   logic any_dropping;
   logic head_seen;
   logic head_drop_ahead;
@@ -146,7 +131,7 @@ module rdma_segmenter #(
 
   assign any_dropping = |dropping;
   assign head_drop = any_dropping && head_drop_ahead;
-  assign head_fits = {4'b0, burst_beats} + {4'b0, started_beats} <= space_base;
+  assign head_fits = {4'b0, burst_beats} <= space_room;
   assign load = slot_open && burst_valid && (any_dropping ? head_seen : 1'b1) &&
                 (head_drop || (!ofifo_flush && !flush_seen && head_fits));
   assign burst_pop = load;
@@ -188,10 +173,10 @@ module rdma_segmenter #(
       active_rotate <= burst_offset[4:0];
       active_bytes <= burst_bytes;
       active_last_beat <= 3'(burst_beats - 4'd1);
-      active_lines <= burst_lines;
+      active_lines <= head_lines;
       active_sop <= burst_sop;
       active_eop <= burst_eop;
-      active_err <= burst_err;
+      active_err <= burst_bad || bad[burst_channel];
       active_free_a <= burst_free_a;
       active_free_b <= burst_free_b;
       active_drop <= head_drop;
@@ -201,27 +186,30 @@ module rdma_segmenter #(
       read_need <= 1'b1;
       read_line0 <= {burst_slot_a, burst_offset[8:5]};
       read_line1 <= burst_offset[8:5] == 4'd15 ? {burst_slot_b, 4'd0} : {burst_slot_a, burst_offset[8:5] + 4'd1};
-      read_two <= burst_lines >= 4'd2;
-    end else if (advance) begin
-      beat <= beat + 3'd1;
-      next_line <= next_line + 5'd1;
-      read_need <= {1'b0, beat} + 4'd3 <= active_lines;
-      read_line0 <= {next_line[4] ? active_slot_b : active_slot_a, next_line[3:0]};
-      read_two <= 1'b0;
-      active_drop <= active_drop | ofifo_flush;
+      read_two <= head_lines >= 4'd2;
     end else begin
+      if (advance) begin
+        beat <= beat + 3'd1;
+        next_line <= next_line + 5'd1;
+        read_need <= {1'b0, beat} + 4'd3 <= active_lines;
+        read_line0 <= {next_line[4] ? active_slot_b : active_slot_a, next_line[3:0]};
+        read_two <= 1'b0;
+      end
       active_drop <= active_drop | ofifo_flush;
     end
   end
 
-  // open packets; an Interlaken-side reset drops every one of them
+  // open packets, of which an Interlaken-side reset drops every one, and
+  // packets with a bad slot, which end with ilk_err
   always_ff @(posedge clk) begin
     if (reset) begin
       open <= '0;
       dropping <= '0;
+      bad <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (load && burst_channel == 6'(c)) begin
+          bad[c] <= !burst_eop && (bad[c] || burst_bad);
           if (burst_eop) begin
             open[c] <= 1'b0;
             dropping[c] <= 1'b0;
@@ -238,8 +226,10 @@ module rdma_segmenter #(
   // released slots, up to two at the end of a burst
   logic [1:0] free_push;
   logic       free_pop;
+  logic       burst_end;
 
-  assign free_push = (advance && last_beat) ? {1'b0, active_free_a} + {1'b0, active_free_b} : 2'd0;
+  assign burst_end = advance && last_beat;
+  assign free_push = burst_end ? {1'b0, active_free_a} + {1'b0, active_free_b} : 2'd0;
   assign free_pop = free_count != 3'd0 && seg_free_ready;
 
   always_ff @(posedge clk) begin
@@ -257,30 +247,33 @@ module rdma_segmenter #(
   end
 
   always_ff @(posedge clk) begin
-    if (advance && last_beat) begin
-      if (active_free_a) begin
-        free_entry[free_write] <= active_slot_a;
-        if (active_free_b) begin
-          free_entry[free_write + 2'd1] <= active_slot_b;
-        end
-      end else if (active_free_b) begin
-        free_entry[free_write] <= active_slot_b;
-      end
+    if (burst_end && frees_any) begin
+      free_entry[free_write] <= active_free_a ? active_slot_a : active_slot_b;
+      free_entry_channel[free_write] <= active_channel;
+    end
+    if (burst_end && active_free_a && active_free_b) begin
+      free_entry[free_write + 2'd1] <= active_slot_b;
+      free_entry_channel[free_write + 2'd1] <= active_channel;
     end
   end
 
   assign seg_free_valid = free_count != 3'd0;
   assign seg_free_slot = free_entry[free_read];
+  assign seg_free_channel = free_entry_channel[free_read];
 
-  // FIFO room: the space seen last cycle, less what was written then and what is still
-  // on its way; beats started last cycle are added in the comparison
+  // FIFO room: the space seen last cycle, less what was written then and what
+  // is still on its way; beats started last cycle are added in the comparison
   logic [3:0] start_beats;
   logic       retire;
   logic [7:0] space_next;
+  logic       out_valid;
+  logic       out_drop;
+  logic       out_counted;
 
   assign start_beats = (load && !head_drop) ? burst_beats : 4'd0;
   assign retire = out_valid && out_counted;
   assign space_next = {1'b0, ofifo_space} - {7'b0, ofifo_valid} - {1'b0, pending_beats} + {7'b0, retire};
+  assign space_room = space_base >= {4'b0, started_beats} ? space_base - {4'b0, started_beats} : 8'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -294,11 +287,16 @@ module rdma_segmenter #(
     end
   end
 
-  // beat pipeline: read presented, SRAM access, line capture, rotation
+  // beat pipeline: read presented, SRAM access, rotation into the output register
   beat_t beat0;
+  logic  beat1_valid;
+  beat_t beat1;
+  logic  beat2_valid;
+  beat_t beat2;
 
   always_comb begin
-    beat0.mode = beat == 3'd0 ? (read_two ? MODE_TWO : MODE_FIRST) : (read_need ? MODE_NEXT : MODE_NONE);
+    beat0.first = beat == 3'd0;
+    beat0.two = read_two;
     beat0.rotate = active_rotate;
     beat0.channel = active_channel;
     beat0.sop = beat == 3'd0 && active_sop;
@@ -313,13 +311,11 @@ module rdma_segmenter #(
     if (reset) begin
       beat1_valid <= 1'b0;
       beat2_valid <= 1'b0;
-      beat3_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
       beat1_valid <= advance;
       beat2_valid <= beat1_valid;
-      beat3_valid <= beat2_valid;
-      out_valid <= beat3_valid;
+      out_valid <= beat2_valid;
     end
   end
 
@@ -327,63 +323,92 @@ module rdma_segmenter #(
     beat1 <= beat0;
     beat2 <= beat1;
     beat2.drop <= beat1.drop || ofifo_flush;
-    beat3 <= beat2;
-    beat3.drop <= beat2.drop || ofifo_flush;
   end
 
-  logic capture_clk;
+  // The lines are used in the cycle they arrive: a burst's first beat takes
+  // both lines read, a later beat the line kept from the beat before and the
+  // new one. The kept line is loaded even when no line was read, since the
+  // last beat does not use it.
+  logic         keep_clk;
+  logic [255:0] line_kept;
+  logic [255:0] line_low;
+  logic [255:0] line_high;
 
-  rdma_clock_gate u_capture_gate (
+  assign line_low = beat2.first ? rd_data0 : line_kept;
+  assign line_high = beat2.two ? rd_data1 : rd_data0;
+
+  rdma_clock_gate u_keep_gate (
     .clk(clk),
     .enable(beat2_valid | reset),
     .test_enable(scan_en),
-    .gated_clk(capture_clk)
+    .gated_clk(keep_clk)
   );
 
-  always_ff @(posedge capture_clk) begin
-    case (beat2.mode)
-      MODE_TWO: begin
-        line_low <= rd_data0;
-        line_high <= rd_data1;
-      end
-      MODE_FIRST: begin
-        line_low <= rd_data0;
-      end
-      MODE_NEXT: begin
-        line_low <= line_high;
-        line_high <= rd_data0;
-      end
-      default: begin
-        line_low <= line_high;
-      end
-    endcase
+  always_ff @(posedge keep_clk) begin
+    line_kept <= line_high;
   end
 
-  logic         out_clk;
-  logic [255:0] rotated;
+  // rotation by whole bytes: words of eight bytes, then pairs, then single
+  // bytes, each stage carrying only the bytes that can still reach the beat
+  logic [511:0]    window;
+  logic [3:0]      word_select;
+  logic [3:0]      pair_select;
+  logic [8*39-1:0] by_word;
+  logic [8*33-1:0] by_pair;
+  logic [255:0]    rotated;
 
-  assign rotated = 256'({line_high, line_low} >> {beat3.rotate, 3'b000});
+  assign window = {line_high, line_low};
+  assign word_select = 4'(1) << beat2.rotate[4:3];
+  assign pair_select = 4'(1) << beat2.rotate[2:1];
+
+  always_comb begin
+    for (int j = 0; j < 39; j++) begin
+      by_word[8*j +: 8] = ({8{word_select[0]}} & window[8*j +: 8]) |
+                          ({8{word_select[1]}} & window[8*(j+8) +: 8]) |
+                          ({8{word_select[2]}} & window[8*(j+16) +: 8]) |
+                          ({8{word_select[3]}} & window[8*(j+24) +: 8]);
+    end
+    for (int j = 0; j < 33; j++) begin
+      by_pair[8*j +: 8] = ({8{pair_select[0]}} & by_word[8*j +: 8]) |
+                          ({8{pair_select[1]}} & by_word[8*(j+2) +: 8]) |
+                          ({8{pair_select[2]}} & by_word[8*(j+4) +: 8]) |
+                          ({8{pair_select[3]}} & by_word[8*(j+6) +: 8]);
+    end
+    for (int j = 0; j < 32; j++) begin
+      rotated[8*j +: 8] = beat2.rotate[0] ? by_pair[8*(j+1) +: 8] : by_pair[8*j +: 8];
+    end
+  end
+
+  // the output data is stored inverted: the flip-flop has only an inverted
+  // output, which then drives the port directly
+  logic         out_clk;
+  logic [255:0] out_data_n;
+  logic [5:0]   out_channel;
+  logic         out_sop;
+  logic         out_eop;
+  logic         out_err;
+  logic [8:0]   out_bytes;
 
   rdma_clock_gate u_out_gate (
     .clk(clk),
-    .enable(beat3_valid | reset),
+    .enable(beat2_valid | reset),
     .test_enable(scan_en),
     .gated_clk(out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= rotated;
-    out_channel <= beat3.channel;
-    out_sop <= beat3.sop;
-    out_eop <= beat3.eop;
-    out_err <= beat3.err;
-    out_bytes <= beat3.bytes;
-    out_drop <= beat3.drop || ofifo_flush;
-    out_counted <= beat3.counted;
+    out_data_n <= ~rotated;
+    out_channel <= beat2.channel;
+    out_sop <= beat2.sop;
+    out_eop <= beat2.eop;
+    out_err <= beat2.err;
+    out_bytes <= beat2.bytes;
+    out_drop <= beat2.drop || ofifo_flush;
+    out_counted <= beat2.counted;
   end
 
   assign ofifo_valid = out_valid && !out_drop && !ofifo_flush;
-  assign ofifo_data = out_data;
+  assign ofifo_data = ~out_data_n;
   assign ofifo_channel = out_channel;
   assign ofifo_sop = out_sop;
   assign ofifo_eop = out_eop;

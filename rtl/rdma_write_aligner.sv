@@ -1,7 +1,6 @@
 module rdma_write_aligner (
   input  logic         clk,
   input  logic         reset,
-  input  logic         scan_en,
 
   input  logic         beat_valid,
   input  logic         beat_first,
@@ -15,37 +14,46 @@ module rdma_write_aligner (
   input  logic         tlp_done,
   input  logic         tlp_bad,
 
-  output logic         group_valid,
-  output logic         group_write,
-  output logic         group_two,
-  output logic [9:0]   group_line,
-  output logic [255:0] group_data0,
-  output logic [255:0] group_data1,
-  output logic [9:0]   group_end,
-  output logic         group_done,
-  output logic         group_bad
+  output logic         entry_valid,
+  output logic         entry_fill,
+  output logic         entry_write,
+  output logic         entry_two,
+  output logic [9:0]   entry_line,
+  output logic         entry_lower_odd,
+  output logic [2:0]   entry_rotate,
+  output logic [7:0]   entry_end,
+  output logic         entry_done,
+  output logic         entry_bad,
+  output logic [255:0] entry_data
 );
 
-  // a beat covers the tail of one line (lower) and the head of the next
-  // (upper); DW j of every beat of a completion goes to position j + rotate
+  // DW j of every beat of a completion goes to position j + rotate. A beat
+  // ends the line below its upper line, whose positions under rotate come
+  // from the beat before, and starts its upper line.
   logic [7:0][31:0] beat_words;
+  logic [7:0][31:0] by_one;
+  logic [7:0][31:0] by_two;
   logic [7:0][31:0] rotated;
-  logic [7:0][31:0] residue;
-  logic [7:0][31:0] lower;
   logic [4:0]       line;
   logic [4:0]       upper_line;
   logic [3:0]       last_line;
   logic             write_lower;
   logic             write_upper;
-  logic             residue_clk;
 
   assign beat_words = beat_data;
 
+  // rotation in three steps of 1, 2 and 4 DWs
   always_comb
-    for (int p = 0; p < 8; p++) begin
-      rotated[p] = beat_words[3'(p) - tlp_rotate];
-      lower[p] = 3'(p) < tlp_rotate ? residue[p] : rotated[p];
-    end
+    for (int p = 0; p < 8; p++)
+      by_one[p] = tlp_rotate[0] ? beat_words[3'(p - 1)] : beat_words[p];
+
+  always_comb
+    for (int p = 0; p < 8; p++)
+      by_two[p] = tlp_rotate[1] ? by_one[3'(p - 2)] : by_one[p];
+
+  always_comb
+    for (int p = 0; p < 8; p++)
+      rotated[p] = tlp_rotate[2] ? by_two[3'(p - 4)] : by_two[p];
 
   assign upper_line = beat_first ? tlp_line : line;
   assign last_line = 4'((tlp_end - 8'd1) >> 3);
@@ -57,32 +65,23 @@ module rdma_write_aligner (
   assign write_upper = beat_last && {1'b0, last_line} == upper_line;
 
   always_ff @(posedge clk)
-    if (beat_valid)
+    if (reset)
+      line <= '0;
+    else if (beat_valid)
       line <= upper_line + 5'd1;
 
-  rdma_clock_gate u_residue_gate (
-    .clk,
-    .enable(beat_valid | reset),
-    .test_enable(scan_en),
-    .gated_clk(residue_clk)
-  );
-
-  always_ff @(posedge residue_clk)
-    residue <= rotated;
-
-  // group of one or two lines, or a request ended without data
-  logic [3:0] first_line;
-
-  assign first_line = write_lower ? 4'(upper_line - 5'd1) : upper_line[3:0];
-
-  assign group_valid = abort_valid || (beat_valid && (write_lower || write_upper));
-  assign group_write = !abort_valid;
-  assign group_two = write_lower && write_upper;
-  assign group_line = {tlp_slot, first_line};
-  assign group_data0 = write_lower ? lower : rotated;
-  assign group_data1 = rotated;
-  assign group_end = abort_valid || beat_last ? {tlp_end, 2'b00} : {upper_line, 5'd0};
-  assign group_done = abort_valid || (beat_last && tlp_done);
-  assign group_bad = tlp_bad;
+  // every beat of a completion is kept, since the next one takes its upper
+  // positions; a header beat that ends no line is kept without a fill
+  assign entry_valid = abort_valid || beat_valid;
+  assign entry_fill = abort_valid || write_lower || write_upper;
+  assign entry_write = !abort_valid && (write_lower || write_upper);
+  assign entry_two = write_lower && write_upper;
+  assign entry_line = {tlp_slot, write_lower ? 4'(upper_line - 5'd1) : upper_line[3:0]};
+  assign entry_lower_odd = !upper_line[0];
+  assign entry_rotate = tlp_rotate;
+  assign entry_end = abort_valid || beat_last ? tlp_end : {upper_line, 3'd0};
+  assign entry_done = abort_valid || (beat_last && tlp_done);
+  assign entry_bad = tlp_bad;
+  assign entry_data = rotated;
 
 endmodule

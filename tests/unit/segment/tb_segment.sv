@@ -17,12 +17,16 @@ module tb_segment #(
   logic                  rq_last;
   logic                  rq_valid;
   logic                  rq_ready = 1'b1;
-  logic                  desc_valid = 1'b0;
-  logic [5:0]            desc_channel = '0;
+  logic [CHANNELS-1:0]   desc_avail = '0;
+  logic                  desc_read_valid;
+  logic [5:0]            desc_read_channel;
+  logic                  desc_read_ready = 1'b1;
+  logic                  desc_data_valid = 1'b0;
+  logic [5:0]            desc_data_channel = '0;
   logic [63:0]           desc_addr = '0;
   logic [14:0]           desc_length = '0;
-  logic                  desc_ready;
-  logic [CHANNELS-1:0]   desc_want;
+  logic                  desc_pop_valid;
+  logic [5:0]            desc_pop_channel;
   logic                  dreq_valid = 1'b0;
   logic [5:0]            dreq_channel = '0;
   logic [63:0]           dreq_addr = '0;
@@ -44,13 +48,13 @@ module tb_segment #(
   logic                  slot_issue_valid;
   logic [5:0]            slot_issue_channel;
   logic [5:0]            slot_issue_slot;
-  logic [9:0]            slot_issue_start;
+  logic [8:0]            slot_issue_offset;
   logic [9:0]            slot_issue_end;
-  logic                  slot_issue_sop;
   logic                  slot_issue_eop;
-  logic [14:0]           slot_issue_length;
+  logic                  slot_issue_reserve;
   logic                  slot_free_valid;
   logic [5:0]            slot_free_slot;
+  logic [5:0]            slot_free_channel;
   logic                  free_valid;
   logic [5:0]            free_slot;
   logic [CHANNELS-1:0]   need;
@@ -97,28 +101,29 @@ module tb_segment #(
   logic [8:0]            burst_offset;
   logic [8:0]            burst_bytes;
   logic [3:0]            burst_beats;
-  logic [3:0]            burst_lines;
   logic                  burst_sop;
   logic                  burst_eop;
-  logic                  burst_err;
+  logic                  burst_bad;
   logic                  burst_free_a;
   logic                  burst_free_b;
   logic                  burst_pop;
   logic                  seg_free_valid;
   logic [5:0]            seg_free_slot;
+  logic [5:0]            seg_free_channel;
   logic                  seg_free_ready;
 
   rdma_issuer #(.CHANNELS(CHANNELS)) u_issuer (
     .clk, .reset, .scan_en(1'b0),
     .rq_data, .rq_last, .rq_valid, .rq_ready,
-    .desc_valid, .desc_channel, .desc_addr, .desc_length, .desc_ready, .desc_want,
+    .desc_avail, .desc_read_valid, .desc_read_channel, .desc_read_ready,
+    .desc_data_valid, .desc_data_channel, .desc_addr, .desc_length, .desc_pop_valid, .desc_pop_channel,
     .dreq_valid, .dreq_channel, .dreq_addr, .dreq_count, .dreq_ready,
     .wb_valid, .wb_channel, .wb_addr, .wb_head, .wb_ready,
     .alloc_valid, .alloc_slot, .alloc_start, .alloc_end,
     .dalloc_valid, .dalloc_channel, .dalloc_start, .dalloc_bytes,
-    .slot_issue_valid, .slot_issue_channel, .slot_issue_slot, .slot_issue_start, .slot_issue_end,
-    .slot_issue_sop, .slot_issue_eop, .slot_issue_length,
-    .slot_free_valid, .slot_free_slot,
+    .slot_issue_valid, .slot_issue_channel, .slot_issue_slot, .slot_issue_offset, .slot_issue_end,
+    .slot_issue_eop, .slot_issue_reserve,
+    .slot_free_valid, .slot_free_slot, .slot_free_channel,
     .need, .xon_core,
     .reserve_drop_valid, .reserve_drop_channel,
     .credit, .enable, .chan_enable
@@ -126,28 +131,28 @@ module tb_segment #(
 
   rdma_scheduler #(.CHANNELS(CHANNELS)) u_scheduler (
     .clk, .reset, .scan_en(1'b0),
-    .slot_issue_valid, .slot_issue_channel, .slot_issue_slot, .slot_issue_start, .slot_issue_end,
-    .slot_issue_sop, .slot_issue_eop, .slot_issue_length,
+    .slot_issue_valid, .slot_issue_channel, .slot_issue_slot, .slot_issue_offset, .slot_issue_end,
+    .slot_issue_eop, .slot_issue_reserve,
     .fill_valid, .fill_slot, .fill_end, .fill_bad, .fill_done,
     .xon_core, .need,
     .reserve_drop_valid, .reserve_drop_channel,
-    .slot_free_valid, .slot_free_slot, .free_valid, .free_slot,
-    .burst_valid, .burst_channel, .burst_slot_a, .burst_slot_b, .burst_offset, .burst_bytes,
-    .burst_beats, .burst_lines, .burst_sop, .burst_eop, .burst_err, .burst_free_a, .burst_free_b,
+    .slot_free_valid, .slot_free_slot, .slot_free_channel, .free_valid, .free_slot,
+    .burst_valid, .burst_channel, .burst_slot_a, .burst_slot_b, .burst_offset, .burst_bytes, .burst_beats,
+    .burst_sop, .burst_eop, .burst_bad, .burst_free_a, .burst_free_b,
     .burst_pop,
-    .seg_free_valid, .seg_free_slot, .seg_free_ready
+    .seg_free_valid, .seg_free_slot, .seg_free_channel, .seg_free_ready
   );
 
   rdma_segmenter #(.CHANNELS(CHANNELS)) u_segmenter (
     .clk, .reset, .scan_en(1'b0),
-    .burst_valid, .burst_channel, .burst_slot_a, .burst_slot_b, .burst_offset, .burst_bytes,
-    .burst_beats, .burst_lines, .burst_sop, .burst_eop, .burst_err, .burst_free_a, .burst_free_b,
+    .burst_valid, .burst_channel, .burst_slot_a, .burst_slot_b, .burst_offset, .burst_bytes, .burst_beats,
+    .burst_sop, .burst_eop, .burst_bad, .burst_free_a, .burst_free_b,
     .burst_pop,
     .rd_valid, .rd_line0, .rd_two, .rd_line1, .rd_data0, .rd_data1, .rd_block,
     .ofifo_valid, .ofifo_data, .ofifo_channel, .ofifo_sop, .ofifo_eop, .ofifo_err, .ofifo_bytes,
     .ofifo_space, .ofifo_flush,
     .pkt_done_valid, .pkt_done_channel, .pkt_done_dropped,
-    .seg_free_valid, .seg_free_slot, .seg_free_ready
+    .seg_free_valid, .seg_free_slot, .seg_free_channel, .seg_free_ready
   );
 
   // test settings
@@ -164,6 +169,9 @@ module tb_segment #(
   int    max_cycles = 200000;
   bit    xon_on_reserve = 1'b0;
   int    xoff_hold = 300;
+  int    rq_ready_permille = 1000;
+  int    reserve_reads = 0;
+  int    max_held = 0;
 
   function automatic logic [7:0] host_byte(input logic [63:0] address);
     logic [63:0] x;
@@ -206,35 +214,48 @@ module tb_segment #(
     return 64'h0000_0123_0000_0000 + (64'(channel) << 26);
   endfunction
 
-  // descriptor source: one descriptor presented at a time, held until taken
-  int desc_pointer = 0;
+  // prefetch model: each channel's head descriptor, read two cycles after the
+  // read is taken, and given back by a pop; the next one can come late
+  int   popped [CHANNELS];
+  int   avail_at [CHANNELS];
+  int   desc_ready_permille = 1000;
+  int   refill_max = 0;
+  logic desc_stage_valid = 1'b0;
+  logic [5:0] desc_stage_channel = '0;
 
   always @(posedge clk) begin
-    int taken;
-    taken = -1;
     if (reset) begin
-      desc_valid <= 1'b0;
+      desc_stage_valid <= 1'b0;
+      desc_data_valid <= 1'b0;
+      desc_avail <= '0;
     end else begin
-      if (desc_valid && desc_ready) begin
-        taken = int'(desc_channel);
-        handed[taken]++;
-        issue_packet[taken] = handed[taken] - 1;
-        issue_block[taken] = 0;
-        desc_valid <= 1'b0;
+      if (desc_read_valid && desc_read_ready && !desc_avail[desc_read_channel]) begin
+        fail($sformatf("descriptor read of channel %0d, which has none", desc_read_channel));
       end
-      if (!desc_valid || taken >= 0) begin
-        for (int i = 0; i < CHANNELS; i++) begin
-          int c;
-          c = (desc_pointer + i) % CHANNELS;
-          if (c != taken && desc_want[c] && handed[c] < packets[c].size()) begin
-            desc_valid <= 1'b1;
-            desc_channel <= 6'(c);
-            desc_addr <= packets[c][handed[c]].address;
-            desc_length <= 15'(packets[c][handed[c]].length);
-            desc_pointer = c + 1;
-            break;
-          end
+      desc_stage_valid <= desc_read_valid && desc_read_ready;
+      desc_stage_channel <= desc_read_channel;
+      desc_data_valid <= desc_stage_valid;
+      desc_data_channel <= desc_stage_channel;
+      if (desc_stage_valid) begin
+        desc_addr <= packets[desc_stage_channel][popped[desc_stage_channel]].address;
+        desc_length <= 15'(packets[desc_stage_channel][popped[desc_stage_channel]].length);
+      end else begin
+        desc_addr <= {$urandom, $urandom};
+        desc_length <= 15'($urandom);
+      end
+      if (desc_pop_valid) begin
+        int c;
+        c = int'(desc_pop_channel);
+        if (popped[c] >= packets[c].size()) begin
+          fail($sformatf("pop of channel %0d, which has no descriptor", c));
+        end else begin
+          popped[c]++;
+          avail_at[c] = cycle + 1 + (refill_max == 0 ? 0 : int'($urandom % refill_max));
         end
+      end
+      desc_read_ready <= int'($urandom % 1000) < desc_ready_permille;
+      for (int c = 0; c < CHANNELS; c++) begin
+        desc_avail[c] <= popped[c] < packets[c].size() && cycle >= avail_at[c];
       end
     end
   end
@@ -262,23 +283,104 @@ module tb_segment #(
   int          xoff_since [CHANNELS];
   int          reserve_xoffs = 0;
 
-  // request checks and allocation
+  // slots issued to the scheduler, in the order of the reads
+  bit          issued [SLOTS];
+  int          issued_channel [SLOTS];
+  logic [63:0] expect_address [SLOTS];
+  int          expect_dwords [SLOTS];
+
   always @(posedge clk) begin
-    if (!reset && rq_valid && rq_ready) begin
+    if (!reset && slot_issue_valid) begin
+      int c;
+      int p;
+      int k;
+      int first;
+      int stop;
+      int tag;
+      c = int'(slot_issue_channel);
+      tag = int'(slot_issue_slot);
+      p = issue_packet[c];
+      k = issue_block[c];
+      // a read past the last block of a packet starts the next one
+      if (p >= 0 && p < packets[c].size() && k > 0 &&
+          ({packets[c][p].address[63:9], 9'd0} + 64'(k) * 512 >= packets[c][p].address + 64'(packets[c][p].length))) begin
+        p++;
+        k = 0;
+      end
+      if (p < 0) begin
+        p = 0;
+        k = 0;
+      end
+      if (issued[tag] || slot_allocated[tag]) fail($sformatf("slot %0d issued while in use", tag));
+      if (p >= packets[c].size() || p >= popped[c] + 1) begin
+        fail($sformatf("read for channel %0d without a packet", c));
+      end else begin
+        packet_t pk;
+        logic [63:0] block;
+        pk = packets[c][p];
+        block = {pk.address[63:9], 9'd0} + 64'(k) * 512;
+        first = k == 0 ? int'(pk.address[8:0]) : 0;
+        stop = (pk.address + 64'(pk.length) - block > 512) ? 512 : int'(pk.address + 64'(pk.length) - block);
+        if (slot_issue_offset != pk.address[8:0] || int'(slot_issue_end) != stop) fail("slot_issue offsets");
+        if (slot_issue_eop != (pk.address + 64'(pk.length) - block <= 512)) fail("slot_issue eop");
+        issue_packet[c] = p;
+        issue_block[c] = k + 1;
+        if (handed[c] < p + 1) handed[c] = p + 1;
+        issued[tag] = 1'b1;
+        issued_channel[tag] = c;
+        expect_address[tag] = block + 64'(first & ~3);
+        expect_dwords[tag] = (((stop + 3) & ~3) - (first & ~3)) / 4;
+        slot_channel[tag] = c;
+        slot_packet[tag] = p;
+        slot_start[tag] = first & ~3;
+        slot_end[tag] = (stop + 3) & ~3;
+        slot_block[tag] = block;
+        slot_bad[tag] = 1'b0;
+        data_reads++;
+        if (slot_issue_reserve) reserve_reads++;
+        if (bad_every != 0 && data_reads % bad_every == 5) begin
+          slot_bad[tag] = 1'b1;
+          packets[c][p].bad = 1'b1;
+        end
+        slots_in_use++;
+        held[c]++;
+        if (held[c] > max_held) max_held = held[c];
+        if (reuse_slot < 0 && test_name == "slot_reuse") reuse_slot = tag;
+        if (held[c] > ((int'(credit[7*c +: 7]) == 0) ? 1 : int'(credit[7*c +: 7])) + 4) begin
+          fail($sformatf("channel %0d holds %0d slots", c, held[c]));
+        end
+        if (slots_in_use == SLOTS && !xon_core[c] && cycle - xoff_since[c] > 8) begin
+          fail($sformatf("channel %0d took the last slot while XOFF", c));
+        end
+        if (xon_on_reserve && slots_in_use == SLOTS && reserve_xoffs < 6) begin
+          reserve_xoffs++;
+          xon_core[c] <= 1'b0;
+          xoff_until[c] = cycle + xoff_hold;
+        end
+      end
+    end
+  end
+
+  // request checks; the allocation follows the acceptance by a cycle
+  bit           pending_valid = 1'b0;
+  logic [255:0] pending_data;
+
+  always @(posedge clk) begin
+    if (!reset && rq_valid && !rq_last) fail("rq_last low");
+    if (!reset && pending_valid) begin
       logic [31:0] dw0, dw1, dw2, dw3, dw4;
       logic [63:0] address;
       int          dwords;
       int          tag;
-      dw0 = rq_data[31:0];
-      dw1 = rq_data[63:32];
-      dw2 = rq_data[95:64];
-      dw3 = rq_data[127:96];
-      dw4 = rq_data[159:128];
+      dw0 = pending_data[31:0];
+      dw1 = pending_data[63:32];
+      dw2 = pending_data[95:64];
+      dw3 = pending_data[127:96];
+      dw4 = pending_data[159:128];
       address = {dw2, dw3[31:2], 2'b00};
       dwords = int'(dw0[9:0]);
       tag = int'(dw1[15:8]);
-      if (!rq_last) fail("rq_last low");
-      if (rq_data[255:160] != '0) fail("request beat has data past DW 4");
+      if (pending_data[255:160] != '0) fail("request beat has data past DW 4");
       if (dw0[31:29] == 3'b011) begin
         if (dw0[9:0] != 10'd1 || tag != 0 || dw1[7:0] != 8'h0F || dw4[31:16] != 16'd0) fail("write-back header");
         if (alloc_valid || dalloc_valid) fail("write-back allocates");
@@ -290,73 +392,31 @@ module tb_segment #(
         if (dw1[7:0] != 8'hFF) fail("descriptor read byte enables");
       end else begin
         int c;
-        int p;
-        int k;
-        int first;
-        int stop;
-        logic [63:0] expect_address;
-        c = int'(slot_issue_channel);
-        if (!alloc_valid || !slot_issue_valid || dalloc_valid) fail("data read without allocation");
-        if (int'(alloc_slot) != tag || int'(slot_issue_slot) != tag) fail("slot and tag differ");
+        c = issued_channel[tag];
+        if (!alloc_valid || dalloc_valid) fail("data read without allocation");
+        if (int'(alloc_slot) != tag) fail("slot and tag differ");
+        if (!issued[tag]) fail($sformatf("read of slot %0d that was not issued to the scheduler", tag));
         if (slot_allocated[tag]) fail($sformatf("slot %0d allocated twice", tag));
-        p = issue_packet[c];
-        k = issue_block[c];
-        if (p < 0 || p >= handed[c]) begin
-          fail($sformatf("read for channel %0d without a packet", c));
-        end else begin
-          packet_t pk;
-          logic [63:0] block;
-          pk = packets[c][p];
-          block = {pk.address[63:9], 9'd0} + 64'(k) * 512;
-          first = k == 0 ? int'(pk.address[8:0]) : 0;
-          stop = (pk.address + 64'(pk.length) - block > 512) ? 512 : int'(pk.address + 64'(pk.length) - block);
-          expect_address = block + 64'(first & ~3);
-          if (address != expect_address) fail($sformatf("channel %0d read address %h, expected %h", c, address, expect_address));
-          if (dwords != (((stop + 3) & ~3) - (first & ~3)) / 4) fail($sformatf("channel %0d read length %0d", c, dwords));
-          if (dw1[3:0] != 4'hF || dw1[7:4] != (dwords == 1 ? 4'h0 : 4'hF)) fail("data read byte enables");
-          if (int'(alloc_start) != (first & ~3) || int'(alloc_end) != ((stop + 3) & ~3)) fail("alloc offsets");
-          if (int'(slot_issue_start) != first || int'(slot_issue_end) != stop) fail("slot_issue offsets");
-          if (slot_issue_sop != (k == 0) || slot_issue_eop != (pk.address + 64'(pk.length) - block <= 512)) fail("slot_issue sop/eop");
-          if (int'(slot_issue_length) != pk.length) fail("slot_issue length");
-          issue_block[c] = k + 1;
-          slot_allocated[tag] = 1'b1;
-          slot_done[tag] = 1'b0;
-          slot_bad[tag] = 1'b0;
-          slot_channel[tag] = c;
-          slot_packet[tag] = p;
-          slot_start[tag] = first & ~3;
-          slot_end[tag] = (stop + 3) & ~3;
-          slot_progress[tag] = first & ~3;
-          slot_ready[tag] = cycle + fill_delay_min + int'($urandom % (fill_delay_max - fill_delay_min + 1));
-          slot_block[tag] = block;
-          slot_last_line_reads[tag] = 0;
-          data_reads++;
-          if (bad_every != 0 && data_reads % bad_every == 5) begin
-            slot_bad[tag] = 1'b1;
-            packets[c][p].bad = 1'b1;
-          end
-          for (int b = 0; b < 512; b++) begin
-            memory[tag][b] = 8'($urandom);
-          end
-          slots_in_use++;
-          held[c]++;
-          if (reuse_slot < 0 && test_name == "slot_reuse") reuse_slot = tag;
-          if (held[c] > ((int'(credit[7*c +: 7]) == 0) ? 1 : int'(credit[7*c +: 7])) + 4) begin
-            fail($sformatf("channel %0d holds %0d slots", c, held[c]));
-          end
-          if (slots_in_use == SLOTS && !xon_core[c] && cycle - xoff_since[c] > 8) begin
-            fail($sformatf("channel %0d took the last slot while XOFF", c));
-          end
-          if (xon_on_reserve && slots_in_use == SLOTS && reserve_xoffs < 6) begin
-            reserve_xoffs++;
-            xon_core[c] <= 1'b0;
-            xoff_until[c] = cycle + xoff_hold;
-          end
+        if (address != expect_address[tag]) fail($sformatf("channel %0d read address %h, expected %h", c, address, expect_address[tag]));
+        if (dwords != expect_dwords[tag]) fail($sformatf("channel %0d read length %0d", c, dwords));
+        if (dw1[3:0] != 4'hF || dw1[7:4] != (dwords == 1 ? 4'h0 : 4'hF)) fail("data read byte enables");
+        if (int'(alloc_start) != slot_start[tag] || int'(alloc_end) != slot_end[tag]) fail("alloc offsets");
+        issued[tag] = 1'b0;
+        slot_allocated[tag] = 1'b1;
+        slot_done[tag] = 1'b0;
+        slot_progress[tag] = slot_start[tag];
+        slot_ready[tag] = cycle + fill_delay_min + int'($urandom % (fill_delay_max - fill_delay_min + 1));
+        slot_last_line_reads[tag] = 0;
+        for (int b = 0; b < 512; b++) begin
+          memory[tag][b] = 8'($urandom);
         end
       end
-    end else if (!reset && (alloc_valid || dalloc_valid || slot_issue_valid)) begin
+    end else if (!reset && (alloc_valid || dalloc_valid)) begin
       fail("allocation outside a request acceptance");
     end
+    pending_valid = !reset && rq_valid && rq_ready;
+    pending_data = rq_data;
+    if (!reset) rq_ready <= int'($urandom % 1000) < rq_ready_permille;
   end
 
   // completions, one fill event a cycle, split at 64-byte boundaries
@@ -446,6 +506,7 @@ module tb_segment #(
         int s;
         s = int'(free_slot);
         if (!slot_allocated[s]) fail($sformatf("free of unallocated slot %0d", s));
+        if (int'(slot_free_channel) != slot_channel[s]) fail($sformatf("free of slot %0d names channel %0d", s, slot_free_channel));
         if (!slot_done[s]) fail($sformatf("free of slot %0d before its request ended", s));
         last_line_reads_at_free[s] = slot_last_line_reads[s];
         slot_allocated[s] = 1'b0;
@@ -619,6 +680,8 @@ module tb_segment #(
     int limit;
     for (int c = 0; c < CHANNELS; c++) begin
       handed[c] = 0;
+      popped[c] = 0;
+      avail_at[c] = 0;
       delivered[c] = 0;
       held[c] = 0;
       issue_packet[c] = -1;
@@ -647,6 +710,9 @@ module tb_segment #(
         n = 0;
         block_permille = 50;
         bad_every = 37;
+        desc_ready_permille = 800;
+        refill_max = 20;
+        rq_ready_permille = 850;
         for (int c = 0; c < CHANNELS; c++) set_credit(c, 4);
         // carries through the upper address bits
         add_packet(30, 64'h0000_00FF_FFFF_E007, 16384);
@@ -690,7 +756,7 @@ module tb_segment #(
           set_credit(c, 1);
           add_packet(c, channel_base(c) + 64'h140, 600);
         end
-        for (int c = 0; c < 60; c++) begin
+        for (int c = 0; c < CHANNELS - 4; c++) begin
           xon_core[c] = 1'b0;
           xoff_until[c] = 1500;
         end
@@ -786,8 +852,8 @@ module tb_segment #(
       if (rate < 0.97) fail($sformatf("beat rate %0.3f below one a cycle", rate));
     end
 
-    $display("%s: %0d packets, %0d dropped, %0d with err, %0d beats, %0d reserve drops, %0d cycles", test_name,
-             done_packets, dropped_packets, error_packets, beats_written, reserve_drops, cycle);
+    $display("%s: %0d packets, %0d dropped, %0d with err, %0d beats, %0d reserve drops, %0d cycles, most slots held %0d",
+             test_name, done_packets, dropped_packets, error_packets, beats_written, reserve_drops, cycle, max_held);
     if (test_name == "bytes" && error_packets == 0) fail("no packet ended with err");
     if (errors == 0) begin
       $display("PASS %s", test_name);
