@@ -88,7 +88,6 @@ module rdma_cpl_decode (
   logic         dec_first;
   logic         dec_last;
   logic [255:0] dec_data;
-  logic [255:0] dec_data_n;
   logic         dec_outstanding;
   logic         dec_bad;
   logic [6:0]   dec_next;
@@ -98,7 +97,6 @@ module rdma_cpl_decode (
   logic         dec_clk;
 
   assign lookup_tag = in_data[79:72];
-  assign dec_data = ~dec_data_n;
 
   always_ff @(posedge clk)
     if (reset)
@@ -114,14 +112,11 @@ module rdma_cpl_decode (
   );
 
   // dec_follows marks a header right behind a one-beat completion of the
-  // same tag, whose table update lands too late for this lookup. The beat is
-  // held inverted here, so that the registers before and after it load
-  // without an inverter (the library's flip-flops have only an inverted
-  // output).
+  // same tag, whose table update lands too late for this lookup
   always_ff @(posedge dec_clk) begin
     dec_first <= in_first;
     dec_last <= in_last;
-    dec_data_n <= ~in_data;
+    dec_data <= in_data;
     dec_outstanding <= lookup_outstanding;
     dec_bad <= lookup_bad;
     dec_next <= lookup_next;
@@ -326,9 +321,9 @@ module rdma_cpl_decode (
   // source. A read counts as outstanding in the prefetch unit until its
   // dcpl_last, so eight reads returned back to back leave at most nine
   // entries. A read issued on a dcpl_last adds to that only if its first
-  // beat arrives within 18 cycles of it, and sixteen entries hold for 11
-  // cycles or more. The depth is a power of two, so the pointers wrap by
-  // themselves.
+  // beat arrives within 17 cycles of that dcpl_last, and sixteen entries
+  // hold for 10 cycles or more. The depth is a power of two, so the
+  // pointers wrap by themselves.
   localparam int DESC_DEPTH = 16;
   localparam int DESC_POINTER = $clog2(DESC_DEPTH);
 
@@ -348,6 +343,7 @@ module rdma_cpl_decode (
   logic [DESC_POINTER-1:0] desc_tail;
   logic [DESC_POINTER:0]   desc_count;
   logic        desc_pop;
+  logic        dcpl_clk;
 
   assign desc_a = '{data: data_a, last: last_a, error: desc_abort, channel: tlp_slot};
   assign desc_b = '{data: data_b, last: last_b, error: 1'b0, channel: tlp_slot};
@@ -387,11 +383,26 @@ module rdma_cpl_decode (
       desc_count <= desc_count + (DESC_POINTER+1)'(push_a) + (DESC_POINTER+1)'(push_b) - (DESC_POINTER+1)'(desc_pop);
     end
 
-  assign dcpl_valid = desc_pop;
-  assign dcpl_channel = desc_entry[desc_head].channel;
-  assign dcpl_data[79:0] = desc_entry[desc_head].data;
-  assign dcpl_last = desc_entry[desc_head].last;
-  assign dcpl_error = desc_entry[desc_head].error;
+  always_ff @(posedge clk)
+    if (reset)
+      dcpl_valid <= 1'b0;
+    else
+      dcpl_valid <= desc_pop;
+
+  rdma_clock_gate u_dcpl_gate (
+    .clk,
+    .enable(desc_pop | reset),
+    .test_enable(scan_en),
+    .gated_clk(dcpl_clk)
+  );
+
+  always_ff @(posedge dcpl_clk) begin
+    dcpl_channel <= desc_entry[desc_head].channel;
+    dcpl_data[79:0] <= desc_entry[desc_head].data;
+    dcpl_last <= desc_entry[desc_head].last;
+    dcpl_error <= desc_entry[desc_head].error;
+  end
+
   assign dcpl_data[127:80] = '0;
 
   assert property (@(posedge clk) disable iff (reset)

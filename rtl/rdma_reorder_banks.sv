@@ -34,8 +34,6 @@ module rdma_reorder_banks (
   // positions under its rotate from the beat in the slot before it, so that
   // slot is kept until the group is written, and six slots hold five beats.
   // A header beat that ends no line (kept) leaves with the beat after it.
-  // Beats are held inverted, which saves the inverter that each of the
-  // library's flip-flops needs on its output.
   localparam int DEPTH = 6;
 
   typedef struct packed {
@@ -79,7 +77,7 @@ module rdma_reorder_banks (
   for (genvar s = 0; s < DEPTH; s++) begin : g_slot
     logic         slot_clk;
     entry_t       meta;
-    logic [255:0] data_n;
+    logic [255:0] data;
     logic         fill;
 
     rdma_clock_gate u_gate (
@@ -91,7 +89,7 @@ module rdma_reorder_banks (
 
     always_ff @(posedge slot_clk) begin
       meta <= entry;
-      data_n <= ~entry_data;
+      data <= entry_data;
     end
 
     // an empty slot counts as filled, so that no header is kept before the
@@ -103,7 +101,7 @@ module rdma_reorder_banks (
         fill <= entry_fill;
 
     assign ring_entry[s] = meta;
-    assign ring_data[s] = ~data_n;
+    assign ring_data[s] = data;
     assign ring_fill[s] = fill;
   end
 
@@ -256,8 +254,8 @@ module rdma_reorder_banks (
   // read data, bank select registered with the address
   logic       read0_valid;
   logic       read1_valid;
-  logic [1:0] read0_bank;
-  logic [1:0] read1_bank;
+  logic [3:0] read0_bank;
+  logic [3:0] read1_bank;
   logic       data0_clk;
   logic       data1_clk;
 
@@ -271,8 +269,8 @@ module rdma_reorder_banks (
     end
 
   always_ff @(posedge clk) begin
-    read0_bank <= rd_line0[1:0];
-    read1_bank <= rd_line1[1:0];
+    read0_bank <= 4'b0001 << rd_line0[1:0];
+    read1_bank <= 4'b0001 << rd_line1[1:0];
   end
 
   rdma_clock_gate u_data0_gate (
@@ -289,11 +287,23 @@ module rdma_reorder_banks (
     .gated_clk(data1_clk)
   );
 
+  logic [255:0] read0_data;
+  logic [255:0] read1_data;
+
+  always_comb begin
+    read0_data = '0;
+    read1_data = '0;
+    for (int k = 0; k < 4; k++) begin
+      read0_data |= read0_bank[k] ? bank_rdata[k] : 256'd0;
+      read1_data |= read1_bank[k] ? bank_rdata[k] : 256'd0;
+    end
+  end
+
   always_ff @(posedge data0_clk)
-    rd_data0 <= bank_rdata[read0_bank];
+    rd_data0 <= read0_data;
 
   always_ff @(posedge data1_clk)
-    rd_data1 <= bank_rdata[read1_bank];
+    rd_data1 <= read1_data;
 
   assert property (@(posedge clk) disable iff (reset)
     rd_block |-> !rd_valid);

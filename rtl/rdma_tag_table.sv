@@ -33,8 +33,7 @@ module rdma_tag_table #(
 );
 
   // data reads, one per slot, in DWs of the block: the next DW expected and
-  // the last DW of the request. Offsets are held inverted, which saves the
-  // inverter that each of the library's flip-flops needs on its output.
+  // the last DW of the request
   logic [63:0] slot_outstanding;
   logic [63:0] slot_bad;
   logic [6:0]  slot_next [64];
@@ -50,8 +49,8 @@ module rdma_tag_table #(
     logic       request_clk;
     logic       outstanding;
     logic       bad;
-    logic [6:0] next_n;
-    logic [6:0] last_n;
+    logic [6:0] next;
+    logic [6:0] last;
 
     assign allocate = alloc_valid && alloc_slot == 6'(s);
     assign update = update_valid && !update_descriptor && update_slot == 6'(s);
@@ -78,16 +77,16 @@ module rdma_tag_table #(
 
     always_ff @(posedge state_clk) begin
       bad <= !allocate && update_bad;
-      next_n <= ~(allocate ? alloc_start[8:2] : update_next);
+      next <= allocate ? alloc_start[8:2] : update_next;
     end
 
     always_ff @(posedge request_clk)
-      last_n <= ~alloc_last;
+      last <= alloc_last;
 
     assign slot_outstanding[s] = outstanding;
     assign slot_bad[s] = bad;
-    assign slot_next[s] = ~next_n;
-    assign slot_last[s] = ~last_n;
+    assign slot_next[s] = next;
+    assign slot_last[s] = last;
   end
 
   // descriptor reads, tag 64 + channel. At most eight are outstanding, so
