@@ -407,7 +407,10 @@ are ignored.
      - 6:0
      - Lower address: bits 6:0 of the address of the first payload byte
 
-Other header fields are ignored. The beats of one completion are consecutive
+Other header fields are ignored. The first beat of a completion arrives no
+sooner than 32 ``clk_core`` cycles after its request was taken on ``rq``,
+which any PCIe round trip exceeds by far; the descriptor completion queue is
+sized on that bound. The beats of one completion are consecutive
 on the stream: once the first beat of a completion has been taken, no beat of
 another completion comes before ``rc_last``. Completions of different tags
 arrive in any order. The completions of one request arrive in address order,

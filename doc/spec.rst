@@ -69,8 +69,10 @@ the first of them.
    * - 5
      - Fill event to the scheduler; the burst-ready update follows in the scheduler's own pipeline
 
-The write queue holds four groups. ``rd_block`` is high exactly in the
-cycles that begin with the queue full, and the segmenter holds its burst in
+The write queue is a ring of six aligned beats that holds five. A group's
+lower line takes the positions below the rotation from the beat before it,
+and a header beat that ends no line leaves with the next beat. ``rd_block``
+is high exactly in the cycles that begin with the ring full, and the segmenter holds its burst in
 place while it is high, so no queue depth can overflow. The fill raise of a
 bad completion enters the write queue behind the earlier groups of its slot,
 as an entry that writes nothing, so a slot's fill never moves back.

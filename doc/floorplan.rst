@@ -1,0 +1,155 @@
+Floorplan
+=========
+
+The block is a 1.5:1 rectangle, wider than tall, sized from the synthesized
+cell area at 52% utilization. The reorder field lies along the south edge, the
+output FIFO's four register files stand in a column at the east edge beside
+the Interlaken pins, and the ring context and descriptor cache macros sit in
+the north-west corner next to the doorbell pins. Standard cells fill the rest,
+with the completion and request paths between the west pins and the field.
+``flow/floorplan.tcl`` builds all of it from ``flow/settings/floorplan.tcl``,
+finding every macro by its instance name.
+
+Outline
+-------
+
+The core area is the placed area divided by the utilization. The placed area
+is the synthesized standard-cell area plus three allowances for cells that
+synthesis does not make, plus the macros.
+
+.. list-table:: Placed area of the current RTL (CHANNELS = 64)
+   :header-rows: 1
+
+   * - Part
+     - Rule
+     - um2
+   * - Standard cells
+     - ``1_synth.v``, 74,522 cells of which 16,612 flip-flops
+     - 10,305
+   * - Scan
+     - each flip-flop grows from DFFHQNx1 (0.2916 um2) to SDFHx1 (0.3645 um2)
+     - 1,211
+   * - Hold buffers
+     - five BUFx2 (0.0729 um2) on each of the 2,164 macro data inputs
+     - 789
+   * - Clock tree
+     - one BUFx12f (0.2624 um2) for every ten sinks
+     - 437
+   * - Macros
+     - 18 fakeram_256x64, one fakeram7_64x256, four fakeregfile_64x64
+     - 15,133
+   * - Total
+     -
+     - 27,874
+
+At 52% this gives 53,604 um2, a core of 283.608 x 189.540 um (widths in whole
+groups of four sites, heights in row pairs) and a die 2.16 um larger on every
+side. The figures move with the RTL. The script recomputes them at each run
+and writes them to ``reports/floorplan.txt`` in the build folder.
+
+Reorder field
+-------------
+
+The field holds the sixteen reorder banks as four quarter clusters, s0 to s3
+from west to east. Each cluster is a 2 x 2 group: banks 0 and 1 above, banks 2
+and 3 below. Every fakeram_256x64 has its pins on its left edge on M4, so the
+even bank of each pair is mirrored (MY) and both macros of a pair face one
+shared vertical channel. The channel holds the quarter's 4:1 bank mux, its
+data registers, its two write-data paths and the hold buffers of the four
+macros' inputs, and it opens to the north, where the write queue and the
+segmenter sit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Value
+     - Reason
+   * - Bank
+     - 16.72 x 42.00 um
+     - fakeram_256x64 LEF
+   * - Channel
+     - 12 um
+     - 2 um keep-out on each side leaves 8 um of rows over 88 um; about 250 um2 of cells for each quarter fills them to a third, which leaves room for the 4 x 139 macro pins to route out north
+   * - Gap between quarters
+     - 4 um
+     - macro backs face each other; the keep-outs cut all rows there
+   * - Gap between rows of banks
+     - 4 um
+     - the same
+   * - Quarter
+     - 2 x 16.72 + 12 = 45.44 um
+     -
+   * - Field
+     - 4 x 45.44 + 3 x 4 = 193.76 x 88.00 um
+     -
+
+The field starts on the south core edge, so no rows lie beneath it, and is
+centred in the width that the FIFO column leaves.
+
+Output FIFO and north-west macros
+---------------------------------
+
+The four fakeregfile_64x64 (8.36 x 28.00 um) stand in one column, 4 um apart
+and 124 um tall in all, centred on the east edge and 6 um inside it. They face
+west (R0), towards the segmenter and the Interlaken output register. The 6 um
+strip keeps the M4 pins of the east edge clear of the macros' M4 blockage.
+
+The ring context (fakeram7_64x256, 33.25 x 46.80 um) sits in the north-west
+corner mirrored, so its pins face east into a 10 um channel that it shares
+with the low descriptor cache macro (R0). The high half is mirrored 4 um
+further east, back to back with the low half, with its pins towards the ring
+and prefetch logic. The cluster is 80.69 um wide. Every macro keeps a 2 um
+keep-out, which is also the cut of the rows around it.
+
+Macro y positions are rounded down to the M4 pitch (0.048 um), so that each
+macro's pins lie on M4 tracks. The script stops if a macro leaves the core,
+lies off the manufacturing grid or overlaps another.
+
+Pins
+----
+
+West and east pins are on M4 and M6, north and south pins on M5 and M7.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span
+   * - West
+     - ``rc_valid``, ``rc_last``, ``rc_ready``, ``rq_valid``, ``rq_last``, ``rq_ready`` in the first 10 um; ``rc_data`` above them, then ``rq_data``
+     - 518
+     - 2 um above the south edge to 2 um below the ring context
+   * - East
+     - ``clk_ilk``, ``rst_ilk_n`` at the south end; ``ilk_*`` stream; ``ilk_xon`` in the north third
+     - 342
+     - the whole edge
+   * - North
+     - ``db_*`` next to the north-west macros, then ``clk_cfg``, ``rst_cfg_n``, ``reg_*``
+     - 115
+     - from the macros' east end to the north-east corner
+   * - South
+     - ``clk_core``, ``rst_core_n`` in the first 10 um; ``scan_*`` west of the field
+     - 24
+     - the south-west corner up to the field
+
+The handshake pins of both PCIe streams sit next to the south-west corner
+because ``rst_core_n``, which enters there, forces ``rc_ready`` and
+``rq_valid`` low through one gate. That path has 270 ps (``rq_valid``: the
+1,000 ps period less 30 ps of uncertainty, the reset pin's 100 ps and the
+600 ps outside), which a pin 140 um up the edge did not leave.
+
+The densest edge is the west one: 518 pins in about 139 um, one pin each
+0.27 um. M4 (0.048 um pitch) and M6 (0.064 um) offer about 5,000 tracks there,
+so pins use about a tenth of them and keep two free tracks between
+neighbours.
+
+Rows and tracks
+---------------
+
+Rows are the kit's asap7sc7p5t site (0.054 x 0.270 um) over the whole core,
+cut around each macro by its keep-out. Tracks are the kit's own. Tap cells
+(TAPCELL_ASAP7_75t_R) stand at both ends of every row and every 25 um along
+it, so no cell is more than 12.5 um from a tap.
