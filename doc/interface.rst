@@ -504,7 +504,9 @@ already granted and the synchronizer).
 Throughput: in every ``clk_ilk`` cycle in which ``ilk_ready`` is high and some
 channel whose ``ilk_xon`` is high holds a full burst (256 bytes of one packet,
 all of whose completions have arrived, or its whole last burst), the block
-presents a beat, once the pipeline has filled. Completions are taken at one
+presents a beat. A burst counts as held from 40 ns after the last of its
+bytes was taken on ``rc``, which covers the completion path, the scheduler,
+the segmenter and the output FIFO's crossing. Completions are taken at one
 beat every ``clk_core`` cycle without pause.
 
 Resets of one domain alone

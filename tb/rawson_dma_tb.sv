@@ -1,0 +1,1312 @@
+module rawson_dma_tb;
+
+  import rdma_tb_pkg::*;
+  import rdma_ref_model::*;
+
+  localparam real ILK_HIGH_NS = 0.620;
+  localparam real ILK_LOW_NS = 0.621;
+  localparam real CFG_HALF_NS = 5.0;
+  localparam real WATCHDOG_NS = 20000.0;
+  localparam real RUN_LIMIT_NS = 1000000.0;
+
+  // packet placement
+  localparam int OFFSET_RANDOM = -1;
+  localparam int OFFSET_CHAIN = -2;
+  localparam int OFFSET_LINE = -3;
+
+  real core_period_ns = 1.0;
+  string test_name = "workload";
+
+  // clocks and resets
+  logic clk_core = 0;
+  logic clk_ilk = 0;
+  logic clk_cfg = 0;
+  logic rst_core_n = 0;
+  logic rst_ilk_n = 0;
+  logic rst_cfg_n = 0;
+
+  // ports
+  logic [255:0] rq_data;
+  logic rq_last;
+  logic rq_valid;
+  logic rq_ready;
+  logic [255:0] rc_data;
+  logic rc_last;
+  logic rc_valid;
+  logic rc_ready;
+  logic [31:0] db_data;
+  logic db_valid;
+  logic db_ready;
+  logic reg_req;
+  logic reg_we;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [255:0] ilk_data;
+  logic [5:0] ilk_channel;
+  logic ilk_sop;
+  logic ilk_eop;
+  logic ilk_err;
+  logic [8:0] ilk_bytes;
+  logic ilk_valid;
+  logic ilk_ready;
+  logic [CHANNELS-1:0] ilk_xon;
+  logic scan_en = 0;
+  logic scan_mode = 0;
+  logic [9:0] scan_in = '0;
+  logic [9:0] scan_out;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      core_period_ns = period;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("trace_channel=%d", trace_channel))
+      trace_channel = -1;
+  end
+
+  initial begin
+    #0.213;
+    forever #(core_period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #0.587;
+    forever begin
+      clk_ilk = 1;
+      #(ILK_HIGH_NS);
+      clk_ilk = 0;
+      #(ILK_LOW_NS);
+    end
+  end
+
+  initial begin
+    #3.31;
+    forever #(CFG_HALF_NS) clk_cfg = ~clk_cfg;
+  end
+
+  rawson_dma dut (
+    .clk_core   (clk_core),
+    .clk_ilk    (clk_ilk),
+    .clk_cfg    (clk_cfg),
+    .rst_core_n (rst_core_n),
+    .rst_ilk_n  (rst_ilk_n),
+    .rst_cfg_n  (rst_cfg_n),
+    .rq_data    (rq_data),
+    .rq_last    (rq_last),
+    .rq_valid   (rq_valid),
+    .rq_ready   (rq_ready),
+    .rc_data    (rc_data),
+    .rc_last    (rc_last),
+    .rc_valid   (rc_valid),
+    .rc_ready   (rc_ready),
+    .db_data    (db_data),
+    .db_valid   (db_valid),
+    .db_ready   (db_ready),
+    .reg_req    (reg_req),
+    .reg_we     (reg_we),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .ilk_data   (ilk_data),
+    .ilk_channel(ilk_channel),
+    .ilk_sop    (ilk_sop),
+    .ilk_eop    (ilk_eop),
+    .ilk_err    (ilk_err),
+    .ilk_bytes  (ilk_bytes),
+    .ilk_valid  (ilk_valid),
+    .ilk_ready  (ilk_ready),
+    .ilk_xon    (ilk_xon),
+    .scan_en    (scan_en),
+    .scan_mode  (scan_mode),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  rdma_pcie_completer u_pcie (
+    .clk     (clk_core),
+    .rst_n   (rst_core_n),
+    .rq_data (rq_data),
+    .rq_last (rq_last),
+    .rq_valid(rq_valid),
+    .rq_ready(rq_ready),
+    .rc_data (rc_data),
+    .rc_last (rc_last),
+    .rc_valid(rc_valid),
+    .rc_ready(rc_ready)
+  );
+
+  rdma_doorbell_driver u_db (
+    .clk     (clk_core),
+    .rst_n   (rst_core_n),
+    .db_data (db_data),
+    .db_valid(db_valid),
+    .db_ready(db_ready)
+  );
+
+  rdma_reg_master u_reg (
+    .clk      (clk_cfg),
+    .rst_n    (rst_cfg_n),
+    .reg_req  (reg_req),
+    .reg_we   (reg_we),
+    .reg_addr (reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack  (reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  rdma_ilk_receiver u_rx (
+    .clk        (clk_ilk),
+    .rst_n      (rst_ilk_n),
+    .core_rst_n (rst_core_n),
+    .ilk_data   (ilk_data),
+    .ilk_channel(ilk_channel),
+    .ilk_sop    (ilk_sop),
+    .ilk_eop    (ilk_eop),
+    .ilk_err    (ilk_err),
+    .ilk_bytes  (ilk_bytes),
+    .ilk_valid  (ilk_valid),
+    .ilk_ready  (ilk_ready),
+    .ilk_xon    (ilk_xon)
+  );
+
+  rdma_xon_driver u_xon (
+    .clk    (clk_ilk),
+    .ilk_xon(ilk_xon)
+  );
+
+  // state dump on request, for failures that stop inside the design
+  initial begin
+    real dump_ns;
+    if ($value$plusargs("dump_ns=%f", dump_ns)) begin
+      #(dump_ns);
+      $display("state at %0.3f ns in phase %s: xon %h", $realtime, phase, ilk_xon);
+      show_channels();
+      u_pcie.show_outstanding();
+      u_rx.show_state();
+    end
+  end
+
+  // watchdog
+  longint unsigned seen_progress = 0;
+  real last_progress_time = 0.0;
+
+  always @(posedge clk_core) begin
+    if (progress != seen_progress) begin
+      seen_progress = progress;
+      last_progress_time = $realtime;
+    end else if ($realtime - last_progress_time > WATCHDOG_NS) begin
+      show_channels();
+      u_pcie.show_outstanding();
+      u_rx.show_state();
+      bench_fail($sformatf("watchdog: nothing moved on any port for %0.0f ns", WATCHDOG_NS));
+    end
+    if ($realtime > RUN_LIMIT_NS)
+      bench_fail("run time limit reached");
+  end
+
+  // register access
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit ok;
+    u_reg.access(1, address, data, unused, ok);
+    if (!ok)
+      bench_fail($sformatf("write to %h cut short by a cfg reset", address));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    bit ok;
+    u_reg.access(0, address, '0, data, ok);
+    if (!ok)
+      bench_fail($sformatf("read of %h cut short by a cfg reset", address));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask))
+      bench_fail($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, value, mask));
+  endtask
+
+  task automatic set_control(bit enable);
+    if (enable)
+      global_enable = 1;
+    reg_write(REG_CONTROL, {31'h0, enable});
+    if (!enable) begin
+      global_enable = 0;
+      global_disable_time = $realtime;
+    end
+  endtask
+
+  task automatic check_identity();
+    logic [31:0] data;
+    reg_expect(REG_ID, '1, ID_VALUE, "ID");
+    reg_read(REG_PARAMS, data);
+    if (int'(data[6:0]) != CHANNELS)
+      bench_fail($sformatf("PARAMS gives %0d channels, the bench is built for %0d", data[6:0], CHANNELS));
+    if (data[15:8] != 8'd64)
+      bench_fail($sformatf("PARAMS gives %0d reorder slots", data[15:8]));
+  endtask
+
+  // rings, write-back words and buffers
+  function automatic longint unsigned ring_address(int c);
+    return 64'h0000_0003_8000_0000 + 64'(c) * 64'h10_0000;
+  endfunction
+
+  function automatic longint unsigned wb_address_of(int c);
+    return 64'h0000_0002_4000_0000 + 64'(c) * 64'h40;
+  endfunction
+
+  longint unsigned next_buffer = 64'h0000_0041_0000_0000;
+  longint unsigned chain_end[CHANNELS];
+
+  function automatic longint unsigned buffer_for(int c, int length, int offset);
+    longint unsigned block = (next_buffer + 64'h1FF) & ~64'h1FF;
+    longint unsigned address;
+    int size = (length > 0 && length <= 16384) ? length : 64;
+    if (offset == OFFSET_CHAIN) begin
+      if (chain_end[c] == 0) begin
+        chain_end[c] = block + 64'(range(1, 31));
+        next_buffer = block + 64'h4_0000;
+      end
+      address = chain_end[c];
+      chain_end[c] += 64'(size);
+      return address;
+    end
+    if (offset == OFFSET_RANDOM)
+      address = block + 64'(range(0, 511));
+    else if (offset == OFFSET_LINE)
+      address = block + 64'(32 * range(0, 15));
+    else
+      address = block + 64'(offset);
+    next_buffer = address + 64'(size) + 64'(32 * range(1, 4));
+    return address;
+  endfunction
+
+  // traffic plans fed into the rings as space allows
+  int plan_length[CHANNELS][$];
+  int plan_offset[CHANNELS][$];
+  bit channel_live[CHANNELS];
+  int feed_batch = 16;
+  real feed_interval_ns = 40.0;
+  bit feeding = 0;
+
+  function automatic void plan(int c, int length, int offset);
+    plan_length[c].push_back(length);
+    plan_offset[c].push_back(offset);
+  endfunction
+
+  function automatic bit plans_empty();
+    for (int c = 0; c < CHANNELS; c++)
+      if (plan_length[c].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic rdma_packet post_now(int c, int length, int offset);
+    return post(c, buffer_for(c, length, offset), length);
+  endfunction
+
+  function automatic void ring_doorbell(int c);
+    u_db.ring(c, posted[c] & 16'hFFFF);
+  endfunction
+
+  function automatic void feed_once();
+    int count;
+    rdma_packet packet;
+    for (int c = 0; c < CHANNELS; c++) begin
+      count = 0;
+      if (plan_length[c].size() == 0 || !enabled[c] || !channel_live[c])
+        continue;
+      while (plan_length[c].size() > 0 && ring_space(c) > 0 && count < feed_batch) begin
+        packet = post_now(c, plan_length[c].pop_front(), plan_offset[c].pop_front());
+        if (packet.invalid)
+          status_expected[ST_DESCRIPTOR] = 1;
+        count++;
+      end
+      if (count > 0)
+        ring_doorbell(c);
+    end
+  endfunction
+
+  task automatic feeder();
+    while (!plans_empty()) begin
+      feed_once();
+      #(feed_interval_ns);
+    end
+    feeding = 0;
+  endtask
+
+  task automatic start_feeder();
+    if (!feeding) begin
+      feeding = 1;
+      fork
+        feeder();
+      join_none
+    end
+    #0;
+  endtask
+
+  task automatic wait_done(string what);
+    phase = what;
+    while (feeding || !plans_empty() || !all_done() || u_rx.busy() || !writebacks_done())
+      #(100.0);
+  endtask
+
+  task automatic wait_channels_done(int first, int last, int skip);
+    bit done;
+    do begin
+      #(100.0);
+      done = 1;
+      for (int c = first; c <= last; c++)
+        if (c != skip && (plan_length[c].size() > 0 || !channel_done(c)))
+          done = 0;
+    end while (!done);
+  endtask
+
+  // channel setup
+  task automatic setup_channel(int c, int log2, int credit_value);
+    longint unsigned base = ring_address(c);
+    longint unsigned wb = wb_address_of(c);
+    logic [31:0] config_word;
+    channel_live[c] = 0;
+    if (enabled[c])
+      reg_write(channel_reg(c, CH_CONFIG), 32'h0);
+    reg_write(channel_reg(c, CH_RING_BASE_LO), base[31:0] | 32'(range(0, 15)));
+    reg_write(channel_reg(c, CH_RING_BASE_HI), base[63:32]);
+    reg_write(channel_reg(c, CH_WB_ADDR_LO), wb[31:0] | 32'(range(0, 3)));
+    reg_write(channel_reg(c, CH_WB_ADDR_HI), wb[63:32]);
+    configure_model(c, log2);
+    config_word = '0;
+    config_word[31] = 1;
+    config_word[22:16] = 7'(credit_value);
+    config_word[3:0] = 4'(log2);
+    reg_write(channel_reg(c, CH_CONFIG), config_word);
+    channel_live[c] = 1;
+  endtask
+
+  function automatic void configure_model(int c, int log2);
+    configure(c, ring_address(c), log2, wb_address_of(c));
+    chain_end[c] = 0;
+  endfunction
+
+  // end of run checks
+  task automatic check_channel(int c);
+    logic [31:0] data;
+    int head = limit(c) & 16'hFFFF;
+    bit stopped = descriptor_failed[c] || stop_index[c] < posted[c];
+    reg_expect(channel_reg(c, CH_PRODUCER), 32'h0000_FFFF, posted[c] & 16'hFFFF, $sformatf("PRODUCER of channel %0d", c));
+    reg_read(channel_reg(c, CH_INDICES), data);
+    if (int'(data[31:16]) != head)
+      bench_fail($sformatf("INDICES of channel %0d: head %0d, expected %0d", c, data[31:16], head));
+    if (!stopped && !config_disabled[c] && int'(data[15:0]) != (posted[c] & 16'hFFFF))
+      bench_fail($sformatf("INDICES of channel %0d: fetch index %0d, expected %0d", c, data[15:0], posted[c] & 16'hFFFF));
+    reg_expect(channel_reg(c, CH_CHANNEL_STATUS), 32'h1, {31'h0, stopped}, $sformatf("CHANNEL_STATUS of channel %0d", c));
+    if (limit(c) > 0 && wb_last[c] != head)
+      bench_fail($sformatf("last head written back for channel %0d is %0d, expected %0d", c, wb_last[c], head));
+  endtask
+
+  task automatic check_globals(int sent, int dropped);
+    reg_expect(REG_STATUS, 32'h7F, status_expected, "STATUS");
+    reg_expect(REG_CPL_ERRORS, '1, cpl_errors_expected, "CPL_ERRORS");
+    reg_expect(REG_SENT_PACKETS, '1, sent, "SENT_PACKETS");
+    reg_expect(REG_DROPPED_PACKETS, '1, dropped, "DROPPED_PACKETS");
+  endtask
+
+  // every stopped channel, and a spread of the others
+  task automatic check_some_channels(int count);
+    int active[$];
+    int step;
+    for (int c = 0; c < CHANNELS; c++)
+      if (enabled[c] && posted[c] > 0) begin
+        if (descriptor_failed[c] || stop_index[c] < posted[c])
+          check_channel(c);
+        else
+          active.push_back(c);
+      end
+    step = (active.size() + count - 1) / count;
+    for (int i = 0; i < active.size(); i += (step > 0) ? step : 1)
+      check_channel(active[i]);
+  endtask
+
+  function automatic int mixed_length();
+    int pick = range(0, 99);
+    if (pick < 25)
+      return range(1, 64);
+    if (pick < 50)
+      return range(65, 600);
+    if (pick < 72)
+      return range(601, 2048);
+    if (pick < 80)
+      return 1500;
+    if (pick < 92)
+      return range(2049, 4096);
+    return range(4097, 16384);
+  endfunction
+
+  function automatic int mixed_offset();
+    int pick = range(0, 3);
+    if (pick == 0)
+      return 0;
+    if (pick == 1)
+      return OFFSET_LINE;
+    return OFFSET_RANDOM;
+  endfunction
+
+  function automatic void print_line_rate(string figure);
+    real rate;
+    if (u_rx.eligible_cycles == 0)
+      bench_fail($sformatf("%s: no cycle held a full burst", figure));
+    rate = 100.0 * real'(u_rx.beats) / real'(u_rx.eligible_cycles);
+    $display("FIGURE %s %0.2f", figure, rate);
+    $display("%s: %0d beats in %0d cycles that held a full burst (%0d missed), %0d cycles with ilk_ready, first beat at least %0.1f ns after its burst filled",
+             figure, u_rx.beats, u_rx.eligible_cycles, u_rx.misses, u_rx.ready_cycles, u_rx.fill_latency_min);
+  endfunction
+
+  function automatic void start_measure();
+    u_rx.clear_statistics();
+    u_rx.measure = 1;
+    u_pcie.rc_valid_cycles = 0;
+    u_pcie.rc_accepted = 0;
+    u_pcie.measure = 1;
+  endfunction
+
+  function automatic void stop_measure();
+    u_rx.measure = 0;
+    u_pcie.measure = 0;
+  endfunction
+
+  // start of every run
+  task automatic power_on();
+    phase = "power-on";
+    rst_core_n = 0;
+    rst_ilk_n = 0;
+    rst_cfg_n = 0;
+    #(60.0);
+    rst_cfg_n = 1;
+    #(7.3);
+    rst_core_n = 1;
+    #(4.9);
+    rst_ilk_n = 1;
+    repeat (4) @(posedge clk_cfg);
+    check_identity();
+  endtask
+
+  // workload
+  task automatic test_workload();
+    int packets_per_channel = 10;
+    phase = "workload";
+    ilk_ready_pct = 96;
+    rq_ready_pct = 92;
+    latency_min_ns = 40;
+    latency_max_ns = 350;
+    combine_pct = 60;
+    rc_gap_pct = 2;
+    for (int c = 0; c < CHANNELS; c++)
+      for (int i = 0; i < packets_per_channel; i++)
+        plan(c, mixed_length(), mixed_offset());
+    start_measure();
+    set_control(1);
+    start_feeder();
+    for (int c = 0; c < CHANNELS; c++)
+      setup_channel(c, range(2, 6), (c % 4 == 0) ? range(1, 4) : range(8, 64));
+    wait_done("workload");
+    stop_measure();
+    print_line_rate("ilk_line_rate_pct");
+    if (u_pcie.rc_valid_cycles == 0)
+      bench_fail("no completion beat offered");
+    $display("FIGURE rc_accept_pct %0.2f", 100.0 * real'(u_pcie.rc_accepted) / real'(u_pcie.rc_valid_cycles));
+    $display("workload: %0d packets, %0d bursts, %0d data reads, %0d descriptor reads, %0d write-backs, at most %0d reads outstanding",
+             u_rx.packet_count, u_rx.bursts, u_pcie.data_reads, u_pcie.descriptor_reads, u_pcie.writebacks, u_pcie.max_data_outstanding);
+    check_some_channels(8);
+    check_globals(received_packets, 0);
+  endtask
+
+  // one channel at line rate
+  task automatic test_single();
+    int c = 37;
+    phase = "single";
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    latency_min_ns = 40;
+    latency_max_ns = 250;
+    combine_pct = 85;
+    rc_gap_pct = 0;
+    u_xon.level = '0;
+    u_xon.level[c] = 1;
+    for (int i = 0; i < 3; i++)
+      plan(c, 16384, 0);
+    for (int i = 0; i < 3; i++)
+      plan(c, 16384, 2);
+    set_control(1);
+    setup_channel(c, 4, 64);
+    start_measure();
+    start_feeder();
+    wait_done("single");
+    stop_measure();
+    print_line_rate("single_line_rate_pct");
+    if (u_rx.beats < u_rx.eligible_cycles)
+      bench_fail($sformatf("single channel missed the line rate: %0d beats in %0d cycles that held a full burst",
+                           u_rx.beats, u_rx.eligible_cycles));
+    check_channel(c);
+    check_globals(received_packets, 0);
+  endtask
+
+  // misaligned buffers
+  task automatic test_misaligned();
+    int lengths[4] = '{40, 64, 1500, 16384};
+    int shifts[2] = '{2, 28};
+    int c;
+    phase = "misaligned";
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    latency_min_ns = 40;
+    latency_max_ns = 250;
+    combine_pct = 60;
+    rc_gap_pct = 0;
+    for (int l = 0; l < 4; l++)
+      for (int s = 0; s < 2; s++) begin
+        c = 2 * l + s;
+        for (int i = 0; i < ((lengths[l] > 2000) ? 1 : 4); i++)
+          plan(c, lengths[l], 32 * range(0, 15) + shifts[s]);
+      end
+    for (int i = 0; i < 48; i++)
+      plan(8, range(1, 48), OFFSET_CHAIN);
+    for (int i = 0; i < 24; i++)
+      plan(9, 48, 0);
+    for (int i = 0; i < 32; i++) begin
+      plan(10, 34, 32 * range(0, 14) + 31);
+      plan(11, 34, 32 * range(0, 14) + 31);
+    end
+    plan(12, 16384, 32 * range(0, 15) + 5);
+    plan(13, 16384, 32 * range(0, 15) + 13);
+    plan(14, 9000, 32 * range(0, 15) + 19);
+    set_control(1);
+    for (int i = 0; i <= 14; i++)
+      setup_channel(i, 5, (i >= 12) ? 64 : 8);
+    start_measure();
+    start_feeder();
+    wait_done("misaligned");
+    stop_measure();
+    print_line_rate("misaligned_line_rate_pct");
+    if (u_rx.beats < u_rx.eligible_cycles)
+      bench_fail($sformatf("misaligned traffic missed the line rate: %0d beats in %0d cycles that held a full burst",
+                           u_rx.beats, u_rx.eligible_cycles));
+    check_some_channels(8);
+    check_globals(received_packets, 0);
+  endtask
+
+  // completion order and slot reuse
+  task automatic test_reorder();
+    int x = 20;
+    rdma_packet packet;
+    phase = "reorder-64";
+    ilk_ready_pct = 90;
+    rq_ready_pct = 95;
+    latency_min_ns = 20;
+    latency_max_ns = 400;
+    rcb_bytes = 64;
+    combine_pct = 0;
+    rc_gap_pct = 0;
+    reverse_order = 1;
+    set_control(1);
+    for (int c = 0; c < 12; c++) begin
+      setup_channel(c, 4, (c < 6) ? 64 : 4);
+      for (int i = 0; i < 5; i++)
+        plan(c, range(200, 3000), OFFSET_RANDOM);
+    end
+    start_feeder();
+    wait_done("reorder at 64");
+
+    phase = "reorder-128";
+    rcb_bytes = 128;
+    reverse_order = 0;
+    for (int c = 0; c < 12; c++)
+      for (int i = 0; i < 5; i++)
+        plan(c, range(1, 3000), OFFSET_RANDOM);
+    start_feeder();
+    wait_done("reorder at 128");
+
+    // the first slot of the long packet must survive until its last byte is read
+    phase = "slot-reuse";
+    rcb_bytes = 0;
+    combine_pct = 30;
+    ilk_ready_pct = 100;
+    setup_channel(x, 3, 1);
+    packet = post_now(x, 5000, 240);
+    u_pcie.delay_block(packet.address + 512, 3000);
+    for (int c = 0; c < 12; c++)
+      for (int i = 0; i < 12; i++)
+        plan(c, range(300, 1500), OFFSET_RANDOM);
+    ring_doorbell(x);
+    while (u_rx.open_packet[x] == null || u_rx.open_offset[x] < 256)
+      @(posedge clk_ilk);
+    u_xon.level[x] = 0;
+    start_feeder();
+    #(6000.0);
+    u_xon.level[x] = 1;
+    wait_done("slot reuse");
+    check_some_channels(6);
+    check_channel(x);
+    check_globals(received_packets, 0);
+  endtask
+
+  // credits and the reserve slot
+  task automatic test_credit();
+    int y = 63;
+    bit found;
+    int reads_before;
+    rdma_packet packet;
+    longint unsigned second_block;
+    phase = "credit-64";
+    ilk_ready_pct = 95;
+    rq_ready_pct = 95;
+    latency_min_ns = 40;
+    latency_max_ns = 300;
+    combine_pct = 40;
+    set_control(1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      plan(c, 1500, (c % 2 == 0) ? 12'h040 : 12'h140);
+      plan(c, 1500, (c % 2 == 0) ? 12'h140 : 12'h040);
+    end
+    start_feeder();
+    for (int c = 0; c < CHANNELS; c++)
+      setup_channel(c, 3, 1);
+    wait_done("64 channels at credit 1");
+
+    phase = "credit-one";
+    plan(50, 1024, 128);
+    plan(50, 1024, 128);
+    plan(50, 600, 12'h140);
+    start_feeder();
+    wait_done("one channel at credit 1");
+
+    // 62 XOFF channels pin one slot each, so the second read of the XON channel takes the last, reserve, slot
+    phase = "credit-reserve";
+    u_xon.level = '0;
+    u_xon.level[y] = 1;
+    reads_before = u_pcie.data_reads;
+    for (int c = 0; c < 62; c++)
+      plan(c, 1500, 12'h040);
+    start_feeder();
+    while (u_pcie.data_reads < reads_before + 62)
+      #(10.0);
+    #(500.0);
+    packet = post_now(y, 1500, 12'h140);
+    second_block = (packet.address & ~64'h1FF) + 64'h200;
+    u_pcie.delay_block(second_block, 2000);
+    ring_doorbell(y);
+    found = 0;
+    while (!found) begin
+      @(posedge clk_core);
+      foreach (u_pcie.outstanding[i])
+        if (u_pcie.t_address[u_pcie.outstanding[i]] == second_block)
+          found = 1;
+    end
+    u_xon.level[y] = 0;
+    #(3000.0);
+    u_xon.level = '1;
+    wait_done("reserve slot given back");
+    $display("credit: %0d blocks read again", rereads);
+    if (rereads == 0)
+      bench_fail($sformatf("the reserve slot of XOFF channel %0d was not given back and read again", y));
+
+    // one channel goes XOFF with a read in flight while all run at credit 1
+    phase = "credit-xoff";
+    for (int c = 0; c < CHANNELS; c++)
+      if (c != y)
+        plan(c, 1500, OFFSET_RANDOM);
+    plan(y, 3000, 12'h140);
+    plan(y, 1500, OFFSET_RANDOM);
+    start_feeder();
+    found = 0;
+    while (!found) begin
+      @(posedge clk_core);
+      foreach (u_pcie.outstanding[i])
+        if (!u_pcie.t_descriptor[u_pcie.outstanding[i]] && u_pcie.t_channel[u_pcie.outstanding[i]] == y)
+          found = 1;
+    end
+    u_xon.level[y] = 0;
+    wait_channels_done(0, CHANNELS - 1, y);
+    u_xon.level[y] = 1;
+    wait_done("credit with one XOFF channel");
+    check_some_channels(8);
+    check_channel(y);
+    check_globals(received_packets, 0);
+  endtask
+
+  // descriptor fetch, doorbells and ring wrap
+  task automatic test_descriptors();
+    longint start_cycle;
+    longint accepted_before;
+    logic [31:0] data;
+    int producer_seen = 0;
+    phase = "descriptors-burst";
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    latency_min_ns = 20;
+    latency_max_ns = 200;
+    rc_gap_pct = 0;
+    set_control(0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      setup_channel(c, 3, 8);
+      for (int i = 0; i < 8; i++)
+        void'(post_now(c, range(16, 200), OFFSET_RANDOM));
+    end
+
+    // every doorbell at once, taken at least every second cycle
+    u_db.stream = 1;
+    accepted_before = u_db.accepted;
+    for (int c = 0; c < CHANNELS; c++)
+      ring_doorbell(c);
+    while (u_db.accepted < accepted_before + 1)
+      @(posedge clk_core);
+    start_cycle = u_db.cycle;
+    while (u_db.accepted < accepted_before + CHANNELS)
+      @(posedge clk_core);
+    if (u_db.cycle - start_cycle > 2 * (CHANNELS - 1) + 2)
+      bench_fail($sformatf("%0d doorbells took %0d cycles", CHANNELS, u_db.cycle - start_cycle + 1));
+    u_db.stream = 0;
+    descriptor_batch = 1;
+    set_control(1);
+    wait_done("all channels rung at once");
+    descriptor_batch = 0;
+    check_some_channels(4);
+
+    // register writes and doorbells on one channel
+    phase = "descriptors-meet";
+    u_db.stream = 1;
+    for (int i = 0; i < 60; i++)
+      plan(3, range(1, 300), OFFSET_RANDOM);
+    setup_channel(3, 2, 4);
+    start_feeder();
+    for (int k = 0; k < 6; k++) begin
+      reg_write(channel_reg(3, CH_RING_BASE_LO), ring_address(3) & 32'hFFFF_FFFF);
+      reg_write(channel_reg(3, CH_RING_BASE_HI), ring_address(3) >> 32);
+      reg_write(channel_reg(3, CH_CONFIG), {1'b1, 8'h0, 7'(range(1, 64)), 12'h0, 4'd2});
+      reg_read(channel_reg(3, CH_PRODUCER), data);
+      if (int'(data[15:0]) > posted[3] || int'(data[15:0]) < producer_seen)
+        bench_fail($sformatf("PRODUCER of channel 3 reads %0d, after %0d and with %0d posted", data[15:0], producer_seen, posted[3]));
+      producer_seen = int'(data[15:0]);
+      if (k == 2) begin
+        change_wb(3, wb_address_of(3) + 64'h100_0000);
+        reg_write(channel_reg(3, CH_WB_ADDR_LO), (wb_address_of(3) + 64'h100_0000) & 32'hFFFF_FFFF);
+      end
+    end
+    wait_done("register writes and doorbells");
+    u_db.stream = 0;
+    reg_expect(channel_reg(3, CH_RING_BASE_LO), '1, ring_address(3) & 32'hFFFF_FFFF, "RING_BASE_LO after doorbells");
+    check_channel(3);
+
+    // small rings that wrap many times, N of 0 taken as 1
+    phase = "descriptors-wrap";
+    setup_channel(60, 0, 0);
+    setup_channel(61, 1, 100);
+    setup_channel(62, 2, 3);
+    for (int i = 0; i < 40; i++) begin
+      plan(60, range(1, 700), OFFSET_RANDOM);
+      plan(61, range(1, 700), OFFSET_RANDOM);
+      plan(62, range(1, 700), OFFSET_RANDOM);
+    end
+    feed_batch = 1;
+    start_feeder();
+    wait_done("ring wrap");
+    feed_batch = 16;
+    check_channel(60);
+    check_channel(61);
+    check_channel(62);
+    check_globals(received_packets, 0);
+  endtask
+
+  // completion and descriptor errors
+  task automatic test_errors();
+    rdma_packet packet;
+    phase = "errors";
+    ilk_ready_pct = 95;
+    rq_ready_pct = 95;
+    latency_min_ns = 40;
+    latency_max_ns = 250;
+    combine_pct = 30;
+    set_control(1);
+    for (int c = 0; c < 16; c++)
+      setup_channel(c, 4, 16);
+
+    // data read errors, each on the second of four packets
+    for (int c = 0; c < 6; c++) begin
+      void'(post_now(c, range(100, 2000), OFFSET_RANDOM));
+      packet = post_now(c, 2000, 12'h080);
+      case (c)
+        0: begin packet.inject = ERR_UR; packet.inject_block = 0; packet.inject_completion = 0; end
+        1: begin packet.inject = ERR_UR; packet.inject_block = 1; packet.inject_completion = 3; end
+        2: begin packet.inject = ERR_CA; packet.inject_block = 0; packet.inject_completion = 0; end
+        3: begin packet.inject = ERR_POISON; packet.inject_block = 1; packet.inject_completion = 2; end
+        4: begin packet.inject = ERR_LOWER_ADDRESS; packet.inject_block = 1; packet.inject_completion = 2; end
+        5: begin packet.inject = ERR_OVERLONG; packet.inject_block = 2; packet.inject_completion = 0; end
+      endcase
+      void'(post_now(c, range(100, 2000), OFFSET_RANDOM));
+      void'(post_now(c, range(100, 2000), OFFSET_RANDOM));
+      ring_doorbell(c);
+    end
+
+    // descriptor errors stop their channel
+    u_pcie.inject_descriptor_error(6, ERR_UR, 1);
+    u_pcie.inject_descriptor_error(7, ERR_POISON, 0);
+    u_pcie.inject_descriptor_error(8, ERR_LOWER_ADDRESS, 1);
+    for (int c = 6; c <= 8; c++) begin
+      for (int i = 0; i < 12; i++)
+        void'(post_now(c, range(1, 1200), OFFSET_RANDOM));
+      ring_doorbell(c);
+    end
+    for (int i = 0; i < 8; i++)
+      void'(post_now(9, (i == 3) ? 0 : range(1, 1200), OFFSET_RANDOM));
+    for (int i = 0; i < 8; i++)
+      void'(post_now(10, (i == 5) ? 16385 : range(1, 1200), OFFSET_RANDOM));
+    status_expected[ST_DESCRIPTOR] = 1;
+    ring_doorbell(9);
+    ring_doorbell(10);
+
+    // others keep running
+    for (int c = 11; c < 16; c++)
+      for (int i = 0; i < 10; i++)
+        plan(c, mixed_length(), mixed_offset());
+    start_feeder();
+    #(800.0);
+    u_pcie.send_unexpected(8'hC8);
+    #(500.0);
+    u_pcie.send_unexpected(8'h7F);
+    wait_done("errors");
+
+    if (u_rx.bad_packets != 6)
+      bench_fail($sformatf("%0d packets ended with ilk_err, expected 6", u_rx.bad_packets));
+    for (int c = 0; c < 16; c++)
+      check_channel(c);
+    check_globals(received_packets, 0);
+
+    // status bits clear by writing ones
+    reg_write(REG_STATUS, 32'h0);
+    reg_expect(REG_STATUS, 32'h7F, status_expected, "STATUS after writing zeros");
+    reg_write(REG_STATUS, 32'h1 << ST_UNEXPECTED);
+    status_expected[ST_UNEXPECTED] = 0;
+    reg_expect(REG_STATUS, 32'h7F, status_expected, "STATUS after clearing UNEXPECTED");
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    status_expected = 0;
+    reg_expect(REG_STATUS, 32'h7F, 0, "STATUS after clearing every bit");
+    reg_write(REG_CPL_ERRORS, 32'h0);
+    reg_expect(REG_CPL_ERRORS, '1, cpl_errors_expected, "CPL_ERRORS after a write");
+  endtask
+
+  // flow control
+  task automatic test_xon();
+    phase = "xon";
+    ilk_ready_pct = 90;
+    rq_ready_pct = 95;
+    latency_min_ns = 40;
+    latency_max_ns = 250;
+    combine_pct = 60;
+    set_control(1);
+    for (int c = 0; c < 16; c++) begin
+      setup_channel(c, 4, 32);
+      for (int i = 0; i < 8; i++)
+        plan(c, range(1000, 6000), OFFSET_RANDOM);
+    end
+    u_xon.toggle_per_mille = 40;
+    u_xon.toggle_mask = 64'h0000_0000_0000_FFFF;
+    start_feeder();
+    while (feeding)
+      #(100.0);
+    #(4000.0);
+    u_xon.toggle_per_mille = 4;
+    #(4000.0);
+    u_xon.toggle_mask = '0;
+    wait_done("xon toggling");
+    $display("xon: %0d falls, at most %0d beats of a channel after its XON fell", u_xon.falls, u_rx.max_xoff_beats);
+    if (u_rx.max_xoff_beats == 0)
+      bench_fail("no beat was sent after an XON fell, so the burst rule was not exercised");
+    check_some_channels(6);
+    check_globals(received_packets, 0);
+  endtask
+
+  // core reset alone
+  task automatic core_reset_on_handshake(int hold_cycles);
+    bit pending;
+    int tries = 0;
+    rq_ready_pct = 100;
+
+    // repeated doorbells of an unchanged producer index keep db_valid high
+    u_db.stream = 1;
+    for (int i = 0; i < 200; i++)
+      ring_doorbell(0);
+    do begin
+      @(posedge clk_core);
+      #(core_period_ns * 0.9);
+      pending = rq_valid && rq_ready && (tries > 2000 || (rc_valid && db_valid));
+      tries++;
+    end while (!pending && tries < 20000);
+    if (!(rq_valid && rq_ready))
+      bench_fail("no request handshake pending to cut with the core reset");
+    $display("core reset at %0.3f ns, ahead of an edge with handshakes pending on rq %0b, rc %0b, db %0b",
+             $realtime, rq_valid && rq_ready, rc_valid, db_valid && db_ready);
+    rst_core_n = 0;
+    core_reset();
+    received_packets = 0;
+    u_db.flush();
+    u_db.stream = 0;
+    @(posedge clk_core);
+    if (rq_valid || rc_ready || db_ready)
+      bench_fail("a core handshake completed on the first edge of the core reset");
+    repeat (hold_cycles) @(posedge clk_core);
+  endtask
+
+  task automatic first_cycle_transfers();
+    bit db_done = 0;
+    bit rc_done = 0;
+    while (!(db_done && rc_done)) begin
+      @(posedge clk_core);
+      if (db_ready && !db_done) begin
+        if (!db_valid)
+          bench_fail("doorbell not offered in the first cycle of db_ready");
+        db_done = 1;
+      end
+      if (rc_ready && !rc_done) begin
+        if (!rc_valid)
+          bench_fail("completion not offered in the first cycle of rc_ready");
+        rc_done = 1;
+      end
+    end
+  endtask
+
+  task automatic test_reset_core();
+    phase = "reset-core-traffic";
+    ilk_ready_pct = 100;
+    rq_ready_pct = 95;
+    latency_min_ns = 40;
+    latency_max_ns = 250;
+    combine_pct = 60;
+    set_control(1);
+    for (int c = 0; c < 12; c++) begin
+      setup_channel(c, 4, 16);
+      for (int i = 0; i < 6; i++)
+        plan(c, range(1000, 9000), OFFSET_RANDOM);
+    end
+    start_feeder();
+    #(3000.0);
+    while (!u_rx.burst_open)
+      @(posedge clk_ilk);
+
+    phase = "reset-core";
+    core_reset_on_handshake(30);
+    for (int c = 0; c < CHANNELS; c++) begin
+      plan_length[c].delete();
+      plan_offset[c].delete();
+    end
+    u_db.stream = 1;
+    u_db.ring(9, 5);
+    u_pcie.send_unexpected(8'hD5);
+    repeat (4) @(posedge clk_core);
+    #(0.37);
+    rst_core_n = 1;
+    first_cycle_transfers();
+    u_db.stream = 0;
+    while (u_rx.busy())
+      #(10.0);
+    $display("reset_core: %0d packets closed by the core reset", u_rx.closing_beats);
+    if (u_rx.closing_beats == 0)
+      bench_fail("no packet was open at the core reset, so the closing beats were not exercised");
+
+    // state after the reset
+    for (int c = 0; c < 12; c += 5)
+      reg_expect(channel_reg(c, CH_CONFIG), 32'h8000_0000, 0, $sformatf("CONFIG.enable of channel %0d after a core reset", c));
+    reg_expect(channel_reg(9, CH_PRODUCER), 32'h0000_FFFF, 5, "PRODUCER set by the first doorbell after the core reset");
+    reg_expect(REG_CONTROL, 32'h1, 0, "CONTROL after a core reset");
+    check_globals(0, 0);
+
+    // reprogram and run again
+    phase = "reset-core-again";
+    set_control(1);
+    for (int c = 0; c < 12; c++) begin
+      setup_channel(c, 4, 16);
+      for (int i = 0; i < 4; i++)
+        plan(c, range(40, 4000), OFFSET_RANDOM);
+    end
+    start_feeder();
+    #(2000.0);
+
+    // second reset at a random moment in mid-traffic
+    phase = "reset-core-random";
+    rst_core_n = 0;
+    core_reset();
+    received_packets = 0;
+    u_db.flush();
+    for (int c = 0; c < CHANNELS; c++) begin
+      plan_length[c].delete();
+      plan_offset[c].delete();
+    end
+    #(47.3);
+    rst_core_n = 1;
+    while (u_rx.busy())
+      #(10.0);
+    check_globals(0, 0);
+    set_control(1);
+    for (int c = 0; c < 12; c++) begin
+      setup_channel(c, 3, 8);
+      for (int i = 0; i < 4; i++)
+        plan(c, mixed_length(), mixed_offset());
+    end
+    start_feeder();
+    wait_done("traffic after core reset");
+    check_some_channels(6);
+    check_globals(received_packets, 0);
+  endtask
+
+  // interlaken reset alone
+  task automatic test_reset_ilk();
+    int tries = 0;
+    logic [31:0] dropped;
+    longint accepted_before;
+    phase = "reset-ilk-traffic";
+    ilk_ready_pct = 100;
+    rq_ready_pct = 95;
+    latency_min_ns = 40;
+    latency_max_ns = 250;
+    combine_pct = 60;
+    set_control(1);
+    for (int c = 0; c < 16; c++) begin
+      setup_channel(c, 4, 16);
+      for (int i = 0; i < 5; i++)
+        plan(c, range(40, 6000), OFFSET_RANDOM);
+    end
+    start_feeder();
+    #(2500.0);
+
+    phase = "reset-ilk";
+    do begin
+      @(posedge clk_ilk);
+      #(ILK_HIGH_NS + ILK_LOW_NS - 0.1);
+      tries++;
+    end while (!(ilk_valid && ilk_ready && u_rx.burst_open) && tries < 5000);
+    if (!(ilk_valid && ilk_ready))
+      bench_fail("no beat pending to cut with the Interlaken reset");
+    rst_ilk_n = 0;
+    accepted_before = u_db.accepted;
+    for (int c = 0; c < 16; c++)
+      plan(c, range(40, 3000), OFFSET_RANDOM);
+    start_feeder();
+    repeat (40) @(posedge clk_ilk);
+    if (u_db.accepted == accepted_before)
+      bench_fail("no doorbell taken during the Interlaken reset");
+    #(0.29);
+    rst_ilk_n = 1;
+    for (int c = 0; c < 16; c++)
+      plan(c, range(40, 3000), OFFSET_RANDOM);
+    start_feeder();
+    wait_done("traffic after Interlaken reset");
+
+    reg_read(REG_DROPPED_PACKETS, dropped);
+    $display("reset_ilk: %0d packets lost with the FIFO, %0d counted as dropped", u_rx.lost, dropped);
+    if (int'(dropped) > u_rx.lost)
+      bench_fail($sformatf("DROPPED_PACKETS %0d exceeds the %0d packets lost", dropped, u_rx.lost));
+    if (u_rx.lost == 0)
+      bench_fail("no packet was cut by the Interlaken reset");
+    if (dropped != 0)
+      status_expected[ST_DROPPED] = 1;
+    check_some_channels(8);
+    check_globals(received_packets + u_rx.lost - int'(dropped), int'(dropped));
+  endtask
+
+  // cfg reset alone
+  task automatic test_reset_cfg();
+    logic [31:0] value = 32'h5A5A_1230;
+    logic [31:0] data;
+    bit ok;
+    logic [31:0] unused;
+    int accesses_before;
+    phase = "reset-cfg-traffic";
+    ilk_ready_pct = 95;
+    set_control(1);
+    for (int c = 0; c < 8; c++) begin
+      setup_channel(c, 4, 16);
+      for (int i = 0; i < 6; i++)
+        plan(c, mixed_length(), mixed_offset());
+    end
+    start_feeder();
+    reg_write(channel_reg(60, CH_RING_BASE_LO), 32'h0);
+    #(500.0);
+
+    phase = "reset-cfg";
+    accesses_before = u_reg.accesses;
+    fork
+      u_reg.access(1, channel_reg(60, CH_RING_BASE_LO), value, unused, ok);
+    join_none
+    while (!u_reg.waiting)
+      #(1.0);
+
+    // past the start edge and the core synchronizer, and ahead of the earliest acknowledge
+    @(posedge clk_cfg);
+    @(posedge clk_cfg);
+    #(2.0);
+    if (u_reg.accesses != accesses_before)
+      bench_fail("the write was acknowledged before the cfg reset could cut it");
+    rst_cfg_n = 0;
+    repeat (5) @(posedge clk_cfg);
+    #(2.7);
+    rst_cfg_n = 1;
+    reg_read(channel_reg(60, CH_RING_BASE_LO), data);
+    if (data != value)
+      bench_fail($sformatf("the write in flight at the cfg reset left %h, expected %h", data, value));
+    check_identity();
+    for (int c = 0; c < 8; c += 3) begin
+      reg_expect(channel_reg(c, CH_RING_BASE_HI), '1, ring_address(c) >> 32, "RING_BASE_HI after a cfg reset");
+      reg_expect(channel_reg(c, CH_WB_ADDR_HI), '1, wb_address_of(c) >> 32, "WB_ADDR_HI after a cfg reset");
+    end
+    reg_expect(REG_CONTROL, 32'h1, 1, "CONTROL after a cfg reset");
+    wait_done("traffic across a cfg reset");
+    check_some_channels(6);
+    check_globals(received_packets, 0);
+  endtask
+
+  // register map
+  task automatic test_registers();
+    logic [11:0] unlisted[6] = '{12'h01C, 12'h020, 12'h100, 12'h400, 12'h7E0, 12'h7FC};
+    int channels[6] = '{0, 1, 17, 31, 62, 63};
+    logic [31:0] words[5];
+    logic [31:0] data;
+    longint issued;
+    phase = "registers";
+    reg_expect(REG_CONTROL, 32'h1, 0, "CONTROL reset value");
+    reg_expect(REG_STATUS, 32'h7F, 0, "STATUS reset value");
+    reg_expect(REG_CPL_ERRORS, '1, 0, "CPL_ERRORS reset value");
+    reg_expect(REG_DROPPED_PACKETS, '1, 0, "DROPPED_PACKETS reset value");
+    reg_expect(REG_SENT_PACKETS, '1, 0, "SENT_PACKETS reset value");
+    set_control(1);
+    reg_expect(REG_CONTROL, 32'h1, 1, "CONTROL.enable set");
+    set_control(0);
+    reg_expect(REG_CONTROL, 32'h1, 0, "CONTROL.enable cleared");
+
+    // read-only and unlisted words
+    reg_write(REG_ID, 32'h1234_5678);
+    reg_write(REG_PARAMS, 32'hFFFF_FFFF);
+    reg_write(REG_CPL_ERRORS, 32'h0000_0055);
+    reg_write(REG_DROPPED_PACKETS, 32'h0000_0077);
+    reg_write(REG_SENT_PACKETS, 32'h0000_0099);
+    check_identity();
+    check_globals(0, 0);
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], $urandom);
+      reg_expect(unlisted[i], '1, 0, "unlisted address");
+    end
+
+    // channel words 0 to 4 read back as written, 5 to 7 ignore writes
+    foreach (channels[i]) begin
+      for (int w = 0; w < 5; w++) begin
+        words[w] = $urandom;
+        if (w == 4)
+          words[w][31] = 1;
+        reg_write(channel_reg(channels[i], 12'(4 * w)), words[w]);
+      end
+      for (int w = 5; w < 8; w++)
+        reg_write(channel_reg(channels[i], 12'(4 * w)), $urandom);
+      for (int w = 0; w < 5; w++)
+        reg_expect(channel_reg(channels[i], 12'(4 * w)), '1, words[w], $sformatf("channel %0d word %0d", channels[i], w));
+      reg_expect(channel_reg(channels[i], CH_PRODUCER), 32'h0000_FFFF, 0, "PRODUCER after enable");
+      reg_expect(channel_reg(channels[i], CH_INDICES), '1, 0, "INDICES after enable");
+      reg_expect(channel_reg(channels[i], CH_CHANNEL_STATUS), 32'h1, 0, "CHANNEL_STATUS after enable");
+      reg_write(channel_reg(channels[i], CH_CONFIG), 32'h0);
+      reg_expect(channel_reg(channels[i], CH_CONFIG), 32'h8000_0000, 0, "CONFIG.enable cleared");
+    end
+
+    // STATUS latches and clears by writing ones
+    u_pcie.send_unexpected(8'hE1);
+    #(200.0);
+    check_globals(0, 0);
+    reg_write(REG_STATUS, ~(32'h1 << ST_UNEXPECTED));
+    reg_expect(REG_STATUS, 32'h7F, status_expected, "STATUS after writing ones elsewhere");
+    reg_write(REG_STATUS, 32'h1 << ST_UNEXPECTED);
+    status_expected = 0;
+    reg_expect(REG_STATUS, 32'h7F, 0, "STATUS after clearing UNEXPECTED");
+    reg_expect(REG_CPL_ERRORS, '1, 1, "CPL_ERRORS after clearing STATUS");
+
+    // CONTROL.enable gates every read
+    phase = "registers-gating";
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    setup_channel(2, 4, 16);
+    for (int i = 0; i < 4; i++)
+      void'(post_now(2, range(100, 1000), OFFSET_RANDOM));
+    ring_doorbell(2);
+    issued = u_pcie.issue_count;
+    #(3000.0);
+    if (u_pcie.issue_count != issued)
+      bench_fail("requests issued while CONTROL.enable is 0");
+    reg_expect(channel_reg(2, CH_PRODUCER), 32'h0000_FFFF, 4, "PRODUCER while disabled");
+    reg_expect(channel_reg(2, CH_INDICES), '1, 0, "INDICES while disabled");
+    set_control(1);
+    for (int i = 0; i < 10; i++)
+      plan(2, range(4000, 12000), OFFSET_RANDOM);
+    start_feeder();
+    while (u_pcie.data_reads < 20)
+      #(10.0);
+    set_control(0);
+    #(3000.0);
+    set_control(1);
+    wait_done("CONTROL.enable gating");
+
+    // CONFIG.enable cleared: fetched packets still go out
+    phase = "registers-channel-disable";
+    setup_channel(4, 6, 16);
+    for (int i = 0; i < 40; i++)
+      void'(post_now(4, range(500, 3000), OFFSET_RANDOM));
+    ring_doorbell(4);
+    while (u_rx.channel_beats[4] < 20)
+      #(10.0);
+    reg_write(channel_reg(4, CH_CONFIG), {1'b0, 8'h0, 7'd16, 12'h0, 4'd6});
+    disable_channel(4);
+    wait_done("channel disabled");
+    if (limit(4) >= 40)
+      bench_fail("every descriptor was fetched before the channel was disabled");
+    reg_expect(channel_reg(4, CH_PRODUCER), 32'h0000_FFFF, 40, "PRODUCER of the disabled channel");
+    reg_expect(channel_reg(4, CH_INDICES), '1, {16'(limit(4)), 16'(fetched[4])}, "INDICES of the disabled channel");
+    check_globals(received_packets, 0);
+  endtask
+
+  initial begin
+    initialize();
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_live[c] = 0;
+      chain_end[c] = 0;
+    end
+    #(0.0);
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "single": test_single();
+      "misaligned": test_misaligned();
+      "reorder": test_reorder();
+      "credit": test_credit();
+      "descriptors": test_descriptors();
+      "errors": test_errors();
+      "xon": test_xon();
+      "reset_core": test_reset_core();
+      "reset_ilk": test_reset_ilk();
+      "reset_cfg": test_reset_cfg();
+      "registers": test_registers();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // nothing more may arrive or be requested
+    phase = "quiet";
+    #(500.0);
+    if (u_pcie.outstanding.size() != 0)
+      bench_fail($sformatf("%0d reads still outstanding at the end", u_pcie.outstanding.size()));
+    if (u_rx.busy())
+      bench_fail("a packet is still open at the end");
+    if (!failed) begin
+      $display("%s: %0d packets received, simulated %0.1f us", test_name, u_rx.packet_count, $realtime / 1000.0);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
