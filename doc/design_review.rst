@@ -79,8 +79,8 @@ by their ``+test`` plusarg.
    * - D13
      - "The later state wins" lost a fill or a grant that touched one channel in one cycle.
      - Minor
-     - The ready bit is computed from both, with the fill bypassed into the new pointer.
-     - Pipeline model
+     - Neither event is lost: the pipeline model checks the ready bit computed from both, and the RTL re-evaluates a channel whose fill lands after its state was read.
+     - Pipeline model; ``reorder``, ``workload``
    * - D14
      - The Interlaken external delay was rounded to 0.621 ns.
      - Minor

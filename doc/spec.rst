@@ -7,7 +7,10 @@ doorbell. The block prefetches descriptors, reads packet data with PCIe
 memory reads, puts the completions back in order in a 32 KB reorder buffer,
 and sends each channel's data as bursts of at most 256 bytes on a 256-bit
 stream, as the Interlaken flow-control calendar allows. The ports and
-registers are in :doc:`interface`, the unit boundaries in :doc:`units`.
+registers are in :doc:`interface`, the signals between units in
+:doc:`units`. Every unit runs on ``clk_core`` but the register port on
+``clk_cfg`` and the read side of the output FIFO and the Interlaken output
+on ``clk_ilk``.
 
 Data path
 ---------
@@ -16,8 +19,10 @@ Reads
 ~~~~~
 
 A data read never crosses a 512-byte boundary of host address, so none
-crosses 4 KB. A packet is read as a first read up to the next 512-byte
-boundary, then 512-byte reads, then a last one. Tags 0 to 63 are data reads
+crosses 4 KB. A packet is read block by block: a first read from its first
+byte, rounded down to a DW, to the end of its block, then whole 512-byte
+blocks, then a last read that ends at its last byte rounded up to a DW. A
+packet that lies in one block is read at once. Tags 0 to 63 are data reads
 and equal the slot number. Tags 64 to 127 are descriptor reads, tag 64 plus
 the channel.
 
@@ -26,82 +31,134 @@ Slots and lines
 
 Slot ``s`` holds the 512-byte host block of its read at the block's own
 offsets, so byte ``b`` of the block is in line ``b[8:5]`` at byte ``b[4:0]``.
-Line ``L = 16 s + line`` is in bank ``L[1:0]``, word ``L[9:2]``. Bank ``k`` is
-the four macros ``u_reorder_s0_bk`` to ``u_reorder_s3_bk``, each holding one
-64-bit quarter of the line. Completions are split only at 64-byte boundaries,
-so every line is written by exactly one completion and no line is ever
-read, modified and written.
+Line ``L = 16 s + line`` is in bank ``L[1:0]`` at word ``L[9:2]``. Bank ``k``
+is the four macros ``u_reorder_s0_bk`` to ``u_reorder_s3_bk``, and macro
+``u_reorder_sq_bk`` holds bits ``64q + 63`` to ``64q`` of the line. Two
+consecutive lines always lie in different banks. Completions are split only
+at 64-byte boundaries, so every line is written by exactly one completion
+and no line is ever read, modified and written.
 
-Write path
-~~~~~~~~~~
+Completion pipeline
+~~~~~~~~~~~~~~~~~~~
 
-The write aligner rotates each completion's payload by whole DWs to its
-offset in the line and keeps one residue line. A beat can complete two lines
-(the first beat carries five DWs after the header), so the aligner hands the
-write queue a group of one or two consecutive lines of one slot, which lie
-in different banks. The queue writes one group a cycle, both lines in the
-same cycle. When the segmenter's read and the head group want a common bank,
-the write waits, unless the queue is full, in which case the read waits.
-``rc_ready`` is low only in reset.
-
-Completion latency
-~~~~~~~~~~~~~~~~~~
-
-From the cycle a beat is accepted to the first cycle in which a read of its
-line can be presented is at most 6 cycles without a bank conflict. The
-pipeline has five stages, so a line whose bytes all arrive in one beat is
-readable after 5 cycles, and a line whose bytes span two beats 6 cycles after
-the first of them.
+``rdma_reorder`` takes the completion stream in five stages.
+``rdma_cpl_decode`` holds the first two, ``rdma_write_aligner`` the third and
+``rdma_reorder_banks`` the last two. ``rc_ready`` is low only in reset, so a
+beat is accepted in every cycle that ``rc_valid`` is high.
 
 .. list-table::
    :header-rows: 1
 
    * - Cycle after the beat is accepted
-     - Stage
+     - Register
+     - Work
    * - 1
-     - Input register and tag lookup
+     - input register at the pins
+     - Tag table lookup by the header's tag.
    * - 2
-     - Checks and tag table update; a completion right behind a one-beat completion of the same tag gets that update bypassed in
+     - decode register, with the looked-up state
+     - Checks. Tag table update, written at the end of the cycle. A header right behind a one-beat completion of the same tag takes that completion's update from a bypass register, since its lookup was too early to see it.
    * - 3
-     - Alignment, written straight into the write queue
+     - beat register
+     - Data beats are rotated into line positions and written into the write ring at the end of the cycle. Descriptor beats are cut into descriptors for the descriptor queue.
    * - 4
-     - SRAM write of the head group, both lines in one cycle
+     - write ring
+     - The head group is presented to its banks, both lines in one cycle, unless a read uses one of them.
    * - 5
-     - Fill event to the scheduler; the burst-ready update follows in the scheduler's own pipeline
+     - fill event (``fill_*``)
+     - The slot's new fill goes to the scheduler. A read of the line can be presented from the next cycle.
 
-The write queue is a ring of six aligned beats that holds five. A group's
-lower line takes the positions below the rotation from the beat before it,
-and a header beat that ends no line leaves with the next beat. ``rd_block``
-is high exactly in the cycles that begin with the ring full, and the segmenter holds its burst in
-place while it is high, so no queue depth can overflow. The fill raise of a
-bad completion enters the write queue behind the earlier groups of its slot,
-as an entry that writes nothing, so a slot's fill never moves back.
+A line whose bytes all arrive in one beat can therefore be read 5 cycles
+after the beat is accepted, and a line whose bytes span two beats 6 cycles
+after the first of them, without a bank conflict. A line's bytes are counted
+only in the cycle after its SRAM write, so the segmenter never reads a line
+before it is written.
 
-A line's bytes are counted only in the cycle after its SRAM write, so the
-segmenter never reads a line before it is written.
+The tag table (``rdma_tag_table``) keeps, for each slot, an outstanding bit,
+a bad bit, the next DW expected and the last DW of the request, as DWs of the
+block. Descriptor reads are kept in eight entries, since at most eight are
+outstanding. Each holds an outstanding bit, a bad bit, the channel and the
+next and last DW modulo 32, and a lookup finds its entry by channel. A
+descriptor read is allocated into the lowest free entry.
+
+Stage 2 checks each header against the state of its tag. The tag must be
+outstanding, the status successful and the completion must carry data. The
+length must be at least one DW and no more than the DWs still due, and a
+descriptor completion must carry whole descriptors. The lower address must
+equal the next byte expected. A completion for a tag that is not outstanding
+is dropped. One that fails another check ends its request, drops its payload
+and marks the tag bad. A poisoned completion that passes the checks marks the
+tag bad and is taken, except that a descriptor read that has gone bad drops
+the rest of its data and ends with an error. The results seen at the ports
+are in :doc:`interface`.
+
+The write aligner rotates a completion by whole DWs, so that DW ``j`` of
+every beat lands at position ``j`` plus the rotation. A beat finishes its
+lower line, whose positions below the rotation come from the beat before, and
+starts its upper line, which is written only when the completion ends in it.
+A beat therefore completes one or two lines of one slot, a group.
+
+The write queue is a ring of six aligned beats with their groups. An entry of
+the ring is kept until the group after it has been written, because that
+group's lower line takes positions from it, so the ring holds five beats. A
+header beat that completes no line is kept without a fill and leaves with the
+beat after it. A read always wins a bank over the head group. ``rd_block`` is
+registered and is high in exactly the cycles that begin with five beats in
+the ring. The segmenter presents no read while it is high, so the head group
+is written in that cycle and the ring never overflows. A bad completion
+enters the ring behind the earlier groups of its slot as an entry that
+writes nothing and raises the fill to the request's end, so a slot's fill
+never moves back.
+
+Descriptor completions go to a queue of 16 descriptors, which sends one a
+cycle as ``dcpl_*``. A beat can complete two descriptors, so the queue takes
+two in a cycle. The prefetch unit counts a read outstanding until its
+``dcpl_last``, so eight reads returned back to back leave at most nine
+entries. A read issued on a ``dcpl_last`` adds to that only if its first
+beat arrives within 17 cycles of that ``dcpl_last``, and a first beat comes
+no sooner than 32 cycles after its request (see :doc:`interface`).
 
 Reorder read
 ~~~~~~~~~~~~
 
-The SRAM's own input register is the address register. Read data crosses the
-4:1 bank mux of its quarter and is captured in that quarter's data register
-at the next edge. The bank select is registered with the address. There are
-two read ports into each quarter's data registers (``rd_data0`` and
-``rd_data1``), so a burst's first beat can read two lines in one cycle.
+A read is presented in cycle ``t`` as one line (``rd_line0``) or two lines in
+different banks (``rd_line1`` with ``rd_two``). The macro's own input
+register is the address register. The one-hot bank select of each of the
+two read ports is registered with the address. In cycle ``t + 1`` each read
+port takes its bank's data through a 4:1 AND-OR mux in every quarter, and
+its data register (``rd_data0``, ``rd_data1``) captures the line at the end
+of the cycle. The mux and the data registers of quarter ``q`` sit in the
+channel of the ``s{q}`` cluster.
 
-Bursts
-~~~~~~
+The read must fit in one ``clk_core`` cycle: the macro's access, 218 ps in
+its library view, the wire from the bank to its channel, the mux and the
+setup of the data register. The macro view is typical only, so the access
+time is an estimate, and the constraints derate it by 10%.
 
-Every burst that does not end its packet carries exactly 256 bytes; the last
-carries the rest. A packet whose buffer starts ``r = address mod 32`` bytes
-into a line is rotated by ``r`` in every burst. A burst of ``b`` bytes that
-starts at line offset ``r`` spans ``ceil((r + b) / 32)`` lines. Its first beat
-reads its first two lines in one cycle (only one if the burst lies in one
-line), each later beat reads one more line, and a last beat whose bytes all
-lie in the residue line reads nothing new. A burst of ``n`` beats therefore
-takes exactly ``n`` read cycles, and the segmenter sustains one beat a
-cycle for every mix of packet sizes and offsets. The line shared by two
-bursts is read twice. A burst's lines can lie in two slots.
+Bursts and the segmenter
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every burst that does not end its packet carries exactly 256 bytes. The last
+carries the rest, 1 to 256 bytes. A packet whose buffer starts ``r = address
+mod 32`` bytes into a line is rotated by ``r`` in every burst, and a burst of
+``b`` bytes spans ``ceil((r + b) / 32)`` lines, which can lie in two slots.
+
+``rdma_segmenter`` takes the burst at the head of the scheduler's grant
+queue when the output FIFO has room for all its beats, so a burst never
+stalls on the FIFO. Its first beat reads the burst's first two lines in one
+cycle (one if the burst lies in one line), each later beat reads one more
+line, and a last beat whose bytes all lie in the line already read reads
+nothing. A burst of ``n`` beats therefore takes exactly ``n`` read cycles. The
+line shared by two bursts is read twice. The read data is rotated by ``r``
+bytes in three steps (8-byte words, pairs, single bytes) and written to the
+output FIFO from an output register, three cycles after the read.
+
+A slot is freed only when the last byte requested into it has been read for
+a burst, not on the first read of its last line, because the next burst can
+start in that same line. The scheduler marks the slots a burst frees when it
+grants it, and the segmenter queues them at the burst's end in a queue of
+four. A burst that frees a slot does not end while fewer than two places are
+free.
 
 A full burst is 256 bytes of one packet, or a packet's whole last burst, all
 of whose bytes have arrived. The throughput target counts the ``clk_ilk``
@@ -110,103 +167,331 @@ cycles in which an XON channel holds one.
 Scheduler
 ~~~~~~~~~
 
-Each channel has a burst-ready bit for its next ungranted burst, updated by
-one pipeline from the completion side's fill events and the scheduler's
-grants. A grant moves the channel's burst pointer at once, so the same
-channel can be granted again for the burst after it. When a fill event and a
-grant touch one channel in one cycle, the ready bit is computed from both,
-so neither is lost. A burst's ready bit covers every slot the burst touches,
-and a fill event for either slot of a spanning burst updates it, because the
-two reads can complete in either order. The round robin grants among
-channels that are ready and XON into a queue of two granted bursts. A burst
-is started only when the FIFO has room for all its beats, so it never stalls
-on the FIFO.
+``rdma_scheduler`` keeps a slot table and a few bits per channel. A
+slot's entry is written when its read is issued: owner, the packet's first
+byte offset within its block, the offset of the last packet byte in the
+slot, an end-of-packet bit and the next slot of the list. The fill is kept
+in 128-byte units, rounded down, with a bit for a request that has ended and
+one for bad data. A burst's end is rounded up to the same units, so a burst
+can wait for one completion more than it needs.
 
-Slots, credits and the reserve
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Each channel's slots form a list in issue order, linked by ``next``. The
+slot under the channel's burst pointer carries a head flag and the newest
+slot a tail flag, and a channel's slots are found by matching the owner, so
+no index per channel is kept. An issued slot is linked after the tail in the
+next cycle. The burst pointer is the head slot and two bits per channel: the
+pointer is at the start of a packet, or in the upper half of the slot.
+Because every burst but a packet's last is 256 bytes, a burst runs into the
+next slot exactly when it starts past offset 256 of a slot that does not end
+the packet. The ready bit of a burst that spans two slots looks at both.
 
-A channel's read is *needed* when the channel's next ungranted burst is not
-yet fully requested; otherwise it is a read-ahead.
+Pointers move only in an operation pipeline, which takes one operation every
+two cycles and reads the slot table through one port. A channel is picked in
+one cycle. The operation reads the channel's head slot in the next cycle and
+the slot after it in the cycle after that, and in its fourth cycle writes the
+burst, the new pointer, the ready and need bits and the head and tail
+flags. A grant is picked by round robin among
+channels that are ready, XON and not in the pipeline, while the queue of two
+granted bursts has a place. Otherwise an evaluation is picked, by lowest
+number, among channels that are marked dirty and XOFF channels that hold the
+reserve. A grant moves the burst pointer at once, so the same channel can be
+granted again for the burst after it.
+
+A fill event for a channel that is in the pipeline or not ready marks it
+dirty, and the channel is evaluated again. There is no bypass of a fill into
+a grant, since the operation that meets it is repeated. A fill that ends the
+request of a head slot in which the packet ends makes its owner ready at
+once, unless it is in the pipeline. The output ``need`` is held low while the
+channel is dirty, in the pipeline or having a slot linked.
+
+One operation every two cycles limits grants to about 0.4 to 0.5 a cycle,
+since evaluations take some of the operations. That is below the line rate
+for bursts of one or two beats. The Interlaken side takes 0.806 beats a
+``clk_core`` cycle, so one-beat bursts need 0.806 grants a cycle and
+two-beat bursts 0.403 with nothing to spare.
+
+Issuer
+~~~~~~
+
+``rdma_issuer`` keeps the slot pool (a free bit and the owner of each slot)
+and, per channel, the block of the next read within the head packet and three
+flags. ``reserve`` marks a channel that holds the reserve slot. ``extra``
+marks a reserve read that has not moved the block pointer, so that a drop
+only clears it to read the block again. ``full`` is set when the channel
+holds as many slots as its credit and cleared when one of its slots is freed.
+
+A data read passes five stages: pick, descriptor read, cache access,
+descriptor, commit. The issuer keeps no copy of a descriptor's address and
+reads the channel's head descriptor from the cache for every data read. A
+new channel is picked only once the cache has taken the last pick's read, so
+data reads are at least two cycles apart. The pick is a round robin among
+channels with a cached descriptor, no reserve and no read in flight that are
+eligible by the rules below. The commit checks them again with the
+descriptor, the free count and the slots the channel holds, counted from the
+owners.
 
 .. list-table::
    :header-rows: 1
 
    * - Read
-     - Issued when
+     - Committed when
    * - Read-ahead
-     - The channel holds fewer slots than its credit, and at least two slots are free.
+     - At least two slots are free and the channel holds fewer slots than its credit.
    * - Needed
-     - At least two slots are free, whatever the credit; or exactly one slot is free, this read completes the request of the channel's next burst, that burst already has bytes in a slot the channel holds, and the channel's synchronized XON is high. A slot taken in this last way is the *reserve* slot.
+     - At least two slots are free, ``need`` is set, whatever the credit.
+   * - Reserve
+     - Exactly one slot is free, ``need`` is set, the channel's synchronized XON is high, the read is not the packet's first, and the packet's address is not a multiple of 256.
 
-A channel that holds the reserve slot takes no new descriptor and issues no
-further read until the burst that needed it is granted, which ends the
-reservation. If the channel's XON
-is low once the reserve slot's read has ended, and the burst has not been
-granted, the slot's data is discarded, the slot is freed, and the channel's
-read pointer goes back to the start of that block, which is read again
-later.
+The last two conditions of the reserve row say that the read completes a
+burst already begun in a slot the channel holds. A packet's first read never
+takes the reserve. If it did, 64 channels of 1,500-byte packets at block
+offset 0x040 would fill every slot with first reads whose bursts all run into
+a second block. A read past the packet's end only gives the descriptor back
+(``desc_pop``). A channel that holds the reserve is not picked, so it takes
+no new descriptor and issues no further read. The reservation ends when the
+scheduler reports that the channel's next burst needs a read again, which
+happens only after the burst that needed the reserve was granted, or when the
+reserve is dropped.
 
-A burst needs at most two blocks, since it is at most 256 bytes. A
-packet's first read never takes the reserve: if it did, 64 channels of
-1,500-byte packets at block offset 0x040 would fill every slot with first
-reads whose bursts all run into a second block.
+If the channel is XOFF once the reserve slot's read has ended and the burst
+has not been granted, the scheduler drops the reserve. The slot's data is
+discarded, the slot is freed, and the issuer clears ``extra``, so the block
+is read again later. A dropped slot takes its bad mark with it. A channel
+whose XON is low keeps its other slots.
 
-A channel whose XON is low keeps the slots it holds, other than the reserve
-slot. XOFF channels that hold all slots but one therefore stall an XON
-channel whose next burst needs two new slots until one of them is XON again.
-An XON channel whose next burst needs at most one more slot proceeds once the
-reserve slot is free. A dropped reserve slot takes its bad mark with it, so a
-packet is bad only if a block whose data is sent was read with an error. Without the
-reserve, channels that each hold one slot whose next burst runs into the
-next block wait on each other for ever; without the XON condition, one XOFF
-channel holding the reserve stops every other channel.
+Requests leave through a pin register with one skid entry behind it. A data
+read at commit goes first. Descriptor reads and head write-backs take the
+cycles that data reads leave free, alternating when both wait. A descriptor
+read is issued only while the block and its channel are enabled.
 
-Each channel keeps its slots in issue order as a linked list, and the
-segmenter follows that order. A slot is freed only when the last byte that
-was requested into it has been read for a burst, not on the first read of
-its last line, because the next burst can start in that same line. The ring
-head advances when a packet's last beat has been written to the output
-FIFO, and is written to host memory by a 4-byte memory write. At most one
-write-back waits per channel; a newer head value replaces the waiting one.
+Descriptor prefetch
+~~~~~~~~~~~~~~~~~~~
+
+``rdma_prefetch`` keeps up to four descriptors per channel in
+``u_desc_cache_lo`` (address) and ``u_desc_cache_hi`` (length), at word
+``{channel, position}`` with the position counted modulo 4. A channel with
+posted descriptors and room in the cache is picked by a two-level round robin
+over groups of eight. The ring unit then grants it as many posted descriptors
+as it has room for, never past the end of the ring. A channel has at most one
+descriptor read outstanding and the block at most eight, each counted until
+its ``dcpl_last``. At most two fetches wait between the ring unit and the
+issuer.
+
+Descriptor completions enter an eight-entry staging FIFO and are written to
+the cache one a cycle. A cache write comes before the issuer's read, which
+then waits a cycle. A descriptor of length 0 or over 16,384, or a failed
+read, stops the channel. The rest of its read is dropped and the error is
+written to the ring context. A descriptor read for a channel disabled since
+its fetch is dropped, and its descriptors are given back to the fetch index.
+
+Ring unit
+~~~~~~~~~
+
+``rdma_ring`` updates ``u_ring_ctx`` by read-modify-write of one 256-bit
+entry. An operation is granted in its first cycle, read in its second,
+captured in its third, modified in its fourth and written back in its fifth.
+A new operation starts at most every two cycles, and never so that its read
+falls in another operation's write cycle. Its capture can fall in the
+previous operation's write cycle, and then takes the entry being written
+through a bypass. No two updates of an entry overlap.
+
+Register accesses come first. Doorbells, descriptor fetches and head advances
+then take turns in rotation. Doorbells wait in a two-entry queue at the pins,
+and a doorbell for a channel number of ``CHANNELS`` or more is dropped there.
+Packets that the segmenter finishes or drops are counted per channel, and a
+head advance adds the count to the head index. The channel for a head advance
+is picked by a two-level round robin over groups of eight. One head
+write-back waits at a time. A newer head of the same channel replaces it, and
+a channel whose write-back finds the register taken by another is picked
+again later.
+
+Registers
+~~~~~~~~~
+
+``rdma_reg_port`` on ``clk_cfg`` takes an access and holds ``cfg_req`` with
+the address and data until the synchronized ``core_ack``. ``rdma_regs`` on
+``clk_core`` synchronizes ``cfg_req``, captures the fields, and raises
+``core_ack`` with stable read data until it sees ``cfg_req`` low. The port
+then raises ``reg_ack`` for one cycle and starts no new access until
+``core_ack`` has fallen. Global registers are flip-flops in ``rdma_regs``.
+Channel registers are the ring context entry, accessed through the ring
+unit. ``CONFIG`` enable and credit are mirrored in flip-flops once the ring
+unit has taken the write, with credit 0 taken as 1 and above 64 as 64.
+
+Output FIFO and Interlaken output
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rdma_out_fifo`` holds 64 lines. The data is in ``u_out_fifo_w0`` to
+``u_out_fifo_w3``, one 64-bit quarter each, and the sideband (channel, SOP,
+EOP, error, bytes) in flip-flops. The pointers are 7 bits and cross in Gray
+code through two-flop synchronizers with one register more on each side.
+The core side reports free entries as ``ofifo_space``, which may be lower
+than the truth but never higher. The read side reads the head entry in every
+cycle and reads it again until it is popped, so a refused beat needs no skid
+register.
+
+``rdma_ilk_out`` drives ``ilk_*`` from its output register. It keeps one
+open-packet bit per channel, set by a beat without ``ilk_eop`` taken at the
+pins and cleared by one with it. ``ilk_xon`` is registered at the pins on
+``clk_ilk`` and crosses into ``clk_core`` through a two-flop synchronizer per
+bit.
 
 Errors
 ~~~~~~
 
-A completion with a status other than successful, a length past its request,
-an address that does not continue its request, or an unexpected tag is
-counted and latched in ``STATUS``. A completion for an allocated slot that
-fails a check marks the slot bad. A bad completion ends its request: the
-slot's fill is raised to the request's end without a write, so the packet is
-still sent at its length, with ``ilk_err`` on its last beat, and the slot is
-freed. A failed descriptor read frees its fetch and stops the channel with a
-latched error. Nothing is ever written outside the slot that the tag names.
+A bad completion ends its request, and the slot's fill is raised to the
+request's end without a write, so the packet is still sent at its length,
+with ``ilk_err`` on its last beat, and the slot is freed. The segmenter
+carries the bad mark of each burst to the packet's last beat. A failed
+descriptor read stops its channel with a latched error. Nothing is ever
+written outside the slot that the tag names.
 
 Clocks and resets
 -----------------
 
-The three clocks are asynchronous to each other. The crossings are the
-output FIFO (Gray pointers and qualified data), ``ilk_xon`` (one two-flop
-synchronizer per bit), the register handshake (four-phase, data held
-stable) and each domain's view of another domain's reset, which passes a
-two-flop synchronizer for assertion and release alike. Every crossing is
-bounded by ``set_max_delay -ignore_clock_latency`` of 0.8 ns with
-``set_false_path -hold``.
+``clk_core``, ``clk_ilk`` and ``clk_cfg`` are asynchronous to each other.
+Every crossing passes a two-flop synchronizer (``rdma_sync``) or is data
+held stable and qualified by one. Every path between two clocks, and from a
+reset pin into a register, is bounded by ``set_max_delay
+-ignore_clock_latency`` of 0.8 ns, and hold is not checked on them. The bound
+lies below the shortest source period less the launch skew, so two successive
+Gray codes arrive in order.
 
-Each reset's own domain sees it through a reset synchronizer with
-asynchronous assertion. Every other flip-flop is a scan flip-flop with a
-synchronous reset. Ready and valid outputs are also forced low by the raw
-reset. A reset of one domain alone does what :doc:`interface` gives.
+.. list-table::
+   :header-rows: 1
 
-After a core reset the Interlaken side closes every packet that it has open:
-it keeps one open-packet bit per channel in clk_ilk and sends one beat with
-``ilk_eop`` and ``ilk_err`` for each channel whose bit is set, before any new
-burst.
+   * - From
+     - To
+     - Signal
+     - Scheme
+   * - clk_core
+     - clk_ilk
+     - FIFO write pointer
+     - Gray code, two-flop synchronizer and one register
+   * - clk_ilk
+     - clk_core
+     - FIFO read pointer
+     - Gray code, two-flop synchronizer and one register
+   * - clk_core
+     - clk_ilk
+     - FIFO data (macros) and sideband (flip-flops)
+     - written at the edge that moves the write pointer, read only behind the synchronized pointer
+   * - clk_core
+     - clk_ilk
+     - core reset, write side flushed
+     - two-flop synchronizer each
+   * - clk_ilk
+     - clk_core
+     - Interlaken reset, read side flushed
+     - two-flop synchronizer each
+   * - clk_ilk
+     - clk_core
+     - ``ilk_xon``, registered at the pins
+     - two-flop synchronizer per bit
+   * - clk_cfg
+     - clk_core
+     - ``cfg_req``; ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - four-phase handshake: request synchronized, fields held stable
+   * - clk_core
+     - clk_cfg
+     - ``core_ack``; ``core_rdata``
+     - four-phase handshake: acknowledge synchronized, data held stable
+   * - reset pins
+     - own domain
+     - ``rst_core_n``, ``rst_ilk_n``, ``rst_cfg_n``
+     - ``rdma_reset_sync``
+
+Each domain's reset comes from ``rdma_reset_sync``, whose two flip-flops
+have an asynchronous reset, so the reset asserts at once and is released two
+edges after the pin. These are the only asynchronously reset flip-flops. Every
+other flip-flop has a synchronous reset or none. The handshake outputs
+(``rq_valid``, ``rc_ready``, ``db_ready``, ``ilk_valid``, ``reg_ack``) are
+also forced low by the raw reset pin, so no port accepts a transfer
+while the logic behind it is in reset.
+
+The output FIFO is flushed by a reset of either side. Each side clears its
+pointer on its own reset and on the synchronized reset of the other side.
+After its own reset a side waits until the other side reports that it has
+cleared its pointer. It then waits 4 cycles more, counted from the end of
+that wait or of the other side's reset, so that the pointer synchronizers
+settle, and only then writes or reads. While the core side waits or sees the
+Interlaken reset it raises ``ofifo_flush``. The segmenter then writes
+nothing and drops every packet that it had begun to send. It still reads
+the packet's bursts to the end, to free their slots, and reports the packet
+as dropped. While the core is in reset the Interlaken side takes no new beat
+from the FIFO, and the beat already in its output register stays. Once the
+core reset is seen it walks through the channels, one a cycle whenever its
+output register is free, and sends one closing beat (``ilk_eop`` and
+``ilk_err``) for each open packet before any other beat. A ``clk_cfg`` reset
+resets only the register port. A register access that the core was serving
+completes there, and the port starts no new access until ``core_ack`` has
+fallen. The behaviour at the ports is in :doc:`interface`.
+
+Clock gates are ICG cells behind ``rdma_clock_gate``, with the test enable on
+``scan_en``, in every domain. The domain's reset is ORed into every gate's
+enable, so a synchronous reset reaches the flip-flops behind it, with one
+exception. The gates of the output FIFO's sideband entries leave the reset
+out, because those flip-flops have no reset, and with it a core reset
+overwrote entries that the Interlaken side was still reading.
 
 Test
 ----
 
-There are ten scan chains: 0 to 7 on clk_core, 8 on clk_ilk and 9 on clk_cfg,
-so no chain crosses a clock. Clock gates are ICG cells behind
-``rdma_clock_gate``, with the test enable on ``scan_en``. The domain's reset
-is ORed into every gate's enable, so a synchronous reset reaches the
-flip-flops behind it.
+There are ten scan chains by domain: 0 to 7 on ``clk_core``, 8 on ``clk_ilk``
+and 9 on ``clk_cfg``, so no chain crosses a clock. The RTL has no scan logic
+and ties ``scan_out`` to 0. ``flow/scan_swap.tcl`` runs on the database after
+the floorplan and power grid and replaces every flip-flop by its scan twin,
+with ``SE`` on ``scan_en`` and ``SI`` on its own output until it is stitched.
+Only the reset synchronizer flip-flops and the clock gates are kept, and any
+other sequential cell without a twin stops the run. ``flow/scan_stitch.tcl``
+runs after global placement. It groups the scan flip-flops by the clock port
+behind their clock pin and keeps each synchronizer's stages next to each
+other. It splits each clock's flip-flops by location into west-to-east
+strips of equal length, one a chain, and orders each strip north along its
+west half and back south along its east half in 10 um bands, so both ends of
+a chain lie near the south pins.
+
+``scan_en`` is the shift enable of every scan flip-flop and the test enable
+of every clock gate. ``scan_mode`` selects the reset bypass in
+``rdma_reset_sync``, where the reset pin drives the domain's reset directly.
+
+Floorplan and clocking
+----------------------
+
+:doc:`floorplan` gives the outline, macro places and pins with their
+figures. The core is a rectangle, wider than tall, sized from the
+synthesized cell area. The sixteen reorder banks lie along the south edge as
+four quarter clusters s0 to s3, each a 2 x 2 group whose macros face a shared
+channel that holds the quarter's bank mux and data registers. The output
+FIFO's four register files stand in a column at the east edge beside the
+Interlaken pins, and the ring context and descriptor cache macros sit in the
+north-west corner by the doorbell pins. The completion and request paths
+lie between the west pins and the reorder field.
+
+The clock tree is planned, not yet built. It is to be built by the tool from
+each root pin, with clock wires estimated on M5. The reorder macros' clock
+pins are taken off the macro tree and hung on the register tree, at the same
+arrival as the flip-flops. The targets are 350 ps insertion delay and 80 ps
+skew at the slow corner, with ``clk_core`` entering at the south-west corner
+far from the macro field.
+
+Size
+----
+
+``CHANNELS`` is 64. The last synthesis predates the present completion-side
+RTL (``rdma_cpl_decode``, ``rdma_tag_table``, ``rdma_reorder_banks``), so its
+counts by unit are not quoted here. See ``runs/`` for the counts of each
+synthesis that was recorded.
+
+Open items
+----------
+
+* The scheduler grants too slowly for short bursts (see Scheduler). The
+  ``misaligned`` bench run reaches about 94.7% of the line rate, and the
+  ``workload`` run 99.94 to 99.99%, against 100%.
+* XOFF channels that hold all slots but one stall an XON channel whose next
+  burst needs two new slots, until one of them is XON again (:doc:`models`,
+  case 1).
+* The pipeline model still models the write queue as groups of lines, not
+  the six-beat ring, and the ready bit as a one-cycle update with a bypass,
+  not the scheduler's operations with re-evaluation.
