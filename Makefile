@@ -1,0 +1,99 @@
+DESIGN   ?= rawson_dma
+CONFIG   ?= design.json
+BUILD    ?= build/$(DESIGN)
+PLATFORM ?= build/platform/asap7
+THREADS  ?= 8
+STAGE_TIMEOUT ?= 2h
+
+export DESIGN BUILD PLATFORM THREADS
+export RTL_FILES := $(shell jq -r '.files[]' $(CONFIG))
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all platform synth units floorplan pdn scan global stitch place image check-shape check-floorplan early model ci FORCE
+
+STAMP    := flow/stamp.sh
+STAMPS   := $(BUILD)/stamps
+LOGS     := $(BUILD)/logs
+OPENROAD := timeout $(STAGE_TIMEOUT) openroad -no_init -exit
+COMMON   := flow/settings/common.tcl constraints/func.sdc
+
+all: place
+
+platform: $(PLATFORM)/REMOVED
+synth: $(BUILD)/1_synth.v
+units: $(BUILD)/reports/synth_units.txt
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+scan: $(BUILD)/4_scan.odb
+global: $(BUILD)/5_global.odb
+stitch: $(BUILD)/6_stitch.odb
+place: $(BUILD)/7_placed.odb
+
+# every stage reruns when the content of its inputs changes, not their dates
+$(STAMPS)/platform: FORCE
+	@$(STAMP) $@ flow/platform.tcl
+
+$(PLATFORM)/REMOVED: $(STAMPS)/platform
+	tclsh flow/platform.tcl $(PLATFORM)
+
+$(STAMPS)/synth: $(PLATFORM)/REMOVED FORCE
+	@$(STAMP) $@ $(CONFIG) $(RTL_FILES) flow/synth.tcl flow/settings/synth.tcl flow/abc.script $(PLATFORM)/REMOVED
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	timeout $(STAGE_TIMEOUT) yosys -c flow/synth.tcl 2>&1 | tee $(LOGS)/1_synth.log > /dev/null
+	SHAPE_CHECK=$@ $(OPENROAD) scripts/check_shape.tcl
+
+$(BUILD)/reports/synth_units.txt: $(STAMPS)/synth flow/synth.tcl
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	SYNTH_UNITS=1 timeout $(STAGE_TIMEOUT) yosys -c flow/synth.tcl 2>&1 | tee $(LOGS)/1_units.log > /dev/null
+
+# one rule for each OpenROAD stage: stamp, then the script on the database before
+define stage
+$(STAMPS)/$(1): $(BUILD)/$(2) FORCE
+	@$(STAMP) $$@ $(BUILD)/$(2) flow/$(3).tcl $(COMMON) $(4)
+
+$(BUILD)/$(1).odb: $(STAMPS)/$(1)
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	$(OPENROAD) flow/$(3).tcl 2>&1 | tee $(LOGS)/$(1).log > /dev/null
+	SHAPE_CHECK=$$@ $(OPENROAD) scripts/check_shape.tcl
+endef
+
+$(eval $(call stage,2_floorplan,1_synth.v,floorplan,flow/settings/floorplan.tcl))
+$(eval $(call stage,3_pdn,2_floorplan.odb,pdn,flow/settings/pdn.tcl))
+$(eval $(call stage,4_scan,3_pdn.odb,scan_swap,))
+$(eval $(call stage,5_global,4_scan.odb,global_place,flow/settings/global_place.tcl))
+$(eval $(call stage,6_stitch,5_global.odb,scan_stitch,))
+$(eval $(call stage,7_placed,6_stitch.odb,detail_place,flow/settings/detail_place.tcl flow/report.tcl))
+
+# picture of the placed block for the documents
+image: doc/layout.png
+
+doc/layout.png: $(BUILD)/7_placed.odb flow/layout_boxes.tcl flow/layout_image.py
+	BOXES_ODB=$< BOXES_OUT=$(BUILD)/reports/7_placed.boxes $(OPENROAD) flow/layout_boxes.tcl > $(LOGS)/layout_boxes.log
+	timeout 10m $(PYTHON_EXE) flow/layout_image.py $(BUILD)/reports/7_placed.boxes $@
+
+check-shape:
+	SHAPE_CHECK="$(wildcard $(BUILD)/1_synth.v $(BUILD)/*.odb)" $(OPENROAD) scripts/check_shape.tcl
+
+check-floorplan: $(BUILD)/7_placed.odb
+	CHECK_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+early: $(BUILD)/7_placed.odb
+	signoff run signoff/$(DESIGN).toml --early $<
+
+model:
+	$(MAKE) -C model model
+
+# landing checks: the sign-off front, the flow through placement, the withdrawn shape, the
+# floorplan and scan plan, and the early constraint and tap checks on the placed database
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) place
+	SHAPE_CHECK="$(BUILD)/1_synth.v $(BUILD)/7_placed.odb" $(OPENROAD) scripts/check_shape.tcl
+	CHECK_ODB=$(BUILD)/7_placed.odb $(OPENROAD) scripts/check_floorplan.tcl
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/7_placed.odb
+
+FORCE:

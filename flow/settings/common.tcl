@@ -1,0 +1,121 @@
+set design $env(DESIGN)
+set build $env(BUILD)
+set platform $env(PLATFORM)
+set_thread_count $env(THREADS)
+
+# slow corner only until the clock tree; the SRAM views are typical
+set flavours {L R}
+set corner SS
+set macro_masters {fakeram_256x64 fakeram7_64x256 fakeregfile_64x64}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+
+proc read_libraries {} {
+  global platform flavours corner macro_masters
+  foreach flavour $flavours {
+    foreach group {AO INVBUF OA SIMPLE} {
+      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_*.lib.gz]
+    }
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_*.lib]
+  }
+  foreach macro $macro_masters {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+}
+
+proc read_views {} {
+  global platform flavours macro_masters
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour $flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform/lef/$macro.lef
+  }
+}
+
+# A constraint that matches nothing is an error, not the timer's warning: each pattern of
+# every object query in the SDC must find something.
+proc read_constraints {file} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::loose_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::loose_QUERY {*}$args]
+      set patterns [lindex $args end]
+      if {[string index $patterns 0] ne "-"} {
+        foreach pattern $patterns {
+          if {[llength [::loose_QUERY -quiet {*}[lrange $args 0 end-1] $pattern]] == 0} {
+            error "constraints: QUERY $pattern matches nothing"
+          }
+        }
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $file} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::loose_$query ::$query
+  }
+  if {$failed} {
+    error $message
+  }
+}
+
+# unconstrained endpoints, unclocked registers, loops and missing port delays stop the flow
+proc check_constraints {} {
+  if {![check_setup -verbose]} {
+    error "constraints: check_setup is not clean"
+  }
+}
+
+# every cell and macro on both supplies
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "supplies: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "supplies: $open supply pins not connected"
+  }
+}
+
+# a stage starts from the database of the stage before
+proc load_stage {odb} {
+  global platform dont_use
+  suppress_message STA 1212
+  read_libraries
+  read_db $odb
+  read_constraints constraints/func.sdc
+  source $platform/setRC.tcl
+  set_dont_use $dont_use
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb.partial
+  file rename -force $build/$name.odb.partial $build/$name.odb
+}
+
+# block instances by name, exactly one for each pattern
+proc find_macro {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "find_macro: $pattern matches [llength $found] macros"
+  }
+  return [lindex $found 0]
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}

@@ -1,0 +1,114 @@
+yosys -import
+source flow/settings/synth.tcl
+
+set design $env(DESIGN)
+set build $env(BUILD)
+set platform $env(PLATFORM)
+set keep_units [expr {[info exists env(SYNTH_UNITS)] && $env(SYNTH_UNITS)}]
+
+# slow corner libraries
+proc corner_libraries {flavours} {
+  global platform
+  set found {}
+  foreach flavour $flavours {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend found {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib.gz]
+    }
+    lappend found {*}[glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_*.lib]
+  }
+  return $found
+}
+set libraries [corner_libraries $synth_flavours]
+set flop_library [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_[lindex $synth_map_flavours 0]VT_SS_nldm_*.lib]
+set liberty_args {}
+foreach library [corner_libraries $synth_map_flavours] {
+  lappend liberty_args -liberty $library
+}
+set stat_args {}
+foreach library $libraries {
+  lappend stat_args -liberty $library
+}
+set dont_use_args {}
+foreach pattern $synth_dont_use {
+  lappend dont_use_args -dont_use $pattern
+}
+
+# cells and macros as black boxes
+read_liberty -overwrite -setattr liberty_cell -lib {*}$libraries
+set blackbox_args {}
+foreach macro $macro_masters {
+  read_liberty -overwrite -setattr liberty_cell -lib $platform/lib/NLDM/$macro.lib
+  lappend blackbox_args --blackboxed-module $macro
+}
+
+set hierarchy_args {}
+if {$keep_units} {
+  set hierarchy_args --keep-hierarchy
+}
+read_slang -j $env(THREADS) --top $design --ignore-assertions {*}$hierarchy_args {*}$blackbox_args {*}$env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $design
+
+# coarse synthesis, flat unless counting by unit
+set kogge_stone $env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+if {$keep_units} {
+  synth -top $design -run :fine -noabc -extra-map $kogge_stone
+} else {
+  synth -flatten -top $design -run :fine -noabc -extra-map $kogge_stone
+}
+synth -top $design -run fine:check -noabc
+chformal -remove
+delete t:\$print
+
+# register names survive for equivalence
+splitnets
+yosys rename -wire t:*DFF*
+opt -purge
+
+# flops, then logic mapped for delay
+dfflibmap -liberty $flop_library {*}$dont_use_args
+opt
+setundef -zero
+set constraints $build/abc.constr
+set channel [open $constraints w]
+puts $channel "set_driving_cell $synth_driver"
+puts $channel "set_load $synth_load_ff"
+close $channel
+abc -script flow/abc.script {*}$liberty_args {*}$dont_use_args -constr $constraints
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$synth_tie_high -locell {*}$synth_tie_low
+insbuf -buf {*}$synth_buffer
+tee -o $build/reports/synth_check.txt check
+check -assert -mapped
+
+# cells of each unit, its submodules included
+if {$keep_units} {
+  tee -q -o $build/reports/synth_hierarchy.txt stat -hierarchy -top $design {*}$stat_args
+  set channel [open $build/reports/synth_hierarchy.txt r]
+  set counts {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^=== (\S+) ===} $line -> module]} {
+      continue
+    }
+    if {[info exists module] && [regexp {^\s*([0-9]+)\s+\S+\s+[0-9]+\s+\S+\s+cells$} $line -> count]} {
+      dict set counts $module $count
+      unset module
+    }
+  }
+  close $channel
+  set channel [open $build/reports/synth_units.txt w]
+  foreach module [lsort [dict keys $counts]] {
+    if {[regexp {^(rdma_clock_gate|rdma_sram_sp|rdma_sram_2clk|rdma_sync|rdma_reset_sync)\$} $module]} {
+      continue
+    }
+    regsub {^[^$]*\$} $module {} instance
+    puts $channel [format "%-40s %8d" $instance [dict get $counts $module]]
+  }
+  close $channel
+  exit 0
+}
+
+tee -o $build/reports/synth_stat.txt stat {*}$stat_args
+write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v

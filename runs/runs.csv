@@ -1,0 +1,7 @@
+run,stage,rtl,clk_core_wns_ps,clk_core_tns_ps,clk_ilk_wns_ps,clk_cfg_wns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,record
+r01,synthesis,CHANNELS=64 first elaborating RTL,,,,,,,,17886,138289,r01_first_synthesis.rst
+r02,scan swap (no wires),CHANNELS=64 first elaborating RTL,-689.1,-437771,134.1,682.2,-7.9,,,19924,138266,r02_logic_depth.rst
+r03,scan swap (no wires),LVT mapping; RTL of the same day,-620.6,-71086,226.4,685.6,-7.9,,,19090,129973,r02_logic_depth.rst
+r04,global placement,netlist of r03,,,,,,,,,,r04_global_placement_time.rst
+r05,detailed placement,netlist of r03,-2240.2,-21791637,-1969.9,-1766.3,-6.8,,,19842,133252,r05_first_placement.rst
+r06,detailed placement,netlist of r03,-828.0,-3190495,-492.4,-285.1,-6.9,,,19516,133429,r06_fanout_and_reweighting.rst
