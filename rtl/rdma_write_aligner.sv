@@ -45,15 +45,15 @@ module rdma_write_aligner (
   // rotation in three steps of 1, 2 and 4 DWs
   always_comb
     for (int p = 0; p < 8; p++)
-      by_one[p] = tlp_rotate[0] ? beat_words[3'(p - 1)] : beat_words[p];
+      by_one[p] = tlp_rotate[0] ? beat_words[(p + 7) % 8] : beat_words[p];
 
   always_comb
     for (int p = 0; p < 8; p++)
-      by_two[p] = tlp_rotate[1] ? by_one[3'(p - 2)] : by_one[p];
+      by_two[p] = tlp_rotate[1] ? by_one[(p + 6) % 8] : by_one[p];
 
   always_comb
     for (int p = 0; p < 8; p++)
-      rotated[p] = tlp_rotate[2] ? by_two[3'(p - 4)] : by_two[p];
+      rotated[p] = tlp_rotate[2] ? by_two[(p + 4) % 8] : by_two[p];
 
   assign upper_line = beat_first ? tlp_line : line;
   assign last_line = 4'((tlp_end - 8'd1) >> 3);
