@@ -6,9 +6,7 @@ load_stage $build/6_stitch.odb
 estimate_parasitics -placement
 
 set_max_fanout $max_fanout [current_design]
-set_max_transition $max_transition_ps [current_design]
 repair_design
-repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_passes
 global_connect
 
 set_placement_padding -global -left $detail_pad -right $detail_pad

@@ -5,3 +5,5 @@ r03,scan swap (no wires),LVT mapping; RTL of the same day,-620.6,-71086,226.4,68
 r04,global placement,netlist of r03,,,,,,,,,,r04_global_placement_time.rst
 r05,detailed placement,netlist of r03,-2240.2,-21791637,-1969.9,-1766.3,-6.8,,,19842,133252,r05_first_placement.rst
 r06,detailed placement,netlist of r03,-828.0,-3190495,-492.4,-285.1,-6.9,,,19516,133429,r06_fanout_and_reweighting.rst
+r07,detailed placement,RTL with shrunk issuer and scheduler,,,,,,,,,,r07_gain_buffering.rst
+r08,detailed placement,RTL with shrunk issuer and scheduler,-499.0,-856527,-498.8,-62.8,-6.8,,,11809,76810,r08_current_rtl.rst

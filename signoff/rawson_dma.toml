@@ -35,7 +35,7 @@ reason = "scan flip-flops are swapped in and stitched into ten chains after plac
 [[allow]]
 what = "constant_output"
 names = [
-  "rq_data[10]", "rq_data[11]", "rq_data[12]", "rq_data[13]", "rq_data[14]", "rq_data[15]",
+  "rq_data[8]", "rq_data[9]", "rq_data[10]", "rq_data[11]", "rq_data[12]", "rq_data[13]", "rq_data[14]", "rq_data[15]",
   "rq_data[16]", "rq_data[17]", "rq_data[18]", "rq_data[19]", "rq_data[20]", "rq_data[21]",
   "rq_data[22]", "rq_data[23]", "rq_data[24]", "rq_data[25]", "rq_data[26]", "rq_data[27]",
   "rq_data[28]", "rq_data[29]", "rq_data[31]", "rq_data[32]", "rq_data[33]", "rq_data[34]",
@@ -62,7 +62,7 @@ names = [
   "rq_data[244]", "rq_data[245]", "rq_data[246]", "rq_data[247]", "rq_data[248]", "rq_data[249]",
   "rq_data[250]", "rq_data[251]", "rq_data[252]", "rq_data[253]", "rq_data[254]", "rq_data[255]"
 ]
-reason = "fixed request fields (reserved bits and Type of DW 0; first byte enables, tag bit 7 and requester ID of DW 1; address bits 1:0 of DW 3), the upper half of the head write-back payload and DWs 5 to 7, which no request uses"
+reason = "fixed request fields (length bits 9:8, since no request exceeds 128 DW, reserved bits and Type of DW 0; first byte enables, tag bit 7 and requester ID of DW 1; address bits 1:0 of DW 3), the upper half of the head write-back payload and DWs 5 to 7, which no request uses"
 
 [[allow]]
 what = "unread_input"
