@@ -19,7 +19,46 @@ protocol models (`doc/models.rst`) and the review of the plan
 
 ## Status
 
-STATUS_TABLE
+The block is not signed off. The RTL, testbench, protocol models,
+constraints and the flow through detailed placement stand at full size
+(CHANNELS = 64); the clock tree, routing, GDS and the whole sign-off run are
+not built yet. Figures name the run and commit that made them.
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| line rate with a full burst held (`bench_ilk_line_rate_pct`) | 100 | 99.94 (workload run); misaligned run 93.5 to 97.1 | sign-off bench run on 785e181 |
+| single channel at line rate | 100 | 100 | same |
+| completions accepted (`bench_rc_accept_pct`) | 100 | 100 | same |
+| completion beat to line readable | 6 cycles | 6 (5 when the line's bytes are in one beat) | reorder unit bench on 93740e6 |
+| reorder read in one clk_core cycle | 1 cycle | one cycle by construction; not yet timed with wires | |
+| setup, clk_core, at placement | WNS >= -50 ps | -499 ps (scan_en bound), -484 ps (core reset fanout), -231 ps (RTL path) | r08, RTL of bf45426 |
+| setup, clk_ilk, at placement | WNS >= -62 ps | -499 ps | r08 |
+| setup, clk_cfg, at placement | met | -63 ps | r08 |
+| cells (about 50,000 planned) | 100,000 x 1.5 locked | 74,522 synthesized, 76,810 placed | r08 |
+| utilization at the floorplan | 52% | 50.6% placed, core 283.6 x 189.5 um | r08 |
+| clk_core insertion / skew | 350 / 80 ps | clock tree not built | |
+| SLVT share | 35% | not measured (synthesis maps LVT and RVT) | |
+| static IR drop | 2.5% | not measured | |
+| withdrawn fakeram_256x128 | no instance | none in the netlist or any database | `scripts/check_shape.tcl`, every stage |
+| protocol models | pass | messages 2.97 M states in 49 s, pipeline 1.30 M states in 140 s | `make model` on 9911b42 |
+
+Open items:
+
+- The scheduler grants at most about 0.4 to 0.5 bursts a cycle, because it
+  does one operation every two cycles through one slot-table port. Bursts of
+  one or two beats then fall below the line rate, so the misaligned bench run
+  fails (listed in `tb/pending`) and the workload reaches 99.94% against
+  100%. The cause and a partial fix are in `doc/spec.rst`, Open items.
+- Mutants cannot run yet: sign-off requires every bench run to pass with no
+  mutant on, and the misaligned run does not.
+- Placed setup misses the 5% target. The `scan_en` tree and the core reset,
+  which reaches 16,000 flip-flops in one cycle, are the worst; the RTL paths
+  beyond them miss by up to 231 ps (`runs/r08_current_rtl.rst`).
+- CHANNELS stays at 64: at 48 the block would come nearer to 50,000 cells,
+  but the top-level bench has run at 64 only.
+- Clock tree, routing, GDS, the hand-off views, `make signoff` and the
+  project's own checks that depend on them (scan shift simulation, four-state
+  simulation, insertion and skew, SLVT share) are not written yet.
 
 ## Building and testing
 
