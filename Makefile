@@ -87,13 +87,13 @@ early: $(BUILD)/7_placed.odb
 model:
 	$(MAKE) -C model model
 
-# landing checks: the sign-off front, the flow through global placement and scan stitching,
-# the withdrawn shape, the floorplan and scan plan, and the early constraint and tap checks
+# landing checks: the sign-off front, the flow through placement, the withdrawn shape, the
+# floorplan and scan plan, and the early constraint and tap checks on the placed database
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	$(MAKE) stitch
-	SHAPE_CHECK="$(BUILD)/1_synth.v $(BUILD)/6_stitch.odb" $(OPENROAD) scripts/check_shape.tcl
-	CHECK_ODB=$(BUILD)/6_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/6_stitch.odb
+	$(MAKE) place
+	SHAPE_CHECK="$(BUILD)/1_synth.v $(BUILD)/7_placed.odb" $(OPENROAD) scripts/check_shape.tcl
+	CHECK_ODB=$(BUILD)/7_placed.odb $(OPENROAD) scripts/check_floorplan.tcl
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/7_placed.odb
 
 FORCE:

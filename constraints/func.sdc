@@ -109,13 +109,13 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # Each reset asserts asynchronously and is released through a synchronizer in every domain that
 # uses it. The port gets 100 ps on its own clock, so that its path to the ready and valid outputs
 # that it forces low stays timed, and the crossing bound covers its paths into registers.
-set_input_delay -clock clk_core -max 100 [get_ports rst_core_n]
-set_input_delay -clock clk_ilk -max 100 [get_ports rst_ilk_n]
-set_input_delay -clock clk_cfg -max 100 [get_ports rst_cfg_n]
+set_input_delay {*}$core_arrival -max 100 [get_ports rst_core_n]
+set_input_delay {*}$ilk_arrival -max 100 [get_ports rst_ilk_n]
+set_input_delay {*}$cfg_arrival -max 100 [get_ports rst_cfg_n]
+set_input_delay {*}$core_arrival -min 0 [get_ports rst_core_n]
+set_input_delay {*}$ilk_arrival -min 0 [get_ports rst_ilk_n]
+set_input_delay {*}$cfg_arrival -min 0 [get_ports rst_cfg_n]
 set resets [get_ports {rst_core_n rst_ilk_n rst_cfg_n}]
-set_input_delay -clock clk_core -min 0 [get_ports rst_core_n]
-set_input_delay -clock clk_ilk -min 0 [get_ports rst_ilk_n]
-set_input_delay -clock clk_cfg -min 0 [get_ports rst_cfg_n]
 set_max_delay -ignore_clock_latency 800 -from $resets -to [all_registers]
 # no hold check from an asynchronous reset into a register
 set_false_path -hold -from $resets -to [all_registers]
@@ -123,7 +123,7 @@ set_false_path -hold -from $resets -to [all_registers]
 # test controls
 # scan_en stays free so that the shift paths get hold repair. It is 0 in functional mode, is
 # held at 1 in shift mode and reaches every domain, so it gets the crossing bound.
-set_input_delay -clock clk_core 0 [get_ports scan_en]
+set_input_delay {*}$core_arrival 0 [get_ports scan_en]
 set_max_delay -ignore_clock_latency 800 -from [get_ports scan_en]
 # no hold check from a static test control
 set_false_path -hold -from [get_ports scan_en]

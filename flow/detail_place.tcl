@@ -5,8 +5,11 @@ source flow/report.tcl
 load_stage $build/6_stitch.odb
 estimate_parasitics -placement
 
+# a buffer at every switching port, next to its pin
+buffer_ports -inputs -outputs
 set_max_fanout $max_fanout [current_design]
 repair_design
+repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_passes
 global_connect
 
 set_placement_padding -global -left $detail_pad -right $detail_pad

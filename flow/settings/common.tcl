@@ -7,7 +7,9 @@ set_thread_count $env(THREADS)
 set flavours {L R}
 set corner SS
 set macro_masters {fakeram_256x64 fakeram7_64x256 fakeregfile_64x64}
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
+# Repairs use LVT like synthesis; RVT buffers from repair_design were what the first timing
+# repair swapped back.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
 
 proc read_libraries {} {
   global platform flavours corner macro_masters

@@ -2,6 +2,11 @@
 # reset by slew alone, as chains 53 buffers deep.
 set max_fanout 24
 
+# setup repair of the worst 30% of the violating endpoints, six passes: 25 s on 77,000 cells,
+# and it took clk_core from -140 to -56 ps on the same database
+set repair_tns_percent 30
+set repair_passes 6
+
 set detail_pad 0
 set max_displacement {50 20}
 
