@@ -1,5 +1,3 @@
-# setup slack by the clock of each endpoint, worst paths with their logic depth
-
 # the data part of a path, from its launching register clock pin or input port
 proc data_pins {path} {
   set pins [lreverse [$path pins]]

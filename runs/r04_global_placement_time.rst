@@ -37,7 +37,7 @@ repository, never from the working tree.
      - 62 minutes
    * - Virtual repairs, one reweighting at 0.40
      - 1
-     - see the next record
+     - 28 minutes at 130,000 cells (r06), 12 at 77,000 (r09)
 
 repair_design after placement does the buffering once, so the placer now
 reweights nets once, at an overflow of 0.40 (``timing_reweight_overflow``).

@@ -8,3 +8,4 @@ r06,detailed placement,netlist of r03,-828.0,-3190495,-492.4,-285.1,-6.9,,,19516
 r07,detailed placement,RTL with shrunk issuer and scheduler,,,,,,,,,,r07_gain_buffering.rst
 r08,detailed placement,RTL with shrunk issuer and scheduler,-499.0,-856527,-498.8,-62.8,-6.8,,,11809,76810,r08_current_rtl.rst
 r09,detailed placement,RTL with shrunk issuer and scheduler,-140.2,-44760,-101.3,16.3,-6.8,,,11814,76746,r09_lvt_repairs.rst
+r10,detailed placement,RTL with shrunk issuer and scheduler,-132.5,-6682,-37.4,-12.6,12.6,,,11878,77586,r10_port_buffers.rst

@@ -31,11 +31,11 @@ not built yet. Figures name the run and commit that made them.
 | completions accepted (`bench_rc_accept_pct`) | 100 | 100 | same |
 | completion beat to line readable | 6 cycles | 6 (5 when the line's bytes are in one beat) | reorder unit bench on 93740e6 |
 | reorder read in one clk_core cycle | 1 cycle | one cycle by construction; not yet timed with wires | |
-| setup, clk_core, at placement | WNS >= -50 ps | -140 ps (core reset into clock-gate enables), -107 ps (rst_core_n to rq_valid), -102 ps (scan_en bound) | r09, RTL of bf45426 |
-| setup, clk_ilk, at placement | WNS >= -62 ps | -101 ps | r09 |
-| setup, clk_cfg, at placement | met | +16 ps | r09 |
-| cells (about 50,000 planned) | 100,000 x 1.5 locked | 74,522 synthesized, 76,746 placed | r08, r09 |
-| utilization at the floorplan | 52% | 50.6% placed, core 283.6 x 189.5 um | r08, r09 |
+| setup, clk_core, at placement | WNS >= -50 ps | -132.5 ps (rst_core_n to the forced rq_valid), -92 ps (to rc_ready), -52 ps worst inside the units | r10, RTL of bf45426 |
+| setup, clk_ilk, at placement | WNS >= -62 ps | -37 ps | r10 |
+| setup, clk_cfg, at placement | met | -12.6 ps | r10 |
+| cells (about 50,000 planned) | 100,000 x 1.5 locked | 74,522 synthesized, 77,586 placed | r08, r10 |
+| utilization at the floorplan | 52% | 50.7% placed, core 283.6 x 189.5 um | r08, r10 |
 | clk_core insertion / skew | 350 / 80 ps | clock tree not built | |
 | SLVT share | 35% | not measured (synthesis maps LVT and RVT) | |
 | static IR drop | 2.5% | not measured | |
@@ -51,10 +51,11 @@ Open items:
   100%. The cause and a partial fix are in `doc/spec.rst`, Open items.
 - Mutants cannot run yet: sign-off requires every bench run to pass with no
   mutant on, and the misaligned run does not.
-- Placed setup misses the 5% target by up to 90 ps. The core reset, which
-  reaches 16,000 flip-flops and every clock-gate enable in one cycle, the
-  reset-to-`rq_valid` force and the `scan_en` bound are the worst; a registered
-  reset copy per unit is the RTL fix (`runs/r09_lvt_repairs.rst`).
+- Placed setup misses the clk_core target on the two handshake outputs that
+  `rst_core_n` forces low (-132.5 and -92 ps): synthesis shares one inverter
+  of the reset among their gates and the path runs inland and back. A gate of
+  its own at each pin is the fix (`runs/r10_port_buffers.rst`). Inside the
+  units the worst path is -52 ps.
 - CHANNELS stays at 64: at 48 the block would come nearer to 50,000 cells,
   but the top-level bench has run at 64 only.
 - Clock tree, routing, GDS, the hand-off views, `make signoff` and the
