@@ -9,3 +9,4 @@ r07,detailed placement,RTL with shrunk issuer and scheduler,,,,,,,,,,r07_gain_bu
 r08,detailed placement,RTL with shrunk issuer and scheduler,-499.0,-856527,-498.8,-62.8,-6.8,,,11809,76810,r08_current_rtl.rst
 r09,detailed placement,RTL with shrunk issuer and scheduler,-140.2,-44760,-101.3,16.3,-6.8,,,11814,76746,r09_lvt_repairs.rst
 r10,detailed placement,RTL with shrunk issuer and scheduler,-132.5,-6682,-37.4,-12.6,12.6,,,11878,77586,r10_port_buffers.rst
+r11,detailed placement,RTL of f8c7c80 from a clean checkout (make ci on d25642a),-84.9,-4178,-14.5,81.7,13.1,,,11890,78102,r11_clean_checkout.rst

@@ -31,11 +31,11 @@ not built yet. Figures name the run and commit that made them.
 | completions accepted (`bench_rc_accept_pct`) | 100 | 100 | same |
 | completion beat to line readable | 6 cycles | 6 (5 when the line's bytes are in one beat) | reorder unit bench on 93740e6 |
 | reorder read in one clk_core cycle | 1 cycle | one cycle by construction; not yet timed with wires | |
-| setup, clk_core, at placement | WNS >= -50 ps | -132.5 ps (rst_core_n to the forced rq_valid), -92 ps (to rc_ready), -52 ps worst inside the units | r10, RTL of bf45426 |
-| setup, clk_ilk, at placement | WNS >= -62 ps | -37 ps | r10 |
-| setup, clk_cfg, at placement | met | -12.6 ps | r10 |
-| cells (about 50,000 planned) | 100,000 x 1.5 locked | 74,522 synthesized, 77,586 placed | r08, r10 |
-| utilization at the floorplan | 52% | 50.7% placed, core 283.6 x 189.5 um | r08, r10 |
+| setup, clk_core, at placement | WNS >= -50 ps | -84.9 ps (rst_core_n to the forced rq_valid), -53 ps (to rc_ready), -47 ps worst inside the units | r11, make ci on d25642a |
+| setup, clk_ilk, at placement | WNS >= -62 ps | -14.5 ps | r11 |
+| setup, clk_cfg, at placement | met | +81.7 ps | r11 |
+| cells (about 50,000 planned) | 100,000 x 1.5 locked | 74,939 synthesized (16,705 flip-flops), 78,102 placed | r11 |
+| utilization at the floorplan | 52% | 50.8% placed, core 283.6 x 189.5 um | r08, r11 |
 | clk_core insertion / skew | 350 / 80 ps | clock tree not built | |
 | SLVT share | 35% | not measured (synthesis maps LVT and RVT) | |
 | static IR drop | 2.5% | not measured | |
@@ -52,10 +52,10 @@ Open items:
 - Mutants cannot run yet: sign-off requires every bench run to pass with no
   mutant on, and the misaligned run does not.
 - Placed setup misses the clk_core target on the two handshake outputs that
-  `rst_core_n` forces low (-132.5 and -92 ps): synthesis shares one inverter
+  `rst_core_n` forces low (-84.9 and -53 ps in r11): synthesis shares one inverter
   of the reset among their gates and the path runs inland and back. A gate of
   its own at each pin is the fix (`runs/r10_port_buffers.rst`). Inside the
-  units the worst path is -52 ps.
+  units the worst path is -47 ps.
 - CHANNELS stays at 64: at 48 the block would come nearer to 50,000 cells,
   but the top-level bench has run at 64 only.
 - Clock tree, routing, GDS, the hand-off views, `make signoff` and the
