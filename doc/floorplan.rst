@@ -24,25 +24,25 @@ synthesis does not make, plus the macros.
      - Rule
      - um2
    * - Standard cells
-     - ``1_synth.v``, 74,522 cells of which 16,612 flip-flops
-     - 10,305
+     - ``1_synth.v``, 74,939 cells of which 16,705 flip-flops
+     - 10,310
    * - Scan
      - each flip-flop grows from DFFHQNx1 (0.2916 um2) to SDFHx1 (0.3645 um2)
-     - 1,211
+     - 1,218
    * - Hold buffers
      - five BUFx2 (0.0729 um2) on each of the 2,164 macro data inputs
      - 789
    * - Clock tree
      - one BUFx12f (0.2624 um2) for every ten sinks
-     - 437
+     - 439
    * - Macros
      - 18 fakeram_256x64, one fakeram7_64x256, four fakeregfile_64x64
      - 15,133
    * - Total
      -
-     - 27,874
+     - 27,889
 
-At 52% this gives 53,604 um2, a core of 283.608 x 189.540 um (widths in whole
+At 52% this gives 53,632 um2, a core of 283.824 x 189.000 um (widths in whole
 groups of four sites, heights in row pairs) and a die 2.16 um larger on every
 side. The figures move with the RTL. The script recomputes them at each run
 and writes them to ``reports/floorplan.txt`` in the build folder.
@@ -141,7 +141,7 @@ because ``rst_core_n``, which enters there, forces ``rc_ready`` and
 1,000 ps period less 30 ps of uncertainty, the reset pin's 100 ps and the
 600 ps outside), which a pin 140 um up the edge did not leave.
 
-The densest edge is the west one: 518 pins in about 139 um, one pin each
+The densest edge is the west one: 518 pins in about 138 um, one pin each
 0.27 um. M4 (0.048 um pitch) and M6 (0.064 um) offer about 5,000 tracks there,
 so pins use about a tenth of them and keep two free tracks between
 neighbours.
