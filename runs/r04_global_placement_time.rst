@@ -41,4 +41,4 @@ repository, never from the working tree.
 
 repair_design after placement does the buffering once, so the placer now
 reweights nets once, at an overflow of 0.40 (``timing_reweight_overflow``).
-At this size the flow through placement cannot meet a 20 minute CI budget.
+At 130,000 cells the flow through placement could not meet CI's 20 minutes.
