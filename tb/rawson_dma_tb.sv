@@ -251,13 +251,18 @@ module rawson_dma_tb;
       bench_fail($sformatf("PARAMS gives %0d reorder slots", data[15:8]));
   endtask
 
-  // rings, write-back words and buffers
+  // rings, write-back words and buffers, spread over the whole 64-bit space
+  function automatic longint unsigned high_bits(longint unsigned key, int low);
+    longint unsigned spread = key * 64'h9E37_79B9_7F4A_7C15;
+    return (spread >> low) << low;
+  endfunction
+
   function automatic longint unsigned ring_address(int c);
-    return 64'h0000_0003_8000_0000 + 64'(c) * 64'h10_0000;
+    return high_bits(64'(c) + 1, 36) | (64'h0000_0003_8000_0000 + 64'(c) * 64'h10_0000);
   endfunction
 
   function automatic longint unsigned wb_address_of(int c);
-    return 64'h0000_0002_4000_0000 + 64'(c) * 64'h40;
+    return high_bits(64'(c) + 101, 36) | (64'h0000_0002_4000_0000 + 64'(c) * 64'h40);
   endfunction
 
   longint unsigned next_buffer = 64'h0000_0041_0000_0000;
@@ -274,7 +279,7 @@ module rawson_dma_tb;
       end
       address = chain_end[c];
       chain_end[c] += 64'(size);
-      return address;
+      return high_bits(64'(c) + 201, 40) | address;
     end
     if (offset == OFFSET_RANDOM)
       address = block + 64'(range(0, 511));
@@ -283,12 +288,14 @@ module rawson_dma_tb;
     else
       address = block + 64'(offset);
     next_buffer = address + 64'(size) + 64'(32 * range(1, 4));
-    return address;
+    return high_bits(block, 40) | address;
   endfunction
 
   // traffic plans fed into the rings as space allows
-  int plan_length[CHANNELS][$];
-  int plan_offset[CHANNELS][$];
+  // Queues per channel are associative arrays: Verilator 5.046 applies queue methods to a copy
+  // of the element when a fixed array's size is not a power of two (48 channels, for one).
+  int plan_length[int][$];
+  int plan_offset[int][$];
   bit channel_live[CHANNELS];
   int feed_batch = 16;
   real feed_interval_ns = 40.0;
@@ -380,6 +387,7 @@ module rawson_dma_tb;
     reg_write(channel_reg(c, CH_WB_ADDR_LO), wb[31:0] | 32'(range(0, 3)));
     reg_write(channel_reg(c, CH_WB_ADDR_HI), wb[63:32]);
     configure_model(c, log2);
+    set_credit(c, credit_value);
     config_word = '0;
     config_word[31] = 1;
     config_word[22:16] = 7'(credit_value);
@@ -485,7 +493,17 @@ module rawson_dma_tb;
     rst_core_n = 0;
     rst_ilk_n = 0;
     rst_cfg_n = 0;
-    #(60.0);
+
+    // test pins swing while every domain is held in reset and are back at 0 before any release
+    #(5.0);
+    scan_mode = 1;
+    scan_en = 1;
+    scan_in = '1;
+    #(20.0);
+    scan_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    #(35.0);
     rst_cfg_n = 1;
     #(7.3);
     rst_core_n = 1;
@@ -550,6 +568,19 @@ module rawson_dma_tb;
     print_line_rate("single_line_rate_pct");
     if (u_rx.beats < u_rx.eligible_cycles)
       bench_fail($sformatf("single channel missed the line rate: %0d beats in %0d cycles that held a full burst",
+                           u_rx.beats, u_rx.eligible_cycles));
+
+    // a receiver that stalls at random still gets a beat in every ready cycle
+    phase = "single-stalls";
+    ilk_ready_pct = 70;
+    for (int i = 0; i < 2; i++)
+      plan(c, 16384, 4 * i);
+    start_measure();
+    start_feeder();
+    wait_done("single with stalls");
+    stop_measure();
+    if (u_rx.beats < u_rx.eligible_cycles)
+      bench_fail($sformatf("single channel with receiver stalls missed the line rate: %0d beats in %0d ready cycles that held a full burst",
                            u_rx.beats, u_rx.eligible_cycles));
     check_channel(c);
     check_globals(received_packets, 0);
@@ -656,7 +687,10 @@ module rawson_dma_tb;
 
   // credits and the reserve slot
   task automatic test_credit();
-    int y = 63;
+    int y = CHANNELS - 1;
+    int z = CHANNELS - 14;
+    int pinned = (CHANNELS - 1 < 62) ? CHANNELS - 1 : 62;
+    int doubled = 62 - pinned;
     bit found;
     int reads_before;
     rdma_packet packet;
@@ -678,18 +712,23 @@ module rawson_dma_tb;
     wait_done("64 channels at credit 1");
 
     phase = "credit-one";
-    plan(50, 1024, 128);
-    plan(50, 1024, 128);
-    plan(50, 600, 12'h140);
+    plan(z, 1024, 128);
+    plan(z, 1024, 128);
+    plan(z, 600, 12'h140);
     start_feeder();
     wait_done("one channel at credit 1");
 
-    // 62 XOFF channels pin one slot each, so the second read of the XON channel takes the last, reserve, slot
+    // XOFF channels pin 62 slots, so the second read of the XON channel takes the last, reserve, slot.
+    // Below 63 channels the first few pin two slots each at credit 2.
     phase = "credit-reserve";
     u_xon.level = '0;
     u_xon.level[y] = 1;
+    for (int c = 0; c < doubled; c++) begin
+      set_credit(c, 2);
+      reg_write(channel_reg(c, CH_CONFIG), {1'b1, 8'h0, 7'd2, 12'h0, 4'd3});
+    end
     reads_before = u_pcie.data_reads;
-    for (int c = 0; c < 62; c++)
+    for (int c = 0; c < pinned; c++)
       plan(c, 1500, 12'h040);
     start_feeder();
     while (u_pcie.data_reads < reads_before + 62)
@@ -710,6 +749,10 @@ module rawson_dma_tb;
     #(3000.0);
     u_xon.level = '1;
     wait_done("reserve slot given back");
+    for (int c = 0; c < doubled; c++) begin
+      reg_write(channel_reg(c, CH_CONFIG), {1'b1, 8'h0, 7'd1, 12'h0, 4'd3});
+      set_credit(c, 1);
+    end
     $display("credit: %0d blocks read again", rereads);
     if (rereads == 0)
       bench_fail($sformatf("the reserve slot of XOFF channel %0d was not given back and read again", y));
@@ -736,6 +779,36 @@ module rawson_dma_tb;
     check_some_channels(8);
     check_channel(y);
     check_globals(received_packets, 0);
+
+    // every channel stopped by a descriptor error, then enabled again from idle
+    phase = "credit-restart";
+    reads_before = u_pcie.descriptor_reads;
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(post_now(c, (c % 2 == 0) ? 0 : 16385, OFFSET_RANDOM));
+      ring_doorbell(c);
+    end
+    status_expected[ST_DESCRIPTOR] = 1;
+    wait_done("descriptor error on every channel");
+    while (u_pcie.descriptor_reads < reads_before + CHANNELS || descriptor_outstanding > 0)
+      #(10.0);
+    #(300.0);
+    for (int c = 0; c < CHANNELS; c += 7)
+      check_channel(c);
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_live[c] = 0;
+      reg_write(channel_reg(c, CH_CONFIG), 32'h0);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      configure_model(c, 3);
+      set_credit(c, 2);
+      reg_write(channel_reg(c, CH_CONFIG), {1'b1, 8'h0, 7'd2, 12'h0, 4'd3});
+      channel_live[c] = 1;
+      plan(c, range(1, 400), OFFSET_RANDOM);
+    end
+    start_feeder();
+    wait_done("every channel enabled again");
+    check_some_channels(8);
+    check_globals(received_packets, 0);
   endtask
 
   // descriptor fetch, doorbells and ring wrap
@@ -744,6 +817,7 @@ module rawson_dma_tb;
     longint accepted_before;
     logic [31:0] data;
     int producer_seen = 0;
+    int credit;
     phase = "descriptors-burst";
     ilk_ready_pct = 100;
     rq_ready_pct = 100;
@@ -786,7 +860,10 @@ module rawson_dma_tb;
     for (int k = 0; k < 6; k++) begin
       reg_write(channel_reg(3, CH_RING_BASE_LO), ring_address(3) & 32'hFFFF_FFFF);
       reg_write(channel_reg(3, CH_RING_BASE_HI), ring_address(3) >> 32);
-      reg_write(channel_reg(3, CH_CONFIG), {1'b1, 8'h0, 7'(range(1, 64)), 12'h0, 4'd2});
+      credit = range(1, 64);
+      set_credit(3, 64);
+      reg_write(channel_reg(3, CH_CONFIG), {1'b1, 8'h0, 7'(credit), 12'h0, 4'd2});
+      set_credit(3, credit);
       reg_read(channel_reg(3, CH_PRODUCER), data);
       if (int'(data[15:0]) > posted[3] || int'(data[15:0]) < producer_seen)
         bench_fail($sformatf("PRODUCER of channel 3 reads %0d, after %0d and with %0d posted", data[15:0], producer_seen, posted[3]));
@@ -803,21 +880,18 @@ module rawson_dma_tb;
 
     // small rings that wrap many times, N of 0 taken as 1
     phase = "descriptors-wrap";
-    setup_channel(60, 0, 0);
-    setup_channel(61, 1, 100);
-    setup_channel(62, 2, 3);
-    for (int i = 0; i < 40; i++) begin
-      plan(60, range(1, 700), OFFSET_RANDOM);
-      plan(61, range(1, 700), OFFSET_RANDOM);
-      plan(62, range(1, 700), OFFSET_RANDOM);
-    end
+    setup_channel(CHANNELS - 4, 0, 0);
+    setup_channel(CHANNELS - 3, 1, 100);
+    setup_channel(CHANNELS - 2, 2, 3);
+    for (int i = 0; i < 40; i++)
+      for (int c = CHANNELS - 4; c <= CHANNELS - 2; c++)
+        plan(c, range(1, 700), OFFSET_RANDOM);
     feed_batch = 1;
     start_feeder();
     wait_done("ring wrap");
     feed_batch = 16;
-    check_channel(60);
-    check_channel(61);
-    check_channel(62);
+    for (int c = CHANNELS - 4; c <= CHANNELS - 2; c++)
+      check_channel(c);
     check_globals(received_packets, 0);
   endtask
 
@@ -930,6 +1004,16 @@ module rawson_dma_tb;
   endtask
 
   // core reset alone
+  task automatic core_reset_pulse(real width_ns);
+    rst_core_n = 0;
+    core_reset();
+    received_packets = 0;
+    u_db.flush();
+    #(width_ns);
+    rst_core_n = 1;
+    repeat (4) @(posedge clk_core);
+  endtask
+
   task automatic core_reset_on_handshake(int hold_cycles);
     bit pending;
     int tries = 0;
@@ -979,6 +1063,34 @@ module rawson_dma_tb;
   endtask
 
   task automatic test_reset_core();
+    logic [31:0] data;
+
+    // with no packet open a core reset sends no closing beat
+    phase = "reset-core-idle";
+    core_reset_pulse(12.6);
+    repeat (40) @(posedge clk_ilk);
+    if (u_rx.closing_beats != 0 || u_rx.packet_count != 0)
+      bench_fail("beats sent after a core reset with no packet open");
+
+    // a channel register access cut by a core reset is served again once the core is back
+    phase = "reset-core-register";
+    u_reg.extra_slack = 8;
+    for (int k = 0; k < 16; k++) begin
+      fork
+        reg_read(channel_reg(k, CH_RING_BASE_HI), data);
+      join_none
+      while (!u_reg.waiting)
+        #(1.0);
+      @(posedge clk_cfg);
+      #(6.0 + 2.0 * k);
+      core_reset_pulse(5.3);
+      while (u_reg.waiting)
+        #(1.0);
+    end
+    u_reg.extra_slack = 0;
+    check_identity();
+    check_globals(0, 0);
+
     phase = "reset-core-traffic";
     ilk_ready_pct = 100;
     rq_ready_pct = 95;
@@ -1132,13 +1244,13 @@ module rawson_dma_tb;
         plan(c, mixed_length(), mixed_offset());
     end
     start_feeder();
-    reg_write(channel_reg(60, CH_RING_BASE_LO), 32'h0);
+    reg_write(channel_reg(CHANNELS - 4, CH_RING_BASE_LO), 32'h0);
     #(500.0);
 
     phase = "reset-cfg";
     accesses_before = u_reg.accesses;
     fork
-      u_reg.access(1, channel_reg(60, CH_RING_BASE_LO), value, unused, ok);
+      u_reg.access(1, channel_reg(CHANNELS - 4, CH_RING_BASE_LO), value, unused, ok);
     join_none
     while (!u_reg.waiting)
       #(1.0);
@@ -1153,7 +1265,7 @@ module rawson_dma_tb;
     repeat (5) @(posedge clk_cfg);
     #(2.7);
     rst_cfg_n = 1;
-    reg_read(channel_reg(60, CH_RING_BASE_LO), data);
+    reg_read(channel_reg(CHANNELS - 4, CH_RING_BASE_LO), data);
     if (data != value)
       bench_fail($sformatf("the write in flight at the cfg reset left %h, expected %h", data, value));
     check_identity();
@@ -1170,10 +1282,12 @@ module rawson_dma_tb;
   // register map
   task automatic test_registers();
     logic [11:0] unlisted[6] = '{12'h01C, 12'h020, 12'h100, 12'h400, 12'h7E0, 12'h7FC};
-    int channels[6] = '{0, 1, 17, 31, 62, 63};
+    int channels[6] = '{0, 1, 17, 31, CHANNELS - 2, CHANNELS - 1};
     logic [31:0] words[5];
     logic [31:0] data;
     longint issued;
+    int returned;
+    rdma_packet packet;
     phase = "registers";
     reg_expect(REG_CONTROL, 32'h1, 0, "CONTROL reset value");
     reg_expect(REG_STATUS, 32'h7F, 0, "STATUS reset value");
@@ -1269,6 +1383,70 @@ module rawson_dma_tb;
     reg_expect(channel_reg(4, CH_PRODUCER), 32'h0000_FFFF, 40, "PRODUCER of the disabled channel");
     reg_expect(channel_reg(4, CH_INDICES), '1, {16'(limit(4)), 16'(fetched[4])}, "INDICES of the disabled channel");
     check_globals(received_packets, 0);
+
+    // fetches held behind a stalled request port are given back when their channels are disabled
+    phase = "registers-fetch-return";
+    rq_ready_pct = 0;
+    #(20.0);
+    for (int c = 8; c < 14; c++) begin
+      setup_channel(c, 4, 16);
+      for (int i = 0; i < 3; i++)
+        void'(post_now(c, range(100, 1000), OFFSET_RANDOM));
+      ring_doorbell(c);
+    end
+    #(500.0);
+    for (int c = 8; c < 14; c++) begin
+      reg_write(channel_reg(c, CH_CONFIG), {1'b0, 8'h0, 7'd16, 12'h0, 4'd4});
+      disable_channel(c);
+    end
+    #(200.0);
+
+    // the two reads already in the request register and its skid entry still leave
+    issued = u_pcie.descriptor_reads;
+    for (int c = 8; c < 14; c++)
+      disable_time[c] = $realtime + 1000.0;
+    rq_ready_pct = 100;
+    #(100.0);
+    while (descriptor_outstanding > 0)
+      #(10.0);
+    wait_done("fetches given back");
+    if (u_pcie.descriptor_reads - issued > 2)
+      bench_fail($sformatf("%0d descriptor reads of disabled channels left the stalled port", u_pcie.descriptor_reads - issued));
+    returned = 0;
+    for (int c = 8; c < 14; c++) begin
+      reg_expect(channel_reg(c, CH_INDICES), '1, {16'(limit(c)), 16'(fetched[c])}, $sformatf("INDICES of disabled channel %0d", c));
+      returned += posted[c] - fetched[c];
+    end
+    if (returned == 0)
+      bench_fail("no fetched descriptor was given back");
+
+    // poisoned with a wrong lower address counts as malformed alone
+    phase = "registers-poisoned-malformed";
+    setup_channel(8, 4, 16);
+    packet = post_now(8, 1500, 12'h0C0);
+    packet.inject = ERR_POISON_LOWER_ADDRESS;
+    packet.inject_block = 1;
+    packet.inject_completion = 1;
+    void'(post_now(8, range(100, 1000), OFFSET_RANDOM));
+    ring_doorbell(8);
+    wait_done("poisoned and malformed");
+    if (u_rx.bad_packets != 1)
+      bench_fail($sformatf("%0d packets ended with ilk_err, expected 1", u_rx.bad_packets));
+    reg_expect(REG_STATUS, 32'h7F, status_expected, "STATUS after a poisoned completion with a wrong lower address");
+
+    // doorbells beyond the channel count are dropped
+    if (CHANNELS < 64) begin
+      phase = "registers-doorbell-range";
+      u_db.ring(63, 9);
+      #(100.0);
+      status_expected[ST_DOORBELL] = 1;
+      reg_expect(REG_STATUS, 32'h7F, status_expected, "STATUS after a doorbell beyond the channel count");
+      for (int w = 0; w < 8; w++) begin
+        reg_write(channel_reg(63, 12'(4 * w)), 32'hFFFF_FFFF);
+        reg_expect(channel_reg(63, 12'(4 * w)), '1, 0, "word of a channel beyond the channel count");
+      end
+    end
+    check_globals(received_packets, 0);
   endtask
 
   initial begin
@@ -1276,6 +1454,8 @@ module rawson_dma_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       channel_live[c] = 0;
       chain_end[c] = 0;
+      plan_length[c] = {};
+      plan_offset[c] = {};
     end
     #(0.0);
     power_on();

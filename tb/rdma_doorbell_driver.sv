@@ -29,8 +29,9 @@ module rdma_doorbell_driver (
     end
   end
 
+  // reserved bits carry noise, since the block ignores them
   function automatic void ring(int channel, int producer);
-    pending.push_back({16'(producer), 10'h000, 6'(channel)});
+    pending.push_back({16'(producer), 10'(7 * producer + 13 * channel), 6'(channel)});
   endfunction
 
   function automatic void flush();
@@ -58,8 +59,10 @@ module rdma_doorbell_driver (
       accepted++;
       if (first_accept_cycle < 0)
         first_accept_cycle = cycle;
-      last_accept_time[db_data[5:0]] = $time;
-      last_producer[db_data[5:0]] = int'(db_data[31:16]);
+      if (int'(db_data[5:0]) < CHANNELS) begin
+        last_accept_time[db_data[5:0]] = $time;
+        last_producer[db_data[5:0]] = int'(db_data[31:16]);
+      end
       void'(pending.pop_front());
     end
 

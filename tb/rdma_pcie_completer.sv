@@ -139,6 +139,7 @@ module rdma_pcie_completer (
     rdma_packet packet;
     int c;
     int block;
+    int in_flight;
     string header = $sformatf("%h %h %h %h", dw0, dw1, dw2, dw3);
 
     if (!last)
@@ -222,6 +223,12 @@ module rdma_pcie_completer (
     t_descriptor[tag] = 0;
     t_channel[tag] = c;
     t_packet[tag] = packet;
+    in_flight = 0;
+    foreach (outstanding[i])
+      if (!t_descriptor[outstanding[i]] && t_channel[outstanding[i]] == c)
+        in_flight++;
+    if (in_flight > reads_allowed(c))
+      bench_fail($sformatf("%0d data reads in flight on channel %0d, credit %0d", in_flight, c, credit_limit[c]));
     t_ready[tag] = cycle + longint'(range(latency_min_ns, latency_max_ns));
     if (extra_delay.exists(address >> 9))
       t_ready[tag] += extra_delay[address >> 9];
@@ -281,6 +288,10 @@ module rdma_pcie_completer (
       end
       ERR_POISON:
         poisoned = 1;
+      ERR_POISON_LOWER_ADDRESS: begin
+        poisoned = 1;
+        lower = int'(address[6:0]) ^ 7'h08;
+      end
       ERR_LOWER_ADDRESS:
         lower = int'(address[6:0]) ^ 7'h08;
       ERR_OVERLONG:
@@ -320,7 +331,7 @@ module rdma_pcie_completer (
     tlp_unexpected = 0;
     tlp_detached = 0;
     tlp_first = address;
-    tlp_dws = (error == ERR_LOWER_ADDRESS || error == ERR_OVERLONG) ? 0 : payload_dws;
+    tlp_dws = (error == ERR_LOWER_ADDRESS || error == ERR_POISON_LOWER_ADDRESS || error == ERR_OVERLONG) ? 0 : payload_dws;
     tlp_beat = 0;
     tlp_error = error;
     tlp_bytes = size;
@@ -385,7 +396,7 @@ module rdma_pcie_completer (
         end_request(tag, 0);
         tlp_detached = 1;
       end
-      ERR_LOWER_ADDRESS, ERR_OVERLONG: begin
+      ERR_LOWER_ADDRESS, ERR_POISON_LOWER_ADDRESS, ERR_OVERLONG: begin
         error_completion(ST_MALFORMED);
         end_request(tag, 0);
         tlp_detached = 1;
@@ -472,6 +483,9 @@ module rdma_pcie_completer (
       end
     end else begin
       up_cycles++;
+      // two edges of the reset synchronizer and one of the completion input register
+      if (rc_ready && !ready_seen && up_cycles < 4)
+        bench_fail($sformatf("rc_ready rose %0d clk_core edges after the core reset was released", up_cycles - 1));
       if (rc_ready)
         ready_seen = 1;
       else if (ready_seen || up_cycles > 8)

@@ -86,10 +86,12 @@ package rdma_ref_model;
   longint unsigned wb_address[CHANNELS];
   int epoch[CHANNELS];
   real disable_time[CHANNELS];
+  int credit_limit[CHANNELS];
 
   // ring progress
-  rdma_packet packets[CHANNELS][$];
-  rdma_packet stale[CHANNELS][$];
+  // associative, as the plan queues of the bench
+  rdma_packet packets[int][$];
+  rdma_packet stale[int][$];
   int posted[CHANNELS];
   int fetched[CHANNELS];
   int stop_index[CHANNELS];
@@ -125,9 +127,11 @@ package rdma_ref_model;
       ring_log2[c] = 1;
       wb_address[c] = 0;
       disable_time[c] = 0.0;
+      credit_limit[c] = 1;
       descriptor_busy[c] = 0;
+      packets[c] = {};
+      stale[c] = {};
       clear_channel(c);
-      stale[c].delete();
     end
     descriptor_outstanding = 0;
     received_packets = 0;
@@ -162,6 +166,17 @@ package rdma_ref_model;
     written_memory[wb] = 0;
     clear_channel(c);
     enabled[c] = 1;
+  endfunction
+
+  // CONFIG credit as the block takes it
+  function automatic void set_credit(int c, int value);
+    credit_limit[c] = (value == 0) ? 1 : (value > 64) ? 64 : value;
+  endfunction
+
+  // A read beyond the credit is made only for the burst at the head of the channel, which
+  // needs at most two slots, so no more reads of a channel than this can be in flight.
+  function automatic int reads_allowed(int c);
+    return (credit_limit[c] > 2) ? credit_limit[c] : 2;
   endfunction
 
   function automatic void change_wb(int c, longint unsigned wb);

@@ -16,6 +16,7 @@ module rdma_reg_master
   localparam int RESET_SLACK = 4;
 
   bit waiting = 0;
+  int extra_slack = 0;
   bit after_reset = 0;
   bit previous_ack = 0;
   int accesses = 0;
@@ -33,7 +34,7 @@ module rdma_reg_master
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                         output logic [31:0] rdata, output bit ok);
     int waited = 0;
-    int allowed = ACK_CYCLES + (after_reset ? RESET_SLACK : 0);
+    int allowed = ACK_CYCLES + extra_slack + (after_reset ? RESET_SLACK : 0);
     ok = 0;
     rdata = '0;
     @(posedge clk);

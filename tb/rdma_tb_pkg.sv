@@ -38,6 +38,7 @@ package rdma_tb_pkg;
     ERR_CA,
     ERR_POISON,
     ERR_LOWER_ADDRESS,
+    ERR_POISON_LOWER_ADDRESS,
     ERR_OVERLONG
   } error_kind_t;
 
