@@ -11,7 +11,8 @@ export RTL_FILES := $(shell jq -r '.files[]' $(CONFIG))
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all platform synth units floorplan pdn scan global stitch place image check-shape check-floorplan early model ci FORCE
+.PHONY: all platform synth units floorplan pdn scan global stitch place clock route eco final views gds image \
+  check-shape check-floorplan early signoff model ci FORCE
 
 STAMP    := flow/stamp.sh
 STAMPS   := $(BUILD)/stamps
@@ -30,6 +31,12 @@ scan: $(BUILD)/4_scan.odb
 global: $(BUILD)/5_global.odb
 stitch: $(BUILD)/6_stitch.odb
 place: $(BUILD)/7_placed.odb
+clock: $(BUILD)/9_clock_repair.odb
+route: $(BUILD)/11_detail_route.odb
+eco: $(BUILD)/12_eco.odb
+final: $(BUILD)/final.odb
+views: $(BUILD)/final_SS.lib $(BUILD)/final_FF.lib
+gds: $(BUILD)/final.gds
 
 # every stage reruns when the content of its inputs changes, not their dates
 $(STAMPS)/platform: FORCE
@@ -67,6 +74,26 @@ $(eval $(call stage,4_scan,3_pdn.odb,scan_swap,))
 $(eval $(call stage,5_global,4_scan.odb,global_place,flow/settings/global_place.tcl))
 $(eval $(call stage,6_stitch,5_global.odb,scan_stitch,))
 $(eval $(call stage,7_placed,6_stitch.odb,detail_place,flow/settings/detail_place.tcl flow/report.tcl))
+$(eval $(call stage,8_clock_tree,7_placed.odb,cts,flow/settings/detail_place.tcl flow/settings/cts.tcl flow/report.tcl))
+$(eval $(call stage,9_clock_repair,8_clock_tree.odb,clock_repair,flow/settings/detail_place.tcl flow/settings/cts.tcl flow/report.tcl))
+$(eval $(call stage,10_global_route,9_clock_repair.odb,global_route,flow/settings/detail_place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/report.tcl))
+$(eval $(call stage,11_detail_route,10_global_route.odb,detail_route,flow/settings/route.tcl flow/report.tcl))
+$(eval $(call stage,12_eco,11_detail_route.odb,eco,flow/settings/route.tcl flow/report.tcl))
+
+# extraction and the hand-off views: netlist, DEF, SDC, SPEF, LEF abstract, then Liberty and GDS
+$(STAMPS)/final: $(BUILD)/12_eco.odb FORCE
+	@$(STAMP) $@ $(BUILD)/12_eco.odb flow/final.tcl $(COMMON) flow/report.tcl
+
+$(BUILD)/final.odb: $(STAMPS)/final
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/13_final.log > /dev/null
+	SHAPE_CHECK=$@ $(OPENROAD) scripts/check_shape.tcl
+
+$(BUILD)/final_%.lib: $(BUILD)/final.odb flow/timing_view.tcl
+	VIEW_CORNER=$* $(OPENROAD) flow/timing_view.tcl 2>&1 | tee $(LOGS)/14_view_$*.log > /dev/null
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.sh
+	timeout $(STAGE_TIMEOUT) flow/gds.sh $(BUILD) $(PLATFORM) 2>&1 | tee $(LOGS)/15_gds.log > /dev/null
 
 # picture of the placed block for the documents
 image: doc/layout.png
@@ -83,6 +110,11 @@ check-floorplan: $(BUILD)/7_placed.odb
 
 early: $(BUILD)/7_placed.odb
 	signoff run signoff/$(DESIGN).toml --early $<
+
+# the whole sign-off from a clean checkout: every stage to GDS and the views, the sign-off
+# command in both modes at every corner, then the project's own checks
+signoff: final views gds
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
 
 model:
 	$(MAKE) -C model model

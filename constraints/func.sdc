@@ -123,7 +123,9 @@ set_false_path -hold -from $resets -to [all_registers]
 # test controls
 # scan_en stays free so that the shift paths get hold repair. It is 0 in functional mode, is
 # held at 1 in shift mode and reaches every domain, so it gets the crossing bound.
-set_input_delay {*}$core_arrival 0 [get_ports scan_en]
+# Its delay is given on the clock alone, not at the mean register arrival, because the bound
+# ignores clock latency and the reference pin would add the tree's insertion to the input.
+set_input_delay -clock clk_core 0 [get_ports scan_en]
 set_max_delay -ignore_clock_latency 800 -from [get_ports scan_en]
 # no hold check from a static test control
 set_false_path -hold -from [get_ports scan_en]

@@ -468,12 +468,38 @@ Interlaken pins, and the ring context and descriptor cache macros sit in the
 north-west corner by the doorbell pins. The completion and request paths
 lie between the west pins and the reorder field.
 
-The clock tree is planned, not yet built. It is to be built by the tool from
-each root pin, with clock wires estimated on M5. The reorder macros' clock
-pins are taken off the macro tree and hung on the register tree, at the same
-arrival as the flip-flops. The targets are 350 ps insertion delay and 80 ps
-skew at the slow corner, with ``clk_core`` entering at the south-west corner
-far from the macro field.
+Clock tree
+~~~~~~~~~~
+
+``flow/cts.tcl`` builds the three trees in one stage, in this order:
+
+#. The clock pins of the 23 macros (27 pins, since each register file has
+   two) are taken off their nets.
+#. Every clock gate with more than 16 loads is copied. The loads are split
+   into groups of at most 16 by halving each group along its longer side,
+   each copy takes one group, and every gate is moved to the middle of its
+   group. All gates become ICGx3 (LVT), which drives its group directly.
+#. ``clock_tree_synthesis`` runs on the three root nets alone, with clock
+   wires estimated on M5, a BUFx12f root, BUFx12f, BUFx8 and BUFx4f in the
+   tree and clusters of 20 sinks within 40 um. The gated nets get no tree of
+   their own, so a gate's clock pin sees its flip-flops' arrival less its own
+   delay.
+#. Each macro clock pin gets a copy of the nearest leaf buffer, placed beside
+   that buffer and fed from the same net, so that the macro is clocked at the
+   level of the flip-flops.
+
+The builder's own handling of gated nets was tried first. It built a
+two-level tree under every gate and then inserted delay buffers to balance
+the gated and free branches, which gave 530 ps of insertion on the
+flip-flops, and the gate clock pins arrived 90 to 170 ps ahead of the
+registers that drive their enables. The hold of the macro inputs (about
+50 ps) is left to hold repair. An earlier macro clock would give it for
+free, but the write paths into the reorder banks have no setup to spare.
+
+After the tree the constraints are read again with propagated clocks, and
+``flow/clock_repair.tcl`` runs ``repair_design``, setup repair and hold
+repair at the slow and fast corners with a 5 ps hold margin. The figures
+of each run are in ``runs/``.
 
 Size
 ----

@@ -3,24 +3,35 @@ set build $env(BUILD)
 set platform $env(PLATFORM)
 set_thread_count $env(THREADS)
 
-# slow corner only until the clock tree; the SRAM views are typical
+# The slow corner alone until the clock tree, then slow and fast for hold. The SRAM views
+# are typical only, so both corners read the same macro Liberty.
 set flavours {L R}
-set corner SS
+set corners {SS}
 set macro_masters {fakeram_256x64 fakeram7_64x256 fakeregfile_64x64}
 # Repairs use LVT like synthesis; RVT buffers from repair_design were what the first timing
 # repair swapped back.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
 
 proc read_libraries {} {
-  global platform flavours corner macro_masters
-  foreach flavour $flavours {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_*.lib.gz]
-    }
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_*.lib]
+  global platform flavours corners macro_masters
+  set corner_flag {}
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach macro $macro_masters {
-    read_liberty $platform/lib/NLDM/$macro.lib
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      set corner_flag [list -corner $corner]
+    }
+    foreach flavour $flavours {
+      # the release of each group that the platform names (RVT FF has two SIMPLE files)
+      foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        read_liberty {*}$corner_flag $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_$release.lib.gz
+      }
+      read_liberty {*}$corner_flag $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_220123.lib
+    }
+    foreach macro $macro_masters {
+      read_liberty {*}$corner_flag $platform/lib/NLDM/$macro.lib
+    }
   }
 }
 

@@ -1,0 +1,236 @@
+source flow/settings/common.tcl
+source flow/settings/detail_place.tcl
+source flow/settings/cts.tcl
+source flow/report.tcl
+
+set corners {SS FF}
+load_stage $build/7_placed.odb
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+
+# The macro clock pins come off the clock nets, so the builder does not put the macros on a
+# tree of their own ahead of the flip-flops, and go back on the nearest leaf afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
+
+# A clock gate drives its flip-flops directly, with no tree below it: gates with more loads are
+# copied, each copy taking one group of nearby loads found by halving the group along its longer
+# side, and every gate is moved to the middle of its group. The gate's clock pin then arrives only its own delay ahead of its flip-flops, which is
+# what the enable paths and the balancing of the gated branches need.
+proc split_loads {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach load $loads {
+    lappend keyed [list [lindex [[$load getInst] getLocation] $axis] $load]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_loads [lrange $sorted $half end] $limit]]
+}
+
+proc centre {loads} {
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+}
+
+set gate_copies 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set groups [split_loads $loads $gate_loads]
+  lassign [centre [lindex $groups 0]] x y
+  $inst setLocation $x $y
+  foreach group [lrange $groups 1 end] {
+    set name "[$inst getName]_copy$gate_copies"
+    incr gate_copies
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    [$copy findITerm GCLK] connect $net
+    foreach load $group {
+      $load disconnect
+      $load connect $net
+    }
+    $copy setLocation {*}[centre $group]
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "cts: $gate_copies clock gate copies"
+global_connect
+
+# Every gate is the strong LVT cell, since it drives its flip-flops with no buffer between.
+# The copies load the enable and test-enable nets, which repair_design buffers after the tree,
+# where it no longer mistakes the gated clock nets for long data wires.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $gate_master]
+  }
+}
+set_placement_padding -global -left $detail_pad -right $detail_pad
+detailed_placement -max_displacement $max_displacement
+
+# Only the root nets get a tree. Gated nets are left to their gate, and the builder does not
+# balance them against the free branches, which its delay buffers did at the cost of 90 ps of
+# insertion.
+repair_clock_inverters
+clock_tree_synthesis -clk_nets $root_nets -root_buf $root_buffer -buf_list $tree_buffers -sink_clustering_enable \
+  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter -repair_clock_nets
+
+# leaf nets of the tree below a clock net: nets, reached through buffers only, that clock a flip-flop
+proc tree_leaves {net_name} {
+  set leaves {}
+  set pending [list [[ord::get_db_block] findNet $net_name]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr flops
+      }
+    }
+    if {$flops > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc upstream_net {inst} {
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal]} {
+      return [$input getNet]
+    }
+  }
+  error "cts: [$inst getName] has no input net"
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    return [lrange [$bterm getFirstPinLocation] 1 2]
+  }
+  error "cts: net [$net getName] has no driver"
+}
+
+# Each macro gets a copy of the nearest leaf buffer, placed beside it and fed from the same net,
+# so that its clock pin is reached at the level of the flip-flops. The copy drives the wire to
+# the macro alone. The macro inputs' hold is left to hold repair, since the write paths into
+# the macros have no setup to give to an earlier macro clock.
+set macro_buffers 0
+foreach entry $macro_clocks {
+  lassign $entry iterm net_name
+  set box [$iterm getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  set best {}
+  set best_distance {}
+  foreach leaf [tree_leaves $net_name] {
+    lassign [driver_location $leaf] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq {}} {
+    error "cts: no leaf below $net_name for [[$iterm getInst] getName]"
+  }
+  set leaf_driver {}
+  foreach driver [$best getITerms] {
+    if {[$driver isOutputSignal]} {
+      set leaf_driver [$driver getInst]
+    }
+  }
+  if {$leaf_driver eq {} || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    error "cts: leaf [$best getName] is not driven by a tree buffer"
+  }
+  set feed [upstream_net $leaf_driver]
+  set name "clkbuf_macro_$macro_buffers"
+  incr macro_buffers
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $feed
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $net
+    }
+  }
+  $iterm connect $net
+  $buffer setLocation {*}[$leaf_driver getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s on %s beside %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name \
+    [$leaf_driver getName]]
+}
+global_connect
+set_placement_padding -global -left $detail_pad -right $detail_pad
+detailed_placement -max_displacement $max_displacement
+
+# propagated clocks from here on
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -clocks clk_core -digits 1
+report_stage 8_clock_tree $worst_path_count
+check_supplies
+save_stage 8_clock_tree

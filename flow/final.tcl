@@ -1,0 +1,30 @@
+source flow/settings/common.tcl
+source flow/report.tcl
+
+set corners {SS FF}
+set ::clock_tree_built 1
+load_stage $build/12_eco.odb
+check_supplies
+
+# hand-off views, written before extraction, which drops the router's patches in memory
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_pg.v
+write_def $build/final.def
+write_sdc $build/final.sdc
+write_abstract_lef -bloat_occupied_layers $build/final.lef
+write_db $build/final.odb.partial
+
+# extracted parasitics, one file for both corners (the rules have one typical model)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/final.spef
+}
+report_clock_skew -digits 1
+report_stage 13_final 20
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+check_antennas -report_file $build/reports/13_final.antenna.rpt
+file rename -force $build/final.odb.partial $build/final.odb

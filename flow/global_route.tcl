@@ -1,0 +1,45 @@
+source flow/settings/common.tcl
+source flow/settings/detail_place.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+source flow/report.tcl
+
+set corners {SS FF}
+set ::clock_tree_built 1
+load_stage $build/9_clock_repair.odb
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -verbose -congestion_iterations $congestion_iterations \
+  -congestion_report_file $build/reports/10_global_route.congestion.rpt
+
+# repairs on global-route parasitics, then the changed nets are routed again
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $build/reports/10_global_route.congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_passes
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $build/reports/10_global_route.congestion_timing.rpt
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_clock_skew -digits 1
+report_stage 10_global_route $worst_path_count
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+check_antennas -report_file $build/reports/10_global_route.antenna.rpt
+check_constraints
+check_supplies
+write_guides $build/10_global_route.guide
+save_stage 10_global_route

@@ -1,0 +1,14 @@
+# Signals on M2 to M7 (M1 holds the cell pins and rails), M8 and M9 are power only. Clock nets
+# start on M4, so that the tree is routed above the crowded lower layers.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Global-route capacity held back for pin access and vias: more on the lower layers, where the
+# cell pins and the M1/M2 rails are. The placer does not see it, since it is set after placement.
+set layer_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set congestion_iterations 50
+
+set detail_route_iterations 64
+
+# filler cells, largest first; decaps are left out, so that the grid sees no extra load
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
