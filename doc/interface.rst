@@ -33,12 +33,19 @@ The three clocks are mutually asynchronous. Every ready and valid output of a
 domain is forced low while that domain's reset is asserted, from the moment
 of assertion, so no handshake completes on the first edge of a reset.
 
+The core units take their reset through a register of their own, so they
+leave reset one ``clk_core`` edge after the synchronizer. After
+``rst_core_n`` is released, ``rc_ready`` and ``db_ready`` rise after the
+fourth rising edge of ``clk_core`` and ``rq_valid`` stays low at least until
+then. The first transfer on these ports can therefore come on the fifth edge.
+
 Parameter
 ---------
 
-``CHANNELS`` is the number of transmit channels, 48 to 64 (planned 64). The
-channel field of every port is 6 bits wide. A doorbell for a channel number
-of ``CHANNELS`` or more is accepted and discarded, and sets ``STATUS.DOORBELL``.
+``CHANNELS`` is the number of transmit channels, 48 to 64. The block is
+built with 48. The channel field of every port is 6 bits wide, and
+``ilk_xon`` has one bit per channel. A doorbell for a channel number of
+``CHANNELS`` or more is accepted and discarded, and sets ``STATUS.DOORBELL``.
 
 Host memory structures
 ----------------------
@@ -182,6 +189,16 @@ and writing it has no effect.
 Each channel ``c`` has eight words at ``0x800 + 32 x c``. They are the
 channel's ring context entry, so words 0 to 4 read back as written and
 words 5 to 7 are kept by the block.
+
+The ring context has an entry for each of the 64 channel numbers, so the
+words of a channel number ``c`` of ``CHANNELS`` or more (``c`` up to 63) are
+accessed like those of any channel: words 0 to 4 read back as written,
+``CONFIG.enable`` included, and a write of ``CONFIG`` with bit 31 set
+clears the indices and the error. Such an entry has no channel behind it. It
+is never enabled, no descriptor is fetched for it, its credit is not used
+and a doorbell for it is discarded as above. After a core reset all eight of
+its words read as undefined until they are written, ``CONFIG.enable``
+included.
 
 .. list-table:: Channel registers, at 0x800 + 32 x c
    :header-rows: 1
@@ -368,7 +385,7 @@ PCIe requester completion stream
      - Beat present.
    * - ``rc_ready``
      - out
-     - High whenever ``rst_core_n`` has been released and synchronized. Low only in reset.
+     - High from the fourth ``clk_core`` edge after ``rst_core_n`` is released. Low only in reset and until then.
 
 The first beat of each completion carries a 3-DW header in DW 0 to 2 and the
 first five payload DWs in DW 3 to 7. Each further beat carries eight payload

@@ -317,6 +317,10 @@ then raises ``reg_ack`` for one cycle and starts no new access until
 Channel registers are the ring context entry, accessed through the ring
 unit. ``CONFIG`` enable and credit are mirrored in flip-flops once the ring
 unit has taken the write, with credit 0 taken as 1 and above 64 as 64.
+Every channel number from 0 to 63 reaches ``u_ring_ctx``, which has 64
+entries. An entry at ``CHANNELS`` or above has no mirror, so the ring unit
+treats it as disabled, reads ``CONFIG.enable`` back from the entry itself
+and reports no start of the channel to the prefetch unit.
 
 Output FIFO and Interlaken output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -327,10 +331,13 @@ EOP, error, bytes) in flip-flops. The pointers are 7 bits and cross in Gray
 code through two-flop synchronizers with one register more on each side.
 The core side reports free entries as ``ofifo_space``, which may be lower
 than the truth but never higher. The read side reads the head entry in every
-cycle and reads it again until it is popped, so a refused beat needs no skid
-register.
+cycle and reads it again until it is popped.
 
-``rdma_ilk_out`` drives ``ilk_*`` from its output register. It keeps one
+``rdma_ilk_out`` drives ``ilk_*`` from its output register. A pop loads
+the output register when it is free and a skid register when the output
+waits, and no pop is made while the skid register is full, so ``ilk_ready``
+reaches only the two registers' controls and never the FIFO's read address.
+A beat in the skid register when the core reset is seen is dropped. It keeps one
 open-packet bit per channel, set by a beat without ``ilk_eop`` taken at the
 pins and cleared by one with it. ``ilk_xon`` is registered at the pins on
 ``clk_ilk`` and crosses into ``clk_core`` through a two-flop synchronizer per
@@ -403,11 +410,25 @@ Gray codes arrive in order.
 
 Each domain's reset comes from ``rdma_reset_sync``, whose two flip-flops
 have an asynchronous reset, so the reset asserts at once and is released two
-edges after the pin. These are the only asynchronously reset flip-flops. Every
-other flip-flop has a synchronous reset or none. The handshake outputs
-(``rq_valid``, ``rc_ready``, ``db_ready``, ``ilk_valid``, ``reg_ack``) are
-also forced low by the raw reset pin, so no port accepts a transfer
-while the logic behind it is in reset.
+edges after the pin. These are the only asynchronously reset flip-flops, and
+synthesis keeps every instance, although those of one pin are alike. Every
+other flip-flop has a synchronous reset or none. In ``clk_core`` every unit
+takes the reset through a flip-flop of its own (``reset_issuer``,
+``reset_reorder`` and so on in the top), so no net reaches from the
+synchronizer to all core flip-flops in one cycle. The core units therefore
+enter and leave reset one edge after the synchronizer output.
+
+The handshake outputs (``rq_valid``, ``rq_last``, ``rc_ready``,
+``db_ready``, ``ilk_valid``, ``reg_ack``) come from a flip-flop of their unit
+through one AND gate. Its other input is a ``rdma_reset_sync`` of the port's
+own (``u_rq_reset_sync``, ``u_rc_reset_sync``, ``u_db_reset_sync``,
+``u_ilk_port_reset_sync``, ``u_reg_port_reset_sync``), which is placed by the
+pins, so no path runs from the domain's synchronizer across the block to a
+pin. It asserts with the reset pin, so no port accepts a transfer while the
+logic behind it is in reset. The unit's valid or ready flip-flop is cleared
+by the unit's reset before the port's synchronizer can release, and stays
+low until the unit leaves reset, so the gate needs no other term, even when
+the two synchronizers resolve a release in different cycles.
 
 The output FIFO is flushed by a reset of either side. Each side clears its
 pointer on its own reset and on the synchronized reset of the other side.
@@ -504,10 +525,47 @@ of each run are in ``runs/``.
 Size
 ----
 
-``CHANNELS`` is 64. The last synthesis predates the present completion-side
-RTL (``rdma_cpl_decode``, ``rdma_tag_table``, ``rdma_reorder_banks``), so its
-counts by unit are not quoted here. See ``runs/`` for the counts of each
-synthesis that was recorded.
+``CHANNELS`` is 48, the lowest count allowed, because no allowed count comes
+near 50,000 cells. At 64 the flat synthesis of the RTL before the Interlaken
+output gained its skid register gave 74,939 cells. At 48 it
+gives 70,355 cells, of which 16,179 are flip-flops and 714 clock gates, with
+23 macros. Much of the block does not scale with the channel count: the
+reorder buffer and its 64 slots, the data pipelines and the output FIFO.
+The reorder slots stay at 64 and the channel numbers at 6 bits, so the ring
+context keeps its 64 entries.
+
+.. list-table:: Cells by unit at CHANNELS = 48, hierarchy kept
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - ``u_reorder`` (``u_banks`` 9,309, ``u_decode`` 6,999, ``u_tags`` 5,843, ``u_aligner`` 2,600)
+     - 24,751
+   * - ``u_scheduler``
+     - 12,801
+   * - ``u_issuer``
+     - 8,032
+   * - ``u_prefetch``
+     - 7,867
+   * - ``u_ring``
+     - 7,539
+   * - ``u_segmenter``
+     - 6,315
+   * - ``u_out_fifo``
+     - 3,489
+   * - ``u_regs``
+     - 2,402
+   * - ``u_ilk_out``
+     - 2,164
+   * - ``u_reg_port``
+     - 225
+   * - top (reset synchronizers and copies, port gates)
+     - 97
+   * - total
+     - 75,682
+
+Kept boundaries stop some optimization, so the total lies above the flat
+count.
 
 Open items
 ----------

@@ -1,5 +1,5 @@
 module rawson_dma #(
-  parameter int CHANNELS = 64
+  parameter int CHANNELS = 48
 ) (
   input  logic                clk_core,
   input  logic                rst_core_n,
@@ -76,18 +76,85 @@ module rawson_dma #(
   // chains are stitched in the layout
   assign scan_out = '0;
 
-  // handshakes forced low from the moment a reset pin is asserted
+  // Each core unit takes its reset from a flip-flop of its own, so no net fans out from the
+  // synchronizer to every flip-flop. The copies are kept apart in synthesis, which would
+  // otherwise merge them back into one.
+  logic reset_reorder;
+  logic reset_issuer;
+  logic reset_scheduler;
+  logic reset_segmenter;
+  logic reset_fifo;
+  logic reset_ring;
+  logic reset_prefetch;
+  logic reset_regs;
+
+  (* keep *) always_ff @(posedge clk_core) reset_reorder <= reset_core;
+  (* keep *) always_ff @(posedge clk_core) reset_issuer <= reset_core;
+  (* keep *) always_ff @(posedge clk_core) reset_scheduler <= reset_core;
+  (* keep *) always_ff @(posedge clk_core) reset_segmenter <= reset_core;
+  (* keep *) always_ff @(posedge clk_core) reset_fifo <= reset_core;
+  (* keep *) always_ff @(posedge clk_core) reset_ring <= reset_core;
+  (* keep *) always_ff @(posedge clk_core) reset_prefetch <= reset_core;
+  (* keep *) always_ff @(posedge clk_core) reset_regs <= reset_core;
+
+  // handshake outputs
+  // Each is its unit's flip-flop, forced low by a reset synchronizer of the port's own, placed
+  // by the pins. Its reset asserts with the pin, and the unit's valid or ready flip-flop is
+  // cleared by the unit's reset before the port's synchronizer can release, so the gate
+  // needs no term from the unit.
+  logic reset_rq;
+  logic reset_rc;
+  logic reset_db;
+  logic reset_ilk_port;
+  logic reset_reg_port;
+
+  rdma_reset_sync u_rq_reset_sync (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .scan_mode(scan_mode),
+    .reset(reset_rq)
+  );
+
+  rdma_reset_sync u_rc_reset_sync (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .scan_mode(scan_mode),
+    .reset(reset_rc)
+  );
+
+  rdma_reset_sync u_db_reset_sync (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .scan_mode(scan_mode),
+    .reset(reset_db)
+  );
+
+  rdma_reset_sync u_ilk_port_reset_sync (
+    .clk(clk_ilk),
+    .rst_n(rst_ilk_n),
+    .scan_mode(scan_mode),
+    .reset(reset_ilk_port)
+  );
+
+  rdma_reset_sync u_reg_port_reset_sync (
+    .clk(clk_cfg),
+    .rst_n(rst_cfg_n),
+    .scan_mode(scan_mode),
+    .reset(reset_reg_port)
+  );
+
   logic rq_valid_unit;
   logic rc_ready_unit;
   logic db_ready_unit;
   logic ilk_valid_unit;
   logic reg_ack_unit;
 
-  assign rq_valid = rq_valid_unit && rst_core_n;
-  assign rc_ready = rc_ready_unit && rst_core_n;
-  assign db_ready = db_ready_unit && rst_core_n;
-  assign ilk_valid = ilk_valid_unit && rst_ilk_n;
-  assign reg_ack = reg_ack_unit && rst_cfg_n;
+  assign rq_valid = rq_valid_unit && !reset_rq;
+  assign rq_last = rq_valid;
+  assign rc_ready = rc_ready_unit && !reset_rc;
+  assign db_ready = db_ready_unit && !reset_db;
+  assign ilk_valid = ilk_valid_unit && !reset_ilk_port;
+  assign reg_ack = reg_ack_unit && !reset_reg_port;
 
   // issuer to completion side
   logic       alloc_valid;
@@ -252,7 +319,7 @@ module rawson_dma #(
     .CHANNELS(CHANNELS)
   ) u_reorder (
     .clk(clk_core),
-    .reset(reset_core),
+    .reset(reset_reorder),
     .scan_en(scan_en),
     .rc_data(rc_data),
     .rc_last(rc_last),
@@ -295,10 +362,9 @@ module rawson_dma #(
     .CHANNELS(CHANNELS)
   ) u_issuer (
     .clk(clk_core),
-    .reset(reset_core),
+    .reset(reset_issuer),
     .scan_en(scan_en),
     .rq_data(rq_data),
-    .rq_last(rq_last),
     .rq_valid(rq_valid_unit),
     .rq_ready(rq_ready),
     .desc_avail(desc_avail),
@@ -352,7 +418,7 @@ module rawson_dma #(
     .CHANNELS(CHANNELS)
   ) u_scheduler (
     .clk(clk_core),
-    .reset(reset_core),
+    .reset(reset_scheduler),
     .scan_en(scan_en),
     .slot_issue_valid(slot_issue_valid),
     .slot_issue_channel(slot_issue_channel),
@@ -398,7 +464,7 @@ module rawson_dma #(
     .CHANNELS(CHANNELS)
   ) u_segmenter (
     .clk(clk_core),
-    .reset(reset_core),
+    .reset(reset_segmenter),
     .scan_en(scan_en),
     .burst_valid(burst_valid),
     .burst_channel(burst_channel),
@@ -440,7 +506,7 @@ module rawson_dma #(
 
   rdma_out_fifo u_out_fifo (
     .clk_core(clk_core),
-    .reset_core(reset_core),
+    .reset_core(reset_fifo),
     .clk_ilk(clk_ilk),
     .reset_ilk(reset_ilk),
     .scan_en(scan_en),
@@ -496,7 +562,7 @@ module rawson_dma #(
     .CHANNELS(CHANNELS)
   ) u_ring (
     .clk(clk_core),
-    .reset(reset_core),
+    .reset(reset_ring),
     .scan_en(scan_en),
     .db_data(db_data),
     .db_valid(db_valid),
@@ -539,7 +605,7 @@ module rawson_dma #(
     .CHANNELS(CHANNELS)
   ) u_prefetch (
     .clk(clk_core),
-    .reset(reset_core),
+    .reset(reset_prefetch),
     .scan_en(scan_en),
     .enable(enable),
     .chan_enable(chan_enable),
@@ -585,7 +651,7 @@ module rawson_dma #(
     .CHANNELS(CHANNELS)
   ) u_regs (
     .clk(clk_core),
-    .reset(reset_core),
+    .reset(reset_regs),
     .scan_en(scan_en),
     .cfg_req(cfg_req),
     .cfg_we(cfg_we),

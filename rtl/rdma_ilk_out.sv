@@ -32,9 +32,20 @@ module rdma_ilk_out #(
   logic                accept;
   logic                out_free;
   logic                incoming;
+  logic                skid_live;
+  logic                load_data;
   logic                load_sideband;
   logic                out_data_clk;
   logic                out_sideband_clk;
+  logic                skid_clk;
+
+  logic                skid_valid;
+  logic [255:0]        skid_data;
+  logic [5:0]          skid_channel;
+  logic                skid_sop;
+  logic                skid_eop;
+  logic                skid_err;
+  logic [8:0]          skid_bytes;
 
   logic [CHANNELS-1:0] open_packet;
   logic                core_reset_last;
@@ -44,15 +55,19 @@ module rdma_ilk_out #(
   logic                close_emit;
   logic [CHANNELS-1:0] xon_pins;
 
-  // the FIFO presents its head entry until it is popped. beats are ignored while the
-  // core is in reset, but the beat already offered stays
+  // The FIFO is popped into the output register, or into the skid register while the
+  // output waits, so a pop never depends on ilk_ready, which reaches only the output
+  // register, the skid flag and the open-packet bits. Beats are ignored while the core is
+  // in reset, and a beat waiting in the skid register is dropped then, but the beat
+  // already offered stays.
   assign accept = ilk_valid && ilk_ready;
   assign out_free = !ilk_valid || ilk_ready;
   assign incoming = beat_valid && !core_reset_seen && !closing;
-  assign pop = incoming && out_free;
+  assign pop = incoming && !skid_valid;
+  assign skid_live = skid_valid && !core_reset_seen;
 
   // closing beats after a core reset, one per open packet, before any other beat
-  assign close_step = closing && !ilk_valid;
+  assign close_step = closing && !ilk_valid && !skid_valid;
   assign close_emit = close_step && open_packet[close_channel];
 
   always_ff @(posedge clk) begin
@@ -74,26 +89,52 @@ module rdma_ilk_out #(
     end
   end
 
+  // skid register, loaded on every pop and valid only if the output did not move
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= !out_free && !core_reset_seen && (skid_valid || pop);
+    end
+  end
+
+  rdma_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(pop | reset),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= beat_data;
+    skid_channel <= beat_channel;
+    skid_sop <= beat_sop;
+    skid_eop <= beat_eop;
+    skid_err <= beat_err;
+    skid_bytes <= beat_bytes;
+  end
+
   // output register
-  assign load_sideband = pop || close_emit;
+  assign load_data = out_free && (skid_live || pop);
+  assign load_sideband = out_free && (skid_live || pop || close_emit);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       ilk_valid <= 1'b0;
     end else if (out_free) begin
-      ilk_valid <= load_sideband;
+      ilk_valid <= skid_live || pop || close_emit;
     end
   end
 
   rdma_clock_gate u_out_data_gate (
     .clk(clk),
-    .enable(pop | reset),
+    .enable(load_data | reset),
     .test_enable(scan_en),
     .gated_clk(out_data_clk)
   );
 
   always_ff @(posedge out_data_clk) begin
-    ilk_data <= beat_data;
+    ilk_data <= skid_valid ? skid_data : beat_data;
   end
 
   rdma_clock_gate u_out_sideband_gate (
@@ -110,6 +151,12 @@ module rdma_ilk_out #(
       ilk_eop <= 1'b0;
       ilk_err <= 1'b0;
       ilk_bytes <= '0;
+    end else if (skid_valid) begin
+      ilk_channel <= skid_channel;
+      ilk_sop <= skid_sop;
+      ilk_eop <= skid_eop;
+      ilk_err <= skid_err;
+      ilk_bytes <= skid_bytes;
     end else if (pop) begin
       ilk_channel <= beat_channel;
       ilk_sop <= beat_sop;

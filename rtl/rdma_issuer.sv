@@ -6,7 +6,6 @@ module rdma_issuer #(
   input  logic                  scan_en,
 
   output logic [255:0]          rq_data,
-  output logic                  rq_last,
   output logic                  rq_valid,
   input  logic                  rq_ready,
 
@@ -70,12 +69,12 @@ module rdma_issuer #(
 );
 
   localparam int SLOTS = 64;
-  localparam logic [1:0] KIND_DATA = 2'd0;
-  localparam logic [1:0] KIND_DESCRIPTOR = 2'd1;
-  localparam logic [1:0] KIND_WRITE_BACK = 2'd2;
 
+  // a request as it stands at the pins, so the pin register drives rq_data without logic
   typedef struct packed {
-    logic [1:0]  kind;
+    logic        write;
+    logic        descriptor;
+    logic        wide;
     logic [61:0] address;
     logic [7:0]  dwords;
     logic [5:0]  tag;
@@ -120,6 +119,7 @@ module rdma_issuer #(
 
   // request queue: the head is the pin register, one entry behind it
   logic     head_valid;
+  logic     head_valid_pin;
   request_t head;
   logic     skid_valid;
   request_t skid;
@@ -151,7 +151,8 @@ module rdma_issuer #(
   logic        commit_xon;
 
   typedef struct packed {
-    logic [1:0]  kind;
+    logic        data;
+    logic        descriptor;
     logic [6:0]  offset_dwords;
     logic [7:0]  dwords;
     logic [5:0]  tag;
@@ -373,9 +374,11 @@ module rdma_issuer #(
   assign pop = commit_valid && enable && (commit_past || (commit && commit_last && rule_free));
 
   always_comb begin
-    data_request.kind = KIND_DATA;
+    data_request.write = 1'b0;
+    data_request.descriptor = 1'b0;
     data_request.address = {commit_address, start_dword};
     data_request.dwords = end_dword - {1'b0, start_dword};
+    data_request.wide = (commit_last ? commit_last_offset[8:2] : 7'd127) != start_dword;
     data_request.tag = first_free;
     data_request.write_data = '0;
   end
@@ -431,12 +434,16 @@ module rdma_issuer #(
   end
 
   always_comb begin
-    dreq_request.kind = KIND_DESCRIPTOR;
+    dreq_request.write = 1'b0;
+    dreq_request.descriptor = 1'b1;
+    dreq_request.wide = 1'b1;
     dreq_request.address = dreq_addr[63:2];
     dreq_request.dwords = {3'd0, dreq_count, 2'b00};
     dreq_request.tag = dreq_channel;
     dreq_request.write_data = '0;
-    wb_request.kind = KIND_WRITE_BACK;
+    wb_request.write = 1'b1;
+    wb_request.descriptor = 1'b0;
+    wb_request.wide = 1'b0;
     wb_request.address = wb_addr[63:2];
     wb_request.dwords = 8'd1;
     wb_request.tag = '0;
@@ -459,19 +466,33 @@ module rdma_issuer #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      head_valid <= 1'b0;
       skid_valid <= 1'b0;
-    end else begin
-      if (take && skid_valid) begin
-        skid_valid <= 1'b0;
-      end else if (skid_load) begin
-        skid_valid <= 1'b1;
-      end
-      if (head_load) begin
-        head_valid <= 1'b1;
-      end else if (take) begin
-        head_valid <= 1'b0;
-      end
+    end else if (take && skid_valid) begin
+      skid_valid <= 1'b0;
+    end else if (skid_load) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  // head_valid and a copy that drives only the pin, so that it can be placed there. Both
+  // are kept in synthesis, which would otherwise merge them.
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= 1'b1;
+    end else if (take) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid_pin <= 1'b0;
+    end else if (head_load) begin
+      head_valid_pin <= 1'b1;
+    end else if (take) begin
+      head_valid_pin <= 1'b0;
     end
   end
 
@@ -497,18 +518,12 @@ module rdma_issuer #(
     skid <= write_request;
   end
 
-  // header: memory read or write, length, tag, byte enables, address
-  logic [31:0] dw0;
-  logic [31:0] dw1;
-
-  assign dw0 = {head.kind == KIND_WRITE_BACK ? 3'b011 : 3'b001, 19'd0, 2'b00, head.dwords};
-  assign dw1 = {16'd0, head.kind == KIND_DESCRIPTOR ? 2'b01 : 2'b00, head.tag,
-                head.dwords == 8'd1 ? 4'h0 : 4'hF, 4'hF};
-
-  assign rq_valid = head_valid;
-  assign rq_last = head_valid;
-  assign rq_data = {96'd0, head.kind == KIND_WRITE_BACK ? {16'd0, head.write_data} : 32'd0,
-                    head.address[29:0], 2'b00, head.address[61:30], dw1, dw0};
+  // header: memory read or write, length, tag, byte enables, address, then the write data
+  assign rq_valid = head_valid_pin;
+  assign rq_data = {96'd0, 16'd0, head.write_data,
+                    head.address[29:0], 2'b00, head.address[61:30],
+                    16'd0, 1'b0, head.descriptor, head.tag, {4{head.wide}}, 4'hF,
+                    1'b0, head.write, 1'b1, 21'd0, head.dwords};
 
   // acceptance reaches the completion side and the scheduler a cycle later,
   // so rq_ready only drives the head
@@ -521,15 +536,16 @@ module rdma_issuer #(
   end
 
   always_ff @(posedge clk) begin
-    accepted <= '{kind: head.kind, offset_dwords: head.address[6:0], dwords: head.dwords, tag: head.tag};
+    accepted <= '{data: !head.write && !head.descriptor, descriptor: head.descriptor,
+                  offset_dwords: head.address[6:0], dwords: head.dwords, tag: head.tag};
   end
 
-  assign alloc_valid = accepted_valid && accepted.kind == KIND_DATA;
+  assign alloc_valid = accepted_valid && accepted.data;
   assign alloc_slot = accepted.tag;
   assign alloc_start = {1'b0, accepted.offset_dwords, 2'b00};
   assign alloc_end = {8'({1'b0, accepted.offset_dwords} + accepted.dwords), 2'b00};
 
-  assign dalloc_valid = accepted_valid && accepted.kind == KIND_DESCRIPTOR;
+  assign dalloc_valid = accepted_valid && accepted.descriptor;
   assign dalloc_channel = accepted.tag;
   assign dalloc_start = {accepted.offset_dwords[4:0], 2'b00};
   assign dalloc_bytes = {accepted.dwords[4:0], 2'b00};

@@ -50,7 +50,6 @@ module rdma_regs #(
   logic        access_clk;
 
   logic        is_channel;
-  logic        in_range;
   logic [5:0]  access_channel;
   logic [2:0]  access_word;
   logic        finish_global;
@@ -99,13 +98,13 @@ module rdma_regs #(
   assign is_channel = access_addr[11];
   assign access_channel = access_addr[10:5];
   assign access_word = access_addr[4:2];
-  assign in_range = 32'(access_channel) < CHANNELS;
 
-  assign finish_global = access_valid && !(is_channel && in_range);
+  // every channel number reaches the ring context, which has an entry for each
+  assign finish_global = access_valid && !is_channel;
   assign finish_channel = access_valid && chan_done_valid;
   assign finish = finish_global || finish_channel;
 
-  assign chan_req_valid = access_valid && is_channel && in_range && !access_issued;
+  assign chan_req_valid = access_valid && is_channel && !access_issued;
   assign chan_req_we = access_we;
   assign chan_req_channel = access_channel;
   assign chan_req_word = access_word;

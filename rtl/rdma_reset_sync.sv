@@ -8,8 +8,9 @@ module rdma_reset_sync (
   logic meta;
   logic released;
 
-  // the only asynchronously reset flip-flops of the block
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The only asynchronously reset flip-flops of the block. Synchronizers of one reset pin
+  // are kept apart in synthesis, because each port has its own beside its pins.
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       meta <= 1'b0;
       released <= 1'b0;

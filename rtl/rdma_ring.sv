@@ -137,8 +137,11 @@ module rdma_ring #(
   op_t          op_late;
   logic         early_clk;
   logic         late_clk;
+  logic         early_in_range;
   logic         enabled_capture;
   logic         enabled_modify;
+  logic         in_range_capture;
+  logic         in_range_modify;
 
   logic         sram_ce;
   logic [5:0]   sram_addr;
@@ -485,10 +488,15 @@ module rdma_ring #(
   always_ff @(posedge late_clk) begin
     op_late <= op_early;
     enabled_modify <= enabled_capture;
+    in_range_modify <= in_range_capture;
   end
 
+  // an entry beyond the last channel is kept as storage only and never counts as enabled
+  assign early_in_range = 32'(op_early.channel) < CHANNELS;
+
   always_ff @(posedge clk) begin
-    enabled_capture <= chan_enable[op_early.channel];
+    enabled_capture <= early_in_range && chan_enable[op_early.channel];
+    in_range_capture <= early_in_range;
   end
 
   // ring context, read in the read cycle and written back in the write cycle
@@ -611,7 +619,7 @@ module rdma_ring #(
   // register read data, with the enable bit from the configuration mirror
   always_comb begin
     reg_rdata = word_in[op_late.word];
-    if (op_late.word == 3'd4) begin
+    if (op_late.word == 3'd4 && in_range_modify) begin
       reg_rdata[31] = enabled_modify;
     end
   end
@@ -653,7 +661,7 @@ module rdma_ring #(
       respond <= modify_valid && op_late.kind == KIND_FETCH && !op_late.flag && !op_late.word[0];
       chan_done_valid <= modify_valid && op_late.kind == KIND_REG;
       doorbell_event_valid <= modify_valid && op_late.kind == KIND_DOORBELL;
-      start_valid <= modify_valid && enabling;
+      start_valid <= modify_valid && enabling && in_range_modify;
     end
   end
 

@@ -1,6 +1,6 @@
 package rdma_tb_pkg;
 
-  localparam int CHANNELS = 64;
+  localparam int CHANNELS = 48;
 
   // global registers
   localparam logic [11:0] REG_ID = 12'h000;
