@@ -171,44 +171,86 @@ Scheduler
 slot's entry is written when its read is issued: owner, the packet's first
 byte offset within its block, the offset of the last packet byte in the
 slot, an end-of-packet bit and the next slot of the list. The fill is kept
-in 128-byte units, rounded down, with a bit for a request that has ended and
-one for bad data. A burst's end is rounded up to the same units, so a burst
-can wait for one completion more than it needs.
+in 32-byte lines, rounded down, with a bit for a request that has ended and
+one for bad data. Only the fill that ends a request can stop between lines,
+so a burst is ready as soon as the lines it reads are written.
 
 Each channel's slots form a list in issue order, linked by ``next``. The
-slot under the channel's burst pointer carries a head flag and the newest
-slot a tail flag, and a channel's slots are found by matching the owner, so
-no index per channel is kept. An issued slot is linked after the tail in the
-next cycle. The burst pointer is the head slot and two bits per channel: the
-pointer is at the start of a packet, or in the upper half of the slot.
-Because every burst but a packet's last is 256 bytes, a burst runs into the
-next slot exactly when it starts past offset 256 of a slot that does not end
-the packet. The ready bit of a burst that spans two slots looks at both.
+slot under the channel's burst pointer carries a head flag, the slot after
+it a second flag and the newest slot a tail flag. A channel's slots are
+found by matching the owner, so no index per channel is kept. An issued slot
+is linked after the tail in the next cycle, as head when the list is empty
+and as second when the tail is the head. The burst pointer is the head slot
+and two bits per channel: the pointer is at the start of a packet, or in the
+upper half of the slot. Because every burst but a packet's last is 256
+bytes, a burst runs into the next slot exactly when it starts past offset
+256 of a slot that does not end the packet. The ready bit of a burst that
+spans two slots looks at both. A grant that moves the pointer to a packet
+that starts in the second slot and runs on into the next one reads that
+slot's done bit by number, and finds the burst ready when both requests
+have ended.
 
-Pointers move only in an operation pipeline, which takes one operation every
-two cycles and reads the slot table through one port. A channel is picked in
-one cycle. The operation reads the channel's head slot in the next cycle and
-the slot after it in the cycle after that, and in its fourth cycle writes the
-burst, the new pointer, the ready and need bits and the head and tail
-flags. A grant is picked by round robin among
-channels that are ready, XON and not in the pipeline, while the queue of two
-granted bursts has a place. Otherwise an evaluation is picked, by lowest
-number, among channels that are marked dirty and XOFF channels that hold the
-reserve. A grant moves the burst pointer at once, so the same channel can be
-granted again for the burst after it.
+Pointers move only in an operation pipeline of three stages, which starts
+one operation in every cycle. A grant sends the burst under the pointer to
+the grant queue and moves the pointer. An evaluation recomputes a channel's
+ready and need bits, and gives back a reserve slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - Pick
+     - A grant is picked by round robin among channels that are ready, XON and not in the pipeline, while one of the four places of the grant queue is free. Otherwise a grant in the read stage is chained, as described below. Otherwise an evaluation is picked, by lowest number, among channels that are marked dirty and XOFF channels that hold the reserve.
+   * - Read
+     - The owner of every slot is compared with the channel, and two read ports of the slot table take the head and the second slot, each through a 64:1 AND-OR mux. A chained operation selects its two slots by number instead. The channel's pointer, ready, reserve and fixup bits are taken.
+   * - Write
+     - The burst's fields go to the grant queue. The pointer, the ready, need, dirty and fixup bits and the head, second and tail flags are written.
+
+A channel in the read or write stage is not picked again, with two
+exceptions. While no grant is in the read stage, a channel whose grant is in
+the write stage can be granted at once, in round robin with the others. Its
+ready bit, written by that grant, is read in the read stage, and a grant that
+finds it low gives its place back and evaluates the channel.
+
+A grant in the read stage whose pointer is at the start of a packet is
+chained when no other grant is picked. The chained operation guesses that
+the grant moves the pointer into the second slot, reads that slot and the
+one after it by number, and holds if the grant did so and the burst there
+was ready. When the grant instead ends a packet in the second slot, the
+chained operation takes the slot after it as its head, with no second slot,
+and holds if that slot has all its data and ends its packet. A chained
+operation misses when the second slot was the tail and a slot was linked
+after it in the grant's read cycle, because it can take only one slot linked
+after the slots it read. A chained operation that misses writes nothing but
+the dirty bit, and a chained grant is chained again only while the grant
+before it holds.
+
+A place in the grant queue is taken at the pick and is free again in the
+cycle after the segmenter's pop, four cycles after the pick at the
+earliest. Four places therefore let the scheduler grant one burst in every
+cycle, over several channels or, through chaining, in one channel whose
+bursts each end in their own slot. The Interlaken side takes 0.806 beats a
+``clk_core`` cycle, which one-beat bursts meet at 0.806 grants a cycle. The
+segment unit testbench measures one grant a cycle for held one-beat bursts,
+over 15 channels (``one_beat``) and in one channel (``one_channel``), and
+the ``packed`` case runs one channel's packets back to back across block
+boundaries.
+
+A grant that ends a packet in the second slot moves the pointer two slots
+on, to a head whose successor was not read. A chained grant that took the
+slot after the second as its head has not read that slot's successor
+either. In both cases the channel is marked for a fixup and is not ready
+until an evaluation has set the second flag from the head's ``next``.
 
 A fill event for a channel that is in the pipeline or not ready marks it
 dirty, and the channel is evaluated again. There is no bypass of a fill into
 a grant, since the operation that meets it is repeated. A fill that ends the
 request of a head slot in which the packet ends makes its owner ready at
-once, unless it is in the pipeline. The output ``need`` is held low while the
-channel is dirty, in the pipeline or having a slot linked.
-
-One operation every two cycles limits grants to about 0.4 to 0.5 a cycle,
-since evaluations take some of the operations. That is below the line rate
-for bursts of one or two beats. The Interlaken side takes 0.806 beats a
-``clk_core`` cycle, so one-beat bursts need 0.806 grants a cycle and
-two-beat bursts 0.403 with nothing to spare.
+once, unless it is in the pipeline or waits for a fixup. A slot linked while
+its channel is in the read or write stage was not read, and the write stage
+takes it as the slot after the last one read. The output ``need`` is held
+low while the channel is dirty, in the pipeline or having a slot linked.
 
 Issuer
 ~~~~~~

@@ -109,9 +109,9 @@ Request and segment side
 ~~~~~~~~~~~~~~~~~~
 
 The scheduler keeps each channel's slot list in issue order, the fill of
-each slot in 128-byte units (from ``fill_*``), and each channel's burst
+each slot in 32-byte lines (from ``fill_*``), and each channel's burst
 pointer and burst-ready bit. It grants among channels that are ready and
-XON, in round robin, into a queue of two granted bursts, and passes on the
+XON, in round robin, into a queue of four granted bursts, and passes on the
 slots that bursts free and the reserve slots it drops.
 
 .. list-table::

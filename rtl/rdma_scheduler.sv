@@ -53,6 +53,7 @@ module rdma_scheduler #(
 );
 
   localparam int SLOTS = 64;
+  localparam int QUEUE = 4;
 
   function automatic logic [SLOTS-1:0] slot_row(input logic [5:0] slot);
     return SLOTS'(1) << slot;
@@ -62,20 +63,15 @@ module rdma_scheduler #(
     return CHANNELS'(1) << channel;
   endfunction
 
-  // Fill is kept in 128-byte units, rounded down, and a burst's end rounded
-  // up to them. A burst can then wait for one more completion than needed,
-  // which costs little, since its reads were issued long before.
-  function automatic logic [2:0] quarters(input logic [9:0] end_offset);
-    return 3'((end_offset + 10'd127) >> 7);
+  // lines a burst needs in its slot, from the offset after its last byte
+  function automatic logic [4:0] lines(input logic [9:0] end_offset);
+    return 5'((end_offset + 10'd31) >> 5);
   endfunction
 
-  // Each channel's slots form a list in issue order, linked by next. The
-  // slot under the channel's burst pointer carries head, its newest slot
-  // tail; a channel's slots are found by owner, so no index per channel is
-  // kept. An issued slot is linked after the tail in the next cycle. Pointers
-  // move only in the operation pipeline, which takes one operation every two
-  // cycles and reads the table through one port: the head slot in the first
-  // cycle, the slot after it in the second.
+  // Each channel's slots form a list in issue order, linked by next. The slot
+  // under the burst pointer carries head and the slot after it second, so an
+  // operation reads both in one cycle through two ports. A channel's slots are
+  // found by owner, so no index per channel is kept.
 
   // slot table
   logic [5:0]       slot_owner [SLOTS];
@@ -84,8 +80,9 @@ module rdma_scheduler #(
   logic [SLOTS-1:0] slot_eop;
   logic [5:0]       slot_next [SLOTS];
   logic [SLOTS-1:0] slot_head;
+  logic [SLOTS-1:0] slot_second;
   logic [SLOTS-1:0] slot_tail;
-  logic [1:0]       slot_fill [SLOTS];
+  logic [3:0]       slot_fill [SLOTS];
   logic [SLOTS-1:0] slot_done;
   logic [SLOTS-1:0] slot_bad;
 
@@ -97,19 +94,24 @@ module rdma_scheduler #(
   logic [CHANNELS-1:0] chan_need;
   logic [CHANNELS-1:0] chan_dirty;
   logic [CHANNELS-1:0] chan_reserve;
+  logic [CHANNELS-1:0] chan_fixup;
 
-  // operation pipeline: head slot, next slot, result
+  // operation pipeline: pick, read, write
   logic       s1_valid;
   logic       s1_grant;
+  logic       s1_chained;
   logic [5:0] s1_channel;
   logic       s2_valid;
-  logic       s3_valid;
   logic       op_grant;
   logic [5:0] op_channel;
   logic       op_upper;
   logic       op_start;
   logic       op_reserve;
   logic       op_xon;
+  logic       op_fixup;
+  logic       op_ready;
+  logic       op_chained;
+  logic       op_skipped;
 
   typedef struct packed {
     logic       exists;
@@ -117,7 +119,7 @@ module rdma_scheduler #(
     logic [8:0] offset;
     logic [8:0] last;
     logic       eop;
-    logic [1:0] fill;
+    logic [3:0] fill;
     logic       done;
     logic       bad;
     logic       tail;
@@ -127,14 +129,22 @@ module rdma_scheduler #(
   slot_info_t a;
   slot_info_t b;
 
+  // results of the write stage that a chained operation takes in its read cycle
+  logic grant_now;
+  logic burst_last;
+  logic next_ready;
+  logic chain_ok;
+  logic chain_skip;
+  logic skip_ok;
+
   // channels in the pipeline
   logic [CHANNELS-1:0] s1_row;
   logic [CHANNELS-1:0] op_row;
   logic [CHANNELS-1:0] busy;
 
-  assign s1_row = channel_row(s1_channel);
-  assign op_row = channel_row(op_channel);
-  assign busy = (s1_valid ? s1_row : '0) | ((s2_valid || s3_valid) ? op_row : '0);
+  assign s1_row = s1_valid ? channel_row(s1_channel) : '0;
+  assign op_row = s2_valid ? channel_row(op_channel) : '0;
+  assign busy = s1_row | op_row;
 
   // Slot table: fields of the read, written when it is issued. Table bits
   // are stored inverted: the flip-flop has only an inverted output, so the
@@ -154,7 +164,7 @@ module rdma_scheduler #(
     logic [8:0] offset_n;
     logic [8:0] last_n;
     logic       eop_n;
-    logic [1:0] fill_n;
+    logic [3:0] fill_n;
     logic       done_n;
     logic       bad_n;
 
@@ -179,13 +189,14 @@ module rdma_scheduler #(
       .gated_clk(fill_clk)
     );
 
+    // fill in whole lines; a fill that ends between lines ends the request
     always_ff @(posedge fill_clk) begin
       if (reset || issue_row[s]) begin
         fill_n <= '1;
         done_n <= 1'b1;
         bad_n <= 1'b1;
       end else begin
-        fill_n <= ~fill_end[8:7];
+        fill_n <= ~fill_end[8:5];
         done_n <= done_n & ~fill_done;
         bad_n <= bad_n & ~fill_bad;
       end
@@ -209,12 +220,22 @@ module rdma_scheduler #(
   logic [$clog2(CHANNELS)-1:0] grant_index;
   logic [$clog2(CHANNELS)-1:0] eval_index;
   logic [$clog2(CHANNELS)-1:0] grant_last;
-  logic [1:0]                  grant_credits;
+  logic [2:0]                  grant_credits;
   logic                        credit_ok;
   logic                        take_grant;
   logic                        take_eval;
+  logic                        take_chain;
+  logic                        read_chain;
 
-  assign request_grant = chan_ready & xon_core & ~busy;
+  // A channel whose grant is being written can be picked again at once while
+  // no grant is being read. Its ready bit, written by that grant, is checked
+  // in the read cycle, and a grant found not ready gives its place back and
+  // evaluates the channel.
+  logic [CHANNELS-1:0] chain_row;
+  logic                grant_lost;
+
+  assign chain_row = (grant_now && !(s1_valid && s1_grant)) ? op_row : '0;
+  assign request_grant = (chan_ready & xon_core & ~busy) | (chain_row & xon_core);
   assign request_eval = (chan_dirty | (chan_reserve & ~xon_core)) & ~busy;
 
   rdma_rr_arbiter #(
@@ -234,77 +255,112 @@ module rdma_scheduler #(
     .index(eval_index)
   );
 
-  // A grant needs a place among the two granted bursts. A place freed by a
-  // pop counts from the next cycle, which keeps burst_pop off the pick path.
-  assign credit_ok = grant_credits != 2'd2;
-  assign take_grant = !s1_valid && grant_any && credit_ok;
-  assign take_eval = !s1_valid && !take_grant && eval_any;
+  // A grant needs one of the four places of the grant queue, counted from its
+  // pick. A place freed by a pop counts from the next cycle, which keeps
+  // burst_pop off the pick path.
+  assign credit_ok = grant_credits != 3'(QUEUE);
+  // A grant in its read cycle that starts a packet is chained when no other
+  // grant is picked: the same channel again, on the guess that the grant moves
+  // the pointer into the second slot. The chained operation reads the slots
+  // after it by number and is dropped in its write cycle if the guess was
+  // wrong. A chained grant is chained again only while the grant before it
+  // holds.
+  assign read_chain = s1_valid && s1_grant && (s1_chained ? op_ready : |(s1_row & chan_start));
+  assign take_grant = grant_any && credit_ok;
+  assign take_chain = !take_grant && read_chain && credit_ok;
+  assign take_eval = !take_grant && !take_chain && eval_any;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
-      s3_valid <= 1'b0;
       grant_last <= '0;
       grant_credits <= '0;
     end else begin
-      s1_valid <= take_grant || take_eval;
+      s1_valid <= take_grant || take_eval || take_chain;
       s2_valid <= s1_valid;
-      s3_valid <= s2_valid;
       if (take_grant) begin
         grant_last <= grant_index;
       end
-      grant_credits <= grant_credits + {1'b0, take_grant} - {1'b0, burst_pop};
+      grant_credits <= grant_credits + {2'b0, take_grant || take_chain} - {2'b0, burst_pop} - {2'b0, grant_lost};
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_grant <= take_grant;
-    s1_channel <= take_grant ? 6'(grant_index) : 6'(eval_index);
-  end
-
-  // the operation's head slot, found by owner
-  logic [SLOTS-1:0] head_onehot;
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      head_onehot[s] = slot_head[s] && slot_owner[s] == s1_channel;
+    s1_grant <= take_grant || take_chain;
+    s1_chained <= take_chain;
+    if (take_grant || take_eval) begin
+      s1_channel <= take_grant ? 6'(grant_index) : 6'(eval_index);
     end
   end
 
-  // the one read port of the slot table
-  logic [SLOTS-1:0] read_onehot;
-  slot_info_t       read_info;
+  // read: the head slot and the slot after it, both found by owner
+  logic [SLOTS-1:0] s1_owned;
+  logic [SLOTS-1:0] head_onehot;
+  logic [SLOTS-1:0] second_onehot;
+  slot_info_t       head_info;
+  slot_info_t       second_info;
 
-  assign read_onehot = s1_valid ? head_onehot : ((a.exists && !a.tail) ? slot_row(a.next) : '0);
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      s1_owned[s] = slot_owner[s] == s1_channel;
+    end
+  end
+
+  assign head_onehot = s1_chained ? slot_row(b.slot) : slot_head & s1_owned;
+  assign second_onehot = s1_chained ? (b.tail ? '0 : slot_row(b.next)) : slot_second & s1_owned;
 
   always_comb begin
     slot_info_t entry;
-    read_info = '0;
+    head_info = '0;
+    second_info = '0;
     for (int s = 0; s < SLOTS; s++) begin
       entry = '{exists: 1'b1, slot: 6'(s), offset: slot_offset[s], last: slot_last[s], eop: slot_eop[s],
                 fill: slot_fill[s], done: slot_done[s], bad: slot_bad[s], tail: slot_tail[s], next: slot_next[s]};
-      read_info = read_info | ({$bits(slot_info_t){read_onehot[s]}} & entry);
+      head_info = head_info | ({$bits(slot_info_t){head_onehot[s]}} & entry);
+      second_info = second_info | ({$bits(slot_info_t){second_onehot[s]}} & entry);
     end
   end
 
+  // A chained operation whose grant ends a packet in the second slot takes the
+  // slot after it as its head, and no second slot. It holds only if that slot
+  // has all its data and ends its packet, so that its first burst lies in it.
+  assign skip_ok = chain_skip && second_info.done && second_info.eop;
+
   always_ff @(posedge clk) begin
     if (s1_valid) begin
-      a <= read_info;
       op_grant <= s1_grant;
+      op_chained <= s1_chained;
       op_channel <= s1_channel;
-      op_upper <= |(s1_row & chan_upper);
-      op_start <= |(s1_row & chan_start);
-      op_reserve <= |(s1_row & chan_reserve);
       op_xon <= |(s1_row & xon_core);
-    end
-    if (s2_valid) begin
-      b <= read_info;
+      if (s1_chained && chain_skip) begin
+        a <= second_info;
+        b <= '0;
+        op_skipped <= 1'b1;
+      end else begin
+        a <= head_info;
+        b <= second_info;
+        op_skipped <= 1'b0;
+      end
+      if (s1_chained) begin
+        op_upper <= 1'b0;
+        op_start <= burst_last;
+        op_reserve <= 1'b0;
+        op_fixup <= 1'b0;
+        op_ready <= (chain_ok || skip_ok) && |(s1_row & xon_core);
+      end else begin
+        op_upper <= |(s1_row & chan_upper);
+        op_start <= |(s1_row & chan_start);
+        op_reserve <= |(s1_row & chan_reserve);
+        op_fixup <= |(s1_row & chan_fixup);
+        op_ready <= |(s1_row & chan_ready);
+      end
     end
   end
 
   // Linking an issued slot, in the cycle after its fields were written: after
-  // the tail, and as head when the list is empty.
+  // the tail, as head when the list is empty, and as second when the tail is
+  // the head.
   logic             link;
   logic [5:0]       link_channel;
   logic [5:0]       link_slot;
@@ -313,6 +369,7 @@ module rdma_scheduler #(
   logic [SLOTS-1:0] link_row;
   logic [SLOTS-1:0] append_row;
   logic             link_head;
+  logic             link_second;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -337,6 +394,7 @@ module rdma_scheduler #(
   assign link_row = link ? link_owned & slot_tail : '0;
   assign append_row = link ? slot_row(link_slot) : '0;
   assign link_head = !(|(link_owned & slot_head));
+  assign link_second = |(link_row & slot_head);
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_link
     logic       next_clk;
@@ -363,7 +421,6 @@ module rdma_scheduler #(
   logic       spans;
   logic       short_a;
   logic       ends_in_b;
-  logic       burst_last;
   logic       frees_a;
   logic       frees_b;
   logic [8:0] bytes;
@@ -402,59 +459,86 @@ module rdma_scheduler #(
   logic [9:0] end_next;
   logic       ready_next;
 
-  assign upper_here = op_grant ? 1'b1 : offset[8];
+  assign upper_here = grant_now ? 1'b1 : offset[8];
   assign offset_here = {upper_here, offset[7:0]};
   assign spans_here = !a.eop && upper_here && offset[7:0] != 8'd0;
   assign end_here = (a.eop && {1'b0, a.last} < {1'b0, offset_here} + 10'd256) ? {1'b0, a.last} + 10'd1
                                                                               : {1'b0, offset_here} + 10'd256;
   assign end_after = ends_in_b ? {1'b0, b.last} + 10'd1 : {2'b00, offset[7:0]};
   assign ready_here = a.exists &&
-                      (spans_here ? (b.exists && a.done && (b.done || {1'b0, b.fill} >= quarters(end_after)))
-                                  : (a.done || {1'b0, a.fill} >= quarters(end_here)));
+                      (spans_here ? (b.exists && a.done && (b.done || {1'b0, b.fill} >= lines(end_after)))
+                                  : (a.done || {1'b0, a.fill} >= lines(end_here)));
 
   assign to_packet = burst_last && !spans;
   assign offset_next = to_packet ? b.offset : {1'b0, offset[7:0]};
   assign spans_next = !b.eop && offset_next[8] && offset_next[7:0] != 8'd0;
   assign end_next = (b.eop && {1'b0, b.last} < {1'b0, offset_next} + 10'd256) ? {1'b0, b.last} + 10'd1
                                                                             : {1'b0, offset_next} + 10'd256;
-  assign ready_next = b.done || {1'b0, b.fill} >= quarters(end_next);
+  assign ready_next = b.done || {1'b0, b.fill} >= lines(end_next);
 
-  // a reserve is given back once its read has ended while the channel is
-  // XOFF; it is the slot after the head, into which the waiting burst runs
-  logic grant_now;
-  logic eval_now;
-  logic drop_now;
-  logic next_upper;
-  logic next_start;
-  logic next_ready;
-  logic next_need;
-  logic next_dirty;
-  logic [SLOTS-1:0] new_head;
+  // A packet that starts in the second slot and runs on into the slot after
+  // it is ready when both requests have ended. The later slot's done bit is
+  // read by number.
+  logic done_after_b;
+  logic ready_span;
 
-  // A slot linked while its channel's operation is in flight was not read. A
-  // grant that found no slot after the one it leaves takes it as the new head.
-  logic       late_link;
-  logic [5:0] late_slot;
-  logic       link_to_op;
-  logic       late;
+  assign done_after_b = slot_done[b.next];
+  assign ready_span = b.done && !b.tail && done_after_b;
+
+  // A slot linked while its channel's operation is in flight was not read,
+  // and follows the last slot that was read. Links of one channel are at
+  // least two cycles apart.
+  logic             late_link;
+  logic [5:0]       late_slot;
+  logic             link_to_read;
+  logic             link_to_op;
+  logic             late;
   logic [SLOTS-1:0] late_row;
+
+  assign link_to_read = link && link_channel == s1_channel;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      late_link <= 1'b0;
+    end else begin
+      late_link <= s1_valid && link_to_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_slot <= link_slot;
+  end
 
   assign link_to_op = link && link_channel == op_channel;
   assign late = late_link || link_to_op;
   assign late_row = late ? slot_row(late_link ? late_slot : link_slot) : '0;
 
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      late_link <= link && link_channel == s1_channel;
-      late_slot <= link_slot;
-    end else if (s2_valid && link_to_op) begin
-      late_link <= 1'b1;
-      late_slot <= link_slot;
-    end
-  end
+  // A grant that ends a packet in the second slot moves the pointer two slots
+  // on, to a head whose successor was not read. The channel is marked for a
+  // fixup, an evaluation that sets second from the head's next before the
+  // channel can be ready again.
+  logic             eval_now;
+  logic             chain_miss;
+  logic             drop_now;
+  logic             fixup_now;
+  logic             fixup_open;
+  logic             next_upper;
+  logic             next_start;
+  logic             next_need;
+  logic             next_dirty;
+  logic             next_fixup;
+  logic [SLOTS-1:0] new_head;
+  logic [SLOTS-1:0] new_second;
 
-  assign grant_now = s3_valid && op_grant;
-  assign eval_now = s3_valid && !op_grant;
+  assign grant_now = s2_valid && op_grant && op_ready;
+  assign grant_lost = s2_valid && op_grant && !op_ready;
+  assign chain_miss = s2_valid && op_chained && !op_ready;
+  assign eval_now = s2_valid && !grant_now && !chain_miss;
+  assign fixup_now = eval_now && op_fixup;
+  assign fixup_open = a.exists && !a.tail && spans_here;
+
+  // a reserve is given back once its read has ended while the channel is
+  // XOFF; it is the slot after the head, into which the waiting burst runs
   assign drop_now = eval_now && op_reserve && !op_xon && b.exists && b.done;
 
   always_comb begin
@@ -463,52 +547,95 @@ module rdma_scheduler #(
     next_ready = ready_here;
     next_need = !a.exists || (spans_here && !b.exists);
     next_dirty = 1'b0;
+    next_fixup = 1'b0;
     new_head = '0;
-    if (drop_now) begin
+    new_second = '0;
+    if (fixup_now) begin
+      new_second = (a.exists && !a.tail) ? slot_row(a.next) : '0;
+      if (fixup_open) begin
+        next_ready = 1'b0;
+        next_need = 1'b0;
+        next_dirty = 1'b1;
+      end
+    end else if (drop_now) begin
       next_ready = 1'b0;
       next_need = 1'b1;
     end else if (grant_now) begin
-      if (!frees_a) begin
+      if (!frees_a && op_skipped) begin
         next_upper = 1'b1;
         next_start = 1'b0;
+        next_ready = 1'b0;
+        next_need = 1'b0;
+        next_dirty = 1'b1;
+        next_fixup = 1'b1;
+      end else if (!frees_a) begin
+        next_upper = 1'b1;
+        next_start = 1'b0;
+      end else if (op_skipped) begin
+        next_upper = 1'b0;
+        next_start = 1'b1;
+        next_ready = 1'b0;
+        next_need = a.tail && !late;
+        next_dirty = !a.tail || late;
+        next_fixup = !a.tail;
+        new_head = !a.tail ? slot_row(a.next) : late_row;
       end else if (!burst_last || to_packet) begin
         next_upper = 1'b0;
         next_start = burst_last;
-        next_ready = b.exists && ready_next && !(to_packet && spans_next);
+        next_ready = b.exists && ((to_packet && spans_next) ? ready_span : ready_next);
         next_need = !b.exists && !late;
-        next_dirty = (to_packet && b.exists && spans_next) || (!b.exists && late);
+        next_dirty = (to_packet && b.exists && spans_next && !ready_span) || (!b.exists && late);
         new_head = b.exists ? slot_row(b.slot) : late_row;
+        new_second = !b.exists ? '0 : (!b.tail ? slot_row(b.next) : late_row);
       end else begin
         next_upper = 1'b0;
         next_start = 1'b1;
         next_ready = 1'b0;
-        next_need = !(b.exists && !b.tail) && !late;
-        next_dirty = (b.exists && !b.tail) || late;
-        new_head = (b.exists && !b.tail) ? slot_row(b.next) : late_row;
+        next_need = b.tail && !late;
+        next_dirty = !b.tail || late;
+        next_fixup = !b.tail;
+        new_head = !b.tail ? slot_row(b.next) : late_row;
       end
     end
   end
 
-  // head and tail flags
+  // The grant moves the pointer into the second slot, and the burst there is
+  // ready. A slot linked after a second slot that was the tail, in the cycle
+  // the grant was read, is not seen by the chained operation, which then
+  // misses.
+  assign chain_ok = grant_now && frees_a && (!burst_last || to_packet) && next_ready && !(b.tail && late_link);
+  assign chain_skip = grant_now && spans && ends_in_b;
+
+  // head, second and tail flags; a head is never second
   logic [SLOTS-1:0] a_row;
+  logic [SLOTS-1:0] b_row;
   logic [SLOTS-1:0] head_clear;
   logic [SLOTS-1:0] head_set;
+  logic [SLOTS-1:0] head_next;
+  logic [SLOTS-1:0] second_clear;
+  logic [SLOTS-1:0] second_set;
   logic [SLOTS-1:0] tail_set;
   logic [SLOTS-1:0] tail_clear;
   logic [SLOTS-1:0] free_row;
 
   assign a_row = slot_row(a.slot);
+  assign b_row = b.exists ? slot_row(b.slot) : '0;
   assign head_clear = (grant_now && frees_a) ? a_row : '0;
   assign head_set = (append_row & {SLOTS{link_head}}) | new_head;
+  assign head_next = (slot_head & ~head_clear & ~issue_row) | head_set;
+  assign second_clear = ((grant_now && frees_a) || drop_now) ? b_row : '0;
+  assign second_set = (append_row & {SLOTS{link_second}}) | new_second;
   assign tail_set = append_row | (drop_now ? a_row : '0);
-  assign tail_clear = link_row | (drop_now ? slot_row(b.slot) : '0) | free_row;
+  assign tail_clear = link_row | (drop_now ? b_row : '0) | free_row;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_head <= '0;
+      slot_second <= '0;
       slot_tail <= '0;
     end else begin
-      slot_head <= (slot_head & ~head_clear & ~issue_row) | head_set;
+      slot_head <= head_next;
+      slot_second <= ((slot_second & ~second_clear & ~issue_row) | second_set) & ~head_next;
       slot_tail <= (slot_tail & ~tail_clear & ~issue_row) | tail_set;
     end
   end
@@ -522,20 +649,21 @@ module rdma_scheduler #(
   logic [5:0]          fill_owner;
   logic                fill_ends_head;
 
-  assign write_row = s3_valid ? op_row : '0;
+  assign write_row = chain_miss ? '0 : op_row;
   assign issue_channel_row = link ? channel_row(link_channel) : '0;
 
   // need is withheld while the channel's list or pointer is changing
   assign need = chan_need & ~chan_dirty & ~busy & ~issue_channel_row;
 
   // A fill wakes the owner of the slot unless it is ready and not being
-  // evaluated; the pipeline clears ready and dirty in its first cycle. A fill
+  // evaluated; the pipeline clears ready and dirty in its read cycle. A fill
   // that ends the request of a head slot in which the packet ends makes its
-  // owner ready at once, since no burst from that slot runs on.
+  // owner ready at once, since no burst from that slot runs on, unless the
+  // channel waits for a fixup.
   assign fill_owner = slot_owner[fill_slot];
   assign fill_owner_row = fill_valid ? channel_row(fill_owner) : '0;
   assign fill_ends_head = fill_done && slot_head[fill_slot] && slot_eop[fill_slot];
-  assign fill_ready_row = fill_ends_head ? fill_owner_row & ~busy : '0;
+  assign fill_ready_row = fill_ends_head ? fill_owner_row & ~busy & ~chan_fixup : '0;
   assign wake_row = fill_owner_row & (~chan_ready | busy) & ~fill_ready_row;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
@@ -573,13 +701,14 @@ module rdma_scheduler #(
       chan_ready <= '0;
       chan_dirty <= '0;
       chan_reserve <= '0;
+      chan_fixup <= '0;
     end else begin
-      chan_ready <= (chan_ready & ~(s1_valid ? s1_row : '0) & ~write_row) | (write_row & {CHANNELS{next_ready}}) |
-                    fill_ready_row;
-      chan_dirty <= (chan_dirty & ~(s1_valid ? s1_row : '0)) | wake_row | issue_channel_row |
-                    (write_row & {CHANNELS{next_dirty}});
+      chan_ready <= (chan_ready & ~s1_row & ~write_row) | (write_row & {CHANNELS{next_ready}}) | fill_ready_row;
+      chan_dirty <= (chan_dirty & ~s1_row) | wake_row | issue_channel_row | (write_row & {CHANNELS{next_dirty}}) |
+                    (chain_miss ? op_row : '0);
       chan_reserve <= (chan_reserve & ~(write_row & {CHANNELS{grant_now || drop_now}})) |
                       (link_reserve ? issue_channel_row : '0);
+      chan_fixup <= (chan_fixup & ~write_row) | (write_row & {CHANNELS{next_fixup}});
     end
   end
 
@@ -598,26 +727,25 @@ module rdma_scheduler #(
     logic       free_b;
   } grant_t;
 
-  logic   grant_queue_valid [2];
-  grant_t grant_queue_entry [2];
-  logic   grant_queue_read;
-  logic   grant_queue_write;
-  grant_t grant_head;
+  logic [QUEUE-1:0]         grant_queue_valid;
+  grant_t                   grant_queue_entry [QUEUE];
+  logic [$clog2(QUEUE)-1:0] grant_queue_read;
+  logic [$clog2(QUEUE)-1:0] grant_queue_write;
+  grant_t                   grant_head;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      grant_queue_valid[0] <= 1'b0;
-      grant_queue_valid[1] <= 1'b0;
-      grant_queue_read <= 1'b0;
-      grant_queue_write <= 1'b0;
+      grant_queue_valid <= '0;
+      grant_queue_read <= '0;
+      grant_queue_write <= '0;
     end else begin
+      grant_queue_valid <= (grant_queue_valid & ~(burst_pop ? QUEUE'(1) << grant_queue_read : '0)) |
+                           (grant_now ? QUEUE'(1) << grant_queue_write : '0);
       if (grant_now) begin
-        grant_queue_valid[grant_queue_write] <= 1'b1;
-        grant_queue_write <= !grant_queue_write;
+        grant_queue_write <= grant_queue_write + 1'b1;
       end
       if (burst_pop) begin
-        grant_queue_valid[grant_queue_read] <= 1'b0;
-        grant_queue_read <= !grant_queue_read;
+        grant_queue_read <= grant_queue_read + 1'b1;
       end
     end
   end
@@ -669,12 +797,27 @@ module rdma_scheduler #(
   assign free_row = slot_free_valid ? slot_row(slot_free_slot) : '0;
 
   assert property (@(posedge clk) disable iff (reset)
-    $countones(head_onehot) <= 1 && $countones(link_row) <= 1);
+    s1_valid |-> $countones(head_onehot) <= 1 && $countones(second_onehot) <= 1);
+
+  assert property (@(posedge clk) disable iff (reset)
+    $countones(link_row) <= 1 && !(s2_valid && late_link && link_to_op));
+
+  assert property (@(posedge clk) disable iff (reset)
+    !(|(chan_ready & chan_fixup)));
 
   assert property (@(posedge clk) disable iff (reset)
     drop_now |-> spans && b.tail);
 
   assert property (@(posedge clk) disable iff (reset)
     grant_now |-> a.exists && (!spans || b.exists) && !grant_queue_valid[grant_queue_write]);
+
+  assert property (@(posedge clk) disable iff (reset)
+    s2_valid && !op_chained && a.exists && !a.tail && !op_fixup |-> b.exists && b.slot == a.next);
+
+  assert property (@(posedge clk) disable iff (reset)
+    s2_valid && op_chained && !op_skipped && !chain_miss && a.exists && !a.tail && !late |-> b.exists && b.slot == a.next);
+
+  assert property (@(posedge clk) disable iff (reset)
+    s2_valid && op_skipped && !chain_miss |-> a.eop && !spans);
 
 endmodule

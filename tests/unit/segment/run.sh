@@ -4,7 +4,7 @@ set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../../.." && pwd)
 build=${BUILD_DIR:-$repo/build/unit_segment}
-tests="bytes line_rate credit1 slot_reuse reserve pool small flush"
+tests="bytes line_rate one_beat one_channel packed credit1 slot_reuse reserve pool small flush"
 rtl="$repo/rtl/rdma_clock_gate.sv $repo/rtl/rdma_priority_encoder.sv $repo/rtl/rdma_rr_arbiter.sv
      $repo/rtl/rdma_issuer.sv $repo/rtl/rdma_scheduler.sv $repo/rtl/rdma_segmenter.sv"
 

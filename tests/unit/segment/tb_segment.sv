@@ -671,6 +671,22 @@ module tb_segment #(
     end
   end
 
+  // grants: one-beat bursts taken by the segmenter from the first XON
+  int grants_counted = 0;
+  int grant_beats = 0;
+  int grant_first_cycle = -1;
+  int grant_last_cycle = 0;
+
+  always @(posedge clk) begin
+    if (!reset && (test_name == "one_beat" || test_name == "one_channel" || test_name == "packed") && burst_pop && cycle >= 3000 && grants_counted < 56) begin
+      if (burst_beats != 4'd1 && test_name != "packed") fail($sformatf("burst of %0d beats", burst_beats));
+      if (grant_first_cycle < 0) grant_first_cycle = cycle;
+      grant_last_cycle = cycle;
+      grants_counted++;
+      grant_beats += int'(burst_beats);
+    end
+  end
+
   // tests
   function automatic void set_credit(input int channel, input int value);
     credit[7*channel +: 7] = 7'(value);
@@ -737,6 +753,41 @@ module tb_segment #(
         set_credit(5, 64);
         for (int p = 0; p < 6; p++) begin
           add_packet(5, channel_base(5) + 64'(p) * 64'h8000 + (p < 3 ? 64'd0 : 64'd2), 16384);
+        end
+      end
+      "one_beat", "one_channel": begin
+        int channels;
+        channels = test_name == "one_beat" ? 15 : 1;
+        fill_delay_min = 4;
+        fill_delay_max = 8;
+        fill_permille = 1000;
+        drain_permille = 1000;
+        for (int c = 0; c < channels; c++) begin
+          set_credit(c, 60 / channels);
+          xon_core[c] = 1'b0;
+          xoff_until[c] = 3000;
+          for (int p = 0; p < 180 / channels; p++) begin
+            add_packet(c, channel_base(c) + 64'(p) * 64'h200 + 64'(32 * ((p + c) % 16) + (p * 5 + c) % 8),
+                       1 + (p * 11 + c * 7) % 24);
+          end
+        end
+        max_cycles = 20000;
+      end
+      "packed": begin
+        logic [63:0] address;
+        fill_delay_min = 4;
+        fill_delay_max = 8;
+        fill_permille = 1000;
+        drain_permille = 1000;
+        set_credit(6, 60);
+        xon_core[6] = 1'b0;
+        xoff_until[6] = 3000;
+        address = channel_base(6) + 64'd17;
+        for (int p = 0; p < 150; p++) begin
+          int length;
+          length = (p % 7 == 6) ? 257 + (p * 13) % 200 : 1 + (p * 19) % 48;
+          add_packet(6, address, length);
+          address += 64'(length);
         end
       end
       "credit1": begin
@@ -850,6 +901,21 @@ module tb_segment #(
       rate = real'(beats_written) / real'(last_beat_cycle - first_beat_cycle + 1);
       $display("FIGURE segment_beat_rate %0.3f", rate);
       if (rate < 0.97) fail($sformatf("beat rate %0.3f below one a cycle", rate));
+    end
+
+    if (test_name == "one_beat" || test_name == "one_channel") begin
+      real rate;
+      rate = real'(grants_counted - 1) / real'(grant_last_cycle - grant_first_cycle);
+      $display("FIGURE %s_grant_rate %0.3f", test_name, rate);
+      if (grants_counted < 56) fail($sformatf("only %0d bursts held at XON", grants_counted));
+      if (rate < 0.9) fail($sformatf("grant rate %0.3f below 0.9 a cycle", rate));
+    end
+    if (test_name == "packed") begin
+      real rate;
+      rate = real'(grant_beats) / real'(grant_last_cycle - grant_first_cycle + 1);
+      $display("FIGURE packed_beat_rate %0.3f", rate);
+      if (grants_counted < 56) fail($sformatf("only %0d bursts held at XON", grants_counted));
+      if (rate < 0.806) fail($sformatf("beat rate %0.3f below 0.806 a cycle", rate));
     end
 
     $display("%s: %0d packets, %0d dropped, %0d with err, %0d beats, %0d reserve drops, %0d cycles, most slots held %0d",
