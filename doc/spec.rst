@@ -203,9 +203,9 @@ ready and need bits, and gives back a reserve slot.
    * - Pick
      - A grant is picked by round robin among channels that are ready, XON and not in the pipeline, while one of the four places of the grant queue is free. Otherwise a grant in the read stage is chained, as described below. Otherwise an evaluation is picked, by lowest number, among channels that are marked dirty and XOFF channels that hold the reserve.
    * - Read
-     - The owner of every slot is compared with the channel, and two read ports of the slot table take the head and the second slot, each through a 64:1 AND-OR mux. A chained operation selects its two slots by number instead. The channel's pointer, ready, reserve and fixup bits are taken.
+     - The owner of every slot is compared with the channel, and two read ports of the slot table take the head and the second slot, each through a 64:1 AND-OR mux. A chained operation selects its two slots by number instead. The channel's pointer, ready and reserve bits are taken.
    * - Write
-     - The burst's fields go to the grant queue. The pointer, the ready, need, dirty and fixup bits and the head, second and tail flags are written.
+     - The burst's fields go to the grant queue. The pointer, the ready, need and dirty bits and the head, second and tail flags are written.
 
 A channel in the read or write stage is not picked again, with two
 exceptions. While no grant is in the read stage, a channel whose grant is in
@@ -220,11 +220,14 @@ one after it by number, and holds if the grant did so and the burst there
 was ready. When the grant instead ends a packet in the second slot, the
 chained operation takes the slot after it as its head, with no second slot,
 and holds if that slot has all its data and ends its packet. A chained
-operation misses when the second slot was the tail and a slot was linked
-after it in the grant's read cycle, because it can take only one slot linked
-after the slots it read. A chained operation that misses writes nothing but
-the dirty bit, and a chained grant is chained again only while the grant
-before it holds.
+operation that follows one of these single-slot grants, when that grant
+ended its packet, takes the slot after the one it read in the same way, so a
+channel whose packets each lie in their own slot is granted in every cycle.
+A chained operation misses when the second slot was the tail and a slot was
+linked after it in the grant's read cycle, because it can take only one slot
+linked after the slots it read. A chained operation that misses writes
+nothing but the dirty bit, and a chained grant is chained again only while
+the grant before it holds.
 
 A place in the grant queue is taken at the pick and is free again in the
 cycle after the segmenter's pop, four cycles after the pick at the
@@ -238,19 +241,20 @@ the ``packed`` case runs one channel's packets back to back across block
 boundaries.
 
 A grant that ends a packet in the second slot moves the pointer two slots
-on, to a head whose successor was not read. A chained grant that took the
-slot after the second as its head has not read that slot's successor
-either. In both cases the channel is marked for a fixup and is not ready
-until an evaluation has set the second flag from the head's ``next``.
+on, to a head whose successor was not read, and so does a single-slot grant
+that ends its packet. The write stage then looks up the ``next`` and tail
+flag of the new head by number and sets the second flag with the head (or
+takes a slot linked in that cycle), so the head and second flags are always
+correct when the channel leaves the pipeline.
 
 A fill event for a channel that is in the pipeline or not ready marks it
 dirty, and the channel is evaluated again. There is no bypass of a fill into
 a grant, since the operation that meets it is repeated. A fill that ends the
 request of a head slot in which the packet ends makes its owner ready at
-once, unless it is in the pipeline or waits for a fixup. A slot linked while
-its channel is in the read or write stage was not read, and the write stage
-takes it as the slot after the last one read. The output ``need`` is held
-low while the channel is dirty, in the pipeline or having a slot linked.
+once, unless it is in the pipeline. A slot linked while its channel is in
+the read or write stage was not read, and the write stage takes it as the
+slot after the last one read. The output ``need`` is held low while the
+channel is dirty, in the pipeline or having a slot linked.
 
 Issuer
 ~~~~~~
@@ -612,12 +616,19 @@ count.
 Open items
 ----------
 
-* The scheduler grants too slowly for short bursts (see Scheduler). The
-  ``misaligned`` bench run reaches about 94.7% of the line rate, and the
-  ``workload`` run 99.94 to 99.99%, against 100%.
+* The ``misaligned`` bench run meets the line rate at its sign-off seed, but
+  other seeds miss it by up to four ``clk_ilk`` cycles in about 3,000
+  (99.80 to 99.93% at seeds 5, 6 and 8). The misses come after a backlog of
+  bursts is released behind late data, when ``rd_block`` stops the
+  segmenter's reads for several cycles because the write ring stays full
+  while completions arrive in every cycle. Raising ``rd_block`` only when a
+  presented read uses a bank that the head group writes removes them in a
+  trial, but needs a registered per-bank mask to stay within one cycle.
 * XOFF channels that hold all slots but one stall an XON channel whose next
   burst needs two new slots, until one of them is XON again (:doc:`models`,
   case 1).
 * The pipeline model still models the write queue as groups of lines, not
-  the six-beat ring, and the ready bit as a one-cycle update with a bypass,
-  not the scheduler's operations with re-evaluation.
+  the six-beat ring, the ready bit as a one-cycle update with a bypass, not
+  the scheduler's three-stage operations with chaining and re-evaluation,
+  the fill in dwords, not 32-byte lines, and a grant queue of two places,
+  not four.

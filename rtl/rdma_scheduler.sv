@@ -94,7 +94,6 @@ module rdma_scheduler #(
   logic [CHANNELS-1:0] chan_need;
   logic [CHANNELS-1:0] chan_dirty;
   logic [CHANNELS-1:0] chan_reserve;
-  logic [CHANNELS-1:0] chan_fixup;
 
   // operation pipeline: pick, read, write
   logic       s1_valid;
@@ -108,7 +107,6 @@ module rdma_scheduler #(
   logic       op_start;
   logic       op_reserve;
   logic       op_xon;
-  logic       op_fixup;
   logic       op_ready;
   logic       op_chained;
   logic       op_skipped;
@@ -135,7 +133,9 @@ module rdma_scheduler #(
   logic next_ready;
   logic chain_ok;
   logic chain_skip;
+  logic chain_hop;
   logic skip_ok;
+  logic hop_ok;
 
   // channels in the pipeline
   logic [CHANNELS-1:0] s1_row;
@@ -307,8 +307,10 @@ module rdma_scheduler #(
     end
   end
 
-  assign head_onehot = s1_chained ? slot_row(b.slot) : slot_head & s1_owned;
-  assign second_onehot = s1_chained ? (b.tail ? '0 : slot_row(b.next)) : slot_second & s1_owned;
+  // A chained operation after one that read a single slot reads the slot
+  // after that one, and no second slot.
+  assign head_onehot = s1_chained ? slot_row(op_skipped ? a.next : b.slot) : slot_head & s1_owned;
+  assign second_onehot = s1_chained ? ((op_skipped || b.tail) ? '0 : slot_row(b.next)) : slot_second & s1_owned;
 
   always_comb begin
     slot_info_t entry;
@@ -323,9 +325,11 @@ module rdma_scheduler #(
   end
 
   // A chained operation whose grant ends a packet in the second slot takes the
-  // slot after it as its head, and no second slot. It holds only if that slot
+  // slot after it as its head, and no second slot. So does one whose grant
+  // read a single slot and ended its packet there. It holds only if that slot
   // has all its data and ends its packet, so that its first burst lies in it.
   assign skip_ok = chain_skip && second_info.done && second_info.eop;
+  assign hop_ok = chain_hop && head_info.done && head_info.eop;
 
   always_ff @(posedge clk) begin
     if (s1_valid) begin
@@ -337,6 +341,10 @@ module rdma_scheduler #(
         a <= second_info;
         b <= '0;
         op_skipped <= 1'b1;
+      end else if (s1_chained && op_skipped) begin
+        a <= head_info;
+        b <= '0;
+        op_skipped <= 1'b1;
       end else begin
         a <= head_info;
         b <= second_info;
@@ -346,13 +354,11 @@ module rdma_scheduler #(
         op_upper <= 1'b0;
         op_start <= burst_last;
         op_reserve <= 1'b0;
-        op_fixup <= 1'b0;
-        op_ready <= (chain_ok || skip_ok) && |(s1_row & xon_core);
+        op_ready <= (chain_ok || skip_ok || hop_ok) && |(s1_row & xon_core);
       end else begin
         op_upper <= |(s1_row & chan_upper);
         op_start <= |(s1_row & chan_start);
         op_reserve <= |(s1_row & chan_reserve);
-        op_fixup <= |(s1_row & chan_fixup);
         op_ready <= |(s1_row & chan_ready);
       end
     end
@@ -513,29 +519,29 @@ module rdma_scheduler #(
   assign late = late_link || link_to_op;
   assign late_row = late ? slot_row(late_link ? late_slot : link_slot) : '0;
 
-  // A grant that ends a packet in the second slot moves the pointer two slots
-  // on, to a head whose successor was not read. The channel is marked for a
-  // fixup, an evaluation that sets second from the head's next before the
-  // channel can be ready again.
+  // A grant that ends a packet in the second slot, or in the only slot it
+  // read, moves the pointer to a head whose successor was not read. That
+  // successor is looked up by number here, so the second flag is always set
+  // with the head.
   logic             eval_now;
   logic             chain_miss;
   logic             drop_now;
-  logic             fixup_now;
-  logic             fixup_open;
   logic             next_upper;
   logic             next_start;
   logic             next_need;
   logic             next_dirty;
-  logic             next_fixup;
   logic [SLOTS-1:0] new_head;
   logic [SLOTS-1:0] new_second;
+  logic [5:0]       hop_slot;
+  logic [SLOTS-1:0] hop_second;
 
   assign grant_now = s2_valid && op_grant && op_ready;
   assign grant_lost = s2_valid && op_grant && !op_ready;
   assign chain_miss = s2_valid && op_chained && !op_ready;
   assign eval_now = s2_valid && !grant_now && !chain_miss;
-  assign fixup_now = eval_now && op_fixup;
-  assign fixup_open = a.exists && !a.tail && spans_here;
+
+  assign hop_slot = op_skipped ? a.next : b.next;
+  assign hop_second = slot_tail[hop_slot] ? late_row : slot_row(slot_next[hop_slot]);
 
   // a reserve is given back once its read has ended while the channel is
   // XOFF; it is the slot after the head, into which the waiting burst runs
@@ -547,28 +553,13 @@ module rdma_scheduler #(
     next_ready = ready_here;
     next_need = !a.exists || (spans_here && !b.exists);
     next_dirty = 1'b0;
-    next_fixup = 1'b0;
     new_head = '0;
     new_second = '0;
-    if (fixup_now) begin
-      new_second = (a.exists && !a.tail) ? slot_row(a.next) : '0;
-      if (fixup_open) begin
-        next_ready = 1'b0;
-        next_need = 1'b0;
-        next_dirty = 1'b1;
-      end
-    end else if (drop_now) begin
+    if (drop_now) begin
       next_ready = 1'b0;
       next_need = 1'b1;
     end else if (grant_now) begin
-      if (!frees_a && op_skipped) begin
-        next_upper = 1'b1;
-        next_start = 1'b0;
-        next_ready = 1'b0;
-        next_need = 1'b0;
-        next_dirty = 1'b1;
-        next_fixup = 1'b1;
-      end else if (!frees_a) begin
+      if (!frees_a) begin
         next_upper = 1'b1;
         next_start = 1'b0;
       end else if (op_skipped) begin
@@ -577,8 +568,8 @@ module rdma_scheduler #(
         next_ready = 1'b0;
         next_need = a.tail && !late;
         next_dirty = !a.tail || late;
-        next_fixup = !a.tail;
         new_head = !a.tail ? slot_row(a.next) : late_row;
+        new_second = !a.tail ? hop_second : '0;
       end else if (!burst_last || to_packet) begin
         next_upper = 1'b0;
         next_start = burst_last;
@@ -593,8 +584,8 @@ module rdma_scheduler #(
         next_ready = 1'b0;
         next_need = b.tail && !late;
         next_dirty = !b.tail || late;
-        next_fixup = !b.tail;
         new_head = !b.tail ? slot_row(b.next) : late_row;
+        new_second = !b.tail ? hop_second : '0;
       end
     end
   end
@@ -605,6 +596,7 @@ module rdma_scheduler #(
   // misses.
   assign chain_ok = grant_now && frees_a && (!burst_last || to_packet) && next_ready && !(b.tail && late_link);
   assign chain_skip = grant_now && spans && ends_in_b;
+  assign chain_hop = grant_now && op_skipped && frees_a && !a.tail;
 
   // head, second and tail flags; a head is never second
   logic [SLOTS-1:0] a_row;
@@ -659,11 +651,11 @@ module rdma_scheduler #(
   // evaluated; the pipeline clears ready and dirty in its read cycle. A fill
   // that ends the request of a head slot in which the packet ends makes its
   // owner ready at once, since no burst from that slot runs on, unless the
-  // channel waits for a fixup.
+  // channel is in the pipeline.
   assign fill_owner = slot_owner[fill_slot];
   assign fill_owner_row = fill_valid ? channel_row(fill_owner) : '0;
   assign fill_ends_head = fill_done && slot_head[fill_slot] && slot_eop[fill_slot];
-  assign fill_ready_row = fill_ends_head ? fill_owner_row & ~busy & ~chan_fixup : '0;
+  assign fill_ready_row = fill_ends_head ? fill_owner_row & ~busy : '0;
   assign wake_row = fill_owner_row & (~chan_ready | busy) & ~fill_ready_row;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
@@ -701,14 +693,12 @@ module rdma_scheduler #(
       chan_ready <= '0;
       chan_dirty <= '0;
       chan_reserve <= '0;
-      chan_fixup <= '0;
     end else begin
       chan_ready <= (chan_ready & ~s1_row & ~write_row) | (write_row & {CHANNELS{next_ready}}) | fill_ready_row;
       chan_dirty <= (chan_dirty & ~s1_row) | wake_row | issue_channel_row | (write_row & {CHANNELS{next_dirty}}) |
                     (chain_miss ? op_row : '0);
       chan_reserve <= (chan_reserve & ~(write_row & {CHANNELS{grant_now || drop_now}})) |
                       (link_reserve ? issue_channel_row : '0);
-      chan_fixup <= (chan_fixup & ~write_row) | (write_row & {CHANNELS{next_fixup}});
     end
   end
 
@@ -803,16 +793,13 @@ module rdma_scheduler #(
     $countones(link_row) <= 1 && !(s2_valid && late_link && link_to_op));
 
   assert property (@(posedge clk) disable iff (reset)
-    !(|(chan_ready & chan_fixup)));
-
-  assert property (@(posedge clk) disable iff (reset)
     drop_now |-> spans && b.tail);
 
   assert property (@(posedge clk) disable iff (reset)
     grant_now |-> a.exists && (!spans || b.exists) && !grant_queue_valid[grant_queue_write]);
 
   assert property (@(posedge clk) disable iff (reset)
-    s2_valid && !op_chained && a.exists && !a.tail && !op_fixup |-> b.exists && b.slot == a.next);
+    s2_valid && !op_chained && a.exists && !a.tail |-> b.exists && b.slot == a.next);
 
   assert property (@(posedge clk) disable iff (reset)
     s2_valid && op_chained && !op_skipped && !chain_miss && a.exists && !a.tail && !late |-> b.exists && b.slot == a.next);
