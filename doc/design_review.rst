@@ -29,7 +29,7 @@ by their ``+test`` plusarg.
    * - D3
      - A busy channel could not be granted again, so one channel reached 0.800 lines per ns against 0.806 needed.
      - Serious
-     - A grant moves the burst pointer at once, and a queue of two granted bursts keeps the segmenter reading.
+     - A grant moves the burst pointer at once, the scheduler starts one operation a cycle and a queue of four granted bursts keeps the segmenter reading.
      - ``single`` (``single_line_rate_pct`` of 100)
    * - D4
      - 64 descriptor reads returned back to back bring 64 descriptors while the cache writes one a cycle and ``rc_ready`` stays high.
@@ -64,7 +64,7 @@ by their ``+test`` plusarg.
    * - D10
      - A synchronously reset ready or valid register keeps its value until the first edge of a reset.
      - Minor
-     - Every ready and valid output is forced low by the raw reset.
+     - Every ready and valid output passes one AND gate whose other input is a reset synchronizer of that port, which asserts with the reset pin.
      - ``reset_core`` (reset asserted just before an edge with a handshake pending)
    * - D11
      - A clock gate whose enable is low in reset never clocks the synchronous reset in.

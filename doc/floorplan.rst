@@ -135,11 +135,11 @@ West and east pins are on M4 and M6, north and south pins on M5 and M7.
      - 24
      - the south-west corner up to the field
 
-The handshake pins of both PCIe streams sit next to the south-west corner
-because ``rst_core_n``, which enters there, forces ``rc_ready`` and
-``rq_valid`` low through one gate. That path has 270 ps (``rq_valid``: the
-1,000 ps period less 30 ps of uncertainty, the reset pin's 100 ps and the
-600 ps outside), which a pin 140 um up the edge did not leave.
+The handshake pins of both PCIe streams sit next to the south-west corner,
+where ``rst_core_n`` and ``clk_core`` enter. Each of ``rc_ready`` and
+``rq_valid`` is a flip-flop through one AND gate whose other input comes
+from a reset synchronizer of that port alone, so the reset pin itself
+reaches only synchronizers.
 
 The densest edge is the west one: 518 pins in about 138 um, one pin each
 0.27 um. M4 (0.048 um pitch) and M6 (0.064 um) offer about 5,000 tracks there,

@@ -33,7 +33,8 @@ the slot bad and raises the slot's fill to the end of the read without
 writing.
 
 The scheduler grants the next burst of a channel that is XON and whose
-bytes have all arrived into a queue of two granted bursts. The segmenter
+bytes have all arrived into a queue of granted bursts (two places in the
+model, four in the RTL). The segmenter
 sends the head of that queue whole, reading its bytes from the channel's
 slots, and then frees every slot whose last requested byte the burst
 carried. The reserve holder's reservation ends at its next grant, which is

@@ -77,9 +77,9 @@ Request and segment side
    * - Signal
      - Dir
      - Meaning
-   * - ``rq_data, rq_last, rq_valid, rq_ready``
+   * - ``rq_data, rq_valid, rq_ready``
      - port
-     - The request stream, registered at the pins inside this unit.
+     - The request stream, registered at the pins inside this unit. The top drives ``rq_last`` equal to ``rq_valid``, since every request is one beat, and gates ``rq_valid`` with its port reset.
    * - ``desc_avail[C-1:0]``
      - in
      - From the prefetch unit: the channel's head descriptor (its next packet) is in the descriptor cache. Falls in the cycle after a ``desc_pop`` of the channel if no further descriptor is cached.
