@@ -168,6 +168,22 @@ dict for {clock members} $flops {
       }
     }
 
+    # The chain ends on the last flop of its order that has a synchronous reset and is no part of
+    # a run, so that scan_out is known once the domain is reset. Yosys names those flops $_SDFF_
+    # and $_SDFFE_; its $_SDFFCE_ flops take the reset only while enabled, so they don't count.
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+      set inst [lindex $order $index]
+      set name [$inst getName]
+      if {([string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]) && ![dict exists $is_follower $inst]
+          && ![dict exists $followers $inst]} {
+        set order [concat [lreplace $order $index $index] [list $inst]]
+        break
+      }
+    }
+    if {$index < 0} {
+      error "scan_stitch: chain $chain has no flop with a reset to end on"
+    }
+
     # scan_in, SI to QN along the chain, the last QN to scan_out
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set net [$scan_in getNet]
