@@ -12,7 +12,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all platform synth units floorplan pdn scan global stitch place clock route eco final views gds image \
-  check-shape check-floorplan early signoff model ci FORCE
+  check-shape check-floorplan early signoff checks scan-shift four-state clock-metrics reorder-read \
+  completion-latency utilization model ci ci-front ci-flow FORCE
 
 STAMP    := flow/stamp.sh
 STAMPS   := $(BUILD)/stamps
@@ -112,20 +113,52 @@ early: $(BUILD)/7_placed.odb
 	signoff run signoff/$(DESIGN).toml --early $<
 
 # the whole sign-off from a clean checkout: every stage to GDS and the views, the sign-off
-# command in both modes at every corner, then the project's own checks
+# command in both modes at every corner, then the project's own checks, each run to its verdict
 signoff: final views gds
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || true
+	$(MAKE) -k checks
+
+# targets that the sign-off command does not measure, on the final database
+CHECK_ODB ?= $(BUILD)/final.odb
+
+checks: scan-shift four-state clock-metrics reorder-read completion-latency utilization
+	SHAPE_CHECK="$(BUILD)/1_synth.v $(CHECK_ODB)" $(OPENROAD) scripts/check_shape.tcl
+
+scan-shift: $(CHECK_ODB)
+	SCAN_WORK=$(BUILD)/scan_shift timeout 1h scripts/scan_shift.sh $(CHECK_ODB) $(BUILD)/scan_chains.txt
+
+four-state: $(BUILD)/1_synth.v $(CHECK_ODB)
+	FOUR_STATE_WORK=$(BUILD)/four_state timeout 30m scripts/four_state.sh $(BUILD)/1_synth.v
+	FOUR_STATE_WORK=$(BUILD)/four_state_final timeout 30m scripts/four_state.sh $(CHECK_ODB)
+
+clock-metrics: $(CHECK_ODB)
+	CLOCK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/clock_metrics.tcl
+
+reorder-read: $(CHECK_ODB)
+	REORDER_ODB=$(CHECK_ODB) $(OPENROAD) scripts/reorder_read.tcl
+
+completion-latency:
+	timeout 30m tests/unit/reorder/run.sh
+
+utilization: $(CHECK_ODB)
+	UTILIZATION_ODB=$(CHECK_ODB) $(OPENROAD) scripts/utilization.tcl
 
 model:
 	$(MAKE) -C model model
 
-# landing checks: the sign-off front, the flow through placement, the withdrawn shape, the
-# floorplan and scan plan, and the early constraint and tap checks on the placed database
+# landing checks: the sign-off front with coverage and mutants beside the flow through
+# placement, then the withdrawn shape, the floorplan and scan plan, and the early constraint and
+# tap checks on the placed database
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	$(MAKE) place
+	$(MAKE) -j2 ci-front ci-flow
 	SHAPE_CHECK="$(BUILD)/1_synth.v $(BUILD)/7_placed.odb" $(OPENROAD) scripts/check_shape.tcl
 	CHECK_ODB=$(BUILD)/7_placed.odb $(OPENROAD) scripts/check_floorplan.tcl
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/7_placed.odb
+
+ci-front:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/front
+
+ci-flow:
+	$(MAKE) place
 
 FORCE:

@@ -1,0 +1,41 @@
+# Loads a database for the project's own timing checks: the slow corner, SLVT views when the
+# database holds SLVT cells, and the functional constraints with propagated clocks once clk_core
+# reaches its sinks through a tree. Sets ::clock_tree_built and ::direct_clock_pins.
+foreach {name value} {DESIGN rawson_dma BUILD build/rawson_dma PLATFORM build/platform/asap7 THREADS 3} {
+  if {![info exists env($name)]} {
+    set env($name) $value
+  }
+}
+source flow/settings/common.tcl
+
+proc load_timing {odb} {
+  global flavours platform
+  read_db $odb
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match *_SL [[$inst getMaster] getName]]} {
+      lappend flavours SL
+      break
+    }
+  }
+  suppress_message STA 1212
+  read_libraries
+
+  # a clock port that still drives flip-flops or gates directly has no tree
+  set direct 0
+  set port [$block findBTerm clk_core]
+  if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+    foreach iterm [[$port getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        incr direct
+      }
+    }
+  }
+  set ::direct_clock_pins $direct
+  set ::clock_tree_built [expr {$direct == 0}]
+  read_constraints constraints/func.sdc
+  source $platform/setRC.tcl
+  source flow/settings/cts.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
