@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second reading of the plan added the
-cases R1 to R6. Each row gives the failing case, its severity, the fix now in
+cases R1 to R6, and the top-level bench, the layout and the project's own
+checks found R7 to R10. Each row gives the failing case, its severity, the fix now in
 the specification, and the test or run that covers it. Bench runs are named
 by their ``+test`` plusarg.
 
@@ -121,3 +122,23 @@ by their ``+test`` plusarg.
      - Serious
      - The first beat of a burst reads two lines in one cycle, through a second mux and data register per quarter, so every burst of ``n`` beats takes ``n`` read cycles.
      - ``misaligned`` (mixed lengths at line rate)
+   * - R7
+     - The scheduler did one operation every two cycles through one slot-table port, so it granted 0.4 to 0.5 bursts a cycle; one- and two-beat bursts need up to 0.806. The misaligned run reached 93.5 to 97.1% of the line rate.
+     - Serious
+     - One operation a cycle with a second read port, fill in 32-byte lines and a four-place grant queue; the slot after a new head is looked up by number in the write stage.
+     - ``misaligned``; segment unit bench (``one_beat``, ``one_channel``, ``packed``)
+   * - R8
+     - With propagated clocks the stock tree clocked the clock gates 90 to 170 ps ahead of the registers that drive their enables, and the reset-forced handshake outputs left the raw reset pin through shared gates (-85 ps at placement).
+     - Serious
+     - Gates are copied to at most 16 loads and drive them directly; each handshake output is a flip-flop through one gate with a port reset synchronizer.
+     - ``runs/r12_clock_tree.rst``; placed and routed timing
+   * - R9
+     - Chains 0 to 8 ended on data flip-flops with no reset, so ``scan_out`` was unknown after reset in functional mode.
+     - Minor
+     - Each chain ends on a flip-flop with a synchronous reset.
+     - ``scripts/four_state.sh`` on the stitched netlist
+   * - R10
+     - ``rd_block`` stops the segmenter's reads while the write ring stays full, which it does while completions arrive in every cycle; after a backlog this costs up to four clk_ilk cycles in 3,000 at some seeds of the misaligned run.
+     - Minor
+     - Not fixed. A per-bank block mask, registered one cycle early, is the fix (see the specification's open items).
+     - ``misaligned`` at other seeds

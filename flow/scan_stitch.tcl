@@ -6,6 +6,16 @@ set block [ord::get_db_block]
 set chains_by_clock {clk_core {0 1 2 3 4 5 6 7} clk_ilk {8} clk_cfg {9}}
 set band_height 10.0
 
+# Yosys names the flip-flops with a synchronous reset $_SDFF_ and $_SDFFE_. Its $_SDFFCE_ flops
+# take the reset only while enabled, so they don't count. Only a run of one flop can end a chain.
+proc ends_chain {run} {
+  if {[llength $run] != 1} {
+    return 0
+  }
+  set name [[lindex $run 0] getName]
+  return [expr {[string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]}]
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -151,6 +161,39 @@ dict for {clock members} $flops {
     incr filled [llength [lindex $unit 2]]
   }
 
+  # A strip with no flop to end on borrows the nearest one from another strip of its clock.
+  foreach strip [lsort -integer [dict keys $strips]] {
+    set found 0
+    foreach unit [dict get $strips $strip] {
+      if {[ends_chain [lindex $unit 2]]} {
+        set found 1
+        break
+      }
+    }
+    if {$found} {
+      continue
+    }
+    set edge [lindex [lindex [dict get $strips $strip] end] 0]
+    set best {}
+    foreach other [dict keys $strips] {
+      foreach unit [dict get $strips $other] {
+        if {[ends_chain [lindex $unit 2]]} {
+          set distance [expr {abs([lindex $unit 0] - $edge)}]
+          if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $other $unit]
+          }
+        }
+      }
+    }
+    if {$best eq {}} {
+      error "scan_stitch: $clock has no flop with a reset to end a chain on"
+    }
+    lassign $best distance other unit
+    set remaining [dict get $strips $other]
+    dict set strips $other [lreplace $remaining [lsearch -exact $remaining $unit] [lsearch -exact $remaining $unit]]
+    dict lappend strips $strip $unit
+  }
+
   foreach strip [lsort -integer [dict keys $strips]] {
     set chain [lindex $chains $strip]
     set members [dict get $strips $strip]
@@ -168,14 +211,11 @@ dict for {clock members} $flops {
       }
     }
 
-    # The chain ends on the last flop of its order that has a synchronous reset and is no part of
-    # a run, so that scan_out is known once the domain is reset. Yosys names those flops $_SDFF_
-    # and $_SDFFE_; its $_SDFFCE_ flops take the reset only while enabled, so they don't count.
+    # The chain ends on the last flop of its order that is a run of its own and has a synchronous
+    # reset, so that scan_out is known once the domain is reset.
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
       set inst [lindex $order $index]
-      set name [$inst getName]
-      if {([string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]) && ![dict exists $is_follower $inst]
-          && ![dict exists $followers $inst]} {
+      if {[ends_chain [list $inst]] && ![dict exists $is_follower $inst] && ![dict exists $followers $inst]} {
         set order [concat [lreplace $order $index $index] [list $inst]]
         break
       }
