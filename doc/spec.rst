@@ -572,46 +572,42 @@ Size
 ----
 
 ``CHANNELS`` is 48, the lowest count allowed, because no allowed count comes
-near 50,000 cells. At 64 the flat synthesis of the RTL before the Interlaken
-output gained its skid register gave 74,939 cells. At 48 it
-gives 70,355 cells, of which 16,179 are flip-flops and 714 clock gates, with
-23 macros. Much of the block does not scale with the channel count: the
-reorder buffer and its 64 slots, the data pipelines and the output FIFO.
-The reorder slots stay at 64 and the channel numbers at 6 bits, so the ring
-context keeps its 64 entries.
+near the estimate of 50,000 cells. At 64 the flat synthesis of the RTL of
+f8c7c80 gave 74,939 cells. The present RTL at 48 gives 77,745 cells, of
+which 16,488 are flip-flops, with 23 macros. The scheduler's second read
+port and grant queue brought about 7,500 cells, more than the 48 channels
+saved. Much of the block does not scale with the channel count: the reorder
+buffer and its 64 slots, the data pipelines and the output FIFO. The reorder
+slots stay at 64 and the channel numbers at 6 bits, so the ring context keeps
+its 64 entries.
 
-.. list-table:: Cells by unit at CHANNELS = 48, hierarchy kept
+.. list-table:: Cells by unit at CHANNELS = 48, hierarchy kept (``make units``, RTL of 22e9a61)
    :header-rows: 1
 
    * - Unit
      - Cells
-   * - ``u_reorder`` (``u_banks`` 9,309, ``u_decode`` 6,999, ``u_tags`` 5,843, ``u_aligner`` 2,600)
-     - 24,751
+   * - ``u_reorder`` (``u_banks`` 9,309, ``u_decode`` 6,999, ``u_tags`` 5,884, ``u_aligner`` 2,600)
+     - 24,792
    * - ``u_scheduler``
-     - 12,801
+     - 20,317
    * - ``u_issuer``
      - 8,032
    * - ``u_prefetch``
-     - 7,867
+     - 7,880
    * - ``u_ring``
-     - 7,539
+     - 7,576
    * - ``u_segmenter``
-     - 6,315
+     - 6,299
    * - ``u_out_fifo``
-     - 3,489
+     - 3,486
    * - ``u_regs``
      - 2,402
    * - ``u_ilk_out``
      - 2,164
    * - ``u_reg_port``
      - 225
-   * - top (reset synchronizers and copies, port gates)
-     - 97
-   * - total
-     - 75,682
-
-Kept boundaries stop some optimization, so the total lies above the flat
-count.
+   * - Total, hierarchy kept
+     - 83,270
 
 Open items
 ----------
