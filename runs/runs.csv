@@ -10,3 +10,5 @@ r08,detailed placement,RTL with shrunk issuer and scheduler,-499.0,-856527,-498.
 r09,detailed placement,RTL with shrunk issuer and scheduler,-140.2,-44760,-101.3,16.3,-6.8,,,11814,76746,r09_lvt_repairs.rst
 r10,detailed placement,RTL with shrunk issuer and scheduler,-132.5,-6682,-37.4,-12.6,12.6,,,11878,77586,r10_port_buffers.rst
 r11,detailed placement,RTL of f8c7c80 from a clean checkout (make ci on d25642a),-84.9,-4178,-14.5,81.7,13.1,,,11890,78102,r11_clean_checkout.rst
+r12,clock tree and repair,RTL of f8c7c80 on the r11 placement (scripts of 00e1767),-50.9,-4155,4.9,90.4,-2.2,,,13352,93664,r12_clock_tree.rst
+r13,global route (detailed route stopped),same as r12,-23.5,-285,-19.8,82.4,0.7,0,,13443,94749,r13_first_route.rst
