@@ -17,35 +17,39 @@ The core area is the placed area divided by the utilization. The placed area
 is the synthesized standard-cell area plus three allowances for cells that
 synthesis does not make, plus the macros.
 
-.. list-table:: Placed area of the current RTL (CHANNELS = 64)
+.. list-table:: Placed area of the RTL of 22e9a61 (CHANNELS = 48)
    :header-rows: 1
 
    * - Part
      - Rule
      - um2
    * - Standard cells
-     - ``1_synth.v``, 74,939 cells of which 16,705 flip-flops
-     - 10,310
+     - ``1_synth.v``, 77,745 cells of which 16,488 flip-flops
+     - 10,582
    * - Scan
-     - each flip-flop grows from DFFHQNx1 (0.2916 um2) to SDFHx1 (0.3645 um2)
-     - 1,218
+     - each of the 16,472 scan flip-flops grows from DFFHQNx1 (0.2916 um2) to SDFHx1 (0.3645 um2)
+     - 1,201
    * - Hold buffers
      - five BUFx2 (0.0729 um2) on each of the 2,164 macro data inputs
      - 789
    * - Clock tree
      - one BUFx12f (0.2624 um2) for every ten sinks
-     - 439
+     - 433
    * - Macros
      - 18 fakeram_256x64, one fakeram7_64x256, four fakeregfile_64x64
      - 15,133
    * - Total
      -
-     - 27,889
+     - 28,137
 
-At 52% this gives 53,632 um2, a core of 283.824 x 189.000 um (widths in whole
-groups of four sites, heights in row pairs) and a die 2.16 um larger on every
-side. The figures move with the RTL. The script recomputes them at each run
-and writes them to ``reports/floorplan.txt`` in the build folder.
+At 52% this gives 54,110 um2, a core of 284.904 x 190.080 um (widths in whole
+groups of four sites, heights in row pairs) and a die of 289.224 x 194.400 um
+(56,225 um2), 2.16 um larger on every side. The figures move with the RTL.
+The script recomputes them at each run and writes them to
+``reports/floorplan.txt`` in the build folder. Hold repair after the clock
+tree added 11,888 buffers (about 870 um2 of BUFx2), more than the allowance,
+because the scan paths between flip-flops of different clock gates needed
+them too; utilization after the tree was 53.2%.
 
 Reorder field
 -------------
