@@ -582,6 +582,22 @@ module rawson_dma_tb;
     if (u_rx.beats < u_rx.eligible_cycles)
       bench_fail($sformatf("single channel with receiver stalls missed the line rate: %0d beats in %0d ready cycles that held a full burst",
                            u_rx.beats, u_rx.eligible_cycles));
+
+    // a burst filled while ilk_ready is low is offered in the first cycle that ilk_ready is high
+    phase = "single-ready-rise";
+    for (int round = 0; round < 4; round++) begin
+      ilk_ready_pct = 0;
+      plan(c, 256 + 384 * round, 0);
+      start_feeder();
+      #(1500.0 + 7.3 * round);
+      start_measure();
+      ilk_ready_pct = 100;
+      wait_done("single ready rise");
+      stop_measure();
+      if (u_rx.eligible_cycles == 0 || u_rx.beats < u_rx.eligible_cycles)
+        bench_fail($sformatf("single channel after a long receiver stall: %0d beats in %0d ready cycles that held a full burst",
+                             u_rx.beats, u_rx.eligible_cycles));
+    end
     check_channel(c);
     check_globals(received_packets, 0);
   endtask
@@ -1075,14 +1091,16 @@ module rawson_dma_tb;
     // a channel register access cut by a core reset is served again once the core is back
     phase = "reset-core-register";
     u_reg.extra_slack = 8;
-    for (int k = 0; k < 16; k++) begin
+    // the reset steps through the access in half cycles of clk_core, so it also falls
+    // after the ring has taken the access and before it answers
+    for (int k = 0; k < 64; k++) begin
       fork
-        reg_read(channel_reg(k, CH_RING_BASE_HI), data);
+        reg_read(channel_reg(k % CHANNELS, CH_RING_BASE_HI), data);
       join_none
       while (!u_reg.waiting)
         #(1.0);
       @(posedge clk_cfg);
-      #(6.0 + 2.0 * k);
+      #(2.25 + 0.5 * k);
       core_reset_pulse(5.3);
       while (u_reg.waiting)
         #(1.0);
