@@ -8,10 +8,10 @@ set clock_layers M4-M7
 set layer_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set congestion_iterations 50
 
-# The router's iterations after the violations are down to a handful take about 2.7 minutes each
-# at this size and rarely clear the last one, which the ECO stage's routing repairs. A run with
-# 64 iterations spent 30 iterations on one violation.
-set detail_route_iterations 24
+# The router's first iterations take 20 to 27 minutes each at this size, and after the
+# violations are down to a handful each further one takes about 2.7 minutes and rarely clears
+# the last. The stage stops after ten and leaves what remains to the ECO stage's routing.
+set detail_route_iterations 10
 
 # filler cells, largest first; decaps are left out, so that the grid sees no extra load
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
