@@ -109,7 +109,8 @@ module four_state_tb;
       rc_ready_rose = 1'b1;
 
   // The handshake outputs are gated by the reset pin, so they are checked from 1 ps after
-  // assertion. The others get the first rising edge of their clock for the synchronous reset.
+  // assertion. The others get the first rising edge of their clock for the synchronous reset,
+  // and clk_core a second one, since its units take the reset through a register of their own.
   string skipped = "";
 
   task automatic apply_reset(int domain);
@@ -121,7 +122,7 @@ module four_state_tb;
     #0.001 handshake_armed[domain] = 1'b1;
     sample(domain);
     case (domain)
-      0: @(posedge clk_core);
+      0: repeat (2) @(posedge clk_core);
       1: @(posedge clk_ilk);
       default: @(posedge clk_cfg);
     endcase
