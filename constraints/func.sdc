@@ -129,3 +129,6 @@ set_input_delay -clock clk_core 0 [get_ports scan_en]
 set_max_delay -ignore_clock_latency 800 -from [get_ports scan_en]
 # no hold check from a static test control
 set_false_path -hold -from [get_ports scan_en]
+# scan_en also gates each chain's end onto scan_out, which only holds scan_out at 0 in this
+# mode; shift mode times the chain through the same gate with scan_en held at 1.
+set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]

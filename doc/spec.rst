@@ -516,7 +516,10 @@ behind their clock pin and keeps each synchronizer's stages next to each
 other. It splits each clock's flip-flops by location into west-to-east
 strips of equal length, one a chain, and orders each strip north along its
 west half and back south along its east half in 10 um bands, so both ends of
-a chain lie near the south pins.
+a chain lie near the south pins. The last flip-flop of a chain reaches
+``scan_out`` through an AND2 with ``scan_en``, so that ``scan_out`` is 0 in
+functional mode. Chains end on data registers with no reset, whose state is
+unknown after reset.
 
 ``scan_en`` is the shift enable of every scan flip-flop and the test enable
 of every clock gate. ``scan_mode`` selects the reset bypass in

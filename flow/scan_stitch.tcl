@@ -5,16 +5,7 @@ load_stage $build/5_global.odb
 set block [ord::get_db_block]
 set chains_by_clock {clk_core {0 1 2 3 4 5 6 7} clk_ilk {8} clk_cfg {9}}
 set band_height 10.0
-
-# Yosys names the flip-flops with a synchronous reset $_SDFF_ and $_SDFFE_. Its $_SDFFCE_ flops
-# take the reset only while enabled, so they don't count. Only a run of one flop can end a chain.
-proc ends_chain {run} {
-  if {[llength $run] != 1} {
-    return 0
-  }
-  set name [[lindex $run 0] getName]
-  return [expr {[string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]}]
-}
+set scan_out_gate AND2x2_ASAP7_75t_L
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -161,39 +152,6 @@ dict for {clock members} $flops {
     incr filled [llength [lindex $unit 2]]
   }
 
-  # A strip with no flop to end on borrows the nearest one from another strip of its clock.
-  foreach strip [lsort -integer [dict keys $strips]] {
-    set found 0
-    foreach unit [dict get $strips $strip] {
-      if {[ends_chain [lindex $unit 2]]} {
-        set found 1
-        break
-      }
-    }
-    if {$found} {
-      continue
-    }
-    set edge [lindex [lindex [dict get $strips $strip] end] 0]
-    set best {}
-    foreach other [dict keys $strips] {
-      foreach unit [dict get $strips $other] {
-        if {[ends_chain [lindex $unit 2]]} {
-          set distance [expr {abs([lindex $unit 0] - $edge)}]
-          if {$best eq {} || $distance < [lindex $best 0]} {
-            set best [list $distance $other $unit]
-          }
-        }
-      }
-    }
-    if {$best eq {}} {
-      error "scan_stitch: $clock has no flop with a reset to end a chain on"
-    }
-    lassign $best distance other unit
-    set remaining [dict get $strips $other]
-    dict set strips $other [lreplace $remaining [lsearch -exact $remaining $unit] [lsearch -exact $remaining $unit]]
-    dict lappend strips $strip $unit
-  }
-
   foreach strip [lsort -integer [dict keys $strips]] {
     set chain [lindex $chains $strip]
     set members [dict get $strips $strip]
@@ -209,19 +167,6 @@ dict for {clock members} $flops {
       foreach unit [lsort -integer -index 0 [lsort -real -index 1 $banded]] {
         lappend order {*}[lindex $unit 2]
       }
-    }
-
-    # The chain ends on the last flop of its order that is a run of its own and has a synchronous
-    # reset, so that scan_out is known once the domain is reset.
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-      set inst [lindex $order $index]
-      if {[ends_chain [list $inst]] && ![dict exists $is_follower $inst] && ![dict exists $followers $inst]} {
-        set order [concat [lreplace $order $index $index] [list $inst]]
-        break
-      }
-    }
-    if {$index < 0} {
-      error "scan_stitch: chain $chain has no flop with a reset to end on"
     }
 
     # scan_in, SI to QN along the chain, the last QN to scan_out
@@ -240,6 +185,16 @@ dict for {clock members} $flops {
         [$inst findITerm QN] connect $net
       }
     }
+    # scan_out is the chain's end ANDed with scan_en, so that it is 0, not the last flop's
+    # state, in functional mode; some chains end on data registers with no reset.
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    set net [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm Y] connect $net
+    lassign [[lindex $order end] getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tied [$scan_out getNet]
     $scan_out connect $net

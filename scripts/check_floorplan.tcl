@@ -152,7 +152,8 @@ proc clock_of {inst} {
   }
   return ""
 }
-# the scan flip-flop and the port that a net reaches, through repair buffers and inverters
+# the scan flip-flop and the port that a net reaches, through repair buffers and inverters and
+# the stitch's scan_en gate before scan_out
 proc scan_loads {net} {
   set flops {}
   set ports {}
@@ -170,7 +171,7 @@ proc scan_loads {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend flops $inst
-      } elseif {[regexp {^(BUF|INV)} $master]} {
+      } elseif {[regexp {^(BUF|INV)} $master] || [string match scan_out_gate_* [$inst getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]

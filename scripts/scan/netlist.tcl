@@ -16,8 +16,40 @@ proc is_scan_flop {inst} {
   return [string match SDF* [[$inst getMaster] getName]]
 }
 
+# the stitch ANDs each chain's end with scan_en before scan_out, possibly through buffers
+proc gated_by_scan_en {inst through} {
+  foreach pin [$inst getITerms] {
+    if {![$pin isInputSignal] || $pin eq $through || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$pin getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_en"} {
+          return 1
+        }
+      }
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal]} {
+          set net [$input getNet]
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # Next element of a chain after a net: a scan input or a scan_out port, through buffers and
-# inverters that repair or the clock tree may have put on the scan net.
+# inverters that repair or the clock tree may have put on the scan net, and the scan_en gate.
 proc next_on_chain {net} {
   set found {}
   set frontier [list [list $net 0]]
@@ -38,6 +70,12 @@ proc next_on_chain {net} {
         set master [[$inst getMaster] getName]
         if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
           lappend found [list flop $inst $inverted]
+        } elseif {[string match AND2* $master] && [gated_by_scan_en $inst $iterm]} {
+          foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+              lappend deeper [list [$pin getNet] $inverted]
+            }
+          }
         } elseif {[regexp {^(BUF|HB|INV)} $master]} {
           set flip [expr {[string match INV* $master] ? !$inverted : $inverted}]
           foreach pin [$inst getITerms] {
