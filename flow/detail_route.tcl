@@ -19,7 +19,6 @@ if {[check_antennas -report_file $build/reports/11_detail_route.antenna.rpt] > 0
   check_antennas -report_file $build/reports/11_detail_route.antenna.rpt
 }
 
-filler_placement $fillers
 global_connect
 check_placement -verbose
 

@@ -12,3 +12,7 @@ r10,detailed placement,RTL with shrunk issuer and scheduler,-132.5,-6682,-37.4,-
 r11,detailed placement,RTL of f8c7c80 from a clean checkout (make ci on d25642a),-84.9,-4178,-14.5,81.7,13.1,,,11890,78102,r11_clean_checkout.rst
 r12,clock tree and repair,RTL of f8c7c80 on the r11 placement (scripts of 00e1767),-50.9,-4155,4.9,90.4,-2.2,,,13352,93664,r12_clock_tree.rst
 r13,global route (detailed route stopped),same as r12,-23.5,-285,-19.8,82.4,0.7,0,,13443,94749,r13_first_route.rst
+r14,detailed placement,RTL of 22e9a61 (flow of 672dd9f),-100.7,-10536,3.0,-5.6,12.8,,,12113,80655,r14_full_pass.rst
+r14,clock tree and repair,same,-91.0,-7430,-1.7,-15.3,0.4,,,13428,94165,r14_full_pass.rst
+r14,global route,same,-131.0,-5037,4.6,6.8,-0.9,0,,13550,95550,r14_full_pass.rst
+r14,detailed route (10 iterations; 40 violations; not saved),same,,,,,,0,40,,,r14_full_pass.rst
