@@ -464,6 +464,17 @@ module rdma_issuer #(
   assign head_load = (take && skid_valid) || (write && (!head_valid || take));
   assign skid_load = write && head_valid && !take;
 
+  // rq_ready reaches only flip-flops: the head register is clocked whenever it
+  // holds a request or one is written, and takes the next request whenever it
+  // is empty or taken; what it takes while head_valid stays low is not used.
+  // The skid register takes every request written, since a write needs the
+  // skid empty, and the request counts only when skid_valid is set.
+  logic head_open;
+  logic head_gate_on;
+
+  assign head_open = !head_valid || rq_ready;
+  assign head_gate_on = head_valid || write;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       skid_valid <= 1'b0;
@@ -498,20 +509,22 @@ module rdma_issuer #(
 
   rdma_clock_gate u_head_gate (
     .clk(clk),
-    .enable(head_load | reset),
+    .enable(head_gate_on | reset),
     .test_enable(scan_en),
     .gated_clk(head_clk)
   );
 
   rdma_clock_gate u_skid_gate (
     .clk(clk),
-    .enable(skid_load | reset),
+    .enable(write | reset),
     .test_enable(scan_en),
     .gated_clk(skid_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head <= skid_valid ? skid : write_request;
+    if (head_open) begin
+      head <= skid_valid ? skid : write_request;
+    end
   end
 
   always_ff @(posedge skid_clk) begin
@@ -665,5 +678,9 @@ module rdma_issuer #(
 
   assert property (@(posedge clk) disable iff (reset)
     desc_data_valid |-> data_valid);
+
+  // the skid register is loaded on every write, so a write must find it empty
+  assert property (@(posedge clk) disable iff (reset)
+    write |-> !skid_valid);
 
 endmodule

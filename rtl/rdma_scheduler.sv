@@ -110,6 +110,7 @@ module rdma_scheduler #(
   logic       op_ready;
   logic       op_chained;
   logic       op_skipped;
+  logic       op_ends_in_b;
 
   typedef struct packed {
     logic       exists;
@@ -286,26 +287,35 @@ module rdma_scheduler #(
     end
   end
 
+  // The slots that the picked channel owns are matched in the pick cycle, for
+  // both candidates, so that the read cycle starts from a registered row. A
+  // slot issued in the pick cycle is matched against its old owner; it is
+  // neither head nor second in the read cycle, since it is linked only then.
+  logic [SLOTS-1:0] grant_owned;
+  logic [SLOTS-1:0] eval_owned;
+  logic [SLOTS-1:0] s1_owned;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      grant_owned[s] = slot_owner[s] == 6'(grant_index);
+      eval_owned[s] = slot_owner[s] == 6'(eval_index);
+    end
+  end
+
   always_ff @(posedge clk) begin
     s1_grant <= take_grant || take_chain;
     s1_chained <= take_chain;
     if (take_grant || take_eval) begin
       s1_channel <= take_grant ? 6'(grant_index) : 6'(eval_index);
+      s1_owned <= take_grant ? grant_owned : eval_owned;
     end
   end
 
   // read: the head slot and the slot after it, both found by owner
-  logic [SLOTS-1:0] s1_owned;
   logic [SLOTS-1:0] head_onehot;
   logic [SLOTS-1:0] second_onehot;
   slot_info_t       head_info;
   slot_info_t       second_info;
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      s1_owned[s] = slot_owner[s] == s1_channel;
-    end
-  end
 
   // A chained operation after one that read a single slot reads the slot
   // after that one, and no second slot.
@@ -337,19 +347,16 @@ module rdma_scheduler #(
       op_chained <= s1_chained;
       op_channel <= s1_channel;
       op_xon <= |(s1_row & xon_core);
-      if (s1_chained && chain_skip) begin
-        a <= second_info;
-        b <= '0;
-        op_skipped <= 1'b1;
-      end else if (s1_chained && op_skipped) begin
-        a <= head_info;
-        b <= '0;
-        op_skipped <= 1'b1;
-      end else begin
-        a <= head_info;
-        b <= second_info;
-        op_skipped <= 1'b0;
-      end
+      // A chained operation after one that read a single slot reads no second
+      // slot, so second_info is empty then. One that skips takes the second
+      // slot as its head and keeps only the second slot's exists bit cleared:
+      // the rest of b is not used while op_skipped is set.
+      a <= (s1_chained && chain_skip) ? second_info : head_info;
+      b <= second_info;
+      b.exists <= second_info.exists && !(s1_chained && chain_skip);
+      op_skipped <= s1_chained && (chain_skip || op_skipped);
+      op_ends_in_b <= !(s1_chained && chain_skip) && second_info.eop &&
+                      second_info.last < {1'b0, head_info.offset[7:0]};
       if (s1_chained) begin
         op_upper <= 1'b0;
         op_start <= burst_last;
@@ -431,10 +438,11 @@ module rdma_scheduler #(
   logic       frees_b;
   logic [8:0] bytes;
 
-  assign offset = op_start ? a.offset : {op_upper, a.offset[7:0]};
+  assign offset = {op_start ? a.offset[8] : op_upper, a.offset[7:0]};
   assign spans = !a.eop && offset[8] && offset[7:0] != 8'd0;
   assign short_a = {1'b0, a.last} < {1'b0, offset} + 10'd256;
-  assign ends_in_b = b.eop && b.last < {1'b0, offset[7:0]};
+  // the end of the packet in the second slot lies before the offset, compared in the read cycle
+  assign ends_in_b = op_ends_in_b;
   assign burst_last = spans ? ends_in_b : (a.eop && short_a);
   assign frees_a = spans || short_a;
   assign frees_b = spans && ends_in_b;
@@ -742,7 +750,7 @@ module rdma_scheduler #(
 
   always_ff @(posedge clk) begin
     if (grant_now) begin
-      grant_queue_entry[grant_queue_write] <= '{channel: op_channel, slot_a: a.slot, slot_b: b.slot, offset: offset,
+      grant_queue_entry[grant_queue_write] <= '{channel: op_channel, slot_a: a.slot, slot_b: b.exists ? b.slot : '0, offset: offset,
                                                 bytes: bytes, beats: bytes[8:5] + {3'd0, bytes[4:0] != 5'd0},
                                                 sop: op_start, eop: burst_last,
                                                 bad: a.bad || (spans && b.bad), free_a: frees_a, free_b: frees_b};
@@ -788,6 +796,9 @@ module rdma_scheduler #(
 
   assert property (@(posedge clk) disable iff (reset)
     s1_valid |-> $countones(head_onehot) <= 1 && $countones(second_onehot) <= 1);
+
+  assert property (@(posedge clk) disable iff (reset)
+    s2_valid |-> op_ends_in_b == (b.exists && b.eop && b.last < {1'b0, a.offset[7:0]}) && !(op_skipped && b.exists));
 
   assert property (@(posedge clk) disable iff (reset)
     $countones(link_row) <= 1 && !(s2_valid && late_link && link_to_op));
