@@ -180,7 +180,9 @@ slot under the channel's burst pointer carries a head flag, the slot after
 it a second flag and the newest slot a tail flag. A channel's slots are
 found by matching the owner, so no index per channel is kept. An issued slot
 is linked after the tail in the next cycle, as head when the list is empty
-and as second when the tail is the head. The burst pointer is the head slot
+and as second when the tail is the head. A slot issued in the cycle of a
+pick is matched against its old owner, which is harmless because it carries
+no flag until it is linked in the read cycle. The burst pointer is the head slot
 and two bits per channel: the pointer is at the start of a packet, or in the
 upper half of the slot. Because every burst but a packet's last is 256
 bytes, a burst runs into the next slot exactly when it starts past offset
@@ -201,9 +203,9 @@ ready and need bits, and gives back a reserve slot.
    * - Stage
      - Work
    * - Pick
-     - A grant is picked by round robin among channels that are ready, XON and not in the pipeline, while one of the four places of the grant queue is free. Otherwise a grant in the read stage is chained, as described below. Otherwise an evaluation is picked, by lowest number, among channels that are marked dirty and XOFF channels that hold the reserve.
+     - A grant is picked by round robin among channels that are ready, XON and not in the pipeline, while one of the four places of the grant queue is free. Otherwise a grant in the read stage is chained, as described below. Otherwise an evaluation is picked, by lowest number, among channels that are marked dirty and XOFF channels that hold the reserve. The owner of every slot is compared with both candidates, and the row of slots that the picked channel owns is registered.
    * - Read
-     - The owner of every slot is compared with the channel, and two read ports of the slot table take the head and the second slot, each through a 64:1 AND-OR mux. A chained operation selects its two slots by number instead. The channel's pointer, ready and reserve bits are taken.
+     - Two read ports of the slot table take the head and the second slot of the registered row, each through a 64:1 AND-OR mux. A chained operation selects its two slots by number instead. The channel's pointer, ready and reserve bits are taken, and the end of a packet in the second slot is compared with the head's offset.
    * - Write
      - The burst's fields go to the grant queue. The pointer, the ready, need and dirty bits and the head, second and tail flags are written.
 
@@ -305,7 +307,10 @@ discarded, the slot is freed, and the issuer clears ``extra``, so the block
 is read again later. A dropped slot takes its bad mark with it. A channel
 whose XON is low keeps its other slots.
 
-Requests leave through a pin register with one skid entry behind it. A data
+Requests leave through a pin register with one skid entry behind it. The pin
+register is clocked whenever it holds a request or one is written, and takes
+the next request whenever it is empty or ``rq_ready`` is high, so that
+``rq_ready`` reaches only flip-flop data and no clock-gate enable. A data
 read at commit goes first. Descriptor reads and head write-backs take the
 cycles that data reads leave free, alternating when both wait. A descriptor
 read is issued only while the block and its channel are enabled.
