@@ -135,10 +135,15 @@ by their ``+test`` plusarg.
    * - R9
      - Chains 0 to 8 ended on data flip-flops with no reset, so ``scan_out`` was unknown after reset in functional mode.
      - Minor
-     - Each chain ends on a flip-flop with a synchronous reset.
-     - ``scripts/four_state.sh`` on the stitched netlist
+     - Each chain's end reaches ``scan_out`` through an AND gate with ``scan_en``, so the output is 0 in functional mode whatever the last flip-flop holds.
+     - ``scripts/four_state.sh`` on the stitched netlist; ``scripts/scan_shift.sh`` through the gates
    * - R10
      - ``rd_block`` stops the segmenter's reads while the write ring stays full, which it does while completions arrive in every cycle; after a backlog this costs up to four clk_ilk cycles in 3,000 at some seeds of the misaligned run.
      - Minor
      - Not fixed. A per-bank block mask, registered one cycle early, is the fix (see the specification's open items).
      - ``misaligned`` at other seeds
+   * - R11
+     - The scheduler's read stage compared every slot's owner with the picked channel ahead of its 64:1 mux, and ``rq_ready`` drove the issuer's head clock-gate enable, whose clock arrives ahead of the flip-flops (-131 ps and -55 ps at r14 global route).
+     - Serious
+     - The owner row is matched in the pick cycle and registered, the chained read's second-slot compare is registered in the read cycle, and the request registers are clocked from flop-only enables with ``rq_ready`` selecting only their data.
+     - Bench with the scheduler's and issuer's assertions; ``runs/r15_scheduler_stages.rst``

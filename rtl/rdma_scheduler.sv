@@ -110,7 +110,6 @@ module rdma_scheduler #(
   logic       op_ready;
   logic       op_chained;
   logic       op_skipped;
-  logic       op_ends_in_b;
 
   typedef struct packed {
     logic       exists;
@@ -355,8 +354,6 @@ module rdma_scheduler #(
       b <= second_info;
       b.exists <= second_info.exists && !(s1_chained && chain_skip);
       op_skipped <= s1_chained && (chain_skip || op_skipped);
-      op_ends_in_b <= !(s1_chained && chain_skip) && second_info.eop &&
-                      second_info.last < {1'b0, head_info.offset[7:0]};
       if (s1_chained) begin
         op_upper <= 1'b0;
         op_start <= burst_last;
@@ -440,9 +437,18 @@ module rdma_scheduler #(
 
   assign offset = {op_start ? a.offset[8] : op_upper, a.offset[7:0]};
   assign spans = !a.eop && offset[8] && offset[7:0] != 8'd0;
-  assign short_a = {1'b0, a.last} < {1'b0, offset} + 10'd256;
-  // the end of the packet in the second slot lies before the offset, compared in the read cycle
-  assign ends_in_b = op_ends_in_b;
+  // Offsets and ends within a slot are below 512, so an end compared with an
+  // offset plus 256 needs only the low bytes compared. The compares of the
+  // low bytes start from the registers, beside the pointer logic.
+  logic a_before;
+  logic b_before;
+  logic b_before_a;
+
+  assign a_before = a.last[7:0] < a.offset[7:0];
+  assign b_before = b.last[7:0] < b.offset[7:0];
+  assign b_before_a = b.last[7:0] < offset[7:0];
+  assign short_a = offset[8] || !a.last[8] || a_before;
+  assign ends_in_b = b.exists && b.eop && !b.last[8] && b_before_a;
   assign burst_last = spans ? ends_in_b : (a.eop && short_a);
   assign frees_a = spans || short_a;
   assign frees_b = spans && ends_in_b;
@@ -468,27 +474,36 @@ module rdma_scheduler #(
   logic [9:0] end_after;
   logic       ready_here;
   logic       to_packet;
-  logic [8:0] offset_next;
+  logic       spans_packet;
+  logic [9:0] end_packet;
+  logic       ready_packet;
+  logic [9:0] end_same;
+  logic       ready_same;
   logic       spans_next;
-  logic [9:0] end_next;
   logic       ready_next;
 
   assign upper_here = grant_now ? 1'b1 : offset[8];
   assign offset_here = {upper_here, offset[7:0]};
   assign spans_here = !a.eop && upper_here && offset[7:0] != 8'd0;
-  assign end_here = (a.eop && {1'b0, a.last} < {1'b0, offset_here} + 10'd256) ? {1'b0, a.last} + 10'd1
-                                                                              : {1'b0, offset_here} + 10'd256;
+  assign end_here = (a.eop && (upper_here || !a.last[8] || a_before)) ? {1'b0, a.last} + 10'd1
+                                                                     : {1'b0, offset_here} + 10'd256;
   assign end_after = ends_in_b ? {1'b0, b.last} + 10'd1 : {2'b00, offset[7:0]};
   assign ready_here = a.exists &&
                       (spans_here ? (b.exists && a.done && (b.done || {1'b0, b.fill} >= lines(end_after)))
                                   : (a.done || {1'b0, a.fill} >= lines(end_here)));
 
+  // Both places in the second slot are evaluated side by side, and the late
+  // to_packet only selects between them: at the start of the next packet, or
+  // at the same offset.
   assign to_packet = burst_last && !spans;
-  assign offset_next = to_packet ? b.offset : {1'b0, offset[7:0]};
-  assign spans_next = !b.eop && offset_next[8] && offset_next[7:0] != 8'd0;
-  assign end_next = (b.eop && {1'b0, b.last} < {1'b0, offset_next} + 10'd256) ? {1'b0, b.last} + 10'd1
-                                                                            : {1'b0, offset_next} + 10'd256;
-  assign ready_next = b.done || {1'b0, b.fill} >= lines(end_next);
+  assign spans_packet = !b.eop && b.offset[8] && b.offset[7:0] != 8'd0;
+  assign end_packet = (b.eop && (b.offset[8] || !b.last[8] || b_before)) ? {1'b0, b.last} + 10'd1
+                                                                        : {1'b0, b.offset} + 10'd256;
+  assign ready_packet = b.done || {1'b0, b.fill} >= lines(end_packet);
+  assign end_same = (b.eop && (!b.last[8] || b_before_a)) ? {1'b0, b.last} + 10'd1 : {2'b00, offset[7:0]} + 10'd256;
+  assign ready_same = b.done || {1'b0, b.fill} >= lines(end_same);
+  assign spans_next = to_packet && spans_packet;
+  assign ready_next = to_packet ? ready_packet : ready_same;
 
   // A packet that starts in the second slot and runs on into the slot after
   // it is ready when both requests have ended. The later slot's done bit is
@@ -798,7 +813,7 @@ module rdma_scheduler #(
     s1_valid |-> $countones(head_onehot) <= 1 && $countones(second_onehot) <= 1);
 
   assert property (@(posedge clk) disable iff (reset)
-    s2_valid |-> op_ends_in_b == (b.exists && b.eop && b.last < {1'b0, a.offset[7:0]}) && !(op_skipped && b.exists));
+    s2_valid && op_skipped |-> !b.exists);
 
   assert property (@(posedge clk) disable iff (reset)
     $countones(link_row) <= 1 && !(s2_valid && late_link && link_to_op));

@@ -16,3 +16,4 @@ r14,detailed placement,RTL of 22e9a61 (flow of 672dd9f),-100.7,-10536,3.0,-5.6,1
 r14,clock tree and repair,same,-91.0,-7430,-1.7,-15.3,0.4,,,13428,94165,r14_full_pass.rst
 r14,global route,same,-131.0,-5037,4.6,6.8,-0.9,0,,13550,95550,r14_full_pass.rst
 r14,detailed route (10 iterations; 40 violations; not saved),same,,,,,,0,40,,,r14_full_pass.rst
+r15,detailed placement,RTL of 7425fae (flow of 261ecbd),-150.0,-22431,-57.2,105.5,12.6,,,12268,82069,r15_scheduler_stages.rst
