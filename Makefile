@@ -114,9 +114,13 @@ early: $(BUILD)/7_placed.odb
 
 # the whole sign-off from a clean checkout: every stage to GDS and the views, the sign-off
 # command in both modes at every corner, then the project's own checks, each run to its verdict
+SIGNOFF_ARGS ?=
+
 signoff: final views gds
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || true
-	$(MAKE) -k checks
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 # targets that the sign-off command does not measure, on the final database
 CHECK_ODB ?= $(BUILD)/final.odb
