@@ -628,16 +628,21 @@ Open items
   while completions arrive in every cycle. Raising ``rd_block`` only when a
   presented read uses a bank that the head group writes removes them in a
   trial, but needs a registered per-bank mask to stay within one cycle.
-* Five of sign-off's drawn mutants survive the bench, while both bars are
-  met. Four have no test that the interface allows: the issuer's round-robin
+* Four of sign-off's drawn mutants survive the bench while both bars are
+  met, and none has a test that the interface allows: the issuer's round-robin
   order (read order between channels is free, and no fairness bound is
   stated), the ring context macro enabled in every cycle (idle reads whose
   data is never captured), the ring's update class rotation after a fetch
   (only head advances wait longer, and no bound on them is stated), and an
   output FIFO write on the first edge of a core reset (the entry is never
-  shown to the read side, whose pointers restart at 0). The fifth, a head
-  count that enabling a channel does not clear, needs a channel re-enabled
-  between its last beat and its head advance; that case is not written.
+  shown to the read side, whose pointers restart at 0).
+* A channel enabled again after its last beat but before its head advance
+  can keep two pieces of old state. A head advance granted two or four
+  cycles after the enabling register operation adds the old count to the
+  cleared head, and the issuer keeps the old descriptor's block position,
+  so the first descriptor after the enable is dropped and the channel
+  stalls. The ``registers`` run shows both at two of 30 seeds other than the
+  sign-off seed (14 and 19).
 * XOFF channels that hold all slots but one stall an XON channel whose next
   burst needs two new slots, until one of them is XON again (:doc:`models`,
   case 1).

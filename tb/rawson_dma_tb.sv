@@ -1306,6 +1306,9 @@ module rawson_dma_tb;
     longint issued;
     int returned;
     rdma_packet packet;
+    int reenabled = 36;
+    int reenable_rounds = 8;
+    int load_packets = 64;
     phase = "registers";
     reg_expect(REG_CONTROL, 32'h1, 0, "CONTROL reset value");
     reg_expect(REG_STATUS, 32'h7F, 0, "STATUS reset value");
@@ -1451,6 +1454,48 @@ module rawson_dma_tb;
     if (u_rx.bad_packets != 1)
       bench_fail($sformatf("%0d packets ended with ilk_err, expected 1", u_rx.bad_packets));
     reg_expect(REG_STATUS, 32'h7F, status_expected, "STATUS after a poisoned completion with a wrong lower address");
+
+    // enabling a channel again after its last beat and before its head advance restarts the
+    // head at 0. Small packets on every other channel keep head advances waiting their turn.
+    phase = "registers-reenable";
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    latency_min_ns = 20;
+    latency_max_ns = 60;
+    descriptor_latency_max_ns = 60;
+    combine_pct = 60;
+    for (int c = 0; c < CHANNELS; c++)
+      if (c != reenabled)
+        setup_channel(c, 6, 8);
+    setup_channel(reenabled, 4, 8);
+    for (int i = 0; i < load_packets; i++)
+      for (int c = 0; c < CHANNELS; c++)
+        if (c != reenabled)
+          plan(c, range(1, 32), OFFSET_RANDOM);
+    start_feeder();
+    for (int round = 0; round < reenable_rounds; round++) begin
+      packet = post_now(reenabled, range(1, 32), OFFSET_RANDOM);
+      u_pcie.delay_block(packet.address, 150);
+      ring_doorbell(reenabled);
+      while (read_index[reenabled] < posted[reenabled])
+        @(posedge clk_core);
+      reg_write(channel_reg(reenabled, CH_CONFIG), {1'b0, 8'h0, 7'd8, 12'h0, 4'd4});
+      disable_channel(reenabled);
+      while (!channel_done(reenabled))
+        @(posedge clk_core);
+      // the model takes the enable at reg_ack, so a write-back of the old head that leaves
+      // before then still counts for the old packets
+      reg_write(channel_reg(reenabled, CH_CONFIG), {1'b1, 8'h0, 7'd8, 12'h0, 4'd4});
+      enable_again(reenabled);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      plan_length[c].delete();
+      plan_offset[c].delete();
+    end
+    wait_done("channel enabled again before its head advance");
+    descriptor_latency_max_ns = 200;
+    check_channel(reenabled);
+    check_some_channels(4);
 
     // doorbells beyond the channel count are dropped
     if (CHANNELS < 64) begin

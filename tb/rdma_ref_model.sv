@@ -190,6 +190,13 @@ package rdma_ref_model;
     disable_time[c] = $realtime;
   endfunction
 
+  // CONFIG.enable from 0 to 1 sets the three indices to 0, so packets sent before it no
+  // longer count toward the head. Software clears its write-back word with it.
+  function automatic void enable_again(int c);
+    clear_channel(c);
+    written_memory[wb_address[c]] = 0;
+  endfunction
+
   function automatic int ring_size(int c);
     return 1 << ring_log2[c];
   endfunction

@@ -1,0 +1,63 @@
+Verification
+============
+
+The top-level bench ``rawson_dma_tb`` drives all ports of ``rawson_dma``
+from its own agents and checks the results against the reference model
+``tb/rdma_ref_model.sv``, which follows :doc:`interface`. The PCIe
+completer answers requests from a host memory whose bytes are a function of
+the address, with random latency, completion splits and injected errors.
+The doorbell driver rings doorbells, the register master makes accesses on
+``clk_cfg``, the Interlaken receiver takes beats under a random
+``ilk_ready`` and the XON driver sets ``ilk_xon``. Packets are posted to the
+rings by a feeder, which keeps to the ring space that software sees from the
+written-back head.
+
+Each request is matched against the next read that the model expects for
+its channel, and each beat against host memory and the burst rules. A head
+write-back must move forward and stay within the channel's packets. At the
+end of a run the registers of the stopped channels and of a spread of the
+others are read with the global counters and compared with the model. A run
+fails on a ``BENCH FAIL`` line, a failed assertion in the RTL, 20 us without
+a transfer on any port, or 1 ms of simulated time.
+
+Runs
+----
+
+Each run is one ``+test`` plusarg of ``design.json``. The twelve runs take
+about 10 s together in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Cases
+   * - ``workload``
+     - All 48 channels, ten packets each of 1 byte to 16 KB at mixed offsets, credits of 1 to 64. Prints ``ilk_line_rate_pct`` and ``rc_accept_pct``.
+   * - ``single``
+     - One XON channel of 16 KB packets at the line rate, then under receiver stalls, then after ``ilk_ready`` rises behind a long stall. Prints ``single_line_rate_pct``.
+   * - ``misaligned``
+     - Buffers 2 and 28 bytes into a line, chained small packets across block boundaries, 34-byte packets at line offset 31. Prints ``misaligned_line_rate_pct``.
+   * - ``reorder``
+     - Completions in reverse order with read completion boundaries of 64 and 128 bytes, and a long packet whose first slot must outlive a delayed second block.
+   * - ``credit``
+     - Every channel at credit 1, the reserve slot taken and given back, a channel going XOFF with a read in flight, and every channel stopped by a descriptor error and enabled again.
+   * - ``descriptors``
+     - Doorbells on every channel at once, descriptor completions released in batches, register writes racing doorbells on one channel, and small rings that wrap.
+   * - ``errors``
+     - UR, CA, poisoned, misaddressed and overlong completions of data reads, failed descriptor reads, descriptors of length 0 and 16,385, and unexpected tags.
+   * - ``xon``
+     - Sixteen channels whose XON toggles at random.
+   * - ``reset_core``
+     - Core resets with no packet open, across 64 points of a channel register access, with handshakes pending and at a random moment in traffic.
+   * - ``reset_ilk``
+     - An Interlaken reset in mid-burst, with doorbells taken during it and the dropped packets counted.
+   * - ``reset_cfg``
+     - A ``clk_cfg`` reset in the middle of a register write, which still completes.
+   * - ``registers``
+     - Reset values, read-only and unlisted words, channel words, ``STATUS`` write-one-to-clear, ``CONTROL.enable`` gating, ``CONFIG.enable`` cleared in traffic, fetches given back behind a stalled request port, a poisoned completion with a wrong lower address, and doorbells beyond the channel count.
+   * -
+     - Channel 36 disabled with its last packet in flight and enabled again once the packet's last beat has left ``ilk_*`` but before its head advance, eight times, while small packets on the other 47 channels keep head advances waiting. The head must restart at 0 and the packet sent before the enable must never reach it.
+
+The unit benches under ``tests/unit/`` and the protocol models of
+:doc:`models` are run apart from this bench.
