@@ -80,7 +80,7 @@ by their ``+test`` plusarg.
    * - D13
      - "The later state wins" lost a fill or a grant that touched one channel in one cycle.
      - Minor
-     - Neither event is lost: the pipeline model checks the ready bit computed from both, and the RTL re-evaluates a channel whose fill lands after its state was read.
+     - Neither event is lost: the RTL re-evaluates a channel whose fill lands while it is in the operation pipeline, and the pipeline model checks that no channel with a written burst is left without a ready bit, a dirty bit or an operation.
      - Pipeline model; ``reorder``, ``workload``
    * - D14
      - The Interlaken external delay was rounded to 0.621 ns.

@@ -5,8 +5,11 @@ The slot, credit and reorder protocol is checked by two Murphi models in
 ``model/``, verified with rumur. ``messages.m`` holds the protocol between
 the issuer, the completer, the reorder slots, the scheduler and the
 segmenter as atomic messages. ``pipeline.m`` holds the completion path and
-the scheduler cycle by cycle. Both are checked at the smallest size at which
-requests collide, two channels and two or three slots.
+the scheduler cycle by cycle. Both are checked with two channels, the
+smallest count at which requests collide. The message model has three
+slots. The pipeline model has four, the fewest over which a chained grant
+can skip a packet that ends in its second slot and then hop over two
+single-slot packets.
 
 ``make -C model model`` builds both verifiers (rumur, then gcc with ``-O2
 -mcx16``), runs each on two threads and fails when a property fails, a
@@ -72,7 +75,7 @@ taken from host memory by the completer.
      - 1 to 64
      - 1 or 2
    * - Granted-burst queue
-     - 2
+     - 4
      - 2
    * - Packets per channel
      - unbounded
@@ -148,59 +151,59 @@ Pipeline model
 Contents
 ~~~~~~~~
 
-The model runs one ``clk_core`` cycle per rule. In each cycle the completer
-may offer a beat, the scheduler grants a ready channel if it has one and the
-granted-burst queue has room, and the output FIFO may or may not have room
-for the next burst. Completions follow :doc:`interface`: three header DWs and
-five payload DWs in the first beat, eight DWs in every later beat, the beats
-of one completion consecutive but possibly with idle cycles between them,
-completions split only at 64-byte boundaries, and a failed completion of one
-beat without data. ``rc_ready`` is never low, so the model never refuses a
-beat.
+The model runs one ``clk_core`` cycle per rule and follows the RTL of
+``rdma_write_aligner``, ``rdma_reorder_banks``, ``rdma_scheduler`` and
+``rdma_segmenter`` register by register. In each cycle the completer may
+offer a beat, the issuer may issue a read, and the output FIFO may or may not
+have room for the burst at the head of the grant queue. Completions follow
+:doc:`interface`: three header DWs and five payload DWs in the first beat,
+eight DWs in every later beat, the beats of one completion consecutive but
+possibly with idle cycles between them, completions split only at 64-byte
+boundaries, and a failed completion of one beat without data. ``rc_ready``
+is never low, so the model never refuses a beat.
 
-.. list-table:: Stages
+.. list-table:: Completion stages
    :header-rows: 1
 
-   * - Cycle
+   * - Cycle after the beat is accepted
      - Model register
      - Work in the cycle
    * - 1
-     - (beat on ``rc``)
-     - beat accepted into the input register
-   * - 2
      - ``input``
-     - decode, tag table lookup and update
-   * - 3
+     - tag table lookup
+   * - 2
      - ``decoded``
-     - alignment: the lines that the beat completes form a group of one or two lines, queued at the end of the cycle
+     - checks and tag table update
+   * - 3
+     - ``aligned``
+     - the aligner finds the lower and upper line of the beat and writes an entry into the ring
    * - 4
-     - ``queue[0]``
-     - bank select, write presented to the macros unless a read uses one of its banks and the queue is not full
+     - ``ring``
+     - the head group is written, both lines in one cycle, unless a read uses one of its banks
    * - 5
-     - ``written_group``
-     - SRAM write
-   * - 6
      - ``fill_event``
-     - fill table and burst-ready bits updated
-   * - 7
-     -
-     - a read of the line may be presented
+     - the slot's fill, done and bad bits are written, and the owner is marked dirty or made ready
 
-A failed completion passes the same stages as an entry that writes nothing,
-and raises the slot's fill to the end of its read in cycle 6.
+The ring keeps a header beat that completes no line until the beat after it
+is written, and counts it, as the RTL does. ``rd_block`` is high in every
+cycle that starts with five beats in the ring. A failed completion enters the
+ring as an entry that writes nothing and carries the request's end with the
+done and bad bits. The fill is kept in whole lines, rounded down, and a fill
+that reaches the end of a slot wraps to 0 lines with its done bit set, as in
+the RTL's 4-bit field.
 
-The segmenter reads a granted burst one beat a cycle, the first beat's two
-lines in its first cycle and one line in each later cycle, and holds for a
-cycle when ``rd_block`` is high. ``rd_block`` is high in every cycle that
-starts with a full write queue. A slot is released in the cycle its last
-requested byte is read for a burst, and is requested again at once for its
-channel's next packet, which is far sooner than a PCIe round trip allows.
-
-Each channel's burst-ready bit is a register. In a cycle with a grant of
-the channel it is computed from the new burst pointer and the fill table
-with this cycle's fill event bypassed into it. In other cycles it is
-computed again when the fill event's slot is one of the slots of the
-channel's current burst, and otherwise kept.
+The scheduler is the RTL's slot table (owner, offset, last, end of packet,
+next, head, second and tail flags, fill, done, bad), the channel bits (upper,
+start, ready, dirty), the three-stage operation pipeline with its round
+robin, chained grants, skips and hops, the link of an issued slot in the next
+cycle with late links, and the grant queue of four places with its place
+count. A slot read through a chained operation's guess is read by number,
+including slot 0 when the guess names no slot. The segmenter takes the head
+burst when it has room, reads two lines in the first beat and one in each
+later beat, holds while ``rd_block`` is high, and releases a burst's slots
+through its release queue of four, which holds the end of a burst that would
+overfill it. A released slot reaches the issuer as ``slot_free_valid`` in the
+next cycle and can be issued again from the cycle after that.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -213,7 +216,7 @@ channel's current burst, and otherwise kept.
      - 2
    * - Slots
      - 64 of 16 lines
-     - 2 of 8 lines
+     - 4 of 8 lines
    * - Banks
      - 4, bank ``L[1:0]``
      - 4, bank ``line[1:0]``
@@ -221,42 +224,63 @@ channel's current burst, and otherwise kept.
      - 32 bytes
      - 32 bytes
    * - Burst
-     - 256 bytes, 8 beats
-     - 128 bytes, 4 beats
-   * - Write queue depth
-     - from the workload
-     - 1, 2 and 4
-   * - Granted-burst queue
-     - 2
-     - 2
+     - 256 bytes, half a slot
+     - 128 bytes, half a slot
+   * - Slot fill
+     - 4 bits of lines, done, bad
+     - 3 bits of lines, done, bad
+   * - Write ring
+     - 6 entries, 5 beats
+     - 6 entries, 5 beats (3 entries in configuration 0)
+   * - Grant queue
+     - 4
+     - 4
+   * - Release queue
+     - 4
+     - 4
 
-.. list-table:: Configurations (bytes of each slot's request)
+Each channel sends its packet shapes in turn for ever. A channel issues its
+reads in packet order into the lowest free slot while it holds fewer slots
+than its credit, at most one read every two cycles.
+
+.. list-table:: Configurations (packets as start in the block and length, in bytes)
    :header-rows: 1
 
    * - Configuration
-     - Slot 0
-     - Slot 1
-     - Channels
+     - Channel 0
+     - Channel 1
+     - Credits
+     - Case
    * - 0
-     - 0 to 47
-     - 24 to 39
-     - one slot each: a 48-byte read at a block boundary and a 16-byte read at offset 24
+     - 0, 48
+     - 24, 16
+     - 1, 1
+     - a beat that completes two lines, and a ring of three entries that fills
    * - 1
-     - 112 to 255
-     - 0 to 159
-     - channel 0 over both slots, a burst whose first beat reads slot 0's last line and slot 1's first
+     - 240, 160
+     -
+     - 2
+     - a first burst from the last line of one slot into the next, chained grant into the second slot
    * - 2
-     - 24 to 39
-     - 24 to 39
-     - one slot each: 16-byte completions at offset 24 back to back
+     - 24, 16
+     -
+     - 3
+     - one-beat packets in their own slots, a chained grant in every cycle, 16-byte completions back to back
    * - 3
-     - 8 to 255
-     - 20 to 159
-     - one slot each, long misaligned reads
+     - 8, 136
+     - 20, 140
+     - 1, 1
+     - long misaligned reads on two channels
    * - 4
-     - 16 to 255
-     - 0 to 111
-     - channel 0 over both slots, a burst with three lines in slot 0 and one in slot 1
+     - 16, 352
+     -
+     - 2
+     - grants into the upper half, a burst with three lines in one slot and one in the next
+   * - 5
+     - 224, 48, then 0, 16, then 32, 16
+     -
+     - 4
+     - a packet that ends in its second slot followed by two single-slot packets, so chained grants skip and hop
 
 Properties
 ~~~~~~~~~~
@@ -267,35 +291,70 @@ Properties
    * - Property
      - Check
    * - Data
-     - A line read in cycle ``t`` was written before ``t``, or belongs to a bad slot and has no write pending.
+     - A line read in cycle ``t`` was written before ``t``, or belongs to a failed slot and has no write pending. A burst is granted only when every line it reads is written in that sense.
    * - Ownership
-     - A read's slot is held by the allocation of the read's own burst, a line is written at most once per allocation, a completion matches the tag table, and a slot is released only after its read has ended.
-   * - Burst-ready bits
-     - In every state each channel's ready bit equals whether every DW of its next ungranted burst is counted in the fill table (invariant). A fill event lost or counted twice when it meets a grant breaks this.
+     - A read's slot is held by the burst's channel, a line is written at most once per allocation, a completion matches the tag table, and a slot is released only by a burst of its own channel after its read has ended.
+   * - Order
+     - Every grant starts at the channel's next byte, in the oldest of its slots that no earlier grant has freed, carries 128 bytes unless it ends its packet, has the right start and end of packet, runs into the channel's next slot exactly when it crosses the end of its slot, and frees exactly the slots whose last requested byte it carries. The model keeps its own list of each channel's slots for this.
+   * - Ready bits
+     - A channel outside the operation pipeline whose ready bit is set has every line of its next burst written (invariant).
    * - Latency
-     - Every group carries the number of cycles since its beat was accepted. At its fill event the count must be at most 5, so a read can be presented in cycle 7, unless a bank conflict held it or a group ahead of it.
-   * - Write queue
-     - The queue never holds more than its depth, a beat is never refused, and a full queue is never held by a read. The fill of a slot never moves back.
+     - A group's fill event comes at most 5 cycles after its beat was accepted, unless a bank conflict held it or a group ahead of it.
+   * - Write ring
+     - The ring never holds more than five beats, a beat is never refused, and a full ring is never held by a read. The fill of a slot never moves back.
+   * - Scheduler
+     - The RTL's assertions: one head, one second and one tail slot per channel at most, the second slot of an operation is its head's successor, a skipped grant lies in one slot, a grant finds its place in the queue free, and no two links of a channel are in flight. The count of taken places equals the grants in the read and write stages and in the queue (invariant).
    * - Deadlock
-     - Liveness: from every reachable state each channel with slots can again be read.
+     - A channel whose next burst has every line written is ready, dirty, in the operation pipeline, or has a beat or group of its slots on the way to the scheduler (invariant). The verifier's stuttering detection reports any state from which every rule leads back to the same state.
 
-Covers make the run fail unless a read is held by a full queue, a write is
-held by a read, a grant meets a fill event for the channel's next burst, a
-beat completes two lines, two 16-byte completions arrive back to back, a
-burst's first beat reads two slots, a failed completion queues behind writes
-of its own slot, the queue fills, and a slot is released and requested
-again.
+Covers make the run fail unless each of these is reached: a read held by a
+full ring, a write held by a read, a burst that reads two slots and one
+whose first beat does, a beat that completes two lines, a kept header beat,
+16-byte completions back to back, a failed completion behind queued writes
+of its slot, a grant into the upper half, a grant that runs into or ends in
+the second slot, a grant that moves to a packet in the second slot, a grant
+that finds the next slot not yet linked or takes a slot linked in flight,
+a grant of a failed slot, a grant of a channel in its write stage, chained
+grants that hold after each of the three kinds of grant and that miss,
+including a miss on a slot linked in the read cycle, a fill event for a
+channel in the pipeline and one that makes its channel ready, a full grant
+queue, and a slot released and issued again.
 
 Left out
 ~~~~~~~~
 
-XON is high throughout; flow control is in the message model. The output
-FIFO is reduced to room or no room at the start of a burst, and the read
-data path after the macros, the descriptor completions and the issuer's
-rules are not modelled. Each configuration repeats one packet per channel.
-The model has one tag table lookup a cycle and a burst-ready update of one
-cycle, as :doc:`spec` gives them; an RTL that spreads either over two cycles
-needs the model extended first.
+XON is high throughout, so the reserve slot, its drop and the ``need``
+output are left to the message model. The issuer's read-ahead, needed and
+reserve rules are reduced to the credit, and a released slot may be issued
+again sooner than a PCIe round trip allows. The output FIFO is reduced to
+room or no room for the head burst. The read data path after the macros,
+the bad mark carried to a packet's last beat, the tag table's bypass for a
+header right behind a one-beat completion, descriptor completions, flush and
+resets are not modelled. The ring's residue is not modelled as data, since
+the ring never holds more than five beats and so never overwrites it.
+
+The model was cut to stay under five minutes, which leaves out the
+following:
+
+* Configuration 5 has no failed or split completions. It was run once with
+  them (see Runs).
+* In configuration 5 the completer answers reads in issue order.
+* In configurations 0 and 3 the issuer takes a free slot in the first cycle
+  it may, so late links are exercised only in configurations 1, 2, 4 and 5.
+* The fields of a released slot are cleared in the model. The RTL keeps
+  them, and they are read only by a chained operation whose guess names no
+  slot, which then misses, and by lookups that a tail flag masks. A run with
+  the fields kept is recorded under Runs.
+* The deadlock property is a safety check rather than a liveness proof,
+  which takes far longer than five minutes over all configurations. It does
+  not find a channel that stays ready or dirty for ever while another
+  channel runs. A proof that every channel is read again from every state
+  was run for the two-channel configurations alone (see Runs).
+* At these sizes the ring of six entries never fills. Configuration 0
+  therefore runs the ring with three entries, and only there is
+  ``rd_block`` exercised.
+* No more than four bursts are ever granted ahead of the segmenter at these
+  sizes, so the grant queue is filled but never asked for a fifth place.
 
 Cases found
 -----------
@@ -337,27 +396,29 @@ Cases found
    descriptor until the burst that needed it is granted. The model holds
    this rule, and mutant 6 is the rule as first written.
 
-The pipeline model found no counterexample to the rules of :doc:`spec`. It
-fixed the points below, each of which :doc:`spec` leaves open, and each
-mutant that breaks one of them is caught.
+The pipeline model, brought to the RTL's write ring and three-stage
+scheduler, found no counterexample in the RTL's behaviour. The points below
+were fixed by the models where :doc:`spec` leaves them open, and each mutant
+that breaks one of them is caught.
 
 Decisions
 ---------
 
-* A failed completion's fill raise enters the write queue behind the earlier
+* A failed completion's fill raise enters the write ring behind the earlier
   groups of its slot as an entry that writes nothing. Raised any earlier, it
   counts lines that are still queued and the fill later moves back
   (pipeline mutant 4).
-* A burst's ready bit looks at every slot that the burst touches, and a fill
-  event for either slot updates it, because the two reads of a spanning
-  burst complete in any order (pipeline mutant 3).
+* A burst's ready bit looks at every slot that the burst touches, because
+  the two reads of a spanning burst complete in any order. An evaluation of
+  a spanning burst needs the head slot's request to have ended as well as
+  the lines of the second slot (pipeline mutant 3).
 * A burst of a channel's next packet never counts the fill of a slot's
-  previous allocation. The model tells allocations apart by a generation
-  bit; in the design the slot list does it, since a slot joins the list only
-  when its read is issued.
-* ``rd_block`` is the queue being full at the start of the cycle, and the
-  segmenter holds its burst in place while it is high. The queue then
-  retires its head in that cycle, so no depth of one or more can overflow.
+  previous allocation, because the fill, done and bad bits are cleared when
+  the read is issued and the slot joins the channel's list only when it is
+  linked.
+* ``rd_block`` is high in exactly the cycles that start with a full ring, and
+  the segmenter presents no read while it is high. The head group is then
+  written in that cycle, so the ring never overflows (pipeline mutant 6).
 * The reservation ends at the channel's next grant, the drop may happen in
   any cycle after the read has ended while the channel is XOFF, and the read
   pointer goes back to the first byte of the dropped block.
@@ -393,26 +454,47 @@ Mutants
      - the reserve holder may take a new descriptor
      - the dropped block's packet is no longer held (case 2)
    * - pipeline 1
-     - a grant computes the ready bit without this cycle's fill event
-     - ready-bit invariant (fill lost)
+     - a fill event for a channel in the operation pipeline is dropped
+     - a channel with a written burst is forgotten
    * - pipeline 2
-     - the fill event's update wins over the grant's
-     - ready-bit invariant (burst counted twice)
+     - a fill that ends a head packet makes its channel ready while it is in the pipeline
+     - a channel with a written burst is forgotten
    * - pipeline 3
-     - the ready bit looks at the burst's last slot only
+     - the ready bit of a spanning burst ignores whether the head slot's request has ended
      - ready-bit invariant
    * - pipeline 4
      - a failed completion's fill raise goes ahead of queued writes
      - the fill of a slot moves back
    * - pipeline 5
-     - the queue writes one line a cycle
-     - write queue overflow
+     - the ring writes one line a cycle
+     - write ring overflow
    * - pipeline 6
-     - a full queue does not hold the read
-     - a full write queue is held by a read
+     - a full ring does not hold the read
+     - a full write ring is held by a read
    * - pipeline 7
-     - a failed completion does not raise the fill
-     - liveness: the channel is never read again
+     - a failed completion does not set the done bit
+     - a channel with a written burst is forgotten
+   * - pipeline 8
+     - a chained grant holds whatever its guess
+     - a grant of a channel that holds no slot
+   * - pipeline 9
+     - a chained grant holds although a slot was linked after its second slot in the grant's read cycle
+     - the second slot of a chained grant is not its head's successor
+   * - pipeline 10
+     - a grant that moves to a packet spanning two slots looks at the second slot's fill, not at both done bits
+     - a burst granted before its data is written
+   * - pipeline 11
+     - the write stage ignores a slot linked while the operation is in flight
+     - the second slot is not its head's successor
+   * - pipeline 12
+     - a grant that is found not ready keeps its place in the grant queue
+     - place count invariant
+   * - pipeline 13
+     - the lines a burst needs are counted rounded down
+     - ready-bit invariant
+   * - pipeline 14
+     - a chained grant that misses does not mark its channel dirty
+     - a channel with a written burst is forgotten
 
 Runs
 ----
@@ -429,13 +511,36 @@ Both models were run with ``make -C model model`` on two threads.
    * - messages
      - 2,967,878
      - 13,206,718
-     - 49 s
+     - 67 s
    * - pipeline
-     - 1,303,986
-     - 3,543,832
-     - 134 s
+     - 3,374,345
+     - 8,506,659
+     - 139 s
 
-The pipeline run spends about two thirds of its time proving the two
-liveness properties. ``make -C model mutants`` catches all thirteen mutants
-in under 4 minutes, every one within 5 s except pipeline 7, which only the
-liveness proof catches (115 s).
+``make -C model mutants`` catches all twenty mutants in six and a half
+minutes, every one within 10 s except pipeline 10, which only configuration 5
+reaches (105 s).
+
+The runs below, outside ``make``, check what the pipeline model's cuts
+leave out. None found an error. They are kept out of ``make`` because each
+comes close to the time limit or, for the liveness proofs, holds only some
+configurations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+   * - all configurations, with the fields of released slots kept
+     - 6,103,949
+     - 250 s
+   * - configuration 5, with failed and split completions
+     - 4,440,053
+     - 230 s
+   * - configuration 0, with a liveness proof that each channel is read again
+     - 9,802
+     - 1 s
+   * - configuration 3, with a liveness proof that each channel is read again
+     - 2,207,467
+     - 403 s

@@ -646,8 +646,9 @@ Open items
 * XOFF channels that hold all slots but one stall an XON channel whose next
   burst needs two new slots, until one of them is XON again (:doc:`models`,
   case 1).
-* The pipeline model still models the write queue as groups of lines, not
-  the six-beat ring, the ready bit as a one-cycle update with a bypass, not
-  the scheduler's three-stage operations with chaining and re-evaluation,
-  the fill in dwords, not 32-byte lines, and a grant queue of two places,
-  not four.
+* The pipeline model runs the write ring with three entries in one
+  configuration, because the ring of six never fills at the model's size,
+  and keeps XON high, so the scheduler's reserve drop is checked only by the
+  message model. Its deadlock property in ``make model`` is a safety check.
+  Fairness between channels is proved only for the two-channel
+  configurations, outside ``make model`` (:doc:`models`).
