@@ -8,6 +8,9 @@ set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} {
+    continue
+  }
   set kind cells
   if {[$master isBlock]} {
     set kind macros
