@@ -121,8 +121,8 @@ reason = "output FIFO Gray pointers, one code step per source cycle"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_out_fifo.write_flushed", "u_out_fifo.read_flushed", "u_core_reset_sync.released", "u_ilk_reset_sync.released"]
-reason = "each FIFO side's reset and flush seen by the other side"
+from = ["u_out_fifo.write_flushed", "u_out_fifo.read_flushed", "reset_fifo", "u_ilk_reset_sync.released"]
+reason = "each FIFO side's reset and flush seen by the other side; the core side's reset is the output FIFO's registered copy"
 
 [[crossing]]
 scheme = "synchroniser"
