@@ -17,3 +17,10 @@ r14,clock tree and repair,same,-91.0,-7430,-1.7,-15.3,0.4,,,13428,94165,r14_full
 r14,global route,same,-131.0,-5037,4.6,6.8,-0.9,0,,13550,95550,r14_full_pass.rst
 r14,detailed route (10 iterations; 40 violations; not saved),same,,,,,,0,40,,,r14_full_pass.rst
 r15,detailed placement,RTL of 7425fae (flow of 261ecbd),-150.0,-22431,-57.2,105.5,12.6,,,12268,82069,r15_scheduler_stages.rst
+r16,detailed placement,RTL of 2db3f4c (flow of 13751bc),-126.7,-13913,-42.1,14.6,12.8,,,12211,81308,r16_full_pass.rst
+r16,clock tree and repair,same,-70.3,-15512,-37.4,-1.6,-1.7,,,13605,95460,r16_full_pass.rst
+r16,global route,same,-95.7,-10668,-6.4,8.3,1.8,0,,13711,96492,r16_full_pass.rst
+r16,detailed route (flow's extraction),same,-127.5,-13484,,,-14.8,0,0,13711,96492,r16_full_pass.rst
+r16,final (flow's extraction; ECO repairs off),same,-127.5,-13484,40.2,46.5,-14.8,0,0,13711,96492,r16_full_pass.rst
+r16,sign-off (SS extracted),same,-127.5,,,,-7.6,0,0,13710,96492,r16_full_pass.rst
+r17,detailed placement,RTL of 73efe9d (flow of 13751bc),-76.0,-19139,-36.3,-44.0,12.8,,,12228,82008,r16_full_pass.rst
