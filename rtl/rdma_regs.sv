@@ -178,6 +178,21 @@ module rdma_regs #(
   assign status_clear = write_status ? access_wdata[6:0] : 7'd0;
   assign cpl_error_event = evt_cpl_status || evt_unexpected || evt_malformed || evt_poisoned;
 
+  // the packet events come from the output FIFO at the far edge, so the counters take them a
+  // cycle later
+  logic sent_event;
+  logic dropped_event;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sent_event <= 1'b0;
+      dropped_event <= 1'b0;
+    end else begin
+      sent_event <= evt_sent;
+      dropped_event <= evt_dropped;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       enable <= 1'b0;
@@ -197,11 +212,11 @@ module rdma_regs #(
         cpl_errors <= cpl_errors + 32'd1;
       end
 
-      if (evt_dropped && !(&dropped_packets)) begin
+      if (dropped_event && !(&dropped_packets)) begin
         dropped_packets <= dropped_packets + 32'd1;
       end
 
-      if (evt_sent) begin
+      if (sent_event) begin
         sent_packets <= sent_packets + 32'd1;
       end
     end

@@ -313,8 +313,10 @@ module rdma_scheduler #(
   // read: the head slot and the slot after it, both found by owner
   logic [SLOTS-1:0] head_onehot;
   logic [SLOTS-1:0] second_onehot;
-  slot_info_t       head_info;
-  slot_info_t       second_info;
+  // Kept apart so that synthesis does not fold the chained skip select into
+  // the slot muxes: the select is late, the muxes' row selects are early.
+  (* keep *) slot_info_t head_info;
+  (* keep *) slot_info_t second_info;
 
   // A chained operation after one that read a single slot reads the slot
   // after that one, and no second slot.
