@@ -371,7 +371,14 @@ unit has taken the write, with credit 0 taken as 1 and above 64 as 64.
 Every channel number from 0 to 63 reaches ``u_ring_ctx``, which has 64
 entries. An entry at ``CHANNELS`` or above has no mirror, so the ring unit
 treats it as disabled, reads ``CONFIG.enable`` back from the entry itself
-and reports no start of the channel to the prefetch unit.
+and reports no start of the channel.
+
+On the start that the ring unit reports for an enabled channel, the prefetch
+unit empties the channel's cache, and the issuer returns the channel's block
+position to 0 and clears its ``reserve`` and ``extra`` bits. A head advance
+that took its count before the enabling write is carried out with a count of
+0 and writes no head back, because the enable has already cleared the head
+index.
 
 Output FIFO and Interlaken output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -636,13 +643,6 @@ Open items
   (only head advances wait longer, and no bound on them is stated), and an
   output FIFO write on the first edge of a core reset (the entry is never
   shown to the read side, whose pointers restart at 0).
-* A channel enabled again after its last beat but before its head advance
-  can keep two pieces of old state. A head advance granted two or four
-  cycles after the enabling register operation adds the old count to the
-  cleared head, and the issuer keeps the old descriptor's block position,
-  so the first descriptor after the enable is dropped and the channel
-  stalls. The ``registers`` run shows both at two of 30 seeds other than the
-  sign-off seed (14 and 19).
 * XOFF channels that hold all slots but one stall an XON channel whose next
   burst needs two new slots, until one of them is XON again (:doc:`models`,
   case 1).

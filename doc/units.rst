@@ -229,7 +229,7 @@ to the registers.
      - A doorbell has been applied to the channel's entry.
    * - ``start_valid``, ``start_channel[5:0]``
      - out
-     - A ``CONFIG`` write has enabled the channel and cleared its indices and error. The prefetch unit clears its state of the channel.
+     - A ``CONFIG`` write has enabled the channel and cleared its indices and error. The prefetch unit clears its state of the channel, and the issuer puts the channel's block position back to 0 and clears its reserve and extra bits.
 
 .. list-table:: Registers and ring unit
    :header-rows: 1

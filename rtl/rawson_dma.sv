@@ -409,6 +409,8 @@ module rawson_dma #(
     .xon_core(xon_core),
     .reserve_drop_valid(reserve_drop_valid),
     .reserve_drop_channel(reserve_drop_channel),
+    .start_valid(start_valid),
+    .start_channel(start_channel),
     .credit(credit),
     .enable(enable),
     .chan_enable(chan_enable)

@@ -63,6 +63,9 @@ module rdma_issuer #(
   input  logic                  reserve_drop_valid,
   input  logic [5:0]            reserve_drop_channel,
 
+  input  logic                  start_valid,
+  input  logic [5:0]            start_channel,
+
   input  logic [7*CHANNELS-1:0] credit,
   input  logic                  enable,
   input  logic [CHANNELS-1:0]   chan_enable
@@ -624,7 +627,25 @@ module rdma_issuer #(
   logic [CHANNELS-1:0] drop_row;
   logic [CHANNELS-1:0] release_channel_row;
   logic [5:0]          commit_block_next;
+  logic                restart_valid;
+  logic [5:0]          restart_channel;
+  logic [CHANNELS-1:0] restart_row;
 
+  // an enabled channel restarts at block 0 with reserve and extra clear, since
+  // the prefetch unit has dropped the descriptor that the old position belonged to
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      restart_valid <= 1'b0;
+    end else begin
+      restart_valid <= start_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    restart_channel <= start_channel;
+  end
+
+  assign restart_row = restart_valid ? channel_row(restart_channel) : '0;
   assign commit_row = (commit || pop) ? commit_channel_row : '0;
   assign drop_row = reserve_drop_valid ? channel_row(reserve_drop_channel) : '0;
   assign release_channel_row = slot_free_valid ? channel_row(slot_free_channel) : '0;
@@ -638,13 +659,13 @@ module rdma_issuer #(
 
     rdma_clock_gate u_block_gate (
       .clk(clk),
-      .enable(commit_row[c] | reset),
+      .enable(commit_row[c] | restart_row[c] | reset),
       .test_enable(scan_en),
       .gated_clk(block_clk)
     );
 
     always_ff @(posedge block_clk) begin
-      if (reset) begin
+      if (reset || restart_row[c]) begin
         block_n <= '1;
       end else begin
         block_n <= ~commit_block_next;
@@ -662,8 +683,8 @@ module rdma_issuer #(
       chan_extra <= '0;
       chan_full <= '0;
     end else begin
-      chan_reserve <= ((chan_reserve & ~need_known) | ((commit && !rule_free) ? commit_row : '0)) & ~drop_row;
-      chan_extra <= ((chan_extra & ~commit_row) | ((commit && !rule_free) ? commit_row : '0)) & ~drop_row;
+      chan_reserve <= ((chan_reserve & ~need_known) | ((commit && !rule_free) ? commit_row : '0)) & ~drop_row & ~restart_row;
+      chan_extra <= ((chan_extra & ~commit_row) | ((commit && !rule_free) ? commit_row : '0)) & ~drop_row & ~restart_row;
       chan_full <= ((chan_full & ~((commit && !commit_full) ? commit_channel_row : '0)) |
                     ((commit_valid && (commit ? commit_full : !commit_ahead)) ? commit_channel_row : '0)) &
                    ~release_channel_row;

@@ -142,6 +142,8 @@ module rdma_ring #(
   logic         enabled_modify;
   logic         in_range_capture;
   logic         in_range_modify;
+  logic         head_at_start;
+  logic         head_stale;
 
   logic         sram_ce;
   logic [5:0]   sram_addr;
@@ -476,6 +478,7 @@ module rdma_ring #(
 
   always_ff @(posedge early_clk) begin
     op_early <= op_next;
+    head_at_start <= start_valid && start_channel == head_pick_channel;
   end
 
   rdma_clock_gate u_late_gate (
@@ -485,8 +488,16 @@ module rdma_ring #(
     .gated_clk(late_clk)
   );
 
+  // a head advance granted in the start cycle, or captured from the enabling write, took
+  // its count before the enable cleared it, so it goes on with no count and no write-back
+  assign head_stale = op_early.kind == KIND_HEAD && (head_at_start || (bypass && write_enabling));
+
   always_ff @(posedge late_clk) begin
     op_late <= op_early;
+    if (head_stale) begin
+      op_late.flag <= 1'b0;
+      op_late.data <= '0;
+    end
     enabled_modify <= enabled_capture;
     in_range_modify <= in_range_capture;
   end
