@@ -5,6 +5,11 @@ source flow/report.tcl
 load_stage $build/6_stitch.odb
 estimate_parasitics -placement
 
+# Synthesis maps every constant to one tie cell, whose net crossed the die (19.8 ns of slew at
+# the reset synchronizers in r16), so each constant pin gets a tie cell of its own beside it.
+repair_tie_fanout -separation $tie_separation [get_lib_pins */$tie_low]
+repair_tie_fanout -separation $tie_separation [get_lib_pins */$tie_high]
+
 # a buffer at every switching port, next to its pin
 buffer_ports -inputs -outputs
 set_max_fanout $max_fanout [current_design]

@@ -12,3 +12,8 @@ set max_displacement {50 20}
 
 # timing report
 set worst_path_count 20
+
+# tie cells beside their loads, um away
+set tie_low TIELOx1_ASAP7_75t_L/L
+set tie_high TIEHIx1_ASAP7_75t_L/H
+set tie_separation 1.0
