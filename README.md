@@ -77,8 +77,9 @@ Open items:
   sign-off unrepaired. A trial with placement estimates for the changed nets
   repaired hold with 17 buffers and crashed in setup repair
   (`runs/r16_full_pass.rst`).
-- Synthesis maps every constant to one tie cell, whose net spans the die
-  (19.8 ns of slew); the flow needs `repair_tie_fanout`. Clock-gate copies
+- Synthesis maps every constant to one tie cell, whose net spanned the die
+  in r16 (19.8 ns of slew); the placement stage now gives each constant pin
+  its own tie cell (f76dd39), which no full pass has used yet. Clock-gate copies
   drive up to 16 flip-flops directly, and 1,004 clock pins see more than
   60 ps of slew at TT.
 - The clock tree misses both targets (478.6 ps of insertion against 350,
