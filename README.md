@@ -24,8 +24,9 @@ has taken the design from synthesis through placement, clock tree, routing
 and the hand-off views to the sign-off command and the project's checks;
 its verdict and misses are listed below and in `signoff/pending`. The RTL is
 not frozen: r16 and its bench found RTL changes that the next pass needs
-(see open items), and the RTL at the head of this branch already carries
-them. Figures name the run and commit that made them; the run records are in
+(see open items). The RTL at the head of this branch carries the fixes of
+two faults that the bench found after r16 and two of the timing changes, and
+has been through the bench, coverage and mutants but not yet the flow. Figures name the run and commit that made them; the run records are in
 `runs/`.
 
 The sign-off command's verdict on r16 is SIGNOFF FAIL: 22 checks pass
