@@ -588,33 +588,35 @@ Size
 
 ``CHANNELS`` is 48, the lowest count allowed, because no allowed count comes
 near the estimate of 50,000 cells. At 64 the flat synthesis of the RTL of
-f8c7c80 gave 74,939 cells. The present RTL at 48 gives 77,745 cells, of
-which 16,488 are flip-flops, with 23 macros. The scheduler's second read
-port and grant queue brought about 7,500 cells, more than the 48 channels
-saved. Much of the block does not scale with the channel count: the reorder
-buffer and its 64 slots, the data pipelines and the output FIFO. The reorder
+f8c7c80 gave 74,939 cells. At 48 the RTL of 2db3f4c, which went through
+the first full pass, gives 77,995 cells, of which 16,536 are flip-flops, with
+23 macros, and the present RTL 78,764 cells with 16,546 flip-flops. The
+scheduler's second read port and grant queue brought about 7,500 cells, more
+than the 48 channels saved. Much of the block does not scale with the
+channel count: the reorder buffer and its 64 slots, the data pipelines and
+the output FIFO. The reorder
 slots stay at 64 and the channel numbers at 6 bits, so the ring context keeps
 its 64 entries.
 
-.. list-table:: Cells by unit at CHANNELS = 48, hierarchy kept (``make units``, RTL of 22e9a61)
+.. list-table:: Cells by unit at CHANNELS = 48, hierarchy kept (``make units``, RTL of 2db3f4c)
    :header-rows: 1
 
    * - Unit
      - Cells
-   * - ``u_reorder`` (``u_banks`` 9,309, ``u_decode`` 6,999, ``u_tags`` 5,884, ``u_aligner`` 2,600)
-     - 24,792
+   * - ``u_reorder`` (``u_banks`` 9,309, ``u_decode`` 6,999, ``u_tags`` 5,843, ``u_aligner`` 2,600)
+     - 24,751
    * - ``u_scheduler``
-     - 20,317
+     - 21,193
    * - ``u_issuer``
-     - 8,032
+     - 8,106
    * - ``u_prefetch``
-     - 7,880
+     - 7,858
    * - ``u_ring``
-     - 7,576
+     - 7,552
    * - ``u_segmenter``
-     - 6,299
+     - 6,284
    * - ``u_out_fifo``
-     - 3,486
+     - 3,497
    * - ``u_regs``
      - 2,402
    * - ``u_ilk_out``
@@ -622,7 +624,7 @@ its 64 entries.
    * - ``u_reg_port``
      - 225
    * - Total, hierarchy kept
-     - 83,270
+     - 84,129
 
 Open items
 ----------

@@ -95,8 +95,9 @@ Open items:
   again between its last beat and its head advance kept an old head count
   and an old block position (fixed in the present RTL, which has not yet
   been through the flow), and the timing items above call for more RTL
-  changes. The outline of the present RTL at 52% would be die 289.656 x
-  194.940 um (r17 floorplan).
+  changes. The outline of the present RTL at 52% would be die 289.872 x
+  194.940 um (56,508 um2) on 10,672.9 um2 of synthesized cells (its
+  synthesis in r17's checkout).
 - The misaligned run meets the line rate at its sign-off seed but misses by
   up to four clk_ilk cycles in 3,000 at some other seeds (`rd_block` after a
   backlog; specification, open items).
