@@ -3,12 +3,13 @@ source flow/settings/detail_place.tcl
 source flow/report.tcl
 
 load_stage $build/6_stitch.odb
-estimate_parasitics -placement
 
 # Synthesis maps every constant to one tie cell, whose net crossed the die (19.8 ns of slew at
 # the reset synchronizers in r16), so each constant pin gets a tie cell of its own beside it.
+# This comes before the parasitics are estimated, which it would leave stale (EST-0104).
 repair_tie_fanout -separation $tie_separation [get_lib_pins */$tie_low]
 repair_tie_fanout -separation $tie_separation [get_lib_pins */$tie_high]
+estimate_parasitics -placement
 
 # a buffer at every switching port, next to its pin
 buffer_ports -inputs -outputs
