@@ -186,3 +186,14 @@ synthesis from restructuring it. The outline of that synthesis (78,821 cells,
 fixed on top (1b3ff2a); that RTL passed the bench, coverage (lines 99.8%,
 branches 99.4%) and mutants (28 of 30, 18 of 20) but has not been through
 the flow.
+
+The present RTL (0d0a32d, with the re-enable fixes) went through placement
+with the tie-cell repair of 352cd58 (r17c): 78,764 cells synthesized, 249 low
+and 285 high tie cells made from the two, placed clk_core -96.3 ps (the
+scheduler's ``a[26]`` to ``a[14]``, 28 levels), the reorder banks' write data
+into the macros -89.2 ps, clk_ilk -51.7 ps and clk_cfg -13.5 ps on
+``scan_en`` paths, hold +12.5 ps. The same RTL placed at -76.0 ps without the
+fixes and tie cells, so the spread between placements of nearly the same
+netlist is about 20 ps. ``scripts/check_floorplan.tcl`` and ``signoff run
+--early`` pass on it. The first try of the tie repair stopped with EST-0104,
+because it came after the parasitics estimate.

@@ -47,7 +47,7 @@ figures.
 | setup, clk_core, SS / TT / FF (extracted) | >= 0 | -127.5 / +81.2 / +136.4 ps; 510 of 54,384 endpoints miss at SS | same |
 | setup, clk_ilk and clk_cfg (flow's extraction, SS) | >= 0 | +40.2 / +46.5 ps | r16 final stage |
 | hold, SS / TT / FF (extracted) | >= 0 | -7.6 / -4.4 / -6.6 ps (5, 3 and 11 endpoints) | sign-off on r16 |
-| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | -126.7 ps on 2db3f4c (r16); -76.0 ps on the present RTL (r17) | r16, r17 |
+| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | -126.7 ps on 2db3f4c (r16); -96.3 ps on the present RTL with the tie-cell repair (r17c), -76.0 ps on it before the re-enable fixes (r17) | r16, r17, r17c |
 | clk_core insertion / skew (SS) | 350 / 80 ps | 478.6 / 100.1 ps over 15,791 flip-flop and macro clock pins (the sign-off's mean arrival is 358 ps, its skew 103 ps) | `make checks` on r16 |
 | clock slew | 60 ps | 146.3 ps at TT, 1,004 of 16,552 clock pins over | sign-off on r16 |
 | slew and capacitance of signals | Liberty's | 614 pins over at SS (one tie cell drives every constant); one pin 23.05 fF against 23.04 | same |
@@ -71,8 +71,10 @@ Open items:
 - Setup at SS (-127.5 ps) comes from the scheduler: its chained read's slot
   select and its pick stage, which matches every slot's owner against the
   round robin's result. The present RTL keeps the slot reads apart from the
-  skip select and registers the packet counters' events (r17: -76.0 ps at
-  placement); the pick stage and the chained readiness are still too deep.
+  skip select and registers the packet counters' events (-76.0 ps at
+  placement in r17, -96.3 ps in r17c with the re-enable fixes and tie
+  cells); the pick stage, the chained readiness and the reorder banks' write
+  data into the macros are still too deep.
 - The ECO stage's repairs stop with RSZ-0074 on a database read from disk,
   so they are off and r16's last hold (-7.6 ps) and setup misses went to
   sign-off unrepaired. A trial with placement estimates for the changed nets
