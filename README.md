@@ -26,7 +26,8 @@ its verdict and misses are listed below and in `signoff/pending`. The RTL is
 not frozen: r16 and its bench found RTL changes that the next pass needs
 (see open items). The RTL at the head of this branch carries the fixes of
 two faults that the bench found after r16 and two of the timing changes, and
-has been through the bench, coverage and mutants but not yet the flow. Figures name the run and commit that made them; the run records are in
+has been through the bench, coverage, mutants and placement (r17c), but not
+yet routing or sign-off. Figures name the run and commit that made them; the run records are in
 `runs/`.
 
 The sign-off command's verdict on r16 is SIGNOFF FAIL: 22 checks pass
@@ -95,11 +96,11 @@ Open items:
   gate-level simulation and netlist equivalence pass. The cause is open.
 - The RTL is not frozen: after r16 the bench found that a channel enabled
   again between its last beat and its head advance kept an old head count
-  and an old block position (fixed in the present RTL, which has not yet
-  been through the flow), and the timing items above call for more RTL
+  and an old block position (fixed in the present RTL, which has been
+  placed in r17c but not routed or signed off), and the timing items above
+  call for more RTL
   changes. The outline of the present RTL at 52% would be die 289.872 x
-  194.940 um (56,508 um2) on 10,672.9 um2 of synthesized cells (its
-  synthesis in r17's checkout).
+  194.940 um (56,508 um2) on 10,672.9 um2 of synthesized cells (r17c).
 - The misaligned run meets the line rate at its sign-off seed but misses by
   up to four clk_ilk cycles in 3,000 at some other seeds (`rd_block` after a
   backlog; specification, open items).
