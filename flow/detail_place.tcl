@@ -15,7 +15,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 set_max_fanout $max_fanout [current_design]
 repair_design
-repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_passes
+repair_timing -setup -sequence $repair_sequence -repair_tns $repair_tns_percent -max_passes $repair_passes
 global_connect
 
 set_placement_padding -global -left $detail_pad -right $detail_pad

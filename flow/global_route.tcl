@@ -24,7 +24,7 @@ detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $build/reports/10_global_route.congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns $repair_tns_percent -max_passes $repair_passes
+repair_timing -setup -sequence $repair_sequence -repair_tns $repair_tns_percent -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement

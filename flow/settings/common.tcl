@@ -5,11 +5,11 @@ set_thread_count $env(THREADS)
 
 # The slow corner alone until the clock tree, then slow and fast for hold. The SRAM views
 # are typical only, so both corners read the same macro Liberty.
-set flavours {L R}
+set flavours {L R SL}
 set corners {SS}
 set macro_masters {fakeram_256x64 fakeram7_64x256 fakeregfile_64x64}
-# Repairs use LVT like synthesis; RVT buffers from repair_design were what the first timing
-# repair swapped back.
+# Repairs use LVT like synthesis, with SLVT for the threshold swap of setup repair; RVT buffers
+# from repair_design were what the first timing repair swapped back.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* *_ASAP7_75t_R}
 
 proc read_libraries {} {
@@ -104,6 +104,16 @@ proc load_stage {odb} {
   suppress_message STA 1212
   read_libraries
   read_db $odb
+  # flavours that the database does not hold yet (a flavour added after the floorplan)
+  global flavours
+  foreach flavour $flavours {
+    set name asap7sc7p5t_28_${flavour}_1x_220121a
+    if {[[ord::get_db] findLib $name] eq "NULL"} {
+      read_lef -library $platform/lef/$name.lef
+      # the link at read_db marked these cells dont-use, having no master then
+      unset_dont_use [get_lib_cells *_ASAP7_75t_$flavour]
+    }
+  }
   read_constraints constraints/func.sdc
   source $platform/setRC.tcl
   set_dont_use $dont_use

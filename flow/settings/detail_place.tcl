@@ -7,6 +7,10 @@ set max_fanout 24
 set repair_tns_percent 30
 set repair_passes 6
 
+# The stock move list leaves out the threshold swap. A critical cell goes to its SLVT twin
+# first, which needs no space and no new wire.
+set repair_sequence unbuffer,vt_swap,sizeup,swap,buffer,clone,split
+
 set detail_pad 0
 set max_displacement {50 20}
 

@@ -13,7 +13,8 @@ set congestion_iterations 50
 # the last. The stage stops after ten and leaves what remains to the ECO stage's routing.
 set detail_route_iterations 10
 
-# Filler cells, largest first, of both flavours, since RVT cells need RVT neighbours (DPL-0050
-# with LVT fillers alone). Decaps are left out, so that the grid sees no extra load. The ECO
-# stage places them, after its repairs.
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Filler cells, largest first, of every flavour, since RVT and SLVT cells need neighbours of
+# their own flavour (DPL-0050 with LVT fillers alone). Decaps are left out, so that the grid
+# sees no extra load. The ECO stage places them, after its repairs.
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
