@@ -20,6 +20,7 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -placement
+repair_timing -setup -sequence $swap_sequence
 report_clock_skew -digits 1
 report_stage 9_clock_repair $worst_path_count
 report_worst_slack -max

@@ -23,7 +23,9 @@ detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose
 
+# the swap keeps every footprint, so it follows legalization
 estimate_parasitics -placement
+repair_timing -setup -sequence $swap_sequence
 report_stage 7_placed $worst_path_count
 report_worst_slack -max
 report_tns

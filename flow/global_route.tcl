@@ -33,6 +33,7 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -global_routing
+repair_timing -setup -sequence $swap_sequence
 report_clock_skew -digits 1
 report_stage 10_global_route $worst_path_count
 report_worst_slack -max

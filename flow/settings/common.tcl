@@ -104,16 +104,6 @@ proc load_stage {odb} {
   suppress_message STA 1212
   read_libraries
   read_db $odb
-  # flavours that the database does not hold yet (a flavour added after the floorplan)
-  global flavours
-  foreach flavour $flavours {
-    set name asap7sc7p5t_28_${flavour}_1x_220121a
-    if {[[ord::get_db] findLib $name] eq "NULL"} {
-      read_lef -library $platform/lef/$name.lef
-      # the link at read_db marked these cells dont-use, having no master then
-      unset_dont_use [get_lib_cells *_ASAP7_75t_$flavour]
-    }
-  }
   read_constraints constraints/func.sdc
   source $platform/setRC.tcl
   set_dont_use $dont_use

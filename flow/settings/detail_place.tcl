@@ -8,8 +8,10 @@ set repair_tns_percent 30
 set repair_passes 6
 
 # The stock move list leaves out the threshold swap. A critical cell goes to its SLVT twin
-# first, which needs no space and no new wire.
+# first, which needs no space and no new wire. After legalization, a second repair of every
+# endpoint with the swap alone takes what legalization lost.
 set repair_sequence unbuffer,vt_swap,sizeup,swap,buffer,clone,split
+set swap_sequence vt_swap
 
 set detail_pad 0
 set max_displacement {50 20}
