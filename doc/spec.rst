@@ -583,6 +583,18 @@ After the tree the constraints are read again with propagated clocks, and
 repair at the slow and fast corners with a 5 ps hold margin. The figures
 of each run are in ``runs/``.
 
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps logic and flip-flops to LVT, and the tree, the clock gates
+and hold repair use LVT. Setup repair in the placement, clock repair and
+global route stages first runs the sizing and buffering moves with the
+threshold swap ahead of them on the worst 30% of the violating endpoints.
+After the stage's legalization, a second repair with the swap alone covers
+every endpoint. A swap replaces a cell by its SLVT cell of the same
+footprint, so it needs no space and no new wire. At most 35% of the
+standard cells may be SLVT, and ``make checks`` reports the share.
+
 Size
 ----
 

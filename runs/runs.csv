@@ -25,3 +25,4 @@ r16,final (flow's extraction; ECO repairs off),same,-127.5,-13484,40.2,46.5,-14.
 r16,sign-off (SS extracted),same,-127.5,,,,-7.6,0,0,13710,96492,r16_full_pass.rst
 r17,detailed placement,RTL of 73efe9d (flow of 13751bc),-76.0,-19139,-36.3,-44.0,12.8,,,12228,82008,r16_full_pass.rst
 r17c,detailed placement,RTL of 0d0a32d (flow of 352cd58: tie cells beside their loads),-96.3,-15403,-51.7,-13.5,12.5,,,12267,82440,r16_full_pass.rst
+r18,detailed placement,RTL of 0d0a32d (flow of c1a4544: threshold swap after legalization; trial on r17c's stitched database),0.1,0.0,50.1,29.1,12.5,,,12230,82323,r18_threshold_swap.rst
