@@ -18,7 +18,7 @@ global_route -verbose -congestion_iterations $congestion_iterations \
 
 # repairs on global-route parasitics, then the changed nets are routed again
 estimate_parasitics -global_routing
-repair_design
+repair_design -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $build/reports/10_global_route.congestion_design.rpt

@@ -8,6 +8,10 @@ set clock_layers M4-M7
 set layer_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set congestion_iterations 50
 
+# Repairs on global-route parasitics keep 10% below each capacitance limit: in r16 one pin
+# came out at 23.05 fF against 23.04 once extracted at TT.
+set cap_margin 10
+
 # The router's first iterations take 20 to 27 minutes each at this size, and after the
 # violations are down to a handful each further one takes about 2.7 minutes and rarely clears
 # the last. The stage stops after ten and leaves what remains to the ECO stage's routing.
