@@ -49,21 +49,50 @@ read_slang -j $env(THREADS) --top $design --ignore-assertions {*}$hierarchy_args
 setattr -unset init
 hierarchy -check -top $design
 
-# coarse synthesis, flat unless counting by unit
-set kogge_stone $env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-if {$keep_units} {
-  synth -top $design -run :fine -noabc -extra-map $kogge_stone
-} else {
-  synth -flatten -top $design -run :fine -noabc -extra-map $kogge_stone
+# coarse synthesis, flat unless counting by unit: the steps of Yosys's synth script, written
+# out so that registers keep their RTL names for the netlist-to-RTL comparison. Flops are kept
+# while the coarse and fine steps run, so that opt_merge does not fold two equal registers into
+# one (a Gray and a binary pointer's top bit, a select and its shifted copy) and lose a name;
+# memory_dff does not fold address registers into read ports (-nordff), which memory_map would
+# re-create as unnamed flops; memory_share does not widen ports (-nowiden).
+yosys proc
+check
+if {!$keep_units} {
+  flatten
 }
-synth -top $design -run fine:check -noabc
+setattr -set keep 1 t:\$*dff* t:\$*dffe* t:\$dlatch*
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nordff -nowiden
+opt_clean
+opt -fast -full
+memory_map
+opt -full
+techmap
+opt -fast
+hierarchy -check
+check
 chformal -remove
 delete t:\$print
 
-# register names survive for equivalence
+# register names survive for equivalence; the keep on flops goes, and registers that drive
+# nothing are removed
 splitnets
 yosys rename -wire t:*DFF*
 opt -purge
+setattr -unset keep t:*DFF*
+opt_dff
+opt_clean -purge
 
 # flops, then logic mapped for delay
 dfflibmap -liberty $flop_library {*}$dont_use_args
