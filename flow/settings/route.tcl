@@ -22,3 +22,12 @@ set detail_route_iterations 10
 # sees no extra load. The ECO stage places them, after its repairs.
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO repairs on the routed database: hold to 5 ps with at most 1% of the cells as buffers,
+# then setup by threshold swap and sizing. The setup margin covers the difference between the
+# global-route estimates of the changed nets and their extraction once routed.
+set eco_hold_margin 5
+set eco_setup_margin 5
+set eco_buffer_percent 1
+set eco_sequence vt_swap,sizeup
+set eco_passes 10

@@ -76,11 +76,11 @@ Open items:
   placement in r17, -96.3 ps in r17c with the re-enable fixes and tie
   cells); the pick stage, the chained readiness and the reorder banks' write
   data into the macros are still too deep.
-- The ECO stage's repairs stop with RSZ-0074 on a database read from disk,
-  so they are off and r16's last hold (-7.6 ps) and setup misses went to
-  sign-off unrepaired. A trial with placement estimates for the changed nets
-  repaired hold with 17 buffers and crashed in setup repair
-  (`runs/r16_full_pass.rst`).
+- The ECO stage repairs hold, then setup by threshold swap and sizing
+  alone, and routes the changed nets again. The buffer moves of setup repair
+  stopped with RSZ-0074 on a database read from disk, and buffer removal
+  crashed (`runs/r16_full_pass.rst`). The stage has not yet run on the block,
+  so r16's last hold (-7.6 ps) and setup misses went to sign-off unrepaired.
 - Synthesis maps every constant to one tie cell, whose net spanned the die
   in r16 (19.8 ns of slew); the placement stage now gives each constant pin
   its own tie cell (f76dd39), which no full pass has used yet. Clock-gate copies
