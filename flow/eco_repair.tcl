@@ -106,9 +106,16 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+set crowded [catch {detailed_placement}]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+
+# Where the new cells find no gap among locked neighbours (DPL-0036), the neighbours are
+# allowed to move a little. The wires of every cell that moves are removed below.
+if {$crowded} {
+  puts "eco: no room among the locked cells, neighbours move too"
+  detailed_placement -max_displacement $eco_displacement
 }
 
 # The repairs have already removed the wires of every net on a cell they changed, a threshold

@@ -25,9 +25,11 @@ set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERx
 
 # ECO repairs on the routed database: hold to 5 ps with at most 1% of the cells as buffers,
 # then setup by threshold swap and sizing. The setup margin covers the difference between the
-# global-route estimates of the changed nets and their extraction once routed.
+# global-route estimates of the changed nets and their extraction once routed. Where the new
+# cells find no room, neighbours move up to 20 um along the row and 4 um across rows.
 set eco_hold_margin 5
 set eco_setup_margin 5
 set eco_buffer_percent 1
 set eco_sequence vt_swap,sizeup
 set eco_passes 10
+set eco_displacement {20 4}
