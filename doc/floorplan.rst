@@ -157,3 +157,49 @@ Rows are the kit's asap7sc7p5t site (0.054 x 0.270 um) over the whole core,
 cut around each macro by its keep-out. Tracks are the kit's own. Tap cells
 (TAPCELL_ASAP7_75t_R) stand at both ends of every row and every 25 um along
 it, so no cell is more than 12.5 um from a tap.
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds one core grid for VDD and VSS from
+``flow/settings/pdn.tcl``, with the block's supply pins on M9. Every strap
+layer holds a VDD and VSS pair once per pitch. M8 and M9 lie above the top
+signal layer (M7), so their straps take no routing tracks.
+
+.. list-table:: Core grid
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - 0.018
+     - 0.54 (row pair)
+   * - M5
+     - 0.12
+     - 5.4
+   * - M6
+     - 0.288
+     - 5.4
+   * - M7
+     - 0.544 (nine signal tracks)
+     - 10.88
+   * - M8
+     - 1.6
+     - 10.8
+   * - M9
+     - 1.6
+     - 21.6, plus one pair over the output FIFO column
+
+Each macro has M5 straps (0.12 um at 2.7 um) across its M4 supply rails,
+joined to the M6 straps of the core grid. Vias above M6 use cut pitches of
+0.078 um (V6, V7) and 0.114 um (V8), because pdngen's default via arrays break
+the cut spacing rules there.
+
+The M9 mesh starts with VSS at its offset, so the last VDD strap can end up
+to a pitch short of the east edge. On the present outline it ends 19 um
+short, west of the output FIFO column. Sign-off of r16 read a static drop of
+2.90% (20.3 mV) there, at u_out_fifo_w2, over the 2.5% limit. The column
+draws its current through one VDD M7 strap, which M8 tapped only every
+21.6 um. The grid therefore adds an M9 pair centred on the column and halves
+the M8 pitch to 10.8 um. Neither change takes a signal track.

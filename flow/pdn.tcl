@@ -18,8 +18,16 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch
 # The M7 straps sit on the signal track grid, with their edges on the edges of a track's wire,
 # so the tracks beside and between them stay usable. The offset is to the first strap's centre.
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $m8_pitch -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 4.0
+# The mesh starts with VSS, so the last VDD strap can fall up to a pitch short of the east edge,
+# west of the output FIFO column. One more M9 pair is centred on the column to feed it directly.
+set fifo_box [[find_macro *u_out_fifo_w0*] getBBox]
+set fifo_centre [expr {([microns [$fifo_box xMin]] + [microns [$fifo_box xMax]]) / 2}]
+set core_west [microns [[[ord::get_db_block] getCoreArea] xMin]]
+set fifo_mesh_offset [expr {$fifo_centre - $core_west - ($mesh_width + $mesh_spacing) / 2}]
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $fifo_mesh_offset -number_of_straps 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

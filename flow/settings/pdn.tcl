@@ -15,6 +15,8 @@ set m7_offset 0.032
 set mesh_width 1.6
 set mesh_spacing 0.8
 set mesh_pitch 21.6
+# M8 at half the mesh pitch taps each M7 strap every 10.8 um, which the output FIFO column needs
+set m8_pitch 10.8
 
 # macro grids: M5 straps across the macros' M4 supply rails
 set macro_strap_width 0.12
