@@ -147,3 +147,8 @@ by their ``+test`` plusarg.
      - Serious
      - The owner row is matched in the pick cycle and registered, the chained read's second-slot compare is registered in the read cycle, and the request registers are clocked from flop-only enables with ``rq_ready`` selecting only their data.
      - Bench with the scheduler's and issuer's assertions; ``runs/r15_scheduler_stages.rst``
+   * - R12
+     - Synthesis folded the reorder banks' address registers into the macros' read ports and re-created them unnamed, widened the held-half port, and merged equal registers (a select and its shifted copy, a Gray pointer's top bit and the binary one). The netlist-to-RTL comparison then left 285 registers unmatched or different.
+     - Minor
+     - The synthesis script keeps every register through the coarse steps, with no read-port folding or port widening, and releases the unused ones after the names are fixed.
+     - Sign-off ``rtl`` on the synthesized netlist
