@@ -24,12 +24,13 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 
-# A clock gate drives its flip-flops directly, with no tree below it: gates with more loads are
-# copied, each copy taking one group of nearby loads found by halving the group along its longer
-# side, and every gate is moved to the middle of its group. The gate's clock pin then arrives only its own delay ahead of its flip-flops, which is
-# what the enable paths and the balancing of the gated branches need.
-proc split_loads {loads limit} {
-  if {[llength $loads] <= $limit} {
+# A clock gate drives its flip-flops directly, with no tree below it: gates with more loads, or
+# with loads spread wider than the span, are copied, each copy taking one group of nearby loads
+# found by halving the group along its longer side, and every gate is moved to the middle of its
+# group. The gate's clock pin then arrives only its own delay ahead of its flip-flops, which is
+# what the enable paths need.
+proc split_loads {loads limit span} {
+  if {[llength $loads] <= 1} {
     return [list $loads]
   }
   set xs {}
@@ -41,6 +42,9 @@ proc split_loads {loads limit} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $limit && max($width, $height) <= $span} {
+    return [list $loads]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set keyed {}
   foreach load $loads {
@@ -51,8 +55,8 @@ proc split_loads {loads limit} {
     lappend sorted [lindex $entry 1]
   }
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_loads [lrange $sorted $half end] $limit]]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_loads [lrange $sorted $half end] $limit $span]]
 }
 
 proc centre {loads} {
@@ -66,6 +70,7 @@ proc centre {loads} {
   return [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
 }
 
+set gate_span [expr {$gate_span_um * [$block getDbUnitsPerMicron]}]
 set gate_copies 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -78,7 +83,7 @@ foreach inst [$block getInsts] {
       lappend loads $iterm
     }
   }
-  set groups [split_loads $loads $gate_loads]
+  set groups [split_loads $loads $gate_loads $gate_span]
   lassign [centre [lindex $groups 0]] x y
   $inst setLocation $x $y
   foreach group [lrange $groups 1 end] {
@@ -101,7 +106,7 @@ foreach inst [$block getInsts] {
 puts "cts: $gate_copies clock gate copies"
 global_connect
 
-# Every gate is the strong LVT cell, since it drives its flip-flops with no buffer between.
+# Every gate is the strong SLVT cell, since it drives its flip-flops with no buffer between.
 # The copies load the enable and test-enable nets, which repair_design buffers after the tree,
 # where it no longer mistakes the gated clock nets for long data wires.
 foreach inst [$block getInsts] {
@@ -112,21 +117,24 @@ foreach inst [$block getInsts] {
 set_placement_padding -global -left $detail_pad -right $detail_pad
 detailed_placement -max_displacement $max_displacement
 
-# Only the root nets get a tree. Gated nets are left to their gate, and the builder does not
-# balance them against the free branches, which its delay buffers did at the cost of 90 ps of
-# insertion.
+# Only the root nets get a tree. The builder counts the gates' clock pins as macro sinks and
+# gives them a tree of their own, balanced against the free flip-flops at the sink pins, so the
+# gate clusters are set here too: its default, four gates within 94 um, gave 356 leaf buffers
+# and leaf wires of up to 80 um.
 repair_clock_inverters
 clock_tree_synthesis -clk_nets $root_nets -root_buf $root_buffer -buf_list $tree_buffers -sink_clustering_enable \
-  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter -repair_clock_nets
+  -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
+  -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter -repair_clock_nets
 
-# leaf nets of the tree below a clock net: nets, reached through buffers only, that clock a flip-flop
+# leaf nets of the tree below a clock net: nets, reached through buffers only, that clock a
+# flip-flop or a gate
 proc tree_leaves {net_name} {
   set leaves {}
   set pending [list [[ord::get_db_block] findNet $net_name]]
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set flops 0
+    set sinks 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -138,42 +146,77 @@ proc tree_leaves {net_name} {
             lappend pending [$out getNet]
           }
         }
-      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
-        incr flops
+      } elseif {[$master isSequential] && ![$master isBlock]} {
+        incr sinks
       }
     }
-    if {$flops > 0} {
+    if {$sinks > 0} {
       lappend leaves $net
     }
   }
   return $leaves
 }
 
-proc upstream_net {inst} {
-  foreach input [$inst getITerms] {
-    if {[$input isInputSignal]} {
-      return [$input getNet]
-    }
-  }
-  error "cts: [$inst getName] has no input net"
-}
-
-proc driver_location {net} {
+proc driver_inst {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return [$iterm getInst]
     }
   }
-  foreach bterm [$net getBTerms] {
-    return [lrange [$bterm getFirstPinLocation] 1 2]
-  }
-  error "cts: net [$net getName] has no driver"
+  return {}
 }
 
-# Each macro gets a copy of the nearest leaf buffer, placed beside it and fed from the same net,
-# so that its clock pin is reached at the level of the flip-flops. The copy drives the wire to
-# the macro alone. The macro inputs' hold is left to hold repair, since the write paths into
-# the macros have no setup to give to an earlier macro clock.
+# The free flip-flops of a leaf move to a second buffer of the leaf's type, placed beside it, so
+# that they are clocked one cell after the leaf net, as the gated flip-flops are behind their
+# gate. The builder balances the leaf nets at the gate and flip-flop clock pins, which left
+# the free flip-flops a gate delay (30 to 80 ps at SS) ahead of the gated ones.
+set leaves {}
+foreach root $root_nets {
+  lappend leaves {*}[tree_leaves $root]
+}
+set leaf_buffers 0
+foreach leaf $leaves {
+  set flops {}
+  foreach iterm [$leaf getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock]
+        && ![string match ICG* [$master getName]]} {
+      lappend flops $iterm
+    }
+  }
+  if {[llength $flops] == 0} {
+    continue
+  }
+  set leaf_driver [driver_inst $leaf]
+  if {$leaf_driver eq {} || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    error "cts: leaf [$leaf getName] is not driven by a tree buffer"
+  }
+  set name "clkbuf_flops_$leaf_buffers"
+  incr leaf_buffers
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $leaf
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $net
+    }
+  }
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation {*}[$leaf_driver getLocation]
+  $buffer setPlacementStatus PLACED
+}
+puts "cts: $leaf_buffers flip-flop buffers behind the leaves"
+
+# Each macro gets a buffer of the leaf type beside its clock pin, fed from the nearest leaf net,
+# so that the pin is clocked one cell after the leaf like the flip-flops. The long wire from the
+# leaf then lies on the leaf net, and the pin sees a short one. The macro inputs' hold is left to
+# hold repair, since the write paths into the macros have no setup to give to an earlier macro
+# clock.
 set macro_buffers 0
 foreach entry $macro_clocks {
   lassign $entry iterm net_name
@@ -183,7 +226,10 @@ foreach entry $macro_clocks {
   set best {}
   set best_distance {}
   foreach leaf [tree_leaves $net_name] {
-    lassign [driver_location $leaf] lx ly
+    if {$leaf ni $leaves} {
+      continue
+    }
+    lassign [[driver_inst $leaf] getLocation] lx ly
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
     if {$best eq {} || $distance < $best_distance} {
       set best $leaf
@@ -193,16 +239,7 @@ foreach entry $macro_clocks {
   if {$best eq {}} {
     error "cts: no leaf below $net_name for [[$iterm getInst] getName]"
   }
-  set leaf_driver {}
-  foreach driver [$best getITerms] {
-    if {[$driver isOutputSignal]} {
-      set leaf_driver [$driver getInst]
-    }
-  }
-  if {$leaf_driver eq {} || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
-    error "cts: leaf [$best getName] is not driven by a tree buffer"
-  }
-  set feed [upstream_net $leaf_driver]
+  set leaf_driver [driver_inst $best]
   set name "clkbuf_macro_$macro_buffers"
   incr macro_buffers
   set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
@@ -210,16 +247,16 @@ foreach entry $macro_clocks {
   $net setSigType CLOCK
   foreach pin [$buffer getITerms] {
     if {[$pin isInputSignal]} {
-      $pin connect $feed
+      $pin connect $best
     } elseif {[$pin isOutputSignal]} {
       $pin connect $net
     }
   }
   $iterm connect $net
-  $buffer setLocation {*}[$leaf_driver getLocation]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/%s on %s beside %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name \
-    [$leaf_driver getName]]
+  puts [format "cts: %s/%s on %s from %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name \
+    [$best getName] [microns $best_distance]]
 }
 global_connect
 set_placement_padding -global -left $detail_pad -right $detail_pad
