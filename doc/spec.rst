@@ -557,18 +557,24 @@ Clock tree
 
 #. The clock pins of the 23 macros (27 pins, since each register file has
    two) are taken off their nets.
-#. Every clock gate with more than 16 loads is copied. The loads are split
-   into groups of at most 16 by halving each group along its longer side,
-   each copy takes one group, and every gate is moved to the middle of its
-   group. All gates become ICGx3 (LVT), which drives its group directly.
+#. Every clock gate with more than 16 loads, or with loads spread more than
+   20 um, is copied. The loads are split by halving each group along its
+   longer side until both bounds hold, each copy takes one group, and every
+   gate is moved to the middle of its group. All gates become ICGx3 (SLVT),
+   which drives its group directly.
 #. ``clock_tree_synthesis`` runs on the three root nets alone, with clock
-   wires estimated on M5, a BUFx12f root, BUFx12f, BUFx8 and BUFx4f in the
-   tree and clusters of 20 sinks within 40 um. The gated nets get no tree of
-   their own, so a gate's clock pin sees its flip-flops' arrival less its own
-   delay.
-#. Each macro clock pin gets a copy of the nearest leaf buffer, placed beside
-   that buffer and fed from the same net, so that the macro is clocked at the
-   level of the flip-flops.
+   wires estimated on M5, a BUFx16f root and BUFx16f and BUFx12f in the tree
+   (all SLVT), flip-flops clustered 30 within 60 um and gates 20 within
+   40 um. The builder takes the gate clock pins for macro sinks and builds
+   them a tree of their own, balanced against the free flip-flops. Its
+   default gate clusters (four within 94 um) left leaf wires of up to 80 um.
+#. The free flip-flops of each leaf move to a second buffer of the leaf's
+   type placed beside it, so that they are clocked one cell after the leaf
+   net, as the gated flip-flops are behind their gate. Without it they
+   arrived 30 to 80 ps ahead of the gated ones.
+#. Each macro clock pin gets a buffer of the leaf type beside the pin, fed
+   from the nearest leaf net, so that the long wire lies on the leaf net and
+   the pin sees a short one.
 
 The builder's own handling of gated nets was tried first. It built a
 two-level tree under every gate and then inserted delay buffers to balance
@@ -586,8 +592,9 @@ of each run are in ``runs/``.
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
-Synthesis maps logic and flip-flops to LVT, and the tree, the clock gates
-and hold repair use LVT. Setup repair in the placement, clock repair and
+Synthesis maps logic and flip-flops to LVT, and hold repair uses LVT. The
+clock tree buffers and the clock gates are SLVT, which took 45 ps off the
+insertion for about 2,600 cells. Setup repair in the placement, clock repair and
 global route stages first runs the sizing and buffering moves with the
 threshold swap ahead of them on the worst 30% of the violating endpoints.
 After the stage's legalization, a second repair with the swap alone covers
