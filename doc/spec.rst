@@ -274,7 +274,11 @@ reads the channel's head descriptor from the cache for every data read. A
 new channel is picked only once the cache has taken the last pick's read, so
 data reads are at least two cycles apart. The pick is a round robin among
 channels with a cached descriptor, no reserve and no read in flight that are
-eligible by the rules below. The commit checks them again with the
+eligible by the rules below. It goes on from the last pick in rising channel
+order and wraps to channel 0, so a channel that stays eligible is picked
+again only after every other eligible channel has been picked once. When
+eight channels get their descriptors in one batch, each of them takes at
+least two of the first 32 data reads. The commit checks them again with the
 descriptor, the free count and the slots the channel holds, counted from the
 owners.
 
@@ -657,13 +661,16 @@ Open items
   presented read uses a bank that the head group writes removes them in a
   trial, but needs a registered per-bank mask to stay within one cycle.
 * Four of sign-off's drawn mutants survive the bench while both bars are
-  met, and none has a test that the interface allows: the issuer's round-robin
-  order (read order between channels is free, and no fairness bound is
-  stated), the ring context macro enabled in every cycle (idle reads whose
-  data is never captured), the ring's update class rotation after a fetch
-  (only head advances wait longer, and no bound on them is stated), and an
-  output FIFO write on the first edge of a core reset (the entry is never
-  shown to the read side, whose pointers restart at 0).
+  met, and none has a test that the ports allow: the issuer's round-robin
+  order between channel groups (the descriptors run checks that eight
+  channels made ready together each take at least two of the first 32 data
+  reads, a bound that the mutant also keeps), the ring context macro
+  enabled in every cycle (idle reads whose data is never captured), the
+  ring's update class rotation after a fetch (only head advances wait
+  longer, and no bound on their wait is stated), and an output FIFO write on
+  the first edge of a core reset (the entry is never shown to the read side,
+  whose pointers restart at 0). The bench does not reach inside the design,
+  so the macro pins are not watched.
 * XOFF channels that hold all slots but one stall an XON channel whose next
   burst needs two new slots, until one of them is XON again (:doc:`models`,
   case 1).

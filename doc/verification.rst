@@ -43,7 +43,7 @@ about 10 s together in Verilator.
    * - ``credit``
      - Every channel at credit 1, the reserve slot taken and given back, a channel going XOFF with a read in flight, and every channel stopped by a descriptor error and enabled again.
    * - ``descriptors``
-     - Doorbells on every channel at once, descriptor completions released in batches, register writes racing doorbells on one channel, and small rings that wrap.
+     - Doorbells on every channel at once, descriptor completions released in batches, eight channels over three groups of eight that get their descriptors in one batch and must each take at least two of the first 32 data reads, register writes racing doorbells on one channel, and small rings that wrap.
    * - ``errors``
      - UR, CA, poisoned, misaddressed and overlong completions of data reads, failed descriptor reads, descriptors of length 0 and 16,385, and unexpected tags.
    * - ``xon``

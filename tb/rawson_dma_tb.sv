@@ -827,8 +827,26 @@ module rawson_dma_tb;
     check_globals(received_packets, 0);
   endtask
 
+  // every channel of the set has its share of the first reads
+  task automatic check_read_spread(int channels[], int first_reads, int least);
+    int reads[int];
+    string counts = "";
+    foreach (channels[i])
+      reads[channels[i]] = 0;
+    for (int r = 0; r < first_reads && r < u_pcie.read_channels.size(); r++)
+      if (reads.exists(u_pcie.read_channels[r]))
+        reads[u_pcie.read_channels[r]]++;
+    foreach (channels[i])
+      counts = {counts, $sformatf(" %0d:%0d", channels[i], reads[channels[i]])};
+    $display("first %0d data reads by channel:%s", first_reads, counts);
+    foreach (channels[i])
+      if (reads[channels[i]] < least)
+        bench_fail($sformatf("channel %0d had %0d of the first %0d data reads, fewer than %0d", channels[i], reads[channels[i]], first_reads, least));
+  endtask
+
   // descriptor fetch, doorbells and ring wrap
   task automatic test_descriptors();
+    int order_channels[] = '{0, 1, 2, 3, 4, 5, 12, 29};
     longint start_cycle;
     longint accepted_before;
     logic [31:0] data;
@@ -865,6 +883,27 @@ module rawson_dma_tb;
     wait_done("all channels rung at once");
     descriptor_batch = 0;
     check_some_channels(4);
+
+    // channels that become ready together share the data reads in round robin
+    phase = "descriptors-order";
+    set_control(0);
+    foreach (order_channels[i]) begin
+      setup_channel(order_channels[i], 3, 8);
+      void'(post_now(order_channels[i], 8192, 0));
+    end
+    u_db.stream = 1;
+    accepted_before = u_db.accepted;
+    foreach (order_channels[i])
+      ring_doorbell(order_channels[i]);
+    while (u_db.accepted < accepted_before + order_channels.size())
+      @(posedge clk_core);
+    u_db.stream = 0;
+    u_pcie.read_channels.delete();
+    descriptor_batch = 1;
+    set_control(1);
+    wait_done("data reads in round robin");
+    descriptor_batch = 0;
+    check_read_spread(order_channels, 4 * order_channels.size(), 2);
 
     // register writes and doorbells on one channel
     phase = "descriptors-meet";
