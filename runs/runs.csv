@@ -26,3 +26,7 @@ r16,sign-off (SS extracted),same,-127.5,,,,-7.6,0,0,13710,96492,r16_full_pass.rs
 r17,detailed placement,RTL of 73efe9d (flow of 13751bc),-76.0,-19139,-36.3,-44.0,12.8,,,12228,82008,r16_full_pass.rst
 r17c,detailed placement,RTL of 0d0a32d (flow of 352cd58: tie cells beside their loads),-96.3,-15403,-51.7,-13.5,12.5,,,12267,82440,r16_full_pass.rst
 r18,detailed placement,RTL of 0d0a32d (flow of c1a4544: threshold swap after legalization; trial on r17c's stitched database),0.1,0.0,50.1,29.1,12.5,,,12230,82323,r18_threshold_swap.rst
+r19,synthesis,RTL of 0d0a32d (frozen; flow of 5086989),,,,,,,,10632,78432,r19_frozen_rtl_pass.rst
+r19,detailed placement,same,0.2,0.0,26.6,86.6,12.6,,,12172,81907,r19_frozen_rtl_pass.rst
+r19,clock repair,same,0.6,0.0,-18.4,92.9,0.7,,,13317,90561,r19_frozen_rtl_pass.rst
+r19,global route,same,0.0,0.0,2.7,87.1,2.2,0,,13406,91567,r19_frozen_rtl_pass.rst

@@ -19,49 +19,54 @@ the testbench (`doc/verification.rst`), the protocol models
 
 ## Status
 
-The block is not signed off. One `make signoff` (run r16, RTL of 2db3f4c)
-has taken the design from synthesis through placement, clock tree, routing
-and the hand-off views to the sign-off command and the project's checks;
-its verdict and misses are listed below and in `signoff/pending`. The RTL is
-not frozen: r16 and its bench found RTL changes that the next pass needs
-(see open items). The RTL at the head of this branch carries the fixes of
-two faults that the bench found after r16 and two of the timing changes, and
-has been through the bench, coverage, mutants and placement (r17c), but not
-yet routing or sign-off. Figures name the run and commit that made them; the run records are in
-`runs/`.
+The block is not signed off. The RTL is frozen at 0d0a32d: no RTL change
+has landed since, and later commits change only the flow, the bench and the
+documents. At 52% of its synthesized area with the allowances, the frozen
+RTL gives a die of 289.656 x 194.400 um (56,308 um2) and a core of 285.336 x
+190.080 um, on 10,631.8 um2 of synthesized cells (78,432 cells, run r19).
 
-The sign-off command's verdict on r16 is SIGNOFF FAIL: 22 checks pass
-(lock, size, structure, design, bench, coverage, mutants, gatesim, equiv,
-placement, macros, grid, routing, drc, lvs, power, parasitics, corners,
-constrained, exceptions, sdc, goals), and six fail (slack, clocks,
-electrical, ir, rtl, crossings). The crossings failure was a stale entry of
-the configuration, fixed after the run (`signoff run --only crossings` on the
-same database: 11 of 11). The others stand in `signoff/pending` with their
-figures.
+The last `make signoff` that reached the sign-off command's verdict is r16
+(RTL of 2db3f4c): SIGNOFF FAIL, with 22 checks passing (lock, size,
+structure, design, bench, coverage, mutants, gatesim, equiv, placement,
+macros, grid, routing, drc, lvs, power, parasitics, corners, constrained,
+exceptions, sdc, goals) and six failing (slack, clocks, electrical, ir, rtl,
+crossings). The crossings failure was a stale entry of the configuration,
+fixed after the run (`signoff run --only crossings` on the same database:
+11 of 11). Run r19 takes the frozen RTL through the same `make signoff`
+with the flow of 5086989; it has placed the design within the period
+(clk_core +0.2 ps at SS with ideal clocks), built the clock tree and routed
+it globally with no overflow, and its detailed routing and sign-off had not
+ended when this page was written (`runs/r19_frozen_rtl_pass.rst`). Since
+r16 the flow has gained: synthesis that keeps every register's name (the
+`rtl` check passes on the frozen RTL's synthesized netlist), the threshold
+swap in setup repair, tie cells beside their loads, an SLVT clock tree with
+a buffer below each leaf, an M9 pair and a denser M8 over the output FIFO
+column, and the ECO stage's repairs. Figures name the run and commit that
+made them; the run records are in `runs/`.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | line rate with a full burst held (`bench_ilk_line_rate_pct`) | 100 | 100 (workload); misaligned 100, single 100 | sign-off on r16 |
 | completions accepted (`bench_rc_accept_pct`) | 100 | 100 | same |
 | bench, gate-level simulation | pass | 12 of 12 runs on the RTL (16.7 s), 24 of 24 on the synthesized and final netlists | same |
-| coverage / mutants | 90% / 26 of 30 and 14 of 20 | lines 100%, branches 99.5% / 28 of 30 and 18 of 20 | same |
-| setup, clk_core, SS / TT / FF (extracted) | >= 0 | -127.5 / +81.2 / +136.4 ps; 510 of 54,384 endpoints miss at SS | same |
+| coverage / mutants | 90% / 26 of 30 and 14 of 20 | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 (bench 12 of 12 runs in 32.7 s on a loaded machine) | `signoff run --only bench,coverage,mutants` on the bench of 2eac129 |
+| setup, clk_core, SS / TT / FF (extracted) | >= 0 | -127.5 / +81.2 / +136.4 ps; 510 of 54,384 endpoints miss at SS | sign-off on r16 |
 | setup, clk_ilk and clk_cfg (flow's extraction, SS) | >= 0 | +40.2 / +46.5 ps | r16 final stage |
 | hold, SS / TT / FF (extracted) | >= 0 | -7.6 / -4.4 / -6.6 ps (5, 3 and 11 endpoints) | sign-off on r16 |
-| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | -126.7 ps on 2db3f4c (r16); -96.3 ps on the present RTL with the tie-cell repair (r17c), -76.0 ps on it before the re-enable fixes (r17) | r16, r17, r17c |
-| clk_core insertion / skew (SS) | 350 / 80 ps | 478.6 / 100.1 ps over 15,791 flip-flop and macro clock pins (the sign-off's mean arrival is 358 ps, its skew 103 ps) | `make checks` on r16 |
+| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps on the frozen RTL (clk_ilk +26.6, clk_cfg +86.6, hold +12.6); -126.7 ps on 2db3f4c (r16) | r19 placement; r16 |
+| clk_core insertion / skew (SS) | 350 / 80 ps | 384.8 / 70.7 ps over 15,798 flip-flop and macro clock pins, placement parasitics; r16 final: 478.6 / 100.1 ps | `scripts/clock_metrics.tcl` on r19's clock-repair database; r16 |
 | clock slew | 60 ps | 146.3 ps at TT, 1,004 of 16,552 clock pins over | sign-off on r16 |
 | slew and capacitance of signals | Liberty's | 614 pins over at SS (one tie cell drives every constant); one pin 23.05 fF against 23.04 | same |
-| SLVT share | 35% | 0% (LVT and RVT only) | `make checks` on r16 |
+| SLVT share | 35% | 6.3% (5,671 of 90,561 standard cells) | `scripts/clock_metrics.tcl` on r19's clock-repair database |
 | static IR drop | 2.5% | 2.90% (20.3 mV) at an output FIFO macro | sign-off on r16 |
 | power with the workload | | 191.3 mW (macros 159.9, clock 10.9, leakage 3.1) | same |
 | DRC / LVS | clean | 0 violations / pass | same |
-| netlist against RTL (`rtl`) | match | 285 of 16,542 registers differ or are unmatched; equivalence of final and synthesized netlists passes | same |
-| cells (about 50,000 planned) | at most 150,000 (1.5 x the locked 100,000) | 77,972 synthesized, 96,492 placed and routed (16,552 registers) | same |
-| outline at 52% of the synthesized area with allowances | | die 289.440 x 194.400 um (56,267 um2), core 285.120 x 190.080 um | r16 floorplan |
+| netlist against RTL (`rtl`) | match | pass on the frozen RTL (10 of 52,449 compare points rest on random cycles, `u_issuer.held_half`); r16: 285 of 16,542 registers differed, before synthesis kept their names | `signoff run --only rtl` on the synthesis of e2b0225; r16 |
+| cells (about 50,000 planned) | at most 150,000 (1.5 x the locked 100,000) | frozen RTL: 78,432 synthesized (16,559 registers), 91,567 at global route; r16: 96,492 placed and routed | r19; sign-off on r16 |
+| outline at 52% of the synthesized area with allowances | | die 289.656 x 194.400 um (56,308 um2), core 285.336 x 190.080 um | r19 floorplan (frozen RTL) |
 | routing | no overflow, no violation | global route no overflow; detailed route 0 violations after ten iterations, 0 antenna | r16 |
 | completion beat to line readable | 6 cycles | 6 (`cpl_to_readable_cycles`, reorder unit bench) | `make checks` on r16 |
-| reorder read in one clk_core cycle | slack >= 0 | +423.0 ps (bank clock pin to read data register, final database, propagated clocks) | same |
+| reorder read in one clk_core cycle | slack >= 0 | +423.0 ps (bank clock pin to read data register, final database, propagated clocks) | `make checks` on r16 |
 | scan shift through every chain | pass | pass, ten chains, 16,536 scan flip-flops, on the final netlist | same |
 | no control output unknown after reset (four-state) | pass | pass on the synthesized and the final netlists | same |
 | withdrawn fakeram_256x128 | no instance | none in the netlist or any database | `scripts/check_shape.tcl`, every stage |
@@ -69,43 +74,28 @@ figures.
 
 Open items:
 
-- Setup at SS (-127.5 ps) comes from the scheduler: its chained read's slot
-  select and its pick stage, which matches every slot's owner against the
-  round robin's result. The present RTL keeps the slot reads apart from the
-  skip select and registers the packet counters' events (-76.0 ps at
-  placement in r17, -96.3 ps in r17c with the re-enable fixes and tie
-  cells); the pick stage, the chained readiness and the reorder banks' write
-  data into the macros are still too deep.
-- The ECO stage repairs hold, then setup by threshold swap and sizing
-  alone, and routes the changed nets again. The buffer moves of setup repair
-  stopped with RSZ-0074 on a database read from disk, and buffer removal
-  crashed (`runs/r16_full_pass.rst`). The stage has not yet run on the block,
-  so r16's last hold (-7.6 ps) and setup misses went to sign-off unrepaired.
-- Synthesis maps every constant to one tie cell, whose net spanned the die
-  in r16 (19.8 ns of slew); the placement stage now gives each constant pin
-  its own tie cell (f76dd39), which no full pass has used yet. Clock-gate copies
-  drive up to 16 flip-flops directly, and 1,004 clock pins see more than
-  60 ps of slew at TT.
-- The clock tree misses both targets (478.6 ps of insertion against 350,
-  100.1 ps of skew against 80). Larger tree buffers and clusters took 35 ps
-  off on the r15 placement (`runs/r15_scheduler_stages.rst`); most of the
-  rest is the long trunk from the south-west root.
-- Static IR drop is 2.90% at the output FIFO column on the east edge.
-- The sign-off's `rtl` check finds 285 registers, most in the reorder banks
-  and the segmenter, whose next states it cannot match to the RTL, while
-  gate-level simulation and netlist equivalence pass. The cause is open.
-- The RTL is not frozen: after r16 the bench found that a channel enabled
-  again between its last beat and its head advance kept an old head count
-  and an old block position (fixed in the present RTL, which has been
-  placed in r17c but not routed or signed off), and the timing items above
-  call for more RTL
-  changes. The outline of the present RTL at 52% would be die 289.872 x
-  194.940 um (56,508 um2) on 10,672.9 um2 of synthesized cells (r17c).
+- Setup at SS on the routed design is not yet known for the frozen RTL. r19
+  met clk_core at placement (+0.2 ps) and global route (0.0 ps); r16 missed
+  it by 127.5 ps once extracted, in the scheduler's chained slot select and
+  pick stage and the reorder banks' write data into the macros.
+- The ECO stage now repairs hold, then setup by threshold swap and sizing
+  alone, and routes the changed nets again (shown on a small routed block);
+  its buffer moves stopped with RSZ-0074 on a database read from disk, so
+  they are left out. r19 is its first run on the block.
+- The clock tree misses its insertion target (384.8 ps against 350 at clock
+  repair in r19). The largest piece is the trunk from the clk_core pin near
+  the south-west corner to the root buffer (about 110 ps); the gate tree is
+  six buffers deep.
+- Static IR drop was 2.90% at the output FIFO column in r16. The grid now
+  has an M9 pair over the column and M8 at 10.8 um, which took OpenROAD's
+  own analysis on a placed database from 4.24% to 2.40%; the sign-off
+  figure comes with r19.
 - The misaligned run meets the line rate at its sign-off seed but misses by
   up to four clk_ilk cycles in 3,000 at some other seeds (`rd_block` after a
   backlog; specification, open items).
 - Four mutants survive while both bars are met, and none has a test that
-  the interface allows (specification, open items).
+  the ports allow (specification, open items). A read-order bound written
+  for the round-robin mutant holds under it too.
 - CI runs about 45 minutes: the front checks with coverage and mutants beside
   the flow through placement.
 
