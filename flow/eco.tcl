@@ -11,7 +11,17 @@ foreach corner $corners {
 report_worst_slack -max
 report_worst_slack -min
 
-source flow/eco_repair.tcl
+# The repairs are off. On the block (r19) they took setup from -61.1 to +4.7 ps with 261 resized
+# cells and 4 hold buffers, but every resized cell loses its wires, and the router's first pass
+# over the 1,827 unwired nets had reached 5,188 violations at 42.7 GB by 80%, where it was stopped.
+set eco_repair 0
+if {$eco_repair} {
+  source flow/eco_repair.tcl
+} else {
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+}
 check_supplies
 save_stage 12_eco
 
