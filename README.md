@@ -78,10 +78,13 @@ Open items:
   met clk_core at placement (+0.2 ps) and global route (0.0 ps); r16 missed
   it by 127.5 ps once extracted, in the scheduler's chained slot select and
   pick stage and the reorder banks' write data into the macros.
-- The ECO stage now repairs hold, then setup by threshold swap and sizing
-  alone, and routes the changed nets again (shown on a small routed block);
-  its buffer moves stopped with RSZ-0074 on a database read from disk, so
-  they are left out. r19 is its first run on the block.
+- The ECO stage's repairs are off. On r19's routed database they took
+  setup from -61.1 to +4.7 ps (flow's extraction) with 261 resized cells and
+  4 hold buffers, but the repair removes the wires of every cell it
+  touches, and the router's first pass over the 1,827 unwired nets had
+  reached 5,188 violations at 42.7 GB by 80%, where it was stopped
+  (`runs/r19_frozen_rtl_pass.rst`). A swap that keeps the wires, or a
+  reroute bounded to the changed nets, is the next step.
 - The clock tree misses its insertion target (384.8 ps against 350 at clock
   repair in r19). The largest piece is the trunk from the clk_core pin near
   the south-west corner to the root buffer (about 110 ps); the gate tree is
