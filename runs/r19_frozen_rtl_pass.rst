@@ -3,15 +3,16 @@ Full pass of the frozen RTL (r19)
 
 The RTL of 0d0a32d, unchanged since and frozen with this run, went from
 synthesis to the sign-off command and the project's checks in one
-``make signoff THREADS=12 SIGNOFF_ARGS=--record`` in a clean clone, with the
-flow of 5086989. Against r16 the flow has: synthesis that keeps register
-names (e2b0225), the threshold swap in setup repair and a swap-only repair
-after each legalization (c1a4544), tie cells beside their loads (f76dd39),
-a capacitance margin in the global-route repair (6c3dd73), the ECO stage's
-repairs (f857069), an M9 pair and a denser M8 over the output FIFO column
-(4b774b1), and the SLVT clock tree with gate clusters and a buffer below
-each leaf (5086989). The clone was moved forward between stages, and
-every stage ran with the scripts of 5086989.
+``make signoff THREADS=12 SIGNOFF_ARGS=--record`` in a clean clone, with
+the flow and bench of 4aa648f. Against r16 the flow has synthesis that
+keeps register names (e2b0225), the threshold swap in setup repair and a
+swap-only repair after each legalization (c1a4544), tie cells beside their
+loads (f76dd39), a capacitance margin in the global-route repair (6c3dd73),
+an M9 pair and a denser M8 over the output FIFO column (4b774b1), and the
+SLVT clock tree with gate clusters and a buffer below each leaf (5086989).
+The clone was moved forward between stages, each time before the stages
+that the new commits changed had run, so every database comes from the
+scripts of 4aa648f.
 
 Synthesis gave 78,432 cells with 16,559 flip-flops (16,543 scan-ready) and
 a cell area of 10,631.8 um2. The floorplan's outline from it at 52%: placed
@@ -75,10 +76,115 @@ The worst paths at global route::
   0.3  clk_core  12  u_reorder.u_banks.residue_select[1]$_SDFF_PP0_/CLK  u_reorder.u_banks.u_reorder_s3_b3.g_256x64.u_macro/wd_in[15]
   0.7  clk_core  26  u_issuer.fetch_channel[0]$_DFF_P_/CLK  u_issuer.held_half[0][4]$_DFF_P_/D
 
-Routing and sign-off
---------------------
+Routing
+-------
 
-Detailed route started with 32,458 violations after its first pass and
-6,190 and 5,333 after the next two; it had not ended when this record was
-written, so the routed, extracted and sign-off figures of this run are not
-here yet.
+Detailed route (twelve threads, ten iterations at most, 1 h 46 min, 38.6 GB
+at its peak) went from 32,458 violations after the first pass to 0 after
+the ninth, with no antenna violation, so no jumper repair ran::
+
+  32458  6190  5333  328  77  10  3  3  0
+
+On the flow's extraction of the routed database the ECO stage read
+clk_core setup -61.1 ps (TNS -1,736.5 ps) and hold -8.5 ps at SS and FF.
+Its first run on the block repaired hold with 4 buffers (one scan-input
+endpoint stayed at -10.8 ps, RSZ-0064) and setup to +4.7 ps with 261
+resized cells (119 sized up, 142 swapped to SLVT). The repair removes the
+wires of every cell it touches, a threshold swap included, which left 1,827
+nets unwired, and the router's first pass over them grew::
+
+  Completing 30% with 2494 violations.
+  Completing 60% with 3899 violations.
+  Completing 80% with 5188 violations.
+      elapsed time = 00:16:27, memory = 42713.77 (MB).
+
+At that rate the stage would have needed about as long as the detailed
+route itself, and the machine's 47 GB was nearly taken, so it was stopped
+and the repairs were switched off (4aa648f). The stage then placed the
+fillers alone, and ``make signoff`` went on from it. The repair figures
+above are the session's estimates on global routes, not extracted.
+
+Sign-off
+--------
+
+The sign-off command's lines on the final database (the checks that had
+ended when this record was written)::
+
+  PASS  size         2 of 2 items passed
+  PASS  structure    7 of 7 items passed
+  PASS  design       14 of 14 items passed
+  PASS  crossings    11 of 11 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  bench        17 of 17 items passed
+  FAIL  rtl          7 of 9 items passed
+          fail pending/registers: nothing fails under the pending row rawson_dma:rtl:registers: remove the row
+          fail pending/macros: nothing fails under the pending row rawson_dma:rtl:macros: remove the row
+  PASS  coverage     3 of 3 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  grid         7 of 7 items passed
+  FAIL  electrical   7 of 14 items passed
+          fail slew/func/SS: 507 pins over; worst _129521_/A1 0.807 ns (at most 0.32)
+  PASS  parasitics   3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  corners      11 of 11 items passed
+  FAIL  slack        32 of 40 items passed
+          fail setup/func/SS: -0.061108 ns (at least 0), u_scheduler.s1_chained$_DFF_P_/QN to u_scheduler.a[32]$_DFFE_PP_/D; 150 of 56185 endpoints miss, by 1.736 ns in all
+          fail hold/func/FF: -0.011172 ns (at least 0), scan_in[1] to u_reorder.u_banks.g_slot[0].data[29]$_DFF_P_/SI; 111 of 37163 endpoints miss, by 0.1978 ns in all
+  PASS  macros       15 of 15 items passed
+  PASS  power        5 of 5 items passed
+
+The ``rtl`` check matches every register and macro pin of the final
+netlist; it fails only on the two pending rows of r16's misses, which are
+removed since. Lock was not applicable in the clone (no lock beside it);
+``signoff run --only lock`` in the checkout passes. The capacitance miss and
+the output setup miss of r16 are gone, and their rows with them.
+
+The worst setup paths at SS are the scheduler's chained skip select and
+``scan_en`` into the scheduler's clock-gate copies::
+
+  -61.1  u_scheduler.s1_chained  u_scheduler.a[32]
+  -58.8  u_scheduler.op_skipped  u_scheduler.a[14]
+  -43.7  u_scheduler.op_skipped  u_scheduler.a[30]
+  -40.7  u_scheduler.s1_chained  u_scheduler.op_ready
+  -17.1  scan_en                 u_scheduler.g_slot[5].u_static_gate.u_icg_copy1533
+
+The hold misses are on scan inputs into the first flip-flop of a chain
+(-11.2 ps at FF) and on u_prefetch's staged descriptor into
+``u_desc_cache_lo`` (-8.5 ps at FF). Every slew miss is a load of
+``_070163_``, the INVx1 that inverts ``scan_mode`` for ten gates across the
+die; it is a constant in both modes, which the repairs leave alone.
+
+The project's scripts on the final database: clk_core insertion 386.4 ps
+at ``u_scheduler.b[24]`` (limit 350, fail) and skew 71.7 ps (limit 80) over
+15,798 flip-flop and macro clock pins, SLVT share 6.4% (5,868 of 91,567
+standard cells); reorder read +466.7 ps at its worst bank
+(``u_reorder_s0_b1``); core 285.336 x 190.080 um with standard cells at
+34.3% of the area outside the macros.
+
+.. list-table:: r16 against r19
+   :header-rows: 1
+
+   * - Figure
+     - r16
+     - r19
+   * - clk_core setup at SS (ps)
+     - -127.5 (510 endpoints)
+     - -61.1 (150 endpoints)
+   * - hold at FF (ps)
+     - -6.6 (11 endpoints)
+     - -11.2 (111 endpoints)
+   * - clk_core insertion / skew (ps)
+     - 478.6 / 100.1
+     - 386.4 / 71.7
+   * - signal slew misses at SS
+     - 614 (worst 19.8 ns)
+     - 507 (worst 0.807 ns)
+   * - ``rtl`` registers unmatched or different
+     - 285
+     - 0
+   * - cells placed and routed
+     - 96,492
+     - 91,567

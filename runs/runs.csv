@@ -30,3 +30,5 @@ r19,synthesis,RTL of 0d0a32d (frozen; flow of 5086989),,,,,,,,10632,78432,r19_fr
 r19,detailed placement,same,0.2,0.0,26.6,86.6,12.6,,,12172,81907,r19_frozen_rtl_pass.rst
 r19,clock repair,same,0.6,0.0,-18.4,92.9,0.7,,,13317,90561,r19_frozen_rtl_pass.rst
 r19,global route,same,0.0,0.0,2.7,87.1,2.2,0,,13406,91567,r19_frozen_rtl_pass.rst
+r19,detailed route (flow's extraction),same,-61.1,-1736,,,-8.5,0,0,13406,91567,r19_frozen_rtl_pass.rst
+r19,sign-off (extracted; hold at FF),same,-61.1,-1736,,,-11.2,0,0,13406,91567,r19_frozen_rtl_pass.rst

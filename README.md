@@ -9,7 +9,7 @@ Interlaken stream (256 bits at 805.66 MHz), under per-channel XON flow
 control. It is a flat ASAP7 block at clk_core 1.0 GHz with 23 SRAM macros,
 built on the memory release that withdraws the 256x128 single-port shape.
 
-![final layout of r16: cells blue, macros orange, pins red](doc/layout.png)
+![final layout of r19, the frozen RTL: cells blue, macros orange, pins red](doc/layout.png)
 
 The specification is in [doc/](doc/): the interface and registers
 (`doc/interface.rst`), the data path, clock tree and size (`doc/spec.rst`),
@@ -25,59 +25,59 @@ documents. At 52% of its synthesized area with the allowances, the frozen
 RTL gives a die of 289.656 x 194.400 um (56,308 um2) and a core of 285.336 x
 190.080 um, on 10,631.8 um2 of synthesized cells (78,432 cells, run r19).
 
-The last `make signoff` that reached the sign-off command's verdict is r16
-(RTL of 2db3f4c): SIGNOFF FAIL, with 22 checks passing (lock, size,
-structure, design, bench, coverage, mutants, gatesim, equiv, placement,
-macros, grid, routing, drc, lvs, power, parasitics, corners, constrained,
-exceptions, sdc, goals) and six failing (slack, clocks, electrical, ir, rtl,
-crossings). The crossings failure was a stale entry of the configuration,
-fixed after the run (`signoff run --only crossings` on the same database:
-11 of 11). Run r19 takes the frozen RTL through the same `make signoff`
-with the flow of 5086989; it has placed the design within the period
-(clk_core +0.2 ps at SS with ideal clocks), built the clock tree and routed
-it globally with no overflow, and its detailed routing and sign-off had not
-ended when this page was written (`runs/r19_frozen_rtl_pass.rst`). Since
-r16 the flow has gained: synthesis that keeps every register's name (the
-`rtl` check passes on the frozen RTL's synthesized netlist), the threshold
-swap in setup repair, tie cells beside their loads, an SLVT clock tree with
-a buffer below each leaf, an M9 pair and a denser M8 over the output FIFO
-column, and the ECO stage's repairs. Figures name the run and commit that
-made them; the run records are in `runs/`.
+Run r19 took the frozen RTL through one `make signoff THREADS=12
+SIGNOFF_ARGS=--record` in a clean clone, with the flow and bench of 4aa648f
+(`runs/r19_frozen_rtl_pass.rst`). The sign-off command passes size,
+structure, design, crossings, lvs, equiv, placement, bench, coverage,
+gatesim, drc, grid, parasitics, mutants, corners, macros and power; the
+`rtl` check now matches every register and macro pin, and fails only
+because its two pending rows (r16's misses) had to be removed, which is
+done. It fails slack (setup -61.1 ps at SS in the scheduler's chained skip
+select; hold -11.2 ps at FF on scan inputs) and electrical (slew on the
+loads of one scan_mode inverter). Lock was not applicable in the clone,
+which lies outside the project's folder; `signoff run --only lock` in the
+checkout passes. The ir, clocks, routing and remaining checks had not ended
+when this page was written; `signoff/pending` lists every miss with its
+figure. Figures name the run and commit that made them; the run records
+are in `runs/`.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| line rate with a full burst held (`bench_ilk_line_rate_pct`) | 100 | 100 (workload); misaligned 100, single 100 | sign-off on r16 |
+| line rate with a full burst held (`bench_ilk_line_rate_pct`) | 100 | 100 (workload); misaligned 100, single 100 | sign-off on r19 |
 | completions accepted (`bench_rc_accept_pct`) | 100 | 100 | same |
-| bench, gate-level simulation | pass | 12 of 12 runs on the RTL (16.7 s), 24 of 24 on the synthesized and final netlists | same |
+| bench, gate-level simulation | pass | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists | same |
 | coverage / mutants | 90% / 26 of 30 and 14 of 20 | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 (bench 12 of 12 runs in 32.7 s on a loaded machine) | `signoff run --only bench,coverage,mutants` on the bench of 2eac129 |
-| setup, clk_core, SS / TT / FF (extracted) | >= 0 | -127.5 / +81.2 / +136.4 ps; 510 of 54,384 endpoints miss at SS | sign-off on r16 |
-| setup, clk_ilk and clk_cfg (flow's extraction, SS) | >= 0 | +40.2 / +46.5 ps | r16 final stage |
-| hold, SS / TT / FF (extracted) | >= 0 | -7.6 / -4.4 / -6.6 ps (5, 3 and 11 endpoints) | sign-off on r16 |
+| setup, clk_core, SS (extracted) | >= 0 | -61.1 ps, 150 of 56,185 endpoints miss (1.736 ns in all); TT and FF pass; r16: -127.5 ps | sign-off on r19; r16 |
+| setup, clk_ilk and clk_cfg (SS, extracted) | >= 0 | pass | sign-off on r19 |
+| hold, SS / TT / FF (extracted) | >= 0 | -4.7 / -1.1 / -11.2 ps (1, 2 and 111 endpoints), scan inputs and one macro's write data | sign-off on r19 |
 | setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps on the frozen RTL (clk_ilk +26.6, clk_cfg +86.6, hold +12.6); -126.7 ps on 2db3f4c (r16) | r19 placement; r16 |
-| clk_core insertion / skew (SS) | 350 / 80 ps | 384.8 / 70.7 ps over 15,798 flip-flop and macro clock pins, placement parasitics; r16 final: 478.6 / 100.1 ps | `scripts/clock_metrics.tcl` on r19's clock-repair database; r16 |
+| clk_core insertion / skew (SS) | 350 / 80 ps | 386.4 / 71.7 ps over 15,798 flip-flop and macro clock pins; r16: 478.6 / 100.1 ps | `scripts/clock_metrics.tcl` on r19's final database; r16 |
 | clock slew | 60 ps | 146.3 ps at TT, 1,004 of 16,552 clock pins over | sign-off on r16 |
-| slew and capacitance of signals | Liberty's | 614 pins over at SS (one tie cell drives every constant); one pin 23.05 fF against 23.04 | same |
-| SLVT share | 35% | 6.3% (5,671 of 90,561 standard cells) | `scripts/clock_metrics.tcl` on r19's clock-repair database |
+| slew and capacitance of signals | Liberty's | slew: 507 pins over at SS, worst 0.807 ns on the loads of one scan_mode inverter; capacitance passes | sign-off on r19 |
+| SLVT share | 35% | 6.4% (5,868 of 91,567 standard cells) | `scripts/clock_metrics.tcl` on r19's final database |
 | static IR drop | 2.5% | 2.90% (20.3 mV) at an output FIFO macro | sign-off on r16 |
 | power with the workload | | 191.3 mW (macros 159.9, clock 10.9, leakage 3.1) | same |
-| DRC / LVS | clean | 0 violations / pass | same |
-| netlist against RTL (`rtl`) | match | pass on the frozen RTL (10 of 52,449 compare points rest on random cycles, `u_issuer.held_half`); r16: 285 of 16,542 registers differed, before synthesis kept their names | `signoff run --only rtl` on the synthesis of e2b0225; r16 |
-| cells (about 50,000 planned) | at most 150,000 (1.5 x the locked 100,000) | frozen RTL: 78,432 synthesized (16,559 registers), 91,567 at global route; r16: 96,492 placed and routed | r19; sign-off on r16 |
+| DRC / LVS | clean | pass / pass | sign-off on r19 |
+| netlist against RTL (`rtl`) | match | every register and macro pin matches (10 of 52,449 compare points rest on random cycles, `u_issuer.held_half`); r16: 285 of 16,542 registers differed | sign-off on r19; r16 |
+| cells (about 50,000 planned) | at most 150,000 (1.5 x the locked 100,000) | 78,432 synthesized (16,559 registers), 91,567 placed and routed | r19 |
 | outline at 52% of the synthesized area with allowances | | die 289.656 x 194.400 um (56,308 um2), core 285.336 x 190.080 um | r19 floorplan (frozen RTL) |
-| routing | no overflow, no violation | global route no overflow; detailed route 0 violations after ten iterations, 0 antenna | r16 |
+| routing | no overflow, no violation | global route no overflow; detailed route 0 violations after nine iterations, 0 antenna | r19 |
 | completion beat to line readable | 6 cycles | 6 (`cpl_to_readable_cycles`, reorder unit bench) | `make checks` on r16 |
-| reorder read in one clk_core cycle | slack >= 0 | +423.0 ps (bank clock pin to read data register, final database, propagated clocks) | `make checks` on r16 |
-| scan shift through every chain | pass | pass, ten chains, 16,536 scan flip-flops, on the final netlist | same |
-| no control output unknown after reset (four-state) | pass | pass on the synthesized and the final netlists | same |
+| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps (bank clock pin to read data register, final database, propagated clocks) | `scripts/reorder_read.tcl` on r19 |
+| scan shift through every chain | pass | pass, ten chains, 16,536 scan flip-flops, on the final netlist | `make checks` on r16 |
+| no control output unknown after reset (four-state) | pass | pass on the synthesized and the final netlists | `make checks` on r16 |
 | withdrawn fakeram_256x128 | no instance | none in the netlist or any database | `scripts/check_shape.tcl`, every stage |
 | protocol models | pass | messages 2,967,878 states in 14 s, pipeline 3,374,345 states in 48 s (8 threads) | `make model` on b4faba8 |
 
 Open items:
 
-- Setup at SS on the routed design is not yet known for the frozen RTL. r19
-  met clk_core at placement (+0.2 ps) and global route (0.0 ps); r16 missed
-  it by 127.5 ps once extracted, in the scheduler's chained slot select and
-  pick stage and the reorder banks' write data into the macros.
+- Setup at SS misses by 61.1 ps in the scheduler's chained skip select
+  (`s1_chained` and `op_skipped` into the slot pointers `a[*]`), which met
+  timing at placement (+0.2 ps) and global route (0.0 ps) and lost it to
+  the routed wires; r16 missed by 127.5 ps. Hold misses by up to 11.2 ps at
+  FF on the scan inputs' first flip-flops and one macro's write data.
+- Slew misses on the ten loads of one INVx1 of `scan_mode` (0.807 ns at SS
+  against 0.32), a held constant net that the repairs leave alone.
 - The ECO stage's repairs are off. On r19's routed database they took
   setup from -61.1 to +4.7 ps (flow's extraction) with 261 resized cells and
   4 hold buffers, but the repair removes the wires of every cell it
