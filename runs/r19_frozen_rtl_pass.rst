@@ -18,7 +18,7 @@ Synthesis gave 78,432 cells with 16,559 flip-flops (16,543 scan-ready) and
 a cell area of 10,631.8 um2. The floorplan's outline from it at 52%: placed
 area 28,194.1 um2 (cells 10,631.8, scan 1,206.0, hold allowance 788.8, tree
 434.9, macros 15,132.7), core 285.336 x 190.080 um, die 289.656 x 194.400 um
-(56,308 um2).
+(56,309 um2).
 
 .. list-table:: Stage figures at SS (placement parasitics up to clock repair, global-route parasitics after)
    :header-rows: 1
@@ -107,8 +107,7 @@ above are the session's estimates on global routes, not extracted.
 Sign-off
 --------
 
-The sign-off command's lines on the final database (the checks that had
-ended when this record was written)::
+The sign-off command's verdict on the final database::
 
   PASS  size         2 of 2 items passed
   PASS  structure    7 of 7 items passed
@@ -135,10 +134,25 @@ ended when this record was written)::
           fail hold/func/FF: -0.011172 ns (at least 0), scan_in[1] to u_reorder.u_banks.g_slot[0].data[29]$_DFF_P_/SI; 111 of 37163 endpoints miss, by 0.1978 ns in all
   PASS  macros       15 of 15 items passed
   PASS  power        5 of 5 items passed
+  OPEN  clocks       20 of 22 items passed
+          fail slew/func/TT: 109.52 ps (at most 60), u_scheduler.b[25]$_DFFE_PP_/CLK; 8 of 16559 pins over
+  PASS  constrained  19 of 19 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  sdc          24 of 24 items passed
+  PASS  routing      6 of 6 items passed
+  FAIL  ir           2 of 3 items passed
+          fail pending/drop/VDD: nothing fails under the pending row rawson_dma:ir:drop/VDD: remove the row
+  PASS  goals        2 of 2 items passed
+  SIGNOFF FAIL rawson_dma (not signed off): 22 passed; failed: rtl, ir, slack, electrical; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The static IR drop is 1.51% (10.6 mV), against 2.90% in r16, with the M9
+pair and the denser M8 over the output FIFO column. Power with the workload
+is 192.3 mW (macros 159.9, clock 13.1, leakage 3.2). ``runs/signoff.csv``
+holds the run's recorded figures.
 
 The ``rtl`` check matches every register and macro pin of the final
-netlist; it fails only on the two pending rows of r16's misses, which are
-removed since. Lock was not applicable in the clone (no lock beside it);
+netlist, and ``ir`` passes its limit; both fail only on pending rows of
+r16's misses, which are removed since. Lock was not applicable in the clone (no lock beside it);
 ``signoff run --only lock`` in the checkout passes. The capacitance miss and
 the output setup miss of r16 are gone, and their rows with them.
 
@@ -162,7 +176,9 @@ at ``u_scheduler.b[24]`` (limit 350, fail) and skew 71.7 ps (limit 80) over
 15,798 flip-flop and macro clock pins, SLVT share 6.4% (5,868 of 91,567
 standard cells); reorder read +466.7 ps at its worst bank
 (``u_reorder_s0_b1``); core 285.336 x 190.080 um with standard cells at
-34.3% of the area outside the macros.
+34.3% of the area outside the macros; four-state simulation passes on the
+synthesized and final netlists; completion beat to readable line in 6
+cycles (reorder unit bench).
 
 .. list-table:: r16 against r19
    :header-rows: 1
@@ -185,6 +201,12 @@ standard cells); reorder read +466.7 ps at its worst bank
    * - ``rtl`` registers unmatched or different
      - 285
      - 0
+   * - static IR drop
+     - 2.90%
+     - 1.51%
+   * - clock pins over 60 ps of slew at TT
+     - 1,004
+     - 8
    * - cells placed and routed
      - 96,492
      - 91,567

@@ -22,50 +22,50 @@ the testbench (`doc/verification.rst`), the protocol models
 The block is not signed off. The RTL is frozen at 0d0a32d: no RTL change
 has landed since, and later commits change only the flow, the bench and the
 documents. At 52% of its synthesized area with the allowances, the frozen
-RTL gives a die of 289.656 x 194.400 um (56,308 um2) and a core of 285.336 x
+RTL gives a die of 289.656 x 194.400 um (56,309 um2) and a core of 285.336 x
 190.080 um, on 10,631.8 um2 of synthesized cells (78,432 cells, run r19).
 
 Run r19 took the frozen RTL through one `make signoff THREADS=12
 SIGNOFF_ARGS=--record` in a clean clone, with the flow and bench of 4aa648f
-(`runs/r19_frozen_rtl_pass.rst`). The sign-off command passes size,
-structure, design, crossings, lvs, equiv, placement, bench, coverage,
-gatesim, drc, grid, parasitics, mutants, corners, macros and power; the
-`rtl` check now matches every register and macro pin, and fails only
-because its two pending rows (r16's misses) had to be removed, which is
-done. It fails slack (setup -61.1 ps at SS in the scheduler's chained skip
-select; hold -11.2 ps at FF on scan inputs) and electrical (slew on the
-loads of one scan_mode inverter). Lock was not applicable in the clone,
-which lies outside the project's folder; `signoff run --only lock` in the
-checkout passes. The ir, clocks, routing and remaining checks had not ended
-when this page was written; `signoff/pending` lists every miss with its
-figure. Figures name the run and commit that made them; the run records
-are in `runs/`.
+(`runs/r19_frozen_rtl_pass.rst`). The sign-off command's verdict is SIGNOFF
+FAIL, with 22 checks passing (size, structure, design, crossings, lvs,
+equiv, placement, bench, coverage, gatesim, drc, grid, parasitics, mutants,
+corners, macros, power, constrained, exceptions, sdc, routing, goals). Slack
+and electrical fail on real misses: setup -61.1 ps at SS in the scheduler's
+chained skip select, hold -11.2 ps at FF on scan inputs, and slew on the
+loads of one scan_mode inverter. Clocks is open (clock slew at eight pins).
+The `rtl` and `ir` checks fail only because their pending rows from r16 no
+longer match a miss (every register matches, and the IR drop is 1.51%); the
+rows are removed. Lock was not applicable in the clone, which lies outside
+the project's folder, and `signoff run --only lock` in the checkout passes.
+`signoff/pending` lists every miss with its figure. Figures name the run and
+commit that made them; the run records are in `runs/`.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
 | line rate with a full burst held (`bench_ilk_line_rate_pct`) | 100 | 100 (workload); misaligned 100, single 100 | sign-off on r19 |
 | completions accepted (`bench_rc_accept_pct`) | 100 | 100 | same |
 | bench, gate-level simulation | pass | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists | same |
-| coverage / mutants | 90% / 26 of 30 and 14 of 20 | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 (bench 12 of 12 runs in 32.7 s on a loaded machine) | `signoff run --only bench,coverage,mutants` on the bench of 2eac129 |
+| coverage / mutants | 90% / 26 of 30 and 14 of 20 | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 (all twelve runs in 28.7 s on a loaded machine) | sign-off on r19 |
 | setup, clk_core, SS (extracted) | >= 0 | -61.1 ps, 150 of 56,185 endpoints miss (1.736 ns in all); TT and FF pass; r16: -127.5 ps | sign-off on r19; r16 |
 | setup, clk_ilk and clk_cfg (SS, extracted) | >= 0 | pass | sign-off on r19 |
 | hold, SS / TT / FF (extracted) | >= 0 | -4.7 / -1.1 / -11.2 ps (1, 2 and 111 endpoints), scan inputs and one macro's write data | sign-off on r19 |
 | setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps on the frozen RTL (clk_ilk +26.6, clk_cfg +86.6, hold +12.6); -126.7 ps on 2db3f4c (r16) | r19 placement; r16 |
 | clk_core insertion / skew (SS) | 350 / 80 ps | 386.4 / 71.7 ps over 15,798 flip-flop and macro clock pins; r16: 478.6 / 100.1 ps | `scripts/clock_metrics.tcl` on r19's final database; r16 |
-| clock slew | 60 ps | 146.3 ps at TT, 1,004 of 16,552 clock pins over | sign-off on r16 |
+| clock slew | 60 ps | 109.5 ps at TT, 8 of 16,559 clock pins over; r16: 1,004 over | sign-off on r19 |
 | slew and capacitance of signals | Liberty's | slew: 507 pins over at SS, worst 0.807 ns on the loads of one scan_mode inverter; capacitance passes | sign-off on r19 |
 | SLVT share | 35% | 6.4% (5,868 of 91,567 standard cells) | `scripts/clock_metrics.tcl` on r19's final database |
-| static IR drop | 2.5% | 2.90% (20.3 mV) at an output FIFO macro | sign-off on r16 |
-| power with the workload | | 191.3 mW (macros 159.9, clock 10.9, leakage 3.1) | same |
+| static IR drop | 2.5% | 1.51% (10.6 mV); r16: 2.90% at an output FIFO macro | sign-off on r19 |
+| power with the workload | | 192.3 mW (macros 159.9, clock 13.1, leakage 3.2) | same |
 | DRC / LVS | clean | pass / pass | sign-off on r19 |
 | netlist against RTL (`rtl`) | match | every register and macro pin matches (10 of 52,449 compare points rest on random cycles, `u_issuer.held_half`); r16: 285 of 16,542 registers differed | sign-off on r19; r16 |
 | cells (about 50,000 planned) | at most 150,000 (1.5 x the locked 100,000) | 78,432 synthesized (16,559 registers), 91,567 placed and routed | r19 |
-| outline at 52% of the synthesized area with allowances | | die 289.656 x 194.400 um (56,308 um2), core 285.336 x 190.080 um | r19 floorplan (frozen RTL) |
+| outline at 52% of the synthesized area with allowances | | die 289.656 x 194.400 um (56,309 um2), core 285.336 x 190.080 um | r19 floorplan (frozen RTL) |
 | routing | no overflow, no violation | global route no overflow; detailed route 0 violations after nine iterations, 0 antenna | r19 |
-| completion beat to line readable | 6 cycles | 6 (`cpl_to_readable_cycles`, reorder unit bench) | `make checks` on r16 |
+| completion beat to line readable | 6 cycles | 6 (`cpl_to_readable_cycles`, reorder unit bench) | `tests/unit/reorder/run.sh` with r19 |
 | reorder read in one clk_core cycle | slack >= 0 | +466.7 ps (bank clock pin to read data register, final database, propagated clocks) | `scripts/reorder_read.tcl` on r19 |
 | scan shift through every chain | pass | pass, ten chains, 16,536 scan flip-flops, on the final netlist | `make checks` on r16 |
-| no control output unknown after reset (four-state) | pass | pass on the synthesized and the final netlists | `make checks` on r16 |
+| no control output unknown after reset (four-state) | pass | pass on the synthesized and the final netlists | `scripts/four_state.sh` on r19 |
 | withdrawn fakeram_256x128 | no instance | none in the netlist or any database | `scripts/check_shape.tcl`, every stage |
 | protocol models | pass | messages 2,967,878 states in 14 s, pipeline 3,374,345 states in 48 s (8 threads) | `make model` on b4faba8 |
 
@@ -85,14 +85,11 @@ Open items:
   reached 5,188 violations at 42.7 GB by 80%, where it was stopped
   (`runs/r19_frozen_rtl_pass.rst`). A swap that keeps the wires, or a
   reroute bounded to the changed nets, is the next step.
-- The clock tree misses its insertion target (384.8 ps against 350 at clock
-  repair in r19). The largest piece is the trunk from the clk_core pin near
-  the south-west corner to the root buffer (about 110 ps); the gate tree is
-  six buffers deep.
-- Static IR drop was 2.90% at the output FIFO column in r16. The grid now
-  has an M9 pair over the column and M8 at 10.8 um, which took OpenROAD's
-  own analysis on a placed database from 4.24% to 2.40%; the sign-off
-  figure comes with r19.
+- The clock tree misses its insertion target (386.4 ps against 350 in r19),
+  and eight clock pins see up to 109.5 ps of slew at TT against 60. On a
+  trial placement the largest piece of the insertion was the trunk from the
+  clk_core pin near the south-west corner to the root buffer (about 110 ps);
+  the gate tree is six buffers deep.
 - The misaligned run meets the line rate at its sign-off seed but misses by
   up to four clk_ilk cycles in 3,000 at some other seeds (`rd_block` after a
   backlog; specification, open items).
