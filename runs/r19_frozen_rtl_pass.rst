@@ -102,7 +102,7 @@ At that rate the stage would have needed about as long as the detailed
 route itself, and the machine's 47 GB was nearly taken, so it was stopped
 and the repairs were switched off (4aa648f). The stage then placed the
 fillers alone, and ``make signoff`` went on from it. The repair figures
-above are the session's estimates on global routes, not extracted.
+above are the repair's own estimates on global routes, not extracted.
 
 Sign-off
 --------
