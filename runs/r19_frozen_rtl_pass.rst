@@ -178,7 +178,10 @@ standard cells); reorder read +466.7 ps at its worst bank
 (``u_reorder_s0_b1``); core 285.336 x 190.080 um with standard cells at
 34.3% of the area outside the macros; four-state simulation passes on the
 synthesized and final netlists; completion beat to readable line in 6
-cycles (reorder unit bench).
+cycles (reorder unit bench); the scan shift passes through all ten chains
+of the final netlist (16,543 scan flip-flops)::
+
+  scan_shift: PASS, 10 chains, 16543 scan flops
 
 .. list-table:: r16 against r19
    :header-rows: 1
