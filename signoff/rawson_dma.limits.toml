@@ -96,3 +96,8 @@ min = 100.0
 [[goal]]
 figure = "bench_rc_accept_pct"
 min = 100.0
+
+# outline fixed at RTL freeze: 52% starting utilization on a 1.5:1 core (die 289.656 x 194.400 um)
+[[goal]]
+figure = "die_area_um2"
+max = 56310.0
