@@ -20,8 +20,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # functional mode
-# scan_mode selects the test reset and is 0 whenever the block works, so it is held there.
+# scan_mode selects the test resets, scan_en the scan inputs and the clock gates' test enables.
+# Both are 0 whenever the block works and change only while the clocks are stopped, so both are
+# held here.
 set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -119,16 +122,3 @@ set resets [get_ports {rst_core_n rst_ilk_n rst_cfg_n}]
 set_max_delay -ignore_clock_latency 800 -from $resets -to [all_registers]
 # no hold check from an asynchronous reset into a register
 set_false_path -hold -from $resets -to [all_registers]
-
-# test controls
-# scan_en stays free so that the shift paths get hold repair. It is 0 in functional mode, is
-# held at 1 in shift mode and reaches every domain, so it gets the crossing bound.
-# Its delay is given on the clock alone, not at the mean register arrival, because the bound
-# ignores clock latency and the reference pin would add the tree's insertion to the input.
-set_input_delay -clock clk_core 0 [get_ports scan_en]
-set_max_delay -ignore_clock_latency 800 -from [get_ports scan_en]
-# no hold check from a static test control
-set_false_path -hold -from [get_ports scan_en]
-# scan_en also gates each chain's end onto scan_out, which only holds scan_out at 0 in this
-# mode; shift mode times the chain through the same gate with scan_en held at 1.
-set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]

@@ -12,6 +12,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # shift mode: every flop takes its scan input, resets and clock gates under test control
+# scan_en changes only while the test clocks are stopped, between the last shift and the capture
+# pulse, so it is held in each mode. A bound across the three domains at the test period would
+# exceed the 0.8 ns cap on every set_max_delay.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 # the reset pins stay released while the chains shift

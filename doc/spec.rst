@@ -540,6 +540,12 @@ unknown after reset.
 ``scan_en`` is the shift enable of every scan flip-flop and the test enable
 of every clock gate. ``scan_mode`` selects the reset bypass in
 ``rdma_reset_sync``, where the reset pin drives the domain's reset directly.
+The tester changes ``scan_en`` and ``scan_mode`` only while the test clocks
+are stopped, so each is held by case analysis in both modes: 0 in the
+functional mode, and 1 in the shift mode. A bound on ``scan_en`` at the
+10 ns test period would exceed the specification's 0.8 ns cap on every
+``set_max_delay``, since it reaches all three domains. Both nets are still
+buffered and sized by the flow like any switching net.
 
 Floorplan and clocking
 ----------------------

@@ -10,7 +10,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 set_max_fanout $max_fanout [current_design]
-repair_design
+repair_electrical
 repair_timing -setup -sequence $repair_sequence -repair_tns $repair_tns_percent -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_placement_padding -global -left $detail_pad -right $detail_pad

@@ -14,7 +14,7 @@ estimate_parasitics -placement
 # a buffer at every switching port, next to its pin
 buffer_ports -inputs -outputs
 set_max_fanout $max_fanout [current_design]
-repair_design
+repair_electrical
 repair_timing -setup -sequence $repair_sequence -repair_tns $repair_tns_percent -max_passes $repair_passes
 global_connect
 

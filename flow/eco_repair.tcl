@@ -1,13 +1,5 @@
 # Outline and pin shapes are compared, not the master, so that a threshold swap leaves the
 # cell locked in place.
-proc footprint {master} {
-  set shapes [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    lappend shapes [$mterm getName] [[$mterm getBBox] ll] [[$mterm getBBox] ur]
-  }
-  return $shapes
-}
-
 proc cell_states {} {
   set states {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -37,6 +29,57 @@ proc clear_wires {nets} {
       odb::dbWire_destroy $wire
     }
   }
+}
+
+proc unwired_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
+# New and resized cells are legalized among locked neighbours. Where they find no gap
+# (DPL-0036), the neighbours may move a little. The wires of every net on a new, resized or
+# moved cell are removed, and the count of nets left to route is returned.
+proc legalize_changes {before} {
+  global eco_displacement
+  set block [ord::get_db_block]
+  set repaired [cell_states]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $repaired $name]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set crowded [catch {detailed_placement}]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$crowded} {
+    puts "eco: no room among the locked cells, neighbours move too"
+    detailed_placement -max_displacement $eco_displacement
+  }
+
+  set after [cell_states]
+  set changed {}
+  dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      lappend changed [$block findInst $name]
+    }
+  }
+  set touched [signal_nets $changed]
+  clear_wires $touched
+  set unrouted [dict size [unwired_nets]]
+  puts "eco: [llength $changed] cells new, resized or moved, [dict size $touched] nets on them,\
+    $unrouted nets without wires"
+  return $unrouted
 }
 
 # The router's log is kept, so that the nets of pins it finds no access to can be named.
@@ -74,95 +117,15 @@ proc route_changes {drc_report} {
   return $nets
 }
 
-set block [ord::get_db_block]
-set before [cell_states]
-
-# global router as in the route stages
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# On a routed design repair_timing keeps the extracted parasitics of the nets it leaves alone
-# and estimates the ones it changes from global routes of its own. The incremental router is
-# started first, so that it routes the changed nets globally afterwards. Setup repair is held to
-# the threshold swap and sizing, because its buffer moves rebuild a net from its global route,
-# which stopped the repair on the block with RSZ-0074, and buffer removal crashed there (signal
-# 11 in UnbufferMove).
-global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
-repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_sequence -repair_tns 100 \
-  -max_passes $eco_passes
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent
-
-# legalize the new and resized cells only
-set repaired [cell_states]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $repaired $name]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# A net left without wires by an earlier session is marked for the incremental router by
+# reconnecting one of its pins.
+proc mark_for_routing {nets} {
+  dict for {name net} $nets {
+    set iterms [$net getITerms]
+    if {[llength $iterms] > 0} {
+      set iterm [lindex $iterms 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
   }
 }
-set crowded [catch {detailed_placement}]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Where the new cells find no gap among locked neighbours (DPL-0036), the neighbours are
-# allowed to move a little. The wires of every cell that moves are removed below.
-if {$crowded} {
-  puts "eco: no room among the locked cells, neighbours move too"
-  detailed_placement -max_displacement $eco_displacement
-}
-
-# The repairs have already removed the wires of every net on a cell they changed, a threshold
-# swap included. Those of cells that legalization moved are removed here.
-set after [cell_states]
-set changed {}
-dict for {name state} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-    lappend changed [$block findInst $name]
-  }
-}
-set touched [signal_nets $changed]
-clear_wires $touched
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-puts "eco: [llength $changed] cells new, resized or moved, [dict size $touched] nets on them,\
-  $unrouted nets without wires"
-global_route -end_incremental
-
-# Pins of untouched nets can lose their access points to the new cells (DRT-1231). Their
-# wires are removed as well and the changes routed again.
-set blocked [route_changes $build/reports/12_eco.drc.rpt]
-if {[dict size $blocked] > 0} {
-  puts "eco: [dict size $blocked] nets without pin access, routed again"
-  global_route -start_incremental
-  clear_wires $blocked
-  global_route -end_incremental
-  set blocked [route_changes $build/reports/12_eco.drc.rpt]
-  if {[dict size $blocked] > 0} {
-    error "eco: [dict size $blocked] nets still without pin access"
-  }
-}
-
-# jumpers for antenna breaks on the new wires, as in the detailed-route stage
-set antenna_rounds 0
-while {[check_antennas -report_file $build/reports/12_eco.antenna.rpt] > 0 && $antenna_rounds < 3} {
-  repair_antennas -jumper_only
-  if {[dict size [route_changes $build/reports/12_eco.drc.rpt]] > 0} {
-    error "eco: nets without pin access after antenna repair"
-  }
-  incr antenna_rounds
-}
-
-filler_placement $fillers
-global_connect
-check_placement -verbose

@@ -18,13 +18,14 @@ global_route -verbose -congestion_iterations $congestion_iterations \
 
 # repairs on global-route parasitics, then the changed nets are routed again
 estimate_parasitics -global_routing
-repair_design -cap_margin $cap_margin
+repair_electrical -cap_margin $cap_margin -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $build/reports/10_global_route.congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -sequence $repair_sequence -repair_tns $repair_tns_percent -max_passes $repair_passes
+repair_timing -setup -setup_margin $route_setup_margin -sequence $repair_sequence -repair_tns $repair_tns_percent \
+  -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
@@ -33,7 +34,7 @@ check_placement -verbose
 global_connect
 
 estimate_parasitics -global_routing
-repair_timing -setup -sequence $swap_sequence
+repair_timing -setup -setup_margin $route_setup_margin -sequence $swap_sequence
 report_clock_skew -digits 1
 report_stage 10_global_route $worst_path_count
 report_worst_slack -max

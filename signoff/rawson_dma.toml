@@ -112,7 +112,7 @@ reason = "asynchronous assertion, release through each domain's rdma_reset_sync"
 [[crossing]]
 scheme = "static"
 from = ["scan_en"]
-reason = "0 in functional mode, held at 1 in shift mode"
+reason = "0 in functional mode and 1 in shift mode; it changes only while the test clocks are stopped"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -98,6 +98,16 @@ proc check_supplies {} {
   }
 }
 
+# The functional mode holds the test controls at 0, and repair_design leaves a constant's net
+# alone. They switch when the tester changes mode, so their nets are repaired with the case
+# analysis lifted for the call.
+proc repair_electrical {args} {
+  set controls [get_ports {scan_en scan_mode}]
+  unset_case_analysis $controls
+  repair_design {*}$args
+  set_case_analysis 0 $controls
+}
+
 # a stage starts from the database of the stage before
 proc load_stage {odb} {
   global platform dont_use

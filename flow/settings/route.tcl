@@ -9,8 +9,16 @@ set layer_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set congestion_iterations 50
 
 # Repairs on global-route parasitics keep 10% below each capacitance limit: in r16 one pin
-# came out at 23.05 fF against 23.04 once extracted at TT.
+# came out at 23.05 fF against 23.04 once extracted at TT. Slew keeps 20% below its limit, since
+# in r19 the scan_en tree's slews at the clock gates rose from within the limit to 0.43 ns
+# against 0.32 once extracted.
 set cap_margin 10
+set slew_margin 20
+
+# Setup repair on global-route parasitics stops 40 ps above zero. In r19 the worst paths met at
+# global route (0.0 ps) and missed by 61.1 ps once routed and extracted, and the ECO stage's
+# threshold swaps recovered 7 ps of that in place.
+set route_setup_margin 40
 
 # The router's first iterations take 20 to 27 minutes each at this size, and after the
 # violations are down to a handful each further one takes about 2.7 minutes and rarely clears
@@ -23,13 +31,17 @@ set detail_route_iterations 10
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# ECO repairs on the routed database: hold to 5 ps with at most 1% of the cells as buffers,
-# then setup by threshold swap and sizing. The setup margin covers the difference between the
-# global-route estimates of the changed nets and their extraction once routed. Where the new
-# cells find no room, neighbours move up to 20 um along the row and 4 um across rows.
-set eco_hold_margin 5
+# ECO on the routed database. Threshold swaps keep every wire; hold buffers, sizing and the
+# buffers of repair_design go through an incremental route of their own nets. Swaps for setup stop
+# 5 ps above zero and are taken back where they leave hold under 3 ps. The hold stage, at FF alone,
+# moves a cell to a slower threshold only where its own setup slack at FF is at least 450 ps,
+# since it cannot see the slow corner, and a cell that it slows down is one or two gates of a
+# path with that much to spare. New cells that find no room move neighbours up to 20 um along
+# the row and 4 um across rows.
 set eco_setup_margin 5
+set eco_hold_margin 3
+set eco_hold_setup_guard 450
 set eco_buffer_percent 1
-set eco_sequence vt_swap,sizeup
-set eco_passes 10
+set eco_sequence sizeup
+set eco_passes 6
 set eco_displacement {20 4}
