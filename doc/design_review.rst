@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second reading of the plan added the
 cases R1 to R6, and the top-level bench, the layout and the project's own
-checks found R7 to R10. Each row gives the failing case, its severity, the fix now in
+checks found R7 to R14. Each row gives the failing case, its severity, the fix now in
 the specification, and the test or run that covers it. Bench runs are named
 by their ``+test`` plusarg.
 
@@ -152,3 +152,13 @@ by their ``+test`` plusarg.
      - Minor
      - The synthesis script keeps every register through the coarse steps, with no read-port folding or port widening, and releases the unused ones after the names are fixed.
      - Sign-off ``rtl`` on the synthesized netlist
+   * - R13
+     - The functional mode bounded ``scan_en`` at 0.8 ns into every domain, and the bound failed at the scheduler's clock-gate copies by 17.1 ps in r19, although ``scan_en`` is 0 whenever the block works. Its ``scan_mode`` inverter, held constant, was left unbuffered by the repairs and drove ten pins across the die at 0.807 ns of slew.
+     - Minor
+     - ``scan_en`` and ``scan_mode`` change only while the test clocks are stopped, so both are held by case analysis in each mode. The flow repairs their nets as switching nets, with the case analysis lifted for each ``repair_design``.
+     - Sign-off ``constrained``, ``sdc``, ``slack`` and ``electrical``
+   * - R14
+     - With the slow and fast corners loaded together, the port budgets' reference register is chosen for both, and the flow read the hold of ``scan_in`` into the first flip-flop of a chain 7 ps better than sign-off does at FF alone (-11.2 ps in r19).
+     - Minor
+     - The ECO's hold stage loads the fast corner alone.
+     - Sign-off ``slack`` hold at FF

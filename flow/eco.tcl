@@ -22,12 +22,6 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# The router's own check over the whole block, with every wire as the route left it. Nets that
-# the hold stage split have no wires yet and show only as opens, which this check leaves out.
-drt::check_drc -output_file $build/reports/12_eco.swap_drc.rpt
-set markers [llength [regexp -all -inline -line {^violation type} [read [open $build/reports/12_eco.swap_drc.rpt]]]]
-puts "eco: $markers routing violations after the swaps"
-
 # Sizing, and buffers on the test controls' nets, change wires: only their nets are routed again,
 # with the hold stage's buffers.
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -40,12 +34,25 @@ set before [cell_states]
 repair_electrical -cap_margin $cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_sequence -repair_tns 100 \
   -max_passes $eco_passes
-legalize_changes $before
+set unrouted [legalize_changes $before]
 global_route -end_incremental
+
+# The router's own check covers the whole block, swapped cells and their untouched wires
+# included: the incremental route's last iteration where there is one, otherwise check_drc. Both
+# load the router's full database (38 GB at this size), so never beside another route.
+if {$unrouted == 0} {
+  drt::check_drc -output_file $build/reports/12_eco.drc.rpt
+  set report [open $build/reports/12_eco.drc.rpt]
+  puts "eco: [regexp -all -line {^violation type} [read $report]] routing violations"
+  close $report
+}
 
 # Pins of untouched nets can lose their access points to the new cells (DRT-1231). Their
 # wires are removed as well and the changes routed again.
-set blocked [route_changes $build/reports/12_eco.drc.rpt]
+set blocked {}
+if {$unrouted > 0} {
+  set blocked [route_changes $build/reports/12_eco.drc.rpt]
+}
 if {[dict size $blocked] > 0} {
   puts "eco: [dict size $blocked] nets without pin access, routed again"
   global_route -start_incremental

@@ -32,6 +32,12 @@ proc swap_to {inst master} {
   replace_cell [$inst getName] [$master getName]
 }
 
+# After many swaps the incremental update leaves stale endpoint slacks (the worst read -455 ps
+# where the paths gave -54 ps), so timing is updated in full after each round.
+proc full_update {} {
+  sta::find_timing -full_update
+}
+
 # standard cells that drive the data part of a path, launching flip-flop included
 proc path_cells {path_end} {
   set cells {}
@@ -91,6 +97,7 @@ proc swap_for_setup {setup_margin hold_margin passes} {
       lassign $entry inst master
       swap_to $inst [twin $master SL]
     }
+    full_update
     set undone 0
     dict for {name entry} $candidates {
       lassign $entry inst master
@@ -102,6 +109,7 @@ proc swap_for_setup {setup_margin hold_margin passes} {
       }
     }
     puts "eco: $undone swaps taken back for hold"
+    full_update
   }
   return $swapped
 }
@@ -138,6 +146,7 @@ proc swap_for_hold {hold_margin setup_margin} {
       }
     }
   }
+  full_update
   return $swapped
 }
 
