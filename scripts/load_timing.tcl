@@ -8,6 +8,17 @@ foreach {name value} {DESIGN rawson_dma BUILD build/rawson_dma PLATFORM build/pl
 }
 source flow/settings/common.tcl
 
+# a script that cannot run without these variables fails
+proc require_env {script names} {
+  global env
+  foreach name $names {
+    if {![info exists env($name)]} {
+      puts "$script: FAIL, $name is not set"
+      exit 1
+    }
+  }
+}
+
 proc load_timing {odb} {
   global flavours platform
   read_db $odb
