@@ -1,6 +1,7 @@
 # Signal capacitance for the global-route estimate, scaled from the platform's by the ratio of
-# extracted to estimated wire capacitance on the worst clk_core nets of r19. Resistance stays
-# the platform's: the extracted resistance to the sinks of those nets came within 4% of it.
+# extracted to estimated wire capacitance on the nets of the worst clk_core paths of r19. The
+# resistance stays the platform's, since on those nets over 20 um the extracted resistance to
+# the sinks came within 4% of the estimate.
 set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 0.175
 set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 0.162
 set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 0.205

@@ -110,7 +110,8 @@ def main():
         else:
             branch = branch_class(clock_driver(path.launch), clock_driver(path.capture))
         entry['class'] = (entry['kind'], branch)
-        entry['skew'] = path.capture_clock - path.launch_clock
+        # clock pessimism removal credits back the derates on the common part of the two clock paths
+        entry['skew'] = path.capture_clock - path.launch_clock + path.labels.get('clock reconvergence pessimism', 0.0)
         entry['slack'] = path.slack
         entry['buffered'] = hold_delay(path)
         entry['check'] = path.labels.get('library hold time', 0.0)
@@ -119,22 +120,21 @@ def main():
 
     # buffers go to the class of their run's loads, shared equally where a run feeds several
     classes = {}
-    for driver, run in runs.items():
+    for run in runs.values():
         share = run['buffers'] / len(run['loads'])
         for load in run['loads']:
             entry = loads[load]
-            record = classes.setdefault(entry['class'], {'buffers': 0.0, 'loads': [], 'runs': set()})
+            record = classes.setdefault(entry['class'], {'buffers': 0.0, 'loads': []})
             record['buffers'] += share
             record['loads'].append(entry)
-            record['runs'].add(driver)
 
     total_buffers = sum(run['buffers'] for run in runs.values())
+    # hold margin of clock repair (ps)
     margin = 5.0
     print(f'hold buffers: {total_buffers} in {len(runs)} runs, {len(loads)} loads, '
           f'{len(missing)} loads without a hold path')
     print(f'{"load":12} {"clock branches":22} {"buffers":>8} {"share":>6} {"loads":>6} {"skew ps":>8} '
           f'{"hold ps":>8} {"buf ps":>7} {"slack":>6} {"common":>6} {"by skew":>7}')
-    rows = []
     for (kind, branch), record in sorted(classes.items(), key=lambda item: -item[1]['buffers']):
         timed = [entry for entry in record['loads'] if entry.get('path') is not None]
 
@@ -143,13 +143,12 @@ def main():
 
         # loads whose whole hold need (to the repair's 5 ps margin) is less than their skew
         covered = sum(1 for entry in timed if entry['buffered'] - entry['slack'] + margin <= entry['skew'])
-        rows.append((kind, branch, record['buffers'], len(record['loads']), median('skew'), median('check'),
-                     median('buffered'), median('slack'), median('common'), covered))
         print(f'{kind:12} {branch:22} {record["buffers"]:8.0f} {100 * record["buffers"] / total_buffers:5.1f}% '
               f'{len(record["loads"]):6d} {median("skew"):8.1f} {median("check"):8.1f} {median("buffered"):7.1f} '
               f'{median("slack"):6.1f} {median("common"):6.0f} {covered:7d}')
-    print('(skew: capture minus launch clock arrival; hold: library hold time; buf: delay of the hold buffers '
-          'on the path; slack: hold slack with them; common: clock pins shared by launch and capture; '
+    print('(skew: capture minus launch clock arrival less pessimism removal; hold: library hold time; '
+          'buf: delay of the hold buffers on the path; slack: hold slack with them; '
+          'common: clock pins shared by launch and capture; '
           'medians, at the corner of the worst hold path; by skew: loads whose need would go with the skew)')
 
     with open(f'{folder}/loads.tsv', 'w') as table:
@@ -163,23 +162,25 @@ def main():
                         f'{entry["slack"]:.1f}\t{entry["common"]}\n')
     print(f'\nper load: {folder}/loads.tsv')
 
-    # clock arrival at the clock pins seen on these paths, by what drives them
+    # Clock arrival at the clock pins on these paths, by what drives them. Launch and capture
+    # are kept apart, since the early and late derates put them about 10% apart.
     arrivals = {}
     for path in paths:
-        for points, edge in ((path.launch, 0.0), (path.capture, path.labels.get('capture edge', 0.0))):
+        for side, points, edge in (('launch', path.launch, 0.0),
+                                   ('capture', path.capture, path.labels.get('capture edge', 0.0))):
             if len(points) < 2:
                 continue
             driver_cell = points[-2].cell
             sort = 'clock gate' if driver_cell.startswith('ICG') else \
                 'macro buffer' if points[-2].instance.startswith('clkbuf_macro') else \
                 'flip-flop buffer' if points[-2].instance.startswith('clkbuf_flops') else driver_cell
-            arrivals.setdefault(sort, {})[points[-1].pin] = points[-1].time - edge
-    print(f'\nclock arrival at the clock pins on these paths (FF unless the path says otherwise):')
-    print(f'{"driven by":18} {"pins":>6} {"median ps":>9} {"10%":>7} {"90%":>7}')
-    for sort, pins in sorted(arrivals.items(), key=lambda item: -len(item[1])):
+            arrivals.setdefault((side, sort), {})[points[-1].pin] = points[-1].time - edge
+    print(f'\nclock arrival at the clock pins on these paths:')
+    print(f'{"side":8} {"driven by":18} {"pins":>6} {"median ps":>9} {"10%":>7} {"90%":>7}')
+    for (side, sort), pins in sorted(arrivals.items()):
         values = sorted(pins.values())
-        print(f'{sort:18} {len(values):6d} {statistics.median(values):9.1f} {values[len(values) // 10]:7.1f} '
-              f'{values[9 * len(values) // 10]:7.1f}')
+        print(f'{side:8} {sort:18} {len(values):6d} {statistics.median(values):9.1f} '
+              f'{values[len(values) // 10]:7.1f} {values[9 * len(values) // 10]:7.1f}')
 
     # every scan hop by the clock branches of its two flops, and how many needed buffers
     hops = {}
