@@ -4,8 +4,8 @@ Global-route estimate against extraction, and the hold buffers (r20)
 This record measures two things on the databases of r19, with no new flow
 run. The first is why clk_core met setup on global-route parasitics (0.0 ps
 at SS) and missed by 61.1 ps once routed and extracted, the second what the
-6,211 hold buffers of clock repair sit on. The figures below come from these commands, each
-OpenROAD session at three threads, in the order given::
+6,211 hold buffers of clock repair sit on. The figures below come from these
+commands, each OpenROAD session at three threads, in the order given::
 
   CORRELATION_ODB=build/rawson_dma/11_detail_route.odb CORRELATION_SPEF=build/rawson_dma/11_detail_route.spef \
     CORRELATION_OUT=build/rawson_dma/correlation/extracted openroad -no_init -exit scripts/correlation_paths.tcl
@@ -210,15 +210,15 @@ extract at 20% less capacitance than estimated (617 against 495 fF on the 68
 clock nets of these paths, the port net ``clk_core`` 16.3 against 7.7 fF over
 90 um), and the higher layer values make the estimated clock slower still.
 The 20 trunk nets of the tree carry a double-spacing rule (``CTS_NDR_2``)
-that the estimate ignores, but the leaf nets carry none and also extract 20
-to 35% lower, which this record does not explain. The error is common to
+that the estimate ignores, but the nets below the trunk carry none and also
+extract up to 35% lower, which this record does not explain. The error is common to
 launch and capture, and the difference between the two stays 6 to 10 ps in
 favour of the estimate, with 1 ps more of pessimism removal. On the nets
 over 50 um the wire delay stays 14% short of extraction with capacitance and
 sink resistance within 3%, so the extracted resistance sits nearer the
-drivers than the estimate puts it (``_028797_`` on the worst path has 53 vias
-estimated and 126 routed, and 956 against 678 ohm to the path's sink). No layer
-value covers that.
+drivers than the estimate puts it (``_028797_`` on the worst path has 53
+vias estimated and 126 routed, and 956 against 678 ohm to the path's sink).
+No layer value covers that.
 
 The correction proposed is the capacitance of ``scripts/correlation_rc.tcl``
 for every estimate after global route (the global-route and ECO stages),
@@ -236,9 +236,9 @@ What the hold buffers sit on
 ----------------------------
 
 The clock-repair database was timed as clock repair timed it, at SS and FF
-with placement parasitics and clock wires at M5's RC. Each run of hold buffers was
-followed from its driver to the loads behind it, and the worst hold path into
-each load was reported. All 6,211 buffers lie in 3,879 runs in front of 4,043
+with placement parasitics and clock wires at M5's RC. Each run of hold
+buffers was followed from its driver to the loads behind it, and the worst
+hold path into each load was reported. All 6,211 buffers lie in 3,879 runs in front of 4,043
 loads, and every worst path was at FF. A buffer feeding several loads is
 shared equally among them. Skew is the capture clock arrival minus the launch
 clock arrival as the hold check sees it, with the late and early derates and
