@@ -208,17 +208,17 @@ and vias unchanged) the estimate of the same paths was timed again:
 The cell delays then agree within a few ps. Two errors remain. The clock nets
 extract at 20% less capacitance than estimated (617 against 495 fF on the 68
 clock nets of these paths, the port net ``clk_core`` 16.3 against 7.7 fF over
-90 um), and the higher layer values make the estimated clock slower still.
-The 20 trunk nets of the tree carry a double-spacing rule (``CTS_NDR_2``)
-that the estimate ignores, but the nets below the trunk carry none and also
-extract up to 35% lower, which this record does not explain. The error is common to
+90 um), and the higher layer values make the estimated clock slower still. The
+20 trunk nets of the tree carry a double-spacing rule (``CTS_NDR_2``) that the
+estimate ignores, but the nets below the trunk carry none and also extract up
+to 35% lower, which this record does not explain. The error is common to
 launch and capture, and the difference between the two stays 6 to 10 ps in
-favour of the estimate, with 1 ps more of pessimism removal. On the nets
-over 50 um the wire delay stays 14% short of extraction with capacitance and
-sink resistance within 3%, so the extracted resistance sits nearer the
-drivers than the estimate puts it (``_028797_`` on the worst path has 53
-vias estimated and 126 routed, and 956 against 678 ohm to the path's sink).
-No layer value covers that.
+favour of the estimate, with 1 ps more of pessimism removal. On the nets over
+50 um the wire delay stays 14% short of extraction with capacitance and sink
+resistance within 3%, so the extracted resistance sits nearer the drivers than
+the estimate puts it (``_028797_`` on the worst path has 53 vias estimated and
+126 routed, and 956 against 678 ohm to the path's sink). No layer value covers
+that.
 
 The correction proposed is the capacitance of ``scripts/correlation_rc.tcl``
 for every estimate after global route (the global-route and ECO stages),
@@ -236,10 +236,10 @@ What the hold buffers sit on
 ----------------------------
 
 The clock-repair database was timed as clock repair timed it, at SS and FF
-with placement parasitics and clock wires at M5's RC. Each run of hold
-buffers was followed from its driver to the loads behind it, and the worst
-hold path into each load was reported. All 6,211 buffers lie in 3,879 runs in front of 4,043
-loads, and every worst path was at FF. A buffer feeding several loads is
+with placement parasitics and clock wires at M5's RC. Each run of hold buffers
+was followed from its driver to the loads behind it, and the worst hold path
+into each load was reported. All 6,211 buffers lie in 3,879 runs in front of
+4,043 loads, and every worst path was at FF. A buffer feeding several loads is
 shared equally among them. Skew is the capture clock arrival minus the launch
 clock arrival as the hold check sees it, with the late and early derates and
 less the pessimism removal, given as the median over the loads. A load counts
@@ -375,25 +375,24 @@ tree is built, so the stitch would move from ``flow/scan_stitch.tcl`` after
 global placement to the clock-repair stage ahead of hold repair, ordering
 each strip by clock net first and by location within it.
 
-The input-port class comes from the specification's port budget. Inputs have
-a minimum delay of 0 ps at the mean clock arrival (the reference register
+The input-port class comes from the specification's port budget. Inputs have a
+minimum delay of 0 ps at the mean clock arrival (the reference register
 ``u_prefetch.desc_addr[33]``), and the registers that take them sit behind
 gate copies 25 ps (median) after it. The input path is a port buffer of about
 13 ps, so even with no skew the 8 ps hold uncertainty, the 6.8 ps hold time
 and the 5 ps margin leave about 7 ps to pad. Clocking these registers earlier
 is bounded by sign-off's limit on port registers (30 ps from the mean) and
-costs the input setup budget the same amount, so this class is left as it
-is. The SRAM inputs need the 50 ps hold time of the macro's Liberty view,
-and the SRAM clock arrives 14 to 25 ps after the launching gated registers,
-since it hangs one buffer below a gate-tree leaf at the end of a longer leaf
-wire, and that buffer is slower with the macro's clock pin than a gate with
-its flip-flops (at ``u_out_fifo_w3``, 9.7 and 18.8 ps against 6.6 and
-13.6 ps for the launching gate). Only 19 of the 226 direct SRAM loads would need no
-buffer without the skew. An earlier SRAM clock would take the same time from
-the write paths, which are 52 of the 110 failing setup endpoints above, so
-the SRAM class is left too.
-The functional class (126 buffers) follows the same tree skew as the scan
-hops.
+costs the input setup budget the same amount, so this class is left as it is.
+The SRAM inputs need the 50 ps hold time of the macro's Liberty view, and the
+SRAM clock arrives 14 to 25 ps after the launching gated registers, since it
+hangs one buffer below a gate-tree leaf at the end of a longer leaf wire, and
+that buffer is slower with the macro's clock pin than a gate with its
+flip-flops (at ``u_out_fifo_w3``, 9.7 and 18.8 ps against 6.6 and 13.6 ps for
+the launching gate). Only 19 of the 226 direct SRAM loads would need no buffer
+without the skew. An earlier SRAM clock would take the same time from the
+write paths, which are 52 of the 110 failing setup endpoints above, so the
+SRAM class is left too. The functional class (126 buffers) follows the same
+tree skew as the scan hops.
 
 What was not run
 ----------------
