@@ -612,6 +612,18 @@ every endpoint. A swap replaces a cell by its SLVT cell of the same
 footprint, so it needs no space and no new wire. At most 35% of the
 standard cells may be SLVT, and ``make checks`` reports the share.
 
+The ECO on the routed database runs in two stages. ``flow/eco_hold.tcl``
+loads the fast corner alone, as sign-off times hold, moves cells of each
+missing hold path to the next slower threshold (SLVT to LVT, LVT to RVT)
+from the endpoint back, and gives what remains to delay buffers. It slows a
+cell only where its own setup slack at FF is at least 450 ps, because it
+cannot see the slow corner. ``flow/eco.tcl`` then loads both corners, moves
+every cell of each path within 5 ps of a setup miss to SLVT, a round at a
+time, and takes a swap back where it leaves hold under 3 ps. Swaps keep
+every wire. Sizing for the setup paths that the swaps leave, the test
+controls' buffers and the hold buffers change wires, and only their nets
+are routed again, with the untouched wires in place.
+
 Size
 ----
 

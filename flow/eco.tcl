@@ -7,6 +7,9 @@ source flow/eco_repair.tcl
 set corners {SS FF}
 set ::clock_tree_built 1
 load_stage $build/12_hold.odb
+foreach {layer resistance capacitance} $route_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
 foreach corner $corners {
   read_spef -corner $corner $build/11_detail_route.spef
 }

@@ -7,6 +7,9 @@ source flow/report.tcl
 set corners {SS FF}
 set ::clock_tree_built 1
 load_stage $build/9_clock_repair.odb
+foreach {layer resistance capacitance} $route_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustment {

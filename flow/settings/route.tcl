@@ -15,10 +15,23 @@ set congestion_iterations 50
 set cap_margin 10
 set slew_margin 20
 
-# Setup repair on global-route parasitics stops 40 ps above zero. In r19 the worst paths met at
-# global route (0.0 ps) and missed by 61.1 ps once routed and extracted, and the ECO stage's
-# threshold swaps recovered 7 ps of that in place.
-set route_setup_margin 40
+# Signal wire capacitance for the global-route estimate, in fF/um, scaled from the platform's by
+# the ratio of extracted to estimated capacitance on the nets of r19's worst clk_core paths
+# (runs/r20_estimate_correlation.rst). The platform's resistance stays, since on those nets over
+# 20 um the extracted resistance to the sinks came within 4% of the estimate.
+set route_layer_rc {
+  M2 4.62311E-02 0.175
+  M3 3.63251E-02 0.162
+  M4 2.03083E-02 0.205
+  M5 1.93005E-02 0.204
+  M6 1.18619E-02 0.196
+  M7 1.25311E-02 0.196
+}
+
+# Setup repair on global-route parasitics stops 30 ps above zero. With the capacitance above,
+# the estimate of r19's worst 300 paths still read their slack up to 31 ps kind once extracted
+# (12 ps at the tenth worst), from the resistance of long nets near their drivers.
+set route_setup_margin 30
 
 # The router's first iterations take 20 to 27 minutes each at this size, and after the
 # violations are down to a handful each further one takes about 2.7 minutes and rarely clears
