@@ -1,7 +1,13 @@
-# usage: tclsh flow/platform.tcl TARGET
+# usage: tclsh flow/platform.tcl TARGET [SOURCE]
+# SOURCE defaults to the platform under FLOW_HOME. With TARGET and SOURCE the same folder, an
+# installed kit loses the shape in place.
 
 set shape fakeram_256x128
-set source [file normalize $env(FLOW_HOME)/platforms/asap7]
+if {$argc > 1} {
+  set source [file normalize [lindex $argv 1]]
+} else {
+  set source [file normalize $env(FLOW_HOME)/platforms/asap7]
+}
 set target [file normalize [lindex $argv 0]]
 set staging $target.partial
 set removed {}
@@ -58,6 +64,7 @@ foreach path [walk $source] {
   # a list or view that names the shape loses those lines; a binary can't be edited
   if {[string match *.gds* $path] || [string match *.oas* $path]} {
     puts stderr "platform: $relative contains $shape and cannot be edited"
+    file delete -force $staging
     exit 1
   }
   set kept {}
@@ -74,6 +81,7 @@ foreach path [walk $source] {
 foreach path [walk $staging] {
   if {[string match *$shape* $path] || [string first $shape [read_text $path]] >= 0} {
     puts stderr "platform: $path still names $shape"
+    file delete -force $staging
     exit 1
   }
 }
