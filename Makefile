@@ -1,6 +1,7 @@
 DESIGN   ?= rawson_dma
 CONFIG   ?= design.json
 BUILD    ?= build/$(DESIGN)
+VIEWS    ?= $(BUILD)/views
 PLATFORM ?= build/platform/asap7
 THREADS  ?= 8
 STAGE_TIMEOUT ?= 2h
@@ -36,7 +37,7 @@ clock: $(BUILD)/9_clock_repair.odb
 route: $(BUILD)/11_detail_route.odb
 eco: $(BUILD)/12_eco.odb
 final: $(BUILD)/final.odb
-views: $(BUILD)/final_SS.lib $(BUILD)/final_FF.lib
+views: $(VIEWS)/SHA256SUMS
 gds: $(BUILD)/final.gds
 
 # every stage reruns when the content of its inputs changes, not their dates
@@ -81,7 +82,7 @@ $(eval $(call stage,10_global_route,9_clock_repair.odb,global_route,flow/setting
 $(eval $(call stage,11_detail_route,10_global_route.odb,detail_route,flow/settings/route.tcl flow/report.tcl))
 $(eval $(call stage,12_eco,11_detail_route.odb,eco,flow/eco_repair.tcl flow/settings/route.tcl flow/report.tcl))
 
-# extraction and the hand-off views: netlist, DEF, SDC, SPEF, LEF abstract, then Liberty and GDS
+# extraction of the final database
 $(STAMPS)/final: $(BUILD)/12_eco.odb FORCE
 	@$(STAMP) $@ $(BUILD)/12_eco.odb flow/final.tcl $(COMMON) flow/report.tcl
 
@@ -90,11 +91,44 @@ $(BUILD)/final.odb: $(STAMPS)/final
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/13_final.log > /dev/null
 	SHAPE_CHECK=$@ $(OPENROAD) scripts/check_shape.tcl
 
-$(BUILD)/final_%.lib: $(BUILD)/final.odb flow/timing_view.tcl
-	VIEW_CORNER=$* $(OPENROAD) flow/timing_view.tcl 2>&1 | tee $(LOGS)/14_view_$*.log > /dev/null
+# Hand-off views, each written from a copy of the final database, which is compared with the
+# original at the end: netlists, DEF, LEF abstract, Liberty and SDC of each mode, pin table and
+# GDS, with the script that removes the withdrawn shape from an installed kit.
+VIEW_MODES := func shift
+VIEW_CORNERS := SS FF
+VIEW_INPUTS := flow/views.tcl flow/timing_view.tcl flow/view_constraints.tcl flow/gds.sh flow/platform.tcl scripts/pin_table.tcl \
+  scripts/load_timing.tcl constraints/func.sdc constraints/shift.sdc flow/settings/common.tcl flow/settings/cts.tcl
 
-$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.sh
-	timeout $(STAGE_TIMEOUT) flow/gds.sh $(BUILD) $(PLATFORM) 2>&1 | tee $(LOGS)/15_gds.log > /dev/null
+$(STAMPS)/views: $(BUILD)/final.odb FORCE
+	@$(STAMP) $@ $(BUILD)/final.odb $(BUILD)/final.spef $(VIEW_INPUTS)
+
+$(VIEWS)/SHA256SUMS: $(STAMPS)/views
+	@mkdir -p $(LOGS)
+	rm -rf $(VIEWS).partial
+	mkdir -p $(VIEWS).partial
+	cp $(BUILD)/final.odb $(VIEWS).partial/$(DESIGN).odb
+	cp $(BUILD)/final.spef $(VIEWS).partial/$(DESIGN).spef
+	VIEWS=$(VIEWS).partial $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/14_views.log > /dev/null
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    VIEWS=$(VIEWS).partial VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) flow/timing_view.tcl 2>&1 | \
+	      tee $(LOGS)/14_view_$${mode}_$$corner.log > /dev/null; \
+	  done; \
+	done
+	PINS_ODB=$(VIEWS).partial/$(DESIGN).odb PINS_OUT=$(VIEWS).partial/$(DESIGN)_pins.csv $(OPENROAD) scripts/pin_table.tcl \
+	  2>&1 | tee $(LOGS)/14_pins.log > /dev/null
+	timeout $(STAGE_TIMEOUT) flow/gds.sh $(VIEWS).partial/$(DESIGN).def $(VIEWS).partial/$(DESIGN).gds $(PLATFORM) 2>&1 | \
+	  tee $(LOGS)/15_gds.log > /dev/null
+	rm $(VIEWS).partial/klayout.lyt
+	cp flow/platform.tcl $(VIEWS).partial/remove_fakeram_256x128.tcl
+	cmp $(BUILD)/final.odb $(VIEWS).partial/$(DESIGN).odb
+	cd $(VIEWS).partial && sha256sum * > SHA256SUMS.partial && mv SHA256SUMS.partial SHA256SUMS
+	rm -rf $(VIEWS)
+	mv $(VIEWS).partial $(VIEWS)
+
+# the sign-off command reads the GDS of the views
+$(BUILD)/final.gds: $(VIEWS)/SHA256SUMS
+	cp $(VIEWS)/$(DESIGN).gds $@
 
 # picture of the placed block for the documents
 image: doc/layout.png

@@ -6,12 +6,8 @@ set ::clock_tree_built 1
 load_stage $build/12_eco.odb
 check_supplies
 
-# hand-off views, written before extraction, which drops the router's patches in memory
-write_verilog $build/final.v
-write_verilog -include_pwr_gnd $build/final_pg.v
-write_def $build/final.def
-write_sdc $build/final.sdc
-write_abstract_lef -bloat_occupied_layers $build/final.lef
+# The database is written before extraction, which drops the router's patches in memory. The
+# hand-off views are written from it by the views target.
 write_db $build/final.odb.partial
 
 # extracted parasitics, one file for both corners (the rules have one typical model)
