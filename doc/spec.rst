@@ -609,45 +609,122 @@ standard cells may be SLVT, and ``make checks`` reports the share.
 Size
 ----
 
-``CHANNELS`` is 48, the lowest count allowed, because no allowed count comes
-near the estimate of 50,000 cells. At 64 the flat synthesis of the RTL of
-f8c7c80 gave 74,939 cells. At 48 the RTL of 2db3f4c, which went through
-the first full pass, gives 77,995 cells, of which 16,536 are flip-flops, with
-23 macros, and the present RTL 78,764 cells with 16,546 flip-flops. The
-scheduler's second read port and grant queue brought about 7,500 cells, more
-than the 48 channels saved. Much of the block does not scale with the
-channel count: the reorder buffer and its 64 slots, the data pipelines and
-the output FIFO. The reorder
-slots stay at 64 and the channel numbers at 6 bits, so the ring context keeps
-its 64 entries.
+The block is built with ``CHANNELS`` at 48, the lowest count allowed. The
+frozen RTL (0d0a32d) gives 78,432 cells in flat synthesis (run r19): 78,409
+standard cells, 16,559 of them flip-flops and 714 clock gates, and the 23
+macros. This is the planned size of the block. The requirements estimated
+about 50,000 cells, as 15,000 flip-flops and 35,000 other cells, and every
+size derived from the cell count (the outline and the hold buffer allowance
+in :doc:`floorplan`) is taken from the synthesized netlist instead. No logic
+is added or removed to reach either figure. The sign-off size check allows
+1.5 times the 100,000 cells of the limits.
 
-.. list-table:: Cells by unit at CHANNELS = 48, hierarchy kept (``make units``, RTL of 2db3f4c)
+.. list-table:: Cells by unit at CHANNELS = 48, hierarchy kept (``make units`` on 7c86931, RTL of 0d0a32d, run r21)
    :header-rows: 1
 
    * - Unit
      - Cells
-   * - ``u_reorder`` (``u_banks`` 9,309, ``u_decode`` 6,999, ``u_tags`` 5,843, ``u_aligner`` 2,600)
-     - 24,751
+     - Flip-flops
+     - Other cells per flip-flop
+   * - ``u_reorder``
+     - 24,784
+     - 5,842
+     - 3.2
+   * - ``u_reorder.u_banks``
+     - 9,302
+     - 2,279
+     - 3.1
+   * - ``u_reorder.u_decode``
+     - 7,003
+     - 2,398
+     - 1.9
+   * - ``u_reorder.u_tags``
+     - 5,878
+     - 1,160
+     - 4.1
+   * - ``u_reorder.u_aligner``
+     - 2,601
+     - 5
+     -
    * - ``u_scheduler``
-     - 21,193
+     - 20,886
+     - 3,252
+     - 5.4
    * - ``u_issuer``
-     - 8,106
+     - 8,432
+     - 1,310
+     - 5.4
    * - ``u_prefetch``
-     - 7,858
+     - 7,697
+     - 1,478
+     - 4.2
    * - ``u_ring``
-     - 7,552
+     - 7,630
+     - 1,173
+     - 5.5
    * - ``u_segmenter``
-     - 6,284
+     - 6,281
+     - 886
+     - 6.1
    * - ``u_out_fifo``
-     - 3,497
+     - 3,521
+     - 1,243
+     - 1.8
    * - ``u_regs``
-     - 2,402
+     - 2,428
+     - 570
+     - 3.3
    * - ``u_ilk_out``
      - 2,164
+     - 750
+     - 1.9
    * - ``u_reg_port``
      - 225
+     - 84
+     - 1.7
+   * - top (reset synchronizers and unit reset registers)
+     - 97
+     - 24
+     - 3.0
    * - Total, hierarchy kept
-     - 84,129
+     - 84,145
+     - 16,612
+     - 4.1
+
+The hierarchy-kept count is 7% above the flat one, because nothing is
+optimized across unit boundaries, but the shares are the same. The
+``u_reorder`` rows below it are its parts. Cells include the clock gates and
+the macros of each unit.
+
+The flip-flops came out 10% above the estimate (16,559 against 15,000), but
+the other cells came out 77% above it: the estimate allowed 2.3 for each
+flip-flop, and the flat netlist has 3.7 (61,850). Three parts of the design account for the difference.
+
+* Inverters and buffers are 14,298 cells of the flat netlist (8,127 and
+  6,171). Every flip-flop is a DFFHQNx1, whose output is inverted, because
+  the non-inverting DFFHQx4 has no scan twin, so many register outputs need
+  an inverter. Logic mapped for delay at 1 GHz at the slow corner buffers
+  its wide selects and long nets.
+* Tables kept in flip-flops are read and searched in every cycle, and the
+  estimate counted their bits but not their ports. The scheduler's slot
+  table (64 slots) is read through two ports, for the head slot and the
+  slot after it, and searched by owner for two candidate channels in each
+  cycle, which takes 5.4 other cells per flip-flop. Its second read port
+  and grant queue alone brought about 7,500 cells. The ring and prefetch
+  units pick among the channels in two levels in every cycle, and the
+  issuer counts a channel's slots from the owners of all 64.
+* Data paths with little storage carry 256-bit rotations and muxes: the
+  write aligner (2,601 cells on 5 flip-flops), the bank muxes and two
+  write-data paths of each reorder quarter, and the segmenter's rotation by
+  whole bytes.
+
+The count does not follow the channel count closely, so no allowed value of
+``CHANNELS`` comes near the estimate. The reorder buffer with its 64 slots,
+the data pipelines and the output FIFO do not depend on it. The reorder
+slots stay at 64 and the channel numbers at 6 bits, so the ring context
+keeps its 64 entries. At 64 channels the flat synthesis of the RTL of
+f8c7c80 gave 74,939 cells, and at 48 the RTL of 2db3f4c, which went through
+the first full pass, gave 77,995.
 
 Open items
 ----------
