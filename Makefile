@@ -92,10 +92,10 @@ $(BUILD)/final.odb: $(STAMPS)/final
 	SHAPE_CHECK=$@ $(OPENROAD) scripts/check_shape.tcl
 
 # Hand-off views, each written from a copy of the final database, which is compared with the
-# original at the end: netlists, DEF, LEF abstract, Liberty and SDC of each mode, pin table and
-# GDS, with the script that removes the withdrawn shape from an installed kit.
-VIEW_MODES := func shift
-VIEW_CORNERS := SS FF
+# original at the end: netlists, DEF, LEF abstract, Liberty at SS and FF, SDC of each mode, pin
+# table and GDS, with the script that removes the withdrawn shape from an installed kit.
+# Liberty at each corner from the functional mode, and the SDC of each mode
+VIEW_SESSIONS := func_SS func_FF shift_SS
 VIEW_INPUTS := flow/views.tcl flow/timing_view.tcl flow/view_constraints.tcl flow/gds.sh flow/platform.tcl scripts/pin_table.tcl \
   scripts/load_timing.tcl constraints/func.sdc constraints/shift.sdc flow/settings/common.tcl flow/settings/cts.tcl
 
@@ -109,11 +109,9 @@ $(VIEWS)/SHA256SUMS: $(STAMPS)/views
 	cp $(BUILD)/final.odb $(VIEWS).partial/$(DESIGN).odb
 	cp $(BUILD)/final.spef $(VIEWS).partial/$(DESIGN).spef
 	VIEWS=$(VIEWS).partial $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/14_views.log > /dev/null
-	for mode in $(VIEW_MODES); do \
-	  for corner in $(VIEW_CORNERS); do \
-	    VIEWS=$(VIEWS).partial VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) flow/timing_view.tcl 2>&1 | \
-	      tee $(LOGS)/14_view_$${mode}_$$corner.log > /dev/null; \
-	  done; \
+	for view in $(VIEW_SESSIONS); do \
+	  VIEWS=$(VIEWS).partial VIEW_MODE=$${view%_*} VIEW_CORNER=$${view#*_} $(OPENROAD) flow/timing_view.tcl 2>&1 | \
+	    tee $(LOGS)/14_view_$$view.log > /dev/null; \
 	done
 	PINS_ODB=$(VIEWS).partial/$(DESIGN).odb PINS_OUT=$(VIEWS).partial/$(DESIGN)_pins.csv $(OPENROAD) scripts/pin_table.tcl \
 	  2>&1 | tee $(LOGS)/14_pins.log > /dev/null

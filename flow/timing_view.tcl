@@ -13,29 +13,34 @@ read_db $views/$design.odb
 read_spef $views/$design.spef
 read_view_constraints $mode
 
-set library ${design}_${mode}_$env(VIEW_CORNER)
-write_timing_model -library_name $library $views/$library.lib.model
+# Liberty from the functional mode alone, which holds the scan arcs too, since scan_en is free in
+# it. In shift mode the held scan_en stops the clock at every gate in OpenSTA, so most registers
+# would have no arcs.
+if {$mode eq "func"} {
+  set library ${design}_$env(VIEW_CORNER)
+  write_timing_model -library_name $library $views/$library.lib.model
 
-# The supply ports come out as signal inputs. They become pg_pin groups on the corner's voltage,
-# so that the chip's tools see the same supply pins as in the LEF.
-set channel [open $views/$library.lib.model r]
-set text [read $channel]
-close $channel
-if {![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} $text line voltage]} {
-  error "views: no nominal voltage in $library"
-}
-set text [string map [list $line "$line\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0);"] $text]
-foreach {supply type} {VDD primary_power VSS primary_ground} {
-  set pattern "pin\\(\"$supply\"\\) \{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\}"
-  set group "pg_pin(\"$supply\") \{\n      voltage_name : $supply;\n      pg_type : $type;\n    \}"
-  if {[regsub $pattern $text $group text] != 1} {
-    error "views: $supply is not a single plain input pin in $library"
+  # The supply ports come out as signal inputs. They become pg_pin groups on the corner's voltage,
+  # so that the chip's tools see the same supply pins as in the LEF.
+  set channel [open $views/$library.lib.model r]
+  set text [read $channel]
+  close $channel
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+)\s*;} $text line voltage]} {
+    error "views: no nominal voltage in $library"
   }
+  set text [string map [list $line "$line\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0);"] $text]
+  foreach {supply type} {VDD primary_power VSS primary_ground} {
+    set pattern "pin\\(\"$supply\"\\) \{\\s*direction : input;\\s*capacitance : \[0-9.\]+;\\s*\}"
+    set group "pg_pin(\"$supply\") \{\n      voltage_name : $supply;\n      pg_type : $type;\n    \}"
+    if {[regsub $pattern $text $group text] != 1} {
+      error "views: $supply is not a single plain input pin in $library"
+    }
+  }
+  set channel [open $views/$library.lib w]
+  puts -nonewline $channel $text
+  close $channel
+  file delete $views/$library.lib.model
 }
-set channel [open $views/$library.lib w]
-puts -nonewline $channel $text
-close $channel
-file delete $views/$library.lib.model
 
 # the mode's constraints as read on this database, once for both corners
 if {$env(VIEW_CORNER) eq "SS"} {

@@ -10,7 +10,7 @@ source flow/view_constraints.tcl
 
 set views $env(COMPARE_VIEWS)
 set corner $env(COMPARE_CORNER)
-set liberty $views/${design}_func_$corner.lib
+set liberty $views/${design}_$corner.lib
 foreach file [list $views/$design.odb $views/$design.spef $liberty] {
   if {![file readable $file]} {
     puts "compare_views: FAIL, $file is missing"
@@ -37,8 +37,8 @@ if {[info exists env(COMPARE_DERATE)] && !$env(COMPARE_DERATE)} {
 
 # the view must read as a library of its own
 read_liberty $liberty
-set cell [get_lib_cells ${design}_func_$corner/$design]
-set supplies [get_lib_pins -quiet ${design}_func_$corner/$design/V*]
+set cell [get_lib_cells ${design}_$corner/$design]
+set supplies [get_lib_pins -quiet ${design}_$corner/$design/V*]
 puts "compare_views: $liberty reads, [llength [get_lib_pins -of_objects $cell]] pins, supplies among them: [llength $supplies]"
 
 foreach clock {clk_core clk_ilk clk_cfg} {
