@@ -293,10 +293,8 @@ copy of the final database, and checks at the end that the copy equals
      - The DEF from which the GDS was streamed
    * - ``rawson_dma.lef``
      - Abstract: signal pins, supply pins on M8 and M9, blockages on M1 to M7 and the threshold voltage layers over the die
-   * - ``rawson_dma_func_SS.lib``, ``rawson_dma_func_FF.lib``
-     - Timing abstracts of the functional mode, each written in a session of its own corner
-   * - ``rawson_dma_shift_SS.lib``, ``rawson_dma_shift_FF.lib``
-     - Timing abstracts of shift mode
+   * - ``rawson_dma_SS.lib``, ``rawson_dma_FF.lib``
+     - Timing abstracts, each written in a session of its own corner
    * - ``rawson_dma.v``, ``rawson_dma.pg.v``
      - Netlist without and with supply connections
    * - ``rawson_dma.spef``
@@ -308,11 +306,14 @@ copy of the final database, and checks at the end that the copy equals
    * - ``remove_fakeram_256x128.tcl``
      - Removes the withdrawn fakeram_256x128 views from an installed ASAP7 platform
 
-The Liberty views have no operating modes inside, so each mode has its own
-pair. The functional pair also carries the scan ports' arcs, because
-``scan_en`` is not held in that mode. The clock pins have no driving cell in
-the constraints from which the views are written, because a driving cell
-there is counted into every arc (25 ps on this kit).
+The Liberty views are written from the functional mode's constraints. They
+hold the arcs of both modes, because ``scan_en`` is not held in functional
+mode, so the scan ports' arcs are timed there too, and an arc's delay does
+not depend on the clock period. Shift mode, written on its own, would lose
+most arcs, since the held ``scan_en`` stops the clock at every clock gate in
+OpenSTA. ``scan_mode`` has no arc in either mode. The clock pins have no
+driving cell in the constraints from which the views are written, because a
+driving cell there is counted into every arc (25 ps on this kit).
 
 Caveats
 -------

@@ -5,10 +5,11 @@ Hand-off views of the r19 database (r21)
 final database (``final.odb`` and ``final.spef``, the database that r19's
 sign-off read, SHA-256 68a9b7ea...). Make was told to take ``final.odb`` as
 built (``-o build/rawson_dma/final.odb``), so no stage before it ran. The
-target took 12 min 33 s on a shared machine, and 14 min 44 s when it ran
-again after the last script changes. Both runs gave the same views, byte
-for byte, but for the GDS's header dates, and a third ``make views`` found
-nothing to do. The copy of the database in the views folder compared equal
+target ran three times on a shared machine, in 12 min 33 s, 14 min 44 s
+and 13 min 9 s, as the scripts changed. The first two gave the same views
+byte for byte but for the GDS's header dates, the third renamed the Liberty
+views and left out those of shift mode (below), and a further ``make
+views`` found nothing to do. The copy of the database in the views folder compared equal
 to ``final.odb`` at the end of each run. The DEF that the view step wrote
 from the database is identical to r19's ``final.def``, and the GDS streamed
 from it differs from r19's ``final.gds``, which passed DRC and LVS, only in
@@ -24,16 +25,22 @@ those views were not fit to hand over:
   alone, and the M8 straps were not pins.
 * The Liberty views were written from the sign-off SDC, whose BUFx4 driving
   cell on the clock pins is counted into every arc. ``VDD`` and ``VSS``
-  came out as signal inputs, and shift mode had no view.
+  came out as signal inputs. Shift mode had no SDC view.
 * Nothing gave the pin order or a script for an installed kit.
 
 The view step now adds each M8 strap to its supply pin in memory before the
 abstract is written, and drops the M8 and M9 blockages from it. The Liberty
-and SDC views are written one mode and one corner a session, from the
-committed SDC with the clock pins' driving cell left out, and the supply
-pins become ``pg_pin`` groups. ``scripts/pin_table.tcl`` writes the pin
-table, and the platform script takes a source folder, so that it can remove
-the withdrawn shape from an installed kit in place.
+and SDC views are written one corner a session, from the committed SDC with
+the clock pins' driving cell left out, and the supply pins become
+``pg_pin`` groups. The Liberty views come from the functional mode, which
+holds the scan ports' arcs too, since ``scan_en`` is free in it. The first
+run also wrote shift-mode Liberty views, and they were dropped: with
+``scan_en`` held at 1, OpenSTA passes no clock edge through a clock gate,
+so the shift view had 120 timing groups against 1,212 in the functional one
+and none on ``scan_in`` or ``scan_out``, and ``report_checks -from
+scan_in[0]`` in shift mode found no path. ``scripts/pin_table.tcl`` writes
+the pin table, and the platform script takes a source folder, so that it
+can remove the withdrawn shape from an installed kit in place.
 
 .. list-table:: Views before and after
    :header-rows: 1
@@ -44,9 +51,6 @@ the withdrawn shape from an installed kit in place.
    * - LEF supply pins
      - 14 ``VDD`` and 15 ``VSS`` straps on M9; M8 and M9 blocked over the die
      - the same M9 straps and 18 ``VDD`` and 18 ``VSS`` straps on M8; blockages on M1 to M7 and the threshold voltage layers only
-   * - Liberty
-     - functional mode at SS and FF
-     - functional and shift mode at SS and FF
    * - ``rc_data[0]`` setup / hold at SS, rise and fall worst
      - -165.0 / 208.7 ps, clock pin driven by BUFx4
      - -144.9 / 188.4 ps, clock pin undriven
@@ -63,7 +67,7 @@ the withdrawn shape from an installed kit in place.
 Liberty against flat timing
 ---------------------------
 
-``scripts/compare_views.tcl`` reads the functional view of one corner and,
+``scripts/compare_views.tcl`` reads the Liberty view of one corner and,
 in the same session, times the view's database flat with its parasitics
 under the same constraints. For an input it compares the view's setup and
 hold with the flat figure of the worst path from the pin: the data delay
@@ -74,7 +78,7 @@ constraints, with the latest and earliest arrival at the pin. The script
 ran at SS and FF, with the constraints' derates and with every derate set
 to 1.0 (``COMPARE_DERATE=0``).
 
-.. list-table:: Functional view against flat timing with the 5% derates, worst of rise and fall (ps)
+.. list-table:: Liberty view against flat timing with the 5% derates, worst of rise and fall (ps)
    :header-rows: 1
 
    * - Port
@@ -214,9 +218,7 @@ Not checked
 -----------
 
 The comparison times the view's own database with the same timer, so it
-checks what the abstract keeps and drops, not the timer. The shift-mode
-views were not compared, and only the functional views were read back as
-libraries. No chip-level run has read the views, so the LEF's pins and
+checks what the abstract keeps and drops, not the timer. No chip-level run has read the views, so the LEF's pins and
 blockages have not met a chip router and the Liberty views have not been
 timed in a chip. The GDS of the views was not run through DRC and LVS
 again. No view but the removal script names fakeram_256x128 (searched in
