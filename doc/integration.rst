@@ -135,7 +135,7 @@ other domains running.
      - ``rc_ready`` and ``db_ready`` rise after the fourth ``clk_core`` edge, so the first completion beat or doorbell is taken on the fifth. ``rq_valid`` stays low at least until then. Every channel must be configured again, because its ring context is in SRAM, and completions for tags issued before the reset are dropped as unexpected.
    * - ``rst_ilk_n``
      - ``ilk_valid`` low. The output FIFO is flushed.
-     - ``ilk_ready`` and ``ilk_xon`` may be driven from the first edge. ``ilk_valid`` stays low until the FIFO's read side has seen the core side clear its pointer and waited 4 more ``clk_ilk`` cycles. Packets that had begun on the stream are dropped in ``clk_core`` (``STATUS.DROPPED``), and every channel starts again with ``ilk_sop``.
+     - ``ilk_ready`` and ``ilk_xon`` may be driven from the first edge. ``ilk_valid`` stays low until the FIFO's read side has seen the core side clear its pointer and waited 4 more ``clk_ilk`` cycles. Every packet of which some beats, but not the last, had entered the output FIFO is dropped in ``clk_core`` (``STATUS.DROPPED``), and every channel starts again with ``ilk_sop``.
    * - ``rst_cfg_n``
      - ``reg_ack`` low. Only the register port is reset.
      - From the third ``clk_cfg`` edge after the release on, the first edge at which ``reg_req`` is high starts an access, once the core has lowered the acknowledge of an access that was in flight. That access completes in ``clk_core`` without an acknowledge.
