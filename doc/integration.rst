@@ -302,7 +302,7 @@ copy of the final database, and checks at the end that the copy equals
    * - ``rawson_dma_func.sdc``, ``rawson_dma_shift.sdc``
      - Each mode's constraints as read on the final database, with the mean-arrival reference pins resolved
    * - ``rawson_dma_pins.csv``
-     - Every pin with direction, clock, side, layer and position, written by ``scripts/pin_table.tcl``
+     - Every pin shape with direction, clock, side, layer and position, written by ``scripts/pin_table.tcl``. The clock is that of the port's delay in functional mode, and none for the supplies, ``scan_mode``, the unread inputs and the constant outputs
    * - ``remove_fakeram_256x128.tcl``
      - Removes the withdrawn fakeram_256x128 views from an installed ASAP7 platform
 
