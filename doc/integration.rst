@@ -244,18 +244,20 @@ the same pins. The chip grid connects to either.
 
    * - Figure
      - Value
-   * - Power on the bench's workload at TT
+   * - Power on the bench's workload at TT (estimate)
      - 192.3 mW (macros 159.9, clock 13.1, leakage 3.2)
-   * - Static drop inside the block, ``VDD`` / ``VSS``
+   * - Static drop inside the block, ``VDD`` / ``VSS`` (estimate)
      - 1.51% (10.6 mV) / 1.49% (10.5 mV)
    * - Limit for block and chip grid together
      - 2.5% of 0.7 V (17.5 mV)
    * - Left for the chip grid up to the block's M9 straps, ``VDD`` / ``VSS``
      - 0.99% (6.9 mV) / 1.01% (7.0 mV)
 
-The block's drop was computed with every M9 strap held at the ideal supply,
-so the chip grid's own drop up to those straps adds to it. The worst points
-are the output FIFO macros at the east edge (``u_out_fifo_w2`` for ``VDD``,
+The SRAMs' power comes in part from their typical-only views, so the power
+and the drop that follows from it are estimates. The block's drop was
+computed with every M9 strap held at the ideal supply, so the chip grid's
+own drop up to those straps adds to it. The worst points are the output
+FIFO macros at the east edge (``u_out_fifo_w2`` for ``VDD``,
 ``u_out_fifo_w3`` for ``VSS``), where the chip grid's drop counts most.
 
 Routing and placement
