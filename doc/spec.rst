@@ -612,8 +612,8 @@ Size
 The block is built with ``CHANNELS`` at 48, the lowest count allowed. The
 frozen RTL (0d0a32d) gives 78,432 cells in flat synthesis (run r19): 78,409
 standard cells, 16,559 of them flip-flops and 714 clock gates, and the 23
-macros. This is the planned size of the block. The requirements estimated
-about 50,000 cells, as 15,000 flip-flops and 35,000 other cells. Every
+macros. This is the planned size of the block. The first estimate was
+about 50,000 cells, 15,000 flip-flops and 35,000 other cells. Every
 size that follows from the cells (the outline in :doc:`floorplan`, with its
 scan allowance) is taken from the synthesized netlist instead. No logic
 is added or removed to reach either figure. The sign-off size check allows
