@@ -9,8 +9,8 @@ target ran three times on a shared machine, in 12 min 33 s, 14 min 44 s
 and 13 min 9 s, as the scripts changed. The first two gave the same views
 byte for byte but for the GDS's header dates, the third renamed the Liberty
 views and left out those of shift mode (below), and a further ``make
-views`` found nothing to do. The copy of the database in the views folder compared equal
-to ``final.odb`` at the end of each run. The DEF that the view step wrote
+views`` found nothing to do. The copy of the database in the views folder
+compared equal to ``final.odb`` at the end of each run. The DEF that the view step wrote
 from the database is identical to r19's ``final.def``, and the GDS streamed
 from it differs from r19's ``final.gds``, which passed DRC and LVS, only in
 the dates of its library and cell headers (984 bytes).
@@ -164,7 +164,7 @@ With every derate at 1.0 the inputs' setup and hold agree with flat timing
 within 0.1 ps at both corners, so ``write_timing_model`` leaves the derates
 out. The difference under the derates grows with the clock's insertion: at
 SS the view is optimistic by 18 to 26 ps at ``clk_core`` inputs, 10 to 20 ps
-at ``clk_ilk`` and 6 to 11 ps at ``clk_cfg``, and at FF by 12 to 17, 7 to 9
+at ``clk_ilk`` and 6 to 12 ps at ``clk_cfg``, and at FF by 12 to 17, 7 to 9
 and 4 to 8 ps. The outputs' clock-to-output delays are 11 to 14 ps above the
 flat latest arrival at SS without derates, and 5 to 7 ps at FF; the cause
 was not traced. Each output has one arc, the latest path, so the earliest
@@ -201,7 +201,8 @@ typical-only views.
      - 45.9
 
 r19's sign-off measured mean arrivals of 296.0, 164.5 and 92.9 ps at SS.
-The difference is the BUFx4 that the sign-off SDC puts on each clock pin.
+The difference comes from the BUFx4 that the sign-off SDC puts on each
+clock pin.
 
 Synthesis by unit
 -----------------
@@ -218,9 +219,9 @@ Not checked
 -----------
 
 The comparison times the view's own database with the same timer, so it
-checks what the abstract keeps and drops, not the timer. No chip-level run has read the views, so the LEF's pins and
-blockages have not met a chip router and the Liberty views have not been
-timed in a chip. The GDS of the views was not run through DRC and LVS
+checks what the abstract keeps and drops, not the timer. No chip-level run
+has read the views, so the LEF's pins and blockages have not met a chip
+router and the Liberty views have not been timed in a chip. The GDS of the views was not run through DRC and LVS
 again. No view but the removal script names fakeram_256x128 (searched in
 every file, the GDS included).
 
