@@ -99,8 +99,8 @@ or a weaker driver at the chip level comes out of the external share.
      - own domain
      - 100 / 0 ps, and at most 0.8 ns from the pin to any register
    * - ``scan_en``
-     - static, timed on ``clk_core``
-     - 0 ps, and at most 0.8 ns from the pin to any register
+     - static
+     - none: 0 in functional mode and 1 in shift mode, changed only while the clocks are stopped
 
 In shift mode (``constraints/shift.sdc``) every clock runs at 10 ns and
 every port of a domain has an external share of 4.0 ns, with 0 as the
@@ -308,10 +308,9 @@ copy of the final database, and checks at the end that the copy equals
    * - ``remove_fakeram_256x128.tcl``
      - Removes the withdrawn fakeram_256x128 views from an installed ASAP7 platform
 
-The Liberty views are written from the functional mode's constraints. They
-hold the arcs of both modes, because ``scan_en`` is not held in functional
-mode, so the scan ports' arcs are timed there too, and an arc's delay does
-not depend on the clock period. Shift mode, written on its own, would lose
+The Liberty views are written from the functional mode's constraints, with
+``scan_en`` released and timed on ``clk_core``, so that they hold the scan
+ports' arcs too. An arc's delay does not depend on the clock period. Shift mode, written on its own, would lose
 most arcs, since the held ``scan_en`` stops the clock at every clock gate in
 OpenSTA. ``scan_mode`` has no arc in either mode. The clock pins have no
 driving cell in the constraints from which the views are written, because a

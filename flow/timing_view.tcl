@@ -13,9 +13,14 @@ read_db $views/$design.odb
 read_spef $views/$design.spef
 read_view_constraints $mode
 
-# Liberty from the functional mode alone, which holds the scan arcs too, since scan_en is free in
-# it. In shift mode the held scan_en stops the clock at every gate in OpenSTA, so most registers
+# Liberty from the functional mode alone. scan_en, held in both modes' constraints, is released
+# and timed on clk_core as the tester drives it, so that the views carry its arcs and scan_out's.
+# In shift mode the held scan_en stops the clock at every gate in OpenSTA, so most registers
 # would have no arcs.
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay -clock clk_core 0 [get_ports scan_en]
+}
 if {$mode eq "func"} {
   set library ${design}_$env(VIEW_CORNER)
   write_timing_model -library_name $library $views/$library.lib.model
