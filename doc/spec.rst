@@ -612,17 +612,19 @@ every endpoint. A swap replaces a cell by its SLVT cell of the same
 footprint, so it needs no space and no new wire. At most 35% of the
 standard cells may be SLVT, and ``make checks`` reports the share.
 
-The ECO on the routed database runs in two stages. ``flow/eco_hold.tcl``
-loads the fast corner alone, as sign-off times hold, moves cells of each
-missing hold path to the next slower threshold (SLVT to LVT, LVT to RVT)
-from the endpoint back, and gives what remains to delay buffers. It slows a
-cell only where its own setup slack at FF is at least 450 ps, because it
-cannot see the slow corner. ``flow/eco.tcl`` then loads both corners, moves
-every cell of each path within 5 ps of a setup miss to SLVT, a round at a
-time, and takes a swap back where it leaves hold under 3 ps. Swaps keep
-every wire. Sizing for the setup paths that the swaps leave, the test
-controls' buffers and the hold buffers change wires, and only their nets
-are routed again, with the untouched wires in place.
+Hold at the fast corner is repaired twice more by stages that load that
+corner alone, as sign-off times hold: ``flow/route_hold.tcl`` adds delay
+buffers on global-route parasitics before detailed routing, and
+``flow/eco_hold.tcl`` moves cells of each missing hold path on the routed
+database to the next slower threshold (SLVT to LVT, LVT to RVT), from the
+endpoint back. It slows a cell only where its own setup slack at FF is at
+least 450 ps, because it cannot see the slow corner. ``flow/eco.tcl`` then
+loads both corners, moves every cell of each path within 5 ps of a setup
+miss to SLVT, a round at a time, and takes a swap back where it leaves hold
+under 3 ps. The ECO changes no wire, and the router's own check over the
+whole block must find no more violations after the swaps than detailed
+routing left. Repairs that change wires come before detailed routing,
+because the router's database of the routed block takes 38 to 43 GB.
 
 Size
 ----

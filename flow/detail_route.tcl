@@ -4,10 +4,10 @@ source flow/report.tcl
 
 set corners {SS FF}
 set ::clock_tree_built 1
-load_stage $build/10_global_route.odb
+load_stage $build/10_hold.odb
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_guides $build/10_global_route.guide
+read_guides $build/10_hold.guide
 detailed_route -output_drc $build/reports/11_detail_route.drc.rpt -droute_end_iter $detail_route_iterations \
   -drc_report_iter_step 8 -verbose 1
 

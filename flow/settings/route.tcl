@@ -35,26 +35,23 @@ set route_setup_margin 30
 
 # The router's first iterations take 20 to 27 minutes each at this size, and after the
 # violations are down to a handful each further one takes about 2.7 minutes and rarely clears
-# the last. The stage stops after ten and leaves what remains to the ECO stage's routing.
+# the last. The stage stops after ten; what remains stands in its report.
 set detail_route_iterations 10
 
 # Filler cells, largest first, of every flavour, since RVT and SLVT cells need neighbours of
 # their own flavour (DPL-0050 with LVT fillers alone). Decaps are left out, so that the grid
-# sees no extra load. The ECO stage places them, after its repairs.
+# sees no extra load. The ECO stage places them, after its swaps.
 set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
-# ECO on the routed database. Threshold swaps keep every wire; hold buffers, sizing and the
-# buffers of repair_design go through an incremental route of their own nets. Swaps for setup stop
-# 5 ps above zero and are taken back where they leave hold under 3 ps. The hold stage, at FF alone,
-# moves a cell to a slower threshold only where its own setup slack at FF is at least 450 ps,
-# since it cannot see the slow corner, and a cell that it slows down is one or two gates of a
-# path with that much to spare. New cells that find no room move neighbours up to 20 um along
-# the row and 4 um across rows.
+# ECO on the routed database, by threshold swaps alone, which keep every wire. Swaps for setup
+# stop 5 ps above zero and are taken back where they leave hold under 3 ps. The hold stage, at FF
+# alone, moves a cell to a slower threshold only where its own setup slack at FF is at least
+# 450 ps, since it cannot see the slow corner, and a cell that it slows down is one or two gates
+# of a path with that much to spare. Repairs that change wires (sizing, buffers) come before
+# detailed routing, because the router's database of the routed block takes 38 to 43 GB, and an
+# incremental route of 366 nets on r19 was stopped there by the kernel.
 set eco_setup_margin 5
 set eco_hold_margin 3
 set eco_hold_setup_guard 450
-set eco_buffer_percent 1
-set eco_sequence sizeup
 set eco_passes 6
-set eco_displacement {20 4}
