@@ -15,7 +15,8 @@ The specification is in [doc/](doc/): the interface and registers
 (`doc/interface.rst`), the data path, clock tree and size (`doc/spec.rst`),
 the unit boundaries (`doc/units.rst`), the floorplan (`doc/floorplan.rst`),
 the testbench (`doc/verification.rst`), the protocol models
-(`doc/models.rst`) and the review table (`doc/design_review.rst`).
+(`doc/models.rst`), the review table (`doc/design_review.rst`) and the
+integration notes for the chip (`doc/integration.rst`).
 
 ## Status
 
@@ -112,7 +113,8 @@ the Debian package rumur, which it installs when missing.
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutants checks beside the flow through detailed placement, then the withdrawn-shape check, the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement, scan stitching and detailed placement, one database a stage under `build/rawson_dma/` |
-| `make final gds views` | the clock tree, its repair, global and detailed routing, the ECO stage, then the hand-off views: netlist, DEF, SDC, SPEF, LEF abstract, Liberty at SS and FF, and the GDS |
+| `make final gds` | the clock tree, its repair, global routing, hold repair at FF, detailed routing, the ECO stages (threshold swaps that keep every wire), extraction and the GDS |
+| `make views` | the hand-off views in `build/rawson_dma/views/` from a copy of the final database: netlists with and without supply pins, DEF and GDS, LEF abstract, Liberty at SS and FF, SDC of each mode, SPEF, pin table and the shape-removal script |
 | `make signoff` | everything above from a clean build, `signoff run signoff/rawson_dma.toml` (with `SIGNOFF_ARGS=--record` it writes `runs/signoff.csv`), then `make -k checks`; it fails when either fails. r16 took 3 h 15 min on twelve threads |
 | `make checks` | the project's own checks on the final database: scan shift through every chain, four-state simulation after reset, clk_core insertion and skew, SLVT share, reorder read in one cycle, completion-to-readable latency, outline, withdrawn shape |
 | `make model` | the two Murphi models (outside CI) |
@@ -120,3 +122,12 @@ the Debian package rumur, which it installs when missing.
 
 A stage reruns when the content of its inputs changes. `build/` can be a
 link to a folder outside the checkout.
+
+`tclsh build/rawson_dma/views/remove_fakeram_256x128.tcl KIT KIT` removes the
+withdrawn fakeram_256x128 shape from an installed ASAP7 platform folder `KIT`
+in place. It deletes the shape's LEF, Liberty and Verilog files, removes
+every line naming the shape from the kit's other text files, and lists what
+it removed and edited in `KIT/REMOVED`. Every other file is left as it was,
+and it stops without changing the kit if a GDS or OASIS file names the shape.
+The flow itself works on a copy of the platform with the shape removed
+(`make platform`).
