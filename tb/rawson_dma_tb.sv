@@ -1563,19 +1563,22 @@ module rawson_dma_tb;
     end
     #(0.0);
     power_on();
+    // Each run is forked as a process of its own. Verilator inlines every task into the process
+    // that calls it, and with all twelve runs in one process the bench compiled as a single C++
+    // function of 600,000 lines that took over 15 minutes to compile.
     case (test_name)
-      "workload": test_workload();
-      "single": test_single();
-      "misaligned": test_misaligned();
-      "reorder": test_reorder();
-      "credit": test_credit();
-      "descriptors": test_descriptors();
-      "errors": test_errors();
-      "xon": test_xon();
-      "reset_core": test_reset_core();
-      "reset_ilk": test_reset_ilk();
-      "reset_cfg": test_reset_cfg();
-      "registers": test_registers();
+      "workload": fork test_workload(); join
+      "single": fork test_single(); join
+      "misaligned": fork test_misaligned(); join
+      "reorder": fork test_reorder(); join
+      "credit": fork test_credit(); join
+      "descriptors": fork test_descriptors(); join
+      "errors": fork test_errors(); join
+      "xon": fork test_xon(); join
+      "reset_core": fork test_reset_core(); join
+      "reset_ilk": fork test_reset_ilk(); join
+      "reset_cfg": fork test_reset_cfg(); join
+      "registers": fork test_registers(); join
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
