@@ -4,8 +4,9 @@ BUILD    ?= build/$(DESIGN)
 PLATFORM ?= build/platform/asap7
 THREADS  ?= 8
 STAGE_TIMEOUT ?= 2h
+PLACE_TIMING ?= 1
 
-export DESIGN BUILD PLATFORM THREADS
+export DESIGN BUILD PLATFORM THREADS PLACE_TIMING
 export RTL_FILES := $(shell jq -r '.files[]' $(CONFIG))
 
 SHELL := /bin/bash
@@ -13,7 +14,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all platform synth units floorplan pdn scan global stitch place clock route eco final views gds image \
   check-shape check-floorplan early signoff checks scan-shift four-state clock-metrics reorder-read \
-  completion-latency utilization model ci ci-front ci-flow FORCE
+  completion-latency utilization model ci ci-front ci-flow ci-early ci-place FORCE
 
 STAMP    := flow/stamp.sh
 STAMPS   := $(BUILD)/stamps
@@ -150,19 +151,36 @@ utilization: $(CHECK_ODB)
 model:
 	$(MAKE) -C model model
 
-# landing checks: the sign-off front with coverage and mutants beside the flow through
-# placement, then the withdrawn shape, the floorplan and scan plan, and the early constraint and
-# tap checks on the placed database
+# Landing checks: the sign-off front with coverage and mutants beside the flow through
+# placement. Once the scan chains are stitched, the early constraint and tap checks run on that
+# database while placement goes on to the withdrawn-shape, floorplan and scan checks, whose
+# keep-out rule needs legal positions. CI builds in a folder of its own and leaves out the
+# timing work of placement (PLACE_TIMING=0), which took most of the flow's time and which no
+# landing check reads, so a later make signoff never takes these databases.
+# The front takes CI_JOBS cores and the flow at most twice CI_THREADS, twelve of the fifteen.
+# The front gets more: at two cores each it took 31 minutes against the flow's 22, and most of
+# the flow (synthesis, floorplan, power grid) runs on one core whatever its share.
+CI_BUILD   ?= build/ci/$(DESIGN)
+CI_JOBS    ?= 6
+CI_THREADS ?= 3
+CI_FLOW    := BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) PLACE_TIMING=0
+
 ci:
 	$(MAKE) -j2 ci-front ci-flow
-	SHAPE_CHECK="$(BUILD)/1_synth.v $(BUILD)/7_placed.odb" $(OPENROAD) scripts/check_shape.tcl
-	CHECK_ODB=$(BUILD)/7_placed.odb $(OPENROAD) scripts/check_floorplan.tcl
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/7_placed.odb
 
 ci-front:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/front
+	signoff run signoff/$(DESIGN).toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/front
 
 ci-flow:
-	$(MAKE) place
+	$(MAKE) stitch $(CI_FLOW)
+	$(MAKE) -j2 ci-early ci-place
+
+ci-early:
+	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --early $(CI_BUILD)/6_stitch.odb
+
+ci-place:
+	$(MAKE) place $(CI_FLOW)
+	SHAPE_CHECK="$(CI_BUILD)/1_synth.v $(CI_BUILD)/7_placed.odb" $(OPENROAD) scripts/check_shape.tcl
+	CHECK_ODB=$(CI_BUILD)/7_placed.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 FORCE:

@@ -15,7 +15,9 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 set_max_fanout $max_fanout [current_design]
 repair_design
-repair_timing -setup -sequence $repair_sequence -repair_tns $repair_tns_percent -max_passes $repair_passes
+if {$place_timing} {
+  repair_timing -setup -sequence $repair_sequence -repair_tns $repair_tns_percent -max_passes $repair_passes
+}
 global_connect
 
 set_placement_padding -global -left $detail_pad -right $detail_pad
@@ -25,7 +27,9 @@ check_placement -verbose
 
 # the swap keeps every footprint, so it follows legalization
 estimate_parasitics -placement
-repair_timing -setup -sequence $swap_sequence
+if {$place_timing} {
+  repair_timing -setup -sequence $swap_sequence
+}
 report_stage 7_placed $worst_path_count
 report_worst_slack -max
 report_tns

@@ -3,6 +3,13 @@ set build $env(BUILD)
 set platform $env(PLATFORM)
 set_thread_count $env(THREADS)
 
+# 0 leaves out the timing work of placement (timing-driven global placement, setup repair and
+# the threshold swap), which only CI does
+set place_timing 1
+if {[info exists env(PLACE_TIMING)]} {
+  set place_timing $env(PLACE_TIMING)
+}
+
 # The slow corner alone until the clock tree, then slow and fast for hold. The SRAM views
 # are typical only, so both corners read the same macro Liberty.
 set flavours {L R SL}
