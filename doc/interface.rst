@@ -365,6 +365,11 @@ most eight. At most one head write-back per channel waits to be issued; a
 newer head value replaces the waiting one, so the written heads of a channel
 only move forward and the last one written equals the channel's head.
 
+The time from a head advance to its write-back is not bounded here. The ring
+unit shares its updates among doorbells, descriptor fetches, head advances and
+register accesses, and the order in which it takes them is internal, so a
+head advance may wait behind the fetches and doorbells that arrive meanwhile.
+
 PCIe requester completion stream
 --------------------------------
 

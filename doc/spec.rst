@@ -661,16 +661,13 @@ Open items
   presented read uses a bank that the head group writes removes them in a
   trial, but needs a registered per-bank mask to stay within one cycle.
 * Four of sign-off's drawn mutants survive the bench while both bars are
-  met, and none has a test that the ports allow: the issuer's round-robin
-  order between channel groups (the descriptors run checks that eight
-  channels made ready together each take at least two of the first 32 data
-  reads, a bound that the mutant also keeps), the ring context macro
-  enabled in every cycle (idle reads whose data is never captured), the
-  ring's update class rotation after a fetch (only head advances wait
-  longer, and no bound on their wait is stated), and an output FIFO write on
-  the first edge of a core reset (the entry is never shown to the read side,
-  whose pointers restart at 0). The bench does not reach inside the design,
-  so the macro pins are not watched.
+  met, and none has a port-level test (:doc:`verification`, Surviving
+  mutants). Two change no port in any cycle: the ring context macro enabled
+  in every cycle, and an output FIFO write on the first edge of a core reset.
+  The other two change only what :doc:`interface` leaves free: the issuer's
+  order between channel groups, which no case that the bench can build
+  tells from round robin, and the ring unit's update class rotation after a
+  fetch, which only delays head write-backs.
 * XOFF channels that hold all slots but one stall an XON channel whose next
   burst needs two new slots, until one of them is XON again (:doc:`models`,
   case 1).

@@ -59,5 +59,35 @@ about 10 s together in Verilator.
    * -
      - Channel 36 disabled with its last packet in flight and enabled again once the packet's last beat has left ``ilk_*`` but before its head advance, eight times, while small packets on the other 47 channels keep head advances waiting. The head must restart at 0 and the packet sent before the enable must never reach it.
 
+Surviving mutants
+-----------------
+
+Sign-off's mutants check draws 30 mutants over all modules and 20 more in
+control logic, and the bench must catch 26 and 14 of them. On the frozen RTL
+it catches 28 and 18 (sign-off on r19, and the CI front on 2184039).
+The four survivors are listed below. None of them has a port-level test. Two
+change no port in any cycle, and two change only what :doc:`interface` leaves
+free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 1
+     - ``g > last_group`` inverted in the issuer's pick arbiter (``rtl/rdma_rr_arbiter.sv``), so the pick goes back to the lowest group at or below the last one before it moves on
+     - The order of data reads between channels is not visible at the ports beyond the throughput it gives. A descriptor batch makes at most eight channels ready together, since at most eight descriptor reads are outstanding, and in the bench a picked channel stayed out of the picks for longer than a round of eight, so the mutant's read order equalled the round robin. Two more cases were tried and left out. With a full group of eight made ready beside a channel of the next group that was reading a long packet, the mutant kept the round-robin order. With eight channels over two groups at a credit of 64, the order followed the slot releases once every reorder slot was taken, and one channel had a single read in 64 on the RTL as well.
+   * - 19
+     - ``u_ring.u_ring_ctx`` enabled in every cycle (``rtl/rdma_sram_sp.sv``)
+     - The ring context macro also reads in idle cycles. Its data is captured only in the cycle after an operation's read, and no operation reads in another one's write cycle, so every captured entry is the same. Only power changes.
+   * - 96
+     - After a descriptor fetch the ring unit takes doorbells and fetches before head advances (``class_last`` takes ``KIND_HEAD``, ``rtl/rdma_ring.sv``)
+     - Head write-backs come later but still in order, and the last one equals the head. :doc:`interface` gives no bound on the time from a head advance to its write-back.
+   * - 108
+     - The output FIFO writes on the first edge of a core reset (``!reset_core`` stuck at 1 in the write enable, ``rtl/rdma_out_fifo.sv``)
+     - The beat goes into the entry at the write pointer, which the same edge clears before the entry is published. The segmenter never writes into a full FIFO, so that entry is never one that the read side may still send in the first cycles of the reset, and after the reset it is written again before it is read.
+
 The unit benches under ``tests/unit/`` and the protocol models of
 :doc:`models` are run apart from this bench.

@@ -93,11 +93,9 @@ Open items:
 - The misaligned run meets the line rate at its sign-off seed but misses by
   up to four clk_ilk cycles in 3,000 at some other seeds (`rd_block` after a
   backlog; specification, open items).
-- Four mutants survive while both bars are met, and none has a test that
-  the ports allow (specification, open items). A read-order bound written
-  for the round-robin mutant holds under it too.
-- CI runs about 45 minutes: the front checks with coverage and mutants beside
-  the flow through placement.
+- Four mutants survive while both bars are met, and none has a port-level
+  test: two change no port, and two change only what the interface leaves
+  free (specification, open items).
 
 ## Building and testing
 
@@ -110,7 +108,7 @@ the Debian package rumur, which it installs when missing.
 | command | what it does |
 | --- | --- |
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutants checks beside the flow through detailed placement, then the withdrawn-shape check, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks beside the flow through detailed placement without its timing work, in `build/ci/`, with `signoff run --early` on the stitched database and the withdrawn-shape check and the floorplan and scan check on the placed one |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement, scan stitching and detailed placement, one database a stage under `build/rawson_dma/` |
 | `make final gds views` | the clock tree, its repair, global and detailed routing, the ECO stage, then the hand-off views: netlist, DEF, SDC, SPEF, LEF abstract, Liberty at SS and FF, and the GDS |
 | `make signoff` | everything above from a clean build, `signoff run signoff/rawson_dma.toml` (with `SIGNOFF_ARGS=--record` it writes `runs/signoff.csv`), then `make -k checks`; it fails when either fails. r16 took 3 h 15 min on twelve threads |
