@@ -166,19 +166,18 @@ CI_THREADS ?= 3
 CI_FLOW    := BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) PLACE_TIMING=0
 
 ci:
-	$(MAKE) -j2 ci-front ci-flow
+	$(MAKE) -j3 ci-front ci-early ci-place
 
 ci-front:
 	signoff run signoff/$(DESIGN).toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/front
 
 ci-flow:
 	$(MAKE) stitch $(CI_FLOW)
-	$(MAKE) -j2 ci-early ci-place
 
-ci-early:
+ci-early: ci-flow
 	signoff run signoff/$(DESIGN).toml -j $(CI_THREADS) --early $(CI_BUILD)/6_stitch.odb
 
-ci-place:
+ci-place: ci-flow
 	$(MAKE) place $(CI_FLOW)
 	SHAPE_CHECK="$(CI_BUILD)/1_synth.v $(CI_BUILD)/7_placed.odb" $(OPENROAD) scripts/check_shape.tcl
 	CHECK_ODB=$(CI_BUILD)/7_placed.odb $(OPENROAD) scripts/check_floorplan.tcl
