@@ -158,8 +158,8 @@ model:
 # timing work of placement (PLACE_TIMING=0), which took most of the flow's time and which no
 # landing check reads, so a later make signoff never takes these databases.
 # The front takes CI_JOBS cores and the flow at most twice CI_THREADS, twelve of the fifteen.
-# The front gets more: at two cores each it took 31 minutes against the flow's 22, and most of
-# the flow (synthesis, floorplan, power grid) runs on one core whatever its share.
+# The front gets more: on four cores (CI_JOBS=2, CI_THREADS=1) it took 31.6 minutes and the
+# flow 19, and synthesis, floorplan and power grid run on one core whatever the flow's share.
 CI_BUILD   ?= build/ci/$(DESIGN)
 CI_JOBS    ?= 6
 CI_THREADS ?= 3

@@ -96,6 +96,11 @@ Open items:
 - Four mutants survive while both bars are met, and none has a port-level
   test: two change no port, and two change only what the interface leaves
   free (specification, open items).
+- CI in a clean clone took 31.6 minutes on four cores (`CI_JOBS=2
+  CI_THREADS=1`, cc2eeaf), all of it in the front with its three bench
+  builds and the mutant runs, while the flow and its checks took 19. The
+  default shares, six cores for the front and up to six threads for the
+  flow, have not been timed.
 
 ## Building and testing
 
