@@ -78,7 +78,7 @@ free.
      - Reason
    * - 1
      - ``g > last_group`` inverted in the issuer's pick arbiter (``rtl/rdma_rr_arbiter.sv``), so the pick goes back to the lowest group at or below the last one before it moves on
-     - The order of data reads between channels is not visible at the ports beyond the throughput it gives. A descriptor batch makes at most eight channels ready together, since at most eight descriptor reads are outstanding, and in the bench a picked channel stayed out of the picks for longer than a round of eight, so the mutant's read order equalled the round robin. Two more cases were tried and left out. With a full group of eight made ready beside a channel of the next group that was reading a long packet, the mutant kept the round-robin order. With eight channels over two groups at a credit of 64, the order followed the slot releases once every reorder slot was taken, and one channel had a single read in 64 on the RTL as well.
+     - The order of data reads between channels is not visible at the ports beyond the throughput it gives. A descriptor batch makes at most eight channels ready together, since at most eight descriptor reads are outstanding, and in the bench a picked channel stayed out of the picks for longer than a round of eight, so the mutant's read order matched the round robin. Two more cases were tried and left out. With a full group of eight made ready beside a channel of the next group that was reading a long packet, the mutant kept the round-robin order. With eight channels over two groups at a credit of 64, the order followed the slot releases once every reorder slot was taken, and one channel had a single read in 64 on the RTL as well.
    * - 19
      - ``u_ring.u_ring_ctx`` enabled in every cycle (``rtl/rdma_sram_sp.sv``)
      - The ring context macro also reads in idle cycles. Its data is captured only in the cycle after an operation's read, and no operation reads in another one's write cycle, so every captured entry is the same. Only power changes.
