@@ -94,11 +94,14 @@ Open items:
 - The misaligned run meets the line rate at its sign-off seed but misses by
   up to four clk_ilk cycles in 3,000 at some other seeds (`rd_block` after a
   backlog; specification, open items).
-- Four mutants survive while both bars are met, and none has a test that
-  the ports allow (specification, open items). A read-order bound written
-  for the round-robin mutant holds under it too.
-- CI runs about 45 minutes: the front checks with coverage and mutants beside
-  the flow through placement.
+- Four mutants survive while both bars are met, and none has a port-level
+  test: two change no port, and two change only what the interface leaves
+  free (specification, open items).
+- CI in a clean clone took 31.6 minutes on four cores (`CI_JOBS=2
+  CI_THREADS=1`, cc2eeaf), all of it in the front with its three bench
+  builds and the mutant runs, while the flow and its checks took 19. The
+  default shares, six cores for the front and up to six threads for the
+  flow, have not been timed.
 
 ## Building and testing
 
@@ -111,7 +114,7 @@ the Debian package rumur, which it installs when missing.
 | command | what it does |
 | --- | --- |
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutants checks beside the flow through detailed placement, then the withdrawn-shape check, the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks beside the flow through detailed placement without its timing work, in `build/ci/`, with `signoff run --early` on the stitched database and the withdrawn-shape check and the floorplan and scan check on the placed one |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement, scan stitching and detailed placement, one database a stage under `build/rawson_dma/` |
 | `make final gds` | the clock tree, its repair, global routing, hold repair at FF, detailed routing, the ECO stages (threshold swaps that keep every wire), extraction and the GDS |
 | `make views` | the hand-off views in `build/rawson_dma/views/` from a copy of the final database: netlists with and without supply pins, DEF and GDS, LEF abstract, Liberty at SS and FF, SDC of each mode, SPEF, pin table and the shape-removal script |
