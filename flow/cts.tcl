@@ -166,14 +166,58 @@ proc driver_inst {net} {
   return {}
 }
 
-# The free flip-flops of a leaf move to a second buffer of the leaf's type, placed beside it, so
-# that they are clocked one cell after the leaf net, as the gated flip-flops are behind their
-# gate. The builder balances the leaf nets at the gate and flip-flop clock pins, which left
-# the free flip-flops a gate delay (30 to 80 ps at SS) ahead of the gated ones.
+proc nearest_leaf {x y leaves} {
+  set best {}
+  set best_distance {}
+  foreach leaf $leaves {
+    lassign [[driver_inst $leaf] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# A buffer of the leaf's type, fed from the leaf net, that drives the given pins.
+proc leaf_buffer {leaf name pins x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[driver_inst $leaf] getMaster] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $leaf
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $net
+    }
+  }
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# The free flip-flops of a leaf move behind buffers of the leaf's type, so that they are clocked
+# one cell after the leaf net, as the gated flip-flops are behind their gate. The builder
+# balances the leaf nets at the gate and flip-flop clock pins, which left the free flip-flops a
+# gate delay (30 to 80 ps at SS) ahead of the gated ones. Its clusters can also reach far past
+# their diameter (in r19 one spanned 108 um and gave 109.5 ps of clock slew at TT), so each
+# leaf's flip-flops are split into groups as the gates' loads are, and every group's buffer
+# stands at the middle of the group and is fed from the nearest leaf net.
 set leaves {}
 foreach root $root_nets {
-  lappend leaves {*}[tree_leaves $root]
+  set root_leaves [tree_leaves $root]
+  foreach leaf $root_leaves {
+    dict set leaf_root [$leaf getName] $root_leaves
+  }
+  lappend leaves {*}$root_leaves
 }
+set flop_span [expr {$flop_span_um * [$block getDbUnitsPerMicron]}]
 set leaf_buffers 0
 foreach leaf $leaves {
   set flops {}
@@ -191,24 +235,12 @@ foreach leaf $leaves {
   if {$leaf_driver eq {} || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
     error "cts: leaf [$leaf getName] is not driven by a tree buffer"
   }
-  set name "clkbuf_flops_$leaf_buffers"
-  incr leaf_buffers
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  foreach pin [$buffer getITerms] {
-    if {[$pin isInputSignal]} {
-      $pin connect $leaf
-    } elseif {[$pin isOutputSignal]} {
-      $pin connect $net
-    }
+  foreach group [split_loads $flops $cluster_size $flop_span] {
+    lassign [centre $group] x y
+    set source [lindex [nearest_leaf $x $y [dict get $leaf_root [$leaf getName]]] 0]
+    leaf_buffer $source "clkbuf_flops_$leaf_buffers" $group $x $y
+    incr leaf_buffers
   }
-  foreach iterm $flops {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  $buffer setLocation {*}[$leaf_driver getLocation]
-  $buffer setPlacementStatus PLACED
 }
 puts "cts: $leaf_buffers flip-flop buffers behind the leaves"
 
@@ -223,38 +255,19 @@ foreach entry $macro_clocks {
   set box [$iterm getBBox]
   set x [$box xCenter]
   set y [$box yCenter]
-  set best {}
-  set best_distance {}
+  set candidates {}
   foreach leaf [tree_leaves $net_name] {
-    if {$leaf ni $leaves} {
-      continue
-    }
-    lassign [[driver_inst $leaf] getLocation] lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$best eq {} || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+    if {$leaf in $leaves} {
+      lappend candidates $leaf
     }
   }
-  if {$best eq {}} {
+  if {[llength $candidates] == 0} {
     error "cts: no leaf below $net_name for [[$iterm getInst] getName]"
   }
-  set leaf_driver [driver_inst $best]
+  lassign [nearest_leaf $x $y $candidates] best best_distance
   set name "clkbuf_macro_$macro_buffers"
   incr macro_buffers
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  foreach pin [$buffer getITerms] {
-    if {[$pin isInputSignal]} {
-      $pin connect $best
-    } elseif {[$pin isOutputSignal]} {
-      $pin connect $net
-    }
-  }
-  $iterm connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  leaf_buffer $best $name [list $iterm] $x $y
   puts [format "cts: %s/%s on %s from %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $name \
     [$best getName] [microns $best_distance]]
 }

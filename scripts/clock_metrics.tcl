@@ -51,26 +51,7 @@ if {[llength $missing] > 0} {
   verdict "timing views missing for [join $missing {, }]" 0
 }
 
-# clk_core sinks: flip-flop and macro clock pins, clock gates left out
-set sinks {}
-foreach pin [all_registers -clock clk_core -clock_pins] {
-  dict set sinks [get_full_name $pin] $pin
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-    if {[get_property $pin direction] ne "input" || ![get_property $pin is_clock]} {
-      continue
-    }
-    foreach clock [get_property $pin clocks] {
-      if {[get_name $clock] eq "clk_core"} {
-        dict set sinks [get_full_name $pin] $pin
-      }
-    }
-  }
-}
+set sinks [clock_sinks clk_core]
 
 # insertion and skew from the late arrival of the rising edge
 set latest ""

@@ -39,3 +39,23 @@ proc load_timing {odb} {
   set_wire_rc -clock -layer $clock_wire_layer
   estimate_parasitics -placement
 }
+
+# flip-flop and macro clock pins of a clock, by name; clock gates left out
+proc clock_sinks {clock} {
+  set sinks {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set sinks [get_full_name $pin] $pin
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]
+          && $clock in [lmap found [get_property $pin clocks] {get_name $found}]} {
+        dict set sinks [get_full_name $pin] $pin
+      }
+    }
+  }
+  return $sinks
+}

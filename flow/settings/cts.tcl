@@ -9,6 +9,9 @@ set clock_wire_layer M5
 set cluster_size 30
 set cluster_diameter 60
 
+# widest spread (um) of the free flip-flops behind one flip-flop buffer
+set flop_span_um 30
+
 # The builder takes the clock gates for macros and clusters them apart from the flip-flops.
 # A gate's clock pin is 2.1 fF, so 40 gates within 60 um gave 160 ps of slew at SS on the gate
 # clock pins.
