@@ -572,10 +572,14 @@ Clock tree
    40 um. The builder takes the gate clock pins for macro sinks and builds
    them a tree of their own, balanced against the free flip-flops. Its
    default gate clusters (four within 94 um) left leaf wires of up to 80 um.
-#. The free flip-flops of each leaf move to a second buffer of the leaf's
-   type placed beside it, so that they are clocked one cell after the leaf
-   net, as the gated flip-flops are behind their gate. Without it they
-   arrived 30 to 80 ps ahead of the gated ones.
+#. The free flip-flops of each leaf are split into groups of at most 30
+   within 30 um, by the same halving as the gate loads, and each group moves
+   to a buffer of the leaf's type at its middle, fed from the nearest leaf
+   net. The free flip-flops are then clocked one cell after a leaf net, as
+   the gated flip-flops are behind their gate. Without the buffer they
+   arrived 30 to 80 ps ahead of the gated ones. The builder's clusters can
+   reach well past their diameter, so the groups also bound the wire of
+   each buffer.
 #. Each macro clock pin gets a buffer of the leaf type beside the pin, fed
    from the nearest leaf net, so that the long wire lies on the leaf net and
    the pin sees a short one.
@@ -590,8 +594,72 @@ free, but the write paths into the reorder banks have no setup to spare.
 
 After the tree the constraints are read again with propagated clocks, and
 ``flow/clock_repair.tcl`` runs ``repair_design``, setup repair and hold
-repair at the slow and fast corners with a 5 ps hold margin. The figures
-of each run are in ``runs/``.
+repair at the slow and fast corners with a 5 ps hold margin. The global
+router keeps the clock nets that reach no register clock pin (the trunk and
+the tree levels) on M6 and M7, and routes the leaf nets like signals. The
+figures of each run are in ``runs/``.
+
+Clock insertion budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+The clk_core insertion is the latest rising-edge arrival at a flip-flop or
+macro clock pin at SS, with placement parasitics and every clock wire
+estimated on M5, as ``scripts/clock_metrics.tcl`` measures it on the final
+database. It must not exceed 350 ps, and the skew over the same pins must
+not exceed 80 ps. ``scripts/clock_budget.tcl`` splits each pin's arrival
+into five segments, and the budget gives each segment its share of the
+limit.
+
+.. list-table:: clk_core insertion by segment at SS, placement parasitics (ps)
+   :header-rows: 1
+
+   * - Segment
+     - From and to
+     - Budget
+     - r19, latest gated flip-flop
+     - r19, latest free flip-flop
+   * - Pin
+     - the port's driving cell and its wire, up to the first buffer
+     - 40
+     - 42.5
+     - 42.5
+   * - Trunk
+     - the first buffer up to the output of the root, the first buffer
+       whose net branches
+     - 70
+     - 70.1
+     - 70.1
+   * - Tree
+     - the root up to the input of the leaf buffer
+     - 150
+     - 170.7
+     - 199.4
+   * - Gate level
+     - the leaf buffer and its wire, up to the clock pin of the clock gate,
+       flip-flop buffer or macro buffer
+     - 45
+     - 51.4
+     - 25.5
+   * - Leaves
+     - the gate or buffer and its wire, up to the flip-flop or macro
+     - 40
+     - 40.6
+     - 48.9
+   * - Total
+     -
+     - 345
+     - 375.3
+     - 386.4
+
+The pin and the trunk together carry the clock about 170 um from the
+south-west pin to r19's root. With clock wires estimated on M5, trunks of
+BUFx24 to a root at the loads' centroid, 259 um from the pin, cost 159 to
+183 ps up to the root's output in r22, so the budget must be found in the
+tree, about one buffer level fewer than r19's six from the root to the
+gates. The free
+flip-flops' tree includes the builder's two delay buffers, which balance
+them against the deeper gate tree. The latest macro clock pin was at
+364.8 ps.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,9 @@
-# usage: CLOCK_ODB=build/rawson_dma/9_clock_repair.odb [CLOCK_CORNER=TT] openroad -no_init -exit scripts/clock_budget.tcl
+# usage: CLOCK_ODB=build/rawson_dma/9_clock_repair.odb [CLOCK_CORNER=TT] [CLOCK_GUIDES=FILE] \
+#   openroad -no_init -exit scripts/clock_budget.tcl
 # Splits the clk_core insertion of every sink into segments, with placement parasitics as
-# scripts/clock_metrics.tcl measures it (at SS unless CLOCK_CORNER names another corner), and
-# gives the slew at the clock pins. A report only, with no verdict.
+# scripts/clock_metrics.tcl measures it (at SS unless CLOCK_CORNER names another corner, and on
+# global routes when CLOCK_GUIDES gives the guides of the database), and gives the slew at the
+# clock pins. A report only, with no verdict.
 
 source scripts/load_timing.tcl
 if {[info exists env(CLOCK_CORNER)]} {
@@ -13,6 +15,10 @@ if {![info exists env(CLOCK_ODB)] || ![file readable $env(CLOCK_ODB)]} {
   exit 1
 }
 load_timing $env(CLOCK_ODB)
+if {[info exists env(CLOCK_GUIDES)]} {
+  read_guides $env(CLOCK_GUIDES)
+  estimate_parasitics -global_routing
+}
 set block [ord::get_db_block]
 if {!$::clock_tree_built} {
   puts "clock_budget: clk_core has no tree"
@@ -58,9 +64,12 @@ proc stages {sink} {
 
 set sinks [clock_sinks clk_core]
 
-# The root is the first cell whose output net branches. The last stage is the cell that drives
-# the sink: a clock gate, a flip-flop buffer or a macro buffer.
-set segments {root tree stage leaf total}
+# Segments of each sink's insertion: the pin (the port's driver and wire up to the first cell),
+# the trunk (up to the output of the root, the first cell whose net branches), the tree (down to
+# the leaf buffer's input), the gate level (the leaf buffer and its wire up to the clock pin of
+# the last cell: a clock gate, flip-flop buffer or macro buffer) and the leaves (that cell and
+# its wire to the sink).
+set columns {pin trunk tree gate_level leaves total}
 set rows {}
 dict for {name pin} $sinks {
   set stages [stages $pin]
@@ -74,6 +83,8 @@ dict for {name pin} $sinks {
       incr depth
     }
   }
+  set first_in [arrival [lindex $stages 0 0]]
+  set leaf_in [arrival [lindex $stages end-1 0]]
   lassign [lindex $stages end] input output
   set cell [get_name [get_property [get_cells -of_objects $output] liberty_cell]]
   if {[string match fake* [get_name [get_property [get_cells -of_objects $pin] liberty_cell]]]} {
@@ -84,45 +95,45 @@ dict for {name pin} $sinks {
     set kind free
   }
   set total [arrival $pin]
+  set last_in [arrival $input]
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  set stage_in [arrival $input]
-  set stage_out [arrival $output]
-  lappend rows [list $kind $name [expr {$depth - 1}] $root_out [expr {$stage_in - $root_out}] \
-    [expr {$stage_out - $stage_in}] [expr {$total - $stage_out}] $total $slew]
+  lappend rows [list $kind $name [expr {$depth - 2}] $first_in [expr {$root_out - $first_in}] \
+    [expr {$leaf_in - $root_out}] [expr {$last_in - $leaf_in}] [expr {$total - $last_in}] $total $slew]
 }
 
-puts [format "%-6s %6s %-10s %7s %7s %7s %7s %7s" kind sinks figure root tree stage leaf total]
+puts [format "%-6s %6s %-7s %7s %7s %7s %10s %7s %7s" kind sinks figure {*}$columns]
 foreach kind {gated free macro all} {
   set chosen [expr {$kind eq "all" ? $rows : [lsearch -all -inline -index 0 $rows $kind]}]
   set count [llength $chosen]
   if {$count == 0} {
     continue
   }
-  set latest [lindex [lsort -real -decreasing -index 7 $chosen] 0]
+  set latest [lindex [lsort -real -decreasing -index 8 $chosen] 0]
   foreach figure {latest max mean} {
-    set line [format "%-6s %6d %-10s" $kind $count $figure]
-    for {set column 3} {$column < 8} {incr column} {
+    set line [format "%-6s %6d %-7s" $kind $count $figure]
+    foreach column {3 4 5 6 7 8} width {7 7 7 10 7 7} {
       set values [lmap row $chosen {lindex $row $column}]
       switch $figure {
         latest {set value [lindex $latest $column]}
         max {set value [tcl::mathfunc::max {*}$values]}
         mean {set value [expr {[tcl::mathop::+ {*}$values] / $count}]}
       }
-      append line [format " %7.1f" $value]
+      append line [format " %*.1f" $width $value]
     }
     puts $line
   }
-  puts [format "%-6s %6d latest at %s, %d tree buffers below the root" $kind $count [lindex $latest 1] [lindex $latest 2]]
+  puts [format "%-6s %6d latest at %s, %d tree buffers between the root and the leaf buffer" $kind $count \
+    [lindex $latest 1] [lindex $latest 2]]
 }
-set first [lindex [lsort -real -index 7 $rows] 0]
-puts [format "earliest %.1f ps at %s" [lindex $first 7] [lindex $first 1]]
+set first [lindex [lsort -real -index 8 $rows] 0]
+puts [format "earliest %.1f ps at %s" [lindex $first 8] [lindex $first 1]]
 
 # clock pin slew, against the 60 ps that sign-off allows at TT
-set steep [lsort -real -decreasing -index 8 $rows]
+set steep [lsort -real -decreasing -index 9 $rows]
 set over 0
 foreach row $steep {
-  if {[lindex $row 8] > 60.0} {
+  if {[lindex $row 9] > 60.0} {
     incr over
   }
 }
-puts [format "slew %.1f ps at %s, %d of %d clock pins over 60 ps" [lindex $steep 0 8] [lindex $steep 0 1] $over [llength $rows]]
+puts [format "slew %.1f ps at %s, %d of %d clock pins over 60 ps" [lindex $steep 0 9] [lindex $steep 0 1] $over [llength $rows]]

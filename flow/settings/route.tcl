@@ -1,7 +1,9 @@
-# Signals on M2 to M7 (M1 holds the cell pins and rails), M8 and M9 are power only. Clock nets
-# start on M4, so that the tree is routed above the crowded lower layers.
+# Signals on M2 to M7 (M1 holds the cell pins and rails), M8 and M9 are power only. The global
+# router gives the clock range to the clock nets that reach no register clock pin (the trunk and
+# the tree levels) and routes the leaf nets like signals. M6 and M7 have about 60% of the
+# resistance per um of M4 and M5.
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 
 # Global-route capacity held back for pin access and vias: more on the lower layers, where the
 # cell pins and the M1/M2 rails are. The placer does not see it, since it is set after placement.
