@@ -203,8 +203,72 @@ trunk rule's width):
      - 399.2
      - 100.0
 
+The global route stage itself (``make build/rawson_dma/10_global_route.odb
+THREADS=4``, 63 minutes) then ran on v1's clock-repair database with the
+new clock layers. It ended without overflow (M7 at 2.88% of its capacity,
+2.35% in r19).
+
+.. list-table:: Global route stage at SS, global-route parasitics
+   :header-rows: 1
+
+   * - Figure
+     - r19
+     - r22 (v1, clock layers M6 and M7)
+   * - clk_core WNS / TNS (ps)
+     - 0.0 / 0.0
+     - -26.2 / -56.5
+   * - clk_ilk WNS (ps)
+     - +2.7
+     - -4.8
+   * - clk_cfg WNS (ps)
+     - +87.1
+     - +83.9
+   * - hold WNS (ps)
+     - +2.2
+     - +5.0
+   * - hold buffers added in the stage
+     - 284
+     - 429
+   * - cells
+     - 91,567
+     - 90,931
+
+``scripts/clock_budget.tcl`` with each stage's own guides (``CLOCK_GUIDES``)
+read clk_core on these databases as follows. Reading guides into a fresh
+session gives arrivals about 100 ps below a global route made in the same
+session (360.5 ps above), so only the two columns compare with each other::
+
+  r19  all  latest  pin 26.2  trunk 51.2  tree 166.4  gate level 19.6  leaves 32.8  total 296.2  (u_issuer.data_block[2])
+  r19  earliest 222.1 ps, skew 74.1 ps, clock pin slew 53.1 ps at SS
+  r22  all  latest  pin 26.0  trunk 48.6  tree 144.4  gate level 21.2  leaves 25.9  total 266.0  (u_reorder.u_decode.desc_tail[1])
+  r22  earliest 213.6 ps, skew 52.4 ps, clock pin slew 53.8 ps at SS
+
+The clk_core misses are ``u_scheduler.a[23]`` into ``u_scheduler.b[16]``
+and ``b[17]`` (-26.2 and -20.7 ps), the paths that r19's late clock of
+``u_scheduler.b[*]`` had helped. The clk_ilk miss is ``scan_en`` into the
+Interlaken output registers' scan inputs, as in r19's clock repair.
+
 The router gives the clock layers only to clock nets that reach no
 register clock pin, so the trunk and the tree levels went to M6 and M7,
 and the nets into the gates and flip-flops were routed like signals. The trunk to the centroid was 20 ps
 later than r19's trunk on these parasitics too, so it was left out. The
 clock layers are now M6 and M7.
+
+``scripts/clock_metrics.tcl`` on r22's global-route database: clk_core
+insertion 375.3 ps at ``u_reorder.u_banks.rd_data0[212]`` (limit 350,
+fail), skew 58.5 ps (limit 80), SLVT share 7.3% (6,622 of 90,931 standard
+cells).
+
+Open
+----
+
+The insertion still misses 350 ps by 25 ps on the project's measure, and
+the tree segment is 20 ps over its budget at the latest gated flip-flop.
+The builder's tree needs one buffer level fewer between the root and the
+gates, which none of the trials gave with the skew kept. The measure
+prices every clock wire at M5, so it does not see the tree's nets on M6
+and M7 at all. The tree was not taken through detailed routing, extraction
+or sign-off, so the clock slew at TT on extracted wires, the clock skew at
+sign-off and the extracted setup of the scheduler's ``a`` to ``b`` paths
+are not known for r22. The trunk, tap and cluster trials are not in the
+flow.

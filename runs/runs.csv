@@ -33,3 +33,4 @@ r19,global route,same,0.0,0.0,2.7,87.1,2.2,0,,13406,91567,r19_frozen_rtl_pass.rs
 r19,detailed route (flow's extraction),same,-61.1,-1736,,,-8.5,0,0,13406,91567,r19_frozen_rtl_pass.rst
 r19,sign-off (extracted; hold at FF),same,-61.1,-1736,,,-11.2,0,0,13406,91567,r19_frozen_rtl_pass.rst
 r22,clock repair (from r19's placement),frozen RTL of 0d0a32d,-18.0,-31.6,-18.8,93.0,0.7,,,13312,90357,r22_clock_tree.rst
+r22,global route,same,-26.2,-56.5,-4.8,83.9,5.0,0,,13367,90931,r22_clock_tree.rst
