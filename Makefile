@@ -159,6 +159,7 @@ signoff: final views gds
 
 # targets that the sign-off command does not measure, on the final database
 CHECK_ODB ?= $(BUILD)/final.odb
+CHECK_SPEF ?= $(BUILD)/final.spef
 
 checks: scan-shift four-state clock-metrics reorder-read completion-latency utilization
 	SHAPE_CHECK="$(BUILD)/1_synth.v $(CHECK_ODB)" $(OPENROAD) scripts/check_shape.tcl
@@ -171,7 +172,7 @@ four-state: $(BUILD)/1_synth.v $(CHECK_ODB)
 	FOUR_STATE_WORK=$(BUILD)/four_state_final timeout 30m scripts/four_state.sh $(CHECK_ODB)
 
 clock-metrics: $(CHECK_ODB)
-	CLOCK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/clock_metrics.tcl
+	CLOCK_ODB=$(CHECK_ODB) TIMING_SPEF=$(CHECK_SPEF) $(OPENROAD) scripts/clock_metrics.tcl
 
 reorder-read: $(CHECK_ODB)
 	REORDER_ODB=$(CHECK_ODB) $(OPENROAD) scripts/reorder_read.tcl

@@ -47,8 +47,21 @@ proc load_timing {odb} {
   read_constraints constraints/func.sdc
   source $platform/setRC.tcl
   source flow/settings/cts.tcl
-  set_wire_rc -clock -layer $clock_wire_layer
-  estimate_parasitics -placement
+
+  # A routed database is timed on its extraction, when one is named; else the wires are
+  # estimated from placement, with clock wires on the tree's layer.
+  if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
+    if {![file readable $::env(TIMING_SPEF)]} {
+      puts "load_timing: FAIL, $::env(TIMING_SPEF) is not readable"
+      exit 1
+    }
+    read_spef $::env(TIMING_SPEF)
+    puts "load_timing: parasitics from $::env(TIMING_SPEF)"
+  } else {
+    set_wire_rc -clock -layer $clock_wire_layer
+    estimate_parasitics -placement
+    puts "load_timing: parasitics estimated from placement"
+  }
 }
 
 # flip-flop and macro clock pins of a clock, by name; clock gates left out
