@@ -680,6 +680,13 @@ every endpoint. A swap replaces a cell by its SLVT cell of the same
 footprint, so it needs no space and no new wire. At most 35% of the
 standard cells may be SLVT, and ``make checks`` reports the share.
 
+The global-route stage estimates signal wires with capacitance per um fitted
+to extraction on M2 to M7 (the platform's values read 12 to 36% low on M4 to
+M7, ``runs/r20_estimate_correlation.rst``), and its setup repair stops 30 ps
+above zero, the largest error left on the worst paths with the fitted
+values. Its ``repair_design`` keeps 20% below each slew limit and 10% below
+each capacitance limit.
+
 Hold at the fast corner is repaired twice more by stages that load that
 corner alone, as sign-off times hold: ``flow/route_hold.tcl`` adds delay
 buffers on global-route parasitics before detailed routing, and
