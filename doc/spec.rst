@@ -537,6 +537,23 @@ a chain lie near the south pins. The last flip-flop of a chain reaches
 functional mode. Chains end on data registers with no reset, whose state is
 unknown after reset.
 
+``flow/scan_order.tcl`` stitches the chains again once the clock tree is
+built, ahead of clock repair. It groups each clock's flip-flops by the net on
+their clock pins, the clock gate copy or leaf buffer that drives them, and a
+chain takes the flip-flops of one group in a row, each time the nearest one
+left. The groups are cut into strips and ordered in bands by their mean
+location as in the first stitch, a group that straddles two strips being
+split between them, so the chain lengths and the rules above stay as they
+were. Two flip-flops on one clock net need no hold buffer on the scan path
+between them, while a path between two nets needs buffers wherever the
+capture clock arrives later. The scan ports keep their buffers and the
+``scan_en`` gates, which move beside the new last flip-flops, and the buffers
+that served only an old scan path are removed. The first stitch stays,
+because detailed placement buffers the scan ports and sizes the scan nets,
+and the floorplan check reads the chains on the placed database. Each stitch
+writes ``scan_chains.txt`` in the build folder, the list of every chain in
+order that the scan shift check compares with the database.
+
 ``scan_en`` is the shift enable of every scan flip-flop and the test enable
 of every clock gate. ``scan_mode`` selects the reset bypass in
 ``rdma_reset_sync``, where the reset pin drives the domain's reset directly.

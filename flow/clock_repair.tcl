@@ -5,7 +5,7 @@ source flow/report.tcl
 
 set corners {SS FF}
 set ::clock_tree_built 1
-load_stage $build/8_clock_tree.odb
+load_stage $build/8_scan_order.odb
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
