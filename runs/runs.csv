@@ -34,3 +34,5 @@ r19,detailed route (flow's extraction),same,-61.1,-1736,,,-8.5,0,0,13406,91567,r
 r19,sign-off (extracted; hold at FF),same,-61.1,-1736,,,-11.2,0,0,13406,91567,r19_frozen_rtl_pass.rst
 r21,synthesis by unit (hierarchy kept),RTL of 0d0a32d (flow of 7c86931),,,,,,,,,84145,r21_handoff_views.rst
 r21,hand-off views,r19 final database,,,,,,,,,,r21_handoff_views.rst
+r24,clock repair (chains as stitched after placement),r19 clock tree (flow of 819fc7b),0.9,0.0,233.6,541.9,0.7,,,13318,90569,r24_scan_order.rst
+r24,clock repair (chains in clock-net order),r19 clock tree (flow of 27e39fb),0.9,0.0,233.6,541.9,2.4,,,13084,87356,r24_scan_order.rst
