@@ -544,9 +544,11 @@ chain takes the flip-flops of one group in a row, each time the nearest one
 left. The groups are cut into strips and ordered in bands by their mean
 location as in the first stitch, a group that straddles two strips being
 split between them, so the chain lengths and the rules above stay as they
-were. Two flip-flops on one clock net need no hold buffer on the scan path
-between them, while a path between two nets needs buffers wherever the
-capture clock arrives later. The scan ports keep their buffers and the
+were. Two flip-flops on one clock net see almost no skew, so the scan path
+between them needs no hold buffer, while a path between two nets needs
+buffers wherever the capture clock arrives later. The free flip-flops behind
+leaf buffers are clocked later than the gated ones, so each strip takes its
+free groups first, north and back south, and then its gated groups. The scan ports keep their buffers and the
 ``scan_en`` gates, which move beside the new last flip-flops, and the buffers
 that served only an old scan path are removed. The first stitch stays,
 because detailed placement buffers the scan ports and sizes the scan nets,

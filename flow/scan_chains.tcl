@@ -187,8 +187,10 @@ proc nearest_runs {units from} {
 # strips of equal length, a group that straddles two strips being split between its units. Each
 # strip runs north in bands along its west half and back south along its east half, so that both
 # ends of its chain lie near the south pins. Within a group the chain goes on to the nearest unit
-# each time, since bands inside the groups made the scan wire 30% longer.
-proc chain_orders {groups chain_count} {
+# each time, since bands inside the groups made the scan wire 30% longer. A strip can be walked
+# in passes, one round trip each, taking the groups for which the command pass_of returns the
+# lowest number first.
+proc chain_orders {groups chain_count {pass_of {}}} {
   set total 0
   foreach group $groups {
     foreach unit [lindex $group 2] {
@@ -217,19 +219,25 @@ proc chain_orders {groups chain_count} {
 
   set orders {}
   foreach strip [lsort -integer [dict keys $strips]] {
-    set members [dict get $strips $strip]
-    set half [expr {[llength $members] / 2}]
+    set passes {}
+    foreach member [dict get $strips $strip] {
+      dict lappend passes [expr {$pass_of eq {} ? 0 : [{*}$pass_of $member]}] $member
+    }
     set order {}
-    foreach part [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]] direction {1 -1} {
-      foreach units [banded_order $part $direction] {
-        if {[llength $order] == 0} {
-          set from [list [lindex $units 0 0] 0.0]
-        } else {
-          lassign [[lindex $order end] getLocation] x y
-          set from [list [microns $x] [microns $y]]
-        }
-        foreach run [nearest_runs $units $from] {
-          lappend order {*}$run
+    foreach pass [lsort -integer [dict keys $passes]] {
+      set members [dict get $passes $pass]
+      set half [expr {[llength $members] / 2}]
+      foreach part [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]] direction {1 -1} {
+        foreach units [banded_order $part $direction] {
+          if {[llength $order] == 0} {
+            set from [list [lindex $units 0 0] 0.0]
+          } else {
+            lassign [[lindex $order end] getLocation] x y
+            set from [list [microns $x] [microns $y]]
+          }
+          foreach run [nearest_runs $units $from] {
+            lappend order {*}$run
+          }
         }
       }
     }

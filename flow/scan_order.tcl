@@ -82,6 +82,16 @@ for {set chain 0} {$chain < 10} {incr chain} {
 # that drives them, so that a chain takes each group's flops in a row. A synchronizer's run is
 # placed with the group of its first stage.
 set flops [scan_flops $block]
+
+# Free flops are clocked later than gated ones, from a tree of their own, so a scan path from a
+# gated flop to a free one needed two or three hold buffers. Each strip takes its free groups
+# first, north and back south, and then its gated groups.
+proc gated_group {group} {
+  set inst [lindex $group 2 0 2 0]
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+}
+
 set orders {}
 dict for {clock members} $flops {
   set groups {}
@@ -93,7 +103,7 @@ dict for {clock members} $flops {
     lappend unit_groups [unit_group $units]
   }
   set chains [dict get $chains_by_clock $clock]
-  foreach chain $chains order [chain_orders $unit_groups [llength $chains]] {
+  foreach chain $chains order [chain_orders $unit_groups [llength $chains] gated_group] {
     dict set orders $chain [list $clock $order]
   }
 }
