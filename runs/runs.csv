@@ -36,3 +36,4 @@ r21,synthesis by unit (hierarchy kept),RTL of 0d0a32d (flow of 7c86931),,,,,,,,,
 r21,hand-off views,r19 final database,,,,,,,,,,r21_handoff_views.rst
 r24,clock repair (chains as stitched after placement),r19 clock tree (flow of 819fc7b),0.9,0.0,233.6,541.9,0.7,,,13318,90569,r24_scan_order.rst
 r24,clock repair (chains in clock-net order),r19 clock tree (flow of 27e39fb),0.9,0.0,233.6,541.9,2.4,,,13084,87356,r24_scan_order.rst
+r24,clock repair (chains in clock-net order; free groups first),r19 clock tree (flow of 27f8bdd),0.8,0.0,233.5,541.9,2.4,,,13076,87220,r24_scan_order.rst
