@@ -52,7 +52,7 @@ commit that made them; the run records are in `runs/`.
 | setup, clk_ilk and clk_cfg (SS, extracted) | >= 0 | pass | sign-off on r19 |
 | hold, SS / TT / FF (extracted) | >= 0 | -4.7 / -1.1 / -11.2 ps (1, 2 and 111 endpoints), scan inputs and one macro's write data | sign-off on r19 |
 | setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps on the frozen RTL (clk_ilk +26.6, clk_cfg +86.6, hold +12.6); -126.7 ps on 2db3f4c (r16) | r19 placement; r16 |
-| clk_core insertion / skew (SS) | 350 / 80 ps | 386.4 / 71.7 ps over 15,798 flip-flop and macro clock pins; r16: 478.6 / 100.1 ps | `scripts/clock_metrics.tcl` on r19's final database; r16 |
+| clk_core insertion / skew (SS) | 350 / 80 ps | 366.7 / 79.9 ps on the extraction over 15,798 flip-flop and macro clock pins (386.4 / 71.7 ps on placement estimates); r16: 478.6 / 100.1 ps on estimates | `scripts/clock_metrics.tcl` on r19's final database (0214052); r16 |
 | clock slew | 60 ps | 109.5 ps at TT, 8 of 16,559 clock pins over; r16: 1,004 over | sign-off on r19 |
 | slew and capacitance of signals | Liberty's | slew: 507 pins over at SS, worst 0.807 ns on the loads of one scan_mode inverter; capacitance passes | sign-off on r19 |
 | SLVT share | 35% | 6.4% (5,868 of 91,567 standard cells) | `scripts/clock_metrics.tcl` on r19's final database |
@@ -72,25 +72,33 @@ commit that made them; the run records are in `runs/`.
 
 Open items:
 
-- Setup at SS misses by 61.1 ps in the scheduler's chained skip select
-  (`s1_chained` and `op_skipped` into the slot pointers `a[*]`), which met
-  timing at placement (+0.2 ps) and global route (0.0 ps) and lost it to
-  the routed wires; r16 missed by 127.5 ps. Hold misses by up to 11.2 ps at
-  FF on the scan inputs' first flip-flops and one macro's write data.
-- Slew misses on the ten loads of one INVx1 of `scan_mode` (0.807 ns at SS
-  against 0.32), a held constant net that the repairs leave alone.
-- The ECO stage's repairs are off. On r19's routed database they took
-  setup from -61.1 to +4.7 ps (flow's extraction) with 261 resized cells and
-  4 hold buffers, but the repair removes the wires of every cell it
-  touches, and the router's first pass over the 1,827 unwired nets had
-  reached 5,188 violations at 42.7 GB by 80%, where it was stopped
-  (`runs/r19_frozen_rtl_pass.rst`). A swap that keeps the wires, or a
-  reroute bounded to the changed nets, is the next step.
-- The clock tree misses its insertion target (386.4 ps against 350 in r19),
-  and eight clock pins see up to 109.5 ps of slew at TT against 60. On a
-  trial placement the largest piece of the insertion was the trunk from the
-  clk_core pin near the south-west corner to the root buffer (about 110 ps);
-  the gate tree is six buffers deep.
+- Setup at SS missed by 61.1 ps in r19 in the scheduler's chained skip
+  select (`s1_chained` and `op_skipped` into the slot pointers `a[*]`),
+  which met the global-route estimate (0.0 ps). That estimate's M4 to M7
+  capacitance was 12 to 36% below extraction (r20). The global-route stage
+  now uses fitted capacitance with a 30 ps setup margin (dfba187), and the
+  ECO swaps thresholds in place, which took r19's routed database from
+  -61.1 to -54.4 ps (r23 record). Sizing after routing is not possible on
+  this machine: the router's database of the routed block reached 42.6 GB
+  of 47 for an incremental route of 366 nets.
+- Hold missed by up to 11.2 ps at FF in r19, on scan inputs and one macro's
+  write data, because the flow repaired hold with both corners loaded. Hold
+  is now repaired at FF alone after global route (70ac437) and by threshold
+  swaps at FF alone on the routed database.
+- Slew missed on the loads of one `scan_mode` inverter (0.807 ns) and on
+  the `scan_en` tree at the clock gates (0.43 ns). Both test controls are
+  now held by case analysis in both modes and repaired as switching nets
+  (7bec811).
+- The clock tree missed its insertion target: 366.7 ps against 350 on r19's
+  extraction (386.4 ps on placement estimates, as measured before 0214052),
+  with skew at 79.9 ps against 80. The eight clock-slew pins of r19 hang on
+  one free flip-flop buffer with loads over 108 um, which the tree script
+  now splits (r22). Trunk and tap trials were all slower (r22).
+- Scan chains are re-stitched in clock-net order after the tree (r24), which
+  took clock repair's hold buffers on r19's tree from 6,209 to 2,857.
+- None of the changes since r19 has been through a full pass and sign-off
+  together; run r23 covers the constraint, route and ECO changes, and the
+  tree and chain order of 6f254fb and e2fe905 come after it.
 - The misaligned run meets the line rate at its sign-off seed but misses by
   up to four clk_ilk cycles in 3,000 at some other seeds (`rd_block` after a
   backlog; specification, open items).
