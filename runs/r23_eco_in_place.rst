@@ -113,10 +113,104 @@ whole block, which must find no more violations than detailed routing left.
 The comparison was seen to fail on a report with one violation against an
 empty one.
 
+Full pass from a clean clone
+----------------------------
+
+A clean clone of 7bec811 in a folder beside the checkout, with ``build/``
+linked to a new folder under ``/var/cache``, ran ``make signoff THREADS=8
+SIGNOFF_ARGS=--record``. It was moved forward to dfba187 before global
+route and to 70ac437 before the hold stage. To keep global route's stamp,
+the clone's ``flow/settings/route.tcl`` stayed at dfba187, whose text
+differs from 70ac437's only in comments and in ECO variables that the ECO
+of 70ac437 does not read. make was stopped after global route and started
+again, so that it read 70ac437's stage list with the hold stage.
+
+.. list-table:: Stage figures at SS (placement parasitics up to clock repair, global-route parasitics with fitted capacitance after)
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Util. %
+     - clk_core WNS (ps)
+     - clk_ilk WNS (ps)
+     - clk_cfg WNS (ps)
+     - Hold WNS (ps)
+   * - placement (ideal clocks)
+     - 81,892
+     - 50.8
+     - +0.2
+     - +259.0
+     - +653.2
+     - +12.6
+   * - clock repair
+     - 90,505
+     - 52.9
+     - +0.9
+     - +233.6
+     - +541.9
+     - +0.7
+   * - global route
+     - 92,576
+     - 53.3
+     - +0.5
+     - +213.8
+     - +529.9
+     - +0.6
+   * - hold at FF alone
+     - 92,584
+     - 
+     - 
+     - 
+     - 
+     - +5.0
+
+Synthesis gave the 78,432 cells of r19. With ``scan_en`` held, the clk_ilk
+and clk_cfg margins at placement grew from +26.6 and +86.6 ps to +259.0 and
++653.2 ps, and clock repair met clk_core at +0.9 ps where r19 read
+-18.4 ps, with 6,169 hold buffers (r19: 6,211). On the fitted capacitance
+global route first read -110.0 ps over 1,402 endpoints, and its repairs
+ended at +0.5 ps, with 959 buffers on 453 nets for 668 slew misses (20%
+margin), 2,363 resized cells (1,956 of them threshold swaps) and no
+overflow (wire 1,082,400 um). The hold stage at FF alone then read
++0.65 ps and placed 8 buffers for its 5 ps margin. Detailed routing was at
+its second iteration at this record's writing (33,007 violations after the
+first; r19: 32,458), with the router at 37.7 GB.
+
+Integration trial
+-----------------
+
+The clock tree of 6f254fb and the chain order of e2fe905 were run by hand
+from r23's placement with the scripts of e2fe905: the tree, the chain
+order, clock repair, then global route, which was stopped to keep memory
+for r23's detailed route.
+
+.. list-table:: Clock repair from r23's placement, placement parasitics (``scripts/clock_metrics.tcl`` on estimates)
+   :header-rows: 1
+
+   * - Flow
+     - Cells
+     - Hold buffers
+     - clk_core WNS (ps)
+     - Hold WNS (ps)
+     - Insertion / skew (ps)
+   * - r23 (tree and chains of r19)
+     - 90,505
+     - 6,169
+     - +0.9
+     - +0.7
+     - 384.8 / 70.9
+   * - e2fe905
+     - 87,329
+     - 2,945
+     - +0.1
+     - +1.4
+     - 374.9 / 59.0
+
 Not checked
 -----------
 
-The swap-only ECO has not yet run on a database routed by the new flow, and
-its ``check_drc`` has not run to the end, since it needs the machine to
-itself. The 450 ps guard of the hold swaps rests on the delay ratio between
+The swap-only ECO had not run on r23's routed database at this record's
+writing, and its ``check_drc`` has not yet run to the end, since it needs
+the machine to itself. r23 has no sign-off yet, and the integration trial
+stopped before global route's repairs. The 450 ps guard of the hold swaps rests on the delay ratio between
 the corners, not on a slow-corner timing of each swapped cell.

@@ -39,3 +39,9 @@ r22,global route,same,-26.2,-56.5,-4.8,83.9,5.0,0,,13367,90931,r22_clock_tree.rs
 r24,clock repair (chains as stitched after placement),r19 clock tree (flow of 819fc7b),0.9,0.0,233.6,541.9,0.7,,,13318,90569,r24_scan_order.rst
 r24,clock repair (chains in clock-net order),r19 clock tree (flow of 27e39fb),0.9,0.0,233.6,541.9,2.4,,,13084,87356,r24_scan_order.rst
 r24,clock repair (chains in clock-net order; free groups first),r19 clock tree (flow of 27f8bdd),0.8,0.0,233.5,541.9,2.4,,,13076,87220,r24_scan_order.rst
+r23,ECO threshold swaps on r19's routed database (flow's extraction),r19 routed database (flow of 70ac437),-54.4,-183,,,,,,,,r23_eco_in_place.rst
+r23,placement,frozen RTL of 0d0a32d (flow of 7bec811),0.2,0.0,259.0,653.2,12.6,,,12169,81892,r23_eco_in_place.rst
+r23,clock repair,same,0.9,0.0,233.6,541.9,0.7,,,13311,90505,r23_eco_in_place.rst
+r23,global route (fitted capacitance),same (flow of dfba187),0.5,0.0,213.8,529.9,0.6,0,,13546,92576,r23_eco_in_place.rst
+r23,hold at FF alone,same (flow of 70ac437),,,,,5.0,,,,92584,r23_eco_in_place.rst
+r23,clock repair (integration trial of e2fe905),r23 placement,0.1,0.0,236.3,541.9,1.4,,,13091,87329,r23_eco_in_place.rst
