@@ -73,7 +73,7 @@ earlier, and ``rq_ready`` registered before it enables anything.
 
 Detailed route ran on twelve threads with the limit of ten iterations
 (d573033), after a first start on six threads was stopped in its second
-iteration so that the run could end inside the session. It took one hour
+iteration so that the run could end in the time available. It took one hour
 (9 h 13 min of processor time, 39.5 GB at its peak) and left 40 violations:
 
 .. code-block:: text
