@@ -4,7 +4,8 @@ BUILD    ?= build/$(DESIGN)
 VIEWS    ?= $(BUILD)/views
 PLATFORM ?= build/platform/asap7
 THREADS  ?= 8
-STAGE_TIMEOUT ?= 2h
+# Detailed routing took 1 h 46 min on twelve threads (r19) and passed 2 h on eight (r23).
+STAGE_TIMEOUT ?= 4h
 PLACE_TIMING ?= 1
 
 export DESIGN BUILD PLATFORM THREADS PLACE_TIMING
