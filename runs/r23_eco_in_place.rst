@@ -172,9 +172,12 @@ global route first read -110.0 ps over 1,402 endpoints, and its repairs
 ended at +0.5 ps, with 959 buffers on 453 nets for 668 slew misses (20%
 margin), 2,363 resized cells (1,956 of them threshold swaps) and no
 overflow (wire 1,082,400 um). The hold stage at FF alone then read
-+0.65 ps and placed 8 buffers for its 5 ps margin. Detailed routing was at
-its second iteration at this record's writing (33,007 violations after the
-first; r19: 32,458), with the router at 37.7 GB.
++0.65 ps and placed 8 buffers for its 5 ps margin. Detailed routing on
+eight threads left 33,007 violations after its first iteration and 6,394
+after its second (r19: 32,458 and 6,190), with the router at 37.7 GB, and
+ran into the stage's 2 h time-out in its third. It was started again on
+fourteen threads with a 4 h time-out, which the Makefile now sets for every
+stage.
 
 Integration trial
 -----------------
