@@ -177,7 +177,15 @@ eight threads left 33,007 violations after its first iteration and 6,394
 after its second (r19: 32,458 and 6,190), with the router at 37.7 GB, and
 ran into the stage's 2 h time-out in its third. It was started again on
 fourteen threads with a 4 h time-out, which the Makefile now sets for every
-stage.
+stage, and repeated the same counts, ending with 0 violations after eight
+iterations in 1 h 6 min (40.3 GB at its peak).
+
+On the route's extraction the ECO's hold stage at FF alone read -5.46 ps
+(TNS 55.1 ps), moved 173 cells to a slower threshold and ended at
++1.95 ps. The ECO stage, with both corners loaded, then read setup at
++6.56 ps with no endpoint short (r19: -61.1 ps), so it swapped nothing, and
+hold at -7.34 ps over both corners, a figure that the FF stage does not
+see and that sign-off will place.
 
 Integration trial
 -----------------

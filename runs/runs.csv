@@ -45,3 +45,4 @@ r23,clock repair,same,0.9,0.0,233.6,541.9,0.7,,,13311,90505,r23_eco_in_place.rst
 r23,global route (fitted capacitance),same (flow of dfba187),0.5,0.0,213.8,529.9,0.6,0,,13546,92576,r23_eco_in_place.rst
 r23,hold at FF alone,same (flow of 70ac437),,,,,5.0,,,,92584,r23_eco_in_place.rst
 r23,clock repair (integration trial of e2fe905),r23 placement,0.1,0.0,236.3,541.9,1.4,,,13091,87329,r23_eco_in_place.rst
+r23,detailed route (flow's extraction; hold over SS and FF),frozen RTL of 0d0a32d (flow of 70ac437),6.6,0.0,,,-7.3,,0,13547,92584,r23_eco_in_place.rst

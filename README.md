@@ -46,10 +46,11 @@ Since r19 the flow has changed at the cause of each of r19's misses (open
 items below), each change judged on r19's own databases. Run r23, a clean
 clone of 7bec811 moved forward to 70ac437 between stages, carries the
 constraint, route and ECO changes: global route met clk_core at +0.5 ps on
-the fitted capacitance and hold at FF alone at +5.0 ps. Its detailed route
-on eight threads ran into the stage's 2 h time-out in its third iteration
-(6,394 violations after the second; r19: 6,190) and was started again on
-fourteen threads; there is no sign-off yet
+the fitted capacitance and hold at FF alone at +5.0 ps. Detailed routing
+ended with 0 violations (after one start on eight threads ran into the
+stage's 2 h time-out), and on its extraction the flow's timer read setup
+at +6.56 ps (r19: -61.1) and hold at -7.34 ps over the slow and fast
+corners; there is no sign-off yet
 (`runs/r23_eco_in_place.rst`). The new clock tree (6f254fb) and chain order
 (e2fe905) come after r23.
 
