@@ -160,3 +160,30 @@ proc flavour_counts {} {
   }
   return $counts
 }
+
+# The router's check over the whole block, as a set of violations (type, nets, box and layer).
+# The ECO's check is against the routed database as loaded, since the router's own count at the
+# end of detailed routing is taken before the database is written and read again.
+proc routing_violations {report} {
+  drt::check_drc -output_file $report
+  return [read_violations $report]
+}
+
+proc read_violations {report} {
+  set channel [open $report]
+  set found {}
+  set entry ""
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" $line]} {
+      set entry [string trim $line]
+    } elseif {$entry ne ""} {
+      append entry " " [string trim $line]
+      if {[string match "*bbox*" $line]} {
+        dict set found $entry 1
+        set entry ""
+      }
+    }
+  }
+  close $channel
+  return [dict keys $found]
+}
