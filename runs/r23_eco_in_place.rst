@@ -187,6 +187,18 @@ On the route's extraction the ECO's hold stage at FF alone read -5.46 ps
 hold at -7.34 ps over both corners, a figure that the FF stage does not
 see and that sign-off will place.
 
+The ECO stage then stopped: ``check_drc`` found 1,373 violations (913
+``Lef58EolKeepOut``, 203 metal spacing, 106 corner spacing, 105 end-of-line
+spacing, 46 minimum width), where detailed routing had counted 0. The same
+check on the routed database as written, before any swap, found the same
+1,373, so the swaps added none. The router's count is taken in memory
+before the database is written and read again; whether these 1,373 are in
+the layout or only in the database's reading is not settled, and r19's GDS
+passed sign-off's DRC with no violation. The ECO now compares its check
+with the same check made on the loaded database before the hold stage's
+swaps, violation by violation (c7d7663), and r23's ECO stages were run
+again with those three scripts copied into the clone.
+
 Integration trial
 -----------------
 
