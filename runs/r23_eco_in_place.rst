@@ -197,7 +197,11 @@ the layout or only in the database's reading is not settled, and r19's GDS
 passed sign-off's DRC with no violation. The ECO now compares its check
 with the same check made on the loaded database before the hold stage's
 swaps, violation by violation (c7d7663), and r23's ECO stages were run
-again with those three scripts copied into the clone.
+again with those three scripts copied into the clone. The hold stage's
+check of the loaded database found the 1,373, and after its 173 swaps the
+ECO stage's check found the same 1,373 and no new one::
+
+    eco: 1373 routing violations after the swaps, 1373 before, 0 new
 
 Integration trial
 -----------------
