@@ -117,11 +117,11 @@ Open items:
 - Four mutants survive while both bars are met, and none has a port-level
   test: two change no port, and two change only what the interface leaves
   free (specification, open items).
-- CI in a clean clone took 31.6 minutes on four cores (`CI_JOBS=2
-  CI_THREADS=1`, cc2eeaf), all of it in the front with its three bench
-  builds and the mutant runs, while the flow and its checks took 19. The
-  default shares, six cores for the front and up to six threads for the
-  flow, have not been timed.
+- CI is within its 25-minute bound: `.ci/run` on a clean checkout of
+  da69ce9, at its default shares (six cores for the front, up to six
+  threads for the flow), passed in 891 s. Earlier, on four cores
+  (`CI_JOBS=2 CI_THREADS=1`, cc2eeaf), it took 31.6 minutes, all of it in
+  the front with its three bench builds and the mutant runs.
 
 ## Building and testing
 
