@@ -5,9 +5,10 @@ source flow/report.tcl
 
 set corners {SS FF}
 set ::clock_tree_built 1
-load_stage $build/8_scan_order.odb
-set_wire_rc -clock -layer $clock_wire_layer
-estimate_parasitics -placement
+load_stage $build/8_scan_order.odb {
+  set_wire_rc -clock -layer $clock_wire_layer
+  estimate_parasitics -placement
+}
 
 set_max_fanout $max_fanout [current_design]
 repair_electrical

@@ -208,18 +208,13 @@ proc leaf_buffer {leaf name pins x y} {
 # gate delay (30 to 80 ps at SS) ahead of the gated ones. Its clusters can also reach far past
 # their diameter (in r19 one spanned 108 um and gave 109.5 ps of clock slew at TT), so each
 # leaf's flip-flops are split into groups as the gates' loads are, and every group's buffer
-# stands at the middle of the group and is fed from the nearest leaf net.
-set leaves {}
-foreach root $root_nets {
-  set root_leaves [tree_leaves $root]
-  foreach leaf $root_leaves {
-    dict set leaf_root [$leaf getName] $root_leaves
-  }
-  lappend leaves {*}$root_leaves
-}
-set flop_span [expr {$flop_span_um * [$block getDbUnitsPerMicron]}]
-set leaf_buffers 0
-foreach leaf $leaves {
+# stands at the middle of the group and is fed from the nearest leaf net of the flip-flops' own
+# tree. The builder gives the free flip-flops a tree of their own and the gates another, balanced
+# at the sink pins, so a gate tree's leaf net arrives a gate delay ahead of a flip-flop tree's:
+# in r25, where a group could be fed from any leaf of its clock, u_scheduler.b[16] was clocked
+# from a gate tree's leaf 79 ps ahead of u_scheduler.a[23] on the flip-flop tree, and the path
+# between them missed setup by 38.9 ps once extracted.
+proc flop_loads {leaf} {
   set flops {}
   foreach iterm [$leaf getITerms] {
     set master [[$iterm getInst] getMaster]
@@ -228,6 +223,27 @@ foreach leaf $leaves {
       lappend flops $iterm
     }
   }
+  return $flops
+}
+
+set leaves {}
+foreach root $root_nets {
+  set root_leaves [tree_leaves $root]
+  set flop_leaves {}
+  foreach leaf $root_leaves {
+    if {[llength [flop_loads $leaf]] > 0} {
+      lappend flop_leaves $leaf
+    }
+  }
+  foreach leaf $root_leaves {
+    dict set leaf_root [$leaf getName] $flop_leaves
+  }
+  lappend leaves {*}$root_leaves
+}
+set flop_span [expr {$flop_span_um * [$block getDbUnitsPerMicron]}]
+set leaf_buffers 0
+foreach leaf $leaves {
+  set flops [flop_loads $leaf]
   if {[llength $flops] == 0} {
     continue
   }

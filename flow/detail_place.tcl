@@ -11,8 +11,15 @@ repair_tie_fanout -separation $tie_separation [get_lib_pins */$tie_low]
 repair_tie_fanout -separation $tie_separation [get_lib_pins */$tie_high]
 estimate_parasitics -placement
 
-# a buffer at every switching port, next to its pin
+# A buffer at every switching port, next to its pin. buffer_ports passes over ports that case
+# analysis holds, and with scan_en held at 0 that took in the scan outputs, whose gates AND the
+# chains' ends with scan_en: in r25 the ten scan_out ports met their gates with no buffer, which
+# sign-off's port check failed. The test controls switch on silicon, so their case analysis is
+# lifted for the call, as for repair_design.
+set controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $controls
 buffer_ports -inputs -outputs
+set_case_analysis 0 $controls
 set_max_fanout $max_fanout [current_design]
 repair_electrical
 if {$place_timing} {

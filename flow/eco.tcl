@@ -5,9 +5,10 @@ source flow/eco_swap.tcl
 
 set corners {SS FF}
 set ::clock_tree_built 1
-load_stage $build/12_hold.odb
-foreach corner $corners {
-  read_spef -corner $corner $build/11_detail_route.spef
+load_stage $build/12_hold.odb {
+  foreach corner $corners {
+    read_spef -corner $corner $build/11_detail_route.spef
+  }
 }
 report_worst_slack -max
 report_worst_slack -min

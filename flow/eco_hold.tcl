@@ -6,8 +6,7 @@ source flow/eco_swap.tcl
 # Hold at the fast corner alone, as sign-off times it (see the route-hold stage).
 set corners {FF}
 set ::clock_tree_built 1
-load_stage $build/11_detail_route.odb
-read_spef $build/11_detail_route.spef
+load_stage $build/11_detail_route.odb {read_spef $build/11_detail_route.spef}
 report_worst_slack -min
 report_tns -min
 

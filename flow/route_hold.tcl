@@ -9,16 +9,16 @@ source flow/report.tcl
 # scan_in into the first flip-flop of a chain 7 ps better than sign-off did at FF (r19).
 set corners {FF}
 set ::clock_tree_built 1
-load_stage $build/10_global_route.odb
-foreach {layer resistance capacitance} $route_layer_rc {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+load_stage $build/10_global_route.odb {
+  foreach {layer resistance capacitance} $route_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  estimate_parasitics -global_routing
 }
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-estimate_parasitics -global_routing
 report_worst_slack -min
 report_tns -min
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

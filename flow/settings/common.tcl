@@ -115,14 +115,22 @@ proc repair_electrical {args} {
   set_case_analysis 0 $controls
 }
 
-# a stage starts from the database of the stage before
-proc load_stage {odb} {
+# A stage starts from the database of the stage before. The port budgets count from the
+# register nearest the mean clock arrival, which the SDC chooses when it is read, from the
+# parasitics loaded then. Sign-off reads its extraction first; read before it, the SDC chose a
+# register whose extracted arrival lay about 11 ps from the mean, and in r25 the ECO's hold stage
+# read scan_in[0] into its chain at +1.3 ps at FF where sign-off read -9.9. A stage that times
+# with parasitics of its own gives their commands as parasitics, run before the SDC.
+proc load_stage {odb {parasitics {}}} {
   global platform dont_use
   suppress_message STA 1212
   read_libraries
   read_db $odb
-  read_constraints constraints/func.sdc
   source $platform/setRC.tcl
+  if {$parasitics ne {}} {
+    uplevel 1 $parasitics
+  }
+  read_constraints constraints/func.sdc
   set_dont_use $dont_use
 }
 
