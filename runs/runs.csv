@@ -46,3 +46,11 @@ r23,global route (fitted capacitance),same (flow of dfba187),0.5,0.0,213.8,529.9
 r23,hold at FF alone,same (flow of 70ac437),,,,,5.0,,,,92584,r23_eco_in_place.rst
 r23,clock repair (integration trial of e2fe905),r23 placement,0.1,0.0,236.3,541.9,1.4,,,13091,87329,r23_eco_in_place.rst
 r23,detailed route (flow's extraction; hold over SS and FF),frozen RTL of 0d0a32d (flow of 70ac437),6.6,0.0,,,-7.3,,0,13547,92584,r23_eco_in_place.rst
+r25,placed (ideal clocks),frozen RTL of 0d0a32d (flow of da69ce9),0.2,,259.0,653.2,12.6,,,,81892,r25_closing_run.rst
+r25,clock repair,same,0.1,,,,1.4,,,,87329,r25_closing_run.rst
+r25,global route,same,-51.6,-115.4,,,4.1,0,,,88622,r25_closing_run.rst
+r25,hold at FF alone,same,,,,,5.0,,,,,r25_closing_run.rst
+r25,detailed route and ECO (sign-off extraction),same,-38.9,,,,-9.9,,0,13281.7,,r25_closing_run.rst
+r25,clock repair (tree trial of b21495a),r25 placement,0.7,,,,1.4,,,,87207,r25_closing_run.rst
+r25,global route (tree trial of b21495a),r25 placement,3.1,0.0,215.1,531.9,5.0,0,,,88451,r25_closing_run.rst
+r25,hold at FF alone (tree trial; parasitics before SDC),r25 placement,,,,,4.45,,,,,r25_closing_run.rst

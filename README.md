@@ -26,33 +26,29 @@ documents. At 52% of its synthesized area with the allowances, the frozen
 RTL gives a die of 289.656 x 194.400 um (56,309 um2) and a core of 285.336 x
 190.080 um, on 10,631.8 um2 of synthesized cells (78,432 cells, run r19).
 
-Run r19 took the frozen RTL through one `make signoff THREADS=12
-SIGNOFF_ARGS=--record` in a clean clone, with the flow and bench of 4aa648f
-(`runs/r19_frozen_rtl_pass.rst`). The sign-off command's verdict is SIGNOFF
-FAIL, with 22 checks passing (size, structure, design, crossings, lvs,
-equiv, placement, bench, coverage, gatesim, drc, grid, parasitics, mutants,
-corners, macros, power, constrained, exceptions, sdc, routing, goals). Slack
-and electrical fail on real misses: setup -61.1 ps at SS in the scheduler's
-chained skip select, hold -11.2 ps at FF on scan inputs, and slew on the
-loads of one scan_mode inverter. Clocks is open (clock slew at eight pins).
-The `rtl` and `ir` checks fail only because their pending rows from r16 no
-longer match a miss (every register matches, and the IR drop is 1.51%); the
-rows are removed. Lock was not applicable in the clone, which lies outside
-the project's folder, and `signoff run --only lock` in the checkout passes.
-`signoff/pending` lists every miss with its figure. Figures name the run and
-commit that made them; the run records are in `runs/`.
+Run r25 is the latest full pass: one `make signoff THREADS=14
+STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record` from a clean clone of da69ce9, which
+carries the constraint, route and ECO changes of r23, the clock tree of
+6f254fb and the chain order of e2fe905 (`runs/r25_closing_run.rst`). The
+sign-off command's verdict is SIGNOFF FAIL, with 25 checks passing (lock,
+size, structure, design, placement, bench, equiv, crossings, coverage, lvs,
+rtl, grid, gatesim, power, drc, mutants, parasitics, corners, macros,
+exceptions, constrained, sdc, ir, routing, goals). Open or failed:
 
-Since r19 the flow has changed at the cause of each of r19's misses (open
-items below), each change judged on r19's own databases. Run r23, a clean
-clone of 7bec811 moved forward to 70ac437 between stages, carries the
-constraint, route and ECO changes: global route met clk_core at +0.5 ps on
-the fitted capacitance and hold at FF alone at +5.0 ps. Detailed routing
-ended with 0 violations (after one start on eight threads ran into the
-stage's 2 h time-out), and on its extraction the flow's timer read setup
-at +6.56 ps (r19: -61.1) and hold at -7.34 ps over the slow and fast
-corners; there is no sign-off yet
-(`runs/r23_eco_in_place.rst`). The new clock tree (6f254fb) and chain order
-(e2fe905) come after r23.
+- slack: setup -38.9 ps at SS on 2 of 37,274 endpoints (r19: -61.1 ps on
+  150), and hold -9.9 ps at FF and -2.7 ps at TT on `scan_in[0]` (r19:
+  -11.2 ps on 111 endpoints);
+- electrical: slew on 39 data pins, worst 0.402 ns against 0.32 (r19: 507
+  pins, 0.807 ns), and the ten `scan_out` ports without a port buffer;
+- clocks: clock slew passes; the check failed only on a pending row that no
+  longer matched, which is removed.
+
+b21495a changes the flow at the cause of the setup, hold and port-buffer
+misses (open items below); it has not been through a full pass yet.
+`signoff/pending` lists every miss with its figure. Figures name the run and
+commit that made them; the run records are in `runs/`. Run r19 (flow of
+4aa648f, `runs/r19_frozen_rtl_pass.rst`) was the first full pass of the
+frozen RTL; figures that r25 did not measure are still r19's and say so.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -60,17 +56,18 @@ corners; there is no sign-off yet
 | completions accepted (`bench_rc_accept_pct`) | 100 | 100 | same |
 | bench, gate-level simulation | pass | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists | same |
 | coverage / mutants | 90% / 26 of 30 and 14 of 20 | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 (all twelve runs in 28.7 s on a loaded machine) | sign-off on r19 |
-| setup, clk_core, SS (extracted) | >= 0 | -61.1 ps, 150 of 56,185 endpoints miss (1.736 ns in all); TT and FF pass; r16: -127.5 ps | sign-off on r19; r16 |
-| setup, clk_ilk and clk_cfg (SS, extracted) | >= 0 | pass | sign-off on r19 |
-| hold, SS / TT / FF (extracted) | >= 0 | -4.7 / -1.1 / -11.2 ps (1, 2 and 111 endpoints), scan inputs and one macro's write data | sign-off on r19 |
+| setup, clk_core, SS (extracted) | >= 0 | -38.9 ps, 2 of 37,274 endpoints miss (75.9 ps in all), `u_scheduler.a[23]` to `b[16]`/`b[17]`; r19: -61.1 ps, 150 endpoints | sign-off on r25 (da69ce9); r19 |
+| setup, clk_ilk and clk_cfg (SS, extracted) | >= 0 | pass | sign-off on r25 |
+| hold, SS / TT / FF (extracted) | >= 0 | pass / -2.7 / -9.9 ps, `scan_in[0]` into its chain's first flip-flop, both modes (2 endpoints); r19: -4.7 / -1.1 / -11.2 ps | sign-off on r25; r19 |
 | setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps on the frozen RTL (clk_ilk +26.6, clk_cfg +86.6, hold +12.6); -126.7 ps on 2db3f4c (r16) | r19 placement; r16 |
 | clk_core insertion / skew (SS) | 350 / 80 ps | 366.7 / 79.9 ps on the extraction over 15,798 flip-flop and macro clock pins (386.4 / 71.7 ps on placement estimates); r16: 478.6 / 100.1 ps on estimates | `scripts/clock_metrics.tcl` on r19's final database (0214052); r16 |
-| clock slew | 60 ps | 109.5 ps at TT, 8 of 16,559 clock pins over; r16: 1,004 over | sign-off on r19 |
-| slew and capacitance of signals | Liberty's | slew: 507 pins over at SS, worst 0.807 ns on the loads of one scan_mode inverter; capacitance passes | sign-off on r19 |
+| clock slew | 60 ps | pass; r19: 109.5 ps at TT, 8 of 16,559 clock pins over | sign-off on r25; r19 |
+| slew and capacitance of signals | Liberty's | slew: 39 pins over at SS, worst 0.402 ns at `_080464_/A2` (data nets, many in `u_reorder.u_banks`); r19: 507 pins, 0.807 ns | sign-off on r25; r19 |
+| a lone buffer at every port | every port | the ten `scan_out` ports have none | sign-off on r25 |
 | SLVT share | 35% | 6.4% (5,868 of 91,567 standard cells) | `scripts/clock_metrics.tcl` on r19's final database |
 | static IR drop | 2.5% | 1.51% (10.6 mV); r16: 2.90% at an output FIFO macro | sign-off on r19 |
 | power with the workload | | 192.3 mW (macros 159.9, clock 13.1, leakage 3.2) | same |
-| DRC / LVS | clean | pass / pass | sign-off on r19 |
+| DRC / LVS | clean | pass / pass | sign-off on r25 |
 | netlist against RTL (`rtl`) | match | every register and macro pin matches (10 of 52,449 compare points rest on random cycles, `u_issuer.held_half`); r16: 285 of 16,542 registers differed | sign-off on r19; r16 |
 | cells (about 50,000 planned) | at most 150,000 (1.5 x the locked 100,000) | 78,432 synthesized (16,559 registers), 91,567 placed and routed | r19 |
 | outline at 52% of the synthesized area with allowances | | die 289.656 x 194.400 um (56,309 um2), core 285.336 x 190.080 um | r19 floorplan (frozen RTL) |
@@ -84,33 +81,31 @@ corners; there is no sign-off yet
 
 Open items:
 
-- Setup at SS missed by 61.1 ps in r19 in the scheduler's chained skip
-  select (`s1_chained` and `op_skipped` into the slot pointers `a[*]`),
-  which met the global-route estimate (0.0 ps). That estimate's M4 to M7
-  capacitance was 12 to 36% below extraction (r20). The global-route stage
-  now uses fitted capacitance with a 30 ps setup margin (dfba187), and the
-  ECO swaps thresholds in place, which took r19's routed database from
-  -61.1 to -54.4 ps (r23 record). Sizing after routing is not possible on
-  this machine: the router's database of the routed block reached 42.6 GB
-  of 47 for an incremental route of 366 nets.
-- Hold missed by up to 11.2 ps at FF in r19, on scan inputs and one macro's
-  write data, because the flow repaired hold with both corners loaded. Hold
-  is now repaired at FF alone after global route (70ac437) and by threshold
-  swaps at FF alone on the routed database.
-- Slew missed on the loads of one `scan_mode` inverter (0.807 ns) and on
-  the `scan_en` tree at the clock gates (0.43 ns). Both test controls are
-  now held by case analysis in both modes and repaired as switching nets
-  (7bec811).
-- The clock tree missed its insertion target: 366.7 ps against 350 on r19's
-  extraction (386.4 ps on placement estimates, as measured before 0214052),
-  with skew at 79.9 ps against 80. The eight clock-slew pins of r19 hang on
-  one free flip-flop buffer with loads over 108 um, which the tree script
-  now splits (r22). Trunk and tap trials were all slower (r22).
+- Setup at SS missed by 38.9 ps in r25 on two endpoints. Their group of
+  free flip-flops hung on a leaf of the gate tree (253 ps insertion) while
+  the launching register sat on the flip-flop tree (332 ps). The tree
+  script of b21495a feeds each group only from its own tree's leaves; from
+  r25's placement it reached clk_core +3.1 ps at global route (r25: -51.6).
+  Earlier changes against r19's -61.1 ps: fitted capacitance for the
+  global-route estimate with a 30 ps margin, and the ECO's threshold swaps
+  in place (r20, r23). Sizing after routing is not possible on this
+  machine: the router's database of the routed block reached 42.6 GB of 47
+  for an incremental route of 366 nets.
+- Hold missed by 9.9 ps at FF in r25 on `scan_in[0]`. The stages read the
+  SDC before their parasitics, so the port budgets' reference register was
+  chosen on ideal wires and the ECO read the path at +1.30 ps. From
+  b21495a each stage loads its parasitics first and reads -9.94 ps on r25's
+  routed database, as sign-off does.
+- Slew on 39 data pins in r25 (worst 0.402 ns), not yet traced; the
+  scan-control trees of r19 (0.807 ns) are gone from the list since 7bec811.
+- The ten `scan_out` ports had no port buffer in r25, since `buffer_ports`
+  passed over ports held by case analysis; b21495a lifts it for that step.
+- The clock tree's insertion was last measured on r19: 366.7 ps against
+  350 on its extraction, skew 79.9 ps against 80 (r22 for the tree
+  script's trials).
 - Scan chains are re-stitched in clock-net order after the tree (r24), which
-  took clock repair's hold buffers on r19's tree from 6,209 to 2,857.
-- None of the changes since r19 has been through a full pass and sign-off
-  together; run r23 covers the constraint, route and ECO changes, and the
-  tree and chain order of 6f254fb and e2fe905 come after it.
+  took clock repair's hold buffers on r19's tree from 6,209 to 2,857 (r25:
+  2,945).
 - The misaligned run meets the line rate at its sign-off seed but misses by
   up to four clk_ilk cycles in 3,000 at some other seeds (`rd_block` after a
   backlog; specification, open items).
