@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second reading of the plan added the
 cases R1 to R6, and the top-level bench, the layout and the project's own
-checks found R7 to R14. Each row gives the failing case, its severity, the fix now in
+checks found R7 to R17. Each row gives the failing case, its severity, the fix now in
 the specification, and the test or run that covers it. Bench runs are named
 by their ``+test`` plusarg.
 
@@ -162,3 +162,18 @@ by their ``+test`` plusarg.
      - Minor
      - The ECO's hold stage loads the fast corner alone.
      - Sign-off ``slack`` hold at FF
+   * - R15
+     - A group of free flip-flops (``u_scheduler.b[16]`` and ``b[17]``) was fed from a leaf of a clock-gate tree, 79 ps ahead of its launching register on the flip-flop tree, and setup missed by 38.9 ps at SS in r25.
+     - Minor
+     - The tree script feeds each group of free flip-flops only from leaves of the flip-flop tree.
+     - Sign-off ``slack`` setup at SS; ``runs/r25_closing_run.rst``
+   * - R16
+     - The stages read the SDC before their parasitics, so the port budgets' reference register was chosen on ideal wires, and the ECO's hold stage read ``scan_in[0]`` at +1.30 ps where sign-off reads -9.94 ps at FF (r25).
+     - Minor
+     - Every stage that loads a routed or global-routed database runs its parasitics before it reads the constraints.
+     - Sign-off ``slack`` hold at FF; ``runs/r25_closing_run.rst``
+   * - R17
+     - ``buffer_ports`` passed over ports held by case analysis, so the ten ``scan_out`` ports were driven by their AND gates with no port buffer in r25.
+     - Minor
+     - The port-buffer step runs with the test controls' case analysis lifted.
+     - Sign-off ``electrical`` port buffers; ``runs/r25_closing_run.rst``
