@@ -38,6 +38,19 @@ global_connect
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -sequence $swap_sequence
+
+# The setup and hold repairs above come after the electrical repair and undo part of it: in r26
+# this stage ended with 45 slew violations at SS on its own estimate (worst 0.421 ns on seven
+# nets of x1 drivers and BUFx2 over 66 to 162 um), which sign-off then finds on the routed wires.
+# A second electrical repair on the same estimate took r26's database to none (107 buffers on 53
+# nets, setup and hold unchanged), and its nets are routed like the others.
+repair_electrical -cap_margin $cap_margin -slew_margin $slew_margin
+global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $build/reports/10_global_route.congestion_slew.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+puts "global route: [sta::max_slew_violation_count] slew violations at the end of the stage"
 report_clock_skew -digits 1
 report_stage 10_global_route $worst_path_count
 report_worst_slack -max
