@@ -54,3 +54,7 @@ r25,detailed route and ECO (sign-off extraction),same,-38.9,,,,-9.9,,0,13281.7,,
 r25,clock repair (tree trial of b21495a),r25 placement,0.7,,,,1.4,,,,87207,r25_closing_run.rst
 r25,global route (tree trial of b21495a),r25 placement,3.1,0.0,215.1,531.9,5.0,0,,,88451,r25_closing_run.rst
 r25,hold at FF alone (tree trial; parasitics before SDC),r25 placement,,,,,4.45,,,,,r25_closing_run.rst
+r26,placed (ideal clocks),frozen RTL of 0d0a32d (flow of b21495a),0.2,0.0,259.0,653.2,12.6,,,12172.7,81914,r26_closing_run.rst
+r26,clock repair,same,1.2,0.0,236.6,546.5,1.4,,,13105.9,87519,r26_closing_run.rst
+r26,global route,same,-9.9,-24.6,215.1,530.4,5.0,0,,13288.0,88749,r26_closing_run.rst
+r26,hold at FF alone,same,,,,,5.01,,,,,r26_closing_run.rst

@@ -1,0 +1,123 @@
+Full pass of the frozen RTL on the flow of b21495a (r26)
+=======================================================
+
+Run r26 is one ``make signoff THREADS=14 STAGE_TIMEOUT=4h
+SIGNOFF_ARGS=--record`` from a clean clone of 8b9644a (frozen RTL of
+0d0a32d; flow of b21495a: flip-flop groups fed from their own tree, the
+scan ports buffered, the stages' parasitics loaded before their constraints),
+with build/ linked to an empty folder. Its rows are in ``runs/runs.csv``.
+
+Stages
+------
+
+.. list-table:: r26 stage figures (SS unless named; slack in ps; the stage's own metrics)
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - clk_core
+     - Hold
+     - Notes
+   * - placed (ideal clocks)
+     - 81,914
+     - +0.2
+     - +12.6
+     - utilization 50.8%, clk_ilk +259.0, clk_cfg +653.2 (r25: 81,892 cells;
+       the 22 more are the scan ports' buffers)
+   * - clock tree, before repair
+     - 84,111
+     - -314.6
+     - -48.6
+     - as in the tree trial from r25's placement (-314.6)
+   * - clock repair
+     - 87,519
+     - +1.2
+     - +1.4
+     - 3,124 hold buffers (r25: 2,945)
+   * - global route, before its repair
+     -
+     - -149.7
+     -
+     - 1,181 endpoints within the 30 ps margin
+   * - global route, after its repair
+     - 88,749
+     - -9.9
+     - +5.0
+     - TNS -24.6 ps; clk_ilk +215.1, clk_cfg +530.4; utilization 52.8%
+       (r25: -51.6)
+   * - hold at FF after global route
+     -
+     -
+     - +3.95 to +5.01
+     - one buffer; parasitics loaded before the SDC
+
+Setup at global route
+---------------------
+
+The worst endpoints are ``u_scheduler.b[25]`` (-9.9 ps) and ``b[17]``, both
+launched by ``u_scheduler.a[23]``. Launch and capture now hang on the same
+flip-flop tree (``clkbuf_3_4__f_clk_core_regs``, then ``clkbuf_leaf_79`` and
+``clkbuf_flops_62`` for the launch at 373.6 ps, ``clkbuf_leaf_82`` and
+``clkbuf_flops_75`` for the capture at 315.7 ps, with 38.6 ps of
+reconvergence credit), so r25's 79 ps of skew from a gate-tree leaf is gone.
+What is left is the chained skip select itself: 927 ps from the launching
+clock pin to D through 26 cells, all SLVT, with a BUFx3 driving ten loads
+(62 ps on ``b[25]``'s path and 104 ps in the gate after it, at 147 ps of
+slew; 99 ps on ``b[17]``'s) and two wire buffers in front of the capture
+register. The capture
+flip-flop is LVT (``SDFHx1_ASAP7_75t_L``), whose setup time is 33.0 ps.
+
+Slew at global route
+--------------------
+
+On this stage's own estimate (SS, the stage's layer RC) the database ends
+with 45 slew violations, worst 0.421 ns against 0.32, on seven nets:
+
+.. list-table:: Slew violators at the end of r26's global-route stage
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Loads
+     - Extent (um)
+     - Worst slew (ns)
+   * - ``u_reorder.entry_data[215]``
+     - AO21x1 (L)
+     - 6
+     - 84.3
+     - 0.421
+   * - ``u_reorder.u_banks.rd_data0[132]`` output
+     - SDFHx1 (L)
+     - 3
+     - 85.2
+     - 0.405
+   * - ``u_scheduler.slot_free_slot[0]`` output
+     - SDFHx1 (L)
+     - 10
+     - 68.2
+     - 0.344
+   * - ``u_reorder.u_decode.beat_data[13]`` output
+     - SDFHx1 (L)
+     - 4
+     - 66.2
+     - 0.341
+   * - three nets of the scheduler
+     - BUFx2 (L)
+     - 10 each
+     - 80 to 162
+     - 0.321 to 0.332
+
+The stage repairs slew and capacitance first and then repairs setup and
+hold, whose resizing and buffers leave these behind; r25's 39 sign-off slew
+pins, on ``u_reorder.u_banks`` data nets among others, are of the same kind.
+A second ``repair_design`` with the stage's margins, run on this database
+with the same estimate, took it to no violation (61 found within the 20%
+margin, 15 cells resized, 107 buffers on 53 nets), with setup (-9.95 ps)
+and hold unchanged. The global-route stage of 8389afc runs that repair after
+its timing repairs and routes its nets incrementally; it has not been
+through a full pass yet.
+
+Detailed route and sign-off
+---------------------------
+
+Not yet run when this record was written.
