@@ -81,7 +81,7 @@ $(eval $(call stage,7_placed,6_stitch.odb,detail_place,flow/settings/detail_plac
 $(eval $(call stage,8_clock_tree,7_placed.odb,cts,flow/settings/detail_place.tcl flow/settings/cts.tcl flow/report.tcl))
 $(eval $(call stage,8_scan_order,8_clock_tree.odb,scan_order,flow/scan_chains.tcl flow/settings/detail_place.tcl))
 $(eval $(call stage,9_clock_repair,8_scan_order.odb,clock_repair,flow/settings/detail_place.tcl flow/settings/cts.tcl flow/report.tcl))
-$(eval $(call stage,10_global_route,9_clock_repair.odb,global_route,flow/settings/detail_place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/report.tcl))
+$(eval $(call stage,10_global_route,9_clock_repair.odb,global_route,flow/settings/detail_place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/report.tcl flow/eco_swap.tcl))
 $(eval $(call stage,10_hold,10_global_route.odb,route_hold,flow/settings/detail_place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/report.tcl))
 $(eval $(call stage,11_detail_route,10_hold.odb,detail_route,flow/settings/route.tcl flow/report.tcl))
 $(eval $(call stage,12_hold,11_detail_route.odb,eco_hold,flow/eco_swap.tcl flow/settings/route.tcl flow/report.tcl))

@@ -73,15 +73,54 @@ proc output_slack {inst kind} {
   return $worst
 }
 
-# Setup: every cell on a path within the margin becomes SLVT, a pass at a time. A swap that
-# leaves a hold miss below the hold margin on its own output is taken back.
+# worst slack at a cell's data inputs (clock pins left out): a capture flip-flop's own hold check
+proc input_slack {inst kind} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$iterm isInputSignal] && [$mterm getSigType] ne "CLOCK" && [$iterm getNet] ne "NULL"} {
+      set pin [sta::find_pin "[$inst getName]/[$mterm getName]"]
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+      set slack [get_property $pin slack_$kind]
+      if {$slack ne "INF" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# the capturing flip-flop of a path, when it is a standard cell that the ECO may swap
+proc capture_cell {path_end} {
+  set pin [$path_end pin]
+  if {[get_property $pin is_port]} {
+    return NULL
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+    return NULL
+  }
+  return $inst
+}
+
+# Setup: every cell on a path within the margin becomes SLVT, a pass at a time, the capturing
+# flip-flop included, since an SLVT SDFHx1 needs 4 to 5 ps less setup time at SS than the LVT
+# one. A swap that leaves a hold miss below the hold margin on its own output, or at a
+# flip-flop's own data inputs, is taken back.
 proc swap_for_setup {setup_margin hold_margin passes} {
   set swapped {}
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set ends [worst_ends max $setup_margin 100000]
     set candidates {}
     foreach path_end $ends {
-      foreach inst [path_cells $path_end] {
+      set capture [capture_cell $path_end]
+      set cells [path_cells $path_end]
+      if {$capture ne "NULL"} {
+        lappend cells $capture
+      }
+      foreach inst $cells {
         set master [$inst getMaster]
         if {[flavour_of $master] ne "SL" && [twin $master SL] ne "NULL"} {
           dict set candidates [$inst getName] [list $inst $master]
@@ -101,7 +140,7 @@ proc swap_for_setup {setup_margin hold_margin passes} {
     set undone 0
     dict for {name entry} $candidates {
       lassign $entry inst master
-      if {[output_slack $inst min] < $hold_margin} {
+      if {[output_slack $inst min] < $hold_margin || [input_slack $inst min] < $hold_margin} {
         swap_to $inst $master
         incr undone
       } else {

@@ -3,6 +3,7 @@ source flow/settings/detail_place.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
 source flow/report.tcl
+source flow/eco_swap.tcl
 
 set corners {SS FF}
 set ::clock_tree_built 1
@@ -38,6 +39,11 @@ global_connect
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -sequence $swap_sequence
+
+# repair_timing leaves the capturing flip-flops at their threshold; the ECO's swap, which takes
+# them too, took r26's worst endpoints here from -9.95 to -2.58 ps with hold unchanged.
+set swapped [swap_for_setup $eco_setup_margin $eco_hold_margin $eco_passes]
+puts "global route: [dict size $swapped] cells moved to SLVT"
 
 # The setup and hold repairs above come after the electrical repair and undo part of it: in r26
 # this stage ended with 45 slew violations at SS on its own estimate (worst 0.421 ns on seven
