@@ -117,6 +117,22 @@ and hold unchanged. The global-route stage of 8389afc runs that repair after
 its timing repairs and routes its nets incrementally; it has not been
 through a full pass yet.
 
+Capturing flip-flops at SLVT
+----------------------------
+
+``repair_timing`` swaps thresholds along the data path but leaves the
+capturing flip-flop as it is, and ``b[25]``, ``b[17]`` and ``b[30]`` capture
+on LVT ``SDFHx1``, whose setup time at SS is 4 to 5 ps longer than the SLVT
+cell's (Liberty tables of the two). The ECO's swap of d96456f takes the
+capturing flip-flop with the path and takes a swap back when the flip-flop's
+own data inputs then miss hold. Run on this stage's database with the SS and
+FF corners and the stage's estimate (``eco_setup_margin`` 5 ps, hold margin
+3 ps), it swapped four cells, three of them those flip-flops, and took
+clk_core from -9.95 to -2.58 ps and its TNS from -24.6 to -6.1 ps, with hold
+unchanged (+4.09 ps over both corners). The global-route stage of d96456f
+runs it after ``repair_timing``; the ECO stage on the routed database runs it
+as before, now with the capturing flip-flops.
+
 Detailed route and sign-off
 ---------------------------
 

@@ -44,7 +44,10 @@ exceptions, constrained, sdc, ir, routing, goals). Open or failed:
   longer matched, which is removed.
 
 b21495a changes the flow at the cause of the setup, hold and port-buffer
-misses (open items below); it has not been through a full pass yet.
+misses, and 8389afc and d96456f at the cause of the slew misses and the
+setup left at global route (open items below). Run r26 takes b21495a
+through a full pass (`runs/r26_closing_run.rst`); the later two have been
+run on r26's global-routed database only.
 `signoff/pending` lists every miss with its figure. Figures name the run and
 commit that made them; the run records are in `runs/`. Run r19 (flow of
 4aa648f, `runs/r19_frozen_rtl_pass.rst`) was the first full pass of the
@@ -85,7 +88,11 @@ Open items:
   free flip-flops hung on a leaf of the gate tree (253 ps insertion) while
   the launching register sat on the flip-flop tree (332 ps). The tree
   script of b21495a feeds each group only from its own tree's leaves; from
-  r25's placement it reached clk_core +3.1 ps at global route (r25: -51.6).
+  r25's placement it reached clk_core +3.1 ps at global route (r25: -51.6),
+  and in r26 -9.9 ps, with launch and capture on the same tree. The ECO
+  swap now takes the capturing flip-flop to SLVT too (d96456f), and the
+  global-route stage runs it: on r26's global-routed database -9.95 to
+  -2.58 ps (`runs/r26_closing_run.rst`).
   Earlier changes against r19's -61.1 ps: fitted capacitance for the
   global-route estimate with a 30 ps margin, and the ECO's threshold swaps
   in place (r20, r23). Sizing after routing is not possible on this
@@ -96,8 +103,11 @@ Open items:
   chosen on ideal wires and the ECO read the path at +1.30 ps. From
   b21495a each stage loads its parasitics first and reads -9.94 ps on r25's
   routed database, as sign-off does.
-- Slew on 39 data pins in r25 (worst 0.402 ns), not yet traced; the
-  scan-control trees of r19 (0.807 ns) are gone from the list since 7bec811.
+- Slew on 39 data pins in r25 (worst 0.402 ns); the scan-control trees of
+  r19 (0.807 ns) are gone from the list since 7bec811. r26's global-routed
+  database showed the cause: 45 violations on the stage's own estimate, left
+  by the setup and hold repairs that follow its electrical repair. A second
+  electrical repair after them took that database to none (8389afc).
 - The ten `scan_out` ports had no port buffer in r25, since `buffer_ports`
   passed over ports held by case analysis; b21495a lifts it for that step.
 - The clock tree's insertion was last measured on r19: 366.7 ps against
