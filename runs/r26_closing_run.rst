@@ -136,4 +136,6 @@ as before, now with the capturing flip-flops.
 Detailed route and sign-off
 ---------------------------
 
-Not yet run when this record was written.
+Detailed routing ended with 0 violations after its optimization iterations
+(1 h 20 min at 14 threads, peak 39.7 GB). The stage's own metrics, on
+placement estimates, read clk_core -12.4 ps (TNS -184.6 ps).

@@ -58,3 +58,4 @@ r26,placed (ideal clocks),frozen RTL of 0d0a32d (flow of b21495a),0.2,0.0,259.0,
 r26,clock repair,same,1.2,0.0,236.6,546.5,1.4,,,13105.9,87519,r26_closing_run.rst
 r26,global route,same,-9.9,-24.6,215.1,530.4,5.0,0,,13288.0,88749,r26_closing_run.rst
 r26,hold at FF alone,same,,,,,5.01,,,,,r26_closing_run.rst
+r26,detailed route (stage metrics on placement estimates),same,-12.4,-184.6,226.9,537.5,,,0,13288.1,88750,r26_closing_run.rst
