@@ -139,3 +139,19 @@ Detailed route and sign-off
 Detailed routing ended with 0 violations after its optimization iterations
 (1 h 20 min at 14 threads, peak 39.7 GB). The stage's own metrics, on
 placement estimates, read clk_core -12.4 ps (TNS -184.6 ps).
+
+The hold stage on the routed database (FF alone, parasitics loaded first)
+found 37 endpoints within its 3 ps margin and moved 40 cells to a slower
+threshold, to +2.38 ps; the router's check read 1,246 violations before and
+after, 0 new. The ECO stage (swap of b21495a, capturing flip-flops not
+taken) read clk_core -11.77 ps on the routed database, swapped two cells and
+ended at -12.31 ps (TNS -29.3 ps) on its fresh extraction; SLVT 8,229 of
+96,843 standard cells.
+
+The ECO swap of d96456f, run on r26's ``12_hold.odb`` with its
+``11_detail_route.spef`` at SS and FF (not as a stage), swapped six cells:
+the capturing flip-flops ``u_scheduler.b[17]``, ``b[25]`` and ``b[9]``, the
+launching ``a[9]`` and two NAND gates. clk_core went from -11.77 to
+-7.96 ps and TNS from -28.7 to -18.5 ps, hold unchanged at +2.38 ps. The six
+endpoints left within 5 ps are SLVT from end to end.
+
