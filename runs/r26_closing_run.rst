@@ -155,3 +155,24 @@ launching ``a[9]`` and two NAND gates. clk_core went from -11.77 to
 -7.96 ps and TNS from -28.7 to -18.5 ps, hold unchanged at +2.38 ps. The six
 endpoints left within 5 ps are SLVT from end to end.
 
+Sign-off (checks reported so far)
+---------------------------------
+
+Read from the sign-off command's log of this run while it went on:
+
+- passed: lock, size, structure, design, bench, placement, crossings,
+  equiv, coverage, lvs, rtl, gatesim, power, drc, mutants, parasitics,
+  corners, grid;
+- slack: hold passes in every mode and corner (r25: -9.9 ps at FF on
+  ``scan_in[0]``), so the parasitics-first load order fixed the miss and its
+  pending row is removed; setup at SS misses by 12.3 ps on four endpoints,
+  ``u_scheduler.b[17]`` (-12.3), ``a[17]`` (-8.0), ``b[25]`` (-7.5) and
+  ``a[25]`` (-1.5 ps), 29.3 ps in all (r25: -38.9 ps);
+- electrical: the port buffers pass (r25: ten ``scan_out`` ports without
+  one), and that pending row is removed; slew misses on 37 pins at SS in both
+  modes, worst 0.4125 ns at ``u_reorder.u_banks.g_slot[2].data[215]/D``,
+  the net that this run's global-route stage already showed over (0.421 ns).
+
+Both checks also failed on the pending rows that nothing now fails under;
+``signoff/pending`` of f92989b drops them.
+
