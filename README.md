@@ -43,11 +43,14 @@ exceptions, constrained, sdc, ir, routing, goals). Open or failed:
 - clocks: clock slew passes; the check failed only on a pending row that no
   longer matched, which is removed.
 
-b21495a changes the flow at the cause of the setup, hold and port-buffer
-misses, and 8389afc and d96456f at the cause of the slew misses and the
-setup left at global route (open items below). Run r26 takes b21495a
-through a full pass (`runs/r26_closing_run.rst`); the later two have been
-run on r26's global-routed database only.
+Run r26, one `make signoff` from a clean clone of 8b9644a (flow of
+b21495a, which changes the tree, the load order and the port buffers), is
+the newest pass (`runs/r26_closing_run.rst`). From its sign-off log: hold
+and the port buffers now pass, setup misses by 12.3 ps on four endpoints
+(r25: -38.9), and slew misses on 37 pins (worst 0.4125 ns); the rest of the
+checks reported so far pass. 8389afc and d96456f change the flow at the
+cause of the slew misses and of the setup left at global route (open items
+below); they have been run on r26's databases only, not through a pass.
 `signoff/pending` lists every miss with its figure. Figures name the run and
 commit that made them; the run records are in `runs/`. Run r19 (flow of
 4aa648f, `runs/r19_frozen_rtl_pass.rst`) was the first full pass of the
@@ -59,14 +62,14 @@ frozen RTL; figures that r25 did not measure are still r19's and say so.
 | completions accepted (`bench_rc_accept_pct`) | 100 | 100 | same |
 | bench, gate-level simulation | pass | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists | same |
 | coverage / mutants | 90% / 26 of 30 and 14 of 20 | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 (all twelve runs in 28.7 s on a loaded machine) | sign-off on r19 |
-| setup, clk_core, SS (extracted) | >= 0 | -38.9 ps, 2 of 37,274 endpoints miss (75.9 ps in all), `u_scheduler.a[23]` to `b[16]`/`b[17]`; r19: -61.1 ps, 150 endpoints | sign-off on r25 (da69ce9); r19 |
+| setup, clk_core, SS (extracted) | >= 0 | -12.3 ps, 4 of 37,274 endpoints miss (29.3 ps in all), `u_scheduler.b[17]`, `a[17]`, `b[25]`, `a[25]`; r25: -38.9 ps; r19: -61.1 ps, 150 endpoints | sign-off on r26 (8b9644a); r25; r19 |
 | setup, clk_ilk and clk_cfg (SS, extracted) | >= 0 | pass | sign-off on r25 |
-| hold, SS / TT / FF (extracted) | >= 0 | pass / -2.7 / -9.9 ps, `scan_in[0]` into its chain's first flip-flop, both modes (2 endpoints); r19: -4.7 / -1.1 / -11.2 ps | sign-off on r25; r19 |
+| hold, SS / TT / FF (extracted) | >= 0 | pass / pass / pass; r25: pass / -2.7 / -9.9 ps on `scan_in[0]`; r19: -4.7 / -1.1 / -11.2 ps | sign-off on r26; r25; r19 |
 | setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps on the frozen RTL (clk_ilk +26.6, clk_cfg +86.6, hold +12.6); -126.7 ps on 2db3f4c (r16) | r19 placement; r16 |
 | clk_core insertion / skew (SS) | 350 / 80 ps | 366.7 / 79.9 ps on the extraction over 15,798 flip-flop and macro clock pins (386.4 / 71.7 ps on placement estimates); r16: 478.6 / 100.1 ps on estimates | `scripts/clock_metrics.tcl` on r19's final database (0214052); r16 |
 | clock slew | 60 ps | pass; r19: 109.5 ps at TT, 8 of 16,559 clock pins over | sign-off on r25; r19 |
-| slew and capacitance of signals | Liberty's | slew: 39 pins over at SS, worst 0.402 ns at `_080464_/A2` (data nets, many in `u_reorder.u_banks`); r19: 507 pins, 0.807 ns | sign-off on r25; r19 |
-| a lone buffer at every port | every port | the ten `scan_out` ports have none | sign-off on r25 |
+| slew and capacitance of signals | Liberty's | slew: 37 pins over at SS, worst 0.4125 ns at `u_reorder.u_banks.g_slot[2].data[215]/D`; r25: 39 pins, 0.402 ns; r19: 507 pins, 0.807 ns | sign-off on r26; r25; r19 |
+| a lone buffer at every port | every port | pass; r25: the ten `scan_out` ports had none | sign-off on r26; r25 |
 | SLVT share | 35% | 6.4% (5,868 of 91,567 standard cells) | `scripts/clock_metrics.tcl` on r19's final database |
 | static IR drop | 2.5% | 1.51% (10.6 mV); r16: 2.90% at an output FIFO macro | sign-off on r19 |
 | power with the workload | | 192.3 mW (macros 159.9, clock 13.1, leakage 3.2) | same |
