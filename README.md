@@ -105,14 +105,15 @@ Open items:
   SDC before their parasitics, so the port budgets' reference register was
   chosen on ideal wires and the ECO read the path at +1.30 ps. From
   b21495a each stage loads its parasitics first and reads -9.94 ps on r25's
-  routed database, as sign-off does.
+  routed database, as sign-off does; in r26 hold passes at sign-off.
 - Slew on 39 data pins in r25 (worst 0.402 ns); the scan-control trees of
   r19 (0.807 ns) are gone from the list since 7bec811. r26's global-routed
   database showed the cause: 45 violations on the stage's own estimate, left
   by the setup and hold repairs that follow its electrical repair. A second
   electrical repair after them took that database to none (8389afc).
 - The ten `scan_out` ports had no port buffer in r25, since `buffer_ports`
-  passed over ports held by case analysis; b21495a lifts it for that step.
+  passed over ports held by case analysis; b21495a lifts it for that step,
+  and in r26 the port-buffer check passes.
 - The clock tree's insertion was last measured on r19: 366.7 ps against
   350 on its extraction, skew 79.9 ps against 80 (r22 for the tree
   script's trials).
