@@ -176,3 +176,9 @@ Read from the sign-off command's log of this run while it went on:
 Both checks also failed on the pending rows that nothing now fails under;
 ``signoff/pending`` of f92989b drops them.
 
+
+Verdict: SIGNOFF FAIL, 26 checks passed; failed: slack (setup above) and
+electrical (slew above). Also passed after the list above: exceptions,
+clocks, constrained, sdc, macros, ir, routing, goals. Not applicable in the
+clone: frozen, antenna, rebuilt, levels, faults, record. The recorded
+figures are in ``runs/signoff.csv``.
