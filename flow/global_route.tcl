@@ -55,6 +55,7 @@ global_route -start_incremental
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $build/reports/10_global_route.congestion_slew.rpt
 check_placement -verbose
+global_connect
 estimate_parasitics -global_routing
 puts "global route: [sta::max_slew_violation_count] slew violations at the end of the stage"
 report_clock_skew -digits 1
