@@ -81,7 +81,7 @@ $(eval $(call stage,7_placed,6_stitch.odb,detail_place,flow/settings/detail_plac
 $(eval $(call stage,8_clock_tree,7_placed.odb,cts,flow/settings/detail_place.tcl flow/settings/cts.tcl flow/report.tcl))
 $(eval $(call stage,8_scan_order,8_clock_tree.odb,scan_order,flow/scan_chains.tcl flow/settings/detail_place.tcl))
 $(eval $(call stage,9_clock_repair,8_scan_order.odb,clock_repair,flow/settings/detail_place.tcl flow/settings/cts.tcl flow/report.tcl))
-$(eval $(call stage,10_global_route,9_clock_repair.odb,global_route,flow/settings/detail_place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/report.tcl flow/eco_swap.tcl))
+$(eval $(call stage,10_global_route,9_clock_repair.odb,global_route,flow/settings/detail_place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/report.tcl flow/eco_swap.tcl flow/useful_skew.tcl))
 $(eval $(call stage,10_hold,10_global_route.odb,route_hold,flow/settings/detail_place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/report.tcl))
 $(eval $(call stage,11_detail_route,10_hold.odb,detail_route,flow/settings/route.tcl flow/report.tcl))
 $(eval $(call stage,12_hold,11_detail_route.odb,eco_hold,flow/eco_swap.tcl flow/settings/route.tcl flow/report.tcl))
@@ -133,12 +133,12 @@ $(VIEWS)/SHA256SUMS: $(STAMPS)/views
 $(BUILD)/final.gds: $(VIEWS)/SHA256SUMS
 	cp $(VIEWS)/$(DESIGN).gds $@
 
-# picture of the placed block for the documents
+# picture of the final database for the README (fillers left out)
 image: doc/layout.png
 
-doc/layout.png: $(BUILD)/7_placed.odb flow/layout_boxes.tcl flow/layout_image.py
-	BOXES_ODB=$< BOXES_OUT=$(BUILD)/reports/7_placed.boxes $(OPENROAD) flow/layout_boxes.tcl > $(LOGS)/layout_boxes.log
-	timeout 10m $(PYTHON_EXE) flow/layout_image.py $(BUILD)/reports/7_placed.boxes $@
+doc/layout.png: $(BUILD)/final.odb flow/layout_boxes.tcl flow/layout_image.py
+	BOXES_ODB=$< BOXES_OUT=$(BUILD)/reports/final.boxes $(OPENROAD) flow/layout_boxes.tcl > $(LOGS)/layout_boxes.log
+	timeout 10m $(PYTHON_EXE) flow/layout_image.py $(BUILD)/reports/final.boxes $@
 
 check-shape:
 	SHAPE_CHECK="$(wildcard $(BUILD)/1_synth.v $(BUILD)/*.odb)" $(OPENROAD) scripts/check_shape.tcl

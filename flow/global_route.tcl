@@ -4,6 +4,7 @@ source flow/settings/cts.tcl
 source flow/settings/route.tcl
 source flow/report.tcl
 source flow/eco_swap.tcl
+source flow/useful_skew.tcl
 
 set corners {SS FF}
 set ::clock_tree_built 1
@@ -44,6 +45,13 @@ repair_timing -setup -setup_margin $route_setup_margin -sequence $swap_sequence
 # them too, took r26's worst endpoints here from -9.95 to -2.58 ps with hold unchanged.
 set swapped [swap_for_setup $eco_setup_margin $eco_hold_margin $eco_passes]
 puts "global route: [dict size $swapped] cells moved to SLVT"
+
+# What the swaps leave under the margin is mostly clock skew inside the scheduler's slot loop,
+# whose capturing leaves arrive before the launching ones; useful skew on the capturing
+# flip-flops (flow/useful_skew.tcl). The buffers are placed and routed with the repair below.
+set skewed [skew_for_setup $skew_select_margin $skew_keep_margin $hold_margin $skew_delay_estimate \
+  $skew_buffer]
+puts "global route: $skewed useful-skew buffers"
 
 # The setup and hold repairs above come after the electrical repair and undo part of it: in r26
 # this stage ended with 45 slew violations at SS on its own estimate (worst 0.421 ns on seven
