@@ -8,9 +8,9 @@ specified in :doc:`interface`, and the pins' sides and layers follow
 :doc:`floorplan`. This chapter gives what the chip must provide at the
 block's boundary and what each hand-off view contains.
 
-The views are written from run r19's final database, which does not pass
-sign-off (see Caveats). Figures name the run that made them, and run r21
-wrote the views from r19's database.
+The views come from run r28, a full pass of the flow of 32055f9, whose view
+step wrote them from its own final database. That database does not pass
+sign-off (see Caveats). Figures name the run that made them.
 
 Clocks
 ------
@@ -23,7 +23,7 @@ it. The Liberty views give that insertion as the clock pin's
 its registers that talk to the block against the block's mean register
 arrival, since every port budget counts from it.
 
-.. list-table:: Clock pins (run r21 on r19's database, clock pins undriven)
+.. list-table:: Clock pins (run r28, clock pins undriven)
    :header-rows: 1
 
    * - Clock
@@ -34,23 +34,23 @@ arrival, since every port budget counts from it.
    * - ``clk_core``
      - 1.000 ns
      - south edge, M5, x = 9.900 um, next to the south-west corner
-     - 239.6 to 328.9 / 170.1 to 241.0 ps
-     - 275.8 / 194.9 ps
+     - 229.5 to 300.6 / 158.6 to 211.5 ps
+     - 264.7 / 182.7 ps
    * - ``clk_ilk``
      - 1.2412 ns
      - east edge, M4, y = 9.900 um, at the south end
-     - 112.3 to 150.7 / 82.1 to 109.7 ps
-     - 133.1 / 97.6 ps
+     - 102.3 to 143.7 / 72.9 to 103.6 ps
+     - 123.3 / 88.7 ps
    * - ``clk_cfg``
      - 10.0 ns
      - north edge, M7, x = 157.456 um
-     - 59.1 to 74.3 / 40.6 to 50.7 ps
-     - 67.0 / 45.9 ps
+     - 59.8 to 74.3 / 41.0 to 50.7 ps
+     - 67.1 / 46.0 ps
 
 The insertion is that of a rising edge in the Liberty views, without
 derates. The mean arrival is the average over every register of the domain
 with the constraints' derates, as the constraints measure it. Sign-off of
-r19 read 296.0, 164.5 and 92.9 ps at SS, because it drives each clock pin
+r28 read 289.6, 158.4 and 93.7 ps at SS, because it drives each clock pin
 through a BUFx4.
 
 Port budgets
@@ -157,7 +157,7 @@ clock gating under ``scan_en``. The RTL has no scan logic, the chains are
 stitched in the layout, and ``scan_out`` is 0 in functional mode, since each
 chain's end passes an AND gate with ``scan_en``.
 
-.. list-table:: Scan chains (r19 final database)
+.. list-table:: Scan chains (r28 final database)
    :header-rows: 1
 
    * - Chains
@@ -176,9 +176,11 @@ chain's end passes an AND gate with ``scan_en``.
      - ``clk_cfg``
      - 82
 
-Both ends of every chain lie near the south edge, west of the reorder
-field, where the ``scan_in`` and ``scan_out`` pins are. The 16 reset
-synchronizer flip-flops are not on a chain.
+The ``scan_in`` and ``scan_out`` pins are on the south edge, between x =
+12.0 and 38.7 um. The chains are stitched again by clock net after the
+clock tree is built, so their first and last flip-flops lie inside the die,
+in r28 from 29 to 191 um north of the south edge, and buffered wires join
+them to the pins. The 16 reset synchronizer flip-flops are not on a chain.
 
 .. list-table:: Test modes
    :header-rows: 1
@@ -220,7 +222,7 @@ at SS, 0.77 V at FF). The supply pins are the M9 straps, running north to
 south, and the LEF adds the M8 straps, running east to west, as shapes of
 the same pins. The chip grid connects to either.
 
-.. list-table:: Supply straps (r19 final database)
+.. list-table:: Supply straps (r28 LEF view)
    :header-rows: 1
 
    * - Layer
@@ -239,13 +241,13 @@ the same pins. The chip grid connects to either.
      - 10.8 um
      - 18 ``VDD``, 18 ``VSS``
 
-.. list-table:: Power and static IR drop (r19 sign-off)
+.. list-table:: Power and static IR drop (r28 sign-off)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Power on the bench's workload at TT (estimate)
-     - 192.3 mW (macros 159.9, clock 13.1, leakage 3.2)
+     - 193.0 mW (macros 159.9, clock 13.5, leakage 3.2)
    * - Static drop inside the block, ``VDD`` / ``VSS`` (estimate)
      - 1.51% (10.6 mV) / 1.49% (10.5 mV)
    * - Limit for block and chip grid together
@@ -272,7 +274,7 @@ at a spacing the layers' rules allow. No chip signal crosses the block.
 The block needs no halo for its own sake, since its rows end 2.16 um inside
 the die edge on every side. A halo for the chip's cells follows from the
 routing that reaches the pins. The west edge is the densest, with 518 pins
-in 138 um on M4 and M6, so the chip should keep a channel of free routing
+in 91.6 um on M4 and M6 (r28 pin table), so the chip should keep a channel of free routing
 tracks along it.
 
 Views
@@ -319,21 +321,21 @@ driving cell there is counted into every arc (25 ps on this kit).
 Caveats
 -------
 
-* r19's database does not pass sign-off. Setup misses by 61.1 ps at SS
-  inside the scheduler, hold by up to 11.2 ps at FF on the scan inputs'
-  first flip-flops and one macro's write data, and signal slew on the
-  loads of one ``scan_mode`` inverter. Eight clock pins exceed the clock
-  slew limit. ``signoff/pending`` lists each miss. Until it is fixed,
-  ``scan_in`` needs 11.2 ps more hold at FF than the constraints give.
+* r28's database does not pass sign-off. Setup misses by 7.95 ps at SS
+  inside the scheduler (``u_scheduler.a[17]``, 4 of 37,274 endpoints,
+  16.3 ps in all), and ``signoff/pending`` lists that miss. Hold passes at
+  every corner (worst +2.4 ps at FF), and so do signal slew and the clock
+  checks. The electrical check failed in r28's sign-off only because the
+  pending row for signal slew had nothing left under it.
 * The Liberty views carry no on-chip variation, since
   ``write_timing_model`` leaves the constraints' derates out. Against flat
   timing with the 5% derates their setup and hold are optimistic by up to
-  26 ps at ``clk_core`` inputs at SS (17 ps at FF), 20 ps at ``clk_ilk`` and
-  12 ps at ``clk_cfg``, and their clock-to-output delays by up to 22 ps. The
-  chip must keep that margin or time the block's ports flat.
+  25 ps at ``clk_core`` inputs at SS (16 ps at FF), 20 ps at ``clk_ilk`` and
+  12 ps at ``clk_cfg``, and their clock-to-output delays by up to 19 ps
+  (r28). The chip must keep that margin or time the block's ports flat.
 * Each output has one clock-to-output arc, for the latest path. The
-  earliest arrival at an output is up to 196 ps sooner at SS (110 ps at FF,
-  ``rc_ready``), so a hold check that starts at a block output reads
+  earliest arrival at an output is up to 157 ps sooner at SS (89 ps at FF,
+  ``rc_ready``, r28), so a hold check that starts at a block output reads
   optimistic through the Liberty view. Hold at the chip level must be
   checked flat, with ``rawson_dma.v`` and ``rawson_dma.spef``.
 * The SRAM timing views are typical only, so every figure that rests on an
@@ -347,8 +349,8 @@ Caveats
   ``rawson_dma.v`` and ``rawson_dma.spef``, not timing through the Liberty
   views.
 
-The run record of r21 (Hand-off views of the r19 database) compares the
-Liberty views with flat timing port by port.
+The run record Hand-off views of the r28 database compares the Liberty
+views with flat timing port by port.
 
 Installed kit
 -------------

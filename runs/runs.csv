@@ -59,3 +59,12 @@ r26,clock repair,same,1.2,0.0,236.6,546.5,1.4,,,13105.9,87519,r26_closing_run.rs
 r26,global route,same,-9.9,-24.6,215.1,530.4,5.0,0,,13288.0,88749,r26_closing_run.rst
 r26,hold at FF alone,same,,,,,5.01,,,,,r26_closing_run.rst
 r26,detailed route (stage metrics on placement estimates),same,-12.4,-184.6,226.9,537.5,,,0,13288.1,88750,r26_closing_run.rst
+r27,placed (ideal clocks),frozen RTL of 0d0a32d (flow of 62ffa8e),0.2,0.0,259.0,653.2,12.6,,,12172.7,81914,r28_closing_run.rst
+r27,global route (stopped at its supply check),same,-3.6,-13.0,215.1,530.4,5.0,0,,13305.3,88856,r28_closing_run.rst
+r28,placed (ideal clocks),frozen RTL of 0d0a32d (flow of 32055f9),0.2,0.0,259.0,653.2,12.6,,,12172.7,81914,r28_closing_run.rst
+r28,clock repair,same,1.2,0.0,236.6,546.5,1.4,,,13105.9,87519,r28_closing_run.rst
+r28,global route,same,-3.6,-13.0,215.1,530.4,5.0,0,,13305.3,88856,r28_closing_run.rst
+r28,hold at FF alone,same,,,,,5.01,,,,,r28_closing_run.rst
+r28,detailed route (stage metrics on placement estimates),same,-12.4,-184.6,226.9,537.5,-35.9,,0,13305.3,88857,r28_closing_run.rst
+r28,final (extracted),same,-8.0,-16.3,237.7,541.1,2.4,,0,13305.3,88857,r28_closing_run.rst
+r28,sign-off,same,-7.95,-16.3,,,2.35,,0,13305.3,88857,r28_closing_run.rst
