@@ -9,7 +9,7 @@ Interlaken stream (256 bits at 805.66 MHz), under per-channel XON flow
 control. It is a flat ASAP7 block at clk_core 1.0 GHz with 23 SRAM macros,
 built on the memory release that withdraws the 256x128 single-port shape.
 
-![final layout of r19, the frozen RTL: cells blue, macros orange, pins red](doc/layout.png)
+![final layout of r28: cells blue, macros orange, pins red](doc/layout.png)
 
 The specification is in [doc/](doc/): the interface and registers
 (`doc/interface.rst`), the data path, clock tree and size (`doc/spec.rst`),
@@ -20,117 +20,75 @@ integration notes for the chip (`doc/integration.rst`).
 
 ## Status
 
-The block is not signed off. The RTL is frozen at 0d0a32d: no RTL change
-has landed since, and later commits change only the flow, the bench and the
-documents. At 52% of its synthesized area with the allowances, the frozen
-RTL gives a die of 289.656 x 194.400 um (56,309 um2) and a core of 285.336 x
-190.080 um, on 10,631.8 um2 of synthesized cells (78,432 cells, run r19).
+The block is not signed off. Setup at SS misses by 7.95 ps on four
+endpoints inside the scheduler, and that is the only miss.
 
-Run r25 is the latest full pass: one `make signoff THREADS=14
-STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record` from a clean clone of da69ce9, which
-carries the constraint, route and ECO changes of r23, the clock tree of
-6f254fb and the chain order of e2fe905 (`runs/r25_closing_run.rst`). The
-sign-off command's verdict is SIGNOFF FAIL, with 25 checks passing (lock,
-size, structure, design, placement, bench, equiv, crossings, coverage, lvs,
-rtl, grid, gatesim, power, drc, mutants, parasitics, corners, macros,
-exceptions, constrained, sdc, ir, routing, goals). Open or failed:
-
-- slack: setup -38.9 ps at SS on 2 of 37,274 endpoints (r19: -61.1 ps on
-  150), and hold -9.9 ps at FF and -2.7 ps at TT on `scan_in[0]` (r19:
-  -11.2 ps on 111 endpoints);
-- electrical: slew on 39 data pins, worst 0.402 ns against 0.32 (r19: 507
-  pins, 0.807 ns), and the ten `scan_out` ports without a port buffer;
-- clocks: clock slew passes; the check failed only on a pending row that no
-  longer matched, which is removed.
-
-Run r26, one `make signoff` from a clean clone of 8b9644a (flow of
-b21495a, which changes the tree, the load order and the port buffers), is
-the newest pass (`runs/r26_closing_run.rst`). From its sign-off log: hold
-and the port buffers now pass, setup misses by 12.3 ps on four endpoints
-(r25: -38.9), and slew misses on 37 pins (worst 0.4125 ns). Verdict: SIGNOFF FAIL, 26 checks passed, only slack and electrical fail; the rest of the
-checks reported so far pass. 8389afc and d96456f change the flow at the
-cause of the slew misses and of the setup left at global route (open items
-below); they have been run on r26's databases only, not through a pass.
-`signoff/pending` lists every miss with its figure. Figures name the run and
-commit that made them; the run records are in `runs/`. Run r19 (flow of
-4aa648f, `runs/r19_frozen_rtl_pass.rst`) was the first full pass of the
-frozen RTL; figures that r25 did not measure are still r19's and say so.
+The closing run is r28: one `make signoff THREADS=14 STAGE_TIMEOUT=4h
+SIGNOFF_ARGS=--record` from a clean clone of 32055f9, with build/ on an
+empty folder (`runs/r28_closing_run.rst`). The RTL is frozen at 0d0a32d,
+and later commits change only the flow, the bench and the documents. The
+sign-off command's verdict is SIGNOFF FAIL, with 26 checks passing. The
+slack check is open on the setup miss under its pending row. The
+electrical check failed only on the pending row for slew, under which no
+pin fails any more, and that row is removed, so the same database now has
+nothing failing outside `signoff/pending`. Every project check of `make
+checks` passes on r28's final database. The figures below are r28's unless
+a row names another run.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| line rate with a full burst held (`bench_ilk_line_rate_pct`) | 100 | 100 (workload); misaligned 100, single 100 | sign-off on r19 |
-| completions accepted (`bench_rc_accept_pct`) | 100 | 100 | same |
-| bench, gate-level simulation | pass | 12 of 12 runs on the RTL, 24 of 24 on the synthesized and final netlists | same |
-| coverage / mutants | 90% / 26 of 30 and 14 of 20 | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 (all twelve runs in 28.7 s on a loaded machine) | sign-off on r19 |
-| setup, clk_core, SS (extracted) | >= 0 | -12.3 ps, 4 of 37,274 endpoints miss (29.3 ps in all), `u_scheduler.b[17]`, `a[17]`, `b[25]`, `a[25]`; r25: -38.9 ps; r19: -61.1 ps, 150 endpoints | sign-off on r26 (8b9644a); r25; r19 |
-| setup, clk_ilk and clk_cfg (SS, extracted) | >= 0 | pass | sign-off on r25 |
-| hold, SS / TT / FF (extracted) | >= 0 | pass / pass / pass; r25: pass / -2.7 / -9.9 ps on `scan_in[0]`; r19: -4.7 / -1.1 / -11.2 ps | sign-off on r26; r25; r19 |
-| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps on the frozen RTL (clk_ilk +26.6, clk_cfg +86.6, hold +12.6); -126.7 ps on 2db3f4c (r16) | r19 placement; r16 |
-| clk_core insertion / skew (SS) | 350 / 80 ps | 366.7 / 79.9 ps on the extraction over 15,798 flip-flop and macro clock pins (386.4 / 71.7 ps on placement estimates); r16: 478.6 / 100.1 ps on estimates | `scripts/clock_metrics.tcl` on r19's final database (0214052); r16 |
-| clock slew | 60 ps | pass; r19: 109.5 ps at TT, 8 of 16,559 clock pins over | sign-off on r25; r19 |
-| slew and capacitance of signals | Liberty's | slew: 37 pins over at SS, worst 0.4125 ns at `u_reorder.u_banks.g_slot[2].data[215]/D`; r25: 39 pins, 0.402 ns; r19: 507 pins, 0.807 ns | sign-off on r26; r25; r19 |
-| a lone buffer at every port | every port | pass; r25: the ten `scan_out` ports had none | sign-off on r26; r25 |
-| SLVT share | 35% | 6.4% (5,868 of 91,567 standard cells) | `scripts/clock_metrics.tcl` on r19's final database |
-| static IR drop | 2.5% | 1.51% (10.6 mV); r16: 2.90% at an output FIFO macro | sign-off on r19 |
-| power with the workload | | 192.3 mW (macros 159.9, clock 13.1, leakage 3.2) | same |
-| DRC / LVS | clean | pass / pass | sign-off on r25 |
-| netlist against RTL (`rtl`) | match | every register and macro pin matches (10 of 52,449 compare points rest on random cycles, `u_issuer.held_half`); r16: 285 of 16,542 registers differed | sign-off on r19; r16 |
-| cells (about 50,000 planned) | at most 150,000 (1.5 x the locked 100,000) | 78,432 synthesized (16,559 registers), 91,567 placed and routed | r19 |
-| outline at 52% of the synthesized area with allowances | | die 289.656 x 194.400 um (56,309 um2), core 285.336 x 190.080 um | r19 floorplan (frozen RTL) |
-| routing | no overflow, no violation | global route no overflow; detailed route 0 violations after nine iterations, 0 antenna | r19 |
-| completion beat to line readable | 6 cycles | 6 (`cpl_to_readable_cycles`, reorder unit bench) | `tests/unit/reorder/run.sh` with r19 |
-| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps (bank clock pin to read data register, final database, propagated clocks) | `scripts/reorder_read.tcl` on r19 |
-| scan shift through every chain | pass | pass, ten chains, 16,543 scan flip-flops, on the final netlist | `scripts/scan_shift.sh` on r19 |
-| no control output unknown after reset (four-state) | pass | pass on the synthesized and the final netlists | `scripts/four_state.sh` on r19 |
-| withdrawn fakeram_256x128 | no instance | none in the netlist or any database | `scripts/check_shape.tcl`, every stage |
+| line rate with a full burst held (`bench_ilk_line_rate_pct`) | 100 | 100 (workload); misaligned 100, single 100 | sign-off on r28 |
+| completions accepted (`bench_rc_accept_pct`) | 100 | 100 | sign-off on r28 |
+| bench, gate-level simulation | pass | 17 of 17 bench items, 24 of 24 gate-level runs on the synthesized and final netlists | sign-off on r28 |
+| coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 (93.3%) and 18 of 20 (90%) | sign-off on r28 |
+| setup, clk_core, SS (extracted) | >= 0 | -7.95 ps, 4 of 37,274 endpoints (16.3 ps in all), `u_scheduler.a[17]`, `b[17]`, `a[25]`, `b[25]`; r26: -12.3 ps; r19: -61.1 ps, 150 endpoints | sign-off on r28; r26; r19 |
+| setup, clk_ilk and clk_cfg, and shift mode (SS, extracted) | >= 0 | pass (shift +358.7 ps) | sign-off on r28 |
+| hold, SS / TT / FF (extracted, both modes) | >= 0 | +20.5 / +10.4 / +2.35 ps | sign-off on r28 |
+| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps (clk_ilk +259.0, clk_cfg +653.2, hold +12.6) | r28 placement |
+| clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 341.9 / 61.9 ps over 15,798 flip-flop and macro clock pins; r19: 366.7 / 79.9 ps | `scripts/clock_metrics.tcl` on r28's final database; r19 |
+| clock skew / port skew / clock slew | sign-off's | 55.5 ps / 25.4 ps / 43.5 ps, pass | sign-off on r28 |
+| slew, capacitance and fanout of signals | Liberty's | pass; r26: 37 pins over, worst 0.4125 ns; r19: 507 pins, 0.807 ns | sign-off on r28; r26; r19 |
+| a lone buffer at every port | every port | pass | sign-off on r28 |
+| SLVT share | 35% | 9.3% (8,240 of 88,857 standard cells) | `scripts/clock_metrics.tcl` on r28 |
+| static IR drop | 2.5% | 1.51% (10.6 mV, estimate) | sign-off on r28 |
+| power with the workload | | 193.0 mW (macros 159.9, clock 13.5, leakage 3.2; estimate) | sign-off on r28 |
+| DRC / LVS | clean | pass / pass, 0 router violations | sign-off on r28 |
+| netlist against RTL (`rtl`) | match | 568 of 568 outputs, 16,568 of 16,578 registers' next states proved (10 compare points of `u_issuer.held_half` rest on random cycles) | sign-off on r28 |
+| cells (about 50,000 planned) | at most 150,000 (1.5 x the locked 100,000) | 78,409 synthesized (16,559 registers), 88,857 placed and routed | sign-off on r28 |
+| outline at 52% of the synthesized area with allowances | die 56,310 um2 | die 289.656 x 194.400 um (56,309 um2), core 285.336 x 190.080 um | sign-off on r28 |
+| routing | no overflow, no violation | global route no overflow; detailed route 0 violations | r28 |
+| completion beat to line readable | 6 cycles | 6 (`cpl_to_readable_cycles`, reorder unit bench) | `tests/unit/reorder/run.sh` in r28's checks |
+| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps (bank clock pin to read data register) | `scripts/reorder_read.tcl` on r28 |
+| scan shift through every chain | pass | pass, ten chains, 16,543 scan flip-flops, on the final netlist | `scripts/scan_shift.sh` on r28 |
+| no control output unknown after reset (four-state) | pass | pass on the synthesized and the final netlists | `scripts/four_state.sh` on r28 |
+| withdrawn fakeram_256x128 | no instance | none in the netlist or any database | `scripts/check_shape.tcl`, every stage of r28 |
 | protocol models | pass | messages 2,967,878 states in 14 s, pipeline 3,374,345 states in 48 s (8 threads) | `make model` on b4faba8 |
 
-Open items:
+Open items (`signoff/pending` has one row, the first below):
 
-- Setup at SS missed by 38.9 ps in r25 on two endpoints. Their group of
-  free flip-flops hung on a leaf of the gate tree (253 ps insertion) while
-  the launching register sat on the flip-flop tree (332 ps). The tree
-  script of b21495a feeds each group only from its own tree's leaves; from
-  r25's placement it reached clk_core +3.1 ps at global route (r25: -51.6),
-  and in r26 -9.9 ps, with launch and capture on the same tree. The ECO
-  swap now takes the capturing flip-flop to SLVT too (d96456f), and the
-  global-route stage runs it: on r26's global-routed database -9.95 to
-  -2.58 ps (`runs/r26_closing_run.rst`).
-  Earlier changes against r19's -61.1 ps: fitted capacitance for the
-  global-route estimate with a 30 ps margin, and the ECO's threshold swaps
-  in place (r20, r23). Sizing after routing is not possible on this
-  machine: the router's database of the routed block reached 42.6 GB of 47
-  for an incremental route of 366 nets.
-- Hold missed by 9.9 ps at FF in r25 on `scan_in[0]`. The stages read the
-  SDC before their parasitics, so the port budgets' reference register was
-  chosen on ideal wires and the ECO read the path at +1.30 ps. From
-  b21495a each stage loads its parasitics first and reads -9.94 ps on r25's
-  routed database, as sign-off does; in r26 hold passes at sign-off.
-- Slew on 39 data pins in r25 (worst 0.402 ns); the scan-control trees of
-  r19 (0.807 ns) are gone from the list since 7bec811. r26's global-routed
-  database showed the cause: 45 violations on the stage's own estimate, left
-  by the setup and hold repairs that follow its electrical repair. A second
-  electrical repair after them took that database to none (8389afc).
-- The ten `scan_out` ports had no port buffer in r25, since `buffer_ports`
-  passed over ports held by case analysis; b21495a lifts it for that step,
-  and in r26 the port-buffer check passes.
-- The clock tree's insertion was last measured on r19: 366.7 ps against
-  350 on its extraction, skew 79.9 ps against 80 (r22 for the tree
-  script's trials).
-- Scan chains are re-stitched in clock-net order after the tree (r24), which
-  took clock repair's hold buffers on r19's tree from 6,209 to 2,857 (r25:
-  2,945).
+- Setup at SS, -7.95 ps on r28. The four endpoints capture the scheduler's
+  slot loop, 939.5 ps of data through 27 SLVT cells, and the miss comes
+  from the clock: the capturing leaf arrives 12.5 ps before the launching
+  `a[23]`'s, 20.6 ps net with the derates. Earlier attempts, each through a
+  full pass: fitted global-route capacitance with a 30 ps margin and the
+  ECO's threshold swaps in place (r20, r23; r19 -61.1 ps to r25 -38.9 ps),
+  flip-flop groups fed from their own tree (r26, -12.3 ps), and the
+  capturing flip-flops taken into the swaps with a second slew repair
+  (r28, -7.95 ps). Useful skew on the capturing flip-flops
+  (`flow/useful_skew.tcl`, global-route stage of a39a0ed) took r28's routed
+  database to +10.23 ps with hold unchanged; it has not been through a full
+  pass yet.
 - The misaligned run meets the line rate at its sign-off seed but misses by
   up to four clk_ilk cycles in 3,000 at some other seeds (`rd_block` after a
   backlog; specification, open items).
 - Four mutants survive while both bars are met, and none has a port-level
   test: two change no port, and two change only what the interface leaves
-  free (specification, open items).
-- CI is within its 25-minute bound: `.ci/run` on a clean checkout of
-  da69ce9, at its default shares (six cores for the front, up to six
-  threads for the flow), passed in 891 s. Earlier, on four cores
-  (`CI_JOBS=2 CI_THREADS=1`, cc2eeaf), it took 31.6 minutes, all of it in
-  the front with its three bench builds and the mutant runs.
+  free (`doc/verification.rst`, Surviving mutants).
+- `scripts/compare_views.tcl` holds `scan_en` at 0, as the functional
+  constraints do, while the view step releases it, so `scan_out` has no
+  flat figure in that comparison (`runs/r28_handoff_views.rst`).
+- CI is within its 25-minute bound: `.ci/run` on a clean checkout passed in
+  895 s at its default shares.
 
 ## Building and testing
 
