@@ -177,3 +177,13 @@ by their ``+test`` plusarg.
      - Minor
      - The port-buffer step runs with the test controls' case analysis lifted.
      - Sign-off ``electrical`` port buffers; ``runs/r25_closing_run.rst``
+   * - R18
+     - The global-route stage repaired slew before its setup and hold repairs, whose resizing and buffers left 45 slew violations on its own estimate (r26), and 37 pins failed sign-off's slew limit at SS, worst 0.4125 ns.
+     - Minor
+     - The stage repairs slew and capacitance again after its timing repairs and connects the new buffers' supplies. No pin fails in r28.
+     - Sign-off ``electrical`` slew; ``runs/r28_closing_run.rst``
+   * - R19
+     - Inside the scheduler's slot loop the capturing flip-flops' leaf arrives 12.5 ps before the launching register's, and with the derates setup missed by 7.95 ps at SS in r28, on 939.5 ps of data through 27 SLVT cells.
+     - Minor
+     - The global-route stage puts the capturing flip-flops of what its repairs leave within 10 ps behind a buffer of their own leaf, where their own launch and data-input hold allow it (useful skew). On r28's routed database this read +10.23 ps.
+     - Sign-off ``slack`` setup at SS; ``runs/r28_closing_run.rst``

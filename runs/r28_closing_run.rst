@@ -191,3 +191,25 @@ Lock, size, structure, design, bench, placement, equiv, crossings,
 coverage, lvs, rtl, gatesim, grid, power, drc, mutants, parasitics,
 corners, exceptions, constrained, clocks, sdc, macros, ir, routing and
 goals pass. ``runs/signoff.csv`` holds the run's recorded figures.
+
+Release run
+-----------
+
+``signoff run signoff/rawson_dma.toml --release -j 8 --out
+build/signoff/release`` ran on r28's build from the r28 clone, with
+``signoff/pending`` of 63014af (the slew and clock_metrics rows removed) in
+place of the clone's own. It took 35 min. The verdict is SIGNOFF FAIL with
+28 checks passing, since the release bars fail every open item, and only
+the setup miss is open:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed, 1267 s
+           fail setup/func/SS: -0.007952 ns (at least 0), u_scheduler.a[23]$_DFFE_PP_/QN to
+           u_scheduler.a[17]$_DFFE_PP_/D; 4 of 37274 endpoints miss, by 0.01628 ns in all
+   PASS  electrical   13 of 13 items passed, 1262 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL rawson_dma (not signed off): 28 passed; failed: slack
+
+Every other check, electrical included, passes, and the recorded figures
+compare equal to ``runs/signoff.csv``.

@@ -90,6 +90,18 @@ Open items (`signoff/pending` has one row, the first below):
 - CI is within its 25-minute bound: `.ci/run` on a clean checkout passed in
   895 s at its default shares.
 
+## Release
+
+Release 1.0 is commit 32055f9, the source of closing run r28, with the run
+records and documents of the commit that adds this section. It is not signed
+off: `signoff run signoff/rawson_dma.toml --release` on r28's build gave
+SIGNOFF FAIL with 28 checks passing, and only `slack` failed, on the setup
+miss of -7.95 ps at SS that `signoff/pending` lists (`runs/r28_closing_run.rst`,
+Release run). The hand-off views are those that r28's `make views` wrote
+(`runs/r28_handoff_views.rst`, `doc/integration.rst`). Commit a39a0ed and
+later change the global-route stage for that miss and are not part of the
+release.
+
 ## Building and testing
 
 Tools: the `signoff` command of this machine (the project's sign-off; only
@@ -105,7 +117,7 @@ the Debian package rumur, which it installs when missing.
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement, scan stitching and detailed placement, one database a stage under `build/rawson_dma/` |
 | `make final gds` | the clock tree, the scan chains stitched again in clock-net order, clock repair, global routing, hold repair at FF, detailed routing, the ECO stages (threshold swaps that keep every wire), extraction and the GDS |
 | `make views` | the hand-off views in `build/rawson_dma/views/` from a copy of the final database: netlists with and without supply pins, DEF and GDS, LEF abstract, Liberty at SS and FF, SDC of each mode, SPEF, pin table and the shape-removal script |
-| `make signoff` | everything above from a clean build, `signoff run signoff/rawson_dma.toml` (with `SIGNOFF_ARGS=--record` it writes `runs/signoff.csv`), then `make -k checks`; it fails when either fails. r16 took 3 h 15 min on twelve threads |
+| `make signoff` | everything above from a clean build, `signoff run signoff/rawson_dma.toml` (with `SIGNOFF_ARGS=--record` it writes `runs/signoff.csv`), then `make -k checks`; it fails when either fails. r28 took 2 h 55 min on fourteen threads |
 | `make checks` | the project's own checks on the final database: scan shift through every chain, four-state simulation after reset, clk_core insertion and skew, SLVT share, reorder read in one cycle, completion-to-readable latency, outline, withdrawn shape |
 | `make model` | the two Murphi models (outside CI) |
 | `make -C tests/unit/periphery all`, `tests/unit/reorder/run.sh`, `tests/unit/segment/run.sh` | unit benches |
