@@ -1,0 +1,89 @@
+Useful skew at global route (r29)
+=================================
+
+Run r29 is a full pass from a clean clone of a39a0ed, whose global-route
+stage puts the capturing flip-flops of what its repairs leave within 10 ps
+behind a buffer of their own leaf (``flow/useful_skew.tcl``). build/ was
+linked to an empty folder. It ran as ``make build/rawson_dma/10_hold.odb
+THREADS=12`` and then, in the same clone and folder, ``make signoff
+THREADS=14 STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record``, so that its detailed
+route would not run beside r28's release run. The detailed-route process was
+held stopped for 5 min at its start for the same reason. Stages up to clock
+repair equal r28's.
+
+Global route
+------------
+
+After its threshold swaps the stage read four endpoints below zero and
+chose six flip-flops:
+
+.. code-block:: text
+
+   skew: u_scheduler.a\[25\]$_DFFE_PP_ at -2.6 ps, its launch at 31.9 ps
+   skew: u_scheduler.b\[25\]$_DFFE_PP_ at -2.0 ps, its launch at 335.2 ps
+   skew: u_scheduler.b\[17\]$_DFFE_PP_ at -1.5 ps, its launch at 102.2 ps
+   skew: u_scheduler.b\[30\]$_DFFE_PP_ at 1.1 ps, its launch at 384.1 ps
+   skew: u_scheduler.a\[17\]$_DFFE_PP_ at 2.6 ps, its launch at 39.0 ps
+   skew: u_scheduler.a\[30\]$_DFFE_PP_ at 3.6 ps left, its launch at 17.6 ps
+   skew: u_scheduler.b\[16\]$_DFFE_PP_ at 5.6 ps, its launch at 41.8 ps
+   global route: 4 useful-skew buffers
+
+.. list-table:: r28 and r29 (SS unless named; slack in ps; the stages' own figures)
+   :header-rows: 1
+
+   * - Stage
+     - r28 clk_core
+     - r29 clk_core
+     - r28 hold
+     - r29 hold
+   * - global route
+     - -3.6
+     - +4.7
+     - +5.0
+     - -1.4
+   * - hold at FF after global route
+     -
+     -
+     - +5.01 (1 buffer)
+     - +5.01 (4 buffers)
+   * - detailed route
+     - 0 violations
+     - 1 violation
+     -
+     -
+   * - hold ECO at FF (routed)
+     -
+     -
+     - -5.62 to +2.35
+     - -8.61 to -0.61
+   * - setup ECO (routed, fresh extraction)
+     - -7.95
+     - +1.51 to +2.92
+     - +2.35
+     - -0.61
+
+Setup is met on the routed database. The worst endpoint is now
+``u_scheduler.b[15]`` at +2.9 ps, and the four endpoints that missed in r28
+are all above +11 ps.
+
+What is left
+------------
+
+Hold at FF misses by 0.61 ps on one scan input,
+``u_scheduler.g_slot[47].last_n[2]/SI``, launched by ``g_slot[58].last_n[2]``
+behind another slot's clock gate. The hold ECO had already taken the
+launching flip-flop to RVT and could do nothing more on that path. The
+miss does not come from the useful skew: the routed wires took this path from
+the +5 ps margin of the global-route hold repair to -8.61 ps. A slower
+capturing flip-flop needs less hold time, and as RVT it read +0.15 ps on
+r29's final database with setup unchanged. 1a758fe lets the hold ECO
+make that swap.
+
+Detailed routing stopped after its ten iterations with one violation left,
+a metal spacing on M3 between net ``_012376_`` and ``VSS`` at (7.905,
+66.976) um, near the west edge. r28 routed the same stage to none.
+
+Sign-off
+--------
+
+SIGNOFF_SECTION
