@@ -185,5 +185,5 @@ by their ``+test`` plusarg.
    * - R19
      - Inside the scheduler's slot loop the capturing flip-flops' leaf arrives 12.5 ps before the launching register's, and with the derates setup missed by 7.95 ps at SS in r28, on 939.5 ps of data through 27 SLVT cells.
      - Minor
-     - The global-route stage puts the capturing flip-flops of what its repairs leave within 10 ps behind a buffer of their own leaf, where their own launch and data-input hold allow it (useful skew). On r28's routed database this read +10.23 ps.
-     - Sign-off ``slack`` setup at SS; ``runs/r28_closing_run.rst``
+     - The global-route stage puts the capturing flip-flops of what its repairs leave within 10 ps behind a buffer of their own leaf, where their own launch and data-input hold allow it (useful skew). On r28's routed database this read +10.23 ps, and r29 met setup at sign-off (+2.92 ps).
+     - Sign-off ``slack`` setup at SS; ``runs/r28_closing_run.rst``, ``runs/r29_useful_skew.rst``

@@ -86,4 +86,52 @@ a metal spacing on M3 between net ``_012376_`` and ``VSS`` at (7.905,
 Sign-off
 --------
 
-SIGNOFF_SECTION
+The verdict is SIGNOFF FAIL with 25 checks passing. Setup passes at every
+corner and in both modes (+2.92 ps at SS, r28 -7.95 ps). What failed:
+
+.. code-block:: text
+
+   FAIL  slack        37 of 40 items passed, 790 s
+           fail hold/func/FF: -0.00061 ns (at least 0), u_scheduler.g_slot[58].last_n[2]$_DFF_P_/QN to
+           u_scheduler.g_slot[47].last_n[2]$_DFF_P_/SI; 1 of 37163 endpoints miss, by 0.00061 ns in all
+           fail hold/shift/FF: -0.00061 ns (at least 0), the same path
+           fail pending/setup/func/SS: nothing fails under the pending row rawson_dma:slack:setup/func/SS: remove the row
+   FAIL  electrical   13 of 14 items passed, 786 s
+           fail pending/slew/*: nothing fails under the pending row rawson_dma:electrical:slew/*: remove the row
+   FAIL  routing      5 of 6 items passed, 1959 s
+           fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: VSS and _012376_ at 7.912 66.977 um
+
+The two pending rows were those of 32055f9, which the clone carried; both
+are gone from ``signoff/pending`` since. Hold at TT and SS passes (+9.96
+and +20.3 ps), clock skew 66.3 ps, port skew 24.5 ps, clock slew 42.9 ps,
+power 193.1 mW and IR drop 1.51% as in r28.
+
+Of the project's checks, scan shift, four-state, reorder read,
+completion latency, utilization and the withdrawn shape pass. The clock
+metrics fail by 0.9 ps:
+
+.. code-block:: text
+
+   clock_metrics: clk_core insertion 350.9 ps (limit 350) at u_scheduler.b[30]$_DFFE_PP_/CLK over 15798 pins, FAIL
+   clock_metrics: clk_core skew 71.6 ps (limit 80), earliest 279.3 ps at u_scheduler.g_slot[51].done_n$_SDFF_PP1_/CLK, PASS
+
+``b[30]`` is one of the six skewed flip-flops. It was taken at +1.1 ps
+on its leaf of 327.6 ps, and its buffer put it at the top of the tree
+(r28: 341.9 ps). The selection does not yet bound a flip-flop's insertion
+after the delay. r29's ``runs/signoff.csv`` was not copied into the
+repository, which keeps r28's, the figures that release 1.0 rests on.
+
+Next
+----
+
+* Hold: the capturing flip-flop swap of 1a758fe (+0.15 ps on r29's final
+  database).
+* Clock insertion: the useful-skew selection must leave out a flip-flop
+  whose arrival plus the delay would pass 350 ps. With its buffer
+  ``b[30]`` is not among the final database's worst setup endpoints (all
+  of those are above +11 ps but ``b[15]`` +2.9, ``a[9]`` +7.1, ``b[9]``
+  +7.2 and ``a[16]`` +7.6); without it, it stood at +1.1 ps at global
+  route and was not measured after routing.
+* Routing: the router's last violation is a spacing to the VSS rail near
+  the west edge, which r28 did not have. It needs either more iterations
+  or a repair of that net's wire on the routed database.

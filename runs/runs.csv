@@ -68,3 +68,7 @@ r28,hold at FF alone,same,,,,,5.01,,,,,r28_closing_run.rst
 r28,detailed route (stage metrics on placement estimates),same,-12.4,-184.6,226.9,537.5,-35.9,,0,13305.3,88857,r28_closing_run.rst
 r28,final (extracted),same,-8.0,-16.3,237.7,541.1,2.4,,0,13305.3,88857,r28_closing_run.rst
 r28,sign-off,same,-7.95,-16.3,,,2.35,,0,13305.3,88857,r28_closing_run.rst
+r29,global route (useful skew),frozen RTL of 0d0a32d (flow of a39a0ed),4.7,0.0,215.1,530.4,-1.4,0,,13305.5,88860,r29_useful_skew.rst
+r29,hold at FF alone,same,,,,,5.01,,,,,r29_useful_skew.rst
+r29,final (extracted),same,2.9,0.0,237.5,540.3,-0.6,,1,13305.8,88864,r29_useful_skew.rst
+r29,sign-off,same,2.92,0.0,,,-0.61,,1,13305.8,88864,r29_useful_skew.rst

@@ -20,8 +20,10 @@ integration notes for the chip (`doc/integration.rst`).
 
 ## Status
 
-The block is not signed off. Setup at SS misses by 7.95 ps on four
-endpoints inside the scheduler, and that is the only miss.
+The block is not signed off. On release 1.0's closing run, r28, setup at
+SS misses by 7.95 ps on four endpoints inside the scheduler, and that is
+the only miss. The newest pass, r29, meets setup and misses hold by 0.61 ps
+(below).
 
 The closing run is r28: one `make signoff THREADS=14 STAGE_TIMEOUT=4h
 SIGNOFF_ARGS=--record` from a clean clone of 32055f9, with build/ on an
@@ -64,20 +66,31 @@ a row names another run.
 | withdrawn fakeram_256x128 | no instance | none in the netlist or any database | `scripts/check_shape.tcl`, every stage of r28 |
 | protocol models | pass | messages 2,967,878 states in 14 s, pipeline 3,374,345 states in 48 s (8 threads) | `make model` on b4faba8 |
 
-Open items (`signoff/pending` has one row, the first below):
+A later full pass, r29 (clean clone of a39a0ed, useful skew at global
+route, `runs/r29_useful_skew.rst`), meets setup at sign-off (+2.92 ps at
+SS) and fails instead on hold at FF (-0.61 ps on one scan input), one
+router violation and the clock insertion (350.9 ps against 350). Those are
+the rows of `signoff/pending` now, for the flow of the current commit.
 
-- Setup at SS, -7.95 ps on r28. The four endpoints capture the scheduler's
-  slot loop, 939.5 ps of data through 27 SLVT cells, and the miss comes
-  from the clock: the capturing leaf arrives 12.5 ps before the launching
-  `a[23]`'s, 20.6 ps net with the derates. Earlier attempts, each through a
-  full pass: fitted global-route capacitance with a 30 ps margin and the
-  ECO's threshold swaps in place (r20, r23; r19 -61.1 ps to r25 -38.9 ps),
-  flip-flop groups fed from their own tree (r26, -12.3 ps), and the
-  capturing flip-flops taken into the swaps with a second slew repair
-  (r28, -7.95 ps). Useful skew on the capturing flip-flops
-  (`flow/useful_skew.tcl`, global-route stage of a39a0ed) took r28's routed
-  database to +10.23 ps with hold unchanged; it has not been through a full
-  pass yet.
+Open items:
+
+- Hold at FF, -0.61 ps in r29 on `u_scheduler.g_slot[47].last_n[2]/SI`.
+  1a758fe lets the hold ECO swap the capturing flip-flop, which read
+  +0.15 ps on r29's final database; not yet through a pass.
+- One detailed-route violation in r29, an M3 spacing to `VSS` near the west
+  edge (r28 had none).
+- clk_core insertion 350.9 ps in r29 at a useful-skew flip-flop; the
+  selection does not yet bound insertion after its delay (r28: 341.9 ps).
+- Setup at SS, the miss of release 1.0 (-7.95 ps on r28). The four
+  endpoints capture the scheduler's slot loop, 939.5 ps of data through 27
+  SLVT cells, and the miss comes from the clock: the capturing leaf arrives
+  12.5 ps before the launching `a[23]`'s, 20.6 ps net with the derates.
+  Attempts, each through a full pass: fitted global-route capacitance with
+  a 30 ps margin and the ECO's threshold swaps in place (r20, r23; r19
+  -61.1 ps to r25 -38.9 ps), flip-flop groups fed from their own tree (r26,
+  -12.3 ps), the capturing flip-flops taken into the swaps with a second
+  slew repair (r28, -7.95 ps), and useful skew on the capturing flip-flops
+  (r29, +2.92 ps, met).
 - The misaligned run meets the line rate at its sign-off seed but misses by
   up to four clk_ilk cycles in 3,000 at some other seeds (`rd_block` after a
   backlog; specification, open items).
