@@ -19,6 +19,10 @@
 # room that a data input needs in setup for hold buffers in front of it
 set skew_hold_room 100
 
+# In r29 the buffer took u_scheduler.b[30] to 350.9 ps, past the specification's 350 ps of
+# clk_core insertion, so a flip-flop whose clock would pass 345 ps is left out.
+set skew_insertion_limit 345
+
 proc skew_blocked_by_hold {inst hold_margin delay_estimate} {
   global skew_hold_room
   foreach iterm [$inst getITerms] {
@@ -41,6 +45,7 @@ proc skew_blocked_by_hold {inst hold_margin delay_estimate} {
 }
 
 proc skew_candidates {select_margin keep_margin hold_margin delay_estimate} {
+  global skew_insertion_limit
   # the path ends belong to the timer's search and are gone after the next query, so their
   # figures are taken first
   set ends {}
@@ -61,6 +66,11 @@ proc skew_candidates {select_margin keep_margin hold_margin delay_estimate} {
       continue
     }
     set name [$inst getName]
+    set arrival [get_property [sta::find_pin $name/CLK] arrival_max_rise]
+    if {$arrival + $delay_estimate > $skew_insertion_limit} {
+      puts [format "skew: %s at %.1f ps left, its clock at %.1f ps" $name $slack $arrival]
+      continue
+    }
     set launch [output_slack $inst max]
     if {$launch < $keep_margin + $delay_estimate} {
       puts [format "skew: %s at %.1f ps left, its launch at %.1f ps" $name $slack $launch]
