@@ -135,3 +135,32 @@ Next
 * Routing: the router's last violation is a spacing to the VSS rail near
   the west edge, which r28 did not have. It needs either more iterations
   or a repair of that net's wire on the routed database.
+
+Continued with the capture swap for hold (r30)
+----------------------------------------------
+
+Run r30 is r29's build folder, copied, continued by ``make signoff
+THREADS=14 STAGE_TIMEOUT=1h SIGNOFF_ARGS=--record`` in a clone of 343ad5d
+whose ``flow/useful_skew.tcl`` was that of 1a758fe, so that the flow equals
+1a758fe's and only the hold ECO and the stages after it ran again. A first
+attempt with 207c791's ``useful_skew.tcl`` started global route again and
+was stopped within a minute; r29's stamp for that stage was copied back
+with its date.
+
+The hold ECO did what r29's final database showed:
+
+.. code-block:: text
+
+   eco: 52 cells moved to a slower threshold for hold
+   eco: 1 capturing flip-flops moved to a slower threshold for hold
+   worst slack min 0.15
+
+The setup ECO then read +2.92 ps with hold +0.15 ps and no new routing
+violation (1,411 before and after on the router's own check). In sign-off
+the slack check passes, 39 of 39 items, setup and hold at every corner in
+both modes, and electrical, clocks, drc, lvs and the rest pass as well.
+The routing check, the last of the run, had not ended when this record was
+written; r29's routed database is unchanged in r30, so its one router
+violation is expected there too, under the routing row of
+``signoff/pending``. The clock_metrics figure (350.9 ps in r29) is unchanged
+as well, since r30 did not rerun global route.

@@ -71,12 +71,16 @@ route, `runs/r29_useful_skew.rst`), meets setup at sign-off (+2.92 ps at
 SS) and fails instead on hold at FF (-0.61 ps on one scan input), one
 router violation and the clock insertion (350.9 ps against 350). Those are
 the rows of `signoff/pending` now, for the flow of the current commit.
+r30, r29's build continued with the hold ECO of 1a758fe from the hold
+stage on, passes the slack check in sign-off (39 of 39 items, setup +2.92
+ps, hold +0.15 ps at FF) with every other check that had ended by the time
+of this record (`runs/r29_useful_skew.rst`, r30).
 
 Open items:
 
 - Hold at FF, -0.61 ps in r29 on `u_scheduler.g_slot[47].last_n[2]/SI`.
-  1a758fe lets the hold ECO swap the capturing flip-flop, which read
-  +0.15 ps on r29's final database; not yet through a pass.
+  1a758fe lets the hold ECO swap the capturing flip-flop, and r30 passed
+  hold at sign-off with it (+0.15 ps); not yet through a clean pass.
 - One detailed-route violation in r29, an M3 spacing to `VSS` near the west
   edge (r28 had none).
 - clk_core insertion 350.9 ps in r29 at a useful-skew flip-flop; the
