@@ -159,8 +159,15 @@ The setup ECO then read +2.92 ps with hold +0.15 ps and no new routing
 violation (1,411 before and after on the router's own check). In sign-off
 the slack check passes, 39 of 39 items, setup and hold at every corner in
 both modes, and electrical, clocks, drc, lvs and the rest pass as well.
-The routing check, the last of the run, had not ended when this record was
-written; r29's routed database is unchanged in r30, so its one router
-violation is expected there too, under the routing row of
-``signoff/pending``. The clock_metrics figure (350.9 ps in r29) is unchanged
-as well, since r30 did not rerun global route.
+The verdict is SIGNOFF OPEN with 27 checks passing: all that fails is on
+the pending list, the router's one violation that r29 left.
+
+.. code-block:: text
+
+   OPEN  routing      5 of 6 items passed, 2329 s
+           fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: VSS and _012376_ at 7.912 66.977 um
+   SIGNOFF OPEN rawson_dma (not signed off): 27 passed; open: routing
+
+The project's clock_metrics figure (350.9 ps in r29) is unchanged, since
+r30 did not rerun global route, and its ``make -k checks`` had not ended
+when this record was written.

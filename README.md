@@ -72,9 +72,9 @@ SS) and fails instead on hold at FF (-0.61 ps on one scan input), one
 router violation and the clock insertion (350.9 ps against 350). Those are
 the rows of `signoff/pending` now, for the flow of the current commit.
 r30, r29's build continued with the hold ECO of 1a758fe from the hold
-stage on, passes the slack check in sign-off (39 of 39 items, setup +2.92
-ps, hold +0.15 ps at FF) with every other check that had ended by the time
-of this record (`runs/r29_useful_skew.rst`, r30).
+stage on, gives SIGNOFF OPEN with 27 checks passing: slack passes (setup +2.92 ps,
+hold +0.15 ps at FF), and only the router's one violation, a pending row,
+is open (`runs/r29_useful_skew.rst`, r30).
 
 Open items:
 
