@@ -35,10 +35,13 @@ set route_layer_rc {
 # (12 ps at the tenth worst), from the resistance of long nets near their drivers.
 set route_setup_margin 30
 
-# The router's first iterations take 20 to 27 minutes each at this size, and after the
-# violations are down to a handful each further one takes about 2.7 minutes and rarely clears
-# the last. The stage stops after ten; what remains stands in its report.
-set detail_route_iterations 10
+# The router stops at the first iteration that leaves no violation. Its first iterations take
+# most of the stage's 38 minutes at 14 threads; once the violations are down to a few dozen,
+# an iteration takes under a minute. r28 cleared its last 13 in its eighth iteration, a
+# stubborn-tiles one (1 min 52 s), which the router starts when the count stops falling; r29
+# stopped at ten with one left, after its count had fallen at every iteration, so no such
+# iteration had come. Twenty leave room for it; what remains stands in the stage's report.
+set detail_route_iterations 20
 
 # Filler cells, largest first, of every flavour, since RVT and SLVT cells need neighbours of
 # their own flavour (DPL-0050 with LVT fillers alone). Decaps are left out, so that the grid
