@@ -333,6 +333,11 @@ Caveats
   25 ps at ``clk_core`` inputs at SS (16 ps at FF), 20 ps at ``clk_ilk`` and
   12 ps at ``clk_cfg``, and their clock-to-output delays by up to 19 ps
   (r28). The chip must keep that margin or time the block's ports flat.
+  ``scan_en`` reaches all three clocks' registers over its own buffer tree,
+  and its setup arcs are up to 56 ps optimistic at SS (30 ps at FF) and its
+  hold arcs up to 25 ps, 5% of its 650 to 880 ps paths; without the derates
+  they equal flat timing to within 7 ps (r28's views,
+  ``scripts/compare_views.tcl``).
 * Each output has one clock-to-output arc, for the latest path. The
   earliest arrival at an output is up to 157 ps sooner at SS (89 ps at FF,
   ``rc_ready``, r28), so a hold check that starts at a block output reads

@@ -236,6 +236,91 @@ With a BUFx4 on each clock pin the extra session read mean arrivals of
      - 1,212
      - 1,215
 
+The sessions of the committed script above left ``scan_en`` without a
+Liberty-against-flat figure and ``scan_out`` without one at FF; the
+committed script of the next section gives both.
+
+Scan ports in the committed script
+----------------------------------
+
+``scripts/compare_views.tcl`` now releases ``scan_en`` after the functional
+constraints as the view step does, with a 0 ps input delay on each of the
+three clocks, since the view has a ``scan_en`` constraint arc for each clock
+whose registers it reaches and the clocks are asynchronous to one another.
+An input with arcs for several clocks gets one row a clock, whose flat
+figure is the worst path into a register or clock gate of that clock (paths
+to output ports belong to the combinational arcs). ``scan_out[0]``,
+``scan_out[8]`` and ``scan_out[9]`` are timed from the registers' clock
+pins, so that the path from ``scan_en`` through the chain's AND gate is
+left to the ``scan_en`` arcs. It ran from the main checkout on r28's views,
+at SS and FF, with and without the derates, one thread a session, in about
+four minutes each. The rows that the earlier script gave came out as in the
+tables above (``rc_data[0]``, ``rc_ready``, ``rq_ready`` read at both
+corners), and ``0 worst port paths pass an SRAM`` again in all four.
+
+.. list-table:: ``scan_en`` and ``scan_out`` in r28's views against flat timing, view / flat (ps)
+   :header-rows: 1
+
+   * - Figure
+     - SS, derates
+     - SS, no derates
+     - FF, derates
+     - FF, no derates
+   * - ``scan_en`` setup, ``clk_core``
+     - 778.5 / 834.5
+     - 778.5 / 775.9
+     - 407.4 / 435.4
+     - 407.4 / 400.8
+   * - ``scan_en`` setup, ``clk_ilk``
+     - 833.0 / 882.2
+     - 833.0 / 832.5
+     - 480.5 / 510.1
+     - 480.5 / 480.2
+   * - ``scan_en`` setup, ``clk_cfg``
+     - 649.5 / 685.4
+     - 649.5 / 649.5
+     - 399.3 / 421.7
+     - 399.3 / 399.3
+   * - ``scan_en`` hold, ``clk_core``
+     - 134.6 / 156.7
+     - 134.6 / 134.6
+     - 108.2 / 122.6
+     - 108.2 / 108.2
+   * - ``scan_en`` hold, ``clk_ilk``
+     - -247.7 / -222.9
+     - -247.7 / -247.7
+     - -145.7 / -129.1
+     - -145.7 / -145.7
+   * - ``scan_en`` hold, ``clk_cfg``
+     - -239.4 / -219.7
+     - -239.4 / -239.4
+     - -151.8 / -139.4
+     - -151.8 / -151.8
+   * - ``scan_out[0]`` clock to output, max / min
+     - 435.5 / 445.4, 375.3
+     - 435.5 / 424.2, 395.0
+     - 276.4 / 284.0, 240.8
+     - 276.4 / 270.4, 253.5
+   * - ``scan_out[8]`` clock to output, max / min
+     - 496.1 / 507.9, 422.0
+     - 496.1 / 483.7, 444.2
+     - 323.4 / 332.6, 276.0
+     - 323.4 / 316.8, 290.6
+   * - ``scan_out[9]`` clock to output, max / min
+     - 382.7 / 389.8, 325.0
+     - 382.7 / 371.2, 342.1
+     - 235.7 / 241.1, 203.4
+     - 235.7 / 229.6, 214.1
+
+Without the derates the ``scan_en`` arcs equal the flat figures to within
+6.7 ps (``clk_core`` setup at FF, where the view is the more cautious), and
+the worst flat endpoints are the clock gates' and flip-flops' ``SE`` pins.
+With the derates the view is up to 56.0 ps optimistic on ``scan_en`` setup
+at SS, 5% of the 834.5 ps path through its buffer tree, and up to 24.9 ps
+on its hold; the chip's own derates are to be applied to these arcs as to
+the others. The ``scan_out`` figures at SS with the derates are those of
+the copy outside the repository above.
+
 Not checked
 -----------
 
@@ -243,6 +328,3 @@ The views were not written again, and the DEF was not compared with any
 other export of the database, since r28 keeps no ``final.def``. No
 chip-level run has read the views, so the LEF has not met a chip router and
 the Liberty views have not been timed in a chip.
-``scan_en`` has no Liberty-against-flat figure, ``scan_out`` none at FF,
-and ``scripts/compare_views.tcl`` still holds ``scan_en`` at 0 where the
-view step releases it.

@@ -25,6 +25,14 @@ read_libraries
 read_db $views/$design.odb
 read_spef $views/$design.spef
 read_view_constraints func
+# scan_en is released as the view step does (flow/timing_view.tcl), so that the flat timing has
+# the paths behind the view's scan_en and scan_out arcs. The view has a constraint arc of scan_en
+# for each clock whose registers it reaches; the clocks are asynchronous to one another, so the
+# flat timing gets an input delay on each of them.
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock clk_core 0 [get_ports scan_en]
+set_input_delay -clock clk_ilk 0 -add_delay [get_ports scan_en]
+set_input_delay -clock clk_cfg 0 -add_delay [get_ports scan_en]
 
 # with COMPARE_DERATE=0 the flat timing drops the on-chip variation derates of the SDC
 if {[info exists env(COMPARE_DERATE)] && !$env(COMPARE_DERATE)} {
@@ -51,7 +59,7 @@ set ports {
   db_data[0] db_data[31] db_valid db_ready
   ilk_data[0] ilk_data[255] ilk_sop ilk_valid ilk_ready ilk_xon[0] ilk_xon[47]
   reg_req reg_addr[2] reg_wdata[0] reg_ack reg_rdata[0]
-  rst_core_n scan_in[0] scan_in[8] scan_in[9] scan_out[0]
+  rst_core_n scan_en scan_in[0] scan_in[8] scan_in[9] scan_out[0] scan_out[8] scan_out[9]
 }
 set load 5.0
 
@@ -110,13 +118,24 @@ proc liberty_arcs {text pin load} {
   return $arcs
 }
 
-proc liberty_figure {arcs type} {
+proc liberty_figure {arcs type {related {}}} {
   foreach arc $arcs {
-    if {[lindex $arc 1] eq $type} {
+    if {[lindex $arc 1] eq $type && ($related eq {} || [lindex $arc 0] eq $related)} {
       return [lindex $arc 2]
     }
   }
   return {}
+}
+
+# the clocks that an input's constraint arcs of one type relate to, in the view's order
+proc liberty_related {arcs type} {
+  set related {}
+  foreach arc $arcs {
+    if {[lindex $arc 1] eq $type && [lindex $arc 0] ni $related} {
+      lappend related [lindex $arc 0]
+    }
+  }
+  return $related
 }
 
 # flat figures of the worst path, in the Liberty's sense, and whether it touches an SRAM
@@ -131,10 +150,27 @@ proc through_macro {path_end} {
   return 0
 }
 
-proc flat_figure {port kind} {
-  if {$kind in {setup hold}} {
+proc flat_figure {port kind {clock {}}} {
+  if {$kind in {setup hold} && $clock ne {}} {
+    # an input that reaches several clocks' registers (scan_en) has one arc per clock in the view
+    # the worst path into a register or clock gate: the paths to output ports end on their own
+    # output delays and belong to the view's combinational arcs
+    set ends {}
+    foreach path_end [find_timing_paths -from [get_ports $port] -to [get_clocks $clock] \
+      -path_delay [expr {$kind eq "setup" ? "max" : "min"}] -group_path_count 200 -endpoint_path_count 1] {
+      if {![get_property [get_property $path_end endpoint] is_port]} {
+        set ends [list $path_end]
+        break
+      }
+    }
+  } elseif {$kind in {setup hold}} {
     set ends [find_timing_paths -from [get_ports $port] -path_delay [expr {$kind eq "setup" ? "max" : "min"}] \
       -group_path_count 1]
+  } elseif {[string match scan_out* $port]} {
+    # from the chain's last flip-flop, which the view's clock-to-output arc describes; the path
+    # from scan_en through the chain's AND gate is the view's separate scan_en arc
+    set ends [find_timing_paths -from [all_registers -clock_pins] -to [get_ports $port] \
+      -path_delay [expr {$kind eq "delay_max" ? "max" : "min"}] -group_path_count 1]
   } else {
     set ends [find_timing_paths -to [get_ports $port] -path_delay [expr {$kind eq "delay_max" ? "max" : "min"}] \
       -group_path_count 1]
@@ -171,16 +207,23 @@ foreach port $ports {
     set kinds {delay_max rising_edge delay_min rising_edge}
   }
   foreach {kind type} $kinds {
-    set model [liberty_figure $arcs $type]
-    set flat [flat_figure $port $kind]
-    if {$model eq "" || $flat eq ""} {
-      puts [format "%-14s %-10s %10s %10s" $port $kind [expr {$model eq "" ? "none" : $model}] \
-        [expr {$flat eq "" ? "none" : [lindex $flat 0]}]]
-      continue
+    set related [liberty_related $arcs $type]
+    if {[llength $related] < 2} {
+      set related [list {}]
     }
-    lassign $flat value macro endpoint
-    puts [format "%-14s %-10s %10.1f %10.1f %8.1f  %s%s" $port $kind $model $value [expr {$model - $value}] \
-      $endpoint [expr {$macro ? " (SRAM, estimate)" : ""}]]
+    foreach clock $related {
+      set model [liberty_figure $arcs $type $clock]
+      set flat [flat_figure $port $kind $clock]
+      set label [expr {$clock eq {} ? $kind : "$kind/$clock"}]
+      if {$model eq "" || $flat eq ""} {
+        puts [format "%-14s %-10s %10s %10s" $port $label [expr {$model eq "" ? "none" : $model}] \
+          [expr {$flat eq "" ? "none" : [lindex $flat 0]}]]
+        continue
+      }
+      lassign $flat value macro endpoint
+      puts [format "%-14s %-10s %10.1f %10.1f %8.1f  %s%s" $port $label $model $value [expr {$model - $value}] \
+        $endpoint [expr {$macro ? " (SRAM, estimate)" : ""}]]
+    }
   }
 }
 

@@ -101,9 +101,6 @@ Open items:
 - Four mutants survive while both bars are met, and none has a port-level
   test: two change no port, and two change only what the interface leaves
   free (`doc/verification.rst`, Surviving mutants).
-- `scripts/compare_views.tcl` holds `scan_en` at 0, as the functional
-  constraints do, while the view step releases it, so `scan_out` has no
-  flat figure in that comparison (`runs/r28_handoff_views.rst`).
 - CI is within its 25-minute bound: `.ci/run` on a clean checkout passed in
   895 s at its default shares.
 
