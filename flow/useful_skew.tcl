@@ -19,9 +19,15 @@
 # room that a data input needs in setup for hold buffers in front of it
 set skew_hold_room 100
 
-# In r29 the buffer took u_scheduler.b[30] to 350.9 ps, past the specification's 350 ps of
-# clk_core insertion, so a flip-flop whose clock would pass 345 ps is left out.
-set skew_insertion_limit 345
+# The specification bounds clk_core insertion at 350 ps, on the extracted routed database. At
+# global route the estimate reads these flip-flops' clocks 41.6 to 51.8 ps later than r28's
+# extraction did (u_scheduler.b[30] 369.2 against 327.6 ps, a[25] 364.5 against 312.7), and in
+# r29 the buffer added 18.5 to 23.3 ps once extracted (b[30] to 350.9 ps, past the limit). A
+# flip-flop is left out where its arrival here, less the smallest of those gaps, plus the largest
+# of those delays, passes 348 ps; with these figures the bound gives r29's 350.9 ps for b[30].
+set skew_insertion_limit 348
+set skew_estimate_gap 41.6
+set skew_bound_delay 23.3
 
 proc skew_blocked_by_hold {inst hold_margin delay_estimate} {
   global skew_hold_room
@@ -45,7 +51,7 @@ proc skew_blocked_by_hold {inst hold_margin delay_estimate} {
 }
 
 proc skew_candidates {select_margin keep_margin hold_margin delay_estimate} {
-  global skew_insertion_limit
+  global skew_insertion_limit skew_estimate_gap skew_bound_delay
   # the path ends belong to the timer's search and are gone after the next query, so their
   # figures are taken first
   set ends {}
@@ -67,8 +73,10 @@ proc skew_candidates {select_margin keep_margin hold_margin delay_estimate} {
     }
     set name [$inst getName]
     set arrival [get_property [sta::find_pin $name/CLK] arrival_max_rise]
-    if {$arrival + $delay_estimate > $skew_insertion_limit} {
-      puts [format "skew: %s at %.1f ps left, its clock at %.1f ps" $name $slack $arrival]
+    set routed [expr {$arrival - $skew_estimate_gap + $skew_bound_delay}]
+    if {$routed > $skew_insertion_limit} {
+      puts [format "skew: %s at %.1f ps left, its clock at %.1f ps here, %.1f ps routed with the buffer" \
+        $name $slack $arrival $routed]
       continue
     }
     set launch [output_slack $inst max]
