@@ -50,7 +50,7 @@ puts "global route: [dict size $swapped] cells moved to SLVT"
 # whose capturing leaves arrive before the launching ones; useful skew on the capturing
 # flip-flops (flow/useful_skew.tcl). The buffers are placed and routed with the repair below.
 set skewed [skew_for_setup $skew_select_margin $skew_keep_margin $hold_margin $skew_delay_estimate \
-  $skew_buffers]
+  $skew_buffer]
 puts "global route: $skewed useful-skew buffers"
 
 # The setup and hold repairs above come after the electrical repair and undo part of it: in r26

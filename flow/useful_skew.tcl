@@ -23,14 +23,11 @@ set skew_hold_room 100
 # global route the estimate reads these flip-flops' clocks 41.6 to 51.8 ps later than r28's
 # extraction did (u_scheduler.b[30] 369.2 against 327.6 ps, a[25] 364.5 against 312.7), and in
 # r29 the buffer added 18.5 to 23.3 ps once extracted (b[30] to 350.9 ps, past the limit). A
-# flip-flop takes a buffer only where its arrival here, less the smallest of those gaps, plus the
-# buffer's largest routed delay, stays within 348 ps; with these figures the bound gives r29's
-# 350.9 ps for b[30] behind the LVT BUFx2. The SLVT BUFx2's Liberty delay at SS is 4.0 ps shorter
-# at these loads (19.4 against 23.4 ps at 1.44 fF and a 20 ps input slew), so its routed delay is
-# taken as 19.3 ps. The first buffer of the list that keeps within the bound is taken.
+# flip-flop is left out where its arrival here, less the smallest of those gaps, plus the largest
+# of those delays, passes 348 ps; with these figures the bound gives r29's 350.9 ps for b[30].
 set skew_insertion_limit 348
 set skew_estimate_gap 41.6
-set skew_bound_delays {BUFx2_ASAP7_75t_L 23.3 BUFx2_ASAP7_75t_SL 19.3}
+set skew_bound_delay 23.3
 
 proc skew_blocked_by_hold {inst hold_margin delay_estimate} {
   global skew_hold_room
@@ -53,8 +50,8 @@ proc skew_blocked_by_hold {inst hold_margin delay_estimate} {
   return ""
 }
 
-proc skew_candidates {select_margin keep_margin hold_margin delay_estimate buffers} {
-  global skew_insertion_limit skew_estimate_gap skew_bound_delays
+proc skew_candidates {select_margin keep_margin hold_margin delay_estimate} {
+  global skew_insertion_limit skew_estimate_gap skew_bound_delay
   # the path ends belong to the timer's search and are gone after the next query, so their
   # figures are taken first
   set ends {}
@@ -76,17 +73,10 @@ proc skew_candidates {select_margin keep_margin hold_margin delay_estimate buffe
     }
     set name [$inst getName]
     set arrival [get_property [sta::find_pin $name/CLK] arrival_max_rise]
-    set master ""
-    foreach buffer $buffers {
-      set routed [expr {$arrival - $skew_estimate_gap + [dict get $skew_bound_delays $buffer]}]
-      if {$routed <= $skew_insertion_limit} {
-        set master $buffer
-        break
-      }
-    }
-    if {$master eq ""} {
-      puts [format "skew: %s at %.1f ps left, its clock at %.1f ps here, %.1f ps routed with %s" \
-        $name $slack $arrival $routed $buffer]
+    set routed [expr {$arrival - $skew_estimate_gap + $skew_bound_delay}]
+    if {$routed > $skew_insertion_limit} {
+      puts [format "skew: %s at %.1f ps left, its clock at %.1f ps here, %.1f ps routed with the buffer" \
+        $name $slack $arrival $routed]
       continue
     }
     set launch [output_slack $inst max]
@@ -99,23 +89,21 @@ proc skew_candidates {select_margin keep_margin hold_margin delay_estimate buffe
       puts [format "skew: %s at %.1f ps left, %s" $name $slack $blocked]
       continue
     }
-    puts [format "skew: %s at %.1f ps, its launch at %.1f ps, %s, %.1f ps routed" $name $slack $launch \
-      $master $routed]
-    dict lappend groups [list [[$clock_iterm getNet] getName] $master] "$name/CLK"
+    puts [format "skew: %s at %.1f ps, its launch at %.1f ps" $name $slack $launch]
+    dict lappend groups [[$clock_iterm getNet] getName] "$name/CLK"
   }
   return $groups
 }
 
-proc skew_for_setup {select_margin keep_margin hold_margin delay_estimate buffers} {
-  set groups [skew_candidates $select_margin $keep_margin $hold_margin $delay_estimate $buffers]
+proc skew_for_setup {select_margin keep_margin hold_margin delay_estimate buffer_master} {
+  set groups [skew_candidates $select_margin $keep_margin $hold_margin $delay_estimate]
   set count 0
-  dict for {key pins} $groups {
-    lassign $key net master
+  dict for {net pins} $groups {
     set pins [lsort -unique $pins]
     set loads [lmap pin $pins {sta::find_pin $pin}]
-    insert_buffer -buffer_cell $master -load_pins $loads -buffer_name skew_buf_$count \
+    insert_buffer -buffer_cell $buffer_master -load_pins $loads -buffer_name skew_buf_$count \
       -net_name skew_net_$count
-    puts "skew: [llength $pins] flip-flops of $net behind skew_buf_$count ($master)"
+    puts "skew: [llength $pins] flip-flops of $net behind skew_buf_$count"
     incr count
   }
   full_update

@@ -64,10 +64,8 @@ set eco_passes 6
 # Useful skew at global route (flow/useful_skew.tcl): endpoints within 10 ps, since the routed
 # wires took 4.4 ps more from the worst of them in r28 (-3.6 ps at global route, -7.95 ps
 # routed); the capturing flip-flop's own launch must keep 10 ps after the delay; one LVT BUFx2,
-# whose delay behind a leaf net read 18 to 24 ps on r28's routed database, or the SLVT BUFx2
-# where the LVT one would take the flip-flop's clock past the insertion bound. In r32, without
-# the SLVT choice, u_scheduler.b[30] was left out on that bound and ended global route at -0.7 ps.
+# whose delay behind a leaf net read 18 to 24 ps on r28's routed database.
 set skew_select_margin 10
 set skew_keep_margin 10
 set skew_delay_estimate 20
-set skew_buffers {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+set skew_buffer BUFx2_ASAP7_75t_L
