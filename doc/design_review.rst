@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second reading of the plan added the
 cases R1 to R6, and the top-level bench, the layout and the project's own
-checks found R7 to R17. Each row gives the failing case, its severity, the fix now in
+checks found R7 to R22. Each row gives the failing case, its severity, the fix now in
 the specification, and the test or run that covers it. Bench runs are named
 by their ``+test`` plusarg.
 
@@ -185,5 +185,20 @@ by their ``+test`` plusarg.
    * - R19
      - Inside the scheduler's slot loop the capturing flip-flops' leaf arrives 12.5 ps before the launching register's, and with the derates setup missed by 7.95 ps at SS in r28, on 939.5 ps of data through 27 SLVT cells.
      - Minor
-     - The global-route stage puts the capturing flip-flops of what its repairs leave within 10 ps behind a buffer of their own leaf, where their own launch and data-input hold allow it (useful skew). On r28's routed database this read +10.23 ps, and r29 met setup at sign-off (+2.92 ps).
-     - Sign-off ``slack`` setup at SS; ``runs/r28_closing_run.rst``, ``runs/r29_useful_skew.rst``
+     - The global-route stage puts the capturing flip-flops of what its repairs leave within 10 ps behind a buffer of their own leaf, where their own launch and data-input hold allow it (useful skew). On r28's routed database this read +10.23 ps, r29 met setup at sign-off (+2.92 ps), and the closing run r32 did (+3.67 ps).
+     - Sign-off ``slack`` setup at SS; ``runs/r28_closing_run.rst``, ``runs/r29_useful_skew.rst``, ``runs/r32_closing_run.rst``
+   * - R20
+     - The routed wires took a scan input's hold at FF from the global-route repair's +5 ps margin to -8.61 ps, and the hold ECO, which had already slowed the launching flip-flop, left -0.61 ps (r29, ``u_scheduler.g_slot[47].last_n[2]/SI``).
+     - Minor
+     - The hold ECO also moves the capturing flip-flop one threshold slower while its endpoint misses, where the flip-flop's own setup slack allows it.
+     - Sign-off ``slack`` hold at FF; r30 and r32 (+1.44 ps), ``runs/r29_useful_skew.rst``, ``runs/r32_closing_run.rst``
+   * - R21
+     - A useful-skew buffer took ``u_scheduler.b[30]`` to 350.9 ps of clk_core insertion against the specification's 350 (r29). A bound on the global-route estimate instead left out every candidate (r31), since the estimate reads those clocks 42 to 52 ps later than extraction.
+     - Minor
+     - A flip-flop takes a buffer only where its global-route arrival, less the smallest measured gap to extraction, plus the buffer's largest routed delay, stays within 348 ps.
+     - ``scripts/clock_metrics.tcl`` (340.8 ps in r32); ``runs/r32_closing_run.rst``
+   * - R22
+     - Detailed routing stopped after its ten iterations with one M3 spacing violation to ``VSS``, before the router had come to a stubborn-tiles iteration (r29).
+     - Minor
+     - The stage allows up to 20 iterations; the router stops at the first that leaves none.
+     - Sign-off ``routing``; r32 (0 violations in its tenth iteration), ``runs/r32_closing_run.rst``

@@ -8,9 +8,11 @@ specified in :doc:`interface`, and the pins' sides and layers follow
 :doc:`floorplan`. This chapter gives what the chip must provide at the
 block's boundary and what each hand-off view contains.
 
-The views come from run r28, a full pass of the flow of 32055f9, whose view
-step wrote them from its own final database. That database does not pass
-sign-off (see Caveats). Figures name the run that made them.
+The views come from run r32, a full pass of the flow of 375a50f and the
+closing run of release 1.1, whose view step wrote them from its own final
+database. That database passes sign-off (see Caveats). Its LEF, pin table
+and scan chain list equal those of r28, the run of release 1.0, byte for
+byte. Figures name the run that made them.
 
 Clocks
 ------
@@ -23,7 +25,7 @@ it. The Liberty views give that insertion as the clock pin's
 its registers that talk to the block against the block's mean register
 arrival, since every port budget counts from it.
 
-.. list-table:: Clock pins (run r28, clock pins undriven)
+.. list-table:: Clock pins (run r32, clock pins undriven)
    :header-rows: 1
 
    * - Clock
@@ -34,23 +36,23 @@ arrival, since every port budget counts from it.
    * - ``clk_core``
      - 1.000 ns
      - south edge, M5, x = 9.900 um, next to the south-west corner
-     - 229.5 to 300.6 / 158.6 to 211.5 ps
-     - 264.7 / 182.7 ps
+     - 228.6 to 299.6 / 157.7 to 210.1 ps
+     - 264.1 / 182.0 ps
    * - ``clk_ilk``
      - 1.2412 ns
      - east edge, M4, y = 9.900 um, at the south end
-     - 102.3 to 143.7 / 72.9 to 103.6 ps
-     - 123.3 / 88.7 ps
+     - 103.4 to 144.7 / 73.8 to 104.6 ps
+     - 124.1 / 89.5 ps
    * - ``clk_cfg``
      - 10.0 ns
      - north edge, M7, x = 157.456 um
-     - 59.8 to 74.3 / 41.0 to 50.7 ps
+     - 60.0 to 74.3 / 41.3 to 50.7 ps
      - 67.1 / 46.0 ps
 
 The insertion is that of a rising edge in the Liberty views, without
 derates. The mean arrival is the average over every register of the domain
 with the constraints' derates, as the constraints measure it. Sign-off of
-r28 read 289.6, 158.4 and 93.7 ps at SS, because it drives each clock pin
+r32 read 289.0, 159.2 and 93.9 ps at SS, because it drives each clock pin
 through a BUFx4.
 
 Port budgets
@@ -157,7 +159,7 @@ clock gating under ``scan_en``. The RTL has no scan logic, the chains are
 stitched in the layout, and ``scan_out`` is 0 in functional mode, since each
 chain's end passes an AND gate with ``scan_en``.
 
-.. list-table:: Scan chains (r28 final database)
+.. list-table:: Scan chains (r32 final database, the same list as r28's)
    :header-rows: 1
 
    * - Chains
@@ -222,7 +224,7 @@ at SS, 0.77 V at FF). The supply pins are the M9 straps, running north to
 south, and the LEF adds the M8 straps, running east to west, as shapes of
 the same pins. The chip grid connects to either.
 
-.. list-table:: Supply straps (r28 LEF view)
+.. list-table:: Supply straps (r32 LEF view, equal to r28's)
    :header-rows: 1
 
    * - Layer
@@ -241,7 +243,7 @@ the same pins. The chip grid connects to either.
      - 10.8 um
      - 18 ``VDD``, 18 ``VSS``
 
-.. list-table:: Power and static IR drop (r28 sign-off)
+.. list-table:: Power and static IR drop (r32 sign-off)
    :header-rows: 1
 
    * - Figure
@@ -274,7 +276,7 @@ at a spacing the layers' rules allow. No chip signal crosses the block.
 The block needs no halo for its own sake, since its rows end 2.16 um inside
 the die edge on every side. A halo for the chip's cells follows from the
 routing that reaches the pins. The west edge is the densest, with 518 pins
-in 91.6 um on M4 and M6 (r28 pin table), so the chip should keep a channel of free routing
+in 91.6 um on M4 and M6 (r32 pin table, equal to r28's), so the chip should keep a channel of free routing
 tracks along it.
 
 Views
@@ -321,26 +323,25 @@ driving cell there is counted into every arc (25 ps on this kit).
 Caveats
 -------
 
-* r28's database does not pass sign-off. Setup misses by 7.95 ps at SS
-  inside the scheduler (``u_scheduler.a[17]``, 4 of 37,274 endpoints,
-  16.3 ps in all), and ``signoff/pending`` lists that miss. Hold passes at
-  every corner (worst +2.4 ps at FF), and so do signal slew and the clock
-  checks. The electrical check failed in r28's sign-off only because the
-  pending row for signal slew had nothing left under it.
+* r32's database passes sign-off with nothing pending, on small margins:
+  setup +3.67 ps at SS inside the scheduler (``u_scheduler.b[15]``,
+  launched by ``a[23]``) and hold +1.44 ps at FF (a scan input,
+  ``u_scheduler.g_slot[47].last_n[2]/SI``). r28's database, that of
+  release 1.0, misses setup by 7.95 ps at SS.
 * The Liberty views carry no on-chip variation, since
   ``write_timing_model`` leaves the constraints' derates out. Against flat
   timing with the 5% derates their setup and hold are optimistic by up to
   25 ps at ``clk_core`` inputs at SS (16 ps at FF), 20 ps at ``clk_ilk`` and
   12 ps at ``clk_cfg``, and their clock-to-output delays by up to 19 ps
-  (r28). The chip must keep that margin or time the block's ports flat.
+  (r28; r32's views read the same to within 1 ps). The chip must keep that margin or time the block's ports flat.
   ``scan_en`` reaches all three clocks' registers over its own buffer tree,
   and its setup arcs are up to 56 ps optimistic at SS (30 ps at FF) and its
   hold arcs up to 25 ps, 5% of its 650 to 880 ps paths; without the derates
-  they equal flat timing to within 7 ps (r28's views,
+  they equal flat timing to within 7 ps (r28's and r32's views,
   ``scripts/compare_views.tcl``).
 * Each output has one clock-to-output arc, for the latest path. The
   earliest arrival at an output is up to 157 ps sooner at SS (89 ps at FF,
-  ``rc_ready``, r28), so a hold check that starts at a block output reads
+  ``rc_ready``, r28 and r32), so a hold check that starts at a block output reads
   optimistic through the Liberty view. Hold at the chip level must be
   checked flat, with ``rawson_dma.v`` and ``rawson_dma.spef``.
 * The SRAM timing views are typical only, so every figure that rests on an
@@ -354,8 +355,8 @@ Caveats
   ``rawson_dma.v`` and ``rawson_dma.spef``, not timing through the Liberty
   views.
 
-The run record Hand-off views of the r28 database compares the Liberty
-views with flat timing port by port.
+The run records Hand-off views of the r28 database and Hand-off views of
+the r32 database compare the Liberty views with flat timing port by port.
 
 Installed kit
 -------------

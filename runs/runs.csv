@@ -72,3 +72,11 @@ r29,global route (useful skew),frozen RTL of 0d0a32d (flow of a39a0ed),4.7,0.0,2
 r29,hold at FF alone,same,,,,,5.01,,,,,r29_useful_skew.rst
 r29,final (extracted),same,2.9,0.0,237.5,540.3,-0.6,,1,13305.8,88864,r29_useful_skew.rst
 r29,sign-off,same,2.92,0.0,,,-0.61,,1,13305.8,88864,r29_useful_skew.rst
+r31,global route (useful skew: no candidate within 207c791's bound),frozen RTL of 0d0a32d (flow of fc10a6e),-3.6,-13.0,215.1,530.4,5.0,0,,13305.3,88856,r32_closing_run.rst
+r32,placed (ideal clocks),frozen RTL of 0d0a32d (flow of 375a50f),0.2,0.0,259.0,653.2,12.6,,,12172.7,81914,r32_closing_run.rst
+r32,clock repair,same,1.2,0.0,236.6,546.5,1.4,,,13105.9,87519,r32_closing_run.rst
+r32,global route (useful skew),same,-0.7,-0.7,215.1,530.4,-1.4,0,,13305.5,88859,r32_closing_run.rst
+r32,hold at FF alone,same,,,,,5.01,,,,,r32_closing_run.rst
+r32,detailed route (stage metrics on placement estimates),same,-12.4,-184.6,226.9,537.5,-35.9,,0,13305.8,88863,r32_closing_run.rst
+r32,final (extracted),same,3.7,0.0,235.6,540.3,1.4,,0,13305.8,88863,r32_closing_run.rst
+r32,sign-off,same,3.67,0.0,,,1.44,,0,13305.8,88863,r32_closing_run.rst

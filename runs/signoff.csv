@@ -3,16 +3,16 @@ rawson_dma,bench_ilk_line_rate_pct,100
 rawson_dma,bench_misaligned_line_rate_pct,100
 rawson_dma,bench_rc_accept_pct,100
 rawson_dma,bench_single_line_rate_pct,100
-rawson_dma,cell_area_um2,13305.3
+rawson_dma,cell_area_um2,13305.8
 rawson_dma,core_area_um2,54236.7
 rawson_dma,die_area_um2,56309.1
 rawson_dma,excepted_endpoints,746
 rawson_dma,exceptions,23
-rawson_dma,hold_slack_ns,0.002354
+rawson_dma,hold_slack_ns,0.001437
 rawson_dma,max_delays_ns,0.8
 rawson_dma,period_ns,1
-rawson_dma,power_mw,193.043
-rawson_dma,setup_slack_ns,-0.007952
+rawson_dma,power_mw,193.042
+rawson_dma,setup_slack_ns,0.003666
 rawson_dma,synth_cells,78409
 rawson_dma,timed_endpoints,75385
-rawson_dma,wire_length_um,932118
+rawson_dma,wire_length_um,932027

@@ -9,7 +9,7 @@ Interlaken stream (256 bits at 805.66 MHz), under per-channel XON flow
 control. It is a flat ASAP7 block at clk_core 1.0 GHz with 23 SRAM macros,
 built on the memory release that withdraws the 256x128 single-port shape.
 
-![final layout of r28: cells blue, macros orange, pins red](doc/layout.png)
+![final layout of r32: cells blue, macros orange, pins red](doc/layout.png)
 
 The specification is in [doc/](doc/): the interface and registers
 (`doc/interface.rst`), the data path, clock tree and size (`doc/spec.rst`),
@@ -20,101 +20,93 @@ integration notes for the chip (`doc/integration.rst`).
 
 ## Status
 
-The block is not signed off. On release 1.0's closing run, r28, setup at
-SS misses by 7.95 ps on four endpoints inside the scheduler, and that is
-the only miss. The newest pass, r29, meets setup and misses hold by 0.61 ps
-(below).
-
-The closing run is r28: one `make signoff THREADS=14 STAGE_TIMEOUT=4h
-SIGNOFF_ARGS=--record` from a clean clone of 32055f9, with build/ on an
-empty folder (`runs/r28_closing_run.rst`). The RTL is frozen at 0d0a32d,
-and later commits change only the flow, the bench and the documents. The
-sign-off command's verdict is SIGNOFF FAIL, with 26 checks passing. The
-slack check is open on the setup miss under its pending row. The
-electrical check failed only on the pending row for slew, under which no
-pin fails any more, and that row is removed, so the same database now has
-nothing failing outside `signoff/pending`. Every project check of `make
-checks` passes on r28's final database. The figures below are r28's unless
-a row names another run.
+The block is signed off. Its closing run, r32, is one `make signoff
+THREADS=14 STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record` from a clean clone of
+375a50f, with build/ on an empty folder (`runs/r32_closing_run.rst`). The
+pass was stopped once, at the start of its hold ECO, and continued in the
+same clone and folder by the same command from that stage on. The sign-off
+command's verdict is SIGNOFF PASS with 28 checks passing and nothing in
+`signoff/pending`, and every project check of `make checks` passes on its
+final database. The RTL is frozen at 0d0a32d, and later commits change only
+the flow, the bench and the documents. The margins are small: setup +3.67
+ps at SS and hold +1.44 ps at FF. The figures below are r32's unless a row
+names another run.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| line rate with a full burst held (`bench_ilk_line_rate_pct`) | 100 | 100 (workload); misaligned 100, single 100 | sign-off on r28 |
-| completions accepted (`bench_rc_accept_pct`) | 100 | 100 | sign-off on r28 |
-| bench, gate-level simulation | pass | 17 of 17 bench items, 24 of 24 gate-level runs on the synthesized and final netlists | sign-off on r28 |
-| coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 (93.3%) and 18 of 20 (90%) | sign-off on r28 |
-| setup, clk_core, SS (extracted) | >= 0 | -7.95 ps, 4 of 37,274 endpoints (16.3 ps in all), `u_scheduler.a[17]`, `b[17]`, `a[25]`, `b[25]`; r26: -12.3 ps; r19: -61.1 ps, 150 endpoints | sign-off on r28; r26; r19 |
-| setup, clk_ilk and clk_cfg, and shift mode (SS, extracted) | >= 0 | pass (shift +358.7 ps) | sign-off on r28 |
-| hold, SS / TT / FF (extracted, both modes) | >= 0 | +20.5 / +10.4 / +2.35 ps | sign-off on r28 |
-| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps (clk_ilk +259.0, clk_cfg +653.2, hold +12.6) | r28 placement |
-| clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 341.9 / 61.9 ps over 15,798 flip-flop and macro clock pins; r19: 366.7 / 79.9 ps | `scripts/clock_metrics.tcl` on r28's final database; r19 |
-| clock skew / port skew / clock slew | sign-off's | 55.5 ps / 25.4 ps / 43.5 ps, pass | sign-off on r28 |
-| slew, capacitance and fanout of signals | Liberty's | pass; r26: 37 pins over, worst 0.4125 ns; r19: 507 pins, 0.807 ns | sign-off on r28; r26; r19 |
-| a lone buffer at every port | every port | pass | sign-off on r28 |
-| SLVT share | 35% | 9.3% (8,240 of 88,857 standard cells) | `scripts/clock_metrics.tcl` on r28 |
-| static IR drop | 2.5% | 1.51% (10.6 mV, estimate) | sign-off on r28 |
-| power with the workload | | 193.0 mW (macros 159.9, clock 13.5, leakage 3.2; estimate) | sign-off on r28 |
-| DRC / LVS | clean | pass / pass, 0 router violations | sign-off on r28 |
-| netlist against RTL (`rtl`) | match | 568 of 568 outputs, 16,568 of 16,578 registers' next states proved (10 compare points of `u_issuer.held_half` rest on random cycles) | sign-off on r28 |
-| cells (about 50,000 planned) | at most 150,000 (1.5 x the locked 100,000) | 78,409 synthesized (16,559 registers), 88,857 placed and routed | sign-off on r28 |
-| outline at 52% of the synthesized area with allowances | die 56,310 um2 | die 289.656 x 194.400 um (56,309 um2), core 285.336 x 190.080 um | sign-off on r28 |
-| routing | no overflow, no violation | global route no overflow; detailed route 0 violations | r28 |
-| completion beat to line readable | 6 cycles | 6 (`cpl_to_readable_cycles`, reorder unit bench) | `tests/unit/reorder/run.sh` in r28's checks |
-| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps (bank clock pin to read data register) | `scripts/reorder_read.tcl` on r28 |
-| scan shift through every chain | pass | pass, ten chains, 16,543 scan flip-flops, on the final netlist | `scripts/scan_shift.sh` on r28 |
-| no control output unknown after reset (four-state) | pass | pass on the synthesized and the final netlists | `scripts/four_state.sh` on r28 |
-| withdrawn fakeram_256x128 | no instance | none in the netlist or any database | `scripts/check_shape.tcl`, every stage of r28 |
+| line rate with a full burst held (`bench_ilk_line_rate_pct`) | 100 | 100 (workload); misaligned 100, single 100 | sign-off on r32 |
+| completions accepted (`bench_rc_accept_pct`) | 100 | 100 | sign-off on r32 |
+| bench, gate-level simulation | pass | 17 of 17 bench items, 24 of 24 gate-level runs on the synthesized and final netlists | sign-off on r32 |
+| coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 (93.3%) and 18 of 20 (90%) | sign-off on r32 |
+| setup, clk_core, SS (extracted) | >= 0 | +3.67 ps (`u_scheduler.a[23]` to `b[15]`); r28: -7.95 ps; r19: -61.1 ps, 150 endpoints | sign-off on r32; r28; r19 |
+| setup, clk_ilk and clk_cfg, outputs, and shift mode (SS, extracted) | >= 0 | pass (outputs +59.0 ps, shift +360.8 ps) | sign-off on r32 |
+| hold, SS / TT / FF (extracted, both modes) | >= 0 | +19.6 / +9.37 / +1.44 ps | sign-off on r32 |
+| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps (clk_ilk +259.0, clk_cfg +653.2, hold +12.6) | r32 placement |
+| clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 340.8 / 61.8 ps over 15,798 flip-flop and macro clock pins; r29: 350.9 ps; r19: 366.7 / 79.9 ps | `scripts/clock_metrics.tcl` on r32's final database; r29; r19 |
+| clock skew / port skew / clock slew | sign-off's | 55.3 ps / 24.9 ps / 43.7 ps, pass | sign-off on r32 |
+| slew, capacitance and fanout of signals | Liberty's | pass; r26: 37 pins over, worst 0.4125 ns; r19: 507 pins, 0.807 ns | sign-off on r32; r26; r19 |
+| a lone buffer at every port | every port | pass | sign-off on r32 |
+| SLVT share | 35% | 9.3% (8,241 of 88,863 standard cells) | `scripts/clock_metrics.tcl` on r32 |
+| static IR drop | 2.5% | 1.51% (10.6 mV, estimate) | sign-off on r32 |
+| power with the workload | | 193.0 mW (macros 159.9, clock 13.5, leakage 3.2; estimate) | sign-off on r32 |
+| DRC / LVS | clean | pass / pass, 0 router violations | sign-off on r32 |
+| netlist against RTL (`rtl`) | match | 568 of 568 outputs, 16,568 of 16,578 registers' next states proved (10 compare points of `u_issuer.held_half` rest on random cycles) | sign-off on r32 |
+| cells (about 50,000 planned) | at most 150,000 (1.5 x the locked 100,000) | 78,409 synthesized (16,559 registers), 88,863 placed and routed | sign-off on r32 |
+| outline at 52% of the synthesized area with allowances | die 56,310 um2 | die 289.656 x 194.400 um (56,309 um2), core 285.336 x 190.080 um | sign-off on r32 |
+| routing | no overflow, no violation | global route no overflow; detailed route 0 violations | r32 |
+| completion beat to line readable | 6 cycles | 6 (`cpl_to_readable_cycles`, reorder unit bench) | `tests/unit/reorder/run.sh` in r32's checks |
+| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps (bank clock pin to read data register) | `scripts/reorder_read.tcl` on r32 |
+| scan shift through every chain | pass | pass, ten chains, 16,543 scan flip-flops, on the final netlist | `scripts/scan_shift.sh` on r32 |
+| no control output unknown after reset (four-state) | pass | pass on the synthesized and the final netlists | `scripts/four_state.sh` on r32 |
+| withdrawn fakeram_256x128 | no instance | none in the netlist or any database | `scripts/check_shape.tcl`, every stage of r32 |
 | protocol models | pass | messages 2,967,878 states in 14 s, pipeline 3,374,345 states in 48 s (8 threads) | `make model` on b4faba8 |
 
-A later full pass, r29 (clean clone of a39a0ed, useful skew at global
-route, `runs/r29_useful_skew.rst`), meets setup at sign-off (+2.92 ps at
-SS) and fails instead on hold at FF (-0.61 ps on one scan input), one
-router violation and the clock insertion (350.9 ps against 350). Those are
-the rows of `signoff/pending` now, for the flow of the current commit.
-r30, r29's build continued with the hold ECO of 1a758fe from the hold
-stage on, gives SIGNOFF OPEN with 27 checks passing: slack passes (setup +2.92 ps,
-hold +0.15 ps at FF), and only the router's one violation, a pending row,
-is open (`runs/r29_useful_skew.rst`, r30).
+How the last misses closed, each through a full pass: setup at SS by
+fitted global-route capacitance with a 30 ps margin and threshold swaps in
+place on the routed database (r20, r23), flip-flop groups fed from their
+own tree (r26), the capturing flip-flops taken into the swaps (r28, -7.95
+ps) and useful skew on the capturing flip-flops at global route (r29,
++2.92 ps); hold at FF by letting the hold ECO swap the capturing
+flip-flop (r30, r32); the clock insertion by bounding the useful skew on
+the routed arrival that the global-route estimate implies (375a50f, r32);
+the router's last violation by room for a stubborn-tiles iteration (r32
+cleared its last ten in its tenth iteration).
 
 Open items:
 
-- Hold at FF, -0.61 ps in r29 on `u_scheduler.g_slot[47].last_n[2]/SI`.
-  1a758fe lets the hold ECO swap the capturing flip-flop, and r30 passed
-  hold at sign-off with it (+0.15 ps); not yet through a clean pass.
-- One detailed-route violation in r29, an M3 spacing to `VSS` near the west
-  edge (r28 had none).
-- clk_core insertion 350.9 ps in r29 at a useful-skew flip-flop; the
-  selection does not yet bound insertion after its delay (r28: 341.9 ps).
-- Setup at SS, the miss of release 1.0 (-7.95 ps on r28). The four
-  endpoints capture the scheduler's slot loop, 939.5 ps of data through 27
-  SLVT cells, and the miss comes from the clock: the capturing leaf arrives
-  12.5 ps before the launching `a[23]`'s, 20.6 ps net with the derates.
-  Attempts, each through a full pass: fitted global-route capacitance with
-  a 30 ps margin and the ECO's threshold swaps in place (r20, r23; r19
-  -61.1 ps to r25 -38.9 ps), flip-flop groups fed from their own tree (r26,
-  -12.3 ps), the capturing flip-flops taken into the swaps with a second
-  slew repair (r28, -7.95 ps), and useful skew on the capturing flip-flops
-  (r29, +2.92 ps, met).
+- The margins are a few picoseconds: setup +3.67 ps at SS on the
+  scheduler's slot loop (939.5 ps of data through 27 SLVT cells in r28),
+  hold +1.44 ps at FF on one scan input.
 - The misaligned run meets the line rate at its sign-off seed but misses by
   up to four clk_ilk cycles in 3,000 at some other seeds (`rd_block` after a
   backlog; specification, open items).
 - Four mutants survive while both bars are met, and none has a port-level
   test: two change no port, and two change only what the interface leaves
   free (`doc/verification.rst`, Surviving mutants).
+- The global-route estimate reads the scheduler's clock pins 42 to 52 ps
+  later than extraction (`runs/r32_closing_run.rst`), and the useful
+  skew's insertion bound rests on those measured gaps rather than on a
+  corrected estimate.
 - CI is within its 25-minute bound: `.ci/run` on a clean checkout passed in
-  895 s at its default shares.
+  496 s at its default shares.
 
 ## Release
 
-Release 1.0 is commit 32055f9, the source of closing run r28, with the run
-records and documents of the commit that adds this section. It is not signed
+Release 1.1 is commit 375a50f, the source of closing run r32, with the run
+records and documents of the commit that adds this paragraph. It is signed
+off: `signoff run signoff/rawson_dma.toml --release -j 8 --out
+build/signoff/release` on r32's build, from r32's clone, gave SIGNOFF PASS
+with 29 checks passing, `record` among them, against the figures that r32
+wrote to `runs/signoff.csv` (`runs/r32_closing_run.rst`, Release run).
+The hand-off views are those that r32's `make views` wrote
+(`runs/r32_handoff_views.rst`, `doc/integration.rst`). The files that the
+flow reads are the same in later commits as in 375a50f.
+
+Release 1.0 was commit 32055f9 with closing run r28. It was not signed
 off: `signoff run signoff/rawson_dma.toml --release` on r28's build gave
 SIGNOFF FAIL with 28 checks passing, and only `slack` failed, on the setup
-miss of -7.95 ps at SS that `signoff/pending` lists (`runs/r28_closing_run.rst`,
-Release run). The hand-off views are those that r28's `make views` wrote
-(`runs/r28_handoff_views.rst`, `doc/integration.rst`). Commit a39a0ed and
-later change the global-route stage for that miss and are not part of the
-release.
+miss of -7.95 ps at SS (`runs/r28_closing_run.rst`, Release run;
+`runs/r28_handoff_views.rst`).
 
 ## Building and testing
 
