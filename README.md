@@ -87,8 +87,9 @@ Open items:
   later than extraction (`runs/r32_closing_run.rst`), and the useful
   skew's insertion bound rests on those measured gaps rather than on a
   corrected estimate.
-- CI is within its 25-minute bound: `.ci/run` on a clean checkout passed in
-  496 s at its default shares.
+- CI is within its 25-minute bound: `.ci/run` on a clean checkout of
+  24ef85b with an empty HOME passed in 470 s at its default shares, beside
+  the first stages of another pass.
 
 ## Release
 
