@@ -273,9 +273,26 @@ Not checked
 
 r32 is not an uninterrupted pass: it ran to detailed routing, was stopped
 for three minutes, and continued from the hold ECO in the same clone and
-folder. The stages are repeatable at a fixed thread count and each reads
-only its predecessor's database, but no uninterrupted pass of 375a50f has
-been run. The DRC deck ran on 116 of the die's 580 windows, as sign-off
+folder. The next section gives an uninterrupted pass of the same flow. The
+DRC deck ran on 116 of the die's 580 windows, as sign-off
 draws them. The useful skew's bound rests on the estimate-to-extraction
 gaps measured on r28 and r29; a change of the tree or the placement needs
 them measured again.
+
+An uninterrupted pass of the same flow (r34)
+--------------------------------------------
+
+Run r34 is ``make signoff THREADS=14 STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record``
+from a clean clone of 24ef85b, whose flow files equal 375a50f's, with build/
+linked to an empty folder, run without a stop from 08:45 to 11:40 (its first
+minutes beside a CI run). The stage metrics of placement, clock repair,
+global route, detailed route and the final database equal r32's, the useful
+skew chose the same five flip-flops, detailed routing again cleared its
+last ten violations in its tenth iteration, and the ``runs/signoff.csv``
+that its ``--record`` wrote equals r32's. The verdict is SIGNOFF PASS with
+28 checks passing, and every project check passes with r32's figures
+(clk_core insertion 340.8 ps, skew 61.8 ps, SLVT 9.3%, reorder read +466.7
+ps, completion latency 6 cycles, scan shift and four-state). The final
+databases and GDS files of r32 and r34 differ as files (the first
+difference in ``final.odb`` at byte 997,462); what differs was not traced.
+No release run was made on r34's build.

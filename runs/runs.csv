@@ -80,3 +80,4 @@ r32,hold at FF alone,same,,,,,5.01,,,,,r32_closing_run.rst
 r32,detailed route (stage metrics on placement estimates),same,-12.4,-184.6,226.9,537.5,-35.9,,0,13305.8,88863,r32_closing_run.rst
 r32,final (extracted),same,3.7,0.0,235.6,540.3,1.4,,0,13305.8,88863,r32_closing_run.rst
 r32,sign-off,same,3.67,0.0,,,1.44,,0,13305.8,88863,r32_closing_run.rst
+r34,sign-off (uninterrupted pass; every stage metric equal to r32's),frozen RTL of 0d0a32d (flow of 375a50f; clone of 24ef85b),3.67,0.0,,,1.44,0,0,13305.8,88863,r32_closing_run.rst

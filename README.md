@@ -24,7 +24,9 @@ The block is signed off. Its closing run, r32, is one `make signoff
 THREADS=14 STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record` from a clean clone of
 375a50f, with build/ on an empty folder (`runs/r32_closing_run.rst`). The
 pass was stopped once, at the start of its hold ECO, and continued in the
-same clone and folder by the same command from that stage on. The sign-off
+same clone and folder by the same command from that stage on; r34, an
+uninterrupted pass of the same flow from a clean clone of 24ef85b, gave the
+same verdict, stage figures and recorded sign-off figures. The sign-off
 command's verdict is SIGNOFF PASS with 28 checks passing and nothing in
 `signoff/pending`, and every project check of `make checks` passes on its
 final database. The RTL is frozen at 0d0a32d, and later commits change only
