@@ -107,27 +107,32 @@ VIEW_INPUTS := flow/views.tcl flow/timing_view.tcl flow/view_constraints.tcl flo
 $(STAMPS)/views: $(BUILD)/final.odb FORCE
 	@$(STAMP) $@ $(BUILD)/final.odb $(BUILD)/final.spef $(VIEW_INPUTS)
 
+# views of the database in folder $(1), written to folder $(2) with logs in $(3)
+define write_views
+@mkdir -p $(3)
+rm -rf $(2).partial
+mkdir -p $(2).partial
+cp $(1)/final.odb $(2).partial/$(DESIGN).odb
+cp $(1)/final.spef $(2).partial/$(DESIGN).spef
+VIEWS=$(2).partial $(OPENROAD) flow/views.tcl 2>&1 | tee $(3)/14_views.log > /dev/null
+for view in $(VIEW_SESSIONS); do \
+  VIEWS=$(2).partial VIEW_MODE=$${view%_*} VIEW_CORNER=$${view#*_} $(OPENROAD) flow/timing_view.tcl 2>&1 | \
+    tee $(3)/14_view_$$view.log > /dev/null; \
+done
+PINS_ODB=$(2).partial/$(DESIGN).odb PINS_OUT=$(2).partial/$(DESIGN)_pins.csv $(OPENROAD) scripts/pin_table.tcl \
+  2>&1 | tee $(3)/14_pins.log > /dev/null
+timeout $(STAGE_TIMEOUT) flow/gds.sh $(2).partial/$(DESIGN).def $(2).partial/$(DESIGN).gds $(PLATFORM) 2>&1 | \
+  tee $(3)/15_gds.log > /dev/null
+rm $(2).partial/klayout.lyt
+cp flow/platform.tcl $(2).partial/remove_fakeram_256x128.tcl
+cmp $(1)/final.odb $(2).partial/$(DESIGN).odb
+cd $(2).partial && sha256sum * > SHA256SUMS.partial && mv SHA256SUMS.partial SHA256SUMS
+rm -rf $(2)
+mv $(2).partial $(2)
+endef
+
 $(VIEWS)/SHA256SUMS: $(STAMPS)/views
-	@mkdir -p $(LOGS)
-	rm -rf $(VIEWS).partial
-	mkdir -p $(VIEWS).partial
-	cp $(BUILD)/final.odb $(VIEWS).partial/$(DESIGN).odb
-	cp $(BUILD)/final.spef $(VIEWS).partial/$(DESIGN).spef
-	VIEWS=$(VIEWS).partial $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/14_views.log > /dev/null
-	for view in $(VIEW_SESSIONS); do \
-	  VIEWS=$(VIEWS).partial VIEW_MODE=$${view%_*} VIEW_CORNER=$${view#*_} $(OPENROAD) flow/timing_view.tcl 2>&1 | \
-	    tee $(LOGS)/14_view_$$view.log > /dev/null; \
-	done
-	PINS_ODB=$(VIEWS).partial/$(DESIGN).odb PINS_OUT=$(VIEWS).partial/$(DESIGN)_pins.csv $(OPENROAD) scripts/pin_table.tcl \
-	  2>&1 | tee $(LOGS)/14_pins.log > /dev/null
-	timeout $(STAGE_TIMEOUT) flow/gds.sh $(VIEWS).partial/$(DESIGN).def $(VIEWS).partial/$(DESIGN).gds $(PLATFORM) 2>&1 | \
-	  tee $(LOGS)/15_gds.log > /dev/null
-	rm $(VIEWS).partial/klayout.lyt
-	cp flow/platform.tcl $(VIEWS).partial/remove_fakeram_256x128.tcl
-	cmp $(BUILD)/final.odb $(VIEWS).partial/$(DESIGN).odb
-	cd $(VIEWS).partial && sha256sum * > SHA256SUMS.partial && mv SHA256SUMS.partial SHA256SUMS
-	rm -rf $(VIEWS)
-	mv $(VIEWS).partial $(VIEWS)
+	$(call write_views,$(BUILD),$(VIEWS),$(LOGS))
 
 # the sign-off command reads the GDS of the views
 $(BUILD)/final.gds: $(VIEWS)/SHA256SUMS
@@ -220,3 +225,5 @@ ci-place: ci-flow
 	CHECK_ODB=$(CI_BUILD)/7_placed.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 FORCE:
+
+include eco/eco1.mk

@@ -1,0 +1,86 @@
+source flow/settings/common.tcl
+source flow/settings/route.tcl
+source flow/report.tcl
+set eco $env(ECO_BUILD)
+
+set corners {SS FF}
+set ::clock_tree_built 1
+load_stage $build/final.odb
+foreach {layer resistance capacitance} $route_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Fillers go for the edit and come back in the final stage, as in the frozen flow; the
+# frozen check finds them in their old places by name.
+remove_fillers
+global_route -start_incremental
+source eco/eco1_edit.tcl
+
+# Only the new cells move: every other cell is LOCKED for the legalization and PLACED again.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $eco_cells} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst [$inst getLocation]
+  }
+}
+detailed_placement
+foreach {inst location} $held {
+  $inst setPlacementStatus PLACED
+  if {[$inst getLocation] ne $location} {
+    error "eco1: [$inst getName] moved in the legalization"
+  }
+}
+check_placement -verbose
+global_connect
+
+# nets whose pins changed lose their wires and are routed again, the new ones with them
+set rerouted {}
+foreach net [lsort -unique $eco_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend rerouted [$net getName]
+}
+global_route -end_incremental -congestion_report_file $eco/reports/eco1_route.congestion.rpt
+set channel [open $eco/reports/eco1_nets.txt w]
+puts $channel [join [lsort $rerouted] \n]
+close $channel
+set channel [open $eco/reports/eco1_cells.txt w]
+foreach inst $eco_cells {
+  lassign [$inst getLocation] x y
+  puts $channel [format "added %s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]
+}
+foreach name $eco_removed {
+  puts $channel "removed $name"
+}
+close $channel
+puts "eco1: [llength $eco_cells] cells added, [llength $eco_removed] removed, [llength $rerouted] nets to route"
+write_db $eco/13_eco1_placed.odb
+
+detailed_route -output_drc $eco/reports/13_eco1_route.drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+if {[check_antennas -report_file $eco/reports/13_eco1_route.antenna.rpt] > 0} {
+  repair_antennas -jumper_only
+  detailed_route -output_drc $eco/reports/13_eco1_route.drc.rpt -droute_end_iter $detail_route_iterations \
+    -verbose 1
+  check_antennas -report_file $eco/reports/13_eco1_route.antenna.rpt
+}
+global_connect
+check_placement -verbose
+check_supplies
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set build $eco
+report_stage 13_eco1_route 20
+write_db $eco/13_eco1_route.odb.partial
+
+# Extraction comes after the database is written, since it drops the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco/13_eco1_route.spef
+file rename -force $eco/13_eco1_route.odb.partial $eco/13_eco1_route.odb
