@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second reading of the plan added the
 cases R1 to R6, and the top-level bench, the layout and the project's own
-checks found R7 to R22. Each row gives the failing case, its severity, the fix now in
+checks found R7 to R22. E1 to E8 come from a reading of ECO 1 (release 1.2)
+by working its cases cycle by cycle on the patched RTL. Each row gives the failing case, its severity, the fix now in
 the specification, and the test or run that covers it. Bench runs are named
 by their ``+test`` plusarg.
 
@@ -202,3 +203,43 @@ by their ``+test`` plusarg.
      - Minor
      - The stage allows up to 20 iterations; the router stops at the first that leaves none.
      - Sign-off ``routing``; r32 (0 violations in its tenth iteration), ``runs/r32_closing_run.rst``
+   * - E1
+     - A read and the head group on one bank, with the ring not full, then full (mask 0001), then a two-line read with one bank held against a group that wraps from bank 3 to bank 0 (mask 1001).
+     - None
+     - The read wins while the ring is not full. With the ring full the read is held whole and the group is written in that cycle, and the next read goes out with the pop.
+     - ``tests/unit/reorder``; the RTL's assertions that no read uses a held bank and that a full ring pops
+   * - E2
+     - A full ring with the group on banks 1 and 2 and a read on banks 3 and 0, a kept header at the head, and an entry that writes no bank.
+     - None
+     - The read and the pop share the cycle. Over 200,000 random cycles of the ring alone, 144,702 of them full, every full cycle popped and the count never passed five. The mask of a group that writes nothing is zero.
+     - ``tests/unit/reorder``; RTL assertion ``count == 5 && write_ready |-> pop``
+   * - E3
+     - The mask is taken from the slots as they stand, so it would be stale if the group of the next cycle were the slot written in this one.
+     - None
+     - That slot is the newest entry, and the group of a full ring is the oldest or the one after it, so the case needs ``count_next`` of two or less, where the mask is zero. The pipeline model's ring of three could reach it, so the model takes the mask at the start of the cycle and the argument rests on simulation at depth six.
+     - RTL assertions ``count == 5 |-> rd_block == write_entry.banks`` and ``count != 5 |-> rd_block == 0``; pipeline model configuration 6
+   * - E4
+     - A core reset with a full ring and the mask set, and an Interlaken reset (output FIFO flush) with a full ring.
+     - Minor
+     - The mask is zero from the first reset edge, and the reorder stage and the segmenter leave reset on the same edge. No top-level run resets with a full ring, and the segmenter bench's flush test drives no mask.
+     - Not covered by a bench case. A scratch run of the segmenter bench's flush test with masks passed (611 held cycles)
+   * - E5
+     - A stream of one-line completions on the read's bank holds the read for the whole stream.
+     - None
+     - No worse than release 1.1, which holds the read for the same stream, and no livelock, since the ring stays full only while a beat arrives in every cycle and beats come only from reads in flight. Against a burst on consecutive lines 1 cycle in 200 is held, against 200 in 200 before.
+     - ``tests/unit/reorder`` (longest hold 55 cycles in both releases)
+   * - E6
+     - Line rate after a backlog of bursts released behind late data (the ``misaligned`` seed sweep).
+     - Serious
+     - The per-bank mask removes the misses of release 1.1 (rounds 3, 4, 7 and 8 of the sweep, 99.23 to 99.97%), and the ECO meets the line rate in all eleven rounds. A 3-cycle miss of another cause, while the ring is not full and the segmenter waits between two-beat bursts of one channel with the grant queue empty, was seen on the ECO's RTL in one draw of an earlier form of the sweep (one run a seed), and stands as an open item.
+     - ``misaligned`` with ``+seeds=10``; ECO goals ``bench_misaligned_seed*_line_rate_pct``
+   * - E7
+     - Completion beat to readable, and no read of a line before it is written.
+     - None
+     - Six cycles, as in release 1.1, since the write path is unchanged. The unit bench's one-bit ``rd_block`` saw bank 0 only and let the ring overflow, so the unit benches change with the RTL.
+     - ``tests/unit/reorder`` (``cpl_to_readable_cycles 6``), ``make checks-eco1``
+   * - E8
+     - The segmenter's held read adds a decode and a four-bit AND-OR between its address registers and the macros' enables and addresses, and ``rd_block``'s input gains a six-way AND-OR after ``pop``.
+     - Minor
+     - No path from the next read address into ``rd_block``. The reorder read is unchanged. The added depth is timed on the ECO's routed database.
+     - Sign-off ``slack``; ``scripts/reorder_read.tcl``; ``runs/r36_eco1.rst``

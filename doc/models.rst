@@ -544,3 +544,50 @@ configurations.
    * - configuration 3, with a liveness proof that each channel is read again
      - 2,207,467
      - 403 s
+
+ECO 1 (release 1.2)
+-------------------
+
+ECO 1 changes the pipeline model with the RTL, in the copy that ``make
+model-eco1`` builds and runs. ``rd_block`` is a mask of the four banks. In a
+cycle that starts with five beats in the ring it holds the banks of the head
+group, and in every other cycle it is clear. The segmenter holds a read only
+while one of its lines lies in a held bank, and a read still wins a bank over
+the head group, so the head group of a full ring is written in that cycle
+while a read on the other banks goes on. The RTL registers the mask a cycle
+early from the slots as they stand. At the RTL's depth of six the group of a
+full ring is never the slot written in that cycle, so the model takes the
+mask from the ring at the start of the cycle.
+
+In configuration 0 every read and every group use banks 0 and 1, so the model
+reached exactly its old state count with the new rule. Configuration 6 runs
+the ring with three entries, as configuration 0 does, with channel 0 sending
+48 bytes from the start of its block at a credit of 2 and channel 1 sending
+48 bytes from byte 24 at a credit of 1, without failed or split completions.
+Channel 1 reads line 2 in its second beat, and a new cover requires such a
+read beside a head group that writes banks 0 and 1 of a full ring. Mutant 6
+clears the mask and is caught because a full ring is held by a read. With
+that assertion taken out, the ring overflows in configuration 6. It never
+overflows at a credit of 1 on both channels, because no burst can be read
+while both slots are being filled.
+
+.. list-table:: ECO 1 runs, two threads
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - messages
+     - 2,967,878
+     - 13,206,718
+     - 55 s
+   * - pipeline, seven configurations
+     - 3,633,067
+     - 9,051,370
+     - 140 s
+
+All fourteen pipeline mutants are caught (4 min 47 s in all, pipeline 10 the
+longest at 94 s). Pipeline mutant 8 is now first caught by the grant that
+does not start at the channel's next byte. No counterexample to the new rule
+was found, so it added no bench case.

@@ -105,10 +105,22 @@ header beat that completes no line is kept without a fill and leaves with the
 beat after it. A read always wins a bank over the head group. ``rd_block`` is
 registered and is high in exactly the cycles that begin with five beats in
 the ring. The segmenter presents no read while it is high, so the head group
-is written in that cycle and the ring never overflows. A bad completion
+is written in that cycle and the ring never overflows. ECO 1 (release 1.2)
+changes this rule, as the next paragraph gives. A bad completion
 enters the ring behind the earlier groups of its slot as an entry that
 writes nothing and raises the fill to the request's end, so a slot's fill
 never moves back.
+
+In ECO 1 (release 1.2), ``rd_block`` is a registered mask of the four banks.
+In a cycle that begins with five beats in the ring it holds the banks that
+the head group writes, and in every other cycle it is zero. The segmenter
+holds a read only while one of its lines lies in a held bank, so the head
+group is still written in that cycle and reads of the other banks go on.
+The mask is taken at the end of the cycle before from the slots as they
+stand, which is exact because the head group of a full ring is older than
+any slot written in that cycle. The segmenter tests its own read address
+registers against the mask register, so the next read address has no path
+into ``rd_block`` and the reorder read keeps its single cycle.
 
 Descriptor completions go to a queue of 16 descriptors, which sends one a
 cycle as ``dcpl_*``. A beat can complete two descriptors, so the queue takes
@@ -843,14 +855,14 @@ the first full pass, gave 77,995.
 Open items
 ----------
 
-* The ``misaligned`` bench run meets the line rate at its sign-off seed, but
-  other seeds miss it by up to four ``clk_ilk`` cycles in about 3,000
-  (99.80 to 99.93% at seeds 5, 6 and 8). The misses come after a backlog of
-  bursts is released behind late data, when ``rd_block`` stops the
-  segmenter's reads for several cycles because the write ring stays full
-  while completions arrive in every cycle. Raising ``rd_block`` only when a
-  presented read uses a bank that the head group writes removes them in a
-  trial, but needs a registered per-bank mask to stay within one cycle.
+* Release 1.1: the ``misaligned`` bench run meets the line rate at its
+  sign-off seed, but other seeds miss it by up to 23 ``clk_ilk`` cycles in
+  about 3,000 (rounds 3, 4, 7 and 8 of the run's ``+seeds=10`` sweep give
+  99.87, 99.23, 99.80 and 99.97%). The misses come after a backlog of bursts is released
+  behind late data, when ``rd_block`` stops the segmenter's reads for
+  several cycles because the write ring stays full while completions arrive
+  in every cycle. ECO 1 (release 1.2) holds only the head group's banks and
+  meets the line rate in every round of the sweep.
 * Four of sign-off's drawn mutants survive the bench while both bars are
   met, and none has a port-level test (:doc:`verification`, Surviving
   mutants). Two change no port in any cycle: the ring context macro enabled

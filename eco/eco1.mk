@@ -53,7 +53,7 @@ $(ECO1)/patch/1_synth.v: $(ECO1)/stamps/patch
 ECO1_COMMON := $(COMMON) flow/settings/route.tcl flow/report.tcl
 ECO1_RUN    := ECO_BUILD=$(ECO1) $(OPENROAD)
 
-.PHONY: eco1 eco1-route eco1-repair eco1-final eco1-views signoff-eco1 checks-eco1
+.PHONY: eco1 eco1-route eco1-repair eco1-final eco1-views signoff-eco1 checks-eco1 model-eco1 ci-eco1
 
 eco1: $(ECO1)/final.gds
 eco1-route: $(ECO1)/13_eco1_route.odb
@@ -126,3 +126,11 @@ eco1-completion-latency: $(ECO1_SRC)/design.json
 
 eco1-utilization:
 	UTILIZATION_ODB=$(ECO1)/final.odb $(OPENROAD) scripts/utilization.tcl
+
+# landing check of the ECO's sources: the patched copy's design and bench
+ci-eco1: $(ECO1_SRC)/design.json
+	signoff run signoff/$(DESIGN)_eco1.toml -j $(CI_JOBS) --only lock,design,bench --out build/signoff/eco1_front
+
+# the protocol models of the patched copy
+model-eco1: $(ECO1_SRC)/design.json
+	$(MAKE) -C $(ECO1_SRC)/model model SCRATCH=$(abspath $(ECO1))/model

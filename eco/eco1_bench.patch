@@ -1,19 +1,11 @@
 --- a/design.json
 +++ b/design.json
-@@ -78,6 +78,16 @@
+@@ -77,7 +77,7 @@
+     "plusargs": [
        "+test=workload",
        "+test=single",
-       "+test=misaligned",
-+      "+test=misaligned +seed=1",
-+      "+test=misaligned +seed=2",
-+      "+test=misaligned +seed=3",
-+      "+test=misaligned +seed=4",
-+      "+test=misaligned +seed=5",
-+      "+test=misaligned +seed=6",
-+      "+test=misaligned +seed=7",
-+      "+test=misaligned +seed=8",
-+      "+test=misaligned +seed=9",
-+      "+test=misaligned +seed=10",
+-      "+test=misaligned",
++      "+test=misaligned +seeds=10",
        "+test=reorder",
        "+test=credit",
        "+test=descriptors",
@@ -23,27 +15,53 @@
  
    real core_period_ns = 1.0;
    string test_name = "workload";
-+  int seed = 0;
++  int seeds = 0;
  
    // clocks and resets
    logic clk_core = 0;
-@@ -65,6 +66,10 @@
+@@ -65,6 +66,8 @@
        test_name = "workload";
      if (!$value$plusargs("trace_channel=%d", trace_channel))
        trace_channel = -1;
-+
-+    // another draw of the same run, named in its figures
-+    if ($value$plusargs("seed=%d", seed))
-+      void'($urandom(seed));
++    if (!$value$plusargs("seeds=%d", seeds))
++      seeds = 0;
    end
  
    initial begin
-@@ -638,7 +643,7 @@
+@@ -602,8 +605,22 @@
+     check_globals(received_packets, 0);
+   endtask
+ 
+-  // misaligned buffers
++  // misaligned buffers, on the run's own draw and then on each seed of the sweep
++  // A round that misses the line rate is counted and the sweep goes on, so that every seed
++  // prints its figure.
++  int misaligned_misses = 0;
++
+   task automatic test_misaligned();
++    misaligned_round("misaligned_line_rate_pct");
++    for (int seed = 1; seed <= seeds; seed++) begin
++      void'($urandom(seed));
++      misaligned_round($sformatf("misaligned_seed%0d_line_rate_pct", seed));
++    end
++    if (misaligned_misses > 0)
++      bench_fail($sformatf("misaligned traffic missed the line rate in %0d of %0d rounds", misaligned_misses, seeds + 1));
++  endtask
++
++  task automatic misaligned_round(string figure);
+     int lengths[4] = '{40, 64, 1500, 16384};
+     int shifts[2] = '{2, 28};
+     int c;
+@@ -638,10 +655,9 @@
      start_feeder();
      wait_done("misaligned");
      stop_measure();
 -    print_line_rate("misaligned_line_rate_pct");
-+    print_line_rate(seed == 0 ? "misaligned_line_rate_pct" : $sformatf("misaligned_seed%0d_line_rate_pct", seed));
++    print_line_rate(figure);
      if (u_rx.beats < u_rx.eligible_cycles)
-       bench_fail($sformatf("misaligned traffic missed the line rate: %0d beats in %0d cycles that held a full burst",
-                            u_rx.beats, u_rx.eligible_cycles));
+-      bench_fail($sformatf("misaligned traffic missed the line rate: %0d beats in %0d cycles that held a full burst",
+-                           u_rx.beats, u_rx.eligible_cycles));
++      misaligned_misses++;
+     check_some_channels(8);
+     check_globals(received_packets, 0);
+   endtask

@@ -94,7 +94,7 @@
      end
  
    // fill event in the cycle after the write
-@@ -306,7 +322,13 @@
+@@ -306,7 +322,16 @@
      rd_data1 <= read1_data;
  
    assert property (@(posedge clk) disable iff (reset)
@@ -102,7 +102,10 @@
 +    (rd_block & read_banks) == 4'b0000);
 +
 +  assert property (@(posedge clk) disable iff (reset)
-+    rd_block != 4'b0000 |-> rd_block == write_entry.banks && write_ready);
++    count == 3'(DEPTH - 1) |-> rd_block == write_entry.banks && write_ready);
++
++  assert property (@(posedge clk) disable iff (reset)
++    count != 3'(DEPTH - 1) |-> rd_block == 4'b0000);
 +
 +  assert property (@(posedge clk) disable iff (reset)
 +    count == 3'(DEPTH - 1) && write_ready |-> pop);
