@@ -38,6 +38,37 @@ foreach {inst location} $held {
 check_placement -verbose
 global_connect
 
+# The first incremental route of r36 stopped in its third iteration with DRT-1231 (no access
+# point) on the scan enable pin of an unchanged flip-flop that a new cell abuts, whose net kept
+# its wires. The nets of every cell within a site row and 2 um of a new cell are routed again
+# with the changed ones, so that their pins get access points.
+set neighbours {}
+foreach inst $eco_cells {
+  set box [$inst getBBox]
+  set margin_x [expr {2 * [$block getDbUnitsPerMicron]}]
+  set margin_y [expr {[$box getDY] / 2}]
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $margin_x || [$other_box xMin] > [$box xMax] + $margin_x
+        || [$other_box yMax] < [$box yMin] - $margin_y || [$other_box yMin] > [$box yMax] + $margin_y} {
+      continue
+    }
+    if {[[$other getMaster] isBlock] || $other in $eco_cells} {
+      continue
+    }
+    dict set neighbours [$other getName] $other
+  }
+}
+foreach other [dict values $neighbours] {
+  foreach iterm [$other getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend eco_nets $net
+    }
+  }
+}
+puts "eco1: [dict size $neighbours] cells beside the new ones"
+
 # nets whose pins changed lose their wires and are routed again, the new ones with them
 set rerouted {}
 foreach net [lsort -unique $eco_nets] {
