@@ -37,7 +37,7 @@ about 10 s together in Verilator.
    * - ``single``
      - One XON channel of 16 KB packets at the line rate, then under receiver stalls, then after ``ilk_ready`` rises behind a long stall. Prints ``single_line_rate_pct``.
    * - ``misaligned``
-     - Buffers 2 and 28 bytes into a line, chained small packets across block boundaries, 34-byte packets at line offset 31. Prints ``misaligned_line_rate_pct``.
+     - Buffers 2 and 28 bytes into a line, chained small packets across block boundaries, 34-byte packets at line offset 31. Prints ``misaligned_line_rate_pct``. In ECO 1 (release 1.2) the run is ``+test=misaligned +seeds=10``: after its own round it repeats the traffic ten times, reseeded with 1 to 10, prints ``misaligned_seedN_line_rate_pct`` for each round and fails if any round misses the line rate.
    * - ``reorder``
      - Completions in reverse order with read completion boundaries of 64 and 128 bytes, and a long packet whose first slot must outlive a delayed second block.
    * - ``credit``
