@@ -66,11 +66,14 @@ set old_output [pin_net $old QN]
 set flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
 set eco_nets [list $old_clock $old_enable $old_scan_in $old_next]
 
-# ports of the patch netlist on nets of the database
+# ports of the patch netlist on nets of the database; the registered fill event's input is
+# pop, held low in reset
 set ports [dict create full_next $old_next]
+dict set ports pop [pin_net [register u_reorder.u_banks.fill_valid] D]
+dict set ports head_kept_n [pin_net [register u_reorder.u_banks.head_kept] QN]
 for {set slot 0} {$slot < 6} {incr slot} {
-  set select [register u_reorder.u_banks.write_select\[$slot\]]
-  dict set ports select_next_$slot [pin_net $select D]
+  dict set ports head_n\[$slot\] [pin_net [register u_reorder.u_banks.head\[$slot\]] QN]
+  dict set ports fill_n\[$slot\] [pin_net [register u_reorder.u_banks.g_slot\[$slot\].fill] QN]
   for {set bank 0} {$bank < 4} {incr bank} {
     set meta [register u_reorder.u_banks.g_slot\[$slot\].meta\[[expr {24 + $bank}]\]]
     dict set ports slot${slot}_banks_n\[$bank\] [pin_net $meta QN]
@@ -105,8 +108,11 @@ for {set bank 0} {$bank < 4} {incr bank} {
   lappend eco_cells $flop
 }
 
-# the old register's loads: the next scan input follows the last new register, the logic takes
-# the open read
+# The old register's loads: the next scan input follows the last new register, and the logic
+# takes the open read. A buffer that the old output drove is removed and its loads take the
+# open read, since the patch lies beside them and the buffer would carry the signal back.
+set eco_removed [list $old_name]
+set buffers {}
 foreach iterm [$old_output getITerms] {
   if {[$iterm getInst] eq $old} {
     continue
@@ -116,9 +122,28 @@ foreach iterm [$old_output getITerms] {
   $iterm disconnect
   if {$pin eq "SI"} {
     connect $inst SI $scan_in
+  } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+    lappend buffers $inst
   } else {
     connect $inst $pin [dict get $ports read_open]
   }
+}
+foreach buffer $buffers {
+  set output [pin_net $buffer Y]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      $iterm disconnect
+      connect $inst $pin [dict get $ports read_open]
+    }
+  }
+  lappend eco_removed [$buffer getName]
+  foreach iterm [$buffer getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
 }
 
 # patch netlist, each cell and internal net under a new name
@@ -177,7 +202,6 @@ puts "eco1: $cell_count patch cells, 4 registers"
 
 # The old register goes, with its output net, once nothing reads it.
 set old_location [$old getLocation]
-set eco_removed [list $old_name]
 foreach iterm [$old getITerms] {
   $iterm disconnect
 }

@@ -20,10 +20,10 @@ report_tns
 set eco_cells {}
 set channel [open $eco/reports/eco1_cells.txt]
 foreach line [split [read $channel] \n] {
-  if {[lindex $line 0] eq "added"} {
-    set inst [$block findInst [lindex $line 1]]
+  if {[lindex [split $line " "] 0] eq "added"} {
+    set inst [$block findInst [lindex [split $line " "] 1]]
     if {$inst eq "NULL"} {
-      error "eco1: [lindex $line 1] is not in the database"
+      error "eco1: [lindex [split $line " "] 1] is not in the database"
     }
     lappend eco_cells $inst
   }

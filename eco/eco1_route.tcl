@@ -79,8 +79,20 @@ foreach net [lsort -unique $eco_nets] {
   lappend rerouted [$net getName]
 }
 global_route -end_incremental -congestion_report_file $eco/reports/eco1_route.congestion.rpt
+
+# Slack of the edit on global-route parasitics, before the detailed route. Hold is not
+# repaired here: on this estimate 2,272 endpoints of the unchanged design miss hold (worst
+# -21 ps in r36), which sign-off's extraction passes, so the repair stage judges the edit's own
+# paths on the extracted routes.
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -fields {fanout cap slew} -digits 1
+
 set channel [open $eco/reports/eco1_nets.txt w]
-puts $channel [join [lsort $rerouted] \n]
+puts $channel [join [lsort -unique [lmap net $eco_nets {$net getName}]] \n]
 close $channel
 set channel [open $eco/reports/eco1_cells.txt w]
 foreach inst $eco_cells {
@@ -91,7 +103,7 @@ foreach name $eco_removed {
   puts $channel "removed $name"
 }
 close $channel
-puts "eco1: [llength $eco_cells] cells added, [llength $eco_removed] removed, [llength $rerouted] nets to route"
+puts "eco1: [llength $eco_cells] cells added, [llength $eco_removed] removed, [llength [lsort -unique $eco_nets]] nets routed"
 write_db $eco/13_eco1_placed.odb
 
 detailed_route -output_drc $eco/reports/13_eco1_route.drc.rpt -droute_end_iter $detail_route_iterations -verbose 1

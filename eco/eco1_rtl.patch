@@ -31,7 +31,7 @@
  
    output logic         fill_valid,
    output logic [5:0]   fill_slot,
-@@ -188,10 +188,14 @@
+@@ -188,10 +188,16 @@
    rdma_sram_sp #(.WORDS(256), .BITS(64)) u_reorder_s2_b3 (.clk, .ce(bank_ce[3]), .we(bank_we[3]), .addr(bank_addr[3]), .wdata(bank_wdata[3][191:128]), .rdata(bank_rdata[3][191:128]));
    rdma_sram_sp #(.WORDS(256), .BITS(64)) u_reorder_s3_b3 (.clk, .ce(bank_ce[3]), .we(bank_we[3]), .addr(bank_addr[3]), .wdata(bank_wdata[3][255:192]), .rdata(bank_rdata[3][255:192]));
  
@@ -43,33 +43,40 @@
 +  // segmenter reads. The next selection is worked out with and without a
 +  // write, since the write is known late in the cycle.
    logic [DEPTH-1:0] ring_fill_next;
-+  logic [DEPTH-1:0] select_next;
-+  logic [3:0]       group_banks_next;
++  logic [DEPTH-1:0] select_popped;
++  logic [DEPTH-1:0] select_stay;
++  logic [3:0]       banks_popped;
++  logic [3:0]       banks_stay;
 +  logic             full_next;
    logic [DEPTH-1:0] head_popped;
    logic             kept_popped;
    logic             kept_stay;
-@@ -206,6 +210,19 @@
+@@ -206,6 +212,24 @@
    assign kept_stay = (head & ~ring_fill_next) != '0;
    assign count_next = pop ? count_popped : count_stay;
  
-+  // The group after this cycle is taken from the slots as they stand. While
-+  // the ring is full that group is an older entry than any slot written in
-+  // this cycle.
-+  assign select_next = pop ? (kept_popped ? {head_popped[DEPTH-2:0], head_popped[DEPTH-1]} : head_popped)
-+                           : (kept_stay ? {head[DEPTH-2:0], head[DEPTH-1]} : head);
++  // The group after this cycle, with and without a pop, from registers
++  // alone, and pop selects between them last, since it comes late. While the
++  // ring will be full neither group is the slot written in this cycle, so
++  // the slots' fill bits and entries as they stand are those of the next
++  // cycle.
++  assign select_popped = (head_popped & ~ring_fill) != '0 ? {head_popped[DEPTH-2:0], head_popped[DEPTH-1]} : head_popped;
++  assign select_stay = (head & ~ring_fill) != '0 ? {head[DEPTH-2:0], head[DEPTH-1]} : head;
 +  assign full_next = count_next == 3'(DEPTH - 1);
 +
 +  always_comb begin
-+    group_banks_next = 4'b0000;
-+    for (int s = 0; s < DEPTH; s++)
-+      group_banks_next |= select_next[s] ? ring_entry[s].banks : 4'b0000;
++    banks_popped = 4'b0000;
++    banks_stay = 4'b0000;
++    for (int s = 0; s < DEPTH; s++) begin
++      banks_popped |= select_popped[s] ? ring_entry[s].banks : 4'b0000;
++      banks_stay |= select_stay[s] ? ring_entry[s].banks : 4'b0000;
++    end
 +  end
 +
    always_ff @(posedge clk)
      if (reset) begin
        head <= DEPTH'(1);
-@@ -215,7 +232,7 @@
+@@ -215,7 +239,7 @@
        write_select <= DEPTH'(1);
        residue_select <= DEPTH'(1) << (DEPTH - 1);
        write_ready <= 1'b0;
@@ -78,7 +85,7 @@
      end else begin
        if (entry_valid)
          tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
-@@ -226,14 +243,13 @@
+@@ -226,14 +250,13 @@
          write_select <= kept_popped ? {head_popped[DEPTH-2:0], head_popped[DEPTH-1]} : head_popped;
          residue_select <= kept_popped ? head_popped : {head_popped[0], head_popped[DEPTH-1:1]};
          write_ready <= count_popped > 3'd1 || (count_popped == 3'd1 && !kept_popped);
@@ -90,11 +97,11 @@
          write_ready <= count_stay > 3'd1 || (count_stay == 3'd1 && !kept_stay);
 -        rd_block <= count_stay == 3'(DEPTH - 1);
        end
-+      rd_block <= full_next ? group_banks_next : 4'b0000;
++      rd_block <= full_next ? (pop ? banks_popped : banks_stay) : 4'b0000;
      end
  
    // fill event in the cycle after the write
-@@ -306,7 +322,16 @@
+@@ -306,7 +329,16 @@
      rd_data1 <= read1_data;
  
    assert property (@(posedge clk) disable iff (reset)

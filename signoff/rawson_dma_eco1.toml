@@ -13,8 +13,8 @@ gds = "build/eco1/final.gds"
 [frozen]
 start = "build/rawson_dma/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_reorder.u_banks.rd_block*"]
-reason = "the per-bank rd_block registers replace the one-bit register"
+except = ["u_reorder.u_banks.rd_block*", "wire13967"]
+reason = "the per-bank rd_block registers replace the one-bit register, and the buffer that carried its output to the segmenter goes, since the patch's read gate lies beside the segmenter"
 
 # the ECO's own targets: the line rate of the misaligned run at every seed of the sweep, and the
 # other line-rate figures unchanged
