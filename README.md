@@ -79,9 +79,25 @@ Open items:
 - The margins are a few picoseconds: setup +3.67 ps at SS on the
   scheduler's slot loop (939.5 ps of data through 27 SLVT cells in r28),
   hold +1.44 ps at FF on one scan input.
-- The misaligned run meets the line rate at its sign-off seed but misses by
-  up to four clk_ilk cycles in 3,000 at some other seeds (`rd_block` after a
-  backlog; specification, open items).
+- Release 1.1's misaligned run meets the line rate at its sign-off seed but
+  misses by up to 23 clk_ilk cycles in about 3,000 in four of the ten
+  reseeded rounds of the sweep (`rd_block` after a backlog; specification,
+  open items). ECO 1 (release 1.2) removes those misses. Draws other than
+  sign-off's still show a miss of 3 to 6 cycles on the ECO's RTL, of another
+  cause: the ring is not full, and the segmenter waits between two-beat
+  bursts of one channel with the grant queue empty (`doc/design_review.rst`,
+  E6).
+- XOFF channels that hold all slots but one stall an XON channel whose next
+  burst needs two new slots, until one of them is XON again (specification,
+  open items; `doc/models.rst`, case 1).
+- The pipeline model runs the write ring with three entries and keeps XON
+  high, so the scheduler's reserve drop is checked only by the message
+  model, and fairness is proved only for two channels (specification, open
+  items).
+- The segment unit bench of the frozen tree (`tests/unit/segment/run.sh`)
+  no longer builds, since it connects an `rq_last` pin that `rdma_issuer`
+  lost in 7cbff08. ECO 1's copy of the bench is mended; the frozen one is
+  left as it is and is not part of `make checks`.
 - Four mutants survive while both bars are met, and none has a port-level
   test: two change no port, and two change only what the interface leaves
   free (`doc/verification.rst`, Surviving mutants).
@@ -122,13 +138,16 @@ the Debian package rumur, which it installs when missing.
 | command | what it does |
 | --- | --- |
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | sign-off's lock, design, bench, coverage and mutants checks beside the flow through detailed placement without its timing work, in `build/ci/`, with `signoff run --early` on the stitched database and the withdrawn-shape check and the floorplan and scan check on the placed one |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks beside the flow through detailed placement without its timing work, in `build/ci/`, with `signoff run --early` on the stitched database and the withdrawn-shape check and the floorplan and scan check on the placed one; then the lock, design and bench checks of ECO 1's configuration on the patched copy (`make ci-eco1`) |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement, scan stitching and detailed placement, one database a stage under `build/rawson_dma/` |
 | `make final gds` | the clock tree, the scan chains stitched again in clock-net order, clock repair, global routing, hold repair at FF, detailed routing, the ECO stages (threshold swaps that keep every wire), extraction and the GDS |
 | `make views` | the hand-off views in `build/rawson_dma/views/` from a copy of the final database: netlists with and without supply pins, DEF and GDS, LEF abstract, Liberty at SS and FF, SDC of each mode, SPEF, pin table and the shape-removal script |
 | `make signoff` | everything above from a clean build, `signoff run signoff/rawson_dma.toml` (with `SIGNOFF_ARGS=--record` it writes `runs/signoff.csv`), then `make -k checks`; it fails when either fails. r28 took 2 h 55 min on fourteen threads |
 | `make checks` | the project's own checks on the final database: scan shift through every chain, four-state simulation after reset, clk_core insertion and skew, SLVT share, reorder read in one cycle, completion-to-readable latency, outline, withdrawn shape |
 | `make model` | the two Murphi models (outside CI) |
+| `make signoff-eco1` | ECO 1 (release 1.2): the frozen flow to `build/rawson_dma/final.odb` if it is not built, the patched copy of the sources in `build/eco1/src`, its synthesis by the frozen script, the netlist edit, incremental route, threshold repair, fill and extraction of the routed database, the views, `signoff run signoff/rawson_dma_eco1.toml`, then `make -k checks-eco1` |
+| `make eco1-registers` | the register-by-register comparison of the frozen and the patched netlists (`eco/compare_registers.py`) |
+| `make model-eco1` | the two Murphi models of the patched copy |
 | `make -C tests/unit/periphery all`, `tests/unit/reorder/run.sh`, `tests/unit/segment/run.sh` | unit benches |
 
 A stage reruns when the content of its inputs changes. `build/` can be a
