@@ -268,20 +268,53 @@ set channel [open $eco/scan_chains.txt w]
 puts $channel [join $listing \n]
 close $channel
 
+# The read gate lies on the segmenter's path to the banks' enables, and r37's first route read
+# -165 ps there through x1 cells spread over 45 um. Its cells, the fan-in of read_open within
+# the patch, take the next drive strength, and they are placed by the nets of the segmenter
+# alone: the mask registers' outputs are early, so their wires may be long.
+set read_cone {}
+set frontier [list [dict get $ports read_open]]
+while {[llength $frontier] > 0} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && $inst in [lrange $eco_cells 4 end] && ![dict exists $read_cone $inst]} {
+      dict set read_cone $inst 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend frontier [$input getNet]
+        }
+      }
+    }
+  }
+}
+foreach inst [dict keys $read_cone] {
+  set name [[$inst getMaster] getName]
+  if {[regsub {x1_ASAP7} $name x2_ASAP7 stronger] && [$db findMaster $stronger] ne "NULL"} {
+    $inst swapMaster [$db findMaster $stronger]
+  }
+}
+set mask_nets {}
+for {set bank 0} {$bank < 4} {incr bank} {
+  dict set mask_nets [dict get $ports block_n\[$bank\]] 1
+}
+puts "eco1: [dict size $read_cone] cells in the read gate"
+
 # starting places: registers where the old one was, each patch cell at the mean of the cells
-# it connects to, in two rounds so that cells between new ones settle
+# it connects to, in rounds so that cells between new ones settle
 foreach inst $eco_cells {
   $inst setLocation {*}$old_location
   $inst setPlacementStatus PLACED
 }
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   foreach inst [lrange $eco_cells 4 end] {
     set x 0
     set y 0
     set count 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $mask_nets $net]} {
         continue
       }
       foreach other [$net getITerms] {
