@@ -81,3 +81,6 @@ r32,detailed route (stage metrics on placement estimates),same,-12.4,-184.6,226.
 r32,final (extracted),same,3.7,0.0,235.6,540.3,1.4,,0,13305.8,88863,r32_closing_run.rst
 r32,sign-off,same,3.67,0.0,,,1.44,,0,13305.8,88863,r32_closing_run.rst
 r34,sign-off (uninterrupted pass; every stage metric equal to r32's),frozen RTL of 0d0a32d (flow of 375a50f; clone of 24ef85b),3.67,0.0,,,1.44,0,0,13305.8,88863,r32_closing_run.rst
+r35,final (extracted; every stage metric equal to r32's),frozen RTL of 0d0a32d (clean clone of 05901cd),3.7,0.0,,,1.4,,0,13305.8,88863,r35_clean_pass.rst
+r36,ECO 1 route (extracted; mask through write_select's next state),ECO 1 RTL patch of 86fb74e on r32's database,-140.35,-1070.1,,,1.14,,0,,,r36_eco1_route.rst
+r37a,ECO 1 repair (extracted; threshold swaps on the edit's cells),ECO 1 of 11f35ac on r35's database,-100.67,-1935.8,,,1.31,,0,,,r37_eco1_signoff.rst

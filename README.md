@@ -121,6 +121,16 @@ The hand-off views are those that r32's `make views` wrote
 (`runs/r32_handoff_views.rst`, `doc/integration.rst`). The files that the
 flow reads are the same in later commits as in 375a50f.
 
+Release 1.2 is to be ECO 1 on release 1.1's routed database: the per-bank
+`rd_block` (`doc/spec.rst`, the write queue; `eco/`), built by `make
+signoff-eco1` and signed off by `signoff/rawson_dma_eco1.toml`, whose
+`[frozen]` table keeps release 1.1's ports, pins, pin order, outline and
+placement. Its sources, stages and runs are described in
+`runs/r36_eco1_route.rst` and `runs/r37_eco1_signoff.rst`. It is not
+signed off yet: the first route from the clean pass r35 missed setup at SS
+on the segmenter's read gate (r37a, -165.19 ps, -100.67 ps after the
+threshold swaps), and the second attempt (f9933cf) is in its run.
+
 Release 1.0 was commit 32055f9 with closing run r28. It was not signed
 off: `signoff run signoff/rawson_dma.toml --release` on r28's build gave
 SIGNOFF FAIL with 28 checks passing, and only `slack` failed, on the setup
