@@ -41,3 +41,10 @@ The read gate's fourteen cells take the next drive strength and are placed
 by the segmenter's nets alone, since the mask registers' outputs are early
 and may have long wires. They now lie within 25 um beside the segmenter's
 read registers.
+
+Its first launch, at 20:04, was stopped by the kernel's out-of-memory killer
+seven minutes in, at the start of detailed routing (``Killed``, exit 137).
+About 19 GB of memory had been in use outside the run when it started, and
+what held it was not traced; it was free again by 20:41. The run was
+launched again at 20:43 by the same command in the same clone, from the
+route stage.
