@@ -48,3 +48,81 @@ About 19 GB of memory had been in use outside the run when it started, and
 what held it was not traced; it was free again by 20:41. The run was
 launched again at 20:43 by the same command in the same clone, from the
 route stage.
+
+The edit added 251 cells and removed 2, and routed 1,277 nets, those of the
+edit and of 653 cells beside it. The router went from 2,568 violations after
+its first iteration to 154, 132, 2 and 0. On the extraction, setup missed by
+39.28 ps at SS, now on the mask registers' path through the read gate to
+the banks' enables (``rd_block[2]`` to ``u_reorder_s0_b3``'s ``ce_in``), and
+the repair stage's threshold swaps, on the edit's cells alone, moved 8 of
+them to SLVT and left +2.83 ps::
+
+    eco: setup pass 1, 8 endpoints within 5 ps, 5 cells to swap
+    eco: setup pass 2, 6 endpoints within 5 ps, 3 cells to swap
+    eco: setup pass 3, 1 endpoints within 5 ps, 0 cells to swap
+    eco1: 8 cells moved to SLVT for setup
+
+Sign-off
+--------
+
+``signoff run signoff/rawson_dma_eco1.toml`` gave::
+
+    SIGNOFF PASS rawson_dma_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``lock`` passed, and ``record`` wrote 27 figures of ``rawson_dma_eco1`` to
+``runs/signoff.csv`` beside release 1.1's rows. ``frozen`` found no change of
+ports, pin shapes, pin order, outline or placement beyond its exceptions::
+
+    cells_added 251, cells_removed 2, cells_resized 0, cells_moved 0, nets_rerouted 1213
+
+``equiv`` proved all 16,562 registers' next states, 568 outputs and 2,191
+macro inputs of the ECO database equal to the patched RTL's netlist. The
+goals of the sweep (eleven rounds of ``misaligned``) and the line rate,
+single-channel and completion figures are all 100.
+
+.. list-table:: Release 1.1 (r32) and ECO 1 (r37), sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - ECO 1
+   * - setup at SS
+     - +3.67 ps (``u_scheduler.a[23]`` to ``b[15]``)
+     - +2.83 ps (the same path)
+   * - hold at SS / TT / FF
+     - +19.6 / +9.37 / +1.44 ps
+     - +19.6 / +9.37 / +1.18 ps (FF on ``g_slot[47].last_n[2]/SI``)
+   * - router violations, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+   * - clock skew / port skew / clock slew
+     - 55.3 / 24.9 / 43.7 ps
+     - 55.3 / 25.4 / 43.7 ps
+   * - static IR drop
+     - 1.51%
+     - 1.51%
+   * - power (estimate)
+     - 193.0 mW
+     - 192.7 mW
+   * - synthesized cells
+     - 78,409
+     - 78,777
+   * - cell area
+     - 13,305.8 um2
+     - 13,332 um2
+
+The setup path of release 1.1 lost 0.84 ps and the FF hold path 0.26 ps,
+from the clock and signal nets beside the edit that were routed again. Both
+margins are smaller than before and stay listed.
+
+Hand-off views
+--------------
+
+The ECO's ``make`` views were written in ``build/eco1/views``. Their LEF
+abstract and pin table are byte for byte those of release 1.1
+(``cmp``). The Liberty views differ in their timing, and the functional
+SDC's port budgets name other reference registers
+(``u_reorder.u_decode.g_desc[6].entry[60]``, ``u_ilk_out.ilk_data[176]``
+for ``u_reorder.u_decode.dec_data[183]``, ``u_ilk_out.open_packet[20]``),
+since the script takes the register of median clock latency, which moved
+with the rerouted clock nets.
