@@ -115,6 +115,25 @@ The setup path of release 1.1 lost 0.84 ps and the FF hold path 0.26 ps,
 from the clock and signal nets beside the edit that were routed again. Both
 margins are smaller than before and stay listed.
 
+Project checks
+--------------
+
+``make -k checks-eco1`` passed every check on the ECO's database, and the
+whole second launch took 80 min 50 s (20:43 to 22:04)::
+
+    scan_shift: PASS, 10 chains, 16546 scan flops
+    four_state: PASS, build/eco1/synth/1_synth.v
+    four_state: PASS, build/eco1/final.odb
+    clock_metrics: clk_core insertion 342.1 ps (limit 350) at u_reorder.u_banks.rd_data1[76]$_DFF_P_/CLK over 15801 pins, PASS
+    clock_metrics: clk_core skew 61.7 ps (limit 80), earliest 280.4 ps at u_scheduler.g_slot[51].done_n$_SDFF_PP1_/CLK, PASS
+    clock_metrics: SLVT share 9.3% (limit 35%), 8249 of 89112 standard cells, PASS
+    reorder_read: worst slack 466.7 ps, PASS
+    FIGURE cpl_to_readable_cycles 6
+
+Chain 3 holds the four new registers in the old one's place (1,974 flip-flops,
+no longer inverting), the outline and withdrawn-shape checks passed, and the
+standard cells fill 34.1% of the core outside the macros.
+
 Hand-off views
 --------------
 

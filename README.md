@@ -20,6 +20,9 @@ integration notes for the chip (`doc/integration.rst`).
 
 ## Status
 
+Release 1.2 (ECO 1) is signed off on run r37 and release 1.1 on run r32;
+the table gives both. The rest of this section is release 1.1's.
+
 The block is signed off. Its closing run, r32, is one `make signoff
 THREADS=14 STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record` from a clean clone of
 375a50f, with build/ on an empty folder (`runs/r32_closing_run.rst`). The
@@ -28,40 +31,42 @@ same clone and folder by the same command from that stage on; r34, an
 uninterrupted pass of the same flow from a clean clone of 24ef85b, gave the
 same verdict, stage figures and recorded sign-off figures. The sign-off
 command's verdict is SIGNOFF PASS with 28 checks passing and nothing in
-`signoff/pending`, and every project check of `make checks` passes on its
+`signoff/pending`; r32 compared the locked limits (`lock` passed), and was
+run with `--record`, under which `record` is N/A, so a run without it counts
+29 (r35, `runs/r35_clean_pass.rst`), and every project check of `make checks` passes on its
 final database. The RTL is frozen at 0d0a32d, and later commits change only
 the flow, the bench and the documents. The margins are small: setup +3.67
 ps at SS and hold +1.44 ps at FF. The figures below are r32's unless a row
 names another run.
 
-| target | limit | measured | run |
-| --- | --- | --- | --- |
-| line rate with a full burst held (`bench_ilk_line_rate_pct`) | 100 | 100 (workload); misaligned 100, single 100 | sign-off on r32 |
-| completions accepted (`bench_rc_accept_pct`) | 100 | 100 | sign-off on r32 |
-| bench, gate-level simulation | pass | 17 of 17 bench items, 24 of 24 gate-level runs on the synthesized and final netlists | sign-off on r32 |
-| coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 (93.3%) and 18 of 20 (90%) | sign-off on r32 |
-| setup, clk_core, SS (extracted) | >= 0 | +3.67 ps (`u_scheduler.a[23]` to `b[15]`); r28: -7.95 ps; r19: -61.1 ps, 150 endpoints | sign-off on r32; r28; r19 |
-| setup, clk_ilk and clk_cfg, outputs, and shift mode (SS, extracted) | >= 0 | pass (outputs +59.0 ps, shift +360.8 ps) | sign-off on r32 |
-| hold, SS / TT / FF (extracted, both modes) | >= 0 | +19.6 / +9.37 / +1.44 ps | sign-off on r32 |
-| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps (clk_ilk +259.0, clk_cfg +653.2, hold +12.6) | r32 placement |
-| clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 340.8 / 61.8 ps over 15,798 flip-flop and macro clock pins; r29: 350.9 ps; r19: 366.7 / 79.9 ps | `scripts/clock_metrics.tcl` on r32's final database; r29; r19 |
-| clock skew / port skew / clock slew | sign-off's | 55.3 ps / 24.9 ps / 43.7 ps, pass | sign-off on r32 |
-| slew, capacitance and fanout of signals | Liberty's | pass; r26: 37 pins over, worst 0.4125 ns; r19: 507 pins, 0.807 ns | sign-off on r32; r26; r19 |
-| a lone buffer at every port | every port | pass | sign-off on r32 |
-| SLVT share | 35% | 9.3% (8,241 of 88,863 standard cells) | `scripts/clock_metrics.tcl` on r32 |
-| static IR drop | 2.5% | 1.51% (10.6 mV, estimate) | sign-off on r32 |
-| power with the workload | | 193.0 mW (macros 159.9, clock 13.5, leakage 3.2; estimate) | sign-off on r32 |
-| DRC / LVS | clean | pass / pass, 0 router violations | sign-off on r32 |
-| netlist against RTL (`rtl`) | match | 568 of 568 outputs, 16,568 of 16,578 registers' next states proved (10 compare points of `u_issuer.held_half` rest on random cycles) | sign-off on r32 |
-| cells (about 50,000 planned) | at most 150,000 (1.5 x the locked 100,000) | 78,409 synthesized (16,559 registers), 88,863 placed and routed | sign-off on r32 |
-| outline at 52% of the synthesized area with allowances | die 56,310 um2 | die 289.656 x 194.400 um (56,309 um2), core 285.336 x 190.080 um | sign-off on r32 |
-| routing | no overflow, no violation | global route no overflow; detailed route 0 violations | r32 |
-| completion beat to line readable | 6 cycles | 6 (`cpl_to_readable_cycles`, reorder unit bench) | `tests/unit/reorder/run.sh` in r32's checks |
-| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps (bank clock pin to read data register) | `scripts/reorder_read.tcl` on r32 |
-| scan shift through every chain | pass | pass, ten chains, 16,543 scan flip-flops, on the final netlist | `scripts/scan_shift.sh` on r32 |
-| no control output unknown after reset (four-state) | pass | pass on the synthesized and the final netlists | `scripts/four_state.sh` on r32 |
-| withdrawn fakeram_256x128 | no instance | none in the netlist or any database | `scripts/check_shape.tcl`, every stage of r32 |
-| protocol models | pass | messages 2,967,878 states in 14 s, pipeline 3,374,345 states in 48 s (8 threads) | `make model` on b4faba8 |
+| target | limit | release 1.1 | ECO 1 (release 1.2), r37 | run of release 1.1 |
+| --- | --- | --- | --- | --- |
+| line rate with a full burst held (`bench_ilk_line_rate_pct`) | 100 | 100 (workload); misaligned 100, single 100 | 100 (workload); misaligned 100 in all eleven rounds of the sweep, single 100 | sign-off on r32 |
+| completions accepted (`bench_rc_accept_pct`) | 100 | 100 | 100 | sign-off on r32 |
+| bench, gate-level simulation | pass | 17 of 17 bench items, 24 of 24 gate-level runs on the synthesized and final netlists | 17 of 17, 24 of 24 | sign-off on r32 |
+| coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 (93.3%) and 18 of 20 (90%) | pass | sign-off on r32 |
+| setup, clk_core, SS (extracted) | >= 0 | +3.67 ps (`u_scheduler.a[23]` to `b[15]`); r28: -7.95 ps; r19: -61.1 ps, 150 endpoints | +2.83 ps (same path) | sign-off on r32; r28; r19 |
+| setup, clk_ilk and clk_cfg, outputs, and shift mode (SS, extracted) | >= 0 | pass (outputs +59.0 ps, shift +360.8 ps) | pass | sign-off on r32 |
+| hold, SS / TT / FF (extracted, both modes) | >= 0 | +19.6 / +9.37 / +1.44 ps | +19.6 / +9.37 / +1.18 ps | sign-off on r32 |
+| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps (clk_ilk +259.0, clk_cfg +653.2, hold +12.6) | (frozen placement) | r32 placement |
+| clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 340.8 / 61.8 ps over 15,798 flip-flop and macro clock pins; r29: 350.9 ps; r19: 366.7 / 79.9 ps | 342.1 / 61.7 ps over 15,801 pins | `scripts/clock_metrics.tcl` on r32's final database; r29; r19 |
+| clock skew / port skew / clock slew | sign-off's | 55.3 ps / 24.9 ps / 43.7 ps, pass | 55.3 ps / 25.4 ps / 43.7 ps, pass | sign-off on r32 |
+| slew, capacitance and fanout of signals | Liberty's | pass; r26: 37 pins over, worst 0.4125 ns; r19: 507 pins, 0.807 ns | pass | sign-off on r32; r26; r19 |
+| a lone buffer at every port | every port | pass | pass | sign-off on r32 |
+| SLVT share | 35% | 9.3% (8,241 of 88,863 standard cells) | 9.3% (8,249 of 89,112 standard cells) | `scripts/clock_metrics.tcl` on r32 |
+| static IR drop | 2.5% | 1.51% (10.6 mV, estimate) | 1.51% (10.6 mV, estimate) | sign-off on r32 |
+| power with the workload | | 193.0 mW (macros 159.9, clock 13.5, leakage 3.2; estimate) | sign-off on r32 | | 192.7 mW (estimate)
+| DRC / LVS | clean | pass / pass, 0 router violations | pass / pass, 0 router violations | sign-off on r32 |
+| netlist against RTL (`rtl`) | match | 568 of 568 outputs, 16,568 of 16,578 registers' next states proved (10 compare points of `u_issuer.held_half` rest on random cycles) | pass (`equiv`: 16,562 of 16,562 registers against the patched RTL's netlist) | sign-off on r32 |
+| cells (about 50,000 planned) | at most 150,000 (1.5 x the locked 100,000) | 78,409 synthesized (16,559 registers), 88,863 placed and routed | 78,777 synthesized; 251 cells added and 2 removed by the ECO | sign-off on r32 |
+| outline at 52% of the synthesized area with allowances | die 56,310 um2 | die 289.656 x 194.400 um (56,309 um2), core 285.336 x 190.080 um | unchanged (`frozen` outline, pins and pin order) | sign-off on r32 |
+| routing | no overflow, no violation | global route no overflow; detailed route 0 violations | 1,277 nets routed again (1,213 changed in `frozen`), 0 violations | r32 |
+| completion beat to line readable | 6 cycles | 6 (`cpl_to_readable_cycles`, reorder unit bench) | 6 (the patched copy's reorder unit bench) | `tests/unit/reorder/run.sh` in r32's checks |
+| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps (bank clock pin to read data register) | +466.7 ps | `scripts/reorder_read.tcl` on r32 |
+| scan shift through every chain | pass | pass, ten chains, 16,543 scan flip-flops, on the final netlist | pass, ten chains, 16,546 scan flip-flops (chain 3 with the four new registers) | `scripts/scan_shift.sh` on r32 |
+| no control output unknown after reset (four-state) | pass | pass on the synthesized and the final netlists | pass on the patched synthesized and the ECO's final netlists | `scripts/four_state.sh` on r32 |
+| withdrawn fakeram_256x128 | no instance | none in the netlist or any database | none (`scripts/check_shape.tcl` on the ECO's netlist and final database) | `scripts/check_shape.tcl`, every stage of r32 |
+| protocol models | pass | messages 2,967,878 states in 14 s, pipeline 3,374,345 states in 48 s (8 threads) | messages 2,967,878 states, pipeline 3,633,067 states in 140 s (2 threads, `make model-eco1` of the patched copy) | `make model` on b4faba8 |
 
 How the last misses closed, each through a full pass: setup at SS by
 fitted global-route capacitance with a 30 ps margin and threshold swaps in
@@ -121,15 +126,27 @@ The hand-off views are those that r32's `make views` wrote
 (`runs/r32_handoff_views.rst`, `doc/integration.rst`). The files that the
 flow reads are the same in later commits as in 375a50f.
 
-Release 1.2 is to be ECO 1 on release 1.1's routed database: the per-bank
-`rd_block` (`doc/spec.rst`, the write queue; `eco/`), built by `make
-signoff-eco1` and signed off by `signoff/rawson_dma_eco1.toml`, whose
-`[frozen]` table keeps release 1.1's ports, pins, pin order, outline and
-placement. Its sources, stages and runs are described in
-`runs/r36_eco1_route.rst` and `runs/r37_eco1_signoff.rst`. It is not
-signed off yet: the first route from the clean pass r35 missed setup at SS
-on the segmenter's read gate (r37a, -165.19 ps, -100.67 ps after the
-threshold swaps), and the second attempt (f9933cf) is in its run.
+Release 1.2 is ECO 1 on release 1.1's routed database: `rd_block` holds
+only the banks that the head write group writes (`doc/spec.rst`, the write
+queue), as patches in `eco/` applied to a copy of the sources, and a netlist
+edit, incremental route, threshold repair, fill and extraction of
+release 1.1's `final.odb` (`make signoff-eco1`). Its configuration,
+`signoff/rawson_dma_eco1.toml`, includes the same locked limits, keeps
+release 1.1's ports, pins, pin order, outline and placement in its
+`[frozen]` table, and adds the sweep's line-rate goals. Run r37 gave
+SIGNOFF PASS with 29 checks passing and nothing pending
+(`runs/r37_eco1_signoff.rst`): `frozen` counts 251 cells added, 2 removed,
+none resized or moved and 1,213 nets rerouted, and `equiv` proves every
+register against the patched RTL's netlist. RELEASE_RUN
+
+r37 was not one command from an empty folder: r35 had built release 1.1's
+database in that clone from a clean clone of 05901cd, and the ECO's commits
+were pulled into it before `make signoff-eco1` ran the ECO stages
+(`runs/r37_eco1_signoff.rst`). The working run r36 on r32's database and
+the two attempts of r37 are in `runs/r36_eco1_route.rst` and
+`runs/r37_eco1_signoff.rst`; the router check's 1,424 markers on a routed
+database read back are the check's own partition, not faults
+(`runs/r32_router_check.rst`).
 
 Release 1.0 was commit 32055f9 with closing run r28. It was not signed
 off: `signoff run signoff/rawson_dma.toml --release` on r28's build gave
