@@ -370,3 +370,13 @@ shape from the platform's other text files, and writes a list of what it
 removed and edited to ``REMOVED`` in the platform folder. It leaves every
 other file as it was, and it stops without changing the kit if a GDS or
 OASIS file names the shape, since those cannot be edited line by line.
+
+ECO 1 (release 1.2)
+-------------------
+
+ECO 1 changes no port. Its views, written by the same scripts from the ECO's
+final database (``make eco1-views``, ``build/eco1/views``), have the LEF
+abstract and pin table of release 1.1 byte for byte. The Liberty views at SS
+and FF and the SPEF are the ECO's own, and the functional SDC's port budgets
+name other reference registers, since the script takes the register of
+median clock latency (``runs/r37_eco1_signoff.rst``, Hand-off views).

@@ -145,3 +145,8 @@ SDC's port budgets name other reference registers
 for ``u_reorder.u_decode.dec_data[183]``, ``u_ilk_out.open_packet[20]``),
 since the script takes the register of median clock latency, which moved
 with the rerouted clock nets.
+
+The register comparison of r35's frozen netlist and the final patched
+netlist (``make eco1-registers``, here run directly on those files) gave the
+summary of r36: 4 registers added, 1 removed, 334 changed, 160 macro inputs
+changed, every change seen in simulation.
