@@ -150,3 +150,13 @@ The register comparison of r35's frozen netlist and the final patched
 netlist (``make eco1-registers``, here run directly on those files) gave the
 summary of r36: 4 registers added, 1 removed, 334 changed, 160 macro inputs
 changed, every change seen in simulation.
+
+Release run
+-----------
+
+``signoff run signoff/rawson_dma_eco1.toml --release -j 8 --out
+build/signoff/eco1_release`` on r37's build, from its clone, 21:55 to 22:32::
+
+    SIGNOFF PASS rawson_dma_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``record`` passed against the 27 figures that r37 had written.

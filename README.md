@@ -137,7 +137,7 @@ release 1.1's ports, pins, pin order, outline and placement in its
 SIGNOFF PASS with 29 checks passing and nothing pending
 (`runs/r37_eco1_signoff.rst`): `frozen` counts 251 cells added, 2 removed,
 none resized or moved and 1,213 nets rerouted, and `equiv` proves every
-register against the patched RTL's netlist. Release 1.2 is the commit that adds this paragraph; `signoff run signoff/rawson_dma_eco1.toml --release` on r37's build was started and its verdict is not recorded here.
+register against the patched RTL's netlist. Release 1.2 is commit f9933cf, the source of r37's ECO stages, with the run records and documents of the commit that adds this sentence. `signoff run signoff/rawson_dma_eco1.toml --release -j 8` on r37's build, from its clone, gave SIGNOFF PASS with 30 checks passing, `record` among them, against the figures that r37 wrote to `runs/signoff.csv`. The ECO's hand-off views are `build/eco1/views` of `make eco1-views`.
 
 r37 was not one command from an empty folder: r35 had built release 1.1's
 database in that clone from a clean clone of 05901cd, and the ECO's commits
