@@ -159,4 +159,4 @@ build/signoff/eco1_release`` on r37's build, from its clone, 21:55 to 22:32::
 
     SIGNOFF PASS rawson_dma_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-``record`` passed against the 27 figures that r37 had written.
+``record`` passed, 29 of 29 items, against the figures that r37 had written.
