@@ -16,7 +16,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all platform synth units floorplan pdn scan global stitch place clock route eco final views gds image \
   check-shape check-floorplan early signoff checks scan-shift four-state clock-metrics reorder-read \
-  completion-latency utilization model ci ci-front ci-flow ci-early ci-place ci-eco1 FORCE
+  completion-latency utilization model ci ci-front ci-flow ci-early ci-place FORCE
 
 STAMP    := flow/stamp.sh
 STAMPS   := $(BUILD)/stamps
@@ -209,7 +209,6 @@ CI_FLOW    := BUILD=$(CI_BUILD) THREADS=$(CI_THREADS) PLACE_TIMING=0
 
 ci:
 	$(MAKE) -j3 ci-front ci-early ci-place
-	$(MAKE) ci-eco1
 
 ci-front:
 	signoff run signoff/$(DESIGN).toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/front
@@ -226,5 +225,3 @@ ci-place: ci-flow
 	CHECK_ODB=$(CI_BUILD)/7_placed.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 FORCE:
-
-include eco/eco1.mk

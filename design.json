@@ -77,7 +77,7 @@
     "plusargs": [
       "+test=workload",
       "+test=single",
-      "+test=misaligned",
+      "+test=misaligned +seeds=10",
       "+test=reorder",
       "+test=credit",
       "+test=descriptors",

@@ -12,7 +12,7 @@ const
   QUEUE : 4;
   FREES : 4;
   SHAPES : 3;
-  CONFIGS : 6;
+  CONFIGS : 7;
   MUTANT : 0;
 
 type
@@ -194,6 +194,7 @@ begin
     case 0: return 1;
     case 3: return 1;
     case 5: if c = 0 then return 3; else return 0; endif;
+    case 6: return 1;
     else if c = 0 then return 1; else return 0; endif;
   endswitch;
 end;
@@ -206,33 +207,34 @@ begin
     case 2: if c = 0 then return 3; else return 0; endif;
     case 3: return 1;
     case 4: if c = 0 then return 2; else return 0; endif;
+    case 6: if c = 0 then return 2; else return 1; endif;
     else if c = 0 then return 4; else return 0; endif;
   endswitch;
 end;
 
--- failed and split completions are left out of the largest configuration
+-- failed and split completions are left out of configurations 5 and 6
 function may_fail() : boolean;
 begin
-  return config != 5;
+  return config != 5 & config != 6;
 end;
 
 function may_split() : boolean;
 begin
-  return config != 5;
+  return config != 5 & config != 6;
 end;
 
 -- the write ring holds five beats, which never fill at this size, so
--- configuration 0 runs it with two
+-- configurations 0 and 6 run it with two
 function ring_depth() : 3..RING;
 begin
-  if config = 0 then return 3; endif;
+  if config = 0 | config = 6 then return 3; endif;
   return RING;
 end;
 
 -- the issuer takes a free slot at once where link timing is not exercised
 function eager() : boolean;
 begin
-  return config = 0 | config = 3;
+  return config = 0 | config = 3 | config = 6;
 end;
 
 -- the completer answers reads in issue order where their order is not exercised
@@ -255,6 +257,7 @@ begin
     case 2: if c = 0 then return 6; else return 0; endif;
     case 3: if c = 0 then return 2; else return 5; endif;
     case 4: return 4;
+    case 6: if c = 0 then return 0; else return 6; endif;
     else
       switch p
         case 0: return 56;
@@ -272,6 +275,7 @@ begin
     case 2: if c = 0 then return 4; else return 12; endif;
     case 3: if c = 0 then return 34; else return 35; endif;
     case 4: return 88;
+    case 6: return 12;
     else if p = 0 then return 12; else return 4; endif;
   endswitch;
 end;
@@ -550,7 +554,9 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
   ==>
   var
     -- segmenter
-    rd_block : boolean;
+    rd_block : array[0..3] of boolean;
+    group : entry_r;
+    read_blocked : boolean;
     last_beat : boolean;
     frees_any : boolean;
     free_room : boolean;
@@ -684,19 +690,39 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
     expect_dwords : 0..2*SLOT;
     expect_spans : boolean;
   begin
-    -- segmenter read, held while the write ring is full
-    rd_block := count = ring_depth() - 1 & MUTANT != 6;
+    -- Banks of the head group in a cycle that starts with a full ring. The RTL
+    -- registers them a cycle early from the slots as they stand, which is the
+    -- same at its depth, since the group of a full ring of six is never the
+    -- slot written in that cycle. The ring of three can select that slot, so
+    -- the model takes the banks from the ring as it stands now.
+    for k : 0..3 do rd_block[k] := false; endfor;
+    if count = ring_depth() - 1 & MUTANT != 6 then
+      if ring[0].fill then group := ring[0]; else group := ring[1]; endif;
+      if group.write then
+        rd_block[group.line % 4] := true;
+        if group.two then rd_block[(group.line + 1) % 4] := true; endif;
+      endif;
+    endif;
+
+    -- segmenter read, held only on a bank in rd_block
     rd_valid := false;
     advance := false;
     last_beat := false;
+    read_blocked := false;
     for k : 0..3 do read_banks[k] := false; endfor;
     if burst_active then
       last_beat := beat = active.beats - 1;
       frees_any := active.free_a | active.free_b;
       free_room := free_count <= 2;
-      advance := (!read_need | !rd_block) & (!last_beat | !frees_any | free_room);
-      rd_valid := read_need & !rd_block & (!last_beat | !frees_any | free_room);
-      cover "read held by a full write ring" read_need & rd_block;
+      if read_need then
+        read_blocked := rd_block[read_line0 % LINES % 4];
+        if read_two then read_blocked := read_blocked | rd_block[read_line1 % LINES % 4]; endif;
+      endif;
+      advance := (!read_need | !read_blocked) & (!last_beat | !frees_any | free_room);
+      rd_valid := read_need & !read_blocked & (!last_beat | !frees_any | free_room);
+      cover "read held by a full write ring" read_need & read_blocked;
+      cover "read beside the head group of a full write ring"
+        rd_valid & exists k : 0..3 do rd_block[k] endexists;
     endif;
     if rd_valid then
       for i := 0 to 1 do

@@ -185,7 +185,7 @@ module rawson_dma #(
   logic [9:0]   rd_line1;
   logic [255:0] rd_data0;
   logic [255:0] rd_data1;
-  logic         rd_block;
+  logic [3:0]   rd_block;
   logic         free_valid;
   logic [5:0]   free_slot;
 

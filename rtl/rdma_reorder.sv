@@ -37,7 +37,7 @@ module rdma_reorder #(
   input  logic [9:0]   rd_line1,
   output logic [255:0] rd_data0,
   output logic [255:0] rd_data1,
-  output logic         rd_block,
+  output logic [3:0]   rd_block,
 
   input  logic         free_valid,
   input  logic [5:0]   free_slot,

@@ -25,7 +25,7 @@ module rdma_segmenter #(
   output logic [9:0]   rd_line1,
   input  logic [255:0] rd_data0,
   input  logic [255:0] rd_data1,
-  input  logic         rd_block,
+  input  logic [3:0]   rd_block,
 
   output logic         ofifo_valid,
   output logic [255:0] ofifo_data,
@@ -113,10 +113,19 @@ module rdma_segmenter #(
   logic head_fits;
   logic load;
 
+  // A read waits only while it uses a bank that rd_block holds for the head
+  // write group. Both come from registers, so the test adds no path from the
+  // next read address back into rd_block.
+  logic [3:0] read_banks;
+  logic       read_blocked;
+
+  assign read_banks = (4'b0001 << read_line0[1:0]) | (read_two ? 4'b0001 << read_line1[1:0] : 4'b0000);
+  assign read_blocked = (read_banks & rd_block) != 4'b0000;
+
   assign last_beat = beat == active_last_beat;
   assign frees_any = active_free_a || active_free_b;
   assign free_room = free_count <= 3'd2;
-  assign advance = burst_active && (!read_need || !rd_block) && (!last_beat || !frees_any || free_room);
+  assign advance = burst_active && (!read_need || !read_blocked) && (!last_beat || !frees_any || free_room);
   assign slot_open = !burst_active || (advance && last_beat);
 
   // A burst starts only when the FIFO has room for all its beats. Bursts of a
@@ -150,7 +159,7 @@ module rdma_segmenter #(
     head_drop_ahead <= dropping[burst_channel];
   end
 
-  assign rd_valid = burst_active && read_need && !rd_block && (!last_beat || !frees_any || free_room);
+  assign rd_valid = burst_active && read_need && !read_blocked && (!last_beat || !frees_any || free_room);
   assign rd_line0 = read_line0;
   assign rd_line1 = read_line1;
   assign rd_two = read_two;

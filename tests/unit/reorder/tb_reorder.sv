@@ -32,7 +32,7 @@ module tb_reorder;
   logic [9:0]   rd_line1 = '0;
   logic [255:0] rd_data0;
   logic [255:0] rd_data1;
-  logic         rd_block;
+  logic [3:0]   rd_block;
   logic         free_valid = 1'b0;
   logic [5:0]   free_slot = '0;
   logic         evt_cpl_status;
@@ -118,6 +118,8 @@ module tb_reorder;
   int          noise_percent;
   int          gap_percent;
   int          rd_block_cycles;
+  int          full_cycles;
+  int          reads_beside_block;
   int          lines_checked;
   int          bytes_checked;
   int          fills_seen;
@@ -464,31 +466,39 @@ module tb_reorder;
     end
   end
 
-  // segmenter stand-in: checking reads first, then random reads for bank conflicts
+  // segmenter stand-in: checking reads first, then random reads for bank
+  // conflicts, none of them on a bank that rd_block holds
   initial forever begin
     @(negedge clk);
     rd_valid = 1'b0;
     rd_two = 1'b0;
-    if (!reset && !rd_block) begin
+    if (!reset) begin
       if (checks.size() != 0) begin
-        automatic check_c first = checks.pop_front();
-        rd_valid = 1'b1;
-        rd_line0 = 10'(first.slot * 16 + first.line);
-        read_pipe0.push_back(first);
-        if (checks.size() != 0 && checks[0].line % 4 != first.line % 4) begin
-          automatic check_c second = checks.pop_front();
-          rd_two = 1'b1;
-          rd_line1 = 10'(second.slot * 16 + second.line);
-          read_pipe1.push_back(second);
-        end else
-          read_pipe1.push_back(null);
+        if (!rd_block[checks[0].line % 4]) begin
+          automatic check_c first = checks.pop_front();
+          rd_valid = 1'b1;
+          rd_line0 = 10'(first.slot * 16 + first.line);
+          read_pipe0.push_back(first);
+          if (checks.size() != 0 && checks[0].line % 4 != first.line % 4 && !rd_block[checks[0].line % 4]) begin
+            automatic check_c second = checks.pop_front();
+            rd_two = 1'b1;
+            rd_line1 = 10'(second.slot * 16 + second.line);
+            read_pipe1.push_back(second);
+          end else
+            read_pipe1.push_back(null);
+        end
       end else if ($urandom % 100 < noise_percent) begin
-        rd_valid = 1'b1;
-        rd_line0 = 10'($urandom);
-        rd_two = 1'($urandom);
-        rd_line1 = {rd_line0[9:2] + 8'($urandom), rd_line0[1:0] + 2'd1 + 2'($urandom % 3)};
-        read_pipe0.push_back(null);
-        read_pipe1.push_back(null);
+        automatic logic [9:0] line0 = 10'($urandom);
+        automatic logic       two = 1'($urandom);
+        automatic logic [9:0] line1 = {line0[9:2] + 8'($urandom), line0[1:0] + 2'd1 + 2'($urandom % 3)};
+        if ((banks_of(1'b1, line0, two, line1) & rd_block) == 4'b0000) begin
+          rd_valid = 1'b1;
+          rd_line0 = line0;
+          rd_two = two;
+          rd_line1 = line1;
+          read_pipe0.push_back(null);
+          read_pipe1.push_back(null);
+        end
       end
     end
   end
@@ -522,6 +532,11 @@ module tb_reorder;
   // monitors
   int unsigned reset_end;
   bit          reset_seen;
+  bit          ring_was_full;
+
+  function automatic logic [3:0] banks_of(logic valid, logic [9:0] line0, logic two, logic [9:0] line1);
+    return valid ? (4'b0001 << line0[1:0]) | (two ? 4'b0001 << line1[1:0] : 4'b0000) : 4'b0000;
+  endfunction
 
   // the outputs are registers with a synchronous reset, so they are checked
   // from the second edge of a reset on
@@ -531,14 +546,34 @@ module tb_reorder;
           evt_malformed || evt_poisoned))
         fail("output active in reset");
       reset_seen = 1;
+      ring_was_full = 0;
       read_due.delete();
       read_pipe0.delete();
       read_pipe1.delete();
       reset_end = cycle + 1;
     end else begin
       reset_seen = 0;
-      if (rd_block)
+
+      // held banks
+      if (rd_block != 4'b0000) begin
         rd_block_cycles++;
+        if (rd_valid)
+          reads_beside_block++;
+      end
+      if ((banks_of(rd_valid, rd_line0, rd_two, rd_line1) & rd_block) != 4'b0000)
+        fail($sformatf("read of banks %b presented while rd_block holds %b",
+                       banks_of(rd_valid, rd_line0, rd_two, rd_line1), rd_block));
+
+      // The ring count is taken from inside the DUT, since no port shows it. A
+      // cycle that starts with a full ring must write the head group, and only
+      // such a cycle may hold a bank.
+      if (rd_block != 4'b0000 && dut.u_banks.count != 3'd5)
+        fail($sformatf("rd_block %b with %0d beats in the ring", rd_block, dut.u_banks.count));
+      if (ring_was_full && !fill_valid)
+        fail("full ring left its head group unwritten");
+      ring_was_full = dut.u_banks.count == 3'd5;
+      if (ring_was_full)
+        full_cycles++;
 
       // rc_ready rises in the first cycle after reset and stays high
       if (rc_valid) begin
@@ -761,7 +796,8 @@ module tb_reorder;
         inflight.push_back(data_request(slots[i], 24, 40, 64, GOOD, -1, 0));
       wait_idle();
     end
-    $display("small completions done at cycle %0d, rd_block high %0d cycles", cycle, rd_block_cycles);
+    $display("small completions done at cycle %0d, ring full %0d cycles, rd_block set %0d cycles, %0d reads beside it",
+             cycle, full_cycles, rd_block_cycles, reads_beside_block);
 
     // mixed traffic with errors and descriptors
     noise_percent = 50;
@@ -817,10 +853,14 @@ module tb_reorder;
                      seen_malformed, expect_malformed, seen_poisoned, expect_poisoned));
 
     $display("FIGURE cpl_to_readable_cycles %0d", latency_worst);
-    $display("%0d cycles, %0d fill events, %0d lines and %0d bytes checked, %0d descriptors, rd_block high %0d cycles",
-             cycle, fills_seen, lines_checked, bytes_checked, descriptors_seen, rd_block_cycles);
+    $display("%0d cycles, %0d fill events, %0d lines and %0d bytes checked, %0d descriptors",
+             cycle, fills_seen, lines_checked, bytes_checked, descriptors_seen);
+    $display("ring full %0d cycles, rd_block set %0d cycles, %0d reads beside it",
+             full_cycles, rd_block_cycles, reads_beside_block);
     $display("events: %0d unexpected, %0d status, %0d malformed, %0d poisoned",
              seen_unexpected, seen_status, seen_malformed, seen_poisoned);
+    if (reads_beside_block == 0)
+      fail("no read presented beside a held bank");
     if (latency_worst > latency_limit)
       fail($sformatf("completion to readable %0d cycles, limit %0d", latency_worst, latency_limit));
     if (errors != 0)

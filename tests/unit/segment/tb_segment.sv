@@ -14,7 +14,6 @@ module tb_segment #(
 
   // issuer ports
   logic [255:0]          rq_data;
-  logic                  rq_last;
   logic                  rq_valid;
   logic                  rq_ready = 1'b1;
   logic [CHANNELS-1:0]   desc_avail = '0;
@@ -77,7 +76,7 @@ module tb_segment #(
   logic [9:0]            rd_line1;
   logic [255:0]          rd_data0 = '0;
   logic [255:0]          rd_data1 = '0;
-  logic                  rd_block = 1'b0;
+  logic [3:0]            rd_block = 4'b0000;
 
   // output FIFO side
   logic                  ofifo_valid;
@@ -114,7 +113,7 @@ module tb_segment #(
 
   rdma_issuer #(.CHANNELS(CHANNELS)) u_issuer (
     .clk, .reset, .scan_en(1'b0),
-    .rq_data, .rq_last, .rq_valid, .rq_ready,
+    .rq_data, .rq_valid, .rq_ready,
     .desc_avail, .desc_read_valid, .desc_read_channel, .desc_read_ready,
     .desc_data_valid, .desc_data_channel, .desc_addr, .desc_length, .desc_pop_valid, .desc_pop_channel,
     .dreq_valid, .dreq_channel, .dreq_addr, .dreq_count, .dreq_ready,
@@ -366,7 +365,6 @@ module tb_segment #(
   logic [255:0] pending_data;
 
   always @(posedge clk) begin
-    if (!reset && rq_valid && !rq_last) fail("rq_last low");
     if (!reset && pending_valid) begin
       logic [31:0] dw0, dw1, dw2, dw3, dw4;
       logic [63:0] address;
@@ -480,10 +478,28 @@ module tb_segment #(
     end
   endtask
 
+  // A random set of banks is held in some cycles. The segmenter's own read
+  // state is looked at to tell a read that waits on a free bank from one that
+  // waits for room in the release queue.
+  int          held_cycles = 0;
+  int          reads_beside_block = 0;
+  logic [3:0]  read_banks;
+
+  assign read_banks = (4'b0001 << rd_line0[1:0]) | (rd_two ? 4'b0001 << rd_line1[1:0] : 4'b0000);
+
   always @(posedge clk) begin
-    rd_block <= block_permille != 0 && int'($urandom % 1000) < block_permille;
+    rd_block <= block_permille != 0 && int'($urandom % 1000) < block_permille ? 4'(1 + $urandom % 15) : 4'b0000;
+    if (!reset && u_segmenter.burst_active && u_segmenter.read_need &&
+        !(u_segmenter.last_beat && u_segmenter.frees_any && !u_segmenter.free_room)) begin
+      if ((read_banks & rd_block) != 4'b0000) begin
+        held_cycles++;
+      end else begin
+        if (rd_block != 4'b0000) reads_beside_block++;
+        if (!rd_valid) fail($sformatf("read of banks %b held while rd_block holds %b", read_banks, rd_block));
+      end
+    end
     if (!reset && rd_valid) begin
-      if (rd_block) fail("read presented while rd_block is high");
+      if ((read_banks & rd_block) != 4'b0000) fail($sformatf("read of banks %b presented while rd_block holds %b", read_banks, rd_block));
       check_read(rd_line0);
       if (rd_two) begin
         check_read(rd_line1);
@@ -918,8 +934,11 @@ module tb_segment #(
       if (rate < 0.806) fail($sformatf("beat rate %0.3f below 0.806 a cycle", rate));
     end
 
-    $display("%s: %0d packets, %0d dropped, %0d with err, %0d beats, %0d reserve drops, %0d cycles, most slots held %0d",
-             test_name, done_packets, dropped_packets, error_packets, beats_written, reserve_drops, cycle, max_held);
+    $display("%s: %0d packets, %0d dropped, %0d with err, %0d beats, %0d reserve drops, %0d cycles, most slots held %0d, read held by rd_block %0d cycles, %0d reads beside it",
+             test_name, done_packets, dropped_packets, error_packets, beats_written, reserve_drops, cycle, max_held,
+             held_cycles, reads_beside_block);
+    if (block_permille != 0 && (held_cycles == 0 || reads_beside_block == 0))
+      fail("rd_block never held a read or never let one pass");
     if (test_name == "bytes" && error_packets == 0) fail("no packet ended with err");
     if (errors == 0) begin
       $display("PASS %s", test_name);
