@@ -300,11 +300,22 @@ owners.
    * - Read
      - Committed when
    * - Read-ahead
-     - At least two slots are free and the channel holds fewer slots than its credit.
+     - At least two slots are free (four if the channel's synchronized XON is low) and the channel holds fewer slots than its credit.
    * - Needed
-     - At least two slots are free, ``need`` is set, whatever the credit.
+     - At least two slots are free (four if the channel's synchronized XON is low), ``need`` is set, whatever the credit.
    * - Reserve
      - Exactly one slot is free, ``need`` is set, the channel's synchronized XON is high, the read is not the packet's first, and the packet's address is not a multiple of 256.
+
+An XOFF channel's reads leave two slots for XON channels. A burst of up to
+256 bytes lies in at most two 512-byte slots, so two slots are what an XON
+channel's next burst can need, its packet's first read among them. Without
+them, XOFF channels that read ahead to their credit could hold all slots but
+one, and an XON channel whose next burst starts past offset 256 of a block
+would wait until one of them is XON again, which a receiver can delay for
+milliseconds. The rule leaves XOFF channels at most 61 slots in all, against
+63 before, and changes nothing while four or more slots are free. It acts when a read is committed: slots that a channel took
+while XON stay with it when its XON falls (except a reserve, which is
+dropped), so slots taken while XON can still hold an XON channel back.
 
 The last two conditions of the reserve row say that the read completes a
 burst already begun in a slot the channel holds. A packet's first read never

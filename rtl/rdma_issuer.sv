@@ -119,6 +119,7 @@ module rdma_issuer #(
   logic [6:0]       free_count;
   logic             free_two;
   logic             free_one;
+  logic             free_four;
 
   // request queue: the head is the pin register, one entry behind it
   logic     head_valid;
@@ -198,8 +199,10 @@ module rdma_issuer #(
   logic [CHANNELS-1:0] eligible_q;
 
   assign need_known = need & ~in_flight;
+  // an XOFF channel reads only while four slots are free, which keeps two for
+  // the first burst of an XON channel
   assign eligible = desc_avail & ~chan_reserve & ~in_flight &
-                    (({CHANNELS{free_two}} & (~chan_full | need)) |
+                    (({CHANNELS{free_two}} & (xon_core | {CHANNELS{free_four}}) & (~chan_full | need)) |
                      ({CHANNELS{free_one}} & need & xon_core));
 
   always_ff @(posedge clk) begin
@@ -355,9 +358,10 @@ module rdma_issuer #(
     commit_xon <= |(data_row & xon_core);
   end
 
-  // commit: a read-ahead or needed read takes a slot while two are free; the
-  // last one goes only to a read that completes a burst already begun in a
-  // held slot. A read past the packet's end only gives the descriptor back.
+  // commit: a read-ahead or needed read takes a slot while two are free (four
+  // for an XOFF channel); the last one goes only to a read that completes a
+  // burst already begun in a held slot. A read past the packet's end only
+  // gives the descriptor back.
   logic     rule_free;
   logic     rule_reserve;
   logic     commit;
@@ -371,7 +375,7 @@ module rdma_issuer #(
   assign end_dword = commit_last ? {1'b0, commit_last_offset[8:2]} + 8'd1 : 8'd128;
   assign end_offset = commit_last ? {1'b0, commit_last_offset} + 10'd1 : 10'd512;
 
-  assign rule_free = free_two && (commit_ahead || commit_need);
+  assign rule_free = free_two && (commit_xon || free_four) && (commit_ahead || commit_need);
   assign rule_reserve = free_one && commit_need && commit_xon && commit_completes;
   assign commit = commit_valid && enable && !commit_past && !skid_valid && (rule_free || rule_reserve);
   assign pop = commit_valid && enable && (commit_past || (commit && commit_last && rule_free));
@@ -613,12 +617,14 @@ module rdma_issuer #(
       free_count <= 7'(SLOTS);
       free_two <= 1'b0;
       free_one <= 1'b0;
+      free_four <= 1'b0;
     end else begin
       slot_free <= (slot_free & ~claim_row) | release_row;
       first_free <= first_free_next;
       free_count <= free_count - {6'd0, commit} + {6'd0, slot_free_valid};
       free_two <= free_count >= 7'd2;
       free_one <= free_count == 7'd1;
+      free_four <= free_count >= 7'd4;
     end
   end
 
@@ -693,6 +699,9 @@ module rdma_issuer #(
 
   assert property (@(posedge clk) disable iff (reset)
     commit |-> slot_free[first_free] && free_any);
+
+  assert property (@(posedge clk) disable iff (reset)
+    commit && !commit_xon |-> free_count >= 7'd4);
 
   assert property (@(posedge clk) disable iff (reset)
     data_valid |-> desc_data_valid && desc_data_channel == data_channel);

@@ -110,6 +110,7 @@ module rdma_scheduler #(
   logic       op_ready;
   logic       op_chained;
   logic       op_skipped;
+  logic       op_moved;
 
   typedef struct packed {
     logic       exists;
@@ -136,6 +137,8 @@ module rdma_scheduler #(
   logic chain_hop;
   logic skip_ok;
   logic hop_ok;
+  logic rehead;
+  logic rehead_ok;
 
   // channels in the pipeline
   logic [CHANNELS-1:0] s1_row;
@@ -265,7 +268,7 @@ module rdma_scheduler #(
   // after it by number and is dropped in its write cycle if the guess was
   // wrong. A chained grant is chained again only while the grant before it
   // holds.
-  assign read_chain = s1_valid && s1_grant && (s1_chained ? op_ready : |(s1_row & chan_start));
+  assign read_chain = s1_valid && s1_grant && (s1_chained ? (op_ready || rehead) : |(s1_row & chan_start));
   assign take_grant = grant_any && credit_ok;
   assign take_chain = !take_grant && read_chain && credit_ok;
   assign take_eval = !take_grant && !take_chain && eval_any;
@@ -319,9 +322,13 @@ module rdma_scheduler #(
   (* keep *) slot_info_t second_info;
 
   // A chained operation after one that read a single slot reads the slot
-  // after that one, and no second slot.
-  assign head_onehot = s1_chained ? slot_row(op_skipped ? a.next : b.slot) : slot_head & s1_owned;
-  assign second_onehot = s1_chained ? ((op_skipped || b.tail) ? '0 : slot_row(b.next)) : slot_second & s1_owned;
+  // after that one, and no second slot. One after a single-slot operation
+  // that missed because its packet runs on past that slot reads the slot
+  // again with the slot after it (rehead), since the grant before the miss
+  // already moved the pointer there.
+  assign head_onehot = s1_chained ? slot_row(rehead ? a.slot : (op_skipped ? a.next : b.slot)) : slot_head & s1_owned;
+  assign second_onehot = s1_chained ? (rehead ? slot_row(a.next) : ((op_skipped || b.tail) ? '0 : slot_row(b.next)))
+                                    : slot_second & s1_owned;
 
   always_comb begin
     slot_info_t entry;
@@ -355,12 +362,13 @@ module rdma_scheduler #(
       a <= (s1_chained && chain_skip) ? second_info : head_info;
       b <= second_info;
       b.exists <= second_info.exists && !(s1_chained && chain_skip);
-      op_skipped <= s1_chained && (chain_skip || op_skipped);
+      op_skipped <= s1_chained && !rehead && (chain_skip || op_skipped);
+      op_moved <= s1_chained && (chain_skip || chain_hop);
       if (s1_chained) begin
         op_upper <= 1'b0;
-        op_start <= burst_last;
+        op_start <= rehead || burst_last;
         op_reserve <= 1'b0;
-        op_ready <= (chain_ok || skip_ok || hop_ok) && |(s1_row & xon_core);
+        op_ready <= (chain_ok || skip_ok || hop_ok || rehead_ok) && |(s1_row & xon_core);
       end else begin
         op_upper <= |(s1_row & chan_upper);
         op_start <= |(s1_row & chan_start);
@@ -508,13 +516,31 @@ module rdma_scheduler #(
   assign ready_next = to_packet ? ready_packet : ready_same;
 
   // A packet that starts in the second slot and runs on into the slot after
-  // it is ready when both requests have ended. The later slot's done bit is
-  // read by number.
-  logic done_after_b;
-  logic ready_span;
+  // it is ready when the second slot's request has ended and the later slot
+  // holds the burst's lines, which end at the packet's offset less 256. The
+  // later slot's fill and done bit are read by number.
+  logic [5:0] after_slot;
+  logic       done_after;
+  logic [3:0] fill_after;
+  logic       ready_span;
 
-  assign done_after_b = slot_done[b.next];
-  assign ready_span = b.done && !b.tail && done_after_b;
+  assign after_slot = op_skipped ? a.next : b.next;
+  assign done_after = slot_done[after_slot];
+  assign fill_after = slot_fill[after_slot];
+  assign ready_span = b.done && !b.tail && (done_after || {1'b0, fill_after} >= lines({2'b00, b.offset[7:0]}));
+
+  // A single-slot operation whose grant before it moved the pointer to the
+  // start of a packet that does not end in that slot misses. The chained
+  // operation after it reads the slot again with the slot after it, and holds
+  // when the packet's first burst has its lines there (fill and done of the
+  // slot read one cycle before, by number for the slot after it).
+  logic rehead_spans;
+
+  assign rehead = s2_valid && op_chained && op_moved && !op_ready && a.exists && !a.eop && !a.tail;
+  assign rehead_spans = a.offset[8] && a.offset[7:0] != 8'd0;
+  assign rehead_ok = rehead &&
+                     (rehead_spans ? (a.done && (done_after || {1'b0, fill_after} >= lines({2'b00, a.offset[7:0]})))
+                                   : (a.done || {1'b0, a.fill} >= lines({1'b0, a.offset} + 10'd256)));
 
   // A slot linked while its channel's operation is in flight was not read,
   // and follows the last slot that was read. Links of one channel are at
@@ -565,7 +591,7 @@ module rdma_scheduler #(
   assign chain_miss = s2_valid && op_chained && !op_ready;
   assign eval_now = s2_valid && !grant_now && !chain_miss;
 
-  assign hop_slot = op_skipped ? a.next : b.next;
+  assign hop_slot = after_slot;
   assign hop_second = slot_tail[hop_slot] ? late_row : slot_row(slot_next[hop_slot]);
 
   // a reserve is given back once its read has ended while the channel is

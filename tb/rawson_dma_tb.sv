@@ -727,6 +727,8 @@ module rawson_dma_tb;
     int reads_before;
     rdma_packet packet;
     longint unsigned second_block;
+    longint pinned_beats;
+    longint pinned_beats_before;
     phase = "credit-64";
     ilk_ready_pct = 95;
     rq_ready_pct = 95;
@@ -750,21 +752,36 @@ module rawson_dma_tb;
     start_feeder();
     wait_done("one channel at credit 1");
 
-    // XOFF channels pin 62 slots, so the second read of the XON channel takes the last, reserve, slot.
-    // Below 63 channels the first few pin two slots each at credit 2.
+    // Channels pin 62 slots, so the second read of the XON channel takes the last, reserve, slot.
+    // Below 63 channels the first few pin two slots each at credit 2. XOFF channels stop reading
+    // while fewer than four slots are free, so the slots are taken while XON, with completions
+    // held back, and the channels go XOFF before the first completion arrives.
     phase = "credit-reserve";
-    u_xon.level = '0;
-    u_xon.level[y] = 1;
+    u_xon.level = '1;
     for (int c = 0; c < doubled; c++) begin
       set_credit(c, 2);
       reg_write(channel_reg(c, CH_CONFIG), {1'b1, 8'h0, 7'd2, 12'h0, 4'd3});
     end
     reads_before = u_pcie.data_reads;
+    pinned_beats_before = 0;
     for (int c = 0; c < pinned; c++)
-      plan(c, 1500, 12'h040);
-    start_feeder();
+      pinned_beats_before += u_rx.channel_beats[c];
+    for (int c = 0; c < pinned; c++) begin
+      packet = post_now(c, 1500, 12'h040);
+      for (int b = 0; b < 3; b++)
+        u_pcie.delay_block((packet.address & ~64'h1FF) + 64'(b) * 64'h200, 4000);
+      ring_doorbell(c);
+    end
     while (u_pcie.data_reads < reads_before + 62)
       #(10.0);
+    pinned_beats = 0;
+    for (int c = 0; c < pinned; c++)
+      pinned_beats += u_rx.channel_beats[c];
+    if (pinned_beats != pinned_beats_before)
+      bench_fail($sformatf("a pinning channel sent %0d beats before it went XOFF, %0d reads",
+                           pinned_beats - pinned_beats_before, u_pcie.data_reads - reads_before));
+    u_xon.level = '0;
+    u_xon.level[y] = 1;
     #(500.0);
     packet = post_now(y, 1500, 12'h140);
     second_block = (packet.address & ~64'h1FF) + 64'h200;
