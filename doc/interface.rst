@@ -528,7 +528,9 @@ channel whose ``ilk_xon`` is high holds a full burst (256 bytes of one packet,
 all of whose completions have arrived, or its whole last burst), the block
 presents a beat. A burst counts as held from 40 ns after the last of its
 bytes was taken on ``rc``, which covers the completion path, the scheduler,
-the segmenter and the output FIFO's crossing. Completions are taken at one
+the segmenter and the output FIFO's crossing. Bytes of a block that the block
+requests again on ``rq`` (a reserve slot given back while its channel was
+XOFF) count from the completion of the new request. Completions are taken at one
 beat every ``clk_core`` cycle without pause.
 
 Resets of one domain alone

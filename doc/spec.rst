@@ -246,12 +246,41 @@ the grant before it holds.
 A place in the grant queue is taken at the pick and is free again in the
 cycle after the segmenter's pop, four cycles after the pick at the
 earliest. Four places therefore let the scheduler grant one burst in every
-cycle, over several channels or, through chaining, in one channel whose
-bursts each end in their own slot. The Interlaken side takes 0.806 beats a
-``clk_core`` cycle, which one-beat bursts meet at 0.806 grants a cycle. The
-segment unit testbench measures one grant a cycle for held one-beat bursts,
-over 15 channels (``one_beat``) and in one channel (``one_channel``), and
-the ``packed`` case runs one channel's packets back to back across block
+cycle, over several channels or, through chaining, in one channel.
+
+Grant rate for one channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Interlaken side takes one beat a ``clk_ilk`` cycle, 805.66 / 1000 =
+0.806 beats a ``clk_core`` cycle. Short packets of one channel are full
+bursts as soon as their bytes have arrived, so the scheduler must grant one
+channel's bursts at least as fast as the stream drains them: 0.806 grants a
+cycle for one-beat bursts and 0.403 (one every 2.48 cycles) for two-beat
+bursts. The output FIFO's 64 lines hold 79 ``clk_core`` cycles of the
+stream, so it never limits the grants, and the segmenter starts a burst in
+the cycle after the previous one ends. What it cannot do is cover a gap
+while it is nearly empty, which it is whenever one channel's bursts are sent
+as soon as their data arrives. The scheduler therefore sustains these rates
+for one channel without the help of other channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packets of the channel
+     - Grants
+   * - Each in its own slot, or starting in the second slot of the operation and running into the slot after it
+     - One a cycle, through chaining
+   * - Starting in the slot after a packet that ended in its second slot, and running into the slot after that
+     - One every two cycles: the chained operation misses, and the one after it reads the packet's two slots again (rehead)
+   * - After the four places were taken, the first grant of the channel
+     - Three cycles from the pick, without an evaluation, when the new head holds a whole packet with all its data
+
+Every row meets the two-beat rate, and the first row meets the one-beat rate.
+A burst of a packet that spans two slots is ready once the later slot holds
+the burst's lines; its request need not have ended. The segment unit
+testbench measures one grant a cycle for held one-beat bursts, over 15
+channels (``one_beat``) and in one channel (``one_channel``), and the
+``packed`` case runs one channel's packets back to back across block
 boundaries.
 
 A grant that ends a packet in the second slot moves the pointer two slots

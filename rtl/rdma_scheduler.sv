@@ -521,11 +521,13 @@ module rdma_scheduler #(
   // later slot's fill and done bit are read by number.
   logic [5:0] after_slot;
   logic       done_after;
+  logic       eop_after;
   logic [3:0] fill_after;
   logic       ready_span;
 
   assign after_slot = op_skipped ? a.next : b.next;
   assign done_after = slot_done[after_slot];
+  assign eop_after = slot_eop[after_slot];
   assign fill_after = slot_fill[after_slot];
   assign ready_span = b.done && !b.tail && (done_after || {1'b0, fill_after} >= lines({2'b00, b.offset[7:0]}));
 
@@ -641,6 +643,15 @@ module rdma_scheduler #(
     end
   end
 
+  // A grant that moves the pointer two slots on, or past a single slot that
+  // ends its packet, leaves the channel ready when the new head holds a whole
+  // packet with all its data, so that a grant picked at once does not give
+  // its place back. The head is read by number.
+  logic jump_ready;
+
+  assign jump_ready = grant_now && frees_a && (op_skipped ? !a.tail : (burst_last && spans && !b.tail)) &&
+                      done_after && eop_after;
+
   // The grant moves the pointer into the second slot, and the burst there is
   // ready. A slot linked after a second slot that was the tail, in the cycle
   // the grant was read, is not seen by the chained operation, which then
@@ -745,7 +756,7 @@ module rdma_scheduler #(
       chan_dirty <= '0;
       chan_reserve <= '0;
     end else begin
-      chan_ready <= (chan_ready & ~s1_row & ~write_row) | (write_row & {CHANNELS{next_ready}}) | fill_ready_row;
+      chan_ready <= (chan_ready & ~s1_row & ~write_row) | (write_row & {CHANNELS{next_ready || jump_ready}}) | fill_ready_row;
       chan_dirty <= (chan_dirty & ~s1_row) | wake_row | issue_channel_row | (write_row & {CHANNELS{next_dirty}}) |
                     (chain_miss ? op_row : '0);
       chan_reserve <= (chan_reserve & ~(write_row & {CHANNELS{grant_now || drop_now}})) |

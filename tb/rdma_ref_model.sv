@@ -76,6 +76,27 @@ package rdma_ref_model;
         arrived[burst] += burst_last - burst_first;
       end
     endfunction
+
+    // a block read again was given back by the block, so its bytes count from the new completion
+    function void depart(longint unsigned first, longint unsigned last);
+      longint unsigned low;
+      longint unsigned high;
+      int burst_first;
+      int burst_last;
+      if (invalid)
+        return;
+      low = (first > address) ? first - address : 0;
+      high = (last < address + 64'(length)) ? last - address : 64'(length);
+      if (last <= address || low >= high)
+        return;
+      for (int burst = int'(low / 256); burst <= int'((high - 1) / 256); burst++) begin
+        burst_first = (int'(low) > 256 * burst) ? int'(low) : 256 * burst;
+        burst_last = (int'(high) < 256 * burst + 256) ? int'(high) : 256 * burst + 256;
+        arrived[burst] -= burst_last - burst_first;
+        if (arrived[burst] < 0)
+          arrived[burst] = 0;
+      end
+    endfunction
   endclass
 
   // channel configuration
@@ -277,6 +298,7 @@ package rdma_ref_model;
       end
       if (last_read_valid[c] && last_read_address[c] == address && last_read_bytes[c] == bytes) begin
         packet = last_read_packet[c];
+        packet.depart(address, address + 64'(bytes));
         rereads++;
         return c;
       end
