@@ -17,6 +17,8 @@ module rawson_dma_tb;
   real core_period_ns = 1.0;
   string test_name = "workload";
   int seeds = 0;
+  int seed_first = 1;
+  int reseed = 0;
 
   // clocks and resets
   logic clk_core = 0;
@@ -68,6 +70,10 @@ module rawson_dma_tb;
       trace_channel = -1;
     if (!$value$plusargs("seeds=%d", seeds))
       seeds = 0;
+    if (!$value$plusargs("seed_first=%d", seed_first))
+      seed_first = 1;
+    if (!$value$plusargs("reseed=%d", reseed))
+      reseed = 0;
   end
 
   initial begin
@@ -516,10 +522,24 @@ module rawson_dma_tb;
     check_identity();
   endtask
 
+  // A run with +reseed=N draws its traffic from seed N and fails on a missed cycle, since a
+  // figure rounded to 100.00 can hide one.
+  function automatic string run_figure(string run, string figure);
+    return (reseed > 0) ? $sformatf("%s_seed%0d_%s", run, reseed, figure) : figure;
+  endfunction
+
+  function automatic void reseeded_check(string run);
+    if (reseed > 0 && u_rx.beats < u_rx.eligible_cycles)
+      bench_fail($sformatf("%s at seed %0d missed the line rate: %0d beats in %0d cycles that held a full burst",
+                           run, reseed, u_rx.beats, u_rx.eligible_cycles));
+  endfunction
+
   // workload
   task automatic test_workload();
     int packets_per_channel = 10;
     phase = "workload";
+    if (reseed > 0)
+      void'($urandom(reseed));
     ilk_ready_pct = 96;
     rq_ready_pct = 92;
     latency_min_ns = 40;
@@ -536,14 +556,15 @@ module rawson_dma_tb;
       setup_channel(c, range(2, 6), (c % 4 == 0) ? range(1, 4) : range(8, 64));
     wait_done("workload");
     stop_measure();
-    print_line_rate("ilk_line_rate_pct");
+    print_line_rate((reseed > 0) ? run_figure("workload", "line_rate_pct") : "ilk_line_rate_pct");
     if (u_pcie.rc_valid_cycles == 0)
       bench_fail("no completion beat offered");
-    $display("FIGURE rc_accept_pct %0.2f", 100.0 * real'(u_pcie.rc_accepted) / real'(u_pcie.rc_valid_cycles));
+    $display("FIGURE %s %0.2f", run_figure("workload", "rc_accept_pct"), 100.0 * real'(u_pcie.rc_accepted) / real'(u_pcie.rc_valid_cycles));
     $display("workload: %0d packets, %0d bursts, %0d data reads, %0d descriptor reads, %0d write-backs, at most %0d reads outstanding",
              u_rx.packet_count, u_rx.bursts, u_pcie.data_reads, u_pcie.descriptor_reads, u_pcie.writebacks, u_pcie.max_data_outstanding);
     check_some_channels(8);
     check_globals(received_packets, 0);
+    reseeded_check("workload");
   endtask
 
   // one channel at line rate
@@ -607,17 +628,22 @@ module rawson_dma_tb;
 
   // misaligned buffers, on the run's own draw and then on each seed of the sweep
   // A round that misses the line rate is counted and the sweep goes on, so that every seed
-  // prints its figure.
+  // prints its figure. A sweep that starts past seed 1 (+seed_first) leaves out the run's own
+  // round, whose figure the full sweep prints.
   int misaligned_misses = 0;
 
   task automatic test_misaligned();
-    misaligned_round("misaligned_line_rate_pct");
-    for (int seed = 1; seed <= seeds; seed++) begin
+    int rounds = seeds - seed_first + 1;
+    if (seed_first <= 1) begin
+      misaligned_round("misaligned_line_rate_pct");
+      rounds++;
+    end
+    for (int seed = seed_first; seed <= seeds; seed++) begin
       void'($urandom(seed));
       misaligned_round($sformatf("misaligned_seed%0d_line_rate_pct", seed));
     end
     if (misaligned_misses > 0)
-      bench_fail($sformatf("misaligned traffic missed the line rate in %0d of %0d rounds", misaligned_misses, seeds + 1));
+      bench_fail($sformatf("misaligned traffic missed the line rate in %0d of %0d rounds", misaligned_misses, rounds));
   endtask
 
   task automatic misaligned_round(string figure);
@@ -660,6 +686,146 @@ module rawson_dma_tb;
       misaligned_misses++;
     check_some_channels(8);
     check_globals(received_packets, 0);
+  endtask
+
+  // back-to-back small packets at line and block edges, sent once their data has arrived
+  int short_misses = 0;
+
+  task automatic wait_reads_settled();
+    int reads;
+    do begin
+      reads = u_pcie.data_reads;
+      #(300.0);
+    end while (u_pcie.data_reads != reads || u_pcie.outstanding.size() != 0);
+  endtask
+
+  task automatic short_part(int channels[], int offsets[], string figure);
+    int lengths[5] = '{1, 32, 34, 64, 96};
+    phase = figure;
+    foreach (channels[i]) begin
+      u_xon.level[channels[i]] = 0;
+      setup_channel(channels[i], 6, 64);
+    end
+    foreach (offsets[o])
+      for (int l = 0; l < 5; l++)
+        foreach (channels[i])
+          void'(post_now(channels[i], lengths[(l + i) % 5], offsets[o]));
+    foreach (channels[i])
+      ring_doorbell(channels[i]);
+
+    // every packet is read ahead while its channel is XOFF
+    wait_reads_settled();
+    start_measure();
+    foreach (channels[i])
+      u_xon.level[channels[i]] = 1;
+    wait_done(figure);
+    stop_measure();
+    print_line_rate(figure);
+    if (u_rx.beats < u_rx.eligible_cycles)
+      short_misses++;
+  endtask
+
+  task automatic test_short();
+    int one[] = '{40};
+    int two[] = '{41, 42};
+    int offsets_one[] = '{0, 2, 31, 250, 255, 482, 510};
+    int offsets_two[] = '{0, 31, 255, 482};
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    latency_min_ns = 40;
+    latency_max_ns = 250;
+    combine_pct = 60;
+    rc_gap_pct = 0;
+    set_control(1);
+    short_part(one, offsets_one, "short_line_rate_pct");
+    short_part(two, offsets_two, "short2_line_rate_pct");
+    u_xon.level = '1;
+    check_channel(40);
+    check_channel(41);
+    check_channel(42);
+    check_globals(received_packets, 0);
+    if (short_misses > 0)
+      bench_fail($sformatf("back-to-back short packets missed the line rate in %0d of 2 parts", short_misses));
+  endtask
+
+  // XOFF channels that hold every slot but one, and an XON channel whose first burst needs two
+  // new slots
+  task automatic test_xoff_slots();
+    int xoff_channels = 4;
+    int xoff_packets = 16;
+    int x = 30;
+    real release_ns = 15000.0;
+    real allowance_ns;
+    real doorbell_time;
+    real deadline;
+    longint first_beat_cycles = 0;
+    longint missed = 0;
+    longint beats_before;
+    real rate;
+    phase = "xoff-slots-fill";
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    latency_min_ns = 40;
+    latency_max_ns = 250;
+    descriptor_latency_max_ns = 200;
+    combine_pct = 60;
+    rc_gap_pct = 0;
+    set_control(1);
+    u_xon.level = '1;
+    for (int c = 0; c < xoff_channels; c++) begin
+      u_xon.level[c] = 0;
+      setup_channel(c, 5, 64);
+      for (int i = 0; i < xoff_packets; i++)
+        void'(post_now(c, 512, 0));
+      ring_doorbell(c);
+    end
+    setup_channel(x, 4, 64);
+    wait_reads_settled();
+    if (u_pcie.data_reads != 63)
+      bench_fail($sformatf("XOFF channels took %0d slots, expected every slot but one", u_pcie.data_reads));
+
+    // The first read of each packet ends at its block, and the first burst runs 64 bytes into
+    // the next block.
+    phase = "xoff-slots";
+    for (int i = 0; i < 4; i++)
+      void'(post_now(x, 1500, 12'h140));
+    ring_doorbell(x);
+    while (u_db.last_accept_time[x] == 0)
+      @(posedge clk_core);
+    doorbell_time = real'(u_db.last_accept_time[x]);
+
+    // The first burst could be held after the descriptor read, the data reads and the fill time
+    // at their longest, plus 100 ns for the ring, prefetch and issuer stages and the beats of
+    // two completions.
+    allowance_ns = real'(descriptor_latency_max_ns + latency_max_ns) + FILL_NS + 100.0;
+    deadline = doorbell_time + allowance_ns;
+    fork
+      begin
+        #(release_ns - ($realtime - doorbell_time));
+        for (int c = 0; c < xoff_channels; c++)
+          u_xon.level[c] = 1;
+      end
+    join_none
+    while (u_rx.channel_beats[x] == 0) begin
+      @(posedge clk_ilk);
+      first_beat_cycles++;
+      if ($realtime > deadline && ilk_ready && !(ilk_valid && int'(ilk_channel) == x))
+        missed++;
+    end
+    start_measure();
+    wait_done("xoff slots released");
+    stop_measure();
+    rate = 100.0 * real'(u_rx.beats) / real'(u_rx.eligible_cycles + missed);
+    $display("FIGURE xoff_line_rate_pct %0.2f", rate);
+    $display("FIGURE xoff_first_beat_cycles %0d", first_beat_cycles);
+    $display("xoff_slots: first beat of channel %0d %0d clk_ilk cycles after its doorbell, %0d ready cycles missed after the %0.0f ns allowance, then %0d beats in %0d cycles that held a full burst",
+             x, first_beat_cycles, missed, allowance_ns, u_rx.beats, u_rx.eligible_cycles);
+    check_some_channels(8);
+    check_channel(x);
+    check_globals(received_packets, 0);
+    if (u_rx.beats < u_rx.eligible_cycles + missed)
+      bench_fail($sformatf("XON channel %0d stalled behind XOFF channels holding the slots: %0d beats in %0d cycles",
+                           x, u_rx.beats, u_rx.eligible_cycles + missed));
   endtask
 
   // completion order and slot reuse
@@ -1046,6 +1212,8 @@ module rawson_dma_tb;
   // flow control
   task automatic test_xon();
     phase = "xon";
+    if (reseed > 0)
+      void'($urandom(reseed));
     ilk_ready_pct = 90;
     rq_ready_pct = 95;
     latency_min_ns = 40;
@@ -1059,6 +1227,7 @@ module rawson_dma_tb;
     end
     u_xon.toggle_per_mille = 40;
     u_xon.toggle_mask = 64'h0000_0000_0000_FFFF;
+    start_measure();
     start_feeder();
     while (feeding)
       #(100.0);
@@ -1067,11 +1236,14 @@ module rawson_dma_tb;
     #(4000.0);
     u_xon.toggle_mask = '0;
     wait_done("xon toggling");
+    stop_measure();
+    print_line_rate(run_figure("xon", "line_rate_pct"));
     $display("xon: %0d falls, at most %0d beats of a channel after its XON fell", u_xon.falls, u_rx.max_xoff_beats);
     if (u_rx.max_xoff_beats == 0)
       bench_fail("no beat was sent after an XON fell, so the burst rule was not exercised");
     check_some_channels(6);
     check_globals(received_packets, 0);
+    reseeded_check("xon");
   endtask
 
   // core reset alone
@@ -1295,6 +1467,93 @@ module rawson_dma_tb;
       bench_fail($sformatf("DROPPED_PACKETS %0d exceeds the %0d packets lost", dropped, u_rx.lost));
     if (u_rx.lost == 0)
       bench_fail("no packet was cut by the Interlaken reset");
+    if (dropped != 0)
+      status_expected[ST_DROPPED] = 1;
+    check_some_channels(8);
+    check_globals(received_packets + u_rx.lost - int'(dropped), int'(dropped));
+  endtask
+
+  // resets while the write ring is full
+  task automatic full_ring_traffic(int packets);
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    latency_min_ns = 40;
+    latency_max_ns = 250;
+    combine_pct = 85;
+    rc_gap_pct = 0;
+    set_control(1);
+    for (int c = 0; c < 16; c++) begin
+      setup_channel(c, 4, 16);
+      for (int i = 0; i < packets; i++)
+        plan(c, range(200, 6000), OFFSET_RANDOM);
+    end
+    start_feeder();
+  endtask
+
+  // rd_block is nonzero exactly in the cycles that begin with five beats in the write ring
+  task automatic wait_ring_full(bit in_burst, string what);
+    int cycles = 0;
+    do begin
+      @(posedge clk_core);
+      #(0.1);
+      cycles++;
+    end while (!(dut.rd_block != 4'b0 && (!in_burst || (u_rx.burst_open && ilk_valid))) && cycles < 100000);
+    if (dut.rd_block == 4'b0)
+      bench_fail($sformatf("the write ring never filled before the %s", what));
+    $display("reset_full: %s at %0.3f ns with rd_block %b", what, $realtime, dut.rd_block);
+  endtask
+
+  task automatic test_reset_full();
+    logic [31:0] dropped;
+
+    // core reset with the mask set
+    phase = "reset-full-core-traffic";
+    full_ring_traffic(8);
+    #(1500.0);
+    phase = "reset-full-core";
+    wait_ring_full(0, "core reset");
+    rst_core_n = 0;
+    core_reset();
+    received_packets = 0;
+    u_db.flush();
+    for (int c = 0; c < CHANNELS; c++) begin
+      plan_length[c].delete();
+      plan_offset[c].delete();
+    end
+    #(23.7);
+    rst_core_n = 1;
+    while (u_rx.busy())
+      #(10.0);
+    check_globals(0, 0);
+
+    phase = "reset-full-core-after";
+    full_ring_traffic(2);
+    wait_done("traffic after a core reset with a full ring");
+    check_some_channels(6);
+    check_globals(received_packets, 0);
+
+    // Interlaken reset in mid-burst
+    phase = "reset-full-ilk-traffic";
+    for (int c = 0; c < 16; c++)
+      for (int i = 0; i < 4; i++)
+        plan(c, range(200, 6000), OFFSET_RANDOM);
+    start_feeder();
+    #(1500.0);
+    phase = "reset-full-ilk";
+    wait_ring_full(1, "Interlaken reset");
+    rst_ilk_n = 0;
+    repeat (40) @(posedge clk_ilk);
+    #(0.29);
+    rst_ilk_n = 1;
+    for (int c = 0; c < 16; c++)
+      for (int i = 0; i < 2; i++)
+        plan(c, range(40, 3000), OFFSET_RANDOM);
+    start_feeder();
+    wait_done("traffic after an Interlaken reset with a full ring");
+    reg_read(REG_DROPPED_PACKETS, dropped);
+    $display("reset_full: %0d packets lost with the FIFO, %0d counted as dropped", u_rx.lost, dropped);
+    if (int'(dropped) > u_rx.lost)
+      bench_fail($sformatf("DROPPED_PACKETS %0d exceeds the %0d packets lost", dropped, u_rx.lost));
     if (dropped != 0)
       status_expected[ST_DROPPED] = 1;
     check_some_channels(8);
@@ -1595,6 +1854,9 @@ module rawson_dma_tb;
       "reset_ilk": fork test_reset_ilk(); join
       "reset_cfg": fork test_reset_cfg(); join
       "registers": fork test_registers(); join
+      "short": fork test_short(); join
+      "xoff_slots": fork test_xoff_slots(); join
+      "reset_full": fork test_reset_full(); join
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
