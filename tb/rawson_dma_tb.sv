@@ -17,8 +17,7 @@ module rawson_dma_tb;
   real core_period_ns = 1.0;
   string test_name = "workload";
   int seeds = 0;
-  int seed_first = 1;
-  int reseed = 0;
+  int rounds[$];
 
   // clocks and resets
   logic clk_core = 0;
@@ -60,8 +59,22 @@ module rawson_dma_tb;
   logic [9:0] scan_in = '0;
   logic [9:0] scan_out;
 
+  // +rounds=K1,K2 adds rounds reseeded with K1, K2 after a run's own traffic
+  function automatic void parse_rounds(string list);
+    int value = 0;
+    for (int i = 0; i < list.len(); i++) begin
+      if (list[i] == ",") begin
+        rounds.push_back(value);
+        value = 0;
+      end else
+        value = 10 * value + int'(list[i] - "0");
+    end
+    rounds.push_back(value);
+  endfunction
+
   initial begin
     real period;
+    string round_list;
     if ($value$plusargs("period_ns=%f", period))
       core_period_ns = period;
     if (!$value$plusargs("test=%s", test_name))
@@ -70,10 +83,8 @@ module rawson_dma_tb;
       trace_channel = -1;
     if (!$value$plusargs("seeds=%d", seeds))
       seeds = 0;
-    if (!$value$plusargs("seed_first=%d", seed_first))
-      seed_first = 1;
-    if (!$value$plusargs("reseed=%d", reseed))
-      reseed = 0;
+    if ($value$plusargs("rounds=%s", round_list))
+      parse_rounds(round_list);
   end
 
   initial begin
@@ -522,24 +533,25 @@ module rawson_dma_tb;
     check_identity();
   endtask
 
-  // A run with +reseed=N draws its traffic from seed N and fails on a missed cycle, since a
-  // figure rounded to 100.00 can hide one.
-  function automatic string run_figure(string run, string figure);
-    return (reseed > 0) ? $sformatf("%s_seed%0d_%s", run, reseed, figure) : figure;
-  endfunction
-
-  function automatic void reseeded_check(string run);
-    if (reseed > 0 && u_rx.beats < u_rx.eligible_cycles)
-      bench_fail($sformatf("%s at seed %0d missed the line rate: %0d beats in %0d cycles that held a full burst",
-                           run, reseed, u_rx.beats, u_rx.eligible_cycles));
+  // A reseeded round fails on a missed cycle, since a figure rounded to 100.00 can hide one.
+  function automatic void round_check(string figure);
+    if (u_rx.beats < u_rx.eligible_cycles)
+      bench_fail($sformatf("%s: %0d beats in %0d cycles that held a full burst", figure, u_rx.beats, u_rx.eligible_cycles));
   endfunction
 
   // workload
   task automatic test_workload();
+    workload_round("ilk_line_rate_pct", "rc_accept_pct");
+    foreach (rounds[i]) begin
+      void'($urandom(rounds[i]));
+      workload_round($sformatf("workload_seed%0d_line_rate_pct", rounds[i]), $sformatf("workload_seed%0d_rc_accept_pct", rounds[i]));
+      round_check($sformatf("workload_seed%0d_line_rate_pct", rounds[i]));
+    end
+  endtask
+
+  task automatic workload_round(string figure, string accept_figure);
     int packets_per_channel = 10;
     phase = "workload";
-    if (reseed > 0)
-      void'($urandom(reseed));
     ilk_ready_pct = 96;
     rq_ready_pct = 92;
     latency_min_ns = 40;
@@ -549,6 +561,10 @@ module rawson_dma_tb;
     for (int c = 0; c < CHANNELS; c++)
       for (int i = 0; i < packets_per_channel; i++)
         plan(c, mixed_length(), mixed_offset());
+
+    // a later round's packets wait until their channel has been set up again
+    for (int c = 0; c < CHANNELS; c++)
+      channel_live[c] = 0;
     start_measure();
     set_control(1);
     start_feeder();
@@ -556,15 +572,14 @@ module rawson_dma_tb;
       setup_channel(c, range(2, 6), (c % 4 == 0) ? range(1, 4) : range(8, 64));
     wait_done("workload");
     stop_measure();
-    print_line_rate((reseed > 0) ? run_figure("workload", "line_rate_pct") : "ilk_line_rate_pct");
+    print_line_rate(figure);
     if (u_pcie.rc_valid_cycles == 0)
       bench_fail("no completion beat offered");
-    $display("FIGURE %s %0.2f", run_figure("workload", "rc_accept_pct"), 100.0 * real'(u_pcie.rc_accepted) / real'(u_pcie.rc_valid_cycles));
+    $display("FIGURE %s %0.2f", accept_figure, 100.0 * real'(u_pcie.rc_accepted) / real'(u_pcie.rc_valid_cycles));
     $display("workload: %0d packets, %0d bursts, %0d data reads, %0d descriptor reads, %0d write-backs, at most %0d reads outstanding",
              u_rx.packet_count, u_rx.bursts, u_pcie.data_reads, u_pcie.descriptor_reads, u_pcie.writebacks, u_pcie.max_data_outstanding);
     check_some_channels(8);
     check_globals(received_packets, 0);
-    reseeded_check("workload");
   endtask
 
   // one channel at line rate
@@ -624,26 +639,27 @@ module rawson_dma_tb;
     end
     check_channel(c);
     check_globals(received_packets, 0);
+    test_short();
   endtask
 
-  // misaligned buffers, on the run's own draw and then on each seed of the sweep
+  // misaligned buffers, on the run's own draw, then on each seed of the sweep and each added round
   // A round that misses the line rate is counted and the sweep goes on, so that every seed
-  // prints its figure. A sweep that starts past seed 1 (+seed_first) leaves out the run's own
-  // round, whose figure the full sweep prints.
+  // prints its figure.
   int misaligned_misses = 0;
 
   task automatic test_misaligned();
-    int rounds = seeds - seed_first + 1;
-    if (seed_first <= 1) begin
-      misaligned_round("misaligned_line_rate_pct");
-      rounds++;
-    end
-    for (int seed = seed_first; seed <= seeds; seed++) begin
+    misaligned_round("misaligned_line_rate_pct");
+    for (int seed = 1; seed <= seeds; seed++) begin
       void'($urandom(seed));
       misaligned_round($sformatf("misaligned_seed%0d_line_rate_pct", seed));
     end
+    foreach (rounds[i]) begin
+      void'($urandom(rounds[i]));
+      misaligned_round($sformatf("misaligned_seed%0d_line_rate_pct", rounds[i]));
+    end
     if (misaligned_misses > 0)
-      bench_fail($sformatf("misaligned traffic missed the line rate in %0d of %0d rounds", misaligned_misses, rounds));
+      bench_fail($sformatf("misaligned traffic missed the line rate in %0d of %0d rounds", misaligned_misses,
+                           seeds + rounds.size() + 1));
   endtask
 
   task automatic misaligned_round(string figure);
@@ -760,8 +776,10 @@ module rawson_dma_tb;
     real deadline;
     longint first_beat_cycles = 0;
     longint missed = 0;
-    longint beats_before;
     real rate;
+    int reads_before = u_pcie.data_reads;
+    longint doorbells_before;
+    longint beats_before = u_rx.channel_beats[x];
     phase = "xoff-slots-fill";
     ilk_ready_pct = 100;
     rq_ready_pct = 100;
@@ -781,18 +799,19 @@ module rawson_dma_tb;
     end
     setup_channel(x, 4, 64);
     wait_reads_settled();
-    if (u_pcie.data_reads != 63)
-      bench_fail($sformatf("XOFF channels took %0d slots, expected every slot but one", u_pcie.data_reads));
+    if (u_pcie.data_reads - reads_before != 63)
+      bench_fail($sformatf("XOFF channels took %0d slots, expected every slot but one", u_pcie.data_reads - reads_before));
 
     // The first read of each packet ends at its block, and the first burst runs 64 bytes into
     // the next block.
     phase = "xoff-slots";
     for (int i = 0; i < 4; i++)
       void'(post_now(x, 1500, 12'h140));
+    doorbells_before = u_db.accepted;
     ring_doorbell(x);
-    while (u_db.last_accept_time[x] == 0)
+    while (u_db.accepted == doorbells_before)
       @(posedge clk_core);
-    doorbell_time = real'(u_db.last_accept_time[x]);
+    doorbell_time = $realtime;
 
     // The first burst could be held after the descriptor read, the data reads and the fill time
     // at their longest, plus 100 ns for the ring, prefetch and issuer stages and the beats of
@@ -806,7 +825,7 @@ module rawson_dma_tb;
           u_xon.level[c] = 1;
       end
     join_none
-    while (u_rx.channel_beats[x] == 0) begin
+    while (u_rx.channel_beats[x] == beats_before) begin
       @(posedge clk_ilk);
       first_beat_cycles++;
       if ($realtime > deadline && ilk_ready && !(ilk_valid && int'(ilk_channel) == x))
@@ -1007,6 +1026,7 @@ module rawson_dma_tb;
     wait_done("every channel enabled again");
     check_some_channels(8);
     check_globals(received_packets, 0);
+    test_xoff_slots();
   endtask
 
   // every channel of the set has its share of the first reads
@@ -1211,9 +1231,16 @@ module rawson_dma_tb;
 
   // flow control
   task automatic test_xon();
+    xon_round("xon_line_rate_pct");
+    foreach (rounds[i]) begin
+      void'($urandom(rounds[i]));
+      xon_round($sformatf("xon_seed%0d_line_rate_pct", rounds[i]));
+      round_check($sformatf("xon_seed%0d_line_rate_pct", rounds[i]));
+    end
+  endtask
+
+  task automatic xon_round(string figure);
     phase = "xon";
-    if (reseed > 0)
-      void'($urandom(reseed));
     ilk_ready_pct = 90;
     rq_ready_pct = 95;
     latency_min_ns = 40;
@@ -1237,13 +1264,12 @@ module rawson_dma_tb;
     u_xon.toggle_mask = '0;
     wait_done("xon toggling");
     stop_measure();
-    print_line_rate(run_figure("xon", "line_rate_pct"));
+    print_line_rate(figure);
     $display("xon: %0d falls, at most %0d beats of a channel after its XON fell", u_xon.falls, u_rx.max_xoff_beats);
     if (u_rx.max_xoff_beats == 0)
       bench_fail("no beat was sent after an XON fell, so the burst rule was not exercised");
     check_some_channels(6);
     check_globals(received_packets, 0);
-    reseeded_check("xon");
   endtask
 
   // core reset alone
@@ -1416,6 +1442,7 @@ module rawson_dma_tb;
     wait_done("traffic after core reset");
     check_some_channels(6);
     check_globals(received_packets, 0);
+    reset_core_full_ring();
   endtask
 
   // interlaken reset alone
@@ -1471,6 +1498,7 @@ module rawson_dma_tb;
       status_expected[ST_DROPPED] = 1;
     check_some_channels(8);
     check_globals(received_packets + u_rx.lost - int'(dropped), int'(dropped));
+    reset_ilk_full_ring();
   endtask
 
   // resets while the write ring is full
@@ -1490,28 +1518,28 @@ module rawson_dma_tb;
     start_feeder();
   endtask
 
-  // rd_block is nonzero exactly in the cycles that begin with five beats in the write ring
+  // The write ring fills when a completion beat is taken in every cycle while the segmenter's
+  // reads take the banks, so the reset waits for a run of completion beats during a burst.
   task automatic wait_ring_full(bit in_burst, string what);
+    int streak = 0;
     int cycles = 0;
     do begin
       @(posedge clk_core);
       #(0.1);
       cycles++;
-    end while (!(dut.rd_block != 4'b0 && (!in_burst || (u_rx.burst_open && ilk_valid))) && cycles < 100000);
-    if (dut.rd_block == 4'b0)
-      bench_fail($sformatf("the write ring never filled before the %s", what));
-    $display("reset_full: %s at %0.3f ns with rd_block %b", what, $realtime, dut.rd_block);
+      streak = (rc_valid && rc_ready) ? streak + 1 : 0;
+    end while (!(streak >= 24 && ilk_valid && (!in_burst || u_rx.burst_open)) && cycles < 100000);
+    if (streak < 24)
+      bench_fail($sformatf("no run of completion beats long enough to fill the write ring before the %s", what));
+    $display("%s at %0.3f ns after %0d completion beats in a row", what, $realtime, streak);
   endtask
 
-  task automatic test_reset_full();
-    logic [31:0] dropped;
-
-    // core reset with the mask set
-    phase = "reset-full-core-traffic";
+  task automatic reset_core_full_ring();
+    phase = "reset-core-full-traffic";
     full_ring_traffic(8);
     #(1500.0);
-    phase = "reset-full-core";
-    wait_ring_full(0, "core reset");
+    phase = "reset-core-full";
+    wait_ring_full(0, "core reset with a full write ring");
     rst_core_n = 0;
     core_reset();
     received_packets = 0;
@@ -1526,21 +1554,20 @@ module rawson_dma_tb;
       #(10.0);
     check_globals(0, 0);
 
-    phase = "reset-full-core-after";
+    phase = "reset-core-full-after";
     full_ring_traffic(2);
-    wait_done("traffic after a core reset with a full ring");
+    wait_done("traffic after a core reset with a full write ring");
     check_some_channels(6);
     check_globals(received_packets, 0);
+  endtask
 
-    // Interlaken reset in mid-burst
-    phase = "reset-full-ilk-traffic";
-    for (int c = 0; c < 16; c++)
-      for (int i = 0; i < 4; i++)
-        plan(c, range(200, 6000), OFFSET_RANDOM);
-    start_feeder();
+  task automatic reset_ilk_full_ring();
+    logic [31:0] dropped;
+    phase = "reset-ilk-full-traffic";
+    full_ring_traffic(4);
     #(1500.0);
-    phase = "reset-full-ilk";
-    wait_ring_full(1, "Interlaken reset");
+    phase = "reset-ilk-full";
+    wait_ring_full(1, "Interlaken reset with a full write ring");
     rst_ilk_n = 0;
     repeat (40) @(posedge clk_ilk);
     #(0.29);
@@ -1549,9 +1576,9 @@ module rawson_dma_tb;
       for (int i = 0; i < 2; i++)
         plan(c, range(40, 3000), OFFSET_RANDOM);
     start_feeder();
-    wait_done("traffic after an Interlaken reset with a full ring");
+    wait_done("traffic after an Interlaken reset with a full write ring");
     reg_read(REG_DROPPED_PACKETS, dropped);
-    $display("reset_full: %0d packets lost with the FIFO, %0d counted as dropped", u_rx.lost, dropped);
+    $display("reset_ilk: %0d packets lost with the FIFO in all, %0d counted as dropped", u_rx.lost, dropped);
     if (int'(dropped) > u_rx.lost)
       bench_fail($sformatf("DROPPED_PACKETS %0d exceeds the %0d packets lost", dropped, u_rx.lost));
     if (dropped != 0)
@@ -1854,9 +1881,6 @@ module rawson_dma_tb;
       "reset_ilk": fork test_reset_ilk(); join
       "reset_cfg": fork test_reset_cfg(); join
       "registers": fork test_registers(); join
-      "short": fork test_short(); join
-      "xoff_slots": fork test_xoff_slots(); join
-      "reset_full": fork test_reset_full(); join
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
 
