@@ -82,7 +82,7 @@
       "+test=credit",
       "+test=descriptors",
       "+test=errors",
-      "+test=xon",
+      "+test=xon +rounds=2",
       "+test=reset_core",
       "+test=reset_ilk",
       "+test=reset_cfg",

@@ -55,3 +55,25 @@ min = 100.0
 [[goal]]
 figure = "bench_misaligned_seed10_line_rate_pct"
 min = 100.0
+
+# line rate of the flow-control run, of back-to-back short packets, behind XOFF channels that
+# hold every slot but one, and of the added xon round that missed it in the line-rate sweep
+[[goal]]
+figure = "bench_xon_line_rate_pct"
+min = 100.0
+
+[[goal]]
+figure = "bench_short_line_rate_pct"
+min = 100.0
+
+[[goal]]
+figure = "bench_short2_line_rate_pct"
+min = 100.0
+
+[[goal]]
+figure = "bench_xoff_line_rate_pct"
+min = 100.0
+
+[[goal]]
+figure = "bench_xon_seed2_line_rate_pct"
+min = 100.0
