@@ -24,7 +24,8 @@ Runs
 ----
 
 Each run is one ``+test`` plusarg of ``design.json``. The twelve runs take
-about 10 s together in Verilator.
+about 65 s together in Verilator, over the 40 s beyond which sign-off's gate
+simulation and mutants slow down.
 
 .. list-table::
    :header-rows: 1
@@ -36,28 +37,68 @@ about 10 s together in Verilator.
      - All 48 channels, ten packets each of 1 byte to 16 KB at mixed offsets, credits of 1 to 64. Prints ``ilk_line_rate_pct`` and ``rc_accept_pct``.
    * - ``single``
      - One XON channel of 16 KB packets at the line rate, then under receiver stalls, then after ``ilk_ready`` rises behind a long stall. Prints ``single_line_rate_pct``.
+   * -
+     - Back-to-back packets of 1, 32, 34, 64 and 96 bytes on one XON channel at block offsets 0, 2, 31, 250, 255, 482 and 510, then on two channels at 0, 31, 255 and 482, so some run into a second block. Each part's packets are read ahead while its channels are XOFF and are counted from their XON. Prints ``short_line_rate_pct`` and ``short2_line_rate_pct`` and fails if either part misses the line rate.
    * - ``misaligned``
-     - Buffers 2 and 28 bytes into a line, chained small packets across block boundaries, 34-byte packets at line offset 31. Prints ``misaligned_line_rate_pct``. In ECO 1 (release 1.2) the run is ``+test=misaligned +seeds=10``: after its own round it repeats the traffic ten times, reseeded with 1 to 10, prints ``misaligned_seedN_line_rate_pct`` for each round and fails if any round misses the line rate.
+     - Buffers 2 and 28 bytes into a line, chained small packets across block boundaries, 34-byte packets at line offset 31. Prints ``misaligned_line_rate_pct``. In ECO 1 (release 1.2) the run is ``+test=misaligned +seeds=10``: after its own round it repeats the traffic ten times, reseeded with 1 to 10, prints ``misaligned_seedN_line_rate_pct`` for each round and fails if any round misses the line rate. ``+rounds=K`` adds a round reseeded with ``K`` after the sweep.
    * - ``reorder``
      - Completions in reverse order with read completion boundaries of 64 and 128 bytes, and a long packet whose first slot must outlive a delayed second block.
    * - ``credit``
      - Every channel at credit 1, the reserve slot taken and given back, a channel going XOFF with a read in flight, and every channel stopped by a descriptor error and enabled again.
+   * -
+     - Four XOFF channels at credit 64 read ahead 16 packets of 512 bytes each until they hold 63 of the 64 slots. XON channel 30 then posts four 1,500-byte packets at block offset 0x140, whose first burst needs two new slots. The XOFF channels turn XON 15 us after the doorbell, below the 20 us watchdog. Prints ``xoff_line_rate_pct`` and ``xoff_first_beat_cycles`` and fails below the line rate.
    * - ``descriptors``
      - Doorbells on every channel at once, descriptor completions released in batches, eight channels over three groups of eight that get their descriptors in one batch and must each take at least two of the first 32 data reads, register writes racing doorbells on one channel, and small rings that wrap.
    * - ``errors``
      - UR, CA, poisoned, misaddressed and overlong completions of data reads, failed descriptor reads, descriptors of length 0 and 16,385, and unexpected tags.
    * - ``xon``
-     - Sixteen channels whose XON toggles at random.
+     - Sixteen channels whose XON toggles at random. Prints ``xon_line_rate_pct``.
+   * - ``+rounds=K``
+     - ``workload``, ``xon`` and ``misaligned`` repeat their traffic after their own rounds, reseeded with each ``K`` of the list, print ``workload_seedK_line_rate_pct`` (with ``workload_seedK_rc_accept_pct``), ``xon_seedK_line_rate_pct`` or ``misaligned_seedK_line_rate_pct``, and fail on any missed cycle. The rounds in ``design.json`` are draws of the line-rate sweep that miss on release 1.2.
    * - ``reset_core``
-     - Core resets with no packet open, across 64 points of a channel register access, with handshakes pending and at a random moment in traffic.
+     - Core resets with no packet open, across 64 points of a channel register access, with handshakes pending and at a random moment in traffic. A last core reset comes after 24 completion beats in a row while a beat is offered on ``ilk_*``, aimed at a full write ring, and traffic on 16 channels follows.
    * - ``reset_ilk``
-     - An Interlaken reset in mid-burst, with doorbells taken during it and the dropped packets counted.
+     - An Interlaken reset in mid-burst, with doorbells taken during it and the dropped packets counted, then a second one in mid-burst after 24 completion beats in a row, aimed at a full write ring.
    * - ``reset_cfg``
      - A ``clk_cfg`` reset in the middle of a register write, which still completes.
    * - ``registers``
      - Reset values, read-only and unlisted words, channel words, ``STATUS`` write-one-to-clear, ``CONTROL.enable`` gating, ``CONFIG.enable`` cleared in traffic, fetches given back behind a stalled request port, a poisoned completion with a wrong lower address, and doorbells beyond the channel count.
    * -
      - Channel 36 disabled with its last packet in flight and enabled again once the packet's last beat has left ``ilk_*`` but before its head advance, eight times, while small packets on the other 47 channels keep head advances waiting. The head must restart at 0 and the packet sent before the enable must never reach it.
+
+Line rate
+---------
+
+The figures ``*_line_rate_pct`` give the beats taken as a share of the ``clk_ilk``
+cycles in which ``ilk_ready`` is high and an XON channel holds a full burst, by
+the throughput rule of :doc:`interface`. The receiver counts a burst as held
+40 ns after its last byte was taken on ``rc``, or 40 ns after its channel's XON
+rose, whichever is later.
+
+In the XOFF case of ``credit`` the XON channel holds no burst until it has slots, so the rule
+alone would count nothing. Every ready cycle from the channel's doorbell plus a
+fetch allowance until its first beat counts as missed, and the ordinary rule
+applies after it. The allowance is the longest descriptor completion latency
+(200 ns) and data completion latency (250 ns) of the run, the 40 ns fill time
+and 100 ns for the ring unit, the prefetch and issuer stages and the beats of the
+first two completions, 590 ns in all. ``xoff_first_beat_cycles`` counts
+``clk_ilk`` cycles from the doorbell's acceptance to the first beat.
+
+The bench draws every random choice from Verilator's seed (``+verilator+seed+N``),
+which sign-off sets to 1, and a seed repeats its run exactly. ``$urandom(N)`` in
+``+seeds`` and ``+reseed`` starts the draws again from ``N``, but a round's
+outcome also depends on the state and clock phase that the rounds before it
+leave, so a round of a long sweep does not always miss again on its own.
+
+Release 1.2 misses the line rate in the short packets of ``single`` (77.78%), the
+XOFF case of ``credit`` (7.19%) and the added round of ``xon`` (99.83%), so
+``single``, ``credit`` and ``xon`` fail on it.
+
+The resets aimed at a full write ring are timed from the ports, since the bench
+does not reach inside the design. At sign-off's seed the ring held two beats at
+both resets and ``rd_block`` was zero, so the case of :doc:`design_review` E4 is
+still not reached by sign-off's bench. The run record r38 (Line-rate sweep on release 1.2)
+gives the sweep, the misses and their causes.
 
 Surviving mutants
 -----------------
