@@ -86,7 +86,7 @@ first two completions, 590 ns in all. ``xoff_first_beat_cycles`` counts
 
 The bench draws every random choice from Verilator's seed (``+verilator+seed+N``),
 which sign-off sets to 1, and a seed repeats its run exactly. ``$urandom(N)`` in
-``+seeds`` and ``+reseed`` starts the draws again from ``N``, but a round's
+``+seeds`` and ``+rounds`` starts the draws again from ``N``, but a round's
 outcome also depends on the state and clock phase that the rounds before it
 leave, so a round of a long sweep does not always miss again on its own.
 
