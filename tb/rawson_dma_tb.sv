@@ -17,6 +17,7 @@ module rawson_dma_tb;
   real core_period_ns = 1.0;
   string test_name = "workload";
   int seeds = 0;
+  int rounds[$];
 
   // clocks and resets
   logic clk_core = 0;
@@ -58,8 +59,22 @@ module rawson_dma_tb;
   logic [9:0] scan_in = '0;
   logic [9:0] scan_out;
 
+  // +rounds=K1,K2 adds rounds reseeded with K1, K2 after a run's own traffic
+  function automatic void parse_rounds(string list);
+    int value = 0;
+    for (int i = 0; i < list.len(); i++) begin
+      if (list[i] == ",") begin
+        rounds.push_back(value);
+        value = 0;
+      end else
+        value = 10 * value + int'(list[i] - "0");
+    end
+    rounds.push_back(value);
+  endfunction
+
   initial begin
     real period;
+    string round_list;
     if ($value$plusargs("period_ns=%f", period))
       core_period_ns = period;
     if (!$value$plusargs("test=%s", test_name))
@@ -68,6 +83,8 @@ module rawson_dma_tb;
       trace_channel = -1;
     if (!$value$plusargs("seeds=%d", seeds))
       seeds = 0;
+    if ($value$plusargs("rounds=%s", round_list))
+      parse_rounds(round_list);
   end
 
   initial begin
@@ -516,8 +533,23 @@ module rawson_dma_tb;
     check_identity();
   endtask
 
+  // A reseeded round fails on a missed cycle, since a figure rounded to 100.00 can hide one.
+  function automatic void round_check(string figure);
+    if (u_rx.beats < u_rx.eligible_cycles)
+      bench_fail($sformatf("%s: %0d beats in %0d cycles that held a full burst", figure, u_rx.beats, u_rx.eligible_cycles));
+  endfunction
+
   // workload
   task automatic test_workload();
+    workload_round("ilk_line_rate_pct", "rc_accept_pct");
+    foreach (rounds[i]) begin
+      void'($urandom(rounds[i]));
+      workload_round($sformatf("workload_seed%0d_line_rate_pct", rounds[i]), $sformatf("workload_seed%0d_rc_accept_pct", rounds[i]));
+      round_check($sformatf("workload_seed%0d_line_rate_pct", rounds[i]));
+    end
+  endtask
+
+  task automatic workload_round(string figure, string accept_figure);
     int packets_per_channel = 10;
     phase = "workload";
     ilk_ready_pct = 96;
@@ -529,6 +561,10 @@ module rawson_dma_tb;
     for (int c = 0; c < CHANNELS; c++)
       for (int i = 0; i < packets_per_channel; i++)
         plan(c, mixed_length(), mixed_offset());
+
+    // a later round's packets wait until their channel has been set up again
+    for (int c = 0; c < CHANNELS; c++)
+      channel_live[c] = 0;
     start_measure();
     set_control(1);
     start_feeder();
@@ -536,10 +572,10 @@ module rawson_dma_tb;
       setup_channel(c, range(2, 6), (c % 4 == 0) ? range(1, 4) : range(8, 64));
     wait_done("workload");
     stop_measure();
-    print_line_rate("ilk_line_rate_pct");
+    print_line_rate(figure);
     if (u_pcie.rc_valid_cycles == 0)
       bench_fail("no completion beat offered");
-    $display("FIGURE rc_accept_pct %0.2f", 100.0 * real'(u_pcie.rc_accepted) / real'(u_pcie.rc_valid_cycles));
+    $display("FIGURE %s %0.2f", accept_figure, 100.0 * real'(u_pcie.rc_accepted) / real'(u_pcie.rc_valid_cycles));
     $display("workload: %0d packets, %0d bursts, %0d data reads, %0d descriptor reads, %0d write-backs, at most %0d reads outstanding",
              u_rx.packet_count, u_rx.bursts, u_pcie.data_reads, u_pcie.descriptor_reads, u_pcie.writebacks, u_pcie.max_data_outstanding);
     check_some_channels(8);
@@ -603,9 +639,10 @@ module rawson_dma_tb;
     end
     check_channel(c);
     check_globals(received_packets, 0);
+    test_short();
   endtask
 
-  // misaligned buffers, on the run's own draw and then on each seed of the sweep
+  // misaligned buffers, on the run's own draw, then on each seed of the sweep and each added round
   // A round that misses the line rate is counted and the sweep goes on, so that every seed
   // prints its figure.
   int misaligned_misses = 0;
@@ -616,8 +653,13 @@ module rawson_dma_tb;
       void'($urandom(seed));
       misaligned_round($sformatf("misaligned_seed%0d_line_rate_pct", seed));
     end
+    foreach (rounds[i]) begin
+      void'($urandom(rounds[i]));
+      misaligned_round($sformatf("misaligned_seed%0d_line_rate_pct", rounds[i]));
+    end
     if (misaligned_misses > 0)
-      bench_fail($sformatf("misaligned traffic missed the line rate in %0d of %0d rounds", misaligned_misses, seeds + 1));
+      bench_fail($sformatf("misaligned traffic missed the line rate in %0d of %0d rounds", misaligned_misses,
+                           seeds + rounds.size() + 1));
   endtask
 
   task automatic misaligned_round(string figure);
@@ -660,6 +702,149 @@ module rawson_dma_tb;
       misaligned_misses++;
     check_some_channels(8);
     check_globals(received_packets, 0);
+  endtask
+
+  // back-to-back small packets at line and block edges, sent once their data has arrived
+  int short_misses = 0;
+
+  task automatic wait_reads_settled();
+    int reads;
+    do begin
+      reads = u_pcie.data_reads;
+      #(300.0);
+    end while (u_pcie.data_reads != reads || u_pcie.outstanding.size() != 0);
+  endtask
+
+  task automatic short_part(int channels[], int offsets[], string figure);
+    int lengths[5] = '{1, 32, 34, 64, 96};
+    phase = figure;
+    foreach (channels[i]) begin
+      u_xon.level[channels[i]] = 0;
+      setup_channel(channels[i], 6, 64);
+    end
+    foreach (offsets[o])
+      for (int l = 0; l < 5; l++)
+        foreach (channels[i])
+          void'(post_now(channels[i], lengths[(l + i) % 5], offsets[o]));
+    foreach (channels[i])
+      ring_doorbell(channels[i]);
+
+    // every packet is read ahead while its channel is XOFF
+    wait_reads_settled();
+    start_measure();
+    foreach (channels[i])
+      u_xon.level[channels[i]] = 1;
+    wait_done(figure);
+    stop_measure();
+    print_line_rate(figure);
+    if (u_rx.beats < u_rx.eligible_cycles)
+      short_misses++;
+  endtask
+
+  task automatic test_short();
+    int one[] = '{40};
+    int two[] = '{41, 42};
+    int offsets_one[] = '{0, 2, 31, 250, 255, 482, 510};
+    int offsets_two[] = '{0, 31, 255, 482};
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    latency_min_ns = 40;
+    latency_max_ns = 250;
+    combine_pct = 60;
+    rc_gap_pct = 0;
+    set_control(1);
+    short_part(one, offsets_one, "short_line_rate_pct");
+    short_part(two, offsets_two, "short2_line_rate_pct");
+    u_xon.level = '1;
+    check_channel(40);
+    check_channel(41);
+    check_channel(42);
+    check_globals(received_packets, 0);
+    if (short_misses > 0)
+      bench_fail($sformatf("back-to-back short packets missed the line rate in %0d of 2 parts", short_misses));
+  endtask
+
+  // XOFF channels that hold every slot but one, and an XON channel whose first burst needs two
+  // new slots
+  task automatic test_xoff_slots();
+    int xoff_channels = 4;
+    int xoff_packets = 16;
+    int x = 30;
+    real release_ns = 15000.0;
+    real allowance_ns;
+    real doorbell_time;
+    real deadline;
+    longint first_beat_cycles = 0;
+    longint missed = 0;
+    real rate;
+    int reads_before = u_pcie.data_reads;
+    longint doorbells_before;
+    longint beats_before = u_rx.channel_beats[x];
+    phase = "xoff-slots-fill";
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    latency_min_ns = 40;
+    latency_max_ns = 250;
+    descriptor_latency_max_ns = 200;
+    combine_pct = 60;
+    rc_gap_pct = 0;
+    set_control(1);
+    u_xon.level = '1;
+    for (int c = 0; c < xoff_channels; c++) begin
+      u_xon.level[c] = 0;
+      setup_channel(c, 5, 64);
+      for (int i = 0; i < xoff_packets; i++)
+        void'(post_now(c, 512, 0));
+      ring_doorbell(c);
+    end
+    setup_channel(x, 4, 64);
+    wait_reads_settled();
+    if (u_pcie.data_reads - reads_before != 63)
+      bench_fail($sformatf("XOFF channels took %0d slots, expected every slot but one", u_pcie.data_reads - reads_before));
+
+    // The first read of each packet ends at its block, and the first burst runs 64 bytes into
+    // the next block.
+    phase = "xoff-slots";
+    for (int i = 0; i < 4; i++)
+      void'(post_now(x, 1500, 12'h140));
+    doorbells_before = u_db.accepted;
+    ring_doorbell(x);
+    while (u_db.accepted == doorbells_before)
+      @(posedge clk_core);
+    doorbell_time = $realtime;
+
+    // The first burst could be held after the descriptor read, the data reads and the fill time
+    // at their longest, plus 100 ns for the ring, prefetch and issuer stages and the beats of
+    // two completions.
+    allowance_ns = real'(descriptor_latency_max_ns + latency_max_ns) + FILL_NS + 100.0;
+    deadline = doorbell_time + allowance_ns;
+    fork
+      begin
+        #(release_ns - ($realtime - doorbell_time));
+        for (int c = 0; c < xoff_channels; c++)
+          u_xon.level[c] = 1;
+      end
+    join_none
+    while (u_rx.channel_beats[x] == beats_before) begin
+      @(posedge clk_ilk);
+      first_beat_cycles++;
+      if ($realtime > deadline && ilk_ready && !(ilk_valid && int'(ilk_channel) == x))
+        missed++;
+    end
+    start_measure();
+    wait_done("xoff slots released");
+    stop_measure();
+    rate = 100.0 * real'(u_rx.beats) / real'(u_rx.eligible_cycles + missed);
+    $display("FIGURE xoff_line_rate_pct %0.2f", rate);
+    $display("FIGURE xoff_first_beat_cycles %0d", first_beat_cycles);
+    $display("xoff_slots: first beat of channel %0d %0d clk_ilk cycles after its doorbell, %0d ready cycles missed after the %0.0f ns allowance, then %0d beats in %0d cycles that held a full burst",
+             x, first_beat_cycles, missed, allowance_ns, u_rx.beats, u_rx.eligible_cycles);
+    check_some_channels(8);
+    check_channel(x);
+    check_globals(received_packets, 0);
+    if (u_rx.beats < u_rx.eligible_cycles + missed)
+      bench_fail($sformatf("XON channel %0d stalled behind XOFF channels holding the slots: %0d beats in %0d cycles",
+                           x, u_rx.beats, u_rx.eligible_cycles + missed));
   endtask
 
   // completion order and slot reuse
@@ -858,6 +1043,7 @@ module rawson_dma_tb;
     wait_done("every channel enabled again");
     check_some_channels(8);
     check_globals(received_packets, 0);
+    test_xoff_slots();
   endtask
 
   // every channel of the set has its share of the first reads
@@ -1062,6 +1248,15 @@ module rawson_dma_tb;
 
   // flow control
   task automatic test_xon();
+    xon_round("xon_line_rate_pct");
+    foreach (rounds[i]) begin
+      void'($urandom(rounds[i]));
+      xon_round($sformatf("xon_seed%0d_line_rate_pct", rounds[i]));
+      round_check($sformatf("xon_seed%0d_line_rate_pct", rounds[i]));
+    end
+  endtask
+
+  task automatic xon_round(string figure);
     phase = "xon";
     ilk_ready_pct = 90;
     rq_ready_pct = 95;
@@ -1076,6 +1271,7 @@ module rawson_dma_tb;
     end
     u_xon.toggle_per_mille = 40;
     u_xon.toggle_mask = 64'h0000_0000_0000_FFFF;
+    start_measure();
     start_feeder();
     while (feeding)
       #(100.0);
@@ -1084,6 +1280,8 @@ module rawson_dma_tb;
     #(4000.0);
     u_xon.toggle_mask = '0;
     wait_done("xon toggling");
+    stop_measure();
+    print_line_rate(figure);
     $display("xon: %0d falls, at most %0d beats of a channel after its XON fell", u_xon.falls, u_rx.max_xoff_beats);
     if (u_rx.max_xoff_beats == 0)
       bench_fail("no beat was sent after an XON fell, so the burst rule was not exercised");
@@ -1261,6 +1459,7 @@ module rawson_dma_tb;
     wait_done("traffic after core reset");
     check_some_channels(6);
     check_globals(received_packets, 0);
+    reset_core_full_ring();
   endtask
 
   // interlaken reset alone
@@ -1312,6 +1511,93 @@ module rawson_dma_tb;
       bench_fail($sformatf("DROPPED_PACKETS %0d exceeds the %0d packets lost", dropped, u_rx.lost));
     if (u_rx.lost == 0)
       bench_fail("no packet was cut by the Interlaken reset");
+    if (dropped != 0)
+      status_expected[ST_DROPPED] = 1;
+    check_some_channels(8);
+    check_globals(received_packets + u_rx.lost - int'(dropped), int'(dropped));
+    reset_ilk_full_ring();
+  endtask
+
+  // resets while the write ring is full
+  task automatic full_ring_traffic(int packets);
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    latency_min_ns = 40;
+    latency_max_ns = 250;
+    combine_pct = 85;
+    rc_gap_pct = 0;
+    set_control(1);
+    for (int c = 0; c < 16; c++) begin
+      setup_channel(c, 4, 16);
+      for (int i = 0; i < packets; i++)
+        plan(c, range(200, 6000), OFFSET_RANDOM);
+    end
+    start_feeder();
+  endtask
+
+  // The write ring fills when a completion beat is taken in every cycle while the segmenter's
+  // reads take the banks, so the reset waits for a run of completion beats during a burst.
+  task automatic wait_ring_full(bit in_burst, string what);
+    int streak = 0;
+    int cycles = 0;
+    do begin
+      @(posedge clk_core);
+      #(0.1);
+      cycles++;
+      streak = (rc_valid && rc_ready) ? streak + 1 : 0;
+    end while (!(streak >= 24 && ilk_valid && (!in_burst || u_rx.burst_open)) && cycles < 100000);
+    if (streak < 24)
+      bench_fail($sformatf("no run of completion beats long enough to fill the write ring before the %s", what));
+    $display("%s at %0.3f ns after %0d completion beats in a row", what, $realtime, streak);
+  endtask
+
+  task automatic reset_core_full_ring();
+    phase = "reset-core-full-traffic";
+    full_ring_traffic(8);
+    #(1500.0);
+    phase = "reset-core-full";
+    wait_ring_full(0, "core reset with a full write ring");
+    rst_core_n = 0;
+    core_reset();
+    received_packets = 0;
+    u_db.flush();
+    for (int c = 0; c < CHANNELS; c++) begin
+      plan_length[c].delete();
+      plan_offset[c].delete();
+    end
+    #(23.7);
+    rst_core_n = 1;
+    while (u_rx.busy())
+      #(10.0);
+    check_globals(0, 0);
+
+    phase = "reset-core-full-after";
+    full_ring_traffic(2);
+    wait_done("traffic after a core reset with a full write ring");
+    check_some_channels(6);
+    check_globals(received_packets, 0);
+  endtask
+
+  task automatic reset_ilk_full_ring();
+    logic [31:0] dropped;
+    phase = "reset-ilk-full-traffic";
+    full_ring_traffic(4);
+    #(1500.0);
+    phase = "reset-ilk-full";
+    wait_ring_full(1, "Interlaken reset with a full write ring");
+    rst_ilk_n = 0;
+    repeat (40) @(posedge clk_ilk);
+    #(0.29);
+    rst_ilk_n = 1;
+    for (int c = 0; c < 16; c++)
+      for (int i = 0; i < 2; i++)
+        plan(c, range(40, 3000), OFFSET_RANDOM);
+    start_feeder();
+    wait_done("traffic after an Interlaken reset with a full write ring");
+    reg_read(REG_DROPPED_PACKETS, dropped);
+    $display("reset_ilk: %0d packets lost with the FIFO in all, %0d counted as dropped", u_rx.lost, dropped);
+    if (int'(dropped) > u_rx.lost)
+      bench_fail($sformatf("DROPPED_PACKETS %0d exceeds the %0d packets lost", dropped, u_rx.lost));
     if (dropped != 0)
       status_expected[ST_DROPPED] = 1;
     check_some_channels(8);
