@@ -2,8 +2,11 @@
 -- line is coarsened to 2 units
 const
   CHANNELS : 2;
-  SLOTS : 3;
+  SLOTS : 4;
+  KEPT : 2;
+  CREDIT : 3;
   PACKETS : 2;
+  POSTED : 3;
   SHAPES : 3;
   LENGTH : 4;
   BLOCK : 4;
@@ -41,6 +44,7 @@ type
     fill : position_t;
     ended : boolean;
     bad : boolean;
+    xoff : boolean;
     data : array[0..BLOCK-1] of word_t;
   end;
 
@@ -54,7 +58,7 @@ type
   end;
 
   channel_r : record
-    credit : 1..2;
+    credit : 1..CREDIT;
     posted : packet_t;
     shape : array[0..PACKETS-1] of shape_t;
     taken : packet_t;
@@ -181,9 +185,10 @@ begin
   endif;
 end;
 
--- channels start idle with 0 to 2 packets posted and a credit of 1 or 2
+-- channels start idle with 0 to 2 packets posted, 3 at most in all, and a
+-- credit of 1 or 3
 
-ruleset packets0 : 0..PACKETS; credit0 : 1..2; packets1 : 0..PACKETS; credit1 : 1..2 do
+ruleset packets0 : 0..PACKETS; credit0 : 0..1; packets1 : 0..PACKETS; credit1 : 0..1 do
   startstate
   var first : boolean;
   begin
@@ -199,10 +204,10 @@ ruleset packets0 : 0..PACKETS; credit0 : 1..2; packets1 : 0..PACKETS; credit1 : 
     for c : channel_t do
       if first then
         chan[c].posted := packets0;
-        chan[c].credit := credit0;
+        chan[c].credit := 1 + credit0 * (CREDIT - 1);
       else
-        chan[c].posted := packets1;
-        chan[c].credit := credit1;
+        chan[c].posted := min(packets1, POSTED - packets0);
+        chan[c].credit := 1 + credit1 * (CREDIT - 1);
       endif;
       first := false;
       if chan[c].posted = 0 then undefine chan[c].credit; endif;
@@ -256,22 +261,30 @@ end;
 
 -- data reads
 
+-- read-ahead, needed and reserve rules, with or without the slots kept for
+-- xon channels
+function may_read(c : channel_t; keep : boolean) : boolean;
+var f : 0..SLOTS; room : boolean;
+begin
+  if chan[c].sent_packet = chan[c].posted | chan[c].taken = 0 | chan[c].reserve then return false; endif;
+  if chan[c].issue = chan[c].shape[chan[c].taken - 1].length then return false; endif;
+  if MUTANT = 5 & held(c) >= chan[c].credit then return false; endif;
+
+  f := free_slots();
+  room := f >= 2 & (chan[c].xon | !keep | f >= 2 + KEPT);
+  if !needed(c) then return room & held(c) < chan[c].credit; endif;
+  if room then return true; endif;
+
+  return MUTANT != 2 &
+    f = 1 &
+    chan[c].burst_packet = chan[c].taken - 1 &
+    block_end(c, chan[c].taken - 1, chan[c].issue) >= burst_end(c, chan[c].burst_packet, chan[c].burst_offset) &
+    (chan[c].xon | MUTANT = 3);
+end;
+
 ruleset c : channel_t; s : slot_t do
   rule "issue read"
-    !slot[s].busy &
-    chan[c].sent_packet < chan[c].posted &
-    chan[c].taken > 0 &
-    chan[c].issue < chan[c].shape[chan[c].taken - 1].length &
-    !chan[c].reserve &
-    (needed(c) ->
-       (free_slots() >= 2 |
-        (MUTANT != 2 &
-         free_slots() = 1 &
-         chan[c].burst_packet = chan[c].taken - 1 &
-         block_end(c, chan[c].taken - 1, chan[c].issue) >= burst_end(c, chan[c].burst_packet, chan[c].burst_offset) &
-         (chan[c].xon | MUTANT = 3)))) &
-    (MUTANT = 5 -> held(c) < chan[c].credit) &
-    (!needed(c) -> (held(c) < chan[c].credit & free_slots() >= 2))
+    !slot[s].busy & may_read(c, MUTANT != 7)
   ==>
   var p : packet_t; o : offset_t; e : offset_t;
   begin
@@ -282,6 +295,10 @@ ruleset c : channel_t; s : slot_t do
     cover "second burst runs into the next block on a lone channel at credit 1"
       needed(c) & chan[c].credit = 1 & held(c) = 1 & chan[c].burst_offset > 0 &
       forall d : channel_t do d != c -> chan[d].posted = 0 endforall;
+    cover "xoff read with four slots free" !chan[c].xon & free_slots() = 2 + KEPT;
+    cover "xon read while an xoff read is refused with three slots free"
+      chan[c].xon & free_slots() = 1 + KEPT &
+      exists d : channel_t do d != c & !chan[d].xon & may_read(d, false) endexists;
     if free_slots() = 1 then
       chan[c].reserve := true;
       chan[c].reserve_slot := s;
@@ -296,6 +313,7 @@ ruleset c : channel_t; s : slot_t do
     slot[s].fill := slot[s].first;
     slot[s].ended := false;
     slot[s].bad := false;
+    slot[s].xoff := !chan[c].xon;
     assert !host[s].open "read issued on a tag that is still outstanding";
     host[s].open := true;
     host[s].channel := c;
@@ -487,13 +505,14 @@ begin
   frozen := true;
 end;
 
--- slots held by xoff channels outside a reserve
-function parked() : 0..SLOTS;
+-- slots held by xoff channels outside a reserve, all of them or only those
+-- taken while xon
+function parked(taken_xon : boolean) : 0..SLOTS;
 var n : 0..SLOTS;
 begin
   n := 0;
   for s : slot_t do
-    if slot[s].busy & !chan[slot[s].channel].xon &
+    if slot[s].busy & (!taken_xon | !slot[s].xoff) & !chan[slot[s].channel].xon &
        !(chan[slot[s].channel].reserve & chan[slot[s].channel].reserve_slot = s) then
       n := n + 1;
     endif;
@@ -502,12 +521,13 @@ begin
 end;
 
 -- Once xon is frozen, every xon channel must finish unless xoff channels
--- hold all slots but one outside a reserve. An xoff channel keeps its
--- ordinary slots by design, so no rule could free them.
+-- hold all slots but one that they took while xon, outside a reserve. An
+-- xoff channel keeps its ordinary slots by design, and the kept slots are
+-- checked only when a read commits.
 rule "finished"
   frozen &
   forall c : channel_t do
-    chan[c].xon -> (chan[c].sent_packet = chan[c].posted | parked() >= SLOTS - 1)
+    chan[c].xon -> (chan[c].sent_packet = chan[c].posted | (parked(false) >= SLOTS - 1 & parked(true) >= KEPT))
   endforall
 ==>
 begin
