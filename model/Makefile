@@ -6,11 +6,17 @@ CFLAGS = -O2 -mcx16
 
 deadlock_messages = stuck
 deadlock_pipeline = stuttering
+
+# the message model at three slots, credits of 1 or 2 and two packets on each
+# channel, where mutant 3 stalls as it cannot at four slots
+small = -e 's/^  SLOTS : 4;/  SLOTS : 3;/' -e 's/^  CREDIT : 3;/  CREDIT : 2;/' -e 's/^  POSTED : 3;/  POSTED : 4;/'
+size_messages-3 = $(small)
+
 MUTANTS = $(foreach n,1 2 3 4 5 6 7,messages-$(n)) $(foreach n,1 2 3 4 5 6 7 8 9 10 11 12 13 14,pipeline-$(n))
 
-.PHONY: model messages pipeline mutants rumur_installed $(MUTANTS)
+.PHONY: model messages messages-small pipeline mutants rumur_installed $(MUTANTS)
 
-model: messages pipeline
+model: messages messages-small pipeline
 
 rumur_installed:
 	command -v rumur >/dev/null || (apt-get update -q && apt-get install -y -q rumur)
@@ -21,12 +27,19 @@ messages pipeline: rumur_installed
 	$(CC) $(CFLAGS) -o $(SCRATCH)/$@ $(SCRATCH)/$@.c -lpthread
 	sh verify.sh $(SCRATCH)/$@ $(LIMIT) pass
 
+messages-small: rumur_installed
+	mkdir -p $(SCRATCH)
+	sed $(small) messages.m > $(SCRATCH)/$@.m
+	rumur --quiet --threads $(THREADS) --deadlock-detection stuck --output $(SCRATCH)/$@.c $(SCRATCH)/$@.m
+	$(CC) $(CFLAGS) -o $(SCRATCH)/$@ $(SCRATCH)/$@.c -lpthread
+	sh verify.sh $(SCRATCH)/$@ $(LIMIT) pass
+
 # each mutant breaks one rule and must be caught by a property
 mutants: $(MUTANTS)
 
 $(MUTANTS): rumur_installed
 	mkdir -p $(SCRATCH)
-	sed 's/^  MUTANT : 0;/  MUTANT : $(lastword $(subst -, ,$@));/' $(firstword $(subst -, ,$@)).m > $(SCRATCH)/$@.m
+	sed -e 's/^  MUTANT : 0;/  MUTANT : $(lastword $(subst -, ,$@));/' $(size_$@) $(firstword $(subst -, ,$@)).m > $(SCRATCH)/$@.m
 	rumur --quiet --threads $(THREADS) --deadlock-detection $(deadlock_$(firstword $(subst -, ,$@))) --output $(SCRATCH)/$@.c $(SCRATCH)/$@.m
 	$(CC) $(CFLAGS) -o $(SCRATCH)/$@ $(SCRATCH)/$@.c -lpthread
 	sh verify.sh $(SCRATCH)/$@ $(LIMIT) fail

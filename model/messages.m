@@ -295,7 +295,8 @@ ruleset c : channel_t; s : slot_t do
     cover "second burst runs into the next block on a lone channel at credit 1"
       needed(c) & chan[c].credit = 1 & held(c) = 1 & chan[c].burst_offset > 0 &
       forall d : channel_t do d != c -> chan[d].posted = 0 endforall;
-    cover "xoff read with four slots free" !chan[c].xon & free_slots() = 2 + KEPT;
+    -- waived at three slots, where the kept slots leave xoff channels no read
+    cover "xoff read with four slots free" SLOTS < 2 + KEPT | (!chan[c].xon & free_slots() = 2 + KEPT);
     cover "xon read while an xoff read is refused with three slots free"
       chan[c].xon & free_slots() = 1 + KEPT &
       exists d : channel_t do d != c & !chan[d].xon & may_read(d, false) endexists;
