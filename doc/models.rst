@@ -6,14 +6,16 @@ The slot, credit and reorder protocol is checked by two Murphi models in
 the issuer, the completer, the reorder slots, the scheduler and the
 segmenter as atomic messages. ``pipeline.m`` holds the completion path and
 the scheduler cycle by cycle. Both are checked with two channels, the
-smallest count at which requests collide. The message model has three
-slots. The pipeline model has four, the fewest over which a chained grant
-can skip a packet that ends in its second slot and then hop over two
-single-slot packets.
+smallest count at which requests collide. The message model has four
+slots, the fewest in which an XOFF channel can read while two are kept for
+XON channels, and is run again with three. The pipeline model has four, the
+fewest over which a chained grant can skip a packet that ends in its second
+slot and then hop over two single-slot packets.
 
-``make -C model model`` builds both verifiers (rumur, then gcc with ``-O2
--mcx16``), runs each on two threads and fails when a property fails, a
-verifier does not build or a run takes longer than 300 s. ``make -C model
+``make -C model model`` builds the verifiers (rumur, then gcc with ``-O2
+-mcx16``), runs the message model at both sizes and the pipeline model, each
+on two threads unless ``THREADS`` is given, and fails when a property fails,
+a verifier does not build or a run takes longer than 300 s. ``make -C model
 mutants`` runs each model again with one rule broken at a time and fails
 unless every such mutant is caught by a property. Scratch files and logs are
 written to ``/var/cache/rawson-dma/model``.
@@ -24,16 +26,20 @@ Message model
 Contents
 ~~~~~~~~
 
-Each channel is given 0 to 2 packets and a credit of 1 or 2 at the start.
-The issuer takes a channel's next descriptor once the current packet is fully
-requested and reads the packet block by block, one slot a read, by the
-read-ahead, needed and reserve rules of :doc:`spec`. The tag of a read is its
-slot. The completer answers every open read in address order, either whole
-or split at a line boundary, and answers different tags in any order. A
-completion is one atomic message, so completions interleave only between
-TLPs. A failed completion (UR or CA) can end a read at any point: it marks
-the slot bad and raises the slot's fill to the end of the read without
-writing.
+Each channel is given 0 to 2 packets, three at most in all, and a credit of
+1 or 3 at the start. The issuer takes a channel's next descriptor once the
+current packet is fully requested and reads the packet block by block, one
+slot a read, by the read-ahead, needed and reserve rules of :doc:`spec`. A
+read-ahead or needed read of an XOFF channel commits only while at least
+four slots are free, which keeps two slots for XON channels, since a burst
+spans at most two blocks. XON is sampled at the commit, as for the reserve.
+Each slot records whether its read committed while its channel was XOFF.
+The tag of a read is its slot. The completer answers every open read in
+address order, either whole or split at a line boundary, and answers
+different tags in any order. A completion is one atomic message, so
+completions interleave only between TLPs. A failed completion (UR or CA)
+can end a read at any point: it marks the slot bad and raises the slot's
+fill to the end of the read without writing.
 
 The scheduler grants the next burst of a channel that is XON and whose
 bytes have all arrived into a queue of granted bursts (two places in the
@@ -61,7 +67,10 @@ taken from host memory by the completer.
      - 2
    * - Slots and data tags
      - 64
-     - 3
+     - 4
+   * - Slots kept for XON channels
+     - 2
+     - 2
    * - Block
      - 512 bytes
      - 4 units
@@ -73,13 +82,23 @@ taken from host memory by the completer.
      - 2 units
    * - Credit
      - 1 to 64
-     - 1 or 2
+     - 1 or 3
    * - Granted-burst queue
      - 4
      - 2
    * - Packets per channel
      - unbounded
-     - 0 to 2
+     - 0 to 2, three in all
+
+With four slots an XOFF channel reads only into an empty pool. A credit of 3
+lets a channel hold three slots by read-ahead, which the stalls of cases 1
+and 3 need at this size, since a channel at a credit of 2 holds at most two
+slots that no burst it may send can free. The fourth slot multiplies the
+state count, so the credit of 2 and the runs in which both channels have two
+packets were cut. The model is run a second time with three slots, credits
+of 1 or 2 and up to two packets on each channel, the sizes of release 1.2,
+at which no XOFF read can commit. The cover of an XOFF read with four slots
+free is waived there.
 
 One unit stands for 128 bytes. The line is coarser than the design's, which
 keeps the one case in which the line matters here: a burst that ends inside
@@ -116,7 +135,7 @@ Properties
    * - Order
      - Every burst starts at its channel's next unsent byte, and carries 2 units unless it ends its packet.
    * - Deadlock
-     - Once XON is frozen, some rule is enabled in every state until each XON channel has sent all its packets, unless the XOFF channels hold all slots but one outside a reserve (see case 1). The verifier's stuck-state detection reports any other state without a successor.
+     - Once XON is frozen, every XON channel sends all its packets. Some rule is enabled in every state until then, unless the XOFF channels hold all slots but one outside a reserve and took at least two of them while XON (cases 1 and 3). The verifier's stuck-state detection reports any other state without a successor.
 
 After the freeze, every rule moves a finite count forward except the reserve
 drop, which moves a read pointer back. A channel drops only while XOFF and
@@ -126,12 +145,24 @@ rule is the only way a frozen run can fail to finish. With every XON bit set
 at the freeze the condition requires every packet to be sent, so the check
 also covers deadlock with all channels XON.
 
+A read that commits while its channel is XOFF leaves at least three slots
+free, and every slot taken while XOFF that is still held was busy after the
+latest such commit, so reads that committed while XOFF never hold more than
+all slots but three. A stall therefore always includes two slots that the
+XOFF channels took while XON, and under the new rule the second condition
+of the exception adds nothing to the first. It is kept because it is what
+fails under the old rule (mutant 7), in which an XOFF channel fills the pool
+by its own reads. The narrower exception, in which the slots taken while XON
+alone hold all slots but one, does not hold (case 3).
+
 Covers make the run fail unless these cases are reached: a read beyond the
 credit, the second burst of a lone channel at credit 1 running into the next
 block, a split completion, a failed completion after data, a grant while the
 other channel holds the reserve at XOFF, a reserve drop, a burst that reads
-two slots, a burst that ends inside the last line of a slot it keeps, and a
-bad packet sent.
+two slots, a burst that ends inside the last line of a slot it keeps, a
+bad packet sent, an XOFF read that commits with four slots free, and an XON
+read with three slots free while the XOFF channel has a read that the old
+rule would commit.
 
 Left out
 ~~~~~~~~
@@ -141,9 +172,26 @@ fairness (the scheduler grants any ready XON channel) are not modelled.
 Requests are not rounded to DWs. Malformed and poisoned completions are
 left to the testbench, since their effect on a slot is that of a failed or a
 good completion. Packets of three blocks are cut to keep the run short. With
-a fourth shape (start 3 units, length 6 units) the model explores 8,414,774
-states without an error, in 136 s on a quiet machine and 213 s on a busy
-one, which is too close to the time limit for ``make``.
+a fourth shape (start 3 units, length 6 units) the model of three slots
+explored 8,414,774 states without an error, in 136 s on a quiet machine and
+213 s on a busy one, which is too close to the time limit for ``make``.
+
+The rule of two slots kept for XON channels is checked with these limits:
+
+* At four slots the credit of 2 is not run, and no run has both channels
+  with two packets. With credits of 1 to 3 and three packets in all the
+  model explored 18,255,368 states without an error in 320 s on four
+  threads, over the time limit. The run at three slots has both, but no
+  XOFF read can commit there.
+* An XOFF channel reads only into an empty pool, so the rule is exercised
+  only at exactly four free slots.
+* With two channels there is one XOFF channel at a time. Stalls built from
+  the slots of several XOFF channels are covered only by the counting
+  argument under Properties.
+* XON is sampled in the same step as the read commits. The synchronizer's
+  delay and a change of XON between pick and commit are not modelled.
+* An XOFF reserve holder stalls the XON channel only at three slots, so
+  mutant 3 runs at that size.
 
 Pipeline model
 --------------
@@ -378,6 +426,13 @@ Cases found
    outside a reserve. An XOFF reserve holder is never excused (mutant 3).
    In the design the XOFF channels must then hold 63 of the 64 slots.
 
+   The rule of two slots kept for XON channels leaves this case as it is,
+   because both of B's reads committed while B was XON. It stops an XOFF
+   channel from filling the pool by its own reads (mutant 7, the rule before
+   the change). The deadlock property now excuses A only if at least two of
+   the slots that B holds were taken while B was XON. With four slots B
+   reaches the same state by three read-ahead reads at a credit of 3.
+
 2. A dropped reserve belongs to a packet that the issuer has let go
    (message model, with the rules as :doc:`spec` gives them). Channel A holds
    one slot for a 256-byte packet. Channel B has a 384-byte packet that
@@ -395,6 +450,32 @@ Cases found
    The rule must change: a channel that holds the reserve slot takes no new
    descriptor until the burst that needed it is granted. The model holds
    this rule, and mutant 6 is the rule as first written.
+
+3. Slots taken while XOFF and while XON stall an XON channel together
+   (message model of four slots at credits of 1 or 3, with two slots kept
+   for XON channels and the deadlock property excusing only stalls in which
+   the slots taken while XON alone hold all slots but one). Channel A has a 384-byte packet
+   that starts 384 bytes into a block. Channel B, at a credit of 3, has a
+   256-byte packet at the start of a block, followed by a 512-byte packet
+   that starts 128 bytes into a block.
+
+   a. B is XOFF and reads its first packet's block with all four slots
+      free, as the new rule allows.
+   b. B takes its second descriptor, and the read completes.
+   c. B is XON again and reads both blocks of its second packet ahead,
+      within its credit, with three and then two slots free. One slot is
+      left.
+   d. Both reads complete without a grant to B. B's XON falls and stays
+      low.
+   e. A needs two blocks for its first burst, and its first read may not
+      take the last slot, so A waits until B is XON again.
+
+   The rule as given does not prevent this. The two slots kept at B's XOFF
+   read were free for XON channels, and B took them while it was XON. The
+   kept slots bound the slots taken while XOFF to all slots but three, but a
+   stall can still be built on them. The deadlock property therefore
+   excuses a stall only if the XOFF channels took at least two of their
+   slots while XON.
 
 The pipeline model, brought to the RTL's write ring and three-stage
 scheduler, found no counterexample in the RTL's behaviour. The points below
@@ -443,7 +524,7 @@ Mutants
      - deadlock with both channels XON, each holding one slot of a spanning burst
    * - messages 3
      - the reserve is taken without XON and never dropped
-     - deadlock behind an XOFF reserve holder
+     - deadlock behind an XOFF reserve holder, at three slots
    * - messages 4
      - the reserve is dropped before its read ends
      - an outstanding tag names a free slot
@@ -453,6 +534,9 @@ Mutants
    * - messages 6
      - the reserve holder may take a new descriptor
      - the dropped block's packet is no longer held (case 2)
+   * - messages 7
+     - an XOFF channel's read-ahead and needed reads keep no slots for XON channels
+     - deadlock of an XON channel behind slots that an XOFF channel took while XOFF
    * - pipeline 1
      - a fill event for a channel in the operation pipeline is dropped
      - a channel with a written burst is forgotten
@@ -591,3 +675,69 @@ All fourteen pipeline mutants are caught (4 min 47 s in all, pipeline 10 the
 longest at 94 s). Pipeline mutant 8 is now first caught by the grant that
 does not start at the channel's next byte. No counterexample to the new rule
 was found, so it added no bench case.
+
+Slots kept for XON channels
+---------------------------
+
+The message model holds the issuer's rule of two slots kept for XON
+channels and is checked at four slots and at three, as described under
+Message model. Both runs and the pipeline model were run with ``make -C
+model model`` on four threads on a shared machine.
+
+.. list-table:: Runs, four threads
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - messages, four slots
+     - 7,964,746
+     - 36,056,564
+     - 163 s
+   * - messages, three slots
+     - 2,967,878
+     - 13,133,650
+     - 43 s
+   * - pipeline
+     - 3,633,067
+     - 9,051,370
+     - 100 s
+
+At three slots the model reaches exactly the state count of release 1.2,
+because no XOFF read commits there and every slot records an XON read.
+
+``make -C model mutants`` catches all twenty-one mutants in nine minutes on
+four threads, every one within 10 s except messages 7 (36 s). Messages 3
+runs at three slots. At four it gave no result within 300 s, after 15
+million states, because the reserve holder then keeps at most one other
+slot that no send frees, which leaves the XON channel two slots or the
+reserve. Pipeline mutant 8 was first caught by the second slot of a chained
+grant that is not its head's successor.
+
+The runs below, outside ``make``, found the cases and set the sizes. Every
+one is at four slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - credits of 1 to 3, three packets in all
+     - 18,255,368
+     - 320 s, four threads
+     - no error
+   * - credits of 1 to 3, two packets on each channel, the deadlock exception only for slots taken while XON
+     - 7,435,917 at the error
+     - 119 s, four threads
+     - deadlock (case 3)
+   * - credits of 1 or 3, the deadlock exception only for slots taken while XON
+     - 2,092,338
+     - 80 s, two threads
+     - deadlock (case 3)
+   * - credits of 1 or 3, the deadlock exception only for the stall of case 3
+     - 1,015,990
+     - 37 s, two threads
+     - deadlock (case 1 at four slots)
