@@ -522,9 +522,9 @@ begin
 end;
 
 -- Once xon is frozen, every xon channel must finish unless xoff channels
--- hold all slots but one that they took while xon, outside a reserve. An
--- xoff channel keeps its ordinary slots by design, and the kept slots are
--- checked only when a read commits.
+-- hold all slots but one outside a reserve and took two of them while xon.
+-- An xoff channel keeps its ordinary slots by design, and the kept slots
+-- are checked only when a read commits.
 rule "finished"
   frozen &
   forall c : channel_t do
