@@ -93,7 +93,8 @@ taken from host memory by the completer.
 With four slots an XOFF channel reads only into an empty pool. A credit of 3
 lets a channel hold three slots by read-ahead, which the stalls of cases 1
 and 3 need at this size, since a channel at a credit of 2 holds at most two
-slots that no burst it may send can free. The fourth slot multiplies the
+slots that no burst it may send can free. With credits of 1 or 2 the model
+reaches no stall at all, even without the exception. The fourth slot multiplies the
 state count, so the credit of 2 and the runs in which both channels have two
 packets were cut. The model is run a second time with three slots, credits
 of 1 or 2 and up to two packets on each channel, the sizes of release 1.2,
@@ -741,3 +742,7 @@ one is at four slots.
      - 1,015,990
      - 37 s, two threads
      - deadlock (case 1 at four slots)
+   * - credits of 1 or 2, three packets in all, no deadlock exception
+     - 7,426,002
+     - 184 s, four threads
+     - no error
