@@ -706,7 +706,9 @@ model model`` on four threads on a shared machine.
      - 100 s
 
 At three slots the model reaches exactly the state count of release 1.2,
-because no XOFF read commits there and every slot records an XON read.
+because no XOFF read commits there and every slot records an XON read. A
+second run of both message models took 196 s and 47 s under a heavier load,
+which leaves the four-slot run less than a third of the time limit in hand.
 
 ``make -C model mutants`` catches all twenty-one mutants in nine minutes on
 four threads, every one within 10 s except messages 7 (36 s). Messages 3
