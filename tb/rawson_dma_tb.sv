@@ -764,8 +764,8 @@ module rawson_dma_tb;
       bench_fail($sformatf("back-to-back short packets missed the line rate in %0d of 2 parts", short_misses));
   endtask
 
-  // XOFF channels that hold every slot but one, and an XON channel whose first burst needs two
-  // new slots
+  // XOFF channels that hold every slot they may take, and an XON channel whose first burst needs
+  // two new slots
   task automatic test_xoff_slots();
     int xoff_channels = 4;
     int xoff_packets = 16;
@@ -799,8 +799,9 @@ module rawson_dma_tb;
     end
     setup_channel(x, 4, 64);
     wait_reads_settled();
-    if (u_pcie.data_reads - reads_before != 63)
-      bench_fail($sformatf("XOFF channels took %0d slots, expected every slot but one", u_pcie.data_reads - reads_before));
+    // XOFF channels read only while four slots are free, so they stop at 61 of the 64
+    if (u_pcie.data_reads - reads_before != 61)
+      bench_fail($sformatf("XOFF channels took %0d slots, expected 61", u_pcie.data_reads - reads_before));
 
     // The first read of each packet ends at its block, and the first burst runs 64 bytes into
     // the next block.
