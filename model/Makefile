@@ -6,7 +6,7 @@ CFLAGS = -O2 -mcx16
 
 deadlock_messages = stuck
 deadlock_pipeline = stuttering
-MUTANTS = $(foreach n,1 2 3 4 5 6,messages-$(n)) $(foreach n,1 2 3 4 5 6 7 8 9 10 11 12 13 14,pipeline-$(n))
+MUTANTS = $(foreach n,1 2 3 4 5 6,messages-$(n)) $(foreach n,1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16,pipeline-$(n))
 
 .PHONY: model messages pipeline mutants rumur_installed $(MUTANTS)
 

@@ -12,7 +12,7 @@ const
   QUEUE : 4;
   FREES : 4;
   SHAPES : 3;
-  CONFIGS : 7;
+  CONFIGS : 8;
   MUTANT : 0;
 
 type
@@ -155,6 +155,8 @@ var
   op_start : boolean;
   op_ready : boolean;
   op_skipped : boolean;
+  op_moved : boolean;
+  op_rehead : boolean;
   op_ends_in_b : boolean;
   a : info_r;
   b : info_r;
@@ -195,6 +197,7 @@ begin
     case 3: return 1;
     case 5: if c = 0 then return 3; else return 0; endif;
     case 6: return 1;
+    case 7: if c = 0 then return 3; else return 0; endif;
     else if c = 0 then return 1; else return 0; endif;
   endswitch;
 end;
@@ -212,15 +215,15 @@ begin
   endswitch;
 end;
 
--- failed and split completions are left out of configurations 5 and 6
+-- failed and split completions are left out of configurations 5 to 7
 function may_fail() : boolean;
 begin
-  return config != 5 & config != 6;
+  return config < 5;
 end;
 
 function may_split() : boolean;
 begin
-  return config != 5 & config != 6;
+  return config < 5;
 end;
 
 -- the write ring holds five beats, which never fill at this size, so
@@ -234,7 +237,7 @@ end;
 -- the issuer takes a free slot at once where link timing is not exercised
 function eager() : boolean;
 begin
-  return config = 0 | config = 3 | config = 6;
+  return config = 0 | config = 3 | config = 6 | config = 7;
 end;
 
 -- the completer answers reads in issue order where their order is not exercised
@@ -258,6 +261,7 @@ begin
     case 3: if c = 0 then return 2; else return 5; endif;
     case 4: return 4;
     case 6: if c = 0 then return 0; else return 6; endif;
+    case 7: if p = 2 then return 56; else return 40; endif;
     else
       switch p
         case 0: return 56;
@@ -276,6 +280,7 @@ begin
     case 3: if c = 0 then return 34; else return 35; endif;
     case 4: return 88;
     case 6: return 12;
+    case 7: if p = 2 then return 12; else return 40; endif;
     else if p = 0 then return 12; else return 4; endif;
   endswitch;
 end;
@@ -507,6 +512,8 @@ ruleset k : 0..CONFIGS-1 do
     undefine op_start;
     undefine op_ready;
     undefine op_skipped;
+    undefine op_moved;
+    undefine op_rehead;
     undefine op_ends_in_b;
     link := false;
     undefine link_channel;
@@ -612,6 +619,9 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
     end_next : 0..2*SLOT;
     ready_next : boolean;
     ready_span : boolean;
+    after_slot : slot_t;
+    rehead : boolean;
+    rehead_ok : boolean;
     late : boolean;
     late_seen : boolean;
     late_index : slot_t;
@@ -655,6 +665,8 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
     next_a : info_r;
     next_b : info_r;
     next_skipped : boolean;
+    next_moved : boolean;
+    next_rehead : boolean;
     next_ends_in_b : boolean;
     next_op_upper : boolean;
     next_op_start : boolean;
@@ -807,6 +819,8 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
     chain_ok := false;
     chain_skip := false;
     chain_hop := false;
+    rehead := false;
+    rehead_ok := false;
     new_head_valid := false;
     new_second_valid := false;
     if s2_valid then
@@ -847,7 +861,20 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
       spans_next := !b.eop & offset_next >= HALF & offset_next % HALF != 0;
       if b.eop & b.last < offset_next + HALF then end_next := b.last + 1; else end_next := offset_next + HALF; endif;
       ready_next := b.done | b.fill >= lines(end_next);
-      ready_span := b.done & !b.tail & slot_done[b.next];
+      if op_skipped then after_slot := a.next; else after_slot := b.next; endif;
+      if MUTANT = 15 then
+        ready_span := b.done & !b.tail & slot_done[b.next];
+      else
+        ready_span := b.done & !b.tail & (slot_done[after_slot] | slot_fill[after_slot] >= lines(b.offset % HALF));
+      endif;
+
+      -- rehead of a single-slot operation that missed after a skip or a hop
+      rehead := op_chained & op_moved & !op_ready & a.present & !a.eop & !a.tail & MUTANT != 16;
+      if a.offset >= HALF & a.offset % HALF != 0 then
+        rehead_ok := rehead & a.done & (slot_done[after_slot] | slot_fill[after_slot] >= lines(a.offset % HALF));
+      else
+        rehead_ok := rehead & (a.done | a.fill >= lines(a.offset + HALF));
+      endif;
 
       -- a slot linked while the operation was in flight follows the last slot read
       late := late_link;
@@ -857,7 +884,7 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
       if late_link then late_index := late_slot; elsif late then late_index := link_slot; endif;
       late_seen := late;
       if MUTANT = 11 then late := false; endif;
-      if op_skipped then hop_slot := a.next; else hop_slot := b.next; endif;
+      hop_slot := after_slot;
       if slot_tail[hop_slot] then
         hop_second_valid := late;
         if late then hop_second := late_index; endif;
@@ -893,6 +920,8 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
           next_start := burst_last;
           if to_packet & spans_next & MUTANT != 10 then
             next_ready := b.present & ready_span;
+            cover "grant moves to a spanning packet that the next slot's fill makes ready"
+              b.present & ready_span & !slot_done[after_slot];
           else
             next_ready := b.present & ready_next;
           endif;
@@ -932,12 +961,14 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
         cover "grant moves to a packet in the second slot" to_packet & b.present;
         cover "grant finds the next slot not yet linked" frees_a & !b.present & !op_skipped;
         cover "grant takes a slot linked in flight" late & !b.present & new_head_valid;
+        cover "rehead granted" op_rehead;
       endif;
 
       chain_ok := grant_now & frees_a & !op_skipped & (!burst_last | to_packet) & next_ready &
                   !(b.tail & late_link & MUTANT != 9);
       chain_skip := grant_now & spans & ends_in_b;
       chain_hop := grant_now & op_skipped & frees_a & !a.tail;
+      cover "rehead misses" op_rehead & chain_miss;
 
       if !op_chained & a.present & !a.tail then
         assert b.present & b.slot = a.next "second slot is not the head's successor";
@@ -1015,7 +1046,7 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
     read_chain := false;
     if s1_valid then
       if s1_grant then
-        if s1_chained then read_chain := op_ready; else read_chain := chan_start[s1_channel]; endif;
+        if s1_chained then read_chain := op_ready | rehead; else read_chain := chan_start[s1_channel]; endif;
       endif;
     endif;
     take_grant := grant_any & credit_ok;
@@ -1037,9 +1068,15 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
     if s1_valid then
       if s1_chained then
         head_valid := true;
-        if op_skipped then head_slot := a.next; else head_slot := b.slot; endif;
-        second_valid := !(op_skipped | b.tail);
-        if second_valid then second_slot := b.next; endif;
+        if rehead then
+          head_slot := a.slot;
+          second_valid := true;
+          second_slot := a.next;
+        else
+          if op_skipped then head_slot := a.next; else head_slot := b.slot; endif;
+          second_valid := !(op_skipped | b.tail);
+          if second_valid then second_slot := b.next; endif;
+        endif;
       else
         n := 0;
         for t : slot_t do
@@ -1076,17 +1113,21 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
       next_ends_in_b := !(s1_chained & chain_skip) & second_info.eop &
                         second_info.last < head_info.offset % HALF;
       if s1_chained then
-        next_skipped := chain_skip | op_skipped;
+        next_skipped := !rehead & (chain_skip | op_skipped);
+        next_moved := chain_skip | chain_hop;
+        next_rehead := rehead;
         next_op_upper := false;
-        next_op_start := burst_last;
-        next_op_ready := chain_ok | skip_ok | hop_ok | MUTANT = 8;
+        next_op_start := rehead | burst_last;
+        next_op_ready := chain_ok | skip_ok | hop_ok | rehead_ok | MUTANT = 8;
         cover "chained grant holds" chain_ok;
         cover "chained grant holds after a packet that ends in the second slot" skip_ok;
         cover "chained grant holds after a single-slot packet" hop_ok;
-        cover "chained grant misses" !(chain_ok | skip_ok | hop_ok);
+        cover "chained grant misses" !(chain_ok | skip_ok | hop_ok | rehead_ok);
         cover "chained grant misses a slot linked in its read cycle" grant_now & frees_a & b.tail & late_link;
       else
         next_skipped := false;
+        next_moved := false;
+        next_rehead := false;
         next_op_upper := chan_upper[s1_channel];
         next_op_start := chan_start[s1_channel];
         next_op_ready := chan_ready[s1_channel];
@@ -1239,6 +1280,8 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
       op_start := next_op_start;
       op_ready := next_op_ready;
       op_skipped := next_skipped;
+      op_moved := next_moved;
+      op_rehead := next_rehead;
       op_ends_in_b := next_ends_in_b;
       a := next_a;
       b := next_b;
@@ -1251,6 +1294,8 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
       undefine op_start;
       undefine op_ready;
       undefine op_skipped;
+      undefine op_moved;
+      undefine op_rehead;
       undefine op_ends_in_b;
       undefine a;
       undefine b;
