@@ -205,6 +205,23 @@ through its release queue of four, which holds the end of a burst that would
 overfill it. A released slot reaches the issuer as ``slot_free_valid`` in the
 next cycle and can be issued again from the cycle after that.
 
+A grant that moves the pointer to a packet which starts past the middle of
+the second slot and runs into the slot after it makes the channel ready when
+the second slot's request has ended and the slot after it has ended its
+request or holds the burst's lines, which end at the packet's offset less
+128 bytes. The fill and done bits of that slot are read by number. A
+chained operation after a skip or a hop reads one slot, and misses when the
+packet there runs on into the next slot. The operation chained after the
+miss then reads that slot again as its head, with the slot after it as its
+second, starts at the packet's start and is not skipped (a rehead). It holds
+when the packet's first burst has its lines. For a packet that starts past
+the middle of its slot, the head slot's request must have ended and the slot
+after it must hold the lines by the rule above. For any other packet, the
+head slot's request must have ended or its fill must reach 128 bytes past
+the packet's offset. The head slot's bits are those of the missed read, a
+cycle old, and the later slot's are read by number. A rehead may be chained
+again before it is known to hold.
+
 .. list-table:: Sizes
    :header-rows: 1
 
@@ -281,6 +298,11 @@ than its credit, at most one read every two cycles.
      -
      - 4
      - a packet that ends in its second slot followed by two single-slot packets, so chained grants skip and hop
+   * - 7
+     - 160, 160, twice, then 224, 48
+     -
+     - 4
+     - a skip to a packet that runs into the next slot, so the chained operation after the miss reheads, and a grant to a spanning packet that the next slot's fill makes ready
 
 Properties
 ~~~~~~~~~~
@@ -316,9 +338,13 @@ the second slot, a grant that moves to a packet in the second slot, a grant
 that finds the next slot not yet linked or takes a slot linked in flight,
 a grant of a failed slot, a grant of a channel in its write stage, chained
 grants that hold after each of the three kinds of grant and that miss,
-including a miss on a slot linked in the read cycle, a fill event for a
-channel in the pipeline and one that makes its channel ready, a full grant
-queue, and a slot released and issued again.
+including a miss on a slot linked in the read cycle, a rehead that holds and
+is granted and one that misses, a grant to a spanning packet in the second
+slot that the fill of the slot after it makes ready before that slot's
+request has ended, a fill event for a channel in the pipeline and one that
+makes its channel ready, a full grant queue, and a slot released and issued
+again. Configurations 0 to 6 reach neither the rehead nor the span made
+ready by a fill, which configuration 7 was added for.
 
 Left out
 ~~~~~~~~
@@ -336,11 +362,20 @@ the ring never holds more than five beats and so never overwrites it.
 The model was cut to stay under five minutes, which leaves out the
 following:
 
-* Configuration 5 has no failed or split completions. It was run once with
-  them (see Runs).
-* In configuration 5 the completer answers reads in issue order.
-* In configurations 0 and 3 the issuer takes a free slot in the first cycle
-  it may, so late links are exercised only in configurations 1, 2, 4 and 5.
+* Configurations 5 to 7 have no failed or split completions. Configuration
+  5 was run once with them (see Runs).
+* In configuration 5 the completer answers reads in issue order. In
+  configuration 7 it answers them in any order, so that the packet after a
+  skip can be complete before the grant that skips to it.
+* In configurations 0, 3, 6 and 7 the issuer takes a free slot in the first
+  cycle it may, so late links are exercised only in configurations 1, 2, 4
+  and 5.
+* Only a rehead after a skip, of a packet that starts past the middle of its
+  slot, is reached. A rehead after a hop needs a packet that ends in its
+  second slot, a single-slot packet and a packet that runs past its slot to
+  be held at once, five slots against the model's four. No packet of
+  configuration 7 that runs past its slot starts at or below the middle of
+  it.
 * The fields of a released slot are cleared in the model. The RTL keeps
   them, and they are read only by a chained operation whose guess names no
   slot, which then misses, and by lookups that a tail flag masks. A run with
@@ -397,7 +432,8 @@ Cases found
    this rule, and mutant 6 is the rule as first written.
 
 The pipeline model, brought to the RTL's write ring and three-stage
-scheduler, found no counterexample in the RTL's behaviour. The points below
+scheduler, found no counterexample in the RTL's behaviour, nor did it after
+the span readiness and rehead rules of revision 2. The points below
 were fixed by the models where :doc:`spec` leaves them open, and each mutant
 that breaks one of them is caught.
 
@@ -481,7 +517,7 @@ Mutants
      - a chained grant holds although a slot was linked after its second slot in the grant's read cycle
      - the second slot of a chained grant is not its head's successor
    * - pipeline 10
-     - a grant that moves to a packet spanning two slots looks at the second slot's fill, not at both done bits
+     - a grant that moves to a packet spanning two slots looks at the second slot's fill alone, not at its done bit and the slot after it
      - a burst granted before its data is written
    * - pipeline 11
      - the write stage ignores a slot linked while the operation is in flight
@@ -495,11 +531,19 @@ Mutants
    * - pipeline 14
      - a chained grant that misses does not mark its channel dirty
      - a channel with a written burst is forgotten
+   * - pipeline 15
+     - a grant that moves to a spanning packet in the second slot waits for the slot after it to end its request (the rule before revision 2)
+     - cover of a span made ready by a fill not hit
+   * - pipeline 16
+     - no rehead: the operation chained after a single-slot miss misses too (the rule before revision 2)
+     - covers of a rehead not hit
 
 Runs
 ----
 
-Both models were run with ``make -C model model`` on two threads.
+The message model's row is from its last run with ``make -C model model``
+on two threads. The pipeline model was run with the span readiness and
+rehead rules of revision 2 on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -513,13 +557,21 @@ Both models were run with ``make -C model model`` on two threads.
      - 13,206,718
      - 67 s
    * - pipeline
-     - 3,374,345
-     - 8,506,659
-     - 139 s
+     - 4,259,263
+     - 10,576,586
+     - 128 s
 
-``make -C model mutants`` catches all twenty mutants in six and a half
-minutes, every one within 10 s except pipeline 10, which only configuration 5
-reaches (105 s).
+Configurations 0 to 6 give 3,633,091 states, 24 more than before the
+revision 2 rules, and configuration 7 alone gives 626,172 (78 s on one
+thread). The pipeline run takes 2.5 minutes with its build.
+
+The sixteen pipeline mutants of ``make -C model mutants`` were run on four
+threads, and every one is caught, in 12 minutes with their builds. The
+message mutants were not run again. Every pipeline mutant is caught within 10 s
+except pipeline 15 and 16 (133 s and 132 s), which fail only once the whole
+state space has been searched and a cover is found not hit. Pipeline 10 is
+now reached in configuration 7 as well (8 s), and pipeline 8 is first caught
+by a burst granted before its data is written.
 
 The runs below, outside ``make``, check what the pipeline model's cuts
 leave out. None found an error. They are kept out of ``make`` because each
