@@ -362,8 +362,8 @@ the ring never holds more than five beats and so never overwrites it.
 The model was cut to stay under five minutes, which leaves out the
 following:
 
-* Configurations 5 to 7 have no failed or split completions. Configuration
-  5 was run once with them (see Runs).
+* Configurations 5 to 7 have no failed or split completions. Configurations
+  5 and 7 were each run once with them (see Runs).
 * In configuration 5 the completer answers reads in issue order. In
   configuration 7 it answers them in any order, so that the packet after a
   skip can be complete before the grant that skips to it.
@@ -576,7 +576,9 @@ by a burst granted before its data is written.
 The runs below, outside ``make``, check what the pipeline model's cuts
 leave out. None found an error. They are kept out of ``make`` because each
 comes close to the time limit or, for the liveness proofs, holds only some
-configurations.
+configurations. The first four were run before the revision 2 rules. The
+last was run with them on four threads, and the only covers it did not hit
+are those that other configurations reach.
 
 .. list-table::
    :header-rows: 1
@@ -596,6 +598,9 @@ configurations.
    * - configuration 3, with a liveness proof that each channel is read again
      - 2,207,467
      - 403 s
+   * - configuration 7, with failed and split completions
+     - 9,117,677
+     - 305 s
 
 ECO 1 (release 1.2)
 -------------------
