@@ -567,11 +567,11 @@ thread). The pipeline run takes 2.5 minutes with its build.
 
 The sixteen pipeline mutants of ``make -C model mutants`` were run on four
 threads, and every one is caught, in 12 minutes with their builds. The
-message mutants were not run again. Every pipeline mutant is caught within 10 s
-except pipeline 15 and 16 (133 s and 132 s), which fail only once the whole
-state space has been searched and a cover is found not hit. Pipeline 10 is
-now reached in configuration 7 as well (8 s), and pipeline 8 is first caught
-by a burst granted before its data is written.
+message mutants were not run again. Every pipeline mutant is caught within
+10 s, pipeline 10 among them in configuration 5, except pipeline 15 and 16
+(133 s and 132 s), which fail only once the whole state space has been
+searched and a cover is found not hit. Pipeline 8 is now first caught by a
+burst granted before its data is written.
 
 The runs below, outside ``make``, check what the pipeline model's cuts
 leave out. None found an error. They are kept out of ``make`` because each
