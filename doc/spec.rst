@@ -102,25 +102,22 @@ The write queue is a ring of six aligned beats with their groups. An entry of
 the ring is kept until the group after it has been written, because that
 group's lower line takes positions from it, so the ring holds five beats. A
 header beat that completes no line is kept without a fill and leaves with the
-beat after it. A read always wins a bank over the head group. ``rd_block`` is
-registered and is high in exactly the cycles that begin with five beats in
-the ring. The segmenter presents no read while it is high, so the head group
-is written in that cycle and the ring never overflows. ECO 1 (release 1.2)
-changes this rule, as the next paragraph gives. A bad completion
-enters the ring behind the earlier groups of its slot as an entry that
-writes nothing and raises the fill to the request's end, so a slot's fill
-never moves back.
+beat after it. A read always wins a bank over the head group, except in a
+cycle that begins with five beats in the ring. ``rd_block`` is then a
+registered mask of the banks that the head group writes, and in every other
+cycle it is zero. The segmenter holds a read only while one of its lines lies
+in a held bank, so the head group is written in that cycle, reads of the
+other banks go on and the ring never overflows. A bad completion enters the
+ring behind the earlier groups of its slot as an entry that writes nothing
+and raises the fill to the request's end, so a slot's fill never moves back.
 
-In ECO 1 (release 1.2), ``rd_block`` is a registered mask of the four banks.
-In a cycle that begins with five beats in the ring it holds the banks that
-the head group writes, and in every other cycle it is zero. The segmenter
-holds a read only while one of its lines lies in a held bank, so the head
-group is still written in that cycle and reads of the other banks go on.
 The mask is taken at the end of the cycle before from the slots as they
 stand, which is exact because the head group of a full ring is older than
 any slot written in that cycle. The segmenter tests its own read address
 registers against the mask register, so the next read address has no path
-into ``rd_block`` and the reorder read keeps its single cycle.
+into ``rd_block`` and the reorder read keeps its single cycle. Release 1.1
+held every read in such a cycle, and ECO 1 (release 1.2) brought in the
+mask.
 
 Descriptor completions go to a queue of 16 descriptors, which sends one a
 cycle as ``dcpl_*``. A beat can complete two descriptors, so the queue takes
@@ -201,8 +198,9 @@ bytes, a burst runs into the next slot exactly when it starts past offset
 256 of a slot that does not end the packet. The ready bit of a burst that
 spans two slots looks at both. A grant that moves the pointer to a packet
 that starts in the second slot and runs on into the next one reads that
-slot's done bit by number, and finds the burst ready when both requests
-have ended.
+slot's fill and done bit by number, and finds the burst ready when the second
+slot's request has ended and the next slot holds the burst's lines, up to the
+packet's offset less 256.
 
 Pointers move only in an operation pipeline of three stages, which starts
 one operation in every cycle. A grant sends the burst under the pointer to
@@ -242,6 +240,15 @@ linked after it in the grant's read cycle, because it can take only one slot
 linked after the slots it read. A chained operation that misses writes
 nothing but the dirty bit, and a chained grant is chained again only while
 the grant before it holds.
+
+A chained operation that takes a single slot after a skip or a hop misses
+when its packet does not end in that slot. The grant before it has already
+moved the pointer to the start of that packet, so the chained operation
+after the miss reads the slot again, with the slot after it, as head and
+second (rehead). It holds when the packet's first burst has its lines: the
+head slot's lines up to the packet's offset plus 256, or, for a packet that
+starts past offset 256, the head slot's whole request and the next slot's
+lines. The rehead is chained again as a grant that holds would be.
 
 A place in the grant queue is taken at the pick and is free again in the
 cycle after the segmenter's pop, four cycles after the pick at the
@@ -288,7 +295,10 @@ on, to a head whose successor was not read, and so does a single-slot grant
 that ends its packet. The write stage then looks up the ``next`` and tail
 flag of the new head by number and sets the second flag with the head (or
 takes a slot linked in that cycle), so the head and second flags are always
-correct when the channel leaves the pipeline.
+correct when the channel leaves the pipeline. Such a grant also leaves the
+channel ready when the new head, read by number, holds a whole packet with
+all its data, so that a grant picked while it is in the write stage does not
+give its place back.
 
 A fill event for a channel that is in the pipeline or not ready marks it
 dirty, and the channel is evaluated again. There is no bypass of a fill into
@@ -895,14 +905,6 @@ the first full pass, gave 77,995.
 Open items
 ----------
 
-* Release 1.1: the ``misaligned`` bench run meets the line rate at its
-  sign-off seed, but other seeds miss it by up to 23 ``clk_ilk`` cycles in
-  about 3,000 (rounds 3, 4, 7 and 8 of the run's ``+seeds=10`` sweep give
-  99.87, 99.23, 99.80 and 99.97%). The misses come after a backlog of bursts is released
-  behind late data, when ``rd_block`` stops the segmenter's reads for
-  several cycles because the write ring stays full while completions arrive
-  in every cycle. ECO 1 (release 1.2) holds only the head group's banks and
-  meets the line rate in every round of the sweep.
 * Four of sign-off's drawn mutants survive the bench while both bars are
   met, and none has a port-level test (:doc:`verification`, Surviving
   mutants). Two change no port in any cycle: the ring context macro enabled
@@ -911,9 +913,19 @@ Open items
   order between channel groups, which no case that the bench can build
   tells from round robin, and the ring unit's update class rotation after a
   fetch, which only delays head write-backs.
-* XOFF channels that hold all slots but one stall an XON channel whose next
-  burst needs two new slots, until one of them is XON again (:doc:`models`,
-  case 1).
+* The XOFF rule of the issuer acts when a read is committed. Slots that
+  channels took while XON and still hold when their XON falls can stall an XON
+  channel whose next burst needs two new slots, until one of them is XON
+  again, alone (:doc:`models`, case 1) or together with slots taken while
+  XOFF (case 3). Only a reserve is given back.
+* Revision 2 meets the line rate in every run of sign-off's bench, but four
+  draws of the sweep outside sign-off still miss it by 1 to 5 ``clk_ilk``
+  cycles (the run record of the revision 2 sweep). Two are a single cycle in
+  which a one-beat burst, or a read held for a cycle by ``rd_block`` in the
+  middle of a burst, meets an empty output FIFO. One is a chained operation
+  that misses because a slot was linked after the tail in the grant's read
+  cycle, while the issuer feeds the channel one read at a time. The cause of
+  the fourth (an ``xon`` draw) was not read.
 * The pipeline model runs the write ring with three entries in one
   configuration, because the ring of six never fills at the model's size,
   and keeps XON high, so the scheduler's reserve drop is checked only by the

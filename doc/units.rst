@@ -50,9 +50,9 @@ Completion side: ``rdma_reorder``
    * - ``rd_data0[255:0]``, ``rd_data1[255:0]``
      - out
      - The lines read, from the data registers, valid in cycle ``t + 2``.
-   * - ``rd_block``
+   * - ``rd_block[3:0]``
      - out
-     - Registered. High in exactly the cycles that begin with five beats in the write ring. The segmenter presents no read in such a cycle. In ECO 1 (release 1.2) it is ``rd_block[3:0]``, the banks that the head group writes in such a cycle and zero otherwise, and the segmenter presents no read that uses a held bank.
+     - Registered. In a cycle that begins with five beats in the write ring, the banks that the head group writes, and zero in every other cycle. The segmenter presents no read that uses a held bank.
    * - ``free_valid``, ``free_slot[5:0]``
      - in
      - From the scheduler: the slot is released. Its request has ended.

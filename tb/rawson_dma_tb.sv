@@ -488,7 +488,8 @@ module rawson_dma_tb;
     real rate;
     if (u_rx.eligible_cycles == 0)
       bench_fail($sformatf("%s: no cycle held a full burst", figure));
-    rate = 100.0 * real'(u_rx.beats) / real'(u_rx.eligible_cycles);
+    // rounded down, so that a single missed cycle in a long run still reads below 100
+    rate = real'($floor(10000.0 * real'(u_rx.beats) / real'(u_rx.eligible_cycles))) / 100.0;
     $display("FIGURE %s %0.2f", figure, rate);
     $display("%s: %0d beats in %0d cycles that held a full burst (%0d missed), %0d cycles with ilk_ready, first beat at least %0.1f ns after its burst filled",
              figure, u_rx.beats, u_rx.eligible_cycles, u_rx.misses, u_rx.ready_cycles, u_rx.fill_latency_min);
@@ -835,7 +836,7 @@ module rawson_dma_tb;
     start_measure();
     wait_done("xoff slots released");
     stop_measure();
-    rate = 100.0 * real'(u_rx.beats) / real'(u_rx.eligible_cycles + missed);
+    rate = real'($floor(10000.0 * real'(u_rx.beats) / real'(u_rx.eligible_cycles + missed))) / 100.0;
     $display("FIGURE xoff_line_rate_pct %0.2f", rate);
     $display("FIGURE xoff_first_beat_cycles %0d", first_beat_cycles);
     $display("xoff_slots: first beat of channel %0d %0d clk_ilk cycles after its doorbell, %0d ready cycles missed after the %0.0f ns allowance, then %0d beats in %0d cycles that held a full burst",
