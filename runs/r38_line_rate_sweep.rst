@@ -243,3 +243,71 @@ The runs took 46 s before r38's cases, measured on a less loaded machine, so
 part of the 19 s added is load. ``credit`` grew from 4.3 s to 7.4 s, ``single``
 from 1.3 s to 3.1 s, ``reset_core`` from 3.4 s to 5.0 s, ``reset_ilk`` from 1.9 s
 to 4.3 s and ``xon`` from 2.5 s to 6.4 s.
+
+Revision 2's RTL
+----------------
+
+The same sweeps ran again on revision 2's RTL (43f73a7: the span readiness by
+lines, the rehead, ``jump_ready`` and the issuer's XOFF rule) with the bench of
+that commit, whose reference model counts a block read again from its new
+completion (the interface's throughput rule, as revised). The figures were
+printed with two decimals, so the one-cycle miss of ``workload`` at seed 16
+read 100.00; the bench now rounds the figures down, which gives 99.99 there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep
+     - Draws
+     - Missed on release 1.2
+     - Missed on revision 2
+   * - ``workload``, Verilator seeds 1 to 60
+     - 60
+     - 5
+     - 1 (seed 16, 1 cycle)
+   * - ``xon``, Verilator seeds 1 to 60
+     - 60
+     - 9
+     - 1 (seed 5, 4 cycles)
+   * - ``misaligned``, Verilator seeds 1 to 60
+     - 60
+     - 3 (of 50)
+     - 1 (seed 45, 1 cycle)
+   * - ``misaligned +seeds=60``
+     - 61
+     - 7
+     - 1 (round 29, 5 cycles)
+
+The new cases of sign-off's bench all read 100.00 on revision 2:
+``bench_short_line_rate_pct``, ``bench_short2_line_rate_pct``,
+``bench_xoff_line_rate_pct`` (first beat 232 ``clk_ilk`` cycles after the
+doorbell, against 12,392), ``bench_xon_line_rate_pct`` and
+``bench_xon_seed2_line_rate_pct``. The XOFF channels of ``credit`` now stop at
+61 slots, as the issuer's rule gives, and the case checks that count.
+
+The four remaining misses, read from the same monitor:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Cycles lost
+     - Cause
+   * - ``workload`` seed 16
+     - 1
+     - A one-beat burst (10 bytes) and the next 256-byte burst of the same channel reach the output FIFO two ``clk_core`` cycles apart, and the FIFO is empty. The first beat crosses and goes out, the next burst's first beat is one ``clk_ilk`` cycle late.
+   * - ``misaligned`` seed 45
+     - 1
+     - ``rd_block`` holds the second read of a two-beat burst for one cycle while the FIFO is empty, which leaves a hole in the middle of the burst on the stream.
+   * - ``misaligned +seeds=60`` round 29
+     - 5
+     - Channel 8's packets (chained, 1 to 48 bytes) are read one at a time, the grant's second slot is the tail, and a slot is linked after it in the grant's read cycle, so the chained operation misses and the channel goes round an evaluation (8 cycles a packet).
+   * - ``xon`` seed 5
+     - 4
+     - not read
+
+The first two need slack in the output FIFO at the start of a channel's
+backlog, which the block gives up to keep the latency within the 40 ns of the
+throughput rule. The third is the chained operation's known miss (the
+specification's Scheduler section). None of the four is reproduced by
+sign-off's bench, and they stand in the specification's open items.

@@ -85,3 +85,5 @@ r35,final (extracted; every stage metric equal to r32's),frozen RTL of 0d0a32d (
 r36,ECO 1 route (extracted; mask through write_select's next state),ECO 1 RTL patch of 86fb74e on r32's database,-140.35,-1070.1,,,1.14,,0,,,r36_eco1_route.rst
 r37a,ECO 1 repair (extracted; threshold swaps on the edit's cells),ECO 1 of 11f35ac on r35's database,-100.67,-1935.8,,,1.31,,0,,,r37_eco1_signoff.rst
 r37,ECO 1 sign-off (SIGNOFF PASS; 251 cells added, 2 removed, 1213 nets rerouted),ECO 1 of f9933cf on r35's database,2.83,0.0,,,1.18,0,0,13332,89112,r37_eco1_signoff.rst
+r38a,placed (ideal clocks),release 1.2 RTL placed from scratch (91de967),0.5,0.0,269.7,659.1,12.6,,,12233.3,82501,r39_revision2_pass.rst
+r38b,placed (ideal clocks),revision 2 trial RTL without jump_ready (88809ba),0.1,0.0,261.3,664.3,12.8,,,12235.3,82238,r39_revision2_pass.rst

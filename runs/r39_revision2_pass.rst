@@ -1,0 +1,52 @@
+r39: revision 2, full pass
+==========================
+
+Revision 2 changes the scheduler and the issuer (the specification's Grant
+rate for one channel and Issuer sections) on top of ECO 1's RTL, which
+revision 2 takes into ``rtl/``. The floorplan, pin order, macro placement,
+power grid, constraints and flow scripts are those of release 1.1.
+
+Placement trials
+----------------
+
+Release 1.2's RTL had never been placed from scratch, since ECO 1 was an edit
+of release 1.1's routed database, so it was placed first as the reference
+(r38a, 91de967, ``make place THREADS=4``). The trial netlist of revision 2
+(r38b, 88809ba, without ``jump_ready``) was placed beside it with the same
+command. Both have scan, clock gates, OCV and the clock uncertainty in, as
+every placement of the flow does, and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - First repair, start / end
+     - Placed WNS, clk_core
+     - Cells
+   * - r32
+     - release 1.1 (0d0a32d)
+     -
+     - +0.2 ps
+     - 81,914
+   * - r38a
+     - release 1.2 (91de967)
+     - -290.4 / -49.0 ps (610 endpoints)
+     - +0.5 ps
+     - 82,501
+   * - r38b
+     - revision 2 trial (88809ba)
+     - -319.7 / -98.8 ps (1,005 endpoints)
+     - +0.07 ps
+     - 82,238
+
+The trial starts 29 ps deeper on the scheduler's read-stage registers
+(``u_scheduler.a[23]``, ``b[23]``), where the rehead adds a third source to
+the chained operation's slot addresses, and the pick path gains the rehead
+term of ``read_chain`` (``s2_valid`` to ``s1_owned``, 31 levels). The
+placement's second repair closes both, and the worst placed endpoints are the
+scheduler's dirty bits and ``s1_owned`` at +0.1 to +0.9 ps. The placed figure
+is 0.13 ps below release 1.1's. Release 1.1 gained 3.5 ps from placement to
+sign-off through the same stages (useful skew at global route and the
+threshold swaps on the routed database), and revision 2's loop is the same
+loop, so r39 went on to routing on this evidence.
