@@ -521,7 +521,10 @@ sent in order. A new burst of a channel is started only while its
 ``ilk_xon`` bit, as synchronized, is high; a burst once started is sent whole
 even if ``ilk_xon`` falls. After ``ilk_xon[c]`` falls, at most 96 further
 beats of channel ``c`` appear on the stream (the output FIFO, the bursts
-already granted and the synchronizer).
+already granted and the synchronizer). A channel whose ``ilk_xon`` is low
+reads from host memory only while four of the 64 reorder slots are free, so
+XOFF channels never take the two slots that an XON channel's next burst can
+need.
 
 Throughput: in every ``clk_ilk`` cycle in which ``ilk_ready`` is high and some
 channel whose ``ilk_xon`` is high holds a full burst (256 bytes of one packet,
