@@ -40,13 +40,13 @@ simulation and mutants slow down.
    * -
      - Back-to-back packets of 1, 32, 34, 64 and 96 bytes on one XON channel at block offsets 0, 2, 31, 250, 255, 482 and 510, then on two channels at 0, 31, 255 and 482, so some run into a second block. Each part's packets are read ahead while its channels are XOFF and are counted from their XON. Prints ``short_line_rate_pct`` and ``short2_line_rate_pct`` and fails if either part misses the line rate.
    * - ``misaligned``
-     - Buffers 2 and 28 bytes into a line, chained small packets across block boundaries, 34-byte packets at line offset 31. Prints ``misaligned_line_rate_pct``. In ECO 1 (release 1.2) the run is ``+test=misaligned +seeds=10``: after its own round it repeats the traffic ten times, reseeded with 1 to 10, prints ``misaligned_seedN_line_rate_pct`` for each round and fails if any round misses the line rate. ``+rounds=K`` adds a round reseeded with ``K`` after the sweep.
+     - Buffers 2 and 28 bytes into a line, chained small packets across block boundaries, 34-byte packets at line offset 31. Prints ``misaligned_line_rate_pct``. The run is ``+test=misaligned +seeds=10``: after its own round it repeats the traffic ten times, reseeded with 1 to 10, prints ``misaligned_seedN_line_rate_pct`` for each round and fails if any round misses the line rate. ``+rounds=K`` adds a round reseeded with ``K`` after the sweep.
    * - ``reorder``
      - Completions in reverse order with read completion boundaries of 64 and 128 bytes, and a long packet whose first slot must outlive a delayed second block.
    * - ``credit``
-     - Every channel at credit 1, the reserve slot taken and given back, a channel going XOFF with a read in flight, and every channel stopped by a descriptor error and enabled again.
+     - Every channel at credit 1, the reserve slot taken and given back, a channel going XOFF with a read in flight, and every channel stopped by a descriptor error and enabled again. For the reserve, 62 slots are taken while XON with their completions held back 4 us, and the channels go XOFF before the first one arrives, since XOFF channels stop reading while fewer than four slots are free. The case fails if a pinning channel sends a beat before it goes XOFF.
    * -
-     - Four XOFF channels at credit 64 read ahead 16 packets of 512 bytes each until they hold 63 of the 64 slots. XON channel 30 then posts four 1,500-byte packets at block offset 0x140, whose first burst needs two new slots. The XOFF channels turn XON 15 us after the doorbell, below the 20 us watchdog. Prints ``xoff_line_rate_pct`` and ``xoff_first_beat_cycles`` and fails below the line rate.
+     - Four XOFF channels at credit 64 read ahead 16 packets of 512 bytes each until they stop at the 61 slots that the issuer lets XOFF channels take, which the case checks. XON channel 30 then posts four 1,500-byte packets at block offset 0x140, whose first burst needs two new slots. The XOFF channels turn XON 15 us after the doorbell, below the 20 us watchdog. Prints ``xoff_line_rate_pct`` and ``xoff_first_beat_cycles`` and fails below the line rate.
    * - ``descriptors``
      - Doorbells on every channel at once, descriptor completions released in batches, eight channels over three groups of eight that get their descriptors in one batch and must each take at least two of the first 32 data reads, register writes racing doorbells on one channel, and small rings that wrap.
    * - ``errors``
@@ -73,7 +73,11 @@ The figures ``*_line_rate_pct`` give the beats taken as a share of the ``clk_ilk
 cycles in which ``ilk_ready`` is high and an XON channel holds a full burst, by
 the throughput rule of :doc:`interface`. The receiver counts a burst as held
 40 ns after its last byte was taken on ``rc``, or 40 ns after its channel's XON
-rose, whichever is later.
+rose, whichever is later. A block that the design requests again (a reserve
+given back while its channel was XOFF) counts from its new completion, since
+the reference model takes the bytes of a repeated request out of the burst's
+arrival. The figures are rounded down to two decimals, so a single missed
+cycle in a long run reads 99.99 and fails its goal.
 
 In the XOFF case of ``credit`` the XON channel holds no burst until it has slots, so the rule
 alone would count nothing. Every ready cycle from the channel's doorbell plus a
@@ -91,8 +95,9 @@ outcome also depends on the state and clock phase that the rounds before it
 leave, so a round of a long sweep does not always miss again on its own.
 
 Release 1.2 misses the line rate in the short packets of ``single`` (77.78%), the
-XOFF case of ``credit`` (7.19%) and the added round of ``xon`` (99.83%), so
-``single``, ``credit`` and ``xon`` fail on it.
+XOFF case of ``credit`` (7.19%) and the added round of ``xon`` (99.83%, counted
+from the first arrival), so ``single``, ``credit`` and ``xon`` fail on it.
+Revision 2 meets the line rate in every run and round of the bench.
 
 The resets aimed at a full write ring are timed from the ports, since the bench
 does not reach inside the design. At sign-off's seed the ring held two beats at
