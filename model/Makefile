@@ -12,7 +12,7 @@ deadlock_pipeline = stuttering
 small = -e 's/^  SLOTS : 4;/  SLOTS : 3;/' -e 's/^  CREDIT : 3;/  CREDIT : 2;/' -e 's/^  POSTED : 3;/  POSTED : 4;/'
 size_messages-3 = $(small)
 
-MUTANTS = $(foreach n,1 2 3 4 5 6 7,messages-$(n)) $(foreach n,1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16,pipeline-$(n))
+MUTANTS = $(foreach n,1 2 3 4 5 6 7,messages-$(n)) $(foreach n,1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17,pipeline-$(n))
 
 .PHONY: model messages messages-small pipeline mutants rumur_installed $(MUTANTS)
 

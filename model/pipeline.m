@@ -12,7 +12,7 @@ const
   QUEUE : 4;
   FREES : 4;
   SHAPES : 3;
-  CONFIGS : 8;
+  CONFIGS : 9;
   MUTANT : 0;
 
 type
@@ -147,6 +147,7 @@ var
   s1_chained : boolean;
   s1_channel : channel_t;
   s1_owned : array[slot_t] of boolean;
+  s1_jump : boolean;
   s2_valid : boolean;
   op_grant : boolean;
   op_chained : boolean;
@@ -158,6 +159,7 @@ var
   op_moved : boolean;
   op_rehead : boolean;
   op_ends_in_b : boolean;
+  op_jump : boolean;
   a : info_r;
   b : info_r;
 
@@ -198,6 +200,7 @@ begin
     case 5: if c = 0 then return 3; else return 0; endif;
     case 6: return 1;
     case 7: if c = 0 then return 3; else return 0; endif;
+    case 8: if c = 0 then return 2; else return 0; endif;
     else if c = 0 then return 1; else return 0; endif;
   endswitch;
 end;
@@ -211,11 +214,12 @@ begin
     case 3: return 1;
     case 4: if c = 0 then return 2; else return 0; endif;
     case 6: if c = 0 then return 2; else return 1; endif;
+    case 8: if c = 0 then return 3; else return 0; endif;
     else if c = 0 then return 4; else return 0; endif;
   endswitch;
 end;
 
--- failed and split completions are left out of configurations 5 to 7
+-- failed and split completions are left out of configurations 5 to 8
 function may_fail() : boolean;
 begin
   return config < 5;
@@ -237,7 +241,7 @@ end;
 -- the issuer takes a free slot at once where link timing is not exercised
 function eager() : boolean;
 begin
-  return config = 0 | config = 3 | config = 6 | config = 7;
+  return config = 0 | config = 3 | config = 6 | config = 7 | config = 8;
 end;
 
 -- the completer answers reads in issue order where their order is not exercised
@@ -262,6 +266,7 @@ begin
     case 4: return 4;
     case 6: if c = 0 then return 0; else return 6; endif;
     case 7: if p = 2 then return 56; else return 40; endif;
+    case 8: if p = 0 then return 8; else return 0; endif;
     else
       switch p
         case 0: return 56;
@@ -281,6 +286,7 @@ begin
     case 4: return 88;
     case 6: return 12;
     case 7: if p = 2 then return 12; else return 40; endif;
+    case 8: if p = 0 then return 64; else return 4; endif;
     else if p = 0 then return 12; else return 4; endif;
   endswitch;
 end;
@@ -504,6 +510,7 @@ ruleset k : 0..CONFIGS-1 do
     undefine s1_chained;
     undefine s1_channel;
     undefine s1_owned;
+    undefine s1_jump;
     s2_valid := false;
     undefine op_grant;
     undefine op_chained;
@@ -515,6 +522,7 @@ ruleset k : 0..CONFIGS-1 do
     undefine op_moved;
     undefine op_rehead;
     undefine op_ends_in_b;
+    undefine op_jump;
     link := false;
     undefine link_channel;
     undefine link_slot;
@@ -619,6 +627,7 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
     end_next : 0..2*SLOT;
     ready_next : boolean;
     ready_span : boolean;
+    jump_ready : boolean;
     after_slot : slot_t;
     rehead : boolean;
     rehead_ok : boolean;
@@ -652,6 +661,7 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
     take_grant : boolean;
     take_chain : boolean;
     take_eval : boolean;
+    jump_pick : boolean;
     owned : array[slot_t] of boolean;
     head_valid : boolean;
     head_slot : slot_t;
@@ -821,6 +831,7 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
     chain_hop := false;
     rehead := false;
     rehead_ok := false;
+    jump_ready := false;
     new_head_valid := false;
     new_second_valid := false;
     if s2_valid then
@@ -867,6 +878,10 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
       else
         ready_span := b.done & !b.tail & (slot_done[after_slot] | slot_fill[after_slot] >= lines(b.offset % HALF));
       endif;
+
+      -- new head holds a whole packet with its data
+      if op_skipped then jump_ready := !a.tail; else jump_ready := burst_last & spans & !b.tail; endif;
+      jump_ready := jump_ready & grant_now & frees_a & slot_done[after_slot] & slot_eop[after_slot];
 
       -- rehead of a single-slot operation that missed after a skip or a hop
       rehead := op_chained & op_moved & !op_ready & a.present & !a.eop & !a.tail & MUTANT != 16;
@@ -962,6 +977,9 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
         cover "grant finds the next slot not yet linked" frees_a & !b.present & !op_skipped;
         cover "grant takes a slot linked in flight" late & !b.present & new_head_valid;
         cover "rehead granted" op_rehead;
+        cover "grant leaves its channel ready two slots on" jump_ready & !op_skipped;
+        cover "grant leaves its channel ready past a single-slot packet" jump_ready & op_skipped;
+        cover "grant picked in its channel's write stage holds by the ready bit of a jump" op_jump;
       endif;
 
       chain_ok := grant_now & frees_a & !op_skipped & (!burst_last | to_packet) & next_ready &
@@ -1052,8 +1070,10 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
     take_grant := grant_any & credit_ok;
     take_chain := !take_grant & read_chain & credit_ok;
     take_eval := !take_grant & !take_chain & eval_any;
+    jump_pick := false;
     if take_grant & grant_now then
       cover "grant of a channel in its write stage" grant_index = op_channel;
+      jump_pick := jump_ready & grant_index = op_channel;
     endif;
     cover "chained grant" take_chain;
     for t : slot_t do
@@ -1206,7 +1226,7 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
       if s1_valid then s1_row := s1_channel = k; endif;
       write_row := false;
       if s2_valid then write_row := !chain_miss & op_channel = k; endif;
-      ready_new := (chan_ready[k] & !s1_row & !write_row) | (write_row & next_ready);
+      ready_new := (chan_ready[k] & !s1_row & !write_row) | (write_row & (next_ready | (jump_ready & MUTANT != 17)));
       dirty_new := chan_dirty[k] & !s1_row;
       if write_row & next_dirty then dirty_new := true; endif;
       if fill_event.valid then
@@ -1283,6 +1303,7 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
       op_moved := next_moved;
       op_rehead := next_rehead;
       op_ends_in_b := next_ends_in_b;
+      op_jump := s1_grant & !s1_chained & s1_jump;
       a := next_a;
       b := next_b;
     else
@@ -1297,6 +1318,7 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
       undefine op_moved;
       undefine op_rehead;
       undefine op_ends_in_b;
+      undefine op_jump;
       undefine a;
       undefine b;
     endif;
@@ -1311,12 +1333,14 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
       if !take_chain then
         for t : slot_t do s1_owned[t] := owned[t]; endfor;
       endif;
+      s1_jump := jump_pick;
     else
       s1_valid := false;
       undefine s1_grant;
       undefine s1_chained;
       undefine s1_channel;
       undefine s1_owned;
+      undefine s1_jump;
     endif;
     if take_grant then grant_last := grant_index; endif;
 
