@@ -271,6 +271,16 @@ the packet's offset. The head slot's bits are those of the missed read, a
 cycle old, and the later slot's are read by number. A rehead may be chained
 again before it is known to hold.
 
+A grant that ends its packet in the second slot, or a skipped single-slot
+grant that ends its packet, moves the pointer to a new head that the
+operation did not read. When that slot has ended its request and holds the
+end of its packet, the grant sets the channel's ready bit as well as its
+dirty bit (``jump_ready``). The slot's done and end-of-packet bits are read by
+number. A grant picked for the channel in that write cycle then finds the
+bit set in its read cycle and holds, where before it gave its place back.
+The model marks such a grant through the read and write stages for the
+cover below.
+
 .. list-table:: Sizes
    :header-rows: 1
 
@@ -352,6 +362,11 @@ than its credit, at most one read every two cycles.
      -
      - 4
      - a skip to a packet that runs into the next slot, so the chained operation after the miss reheads, and a grant to a spanning packet that the next slot's fill makes ready
+   * - 8
+     - 32, 256, then 0, 16
+     -
+     - 3
+     - a second burst that ends its packet in the second slot, so no chained operation follows it and a grant picked in its write stage holds by ``jump_ready``
 
 Properties
 ~~~~~~~~~~
@@ -390,10 +405,16 @@ grants that hold after each of the three kinds of grant and that miss,
 including a miss on a slot linked in the read cycle, a rehead that holds and
 is granted and one that misses, a grant to a spanning packet in the second
 slot that the fill of the slot after it makes ready before that slot's
-request has ended, a fill event for a channel in the pipeline and one that
-makes its channel ready, a full grant queue, and a slot released and issued
-again. Configurations 0 to 6 reach neither the rehead nor the span made
-ready by a fill, which configuration 7 was added for.
+request has ended, a grant that sets ``jump_ready`` two slots on and one
+that sets it past a single-slot packet, a grant picked in its channel's
+write stage that holds by that bit, a fill event for a channel in the
+pipeline and one that makes its channel ready, a full grant queue, and a
+slot released and issued again. Configurations 0 to 6 reach neither the
+rehead nor the span made ready by a fill, which configuration 7 was added
+for. In configurations 0 to 7 a grant that sets ``jump_ready`` starts its
+packet, and at these sizes a chained operation always follows it and writes
+the bit again before it is read. Configuration 8 was added for a grant
+picked in the write stage that holds by the bit.
 
 Left out
 ~~~~~~~~
@@ -411,14 +432,14 @@ the ring never holds more than five beats and so never overwrites it.
 The model was cut to stay under five minutes, which leaves out the
 following:
 
-* Configurations 5 to 7 have no failed or split completions. Configurations
+* Configurations 5 to 8 have no failed or split completions. Configurations
   5 and 7 were each run once with them (see Runs).
 * In configuration 5 the completer answers reads in issue order. In
   configuration 7 it answers them in any order, so that the packet after a
   skip can be complete before the grant that skips to it.
-* In configurations 0, 3, 6 and 7 the issuer takes a free slot in the first
-  cycle it may, so late links are exercised only in configurations 1, 2, 4
-  and 5.
+* In configurations 0, 3, 6, 7 and 8 the issuer takes a free slot in the
+  first cycle it may, so late links are exercised only in configurations 1,
+  2, 4 and 5.
 * Only a rehead after a skip, of a packet that starts past the middle of its
   slot, is reached. A rehead after a hop needs a packet that ends in its
   second slot, a single-slot packet and a packet that runs past its slot to
@@ -515,7 +536,8 @@ Cases found
 
 The pipeline model, brought to the RTL's write ring and three-stage
 scheduler, found no counterexample in the RTL's behaviour, nor did it after
-the span readiness and rehead rules of revision 2. The points below
+the span readiness and rehead rules of revision 2 or after ``jump_ready``.
+The points below
 were fixed by the models where :doc:`spec` leaves them open, and each mutant
 that breaks one of them is caught.
 
@@ -622,13 +644,16 @@ Mutants
    * - pipeline 16
      - no rehead: the operation chained after a single-slot miss misses too (the rule before revision 2)
      - covers of a rehead not hit
+   * - pipeline 17
+     - no ``jump_ready``: a grant that moves the pointer two slots on or past a single-slot packet leaves the ready bit low (the rule before ``jump_ready``)
+     - cover of a grant picked in the write stage that holds by ``jump_ready`` not hit
 
 Runs
 ----
 
 The message model's row is from its last run with ``make -C model model``
-on two threads. The pipeline model was run with the span readiness and
-rehead rules of revision 2 on four threads.
+on two threads. The pipeline model was run with ``jump_ready`` and
+configuration 8 on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -642,13 +667,48 @@ rehead rules of revision 2 on four threads.
      - 13,206,718
      - 67 s
    * - pipeline
-     - 4,259,263
-     - 10,576,586
-     - 128 s
+     - 4,327,309
+     - 10,731,451
+     - 138 s
 
 Configurations 0 to 6 give 3,633,091 states, 24 more than before the
 revision 2 rules, and configuration 7 alone gives 626,172 (78 s on one
-thread). The pipeline run takes 2.5 minutes with its build.
+thread). With ``jump_ready``, configurations 0 to 7 give 4,259,263 states,
+exactly as before it, and configuration 8 alone gives 68,046 (2 s on four
+threads). The pipeline run takes 2 minutes 47 s with its build.
+
+The seventeen pipeline mutants were run with ``make -k -C model
+pipeline-1`` to ``pipeline-17`` on four threads, and every one is caught, in
+16 minutes with their builds. The message mutants were not run again.
+
+.. list-table:: Pipeline mutants with ``jump_ready``, four threads
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+     - States
+     - Time
+   * - pipeline 1 to 14
+     - the property of the mutant table, pipeline 8 first by the second slot of a chained grant that is not its head's successor
+     -
+     - at most 7 s each
+   * - pipeline 15
+     - cover of a span made ready by a fill not hit
+     - 4,326,713
+     - 138 s
+   * - pipeline 16
+     - covers of a rehead not hit
+     - 4,322,617
+     - 132 s
+   * - pipeline 17
+     - cover of a grant picked in the write stage that holds by ``jump_ready`` not hit
+     - 4,327,309
+     - 137 s
+
+Pipeline 17 reaches the covers of ``jump_ready`` itself, since the bit is
+still computed and only its write to the ready bit is left out, so it is the
+cover of the grant that holds which catches it. The paragraph below is from
+the run before ``jump_ready``.
 
 The sixteen pipeline mutants of ``make -C model mutants`` were run on four
 threads, and every one is caught, in 12 minutes with their builds. The
@@ -663,7 +723,8 @@ leave out. None found an error. They are kept out of ``make`` because each
 comes close to the time limit or, for the liveness proofs, holds only some
 configurations. The first four were run before the revision 2 rules. The
 last was run with them on four threads, and the only covers it did not hit
-are those that other configurations reach.
+are those that other configurations reach. None was run again with
+``jump_ready``.
 
 .. list-table::
    :header-rows: 1
