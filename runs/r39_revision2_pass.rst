@@ -39,6 +39,11 @@ every placement of the flow does, and ideal clocks.
      - -319.7 / -98.8 ps (1,005 endpoints)
      - +0.07 ps
      - 82,238
+   * - r39
+     - revision 2 (43f73a7)
+     - -367.0 / -72.8 ps (733 endpoints)
+     - -1.5 ps (TNS -4.6 ps)
+     - 83,113
 
 The trial starts 29 ps deeper on the scheduler's read-stage registers
 (``u_scheduler.a[23]``, ``b[23]``), where the rehead adds a third source to
@@ -50,3 +55,19 @@ is 0.13 ps below release 1.1's. Release 1.1 gained 3.5 ps from placement to
 sign-off through the same stages (useful skew at global route and the
 threshold swaps on the routed database), and revision 2's loop is the same
 loop, so r39 went on to routing on this evidence.
+
+r39 itself, the full pass, placed revision 2's frozen RTL at -1.5 ps (TNS
+-4.6 ps), within the specification's placement limit of -50 ps but 1.7 ps
+below release 1.1's figure. Its four worst endpoints are not on the
+scheduler's loop but on the input ``rq_ready`` into ``u_issuer.head`` (7
+levels), which sat at +1.5 ps in r38a, and the loop's worst, ``a[28]`` to
+``b[28]``, is at -0.3 ps::
+
+    -1.5      clk_core       7  rq_ready      u_issuer.head[90]$_DFFE_PP_/D
+    -1.3      clk_core       7  rq_ready      u_issuer.head[89]$_DFFE_PP_/D
+    -0.3      clk_core      27  u_scheduler.a[28]$_DFFE_PP_/CLK   u_scheduler.b[28]$_DFFE_PP_/D
+     0.0      clk_core      26  u_scheduler.op_grant$_DFFE_PP_/CLK   u_scheduler.s1_owned[18]$_DFFE_PP_/D
+
+The input's budget is taken from the clock at the port registers once the
+tree is built, and release 1.1's input paths closed with margin at sign-off,
+so the pass was let run on.
