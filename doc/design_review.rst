@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second reading of the plan added the
 cases R1 to R6, and the top-level bench, the layout and the project's own
 checks found R7 to R22. E1 to E8 come from a reading of ECO 1 (release 1.2)
-by working its cases cycle by cycle on the patched RTL. Each row gives the failing case, its severity, the fix now in
+by working its cases cycle by cycle on the patched RTL. R2-1 to R2-6 come from
+a reading of revision 2 (the scheduler's rehead and ``jump_ready``, and the
+issuer's rule for reads of XOFF channels) in the same way, with scratch runs of
+the bench where a case needed one. Each row gives the failing case, its severity, the fix now in
 the specification, and the test or run that covers it. Bench runs are named
 by their ``+test`` plusarg.
 
@@ -243,3 +246,33 @@ by their ``+test`` plusarg.
      - Minor
      - No path from the next read address into ``rd_block``. The reorder read is unchanged. The added depth is timed on the ECO's routed database.
      - Sign-off ``slack``; ``scripts/reorder_read.tcl``; ``runs/r36_eco1.rst``
+   * - R2-1
+     - One channel of 34-byte packets at block offsets 479, 495 and 511, each in two slots, read ahead while the channel is XOFF and sent once its XON rises (31 packets).
+     - None
+     - Each chained grant that skips to such a packet misses, and the chained operation after it reads the packet's two slots again (rehead) and holds, so 29 of the 30 grants came two cycles apart (0.5 a cycle against 0.403). When the four places are full and the new head is a packet in two slots, ``jump_ready`` does not apply. The grant picked at once then gives its place back and the next grant comes six cycles after the last (seen at offset 510 in ``single``), which the queued bursts cover. The XOFF slot rule held the backlog to 61 slots, so the last packet's second block was read only after XON rose, 58 cycles later.
+     - ``single`` (short packets, 100%); a scratch run of the case above with a grant monitor (100% of the line rate)
+   * - R2-2
+     - Four channels take 63 slots while XON, with their completions held back, and go XOFF. An XON channel then posts 1,500-byte packets at block offset 0x140, whose first burst needs two new slots.
+     - Minor
+     - Not fixed. The XOFF rule acts only at commit, so slots taken while XON stay with their channels, and the one free slot cannot take a packet's first read. The XON channel waits until one of the four is XON again, as the specification's open items state. A channel whose XON falls between its two reads keeps one slot and reads its second block once it is XON again. One such channel still leaves two slots free, and it takes two of them to reach the stall. The ``credit`` XOFF case fills the slots only while XOFF and never reaches this one.
+     - Not covered. New part of ``credit``: pin 63 slots as the reserve case pins 62 (XON, completions delayed by 4 us, XOFF before the first arrives), then post four 1,500-byte packets at 0x140 on an XON channel, and print the clk_ilk cycles from its doorbell to its first beat and from the four channels' XON to that beat. The second figure must stay within the XOFF case's 590 ns allowance.
+   * - R2-3
+     - The reserve slot is taken, its channel goes XOFF, the read ends and the slot is given back. The channel's XON rises again before the block is requested again on ``rq``, for example while another XON channel holds the freed slot as its own reserve.
+     - Minor
+     - The drop and the repeat read work: one drop in ``credit`` and 44 in ``xon`` at sign-off's seed, at 100% of the line rate. The bench's reference takes the block's bytes back when the repeat request appears on ``rq``, whereas the throughput rule of the interface counts them from the new completion. The drop itself is not seen at the ports, so between the channel's XON rise and the repeat request the reference counts a burst that the block no longer holds. It can report a miss that the rule excuses, never the reverse. The reference should take back, at a repeat request, the cycles it counted for that burst since its channel's XON rose.
+     - ``credit`` (reserve case), ``xon``; scratch runs with a drop monitor
+   * - R2-4
+     - A core reset with five beats in the write ring and ``rd_block`` set, and an Interlaken reset with a full ring (E4), driven from the ports.
+     - Minor
+     - The resets after 24 completion beats in a row do not reach it. At sign-off's seed the reorder stage saw the core reset with one beat in the ring, the flush began with two, ``rd_block`` was zero at both, and the ring was full in 29 of about 50,000 cycles of ``reset_core``. The ring fills when the reads keep taking the head group's bank. One channel's 28 packets of 16 bytes at block offset 24 each read lines 0 and 1 of their slot (banks 0 and 1) in one cycle. They are read ahead while XOFF, a second XOFF channel's 16 KB packet at offset 0 is requested, and the first channel's XON is raised after eight completion beats in a row. From about eight clk_core cycles after that channel's first beat on ``ilk_*`` the ring held four and five beats in turn. Core resets 13, 15, 16, 19 and 23 cycles after the first beat found five beats and a mask of 0001, 0010, 0100, 0010 and 0010, those at 6, 7 and 14 cycles found four, and the traffic after every reset passed its checks. The same timing with 40-byte packets left one to three beats in the ring when the Interlaken reset's flush began, so that half of E4 is still not reached.
+     - Not yet in the bench. The stimulus above as the last part of ``reset_core``, with the usual checks after the reset. The timing rests on the completer's latency, so a change of the completer or the bench needs the ring state confirmed again with a monitor. The Interlaken reset needs a stimulus of its own, and its part must post more packets on the channels after the reset, since the receiver learns of packets lost in the flush only from a later packet of the same channel.
+   * - R2-5
+     - The slot loop at SS with 5% OCV and 30 ps of setup uncertainty on ``clk_core``, with the new terms of revision 2.
+     - Serious
+     - The by-number reads at ``after_slot`` lie on the loop. The select of ``a.next`` or ``b.next``, the 64:1 reads of ``slot_fill``, ``slot_done`` and ``slot_eop`` and the fill compare feed ``ready_span`` and ``rehead_ok``, and through ``next_ready``, ``chain_ok`` and ``jump_ready`` they reach ``op_ready`` and ``chan_ready``. They add the select and about four levels (compare, OR and AND) ahead of ``next_ready``, and ``jump_ready`` adds one OR at ``chan_ready``. ``rehead`` is two levels from registers and adds a 3:1 select ahead of the decoders of ``head_onehot`` and ``second_onehot``, away from the late part of the loop. The new term of ``read_chain`` is two levels from registers into ``take_chain`` and is not on the loop. On the placed design of revision 2 before ``jump_ready`` was added the worst ``op_ready`` path has 46.4 ps of slack through 30 cells (81.2 ps through 22 on release 1.2), ``chan_ready`` 7.3 ps through 26 cells from ``op_skipped`` across the fill read (46.7 ps), the ``a`` and ``b`` registers 1.8 ps (3.8 ps), and 17 of the 20 worst paths of the block end in the scheduler (none on release 1.2). The placement repair started from -319.7 ps with 1,005 failing endpoints (-290.4 ps and 610). Release 1.2 needed useful skew after routing for the same loop (R19).
+     - Not closed. Revision 2 with ``jump_ready`` must be placed and routed and timed by sign-off ``slack`` at SS before it is taken. Moving the fill compare of the slot after the second slot into the read stage, as was done for the owner match (R11), would take it off the loop.
+   * - R2-6
+     - The verification document says the XOFF channels of the ``credit`` XOFF case hold 63 of the 64 slots before the XON channel posts its packets.
+     - Minor
+     - On revision 2 they stop at 61, and the bench fails the case if they take any other number. The document's text is corrected to 61.
+     - ``credit`` (the bench's own check of 61 reads)

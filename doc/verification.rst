@@ -46,7 +46,7 @@ simulation and mutants slow down.
    * - ``credit``
      - Every channel at credit 1, the reserve slot taken and given back, a channel going XOFF with a read in flight, and every channel stopped by a descriptor error and enabled again.
    * -
-     - Four XOFF channels at credit 64 read ahead 16 packets of 512 bytes each until they hold 63 of the 64 slots. XON channel 30 then posts four 1,500-byte packets at block offset 0x140, whose first burst needs two new slots. The XOFF channels turn XON 15 us after the doorbell, below the 20 us watchdog. Prints ``xoff_line_rate_pct`` and ``xoff_first_beat_cycles`` and fails below the line rate.
+     - Four XOFF channels at credit 64 read ahead 16 packets of 512 bytes each until they hold 61 of the 64 slots, the most that the issuer lets XOFF channels take. XON channel 30 then posts four 1,500-byte packets at block offset 0x140, whose first burst needs two new slots. The XOFF channels turn XON 15 us after the doorbell, below the 20 us watchdog. Prints ``xoff_line_rate_pct`` and ``xoff_first_beat_cycles`` and fails below the line rate.
    * - ``descriptors``
      - Doorbells on every channel at once, descriptor completions released in batches, eight channels over three groups of eight that get their descriptors in one batch and must each take at least two of the first 32 data reads, register writes racing doorbells on one channel, and small rings that wrap.
    * - ``errors``
