@@ -1,6 +1,6 @@
 SCRATCH ?= $(abspath ../build/model)
-THREADS ?= 2
-LIMIT ?= 300
+THREADS ?= 4
+LIMIT ?= 600
 CC = gcc
 CFLAGS = -O2 -mcx16
 
