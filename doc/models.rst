@@ -14,11 +14,13 @@ slot and then hop over two single-slot packets.
 
 ``make -C model model`` builds the verifiers (rumur, then gcc with ``-O2
 -mcx16``), runs the message model at both sizes and the pipeline model, each
-on two threads unless ``THREADS`` is given, and fails when a property fails,
-a verifier does not build or a run takes longer than 300 s. ``make -C model
-mutants`` runs each model again with one rule broken at a time and fails
-unless every such mutant is caught by a property. Scratch files and logs are
-written to ``/var/cache/rawson-dma/model``.
+on four threads unless ``THREADS`` is given, and fails when a property fails,
+a verifier does not build or a run takes longer than 600 s. The four-slot
+message model takes 163 s on four threads on a quiet machine and gave no
+result within 300 s on two threads beside a full pass of the flow, hence the
+limit. ``make -C model mutants`` runs each model again with one rule broken
+at a time and fails unless every such mutant is caught by a property. Scratch
+files and logs are written to ``build/model`` unless ``SCRATCH`` is given.
 
 Message model
 -------------
