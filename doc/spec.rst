@@ -905,14 +905,16 @@ the first full pass, gave 77,995.
 Open items
 ----------
 
-* Four of sign-off's drawn mutants survive the bench while both bars are
+* Five of sign-off's drawn mutants survive the bench while both bars are
   met, and none has a port-level test (:doc:`verification`, Surviving
   mutants). Two change no port in any cycle: the ring context macro enabled
   in every cycle, and an output FIFO write on the first edge of a core reset.
-  The other two change only what :doc:`interface` leaves free: the issuer's
-  order between channel groups, which no case that the bench can build
-  tells from round robin, and the ring unit's update class rotation after a
-  fetch, which only delays head write-backs.
+  One changes only what :doc:`interface` leaves free, the issuer's order
+  between channel groups, and one only adds or leaves out an evaluation of
+  the scheduler. The fifth, in the segmenter's bad marks, is not explained.
+* No bench run resets the core or the Interlaken side with a full write ring
+  (:doc:`design_review`, E4), since the bench reaches the design only at its
+  ports.
 * The XOFF rule of the issuer acts when a read is committed. Slots that
   channels took while XON and still hold when their XON falls can stall an XON
   channel whose next burst needs two new slots, until one of them is XON

@@ -109,11 +109,12 @@ Surviving mutants
 -----------------
 
 Sign-off's mutants check draws 30 mutants over all modules and 20 more in
-control logic, and the bench must catch 26 and 14 of them. On the frozen RTL
-it catches 28 and 18 (sign-off on r19, and the CI front on 2184039).
-The four survivors are listed below. None of them has a port-level test. Two
-change no port in any cycle, and two change only what :doc:`interface` leaves
-free.
+control logic, and the bench must catch 26 and 14 of them. The draw follows the
+RTL, so revision 2 draws a set of its own. Its bench (sign-off's front checks on 43f73a7)
+leaves five survivors, 1, 12, 19 and 30 over all modules and 107 in control
+logic, and both bars are met. Mutants 1, 19 and 107 are the survivors of
+release 1.1 under their numbers of this draw. None of the five has a
+port-level test.
 
 .. list-table::
    :header-rows: 1
@@ -128,10 +129,13 @@ free.
    * - 19
      - ``u_ring.u_ring_ctx`` enabled in every cycle (``rtl/rdma_sram_sp.sv``)
      - The ring context macro also reads in idle cycles. Its data is captured only in the cycle after an operation's read, and no operation reads in another one's write cycle, so every captured entry is the same. Only power changes.
-   * - 96
-     - After a descriptor fetch the ring unit takes doorbells and fetches before head advances (``class_last`` takes ``KIND_HEAD``, ``rtl/rdma_ring.sv``)
-     - Head write-backs come later but still in order, and the last one equals the head. :doc:`interface` gives no bound on the time from a head advance to its write-back.
-   * - 108
+   * - 12
+     - The value after ``if (load && burst_channel == 6'(c))`` stuck at 0 in the logic of the segmenter's ``bad`` bits (``rtl/rdma_segmenter.sv``)
+     - Not explained. The same change made by hand in the RTL (``bad[c]`` cleared on every load) is caught by ``errors``, whose packets carry a bad mark from an early block to their last beat, so sign-off's mutant is a different change of the synthesized logic, which was not read.
+   * - 30
+     - ``late`` inverted in ``!a.tail || late``, the scheduler's dirty bit after a skipped single-slot grant (``rtl/rdma_scheduler.sv``)
+     - A slot linked to the channel marks it dirty by itself, so the inverted term only adds an evaluation where none was needed or leaves out one that the link asks for anyway. The ports see at most a later grant.
+   * - 107
      - The output FIFO writes on the first edge of a core reset (``!reset_core`` stuck at 1 in the write enable, ``rtl/rdma_out_fifo.sv``)
      - The beat goes into the entry at the write pointer, which the same edge clears before the entry is published. The segmenter never writes into a full FIFO, so that entry is never one that the read side may still send in the first cycles of the reset, and after the reset it is written again before it is read.
 

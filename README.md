@@ -92,7 +92,8 @@ Open items:
   Under the first-arrival count, release 1.2 missed in 9 of 60 `xon` draws.
 - The bench is built by sign-off without `--assert`, so the RTL's assertions
   are not evaluated in its runs.
-- Four mutants survive while both bars are met (`doc/verification.rst`).
+- Five mutants survive while both bars are met, one of them (in the
+  segmenter's bad marks) not explained (`doc/verification.rst`).
 - The pipeline model keeps XON high and fills the write ring only at three
   entries; fairness is proved for two channels outside `make model`.
 
