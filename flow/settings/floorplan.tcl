@@ -5,6 +5,11 @@ if {[info exists env(UTILIZATION)]} {
 }
 set aspect_ratio 1.5
 set core_margin 2.16
+
+# Core of the outline frozen at the RTL freeze of release 1.1 (52% of that netlist's placed
+# area). Later netlists keep it, so that the outline, pins, macros and grid stay where the
+# chip's floorplan has them; the sizing from the netlist is still reported beside it.
+set frozen_core_um {285.336 190.080}
 set site asap7sc7p5t
 
 # area added to the synthesized cells before sizing
