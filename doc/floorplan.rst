@@ -2,7 +2,8 @@ Floorplan
 =========
 
 The block is a 1.5:1 rectangle, wider than tall, sized from the synthesized
-cell area at 52% utilization. The reorder field lies along the south edge, the
+cell area at 52% utilization at the RTL freeze of release 1.1 and fixed from
+then on. The reorder field lies along the south edge, the
 output FIFO's four register files stand in a column at the east edge beside
 the Interlaken pins, and the ring context and descriptor cache macros sit in
 the north-west corner next to the doorbell pins. Standard cells fill the rest,
@@ -44,9 +45,17 @@ synthesis does not make, plus the macros.
 
 At 52% this gives 54,110 um2, a core of 284.904 x 190.080 um (widths in whole
 groups of four sites, heights in row pairs) and a die of 289.224 x 194.400 um
-(56,225 um2), 2.16 um larger on every side. The figures move with the RTL.
-The script recomputes them at each run and writes them to
-``reports/floorplan.txt`` in the build folder. Hold repair after the clock
+(56,225 um2), 2.16 um larger on every side. The figures move with the RTL,
+and the script recomputes them at each run and writes them to
+``reports/floorplan.txt`` in the build folder (``sized_core_um``). The outline
+itself was fixed at the RTL freeze of release 1.1, with a core of 285.336 x
+190.080 um and a die of 289.656 x 194.400 um (56,309 um2), which the
+specification's outline limit of 56,310 um2 holds, and every later netlist is
+placed in it (``frozen_core_um`` in the settings, ``core_um`` in the report).
+Revision 2's netlist sizes to a core of 285.768 x 190.620 um, 52.2% of the
+frozen core. Its pins, macro positions and power grid equal those of release
+1.1 at the power-grid stage (the pin table of both ``3_pdn.odb`` byte for
+byte, every macro's location and orientation and every special wire). Hold repair after the clock
 tree added 11,888 buffers (about 870 um2 of BUFx2), more than the allowance,
 because the scan paths between flip-flops of different clock gates needed
 them too; utilization after the tree was 53.2%.
