@@ -85,6 +85,6 @@ r35,final (extracted; every stage metric equal to r32's),frozen RTL of 0d0a32d (
 r36,ECO 1 route (extracted; mask through write_select's next state),ECO 1 RTL patch of 86fb74e on r32's database,-140.35,-1070.1,,,1.14,,0,,,r36_eco1_route.rst
 r37a,ECO 1 repair (extracted; threshold swaps on the edit's cells),ECO 1 of 11f35ac on r35's database,-100.67,-1935.8,,,1.31,,0,,,r37_eco1_signoff.rst
 r37,ECO 1 sign-off (SIGNOFF PASS; 251 cells added, 2 removed, 1213 nets rerouted),ECO 1 of f9933cf on r35's database,2.83,0.0,,,1.18,0,0,13332,89112,r37_eco1_signoff.rst
-r38a,placed (ideal clocks),release 1.2 RTL placed from scratch (91de967),0.5,0.0,269.7,659.1,12.6,,,12233.3,82501,r39_revision2_pass.rst
-r38b,placed (ideal clocks),revision 2 trial RTL without jump_ready (88809ba),0.1,0.0,261.3,664.3,12.8,,,12235.3,82238,r39_revision2_pass.rst
-r39,placed (ideal clocks),revision 2 RTL (43f73a7),-1.5,-4.6,271.4,661.3,12.9,,,12273.7,83113,r39_revision2_pass.rst
+r38a,placed (ideal clocks),release 1.2 RTL placed from scratch (91de967),0.5,0.0,269.7,659.1,12.6,,,12233.3,82501,r40_revision2_pass.rst
+r38b,placed (ideal clocks),revision 2 trial RTL without jump_ready (88809ba),0.1,0.0,261.3,664.3,12.8,,,12235.3,82238,r40_revision2_pass.rst
+r39,placed (ideal clocks; outline sized from the netlist, stopped at global route),revision 2 RTL (43f73a7),-1.5,-4.6,271.4,661.3,12.9,,,12273.7,83113,r40_revision2_pass.rst

@@ -1,4 +1,4 @@
-r39: revision 2, full pass
+r40: revision 2, full pass
 ==========================
 
 Revision 2 changes the scheduler and the issuer (the specification's Grant
@@ -70,4 +70,23 @@ levels), which sat at +1.5 ps in r38a, and the loop's worst, ``a[28]`` to
 
 The input's budget is taken from the clock at the port registers once the
 tree is built, and release 1.1's input paths closed with margin at sign-off,
-so the pass was let run on.
+so the pass was let run on. After clock repair its clk_core setup was +0.5 ps
+and hold -1.3 ps (release 1.1: +1.2 and +1.4 ps).
+
+r39 was stopped in its global route, 1 h 35 min in, because its outline was
+not release 1.1's. The floorplan script sized the core from the netlist, and
+revision 2's netlist (10,728.7 um2 of cells against 10,631.8) gave a core of
+285.768 x 190.620 um and a die of 290.088 x 194.940 um (56,550 um2), past the
+specification's outline limit of 56,310 um2, with every pin, macro and strap
+moved by a fraction of a micron. The floorplan now takes the core fixed at
+release 1.1's freeze (83d540a). Built again to the power grid in r39's
+folder, the outline is 289.656 x 194.400 um, and the pin table, the macros'
+locations and orientations and every special wire equal release 1.1's
+``3_pdn.odb`` (built from 375a50f beside it).
+
+r40
+---
+
+r40 is ``make signoff THREADS=14 STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record`` from
+a clean clone of 83d540a, with ``build/`` on an empty folder, started at
+05:36.

@@ -21,57 +21,59 @@ closed is in `runs/`, one record a run, with the table `runs/runs.csv`.
 
 ## Targets
 
-Each figure names its run: r32 for release 1.1, r37 for release 1.2 and r39
+Each figure names its run: r32 for release 1.1, r37 for release 1.2 and r40
 for release 2.0, unless the cell names another. Sign-off figures are those of
 the `signoff` command; the rest are the project's own checks of `make checks`
 on the same final database.
 
-| target | limit | release 1.1 (r32) | release 1.2 (r37) | release 2.0 (r39) |
+| target | limit | release 1.1 (r32) | release 1.2 (r37) | release 2.0 (r40) |
 | --- | --- | --- | --- | --- |
-| line rate with a full burst held (`bench_ilk_line_rate_pct`, workload) | 100 | 100 | 100 | (r39 running) |
-| line rate, misaligned sweep (11 rounds) and single channel | 100 | 100 at the sign-off draw; rounds 3, 4, 7, 8 of the sweep 99.23 to 99.97 (r37 record) | 100 in all eleven rounds | (r39 running) |
-| line rate, short packets of one and two channels (`short`, `short2`) | 100 | not measured | 77.78 and 100 (r38) | (r39 running) |
-| line rate of an XON channel beside XOFF channels holding their slots (`xoff`) | 100 | not measured | 7.19; first beat 12,392 clk_ilk cycles after the doorbell (r38) | (r39 running) |
-| line rate under XON toggling (`xon`, `xon_seed2`) | 100 | not measured | 100 and 99.83 (r38) | (r39 running) |
-| completions accepted (`bench_rc_accept_pct`) | 100 | 100 | 100 | (r39 running) |
-| bench, gate-level simulation | pass | 17 of 17, 24 of 24 gate-level runs | 17 of 17, 24 of 24 | (r39 running) |
-| coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 | pass | (r39 running) |
-| setup, clk_core, SS (extracted) | >= 0 | +3.67 ps (`u_scheduler.a[23]` to `b[15]`) | +2.83 ps (same path) | (r39 running) |
-| setup, clk_ilk, clk_cfg, outputs and shift mode (SS) | >= 0 | pass (outputs +59.0 ps, shift +360.8 ps) | pass | (r39 running) |
-| hold, SS / TT / FF (extracted, both modes) | >= 0 | +19.6 / +9.37 / +1.44 ps | +19.6 / +9.37 / +1.18 ps | (r39 running) |
-| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps | (frozen placement); +0.5 ps for its RTL placed from scratch (r38a) | (r39 running) |
-| clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 340.8 / 61.8 ps | 342.1 / 61.7 ps | (r39 running) |
-| clock skew / port skew / clock slew | sign-off's | pass | pass | (r39 running) |
-| slew, capacitance and fanout of signals | Liberty's | pass | pass | (r39 running) |
-| SLVT share | 35% | 9.3% (8,241 of 88,863) | 9.3% (8,249 of 89,112) | (r39 running) |
-| static IR drop | 2.5% | 1.51% (estimate) | 1.51% (estimate) | (r39 running) |
-| power with the workload (estimate) | none | 193.0 mW (macros 159.9, clock 13.5, leakage 3.2) | 192.7 mW | (r39 running) |
-| DRC / LVS | clean | pass / pass, 0 router violations | pass / pass, 0 router violations | (r39 running) |
-| netlist against RTL (`rtl`, `equiv`) | match | 568 of 568 outputs, 16,568 of 16,578 registers | 16,562 of 16,562 registers against the patched RTL's netlist | (r39 running) |
-| cells (about 50,000 planned) | at most 150,000 | 78,409 synthesized, 88,863 placed and routed | 78,777 synthesized; 251 added and 2 removed by the ECO | (r39 running) |
-| outline at 52% of the synthesized area with allowances | die 56,310 um2 | 289.656 x 194.400 um | unchanged | (r39 running) |
-| routing | no overflow, no violation | no overflow, 0 violations | 1,277 nets routed again, 0 violations | (r39 running) |
-| completion beat to line readable | 6 cycles | 6 | 6 | (r39 running) |
-| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps | +466.7 ps | (r39 running) |
-| scan shift through every chain | pass | ten chains, 16,543 scan flip-flops | ten chains, 16,546 | (r39 running) |
-| no control output unknown after reset (four-state) | pass | pass on both netlists | pass on both netlists | (r39 running) |
-| withdrawn fakeram_256x128 | no instance | none | none | (r39 running) |
-| protocol models (`make model`) | pass | pass (b4faba8) | pass (patched copy) | (r39 running) |
+| line rate with a full burst held (`bench_ilk_line_rate_pct`, workload) | 100 | 100 | 100 | (r40 running) |
+| line rate, misaligned sweep (11 rounds) and single channel | 100 | 100 at the sign-off draw; rounds 3, 4, 7, 8 of the sweep 99.23 to 99.97 (r37 record) | 100 in all eleven rounds | (r40 running) |
+| line rate, short packets of one and two channels (`short`, `short2`) | 100 | not measured | 77.78 and 100 (r38) | (r40 running) |
+| line rate of an XON channel beside XOFF channels holding their slots (`xoff`) | 100 | not measured | 7.19; first beat 12,392 clk_ilk cycles after the doorbell (r38) | (r40 running) |
+| line rate under XON toggling (`xon`, `xon_seed2`) | 100 | not measured | 100 and 99.83 (r38) | (r40 running) |
+| completions accepted (`bench_rc_accept_pct`) | 100 | 100 | 100 | (r40 running) |
+| bench, gate-level simulation | pass | 17 of 17, 24 of 24 gate-level runs | 17 of 17, 24 of 24 | (r40 running) |
+| coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 | pass | (r40 running) |
+| setup, clk_core, SS (extracted) | >= 0 | +3.67 ps (`u_scheduler.a[23]` to `b[15]`) | +2.83 ps (same path) | (r40 running) |
+| setup, clk_ilk, clk_cfg, outputs and shift mode (SS) | >= 0 | pass (outputs +59.0 ps, shift +360.8 ps) | pass | (r40 running) |
+| hold, SS / TT / FF (extracted, both modes) | >= 0 | +19.6 / +9.37 / +1.44 ps | +19.6 / +9.37 / +1.18 ps | (r40 running) |
+| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps | (frozen placement); +0.5 ps for its RTL placed from scratch (r38a) | (r40 running) |
+| clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 340.8 / 61.8 ps | 342.1 / 61.7 ps | (r40 running) |
+| clock skew / port skew / clock slew | sign-off's | pass | pass | (r40 running) |
+| slew, capacitance and fanout of signals | Liberty's | pass | pass | (r40 running) |
+| SLVT share | 35% | 9.3% (8,241 of 88,863) | 9.3% (8,249 of 89,112) | (r40 running) |
+| static IR drop | 2.5% | 1.51% (estimate) | 1.51% (estimate) | (r40 running) |
+| power with the workload (estimate) | none | 193.0 mW (macros 159.9, clock 13.5, leakage 3.2) | 192.7 mW | (r40 running) |
+| DRC / LVS | clean | pass / pass, 0 router violations | pass / pass, 0 router violations | (r40 running) |
+| netlist against RTL (`rtl`, `equiv`) | match | 568 of 568 outputs, 16,568 of 16,578 registers | 16,562 of 16,562 registers against the patched RTL's netlist | (r40 running) |
+| cells (about 50,000 planned) | at most 150,000 | 78,409 synthesized, 88,863 placed and routed | 78,777 synthesized; 251 added and 2 removed by the ECO | (r40 running) |
+| outline at 52% of the synthesized area with allowances | die 56,310 um2 | 289.656 x 194.400 um | unchanged | (r40 running) |
+| routing | no overflow, no violation | no overflow, 0 violations | 1,277 nets routed again, 0 violations | (r40 running) |
+| completion beat to line readable | 6 cycles | 6 | 6 | (r40 running) |
+| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps | +466.7 ps | (r40 running) |
+| scan shift through every chain | pass | ten chains, 16,543 scan flip-flops | ten chains, 16,546 | (r40 running) |
+| no control output unknown after reset (four-state) | pass | pass on both netlists | pass on both netlists | (r40 running) |
+| withdrawn fakeram_256x128 | no instance | none | none | (r40 running) |
+| protocol models (`make model`) | pass | pass (b4faba8) | pass (patched copy) | (r40 running) |
 
 ## Status
 
 Releases 1.1 (r32) and 1.2 (r37) are signed off. Revision 2, the source of
 release 2.0, has its RTL frozen at 43f73a7: ECO 1's change moved into `rtl/`,
-the scheduler's span readiness by lines, the rehead after a chained single-slot
-miss and `jump_ready` (the grant rate for one channel, `doc/spec.rst`), and the
-issuer's rule that an XOFF channel reads only while four slots are free. Later
-commits change the bench, the models and the documents, not the RTL or the
-flow. Its full pass r39, one `make signoff` from a clean clone of 43f73a7 with
-`build/` on an empty folder, is running; placement of the same RTL in an
-earlier trial (r38b, 88809ba without `jump_ready`) reached +0.07 ps at SS with
-ideal clocks, against +0.2 ps for release 1.1 and +0.5 ps for release 1.2's
-RTL placed from scratch (r38a). Revision 2 is not signed off until r39 gives
-SIGNOFF PASS.
+the scheduler's span readiness by lines, the rehead after a chained
+single-slot miss and `jump_ready` (the specification's Grant rate for one
+channel), and the issuer's rule that an XOFF channel reads only while four
+slots are free. Later commits change the bench, the models, the documents
+and the floorplan script, which since 83d540a keeps release 1.1's outline
+instead of sizing it from the netlist. Its full pass r40, one `make signoff`
+from a clean clone of 83d540a with `build/` on an empty folder, is running
+(`runs/r40_revision2_pass.rst`). Revision 2 is not signed off until r40 gives
+SIGNOFF PASS. Sign-off's front checks (lock, design, bench, coverage,
+mutants) pass on 43f73a7, `make model` passes, and `.ci/run` on a clean
+checkout of 99f9fa6 with an empty HOME passed in 21 min 44 s beside a full
+pass.
 
 Open items:
 
@@ -103,7 +105,7 @@ Open items:
 | --- | --- | --- | --- |
 | 1.1 | 375a50f | the first signed-off design (r32; `runs/r32_closing_run.rst`) | `git worktree add ../rawson-1.1 375a50f`, then `make signoff THREADS=14 SIGNOFF_ARGS=--record` there |
 | 1.2 | f9933cf | ECO 1 on release 1.1's routed database: `rd_block` holds only the head write group's banks (r37; `runs/r37_eco1_signoff.rst`) | `git worktree add ../rawson-1.2 f9933cf`, then `make signoff-eco1 THREADS=14` there, which builds release 1.1's database first |
-| 2.0 | (after r39) | revision 2: ECO 1 in the RTL, the scheduler's grant rate for one channel of short bursts and the issuer's XOFF slot rule, with a full implementation (r39; `runs/r39_revision2_pass.rst`) | `make signoff THREADS=12 SIGNOFF_ARGS=--record` in a clean clone |
+| 2.0 | (after r39) | revision 2: ECO 1 in the RTL, the scheduler's grant rate for one channel of short bursts and the issuer's XOFF slot rule, with a full implementation (r39; `runs/r40_revision2_pass.rst`) | `make signoff THREADS=12 SIGNOFF_ARGS=--record` in a clean clone |
 
 Each release is signed off by `signoff run` on its configuration with
 `--release` on its own build (`signoff/rawson_dma.toml` for 1.1 and 2.0,
