@@ -105,7 +105,7 @@ Open items:
 | --- | --- | --- | --- |
 | 1.1 | 375a50f | the first signed-off design (r32; `runs/r32_closing_run.rst`) | `git worktree add ../rawson-1.1 375a50f`, then `make signoff THREADS=14 SIGNOFF_ARGS=--record` there |
 | 1.2 | f9933cf | ECO 1 on release 1.1's routed database: `rd_block` holds only the head write group's banks (r37; `runs/r37_eco1_signoff.rst`) | `git worktree add ../rawson-1.2 f9933cf`, then `make signoff-eco1 THREADS=14` there, which builds release 1.1's database first |
-| 2.0 | (after r39) | revision 2: ECO 1 in the RTL, the scheduler's grant rate for one channel of short bursts and the issuer's XOFF slot rule, with a full implementation (r39; `runs/r40_revision2_pass.rst`) | `make signoff THREADS=12 SIGNOFF_ARGS=--record` in a clean clone |
+| 2.0 | (after r40) | revision 2: ECO 1 in the RTL, the scheduler's grant rate for one channel of short bursts and the issuer's XOFF slot rule, with a full implementation (r40; `runs/r40_revision2_pass.rst`) | `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a clean clone, `build/` on an empty folder |
 
 Each release is signed off by `signoff run` on its configuration with
 `--release` on its own build (`signoff/rawson_dma.toml` for 1.1 and 2.0,
