@@ -1462,6 +1462,7 @@ module rawson_dma_tb;
     check_some_channels(6);
     check_globals(received_packets, 0);
     reset_core_full_ring();
+    reset_core_held_ring();
   endtask
 
   // interlaken reset alone
@@ -1577,6 +1578,102 @@ module rawson_dma_tb;
     full_ring_traffic(2);
     wait_done("traffic after a core reset with a full write ring");
     check_some_channels(6);
+    check_globals(received_packets, 0);
+  endtask
+
+  // A core reset with five beats in the write ring and rd_block set. The 16-byte packets at
+  // block offset 24 read banks 0 and 1 in every cycle while the 16 KB packet's completions
+  // stream in, so the ring holds four and five beats in turn soon after the first beat.
+  localparam int HELD_RING_RESET_CYCLES = 16;
+
+  task automatic reset_core_held_ring();
+    int a = 5;
+    int b = 6;
+    int streak = 0;
+    int open_before = 0;
+    int closing_before;
+    int old_tag = -1;
+    int reads_before;
+    longint beats_before;
+    phase = "reset-core-held-setup";
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    latency_min_ns = 40;
+    latency_max_ns = 250;
+    combine_pct = 85;
+    rc_gap_pct = 0;
+    set_control(1);
+    u_xon.level[a] = 0;
+    u_xon.level[b] = 0;
+    setup_channel(a, 5, 64);
+    setup_channel(b, 4, 64);
+    reads_before = u_pcie.data_reads;
+    for (int i = 0; i < 28; i++)
+      void'(post_now(a, 16, 24));
+    ring_doorbell(a);
+    wait_reads_settled();
+    if (u_pcie.data_reads - reads_before != 28)
+      bench_fail($sformatf("XOFF channel %0d read %0d of its 28 blocks ahead", a, u_pcie.data_reads - reads_before));
+
+    phase = "reset-core-held";
+    void'(post_now(b, 16384, 0));
+    ring_doorbell(b);
+    do begin
+      @(posedge clk_core);
+      #(0.1);
+      streak = (rc_valid && rc_ready) ? streak + 1 : 0;
+    end while (streak < 8);
+    beats_before = u_rx.channel_beats[a];
+    u_xon.level[a] = 1;
+    while (u_rx.channel_beats[a] == beats_before)
+      @(posedge clk_core);
+    repeat (HELD_RING_RESET_CYCLES) @(posedge clk_core);
+    #(0.1);
+    for (int k = 0; k < CHANNELS; k++)
+      if (u_rx.open_packet[k] != null)
+        open_before++;
+    foreach (u_pcie.outstanding[i])
+      if (!u_pcie.t_descriptor[u_pcie.outstanding[i]])
+        old_tag = u_pcie.outstanding[i];
+    closing_before = u_rx.closing_beats;
+    $display("core reset with a held write ring at %0.3f ns, %0d clk_core cycles after the first beat of channel %0d, %0d packets open",
+             $realtime, HELD_RING_RESET_CYCLES, a, open_before);
+    rst_core_n = 0;
+    core_reset();
+    received_packets = 0;
+    u_db.flush();
+    for (int k = 0; k < CHANNELS; k++) begin
+      plan_length[k].delete();
+      plan_offset[k].delete();
+    end
+    if (old_tag < 0)
+      bench_fail("no data read outstanding at the core reset");
+    repeat (4) @(posedge clk_core);
+    u_pcie.send_unexpected(8'(old_tag));
+    #(0.37);
+    rst_core_n = 1;
+    while (u_rx.busy())
+      #(10.0);
+    u_xon.level = '1;
+    if (u_rx.closing_beats - closing_before != open_before)
+      bench_fail($sformatf("%0d closing beats for %0d packets open at the core reset", u_rx.closing_beats - closing_before, open_before));
+    for (int k = a; k <= b; k++)
+      reg_expect(channel_reg(k, CH_CONFIG), 32'h8000_0000, 0, $sformatf("CONFIG.enable of channel %0d after a core reset", k));
+    reg_expect(REG_CONTROL, 32'h1, 0, "CONTROL after a core reset");
+    check_globals(0, 0);
+
+    phase = "reset-core-held-after";
+    set_control(1);
+    for (int k = 0; k < 16; k++) begin
+      setup_channel(k, 4, 16);
+      for (int i = 0; i < 3; i++)
+        plan(k, (k == a) ? 16 : range(40, 3000), (k == a) ? 24 : OFFSET_RANDOM);
+    end
+    start_feeder();
+    wait_done("traffic after a core reset with a held write ring");
+    check_some_channels(6);
+    check_channel(a);
+    check_channel(b);
     check_globals(received_packets, 0);
   endtask
 
