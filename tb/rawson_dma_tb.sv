@@ -849,6 +849,92 @@ module rawson_dma_tb;
                            x, u_rx.beats, u_rx.eligible_cycles + missed));
   endtask
 
+  // Slots taken while XON stay with their channels once they go XOFF, and the last free slot
+  // cannot take a first read that needs two, so the XON channel waits for the channels' XON.
+  // The figures are printed and the stall does not fail the run.
+  task automatic test_xoff_pinned();
+    int pinned_channels[4] = '{8, 9, 10, 11};
+    int pinned_packets[4] = '{16, 16, 16, 15};
+    int x = 31;
+    real release_ns = 6000.0;
+    real doorbell_time;
+    longint first_beat_cycles = 0;
+    longint xon_cycles = -1;
+    int reads_before;
+    longint doorbells_before;
+    longint beats_before;
+    longint pinned_beats;
+    longint pinned_beats_before = 0;
+    rdma_packet packet;
+    phase = "xoff-pinned-fill";
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    latency_min_ns = 40;
+    latency_max_ns = 250;
+    descriptor_latency_max_ns = 200;
+    combine_pct = 60;
+    rc_gap_pct = 0;
+    set_control(1);
+    u_xon.level = '1;
+    foreach (pinned_channels[i])
+      setup_channel(pinned_channels[i], 5, 64);
+    setup_channel(x, 4, 64);
+    foreach (pinned_channels[i])
+      pinned_beats_before += u_rx.channel_beats[pinned_channels[i]];
+    reads_before = u_pcie.data_reads;
+    foreach (pinned_channels[i]) begin
+      for (int k = 0; k < pinned_packets[i]; k++) begin
+        packet = post_now(pinned_channels[i], 512, 0);
+        u_pcie.delay_block(packet.address & ~64'h1FF, 4000);
+      end
+      ring_doorbell(pinned_channels[i]);
+    end
+    while (u_pcie.data_reads < reads_before + 63)
+      #(10.0);
+    pinned_beats = 0;
+    foreach (pinned_channels[i])
+      pinned_beats += u_rx.channel_beats[pinned_channels[i]];
+    if (pinned_beats != pinned_beats_before)
+      bench_fail($sformatf("a pinning channel sent %0d beats before it went XOFF", pinned_beats - pinned_beats_before));
+    foreach (pinned_channels[i])
+      u_xon.level[pinned_channels[i]] = 0;
+
+    phase = "xoff-pinned";
+    #(200.0);
+    beats_before = u_rx.channel_beats[x];
+    for (int i = 0; i < 4; i++)
+      void'(post_now(x, 1500, 12'h140));
+    doorbells_before = u_db.accepted;
+    ring_doorbell(x);
+    while (u_db.accepted == doorbells_before)
+      @(posedge clk_core);
+    doorbell_time = $realtime;
+    fork
+      begin
+        #(release_ns);
+        xon_cycles = first_beat_cycles;
+        foreach (pinned_channels[i])
+          u_xon.level[pinned_channels[i]] = 1;
+      end
+    join_none
+    while (u_rx.channel_beats[x] == beats_before) begin
+      @(posedge clk_ilk);
+      first_beat_cycles++;
+    end
+    wait_done("xoff pinned slots released");
+    $display("FIGURE xoff_pinned_first_beat_cycles %0d", first_beat_cycles);
+    if (xon_cycles < 0)
+      $display("xoff_pinned: first beat of channel %0d %0d clk_ilk cycles after its doorbell, before the pinning channels turned XON",
+               x, first_beat_cycles);
+    else
+      $display("xoff_pinned: first beat of channel %0d %0d clk_ilk cycles after its doorbell and %0d after the pinning channels turned XON %0.0f ns after it",
+               x, first_beat_cycles, first_beat_cycles - xon_cycles, release_ns);
+    foreach (pinned_channels[i])
+      check_channel(pinned_channels[i]);
+    check_channel(x);
+    check_globals(received_packets, 0);
+  endtask
+
   // completion order and slot reuse
   task automatic test_reorder();
     int x = 20;
@@ -1046,6 +1132,7 @@ module rawson_dma_tb;
     check_some_channels(8);
     check_globals(received_packets, 0);
     test_xoff_slots();
+    test_xoff_pinned();
   endtask
 
   // every channel of the set has its share of the first reads
