@@ -25,7 +25,8 @@ Runs
 
 Each run is one ``+test`` plusarg of ``design.json``. The twelve runs take
 about 65 s together in Verilator, over the 40 s beyond which sign-off's gate
-simulation and mutants slow down.
+simulation and mutants slow down. The last parts of ``reset_core`` and ``credit``
+that follow :doc:`design_review` R2-4 and R2-2 add about 2.5 s of this.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +48,8 @@ simulation and mutants slow down.
      - Every channel at credit 1, the reserve slot taken and given back, a channel going XOFF with a read in flight, and every channel stopped by a descriptor error and enabled again. For the reserve, 62 slots are taken while XON with their completions held back 4 us, and the channels go XOFF before the first one arrives, since XOFF channels stop reading while fewer than four slots are free. The case fails if a pinning channel sends a beat before it goes XOFF.
    * -
      - Four XOFF channels at credit 64 read ahead 16 packets of 512 bytes each until they stop at the 61 slots that the issuer lets XOFF channels take, which the case checks. XON channel 30 then posts four 1,500-byte packets at block offset 0x140, whose first burst needs two new slots. The XOFF channels turn XON 15 us after the doorbell, below the 20 us watchdog. Prints ``xoff_line_rate_pct`` and ``xoff_first_beat_cycles`` and fails below the line rate.
+   * -
+     - Channels 8 to 11 take 63 slots while XON, with their completions held back 4 us, and go XOFF. XON channel 31 then posts four 1,500-byte packets at block offset 0x140, which wait for the four channels' XON 6 us after the doorbell, as :doc:`design_review` R2-2 describes. Prints ``xoff_pinned_first_beat_cycles`` and the ``clk_ilk`` cycles from the XON to the first beat. The case checks every packet and does not fail on the stall.
    * - ``descriptors``
      - Doorbells on every channel at once, descriptor completions released in batches, eight channels over three groups of eight that get their descriptors in one batch and must each take at least two of the first 32 data reads, register writes racing doorbells on one channel, and small rings that wrap.
    * - ``errors``
@@ -57,6 +60,8 @@ simulation and mutants slow down.
      - ``workload``, ``xon`` and ``misaligned`` repeat their traffic after their own rounds, reseeded with each ``K`` of the list, print ``workload_seedK_line_rate_pct`` (with ``workload_seedK_rc_accept_pct``), ``xon_seedK_line_rate_pct`` or ``misaligned_seedK_line_rate_pct``, and fail on any missed cycle. The rounds in ``design.json`` are draws of the line-rate sweep that miss on release 1.2.
    * - ``reset_core``
      - Core resets with no packet open, across 64 points of a channel register access, with handshakes pending and at a random moment in traffic. A last core reset comes after 24 completion beats in a row while a beat is offered on ``ilk_*``, aimed at a full write ring, and traffic on 16 channels follows.
+   * -
+     - A core reset with five beats in the write ring and ``rd_block`` set. XOFF channel 5 reads 28 packets of 16 bytes at block offset 24 ahead, XOFF channel 6 requests a 16 KB packet, and channel 5 turns XON after eight completion beats in a row. The core reset comes 16 ``clk_core`` cycles after channel 5's first beat on ``ilk_*``. The case checks that a closing beat is sent for each packet open at the reset, of which there are none, since channel 5's packets are one beat each and channel 6 is XOFF. It also checks that the channels are disabled and that a completion for a tag of before the reset is dropped, then runs traffic on 16 channels.
    * - ``reset_ilk``
      - An Interlaken reset in mid-burst, with doorbells taken during it and the dropped packets counted, then a second one in mid-burst after 24 completion beats in a row, aimed at a full write ring.
    * - ``reset_cfg``
@@ -101,8 +106,12 @@ Revision 2 meets the line rate in every run and round of the bench.
 
 The resets aimed at a full write ring are timed from the ports, since the bench
 does not reach inside the design. At sign-off's seed the ring held two beats at
-both resets and ``rd_block`` was zero, so the case of :doc:`design_review` E4 is
-still not reached by sign-off's bench. The run record r38 (Line-rate sweep on release 1.2)
+the resets after 24 completion beats in a row and ``rd_block`` was zero. The last
+core reset of ``reset_core`` found the ring with five beats and ``rd_block`` at
+0001, so the core half of :doc:`design_review` E4 is reached. Its timing rests on
+the completer's latency, and a change of the completer or the bench needs the
+ring state confirmed again with a monitor. No run resets the Interlaken side
+with a full ring. The run record r38 (Line-rate sweep on release 1.2)
 gives the sweep, the misses and their causes.
 
 Surviving mutants
