@@ -265,7 +265,7 @@ by their ``+test`` plusarg.
      - A core reset with five beats in the write ring and ``rd_block`` set, and an Interlaken reset with a full ring (E4), driven from the ports.
      - Minor
      - The resets after 24 completion beats in a row do not reach it. At sign-off's seed the reorder stage saw the core reset with one beat in the ring, the flush began with two, ``rd_block`` was zero at both, and the ring was full in 29 of about 50,000 cycles of ``reset_core``. The ring fills when the reads keep taking the head group's bank. One channel's 28 packets of 16 bytes at block offset 24 each read lines 0 and 1 of their slot (banks 0 and 1) in one cycle. They are read ahead while XOFF, a second XOFF channel's 16 KB packet at offset 0 is requested, and the first channel's XON is raised after eight completion beats in a row. From about eight clk_core cycles after that channel's first beat on ``ilk_*`` the ring held four and five beats in turn. Core resets 13, 15, 16, 19 and 23 cycles after the first beat found five beats and a mask of 0001, 0010, 0100, 0010 and 0010, those at 6, 7 and 14 cycles found four, and the traffic after every reset passed its checks. The same timing with 40-byte packets left one to three beats in the ring when the Interlaken reset's flush began, so that half of E4 is still not reached.
-     - Core half in the last part of ``reset_core``, with the core reset 16 cycles after the first beat and the usual checks after it. A scratch ring monitor at sign-off's seed saw five beats and a mask of 0001 at the reorder stage's reset edge. Resets at 6 to 23 cycles found five beats at 11 of 13 points and four at 17 and 22 cycles, and every run passed. A scratch RTL whose ring keeps its count and mask through a core reset while the mask is set fails only this part, on the RTL's assertion that a full ring holds the group's banks, in the first cycle after the reset. One that keeps them through every core reset fails earlier, on a wrong byte in the traffic after the reset with handshakes pending, which found two beats in the ring. The timing rests on the completer's latency, so a change of the completer or the bench needs the ring state confirmed again with a monitor. The Interlaken reset needs a stimulus of its own, and its part must post more packets on the channels after the reset, since the receiver learns of packets lost in the flush only from a later packet of the same channel.
+     - Core half in the last part of ``reset_core``, with the core reset 16 cycles after the first beat and the usual checks after it. A scratch ring monitor at sign-off's seed saw five beats and a mask of 0001 at the reorder stage's reset edge. Resets at 6 to 23 cycles found five beats at 11 of 13 points and four at 17 and 22 cycles, and every run passed. A scratch RTL whose ring keeps its count and mask through a core reset while the mask is set fails only this part, on the RTL's assertion that a full ring holds the group's banks, in the first cycle after the reset. With the RTL's assertions taken out, it fails at the ports on a wrong byte in the traffic after the reset. One that keeps them through every core reset fails earlier, on a wrong byte in the traffic after the reset with handshakes pending, which found two beats in the ring. The timing rests on the completer's latency, so a change of the completer or the bench needs the ring state confirmed again with a monitor. The Interlaken reset needs a stimulus of its own, and its part must post more packets on the channels after the reset, since the receiver learns of packets lost in the flush only from a later packet of the same channel.
    * - R2-5
      - The slot loop at SS with 5% OCV and 30 ps of setup uncertainty on ``clk_core``, with the new terms of revision 2.
      - Serious
