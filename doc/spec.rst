@@ -912,9 +912,9 @@ Open items
   One changes only what :doc:`interface` leaves free, the issuer's order
   between channel groups, and one only adds or leaves out an evaluation of
   the scheduler. The fifth, in the segmenter's bad marks, is not explained.
-* No bench run resets the core or the Interlaken side with a full write ring
-  (:doc:`design_review`, E4), since the bench reaches the design only at its
-  ports.
+* No bench run flushes the output FIFO by an Interlaken reset while the write
+  ring is full (:doc:`design_review`, E4). The core reset with a full ring is
+  reached from the ports, but with no packet open.
 * The XOFF rule of the issuer acts when a read is committed. Slots that
   channels took while XON and still hold when their XON falls can stall an XON
   channel whose next burst needs two new slots, until one of them is XON

@@ -86,9 +86,16 @@ Open items:
 - The issuer's XOFF rule acts at commit. Slots that channels took while XON
   and hold when their XON falls can still stall an XON channel whose next
   burst needs two new slots (`doc/models.rst`, cases 1 and 3).
-- No bench run resets with a full write ring (design review E4): the bench
-  reaches the design only through its ports, and its port-timed resets found
-  the ring with two beats.
+- E4 is covered for the core reset only: the last part of `reset_core`
+  resets the core with five beats in the write ring and `rd_block` at 0001,
+  and fails on a ring that keeps its count and mask through the reset. No
+  bench run flushes the output FIFO by an Interlaken reset with a full ring,
+  and no packet is open at the full-ring core reset, so its closing beat is
+  not exercised there.
+- The stall of an XON channel behind slots taken while XON (the residual of
+  the XOFF rule) is measured, not judged: `credit` prints
+  `xoff_pinned_first_beat_cycles` (5,203 clk_ilk cycles at sign-off's seed,
+  the first beat 368 cycles after the XOFF channels turn XON).
 - The throughput rule now counts a block that the block requests again (a
   reserve given back while XOFF) from its new completion (`doc/interface.rst`).
   Under the first-arrival count, release 1.2 missed in 9 of 60 `xon` draws.
