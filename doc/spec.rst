@@ -352,7 +352,9 @@ them, XOFF channels that read ahead to their credit could hold all slots but
 one, and an XON channel whose next burst starts past offset 256 of a block
 would wait until one of them is XON again, which a receiver can delay for
 milliseconds. The rule leaves XOFF channels at most 61 slots in all, against
-63 before, and changes nothing while four or more slots are free. It acts when a read is committed: slots that a channel took
+63 before, and changes nothing while four or more slots are free, so the
+workload, whose channels are XON, keeps its figures (100% line rate and
+completions accepted in sign-off's bench). It acts when a read is committed: slots that a channel took
 while XON stay with it when its XON falls (except a reserve, which is
 dropped), so slots taken while XON can still hold an XON channel back.
 

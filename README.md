@@ -71,9 +71,11 @@ instead of sizing it from the netlist. Its full pass r40, one `make signoff`
 from a clean clone of 83d540a with `build/` on an empty folder, is running
 (`runs/r40_revision2_pass.rst`). Revision 2 is not signed off until r40 gives
 SIGNOFF PASS. Sign-off's front checks (lock, design, bench, coverage,
-mutants) pass on 43f73a7, `make model` passes, and `.ci/run` on a clean
-checkout of 99f9fa6 with an empty HOME passed in 21 min 44 s beside a full
-pass.
+mutants) pass on 43f73a7, the bench with the full-ring core reset on
+b20eb39, and `make model` passes. `.ci/run` on a clean checkout of 99f9fa6
+with an empty HOME passed in 21 min 44 s beside a full pass, and its flow
+part (`make ci-early ci-place`) on 83d540a, with the frozen outline, in
+15 min 12 s.
 
 Open items:
 
