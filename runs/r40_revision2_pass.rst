@@ -90,3 +90,13 @@ r40
 r40 is ``make signoff THREADS=14 STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record`` from
 a clean clone of 83d540a, with ``build/`` on an empty folder, started at
 05:36.
+
+r40 placed revision 2 at 0.0 ps (TNS 0.0) with ideal clocks, 0.2 ps below
+release 1.1's figure, in the frozen outline (51.0% utilization after
+placement, 83,227 cells). Its worst endpoints are all in the scheduler, none on
+an input::
+
+    0.0       clk_core      23  u_scheduler.op_skipped$_DFFE_PP_/CLK   u_scheduler.chan_dirty[39]$_SDFF_PP0_/D
+    0.1       clk_core      26  u_scheduler.a[28]$_DFFE_PP_/CLK        u_scheduler.a[7]$_DFFE_PP_/D
+    0.1       clk_core      26  u_scheduler.a[28]$_DFFE_PP_/CLK        u_scheduler.b[28]$_DFFE_PP_/D
+    0.1       clk_core      32  u_scheduler.s1_valid$_SDFF_PP0_/CLK    u_scheduler.s1_owned[41]$_DFFE_PP_/D
