@@ -380,3 +380,16 @@ abstract and pin table of release 1.1 byte for byte. The Liberty views at SS
 and FF and the SPEF are the ECO's own, and the functional SDC's port budgets
 name other reference registers, since the script takes the register of
 median clock latency (``runs/r37_eco1_signoff.rst``, Hand-off views).
+
+Revision 2 (release 2.0)
+------------------------
+
+Revision 2 changes no port, and its outline, pin order and pin shapes, macro
+placement and power grid are release 1.1's (:doc:`floorplan`, Outline). The
+LEF abstract that the views script writes from the power-grid database
+(``3_pdn.odb``) is the same file, byte for byte, for release 1.1 (built from
+375a50f) and for revision 2 (r40), as is the pin table of that database.
+Release 1.1's routed database was not rebuilt here, so its final LEF was not
+compared. The bloated abstract of a routed block covers every occupied
+layer over the whole die, and it differs from the power-grid one only in
+the layers that routing occupies. VIEWS_R40
