@@ -392,4 +392,4 @@ LEF abstract that the views script writes from the power-grid database
 Release 1.1's routed database was not rebuilt here, so its final LEF was not
 compared. The bloated abstract of a routed block covers every occupied
 layer over the whole die, and it differs from the power-grid one only in
-the layers that routing occupies. VIEWS_R40
+the layers that routing occupies.
