@@ -1378,6 +1378,18 @@ module rawson_dma_tb;
     check_globals(received_packets, 0);
   endtask
 
+  // core reset asserted in traffic, with the plans not yet posted dropped
+  task automatic start_core_reset();
+    rst_core_n = 0;
+    core_reset();
+    received_packets = 0;
+    u_db.flush();
+    for (int c = 0; c < CHANNELS; c++) begin
+      plan_length[c].delete();
+      plan_offset[c].delete();
+    end
+  endtask
+
   // core reset alone
   task automatic core_reset_pulse(real width_ns);
     rst_core_n = 0;
@@ -1525,14 +1537,7 @@ module rawson_dma_tb;
 
     // second reset at a random moment in mid-traffic
     phase = "reset-core-random";
-    rst_core_n = 0;
-    core_reset();
-    received_packets = 0;
-    u_db.flush();
-    for (int c = 0; c < CHANNELS; c++) begin
-      plan_length[c].delete();
-      plan_offset[c].delete();
-    end
+    start_core_reset();
     #(47.3);
     rst_core_n = 1;
     while (u_rx.busy())
@@ -1647,14 +1652,7 @@ module rawson_dma_tb;
     #(1500.0);
     phase = "reset-core-full";
     wait_ring_full(0, "core reset with a full write ring");
-    rst_core_n = 0;
-    core_reset();
-    received_packets = 0;
-    u_db.flush();
-    for (int c = 0; c < CHANNELS; c++) begin
-      plan_length[c].delete();
-      plan_offset[c].delete();
-    end
+    start_core_reset();
     #(23.7);
     rst_core_n = 1;
     while (u_rx.busy())
@@ -1725,14 +1723,7 @@ module rawson_dma_tb;
     closing_before = u_rx.closing_beats;
     $display("core reset with a held write ring at %0.3f ns, %0d clk_core cycles after the first beat of channel %0d, %0d packets open",
              $realtime, HELD_RING_RESET_CYCLES, a, open_before);
-    rst_core_n = 0;
-    core_reset();
-    received_packets = 0;
-    u_db.flush();
-    for (int k = 0; k < CHANNELS; k++) begin
-      plan_length[k].delete();
-      plan_offset[k].delete();
-    end
+    start_core_reset();
     if (old_tag < 0)
       bench_fail("no data read outstanding at the core reset");
     repeat (4) @(posedge clk_core);
