@@ -1322,6 +1322,25 @@ module rawson_dma_tb;
       check_channel(c);
     check_globals(received_packets, 0);
 
+    // A failed first block on every channel, carried to the packet's last beat. The segmenter
+    // keeps the mark for each channel apart, so every channel needs a case of its own.
+    phase = "errors-every-channel";
+    for (int c = 0; c < CHANNELS; c++) begin
+      setup_channel(c, 3, 4);
+      packet = post_now(c, 600, 12'h080);
+      packet.inject = ERR_UR;
+      packet.inject_block = 0;
+      packet.inject_completion = 0;
+      void'(post_now(c, range(1, 300), OFFSET_RANDOM));
+      ring_doorbell(c);
+    end
+    wait_done("a failed first block on every channel");
+    if (u_rx.bad_packets != 6 + CHANNELS)
+      bench_fail($sformatf("%0d packets ended with ilk_err, expected %0d", u_rx.bad_packets, 6 + CHANNELS));
+    for (int c = 0; c < CHANNELS; c += 5)
+      check_channel(c);
+    check_globals(received_packets, 0);
+
     // status bits clear by writing ones
     reg_write(REG_STATUS, 32'h0);
     reg_expect(REG_STATUS, 32'h7F, status_expected, "STATUS after writing zeros");
