@@ -53,7 +53,7 @@ that follow :doc:`design_review` R2-4 and R2-2 add about 2.5 s of this.
    * - ``descriptors``
      - Doorbells on every channel at once, descriptor completions released in batches, eight channels over three groups of eight that get their descriptors in one batch and must each take at least two of the first 32 data reads, register writes racing doorbells on one channel, and small rings that wrap.
    * - ``errors``
-     - UR, CA, poisoned, misaddressed and overlong completions of data reads, failed descriptor reads, descriptors of length 0 and 16,385, and unexpected tags.
+     - UR, CA, poisoned, misaddressed and overlong completions of data reads, failed descriptor reads, descriptors of length 0 and 16,385, and unexpected tags. Last, a failed first block of a 600-byte packet on every channel, whose mark must reach the packet's last beat.
    * - ``xon``
      - Sixteen channels whose XON toggles at random. Prints ``xon_line_rate_pct``.
    * - ``+rounds=K``
@@ -140,7 +140,7 @@ port-level test.
      - The ring context macro also reads in idle cycles. Its data is captured only in the cycle after an operation's read, and no operation reads in another one's write cycle, so every captured entry is the same. Only power changes.
    * - 12
      - The value after ``if (load && burst_channel == 6'(c))`` stuck at 0 in the logic of the segmenter's ``bad`` bits (``rtl/rdma_segmenter.sv``)
-     - Not explained. The same change made by hand in the RTL (``bad[c]`` cleared on every load) is caught by ``errors``, whose packets carry a bad mark from an early block to their last beat, so sign-off's mutant is a different change of the synthesized logic, which was not read.
+     - The mutated netlist changes bit 10 alone, that is channel 10's mark, and the data errors of ``errors`` were all on channels 0 to 5. ``errors`` now ends with a failed first block of a 600-byte packet on every channel, each carried to the packet's last beat. The change made by hand for channel 10 passes the bench before that part and fails it with ``ilk_err 0 on the last beat of packet 0 of channel 10``. Sign-off's mutants check was not run again on the new bench.
    * - 30
      - ``late`` inverted in ``!a.tail || late``, the scheduler's dirty bit after a skipped single-slot grant (``rtl/rdma_scheduler.sv``)
      - A slot linked to the channel marks it dirty by itself, so the inverted term only adds an evaluation where none was needed or leaves out one that the link asks for anyway. The ports see at most a later grant.

@@ -103,8 +103,9 @@ Open items:
   Under the first-arrival count, release 1.2 missed in 9 of 60 `xon` draws.
 - The bench is built by sign-off without `--assert`, so the RTL's assertions
   are not evaluated in its runs.
-- Five mutants survive while both bars are met, one of them (in the
-  segmenter's bad marks) not explained (`doc/verification.rst`).
+- Five mutants survive while both bars are met (`doc/verification.rst`).
+  Mutant 12 (channel 10's bad mark) now has a bench part that catches its
+  hand-made form; sign-off's mutants check has not run on that bench.
 - The pipeline model keeps XON high and fills the write ring only at three
   entries; fairness is proved for two channels outside `make model`.
 
