@@ -100,3 +100,31 @@ an input::
     0.1       clk_core      26  u_scheduler.a[28]$_DFFE_PP_/CLK        u_scheduler.a[7]$_DFFE_PP_/D
     0.1       clk_core      26  u_scheduler.a[28]$_DFFE_PP_/CLK        u_scheduler.b[28]$_DFFE_PP_/D
     0.1       clk_core      32  u_scheduler.s1_valid$_SDFF_PP0_/CLK    u_scheduler.s1_owned[41]$_DFFE_PP_/D
+
+After clock repair r40 read +0.1 ps of setup and +2.2 ps of hold (release
+1.1: +1.2 and +1.4 ps). Its global route, with the useful skew and the
+threshold swaps of the stage, ended at -35.4 ps (TNS -144.8 ps, 13 endpoints)
+and hold -3.1 ps, where release 1.1 read -0.7 and -1.4 ps. Every failing
+endpoint is on the scheduler's slot loop, from the write-stage register
+``a[28]`` (``a.offset[5]``) or ``s2_valid`` into the read-stage registers::
+
+    -35.4     clk_core      28  u_scheduler.a[28]$_DFFE_PP_/CLK   u_scheduler.a[14]$_DFFE_PP_/D
+    -19.4     clk_core      26  u_scheduler.a[28]$_DFFE_PP_/CLK   u_scheduler.a[23]$_DFFE_PP_/D
+    -15.6     clk_core      20  u_scheduler.s2_valid$_SDFF_PP0_/CLK   u_scheduler.a[21]$_DFFE_PP_/D
+     -8.1     clk_core      28  u_scheduler.a[28]$_DFFE_PP_/CLK   u_scheduler.b[14]$_DFFE_PP_/D
+
+The offset bit reaches ``spans`` and ``ends_in_b``, then ``chain_skip``, which
+selects between ``head_info`` and ``second_info`` for all 39 bits of ``a``, the
+path that closed last in release 1.1. ``s2_valid`` reaches ``rehead``, which
+now picks one of three slot addresses ahead of the read ports' decoders
+(design review R2-5). The global-route estimate read release 1.1's loop
+4.4 ps worse than sign-off, so a miss of this size at global route is not
+expected to close by extraction alone. Detailed routing started at 07:40 and
+the pass was still running when this record was written.
+
+Two changes are ready to be tried against it, each to be judged at global
+route: the three-way address select of the chained operation moved behind
+the decoders, as a one-hot select of three decoded rows whose selects come
+from registers, and the fill compare of ``ready_span`` and ``rehead_ok`` moved
+into the read stage, as R2-5 proposes, so that neither sits on the loop.
+Neither was run in this session.

@@ -89,3 +89,4 @@ r38a,placed (ideal clocks),release 1.2 RTL placed from scratch (91de967),0.5,0.0
 r38b,placed (ideal clocks),revision 2 trial RTL without jump_ready (88809ba),0.1,0.0,261.3,664.3,12.8,,,12235.3,82238,r40_revision2_pass.rst
 r39,placed (ideal clocks; outline sized from the netlist, stopped at global route),revision 2 RTL (43f73a7),-1.5,-4.6,271.4,661.3,12.9,,,12273.7,83113,r40_revision2_pass.rst
 r40,placed (ideal clocks),revision 2 RTL (43f73a7; flow of 83d540a),0.0,0.0,269.8,658.5,12.6,,,12287.4,83227,r40_revision2_pass.rst
+r40,global route (useful skew),same,-35.4,-144.8,209.1,545.1,-3.1,0,,13380.7,90352,r40_revision2_pass.rst
