@@ -28,18 +28,18 @@ on the same final database.
 
 | target | limit | release 1.1 (r32) | release 1.2 (r37) | release 2.0 (r40) |
 | --- | --- | --- | --- | --- |
-| line rate with a full burst held (`bench_ilk_line_rate_pct`, workload) | 100 | 100 | 100 | (r40 running) |
-| line rate, misaligned sweep (11 rounds) and single channel | 100 | 100 at the sign-off draw; rounds 3, 4, 7, 8 of the sweep 99.23 to 99.97 (r37 record) | 100 in all eleven rounds | (r40 running) |
-| line rate, short packets of one and two channels (`short`, `short2`) | 100 | not measured | 77.78 and 100 (r38) | (r40 running) |
-| line rate of an XON channel beside XOFF channels holding their slots (`xoff`) | 100 | not measured | 7.19; first beat 12,392 clk_ilk cycles after the doorbell (r38) | (r40 running) |
-| line rate under XON toggling (`xon`, `xon_seed2`) | 100 | not measured | 100 and 99.83 (r38) | (r40 running) |
-| completions accepted (`bench_rc_accept_pct`) | 100 | 100 | 100 | (r40 running) |
-| bench, gate-level simulation | pass | 17 of 17, 24 of 24 gate-level runs | 17 of 17, 24 of 24 | (r40 running) |
-| coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 | pass | (r40 running) |
-| setup, clk_core, SS (extracted) | >= 0 | +3.67 ps (`u_scheduler.a[23]` to `b[15]`) | +2.83 ps (same path) | (r40 running) |
+| line rate with a full burst held (`bench_ilk_line_rate_pct`, workload) | 100 | 100 | 100 | 100 (front checks on 6c5e995) |
+| line rate, misaligned sweep (11 rounds) and single channel | 100 | 100 at the sign-off draw; rounds 3, 4, 7, 8 of the sweep 99.23 to 99.97 (r37 record) | 100 in all eleven rounds | 100 in all eleven rounds, single 100 (front checks) |
+| line rate, short packets of one and two channels (`short`, `short2`) | 100 | not measured | 77.78 and 100 (r38) | 100 and 100 (front checks) |
+| line rate of an XON channel beside XOFF channels holding their slots (`xoff`) | 100 | not measured | 7.19; first beat 12,392 clk_ilk cycles after the doorbell (r38) | 100; first beat 232 clk_ilk cycles after the doorbell (front checks) |
+| line rate under XON toggling (`xon`, `xon_seed2`) | 100 | not measured | 100 and 99.83 (r38) | 100 and 100, the block read again counted from its new completion (front checks) |
+| completions accepted (`bench_rc_accept_pct`) | 100 | 100 | 100 | 100 (front checks) |
+| bench, gate-level simulation | pass | 17 of 17, 24 of 24 gate-level runs | 17 of 17, 24 of 24 | 17 of 17 (front checks); gate-level runs in r40's sign-off, not yet run |
+| coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 | pass | pass / pass, survivors 1, 12, 19, 30, 107 (front checks on 43f73a7) |
+| setup, clk_core, SS (extracted) | >= 0 | +3.67 ps (`u_scheduler.a[23]` to `b[15]`) | +2.83 ps (same path) | -35.4 ps at global route on the slot loop (`u_scheduler.a[28]` to `a[14]`); r40 not finished |
 | setup, clk_ilk, clk_cfg, outputs and shift mode (SS) | >= 0 | pass (outputs +59.0 ps, shift +360.8 ps) | pass | (r40 running) |
 | hold, SS / TT / FF (extracted, both modes) | >= 0 | +19.6 / +9.37 / +1.44 ps | +19.6 / +9.37 / +1.18 ps | (r40 running) |
-| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps | (frozen placement); +0.5 ps for its RTL placed from scratch (r38a) | (r40 running) |
+| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps | (frozen placement); +0.5 ps for its RTL placed from scratch (r38a) | 0.0 ps (r40) |
 | clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 340.8 / 61.8 ps | 342.1 / 61.7 ps | (r40 running) |
 | clock skew / port skew / clock slew | sign-off's | pass | pass | (r40 running) |
 | slew, capacitance and fanout of signals | Liberty's | pass | pass | (r40 running) |
@@ -49,14 +49,14 @@ on the same final database.
 | DRC / LVS | clean | pass / pass, 0 router violations | pass / pass, 0 router violations | (r40 running) |
 | netlist against RTL (`rtl`, `equiv`) | match | 568 of 568 outputs, 16,568 of 16,578 registers | 16,562 of 16,562 registers against the patched RTL's netlist | (r40 running) |
 | cells (about 50,000 planned) | at most 150,000 | 78,409 synthesized, 88,863 placed and routed | 78,777 synthesized; 251 added and 2 removed by the ECO | (r40 running) |
-| outline at 52% of the synthesized area with allowances | die 56,310 um2 | 289.656 x 194.400 um | unchanged | (r40 running) |
+| outline at 52% of the synthesized area with allowances | die 56,310 um2 | 289.656 x 194.400 um | unchanged | 289.656 x 194.400 um, fixed since 83d540a (r39's sized outline was 290.088 x 194.940 um) |
 | routing | no overflow, no violation | no overflow, 0 violations | 1,277 nets routed again, 0 violations | (r40 running) |
 | completion beat to line readable | 6 cycles | 6 | 6 | (r40 running) |
 | reorder read in one clk_core cycle | slack >= 0 | +466.7 ps | +466.7 ps | (r40 running) |
 | scan shift through every chain | pass | ten chains, 16,543 scan flip-flops | ten chains, 16,546 | (r40 running) |
 | no control output unknown after reset (four-state) | pass | pass on both netlists | pass on both netlists | (r40 running) |
 | withdrawn fakeram_256x128 | no instance | none | none | (r40 running) |
-| protocol models (`make model`) | pass | pass (b4faba8) | pass (patched copy) | (r40 running) |
+| protocol models (`make model`) | pass | pass (b4faba8) | pass (patched copy) | pass: messages 7,964,746 states, four-slot and three-slot runs, pipeline 4,327,309 states (`make model` on 99f9fa6, four threads) |
 
 ## Status
 
@@ -69,8 +69,11 @@ slots are free. Later commits change the bench, the models, the documents
 and the floorplan script, which since 83d540a keeps release 1.1's outline
 instead of sizing it from the netlist. Its full pass r40, one `make signoff`
 from a clean clone of 83d540a with `build/` on an empty folder, is running
-(`runs/r40_revision2_pass.rst`). Revision 2 is not signed off until r40 gives
-SIGNOFF PASS. Sign-off's front checks (lock, design, bench, coverage,
+(`runs/r40_revision2_pass.rst`). It placed at 0.0 ps with ideal clocks but
+reached global route at -35.4 ps on the scheduler's slot loop (release 1.1:
+-0.7 ps), so setup at sign-off is expected to miss, and its detailed routing
+was running when this was written. Revision 2 is not signed off, and release
+2.0 has not been cut. Sign-off's front checks (lock, design, bench, coverage,
 mutants) pass on 43f73a7, the bench with the full-ring core reset on
 b20eb39, and `make model` passes. `.ci/run` on a clean checkout of 99f9fa6
 with an empty HOME passed in 21 min 44 s beside a full pass, and its flow
@@ -78,6 +81,11 @@ part (`make ci-early ci-place`) on 83d540a, with the frozen outline, in
 15 min 12 s.
 
 Open items:
+
+- Setup on the scheduler's slot loop: revision 2's loop is deeper than
+  release 1.1's (design review R2-5), and r40 read -35.4 ps at global route.
+  The two restructurings named in `runs/r40_revision2_pass.rst` have not been
+  tried.
 
 - Four draws of the line-rate sweep outside sign-off still miss on
   revision 2 by 1 to 5 clk_ilk cycles (`runs/r38_line_rate_sweep.rst`,
@@ -115,7 +123,7 @@ Open items:
 | --- | --- | --- | --- |
 | 1.1 | 375a50f | the first signed-off design (r32; `runs/r32_closing_run.rst`) | `git worktree add ../rawson-1.1 375a50f`, then `make signoff THREADS=14 SIGNOFF_ARGS=--record` there |
 | 1.2 | f9933cf | ECO 1 on release 1.1's routed database: `rd_block` holds only the head write group's banks (r37; `runs/r37_eco1_signoff.rst`) | `git worktree add ../rawson-1.2 f9933cf`, then `make signoff-eco1 THREADS=14` there, which builds release 1.1's database first |
-| 2.0 | (after r40) | revision 2: ECO 1 in the RTL, the scheduler's grant rate for one channel of short bursts and the issuer's XOFF slot rule, with a full implementation (r40; `runs/r40_revision2_pass.rst`) | `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a clean clone, `build/` on an empty folder |
+| 2.0 | not cut | revision 2: ECO 1 in the RTL, the scheduler's grant rate for one channel of short bursts and the issuer's XOFF slot rule, with a full implementation (r40; `runs/r40_revision2_pass.rst`) | `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a clean clone, `build/` on an empty folder |
 
 Each release is signed off by `signoff run` on its configuration with
 `--release` on its own build (`signoff/rawson_dma.toml` for 1.1 and 2.0,
