@@ -119,8 +119,15 @@ path that closed last in release 1.1. ``s2_valid`` reaches ``rehead``, which
 now picks one of three slot addresses ahead of the read ports' decoders
 (design review R2-5). The global-route estimate read release 1.1's loop
 4.4 ps worse than sign-off, so a miss of this size at global route is not
-expected to close by extraction alone. Detailed routing started at 07:40 and
-the pass was still running when this record was written.
+expected to close by extraction alone. Detailed routing ran from 07:40 to 09:08 and
+ended with no violation after its seventeenth iteration (34,936 after the
+first). On the stage's own estimate it read -7.2 ps (TNS -160.8 ps) and hold
+-33.4 ps, where release 1.1 read -12.4 and -35.9 ps at the same stage. Its 20
+worst endpoints are the input ``rq_ready`` into ``u_issuer.head``, and the
+slot loop is not among them::
+
+    -7.2      clk_core       8  rq_ready      u_issuer.head[84]$_DFFE_PP_/D
+    -5.5      clk_core       7  rq_ready      u_issuer.head[61]$_DFFE_PP_/D
 
 Two changes are ready to be tried against it, each to be judged at global
 route: the three-way address select of the chained operation moved behind

@@ -90,3 +90,4 @@ r38b,placed (ideal clocks),revision 2 trial RTL without jump_ready (88809ba),0.1
 r39,placed (ideal clocks; outline sized from the netlist, stopped at global route),revision 2 RTL (43f73a7),-1.5,-4.6,271.4,661.3,12.9,,,12273.7,83113,r40_revision2_pass.rst
 r40,placed (ideal clocks),revision 2 RTL (43f73a7; flow of 83d540a),0.0,0.0,269.8,658.5,12.6,,,12287.4,83227,r40_revision2_pass.rst
 r40,global route (useful skew),same,-35.4,-144.8,209.1,545.1,-3.1,0,,13380.7,90352,r40_revision2_pass.rst
+r40,detailed route (stage metrics on placement estimates),same,-7.2,-160.8,228.5,552.4,-33.4,,0,13381.6,90364,r40_revision2_pass.rst

@@ -71,8 +71,10 @@ instead of sizing it from the netlist. Its full pass r40, one `make signoff`
 from a clean clone of 83d540a with `build/` on an empty folder, is running
 (`runs/r40_revision2_pass.rst`). It placed at 0.0 ps with ideal clocks but
 reached global route at -35.4 ps on the scheduler's slot loop (release 1.1:
--0.7 ps), so setup at sign-off is expected to miss, and its detailed routing
-was running when this was written. Revision 2 is not signed off, and release
+-0.7 ps). Detailed routing left no violation, and on that stage's estimate
+setup read -7.2 ps on the input `rq_ready` (release 1.1: -12.4 ps); the
+hold and threshold ECO stages, extraction and sign-off were still to run when
+this was written. Revision 2 is not signed off, and release
 2.0 has not been cut. Sign-off's front checks (lock, design, bench, coverage,
 mutants) pass on 43f73a7, the bench with the full-ring core reset on
 b20eb39, and `make model` passes. `.ci/run` on a clean checkout of 99f9fa6
