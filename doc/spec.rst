@@ -907,15 +907,13 @@ the first full pass, gave 77,995.
 Open items
 ----------
 
-* Five of sign-off's drawn mutants survive the bench while both bars are
+* Four of sign-off's drawn mutants survive the bench while both bars are
   met, and none has a port-level test (:doc:`verification`, Surviving
   mutants). Two change no port in any cycle: the ring context macro enabled
   in every cycle, and an output FIFO write on the first edge of a core reset.
   One changes only what :doc:`interface` leaves free, the issuer's order
   between channel groups, and one only adds or leaves out an evaluation of
-  the scheduler. The fifth clears channel 10's bad mark in the segmenter,
-  which no data error of the bench reached until ``errors`` gained a failed
-  block on every channel.
+  the scheduler.
 * No bench run flushes the output FIFO by an Interlaken reset while the write
   ring is full (:doc:`design_review`, E4). The core reset with a full ring is
   reached from the ports, but with no packet open.

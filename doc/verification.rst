@@ -140,7 +140,7 @@ port-level test.
      - The ring context macro also reads in idle cycles. Its data is captured only in the cycle after an operation's read, and no operation reads in another one's write cycle, so every captured entry is the same. Only power changes.
    * - 12
      - The value after ``if (load && burst_channel == 6'(c))`` stuck at 0 in the logic of the segmenter's ``bad`` bits (``rtl/rdma_segmenter.sv``)
-     - The mutated netlist changes bit 10 alone, that is channel 10's mark, and the data errors of ``errors`` were all on channels 0 to 5. ``errors`` now ends with a failed first block of a 600-byte packet on every channel, each carried to the packet's last beat. The change made by hand for channel 10 passes the bench before that part and fails it with ``ilk_err 0 on the last beat of packet 0 of channel 10``. Sign-off's mutants check was not run again on the new bench.
+     - The mutated netlist changes bit 10 alone, that is channel 10's mark, and the data errors of ``errors`` were all on channels 0 to 5. ``errors`` now ends with a failed first block of a 600-byte packet on every channel, each carried to the packet's last beat. The change made by hand for channel 10 passes the bench before that part and fails it with ``ilk_err 0 on the last beat of packet 0 of channel 10``, and sign-off's mutants check on the new bench (CI on b200884) catches mutant 12, leaving four survivors.
    * - 30
      - ``late`` inverted in ``!a.tail || late``, the scheduler's dirty bit after a skipped single-slot grant (``rtl/rdma_scheduler.sv``)
      - A slot linked to the channel marks it dirty by itself, so the inverted term only adds an evaluation where none was needed or leaves out one that the link asks for anyway. The ports see at most a later grant.

@@ -135,3 +135,11 @@ the decoders, as a one-hot select of three decoded rows whose selects come
 from registers, and the fill compare of ``ready_span`` and ``rehead_ok`` moved
 into the read stage, as R2-5 proposes, so that neither sits on the loop.
 Neither was run in this session.
+
+The hold ECO on the routed database (``12_hold``) was stopped at 09:21 by the
+kernel's out-of-memory killer (``openroad.bin``, 41.8 GB resident), when a CI
+run was started beside it. Its last lines read hold -4.25 ps at FF (TNS
+-7.23 ps) after 171 cells had moved to a slower threshold. r40 therefore has
+no final database, extraction, views or sign-off verdict. ``make final`` was
+started again in the same folder at 09:55, alone, near the end of the
+session, and its outcome is not recorded here.

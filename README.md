@@ -72,15 +72,17 @@ from a clean clone of 83d540a with `build/` on an empty folder, is running
 (`runs/r40_revision2_pass.rst`). It placed at 0.0 ps with ideal clocks but
 reached global route at -35.4 ps on the scheduler's slot loop (release 1.1:
 -0.7 ps). Detailed routing left no violation, and on that stage's estimate
-setup read -7.2 ps on the input `rq_ready` (release 1.1: -12.4 ps); the
-hold and threshold ECO stages, extraction and sign-off were still to run when
-this was written. Revision 2 is not signed off, and release
-2.0 has not been cut. Sign-off's front checks (lock, design, bench, coverage,
+setup read -7.2 ps on the input `rq_ready` (release 1.1: -12.4 ps). Its hold
+ECO was then stopped by the kernel's out-of-memory killer, when a CI run was
+started beside it, so r40 has no final database, extraction or sign-off
+verdict. Revision 2 is not signed off, and release 2.0 has not been cut.
+Sign-off's front checks (lock, design, bench, coverage,
 mutants) pass on 43f73a7, the bench with the full-ring core reset on
 b20eb39, and `make model` passes. `.ci/run` on a clean checkout of 99f9fa6
 with an empty HOME passed in 21 min 44 s beside a full pass, and its flow
 part (`make ci-early ci-place`) on 83d540a, with the frozen outline, in
-15 min 12 s.
+15 min 12 s. The full `.ci/run` on a clean checkout of b200884 with an empty
+HOME passed in 21 min 49 s.
 
 Open items:
 
@@ -113,9 +115,9 @@ Open items:
   Under the first-arrival count, release 1.2 missed in 9 of 60 `xon` draws.
 - The bench is built by sign-off without `--assert`, so the RTL's assertions
   are not evaluated in its runs.
-- Five mutants survive while both bars are met (`doc/verification.rst`).
-  Mutant 12 (channel 10's bad mark) now has a bench part that catches its
-  hand-made form; sign-off's mutants check has not run on that bench.
+- Four mutants survive while both bars are met (`doc/verification.rst`);
+  mutant 12 (channel 10's bad mark) is caught since `errors` fails a first
+  block on every channel.
 - The pipeline model keeps XON high and fills the write ring only at three
   entries; fairness is proved for two channels outside `make model`.
 
