@@ -182,7 +182,7 @@ clock-metrics: $(CHECK_ODB)
 	CLOCK_ODB=$(CHECK_ODB) TIMING_SPEF=$(CHECK_SPEF) $(OPENROAD) scripts/clock_metrics.tcl
 
 reorder-read: $(CHECK_ODB)
-	REORDER_ODB=$(CHECK_ODB) $(OPENROAD) scripts/reorder_read.tcl
+	REORDER_ODB=$(CHECK_ODB) TIMING_SPEF=$(CHECK_SPEF) $(OPENROAD) scripts/reorder_read.tcl
 
 completion-latency:
 	timeout 30m tests/unit/reorder/run.sh

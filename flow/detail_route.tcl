@@ -4,7 +4,7 @@ source flow/report.tcl
 
 set corners {SS FF}
 set ::clock_tree_built 1
-load_stage $build/10_hold.odb
+load_stage $build/10_hold.odb {estimate_parasitics -placement}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_guides $build/10_hold.guide
@@ -23,7 +23,6 @@ global_connect
 check_placement -verbose
 
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 report_stage 11_detail_route 20
 check_supplies
 save_stage 11_detail_route

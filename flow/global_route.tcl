@@ -8,21 +8,23 @@ source flow/useful_skew.tcl
 
 set corners {SS FF}
 set ::clock_tree_built 1
-load_stage $build/9_clock_repair.odb
-foreach {layer resistance capacitance} $route_layer_rc {
-  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+# the first route and its estimate go in before the SDC, whose port budgets take their
+# reference registers from the parasitics loaded when it is read
+load_stage $build/9_clock_repair.odb {
+  foreach {layer resistance capacitance} $route_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  pin_access
+  global_route -verbose -congestion_iterations $congestion_iterations \
+    -congestion_report_file $build/reports/10_global_route.congestion.rpt
+  estimate_parasitics -global_routing
 }
-
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-pin_access
-global_route -verbose -congestion_iterations $congestion_iterations \
-  -congestion_report_file $build/reports/10_global_route.congestion.rpt
 
 # repairs on global-route parasitics, then the changed nets are routed again
-estimate_parasitics -global_routing
 repair_electrical -cap_margin $cap_margin -slew_margin $slew_margin
 global_route -start_incremental
 detailed_placement -max_displacement $max_displacement

@@ -44,7 +44,6 @@ proc load_timing {odb} {
   }
   set ::direct_clock_pins $direct
   set ::clock_tree_built [expr {$direct == 0}]
-  read_constraints constraints/func.sdc
   source $platform/setRC.tcl
   source flow/settings/cts.tcl
 
@@ -62,6 +61,9 @@ proc load_timing {odb} {
     estimate_parasitics -placement
     puts "load_timing: parasitics estimated from placement"
   }
+
+  # after the parasitics, since the port budgets take their reference registers from them
+  read_constraints constraints/func.sdc
 }
 
 # flip-flop and macro clock pins of a clock, by name; clock gates left out
