@@ -151,6 +151,18 @@ timed. ``rst_core_n`` is applied together with the PCIe controller's
 requester reset, which drops the completions of the reads that the block
 forgets.
 
+PCIe controller
+---------------
+
+The request stream carries the block's requests with a 4-DW header and a
+64-bit address, whatever the address. The controller forms each TLP from it.
+It inserts its own requester ID, and for an address below 4 GB it sends the
+3-DW header that the PCI Express Base Specification requires. The block
+makes no request that crosses a 4 KB boundary, so the controller splits
+none. Completions reach the block with their 3-DW header in DWs 0 to 2 of
+the first beat, in the order and with the boundaries that :doc:`interface`
+gives.
+
 Test
 ----
 

@@ -105,9 +105,11 @@ A doorbell sets the channel's producer index to the value given; the number
 of descriptors available is the producer index less the fetch index, modulo
 65536. A doorbell to a disabled channel still sets its producer index. The
 ring unit makes one ring context update every two cycles and shares it among
-doorbells, descriptor fetches, head advances and register accesses, so a
-doorbell waits at most a few updates and is never starved. ``db_ready`` is
-low while a doorbell waits.
+doorbells, descriptor fetches, head advances and register accesses. Doorbells
+wait in a queue of two, and ``db_ready`` is low while it is full, for at most
+seven ``clk_core`` cycles at a time: the doorbell at its head waits for at
+most one register access, one descriptor fetch and one head advance, two
+cycles each, and ``db_ready`` is registered.
 
 Register port
 -------------
@@ -141,14 +143,18 @@ An access starts at an edge where ``reg_req`` is high and no access is in
 progress. The master holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable
 until it samples ``reg_ack``, and then lowers ``reg_req`` for at least one
 cycle before it starts the next access. ``reg_ack`` comes at most 16
-``clk_cfg`` cycles after the start. A write's effect is visible to every
+``clk_cfg`` cycles after the start while the core is out of reset. An access
+that has not been acknowledged when ``rst_core_n`` is asserted waits, and is
+served from its start once the core has left reset. A write's effect is visible to every
 later access and to the data path once ``reg_ack`` has been seen.
 
 Registers
 ~~~~~~~~~
 
 Reset values are 0 unless given. Reading an unlisted address returns 0,
-and writing it has no effect.
+and writing it has no effect. In the global registers and in words 5 to 7 of
+a channel, bits that the tables do not list read 0 and are ignored on a
+write. Words 0 to 4 of a channel keep all 32 bits as written.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -172,7 +178,7 @@ and writing it has no effect.
    * - 0x00C
      - ``STATUS``
      - RW1C
-     - Latched events: ``[0]`` CPL_STATUS (a completion status other than successful), ``[1]`` UNEXPECTED (a completion tag not outstanding), ``[2]`` MALFORMED (a completion whose address or length does not continue its request), ``[3]`` POISONED, ``[4]`` DESCRIPTOR (a descriptor error on any channel), ``[5]`` DOORBELL (a doorbell for a channel number of CHANNELS or more), ``[6]`` DROPPED (a packet dropped after an Interlaken-side reset).
+     - Latched events: ``[0]`` CPL_STATUS (a completion status other than successful, or a completion without data), ``[1]`` UNEXPECTED (a completion tag not outstanding), ``[2]`` MALFORMED (a completion whose address or length does not continue its request), ``[3]`` POISONED, ``[4]`` DESCRIPTOR (a descriptor error on any channel), ``[5]`` DOORBELL (a doorbell for a channel number of CHANNELS or more), ``[6]`` DROPPED (a packet dropped after an Interlaken-side reset).
    * - 0x010
      - ``CPL_ERRORS``
      - RO
@@ -185,6 +191,16 @@ and writing it has no effect.
      - ``SENT_PACKETS``
      - RO
      - Count of packets whose last beat has entered the output FIFO, wrapping.
+
+``STATUS`` and the counters are kept in ``clk_core``. A completion's result
+is latched and counted by the third ``clk_core`` edge after the beat that
+carries its header is taken on ``rc``, and a doorbell for a channel number of
+``CHANNELS`` or more sets ``STATUS.DOORBELL`` by the tenth edge after it is
+taken. A descriptor error sets ``STATUS.DESCRIPTOR`` no later than the
+channel's ``CHANNEL_STATUS``. A packet is counted in ``SENT_PACKETS`` before
+its last beat is presented on the Interlaken stream, and in
+``DROPPED_PACKETS``, with ``STATUS.DROPPED``, before the head index passes
+it. A read whose access starts after these points sees the event.
 
 Each channel ``c`` has eight words at ``0x800 + 32 x c``. They are the
 channel's ring context entry, so words 0 to 4 read back as written and
@@ -242,10 +258,15 @@ included.
 
 Writing ``CONFIG`` with bit 31 changing from 0 to 1 sets the channel's
 producer, fetch and head indices to 0 and clears its descriptor error, in the
-same update. Software does this only while the channel is idle: all its
-posted packets sent, or the block just out of a core reset. Clearing bit 31
-stops new descriptor reads for the channel; packets whose descriptors were
-already read are still sent. The ring context is held in SRAM, so after a
+same update. Software does this only while the channel is idle, or just
+after a core reset. Clearing bit 31 stops new descriptor reads for the
+channel. A descriptor read already issued on ``rq`` completes and its
+packets are sent. One not yet issued is dropped, and its descriptors are
+given back to the fetch index. The channel is idle once a read of
+``INDICES``, started after the ``reg_ack`` of the write that cleared bit 31,
+shows the head index equal to the fetch index. No descriptor read of the
+channel is then outstanding, and every packet that it fetched has passed to
+the output FIFO. The ring context is held in SRAM, so after a
 core reset words 0 to 7 of a channel read as undefined until the channel is
 configured, and ``CONFIG.enable`` reads 0.
 
@@ -294,7 +315,13 @@ PCIe requester request stream
      - The PCIe controller takes the beat on an edge where both are high.
 
 Each request carries a 4-DW header in DW 0 to 3, with its payload, if any, from
-DW 4. Fields are given as bits of each DW's value. Bits not listed are 0.
+DW 4. Fields are given as bits of each DW's value. Bits not listed are 0. A
+read carries 0 in DWs 4 to 7, and a head write-back carries 0 in bits 31:16
+of DW 4 and in DWs 5 to 7.
+
+The header always holds a 64-bit address. The PCIe controller forms the TLP
+from it: it inserts its own requester ID, and for an address below 4 GB it
+sends the 3-DW header that the PCI Express Base Specification requires.
 
 .. list-table:: Request header
    :header-rows: 1
@@ -457,7 +484,7 @@ A completion is checked against the request that its tag names.
      - Completion dropped, ``STATUS.UNEXPECTED``, counted.
    * - Status SC, lower address equal to the next expected byte, length within the bytes still due
      - Data taken. The request ends when its last byte has arrived.
-   * - Status UR or CA (any completion without data)
+   * - Status UR or CA, or a completion without data whatever its status (handled as UR)
      - Request ended. ``STATUS.CPL_STATUS``, counted.
    * - Lower address not the next expected byte, or more payload than the request still expects
      - Payload dropped, request ended. ``STATUS.MALFORMED``, counted.
@@ -466,8 +493,17 @@ A completion is checked against the request that its tag names.
 
 A data read that ended with any of the last three results makes its packet
 bad: the packet is still sent at its full length, its bytes that were not
-delivered are undefined, and its last beat carries ``ilk_err``. A descriptor
-read that ended with any of them is a descriptor error of its channel.
+delivered are undefined, and its last beat carries ``ilk_err``. A read whose
+slot is given back and whose block is requested again (see Throughput) makes
+its packet bad only if the new read fails. A descriptor read that ended with
+any of the last three results is a descriptor error of its channel.
+
+None of the descriptors of a poisoned descriptor completion is used. The
+channel stops at the completion's first descriptor, after the descriptors of
+the read's earlier completions, and the later completions of the read are
+dropped without a count. A descriptor of length 0 or over 16,384 stops the
+channel at that descriptor in the same way, and the rest of its read is
+dropped.
 Nothing is ever written outside the reorder slot that a tag names.
 
 Interlaken burst stream
@@ -519,9 +555,13 @@ last beat of its last burst; a packet of up to 32 bytes has both on one beat.
 Bursts of different channels are sent in any order; a channel's bursts are
 sent in order. A new burst of a channel is started only while its
 ``ilk_xon`` bit, as synchronized, is high; a burst once started is sent whole
-even if ``ilk_xon`` falls. After ``ilk_xon[c]`` falls, at most 96 further
-beats of channel ``c`` appear on the stream (the output FIFO, the bursts
-already granted and the synchronizer). A channel whose ``ilk_xon`` is low
+even if ``ilk_xon`` falls. From the first ``clk_ilk`` edge at which
+``ilk_xon[c]`` is sampled low, at most 98 further beats of channel ``c``
+appear on the stream. They are the 64 lines of the output FIFO, which
+include the beats of bursts that the segmenter has begun, four granted bursts
+of 8 beats, which is all the grant queue allows, and the output and skid
+registers of the Interlaken side. A burst granted while the fall crosses the
+pin register and the two-flop synchronizer takes one of those four places. A channel whose ``ilk_xon`` is low
 reads from host memory only while four of the 64 reorder slots are free, so
 XOFF channels never take the two slots that an XON channel's next burst can
 need.
@@ -529,8 +569,9 @@ need.
 Throughput: in every ``clk_ilk`` cycle in which ``ilk_ready`` is high and some
 channel whose ``ilk_xon`` is high holds a full burst (256 bytes of one packet,
 all of whose completions have arrived, or its whole last burst), the block
-presents a beat. A burst counts as held from 40 ns after the last of its
-bytes was taken on ``rc``, which covers the completion path, the scheduler,
+presents a beat. A burst counts as held from 40 ns after the later of the last of
+its bytes taken on ``rc`` and the rise of its channel's ``ilk_xon``, which
+covers the completion path, the scheduler,
 the segmenter and the output FIFO's crossing. Bytes of a block that the block
 requests again on ``rq`` (a reserve slot given back while its channel was
 XOFF) count from the completion of the new request. Completions are taken at one
@@ -546,14 +587,14 @@ Resets of one domain alone
      - While asserted
      - Afterwards
    * - ``rst_core_n``
-     - ``rc_ready``, ``db_ready`` and ``rq_valid`` low. All core state is cleared and every outstanding read is forgotten. The output FIFO is flushed. The Interlaken side sends, for every channel that has a packet open (its first beat sent, its last not), one beat with ``ilk_eop`` and ``ilk_err`` high, ``ilk_sop`` low and ``ilk_bytes`` 1, before it sends anything else; a burst cut short ends there too.
+     - ``rc_ready``, ``db_ready`` and ``rq_valid`` low. All core state is cleared and every outstanding read is forgotten. The output FIFO is flushed. The Interlaken side sends, for every channel that has a packet open (its first beat sent, its last not), one beat with ``ilk_eop`` and ``ilk_err`` high, ``ilk_sop`` low and ``ilk_bytes`` 1, before it sends anything else; a burst cut short ends there too. Of the old stream, at most five beats are still sent after ``rst_core_n`` is asserted and before the closing beats: the beat in the output register and those read from the FIFO before the core reset reaches the Interlaken side through a ``clk_core`` register and a two-flop synchronizer. A beat waiting in the skid register is dropped.
      - Every channel is disabled and must be configured again. Completions for tags issued before the reset are dropped as unexpected. Accesses may start in the first cycle after the ready outputs rise.
    * - ``rst_ilk_n``
      - ``ilk_valid`` low. The output FIFO is flushed and the block's record of open packets is cleared.
-     - In clk_core, every packet of which at least one beat had entered the FIFO and whose last beat had not is dropped: the rest of it is read and discarded, its head advances, ``STATUS.DROPPED`` is set and ``DROPPED_PACKETS`` counted. Every channel then starts its next burst on a packet boundary, with ``ilk_sop``. Completions and doorbells are taken throughout.
+     - In clk_core, every packet of which at least one beat had entered the FIFO and whose last beat had not is dropped: the rest of it is read and discarded as its bursts are granted, so only while its channel's ``ilk_xon`` is high, its head advances, ``STATUS.DROPPED`` is set and ``DROPPED_PACKETS`` counted. Every channel then starts its next burst on a packet boundary, with ``ilk_sop``. Completions and doorbells are taken throughout.
    * - ``rst_cfg_n``
      - ``reg_ack`` low. Only the register port is reset.
-     - An access that was in flight in clk_core completes there, without an acknowledge. The next access is served normally.
+     - An access that was in flight in clk_core completes there, without an acknowledge. A write cut by the reset before the core took it may or may not take effect. The next access is served normally.
 
 The domain that is not in reset keeps running; it does not write the output
 FIFO (core side) or read it (Interlaken side) until both sides are out of

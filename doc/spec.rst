@@ -88,8 +88,9 @@ descriptor completion must carry whole descriptors. The lower address must
 equal the next byte expected. A completion for a tag that is not outstanding
 is dropped. One that fails another check ends its request, drops its payload
 and marks the tag bad. A poisoned completion that passes the checks marks the
-tag bad and is taken, except that a descriptor read that has gone bad drops
-the rest of its data and ends with an error. The results seen at the ports
+tag bad and is taken, except that a poisoned descriptor completion is not.
+None of its descriptors is used, its channel stops at its first descriptor
+and the later completions of the read are dropped without a count. The results seen at the ports
 are in :doc:`interface`.
 
 The write aligner rotates a completion by whole DWs, so that DW ``j`` of
@@ -399,9 +400,11 @@ issuer.
 Descriptor completions enter an eight-entry staging FIFO and are written to
 the cache one a cycle. A cache write comes before the issuer's read, which
 then waits a cycle. A descriptor of length 0 or over 16,384, or a failed
-read, stops the channel. The rest of its read is dropped and the error is
-written to the ring context. A descriptor read for a channel disabled since
-its fetch is dropped, and its descriptors are given back to the fetch index.
+read, stops the channel at that descriptor. The rest of its read is dropped
+and the error is written to the ring context. When a channel is disabled, a
+descriptor read already issued on ``rq`` completes and its packets are sent,
+and one not yet issued is dropped and its descriptors are given back to the
+fetch index.
 
 Ring unit
 ~~~~~~~~~

@@ -18,7 +18,7 @@ module rdma_ilk_receiver
 
   // beats that may still leave the ilk side normally after a core reset is asserted
   localparam int GRACE_CYCLES = 8;
-  localparam int XOFF_BEATS = 96;
+  localparam int XOFF_BEATS = 98;
   localparam int RESYNC_WINDOW = 80;
 
   // packet and burst state
