@@ -1630,6 +1630,8 @@ module rawson_dma_tb;
     check_some_channels(8);
     check_globals(received_packets + u_rx.lost - int'(dropped), int'(dropped));
     reset_ilk_full_ring();
+    reset_ilk_in_pipeline(32, 0);
+    reset_ilk_in_pipeline(600, 1);
   endtask
 
   // resets while the write ring is full
@@ -1797,6 +1799,75 @@ module rawson_dma_tb;
     if (dropped != 0)
       status_expected[ST_DROPPED] = 1;
     check_some_channels(8);
+    check_globals(received_packets + u_rx.lost - int'(dropped), int'(dropped));
+  endtask
+
+  // Interlaken resets 2 to 17 ns after a completion beat, while the beats of one channel pass
+  // the segmenter. Only a packet with a beat in the FIFO and its last beat not may be dropped,
+  // so a reset drops at most one packet of the channel, and none of one beat.
+  localparam int PIPELINE_RESETS = 32;
+
+  task automatic reset_ilk_in_pipeline(int longest, int most_dropped);
+    int c = 9;
+    int worst = 0;
+    int lost_before = u_rx.lost;
+    int delay_ns;
+    int hits = 0;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_last;
+    logic [31:0] dropped;
+    phase = "reset-ilk-pipeline-traffic";
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    latency_min_ns = 40;
+    latency_max_ns = 120;
+    combine_pct = 60;
+    rc_gap_pct = 0;
+    set_control(1);
+    setup_channel(c, 8, 16);
+    reg_read(REG_DROPPED_PACKETS, dropped_before);
+    dropped_last = dropped_before;
+    for (int i = 0; i < 400; i++)
+      plan(c, range(1, longest), OFFSET_RANDOM);
+    start_feeder();
+    #(1000.0);
+
+    phase = "reset-ilk-pipeline";
+    for (int r = 0; r < PIPELINE_RESETS; r++) begin
+      do begin
+        @(posedge clk_core);
+        #(0.1);
+      end while (!(rc_valid && rc_ready));
+      delay_ns = 2 + r % 16;
+      #(real'(delay_ns));
+      rst_ilk_n = 0;
+      repeat (40) @(posedge clk_ilk);
+      #(0.29);
+      rst_ilk_n = 1;
+      #(400.0);
+      reg_read(REG_DROPPED_PACKETS, dropped);
+      if (dropped != dropped_last) begin
+        hits++;
+        $display("reset_ilk: reset %0d, %0d ns after a completion beat, dropped %0d packets of 1 to %0d bytes",
+                 r, delay_ns, dropped - dropped_last, longest);
+      end
+      if (int'(dropped - dropped_last) > worst)
+        worst = int'(dropped - dropped_last);
+      dropped_last = dropped;
+    end
+    wait_done("traffic after Interlaken resets in the segmenter's pipeline");
+
+    reg_read(REG_DROPPED_PACKETS, dropped);
+    $display("reset_ilk: %0d resets, packets of 1 to %0d bytes: %0d lost with the FIFO, %0d dropped by %0d resets, at most %0d at one",
+             PIPELINE_RESETS, longest, u_rx.lost - lost_before, dropped - dropped_before, hits, worst);
+    if (worst > most_dropped)
+      bench_fail($sformatf("one Interlaken reset dropped %0d packets of channel %0d, at most %0d allowed",
+                           worst, c, most_dropped));
+    if (int'(dropped - dropped_before) > u_rx.lost - lost_before)
+      bench_fail($sformatf("%0d packets dropped, but only %0d lost", dropped - dropped_before, u_rx.lost - lost_before));
+    if (dropped != 0)
+      status_expected[ST_DROPPED] = 1;
+    check_channel(c);
     check_globals(received_packets + u_rx.lost - int'(dropped), int'(dropped));
   endtask
 
