@@ -555,9 +555,11 @@ Resets of one domain alone
      - ``reg_ack`` low. Only the register port is reset.
      - An access that was in flight in clk_core completes there, without an acknowledge. The next access is served normally.
 
-The domain that is not in reset keeps running; it does not write the output
-FIFO (core side) or read it (Interlaken side) until both sides are out of
-reset. Each domain learns of the other's reset through a two-flip-flop
+The domain that is not in reset keeps running. The Interlaken side does not
+read the output FIFO until both sides are out of reset, and once the core
+side has seen an Interlaken reset it writes into it only the rest of the
+bursts that it had begun.
+Each domain learns of the other's reset through a two-flip-flop
 synchronizer for assertion and release alike.
 
 Scan

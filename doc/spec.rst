@@ -557,22 +557,30 @@ low until the unit leaves reset, so the gate needs no other term, even when
 the two synchronizers resolve a release in different cycles.
 
 The output FIFO is flushed by a reset of either side. Each side clears its
-pointer on its own reset and on the synchronized reset of the other side.
-After its own reset a side waits until the other side reports that it has
-cleared its pointer. It then waits 4 cycles more, counted from the end of
-that wait or of the other side's reset, so that the pointer synchronizers
-settle, and only then writes or reads. While the core side waits or sees the
-Interlaken reset it raises ``ofifo_flush``. The segmenter then writes
-nothing and drops every packet that it had begun to send. It still reads
-the packet's bursts to the end, to free their slots, and reports the packet
-as dropped. While the core is in reset the Interlaken side takes no new beat
-from the FIFO, and the beat already in its output register stays. Once the
-core reset is seen it walks through the channels, one a cycle whenever its
-output register is free, and sends one closing beat (``ilk_eop`` and
-``ilk_err``) for each open packet before any other beat. A ``clk_cfg`` reset
-resets only the register port. A register access that the core was serving
-completes there, and the port starts no new access until ``core_ack`` has
-fallen. The behaviour at the ports is in :doc:`interface`.
+pointer on its own reset. The read side also holds it cleared while it sees
+the core reset, and the write side clears it once, in the first cycle in
+which it sees the Interlaken reset (``ofifo_clear``), which discards every
+beat written up to and including that cycle. After its own reset a side
+waits until the other side reports that it has cleared its pointer. It then
+waits 4 cycles more, counted from the end of that wait or of the other
+side's reset, so that the pointer synchronizers settle, and only then writes
+or reads. While the core side waits or sees the Interlaken reset it raises
+``ofifo_flush`` and holds ``ofifo_space`` at 0, so the segmenter starts no
+burst that writes. A packet of which the clear discards at least one beat
+but not the last is cut. The segmenter drops the beats of a cut packet that
+are still in its read, access, rotation and output stages, and every later
+burst of the packet. It still reads those bursts to the end, to free their
+slots, and reports the packet as dropped. The beats of every other packet in
+those stages, and the rest of the burst being read, are written after the
+clear, so such a packet is sent after the reset from its first beat. While
+the core is in reset the Interlaken side takes no new beat from the FIFO,
+and the beat already in its output register stays. Once the core reset is
+seen it walks through the channels, one a cycle whenever its output register
+is free, and sends one closing beat (``ilk_eop`` and ``ilk_err``) for each
+open packet before any other beat. A ``clk_cfg`` reset resets only the
+register port. A register access that the core was serving completes there,
+and the port starts no new access until ``core_ack`` has fallen. The
+behaviour at the ports is in :doc:`interface`.
 
 Clock gates are ICG cells behind ``rdma_clock_gate``, with the test enable on
 ``scan_en``, in every domain. The domain's reset is ORed into every gate's

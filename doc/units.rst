@@ -195,7 +195,10 @@ dropped after an Interlaken-side reset.
      - Free entries of the FIFO as seen in clk_core (may be lower than the truth, never higher). Held at 0 during a flush.
    * - ``ofifo_flush``
      - in
-     - The Interlaken side is in reset or the FIFO is settling after a reset. The segmenter drops every packet that has a beat in the FIFO and is not finished, and writes nothing to the FIFO while it is high.
+     - The Interlaken side is in reset or the FIFO is settling after a reset. The segmenter starts no burst that writes while it is high.
+   * - ``ofifo_clear``
+     - in
+     - First cycle of an Interlaken reset in clk_core. The FIFO discards every beat written up to and including this cycle. The segmenter drops the rest of each packet that had a beat discarded and not its last, and writes the beats of other packets after it.
    * - ``pkt_done_valid``, ``pkt_done_channel[5:0]``, ``pkt_done_dropped``
      - out
      - A packet's last beat has left the segmenter, written to the FIFO or, with ``pkt_done_dropped``, dropped. To the ring unit, which advances the head, and to the registers (``SENT_PACKETS``, ``DROPPED_PACKETS``, ``STATUS.DROPPED``).

@@ -64,6 +64,8 @@ that follow :doc:`design_review` R2-4 and R2-2 add about 2.5 s of this.
      - A core reset with five beats in the write ring and ``rd_block`` set. XOFF channel 5 reads 28 packets of 16 bytes at block offset 24 ahead, XOFF channel 6 requests a 16 KB packet, and channel 5 turns XON after eight completion beats in a row. The core reset comes 16 ``clk_core`` cycles after channel 5's first beat on ``ilk_*``. The case checks that a closing beat is sent for each packet open at the reset, of which there are none, since channel 5's packets are one beat each and channel 6 is XOFF. It also checks that the channels are disabled and that a completion for a tag of before the reset is dropped, then runs traffic on 16 channels.
    * - ``reset_ilk``
      - An Interlaken reset in mid-burst, with doorbells taken during it and the dropped packets counted, then a second one in mid-burst after 24 completion beats in a row, aimed at a full write ring.
+   * -
+     - Thirty-two Interlaken resets, each 2 to 17 ns after a completion beat, on one channel at credit 16 with completions 40 to 120 ns after their request, so that beats are in the segmenter's stages when the FIFO is cleared. With packets of 1 to 32 bytes no packet may be dropped, and with packets of 1 to 600 bytes at most one per reset. The channel's head and the packet counts are checked after each part.
    * - ``reset_cfg``
      - A ``clk_cfg`` reset in the middle of a register write, which still completes.
    * - ``registers``

@@ -233,6 +233,7 @@ module rawson_dma #(
   logic [8:0]   ofifo_bytes;
   logic [6:0]   ofifo_space;
   logic         ofifo_flush;
+  logic         ofifo_clear;
   logic         pkt_done_valid;
   logic [5:0]   pkt_done_channel;
   logic         pkt_done_dropped;
@@ -497,6 +498,7 @@ module rawson_dma #(
     .ofifo_bytes(ofifo_bytes),
     .ofifo_space(ofifo_space),
     .ofifo_flush(ofifo_flush),
+    .ofifo_clear(ofifo_clear),
     .pkt_done_valid(pkt_done_valid),
     .pkt_done_channel(pkt_done_channel),
     .pkt_done_dropped(pkt_done_dropped),
@@ -521,6 +523,7 @@ module rawson_dma #(
     .ofifo_bytes(ofifo_bytes),
     .ofifo_space(ofifo_space),
     .ofifo_flush(ofifo_flush),
+    .ofifo_clear(ofifo_clear),
     .pop(fifo_pop),
     .beat_valid(beat_valid),
     .beat_data(beat_data),

@@ -14,6 +14,7 @@ module rdma_out_fifo (
   input  logic [8:0]   ofifo_bytes,
   output logic [6:0]   ofifo_space,
   output logic         ofifo_flush,
+  output logic         ofifo_clear,
 
   input  logic         pop,
   output logic         beat_valid,
@@ -125,13 +126,17 @@ module rdma_out_fifo (
     end
   end
 
+  // An Interlaken reset empties the FIFO once, in the first cycle that it is
+  // seen. Beats written from then on are kept and read after the reset, since
+  // the read side starts from entry 0 as well.
   assign write_hold = ilk_reset_core || write_wait || write_settle != 3'd0;
   assign ofifo_flush = write_hold;
-  assign write_enable = ofifo_valid && !write_hold && !reset_core;
+  assign ofifo_clear = ilk_reset_core && !write_flushed;
+  assign write_enable = ofifo_valid && !reset_core;
   assign write_pointer_next = write_pointer + {6'd0, write_enable};
 
   always_ff @(posedge clk_core) begin
-    if (reset_core || ilk_reset_core) begin
+    if (reset_core || ofifo_clear) begin
       write_pointer <= '0;
       write_gray <= '0;
     end else begin

@@ -36,6 +36,7 @@ module rdma_segmenter #(
   output logic [8:0]   ofifo_bytes,
   input  logic [6:0]   ofifo_space,
   input  logic         ofifo_flush,
+  input  logic         ofifo_clear,
 
   output logic         pkt_done_valid,
   output logic [5:0]   pkt_done_channel,
@@ -86,6 +87,11 @@ module rdma_segmenter #(
   logic [CHANNELS-1:0] open;
   logic [CHANNELS-1:0] dropping;
   logic [CHANNELS-1:0] bad;
+  logic [CHANNELS-1:0] written;
+  logic [CHANNELS-1:0] written_next;
+  logic [CHANNELS-1:0] cut;
+  logic [CHANNELS-1:0] cut_next;
+  logic [CHANNELS-1:0] ending;
 
   logic [2:0] free_count;
   logic [1:0] free_read;
@@ -196,20 +202,17 @@ module rdma_segmenter #(
       read_line0 <= {burst_slot_a, burst_offset[8:5]};
       read_line1 <= burst_offset[8:5] == 4'd15 ? {burst_slot_b, 4'd0} : {burst_slot_a, burst_offset[8:5] + 4'd1};
       read_two <= head_lines >= 4'd2;
-    end else begin
-      if (advance) begin
-        beat <= beat + 3'd1;
-        next_line <= next_line + 5'd1;
-        read_need <= {1'b0, beat} + 4'd3 <= active_lines;
-        read_line0 <= {next_line[4] ? active_slot_b : active_slot_a, next_line[3:0]};
-        read_two <= 1'b0;
-      end
-      active_drop <= active_drop | ofifo_flush;
+    end else if (advance) begin
+      beat <= beat + 3'd1;
+      next_line <= next_line + 5'd1;
+      read_need <= {1'b0, beat} + 4'd3 <= active_lines;
+      read_line0 <= {next_line[4] ? active_slot_b : active_slot_a, next_line[3:0]};
+      read_two <= 1'b0;
     end
   end
 
-  // open packets, of which an Interlaken-side reset drops every one, and
-  // packets with a bad slot, which end with ilk_err
+  // open packets, of which those cut by a FIFO clear drop their later bursts,
+  // and packets with a bad slot, which end with ilk_err
   always_ff @(posedge clk) begin
     if (reset) begin
       open <= '0;
@@ -225,7 +228,7 @@ module rdma_segmenter #(
           end else if (burst_sop && !head_drop) begin
             open[c] <= 1'b1;
           end
-        end else if (ofifo_flush && open[c]) begin
+        end else if (ofifo_clear && open[c] && written_next[c] && !ending[c]) begin
           dropping[c] <= 1'b1;
         end
       end
@@ -312,7 +315,7 @@ module rdma_segmenter #(
     beat0.eop = last_beat && active_eop;
     beat0.err = last_beat && active_eop && active_err;
     beat0.bytes = active_bytes;
-    beat0.drop = active_drop || ofifo_flush;
+    beat0.drop = active_drop;
     beat0.counted = active_counted;
   end
 
@@ -331,7 +334,6 @@ module rdma_segmenter #(
   always_ff @(posedge clk) begin
     beat1 <= beat0;
     beat2 <= beat1;
-    beat2.drop <= beat1.drop || ofifo_flush;
   end
 
   // The lines are used in the cycle they arrive: a burst's first beat takes
@@ -412,11 +414,64 @@ module rdma_segmenter #(
     out_eop <= beat2.eop;
     out_err <= beat2.err;
     out_bytes <= beat2.bytes;
-    out_drop <= beat2.drop || ofifo_flush;
+    out_drop <= beat2.drop || cut_next[beat2.channel];
     out_counted <= beat2.counted;
   end
 
-  assign ofifo_valid = out_valid && !out_drop && !ofifo_flush;
+  // Packets with a beat in the FIFO and the last beat not yet written. The
+  // beat written in the cycle of a FIFO clear is still discarded with the
+  // FIFO, so it counts towards the packets that the clear cuts.
+  always_comb begin
+    written_next = written;
+    if (ofifo_valid) begin
+      written_next[out_channel] = !out_eop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || ofifo_clear) begin
+      written <= '0;
+    end else begin
+      written <= written_next;
+    end
+  end
+
+  // A cut packet loses every beat still in the pipeline up to its last one.
+  // Beats of other packets go on into the emptied FIFO. Later bursts are
+  // dropped only if the last one is not yet loaded, because the channel's
+  // open packet may already be the next one.
+  always_comb begin
+    ending = '0;
+    if (burst_active && active_eop) begin
+      ending[active_channel] = 1'b1;
+    end
+    if (beat1_valid && beat1.eop) begin
+      ending[beat1.channel] = 1'b1;
+    end
+    if (beat2_valid && beat2.eop) begin
+      ending[beat2.channel] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    cut_next = cut;
+    if (out_valid && out_eop) begin
+      cut_next[out_channel] = 1'b0;
+    end
+    if (ofifo_clear) begin
+      cut_next = cut_next | written_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cut <= '0;
+    end else begin
+      cut <= cut_next;
+    end
+  end
+
+  assign ofifo_valid = out_valid && !out_drop;
   assign ofifo_data = ~out_data_n;
   assign ofifo_channel = out_channel;
   assign ofifo_sop = out_sop;
@@ -426,7 +481,7 @@ module rdma_segmenter #(
 
   assign pkt_done_valid = out_valid && out_eop;
   assign pkt_done_channel = out_channel;
-  assign pkt_done_dropped = out_drop || ofifo_flush;
+  assign pkt_done_dropped = out_drop;
 
   assert property (@(posedge clk) disable iff (reset)
     rd_valid && rd_two |-> rd_line0[1:0] != rd_line1[1:0]);

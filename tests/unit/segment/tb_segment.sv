@@ -88,6 +88,7 @@ module tb_segment #(
   logic [8:0]            ofifo_bytes;
   logic [6:0]            ofifo_space = '0;
   logic                  ofifo_flush = 1'b0;
+  logic                  ofifo_clear = 1'b0;
   logic                  pkt_done_valid;
   logic [5:0]            pkt_done_channel;
   logic                  pkt_done_dropped;
@@ -149,7 +150,7 @@ module tb_segment #(
     .burst_pop,
     .rd_valid, .rd_line0, .rd_two, .rd_line1, .rd_data0, .rd_data1, .rd_block,
     .ofifo_valid, .ofifo_data, .ofifo_channel, .ofifo_sop, .ofifo_eop, .ofifo_err, .ofifo_bytes,
-    .ofifo_space, .ofifo_flush,
+    .ofifo_space, .ofifo_flush, .ofifo_clear,
     .pkt_done_valid, .pkt_done_channel, .pkt_done_dropped,
     .seg_free_valid, .seg_free_slot, .seg_free_channel, .seg_free_ready
   );
@@ -198,6 +199,11 @@ module tb_segment #(
   int      total_packets = 0;
   int      done_packets = 0;
   int      dropped_packets = 0;
+  int      flush_started = 0;
+  bit      flush_armed = 1'b0;
+  bit      flush_long = 1'b0;
+  int      clear_cycle = -1;
+  int      flush_end = -1;
   int      error_packets = 0;
 
   task automatic add_packet(input int channel, input logic [63:0] address, input int length);
@@ -563,7 +569,7 @@ module tb_segment #(
       beats_written++;
       if (first_beat_cycle < 0) first_beat_cycle = cycle;
       last_beat_cycle = cycle;
-      if (ofifo_flush) fail("write during flush");
+      if (ofifo_flush && !ofifo_clear && ofifo_sop) flush_started++;
       if (!xon_core[c]) begin
         beats_after_xoff[c]++;
         if (beats_after_xoff[c] > 32) fail($sformatf("channel %0d: %0d beats after XOFF", c, beats_after_xoff[c]));
@@ -616,6 +622,7 @@ module tb_segment #(
       if (pkt_done_dropped) begin
         dropped_packets++;
         if (test_name != "flush") fail("packet dropped without a flush");
+        if (!cut[c]) fail($sformatf("channel %0d: packet dropped with no beat in the FIFO at the flush", c));
         cut[c] = 1'b0;
       end else if (cut[c]) begin
         fail($sformatf("channel %0d: packet cut by a flush not dropped", c));
@@ -632,13 +639,18 @@ module tb_segment #(
         xoff_since[c] = cycle + 1;
       end
     end
-    if (ofifo_flush) begin
+    // the clear empties the FIFO of every beat written up to and including its own cycle
+    if (ofifo_clear) begin
       fifo_count = 0;
-      ofifo_space <= '0;
       stream_left = 0;
       for (int c = 0; c < CHANNELS; c++) begin
         if (out_offset[c] != 0) cut[c] = 1'b1;
       end
+    end
+    if (ofifo_flush) begin
+      if (!ofifo_clear) fifo_count = fifo_count + write;
+      if (fifo_count > 64) fail("FIFO overflow");
+      ofifo_space <= '0;
     end else begin
       if (fifo_count > 0 && int'($urandom % 1000) < drain_permille) read = 1;
       fifo_count = fifo_count + write - read;
@@ -859,6 +871,13 @@ module tb_segment #(
             add_packet(c, channel_base(c) + 64'(p) * 64'h4000 + 64'(p * 37 % 512), 64 + (p * 733 + c * 97) % 3000);
           end
         end
+        // short packets, so that a clear often finds a first beat in the pipeline
+        for (int c = 16; c < 24; c++) begin
+          set_credit(c, 8);
+          for (int p = 0; p < 40; p++) begin
+            add_packet(c, channel_base(c) + 64'(p) * 64'h200 + 64'((p * 13 + c) % 480), 1 + (p * 7 + c * 3) % 40);
+          end
+        end
       end
       default: begin
         $display("unknown test %s", test_name);
@@ -880,11 +899,21 @@ module tb_segment #(
         if (beats_written == 1) xon_core[3] <= 1'b0;
         if (beats_written >= 1 && cycle % 400 == 0) xon_core[3] <= 1'b1;
       end
-      if (test_name == "flush" && (cycle == 3000 || cycle == 9000)) begin
-        ofifo_flush <= 1'b1;
-      end
-      if (test_name == "flush" && (cycle == 3040 || cycle == 9005)) begin
-        ofifo_flush <= 1'b0;
+      ofifo_clear <= 1'b0;
+      // every 350 cycles a clear 1 to 3 cycles after a packet's first burst is loaded, held
+      // for 5 or 40 cycles
+      if (test_name == "flush") begin
+        if (cycle % 350 == 0) flush_armed = 1'b1;
+        if (flush_armed && clear_cycle < 0 && burst_pop && burst_sop) clear_cycle = cycle + 1 + int'($urandom % 3);
+        if (cycle == clear_cycle) begin
+          ofifo_flush <= 1'b1;
+          ofifo_clear <= 1'b1;
+          flush_end = cycle + (flush_long ? 40 : 5);
+          flush_long = !flush_long;
+          flush_armed = 1'b0;
+          clear_cycle = -1;
+        end
+        if (cycle == flush_end) ofifo_flush <= 1'b0;
       end
       if (test_name == "bytes" && cycle % 97 == 0) begin
         xon_core <= xon_core ^ (CHANNELS'(1) << ($urandom % CHANNELS));
@@ -908,6 +937,10 @@ module tb_segment #(
     if (slots_in_use != 0) fail($sformatf("%0d slots still in use", slots_in_use));
     if (test_name == "reserve" && reserve_drops == 0) fail("no reserve was dropped");
     if (test_name == "flush" && dropped_packets == 0) fail("no packet was dropped");
+    if (test_name == "flush") begin
+      $display("flush: %0d packets started in the pipeline at a clear and written after it", flush_started);
+      if (flush_started == 0) fail("no packet started in the pipeline at a clear");
+    end
     if (test_name == "bytes" && side_requests < 10) fail("too few descriptor reads and write-backs");
     if (test_name == "slot_reuse" && (reuse_slot < 0 || last_line_reads_at_free[reuse_slot] < 2)) begin
       fail("first slot released before the second burst read its last line");
