@@ -326,20 +326,8 @@ module rdma_scheduler #(
   // that missed because its packet runs on past that slot reads the slot
   // again with the slot after it (rehead), since the grant before the miss
   // already moved the pointer there.
-  // The slot numbers are decoded from the registers and the rows selected
-  // after, so that rehead, which is late, selects rows and not numbers.
-  logic [SLOTS-1:0] a_slot_row;
-  logic [SLOTS-1:0] a_next_row;
-  logic [SLOTS-1:0] b_slot_row;
-  logic [SLOTS-1:0] b_next_row;
-
-  assign a_slot_row = slot_row(a.slot);
-  assign a_next_row = slot_row(a.next);
-  assign b_slot_row = slot_row(b.slot);
-  assign b_next_row = slot_row(b.next);
-
-  assign head_onehot = s1_chained ? (rehead ? a_slot_row : (op_skipped ? a_next_row : b_slot_row)) : slot_head & s1_owned;
-  assign second_onehot = s1_chained ? (rehead ? a_next_row : ((op_skipped || b.tail) ? '0 : b_next_row))
+  assign head_onehot = s1_chained ? slot_row(rehead ? a.slot : (op_skipped ? a.next : b.slot)) : slot_head & s1_owned;
+  assign second_onehot = s1_chained ? (rehead ? slot_row(a.next) : ((op_skipped || b.tail) ? '0 : slot_row(b.next)))
                                     : slot_second & s1_owned;
 
   always_comb begin
