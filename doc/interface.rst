@@ -346,7 +346,7 @@ There are three kinds of request.
    * - Descriptor read
      - MRd
      - 64 + channel
-     - 16 to 64 bytes (1 to 4 descriptors) at the fetch index, never past the end of the ring.
+     - 16 to 64 bytes (1 to 4 descriptors) at the fetch index, never past the end of the ring or a 4 KB boundary.
    * - Head write-back
      - MWr
      - 0

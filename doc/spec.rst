@@ -391,7 +391,8 @@ Descriptor prefetch
 ``{channel, position}`` with the position counted modulo 4. A channel with
 posted descriptors and room in the cache is picked by a two-level round robin
 over groups of eight. The ring unit then grants it as many posted descriptors
-as it has room for, never past the end of the ring. A channel has at most one
+as it has room for, never past the end of the ring or a 4 KB boundary of
+host address. A channel has at most one
 descriptor read outstanding and the block at most eight, each counted until
 its ``dcpl_last``. At most two fetches wait between the ring unit and the
 issuer.

@@ -223,7 +223,7 @@ to the registers.
      - From the prefetch unit. A fetch asks for up to ``room`` (1 to 4) descriptors of the channel. With ``error`` it instead sets the channel's descriptor error, and with ``return`` it moves the fetch index back by ``room``. Neither of these two gets a response.
    * - ``fetch_rsp_valid``, ``fetch_rsp_channel[5:0]``, ``fetch_rsp_count[2:0]``, ``fetch_rsp_more``, ``fetch_rsp_addr[63:0]``
      - out
-     - The answer to a fetch, in the cycle after its write-back: ``count`` (0 to 4) descriptors from host address ``addr`` were taken from the ring, never past its end, and the fetch index moved on by ``count``. ``more`` marks further posted descriptors. A disabled or stopped channel always gets a count of 0. A count of 0 ends the fetch at once, and any other count ends it with the read's ``dcpl_last``.
+     - The answer to a fetch, in the cycle after its write-back: ``count`` (0 to 4) descriptors from host address ``addr`` were taken from the ring, never past its end or a 4 KB boundary, and the fetch index moved on by ``count``. ``more`` marks further posted descriptors. A disabled or stopped channel always gets a count of 0. A count of 0 ends the fetch at once, and any other count ends it with the read's ``dcpl_last``.
    * - ``doorbell_event_valid``, ``doorbell_event_channel[5:0]``
      - out
      - A doorbell has been applied to the channel's entry.

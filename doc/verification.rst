@@ -13,8 +13,9 @@ rings by a feeder, which keeps to the ring space that software sees from the
 written-back head.
 
 Each request is matched against the next read that the model expects for
-its channel, and each beat against host memory and the burst rules. A head
-write-back must move forward and stay within the channel's packets. At the
+its channel, and each beat against host memory and the burst rules. A
+descriptor read must not cross a 4 KB boundary. A head write-back must move
+forward and stay within the channel's packets. At the
 end of a run the registers of the stopped channels and of a spread of the
 others are read with the global counters and compared with the model. A run
 fails on a ``BENCH FAIL`` line, a failed assertion in the RTL, 20 us without
@@ -52,6 +53,8 @@ that follow :doc:`design_review` R2-4 and R2-2 add about 2.5 s of this.
      - Channels 8 to 11 take 63 slots while XON, with their completions held back 4 us, and go XOFF. XON channel 31 then posts four 1,500-byte packets at block offset 0x140, which wait for the four channels' XON 6 us after the doorbell, as :doc:`design_review` R2-2 describes. Prints ``xoff_pinned_first_beat_cycles`` and the ``clk_ilk`` cycles from the XON to the first beat. The case checks every packet and does not fail on the stall.
    * - ``descriptors``
      - Doorbells on every channel at once, descriptor completions released in batches, eight channels over three groups of eight that get their descriptors in one batch and must each take at least two of the first 32 data reads, register writes racing doorbells on one channel, and small rings that wrap.
+   * -
+     - Descriptor reads at a 4 KB boundary. A ring of 512 descriptors at an 8 KB aligned base is read up to descriptor 253 before eight more are posted, so the next read would cover descriptors 253 to 256. A ring of eight based 16 bytes below a 4 KB boundary is posted twice in full. Every packet must still be sent.
    * - ``errors``
      - UR, CA, poisoned, misaddressed and overlong completions of data reads, failed descriptor reads, descriptors of length 0 and 16,385, and unexpected tags. Last, a failed first block of a 600-byte packet on every channel, whose mark must reach the packet's last beat.
    * - ``xon``

@@ -160,6 +160,8 @@ module rdma_ring #(
 
   logic [3:0]   entry_in_size;
   logic [15:0]  entry_in_available;
+  logic [14:0]  entry_in_mask;
+  logic [7:0]   entry_in_page;
   logic [14:0]  ring_mask;
   logic         ring_of_two;
   logic         available_small;
@@ -169,8 +171,12 @@ module rdma_ring #(
   logic         channel_active;
   logic         enabling;
   logic         near_end;
+  logic         near_page;
   logic [2:0]   limited_room;
   logic [2:0]   to_end;
+  logic [2:0]   to_page;
+  logic         end_first;
+  logic         page_first;
   logic [2:0]   fetch_count;
   logic         fetch_more;
   logic [3:0]   fetch_low_sum;
@@ -537,6 +543,10 @@ module rdma_ring #(
   assign entry_in = bypass ? write_entry : sram_entry;
   assign entry_in_size = entry_in.config_words[131:128];
   assign entry_in_available = entry_in.producer - entry_in.fetch;
+  assign entry_in_mask = 15'((17'd1 << entry_in_size) - 17'd1) | 15'd1;
+
+  // the descriptor's place in its 4 KB page, in 16-byte units
+  assign entry_in_page = entry_in.config_words[11:4] + (entry_in.fetch[7:0] & entry_in_mask[7:0]);
 
   rdma_clock_gate u_read_gate (
     .clk(clk),
@@ -548,10 +558,12 @@ module rdma_ring #(
   // CONFIG.N of 0 is taken as 1
   always_ff @(posedge read_clk) begin
     read_entry <= entry_in;
-    ring_mask <= 15'((17'd1 << entry_in_size) - 17'd1) | 15'd1;
+    ring_mask <= entry_in_mask;
     ring_of_two <= entry_in_size[3:1] == 3'd0;
     available_small <= entry_in_available[15:3] == 13'd0;
     available_low <= entry_in_available[2:0];
+    near_page <= &entry_in_page[7:2];
+    to_page <= 3'd4 - {1'b0, entry_in_page[1:0]};
   end
 
   // modify
@@ -569,7 +581,8 @@ module rdma_ring #(
   assign near_end = &(read_entry.fetch[14:2] | ~ring_mask[14:2]);
   assign new_head = read_entry.head + {6'd0, op_late.data[9:0]};
 
-  // descriptors to fetch, limited by the room asked for, those posted and the ring's end
+  // descriptors to fetch, limited by the room asked for, those posted, the ring's end
+  // and the 4 KB page's end
   always_comb begin
     if (available_small && available_low < op_late.data[2:0]) begin
       limited_room = available_low;
@@ -581,10 +594,14 @@ module rdma_ring #(
     end else begin
       to_end = 3'd4 - {1'd0, read_entry.fetch[1:0]};
     end
+    end_first = near_end && to_end < limited_room;
+    page_first = near_page && to_page < limited_room;
     if (!channel_active) begin
       fetch_count = 3'd0;
-    end else if (near_end && to_end < limited_room) begin
+    end else if (end_first && !(page_first && to_page < to_end)) begin
       fetch_count = to_end;
+    end else if (page_first) begin
+      fetch_count = to_page;
     end else begin
       fetch_count = limited_room;
     end

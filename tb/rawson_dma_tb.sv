@@ -277,8 +277,10 @@ module rawson_dma_tb;
     return (spread >> low) << low;
   endfunction
 
+  longint unsigned ring_offset[CHANNELS];
+
   function automatic longint unsigned ring_address(int c);
-    return high_bits(64'(c) + 1, 36) | (64'h0000_0003_8000_0000 + 64'(c) * 64'h10_0000);
+    return high_bits(64'(c) + 1, 36) | (64'h0000_0003_8000_0000 + 64'(c) * 64'h10_0000 + ring_offset[c]);
   endfunction
 
   function automatic longint unsigned wb_address_of(int c);
@@ -1255,6 +1257,29 @@ module rawson_dma_tb;
     feed_batch = 16;
     for (int c = CHANNELS - 4; c <= CHANNELS - 2; c++)
       check_channel(c);
+    check_globals(received_packets, 0);
+
+    // descriptor reads end at a 4 KB boundary, in a ring of 512 descriptors at descriptor 256
+    // and in a ring based 16 bytes below a boundary at descriptor 1
+    phase = "descriptors-page";
+    setup_channel(0, 9, 4);
+    for (int i = 0; i < 253; i++)
+      void'(post_now(0, range(1, 64), OFFSET_RANDOM));
+    ring_doorbell(0);
+    wait_done("253 descriptors of a 512-descriptor ring");
+    for (int i = 0; i < 8; i++)
+      void'(post_now(0, range(1, 64), OFFSET_RANDOM));
+    ring_doorbell(0);
+    ring_offset[1] = 64'hFF0;
+    setup_channel(1, 3, 8);
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 8; i++)
+        void'(post_now(1, range(1, 64), OFFSET_RANDOM));
+      ring_doorbell(1);
+      wait_done("descriptors across a 4 KB boundary");
+    end
+    check_channel(0);
+    check_channel(1);
     check_globals(received_packets, 0);
   endtask
 

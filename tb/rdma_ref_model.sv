@@ -365,6 +365,8 @@ package rdma_ref_model;
       return $sformatf("descriptor read of slot %0d on channel %0d, fetch index %0d", slot, c, fetched[c]);
     if (slot + count > ring_size(c))
       return $sformatf("descriptor read of %0d past the ring end on channel %0d", count, c);
+    if ((address >> 12) != ((address + 64'(bytes) - 1) >> 12))
+      return $sformatf("descriptor read at %h of %0d bytes crosses a 4 KB boundary on channel %0d", address, bytes, c);
     if (fetched[c] + count > posted[c])
       return $sformatf("descriptor read on channel %0d of %0d descriptors with %0d posted and %0d fetched", c, count, posted[c], fetched[c]);
     return "";
