@@ -141,8 +141,10 @@ An access starts at an edge where ``reg_req`` is high and no access is in
 progress. The master holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable
 until it samples ``reg_ack``, and then lowers ``reg_req`` for at least one
 cycle before it starts the next access. ``reg_ack`` comes at most 16
-``clk_cfg`` cycles after the start. A write's effect is visible to every
-later access and to the data path once ``reg_ack`` has been seen.
+``clk_cfg`` cycles after the start, or later for a write that enables a
+channel while ``rq_ready`` is low (see Registers). A write's effect is
+visible to every later access and to the data path once ``reg_ack`` has been
+seen.
 
 Registers
 ~~~~~~~~~
@@ -243,7 +245,11 @@ included.
 Writing ``CONFIG`` with bit 31 changing from 0 to 1 sets the channel's
 producer, fetch and head indices to 0 and clears its descriptor error, in the
 same update. Software does this only while the channel is idle: all its
-posted packets sent, or the block just out of a core reset. Clearing bit 31
+posted packets sent, or the block just out of a core reset. The update
+drops a head write-back of the channel that waits to be issued, and the
+write's ``reg_ack`` comes only after every head write-back already queued for
+``rq`` has been taken there, so no head from before the enable is written
+back after ``reg_ack``. Clearing bit 31
 stops new descriptor reads for the channel; packets whose descriptors were
 already read are still sent. The ring context is held in SRAM, so after a
 core reset words 0 to 7 of a channel read as undefined until the channel is
@@ -363,7 +369,8 @@ the specification and are not visible here beyond the throughput they give.
 Each channel has at most one descriptor read outstanding, and the block at
 most eight. At most one head write-back per channel waits to be issued; a
 newer head value replaces the waiting one, so the written heads of a channel
-only move forward and the last one written equals the channel's head.
+only move forward and the last one written since the last enable equals the
+channel's head.
 
 The time from a head advance to its write-back is not bounded here. The ring
 unit shares its updates among doorbells, descriptor fetches, head advances and

@@ -447,7 +447,13 @@ unit empties the channel's cache, and the issuer returns the channel's block
 position to 0 and clears its ``reserve`` and ``extra`` bits. A head advance
 that took its count before the enabling write is carried out with a count of
 0 and writes no head back, because the enable has already cleared the head
-index.
+index. For the same reason the start drops the ring unit's waiting head
+write-back if it is the channel's. A write-back already handed to the issuer
+cannot be withdrawn once it is on ``rq``, so the ring unit reports the
+enabling write done only when every write-back that the issuer holds in the
+cycle after the start has been taken. The issuer reports each write-back
+taken a cycle later (``wb_sent``) and sends its requests in order, so the
+later write-backs leave after these.
 
 Output FIFO and Interlaken output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -98,6 +98,9 @@ Request and segment side
    * - ``wb_valid``, ``wb_channel[5:0]``, ``wb_addr[63:0]``, ``wb_head[15:0]``, ``wb_ready``
      - in/out
      - From the ring unit: a head write-back of ``wb_head`` to ``wb_addr``.
+   * - ``wb_sent``
+     - out
+     - To the ring unit: a head write-back was taken on ``rq`` in the previous cycle.
    * - ``slot_issue_valid``, ``slot_issue_channel[5:0]``, ``slot_issue_slot[5:0]``, ``slot_issue_offset[8:0]``, ``slot_issue_end[9:0]``, ``slot_issue_eop``, ``slot_issue_reserve``
      - out
      - To the scheduler, in the cycle after the issuer commits the read: the slot joins the tail of the channel's list. ``offset`` is the packet's first-byte offset within its 512-byte block (the same on every slot of the packet), ``end`` the offset after the last packet byte in the slot, ``eop`` marks the packet's last slot and ``reserve`` a read that took the reserve slot.
@@ -242,7 +245,7 @@ to the registers.
      - From the registers: a read or write of one word of a channel's entry. Writes to words 5 to 7 change nothing.
    * - ``chan_done_valid``, ``chan_done_rdata[31:0]``
      - in
-     - The access is done, with the word read. Word 4 reads its bit 31 from ``chan_enable``.
+     - The access is done, with the word read. Word 4 reads its bit 31 from ``chan_enable``. A write that enables a channel is done once the head write-backs that the issuer held at its start have been taken on ``rq``.
 
 ``rdma_prefetch``
 ~~~~~~~~~~~~~~~~~

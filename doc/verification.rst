@@ -73,6 +73,8 @@ that follow :doc:`design_review` R2-4 and R2-2 add about 2.5 s of this.
      - Reset values, read-only and unlisted words, channel words, ``STATUS`` write-one-to-clear, ``CONTROL.enable`` gating, ``CONFIG.enable`` cleared in traffic, fetches given back behind a stalled request port, a poisoned completion with a wrong lower address, and doorbells beyond the channel count.
    * -
      - Channel 36 disabled with its last packet in flight and enabled again once the packet's last beat has left ``ilk_*`` but before its head advance, eight times, while small packets on the other 47 channels keep head advances waiting. The head must restart at 0 and the packet sent before the enable must never reach it.
+   * -
+     - Channel 0 disabled and enabled again with head write-backs waiting. ``rq_ready`` is held low from the channel's fifth data read until 1.5 us after its disabling write, so its heads wait on ``rq``, in the skid entry and in the ring unit. The case fails if a write-back to the channel's ``WB_ADDR`` is taken after the enabling write's ``reg_ack``, or if none was waiting.
 
 Line rate
 ---------

@@ -287,6 +287,7 @@ module rawson_dma #(
   logic [63:0] wb_addr;
   logic [15:0] wb_head;
   logic        wb_ready;
+  logic        wb_sent;
 
   // registers
   logic                  cfg_req;
@@ -387,6 +388,7 @@ module rawson_dma #(
     .wb_addr(wb_addr),
     .wb_head(wb_head),
     .wb_ready(wb_ready),
+    .wb_sent(wb_sent),
     .alloc_valid(alloc_valid),
     .alloc_slot(alloc_slot),
     .alloc_start(alloc_start),
@@ -600,6 +602,7 @@ module rawson_dma #(
     .wb_addr(wb_addr),
     .wb_head(wb_head),
     .wb_ready(wb_ready),
+    .wb_sent(wb_sent),
     .evt_doorbell(evt_doorbell)
   );
 

@@ -35,6 +35,7 @@ module rdma_issuer #(
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]           wb_head,
   output logic                  wb_ready,
+  output logic                  wb_sent,
 
   output logic                  alloc_valid,
   output logic [5:0]            alloc_slot,
@@ -569,6 +570,8 @@ module rdma_issuer #(
   assign dalloc_channel = accepted.tag;
   assign dalloc_start = {accepted.offset_dwords[4:0], 2'b00};
   assign dalloc_bytes = {accepted.dwords[4:0], 2'b00};
+
+  assign wb_sent = accepted_valid && !accepted.data && !accepted.descriptor;
 
   // slot pool; the first free slot and the counts come from last cycle's
   // vector, which is enough because a claim is at least two cycles back when

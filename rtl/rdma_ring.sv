@@ -46,6 +46,7 @@ module rdma_ring #(
   output logic [63:0]         wb_addr,
   output logic [15:0]         wb_head,
   input  logic                wb_ready,
+  input  logic                wb_sent,
 
   output logic                evt_doorbell
 );
@@ -209,6 +210,13 @@ module rdma_ring #(
   logic         wb_load;
   logic         wb_replace;
   logic         wb_clk;
+  logic         wb_handed;
+  logic [1:0]   wb_issued;
+  logic [1:0]   wb_issued_next;
+  logic [1:0]   wb_drain;
+  logic         enable_done;
+  logic         enable_load;
+  logic         enable_wait;
 
   function automatic logic [2:0] lowest(input logic [7:0] bits);
     logic [2:0] index;
@@ -687,7 +695,7 @@ module rdma_ring #(
     end else begin
       write_valid <= modify_valid && modify_write;
       respond <= modify_valid && op_late.kind == KIND_FETCH && !op_late.flag && !op_late.word[0];
-      chan_done_valid <= modify_valid && op_late.kind == KIND_REG;
+      chan_done_valid <= (modify_valid && op_late.kind == KIND_REG && !enabling) || (enable_wait && wb_drain == 2'd0);
       doorbell_event_valid <= modify_valid && op_late.kind == KIND_DOORBELL;
       start_valid <= modify_valid && enabling && in_range_modify;
     end
@@ -746,7 +754,8 @@ module rdma_ring #(
 
   assign fetch_rsp_addr = {address_high, address_low[14:0], 4'd0};
 
-  // head write-back, one waiting per channel, a newer head replacing the one not yet taken
+  // head write-back, one waiting per channel, a newer head replacing the one not yet taken.
+  // the start of a channel drops its waiting head, which the enable has cleared
   assign head_writeback = modify_valid && op_late.kind == KIND_HEAD && (op_late.data[9:0] != 10'd0 || op_late.flag);
   assign wb_free = !wb_valid || wb_ready;
   assign wb_load = head_writeback && wb_free;
@@ -759,7 +768,7 @@ module rdma_ring #(
     end else begin
       if (wb_load) begin
         wb_valid <= 1'b1;
-      end else if (wb_ready) begin
+      end else if (wb_ready || (start_valid && wb_channel == start_channel)) begin
         wb_valid <= 1'b0;
       end
 
@@ -789,6 +798,33 @@ module rdma_ring #(
       wb_addr <= {read_entry.config_words[127:64] & ~64'd3};
     end
     wb_head <= new_head;
+  end
+
+  // an enabling write is done only once the write-backs that the issuer holds in the cycle
+  // after the start have been taken on rq, because they can carry heads from before the
+  // enable. the issuer sends its requests in order, so later write-backs leave after these
+  assign wb_issued_next = wb_issued + {1'b0, wb_handed} - {1'b0, wb_sent};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wb_handed <= 1'b0;
+      wb_issued <= '0;
+      wb_drain <= '0;
+      enable_done <= 1'b0;
+      enable_load <= 1'b0;
+      enable_wait <= 1'b0;
+    end else begin
+      wb_handed <= wb_valid && wb_ready;
+      wb_issued <= wb_issued_next;
+      if (enable_load) begin
+        wb_drain <= wb_issued_next;
+      end else if (wb_sent && wb_drain != 2'd0) begin
+        wb_drain <= wb_drain - 2'd1;
+      end
+      enable_done <= modify_valid && enabling;
+      enable_load <= enable_done;
+      enable_wait <= enable_load || (enable_wait && wb_drain != 2'd0);
+    end
   end
 
 endmodule

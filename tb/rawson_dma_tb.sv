@@ -228,6 +228,24 @@ module rawson_dma_tb;
       bench_fail("run time limit reached");
   end
 
+  // head write-backs taken on rq and the last reg_ack, seen at the ports
+  bit watch_writebacks = 0;
+  real writeback_time[$];
+  longint unsigned writeback_address[$];
+  int writeback_head[$];
+  real reg_ack_time = 0.0;
+
+  always @(posedge clk_core)
+    if (watch_writebacks && rst_core_n && rq_valid && rq_ready && rq_data[31:29] == 3'b011) begin
+      writeback_time.push_back($realtime);
+      writeback_address.push_back({rq_data[95:64], rq_data[127:98], 2'b00});
+      writeback_head.push_back(int'(rq_data[143:128]));
+    end
+
+  always @(posedge clk_cfg)
+    if (reg_ack)
+      reg_ack_time = $realtime;
+
   // register access
   task automatic reg_write(logic [11:0] address, logic [31:0] data);
     logic [31:0] unused;
@@ -1888,6 +1906,9 @@ module rawson_dma_tb;
     int reenabled = 36;
     int reenable_rounds = 8;
     int load_packets = 64;
+    real enable_ack;
+    int stalled;
+    int late;
     phase = "registers";
     reg_expect(REG_CONTROL, 32'h1, 0, "CONTROL reset value");
     reg_expect(REG_STATUS, 32'h7F, 0, "STATUS reset value");
@@ -2090,6 +2111,68 @@ module rawson_dma_tb;
                    "word of a channel beyond the channel count");
       end
     end
+    check_globals(received_packets, 0);
+
+    // no head from before an enable is written back after the enabling write's reg_ack. The
+    // request port stalls from the last data read on, so the heads of the five packets wait on
+    // rq, in its skid entry and in the ring unit, until after the enable.
+    phase = "registers-enable-writeback";
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    latency_min_ns = 20;
+    latency_max_ns = 60;
+    setup_channel(0, 3, 8);
+    for (int i = 0; i < 5; i++) begin
+      packet = post_now(0, range(1, 32), OFFSET_RANDOM);
+      u_pcie.delay_block(packet.address, 300 + 200 * i);
+    end
+    ring_doorbell(0);
+    while (read_index[0] < posted[0])
+      @(posedge clk_core);
+    rq_ready_pct = 0;
+    while (!channel_done(0))
+      @(posedge clk_core);
+    do
+      reg_read(channel_reg(0, CH_INDICES), data);
+    while (data[31:16] != 16'd5);
+    reg_write(channel_reg(0, CH_CONFIG), {1'b0, 8'h0, 7'd8, 12'h0, 4'd3});
+    disable_channel(0);
+    writeback_time.delete();
+    writeback_address.delete();
+    writeback_head.delete();
+    watch_writebacks = 1;
+    fork
+      begin
+        #(1500.0);
+        rq_ready_pct = 100;
+      end
+    join_none
+    u_reg.extra_slack = 300;
+    reg_write(channel_reg(0, CH_CONFIG), {1'b1, 8'h0, 7'd8, 12'h0, 4'd3});
+    u_reg.extra_slack = 0;
+    enable_ack = reg_ack_time;
+    #(3000.0);
+    watch_writebacks = 0;
+    stalled = 0;
+    late = 0;
+    foreach (writeback_time[i])
+      if (writeback_address[i] == wb_address_of(0)) begin
+        stalled++;
+        if (writeback_time[i] > enable_ack) begin
+          if (late == 0)
+            $display("head %0d of channel 0 written back at %0.3f ns, after the enabling write's reg_ack at %0.3f ns",
+                     writeback_head[i], writeback_time[i], enable_ack);
+          late++;
+        end
+      end
+    $display("enable with write-backs waiting: %0d of channel 0 taken while the enable was written, %0d after its reg_ack",
+             stalled, late);
+    if (late > 0)
+      bench_fail($sformatf("%0d head write-backs of channel 0 from before its enable taken after the enabling write's reg_ack", late));
+    if (stalled == 0)
+      bench_fail("no head write-back of channel 0 waited through its enable");
+    enable_again(0);
+    check_channel(0);
     check_globals(received_packets, 0);
   endtask
 
