@@ -77,6 +77,7 @@ module tb_registers;
   logic [63:0] wb_addr;
   logic [15:0] wb_head;
   logic        wb_ready = 1'b0;
+  logic        wb_sent = 1'b0;
 
   logic        dreq_valid;
   logic [5:0]  dreq_channel;
@@ -142,6 +143,7 @@ module tb_registers;
     .start_valid(start_valid), .start_channel(start_channel),
     .pkt_done_valid(pkt_done_valid), .pkt_done_channel(pkt_done_channel),
     .wb_valid(wb_valid), .wb_channel(wb_channel), .wb_addr(wb_addr), .wb_head(wb_head), .wb_ready(wb_ready),
+    .wb_sent(wb_sent),
     .evt_doorbell(evt_doorbell)
   );
 
@@ -470,8 +472,10 @@ module tb_registers;
   always @(posedge clk_core) begin
     if (reset_core) begin
       wb_ready <= 1'b0;
+      wb_sent <= 1'b0;
     end else begin
       wb_ready <= ($urandom % 3) == 0;
+      wb_sent <= wb_valid && wb_ready;
       if (wb_valid && wb_ready) begin
         int c;
         c = wb_channel;

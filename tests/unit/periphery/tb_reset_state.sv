@@ -106,6 +106,7 @@ module tb_reset_state;
     .start_valid(start_valid), .start_channel(start_channel),
     .pkt_done_valid(1'b0), .pkt_done_channel(6'd0),
     .wb_valid(wb_valid), .wb_channel(wb_channel), .wb_addr(wb_addr), .wb_head(wb_head), .wb_ready(1'b1),
+    .wb_sent(1'b0),
     .evt_doorbell(evt_doorbell)
   );
 
