@@ -27,7 +27,9 @@ Runs
 Each run is one ``+test`` plusarg of ``design.json``. The twelve runs take
 about 65 s together in Verilator, over the 40 s beyond which sign-off's gate
 simulation and mutants slow down. The last parts of ``reset_core`` and ``credit``
-that follow :doc:`design_review` R2-4 and R2-2 add about 2.5 s of this.
+that follow :doc:`design_review` R2-4 and R2-2 add about 2.5 s of this. The
+last parts of ``descriptors`` and ``registers`` add about 2 s each on a busy
+machine, where the two runs took 12.2 s and 13.1 s.
 
 .. list-table::
    :header-rows: 1
