@@ -143,10 +143,12 @@ An access starts at an edge where ``reg_req`` is high and no access is in
 progress. The master holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable
 until it samples ``reg_ack``, and then lowers ``reg_req`` for at least one
 cycle before it starts the next access. ``reg_ack`` comes at most 16
-``clk_cfg`` cycles after the start while the core is out of reset. An access
-that has not been acknowledged when ``rst_core_n`` is asserted waits, and is
-served from its start once the core has left reset. A write's effect is visible to every
-later access and to the data path once ``reg_ack`` has been seen.
+``clk_cfg`` cycles after the start while the core is out of reset, or later
+for a write that enables a channel while ``rq_ready`` is low (see Registers).
+An access that has not been acknowledged when ``rst_core_n`` is asserted
+waits, and is served from its start once the core has left reset. A write's
+effect is visible to every later access and to the data path once
+``reg_ack`` has been seen.
 
 Registers
 ~~~~~~~~~
@@ -258,15 +260,18 @@ included.
 
 Writing ``CONFIG`` with bit 31 changing from 0 to 1 sets the channel's
 producer, fetch and head indices to 0 and clears its descriptor error, in the
-same update. Software does this only while the channel is idle, or just
-after a core reset. Clearing bit 31 stops new descriptor reads for the
-channel. A descriptor read already issued on ``rq`` completes and its
-packets are sent. One not yet issued is dropped, and its descriptors are
-given back to the fetch index. The channel is idle once a read of
-``INDICES``, started after the ``reg_ack`` of the write that cleared bit 31,
-shows the head index equal to the fetch index. No descriptor read of the
-channel is then outstanding, and every packet that it fetched has passed to
-the output FIFO. The ring context is held in SRAM, so after a
+same update. The update drops a head write-back of the channel that waits
+to be issued, and the write's ``reg_ack`` comes only after every head
+write-back already queued for ``rq`` has been taken there, so no head from
+before the enable is written back after ``reg_ack``. Software enables a
+channel only while it is idle, or just after a core reset. Clearing bit 31
+stops new descriptor reads for the channel. A descriptor read already issued
+on ``rq`` completes and its packets are sent. One not yet issued is dropped,
+and its descriptors are given back to the fetch index. The channel is idle
+once a read of ``INDICES``, started after the ``reg_ack`` of the write that
+cleared bit 31, shows the head index equal to the fetch index. No descriptor
+read of the channel is then outstanding, and every packet that it fetched
+has passed to the output FIFO. The ring context is held in SRAM, so after a
 core reset words 0 to 7 of a channel read as undefined until the channel is
 configured, and ``CONFIG.enable`` reads 0.
 
@@ -373,7 +378,7 @@ There are three kinds of request.
    * - Descriptor read
      - MRd
      - 64 + channel
-     - 16 to 64 bytes (1 to 4 descriptors) at the fetch index, never past the end of the ring.
+     - 16 to 64 bytes (1 to 4 descriptors) at the fetch index, never past the end of the ring or a 4 KB boundary.
    * - Head write-back
      - MWr
      - 0
@@ -390,7 +395,8 @@ the specification and are not visible here beyond the throughput they give.
 Each channel has at most one descriptor read outstanding, and the block at
 most eight. At most one head write-back per channel waits to be issued; a
 newer head value replaces the waiting one, so the written heads of a channel
-only move forward and the last one written equals the channel's head.
+only move forward and the last one written since the last enable equals the
+channel's head.
 
 The time from a head advance to its write-back is not bounded here. The ring
 unit shares its updates among doorbells, descriptor fetches, head advances and

@@ -13,8 +13,9 @@ rings by a feeder, which keeps to the ring space that software sees from the
 written-back head.
 
 Each request is matched against the next read that the model expects for
-its channel, and each beat against host memory and the burst rules. A head
-write-back must move forward and stay within the channel's packets. At the
+its channel, and each beat against host memory and the burst rules. A
+descriptor read must not cross a 4 KB boundary. A head write-back must move
+forward and stay within the channel's packets. At the
 end of a run the registers of the stopped channels and of a spread of the
 others are read with the global counters and compared with the model. A run
 fails on a ``BENCH FAIL`` line, a failed assertion in the RTL, 20 us without
@@ -26,7 +27,9 @@ Runs
 Each run is one ``+test`` plusarg of ``design.json``. The twelve runs take
 about 65 s together in Verilator, over the 40 s beyond which sign-off's gate
 simulation and mutants slow down. The last parts of ``reset_core`` and ``credit``
-that follow :doc:`design_review` R2-4 and R2-2 add about 2.5 s of this.
+that follow :doc:`design_review` R2-4 and R2-2 add about 2.5 s of this. The
+last parts of ``descriptors`` and ``registers`` add about 2 s each on a busy
+machine, where the two runs took 12.2 s and 13.1 s.
 
 .. list-table::
    :header-rows: 1
@@ -52,6 +55,8 @@ that follow :doc:`design_review` R2-4 and R2-2 add about 2.5 s of this.
      - Channels 8 to 11 take 63 slots while XON, with their completions held back 4 us, and go XOFF. XON channel 31 then posts four 1,500-byte packets at block offset 0x140, which wait for the four channels' XON 6 us after the doorbell, as :doc:`design_review` R2-2 describes. Prints ``xoff_pinned_first_beat_cycles`` and the ``clk_ilk`` cycles from the XON to the first beat. The case checks every packet and does not fail on the stall.
    * - ``descriptors``
      - Doorbells on every channel at once, descriptor completions released in batches, eight channels over three groups of eight that get their descriptors in one batch and must each take at least two of the first 32 data reads, register writes racing doorbells on one channel, and small rings that wrap.
+   * -
+     - Descriptor reads at a 4 KB boundary. A ring of 512 descriptors at an 8 KB aligned base is read up to descriptor 253 before eight more are posted, so the next read would cover descriptors 253 to 256. A ring of eight based 16 bytes below a 4 KB boundary is posted twice in full. Every packet must still be sent.
    * - ``errors``
      - UR, CA, poisoned, misaddressed and overlong completions of data reads, failed descriptor reads, descriptors of length 0 and 16,385, and unexpected tags. Last, a failed first block of a 600-byte packet on every channel, whose mark must reach the packet's last beat.
    * - ``xon``
@@ -72,6 +77,8 @@ that follow :doc:`design_review` R2-4 and R2-2 add about 2.5 s of this.
      - Reset values, read-only and unlisted words, channel words, ``STATUS`` write-one-to-clear, ``CONTROL.enable`` gating, ``CONFIG.enable`` cleared in traffic, fetches given back behind a stalled request port, a poisoned completion with a wrong lower address, and doorbells beyond the channel count.
    * -
      - Channel 36 disabled with its last packet in flight and enabled again once the packet's last beat has left ``ilk_*`` but before its head advance, eight times, while small packets on the other 47 channels keep head advances waiting. The head must restart at 0 and the packet sent before the enable must never reach it.
+   * -
+     - Channel 0 disabled and enabled again with head write-backs waiting. ``rq_ready`` is held low from the channel's fifth data read until 1.5 us after its disabling write, so its heads wait on ``rq``, in the skid entry and in the ring unit. The case fails if a write-back to the channel's ``WB_ADDR`` is taken after the enabling write's ``reg_ack``, or if none was waiting.
 
 Line rate
 ---------

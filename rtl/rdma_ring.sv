@@ -46,6 +46,7 @@ module rdma_ring #(
   output logic [63:0]         wb_addr,
   output logic [15:0]         wb_head,
   input  logic                wb_ready,
+  input  logic                wb_sent,
 
   output logic                evt_doorbell
 );
@@ -160,6 +161,8 @@ module rdma_ring #(
 
   logic [3:0]   entry_in_size;
   logic [15:0]  entry_in_available;
+  logic [14:0]  entry_in_mask;
+  logic [7:0]   entry_in_page;
   logic [14:0]  ring_mask;
   logic         ring_of_two;
   logic         available_small;
@@ -169,8 +172,12 @@ module rdma_ring #(
   logic         channel_active;
   logic         enabling;
   logic         near_end;
+  logic         near_page;
   logic [2:0]   limited_room;
   logic [2:0]   to_end;
+  logic [2:0]   to_page;
+  logic         end_first;
+  logic         page_first;
   logic [2:0]   fetch_count;
   logic         fetch_more;
   logic [3:0]   fetch_low_sum;
@@ -203,6 +210,13 @@ module rdma_ring #(
   logic         wb_load;
   logic         wb_replace;
   logic         wb_clk;
+  logic         wb_handed;
+  logic [1:0]   wb_issued;
+  logic [1:0]   wb_issued_next;
+  logic [1:0]   wb_drain;
+  logic         enable_done;
+  logic         enable_load;
+  logic         enable_wait;
 
   function automatic logic [2:0] lowest(input logic [7:0] bits);
     logic [2:0] index;
@@ -537,6 +551,10 @@ module rdma_ring #(
   assign entry_in = bypass ? write_entry : sram_entry;
   assign entry_in_size = entry_in.config_words[131:128];
   assign entry_in_available = entry_in.producer - entry_in.fetch;
+  assign entry_in_mask = 15'((17'd1 << entry_in_size) - 17'd1) | 15'd1;
+
+  // the descriptor's place in its 4 KB page, in 16-byte units
+  assign entry_in_page = entry_in.config_words[11:4] + (entry_in.fetch[7:0] & entry_in_mask[7:0]);
 
   rdma_clock_gate u_read_gate (
     .clk(clk),
@@ -548,10 +566,12 @@ module rdma_ring #(
   // CONFIG.N of 0 is taken as 1
   always_ff @(posedge read_clk) begin
     read_entry <= entry_in;
-    ring_mask <= 15'((17'd1 << entry_in_size) - 17'd1) | 15'd1;
+    ring_mask <= entry_in_mask;
     ring_of_two <= entry_in_size[3:1] == 3'd0;
     available_small <= entry_in_available[15:3] == 13'd0;
     available_low <= entry_in_available[2:0];
+    near_page <= &entry_in_page[7:2];
+    to_page <= 3'd4 - {1'b0, entry_in_page[1:0]};
   end
 
   // modify
@@ -569,7 +589,8 @@ module rdma_ring #(
   assign near_end = &(read_entry.fetch[14:2] | ~ring_mask[14:2]);
   assign new_head = read_entry.head + {6'd0, op_late.data[9:0]};
 
-  // descriptors to fetch, limited by the room asked for, those posted and the ring's end
+  // descriptors to fetch, limited by the room asked for, those posted, the ring's end
+  // and the 4 KB page's end
   always_comb begin
     if (available_small && available_low < op_late.data[2:0]) begin
       limited_room = available_low;
@@ -581,10 +602,14 @@ module rdma_ring #(
     end else begin
       to_end = 3'd4 - {1'd0, read_entry.fetch[1:0]};
     end
+    end_first = near_end && to_end < limited_room;
+    page_first = near_page && to_page < limited_room;
     if (!channel_active) begin
       fetch_count = 3'd0;
-    end else if (near_end && to_end < limited_room) begin
+    end else if (end_first && !(page_first && to_page < to_end)) begin
       fetch_count = to_end;
+    end else if (page_first) begin
+      fetch_count = to_page;
     end else begin
       fetch_count = limited_room;
     end
@@ -670,7 +695,7 @@ module rdma_ring #(
     end else begin
       write_valid <= modify_valid && modify_write;
       respond <= modify_valid && op_late.kind == KIND_FETCH && !op_late.flag && !op_late.word[0];
-      chan_done_valid <= modify_valid && op_late.kind == KIND_REG;
+      chan_done_valid <= (modify_valid && op_late.kind == KIND_REG && !enabling) || (enable_wait && wb_drain == 2'd0);
       doorbell_event_valid <= modify_valid && op_late.kind == KIND_DOORBELL;
       start_valid <= modify_valid && enabling && in_range_modify;
     end
@@ -729,7 +754,8 @@ module rdma_ring #(
 
   assign fetch_rsp_addr = {address_high, address_low[14:0], 4'd0};
 
-  // head write-back, one waiting per channel, a newer head replacing the one not yet taken
+  // head write-back, one waiting per channel, a newer head replacing the one not yet taken.
+  // the start of a channel drops its waiting head, which the enable has cleared
   assign head_writeback = modify_valid && op_late.kind == KIND_HEAD && (op_late.data[9:0] != 10'd0 || op_late.flag);
   assign wb_free = !wb_valid || wb_ready;
   assign wb_load = head_writeback && wb_free;
@@ -742,7 +768,7 @@ module rdma_ring #(
     end else begin
       if (wb_load) begin
         wb_valid <= 1'b1;
-      end else if (wb_ready) begin
+      end else if (wb_ready || (start_valid && wb_channel == start_channel)) begin
         wb_valid <= 1'b0;
       end
 
@@ -772,6 +798,33 @@ module rdma_ring #(
       wb_addr <= {read_entry.config_words[127:64] & ~64'd3};
     end
     wb_head <= new_head;
+  end
+
+  // an enabling write is done only once the write-backs that the issuer holds in the cycle
+  // after the start have been taken on rq, because they can carry heads from before the
+  // enable. the issuer sends its requests in order, so later write-backs leave after these
+  assign wb_issued_next = wb_issued + {1'b0, wb_handed} - {1'b0, wb_sent};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wb_handed <= 1'b0;
+      wb_issued <= '0;
+      wb_drain <= '0;
+      enable_done <= 1'b0;
+      enable_load <= 1'b0;
+      enable_wait <= 1'b0;
+    end else begin
+      wb_handed <= wb_valid && wb_ready;
+      wb_issued <= wb_issued_next;
+      if (enable_load) begin
+        wb_drain <= wb_issued_next;
+      end else if (wb_sent && wb_drain != 2'd0) begin
+        wb_drain <= wb_drain - 2'd1;
+      end
+      enable_done <= modify_valid && enabling;
+      enable_load <= enable_done;
+      enable_wait <= enable_load || (enable_wait && wb_drain != 2'd0);
+    end
   end
 
 endmodule
