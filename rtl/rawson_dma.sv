@@ -203,6 +203,8 @@ module rawson_dma #(
   logic [CHANNELS-1:0] need;
   logic                reserve_drop_valid;
   logic [5:0]          reserve_drop_channel;
+  logic                slots_short;
+  logic [CHANNELS-1:0] issuer_reading;
 
   // scheduler and segmenter
   logic       burst_valid;
@@ -407,6 +409,8 @@ module rawson_dma #(
     .slot_free_channel(slot_free_channel),
     .need(need),
     .xon_core(xon_core),
+    .slots_short(slots_short),
+    .reading(issuer_reading),
     .reserve_drop_valid(reserve_drop_valid),
     .reserve_drop_channel(reserve_drop_channel),
     .start_valid(start_valid),
@@ -435,6 +439,8 @@ module rawson_dma #(
     .fill_bad(fill_bad),
     .fill_done(fill_done),
     .xon_core(xon_core),
+    .slots_short(slots_short),
+    .issuer_reading(issuer_reading),
     .need(need),
     .reserve_drop_valid(reserve_drop_valid),
     .reserve_drop_channel(reserve_drop_channel),

@@ -59,6 +59,8 @@ module rdma_issuer #(
 
   input  logic [CHANNELS-1:0]   need,
   input  logic [CHANNELS-1:0]   xon_core,
+  output logic                  slots_short,
+  output logic [CHANNELS-1:0]   reading,
 
   input  logic                  reserve_drop_valid,
   input  logic [5:0]            reserve_drop_channel,
@@ -199,11 +201,10 @@ module rdma_issuer #(
   logic [CHANNELS-1:0] eligible_q;
 
   assign need_known = need & ~in_flight;
-  // an XOFF channel reads only while four slots are free, which keeps two for
-  // the first burst of an XON channel
+  // below four free slots only the needed reads of XON channels are picked
   assign eligible = desc_avail & ~chan_reserve & ~in_flight &
-                    (({CHANNELS{free_two}} & (xon_core | {CHANNELS{free_four}}) & (~chan_full | need)) |
-                     ({CHANNELS{free_one}} & need & xon_core));
+                    (({CHANNELS{free_four}} & (~chan_full | need)) |
+                     ({CHANNELS{free_two | free_one}} & need & xon_core));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -212,6 +213,11 @@ module rdma_issuer #(
       eligible_q <= eligible & {CHANNELS{enable}};
     end
   end
+
+  // for the scheduler's give-back: channels whose block pointer may be read
+  // within two cycles, and fewer than two slots free
+  assign reading = in_flight | eligible_q;
+  assign slots_short = !free_two;
 
   // pick: a new channel once the descriptor read port is free, so reads are
   // at least two cycles apart; the last pick is the channel being read
@@ -358,10 +364,11 @@ module rdma_issuer #(
     commit_xon <= |(data_row & xon_core);
   end
 
-  // commit: a read-ahead or needed read takes a slot while two are free (four
-  // for an XOFF channel); the last one goes only to a read that completes a
-  // burst already begun in a held slot. A read past the packet's end only
-  // gives the descriptor back.
+  // commit: a read takes a slot while four are free. Below that only an XON
+  // channel's needed read commits, as a reserve read, which keeps the block
+  // pointer and the descriptor so that the slot can be given back; the last
+  // slot goes only to a read that completes a burst already begun in a held
+  // slot. A read past the packet's end only gives the descriptor back.
   logic     rule_free;
   logic     rule_reserve;
   logic     commit;
@@ -375,8 +382,8 @@ module rdma_issuer #(
   assign end_dword = commit_last ? {1'b0, commit_last_offset[8:2]} + 8'd1 : 8'd128;
   assign end_offset = commit_last ? {1'b0, commit_last_offset} + 10'd1 : 10'd512;
 
-  assign rule_free = free_two && (commit_xon || free_four) && (commit_ahead || commit_need);
-  assign rule_reserve = free_one && commit_need && commit_xon && commit_completes;
+  assign rule_free = free_four && (commit_ahead || commit_need);
+  assign rule_reserve = !free_four && commit_need && commit_xon && (free_two || (free_one && commit_completes));
   assign commit = commit_valid && enable && !commit_past && !skid_valid && (rule_free || rule_reserve);
   assign pop = commit_valid && enable && (commit_past || (commit && commit_last && rule_free));
 
@@ -631,6 +638,8 @@ module rdma_issuer #(
   // channel state
   logic [CHANNELS-1:0] commit_row;
   logic [CHANNELS-1:0] drop_row;
+  logic [CHANNELS-1:0] rewind_row;
+  logic [5:0]          rewind_block;
   logic [CHANNELS-1:0] release_channel_row;
   logic [5:0]          commit_block_next;
   logic                restart_valid;
@@ -654,6 +663,19 @@ module rdma_issuer #(
   assign restart_row = restart_valid ? channel_row(restart_channel) : '0;
   assign commit_row = (commit || pop) ? commit_channel_row : '0;
   assign drop_row = reserve_drop_valid ? channel_row(reserve_drop_channel) : '0;
+
+  // A slot given back by the scheduler is the channel's newest. A reserve read
+  // left the block pointer on its block, so only extra is cleared. Any other
+  // read moved the pointer past its block, which is moved back by one.
+  assign rewind_row = drop_row & ~chan_extra;
+
+  always_comb begin
+    rewind_block = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      rewind_block = rewind_block | ({6{drop_row[c]}} & chan_block[c]);
+    end
+    rewind_block = rewind_block - 6'd1;
+  end
   assign release_channel_row = slot_free_valid ? channel_row(slot_free_channel) : '0;
   assign commit_block_next = (pop || !commit) ? 6'd0 : commit_block + {5'd0, rule_free};
 
@@ -665,7 +687,7 @@ module rdma_issuer #(
 
     rdma_clock_gate u_block_gate (
       .clk(clk),
-      .enable(commit_row[c] | restart_row[c] | reset),
+      .enable(commit_row[c] | restart_row[c] | rewind_row[c] | reset),
       .test_enable(scan_en),
       .gated_clk(block_clk)
     );
@@ -673,6 +695,8 @@ module rdma_issuer #(
     always_ff @(posedge block_clk) begin
       if (reset || restart_row[c]) begin
         block_n <= '1;
+      end else if (rewind_row[c]) begin
+        block_n <= ~rewind_block;
       end else begin
         block_n <= ~commit_block_next;
       end
@@ -702,6 +726,16 @@ module rdma_issuer #(
 
   assert property (@(posedge clk) disable iff (reset)
     commit && !commit_xon |-> free_count >= 7'd4);
+
+  assert property (@(posedge clk) disable iff (reset)
+    commit && !commit_need |-> free_count >= 7'd4);
+
+  // a give-back never meets a read of its channel that has read the block pointer
+  assert property (@(posedge clk) disable iff (reset)
+    reserve_drop_valid |-> !(fetch_valid && fetch_channel == reserve_drop_channel) &&
+                           !(data_valid && data_channel == reserve_drop_channel) &&
+                           !(commit_valid && commit_channel == reserve_drop_channel) &&
+                           (chan_extra[reserve_drop_channel] || rewind_block != 6'h3F));
 
   assert property (@(posedge clk) disable iff (reset)
     data_valid |-> desc_data_valid && desc_data_channel == data_channel);

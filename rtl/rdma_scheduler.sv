@@ -22,6 +22,8 @@ module rdma_scheduler #(
   input  logic                fill_done,
 
   input  logic [CHANNELS-1:0] xon_core,
+  input  logic                slots_short,
+  input  logic [CHANNELS-1:0] issuer_reading,
   output logic [CHANNELS-1:0] need,
   output logic                reserve_drop_valid,
   output logic [5:0]          reserve_drop_channel,
@@ -93,7 +95,9 @@ module rdma_scheduler #(
   logic [CHANNELS-1:0] chan_ready;
   logic [CHANNELS-1:0] chan_need;
   logic [CHANNELS-1:0] chan_dirty;
-  logic [CHANNELS-1:0] chan_reserve;
+  logic [CHANNELS-1:0] chan_kept;
+  logic [CHANNELS-1:0] chan_spare;
+  logic [CHANNELS-1:0] chan_offer;
 
   // operation pipeline: pick, read, write
   logic       s1_valid;
@@ -105,12 +109,18 @@ module rdma_scheduler #(
   logic [5:0] op_channel;
   logic       op_upper;
   logic       op_start;
-  logic       op_reserve;
   logic       op_xon;
   logic       op_ready;
   logic       op_chained;
   logic       op_skipped;
   logic       op_moved;
+  logic       op_give;
+  logic       op_retry;
+  logic       op_linking;
+  logic [5:0] op_tail;
+  logic [5:0] op_prev;
+  logic       op_tail_head;
+  logic       op_tail_second;
 
   typedef struct packed {
     logic       exists;
@@ -215,7 +225,7 @@ module rdma_scheduler #(
   end
 
   // operation pick: grants first, then evaluations, which include the
-  // reserve check of XOFF channels
+  // give-back check of XOFF channels
   logic [CHANNELS-1:0]         request_grant;
   logic [CHANNELS-1:0]         request_eval;
   logic                        grant_any;
@@ -239,7 +249,7 @@ module rdma_scheduler #(
 
   assign chain_row = (grant_now && !(s1_valid && s1_grant)) ? op_row : '0;
   assign request_grant = (chan_ready & xon_core & ~busy) | (chain_row & xon_core);
-  assign request_eval = (chan_dirty | (chan_reserve & ~xon_core)) & ~busy;
+  assign request_eval = (chan_dirty | chan_offer) & ~busy;
 
   rdma_rr_arbiter #(
     .WIDTH(CHANNELS)
@@ -367,14 +377,59 @@ module rdma_scheduler #(
       if (s1_chained) begin
         op_upper <= 1'b0;
         op_start <= rehead || burst_last;
-        op_reserve <= 1'b0;
         op_ready <= (chain_ok || skip_ok || hop_ok || rehead_ok) && |(s1_row & xon_core);
       end else begin
         op_upper <= |(s1_row & chan_upper);
         op_start <= |(s1_row & chan_start);
-        op_reserve <= |(s1_row & chan_reserve);
         op_ready <= |(s1_row & chan_ready);
       end
+    end
+  end
+
+  // The newest slot of an evaluated XOFF channel, and the slot before it, for
+  // a give-back. Only a slot that no granted burst reads and whose block the
+  // issuer can read again is given back: one after the head, or the head at
+  // the start of its packet, that does not end its packet unless it was read
+  // as a reserve, which keeps the descriptor. Its read must have ended, and
+  // the issuer must have no read of the channel past the pick or about to be
+  // picked, since the give-back moves the block pointer back. A reserve slot
+  // is given back at once, any other only while fewer than two slots are free.
+  logic [SLOTS-1:0] tail_onehot;
+  logic [5:0]       tail_slot;
+  logic [5:0]       tail_prev;
+  logic [5:0]       slot_prev [SLOTS];
+  logic             tail_done;
+  logic             tail_eop;
+  logic             s1_xoff;
+  logic             s1_kept;
+
+  assign tail_onehot = slot_tail & s1_owned;
+  assign s1_xoff = !(|(s1_row & xon_core));
+  assign s1_kept = |(s1_row & chan_kept);
+
+  always_comb begin
+    tail_slot = '0;
+    tail_prev = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      tail_slot = tail_slot | ({6{tail_onehot[s]}} & 6'(s));
+      tail_prev = tail_prev | ({6{tail_onehot[s]}} & slot_prev[s]);
+    end
+  end
+
+  assign tail_done = |(tail_onehot & slot_done);
+  assign tail_eop = |(tail_onehot & slot_eop);
+
+  always_ff @(posedge clk) begin
+    if (s1_valid) begin
+      op_give <= !s1_grant && s1_xoff && !(|(s1_row & issuer_reading)) && |(slot_head & s1_owned) &&
+                 |tail_onehot && tail_done && (!tail_eop || s1_kept) && (slots_short || s1_kept) &&
+                 (!(|(tail_onehot & slot_head)) || |(s1_row & chan_start & ~chan_upper));
+      op_retry <= !s1_grant && s1_xoff && |(s1_row & issuer_reading);
+      op_linking <= slot_issue_valid && slot_issue_channel == s1_channel;
+      op_tail <= tail_slot;
+      op_prev <= tail_prev;
+      op_tail_head <= |(tail_onehot & slot_head);
+      op_tail_second <= |(tail_onehot & slot_second);
     end
   end
 
@@ -432,6 +487,34 @@ module rdma_scheduler #(
     end
 
     assign slot_next[s] = ~next_n;
+  end
+
+  // the slot before each one in its list, written when the slot is linked
+  logic [5:0] link_tail;
+
+  always_comb begin
+    link_tail = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      link_tail = link_tail | ({6{link_row[s]}} & 6'(s));
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_prev
+    logic       prev_clk;
+    logic [5:0] prev_n;
+
+    rdma_clock_gate u_prev_gate (
+      .clk(clk),
+      .enable(append_row[s] | reset),
+      .test_enable(scan_en),
+      .gated_clk(prev_clk)
+    );
+
+    always_ff @(posedge prev_clk) begin
+      prev_n <= ~link_tail;
+    end
+
+    assign slot_prev[s] = ~prev_n;
   end
 
   // The burst under the pointer is 256 bytes unless it ends its packet, so it
@@ -576,9 +659,7 @@ module rdma_scheduler #(
   // read, moves the pointer to a head whose successor was not read. That
   // successor is looked up by number here, so the second flag is always set
   // with the head.
-  logic             eval_now;
   logic             chain_miss;
-  logic             drop_now;
   logic             next_upper;
   logic             next_start;
   logic             next_need;
@@ -591,14 +672,18 @@ module rdma_scheduler #(
   assign grant_now = s2_valid && op_grant && op_ready;
   assign grant_lost = s2_valid && op_grant && !op_ready;
   assign chain_miss = s2_valid && op_chained && !op_ready;
-  assign eval_now = s2_valid && !grant_now && !chain_miss;
 
   assign hop_slot = after_slot;
   assign hop_second = slot_tail[hop_slot] ? late_row : slot_row(slot_next[hop_slot]);
 
-  // a reserve is given back once its read has ended while the channel is
-  // XOFF; it is the slot after the head, into which the waiting burst runs
-  assign drop_now = eval_now && op_reserve && !op_xon && b.exists && b.done;
+  // a slot linked while the channel is in the pipeline cancels a give-back
+  logic             give_now;
+  logic [SLOTS-1:0] give_row;
+  logic [SLOTS-1:0] give_prev_row;
+
+  assign give_now = s2_valid && op_give && !late_link && !op_linking;
+  assign give_row = give_now ? slot_row(op_tail) : '0;
+  assign give_prev_row = (give_now && !op_tail_head) ? slot_row(op_prev) : '0;
 
   always_comb begin
     next_upper = offset[8];
@@ -608,7 +693,11 @@ module rdma_scheduler #(
     next_dirty = 1'b0;
     new_head = '0;
     new_second = '0;
-    if (drop_now) begin
+    if (give_now && op_tail_second && spans_here) begin
+      next_ready = 1'b0;
+      next_need = 1'b1;
+    end else if (give_now && op_tail_head) begin
+      next_upper = 1'b0;
       next_ready = 1'b0;
       next_need = 1'b1;
     end else if (grant_now) begin
@@ -674,13 +763,13 @@ module rdma_scheduler #(
 
   assign a_row = slot_row(a.slot);
   assign b_row = b.exists ? slot_row(b.slot) : '0;
-  assign head_clear = (grant_now && frees_a) ? a_row : '0;
+  assign head_clear = ((grant_now && frees_a) ? a_row : '0) | (op_tail_head ? give_row : '0);
   assign head_set = (append_row & {SLOTS{link_head}}) | new_head;
   assign head_next = (slot_head & ~head_clear & ~issue_row) | head_set;
-  assign second_clear = ((grant_now && frees_a) || drop_now) ? b_row : '0;
+  assign second_clear = ((grant_now && frees_a) ? b_row : '0) | (op_tail_second ? give_row : '0);
   assign second_set = (append_row & {SLOTS{link_second}}) | new_second;
-  assign tail_set = append_row | (drop_now ? a_row : '0);
-  assign tail_clear = link_row | (drop_now ? b_row : '0) | free_row;
+  assign tail_set = append_row | give_prev_row;
+  assign tail_clear = link_row | give_row | free_row;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -754,13 +843,37 @@ module rdma_scheduler #(
     if (reset) begin
       chan_ready <= '0;
       chan_dirty <= '0;
-      chan_reserve <= '0;
     end else begin
       chan_ready <= (chan_ready & ~s1_row & ~write_row) | (write_row & {CHANNELS{next_ready || jump_ready}}) | fill_ready_row;
       chan_dirty <= (chan_dirty & ~s1_row) | wake_row | issue_channel_row | (write_row & {CHANNELS{next_dirty}}) |
                     (chain_miss ? op_row : '0);
-      chan_reserve <= (chan_reserve & ~(write_row & {CHANNELS{grant_now || drop_now}})) |
-                      (link_reserve ? issue_channel_row : '0);
+    end
+  end
+
+  // kept: the newest slot was read as a reserve, so the issuer still holds its
+  // block. spare: an XOFF channel to be evaluated for a give-back, set by its
+  // XON, by the end of a read, by a link, by a give-back, by an evaluation
+  // that met a read of the issuer and when slots become short, and cleared
+  // when the channel is picked. offer is the pick request,
+  // registered to keep it off the pick path. It lags spare by a cycle, which
+  // costs at most an evaluation that finds nothing to give back.
+  logic short_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      chan_kept <= '0;
+      chan_spare <= '0;
+      chan_offer <= '0;
+      short_q <= 1'b0;
+    end else begin
+      chan_offer <= chan_spare & ~s1_row & ~xon_core & (chan_kept | {CHANNELS{slots_short}});
+      chan_kept <= (chan_kept & ~issue_channel_row & ~(write_row & {CHANNELS{give_now}})) |
+                   (link_reserve ? issue_channel_row : '0);
+      chan_spare <= (chan_spare & ~s1_row) | xon_core | issue_channel_row |
+                    ((fill_valid && fill_done) ? fill_owner_row : '0) |
+                    (write_row & {CHANNELS{give_now || (s2_valid && op_retry)}}) |
+                    {CHANNELS{slots_short && !short_q}};
+      short_q <= slots_short;
     end
   end
 
@@ -825,22 +938,22 @@ module rdma_scheduler #(
   assign burst_free_a = grant_head.free_a;
   assign burst_free_b = grant_head.free_b;
 
-  // released slots: a reserve drop takes the port, the segmenter's release waits a cycle
-  assign seg_free_ready = !drop_now;
+  // released slots: a give-back takes the port, the segmenter's release waits a cycle
+  assign seg_free_ready = !give_now;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_free_valid <= 1'b0;
       reserve_drop_valid <= 1'b0;
     end else begin
-      slot_free_valid <= drop_now || seg_free_valid;
-      reserve_drop_valid <= drop_now;
+      slot_free_valid <= give_now || seg_free_valid;
+      reserve_drop_valid <= give_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    slot_free_slot <= drop_now ? b.slot : seg_free_slot;
-    slot_free_channel <= drop_now ? op_channel : seg_free_channel;
+    slot_free_slot <= give_now ? op_tail : seg_free_slot;
+    slot_free_channel <= give_now ? op_channel : seg_free_channel;
     reserve_drop_channel <= op_channel;
   end
 
@@ -858,7 +971,7 @@ module rdma_scheduler #(
     $countones(link_row) <= 1 && !(s2_valid && late_link && link_to_op));
 
   assert property (@(posedge clk) disable iff (reset)
-    drop_now |-> spans && b.tail);
+    give_now |-> !grant_now && a.exists && !op_xon);
 
   assert property (@(posedge clk) disable iff (reset)
     grant_now |-> a.exists && (!spans || b.exists) && !grant_queue_valid[grant_queue_write]);

@@ -849,18 +849,21 @@ module rawson_dma_tb;
                            x, u_rx.beats, u_rx.eligible_cycles + missed));
   endtask
 
-  // Slots taken while XON stay with their channels once they go XOFF, and the last free slot
-  // cannot take a first read that needs two, so the XON channel waits for the channels' XON.
-  // The figures are printed and the stall does not fail the run.
+  // Channels read ahead while XON, with completions held back, and go XOFF before their first
+  // burst. The last three slots are left to reserve reads, so the XON channel's first burst,
+  // which needs two new slots, must go out within the allowance.
   task automatic test_xoff_pinned();
     int pinned_channels[4] = '{8, 9, 10, 11};
     int pinned_packets[4] = '{16, 16, 16, 15};
     int x = 31;
     real release_ns = 6000.0;
     real doorbell_time;
+    real allowance_ns;
+    real first_beat_time = 0.0;
     longint first_beat_cycles = 0;
     longint xon_cycles = -1;
     int reads_before;
+    int reads;
     longint doorbells_before;
     longint beats_before;
     longint pinned_beats;
@@ -889,8 +892,11 @@ module rawson_dma_tb;
       end
       ring_doorbell(pinned_channels[i]);
     end
-    while (u_pcie.data_reads < reads_before + 63)
-      #(10.0);
+    do begin
+      reads = u_pcie.data_reads;
+      #(300.0);
+    end while (u_pcie.data_reads != reads);
+    $display("xoff_pinned: the pinning channels took %0d slots", u_pcie.data_reads - reads_before);
     pinned_beats = 0;
     foreach (pinned_channels[i])
       pinned_beats += u_rx.channel_beats[pinned_channels[i]];
@@ -912,15 +918,18 @@ module rawson_dma_tb;
     fork
       begin
         #(release_ns);
-        xon_cycles = first_beat_cycles;
+        if (u_rx.channel_beats[x] == beats_before)
+          xon_cycles = first_beat_cycles;
         foreach (pinned_channels[i])
           u_xon.level[pinned_channels[i]] = 1;
       end
     join_none
+    allowance_ns = real'(descriptor_latency_max_ns + latency_max_ns) + FILL_NS + 100.0;
     while (u_rx.channel_beats[x] == beats_before) begin
       @(posedge clk_ilk);
       first_beat_cycles++;
     end
+    first_beat_time = $realtime - doorbell_time;
     wait_done("xoff pinned slots released");
     $display("FIGURE xoff_pinned_first_beat_cycles %0d", first_beat_cycles);
     if (xon_cycles < 0)
@@ -933,6 +942,107 @@ module rawson_dma_tb;
       check_channel(pinned_channels[i]);
     check_channel(x);
     check_globals(received_packets, 0);
+    if (first_beat_time > allowance_ns)
+      bench_fail($sformatf("XON channel %0d waited %0.0f ns for its first beat behind XOFF channels, allowance %0.0f ns",
+                           x, first_beat_time, allowance_ns));
+  endtask
+
+  // Four XOFF channels hold 61 slots and an XON channel goes XOFF after its reads. Its second
+  // read is read-ahead for packets at offset 0 and needed by its first burst at 0x140. An XON channel's
+  // single-block packet must then be read and sent within the allowance, with every data
+  // completion 4 us after its request.
+  task automatic test_xon_after_xoff_reads(int late_offset);
+    int x = 0;
+    int late = 1;
+    int xoff_first = 2;
+    int xoff_last = 5;
+    real data_ns = 4000.0;
+    real release_ns = 20000.0;
+    real allowance_ns;
+    real doorbell_time;
+    real first_beat_time = -1.0;
+    int reads_before;
+    int reads;
+    int late_reads;
+    longint doorbells_before;
+    longint beats_before;
+    bit released = 0;
+    rdma_packet packet;
+    phase = "xon-after-xoff-fill";
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    latency_min_ns = 40;
+    latency_max_ns = 60;
+    descriptor_latency_max_ns = 60;
+    combine_pct = 60;
+    rc_gap_pct = 0;
+    set_control(1);
+    u_xon.level = '1;
+    for (int c = x; c <= xoff_last; c++)
+      setup_channel(c, 4, 64);
+    reads_before = u_pcie.data_reads;
+    for (int c = xoff_first; c <= xoff_last; c++) begin
+      u_xon.level[c] = 0;
+      for (int k = 0; k < 2; k++) begin
+        packet = post_now(c, 16384, 0);
+        for (int b = 0; b < 32; b++)
+          u_pcie.delay_block(packet.address + 64'(b) * 64'h200, int'(data_ns) - 50);
+      end
+      ring_doorbell(c);
+    end
+    do begin
+      reads = u_pcie.data_reads;
+      #(300.0);
+    end while (u_pcie.data_reads != reads);
+    if (u_pcie.data_reads - reads_before != 61)
+      bench_fail($sformatf("XOFF channels took %0d slots, expected 61", u_pcie.data_reads - reads_before));
+
+    reads_before = u_pcie.data_reads;
+    for (int k = 0; k < 2; k++) begin
+      packet = post_now(late, 16384 - late_offset, late_offset);
+      for (int b = 0; b < 32; b++)
+        u_pcie.delay_block((packet.address & ~64'h1FF) + 64'(b) * 64'h200, int'(data_ns) - 50);
+    end
+    ring_doorbell(late);
+    do begin
+      reads = u_pcie.data_reads;
+      #(300.0);
+    end while (u_pcie.data_reads != reads);
+    late_reads = u_pcie.data_reads - reads_before;
+    u_xon.level[late] = 0;
+
+    phase = "xon-after-xoff";
+    #(8000.0);
+    beats_before = u_rx.channel_beats[x];
+    packet = post_now(x, 64, 0);
+    u_pcie.delay_block(packet.address, int'(data_ns) - 50);
+    doorbells_before = u_db.accepted;
+    ring_doorbell(x);
+    while (u_db.accepted == doorbells_before)
+      @(posedge clk_core);
+    doorbell_time = $realtime;
+    allowance_ns = real'(descriptor_latency_max_ns) + data_ns + FILL_NS + 100.0;
+    while (u_rx.channel_beats[x] == beats_before) begin
+      @(posedge clk_ilk);
+      if (!released && $realtime - doorbell_time > release_ns) begin
+        released = 1;
+        u_xon.level = '1;
+      end
+    end
+    first_beat_time = $realtime - doorbell_time;
+    u_xon.level = '1;
+    wait_done("xon after xoff reads released");
+    $display("FIGURE xon_after_xoff_%0h_first_beat_ns %0.0f", late_offset, first_beat_time);
+    $display("xon_after_xoff: channel %0d took %0d slots for packets at offset %0h before it went XOFF, first beat of channel %0d %0.0f ns after its doorbell, allowance %0.0f ns",
+             late, late_reads, late_offset, x, first_beat_time, allowance_ns);
+    if (released)
+      $display("xon_after_xoff: the other channels turned XON %0.0f ns after the doorbell, before that first beat", release_ns);
+    for (int c = x; c <= xoff_last; c++)
+      check_channel(c);
+    check_globals(received_packets, 0);
+    if (first_beat_time > allowance_ns)
+      bench_fail($sformatf("XON channel %0d waited %0.0f ns for its first beat behind channels that went XOFF, allowance %0.0f ns",
+                           x, first_beat_time, allowance_ns));
   endtask
 
   // completion order and slot reuse
@@ -1133,6 +1243,8 @@ module rawson_dma_tb;
     check_globals(received_packets, 0);
     test_xoff_slots();
     test_xoff_pinned();
+    test_xon_after_xoff_reads(0);
+    test_xon_after_xoff_reads(12'h140);
   endtask
 
   // every channel of the set has its share of the first reads

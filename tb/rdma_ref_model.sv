@@ -122,8 +122,9 @@ package rdma_ref_model;
   int read_index[CHANNELS];
   int read_offset[CHANNELS];
   bit last_read_valid[CHANNELS];
-  longint unsigned last_read_address[CHANNELS];
-  int last_read_bytes[CHANNELS];
+  int last_read_index[CHANNELS];
+  int last_read_start[CHANNELS];
+  int last_read_end[CHANNELS];
   rdma_packet last_read_packet[CHANNELS];
   int received_index[CHANNELS];
   int received_packets = 0;
@@ -262,8 +263,13 @@ package rdma_ref_model;
 
   // data reads
   function automatic void expected_read(int c, output longint unsigned address, output int bytes, output int end_offset);
-    rdma_packet packet = packets[c][read_index[c]];
-    longint unsigned start = packet.address + 64'(read_offset[c]);
+    read_at(packets[c][read_index[c]], read_offset[c], address, bytes, end_offset);
+  endfunction
+
+  // the read of a packet that starts at packet offset first
+  function automatic void read_at(rdma_packet packet, int first, output longint unsigned address, output int bytes,
+                                  output int end_offset);
+    longint unsigned start = packet.address + 64'(first);
     longint unsigned block_end = (start | 64'h1FF) + 1;
     longint unsigned packet_end = packet.address + 64'(packet.length);
     longint unsigned stop = (packet_end < block_end) ? packet_end : block_end;
@@ -272,10 +278,13 @@ package rdma_ref_model;
     end_offset = int'(stop - packet.address);
   endfunction
 
+  // A read of a block that the channel read before, of the packet of its newest read, repeats
+  // it and every later block: the design gave those slots back. Reading goes on after it.
   function automatic int match_data_read(longint unsigned address, int bytes, output rdma_packet packet);
     longint unsigned want_address;
     int want_bytes;
     int end_offset;
+    int first;
     packet = null;
     for (int c = 0; c < CHANNELS; c++) begin
       if (!enabled[c])
@@ -285,8 +294,9 @@ package rdma_ref_model;
         if (want_address == address && want_bytes == bytes) begin
           packet = packets[c][read_index[c]];
           last_read_valid[c] = 1;
-          last_read_address[c] = address;
-          last_read_bytes[c] = bytes;
+          last_read_index[c] = read_index[c];
+          last_read_start[c] = read_offset[c];
+          last_read_end[c] = end_offset;
           last_read_packet[c] = packet;
           if (end_offset >= packet.length) begin
             read_index[c]++;
@@ -296,11 +306,22 @@ package rdma_ref_model;
           return c;
         end
       end
-      if (last_read_valid[c] && last_read_address[c] == address && last_read_bytes[c] == bytes) begin
-        packet = last_read_packet[c];
-        packet.depart(address, address + 64'(bytes));
-        rereads++;
-        return c;
+      if (last_read_valid[c]) begin
+        first = 0;
+        while (first <= last_read_start[c]) begin
+          read_at(last_read_packet[c], first, want_address, want_bytes, end_offset);
+          if (want_address == address && want_bytes == bytes) begin
+            packet = last_read_packet[c];
+            packet.depart(address, packet.address + 64'(last_read_end[c]));
+            rereads++;
+            read_index[c] = last_read_index[c] + ((end_offset >= packet.length) ? 1 : 0);
+            read_offset[c] = (end_offset >= packet.length) ? 0 : end_offset;
+            last_read_start[c] = first;
+            last_read_end[c] = end_offset;
+            return c;
+          end
+          first = end_offset;
+        end
       end
     end
     return -1;
@@ -318,9 +339,9 @@ package rdma_ref_model;
           $display("  channel %0d packet %0d at %h of %0d bytes holds the address", c, i, packets[c][i].address, packets[c][i].length);
       if (read_index[c] < limit(c) && read_index[c] < fetched[c]) begin
         expected_read(c, want_address, want_bytes, end_offset);
-        $display("  channel %0d: next read %h of %0d bytes (packet %0d at %h, %0d bytes, offset %0d), last read %h of %0d bytes, fetched %0d",
+        $display("  channel %0d: next read %h of %0d bytes (packet %0d at %h, %0d bytes, offset %0d), last read from offset %0d to %0d, fetched %0d",
                  c, want_address, want_bytes, read_index[c], packets[c][read_index[c]].address, packets[c][read_index[c]].length,
-                 read_offset[c], last_read_address[c], last_read_bytes[c], fetched[c]);
+                 read_offset[c], last_read_start[c], last_read_end[c], fetched[c]);
       end else if (read_index[c] < limit(c))
         $display("  channel %0d: next read in packet %0d, fetched %0d", c, read_index[c], fetched[c]);
     end

@@ -60,6 +60,8 @@ module tb_segment #(
   logic [CHANNELS-1:0]   xon_core = '1;
   logic                  reserve_drop_valid;
   logic [5:0]            reserve_drop_channel;
+  logic                  slots_short;
+  logic [CHANNELS-1:0]   issuer_reading;
   logic [7*CHANNELS-1:0] credit = '0;
   logic                  enable = 1'b1;
   logic [CHANNELS-1:0]   chan_enable = '1;
@@ -123,7 +125,7 @@ module tb_segment #(
     .slot_issue_valid, .slot_issue_channel, .slot_issue_slot, .slot_issue_offset, .slot_issue_end,
     .slot_issue_eop, .slot_issue_reserve,
     .slot_free_valid, .slot_free_slot, .slot_free_channel,
-    .need, .xon_core,
+    .need, .xon_core, .slots_short, .reading(issuer_reading),
     .reserve_drop_valid, .reserve_drop_channel,
     .credit, .enable, .chan_enable
   );
@@ -133,7 +135,7 @@ module tb_segment #(
     .slot_issue_valid, .slot_issue_channel, .slot_issue_slot, .slot_issue_offset, .slot_issue_end,
     .slot_issue_eop, .slot_issue_reserve,
     .fill_valid, .fill_slot, .fill_end, .fill_bad, .fill_done,
-    .xon_core, .need,
+    .xon_core, .slots_short, .issuer_reading, .need,
     .reserve_drop_valid, .reserve_drop_channel,
     .slot_free_valid, .slot_free_slot, .slot_free_channel, .free_valid, .free_slot,
     .burst_valid, .burst_channel, .burst_slot_a, .burst_slot_b, .burst_offset, .burst_bytes, .burst_beats,
