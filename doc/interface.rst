@@ -521,10 +521,19 @@ sent in order. A new burst of a channel is started only while its
 ``ilk_xon`` bit, as synchronized, is high; a burst once started is sent whole
 even if ``ilk_xon`` falls. After ``ilk_xon[c]`` falls, at most 96 further
 beats of channel ``c`` appear on the stream (the output FIFO, the bursts
-already granted and the synchronizer). A channel whose ``ilk_xon`` is low
-reads from host memory only while four of the 64 reorder slots are free, so
-XOFF channels never take the two slots that an XON channel's next burst can
-need.
+already granted and the synchronizer).
+
+The block reads from host memory while four of the 64 reorder slots are
+free. Below that, only a channel whose ``ilk_xon`` is high reads, and only
+for its next burst, which needs at most two slots. A slot that holds data
+for a channel whose ``ilk_xon`` is low and that no started burst needs is
+given back, and its block is requested again on ``rq`` later: at once if the
+slot was taken with fewer than four slots free, otherwise while fewer than
+two are free. A channel whose ``ilk_xon`` is high therefore waits for slots
+only until the reads in flight complete, whatever the ``ilk_xon`` of other
+channels, except while channels whose ``ilk_xon`` is low hold two of the
+last three slots in the middle of a packet, having taken them with fewer
+than four free (:doc:`spec`, Open items).
 
 Throughput: in every ``clk_ilk`` cycle in which ``ilk_ready`` is high and some
 channel whose ``ilk_xon`` is high holds a full burst (256 bytes of one packet,
@@ -532,8 +541,8 @@ all of whose completions have arrived, or its whole last burst), the block
 presents a beat. A burst counts as held from 40 ns after the last of its
 bytes was taken on ``rc``, which covers the completion path, the scheduler,
 the segmenter and the output FIFO's crossing. Bytes of a block that the block
-requests again on ``rq`` (a reserve slot given back while its channel was
-XOFF) count from the completion of the new request. Completions are taken at one
+requests again on ``rq`` (a slot given back while its channel was XOFF)
+count from the completion of the new request. Completions are taken at one
 beat every ``clk_core`` cycle without pause.
 
 Resets of one domain alone

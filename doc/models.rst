@@ -7,8 +7,8 @@ the issuer, the completer, the reorder slots, the scheduler and the
 segmenter as atomic messages. ``pipeline.m`` holds the completion path and
 the scheduler cycle by cycle. Both are checked with two channels, the
 smallest count at which requests collide. The message model has four
-slots, the fewest in which an XOFF channel can read while two are kept for
-XON channels, and is run again with three. The pipeline model has four, the
+slots, the fewest in which a read outside the reserve can commit, and is run
+again with three. The pipeline model has four, the
 fewest over which a chained grant can skip a packet that ends in its second
 slot and then hop over two single-slot packets.
 
@@ -16,9 +16,10 @@ slot and then hop over two single-slot packets.
 -mcx16``), runs the message model at both sizes and the pipeline model, each
 on four threads unless ``THREADS`` is given, and fails when a property fails,
 a verifier does not build or a run takes longer than 600 s. The four-slot
-message model takes 163 s on four threads on a quiet machine and gave no
-result within 300 s on two threads beside a full pass of the flow, hence the
-limit. ``make -C model mutants`` runs each model again with one rule broken
+message model takes 110 s on three threads on a shared machine. Its version
+before reserve reads took 163 s on four threads on a quiet machine and gave
+no result within 300 s on two threads beside a full pass of the flow, hence
+the limit. ``make -C model mutants`` runs each model again with one rule broken
 at a time and fails unless every such mutant is caught by a property. Scratch
 files and logs are written to ``build/model`` unless ``SCRATCH`` is given.
 
@@ -32,11 +33,11 @@ Each channel is given 0 to 2 packets, three at most in all, and a credit of
 1 or 3 at the start. The issuer takes a channel's next descriptor once the
 current packet is fully requested and reads the packet block by block, one
 slot a read, by the read-ahead, needed and reserve rules of :doc:`spec`. A
-read-ahead or needed read of an XOFF channel commits only while at least
-four slots are free, which keeps two slots for XON channels, since a burst
-spans at most two blocks. XON is sampled at the commit, as for the reserve.
-Each slot records whether its read committed while its channel was XOFF.
-The tag of a read is its slot. The completer answers every open read in
+read commits while at least four slots are free. Below that only an XON
+channel's needed read commits, as a reserve read, and with one slot free
+only if it completes the burst. XON is sampled at the commit. A reserve read
+stops the channel's reads and its next descriptor until the channel needs a
+read again or its next burst is granted. The tag of a read is its slot. The completer answers every open read in
 address order, either whole or split at a line boundary, and answers
 different tags in any order. A completion is one atomic message, so
 completions interleave only between TLPs. A failed completion (UR or CA)
@@ -48,10 +49,11 @@ bytes have all arrived into a queue of granted bursts (two places in the
 model, four in the RTL). The segmenter
 sends the head of that queue whole, reading its bytes from the channel's
 slots, and then frees every slot whose last requested byte the burst
-carried. The reserve holder's reservation ends at its next grant, which is
-always for the burst that needed the reserve. A reserve slot whose read has
-ended while its channel is XOFF and the burst is not granted is dropped, and
-the channel's read pointer goes back to the first byte of that block.
+carried. An XOFF channel gives back its newest slot once the slot's read
+has ended, if no granted burst reads it and the issuer still holds its
+packet: a reserve read at once, any other read while fewer than two slots
+are free and its packet is not fully requested. The channel's read pointer
+goes back to the first byte of that block.
 
 The XON bit of each channel toggles at any time until a freeze rule fixes
 every XON bit for the rest of the run. Slot contents are modelled: every
@@ -70,9 +72,9 @@ taken from host memory by the completer.
    * - Slots and data tags
      - 64
      - 4
-   * - Slots kept for XON channels
-     - 2
-     - 2
+   * - Free slots a read needs outside the reserve
+     - 4
+     - 4
    * - Block
      - 512 bytes
      - 4 units
@@ -92,16 +94,16 @@ taken from host memory by the completer.
      - unbounded
      - 0 to 2, three in all
 
-With four slots an XOFF channel reads only into an empty pool. A credit of 3
-lets a channel hold three slots by read-ahead, which the stalls of cases 1
-and 3 need at this size, since a channel at a credit of 2 holds at most two
-slots that no burst it may send can free. With credits of 1 or 2 the model
-reaches no stall at all, even without the exception. The fourth slot multiplies the
-state count, so the credit of 2 and the runs in which both channels have two
-packets were cut. The model is run a second time with three slots, credits
-of 1 or 2 and up to two packets on each channel, the sizes of release 1.2,
-at which no XOFF read can commit. The cover of an XOFF read with four slots
-free is waived there.
+With four slots a read outside the reserve goes only into an empty pool,
+and every other read is a reserve read. A credit of 3 lets a channel hold
+three slots by read-ahead, which the stalls of the rules before reserve
+reads need at this size (cases 1 and 3, mutant 8). The fourth slot
+multiplies the state count, so the credit of 2 and the runs in which both
+channels have two packets were cut. The model is run a second time with
+three slots, credits of 1 or 2 and up to two packets on each channel, the
+sizes of release 1.2, at which every read is a reserve read. The covers of
+an XOFF read with four slots free and of a slot given back while slots are
+short are waived there.
 
 One unit stands for 128 bytes. The line is coarser than the design's, which
 keeps the one case in which the line matters here: a burst that ends inside
@@ -138,34 +140,35 @@ Properties
    * - Order
      - Every burst starts at its channel's next unsent byte, and carries 2 units unless it ends its packet.
    * - Deadlock
-     - Once XON is frozen, every XON channel sends all its packets. Some rule is enabled in every state until then, unless the XOFF channels hold all slots but one outside a reserve and took at least two of them while XON (cases 1 and 3). The verifier's stuck-state detection reports any other state without a successor.
+     - Once XON is frozen, every XON channel sends all its packets. Some rule is enabled in every state until then. The verifier's stuck-state detection reports any state without a successor.
 
-After the freeze, every rule moves a finite count forward except the reserve
-drop, which moves a read pointer back. A channel drops only while XOFF and
-cannot take the reserve again while XOFF, so it drops at most once after the
-freeze. Runs after the freeze therefore end, and a state without an enabled
-rule is the only way a frozen run can fail to finish. With every XON bit set
-at the freeze the condition requires every packet to be sent, so the check
-also covers deadlock with all channels XON.
+After the freeze, every rule moves a finite count forward except the
+give-back, which moves a read pointer back. Only XON channels make reserve
+reads, and any other give-back needs fewer than two free slots, which the
+reads of XOFF channels, made with four free, never bring about alone. An
+XOFF channel therefore reads a given-back block again only after XON
+channels have read and freed slots, and runs after the freeze end. A state
+without an enabled rule is the only way a frozen run can fail to finish.
+With every XON bit set at the freeze the condition requires every packet to
+be sent, so the check also covers deadlock with all channels XON.
 
-A read that commits while its channel is XOFF leaves at least three slots
-free, and every slot taken while XOFF that is still held was busy after the
-latest such commit, so reads that committed while XOFF never hold more than
-all slots but three. A stall therefore always includes two slots that the
-XOFF channels took while XON, and under the new rule the second condition
-of the exception adds nothing to the first. It is kept because it is what
-fails under the old rule (mutant 7), in which an XOFF channel fills the pool
-by its own reads. The narrower exception, in which the slots taken while XON
-alone hold all slots but one, does not hold (case 3).
+A read that commits while four or more slots are free leaves at least three
+free, and every slot it took that is still held was busy after the latest
+such commit, so these reads never hold more than all slots but three. Every
+other slot was taken by a reserve read of an XON channel, which the channel
+gives back once it is XOFF and the read has ended, unless a granted burst
+reads the slot. Mutant 7, which lets XOFF channels read while two slots are
+free, and mutant 8, the rule before reserve reads, both stall.
 
 Covers make the run fail unless these cases are reached: a read beyond the
 credit, the second burst of a lone channel at credit 1 running into the next
-block, a split completion, a failed completion after data, a grant while the
-other channel holds the reserve at XOFF, a reserve drop, a burst that reads
-two slots, a burst that ends inside the last line of a slot it keeps, a
-bad packet sent, an XOFF read that commits with four slots free, and an XON
-read with three slots free while the XOFF channel has a read that the old
-rule would commit.
+block, a split completion, a failed completion after data, a reserve read
+with two slots free, a grant while the other channel holds the reserve at
+XOFF, a reserve slot given back, a slot given back while slots are short, a
+burst that reads two slots, a burst that ends inside the last line of a
+slot it keeps, a bad packet sent, an XOFF read that commits with four slots
+free, and an XON read with three slots free while the XOFF channel has a
+read that the rule without the four-slot limit would commit.
 
 Left out
 ~~~~~~~~
@@ -179,20 +182,23 @@ a fourth shape (start 3 units, length 6 units) the model of three slots
 explored 8,414,774 states without an error, in 136 s on a quiet machine and
 213 s on a busy one, which is too close to the time limit for ``make``.
 
-The rule of two slots kept for XON channels is checked with these limits:
+The four-slot rule and the give-back are checked with these limits:
 
 * At four slots the credit of 2 is not run, and no run has both channels
   with two packets. With credits of 1 to 3 and three packets in all the
   model explored 18,255,368 states without an error in 320 s on four
-  threads, over the time limit. The run at three slots has both, but no
-  XOFF read can commit there.
-* An XOFF channel reads only into an empty pool, so the rule is exercised
-  only at exactly four free slots.
+  threads under the rules before reserve reads, over the time limit. The
+  run at three slots has both, but every read there is a reserve read.
+* A read outside the reserve goes only into an empty pool, so the four-slot
+  rule is exercised only at exactly four free slots.
 * With two channels there is one XOFF channel at a time. Stalls built from
   the slots of several XOFF channels are covered only by the counting
   argument under Properties.
 * XON is sampled in the same step as the read commits. The synchronizer's
   delay and a change of XON between pick and commit are not modelled.
+* A give-back is one step. The scheduler's evaluation requests, the tail
+  lookup and the issuer's veto while it reads the channel are left to the
+  testbench.
 * An XOFF reserve holder stalls the XON channel only at three slots, so
   mutant 3 runs at that size.
 
@@ -477,20 +483,11 @@ Cases found
       burst. Its first read does not complete the burst, so it may not take
       the last slot, and A waits until B is XON again.
 
-   The rule stays. An XOFF channel keeps its ordinary slots, since freeing
-   them would mean dropping and reading again the data of every
-   flow-controlled channel, and no rule that keeps them can let A go on in
-   this state. The model was wrong to require it: the deadlock property
-   excuses an XON channel only while XOFF channels hold all slots but one
-   outside a reserve. An XOFF reserve holder is never excused (mutant 3).
-   In the design the XOFF channels must then hold 63 of the 64 slots.
-
-   The rule of two slots kept for XON channels leaves this case as it is,
-   because both of B's reads committed while B was XON. It stops an XOFF
-   channel from filling the pool by its own reads (mutant 7, the rule before
-   the change). The deadlock property now excuses A only if at least two of
-   the slots that B holds were taken while B was XON. With four slots B
-   reaches the same state by three read-ahead reads at a credit of 3.
+   The rule changed. B's reads below four free slots are reserve reads,
+   which keep B's block pointer and descriptor, and B gives both slots back,
+   newest first, once it is XOFF and the reads have ended. A then reads its
+   two blocks, and B reads them again after its XON rises. The deadlock
+   property excuses no stall.
 
 2. A dropped reserve belongs to a packet that the issuer has let go
    (message model, with the rules as :doc:`spec` gives them). Channel A holds
@@ -529,12 +526,10 @@ Cases found
    e. A needs two blocks for its first burst, and its first read may not
       take the last slot, so A waits until B is XON again.
 
-   The rule as given does not prevent this. The two slots kept at B's XOFF
-   read were free for XON channels, and B took them while it was XON. The
-   kept slots bound the slots taken while XOFF to all slots but three, but a
-   stall can still be built on them. The deadlock property therefore
-   excuses a stall only if the XOFF channels took at least two of their
-   slots while XON.
+   The rule changed. Read-ahead needs four free slots for every channel, so
+   B's read-ahead in step c does not commit, and a needed read there would be
+   a reserve read that B gives back once it is XOFF. Mutant 8 is the rule
+   before the change and stalls in this way.
 
 The pipeline model, brought to the RTL's write ring and three-stage
 scheduler, found no counterexample in the RTL's behaviour, nor did it after
@@ -581,23 +576,26 @@ Mutants
      - a slot is freed at the first read of its last line
      - a burst reads a slot its channel does not hold
    * - messages 2
-     - no reserve: a needed read needs two free slots
-     - deadlock with both channels XON, each holding one slot of a spanning burst
+     - no reserve at one free slot: a needed read needs two free slots
+     - deadlock with both channels XON, each holding one slot of a spanning burst, at three slots
    * - messages 3
-     - the reserve is taken without XON and never dropped
+     - reserve reads are taken without XON and never given back
      - deadlock behind an XOFF reserve holder, at three slots
    * - messages 4
-     - the reserve is dropped before its read ends
+     - a slot is given back before its read ends
      - an outstanding tag names a free slot
    * - messages 5
      - needed reads are held to the credit
      - deadlock of a lone channel at credit 1 whose burst spans two blocks
    * - messages 6
      - the reserve holder may take a new descriptor
-     - the dropped block's packet is no longer held (case 2)
+     - the packet of a slot given back is no longer held (case 2)
    * - messages 7
-     - an XOFF channel's read-ahead and needed reads keep no slots for XON channels
-     - deadlock of an XON channel behind slots that an XOFF channel took while XOFF
+     - every channel reads while two slots are free, with no reserve reads above one free slot
+     - deadlock of an XON channel behind slots that the other channel took while two were free
+   * - messages 8
+     - an XON channel's read-ahead and needed reads take a slot while two are free, and only the last slot is a reserve (the rule before reserve reads)
+     - deadlock of an XON channel behind read-ahead that an XOFF channel took while XON
    * - pipeline 1
      - a fill event for a channel in the operation pipeline is dropped
      - a channel with a written burst is forgotten
@@ -653,8 +651,9 @@ Mutants
 Runs
 ----
 
-The message model's row is from its last run with ``make -C model model``
-on two threads. The pipeline model was run with ``jump_ready`` and
+The message model's row is from a run before reserve reads with ``make -C
+model model`` on two threads. Its current runs are under Reserve reads and
+give-back. The pipeline model was run with ``jump_ready`` and
 configuration 8 on four threads.
 
 .. list-table::
@@ -800,8 +799,8 @@ was found, so it added no bench case.
 Slots kept for XON channels
 ---------------------------
 
-The message model holds the issuer's rule of two slots kept for XON
-channels and is checked at four slots and at three, as described under
+These runs are of the rules before reserve reads. The message model held the
+issuer's rule of two slots kept for XON channels and is checked at four slots and at three, as described under
 Message model. Both runs and the pipeline model were run with ``make -C
 model model`` on four threads on a shared machine.
 
@@ -868,3 +867,37 @@ one is at four slots.
      - 7,426,002
      - 184 s, four threads
      - no error
+
+Reserve reads and give-back
+---------------------------
+
+The message model with the four-slot rule for every channel, reserve reads
+and the give-back, and with no deadlock exception, was run with ``make -C
+model model THREADS=3`` on a shared machine. The pipeline model is
+unchanged.
+
+.. list-table:: Runs, three threads
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - messages, four slots
+     - 3,211,326
+     - 14,602,680
+     - 110 s
+   * - messages, three slots
+     - 3,039,058
+     - 12,966,593
+     - 67 s
+   * - pipeline
+     - 4,327,309
+     - 10,731,451
+     - 187 s
+
+Every cover is hit at both sizes. The eight message mutants are caught with
+``make -C model messages-1`` to ``messages-8`` on three threads, messages 7
+in 28 s and messages 8 in 24 s, every other one within 1 s. Messages 2 runs
+at three slots, because at four a reserve read with two or three slots free
+completes any spanning burst. The pipeline mutants were not run again.

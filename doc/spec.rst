@@ -205,7 +205,8 @@ packet's offset less 256.
 Pointers move only in an operation pipeline of three stages, which starts
 one operation in every cycle. A grant sends the burst under the pointer to
 the grant queue and moves the pointer. An evaluation recomputes a channel's
-ready and need bits, and gives back a reserve slot.
+ready and need bits, and gives back the newest slot of an XOFF channel
+(Issuer).
 
 .. list-table::
    :header-rows: 1
@@ -213,9 +214,9 @@ ready and need bits, and gives back a reserve slot.
    * - Stage
      - Work
    * - Pick
-     - A grant is picked by round robin among channels that are ready, XON and not in the pipeline, while one of the four places of the grant queue is free. Otherwise a grant in the read stage is chained, as described below. Otherwise an evaluation is picked, by lowest number, among channels that are marked dirty and XOFF channels that hold the reserve. The owner of every slot is compared with both candidates, and the row of slots that the picked channel owns is registered.
+     - A grant is picked by round robin among channels that are ready, XON and not in the pipeline, while one of the four places of the grant queue is free. Otherwise a grant in the read stage is chained, as described below. Otherwise an evaluation is picked, by lowest number, among channels that are marked dirty and XOFF channels marked for a give-back check (set by the channel's XON, a link, the end of one of its reads, a give-back, an evaluation that met one of its reads in the issuer and the fall of the free count below two, and registered a cycle before the pick) whose newest slot was taken by a reserve read, or any such channel while fewer than two slots are free. The owner of every slot is compared with both candidates, and the row of slots that the picked channel owns is registered.
    * - Read
-     - Two read ports of the slot table take the head and the second slot of the registered row, each through a 64:1 AND-OR mux. A chained operation selects its two slots by number instead. The channel's pointer, ready and reserve bits are taken, and the end of a packet in the second slot is compared with the head's offset.
+     - Two read ports of the slot table take the head and the second slot of the registered row, each through a 64:1 AND-OR mux. A chained operation selects its two slots by number instead. The channel's pointer and ready bits are taken, and the end of a packet in the second slot is compared with the head's offset. The newest slot of the registered row is found by its tail flag, with its done and end-of-packet bits and the slot before it, which each slot records when it is linked.
    * - Write
      - The burst's fields go to the grant queue. The pointer, the ready, need and dirty bits and the head, second and tail flags are written.
 
@@ -314,9 +315,9 @@ Issuer
 
 ``rdma_issuer`` keeps the slot pool (a free bit and the owner of each slot)
 and, per channel, the block of the next read within the head packet and three
-flags. ``reserve`` marks a channel that holds the reserve slot. ``extra``
-marks a reserve read that has not moved the block pointer, so that a drop
-only clears it to read the block again. ``full`` is set when the channel
+flags. ``reserve`` marks a channel whose last read was a reserve read.
+``extra`` marks a reserve read that has not moved the block pointer, so that
+a give-back only clears it to read the block again. ``full`` is set when the channel
 holds as many slots as its credit and cleared when one of its slots is freed.
 
 A data read passes five stages: pick, descriptor read, cache access,
@@ -339,41 +340,59 @@ owners.
    * - Read
      - Committed when
    * - Read-ahead
-     - At least two slots are free (four if the channel's synchronized XON is low) and the channel holds fewer slots than its credit.
+     - At least four slots are free and the channel holds fewer slots than its credit.
    * - Needed
-     - At least two slots are free (four if the channel's synchronized XON is low), ``need`` is set, whatever the credit.
+     - At least four slots are free and ``need`` is set, whatever the credit.
    * - Reserve
-     - Exactly one slot is free, ``need`` is set, the channel's synchronized XON is high, the read is not the packet's first, and the packet's address is not a multiple of 256.
+     - Fewer than four slots are free, ``need`` is set and the channel's synchronized XON is high. With exactly one slot free, the read must also not be the packet's first, and the packet's address not a multiple of 256.
 
-An XOFF channel's reads leave two slots for XON channels. A burst of up to
-256 bytes lies in at most two 512-byte slots, so two slots are what an XON
-channel's next burst can need, its packet's first read among them. Without
-them, XOFF channels that read ahead to their credit could hold all slots but
-one, and an XON channel whose next burst starts past offset 256 of a block
-would wait until one of them is XON again, which a receiver can delay for
-milliseconds. The rule leaves XOFF channels at most 61 slots in all, against
-63 before, and changes nothing while four or more slots are free, so the
-workload, whose channels are XON, keeps its figures (100% line rate and
-completions accepted in sign-off's bench). It acts when a read is committed: slots that a channel took
-while XON stay with it when its XON falls (except a reserve, which is
-dropped), so slots taken while XON can still hold an XON channel back.
+Every read that commits while four or more slots are free leaves at least
+three free, and every slot it took that is still held was busy when the
+latest such read committed, so these reads hold at most 61 slots at any
+time. The last three slots go only to reserve reads, which an XON channel
+makes for its next burst. A burst of up to 256 bytes lies in at most two
+512-byte slots, so two slots are what an XON channel's next burst can need,
+its packet's first read among them. The rule changes nothing while four or
+more slots are free, so the workload, whose channels are XON, keeps its
+figures (100% line rate and completions accepted in sign-off's bench).
 
-The last two conditions of the reserve row say that the read completes a
-burst already begun in a slot the channel holds. A packet's first read never
-takes the reserve. If it did, 64 channels of 1,500-byte packets at block
-offset 0x040 would fill every slot with first reads whose bursts all run into
-a second block. A read past the packet's end only gives the descriptor back
-(``desc_pop``). A channel that holds the reserve is not picked, so it takes
-no new descriptor and issues no further read. The reservation ends when the
-scheduler reports that the channel's next burst needs a read again, which
-happens only after the burst that needed the reserve was granted, or when the
-reserve is dropped.
+A reserve read leaves the block pointer on its block and does not give the
+descriptor back, even when it reads the packet's last block. The channel is
+not picked again until the scheduler reports that its next burst needs a
+read: at once when that burst needs a second block, otherwise once the
+bursts that the slot holds have been granted, or after a give-back. A read
+past the packet's end then only gives the descriptor back (``desc_pop``). With one slot free a
+packet's first read never takes the reserve. If it did, 64 channels of
+1,500-byte packets at block offset 0x040 would fill every slot with first
+reads whose bursts all run into a second block.
 
-If the channel is XOFF once the reserve slot's read has ended and the burst
-has not been granted, the scheduler drops the reserve. The slot's data is
-discarded, the slot is freed, and the issuer clears ``extra``, so the block
-is read again later. A dropped slot takes its bad mark with it. A channel
-whose XON is low keeps its other slots.
+The scheduler gives back the newest slot of an XOFF channel when all of the
+following hold:
+
+* The slot's read has ended.
+* No granted burst reads the slot: it is not the channel's head slot, or it
+  is the head slot and the burst pointer is at the start of its packet.
+* The issuer can read the block again: the slot does not end its packet, or
+  it was taken by a reserve read.
+* The issuer has no read of the channel past the pick and will not pick one
+  in the next cycle.
+* The slot was taken by a reserve read, or fewer than two slots are free.
+
+The slot's data is discarded and the slot is freed. The issuer clears
+``extra`` if the slot was a reserve read and otherwise moves the block
+pointer back by one block, so the block is read again later. A slot given
+back takes its bad mark with it. The channel is evaluated again after each
+give-back, so its slots go one at a time, newest first, while the conditions
+hold.
+
+An XON channel whose next burst needs new slots therefore waits for them at
+most until the reads in flight complete and up to two slots are given back,
+which takes a few cycles each once the reads have ended. Slots that XOFF
+channels keep are slots whose packets the issuer has let go, taken while
+four or more slots were free, the slots before them in their lists, and head
+slots in the middle of a packet. The first two groups are within the 61
+slots counted above. A head slot in the middle of a packet that was taken by
+a reserve read is the one exception (Open items).
 
 Requests leave through a pin register with one skid entry behind it. The pin
 register is clocked whenever it holds a request or one is written, and takes
@@ -917,11 +936,12 @@ Open items
 * No bench run flushes the output FIFO by an Interlaken reset while the write
   ring is full (:doc:`design_review`, E4). The core reset with a full ring is
   reached from the ports, but with no packet open.
-* The XOFF rule of the issuer acts when a read is committed. Slots that
-  channels took while XON and still hold when their XON falls can stall an XON
-  channel whose next burst needs two new slots, until one of them is XON
-  again, alone (:doc:`models`, case 1) or together with slots taken while
-  XOFF (case 3). Only a reserve is given back.
+* The scheduler gives back a head slot only at the start of a packet, since
+  it does not record whether a granted burst still reads a head slot in the
+  middle of a packet. Two such slots that XOFF channels took by reserve reads
+  can hold two of the last three slots and stall an XON channel whose next
+  burst needs two new slots, until one of the channels is XON again. No
+  bench run reaches this case.
 * Revision 2 meets the line rate in every run of sign-off's bench, but four
   draws of the sweep outside sign-off still miss it by 1 to 5 ``clk_ilk``
   cycles (the run record of the revision 2 sweep). Two are a single cycle in
@@ -932,7 +952,7 @@ Open items
   the fourth (an ``xon`` draw) was not read.
 * The pipeline model runs the write ring with three entries in one
   configuration, because the ring of six never fills at the model's size,
-  and keeps XON high, so the scheduler's reserve drop is checked only by the
+  and keeps XON high, so the scheduler's give-back is checked only by the
   message model. Its deadlock property in ``make model`` is a safety check.
   Fairness between channels is proved only for the two-channel
   configurations, outside ``make model`` (:doc:`models`).

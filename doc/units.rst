@@ -91,7 +91,7 @@ Request and segment side
      - The descriptor read, exactly two cycles after the cycle in which ``desc_read`` was accepted, from registers.
    * - ``desc_pop_valid``, ``desc_pop_channel[5:0]``
      - out
-     - The issuer has finished the channel's head descriptor: every read of the packet has been issued and none of its slots can still be given back as a reserve. The next cached descriptor, if any, becomes the head.
+     - The issuer has finished the channel's head descriptor: every read of the packet has been issued and no slot taken by one of them can still be given back. The next cached descriptor, if any, becomes the head.
    * - ``dreq_valid``, ``dreq_channel[5:0]``, ``dreq_addr[63:0]``, ``dreq_count[2:0]``, ``dreq_ready``
      - in/out
      - From the prefetch unit: a descriptor read of ``dreq_count`` (1 to 4) descriptors at ``dreq_addr``. Taken only while the block and the channel are enabled.
@@ -100,7 +100,10 @@ Request and segment side
      - From the ring unit: a head write-back of ``wb_head`` to ``wb_addr``.
    * - ``slot_issue_valid``, ``slot_issue_channel[5:0]``, ``slot_issue_slot[5:0]``, ``slot_issue_offset[8:0]``, ``slot_issue_end[9:0]``, ``slot_issue_eop``, ``slot_issue_reserve``
      - out
-     - To the scheduler, in the cycle after the issuer commits the read: the slot joins the tail of the channel's list. ``offset`` is the packet's first-byte offset within its 512-byte block (the same on every slot of the packet), ``end`` the offset after the last packet byte in the slot, ``eop`` marks the packet's last slot and ``reserve`` a read that took the reserve slot.
+     - To the scheduler, in the cycle after the issuer commits the read: the slot joins the tail of the channel's list. ``offset`` is the packet's first-byte offset within its 512-byte block (the same on every slot of the packet), ``end`` the offset after the last packet byte in the slot, ``eop`` marks the packet's last slot and ``reserve`` a reserve read, which kept the block pointer and the descriptor.
+   * - ``slots_short``, ``reading[C-1:0]``
+     - out
+     - To the scheduler, for its give-back: fewer than two slots are free, and the channels that have a data read between pick and commit or may be picked in the next cycle.
    * - ``credit[7C-1:0]``, ``enable``, ``chan_enable[C-1:0]``
      - in
      - From the registers: the mirrored credit (1 to 64) and enable of each channel, and ``CONTROL.enable``.
@@ -112,7 +115,7 @@ The scheduler keeps each channel's slot list in issue order, the fill of
 each slot in 32-byte lines (from ``fill_*``), and each channel's burst
 pointer and burst-ready bit. It grants among channels that are ready and
 XON, in round robin, into a queue of four granted bursts, and passes on the
-slots that bursts free and the reserve slots it drops.
+slots that bursts free and the slots it gives back.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +131,7 @@ slots that bursts free and the reserve slots it drops.
      - To the issuer: the channel's next ungranted burst is not fully requested. Held low while the channel's list or pointer is changing.
    * - ``reserve_drop_valid``, ``reserve_drop_channel[5:0]``
      - out
-     - To the issuer: the channel's reserve slot was given back, so its read pointer goes back to that block. Comes with the slot's ``slot_free_valid``.
+     - To the issuer: the channel's newest slot was given back, so its read pointer goes back to that block. Comes with the slot's ``slot_free_valid``.
    * - ``slot_free_valid``, ``slot_free_slot[5:0]``, ``slot_free_channel[5:0]``
      - out
      - To the issuer: the slot returns to the pool, and ``slot_free_channel`` no longer holds it.
@@ -171,7 +174,7 @@ slots that bursts free and the reserve slots it drops.
      - The segmenter takes the head burst. The place it frees counts for a new grant from the next cycle.
    * - ``seg_free_valid``, ``seg_free_slot[5:0]``, ``seg_free_channel[5:0]``, ``seg_free_ready``
      - in/out
-     - A slot released by the segmenter. ``seg_free_ready`` is low in a cycle in which a reserve drop takes the release path, and the release then waits a cycle. The scheduler passes it on as ``slot_free_*`` and ``free_*`` in the next cycle.
+     - A slot released by the segmenter. ``seg_free_ready`` is low in a cycle in which a give-back takes the release path, and the release then waits a cycle. The scheduler passes it on as ``slot_free_*`` and ``free_*`` in the next cycle.
 
 ``rdma_segmenter``
 ~~~~~~~~~~~~~~~~~~

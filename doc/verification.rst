@@ -45,9 +45,13 @@ that follow :doc:`design_review` R2-4 and R2-2 add about 2.5 s of this.
    * - ``reorder``
      - Completions in reverse order with read completion boundaries of 64 and 128 bytes, and a long packet whose first slot must outlive a delayed second block.
    * - ``credit``
-     - Every channel at credit 1, the reserve slot taken and given back, a channel going XOFF with a read in flight, and every channel stopped by a descriptor error and enabled again. For the reserve, 62 slots are taken while XON with their completions held back 4 us, and the channels go XOFF before the first one arrives, since XOFF channels stop reading while fewer than four slots are free. The case fails if a pinning channel sends a beat before it goes XOFF.
+     - Every channel at credit 1, the reserve slot taken and given back, a channel going XOFF with a read in flight, and every channel stopped by a descriptor error and enabled again. For the reserve, 62 slots are taken while XON with their completions held back 4 us, and the channels go XOFF before the first one arrives, since a channel that is XOFF reads only while four slots are free. The case fails if a pinning channel sends a beat before it goes XOFF.
    * -
      - Four XOFF channels at credit 64 read ahead 16 packets of 512 bytes each until they stop at the 61 slots that the issuer lets XOFF channels take, which the case checks. XON channel 30 then posts four 1,500-byte packets at block offset 0x140, whose first burst needs two new slots. The XOFF channels turn XON 15 us after the doorbell, below the 20 us watchdog. Prints ``xoff_line_rate_pct`` and ``xoff_first_beat_cycles`` and fails below the line rate.
+   * -
+     - Four channels post 63 packets of 512 bytes and read them ahead while XON, with completions held back 4 us, until read-ahead stops at 61 slots, and go XOFF before their first burst. XON channel 31 then posts four 1,500-byte packets at block offset 0x140. The channels turn XON 6 us after the doorbell. Prints ``xoff_pinned_first_beat_cycles`` and fails if channel 31's first beat comes later than the allowance below after its doorbell.
+   * -
+     - Channels 2 to 5, XOFF, hold 61 slots with two 16 KB packets each. XON channel 1 posts two 16 KB packets, reads and goes XOFF before its data arrives, every data completion coming 4 us after its request. 8 us later XON channel 0 posts a 64-byte packet at the start of a block. The part runs with channel 1's packets at block offset 0, where its second read is read-ahead, and at 0x140, where both of its reads are for its first burst. Prints ``xon_after_xoff_0_first_beat_ns`` and ``xon_after_xoff_140_first_beat_ns`` and fails if channel 0's first beat comes later than 4,200 ns (descriptor completion 60 ns, data completion 4 us, fill time 40 ns and 100 ns) after its doorbell. The other channels turn XON at the first beat or 20 us after the doorbell.
    * -
      - Channels 8 to 11 take 63 slots while XON, with their completions held back 4 us, and go XOFF. XON channel 31 then posts four 1,500-byte packets at block offset 0x140, which wait for the four channels' XON 6 us after the doorbell, as :doc:`design_review` R2-2 describes. Prints ``xoff_pinned_first_beat_cycles`` and the ``clk_ilk`` cycles from the XON to the first beat. The case checks every packet and does not fail on the stall.
    * - ``descriptors``
@@ -78,7 +82,7 @@ The figures ``*_line_rate_pct`` give the beats taken as a share of the ``clk_ilk
 cycles in which ``ilk_ready`` is high and an XON channel holds a full burst, by
 the throughput rule of :doc:`interface`. The receiver counts a burst as held
 40 ns after its last byte was taken on ``rc``, or 40 ns after its channel's XON
-rose, whichever is later. A block that the design requests again (a reserve
+rose, whichever is later. A block that the design requests again (a slot
 given back while its channel was XOFF) counts from its new completion, since
 the reference model takes the bytes of a repeated request out of the burst's
 arrival. The figures are rounded down to two decimals, so a single missed
@@ -91,7 +95,9 @@ applies after it. The allowance is the longest descriptor completion latency
 (200 ns) and data completion latency (250 ns) of the run, the 40 ns fill time
 and 100 ns for the ring unit, the prefetch and issuer stages and the beats of the
 first two completions, 590 ns in all. ``xoff_first_beat_cycles`` counts
-``clk_ilk`` cycles from the doorbell's acceptance to the first beat.
+``clk_ilk`` cycles from the doorbell's acceptance to the first beat. The
+pinned part of ``credit`` fails if its first beat comes later than the same
+allowance.
 
 The bench draws every random choice from Verilator's seed (``+verilator+seed+N``),
 which sign-off sets to 1, and a seed repeats its run exactly. ``$urandom(N)`` in

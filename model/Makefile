@@ -8,11 +8,12 @@ deadlock_messages = stuck
 deadlock_pipeline = stuttering
 
 # the message model at three slots, credits of 1 or 2 and two packets on each
-# channel, where mutant 3 stalls as it cannot at four slots
+# channel, where mutants 2 and 3 stall as they cannot at four slots
 small = -e 's/^  SLOTS : 4;/  SLOTS : 3;/' -e 's/^  CREDIT : 3;/  CREDIT : 2;/' -e 's/^  POSTED : 3;/  POSTED : 4;/'
+size_messages-2 = $(small)
 size_messages-3 = $(small)
 
-MUTANTS = $(foreach n,1 2 3 4 5 6 7,messages-$(n)) $(foreach n,1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17,pipeline-$(n))
+MUTANTS = $(foreach n,1 2 3 4 5 6 7 8,messages-$(n)) $(foreach n,1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17,pipeline-$(n))
 
 .PHONY: model messages messages-small pipeline mutants rumur_installed $(MUTANTS)
 

@@ -44,7 +44,6 @@ type
     fill : position_t;
     ended : boolean;
     bad : boolean;
-    xoff : boolean;
     data : array[0..BLOCK-1] of word_t;
   end;
 
@@ -70,6 +69,7 @@ type
     sent_bad : boolean;
     reserve : boolean;
     reserve_slot : slot_t;
+    kept : boolean;
     xon : boolean;
   end;
 
@@ -218,6 +218,7 @@ ruleset packets0 : 0..PACKETS; credit0 : 0..1; packets1 : 0..PACKETS; credit1 : 
       chan[c].sent_offset := 0;
       chan[c].sent_bad := false;
       chan[c].reserve := false;
+      chan[c].kept := false;
       chan[c].xon := true;
     endfor;
     granted := 0;
@@ -261,33 +262,42 @@ end;
 
 -- data reads
 
--- read-ahead, needed and reserve rules, with or without the slots kept for
--- xon channels
-function may_read(c : channel_t; keep : boolean) : boolean;
-var f : 0..SLOTS; room : boolean;
+-- A read takes a slot while four are free (two under mutant 7). Below that
+-- an xon channel's needed read takes one as a reserve read, which keeps its
+-- block, and the last slot only if the read completes the burst. Mutant 8 is
+-- the rule before reserve reads: an xon channel's read-ahead and needed reads
+-- take a slot while two are free.
+function read_kind(c : channel_t; keep : boolean) : 0..2;
+var f : 0..SLOTS;
 begin
-  if chan[c].sent_packet = chan[c].posted | chan[c].taken = 0 | chan[c].reserve then return false; endif;
-  if chan[c].issue = chan[c].shape[chan[c].taken - 1].length then return false; endif;
-  if MUTANT = 5 & held(c) >= chan[c].credit then return false; endif;
+  if chan[c].sent_packet = chan[c].posted | chan[c].taken = 0 then return 0; endif;
+  if chan[c].reserve & !needed(c) then return 0; endif;
+  if chan[c].issue = chan[c].shape[chan[c].taken - 1].length then return 0; endif;
+  if MUTANT = 5 & held(c) >= chan[c].credit then return 0; endif;
 
   f := free_slots();
-  room := f >= 2 & (chan[c].xon | !keep | f >= 2 + KEPT);
-  if !needed(c) then return room & held(c) < chan[c].credit; endif;
-  if room then return true; endif;
-
-  return MUTANT != 2 &
-    f = 1 &
-    chan[c].burst_packet = chan[c].taken - 1 &
-    block_end(c, chan[c].taken - 1, chan[c].issue) >= burst_end(c, chan[c].burst_packet, chan[c].burst_offset) &
-    (chan[c].xon | MUTANT = 3);
+  if f >= 2 + KEPT | (!keep & f >= 2) | (MUTANT = 8 & chan[c].xon & f >= 2) then
+    if needed(c) | held(c) < chan[c].credit then return 1; endif;
+    return 0;
+  endif;
+  if !needed(c) | !(chan[c].xon | MUTANT = 3) then return 0; endif;
+  if f >= 2 then return 2; endif;
+  if MUTANT != 2 &
+     f = 1 &
+     chan[c].burst_packet = chan[c].taken - 1 &
+     block_end(c, chan[c].taken - 1, chan[c].issue) >= burst_end(c, chan[c].burst_packet, chan[c].burst_offset) then
+    return 2;
+  endif;
+  return 0;
 end;
 
 ruleset c : channel_t; s : slot_t do
   rule "issue read"
-    !slot[s].busy & may_read(c, MUTANT != 7)
+    !slot[s].busy & read_kind(c, MUTANT != 7) != 0
   ==>
-  var p : packet_t; o : offset_t; e : offset_t;
+  var p : packet_t; o : offset_t; e : offset_t; k : 0..2;
   begin
+    k := read_kind(c, MUTANT != 7);
     p := chan[c].taken - 1;
     o := chan[c].issue;
     e := block_end(c, p, o);
@@ -299,10 +309,16 @@ ruleset c : channel_t; s : slot_t do
     cover "xoff read with four slots free" SLOTS < 2 + KEPT | (!chan[c].xon & free_slots() = 2 + KEPT);
     cover "xon read while an xoff read is refused with three slots free"
       chan[c].xon & free_slots() = 1 + KEPT &
-      exists d : channel_t do d != c & !chan[d].xon & may_read(d, false) endexists;
-    if free_slots() = 1 then
+      exists d : channel_t do d != c & !chan[d].xon & read_kind(d, false) != 0 endexists;
+    cover "reserve read with two slots free" k = 2 & free_slots() = 2;
+    if k = 2 then
       chan[c].reserve := true;
       chan[c].reserve_slot := s;
+      chan[c].kept := true;
+    else
+      chan[c].reserve := false;
+      undefine chan[c].reserve_slot;
+      chan[c].kept := false;
     endif;
     undefine slot[s];
     slot[s].busy := true;
@@ -314,7 +330,6 @@ ruleset c : channel_t; s : slot_t do
     slot[s].fill := slot[s].first;
     slot[s].ended := false;
     slot[s].bad := false;
-    slot[s].xoff := !chan[c].xon;
     assert !host[s].open "read issued on a tag that is still outstanding";
     host[s].open := true;
     host[s].channel := c;
@@ -401,19 +416,55 @@ ruleset c : channel_t do
   end;
 end;
 
+-- the reservation ends when the channel needs a read again
 ruleset c : channel_t do
-  rule "drop reserve"
-    chan[c].reserve & (MUTANT = 4 | slot[chan[c].reserve_slot].ended) & !chan[c].xon & MUTANT != 3
+  rule "reservation ends"
+    chan[c].reserve & needed(c)
   ==>
-  var s : slot_t;
   begin
-    s := chan[c].reserve_slot;
-    cover "reserve dropped" true;
-    assert slot[s].packet = chan[c].taken - 1 "the packet of a dropped reserve slot is no longer held by the issuer";
+    chan[c].reserve := false;
+    undefine chan[c].reserve_slot;
+  end;
+end;
+
+-- An xoff channel gives back its newest slot once the slot's read has ended,
+-- if no granted burst reads it and the issuer can read its block again: a
+-- reserve read at once, any other while fewer than two slots are free. The
+-- read pointer goes back to the first byte of that block.
+function newest(c : channel_t; s : slot_t) : boolean;
+begin
+  return !exists t : slot_t do
+    t != s & slot[t].busy & slot[t].channel = c &
+    (slot[t].packet > slot[s].packet | (slot[t].packet = slot[s].packet & slot[t].block > slot[s].block))
+  endexists;
+end;
+
+function ungranted(c : channel_t; s : slot_t) : boolean;
+var p : packet_t;
+begin
+  p := slot[s].packet;
+  if chan[c].burst_packet != p then return chan[c].burst_packet < p; endif;
+  return chan[c].burst_offset = 0 | slot[s].block > block_of(c, p, chan[c].burst_offset);
+end;
+
+ruleset c : channel_t; s : slot_t do
+  rule "give back"
+    !chan[c].xon & slot[s].busy & slot[s].channel = c & newest(c, s) & ungranted(c, s) &
+    (slot[s].ended | MUTANT = 4) &
+    ((chan[c].kept & MUTANT != 3) |
+     (free_slots() < 2 & slot[s].packet = chan[c].taken - 1 &
+      chan[c].issue < chan[c].shape[slot[s].packet].length))
+  ==>
+  begin
+    cover "reserve slot given back" chan[c].kept;
+    -- waived at three slots, where every read is a reserve read
+    cover "slot given back while slots are short" SLOTS < 2 + KEPT | !chan[c].kept;
+    assert slot[s].packet = chan[c].taken - 1 "the packet of a slot given back is no longer held by the issuer";
     chan[c].issue := slot[s].block * BLOCK + slot[s].first - chan[c].shape[slot[s].packet].start;
     release(s);
     chan[c].reserve := false;
     undefine chan[c].reserve_slot;
+    chan[c].kept := false;
   end;
 end;
 
@@ -506,29 +557,11 @@ begin
   frozen := true;
 end;
 
--- slots held by xoff channels outside a reserve, all of them or only those
--- taken while xon
-function parked(taken_xon : boolean) : 0..SLOTS;
-var n : 0..SLOTS;
-begin
-  n := 0;
-  for s : slot_t do
-    if slot[s].busy & (!taken_xon | !slot[s].xoff) & !chan[slot[s].channel].xon &
-       !(chan[slot[s].channel].reserve & chan[slot[s].channel].reserve_slot = s) then
-      n := n + 1;
-    endif;
-  endfor;
-  return n;
-end;
-
--- Once xon is frozen, every xon channel must finish unless xoff channels
--- hold all slots but one outside a reserve and took two of them while xon.
--- An xoff channel keeps its ordinary slots by design, and the kept slots
--- are checked only when a read commits.
+-- once xon is frozen, every xon channel must finish
 rule "finished"
   frozen &
   forall c : channel_t do
-    chan[c].xon -> (chan[c].sent_packet = chan[c].posted | (parked(false) >= SLOTS - 1 & parked(true) >= KEPT))
+    chan[c].xon -> chan[c].sent_packet = chan[c].posted
   endforall
 ==>
 begin
