@@ -567,10 +567,19 @@ appear on the stream. They are the 64 lines of the output FIFO, which
 include the beats of bursts that the segmenter has begun, four granted bursts
 of 8 beats, which is all the grant queue allows, and the output and skid
 registers of the Interlaken side. A burst granted while the fall crosses the
-pin register and the two-flop synchronizer takes one of those four places. A channel whose ``ilk_xon`` is low
-reads from host memory only while four of the 64 reorder slots are free, so
-XOFF channels never take the two slots that an XON channel's next burst can
-need.
+pin register and the two-flop synchronizer takes one of those four places.
+
+The block reads from host memory while four of the 64 reorder slots are
+free. Below that, only a channel whose ``ilk_xon`` is high reads, and only
+for its next burst, which needs at most two slots. A slot that holds data
+for a channel whose ``ilk_xon`` is low and that no started burst needs is
+given back, and its block is requested again on ``rq`` later: at once if the
+slot was taken with fewer than four slots free, otherwise while fewer than
+two are free. A channel whose ``ilk_xon`` is high therefore waits for slots
+only until the reads in flight complete, whatever the ``ilk_xon`` of other
+channels, except while channels whose ``ilk_xon`` is low hold two of the
+last three slots in the middle of a packet, having taken them with fewer
+than four free (:doc:`spec`, Open items).
 
 Throughput: in every ``clk_ilk`` cycle in which ``ilk_ready`` is high and some
 channel whose ``ilk_xon`` is high holds a full burst (256 bytes of one packet,
@@ -579,8 +588,8 @@ presents a beat. A burst counts as held from 40 ns after the later of the last o
 its bytes taken on ``rc`` and the rise of its channel's ``ilk_xon``, which
 covers the completion path, the scheduler,
 the segmenter and the output FIFO's crossing. Bytes of a block that the block
-requests again on ``rq`` (a reserve slot given back while its channel was
-XOFF) count from the completion of the new request. Completions are taken at one
+requests again on ``rq`` (a slot given back while its channel was XOFF)
+count from the completion of the new request. Completions are taken at one
 beat every ``clk_core`` cycle without pause.
 
 Resets of one domain alone
