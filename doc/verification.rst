@@ -56,6 +56,8 @@ that follow :doc:`design_review` R2-4 and R2-2 add about 2.5 s of this.
      - UR, CA, poisoned, misaddressed and overlong completions of data reads, failed descriptor reads, descriptors of length 0 and 16,385, and unexpected tags. Last, a failed first block of a 600-byte packet on every channel, whose mark must reach the packet's last beat.
    * - ``xon``
      - Sixteen channels whose XON toggles at random. Prints ``xon_line_rate_pct``.
+   * -
+     - XOFF channels 0, 1 and 2 hold the reserve with their reads held back 14 us, while the data of XON channel 47 arrives. Filler channels read 46 slots while XOFF, and channel 47 reads 12 to its credit with its completions held back 9 us, which leaves one slot free. Each holder then makes its first read once a releasing XOFF channel (3, 4 or 5) turns XON and frees its slots, and takes the last free slot as its reserve before it goes XOFF. Prints ``xon_reserve_line_rate_pct`` and fails if channel 47 misses the line rate.
    * - ``+rounds=K``
      - ``workload``, ``xon`` and ``misaligned`` repeat their traffic after their own rounds, reseeded with each ``K`` of the list, print ``workload_seedK_line_rate_pct`` (with ``workload_seedK_rc_accept_pct``), ``xon_seedK_line_rate_pct`` or ``misaligned_seedK_line_rate_pct``, and fail on any missed cycle. The rounds in ``design.json`` are draws of the line-rate sweep that miss on release 1.2.
    * - ``reset_core``

@@ -1362,6 +1362,112 @@ module rawson_dma_tb;
       xon_round($sformatf("xon_seed%0d_line_rate_pct", rounds[i]));
       round_check($sformatf("xon_seed%0d_line_rate_pct", rounds[i]));
     end
+    xon_reserve_holders();
+  endtask
+
+  // Three XOFF channels of low number hold the reserve with their reads held back, while the
+  // data of an XON channel of high number arrives. The reserve is only taken with exactly one
+  // slot free, so the pool is counted out: 46 filler slots, the releasers' 5 and the XON
+  // channel's 12 leave one free.
+  task automatic xon_reserve_holders();
+    int holders[3] = '{0, 1, 2};
+    int releasers[3] = '{3, 4, 5};
+    int releaser_lengths[3] = '{512, 1024, 1024};
+    int fillers[4] = '{20, 21, 22, 23};
+    int filler_packets[4] = '{12, 12, 11, 11};
+    int x = CHANNELS - 1;
+    int x_packets = 6;
+    int reserve_hold_ns = 14000;
+    int x_hold_ns = 9000;
+    int reads_before;
+    real timeout;
+    real rate;
+    longint beats_before;
+    rdma_packet packet;
+    phase = "xon-reserve-fill";
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    latency_min_ns = 40;
+    latency_max_ns = 250;
+    descriptor_latency_max_ns = 200;
+    combine_pct = 60;
+    rc_gap_pct = 0;
+    set_control(1);
+    u_xon.level = '1;
+
+    // releasers, then fillers, read while XOFF
+    foreach (releasers[i]) begin
+      u_xon.level[releasers[i]] = 0;
+      setup_channel(releasers[i], 4, 4);
+      void'(post_now(releasers[i], releaser_lengths[i], 0));
+      ring_doorbell(releasers[i]);
+    end
+    foreach (fillers[i]) begin
+      u_xon.level[fillers[i]] = 0;
+      setup_channel(fillers[i], 5, 16);
+      for (int k = 0; k < filler_packets[i]; k++)
+        void'(post_now(fillers[i], 512, 0));
+      ring_doorbell(fillers[i]);
+    end
+    wait_reads_settled();
+
+    // the XON channel reads to its credit, down to one free slot, and its data is held back
+    setup_channel(x, 4, 2 * x_packets);
+    beats_before = u_rx.channel_beats[x];
+    reads_before = u_pcie.data_reads;
+    for (int k = 0; k < x_packets; k++) begin
+      packet = post_now(x, 1024, 0);
+      u_pcie.delay_block(packet.address, x_hold_ns);
+      u_pcie.delay_block(packet.address + 64'h200, x_hold_ns);
+    end
+    ring_doorbell(x);
+    timeout = $realtime + 3000.0;
+    while (u_pcie.data_reads < reads_before + 2 * x_packets && $realtime < timeout)
+      #(10.0);
+    if (u_pcie.data_reads != reads_before + 2 * x_packets)
+      bench_fail($sformatf("channel %0d made %0d reads, expected %0d", x, u_pcie.data_reads - reads_before, 2 * x_packets));
+
+    // A holder's first read waits for two free slots, which its releaser's XON gives, and the
+    // read that completes its first burst takes the last slot as the reserve.
+    phase = "xon-reserve-holders";
+    foreach (holders[i]) begin
+      setup_channel(holders[i], 4, 2);
+      packet = post_now(holders[i], 1500, 12'h140);
+      u_pcie.delay_block(packet.address + 64'h200, reserve_hold_ns);
+      ring_doorbell(holders[i]);
+      #(1000.0);
+      reads_before = u_pcie.data_reads;
+      u_xon.level[releasers[i]] = 1;
+      timeout = $realtime + 3000.0;
+      while (u_pcie.data_reads < reads_before + 2 && $realtime < timeout)
+        #(10.0);
+      if (u_pcie.data_reads != reads_before + 2)
+        bench_fail($sformatf("holder %0d made %0d reads after its releaser went XON, expected 2", holders[i],
+                             u_pcie.data_reads - reads_before));
+      u_xon.level[holders[i]] = 0;
+    end
+    if (u_rx.channel_beats[x] != beats_before)
+      bench_fail($sformatf("channel %0d sent before its held data was due", x));
+
+    // every burst of the XON channel leaves as soon as it is full
+    phase = "xon-reserve";
+    start_measure();
+    wait_channels_done(x, x, -1);
+    stop_measure();
+    rate = real'($floor(10000.0 * real'(u_rx.beats) / real'(u_rx.eligible_cycles))) / 100.0;
+    $display("FIGURE xon_reserve_line_rate_pct %0.2f", rate);
+    $display("xon_reserve: channel %0d sent %0d beats in %0d cycles that held a full burst (%0d missed) behind reserve holders %0d, %0d and %0d",
+             x, u_rx.beats, u_rx.eligible_cycles, u_rx.misses, holders[0], holders[1], holders[2]);
+    if (u_rx.eligible_cycles == 0 || u_rx.beats < u_rx.eligible_cycles)
+      bench_fail($sformatf("XON channel %0d waited behind XOFF reserve holders: %0d beats in %0d cycles that held a full burst",
+                           x, u_rx.beats, u_rx.eligible_cycles));
+
+    u_xon.level = '1;
+    wait_done("xon reserve released");
+    foreach (holders[i])
+      check_channel(holders[i]);
+    check_channel(x);
+    check_globals(received_packets, 0);
   endtask
 
   task automatic xon_round(string figure);
