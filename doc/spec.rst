@@ -213,11 +213,21 @@ ready and need bits, and gives back a reserve slot.
    * - Stage
      - Work
    * - Pick
-     - A grant is picked by round robin among channels that are ready, XON and not in the pipeline, while one of the four places of the grant queue is free. Otherwise a grant in the read stage is chained, as described below. Otherwise an evaluation is picked, by lowest number, among channels that are marked dirty and XOFF channels that hold the reserve. The owner of every slot is compared with both candidates, and the row of slots that the picked channel owns is registered.
+     - A grant is picked by round robin among channels that are ready, XON and not in the pipeline, while one of the four places of the grant queue is free. Otherwise a grant in the read stage is chained, as described below. Otherwise an evaluation is picked, by round robin, among channels that are marked dirty and XOFF channels that hold the reserve. The owner of every slot is compared with both candidates, and the row of slots that the picked channel owns is registered.
    * - Read
      - Two read ports of the slot table take the head and the second slot of the registered row, each through a 64:1 AND-OR mux. A chained operation selects its two slots by number instead. The channel's pointer, ready and reserve bits are taken, and the end of a packet in the second slot is compared with the head's offset.
    * - Write
      - The burst's fields go to the grant queue. The pointer, the ready, need and dirty bits and the head, second and tail flags are written.
+
+An XOFF channel that holds the reserve asks for an evaluation in every cycle
+until its read has ended, so that the reserve is dropped without delay. The
+evaluation pick therefore takes the first requesting channel above the one it
+picked last, and wraps to channel 0. A channel that asks for an evaluation
+while it is not in the pipeline is evaluated before any other channel is
+evaluated twice, that is after at most 63 evaluations of other channels. Two
+priority encoders work in parallel, one on all requests and one on the
+requests above the last pick, masked by a register that each evaluation pick
+writes, and a 2:1 multiplexer selects between them.
 
 A channel in the read or write stage is not picked again, with two
 exceptions. While no grant is in the read stage, a channel whose grant is in

@@ -250,13 +250,40 @@ module rdma_scheduler #(
     .index(grant_index)
   );
 
+  // Evaluations go round robin, the channels above the last pick first.
+  // XOFF reserve holders ask in every cycle, and a pick by lowest number
+  // would starve every channel above them.
+  logic [CHANNELS-1:0]         eval_mask;
+  logic [CHANNELS-1:0]         eval_mask_next;
+  logic                        eval_above_any;
+  logic                        eval_lowest_any;
+  logic [$clog2(CHANNELS)-1:0] eval_above_index;
+  logic [$clog2(CHANNELS)-1:0] eval_lowest_index;
+
+  rdma_priority_encoder #(
+    .WIDTH(CHANNELS)
+  ) u_eval_pick_above (
+    .request(request_eval & eval_mask),
+    .any(eval_above_any),
+    .index(eval_above_index)
+  );
+
   rdma_priority_encoder #(
     .WIDTH(CHANNELS)
   ) u_eval_pick (
     .request(request_eval),
-    .any(eval_any),
-    .index(eval_index)
+    .any(eval_lowest_any),
+    .index(eval_lowest_index)
   );
+
+  assign eval_any = eval_lowest_any;
+  assign eval_index = eval_above_any ? eval_above_index : eval_lowest_index;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      eval_mask_next[c] = c > int'(eval_index);
+    end
+  end
 
   // A grant needs one of the four places of the grant queue, counted from its
   // pick. A place freed by a pop counts from the next cycle, which keeps
@@ -278,12 +305,16 @@ module rdma_scheduler #(
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       grant_last <= '0;
+      eval_mask <= '1;
       grant_credits <= '0;
     end else begin
       s1_valid <= take_grant || take_eval || take_chain;
       s2_valid <= s1_valid;
       if (take_grant) begin
         grant_last <= grant_index;
+      end
+      if (take_eval) begin
+        eval_mask <= eval_mask_next;
       end
       grant_credits <= grant_credits + {2'b0, take_grant || take_chain} - {2'b0, burst_pop} - {2'b0, grant_lost};
     end
