@@ -245,10 +245,10 @@ the RTL's 4-bit field.
 
 The scheduler is the RTL's slot table (owner, offset, last, end of packet,
 next, head, second and tail flags, fill, done, bad), the channel bits (upper,
-start, ready, dirty), the three-stage operation pipeline with its round
-robin, chained grants, skips and hops, the link of an issued slot in the next
-cycle with late links, and the grant queue of four places with its place
-count. A slot read through a chained operation's guess is read by number,
+start, ready, dirty), the three-stage operation pipeline with the round
+robins of its grant and evaluation picks, chained grants, skips and hops,
+the link of an issued slot in the next cycle with late links, and the grant
+queue of four places with its place count. A slot read through a chained operation's guess is read by number,
 including slot 0 when the guess names no slot. The segmenter takes the head
 burst when it has room, reads two lines in the first beat and one in each
 later beat, holds while ``rd_block`` is high, and releases a burst's slots
@@ -654,8 +654,8 @@ Runs
 ----
 
 The message model's row is from its last run with ``make -C model model``
-on two threads. The pipeline model was run with ``jump_ready`` and
-configuration 8 on four threads.
+on two threads. The pipeline model was run with the round robin of the
+evaluation pick on three threads.
 
 .. list-table::
    :header-rows: 1
@@ -669,21 +669,25 @@ configuration 8 on four threads.
      - 13,206,718
      - 67 s
    * - pipeline
-     - 4,327,309
-     - 10,731,451
-     - 138 s
+     - 5,155,203
+     - 12,947,309
+     - 212 s
 
-Configurations 0 to 6 give 3,633,091 states, 24 more than before the
-revision 2 rules, and configuration 7 alone gives 626,172 (78 s on one
-thread). With ``jump_ready``, configurations 0 to 7 give 4,259,263 states,
-exactly as before it, and configuration 8 alone gives 68,046 (2 s on four
-threads). The pipeline run takes 2 minutes 47 s with its build.
+The pointer of the last evaluation raises the pipeline model from 4,327,309
+states with the pick by lowest number to 5,155,203. The counts by
+configuration below are from the pick by lowest number. Configurations 0 to
+6 give 3,633,091 states, 24 more than before the revision 2 rules, and
+configuration 7 alone gives 626,172 (78 s on one thread). With
+``jump_ready``, configurations 0 to 7 give 4,259,263 states, exactly as
+before it, and configuration 8 alone gives 68,046 (2 s on four threads). The
+pipeline run takes 4 minutes 5 s with its build on three threads.
 
-The seventeen pipeline mutants were run with ``make -k -C model
-pipeline-1`` to ``pipeline-17`` on four threads, and every one is caught, in
-16 minutes with their builds. The message mutants were not run again.
+The seventeen pipeline mutants were built with the recipe of ``make -C
+model pipeline-1`` to ``pipeline-17``, three builds at a time, and verified
+one after the other on three threads. Every one is caught. The message
+mutants were not run again.
 
-.. list-table:: Pipeline mutants with ``jump_ready``, four threads
+.. list-table:: Pipeline mutants with the round-robin evaluation pick, three threads
    :header-rows: 1
 
    * - Mutant
@@ -693,19 +697,19 @@ pipeline-1`` to ``pipeline-17`` on four threads, and every one is caught, in
    * - pipeline 1 to 14
      - the property of the mutant table, pipeline 8 first by the second slot of a chained grant that is not its head's successor
      -
-     - at most 7 s each
+     - at most 18 s each (pipeline 10), the others at most 9 s
    * - pipeline 15
      - cover of a span made ready by a fill not hit
-     - 4,326,713
-     - 138 s
+     - 5,154,607
+     - 224 s
    * - pipeline 16
      - covers of a rehead not hit
-     - 4,322,617
-     - 132 s
+     - 5,150,511
+     - 203 s
    * - pipeline 17
      - cover of a grant picked in the write stage that holds by ``jump_ready`` not hit
-     - 4,327,309
-     - 137 s
+     - 5,155,203
+     - 205 s
 
 Pipeline 17 reaches the covers of ``jump_ready`` itself, since the bit is
 still computed and only its write to the ready bit is left out, so it is the
@@ -726,7 +730,7 @@ comes close to the time limit or, for the liveness proofs, holds only some
 configurations. The first four were run before the revision 2 rules. The
 last was run with them on four threads, and the only covers it did not hit
 are those that other configurations reach. None was run again with
-``jump_ready``.
+``jump_ready`` or with the round robin of the evaluation pick.
 
 .. list-table::
    :header-rows: 1

@@ -170,6 +170,7 @@ var
   late_slot : slot_t;
 
   grant_last : channel_t;
+  eval_last : channel_t;
   grant_credits : 0..QUEUE;
   queue : array[0..QUEUE-1] of grant_r;
   queued : 0..QUEUE;
@@ -529,6 +530,7 @@ ruleset k : 0..CONFIGS-1 do
     late_link := false;
     undefine late_slot;
     grant_last := 0;
+    eval_last := CHANNELS - 1;
     grant_credits := 0;
     queued := 0;
     slot_free_valid := false;
@@ -1054,10 +1056,10 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
       endif;
     endfor;
     eval_any := false;
-    for k : channel_t do
-      if !eval_any & chan_dirty[k] & !busy[k] then
+    for i := 1 to CHANNELS do
+      if !eval_any & chan_dirty[(eval_last + i) % CHANNELS] & !busy[(eval_last + i) % CHANNELS] then
         eval_any := true;
-        eval_index := k;
+        eval_index := (eval_last + i) % CHANNELS;
       endif;
     endfor;
     credit_ok := grant_credits != QUEUE;
@@ -1343,6 +1345,7 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
       undefine s1_jump;
     endif;
     if take_grant then grant_last := grant_index; endif;
+    if take_eval then eval_last := eval_index; endif;
 
     -- segmenter: release at the end of a burst, then take the next granted burst
     slot_open := !burst_active | (advance & last_beat);
