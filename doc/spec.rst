@@ -932,14 +932,17 @@ Open items
   channel whose next burst needs two new slots, until one of them is XON
   again, alone (:doc:`models`, case 1) or together with slots taken while
   XOFF (case 3). Only a reserve is given back.
-* Revision 2 meets the line rate in every run of sign-off's bench, but four
-  draws of the sweep outside sign-off still miss it by 1 to 5 ``clk_ilk``
-  cycles (the run record of the revision 2 sweep). Two are a single cycle in
-  which a one-beat burst, or a read held for a cycle by ``rd_block`` in the
-  middle of a burst, meets an empty output FIFO. One is a chained operation
-  that misses because a slot was linked after the tail in the grant's read
-  cycle, while the issuer feeds the channel one read at a time. The cause of
-  the fourth (an ``xon`` draw) was not read.
+* Revision 2 misses the line rate by one ``clk_ilk`` cycle in one run of
+  sign-off's bench, in round ``seed10`` of ``misaligned``, where reads held
+  by ``rd_block`` in the middle of a burst meet a nearly empty output FIFO.
+  Four draws of the sweep outside sign-off missed it by 1 to 5 ``clk_ilk``
+  cycles with the evaluation pick by lowest number, and were not run again
+  with the round robin (the run record of the revision 2 sweep). Two are a
+  single cycle in which a one-beat burst, or a read held for a cycle by
+  ``rd_block`` in the middle of a burst, meets an empty output FIFO. One is a
+  chained operation that misses because a slot was linked after the tail in
+  the grant's read cycle, while the issuer feeds the channel one read at a
+  time. The cause of the fourth (an ``xon`` draw) was not read.
 * The pipeline model runs the write ring with three entries in one
   configuration, because the ring of six never fills at the model's size,
   and keeps XON high, so the scheduler's reserve drop is checked only by the
