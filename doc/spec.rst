@@ -215,11 +215,21 @@ ready and need bits, and gives back the newest slot of an XOFF channel
    * - Stage
      - Work
    * - Pick
-     - A grant is picked by round robin among channels that are ready, XON and not in the pipeline, while one of the four places of the grant queue is free. Otherwise a grant in the read stage is chained, as described below. Otherwise an evaluation is picked, by lowest number, among channels that are marked dirty and XOFF channels marked for a give-back check (set by the channel's XON, a link, the end of one of its reads, a give-back, an evaluation that met one of its reads in the issuer and the fall of the free count below two, and registered a cycle before the pick) whose newest slot was taken by a reserve read, or any such channel while fewer than two slots are free. The owner of every slot is compared with both candidates, and the row of slots that the picked channel owns is registered.
+     - A grant is picked by round robin among channels that are ready, XON and not in the pipeline, while one of the four places of the grant queue is free. Otherwise a grant in the read stage is chained, as described below. Otherwise an evaluation is picked, by round robin, among channels that are marked dirty and XOFF channels marked for a give-back check (set by the channel's XON, a link, the end of one of its reads, a give-back, an evaluation that met one of its reads in the issuer and the fall of the free count below two, and registered a cycle before the pick) whose newest slot was taken by a reserve read, or any such channel while fewer than two slots are free. The owner of every slot is compared with both candidates, and the row of slots that the picked channel owns is registered.
    * - Read
      - Two read ports of the slot table take the head and the second slot of the registered row, each through a 64:1 AND-OR mux. A chained operation selects its two slots by number instead. The channel's pointer and ready bits are taken, and the end of a packet in the second slot is compared with the head's offset. The newest slot of the registered row is found by its tail flag, with its done and end-of-packet bits and the slot before it, which each slot records when it is linked.
    * - Write
      - The burst's fields go to the grant queue. The pointer, the ready, need and dirty bits and the head, second and tail flags are written.
+
+An XOFF channel that holds the reserve asks for an evaluation in every cycle
+until its read has ended, so that the reserve is dropped without delay. The
+evaluation pick therefore takes the first requesting channel above the one it
+picked last, and wraps to channel 0. A channel that asks for an evaluation
+while it is not in the pipeline is evaluated before any other channel is
+evaluated twice, that is after at most 63 evaluations of other channels. Two
+priority encoders work in parallel, one on all requests and one on the
+requests above the last pick, masked by a register that each evaluation pick
+writes, and a 2:1 multiplexer selects between them.
 
 A channel in the read or write stage is not picked again, with two
 exceptions. While no grant is in the read stage, a channel whose grant is in
@@ -960,14 +970,17 @@ Open items
   can hold two of the last three slots and stall an XON channel whose next
   burst needs two new slots, until one of the channels is XON again. No
   bench run reaches this case.
-* Revision 2 meets the line rate in every run of sign-off's bench, but four
-  draws of the sweep outside sign-off still miss it by 1 to 5 ``clk_ilk``
-  cycles (the run record of the revision 2 sweep). Two are a single cycle in
-  which a one-beat burst, or a read held for a cycle by ``rd_block`` in the
-  middle of a burst, meets an empty output FIFO. One is a chained operation
-  that misses because a slot was linked after the tail in the grant's read
-  cycle, while the issuer feeds the channel one read at a time. The cause of
-  the fourth (an ``xon`` draw) was not read.
+* Revision 2 misses the line rate by one ``clk_ilk`` cycle in one run of
+  sign-off's bench, in round ``seed10`` of ``misaligned``, where reads held
+  by ``rd_block`` in the middle of a burst meet a nearly empty output FIFO.
+  Four draws of the sweep outside sign-off missed it by 1 to 5 ``clk_ilk``
+  cycles with the evaluation pick by lowest number, and were not run again
+  with the round robin (the run record of the revision 2 sweep). Two are a
+  single cycle in which a one-beat burst, or a read held for a cycle by
+  ``rd_block`` in the middle of a burst, meets an empty output FIFO. One is a
+  chained operation that misses because a slot was linked after the tail in
+  the grant's read cycle, while the issuer feeds the channel one read at a
+  time. The cause of the fourth (an ``xon`` draw) was not read.
 * The pipeline model runs the write ring with three entries in one
   configuration, because the ring of six never fills at the model's size,
   and keeps XON high, so the scheduler's give-back is checked only by the

@@ -65,6 +65,8 @@ machine, where the two runs took 12.2 s and 13.1 s.
      - UR, CA, poisoned, misaddressed and overlong completions of data reads, failed descriptor reads, descriptors of length 0 and 16,385, and unexpected tags. Last, a failed first block of a 600-byte packet on every channel, whose mark must reach the packet's last beat.
    * - ``xon``
      - Sixteen channels whose XON toggles at random. Prints ``xon_line_rate_pct``.
+   * -
+     - XOFF channels 0, 1 and 2 hold the reserve with their reads held back 14 us, while the data of XON channel 47 arrives. Filler channels read 46 slots while XOFF, and channel 47 reads 12 to its credit with its completions held back 9 us, which leaves one slot free. Each holder then makes its first read once a releasing XOFF channel (3, 4 or 5) turns XON and frees its slots, and takes the last free slot as its reserve before it goes XOFF. Prints ``xon_reserve_line_rate_pct`` and fails if channel 47 misses the line rate.
    * - ``+rounds=K``
      - ``workload``, ``xon`` and ``misaligned`` repeat their traffic after their own rounds, reseeded with each ``K`` of the list, print ``workload_seedK_line_rate_pct`` (with ``workload_seedK_rc_accept_pct``), ``xon_seedK_line_rate_pct`` or ``misaligned_seedK_line_rate_pct``, and fail on any missed cycle. The rounds in ``design.json`` are draws of the line-rate sweep that miss on release 1.2.
    * - ``reset_core``
@@ -117,7 +119,10 @@ leave, so a round of a long sweep does not always miss again on its own.
 Release 1.2 misses the line rate in the short packets of ``single`` (77.78%), the
 XOFF case of ``credit`` (7.19%) and the added round of ``xon`` (99.83%, counted
 from the first arrival), so ``single``, ``credit`` and ``xon`` fail on it.
-Revision 2 meets the line rate in every run and round of the bench.
+Revision 2 meets the line rate in every run and round of the bench but one.
+Round ``seed10`` of ``misaligned`` misses one cycle (99.96%), in which reads
+held by ``rd_block`` in the middle of a burst meet a nearly empty output FIFO,
+so ``misaligned`` fails.
 
 The resets aimed at a full write ring are timed from the ports, since the bench
 does not reach inside the design. At sign-off's seed the ring held two beats at
