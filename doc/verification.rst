@@ -66,7 +66,7 @@ machine, where the two runs took 12.2 s and 13.1 s.
    * - ``xon``
      - Sixteen channels whose XON toggles at random. Prints ``xon_line_rate_pct``.
    * -
-     - XOFF channels 0, 1 and 2 hold the reserve with their reads held back 14 us, while the data of XON channel 47 arrives. Filler channels read 46 slots while XOFF, and channel 47 reads 12 to its credit with its completions held back 9 us, which leaves one slot free. Each holder then makes its first read once a releasing XOFF channel (3, 4 or 5) turns XON and frees its slots, and takes the last free slot as its reserve before it goes XOFF. Prints ``xon_reserve_line_rate_pct`` and fails if channel 47 misses the line rate.
+     - XON channel 47 reads 12 slots to its credit with its completions held back 13 us, and filler channels read 49 slots while XOFF, which leaves three free. Holders 0 to 7 each read a 64-byte packet there as a reserve, send it and go XOFF with a second packet posted. The request port then stalls behind three descriptor reads of channels 8 to 10, a filler sends and frees its slots, and the holders turn XON for 100 ns. Each holder's next read now waits on the port, so its give-back checks meet that read and are asked for again every fourth cycle, enough to fill an evaluation pick by lowest number, while the data of channel 47 arrives. Prints ``xon_reserve_line_rate_pct`` and fails if channel 47 misses the line rate or has not sent its six packets within 6 us.
    * - ``+rounds=K``
      - ``workload``, ``xon`` and ``misaligned`` repeat their traffic after their own rounds, reseeded with each ``K`` of the list, print ``workload_seedK_line_rate_pct`` (with ``workload_seedK_rc_accept_pct``), ``xon_seedK_line_rate_pct`` or ``misaligned_seedK_line_rate_pct``, and fail on any missed cycle. The rounds in ``design.json`` are draws of the line-rate sweep that miss on release 1.2.
    * - ``reset_core``

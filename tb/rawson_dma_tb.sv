@@ -1520,23 +1520,23 @@ module rawson_dma_tb;
     xon_reserve_holders();
   endtask
 
-  // Three XOFF channels of low number hold the reserve with their reads held back, while the
-  // data of an XON channel of high number arrives. The reserve is only taken with exactly one
-  // slot free, so the pool is counted out: 46 filler slots, the releasers' 5 and the XON
-  // channel's 12 leave one free.
+  // XOFF channels of low number whose newest slot was read as a reserve are checked for a
+  // give-back over and over while their next reads wait on a stalled request port, since each
+  // check meets such a read and is asked for again. Meanwhile an XON channel of high number
+  // holds full bursts.
   task automatic xon_reserve_holders();
-    int holders[3] = '{0, 1, 2};
-    int releasers[3] = '{3, 4, 5};
-    int releaser_lengths[3] = '{512, 1024, 1024};
+    int holders[8] = '{0, 1, 2, 3, 4, 5, 6, 7};
+    int blockers[3] = '{8, 9, 10};
     int fillers[4] = '{20, 21, 22, 23};
-    int filler_packets[4] = '{12, 12, 11, 11};
+    int filler_packets[4] = '{13, 12, 12, 12};
     int x = CHANNELS - 1;
     int x_packets = 6;
-    int reserve_hold_ns = 14000;
-    int x_hold_ns = 9000;
+    int x_hold_ns = 13000;
+    int measure_ns = 6000;
     int reads_before;
     real timeout;
     real rate;
+    real stall_end;
     longint beats_before;
     rdma_packet packet;
     phase = "xon-reserve-fill";
@@ -1550,23 +1550,7 @@ module rawson_dma_tb;
     set_control(1);
     u_xon.level = '1;
 
-    // releasers, then fillers, read while XOFF
-    foreach (releasers[i]) begin
-      u_xon.level[releasers[i]] = 0;
-      setup_channel(releasers[i], 4, 4);
-      void'(post_now(releasers[i], releaser_lengths[i], 0));
-      ring_doorbell(releasers[i]);
-    end
-    foreach (fillers[i]) begin
-      u_xon.level[fillers[i]] = 0;
-      setup_channel(fillers[i], 5, 16);
-      for (int k = 0; k < filler_packets[i]; k++)
-        void'(post_now(fillers[i], 512, 0));
-      ring_doorbell(fillers[i]);
-    end
-    wait_reads_settled();
-
-    // the XON channel reads to its credit, down to one free slot, and its data is held back
+    // the XON channel reads to its credit with its data held back
     setup_channel(x, 4, 2 * x_packets);
     beats_before = u_rx.channel_beats[x];
     reads_before = u_pcie.data_reads;
@@ -1582,45 +1566,83 @@ module rawson_dma_tb;
     if (u_pcie.data_reads != reads_before + 2 * x_packets)
       bench_fail($sformatf("channel %0d made %0d reads, expected %0d", x, u_pcie.data_reads - reads_before, 2 * x_packets));
 
-    // A holder's first read waits for two free slots, which its releaser's XON gives, and the
-    // read that completes its first burst takes the last slot as the reserve.
+    // fillers read while XOFF, to their credit, which leaves three slots free
+    foreach (fillers[i]) begin
+      u_xon.level[fillers[i]] = 0;
+      setup_channel(fillers[i], 5, filler_packets[i]);
+      for (int k = 0; k < filler_packets[i]; k++)
+        void'(post_now(fillers[i], 512, 0));
+      ring_doorbell(fillers[i]);
+    end
+    do begin
+      reads_before = u_pcie.data_reads;
+      #(300.0);
+    end while (u_pcie.data_reads != reads_before);
+
+    // Below four free slots each holder's packet is read as a reserve. The holder keeps that
+    // mark after the packet has left, until its next read.
     phase = "xon-reserve-holders";
     foreach (holders[i]) begin
       setup_channel(holders[i], 4, 2);
-      packet = post_now(holders[i], 1500, 12'h140);
-      u_pcie.delay_block(packet.address + 64'h200, reserve_hold_ns);
+      void'(post_now(holders[i], 64, 0));
       ring_doorbell(holders[i]);
-      #(1000.0);
-      reads_before = u_pcie.data_reads;
-      u_xon.level[releasers[i]] = 1;
-      timeout = $realtime + 3000.0;
-      while (u_pcie.data_reads < reads_before + 2 && $realtime < timeout)
-        #(10.0);
-      if (u_pcie.data_reads != reads_before + 2)
-        bench_fail($sformatf("holder %0d made %0d reads after its releaser went XON, expected 2", holders[i],
-                             u_pcie.data_reads - reads_before));
-      u_xon.level[holders[i]] = 0;
     end
+    wait_channels_done(holders[0], holders[$size(holders) - 1], -1);
+    #(300.0);
+    foreach (holders[i]) begin
+      u_xon.level[holders[i]] = 0;
+      void'(post_now(holders[i], 64, 0));
+      ring_doorbell(holders[i]);
+    end
+    #(1000.0);
+
+    // The blockers' descriptor reads fill the request queue behind the stalled port, so no
+    // data read can commit. The first filler then frees its slots, which lets the XOFF holders
+    // try to read, and a short XON starts their give-back checks.
+    phase = "xon-reserve-stall";
+    rq_ready_pct = 0;
+    foreach (blockers[i]) begin
+      setup_channel(blockers[i], 4, 2);
+      void'(post_now(blockers[i], 64, 0));
+      ring_doorbell(blockers[i]);
+    end
+    #(500.0);
+    u_xon.level[fillers[0]] = 1;
+    wait_channels_done(fillers[0], fillers[0], -1);
+    foreach (holders[i])
+      u_xon.level[holders[i]] = 1;
+    #(100.0);
+    foreach (holders[i])
+      u_xon.level[holders[i]] = 0;
+    #(200.0);
     if (u_rx.channel_beats[x] != beats_before)
       bench_fail($sformatf("channel %0d sent before its held data was due", x));
 
     // every burst of the XON channel leaves as soon as it is full
     phase = "xon-reserve";
     start_measure();
-    wait_channels_done(x, x, -1);
+    stall_end = $realtime + real'(measure_ns);
+    while (!channel_done(x) && $realtime < stall_end)
+      #(50.0);
     stop_measure();
-    rate = real'($floor(10000.0 * real'(u_rx.beats) / real'(u_rx.eligible_cycles))) / 100.0;
+    rq_ready_pct = 100;
+    rate = (u_rx.eligible_cycles == 0) ? 0.0 : real'($floor(10000.0 * real'(u_rx.beats) / real'(u_rx.eligible_cycles))) / 100.0;
     $display("FIGURE xon_reserve_line_rate_pct %0.2f", rate);
-    $display("xon_reserve: channel %0d sent %0d beats in %0d cycles that held a full burst (%0d missed) behind reserve holders %0d, %0d and %0d",
-             x, u_rx.beats, u_rx.eligible_cycles, u_rx.misses, holders[0], holders[1], holders[2]);
-    if (u_rx.eligible_cycles == 0 || u_rx.beats < u_rx.eligible_cycles)
-      bench_fail($sformatf("XON channel %0d waited behind XOFF reserve holders: %0d beats in %0d cycles that held a full burst",
+    $display("xon_reserve: channel %0d sent %0d beats in %0d cycles that held a full burst (%0d missed) beside XOFF holders %0d to %0d, %0d of %0d packets",
+             x, u_rx.beats, u_rx.eligible_cycles, u_rx.misses, holders[0], holders[$size(holders) - 1],
+             received_index[x], x_packets);
+    if (u_rx.eligible_cycles == 0 || u_rx.beats < u_rx.eligible_cycles || !channel_done(x))
+      bench_fail($sformatf("XON channel %0d waited beside XOFF holders that ask for evaluations: %0d beats in %0d cycles that held a full burst",
                            x, u_rx.beats, u_rx.eligible_cycles));
 
     u_xon.level = '1;
     wait_done("xon reserve released");
     foreach (holders[i])
       check_channel(holders[i]);
+    foreach (blockers[i])
+      check_channel(blockers[i]);
+    foreach (fillers[i])
+      check_channel(fillers[i]);
     check_channel(x);
     check_globals(received_packets, 0);
   endtask
