@@ -247,9 +247,10 @@ and holds if that slot has all its data and ends its packet. A chained
 operation that follows one of these single-slot grants, when that grant
 ended its packet, takes the slot after the one it read in the same way, so a
 channel whose packets each lie in their own slot is granted in every cycle.
-A chained operation misses when the second slot was the tail and a slot was
-linked after it in the grant's read cycle, because it can take only one slot
-linked after the slots it read. A chained operation that misses writes
+When the second slot was the tail and a slot was linked after it in the
+grant's read cycle, the grant read the second slot's ``next`` before the
+link, so the chained operation takes the linked slot, kept in a register
+from the link, as the slot after it. A chained operation that misses writes
 nothing but the dirty bit, and a chained grant is chained again only while
 the grant before it holds.
 
@@ -970,17 +971,16 @@ Open items
   can hold two of the last three slots and stall an XON channel whose next
   burst needs two new slots, until one of the channels is XON again. No
   bench run reaches this case.
-* Revision 2 misses the line rate by one ``clk_ilk`` cycle in one run of
-  sign-off's bench, in round ``seed10`` of ``misaligned``, where reads held
-  by ``rd_block`` in the middle of a burst meet a nearly empty output FIFO.
-  Four draws of the sweep outside sign-off missed it by 1 to 5 ``clk_ilk``
-  cycles with the evaluation pick by lowest number, and were not run again
-  with the round robin (the run record of the revision 2 sweep). Two are a
-  single cycle in which a one-beat burst, or a read held for a cycle by
-  ``rd_block`` in the middle of a burst, meets an empty output FIFO. One is a
-  chained operation that misses because a slot was linked after the tail in
-  the grant's read cycle, while the issuer feeds the channel one read at a
-  time. The cause of the fourth (an ``xon`` draw) was not read.
+* Of the four draws of the sweep outside sign-off that missed the line rate
+  on revision 2 (the run record of the revision 2 sweep), one still misses
+  it: ``workload +rounds=16`` loses one ``clk_ilk`` cycle in round
+  ``seed16``. A grant in the upper half of a slot is not chained, so after a
+  one-beat burst that ends its packet there, the next packet's grant is
+  picked in the write stage and written two cycles later. The segmenter
+  idles for a cycle between the two reads while the output FIFO holds one
+  or two beats. A read held for a cycle by ``rd_block`` in the middle of a
+  burst can likewise meet an empty output FIFO, which neither sign-off's
+  runs nor the four draws now show.
 * The pipeline model runs the write ring with three entries in one
   configuration, because the ring of six never fills at the model's size,
   and keeps XON high, so the scheduler's give-back is checked only by the

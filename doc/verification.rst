@@ -119,10 +119,7 @@ leave, so a round of a long sweep does not always miss again on its own.
 Release 1.2 misses the line rate in the short packets of ``single`` (77.78%), the
 XOFF case of ``credit`` (7.19%) and the added round of ``xon`` (99.83%, counted
 from the first arrival), so ``single``, ``credit`` and ``xon`` fail on it.
-Revision 2 meets the line rate in every run and round of the bench but one.
-Round ``seed10`` of ``misaligned`` misses one cycle (99.96%), in which reads
-held by ``rd_block`` in the middle of a burst meet a nearly empty output FIFO,
-so ``misaligned`` fails.
+Revision 2 meets the line rate in every run and round of the bench.
 
 The resets aimed at a full write ring are timed from the ports, since the bench
 does not reach inside the design. At sign-off's seed the ring held two beats at

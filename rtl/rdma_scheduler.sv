@@ -366,9 +366,16 @@ module rdma_scheduler #(
   // after that one, and no second slot. One after a single-slot operation
   // that missed because its packet runs on past that slot reads the slot
   // again with the slot after it (rehead), since the grant before the miss
-  // already moved the pointer there.
+  // already moved the pointer there. A second slot that was the tail is
+  // followed by the slot linked in the grant's read cycle, if any, which the
+  // grant read too early to see in next.
+  logic             late_link;
+  logic [5:0]       late_slot;
+  logic [SLOTS-1:0] late_second;
+
+  assign late_second = (late_link && !op_skipped) ? slot_row(late_slot) : '0;
   assign head_onehot = s1_chained ? slot_row(rehead ? a.slot : (op_skipped ? a.next : b.slot)) : slot_head & s1_owned;
-  assign second_onehot = s1_chained ? (rehead ? slot_row(a.next) : ((op_skipped || b.tail) ? '0 : slot_row(b.next)))
+  assign second_onehot = s1_chained ? (rehead ? slot_row(a.next) : ((op_skipped || b.tail) ? late_second : slot_row(b.next)))
                                     : slot_second & s1_owned;
 
   always_comb begin
@@ -661,8 +668,6 @@ module rdma_scheduler #(
   // A slot linked while its channel's operation is in flight was not read,
   // and follows the last slot that was read. Links of one channel are at
   // least two cycles apart.
-  logic             late_link;
-  logic [5:0]       late_slot;
   logic             link_to_read;
   logic             link_to_op;
   logic             late;
@@ -772,11 +777,8 @@ module rdma_scheduler #(
   assign jump_ready = grant_now && frees_a && (op_skipped ? !a.tail : (burst_last && spans && !b.tail)) &&
                       done_after && eop_after;
 
-  // The grant moves the pointer into the second slot, and the burst there is
-  // ready. A slot linked after a second slot that was the tail, in the cycle
-  // the grant was read, is not seen by the chained operation, which then
-  // misses.
-  assign chain_ok = grant_now && frees_a && (!burst_last || to_packet) && next_ready && !(b.tail && late_link);
+  // the grant moves the pointer into the second slot, and the burst there is ready
+  assign chain_ok = grant_now && frees_a && (!burst_last || to_packet) && next_ready;
   assign chain_skip = grant_now && spans && ends_in_b;
   assign chain_hop = grant_now && op_skipped && frees_a && !a.tail;
 
