@@ -410,7 +410,7 @@ the second slot, a grant that moves to a packet in the second slot, a grant
 that finds the next slot not yet linked or takes a slot linked in flight,
 a grant of a failed slot, a grant of a channel in its write stage, chained
 grants that hold after each of the three kinds of grant and that miss,
-including a miss on a slot linked in the read cycle, a rehead that holds and
+one that takes a slot linked in the grant's read cycle, a rehead that holds and
 is granted and one that misses, a grant to a spanning packet in the second
 slot that the fill of the slot after it makes ready before that slot's
 request has ended, a grant that sets ``jump_ready`` two slots on and one
@@ -621,7 +621,7 @@ Mutants
      - a chained grant holds whatever its guess
      - a grant of a channel that holds no slot
    * - pipeline 9
-     - a chained grant holds although a slot was linked after its second slot in the grant's read cycle
+     - a chained operation after a grant whose second slot was the tail reads no second slot, although a slot was linked after it in the grant's read cycle
      - the second slot of a chained grant is not its head's successor
    * - pipeline 10
      - a grant that moves to a packet spanning two slots looks at the second slot's fill alone, not at its done bit and the slot after it
@@ -653,8 +653,8 @@ Runs
 
 The message model's row is from a run before reserve reads with ``make -C
 model model`` on two threads. Its current runs are under Reserve reads and
-give-back. The pipeline model was run with the round robin of the
-evaluation pick on three threads.
+give-back. The pipeline model was run on two threads, with the chained
+operation that takes a slot linked in the grant's read cycle.
 
 .. list-table::
    :header-rows: 1
@@ -668,12 +668,14 @@ evaluation pick on three threads.
      - 13,206,718
      - 67 s
    * - pipeline
-     - 5,155,203
-     - 12,947,309
-     - 212 s
+     - 5,130,251
+     - 12,871,019
+     - 341 s
 
-The pointer of the last evaluation raises the pipeline model from 4,327,309
-states with the pick by lowest number to 5,155,203. The counts by
+The pointer of the last evaluation raised the pipeline model from 4,327,309
+states with the pick by lowest number to 5,155,203 (12,947,309 rules, 212 s
+on three threads), and taking the slot linked in the grant's read cycle
+lowers it to 5,130,251. The counts by
 configuration below are from the pick by lowest number. Configurations 0 to
 6 give 3,633,091 states, 24 more than before the revision 2 rules, and
 configuration 7 alone gives 626,172 (78 s on one thread). With
@@ -709,6 +711,10 @@ mutants were not run again.
      - cover of a grant picked in the write stage that holds by ``jump_ready`` not hit
      - 5,155,203
      - 205 s
+
+With the slot linked in the grant's read cycle taken, pipeline mutants 1 to
+14 were run again on three threads and every one is caught, pipeline 9 in
+4 s. Pipeline 15 to 17 were not run again.
 
 Pipeline 17 reaches the covers of ``jump_ready`` itself, since the bit is
 still computed and only its write to the ready bit is left out, so it is the

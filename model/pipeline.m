@@ -984,8 +984,7 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
         cover "grant picked in its channel's write stage holds by the ready bit of a jump" op_jump;
       endif;
 
-      chain_ok := grant_now & frees_a & !op_skipped & (!burst_last | to_packet) & next_ready &
-                  !(b.tail & late_link & MUTANT != 9);
+      chain_ok := grant_now & frees_a & !op_skipped & (!burst_last | to_packet) & next_ready;
       chain_skip := grant_now & spans & ends_in_b;
       chain_hop := grant_now & op_skipped & frees_a & !a.tail;
       cover "rehead misses" op_rehead & chain_miss;
@@ -1096,8 +1095,14 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
           second_slot := a.next;
         else
           if op_skipped then head_slot := a.next; else head_slot := b.slot; endif;
-          second_valid := !(op_skipped | b.tail);
-          if second_valid then second_slot := b.next; endif;
+          -- a tail second slot is followed by the slot linked in the grant's read cycle
+          if !op_skipped & !b.tail then
+            second_valid := true;
+            second_slot := b.next;
+          elsif !op_skipped & late_link & MUTANT != 9 then
+            second_valid := true;
+            second_slot := late_slot;
+          endif;
         endif;
       else
         n := 0;
@@ -1145,7 +1150,7 @@ ruleset choice : 0..1+3*SLOTS; issue : 0..CHANNELS; room : boolean do
         cover "chained grant holds after a packet that ends in the second slot" skip_ok;
         cover "chained grant holds after a single-slot packet" hop_ok;
         cover "chained grant misses" !(chain_ok | skip_ok | hop_ok | rehead_ok);
-        cover "chained grant misses a slot linked in its read cycle" grant_now & frees_a & b.tail & late_link;
+        cover "chained grant takes a slot linked in the grant's read cycle" grant_now & frees_a & b.tail & late_link;
       else
         next_skipped := false;
         next_moved := false;
