@@ -131,6 +131,30 @@ ring state confirmed again with a monitor. No run resets the Interlaken side
 with a full ring. The run record r38 (Line-rate sweep on release 1.2)
 gives the sweep, the misses and their causes.
 
+Weak cases
+----------
+
+Some parts reach their case only narrowly, and a change of the design's timing
+can make them pass without reaching it.
+
+* The reserve-holder part of ``xon`` fails at every seed tried (1 to 4) on the
+  design with the evaluation pick by lowest number, where channel 47 sends no
+  beat in 2,688 cycles that hold a full burst. The starving case rests on the
+  holders' give-back checks meeting the issuer's reads in every cycle, a
+  phase that only a per-cycle monitor showed, and it exists only under the
+  issuer's four-slot rule. On 43f73a7, whose issuer lets an XON read take a
+  slot while two are free, the part passes. The form of the part that failed
+  there (3.39%) cannot be set up under the four-slot rule.
+* The Interlaken resets in the segmenter's pipeline found a packet's beats
+  there at only 2 of their 32 resets at sign-off's seed when the part was
+  written (4 on 43f73a7). No monitor has counted them since.
+* Give-backs of slots that XOFF channels hold happened five times in
+  ``credit`` at sign-off's seed when the give-back was written, none of them
+  in the XOFF cases.
+* The register master fails an access whose ``reg_ack`` takes more than 17
+  ``clk_cfg`` cycles, and an enabling write can take longer while
+  ``rq_ready`` is low with head write-backs queued. No run makes that.
+
 Surviving mutants
 -----------------
 

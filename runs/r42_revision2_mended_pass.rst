@@ -1,0 +1,67 @@
+r42: revision 2 mended, full pass
+=================================
+
+Revision 2's RTL of 43f73a7 was mended for five design bugs (a descriptor
+read across a 4 KB page, an XON channel held back by slots of XOFF channels,
+a head from before an enable written back after its ``reg_ack``, the
+evaluation pick starving high channel numbers, and an Interlaken reset
+dropping packets with no beat in the output FIFO), and the flow for two
+faults (the global-route stage read the SDC before its parasitics, and the
+reorder-read check timed the final database on placement estimates). Each
+bug's story, input and test are in its commit message. This record holds the
+slot-loop trials made beside the mends and the full pass of the mended RTL.
+
+Slot-loop trials
+----------------
+
+r40 reached global route at -35.4 ps on the scheduler's slot loop, with
+``s2_valid`` into the read-stage registers ``a`` through the rehead's
+three-way select of slot numbers ahead of the ``slot_row`` decoders
+(design review R2-5). Two structural changes of that select were tried.
+Both are proven equal to the scheduler of 43f73a7 by Yosys
+(``read_slang``, ``flatten``, ``memory``, ``equiv_make``, ``equiv_simple
+-seq 2``, ``equiv_induct -seq 2``, 10,083 and 9,955 equivalence cells
+proven, and a copy with two rows swapped left 64 unproven and failed). Each
+was placed by ``make place THREADS=4`` from a clone, with scan, clock gates,
+OCV and the clock uncertainty in and ideal clocks, beside a reference of the
+same flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Placed WNS / TNS, clk_core
+     - Cells
+     - Worst endpoint
+   * - r40
+     - 43f73a7 (fourteen threads)
+     - 0.0 / 0.0 ps
+     - 83,227
+     - ``op_skipped`` to ``chan_dirty[39]``
+   * - t1
+     - rows of ``a.slot``, ``a.next``, ``b.slot`` and ``b.next`` decoded from the registers, rehead selects rows (634127c)
+     - -50.6 / -720.8 ps
+     - 83,489
+     - ``s2_valid`` to ``a[29]``, 28 levels
+   * - t2
+     - reference: 43f73a7 with the Interlaken reset mend (787741b)
+     - -10.3 / -15.9 ps
+     - 83,370
+     - ``a[26]`` to ``b[15]``, 26 levels
+   * - t3
+     - rehead selects between two more 64:1 slot reads of ``a.slot`` and ``a.next`` (73b3f42)
+     - -44.7 / -613.3 ps
+     - 89,153
+     - ``a[26]`` to ``b[14]``, 25 levels
+
+In t1 rehead drives 128 row selects instead of twelve number bits, and its
+buffer tree costs more than the decoders it takes off the path: every worst
+endpoint is ``s2_valid`` into ``a`` and ``b``. In t3 rehead is off the read
+trees, and ``s2_valid`` is no longer among the worst endpoints, but the two
+extra reads add 5,800 cells (12,921.9 against 12,349.2 um2) around the slot
+arrays, and the loop from ``a`` through ``chain_skip`` into ``a`` and ``b``
+lengthens to -44.7 ps. Neither was kept; the RTL has the select of 43f73a7.
+The reference t2 placed 10.3 ps below r40 on four threads instead of
+fourteen, which gives the spread of the placed figure between runs of one
+RTL.
