@@ -21,105 +21,104 @@ closed is in `runs/`, one record a run, with the table `runs/runs.csv`.
 
 ## Targets
 
-Each figure names its run: r32 for release 1.1, r37 for release 1.2 and r40
+Each figure names its run: r32 for release 1.1, r37 for release 1.2 and r42
 for release 2.0, unless the cell names another. Sign-off figures are those of
 the `signoff` command; the rest are the project's own checks of `make checks`
 on the same final database.
 
-| target | limit | release 1.1 (r32) | release 1.2 (r37) | release 2.0 (r40) |
+| target | limit | release 1.1 (r32) | release 1.2 (r37) | release 2.0 (r42) |
 | --- | --- | --- | --- | --- |
-| line rate with a full burst held (`bench_ilk_line_rate_pct`, workload) | 100 | 100 | 100 | 100 (front checks on 6c5e995) |
-| line rate, misaligned sweep (11 rounds) and single channel | 100 | 100 at the sign-off draw; rounds 3, 4, 7, 8 of the sweep 99.23 to 99.97 (r37 record) | 100 in all eleven rounds | 100 in all eleven rounds, single 100 (front checks) |
-| line rate, short packets of one and two channels (`short`, `short2`) | 100 | not measured | 77.78 and 100 (r38) | 100 and 100 (front checks) |
-| line rate of an XON channel beside XOFF channels holding their slots (`xoff`) | 100 | not measured | 7.19; first beat 12,392 clk_ilk cycles after the doorbell (r38) | 100; first beat 232 clk_ilk cycles after the doorbell (front checks) |
-| line rate under XON toggling (`xon`, `xon_seed2`) | 100 | not measured | 100 and 99.83 (r38) | 100 and 100, the block read again counted from its new completion (front checks) |
-| completions accepted (`bench_rc_accept_pct`) | 100 | 100 | 100 | 100 (front checks) |
-| bench, gate-level simulation | pass | 17 of 17, 24 of 24 gate-level runs | 17 of 17, 24 of 24 | 17 of 17 (front checks); gate-level runs in r40's sign-off, not yet run |
-| coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 | pass | pass / pass, survivors 1, 19, 30, 107 (CI on b200884) |
-| setup, clk_core, SS (extracted) | >= 0 | +3.67 ps (`u_scheduler.a[23]` to `b[15]`) | +2.83 ps (same path) | -35.4 ps at global route on the slot loop (`u_scheduler.a[28]` to `a[14]`); r40 not finished |
-| setup, clk_ilk, clk_cfg, outputs and shift mode (SS) | >= 0 | pass (outputs +59.0 ps, shift +360.8 ps) | pass | (r40 running) |
-| hold, SS / TT / FF (extracted, both modes) | >= 0 | +19.6 / +9.37 / +1.44 ps | +19.6 / +9.37 / +1.18 ps | (r40 running) |
-| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps | (frozen placement); +0.5 ps for its RTL placed from scratch (r38a) | 0.0 ps (r40) |
-| clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 340.8 / 61.8 ps | 342.1 / 61.7 ps | (r40 running) |
-| clock skew / port skew / clock slew | sign-off's | pass | pass | (r40 running) |
-| slew, capacitance and fanout of signals | Liberty's | pass | pass | (r40 running) |
-| SLVT share | 35% | 9.3% (8,241 of 88,863) | 9.3% (8,249 of 89,112) | (r40 running) |
-| static IR drop | 2.5% | 1.51% (estimate) | 1.51% (estimate) | (r40 running) |
-| power with the workload (estimate) | none | 193.0 mW (macros 159.9, clock 13.5, leakage 3.2) | 192.7 mW | (r40 running) |
-| DRC / LVS | clean | pass / pass, 0 router violations | pass / pass, 0 router violations | (r40 running) |
-| netlist against RTL (`rtl`, `equiv`) | match | 568 of 568 outputs, 16,568 of 16,578 registers | 16,562 of 16,562 registers against the patched RTL's netlist | (r40 running) |
-| cells (about 50,000 planned) | at most 150,000 | 78,409 synthesized, 88,863 placed and routed | 78,777 synthesized; 251 added and 2 removed by the ECO | (r40 running) |
-| outline at 52% of the synthesized area with allowances | die 56,310 um2 | 289.656 x 194.400 um | unchanged | 289.656 x 194.400 um, fixed since 83d540a (r39's sized outline was 290.088 x 194.940 um) |
-| routing | no overflow, no violation | no overflow, 0 violations | 1,277 nets routed again, 0 violations | (r40 running) |
-| completion beat to line readable | 6 cycles | 6 | 6 | (r40 running) |
-| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps | +466.7 ps | (r40 running) |
-| scan shift through every chain | pass | ten chains, 16,543 scan flip-flops | ten chains, 16,546 | (r40 running) |
-| no control output unknown after reset (four-state) | pass | pass on both netlists | pass on both netlists | (r40 running) |
-| withdrawn fakeram_256x128 | no instance | none | none | (r40 running) |
-| protocol models (`make model`) | pass | pass (b4faba8) | pass (patched copy) | pass: messages 7,964,746 states, four-slot and three-slot runs, pipeline 4,327,309 states (`make model` on 99f9fa6, four threads) |
+| line rate with a full burst held (`bench_ilk_line_rate_pct`, workload) | 100 | 100 | 100 | 100 (bench on b5a7405) |
+| line rate, misaligned sweep (11 rounds) and single channel | 100 | 100 at the sign-off draw; rounds 3, 4, 7, 8 of the sweep 99.23 to 99.97 (r37 record) | 100 in all eleven rounds | 100 in all eleven rounds, single 100 (bench on b5a7405) |
+| line rate, short packets of one and two channels (`short`, `short2`) | 100 | not measured | 77.78 and 100 (r38) | 100 and 100 (bench on b5a7405) |
+| line rate of an XON channel beside XOFF channels holding their slots (`xoff`) | 100 | not measured | 7.19; first beat 12,392 clk_ilk cycles after the doorbell (r38) | 100; first beat 294 clk_ilk cycles after the doorbell (bench on b5a7405) |
+| line rate under XON toggling (`xon`, `xon_seed2`) | 100 | not measured | 100 and 99.83 (r38) | 100 and 100; reserve holders of low number beside XON channel 47: 100 (bench on b5a7405) |
+| completions accepted (`bench_rc_accept_pct`) | 100 | 100 | 100 | 100 (bench on b5a7405) |
+| bench, gate-level simulation | pass | 17 of 17, 24 of 24 gate-level runs | 17 of 17, 24 of 24 | (r42 running) |
+| coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 | pass | (r42 running) |
+| setup, clk_core, SS (extracted) | >= 0 | +3.67 ps (`u_scheduler.a[23]` to `b[15]`) | +2.83 ps (same path) | (r42 running) |
+| setup, clk_ilk, clk_cfg, outputs and shift mode (SS) | >= 0 | pass (outputs +59.0 ps, shift +360.8 ps) | pass | (r42 running) |
+| hold, SS / TT / FF (extracted, both modes) | >= 0 | +19.6 / +9.37 / +1.44 ps | +19.6 / +9.37 / +1.18 ps | (r42 running) |
+| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps | (frozen placement); +0.5 ps for its RTL placed from scratch (r38a) | (r42 running) |
+| clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 340.8 / 61.8 ps | 342.1 / 61.7 ps | (r42 running) |
+| clock skew / port skew / clock slew | sign-off's | pass | pass | (r42 running) |
+| slew, capacitance and fanout of signals | Liberty's | pass | pass | (r42 running) |
+| SLVT share | 35% | 9.3% (8,241 of 88,863) | 9.3% (8,249 of 89,112) | (r42 running) |
+| static IR drop | 2.5% | 1.51% (estimate) | 1.51% (estimate) | (r42 running) |
+| power with the workload (estimate) | none | 193.0 mW (macros 159.9, clock 13.5, leakage 3.2) | 192.7 mW | (r42 running) |
+| DRC / LVS | clean | pass / pass, 0 router violations | pass / pass, 0 router violations | (r42 running) |
+| netlist against RTL (`rtl`, `equiv`) | match | 568 of 568 outputs, 16,568 of 16,578 registers | 16,562 of 16,562 registers against the patched RTL's netlist | (r42 running) |
+| cells (about 50,000 planned) | at most 150,000 | 78,409 synthesized, 88,863 placed and routed | 78,777 synthesized; 251 added and 2 removed by the ECO | (r42 running) |
+| outline at 52% of the synthesized area with allowances | die 56,310 um2 | 289.656 x 194.400 um | unchanged | 289.656 x 194.400 um, fixed since 83d540a |
+| routing | no overflow, no violation | no overflow, 0 violations | 1,277 nets routed again, 0 violations | (r42 running) |
+| completion beat to line readable | 6 cycles | 6 | 6 | (r42 running) |
+| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps (estimate from placement on the final database) | +466.7 ps (same estimate) | (r42 running) |
+| scan shift through every chain | pass | ten chains, 16,543 scan flip-flops | ten chains, 16,546 | (r42 running) |
+| no control output unknown after reset (four-state) | pass | pass on both netlists | pass on both netlists | (r42 running) |
+| withdrawn fakeram_256x128 | no instance | none | none | (r42 running) |
+| protocol models (`make model`) | pass | pass (b4faba8) | pass (patched copy) | pass: messages 3,211,326 states (four slots) and 3,039,058 (three slots), pipeline 5,130,251 (`make model THREADS=3` on b5a7405) |
 
 ## Status
 
 Releases 1.1 (r32) and 1.2 (r37) are signed off. Revision 2, the source of
-release 2.0, has its RTL frozen at 43f73a7: ECO 1's change moved into `rtl/`,
-the scheduler's span readiness by lines, the rehead after a chained
-single-slot miss and `jump_ready` (the specification's Grant rate for one
-channel), and the issuer's rule that an XOFF channel reads only while four
-slots are free. Later commits change the bench, the models, the documents
-and the floorplan script, which since 83d540a keeps release 1.1's outline
-instead of sizing it from the netlist. Its full pass r40, one `make signoff`
-from a clean clone of 83d540a with `build/` on an empty folder, was the
-pass (`runs/r40_revision2_pass.rst`). It placed at 0.0 ps with ideal clocks but
-reached global route at -35.4 ps on the scheduler's slot loop (release 1.1:
--0.7 ps). Detailed routing left no violation, and on that stage's estimate
-setup read -7.2 ps on the input `rq_ready` (release 1.1: -12.4 ps). Its hold
-ECO was then stopped by the kernel's out-of-memory killer, when a CI run was
-started beside it, so r40 has no final database, extraction or sign-off
-verdict. Revision 2 is not signed off, and release 2.0 has not been cut.
-Sign-off's front checks (lock, design, bench, coverage,
-mutants) pass on 43f73a7, the bench with the full-ring core reset on
-b20eb39, and `make model` passes. `.ci/run` on a clean checkout of 99f9fa6
-with an empty HOME passed in 21 min 44 s beside a full pass, and its flow
-part (`make ci-early ci-place`) on 83d540a, with the frozen outline, in
-15 min 12 s. The full `.ci/run` on a clean checkout of b200884 with an empty
-HOME passed in 21 min 49 s.
+release 2.0, is ECO 1's change in `rtl/`, the scheduler's grant rate for one
+channel (span readiness by lines, the rehead, `jump_ready`) and the issuer's
+slot rules, with these mends since 43f73a7, each with a bench part that
+fails before it (the commit messages give input, cause and results):
+
+- descriptor reads end at a 4 KB boundary (`descriptors`);
+- every read needs four free slots, below that only an XON channel's reserve
+  read for its next burst commits, and slots of XOFF channels that no started
+  burst needs are given back (`credit`);
+- a head from before an enable is never written back after the enabling
+  write's `reg_ack` (`registers`);
+- the scheduler's evaluation pick is a round robin, so channels asking for
+  evaluations in every cycle no longer starve higher channel numbers (`xon`);
+- an Interlaken reset drops only packets with a beat in the output FIFO
+  (`reset_ilk` and the segment unit bench);
+- a chained operation takes a slot linked in its grant's read cycle (the
+  `misaligned` run, which missed 5 cycles in round seed3 before it).
+
+The flow now reads the SDC after the parasitics it times with in every stage
+and check (global route above all), and the reorder-read check times the
+final database on its extraction. The specification and interface were
+completed where they left behaviour unsaid (the XOFF bound is 98 beats).
+
+The RTL of the full pass r42 is b5a7405, and later commits change documents
+only. r42 is `make signoff THREADS=14 STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record`
+from a clean clone with `build/` on an empty folder
+(`runs/r42_revision2_mended_pass.rst`). It is running, so release 2.0 is not
+signed off and not cut. Sign-off's design and bench checks pass on b5a7405
+with every line-rate figure at 100, and `make model` passes. Two structural
+changes of the slot loop's rehead select, proven equal to the old scheduler,
+placed 34 and 40 ps worse than the reference and were not kept (the r42
+record).
 
 Open items:
 
-- Setup on the scheduler's slot loop: revision 2's loop is deeper than
-  release 1.1's (design review R2-5), and r40 read -35.4 ps at global route.
-  The two restructurings named in `runs/r40_revision2_pass.rst` have not been
-  tried.
-
-- Four draws of the line-rate sweep outside sign-off still miss on
-  revision 2 by 1 to 5 clk_ilk cycles (`runs/r38_line_rate_sweep.rst`,
-  Revision 2's RTL): a one-beat burst or a one-cycle `rd_block` hold meeting
-  an empty output FIFO, a chained operation that misses on a slot linked after
-  the tail in the grant's read cycle, and one `xon` draw whose cause was not
-  read. Sign-off's bench does not reproduce them.
-- The issuer's XOFF rule acts at commit. Slots that channels took while XON
-  and hold when their XON falls can still stall an XON channel whose next
-  burst needs two new slots (`doc/models.rst`, cases 1 and 3).
-- E4 is covered for the core reset only: the last part of `reset_core`
-  resets the core with five beats in the write ring and `rd_block` at 0001,
-  and fails on a ring that keeps its count and mask through the reset. No
-  bench run flushes the output FIFO by an Interlaken reset with a full ring,
-  and no packet is open at the full-ring core reset, so its closing beat is
-  not exercised there.
-- The stall of an XON channel behind slots taken while XON (the residual of
-  the XOFF rule) is measured, not judged: `credit` prints
-  `xoff_pinned_first_beat_cycles` (5,203 clk_ilk cycles at sign-off's seed,
-  the first beat 368 cycles after the XOFF channels turn XON).
-- The throughput rule now counts a block that the block requests again (a
-  reserve given back while XOFF) from its new completion (`doc/interface.rst`).
-  Under the first-arrival count, release 1.2 missed in 9 of 60 `xon` draws.
+- Setup on the scheduler's slot loop, which r40 missed by 35.4 ps at global
+  route (design review R2-5); r42 measures it with the mended RTL.
+- A head slot in the middle of a packet, taken by a reserve read of a channel
+  that then goes XOFF, is never given back. Two such slots among the last
+  three can stall an XON channel until another channel's XON rises
+  (`doc/spec.rst`, Open items). No bench run reaches it.
+- One draw of the line-rate sweep outside sign-off still misses:
+  `workload +rounds=16` loses one `clk_ilk` cycle after a one-beat burst in
+  the upper half of a slot, whose next grant is not chained. A read held by
+  `rd_block` in the middle of a burst can meet an empty output FIFO, which no
+  run now shows.
+- The reserve-holder part of `xon` catches the lowest-number evaluation pick
+  under the current issuer rules but passes on 43f73a7, and other parts reach
+  their cases narrowly (`doc/verification.rst`, Weak cases).
+- E4 is covered for the core reset only; no bench run flushes the output
+  FIFO by an Interlaken reset with a full write ring.
 - The bench is built by sign-off without `--assert`, so the RTL's assertions
   are not evaluated in its runs.
-- Four mutants survive while both bars are met (`doc/verification.rst`);
-  mutant 12 (channel 10's bad mark) is caught since `errors` fails a first
-  block on every channel.
-- The pipeline model keeps XON high and fills the write ring only at three
-  entries; fairness is proved for two channels outside `make model`.
+- Four mutants survived on 43f73a7 (`doc/verification.rst`); the mended RTL
+  draws its own set in r42's sign-off.
+- The pipeline model keeps XON high, so the give-back is checked by the
+  message model alone; fairness is proved for two channels outside
+  `make model`.
 
 ## Releases
 
@@ -127,13 +126,14 @@ Open items:
 | --- | --- | --- | --- |
 | 1.1 | 375a50f | the first signed-off design (r32; `runs/r32_closing_run.rst`) | `git worktree add ../rawson-1.1 375a50f`, then `make signoff THREADS=14 SIGNOFF_ARGS=--record` there |
 | 1.2 | f9933cf | ECO 1 on release 1.1's routed database: `rd_block` holds only the head write group's banks (r37; `runs/r37_eco1_signoff.rst`) | `git worktree add ../rawson-1.2 f9933cf`, then `make signoff-eco1 THREADS=14` there, which builds release 1.1's database first |
-| 2.0 | not cut | revision 2: ECO 1 in the RTL, the scheduler's grant rate for one channel of short bursts and the issuer's XOFF slot rule, with a full implementation (r40; `runs/r40_revision2_pass.rst`) | `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a clean clone, `build/` on an empty folder |
+| 2.0 | not cut | revision 2 with the mends above, its full pass r42 running (`runs/r42_revision2_mended_pass.rst`) | `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a clean clone, `build/` on an empty folder |
 
 Each release is signed off by `signoff run` on its configuration with
 `--release` on its own build (`signoff/rawson_dma.toml` for 1.1 and 2.0,
-`signoff/rawson_dma_eco1.toml` at f9933cf for 1.2). A worktree shares this
-repository, so the ECO's scripts, patches and configuration, which left main
-with revision 2, are found at f9933cf.
+`signoff/rawson_dma_eco1.toml` at f9933cf for 1.2). ECO 1's scripts, patches and
+configuration stay in `eco/`, outside the build and CI; they run at f9933cf,
+where the Makefile includes `eco/eco1.mk` and the configuration lies at
+`signoff/rawson_dma_eco1.toml`.
 
 ## Building and testing
 
@@ -151,7 +151,7 @@ the Debian package rumur, which it installs when missing.
 | `make final gds` | the clock tree, the scan chains stitched again in clock-net order, clock repair, global routing, hold repair at FF, detailed routing, the ECO stages (threshold swaps that keep every wire), extraction and the GDS |
 | `make views` | the hand-off views in `build/rawson_dma/views/` from a copy of the final database: netlists with and without supply pins, DEF and GDS, LEF abstract, Liberty at SS and FF, SDC of each mode, SPEF, pin table and the shape-removal script |
 | `make signoff` | everything above from a clean build, `signoff run signoff/rawson_dma.toml` (with `SIGNOFF_ARGS=--record` it writes `runs/signoff.csv`), then `make -k checks`; it fails when either fails. r35 took 2 h 35 min on fourteen threads |
-| `make checks` | the project's own checks on the final database: scan shift through every chain, four-state simulation after reset, clk_core insertion and skew, SLVT share, reorder read in one cycle, completion-to-readable latency, outline, withdrawn shape |
+| `make checks` | the project's own checks on the final database: scan shift through every chain, four-state simulation after reset, clk_core insertion and skew, SLVT share, reorder read in one cycle (on the final extraction), completion-to-readable latency, outline, withdrawn shape |
 | `make model` | the two Murphi models (outside CI) |
 | `make -C tests/unit/periphery all`, `tests/unit/reorder/run.sh`, `tests/unit/segment/run.sh` | unit benches |
 
