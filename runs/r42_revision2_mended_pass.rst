@@ -50,7 +50,7 @@ same flow.
      - 83,370
      - ``a[26]`` to ``b[15]``, 26 levels
    * - t3
-     - rehead selects between two more 64:1 slot reads of ``a.slot`` and ``a.next`` (73b3f42)
+     - rehead selects between two more 64:1 slot reads of ``a.slot`` and ``a.next`` (not merged)
      - -44.7 / -613.3 ps
      - 89,153
      - ``a[26]`` to ``b[14]``, 25 levels
