@@ -65,3 +65,31 @@ lengthens to -44.7 ps. Neither was kept; the RTL has the select of 43f73a7.
 The reference t2 placed 10.3 ps below r40 on four threads instead of
 fourteen, which gives the spread of the placed figure between runs of one
 RTL.
+
+r41 and r42
+-----------
+
+r41, ``make signoff THREADS=12`` from a clean clone of 4f2bf76, was stopped
+in its detailed placement at 01:10, when the chained operation's late-link
+mend (found by the ``misaligned`` run, round seed3) changed the scheduler.
+r42 is ``make signoff THREADS=14 STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record``
+from a clean clone of b5a7405, with ``build/`` on an empty folder, started at
+01:12.
+
+r42 placed the mended RTL at -11.9 ps (TNS -28.7 ps, 8 endpoints) with
+ideal clocks, within the specification's placement limit of -50 ps, in the
+frozen outline at 52.0% utilization and 86,289 cells (r40: 0.0 ps, 83,227
+cells). Every failing endpoint is on the slot loop, into the read-stage
+registers from ``op_skipped`` and ``b[0]``; the evaluation pick and the
+issuer's commit are not among them::
+
+    -11.9     clk_core      27  u_scheduler.op_skipped$_DFFE_PP_/CLK   u_scheduler.b[17]$_DFFE_PP_/D
+     -6.2     clk_core      27  u_scheduler.op_skipped$_DFFE_PP_/CLK   u_scheduler.a[17]$_DFFE_PP_/D
+     -5.2     clk_core      26  u_scheduler.b[0]$_DFFE_PP_/CLK         u_scheduler.a[18]$_DFFE_PP_/D
+     -1.8     clk_core      26  u_scheduler.b[0]$_DFFE_PP_/CLK         u_scheduler.b[18]$_DFFE_PP_/D
+      0.1     clk_core      29  u_scheduler.s2_valid$_SDFF_PP0_/CLK    u_scheduler.s1_owned[53]$_DFFE_PP_/D
+      0.2     clk_core      21  u_issuer.fetch_channel[5]$_DFF_P_/CLK  u_issuer.held_half[1][4]$_DFF_P_/D
+
+``op_skipped`` selects the chained operation's second slot, which now also
+takes ``late_slot`` after a tail second slot, and ``b[0]`` (``b.next[0]``)
+feeds the decode of ``b.next`` beside it.

@@ -92,3 +92,4 @@ r40,placed (ideal clocks),revision 2 RTL (43f73a7; flow of 83d540a),0.0,0.0,269.
 r40,global route (useful skew),same,-35.4,-144.8,209.1,545.1,-3.1,0,,13380.7,90352,r40_revision2_pass.rst
 r40,detailed route (stage metrics on placement estimates),same,-7.2,-160.8,228.5,552.4,-33.4,,0,13381.6,90364,r40_revision2_pass.rst
 r40,hold ECO (stopped by the out-of-memory killer),same,,,,,-4.25,,0,,,r40_revision2_pass.rst
+r42,placed (ideal clocks),revision 2 mended (b5a7405),-11.9,-28.7,255.2,662.6,12.5,,,12817.9,86289,r42_revision2_mended_pass.rst
