@@ -93,6 +93,6 @@ r40,global route (useful skew),same,-35.4,-144.8,209.1,545.1,-3.1,0,,13380.7,903
 r40,detailed route (stage metrics on placement estimates),same,-7.2,-160.8,228.5,552.4,-33.4,,0,13381.6,90364,r40_revision2_pass.rst
 r40,hold ECO (stopped by the out-of-memory killer),same,,,,,-4.25,,0,,,r40_revision2_pass.rst
 r42,placed (ideal clocks),revision 2 mended (b5a7405),-11.9,-28.7,255.2,662.6,12.5,,,12817.9,86289,r42_revision2_mended_pass.rst
-r42 t1,placed (ideal clocks; THREADS=4; not kept),rehead selects decoded rows (634127c),-50.6,-720.8,250.8,,12.7,,,12313.0,83489,r42_revision2_mended_pass.rst
+r42 t1,placed (ideal clocks; THREADS=4; not kept),rehead selects decoded rows (634127c),-50.6,-720.8,250.8,663.0,12.7,,,12313.0,83489,r42_revision2_mended_pass.rst
 r42 t2,placed (ideal clocks; THREADS=4; reference),43f73a7 with the Interlaken reset mend (787741b),-10.3,-15.9,267.2,663.4,12.5,,,12349.2,83370,r42_revision2_mended_pass.rst
 r42 t3,placed (ideal clocks; THREADS=4; not kept),rehead selects between two more slot reads (not merged),-44.7,-613.3,248.4,660.9,12.5,,,12921.9,89153,r42_revision2_mended_pass.rst
