@@ -93,3 +93,9 @@ issuer's commit are not among them::
 ``op_skipped`` selects the chained operation's second slot, which now also
 takes ``late_slot`` after a tail second slot, and ``b[0]`` (``b.next[0]``)
 feeds the decode of ``b.next`` beside it.
+
+After the clock tree and its repair r42 read -10.5 ps of setup (TNS -20.6
+ps) and -3.0 ps of hold at the stage's estimate, where r40 read +0.1 and
++2.2 ps, with 91,855 cells at 53.7% utilization. The worst endpoints stay on
+the slot loop (``op_skipped`` to ``b[17]`` at -10.5 ps, ``s2_valid`` to
+``b[21]`` at -9.0 ps).

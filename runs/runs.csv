@@ -96,3 +96,4 @@ r42,placed (ideal clocks),revision 2 mended (b5a7405),-11.9,-28.7,255.2,662.6,12
 r42 t1,placed (ideal clocks; THREADS=4; not kept),rehead selects decoded rows (634127c),-50.6,-720.8,250.8,663.0,12.7,,,12313.0,83489,r42_revision2_mended_pass.rst
 r42 t2,placed (ideal clocks; THREADS=4; reference),43f73a7 with the Interlaken reset mend (787741b),-10.3,-15.9,267.2,663.4,12.5,,,12349.2,83370,r42_revision2_mended_pass.rst
 r42 t3,placed (ideal clocks; THREADS=4; not kept),rehead selects between two more slot reads (not merged),-44.7,-613.3,248.4,660.9,12.5,,,12921.9,89153,r42_revision2_mended_pass.rst
+r42,clock repair,same,-10.5,-20.6,219.2,570.9,-3.0,,,13768.0,91855,r42_revision2_mended_pass.rst
