@@ -8,9 +8,12 @@ source flow/useful_skew.tcl
 
 set corners {SS FF}
 set ::clock_tree_built 1
-# the first route and its estimate go in before the SDC, whose port budgets take their
-# reference registers from the parasitics loaded when it is read
+# The first route and its estimate go in before the SDC, whose port budgets take their
+# reference registers from the parasitics loaded when it is read. The router finds the clock
+# nets, which take the clock layers, through the clocks of the SDC, so the SDC is read once
+# ahead of the route as well; load_stage reads it again after the estimate.
 load_stage $build/9_clock_repair.odb {
+  read_constraints constraints/func.sdc
   foreach {layer resistance capacitance} $route_layer_rc {
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
   }
