@@ -99,3 +99,11 @@ ps) and -3.0 ps of hold at the stage's estimate, where r40 read +0.1 and
 +2.2 ps, with 91,855 cells at 53.7% utilization. The worst endpoints stay on
 the slot loop (``op_skipped`` to ``b[17]`` at -10.5 ps, ``s2_valid`` to
 ``b[21]`` at -9.0 ps).
+
+The global-route stage, which now routes and estimates before it reads the
+SDC, first ran with no clock defined: its log read ``Found 0 clock nets``,
+so the tree's nets would have been routed as signals on M2 to M7 instead of
+on M6 and M7. It was stopped 20 minutes in, during the router's overflow
+iterations, and the stage now reads the SDC ahead of its first route as
+well (a312d0e). Started again in the same folder at 02:37, where ``make``
+kept every earlier stage by content, it found 2,974 clock nets.
