@@ -1411,6 +1411,74 @@ module rawson_dma_tb;
     check_channel(0);
     check_channel(1);
     check_globals(received_packets, 0);
+    descriptors_head_turn();
+  endtask
+
+  // Doorbells that post nothing, on idle channels, keep a doorbell and an empty descriptor
+  // fetch waiting at the ring unit at every turn. Head advances must still take theirs, so
+  // each packet's head is written back soon after its last beat.
+  localparam real HEAD_TURN_NS = 200.0;
+  localparam int HEAD_TURN_PACKETS = 6;
+  localparam int HEAD_TURN_IDLE = 16;
+  bit flooding = 0;
+
+  task automatic descriptors_head_turn();
+    int x = 24;
+    real last_beat;
+    real wait_ns;
+    real worst = 0.0;
+    longint doorbells_before;
+    phase = "descriptors-head-turn";
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    latency_min_ns = 40;
+    latency_max_ns = 120;
+    descriptor_latency_max_ns = 120;
+    combine_pct = 60;
+    rc_gap_pct = 0;
+    set_control(1);
+    for (int c = HEAD_TURN_IDLE; c <= x; c++)
+      if (!enabled[c] || !channel_done(c))
+        bench_fail($sformatf("channel %0d is not enabled and idle before the doorbell flood", c));
+    doorbells_before = u_db.accepted;
+    u_db.stream = 1;
+    flooding = 1;
+    fork
+      while (flooding) begin
+        if (u_db.depth() < 4)
+          for (int c = HEAD_TURN_IDLE; c < HEAD_TURN_IDLE + 8; c++)
+            ring_doorbell(c);
+        @(posedge clk_core);
+      end
+    join_none
+    #(200.0);
+
+    for (int k = 0; k < HEAD_TURN_PACKETS; k++) begin
+      void'(post_now(x, 64, 0));
+      ring_doorbell(x);
+      while (!channel_done(x))
+        @(posedge clk_ilk);
+      last_beat = $realtime;
+      while (wb_last[x] != (posted[x] & 16'hFFFF) && $realtime < last_beat + 4.0 * HEAD_TURN_NS)
+        @(posedge clk_core);
+      wait_ns = $realtime - last_beat;
+      if (wait_ns > worst)
+        worst = wait_ns;
+    end
+    flooding = 0;
+    while (u_db.depth() > 0)
+      @(posedge clk_core);
+    u_db.stream = 0;
+    wait_done("head advances beside a doorbell flood");
+    $display("descriptors: %0d doorbells taken, the head of channel %0d written back at most %0.1f ns after a packet's last beat",
+             u_db.accepted - doorbells_before, x, worst);
+    if (worst > HEAD_TURN_NS)
+      bench_fail($sformatf("a head of channel %0d was written back %0.1f ns after the packet's last beat, beside a doorbell flood, over %0.0f ns",
+                           x, worst, HEAD_TURN_NS));
+    check_channel(x);
+    for (int c = HEAD_TURN_IDLE; c < HEAD_TURN_IDLE + 8; c++)
+      check_channel(c);
+    check_globals(received_packets, 0);
   endtask
 
   // completion and descriptor errors
@@ -1518,6 +1586,7 @@ module rawson_dma_tb;
       round_check($sformatf("xon_seed%0d_line_rate_pct", rounds[i]));
     end
     xon_reserve_holders();
+    xon_give_back_after();
   endtask
 
   // XOFF channels of low number whose newest slot was read as a reserve are checked for a
@@ -1643,6 +1712,94 @@ module rawson_dma_tb;
       check_channel(blockers[i]);
     foreach (fillers[i])
       check_channel(fillers[i]);
+    check_channel(x);
+    check_globals(received_packets, 0);
+  endtask
+
+  // A give-back of slot 1 whose predecessor in its channel's list is slot 59. Slots are taken
+  // lowest first from an idle pool, so the holder takes slot 0, the spacer slot 1, the reader
+  // slots 2 to 59 and the holder's second packet slot 60, where XOFF reads stop. The spacer's
+  // packet then leaves and the reader's next packet starts in slot 1. The XON channel's first
+  // burst takes two reserve slots, which leaves one free, and the reader gives slot 1 back.
+  task automatic xon_give_back_after();
+    int holder = 12;
+    int spacer = 13;
+    int reader = 14;
+    int x = 15;
+    int reads_before;
+    int rereads_before = rereads;
+    real timeout;
+    rdma_packet packet;
+    phase = "xon-give-back-fill";
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    latency_min_ns = 40;
+    latency_max_ns = 120;
+    descriptor_latency_max_ns = 200;
+    combine_pct = 60;
+    rc_gap_pct = 0;
+    set_control(1);
+    u_xon.level = '1;
+    u_xon.level[holder] = 0;
+    u_xon.level[spacer] = 0;
+    u_xon.level[reader] = 0;
+    for (int c = holder; c <= x; c++)
+      if (!enabled[c] || !channel_done(c))
+        bench_fail($sformatf("channel %0d is not enabled and idle after the xon rounds", c));
+    set_credit(reader, 64);
+    reg_write(channel_reg(reader, CH_CONFIG), {1'b1, 8'h0, 7'd64, 12'h0, 4'd4});
+    reads_before = u_pcie.data_reads;
+    void'(post_now(holder, 64, 0));
+    ring_doorbell(holder);
+    wait_reads_settled();
+    void'(post_now(spacer, 64, 0));
+    ring_doorbell(spacer);
+    wait_reads_settled();
+    void'(post_now(reader, 16384, 0));
+    void'(post_now(reader, 13312, 0));
+    ring_doorbell(reader);
+    wait_reads_settled();
+    void'(post_now(holder, 64, 0));
+    ring_doorbell(holder);
+    wait_reads_settled();
+    if (u_pcie.data_reads - reads_before != 61 || u_pcie.last_data_tag[holder] != 60 ||
+        u_pcie.last_data_tag[spacer] != 1 || u_pcie.last_data_tag[reader] != 59)
+      bench_fail($sformatf("XOFF channels made %0d reads ending at tags %0d, %0d and %0d, expected 61 ending at 60, 1 and 59",
+                           u_pcie.data_reads - reads_before, u_pcie.last_data_tag[holder],
+                           u_pcie.last_data_tag[spacer], u_pcie.last_data_tag[reader]));
+
+    phase = "xon-give-back-spacer";
+    reads_before = u_pcie.data_reads;
+    u_xon.level[spacer] = 1;
+    wait_channels_done(spacer, spacer, -1);
+    void'(post_now(reader, 2048, 0));
+    ring_doorbell(reader);
+    wait_reads_settled();
+    if (u_pcie.data_reads - reads_before != 1 || u_pcie.last_data_tag[reader] != 1)
+      bench_fail($sformatf("after the spacer left, %0d reads and the reader's last at tag %0d, expected 1 at tag 1",
+                           u_pcie.data_reads - reads_before, u_pcie.last_data_tag[reader]));
+
+    // The XON channel's third read takes slot 1 once it is given back, and its data is held
+    // there until the reader has sent its older slots.
+    phase = "xon-give-back";
+    u_pcie.last_data_tag[x] = -1;
+    packet = post_now(x, 1500, 12'h140);
+    for (int b = 2; b < 4; b++)
+      u_pcie.delay_block((packet.address & ~64'h1FF) + 64'(b) * 64'h200, 3000);
+    ring_doorbell(x);
+    timeout = $realtime + 2000.0;
+    while (u_pcie.last_data_tag[x] != 1 && $realtime < timeout)
+      #(10.0);
+    if (u_pcie.last_data_tag[x] != 1)
+      bench_fail($sformatf("channel %0d did not read into slot 1 after its give-back, last tag %0d", x, u_pcie.last_data_tag[x]));
+    u_xon.level = '1;
+    wait_done("xon give-back of slot 1 released");
+    $display("xon_give_back: %0d blocks read again after slot 1 of channel %0d was given back", rereads - rereads_before, reader);
+    if (rereads == rereads_before)
+      bench_fail($sformatf("channel %0d gave no slot back", reader));
+    check_channel(holder);
+    check_channel(spacer);
+    check_channel(reader);
     check_channel(x);
     check_globals(received_packets, 0);
   endtask
@@ -1915,6 +2072,7 @@ module rawson_dma_tb;
     reset_ilk_full_ring();
     reset_ilk_in_pipeline(32, 0);
     reset_ilk_in_pipeline(600, 1);
+    reset_ilk_packet_edge();
   endtask
 
   // resets while the write ring is full
@@ -2152,6 +2310,79 @@ module rawson_dma_tb;
       status_expected[ST_DROPPED] = 1;
     check_channel(c);
     check_globals(received_packets + u_rx.lost - int'(dropped), int'(dropped));
+  endtask
+
+  // Interlaken resets swept in clk_core cycles after the XON of a channel holding a 64-byte
+  // packet and a 600-byte one, both read ahead. At one step the FIFO is cleared while the last
+  // beat of the first packet is still in the segmenter and the second packet's first burst has
+  // been loaded behind it. A reset may drop at most the first packet.
+  localparam int EDGE_FIRST_CYCLES = 2;
+  localparam int EDGE_STEPS = 11;
+
+  task automatic reset_ilk_packet_edge();
+    int c = 11;
+    int hits = 0;
+    int cycles;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_last;
+    logic [31:0] dropped;
+    phase = "reset-ilk-edge";
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    latency_min_ns = 40;
+    latency_max_ns = 120;
+    combine_pct = 60;
+    rc_gap_pct = 0;
+    set_control(1);
+    u_xon.level[c] = 0;
+    setup_channel(c, 8, 16);
+    reg_read(REG_DROPPED_PACKETS, dropped_before);
+    dropped_last = dropped_before;
+    for (int step = 0; step < EDGE_STEPS; step++) begin
+      u_xon.level[c] = 0;
+      void'(post_now(c, 64, 0));
+      void'(post_now(c, 600, 0));
+      ring_doorbell(c);
+      wait_reads_settled();
+
+      // XON rises at a clk_ilk edge, and the reset follows a counted clk_core edge
+      @(posedge clk_ilk);
+      #(0.3);
+      u_xon.level[c] = 1;
+      @(posedge clk_ilk);
+      cycles = EDGE_FIRST_CYCLES + step;
+      repeat (cycles) @(posedge clk_core);
+      #(0.3);
+      rst_ilk_n = 0;
+      repeat (40) @(posedge clk_ilk);
+      #(0.29);
+      rst_ilk_n = 1;
+
+      // a dropped last packet is only seen lost at the next one, so the head written back tells
+      // when the step is over
+      while (wb_last[c] != (posted[c] & 16'hFFFF) || u_rx.busy())
+        #(20.0);
+      reg_read(REG_DROPPED_PACKETS, dropped);
+      if (dropped != dropped_last) begin
+        hits++;
+        $display("reset_ilk: reset %0d clk_core cycles after the XON of channel %0d dropped %0d packets", cycles, c, dropped - dropped_last);
+      end
+      if (dropped - dropped_last > 1)
+        bench_fail($sformatf("an Interlaken reset %0d clk_core cycles after the XON of channel %0d dropped %0d packets, at most 1 allowed",
+                             cycles, c, dropped - dropped_last));
+      dropped_last = dropped;
+    end
+    void'(post_now(c, 64, 0));
+    ring_doorbell(c);
+    wait_done("Interlaken resets at a packet edge");
+    $display("reset_ilk: %0d resets across the XON of channel %0d, %0d dropped a packet, %0d dropped in all",
+             EDGE_STEPS, c, hits, dropped_last - dropped_before);
+    if (hits == 0)
+      bench_fail($sformatf("no Interlaken reset across the XON of channel %0d dropped a packet", c));
+    if (dropped_last != 0)
+      status_expected[ST_DROPPED] = 1;
+    check_channel(c);
+    check_globals(received_packets + u_rx.lost - int'(dropped_last), int'(dropped_last));
   endtask
 
   // cfg reset alone

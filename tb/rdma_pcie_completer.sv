@@ -65,6 +65,7 @@ module rdma_pcie_completer (
   int writebacks = 0;
   int max_data_outstanding = 0;
   int read_channels[$];
+  int last_data_tag[CHANNELS];
   int data_outstanding = 0;
   bit flush_pending = 0;
   bit batch_open = 0;
@@ -245,6 +246,7 @@ module rdma_pcie_completer (
       $display("%0.3f trace: read tag %0d at %h of %0d bytes for packet %0d", $realtime, tag, address, bytes, packet.index);
     data_reads++;
     read_channels.push_back(c);
+    last_data_tag[c] = tag;
     data_outstanding++;
     if (data_outstanding > max_data_outstanding)
       max_data_outstanding = data_outstanding;
