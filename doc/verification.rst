@@ -29,7 +29,10 @@ about 65 s together in Verilator, over the 40 s beyond which sign-off's gate
 simulation and mutants slow down. The last parts of ``reset_core`` and ``credit``
 that follow :doc:`design_review` R2-4 and R2-2 add about 2.5 s of this. The
 last parts of ``descriptors`` and ``registers`` add about 2 s each on a busy
-machine, where the two runs took 12.2 s and 13.1 s.
+machine, where the two runs took 12.2 s and 13.1 s. The last parts of
+``descriptors``, ``xon`` and ``reset_ilk`` that catch the surviving mutants
+below add 4 us, 12 us and 10 us of simulated time, about 4 s together in
+sign-off's gate simulation.
 
 .. list-table::
    :header-rows: 1
@@ -61,12 +64,16 @@ machine, where the two runs took 12.2 s and 13.1 s.
      - Doorbells on every channel at once, descriptor completions released in batches, eight channels over three groups of eight that get their descriptors in one batch and must each take at least two of the first 32 data reads, register writes racing doorbells on one channel, and small rings that wrap.
    * -
      - Descriptor reads at a 4 KB boundary. A ring of 512 descriptors at an 8 KB aligned base is read up to descriptor 253 before eight more are posted, so the next read would cover descriptors 253 to 256. A ring of eight based 16 bytes below a 4 KB boundary is posted twice in full. Every packet must still be sent.
+   * -
+     - Doorbells that post nothing are rung without a gap on the idle channels 16 to 23, so that a doorbell and an empty descriptor fetch wait at the ring unit at every turn. Channel 24 then sends six 64-byte packets one at a time. In the ring unit's rotation a head advance waits for at most one doorbell and one fetch, so the part fails if a head is written back more than 200 ns after its packet's last beat on ``ilk_*``. It prints the longest wait.
    * - ``errors``
      - UR, CA, poisoned, misaddressed and overlong completions of data reads, failed descriptor reads, descriptors of length 0 and 16,385, and unexpected tags. Last, a failed first block of a 600-byte packet on every channel, whose mark must reach the packet's last beat.
    * - ``xon``
      - Sixteen channels whose XON toggles at random. Prints ``xon_line_rate_pct``.
    * -
      - XON channel 47 reads 12 slots to its credit with its completions held back 13 us, and filler channels read 49 slots while XOFF, which leaves three free. Holders 0 to 7 each read a 64-byte packet there as a reserve, send it and go XOFF with a second packet posted. The request port then stalls behind three descriptor reads of channels 8 to 10, a filler sends and frees its slots, and the holders turn XON for 100 ns. Each holder's next read now waits on the port, so its give-back checks meet that read and are asked for again every fourth cycle, enough to fill an evaluation pick by lowest number, while the data of channel 47 arrives. Prints ``xon_reserve_line_rate_pct`` and fails if channel 47 misses the line rate or has not sent its six packets within 6 us.
+   * -
+     - A give-back of slot 1 that follows slot 59 in its channel's list. Slots are taken lowest first from an idle pool, so XOFF channel 12 reads a 64-byte packet into slot 0, XOFF channel 13 another into slot 1, XOFF channel 14 packets of 16 KB and 13 KB into slots 2 to 59, and channel 12 a second 64-byte packet into slot 60. Channel 13 then turns XON, and the first block of a 2 KB packet of channel 14 is read into the freed slot 1. XON channel 15 posts a 1,500-byte packet at block offset 0x140, whose first burst takes two reserve slots. Channel 14 gives slot 1 back, and channel 15's third read takes it, its data held back 3 us while every channel turns XON. The part checks each placement from the tags of the reads and fails if channel 14 reads no block again.
    * - ``+rounds=K``
      - ``workload``, ``xon`` and ``misaligned`` repeat their traffic after their own rounds, reseeded with each ``K`` of the list, print ``workload_seedK_line_rate_pct`` (with ``workload_seedK_rc_accept_pct``), ``xon_seedK_line_rate_pct`` or ``misaligned_seedK_line_rate_pct``, and fail on any missed cycle. The rounds in ``design.json`` are draws of the line-rate sweep that miss on release 1.2.
    * - ``reset_core``
@@ -77,6 +84,8 @@ machine, where the two runs took 12.2 s and 13.1 s.
      - An Interlaken reset in mid-burst, with doorbells taken during it and the dropped packets counted, then a second one in mid-burst after 24 completion beats in a row, aimed at a full write ring.
    * -
      - Thirty-two Interlaken resets, each 2 to 17 ns after a completion beat, on one channel at credit 16 with completions 40 to 120 ns after their request, so that beats are in the segmenter's stages when the FIFO is cleared. With packets of 1 to 32 bytes no packet may be dropped, and with packets of 1 to 600 bytes at most one per reset. The channel's head and the packet counts are checked after each part.
+   * -
+     - Eleven Interlaken resets on one channel, asserted 2 to 12 ``clk_core`` cycles after its XON, each with a 64-byte packet and a 600-byte packet read ahead while XOFF. At 8 cycles the FIFO is cleared while the first packet's last beat is still in the segmenter and the second packet's first burst has been loaded behind it. The part fails if a reset drops more than one packet.
    * - ``reset_cfg``
      - A ``clk_cfg`` reset in the middle of a register write, which still completes.
    * - ``registers``
@@ -151,6 +160,13 @@ can make them pass without reaching it.
 * Give-backs of slots that XOFF channels hold happened five times in
   ``credit`` at sign-off's seed when the give-back was written, none of them
   in the XOFF cases.
+* The last part of ``reset_ilk`` meets a packet's last beat alone in the
+  segmenter's rotation stage at one of its eleven steps (8 cycles after the
+  XON). A change of the latency from XON to the first burst moves that step,
+  and one of more than four cycles longer or six cycles shorter moves it out of
+  the sweep.
+* The give-back part of ``xon`` places its slots only from an idle pool, and it
+  fails when the tags of the reads show another placement.
 * The register master fails an access whose ``reg_ack`` takes more than 17
   ``clk_cfg`` cycles, and an enabling write can take longer while
   ``rq_ready`` is low with head write-backs queued. No run makes that.
@@ -160,11 +176,10 @@ Surviving mutants
 
 Sign-off's mutants check draws 30 mutants over all modules and 20 more in
 control logic, and the bench must catch 26 and 14 of them. The draw follows the
-RTL, so revision 2 draws a set of its own. Its bench (sign-off's front checks on 43f73a7)
-leaves five survivors, 1, 12, 19 and 30 over all modules and 107 in control
-logic, and both bars are met. Mutants 1, 19 and 107 are the survivors of
-release 1.1 under their numbers of this draw. None of the five has a
-port-level test.
+RTL, so every revision draws a set of its own. On b5a7405 the bench without its
+last parts of ``xon``, ``reset_ilk`` and ``descriptors`` leaves five survivors,
+1, 2, 10 and 19 over all modules and 96 in control logic, and both bars are
+met. Those three parts catch 1, 10 and 96 on the mutated netlist at seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -172,22 +187,22 @@ port-level test.
 
    * - Mutant
      - Change
-     - Reason
+     - Test or reason
    * - 1
+     - Bit 1 of ``tail_onehot[1] & slot_prev[1]`` stuck at 0 in the scheduler's ``tail_prev`` (``rtl/rdma_scheduler.sv``), so a give-back of slot 1 moves the tail to the wrong slot when bit 1 of its predecessor's number is set
+     - Caught by the give-back part of ``xon``, where slot 1 follows slot 59 and the tail moves to slot 57. From an idle pool slots are taken lowest first, so slot 1 otherwise follows slot 0 and the mutant changes nothing.
+   * - 10
+     - ``beat2_valid`` inverted in ``beat2_valid && beat2.eop``, the segmenter's ``ending`` (``rtl/rdma_segmenter.sv``)
+     - Caught by the last part of ``reset_ilk``. A FIFO clear with a packet's last beat in the rotation stage alone, and the channel's next packet loaded, marks the next packet for dropping, so a reset drops two packets.
+   * - 96
+     - ``class_last <= KIND_FETCH`` becomes ``KIND_HEAD`` in the ring unit (``rtl/rdma_ring.sv``), so after a fetch a doorbell or a fetch goes before a waiting head advance
+     - Caught by the last part of ``descriptors``. Doorbells and empty fetches take every turn, and no head advance is made while the doorbells last, so a head waits the part's whole 800 ns limit.
+   * - 2
      - ``g > last_group`` inverted in the issuer's pick arbiter (``rtl/rdma_rr_arbiter.sv``), so the pick goes back to the lowest group at or below the last one before it moves on
-     - The order of data reads between channels is not visible at the ports beyond the throughput it gives. A descriptor batch makes at most eight channels ready together, since at most eight descriptor reads are outstanding, and in the bench a picked channel stayed out of the picks for longer than a round of eight, so the mutant's read order matched the round robin. Two more cases were tried and left out. With a full group of eight made ready beside a channel of the next group that was reading a long packet, the mutant kept the round-robin order. With eight channels over two groups at a credit of 64, the order followed the slot releases once every reorder slot was taken, and one channel had a single read in 64 on the RTL as well.
+     - The interface leaves the order of data reads between channels free. The issuer's pick (Issuer, :doc:`spec`) gives each of eight channels made ready in one batch at least two of the first 32 data reads, which ``descriptors`` checks. The mutant keeps that bound. A picked channel stays out of the picks for longer than a round, so its read order matched the round robin in every case tried, the bench's eight channels over three groups and seven channels of group 0 with channel 8 (4 of the first 32 reads each).
    * - 19
      - ``u_ring.u_ring_ctx`` enabled in every cycle (``rtl/rdma_sram_sp.sv``)
      - The ring context macro also reads in idle cycles. Its data is captured only in the cycle after an operation's read, and no operation reads in another one's write cycle, so every captured entry is the same. Only power changes.
-   * - 12
-     - The value after ``if (load && burst_channel == 6'(c))`` stuck at 0 in the logic of the segmenter's ``bad`` bits (``rtl/rdma_segmenter.sv``)
-     - The mutated netlist changes bit 10 alone, that is channel 10's mark, and the data errors of ``errors`` were all on channels 0 to 5. ``errors`` now ends with a failed first block of a 600-byte packet on every channel, each carried to the packet's last beat. The change made by hand for channel 10 passes the bench before that part and fails it with ``ilk_err 0 on the last beat of packet 0 of channel 10``, and sign-off's mutants check on the new bench (CI on b200884) catches mutant 12, leaving four survivors.
-   * - 30
-     - ``late`` inverted in ``!a.tail || late``, the scheduler's dirty bit after a skipped single-slot grant (``rtl/rdma_scheduler.sv``)
-     - A slot linked to the channel marks it dirty by itself, so the inverted term only adds an evaluation where none was needed or leaves out one that the link asks for anyway. The ports see at most a later grant.
-   * - 107
-     - The output FIFO writes on the first edge of a core reset (``!reset_core`` stuck at 1 in the write enable, ``rtl/rdma_out_fifo.sv``)
-     - The beat goes into the entry at the write pointer, which the same edge clears before the entry is published. The segmenter never writes into a full FIFO, so that entry is never one that the read side may still send in the first cycles of the reset, and after the reset it is written again before it is read.
 
 The unit benches under ``tests/unit/`` and the protocol models of
 :doc:`models` are run apart from this bench.
