@@ -167,6 +167,10 @@ can make them pass without reaching it.
   the sweep.
 * The give-back part of ``xon`` places its slots only from an idle pool, and it
   fails when the tags of the reads show another placement.
+* The 200 ns within which the last part of ``descriptors`` expects each head
+  write-back is the bench's own allowance, taken from the ring unit's
+  rotation with ``rq_ready`` high and no data read waiting. The interface
+  gives no bound on the time from a head advance to its write-back.
 * The register master fails an access whose ``reg_ack`` takes more than 17
   ``clk_cfg`` cycles, and an enabling write can take longer while
   ``rq_ready`` is low with head write-backs queued. No run makes that.
