@@ -34,8 +34,8 @@ on the same final database.
 | line rate of an XON channel beside XOFF channels holding their slots (`xoff`) | 100 | not measured | 7.19; first beat 12,392 clk_ilk cycles after the doorbell (r38) | 100; first beat 294 clk_ilk cycles after the doorbell (bench on b5a7405) |
 | line rate under XON toggling (`xon`, `xon_seed2`) | 100 | not measured | 100 and 99.83 (r38) | 100 and 100; reserve holders of low number beside XON channel 47: 100 (bench on b5a7405) |
 | completions accepted (`bench_rc_accept_pct`) | 100 | 100 | 100 | 100 (bench on b5a7405) |
-| bench, gate-level simulation | pass | 17 of 17, 24 of 24 gate-level runs | 17 of 17, 24 of 24 | (r42 running) |
-| coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 | pass | (r42 running) |
+| bench, gate-level simulation | pass | 17 of 17, 24 of 24 gate-level runs | 17 of 17, 24 of 24 | 17 of 17 (sign-off on b5a7405, CI on ba30b3c); gate-level runs not made |
+| coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 | pass | pass / pass on b5a7405, survivors 1, 2, 10, 19, 96; 1, 10 and 96 caught by parts added since (their own runs on the mutated netlist) |
 | setup, clk_core, SS (extracted) | >= 0 | +3.67 ps (`u_scheduler.a[23]` to `b[15]`) | +2.83 ps (same path) | (r42 running) |
 | setup, clk_ilk, clk_cfg, outputs and shift mode (SS) | >= 0 | pass (outputs +59.0 ps, shift +360.8 ps) | pass | (r42 running) |
 | hold, SS / TT / FF (extracted, both modes) | >= 0 | +19.6 / +9.37 / +1.44 ps | +19.6 / +9.37 / +1.18 ps | (r42 running) |
@@ -114,8 +114,11 @@ Open items:
   FIFO by an Interlaken reset with a full write ring.
 - The bench is built by sign-off without `--assert`, so the RTL's assertions
   are not evaluated in its runs.
-- Four mutants survived on 43f73a7 (`doc/verification.rst`); the mended RTL
-  draws its own set in r42's sign-off.
+- Five mutants survived sign-off's check on b5a7405 (1, 2, 10, 19 and 96).
+  Bench parts added since catch 1, 10 and 96 on sign-off's mutated netlist,
+  but the check has not been run again with them. Mutant 2 changes only the
+  order of reads between channel groups, which the interface leaves free,
+  and 19 changes no port (`doc/verification.rst`).
 - The pipeline model keeps XON high, so the give-back is checked by the
   message model alone; fairness is proved for two channels outside
   `make model`.
