@@ -107,3 +107,12 @@ on M6 and M7. It was stopped 20 minutes in, during the router's overflow
 iterations, and the stage now reads the SDC ahead of its first route as
 well (a312d0e). Started again in the same folder at 02:37, where ``make``
 kept every earlier stage by content, it found 2,974 clock nets.
+
+The first global route needed its overflow iterations: 50 left overflow,
+after which the router took the non-default rule (double spacing) off the
+root net of the ``clk_ilk`` register tree (``GRT-0273`` on
+``clknet_0_clk_ilk_regs``) and cleared the rest in four more, ending with no
+overflow on any layer (M2 40.4%, M3 38.1%, M4 35.4% of their derated
+resources) and 1,196,090 um of wire. r40's record does not say whether its
+route needed such iterations. The root net of ``clk_ilk`` now has the
+default spacing, which the clock checks of sign-off will see.
