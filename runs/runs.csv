@@ -84,10 +84,10 @@ r34,sign-off (uninterrupted pass; every stage metric equal to r32's),frozen RTL 
 r35,final (extracted; every stage metric equal to r32's),frozen RTL of 0d0a32d (clean clone of 05901cd),3.7,0.0,,,1.4,,0,13305.8,88863,r35_clean_pass.rst
 r36,ECO 1 route (extracted; mask through write_select's next state),ECO 1 RTL patch of 86fb74e on r32's database,-140.35,-1070.1,,,1.14,,0,,,r36_eco1_route.rst
 r37a,ECO 1 repair (extracted; threshold swaps on the edit's cells),ECO 1 of 11f35ac on r35's database,-100.67,-1935.8,,,1.31,,0,,,r37_eco1_signoff.rst
-r37,ECO 1 sign-off (SIGNOFF PASS; 251 cells added, 2 removed, 1213 nets rerouted),ECO 1 of f9933cf on r35's database,2.83,0.0,,,1.18,0,0,13332,89112,r37_eco1_signoff.rst
+r37,ECO 1 sign-off (SIGNOFF PASS; 251 cells added; 2 removed; 1213 nets rerouted),ECO 1 of f9933cf on r35's database,2.83,0.0,,,1.18,0,0,13332,89112,r37_eco1_signoff.rst
 r38a,placed (ideal clocks),release 1.2 RTL placed from scratch (91de967),0.5,0.0,269.7,659.1,12.6,,,12233.3,82501,r40_revision2_pass.rst
 r38b,placed (ideal clocks),revision 2 trial RTL without jump_ready (88809ba),0.1,0.0,261.3,664.3,12.8,,,12235.3,82238,r40_revision2_pass.rst
-r39,placed (ideal clocks; outline sized from the netlist, stopped at global route),revision 2 RTL (43f73a7),-1.5,-4.6,271.4,661.3,12.9,,,12273.7,83113,r40_revision2_pass.rst
+r39,placed (ideal clocks; outline sized from the netlist; stopped at global route),revision 2 RTL (43f73a7),-1.5,-4.6,271.4,661.3,12.9,,,12273.7,83113,r40_revision2_pass.rst
 r40,placed (ideal clocks),revision 2 RTL (43f73a7; flow of 83d540a),0.0,0.0,269.8,658.5,12.6,,,12287.4,83227,r40_revision2_pass.rst
 r40,global route (useful skew),same,-35.4,-144.8,209.1,545.1,-3.1,0,,13380.7,90352,r40_revision2_pass.rst
 r40,detailed route (stage metrics on placement estimates),same,-7.2,-160.8,228.5,552.4,-33.4,,0,13381.6,90364,r40_revision2_pass.rst
@@ -97,3 +97,4 @@ r42 t1,placed (ideal clocks; THREADS=4; not kept),rehead selects decoded rows (6
 r42 t2,placed (ideal clocks; THREADS=4; reference),43f73a7 with the Interlaken reset mend (787741b),-10.3,-15.9,267.2,663.4,12.5,,,12349.2,83370,r42_revision2_mended_pass.rst
 r42 t3,placed (ideal clocks; THREADS=4; not kept),rehead selects between two more slot reads (not merged),-44.7,-613.3,248.4,660.9,12.5,,,12921.9,89153,r42_revision2_mended_pass.rst
 r42,clock repair,same,-10.5,-20.6,219.2,570.9,-3.0,,,13768.0,91855,r42_revision2_mended_pass.rst
+r42,global route (stopped in its setup repair; repair start -302.4 ps over 1946 endpoints),same,,,,,,0,,,,r42_revision2_mended_pass.rst

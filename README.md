@@ -34,28 +34,28 @@ on the same final database.
 | line rate of an XON channel beside XOFF channels holding their slots (`xoff`) | 100 | not measured | 7.19; first beat 12,392 clk_ilk cycles after the doorbell (r38) | 100; first beat 294 clk_ilk cycles after the doorbell (bench on b5a7405) |
 | line rate under XON toggling (`xon`, `xon_seed2`) | 100 | not measured | 100 and 99.83 (r38) | 100 and 100; reserve holders of low number beside XON channel 47: 100 (bench on b5a7405) |
 | completions accepted (`bench_rc_accept_pct`) | 100 | 100 | 100 | 100 (bench on b5a7405) |
-| bench, gate-level simulation | pass | 17 of 17, 24 of 24 gate-level runs | 17 of 17, 24 of 24 | 17 of 17 (sign-off on b5a7405, CI on ba30b3c); gate-level runs not made |
-| coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 | pass | pass / pass on b5a7405, survivors 1, 2, 10, 19, 96; 1, 10 and 96 caught by parts added since (their own runs on the mutated netlist) |
-| setup, clk_core, SS (extracted) | >= 0 | +3.67 ps (`u_scheduler.a[23]` to `b[15]`) | +2.83 ps (same path) | (r42 running) |
-| setup, clk_ilk, clk_cfg, outputs and shift mode (SS) | >= 0 | pass (outputs +59.0 ps, shift +360.8 ps) | pass | (r42 running) |
-| hold, SS / TT / FF (extracted, both modes) | >= 0 | +19.6 / +9.37 / +1.44 ps | +19.6 / +9.37 / +1.18 ps | (r42 running) |
-| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps | (frozen placement); +0.5 ps for its RTL placed from scratch (r38a) | (r42 running) |
-| clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 340.8 / 61.8 ps | 342.1 / 61.7 ps | (r42 running) |
-| clock skew / port skew / clock slew | sign-off's | pass | pass | (r42 running) |
-| slew, capacitance and fanout of signals | Liberty's | pass | pass | (r42 running) |
-| SLVT share | 35% | 9.3% (8,241 of 88,863) | 9.3% (8,249 of 89,112) | (r42 running) |
-| static IR drop | 2.5% | 1.51% (estimate) | 1.51% (estimate) | (r42 running) |
-| power with the workload (estimate) | none | 193.0 mW (macros 159.9, clock 13.5, leakage 3.2) | 192.7 mW | (r42 running) |
-| DRC / LVS | clean | pass / pass, 0 router violations | pass / pass, 0 router violations | (r42 running) |
-| netlist against RTL (`rtl`, `equiv`) | match | 568 of 568 outputs, 16,568 of 16,578 registers | 16,562 of 16,562 registers against the patched RTL's netlist | (r42 running) |
-| cells (about 50,000 planned) | at most 150,000 | 78,409 synthesized, 88,863 placed and routed | 78,777 synthesized; 251 added and 2 removed by the ECO | (r42 running) |
-| outline at 52% of the synthesized area with allowances | die 56,310 um2 | 289.656 x 194.400 um | unchanged | 289.656 x 194.400 um, fixed since 83d540a |
-| routing | no overflow, no violation | no overflow, 0 violations | 1,277 nets routed again, 0 violations | (r42 running) |
-| completion beat to line readable | 6 cycles | 6 | 6 | (r42 running) |
-| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps (estimate from placement on the final database) | +466.7 ps (same estimate) | (r42 running) |
-| scan shift through every chain | pass | ten chains, 16,543 scan flip-flops | ten chains, 16,546 | (r42 running) |
-| no control output unknown after reset (four-state) | pass | pass on both netlists | pass on both netlists | (r42 running) |
-| withdrawn fakeram_256x128 | no instance | none | none | (r42 running) |
+| bench, gate-level simulation | pass | 17 of 17, 24 of 24 gate-level runs | 17 of 17, 24 of 24 | 17 of 17 (CI on c84e877); gate-level runs not made |
+| coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 | pass | pass / pass, survivors 2 and 19 (CI on c84e877; on b5a7405 also 1, 10 and 96, which parts added since catch) |
+| setup, clk_core, SS (extracted) | >= 0 | +3.67 ps (`u_scheduler.a[23]` to `b[15]`) | +2.83 ps (same path) | not measured; -10.5 ps after clock repair (`u_scheduler.op_skipped` to `b[17]`), r42 stopped in global route |
+| setup, clk_ilk, clk_cfg, outputs and shift mode (SS) | >= 0 | pass (outputs +59.0 ps, shift +360.8 ps) | pass | (r42 stopped in global route) |
+| hold, SS / TT / FF (extracted, both modes) | >= 0 | +19.6 / +9.37 / +1.44 ps | +19.6 / +9.37 / +1.18 ps | (r42 stopped in global route) |
+| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps | (frozen placement); +0.5 ps for its RTL placed from scratch (r38a) | -11.9 ps (TNS -28.7 ps, on the slot loop) |
+| clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 340.8 / 61.8 ps | 342.1 / 61.7 ps | (r42 stopped in global route) |
+| clock skew / port skew / clock slew | sign-off's | pass | pass | (r42 stopped in global route) |
+| slew, capacitance and fanout of signals | Liberty's | pass | pass | (r42 stopped in global route) |
+| SLVT share | 35% | 9.3% (8,241 of 88,863) | 9.3% (8,249 of 89,112) | (r42 stopped in global route) |
+| static IR drop | 2.5% | 1.51% (estimate) | 1.51% (estimate) | (r42 stopped in global route) |
+| power with the workload (estimate) | none | 193.0 mW (macros 159.9, clock 13.5, leakage 3.2) | 192.7 mW | (r42 stopped in global route) |
+| DRC / LVS | clean | pass / pass, 0 router violations | pass / pass, 0 router violations | (r42 stopped in global route) |
+| netlist against RTL (`rtl`, `equiv`) | match | 568 of 568 outputs, 16,568 of 16,578 registers | 16,562 of 16,562 registers against the patched RTL's netlist | (r42 stopped in global route) |
+| cells (about 50,000 planned) | at most 150,000 | 78,409 synthesized, 88,863 placed and routed | 78,777 synthesized; 251 added and 2 removed by the ECO | (r42 stopped in global route) |
+| outline at 52% of the synthesized area with allowances | die 56,310 um2 | 289.656 x 194.400 um | unchanged | 289.656 x 194.400 um, fixed since 83d540a (r42) |
+| routing | no overflow, no violation | no overflow, 0 violations | 1,277 nets routed again, 0 violations | (r42 stopped in global route) |
+| completion beat to line readable | 6 cycles | 6 | 6 | (r42 stopped in global route) |
+| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps (estimate from placement on the final database) | +466.7 ps (same estimate) | (r42 stopped in global route) |
+| scan shift through every chain | pass | ten chains, 16,543 scan flip-flops | ten chains, 16,546 | (r42 stopped in global route) |
+| no control output unknown after reset (four-state) | pass | pass on both netlists | pass on both netlists | (r42 stopped in global route) |
+| withdrawn fakeram_256x128 | no instance | none | none | (r42 stopped in global route) |
 | protocol models (`make model`) | pass | pass (b4faba8) | pass (patched copy) | pass: messages 3,211,326 states (four slots) and 3,039,058 (three slots), pipeline 5,130,251 (`make model THREADS=3` on b5a7405) |
 
 ## Status
@@ -84,20 +84,28 @@ and check (global route above all), and the reorder-read check times the
 final database on its extraction. The specification and interface were
 completed where they left behaviour unsaid (the XOFF bound is 98 beats).
 
-The RTL of the full pass r42 is b5a7405, and later commits change documents
-only. r42 is `make signoff THREADS=14 STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record`
-from a clean clone with `build/` on an empty folder
-(`runs/r42_revision2_mended_pass.rst`). It is running, so release 2.0 is not
-signed off and not cut. Sign-off's design and bench checks pass on b5a7405
-with every line-rate figure at 100, and `make model` passes. Two structural
-changes of the slot loop's rehead select, proven equal to the old scheduler,
-placed 34 and 40 ps worse than the reference and were not kept (the r42
-record).
+The RTL of the full pass r42 is b5a7405; later commits change documents,
+the bench and the global-route stage (the SDC is read ahead of its first
+route too, so that the router finds the clock nets). r42 is `make signoff
+THREADS=14 STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record` from a clean clone with
+`build/` on an empty folder (`runs/r42_revision2_mended_pass.rst`). It placed
+at -11.9 ps with ideal clocks (r40: 0.0 ps), read -10.5 ps of setup and
+-3.0 ps of hold after clock repair, all on the scheduler's slot loop, and its
+global route cleared its overflow after taking the double spacing off
+`clk_ilk`'s root net. It was stopped in that stage's setup repair, which
+started from -302.4 ps over 1,946 endpoints (r40: -168.6 ps over 1,407), so
+r42 has no routed database or sign-off verdict. Release 2.0 is not signed
+off and not cut. `.ci/run` on a clean checkout of c84e877 with an empty
+HOME passed in 20 min 57 s, with every line-rate figure at 100, and
+`make model` passes on b5a7405. Two structural changes of the slot loop's
+rehead select, proven equal to the old scheduler, placed 34 and 40 ps worse
+than the reference and were not kept (the r42 record).
 
 Open items:
 
-- Setup on the scheduler's slot loop, which r40 missed by 35.4 ps at global
-  route (design review R2-5); r42 measures it with the mended RTL.
+- Setup on the scheduler's slot loop (design review R2-5): r40 missed it by
+  35.4 ps at global route, and r42 by 11.9 ps placed and 10.5 ps after clock
+  repair on the mended RTL. No routed figure exists for the mended RTL.
 - A head slot in the middle of a packet, taken by a reserve read of a channel
   that then goes XOFF, is never given back. Two such slots among the last
   three can stall an XON channel until another channel's XON rises
@@ -114,11 +122,10 @@ Open items:
   FIFO by an Interlaken reset with a full write ring.
 - The bench is built by sign-off without `--assert`, so the RTL's assertions
   are not evaluated in its runs.
-- Five mutants survived sign-off's check on b5a7405 (1, 2, 10, 19 and 96).
-  Bench parts added since catch 1, 10 and 96 on sign-off's mutated netlist,
-  but the check has not been run again with them. Mutant 2 changes only the
-  order of reads between channel groups, which the interface leaves free,
-  and 19 changes no port (`doc/verification.rst`).
+- Two mutants survive sign-off's check (CI on c84e877). Mutant 2 changes
+  only the order of reads between channel groups, which the interface leaves
+  free, and 19 changes no port (`doc/verification.rst`). On b5a7405 1, 10
+  and 96 survived as well, and the parts added since catch them.
 - The pipeline model keeps XON high, so the give-back is checked by the
   message model alone; fairness is proved for two channels outside
   `make model`.
@@ -129,7 +136,7 @@ Open items:
 | --- | --- | --- | --- |
 | 1.1 | 375a50f | the first signed-off design (r32; `runs/r32_closing_run.rst`) | `git worktree add ../rawson-1.1 375a50f`, then `make signoff THREADS=14 SIGNOFF_ARGS=--record` there |
 | 1.2 | f9933cf | ECO 1 on release 1.1's routed database: `rd_block` holds only the head write group's banks (r37; `runs/r37_eco1_signoff.rst`) | `git worktree add ../rawson-1.2 f9933cf`, then `make signoff-eco1 THREADS=14` there, which builds release 1.1's database first |
-| 2.0 | not cut | revision 2 with the mends above, its full pass r42 running (`runs/r42_revision2_mended_pass.rst`) | `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a clean clone, `build/` on an empty folder |
+| 2.0 | not cut | revision 2 with the mends above; its full pass r42 was stopped in global route (`runs/r42_revision2_mended_pass.rst`) | `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a clean clone, `build/` on an empty folder |
 
 Each release is signed off by `signoff run` on its configuration with
 `--release` on its own build (`signoff/rawson_dma.toml` for 1.1 and 2.0,
