@@ -121,7 +121,7 @@ The stage's electrical repair then added 1,379 buffers and resized 393
 cells on the global-route estimate. Its setup repair started from -302.4 ps
 (TNS -30,442 ps, 1,946 endpoints, the worst at an input of reorder bank
 ``u_reorder_s3_b0``), where r40's started from -168.6 ps over 1,407
-endpoints. r42 was still in that repair at 04:25, when the session's time for
+endpoints. r42 was still in that repair at 04:21, when the session's time for
 runs ended, and it was stopped there. It has no global-route result,
 detailed route, extraction or sign-off verdict, so the slot loop's setup
 after routing is not known for the mended RTL. The databases through
