@@ -21,7 +21,19 @@ load_stage $build/9_clock_repair.odb {
   foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+  # The root net of clk_ilk's register tree runs from its driver west of the output FIFO's
+  # macros to two leaf buffers east of them. Over the macro u_out_fifo_w3 the router finds one
+  # free horizontal track in a row of gcells, and the tree builder's double-spaced rule needs two:
+  # in r42 the route ran 49 extra iterations on that net's overflow, then took the rule off by
+  # itself (GRT-0273) and cleared in four more; the route took 50 min. The rule is taken off here.
+  set ilk_root [[ord::get_db_block] findNet clknet_0_clk_ilk_regs]
+  if {$ilk_root eq "NULL"} {
+    error "global route: no net clknet_0_clk_ilk_regs"
+  }
+  $ilk_root setNonDefaultRule NULL
+  puts "global route: [clock format [clock seconds] -format %T] pin access"
   pin_access
+  puts "global route: [clock format [clock seconds] -format %T] first route"
   global_route -verbose -congestion_iterations $congestion_iterations \
     -congestion_report_file $build/reports/10_global_route.congestion.rpt
   estimate_parasitics -global_routing
@@ -34,6 +46,9 @@ detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $build/reports/10_global_route.congestion_design.rpt
 
 estimate_parasitics -global_routing
+puts "global route: [clock format [clock seconds] -format %T] setup repair; the worst paths ahead of it:"
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -group_path_count 40 -format end -digits 1
 repair_timing -setup -setup_margin $route_setup_margin -sequence $repair_sequence -repair_tns $repair_tns_percent \
   -max_passes $repair_passes
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
