@@ -122,10 +122,69 @@ cells on the global-route estimate. Its setup repair started from -302.4 ps
 (TNS -30,442 ps, 1,946 endpoints, the worst at an input of reorder bank
 ``u_reorder_s3_b0``), where r40's started from -168.6 ps over 1,407
 endpoints. r42 was still in that repair at 04:21, when the session's time for
-runs ended, and it was stopped there. It has no global-route result,
-detailed route, extraction or sign-off verdict, so the slot loop's setup
-after routing is not known for the mended RTL. The databases through
-``9_clock_repair.odb`` are in its build folder, and ``make signoff`` there
-resumes at the global-route stage.
+runs ended, and it was stopped there.
 
-Not checked in r42: every figure after clock repair.
+Global route, second run
+------------------------
+
+The build folder kept the databases through ``9_clock_repair.odb``. The
+congestion report of the stopped route put every overflowing gcell of the
+last iterations on ``clknet_0_clk_ilk_regs``, in a row over the output
+FIFO's top macro ``u_out_fifo_w3`` with one free horizontal track, where the
+double-spaced rule needs two. The stage now takes the rule off that net
+itself before it routes (d45085a), and prints the time of each part and its
+worst paths ahead of the setup repair. The clone was brought to d45085a,
+whose RTL, constraints and earlier flow stages equal b5a7405's, and
+``make signoff THREADS=14 STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record`` was
+started again in it at 04:47; ``make`` kept every stage through clock repair
+by content and began at global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the stage
+     - First run (02:37)
+     - Second run (04:47)
+   * - pin access
+     - 6 min 42 s
+     - 5 min 12 s
+   * - first route
+     - 50 min 12 s, 53 overflow iterations, the rule dropped by the router
+     - 5 min 2 s, 10 overflow iterations
+   * - wire after the first route
+     - 1,196,090 um
+     - 1,190,878 um
+   * - electrical repair
+     - 1,379 buffers, 393 resized
+     - 1,343 buffers, 355 resized (826 slew and 2 capacitance misses)
+   * - setup repair, start
+     - -302.4 ps, 1,946 endpoints
+     - -184.5 ps, 2,253 endpoints (05:26)
+
+The second run's repair started on the reorder banks' write data, from
+``write_select`` through a tree of BUFx2 and AO cells into ``wd_in`` of
+``u_reorder_s3_b0`` and ``s3_b1`` (-184.5 and -177.1 ps), with the banks
+clocked 89 ps before the register (306.7 against 395.8 ps). Its first pass
+took these up and ended on the slot loop at -76.3 ps (294 endpoints, 3,027
+cells resized, 186 buffers); the threshold pass then reached -64.5 ps, the
+ECO swaps moved 69 cells to SLVT, and the useful skew placed 5 buffers
+before 8 slew misses were left. The stage ended at 06:50 at -53.5 ps
+(TNS -445.7 ps, 22 endpoints) and hold -13.0 ps, 93,789 cells at 54.2%
+utilization, with no overflow on any layer (M2 39.8%, M3 37.1%, M4 34.9%).
+r40 ended the same stage at -35.4 ps. Every endpoint under -5 ps is the
+slot loop, and all but four are ``s2_valid`` into the read-stage registers
+``a`` and ``b``::
+
+    -53.5     clk_core      30  u_scheduler.s2_valid$_SDFF_PP0_/CLK      u_scheduler.a[25]$_DFFE_PP_/D
+    -48.2     clk_core      27  u_scheduler.s2_valid$_SDFF_PP0_/CLK      u_scheduler.a[14]$_DFFE_PP_/D
+    -31.9     clk_core      28  u_scheduler.s2_valid$_SDFF_PP0_/CLK      u_scheduler.a[29]$_DFFE_PP_/D
+    -21.1     clk_core      34  u_scheduler.s1_channel[5]$_DFFE_PP_/CLK  u_scheduler.s1_owned[41]$_DFFE_PP_/D
+    -11.1     clk_core      28  u_scheduler.op_skipped$_DFFE_PP_/CLK     u_scheduler.a[27]$_DFFE_PP_/D
+
+The worst path, timed on the stage's database with placement estimates
+instead of the route's (-2.0 ps there), spends 355 ps from ``s2_valid`` to
+the row selects (rehead, then the slot-number select and decode), 400 ps in
+the row fan-out and the 64-way AND-OR of ``slot_info``, and 95 ps in three
+wire buffers that carry the AND-OR's output to ``a[25]``; ``s2_valid`` is
+clocked 55 ps after ``a[25]`` (19 ps net of the common path). The route hold
+stage then repaired hold at FF from -11.15 ps to +5.00 ps with 21 buffers.

@@ -98,3 +98,5 @@ r42 t2,placed (ideal clocks; THREADS=4; reference),43f73a7 with the Interlaken r
 r42 t3,placed (ideal clocks; THREADS=4; not kept),rehead selects between two more slot reads (not merged),-44.7,-613.3,248.4,660.9,12.5,,,12921.9,89153,r42_revision2_mended_pass.rst
 r42,clock repair,same,-10.5,-20.6,219.2,570.9,-3.0,,,13768.0,91855,r42_revision2_mended_pass.rst
 r42,global route (stopped in its setup repair; repair start -302.4 ps over 1946 endpoints),same,,,,,,0,,,,r42_revision2_mended_pass.rst
+r42,global route (second run; useful skew),same (flow of d45085a),-53.5,-445.7,210.2,559.9,-13.0,0,,14053.5,93789,r42_revision2_mended_pass.rst
+r42,hold at FF alone,same,,,,,5.00,,,,,r42_revision2_mended_pass.rst
