@@ -128,7 +128,12 @@ leave, so a round of a long sweep does not always miss again on its own.
 Release 1.2 misses the line rate in the short packets of ``single`` (77.78%), the
 XOFF case of ``credit`` (7.19%) and the added round of ``xon`` (99.83%, counted
 from the first arrival), so ``single``, ``credit`` and ``xon`` fail on it.
-Revision 2 meets the line rate in every run and round of the bench.
+Revision 2 meets the line rate in every run and round of the bench at seed 1.
+At seed 3, one of the seeds of sign-off's gate-level runs, ``xon +rounds=2``
+misses 7 cycles in each of its two rounds (99.94% and 99.95%), on the RTL as on
+both netlists. In the events that the bench prints, four cycles in a row pass
+with no beat while channel 14 has held a full burst for 64 to 220 ns, beside
+one or two other channels that hold one. The cause is not traced.
 
 The resets aimed at a full write ring are timed from the ports, since the bench
 does not reach inside the design. At sign-off's seed the ring held two beats at

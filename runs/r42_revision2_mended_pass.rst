@@ -188,3 +188,79 @@ the row fan-out and the 64-way AND-OR of ``slot_info``, and 95 ps in three
 wire buffers that carry the AND-OR's output to ``a[25]``; ``s2_valid`` is
 clocked 55 ps after ``a[25]`` (19 ps net of the common path). The route hold
 stage then repaired hold at FF from -11.15 ps to +5.00 ps with 21 buffers.
+
+Detailed route, ECO and extraction
+----------------------------------
+
+Detailed routing ran from 06:52 to 08:15 (1 h 13 min 37 s of routing, peak
+42.9 GB), from 39,376 violations after its first iteration to 8,595, 7,281
+and 0 after its ninth, with no antenna break. The ECO stages then worked on
+the extraction. The hold stage at FF alone moved 65 cells and one capturing
+flip-flop to a slower threshold and took hold from -2.91 to +1.37 ps. The
+setup swaps found only 27 endpoints within 5 ps that a swap could help,
+moved 20 cells to SLVT and left setup at -63.84 ps. The router's check read
+1,510 markers before and after the swaps, none new (the known markers of
+the database as loaded, ``runs/r32_router_check.rst``). The final extraction
+read clk_core setup -63.8 ps (TNS -413.4 ps, 19 endpoints) and hold +1.2 ps
+with both corners loaded. The failing endpoints are the slot loop's
+read-stage registers, launched from ``op_start`` and ``s2_valid``::
+
+    -63.8     clk_core      23  u_scheduler.op_start$_DFFE_PP_/CLK   u_scheduler.a[14]$_DFFE_PP_/D
+    -60.9     clk_core      28  u_scheduler.op_start$_DFFE_PP_/CLK   u_scheduler.a[25]$_DFFE_PP_/D
+    -41.8     clk_core      27  u_scheduler.op_start$_DFFE_PP_/CLK   u_scheduler.a[29]$_DFFE_PP_/D
+    -38.3     clk_core      23  u_scheduler.op_start$_DFFE_PP_/CLK   u_scheduler.b[14]$_DFFE_PP_/D
+    -23.7     clk_core      28  u_scheduler.s2_valid$_SDFF_PP0_/CLK  u_scheduler.a[27]$_DFFE_PP_/D
+
+``op_start`` selects the offset's top bit, which decides ``spans``, then
+``chain_skip`` and the selects of the slot reads. On the extraction the
+path takes 974 ps from ``op_start``'s clock pin to ``a[14]``: 340 ps to a
+BUFx6f with ten loads, 315 ps more to a row select (a BUFx2 with ten loads,
+77 ps), 220 ps through the AND-OR of the slot read, and 100 ps in the last
+select gate, whose input wire carries 30.5 fF. The capturing clock arrives
+58 ps before the launching one at SS (33 ps net of the common path), since
+the two flip-flops hang on branches that part below
+``clkbuf_1_1_0_clk_core_regs``.
+
+Launch clock moved up the tree (a probe, not part of the flow)
+----------------------------------------------------------------
+
+``op_start`` and ``s2_valid`` have 283 and 637 ps of setup at their own data
+inputs, so their clocks could come earlier. A timing session on the final
+database and extraction moved both clock pins onto nets higher up
+``a[14]``'s branch (the new pins get no wire) and read their worst output
+paths at SS and their hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock net of both
+     - Clock at ``op_start``
+     - Setup from ``op_start`` / ``s2_valid``
+     - Worst hold from ``op_start`` / ``s2_valid``
+   * - as routed
+     - 338.4 ps
+     - -63.8 / -63.6 ps
+     - +28.9 / +12.4 ps
+   * - ``a[14]``'s leaf net
+     - 320.8 ps
+     - -27.7 / -29.9 ps
+     - +5.9 / -2.7 ps
+   * - one level up
+     - 299.4 ps
+     - -12.2 / -9.5 ps
+     - -6.5 / -15.1 ps
+   * - two levels up
+     - 270.5 ps
+     - +1.2 / -0.8 ps
+     - -21.8 / -34.0 ps
+
+The hold misses are the scan inputs of the next flip-flops in their chains
+(``slot_free_slot[0]``, ``op_prev[1]``); every functional endpoint behind
+them keeps at least 28 ps. The specification's clock limits bound the move,
+though. The useful skew of the global-route stage had already delayed the
+read-stage registers, so the latest clk_core register now arrives at
+360.5 ps (``a[7]``), over the insertion limit of 350 ps, and the earliest at
+288.1 ps. Two levels up would take the skew to 90 ps, over its limit of
+80 ps, and one level leaves setup about 12 ps short. Moving launch clocks
+therefore does not close the loop within the clock limits, and was not run
+as a stage.
