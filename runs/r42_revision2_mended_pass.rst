@@ -264,3 +264,49 @@ read-stage registers, so the latest clk_core register now arrives at
 80 ps, and one level leaves setup about 12 ps short. Moving launch clocks
 therefore does not close the loop within the clock limits, and was not run
 as a stage.
+
+Sign-off
+--------
+
+The views and GDS were written from 08:41, and ``signoff run`` started at
+08:53 and ended at 10:16 with::
+
+    SIGNOFF FAIL rawson_dma (not signed off): 25 passed; failed: gatesim, slack, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r42
+   * - ``slack``
+     - setup/func/SS -63.8 ps, ``op_start`` to ``a[14]``, 19 of 38,696
+       endpoints, -413.4 ps in all; every other item passes (hold +15.8,
+       +9.2 and +1.4 ps at SS, TT and FF in both modes; shift setup
+       +350.5 ps)
+   * - ``electrical``
+     - slew at SS in both modes: 12 pins over 0.32 ns, worst ``_090481_/A``
+       at 0.374 ns
+   * - ``gatesim``
+     - 22 of 24: ``xon +rounds=2`` at seed 3 misses 7 cycles in each round
+       (99.94% and 99.95%) on the synthesized and the final netlist
+   * - ``bench``, ``coverage``, ``mutants``
+     - pass: 17 of 17 runs, every line-rate figure 100 at seed 1; mutants 2
+       and 19 survive
+   * - ``lvs``, ``drc``, ``routing``, ``equiv``, ``rtl``
+     - pass; the ``rtl`` comparison rests on 20,000 random cycles for 10 of
+       54,420 points
+   * - ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``crossings``
+     - pass
+   * - ``power``, ``ir``
+     - pass; 194.8 mW with the workload, static drop 1.51%
+
+The bench binary of the sign-off run, started alone with
+``+verilator+seed+3 +test=xon +rounds=2``, misses the same 7 cycles in each
+round on the RTL, so the gate-level miss is the design's. With Verilator's
+random initial values as well (``+verilator+rand+reset+2``) the RTL run stops
+at 0.713 ns on ``db_ready`` high during the core reset; the gate-level runs
+with the same setting pass that phase. That failure was not traced either.
+
+The global-route stage ended with 8 slew misses on its own estimate, and no
+stage after it repairs wires, so the routed design keeps 12. Which pins the
+two sets share was not compared.

@@ -100,3 +100,6 @@ r42,clock repair,same,-10.5,-20.6,219.2,570.9,-3.0,,,13768.0,91855,r42_revision2
 r42,global route (stopped in its setup repair; repair start -302.4 ps over 1946 endpoints),same,,,,,,0,,,,r42_revision2_mended_pass.rst
 r42,global route (second run; useful skew),same (flow of d45085a),-53.5,-445.7,210.2,559.9,-13.0,0,,14053.5,93789,r42_revision2_mended_pass.rst
 r42,hold at FF alone,same,,,,,5.00,,,,,r42_revision2_mended_pass.rst
+r42,detailed route (stage metrics on placement estimates),same,-7.0,-29.2,231.1,567.7,-40.8,,0,14055.1,93810,r42_revision2_mended_pass.rst
+r42,final (extracted),same,-63.8,-413.4,231.4,568.4,1.2,,0,14055.1,93810,r42_revision2_mended_pass.rst
+r42,sign-off (SIGNOFF FAIL: slack; electrical; gatesim),same,-63.84,-413.4,,,1.37,0,0,14055.1,93810,r42_revision2_mended_pass.rst
