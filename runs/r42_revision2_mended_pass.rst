@@ -310,3 +310,48 @@ with the same setting pass that phase. That failure was not traced either.
 The global-route stage ended with 8 slew misses on its own estimate, and no
 stage after it repairs wires, so the routed design keeps 12. Which pins the
 two sets share was not compared.
+
+Project checks
+--------------
+
+``make signoff`` goes on to ``make -k checks`` after the sign-off command. Its
+scan-shift simulation started at 10:16; the other checks were run beside it
+in the same folder by ``make -k four-state clock-metrics reorder-read
+completion-latency utilization``::
+
+    four_state: PASS, build/rawson_dma/1_synth.v
+    four_state: PASS, build/rawson_dma/final.odb
+    clock_metrics: clk_core insertion 360.5 ps (limit 350) at u_scheduler.a[7]$_DFFE_PP_/CLK over 16455 pins, FAIL
+    clock_metrics: clk_core skew 72.4 ps (limit 80), earliest 288.1 ps at u_reorder.u_banks.g_slot[5].data[31]$_DFF_P_/CLK, PASS
+    clock_metrics: SLVT share 10.4% (limit 35%), 9786 of 93810 standard cells, PASS
+    reorder_read: worst slack 441.3 ps, PASS
+    isolated requests done at cycle 6161, worst latency 6
+    utilization: all instances 90.8% of the core area
+
+The latest register, ``a[7]``, hangs behind one of the five useful-skew
+buffers of the global-route stage, which delay read-stage registers of the
+slot loop. The stage leaves out a flip-flop whose clock would pass 348 ps
+once routed, judged from its global-route arrival less the 41.6 ps by which
+r28's extraction came earlier, plus the buffer's 23.3 ps from r29. ``a[7]``
+passed that bound and reads 360.5 ps on r42's extraction, so the estimate's
+lead over the extraction was smaller here than in r28. The insertion miss
+comes from the repair of the setup miss.
+
+Open after r42
+--------------
+
+- The slot loop misses by 63.8 ps, and neither the flow's repairs nor a
+  move of the launching clocks within the clock limits closes it. The loop
+  must lose levels in the RTL: the fill compare of the slot after the second
+  slot moved into the read stage (R2-5), or rows of ``a.slot`` and ``b.slot``
+  kept as the one-hot selects that read them, so that only ``a.next`` and
+  ``b.next`` need a decoder. Either needs the bench and the pipeline model,
+  and a full pass.
+- The 12 slew pins need a repair that reaches the routed wires.
+- ``xon +rounds=2`` at seed 3 loses 7 cycles a round; the cause is not
+  traced.
+- The useful skew's insertion bound needs r42's gap between the global-route
+  estimate and the extraction.
+- Not checked in r42: the scan-shift simulation of ``make checks`` had not
+  ended when this record was written, and no gate-level run was made at
+  other seeds than sign-off's.

@@ -41,10 +41,10 @@ on the same final database.
 | setup, clk_ilk, clk_cfg, outputs and shift mode (SS) | >= 0 | pass (outputs +59.0 ps, shift +360.8 ps) | pass | pass (clk_ilk +231.4 ps, clk_cfg +568.4 ps, shift +350.5 ps) |
 | hold, SS / TT / FF (extracted, both modes) | >= 0 | +19.6 / +9.37 / +1.44 ps | +19.6 / +9.37 / +1.18 ps | +15.8 / +9.2 / +1.4 ps |
 | setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps | (frozen placement); +0.5 ps for its RTL placed from scratch (r38a) | -11.9 ps (TNS -28.7 ps, on the slot loop) |
-| clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 340.8 / 61.8 ps | 342.1 / 61.7 ps | (make checks) |
+| clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 340.8 / 61.8 ps | 342.1 / 61.7 ps | **360.5** / 72.4 ps (latest `u_scheduler.a[7]`, behind a useful-skew buffer) |
 | clock skew / port skew / clock slew | sign-off's | pass | pass | pass |
 | slew, capacitance and fanout of signals | Liberty's | pass | pass | **12 pins over the slew limit at SS** (worst 0.374 ns against 0.32 ns) |
-| SLVT share | 35% | 9.3% (8,241 of 88,863) | 9.3% (8,249 of 89,112) | (make checks) |
+| SLVT share | 35% | 9.3% (8,241 of 88,863) | 9.3% (8,249 of 89,112) | 10.4% (9,786 of 93,810) |
 | static IR drop | 2.5% | 1.51% (estimate) | 1.51% (estimate) | 1.51% (estimate) |
 | power with the workload (estimate) | none | 193.0 mW (macros 159.9, clock 13.5, leakage 3.2) | 192.7 mW | 194.8 mW |
 | DRC / LVS | clean | pass / pass, 0 router violations | pass / pass, 0 router violations | pass / pass, 0 router violations |
@@ -52,11 +52,11 @@ on the same final database.
 | cells (about 50,000 planned) | at most 150,000 | 78,409 synthesized, 88,863 placed and routed | 78,777 synthesized; 251 added and 2 removed by the ECO | 82,794 synthesized, 93,810 placed and routed |
 | outline at 52% of the synthesized area with allowances | die 56,310 um2 | 289.656 x 194.400 um | unchanged | 289.656 x 194.400 um, fixed since 83d540a (r42) |
 | routing | no overflow, no violation | no overflow, 0 violations | 1,277 nets routed again, 0 violations | no overflow, 0 violations |
-| completion beat to line readable | 6 cycles | 6 | 6 | (make checks) |
-| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps (estimate from placement on the final database) | +466.7 ps (same estimate) | (make checks) |
+| completion beat to line readable | 6 cycles | 6 | 6 | 6 |
+| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps (estimate from placement on the final database) | +466.7 ps (same estimate) | +441.3 ps (final extraction) |
 | scan shift through every chain | pass | ten chains, 16,543 scan flip-flops | ten chains, 16,546 | (make checks) |
-| no control output unknown after reset (four-state) | pass | pass on both netlists | pass on both netlists | (make checks) |
-| withdrawn fakeram_256x128 | no instance | none | none | (make checks) |
+| no control output unknown after reset (four-state) | pass | pass on both netlists | pass on both netlists | pass on both netlists |
+| withdrawn fakeram_256x128 | no instance | none | none | none |
 | protocol models (`make model`) | pass | pass (b4faba8) | pass (patched copy) | pass: messages 3,211,326 states (four slots) and 3,039,058 (three slots), pipeline 5,130,251 (`make model THREADS=3` on b5a7405) |
 
 ## Status
@@ -109,6 +109,11 @@ Open items:
 - Setup on the scheduler's slot loop (design review R2-5): r42 misses it by
   63.8 ps on the extraction, from `op_start` and `s2_valid` into the read-stage
   registers `a` and `b`. The loop must become shorter in the RTL.
+- clk_core insertion is 360.5 ps in r42, over its 350 ps limit, at a
+  read-stage register that the global-route stage's useful skew delayed; the
+  stage's bound on the routed arrival rests on r28's and r29's gap between
+  estimate and extraction, which r42 did not show (`make checks`,
+  clock-metrics).
 - 12 signal pins break the slew limit at SS in r42 (worst 0.374 ns against
   0.32 ns); the global-route stage ended with 8 on its estimate.
 - `xon +rounds=2` misses 7 cycles in each round at seed 3 (99.94% and
