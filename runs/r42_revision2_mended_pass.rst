@@ -315,10 +315,11 @@ Project checks
 --------------
 
 ``make signoff`` goes on to ``make -k checks`` after the sign-off command. Its
-scan-shift simulation started at 10:16; the other checks were run beside it
-in the same folder by ``make -k four-state clock-metrics reorder-read
-completion-latency utilization``::
+scan-shift simulation ran from 10:16 to 10:42; the other checks were run
+beside it in the same folder by ``make -k four-state clock-metrics
+reorder-read completion-latency utilization``::
 
+    scan_shift: PASS, 10 chains, 17200 scan flops
     four_state: PASS, build/rawson_dma/1_synth.v
     four_state: PASS, build/rawson_dma/final.odb
     clock_metrics: clk_core insertion 360.5 ps (limit 350) at u_scheduler.a[7]$_DFFE_PP_/CLK over 16455 pins, FAIL
@@ -352,6 +353,6 @@ Open after r42
   traced.
 - The useful skew's insertion bound needs r42's gap between the global-route
   estimate and the extraction.
-- Not checked in r42: the scan-shift simulation of ``make checks`` had not
-  ended when this record was written, and no gate-level run was made at
-  other seeds than sign-off's.
+- Not checked in r42: no gate-level run was made at other seeds than
+  sign-off's, and ``make signoff``'s own runs of the checks after scan shift
+  were stopped with the session, since the same checks had run beside it.
