@@ -355,4 +355,4 @@ Open after r42
   estimate and the extraction.
 - Not checked in r42: no gate-level run was made at other seeds than
   sign-off's, and ``make signoff``'s own runs of the checks after scan shift
-  were stopped with the session, since the same checks had run beside it.
+  were stopped before they ended, since the same checks had run beside it.
