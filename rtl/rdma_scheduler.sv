@@ -373,9 +373,27 @@ module rdma_scheduler #(
   logic [5:0]       late_slot;
   logic [SLOTS-1:0] late_second;
 
+  // Rows of a chained read are decoded by compare from the read-stage
+  // registers and only then selected by the late rehead, so that no decoder
+  // lies behind it. Decoded by slot_row instead, the same select placed
+  // 40 ps worse than the select of numbers.
+  logic [SLOTS-1:0] a_slot_row;
+  logic [SLOTS-1:0] a_next_row;
+  logic [SLOTS-1:0] b_slot_row;
+  logic [SLOTS-1:0] b_next_row;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      a_slot_row[s] = a.slot == 6'(s);
+      a_next_row[s] = a.next == 6'(s);
+      b_slot_row[s] = b.slot == 6'(s);
+      b_next_row[s] = b.next == 6'(s);
+    end
+  end
+
   assign late_second = (late_link && !op_skipped) ? slot_row(late_slot) : '0;
-  assign head_onehot = s1_chained ? slot_row(rehead ? a.slot : (op_skipped ? a.next : b.slot)) : slot_head & s1_owned;
-  assign second_onehot = s1_chained ? (rehead ? slot_row(a.next) : ((op_skipped || b.tail) ? late_second : slot_row(b.next)))
+  assign head_onehot = s1_chained ? (rehead ? a_slot_row : (op_skipped ? a_next_row : b_slot_row)) : slot_head & s1_owned;
+  assign second_onehot = s1_chained ? (rehead ? a_next_row : ((op_skipped || b.tail) ? late_second : b_next_row))
                                     : slot_second & s1_owned;
 
   always_comb begin
