@@ -513,6 +513,9 @@ module rawson_dma_tb;
     $display("FIGURE %s %0.2f", figure, rate);
     $display("%s: %0d beats in %0d cycles that held a full burst (%0d missed), %0d cycles with ilk_ready, first beat at least %0.1f ns after its burst filled",
              figure, u_rx.beats, u_rx.eligible_cycles, u_rx.misses, u_rx.ready_cycles, u_rx.fill_latency_min);
+    if (u_rx.reread_cycles > 0)
+      $display("%s: %0d cycles without a beat held only bursts with a block read again before they were sent, not counted",
+               figure, u_rx.reread_cycles);
   endfunction
 
   function automatic void start_measure();
@@ -525,6 +528,7 @@ module rawson_dma_tb;
 
   function automatic void stop_measure();
     u_rx.measure = 0;
+    u_rx.settle();
     u_pcie.measure = 0;
   endfunction
 

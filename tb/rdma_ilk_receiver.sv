@@ -63,6 +63,8 @@ module rdma_ilk_receiver
   longint channel_beats[CHANNELS];
   real last_beat_time[CHANNELS];
   int misses = 0;
+  int reread_cycles = 0;
+  missed_cycle pending[$];
   real fill_latency_min = 1.0e9;
 
   initial begin
@@ -99,7 +101,30 @@ module rdma_ilk_receiver
     eligible_cycles = 0;
     ready_cycles = 0;
     misses = 0;
+    reread_cycles = 0;
+    pending.delete();
     fill_latency_min = 1.0e9;
+  endfunction
+
+  // A block read again counts from its new completion, so a missed cycle whose held bursts all
+  // had a block read again before they were sent held no full burst.
+  function automatic void settle();
+    bit counted;
+    foreach (pending[i]) begin
+      counted = 0;
+      foreach (pending[i].packets[j])
+        if (pending[i].packets[j].departs[pending[i].bursts[j]] == pending[i].departs[j])
+          counted = 1;
+      if (counted) begin
+        misses++;
+        if (misses <= 4)
+          $write("%s", pending[i].report);
+      end else begin
+        eligible_cycles--;
+        reread_cycles++;
+      end
+    end
+    pending.delete();
   endfunction
 
   function automatic bit beat_matches(rdma_packet packet, int offset, int count, logic [255:0] data);
@@ -116,19 +141,29 @@ module rdma_ilk_receiver
     return -1;
   endfunction
 
-  // age of the next burst not yet sent, negative while it is not full
-  function automatic real held_burst_age(int c);
-    rdma_packet packet = open_packet[c];
+  // next burst not yet sent, with no packet when there is none
+  function automatic void next_burst(int c, output rdma_packet packet, output int burst);
     int offset = open_offset[c];
+    packet = open_packet[c];
     if (burst_open && burst_channel == c)
       offset = burst_start;
     if (packet == null) begin
       packet = peek_packet(c);
       offset = 0;
-      if (packet == null || packet.invalid)
-        return -1.0;
+      if (packet != null && packet.invalid)
+        packet = null;
     end
-    return packet.burst_age(offset / 256);
+    burst = offset / 256;
+  endfunction
+
+  // age of the next burst not yet sent, negative while it is not full
+  function automatic real held_burst_age(int c);
+    rdma_packet packet;
+    int burst;
+    next_burst(c, packet, burst);
+    if (packet == null)
+      return -1.0;
+    return packet.burst_age(burst);
   endfunction
 
   // first packet after an ilk reset: the channel may have lost packets at the head of its list
@@ -236,6 +271,8 @@ module rdma_ilk_receiver
       burst_beat = 0;
       burst_start = open_offset[c];
       bursts++;
+      if (!packet.invalid && burst_start / 256 < packet.started.size())
+        packet.started[burst_start / 256] = 1;
     end
 
     if (c == trace_channel)
@@ -287,6 +324,9 @@ module rdma_ilk_receiver
     bit any;
     int reason;
     real age;
+    missed_cycle missed;
+    rdma_packet packet;
+    int burst;
     cycle++;
     taken = 0;
 
@@ -376,15 +416,22 @@ module rdma_ilk_receiver
       if (any)
         eligible_cycles++;
       if (any && !taken) begin
-        misses++;
-        if (misses <= 4) begin
-          $display("line rate: no beat at %0.3f ns with a full burst held (ilk_valid %0b, channel %0d)", $realtime, ilk_valid, reason);
-          for (int c = 0; c < CHANNELS; c++)
-            if (held_burst_age(c) >= 0.0)
-              $display("  channel %0d held a full burst for %0.1f ns, packet %0d byte %0d, its last beat %0.1f ns before", c,
-                       held_burst_age(c), (open_packet[c] != null) ? open_packet[c].index : received_index[c], open_offset[c],
-                       $realtime - last_beat_time[c]);
+        missed = new();
+        missed.report = $sformatf("line rate: no beat at %0.3f ns with a full burst held (ilk_valid %0b, channel %0d)\n",
+                                  $realtime, ilk_valid, reason);
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (held_burst_age(c) >= 0.0)
+            missed.report = {missed.report, $sformatf("  channel %0d held a full burst for %0.1f ns, packet %0d byte %0d, its last beat %0.1f ns before\n", c,
+                             held_burst_age(c), (open_packet[c] != null) ? open_packet[c].index : received_index[c], open_offset[c],
+                             $realtime - last_beat_time[c])};
+          if (ilk_xon[c] && held_burst_age(c) >= FILL_NS && $realtime - xon_since[c] >= FILL_NS) begin
+            next_burst(c, packet, burst);
+            missed.packets.push_back(packet);
+            missed.bursts.push_back(burst);
+            missed.departs.push_back(packet.departs[burst]);
+          end
         end
+        pending.push_back(missed);
       end
     end
 

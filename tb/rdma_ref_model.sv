@@ -14,6 +14,8 @@ package rdma_ref_model;
     bit invalid;
     int arrived[];
     real full_time[];
+    int departs[];
+    bit started[];
 
     // error plan: which block read of the packet, and which completion of it
     error_kind_t inject;
@@ -34,6 +36,8 @@ package rdma_ref_model;
       if (!this.invalid) begin
         this.arrived = new[(length + 255) / 256];
         this.full_time = new[(length + 255) / 256];
+        this.departs = new[(length + 255) / 256];
+        this.started = new[(length + 255) / 256];
       end
     endfunction
 
@@ -95,8 +99,18 @@ package rdma_ref_model;
         arrived[burst] -= burst_last - burst_first;
         if (arrived[burst] < 0)
           arrived[burst] = 0;
+        if (!started[burst])
+          departs[burst]++;
       end
     endfunction
+  endclass
+
+  // a cycle with no beat while bursts were held, kept until it is known whether a block of each was read again
+  class missed_cycle;
+    rdma_packet packets[$];
+    int bursts[$];
+    int departs[$];
+    string report;
   endclass
 
   // channel configuration
