@@ -116,9 +116,12 @@ Open items:
   clock-metrics).
 - 12 signal pins break the slew limit at SS in r42 (worst 0.374 ns against
   0.32 ns); the global-route stage ended with 8 on its estimate.
-- `xon +rounds=2` misses 7 cycles in each round at seed 3 (99.94% and
-  99.95%), on the RTL and on both netlists; sign-off's gate-level runs use
-  that seed. The cause is not traced.
+- `xon +rounds=2` at seed 3 (sign-off's gate-level seed) read 99.94% and
+  99.95% in r42. In the 7 cycles of each round only channel 14 held a burst,
+  and its slot had been given back while the channel was XOFF, so by the
+  throughput rule it held none. The bench now leaves such cycles out
+  (Verification, Line rate), and both rounds read 100% on the RTL. The
+  netlists have not been run again.
 - A head slot in the middle of a packet, taken by a reserve read of a channel
   that then goes XOFF, is never given back. Two such slots among the last
   three can stall an XON channel until another channel's XON rises
