@@ -184,6 +184,12 @@ can make them pass without reaching it.
 * The register master fails an access whose ``reg_ack`` takes more than 17
   ``clk_cfg`` cycles, and an enabling write can take longer while
   ``rq_ready`` is low with head write-backs queued. No run makes that.
+* A missed cycle whose held bursts were all requested again is left out of
+  the line rate whatever the channel's XON was at the give-back, since the
+  give-back is not seen at the ports. A design that gave back the slot of an
+  XON channel would have its idle cycles hidden there. The cycles left out
+  reach only seed 3 of the ``xon`` rounds, and no run at sign-off's seed
+  takes this path.
 
 Surviving mutants
 -----------------
