@@ -83,7 +83,7 @@
       "+test=descriptors",
       "+test=errors",
       "+test=xon +rounds=2",
-      "+test=reset_core",
+      "+test=reset_core +verilator+rand+reset+2",
       "+test=reset_ilk",
       "+test=reset_cfg",
       "+test=registers"

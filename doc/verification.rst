@@ -21,6 +21,14 @@ others are read with the global counters and compared with the model. A run
 fails on a ``BENCH FAIL`` line, a failed assertion in the RTL, 20 us without
 a transfer on any port, or 1 ms of simulated time.
 
+Every run starts with the three resets released and asserts them at time
+zero. The reset synchronizers clear on the falling edge of their pin or on a
+clock edge, and an initial value is no edge, so a pin held low from the start
+would leave the ready and valid outputs at their power-up value until the
+first clock edge. The assertions in the RTL are off until just before the
+first reset is released, because the unit reset registers hold their power-up
+value at the first ``clk_core`` edge.
+
 Runs
 ----
 
@@ -77,7 +85,7 @@ sign-off's gate simulation.
    * - ``+rounds=K``
      - ``workload``, ``xon`` and ``misaligned`` repeat their traffic after their own rounds, reseeded with each ``K`` of the list, print ``workload_seedK_line_rate_pct`` (with ``workload_seedK_rc_accept_pct``), ``xon_seedK_line_rate_pct`` or ``misaligned_seedK_line_rate_pct``, and fail on any missed cycle. The rounds in ``design.json`` are draws of the line-rate sweep that miss on release 1.2.
    * - ``reset_core``
-     - Core resets with no packet open, across 64 points of a channel register access, with handshakes pending and at a random moment in traffic. A last core reset comes after 24 completion beats in a row while a beat is offered on ``ilk_*``, aimed at a full write ring, and traffic on 16 channels follows.
+     - Every flip-flop and memory starts at a random value (``+verilator+rand+reset+2``), and the ready and valid outputs of each domain are checked low from its first clock edge in the power-on reset. Core resets with no packet open, across 64 points of a channel register access, with handshakes pending and at a random moment in traffic. A last core reset comes after 24 completion beats in a row while a beat is offered on ``ilk_*``, aimed at a full write ring, and traffic on 16 channels follows.
    * -
      - A core reset with five beats in the write ring and ``rd_block`` set. XOFF channel 5 reads 28 packets of 16 bytes at block offset 24 ahead, XOFF channel 6 requests a 16 KB packet, and channel 5 turns XON after eight completion beats in a row. The core reset comes 16 ``clk_core`` cycles after channel 5's first beat on ``ilk_*``. The case checks that a closing beat is sent for each packet open at the reset, of which there are none, since channel 5's packets are one beat each and channel 6 is XOFF. It also checks that the channels are disabled and that a completion for a tag of before the reset is dropped, then runs traffic on 16 channels.
    * - ``reset_ilk``

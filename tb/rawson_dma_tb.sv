@@ -23,9 +23,12 @@ module rawson_dma_tb;
   logic clk_core = 0;
   logic clk_ilk = 0;
   logic clk_cfg = 0;
-  logic rst_core_n = 0;
-  logic rst_ilk_n = 0;
-  logic rst_cfg_n = 0;
+
+  // The resets start released and power_on asserts them at time zero, because an initial value
+  // is no edge, and the block's synchronizers clear only on the falling edge or a clock edge.
+  logic rst_core_n = 1;
+  logic rst_ilk_n = 1;
+  logic rst_cfg_n = 1;
 
   // ports
   logic [255:0] rq_data;
@@ -535,6 +538,10 @@ module rawson_dma_tb;
     rst_ilk_n = 0;
     rst_cfg_n = 0;
 
+    // The block's assertions are held off while every domain is in reset, because the unit reset
+    // registers carry their power-up value into the first clk_core edge.
+    $assertoff;
+
     // test pins swing while every domain is held in reset and are back at 0 before any release
     #(5.0);
     scan_mode = 1;
@@ -545,6 +552,7 @@ module rawson_dma_tb;
     scan_en = 0;
     scan_in = '0;
     #(35.0);
+    $asserton;
     rst_cfg_n = 1;
     #(7.3);
     rst_core_n = 1;

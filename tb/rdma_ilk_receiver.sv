@@ -274,12 +274,15 @@ module rdma_ilk_receiver
     end
   endfunction
 
+  // the power-on assertion at time zero leaves no packet to close or resynchronize
   always @(negedge core_rst_n) begin
-    core_reset_seen = 1;
+    if ($realtime > 0)
+      core_reset_seen = 1;
   end
 
   always @(negedge rst_n) begin
-    ilk_reset_seen = 1;
+    if ($realtime > 0)
+      ilk_reset_seen = 1;
   end
 
   always @(posedge clk) begin
