@@ -78,13 +78,23 @@ puts "global route: $skewed useful-skew buffers"
 # nets of x1 drivers and BUFx2 over 66 to 162 um), which sign-off then finds on the routed wires.
 # A second electrical repair on the same estimate took r26's database to none (107 buffers on 53
 # nets, setup and hold unchanged), and its nets are routed like the others.
-repair_electrical -cap_margin $cap_margin -slew_margin $slew_margin
-global_route -start_incremental
-detailed_placement -max_displacement $max_displacement
-global_route -end_incremental -congestion_report_file $build/reports/10_global_route.congestion_slew.rpt
-check_placement -verbose
-global_connect
-estimate_parasitics -global_routing
+# r42 still ended with 8 violations on the estimate after it, so the repair runs again on the
+# rerouted nets while any is left, up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  repair_electrical -cap_margin $cap_margin -slew_margin $slew_margin
+  global_route -start_incremental
+  detailed_placement -max_displacement $max_displacement
+  global_route -end_incremental -congestion_report_file $build/reports/10_global_route.congestion_slew.rpt
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -global_routing
+  set slew_left [sta::max_slew_violation_count]
+  puts "global route: electrical repair $round leaves $slew_left slew violations"
+  if {$slew_left == 0} {
+    break
+  }
+}
+report_check_types -max_slew -max_capacitance -violators
 puts "global route: [sta::max_slew_violation_count] slew violations at the end of the stage"
 report_clock_skew -digits 1
 report_stage 10_global_route $worst_path_count

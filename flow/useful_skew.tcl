@@ -89,7 +89,8 @@ proc skew_candidates {select_margin keep_margin hold_margin delay_estimate} {
       puts [format "skew: %s at %.1f ps left, %s" $name $slack $blocked]
       continue
     }
-    puts [format "skew: %s at %.1f ps, its launch at %.1f ps" $name $slack $launch]
+    puts [format "skew: %s at %.1f ps, its launch at %.1f ps, its clock at %.1f ps here" $name $slack $launch \
+      $arrival]
     dict lappend groups [[$clock_iterm getNet] getName] "$name/CLK"
   }
   return $groups
