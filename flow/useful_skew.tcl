@@ -22,11 +22,13 @@ set skew_hold_room 100
 # The specification bounds clk_core insertion at 350 ps, on the extracted routed database. At
 # global route the estimate reads these flip-flops' clocks 41.6 to 51.8 ps later than r28's
 # extraction did (u_scheduler.b[30] 369.2 against 327.6 ps, a[25] 364.5 against 312.7), and in
-# r29 the buffer added 18.5 to 23.3 ps once extracted (b[30] to 350.9 ps, past the limit). A
-# flip-flop is left out where its arrival here, less the smallest of those gaps, plus the largest
-# of those delays, passes 348 ps; with these figures the bound gives r29's 350.9 ps for b[30].
+# r29 the buffer added 18.5 to 23.3 ps once extracted (b[30] to 350.9 ps, past the limit). In
+# r42 the gap was smaller: a[7]'s leaf read 365.4 ps on a global route of the stage's database,
+# and its clock 360.5 ps behind the buffer once extracted, a gap of 28.2 ps with r29's delay. A
+# flip-flop is left out where its arrival here, less the smallest gap, plus the largest delay,
+# passes 348 ps.
 set skew_insertion_limit 348
-set skew_estimate_gap 41.6
+set skew_estimate_gap 28.2
 set skew_bound_delay 23.3
 
 proc skew_blocked_by_hold {inst hold_margin delay_estimate} {

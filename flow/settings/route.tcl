@@ -11,11 +11,12 @@ set layer_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set congestion_iterations 50
 
 # Repairs on global-route parasitics keep 10% below each capacitance limit: in r16 one pin
-# came out at 23.05 fF against 23.04 once extracted at TT. Slew keeps 20% below its limit, since
-# in r19 the scan_en tree's slews at the clock gates rose from within the limit to 0.43 ns
-# against 0.32 once extracted.
+# came out at 23.05 fF against 23.04 once extracted at TT. Slew keeps 40% below its limit. The
+# 12 pins that r42's extraction found over 0.32 ns at SS (worst 0.374 ns, six of them on one
+# net of an AO21x1 with seven loads) read 0.228 to 0.267 ns on a global route of the same
+# database, up to 1.58 times less, and 20% had left them alone.
 set cap_margin 10
-set slew_margin 20
+set slew_margin 40
 
 # Signal wire capacitance for the global-route estimate, in fF/um, scaled from the platform's by
 # the ratio of extracted to estimated capacitance on the nets of r19's worst clk_core paths
