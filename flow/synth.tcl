@@ -54,7 +54,10 @@ hierarchy -check -top $design
 # while the coarse and fine steps run, so that opt_merge does not fold two equal registers into
 # one (a Gray and a binary pointer's top bit, a select and its shifted copy) and lose a name;
 # memory_dff does not fold address registers into read ports (-nordff), which memory_map would
-# re-create as unnamed flops; memory_share does not widen ports (-nowiden).
+# re-create as unnamed flops; memory_share does not widen ports (-nowiden). Resource sharing
+# (share) is left out: its only merges were of the scheduler's slot decoders, where it gave a
+# read-stage decoder the select of a write-stage one, which put the grant's pointer update ahead
+# of the slot reads into a and b.
 yosys proc
 check
 if {!$keep_units} {
@@ -71,7 +74,6 @@ wreduce
 peepopt
 opt_clean
 alumacc
-share
 opt
 memory -nomap -nordff -nowiden
 opt_clean
