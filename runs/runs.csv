@@ -103,3 +103,6 @@ r42,hold at FF alone,same,,,,,5.00,,,,,r42_revision2_mended_pass.rst
 r42,detailed route (stage metrics on placement estimates),same,-7.0,-29.2,231.1,567.7,-40.8,,0,14055.1,93810,r42_revision2_mended_pass.rst
 r42,final (extracted),same,-63.8,-413.4,231.4,568.4,1.2,,0,14055.1,93810,r42_revision2_mended_pass.rst
 r42,sign-off (SIGNOFF FAIL: slack; electrical; gatesim),same,-63.84,-413.4,,,1.37,0,0,14055.1,93810,r42_revision2_mended_pass.rst
+r43,placed (ideal clocks),fdb3bfb (rows decoded by compare; synthesis with share),-157.0,-6918.4,255.7,657.9,12.6,,,12871.3,86845,r44_revision2_unshared_pass.rst
+t4,placed (ideal clocks; THREADS=7),61a8383 (rows decoded by compare; synthesis without share),0.2,0.0,244.0,655.0,12.7,,,12791.0,86118,r44_revision2_unshared_pass.rst
+t5,placed (ideal clocks; THREADS=7),61a8383 with the scheduler of 56e0f1e,0.1,0.0,259.8,657.3,12.8,,,12778.0,86158,r44_revision2_unshared_pass.rst

@@ -1,0 +1,78 @@
+r44: revision 2 with unshared slot decoders, full pass
+=======================================================
+
+r42 ended at -63.8 ps on the scheduler's slot loop, with 12 pins over the
+slew limit and the clock insertion at 360.5 ps. This record holds the
+attempt r43, the two placement trials that found the cause of the loop's
+length in synthesis, and the full pass r44 of the commit that removes it.
+
+r43
+---
+
+r43 is ``make clock THREADS=14 STAGE_TIMEOUT=4h`` from a clean clone of
+fdb3bfb, which decodes the four slot numbers of a chained read (``a.slot``,
+``a.next``, ``b.slot``, ``b.next``) by a compare per slot ahead of the
+rehead select. Synthesized alone by ``flow/synth.tcl`` and timed by OpenSTA
+at SS with ideal clocks and no wires, that scheduler reached ``a`` and ``b``
+at 708.5 ps, against 822.5 ps for the scheduler before it. In the block it
+placed at **-157.0 ps** (TNS -6,918.4 ps, 86,845 cells), all on the slot
+loop, from ``op_skipped`` into ``b[3]`` through 28 levels: a 64:1 read by
+``after_slot``, a decoder and the row-select buffers of the read. r43 was
+stopped in its clock repair.
+
+The synthesis log gave the cause. Yosys's ``share`` pass merged four
+``$shl`` cells, every one of them a ``slot_row`` decoder of the scheduler.
+The decoder of ``late_second`` in the chained read's second row (active
+with ``rehead`` and ``s1_chained``) became one shifter with the decoders of
+the grant's new head and second rows and of ``hop_second``, whose input
+select is made of ``grant_now``, ``frees_a``, ``op_skipped`` and the slot
+flags. r42's synthesis made the same kind of merge with the decoder of the
+head row (``$9521``, active with ``rehead`` and ``s1_chained``), which put
+``burst_last`` and ``frees_a`` ahead of that decoder: r42's worst path ran
+from ``op_start`` through ``burst_last`` into the decoder and the row
+selects. The share pass was taken out of ``flow/synth.tcl`` (61a8383). The
+scheduler of 56e0f1e synthesized alone without it reaches ``a`` and ``b`` at
+706.5 ps, and fdb3bfb's at 691.4 ps.
+
+Placement trials
+----------------
+
+Both trials are ``make place THREADS=7`` from clean clones of 61a8383, side
+by side, with scan, clock gates, OCV and the clock uncertainty in and ideal
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Scheduler
+     - Placed WNS, clk_core
+     - Repair start
+     - Cells, area
+     - Slot loop
+   * - t4
+     - fdb3bfb's (rows decoded by compare, then selected)
+     - +0.2 ps
+     - -445.1 ps, 1,195 endpoints; -75.1 ps after the first pass
+     - 86,118, 12,791.0 um2
+     - ``op_ready`` to ``a[19]`` +0.9 ps through 17 levels
+   * - t5
+     - 56e0f1e's (numbers selected, then decoded)
+     - +0.1 ps
+     - -412.7 ps, 762 endpoints; -97.4 ps after the first pass
+     - 86,158, 12,778.0 um2
+     - ``s2_valid`` to ``a[30]`` +0.1 ps through 23 levels
+
+Both meet setup at placement, where r42 read -11.9 ps and r43 -157.0 ps.
+In t4 the slot loop's read is off the list of the worst endpoints, which
+hold the evaluation pick's ``s1_owned``, ``chan_ready`` and the ring's index
+write, and its paths into ``a`` are six levels shorter than t5's. t4 was
+kept, and its folder carries on as r44.
+
+r44
+---
+
+r44 is t4's clone and folder: ``make place THREADS=7`` (synthesis to
+placement, 14:04 to 14:48) and then ``make signoff THREADS=14
+STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record``, started at 14:49 from the clock
+tree on.
