@@ -373,10 +373,8 @@ module rdma_scheduler #(
   logic [5:0]       late_slot;
   logic [SLOTS-1:0] late_second;
 
-  // Rows of a chained read are decoded by compare from the read-stage
-  // registers and only then selected by the late rehead, so that no decoder
-  // lies behind it. Decoded by slot_row instead, the same select placed
-  // 40 ps worse than the select of numbers.
+  // Rows of a chained read are decoded from the read-stage registers and
+  // only then selected by the late rehead, so that no decoder lies behind it.
   logic [SLOTS-1:0] a_slot_row;
   logic [SLOTS-1:0] a_next_row;
   logic [SLOTS-1:0] b_slot_row;
