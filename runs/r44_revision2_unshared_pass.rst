@@ -76,3 +76,23 @@ r44 is t4's clone and folder: ``make place THREADS=7`` (synthesis to
 placement, 14:04 to 14:48) and then ``make signoff THREADS=14
 STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record``, started at 14:49 from the clock
 tree on.
+
+After the clock tree and its repair r44 reads **+0.8 ps** of setup and +1.6
+ps of hold on clk_core at the stage's estimate (r42: -10.5 and -3.0 ps), with
+91,969 cells at 53.6% utilization. The worst endpoint is still on the slot
+loop (``op_ready`` to ``a[17]``, 17 levels), beside the issuer's block
+pointers (``free_four``, +1.7 ps) and the evaluation pick (``s1_owned[9]``,
++1.9 ps).
+
+Global route
+------------
+
+The first route took 2 min 14 s and cleared its overflow in four extra
+iterations (1,173,466 um of wire). The electrical repair, now 40% below the
+slew limit, found 2,400 slew violations and 1 capacitance violation on the
+global-route estimate (r42: 826 and 2 at 20%), resized 1,495 cells and added
+2,416 buffers on 1,168 nets (+1.4% area); it took 35 minutes. Ahead of the
+setup repair the worst path read -143.4 ps (r42: -184.5 ps), ``op_ready``
+into ``a[28]`` with the capturing clock 56 ps ahead of the launching one, and
+1,343 endpoints failed. The setup repair took it to -16.6 ps (TNS -61.0 ps,
+139 endpoints, worst ``s1_owned[25]``), where r42's ended at -76.3 ps.
