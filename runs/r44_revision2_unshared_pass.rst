@@ -96,3 +96,20 @@ setup repair the worst path read -143.4 ps (r42: -184.5 ps), ``op_ready``
 into ``a[28]`` with the capturing clock 56 ps ahead of the launching one, and
 1,343 endpoints failed. The setup repair took it to -16.6 ps (TNS -61.0 ps,
 139 endpoints, worst ``s1_owned[25]``), where r42's ended at -76.3 ps.
+
+The hold repair added 215 buffers (-17.9 to +5.0 ps), the threshold part of
+the setup repair took the stage to -4.8 ps and the ECO's swap moved 26 more
+cells to SLVT, after which ``s1_owned[25]`` read -0.7 ps. The useful skew
+placed no buffer: each candidate, all in ``s1_owned``, would have come out
+at 369.9 to 371.9 ps of clock once routed, over the bound of 348 ps. The
+electrical repair then ran twice, 151 slew violations at 40% and 5 left on
+the estimate after the first round (241 buffers on 124 nets), 24 and none
+left after the second (40 buffers on 20 nets).
+
+Those buffers cost setup. The stage ends at **-18.6 ps** (TNS -19.8 ps, two
+endpoints: ``s2_valid`` into ``a[16]``, 20 levels, and into ``a[38]`` at
+-1.3 ps) and -15.6 ps of hold, with no overflow, 95,001 cells and 54.5%
+utilization. On ``a[16]`` the capturing clock arrives at 314.5 ps and the
+launching one at 376.3 ps, and three wire buffers (two of them LVT) carry
+the read's last net 100 ps. The hold stage at FF took hold to +5.02 ps with
+17 buffers, and detailed routing started at 16:43.

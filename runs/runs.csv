@@ -106,3 +106,6 @@ r42,sign-off (SIGNOFF FAIL: slack; electrical; gatesim),same,-63.84,-413.4,,,1.3
 r43,placed (ideal clocks),fdb3bfb (rows decoded by compare; synthesis with share),-157.0,-6918.4,255.7,657.9,12.6,,,12871.3,86845,r44_revision2_unshared_pass.rst
 t4,placed (ideal clocks; THREADS=7),61a8383 (rows decoded by compare; synthesis without share),0.2,0.0,244.0,655.0,12.7,,,12791.0,86118,r44_revision2_unshared_pass.rst
 t5,placed (ideal clocks; THREADS=7),61a8383 with the scheduler of 56e0f1e,0.1,0.0,259.8,657.3,12.8,,,12778.0,86158,r44_revision2_unshared_pass.rst
+r44,clock tree repaired (estimate),61a8383 (make place THREADS=7; later stages THREADS=14),0.8,0.0,217.4,569.0,1.6,,,,91969,r44_revision2_unshared_pass.rst
+r44,global route,same,-18.6,-19.8,198.5,559.4,-15.6,0,,14194.9,95001,r44_revision2_unshared_pass.rst
+r44,hold at FF alone,same,,,,,5.02,,,,,r44_revision2_unshared_pass.rst
