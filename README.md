@@ -136,8 +136,9 @@ Open items:
   their cases narrowly (`doc/verification.rst`, Weak cases).
 - E4 is covered for the core reset only; no bench run flushes the output
   FIFO by an Interlaken reset with a full write ring.
-- The bench is built by sign-off without `--assert`, so the RTL's assertions
-  are not evaluated in its runs.
+- The RTL's assertions are evaluated in the bench's runs (this Verilator
+  enables them unless told otherwise) except during the power-on reset, when
+  the unit reset registers still hold their power-up values.
 - Two mutants survive sign-off's check (CI on c84e877). Mutant 2 changes
   only the order of reads between channel groups, which the interface leaves
   free, and 19 changes no port (`doc/verification.rst`). On b5a7405 1, 10
