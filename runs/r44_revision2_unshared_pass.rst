@@ -113,3 +113,15 @@ utilization. On ``a[16]`` the capturing clock arrives at 314.5 ps and the
 launching one at 376.3 ps, and three wire buffers (two of them LVT) carry
 the read's last net 100 ps. The hold stage at FF took hold to +5.02 ps with
 17 buffers, and detailed routing started at 16:43.
+
+Detailed route
+--------------
+
+Detailed routing took 1 h 32 min (16:43 to 18:23, peak 42.5 GB) and its
+twenty iterations left **2 violations** (39,333, 9,554, 8,372 and 811
+after the first four; 6 from the 14th to the 18th, 2 after the last two).
+Both are M3 metal spacing to a VSS strap at x = 7.9 um near the die's west
+edge, one on ``u_reorder.u_decode.dec_data[38]`` (y = 58.3 um) and one on
+``net7443`` (y = 61.0 um). r42's route ended with none after eleven
+iterations. The stage's own timing, on placement estimates, read +12.9 ps
+of setup on clk_core.
