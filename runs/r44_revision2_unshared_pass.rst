@@ -125,3 +125,53 @@ edge, one on ``u_reorder.u_decode.dec_data[38]`` (y = 58.3 um) and one on
 ``net7443`` (y = 61.0 um). r42's route ended with none after eleven
 iterations. The stage's own timing, on placement estimates, read +12.9 ps
 of setup on clk_core.
+
+ECO stages and extraction
+-------------------------
+
+The hold stage at FF read -5.45 ps on the route's extraction, moved 42 cells
+to a slower threshold and ended at +2.72 ps. The router's check read 1,498
+markers on the database as loaded (the known as-loaded markers) and the same
+after the ECO's swaps, none new. The ECO stage read **-49.94 ps** of setup
+on the route's extraction, moved 56 cells to SLVT in its first pass (10
+endpoints within 5 ps) and none in its second, and ended at -32.52 ps (TNS
+-42.10 ps), the same on its fresh extraction.
+
+The final database reads **-32.5 ps** on clk_core (TNS -42.1 ps), clk_ilk
++212.2 ps, clk_cfg +571.3 ps and hold +2.5 ps, at SS. Two endpoints fail::
+
+    -32.5     clk_core      20  u_scheduler.s2_valid$_SDFF_PP0_/CLK   u_scheduler.a[16]$_DFFE_PP_/D
+     -9.6     clk_core      19  u_scheduler.s2_valid$_SDFF_PP0_/CLK   u_scheduler.b[16]$_DFFE_PP_/D
+      6.2     clk_core      18  u_scheduler.s2_valid$_SDFF_PP0_/CLK   u_scheduler.a[24]$_DFFE_PP_/D
+
+On ``a[16]`` the launching clock arrives at 332.7 ps and the capturing one
+at 274.4 ps (25.1 ps of it given back as reconvergence pessimism). The data
+takes 952 ps through 20 cells, all SLVT after the ECO: the rehead terms to
+626 ps, the row select of the slot reads to 941 ps, the 64:1 read to 1,127
+ps, and three wire buffers (95 ps) to the read-stage register. The useful
+skew of the global-route stage would have had room here, since ``a[16]``'s
+clock is among the earliest of clk_core, but the endpoint met setup when the
+skew was chosen and failed only after the last electrical repair.
+
+Project checks
+--------------
+
+Run by hand in the clone on the final database while sign-off ran
+(``make -k clock-metrics reorder-read utilization completion-latency``, then
+``make -k four-state scan-shift``)::
+
+    clock_metrics: clk_core insertion 355.6 ps (limit 350) at u_reorder.u_decode.rc_ready$_DFF_P_/CLK over 16455 pins, FAIL
+    clock_metrics: clk_core skew 73.6 ps (limit 80), earliest 282.0 ps at u_reorder.u_banks.g_slot[0].data[188]$_DFF_P_/CLK, PASS
+    clock_metrics: SLVT share 8.3% (limit 35%), 7839 of 95018 standard cells, PASS
+    reorder_read: worst slack 426.4 ps, PASS
+    utilization: all instances 90.8% of the core area
+    isolated requests done at cycle 6161, worst latency 6
+
+The insertion miss is at a register of the reorder unit's decode stage that
+no useful-skew buffer delays; the tree itself reaches it last.
+
+The first call of ``make`` for these checks found the scheduler's comment
+change of dd8caaa and ran synthesis again; its netlist has the same SHA-256
+(6962a91d...) as the one the pass was built from, so no later stage ran.
+A second ``make`` started beside it for the image collided on the platform
+stamp and stopped; it was run again alone.

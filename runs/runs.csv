@@ -109,3 +109,5 @@ t5,placed (ideal clocks; THREADS=7),61a8383 with the scheduler of 56e0f1e,0.1,0.
 r44,clock tree repaired (estimate),61a8383 (make place THREADS=7; later stages THREADS=14),0.8,0.0,217.4,569.0,1.6,,,,91969,r44_revision2_unshared_pass.rst
 r44,global route,same,-18.6,-19.8,198.5,559.4,-15.6,0,,14194.9,95001,r44_revision2_unshared_pass.rst
 r44,hold at FF alone,same,,,,,5.02,,,,,r44_revision2_unshared_pass.rst
+r44,detailed route (stage metrics on placement estimates),same,12.9,0.0,216.8,565.5,-57.8,,2,14196.1,95018,r44_revision2_unshared_pass.rst
+r44,final (extracted),same,-32.5,-42.1,212.2,571.3,2.5,,2,14196.1,95018,r44_revision2_unshared_pass.rst

@@ -9,7 +9,7 @@ Interlaken stream (256 bits at 805.66 MHz), under per-channel XON flow
 control. It is a flat ASAP7 block at clk_core 1.0 GHz with 23 SRAM macros,
 built on the memory release that withdraws the 256x128 single-port shape.
 
-![final layout of r42 (revision 2 mended, not signed off): cells blue, macros orange, pins red](doc/layout.png)
+![final layout of r44 (revision 2 unshared, not signed off): cells blue, macros orange, pins red](doc/layout.png)
 
 The specification is in [doc/](doc/): the interface and registers
 (`doc/interface.rst`), the data path, clock tree and size (`doc/spec.rst`),
@@ -21,43 +21,45 @@ closed is in `runs/`, one record a run, with the table `runs/runs.csv`.
 
 ## Targets
 
-Each figure names its run: r32 for release 1.1, r37 for release 1.2 and r42
-for revision 2 with its mends (RTL b5a7405, which is not signed off), unless
-the cell names another. Sign-off figures are those of
+Each figure names its run: r32 for release 1.1, r37 for release 1.2, r42
+for revision 2 with its mends (RTL b5a7405, which is not signed off) and r44
+for the same design synthesized without resource sharing and with the chained
+read's rows decoded ahead of their select (61a8383), unless the cell names
+another. Sign-off figures are those of
 the `signoff` command; the rest are the project's own checks of `make checks`
 on the same final database.
 
-| target | limit | release 1.1 (r32) | release 1.2 (r37) | revision 2 mended (r42, SIGNOFF FAIL) |
-| --- | --- | --- | --- | --- |
-| line rate with a full burst held (`bench_ilk_line_rate_pct`, workload) | 100 | 100 | 100 | 100 (sign-off's bench) |
-| line rate, misaligned sweep (11 rounds) and single channel | 100 | 100 at the sign-off draw; rounds 3, 4, 7, 8 of the sweep 99.23 to 99.97 (r37 record) | 100 in all eleven rounds | 100 in all eleven rounds, single 100 (sign-off's bench) |
-| line rate, short packets of one and two channels (`short`, `short2`) | 100 | not measured | 77.78 and 100 (r38) | 100 and 100 |
-| line rate of an XON channel beside XOFF channels holding their slots (`xoff`) | 100 | not measured | 7.19; first beat 12,392 clk_ilk cycles after the doorbell (r38) | 100; first beat 294 clk_ilk cycles after the doorbell |
-| line rate under XON toggling (`xon`, `xon_seed2`) | 100 | not measured | 100 and 99.83 (r38) | 100 and 100, reserve holders 100 (seed 1); 99.94 and 99.95 at seed 3 (gate-level runs and RTL) |
-| completions accepted (`bench_rc_accept_pct`) | 100 | 100 | 100 | 100 |
-| bench, gate-level simulation | pass | 17 of 17, 24 of 24 gate-level runs | 17 of 17, 24 of 24 | 17 of 17; 22 of 24 gate-level runs (`xon +rounds=2` at seed 3 on both netlists) |
-| coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 | pass | pass / pass, survivors 2 and 19 |
-| setup, clk_core, SS (extracted) | >= 0 | +3.67 ps (`u_scheduler.a[23]` to `b[15]`) | +2.83 ps (same path) | **-63.8 ps** (`u_scheduler.op_start` to `a[14]`, 19 endpoints, TNS -413.4 ps) |
-| setup, clk_ilk, clk_cfg, outputs and shift mode (SS) | >= 0 | pass (outputs +59.0 ps, shift +360.8 ps) | pass | pass (clk_ilk +231.4 ps, clk_cfg +568.4 ps, shift +350.5 ps) |
-| hold, SS / TT / FF (extracted, both modes) | >= 0 | +19.6 / +9.37 / +1.44 ps | +19.6 / +9.37 / +1.18 ps | +15.8 / +9.2 / +1.4 ps |
-| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps | (frozen placement); +0.5 ps for its RTL placed from scratch (r38a) | -11.9 ps (TNS -28.7 ps, on the slot loop) |
-| clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 340.8 / 61.8 ps | 342.1 / 61.7 ps | **360.5** / 72.4 ps (latest `u_scheduler.a[7]`, behind a useful-skew buffer) |
-| clock skew / port skew / clock slew | sign-off's | pass | pass | pass |
-| slew, capacitance and fanout of signals | Liberty's | pass | pass | **12 pins over the slew limit at SS** (worst 0.374 ns against 0.32 ns) |
-| SLVT share | 35% | 9.3% (8,241 of 88,863) | 9.3% (8,249 of 89,112) | 10.4% (9,786 of 93,810) |
-| static IR drop | 2.5% | 1.51% (estimate) | 1.51% (estimate) | 1.51% (estimate) |
-| power with the workload (estimate) | none | 193.0 mW (macros 159.9, clock 13.5, leakage 3.2) | 192.7 mW | 194.8 mW |
-| DRC / LVS | clean | pass / pass, 0 router violations | pass / pass, 0 router violations | pass / pass, 0 router violations |
-| netlist against RTL (`rtl`, `equiv`) | match | 568 of 568 outputs, 16,568 of 16,578 registers | 16,562 of 16,562 registers against the patched RTL's netlist | pass; 10 of 54,420 compare points on 20,000 random cycles |
-| cells (about 50,000 planned) | at most 150,000 | 78,409 synthesized, 88,863 placed and routed | 78,777 synthesized; 251 added and 2 removed by the ECO | 82,794 synthesized, 93,810 placed and routed |
-| outline at 52% of the synthesized area with allowances | die 56,310 um2 | 289.656 x 194.400 um | unchanged | 289.656 x 194.400 um, fixed since 83d540a (r42) |
-| routing | no overflow, no violation | no overflow, 0 violations | 1,277 nets routed again, 0 violations | no overflow, 0 violations |
-| completion beat to line readable | 6 cycles | 6 | 6 | 6 |
-| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps (estimate from placement on the final database) | +466.7 ps (same estimate) | +441.3 ps (final extraction) |
-| scan shift through every chain | pass | ten chains, 16,543 scan flip-flops | ten chains, 16,546 | ten chains, 17,200 scan flip-flops |
-| no control output unknown after reset (four-state) | pass | pass on both netlists | pass on both netlists | pass on both netlists |
-| withdrawn fakeram_256x128 | no instance | none | none | none |
-| protocol models (`make model`) | pass | pass (b4faba8) | pass (patched copy) | pass: messages 3,211,326 states (four slots) and 3,039,058 (three slots), pipeline 5,130,251 (`make model THREADS=3` on b5a7405) |
+| target | limit | release 1.1 (r32) | release 1.2 (r37) | revision 2 mended (r42, SIGNOFF FAIL) | revision 2 unshared (r44, final database; sign-off not finished) |
+| --- | --- | --- | --- | --- | --- |
+| line rate with a full burst held (`bench_ilk_line_rate_pct`, workload) | 100 | 100 | 100 | 100 (sign-off's bench) | 100 (CI bench at dd8caaa) |
+| line rate, misaligned sweep (11 rounds) and single channel | 100 | 100 at the sign-off draw; rounds 3, 4, 7, 8 of the sweep 99.23 to 99.97 (r37 record) | 100 in all eleven rounds | 100 in all eleven rounds, single 100 (sign-off's bench) | 100 in all eleven rounds, single 100 (CI bench) |
+| line rate, short packets of one and two channels (`short`, `short2`) | 100 | not measured | 77.78 and 100 (r38) | 100 and 100 | 100 and 100 (CI bench) |
+| line rate of an XON channel beside XOFF channels holding their slots (`xoff`) | 100 | not measured | 7.19; first beat 12,392 clk_ilk cycles after the doorbell (r38) | 100; first beat 294 clk_ilk cycles after the doorbell | 100; first beat 294 clk_ilk cycles after the doorbell (CI bench) |
+| line rate under XON toggling (`xon`, `xon_seed2`) | 100 | not measured | 100 and 99.83 (r38) | 100 and 100, reserve holders 100 (seed 1); 99.94 and 99.95 at seed 3 (gate-level runs and RTL) | 100 and 100, reserve holders 100 (seed 1); 100 and 100 at seed 3 on the RTL, 7 cycles a round left out as blocks read again |
+| completions accepted (`bench_rc_accept_pct`) | 100 | 100 | 100 | 100 | 100 (CI bench) |
+| bench, gate-level simulation | pass | 17 of 17, 24 of 24 gate-level runs | 17 of 17, 24 of 24 | 17 of 17; 22 of 24 gate-level runs (`xon +rounds=2` at seed 3 on both netlists) | 17 of 17 (CI); gate-level runs pending sign-off |
+| coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 | pass | pass / pass, survivors 2 and 19 | pass / pass, survivors 2 and 19 (CI) |
+| setup, clk_core, SS (extracted) | >= 0 | +3.67 ps (`u_scheduler.a[23]` to `b[15]`) | +2.83 ps (same path) | **-63.8 ps** (`u_scheduler.op_start` to `a[14]`, 19 endpoints, TNS -413.4 ps) | **-32.5 ps** (`u_scheduler.s2_valid` to `a[16]`, 2 endpoints, TNS -42.1 ps; final stage, sign-off pending) |
+| setup, clk_ilk, clk_cfg, outputs and shift mode (SS) | >= 0 | pass (outputs +59.0 ps, shift +360.8 ps) | pass | pass (clk_ilk +231.4 ps, clk_cfg +568.4 ps, shift +350.5 ps) | clk_ilk +212.2 ps, clk_cfg +571.3 ps (final stage); the rest pending sign-off |
+| hold, SS / TT / FF (extracted, both modes) | >= 0 | +19.6 / +9.37 / +1.44 ps | +19.6 / +9.37 / +1.18 ps | +15.8 / +9.2 / +1.4 ps | +2.5 ps at the final stage; sign-off pending |
+| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps | (frozen placement); +0.5 ps for its RTL placed from scratch (r38a) | -11.9 ps (TNS -28.7 ps, on the slot loop) | +0.2 ps (t4, THREADS=7) |
+| clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 340.8 / 61.8 ps | 342.1 / 61.7 ps | **360.5** / 72.4 ps (latest `u_scheduler.a[7]`, behind a useful-skew buffer) | **355.6** / 73.6 ps (latest `u_reorder.u_decode.rc_ready`) |
+| clock skew / port skew / clock slew | sign-off's | pass | pass | pass | pending sign-off |
+| slew, capacitance and fanout of signals | Liberty's | pass | pass | **12 pins over the slew limit at SS** (worst 0.374 ns against 0.32 ns) | pending sign-off (0 slew violations on the global-route estimate) |
+| SLVT share | 35% | 9.3% (8,241 of 88,863) | 9.3% (8,249 of 89,112) | 10.4% (9,786 of 93,810) | 8.3% (7,839 of 95,018) |
+| static IR drop | 2.5% | 1.51% (estimate) | 1.51% (estimate) | 1.51% (estimate) | pending sign-off |
+| power with the workload (estimate) | none | 193.0 mW (macros 159.9, clock 13.5, leakage 3.2) | 192.7 mW | 194.8 mW | pending sign-off |
+| DRC / LVS | clean | pass / pass, 0 router violations | pass / pass, 0 router violations | pass / pass, 0 router violations | pending sign-off; **2 router violations** (M3 spacing to VSS) |
+| netlist against RTL (`rtl`, `equiv`) | match | 568 of 568 outputs, 16,568 of 16,578 registers | 16,562 of 16,562 registers against the patched RTL's netlist | pass; 10 of 54,420 compare points on 20,000 random cycles | pending sign-off |
+| cells (about 50,000 planned) | at most 150,000 | 78,409 synthesized, 88,863 placed and routed | 78,777 synthesized; 251 added and 2 removed by the ECO | 82,794 synthesized, 93,810 placed and routed | 82,667 synthesized, 95,018 placed and routed |
+| outline at 52% of the synthesized area with allowances | die 56,310 um2 | 289.656 x 194.400 um | unchanged | 289.656 x 194.400 um, fixed since 83d540a (r42) | 289.656 x 194.400 um |
+| routing | no overflow, no violation | no overflow, 0 violations | 1,277 nets routed again, 0 violations | no overflow, 0 violations | no overflow, **2 violations** |
+| completion beat to line readable | 6 cycles | 6 | 6 | 6 | 6 |
+| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps (estimate from placement on the final database) | +466.7 ps (same estimate) | +441.3 ps (final extraction) | +426.4 ps (final extraction) |
+| scan shift through every chain | pass | ten chains, 16,543 scan flip-flops | ten chains, 16,546 | ten chains, 17,200 scan flip-flops | running |
+| no control output unknown after reset (four-state) | pass | pass on both netlists | pass on both netlists | pass on both netlists | running |
+| withdrawn fakeram_256x128 | no instance | none | none | none | none (shape check of every stage's database) |
+| protocol models (`make model`) | pass | pass (b4faba8) | pass (patched copy) | pass: messages 3,211,326 states (four slots) and 3,039,058 (three slots), pipeline 5,130,251 (`make model THREADS=3` on b5a7405) | not run on this RTL |
 
 ## Status
 
@@ -85,43 +87,56 @@ and check (global route above all), and the reorder-read check times the
 final database on its extraction. The specification and interface were
 completed where they left behaviour unsaid (the XOFF bound is 98 beats).
 
-The RTL of the full pass r42 is b5a7405; later commits change documents,
-the bench and the global-route stage. r42 is `make signoff THREADS=14
-STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record` from a clean clone with `build/` on an
-empty folder; it was stopped once in its global route and resumed there from
-d45085a, whose global route takes the double spacing off `clk_ilk`'s root net
-ahead of the first route (5 min of routing instead of 50). Every stage up to
-clock repair is the first attempt's (`runs/r42_revision2_mended_pass.rst`).
-It placed at -11.9 ps with ideal clocks, read -53.5 ps at global route and
-ended at **-63.8 ps** on the extraction, all on the scheduler's slot loop, so
-`signoff` reads **SIGNOFF FAIL**: 25 checks pass, and `slack` (that setup),
-`electrical` (12 pins over the slew limit) and `gatesim` (`xon +rounds=2`
-misses 7 cycles a round at seed 3, on the RTL as well) fail. Release 2.0 is
-not signed off and not cut. `.ci/run` on a clean checkout of c84e877 with an
-empty HOME passed in 20 min 57 s, and `make model` passes on b5a7405. Two
-structural changes of the slot loop's rehead select, proven equal to the old
-scheduler, placed 34 and 40 ps worse than the reference and were not kept,
-and moving the launching clocks up the tree closes the loop only past the
-clock skew limit (the r42 record).
+The full pass r42 (RTL b5a7405, `runs/r42_revision2_mended_pass.rst`) ended
+at -63.8 ps on the scheduler's slot loop and reads **SIGNOFF FAIL**: 25
+checks pass, and `slack`, `electrical` (12 pins over the slew limit) and
+`gatesim` (`xon +rounds=2` at seed 3) fail. The loop's length came from
+synthesis: Yosys's `share` pass merged the decoder of the chained read's
+head row with the write stage's decoders, which put the grant's pointer
+update ahead of the slot reads. Synthesis now leaves the pass out, and the
+chained read's rows are decoded from the registers before rehead selects
+them (fdb3bfb, proven equal to the scheduler before it). The global route's
+electrical repair keeps 40% below the slew limit and runs again while a
+violation is left, and the useful skew's insertion bound uses r42's gap. The
+bench asserts the resets at time zero, runs `reset_core` from random register
+values, and leaves out of the line rate a missed cycle whose held bursts
+were all requested again, as at seed 3 of `xon` (Verification, Line rate).
+
+r44 is `make place THREADS=7` from a clean clone of 61a8383 with `build/` on
+an empty folder, then `make signoff THREADS=14 STAGE_TIMEOUT=4h
+SIGNOFF_ARGS=--record` in the same clone from the clock tree on, pulled to
+dd8caaa (a comment of the scheduler, netlist unchanged) before that
+(`runs/r44_revision2_unshared_pass.rst`). It placed at +0.2 ps, read +0.8 ps
+after clock repair and -18.6 ps at global route, where the last electrical
+repair's buffers cost two endpoints 18 ps, and ends at **-32.5 ps** on the
+final extraction (`s2_valid` into `a[16]` and `b[16]`, TNS -42.1 ps), with
+hold at +2.5 ps. Detailed routing left **2 violations** (M3 spacing to a VSS
+strap near the west edge), and clk_core insertion is 355.6 ps. Its sign-off
+run was started at 19:02 and had not ended when this was written. `.ci/run`
+on a clean checkout of dd8caaa with an empty HOME passed in 22 min 36 s.
+Release 2.0 is not signed off and not cut.
 
 Open items:
 
-- Setup on the scheduler's slot loop (design review R2-5): r42 misses it by
-  63.8 ps on the extraction, from `op_start` and `s2_valid` into the read-stage
-  registers `a` and `b`. The loop must become shorter in the RTL.
-- clk_core insertion is 360.5 ps in r42, over its 350 ps limit, at a
-  read-stage register that the global-route stage's useful skew delayed; the
-  stage's bound on the routed arrival rests on r28's and r29's gap between
-  estimate and extraction, which r42 did not show (`make checks`,
-  clock-metrics).
-- 12 signal pins break the slew limit at SS in r42 (worst 0.374 ns against
-  0.32 ns); the global-route stage ended with 8 on its estimate.
-- `xon +rounds=2` at seed 3 (sign-off's gate-level seed) read 99.94% and
-  99.95% in r42. In the 7 cycles of each round only channel 14 held a burst,
-  and its slot had been given back while the channel was XOFF, so by the
-  throughput rule it held none. The bench now leaves such cycles out
-  (Verification, Line rate), and both rounds read 100% on the RTL. The
-  netlists have not been run again.
+- Setup on the slot loop (design review R2-5): r44 misses it by 32.5 ps on
+  two endpoints, `a[16]` and `b[16]`, whose capturing clock arrives 58 ps
+  before the launching one and whose last net runs through three wire
+  buffers. They passed until the global route's last electrical repair,
+  which comes after the stage's setup repairs and its useful skew; a
+  threshold-only setup repair and the useful skew after that repair are the
+  next change of the stage.
+- clk_core insertion is 355.6 ps in r44, over its 350 ps limit, at
+  `u_reorder.u_decode.rc_ready` (no useful-skew buffer was placed).
+- Detailed routing left 2 M3 spacing violations to a VSS strap at x = 7.9 um
+  in r44 after its twenty iterations.
+- r44's sign-off run was stopped by the end of its session; slew at SS,
+  gate-level runs, power, IR, DRC and LVS of r44 are not known.
+- `xon +rounds=2` at seed 3 read 99.94% and 99.95% in r42. In the 7 cycles
+  of each round only channel 14 held a burst, and its slot had been given
+  back while the channel was XOFF, so by the throughput rule it held none.
+  The bench now leaves such cycles out (Verification, Line rate), and both
+  rounds read 100% on the RTL; the netlists have not been run at seed 3
+  since.
 - A head slot in the middle of a packet, taken by a reserve read of a channel
   that then goes XOFF, is never given back. Two such slots among the last
   three can stall an XON channel until another channel's XON rises
@@ -153,7 +168,7 @@ Open items:
 | --- | --- | --- | --- |
 | 1.1 | 375a50f | the first signed-off design (r32; `runs/r32_closing_run.rst`) | `git worktree add ../rawson-1.1 375a50f`, then `make signoff THREADS=14 SIGNOFF_ARGS=--record` there |
 | 1.2 | f9933cf | ECO 1 on release 1.1's routed database: `rd_block` holds only the head write group's banks (r37; `runs/r37_eco1_signoff.rst`) | `git worktree add ../rawson-1.2 f9933cf`, then `make signoff-eco1 THREADS=14` there, which builds release 1.1's database first |
-| 2.0 | not cut | revision 2 with the mends above; its full pass r42 reads SIGNOFF FAIL (`runs/r42_revision2_mended_pass.rst`) | `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a clean clone, `build/` on an empty folder |
+| 2.0 | not cut | revision 2 with the mends above; its full pass r42 reads SIGNOFF FAIL (`runs/r42_revision2_mended_pass.rst`), and r44 misses setup by 32.5 ps on its final extraction (`runs/r44_revision2_unshared_pass.rst`) | `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a clean clone, `build/` on an empty folder |
 
 Each release is signed off by `signoff run` on its configuration with
 `--release` on its own build (`signoff/rawson_dma.toml` for 1.1 and 2.0,
