@@ -158,7 +158,9 @@ Project checks
 
 Run by hand in the clone on the final database while sign-off ran
 (``make -k clock-metrics reorder-read utilization completion-latency``, then
-``make -k four-state scan-shift``)::
+``make -k four-state scan-shift``, which printed ``four_state: PASS`` for
+``1_synth.v`` and ``final.odb`` and ``scan_shift: PASS, 10 chains, 17200 scan
+flops``)::
 
     clock_metrics: clk_core insertion 355.6 ps (limit 350) at u_reorder.u_decode.rc_ready$_DFF_P_/CLK over 16455 pins, FAIL
     clock_metrics: clk_core skew 73.6 ps (limit 80), earliest 282.0 ps at u_reorder.u_banks.g_slot[0].data[188]$_DFF_P_/CLK, PASS
@@ -175,3 +177,48 @@ change of dd8caaa and ran synthesis again; its netlist has the same SHA-256
 (6962a91d...) as the one the pass was built from, so no later stage ran.
 A second ``make`` started beside it for the image collided on the platform
 stamp and stopped; it was run again alone.
+
+Sign-off
+--------
+
+``signoff run signoff/rawson_dma.toml -j 14 --out build/signoff/rawson_dma
+--record`` started at 19:02 under ``make signoff``. By the end of the
+session it had reported 24 checks, and the run ended with the session before
+``ir``, ``routing``, ``clocks``, ``sdc``, ``exceptions``, ``constrained``,
+``goals`` and ``record``, so it gave no verdict and wrote no
+``runs/signoff.csv``; the figures in that file are still r42's::
+
+    PASS  lock, size, structure, design, placement, crossings, equiv, grid
+    PASS  bench        17 of 17 items passed, 496 s
+    PASS  coverage     3 of 3 items passed, 527 s
+    PASS  lvs          7 of 7 items passed, 812 s
+    PASS  rtl          7 of 7 items passed, 940 s
+    PASS  gatesim      24 of 24 items passed, 2345 s
+    PASS  drc          3 of 3 items passed, 2615 s
+    PASS  mutants      2 of 2 items passed, 2644 s
+    PASS  power        5 of 5 items passed, 2704 s
+    PASS  macros       15 of 15 items passed, 2706 s
+    PASS  electrical   13 of 13 items passed, 3034 s
+    PASS  parasitics   3 of 3 items passed, 3034 s
+    FAIL  slack        38 of 39 items passed, 3039 s
+            fail setup/func/SS: -0.032516 ns (at least 0), u_scheduler.s2_valid$_SDFF_PP0_/QN to u_scheduler.a[16]$_DFFE_PP_/D; 2 of 38524 endpoints miss, by 0.0421 ns in all
+    PASS  corners      11 of 11 items passed, 3039 s
+
+Hold reads +23.2, +14.8 and +5.6 ps at SS, TT and FF in the functional mode
+(first lines of ``timing/func/*/hold.rpt``). The slew pins of r42 are gone,
+and ``gatesim`` passes ``xon +rounds=2`` at seed 3 and ``reset_core`` under
+random register values on both netlists. The kit's DRC deck passed on its
+116 windows; the router's 2 violations lie in the ``routing`` check, which
+had not reported.
+
+Open after r44
+--------------
+
+- The two slot-loop endpoints (-32.5 ps): the global-route stage needs a
+  threshold-only setup repair and its useful skew after the last electrical
+  repair, whose buffers pushed ``a[16]`` and ``b[16]`` under zero. ``a[16]``'s
+  clock is among the earliest of clk_core, so a skew buffer there stays
+  within the insertion limit.
+- clk_core insertion 355.6 ps at ``u_reorder.u_decode.rc_ready``.
+- The router's 2 M3 spacing violations at x = 7.9 um.
+- Sign-off's last eight checks of r44.
