@@ -141,12 +141,6 @@ Open items:
 - r44's sign-off run ended with its session before `ir`, `routing`,
   `clocks`, `sdc`, `exceptions`, `constrained`, `goals` and `record`
   reported, so those are not known for r44.
-- `xon +rounds=2` at seed 3 read 99.94% and 99.95% in r42. In the 7 cycles
-  of each round only channel 14 held a burst, and its slot had been given
-  back while the channel was XOFF, so by the throughput rule it held none.
-  The bench now leaves such cycles out (Verification, Line rate), and both
-  rounds read 100% on the RTL; the netlists have not been run at seed 3
-  since.
 - A head slot in the middle of a packet, taken by a reserve read of a channel
   that then goes XOFF, is never given back. Two such slots among the last
   three can stall an XON channel until another channel's XON rises
