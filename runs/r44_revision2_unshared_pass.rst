@@ -183,8 +183,8 @@ Sign-off
 
 ``signoff run signoff/rawson_dma.toml -j 14 --out build/signoff/rawson_dma
 --record`` started at 19:02 under ``make signoff``. By the end of the
-session it had reported 24 checks, and the run ended with the session before
-``ir``, ``routing``, ``clocks``, ``sdc``, ``exceptions``, ``constrained``,
+session it had reported 25 checks, and the run ended with the session before
+``routing``, ``clocks``, ``sdc``, ``exceptions``, ``constrained``,
 ``goals`` and ``record``, so it gave no verdict and wrote no
 ``runs/signoff.csv``; the figures in that file are still r42's::
 
@@ -203,6 +203,7 @@ session it had reported 24 checks, and the run ended with the session before
     FAIL  slack        38 of 39 items passed, 3039 s
             fail setup/func/SS: -0.032516 ns (at least 0), u_scheduler.s2_valid$_SDFF_PP0_/QN to u_scheduler.a[16]$_DFFE_PP_/D; 2 of 38524 endpoints miss, by 0.0421 ns in all
     PASS  corners      11 of 11 items passed, 3039 s
+    PASS  ir           2 of 2 items passed, 3214 s
 
 Hold reads +23.2, +14.8 and +5.6 ps at SS, TT and FF in the functional mode
 (first lines of ``timing/func/*/hold.rpt``). The slew pins of r42 are gone,

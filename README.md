@@ -47,7 +47,7 @@ on the same final database.
 | clock skew / port skew / clock slew | sign-off's | pass | pass | pass | not reached by sign-off |
 | slew, capacitance and fanout of signals | Liberty's | pass | pass | **12 pins over the slew limit at SS** (worst 0.374 ns against 0.32 ns) | pass |
 | SLVT share | 35% | 9.3% (8,241 of 88,863) | 9.3% (8,249 of 89,112) | 10.4% (9,786 of 93,810) | 8.3% (7,839 of 95,018) |
-| static IR drop | 2.5% | 1.51% (estimate) | 1.51% (estimate) | 1.51% (estimate) | not reached by sign-off |
+| static IR drop | 2.5% | 1.51% (estimate) | 1.51% (estimate) | 1.51% (estimate) | pass (figure not read from the stopped run) |
 | power with the workload (estimate) | none | 193.0 mW (macros 159.9, clock 13.5, leakage 3.2) | 192.7 mW | 194.8 mW | pass (figure not read from the stopped run) |
 | DRC / LVS | clean | pass / pass, 0 router violations | pass / pass, 0 router violations | pass / pass, 0 router violations | pass / pass; **2 router violations** (M3 spacing to VSS; sign-off's routing check not reached) |
 | netlist against RTL (`rtl`, `equiv`) | match | 568 of 568 outputs, 16,568 of 16,578 registers | 16,562 of 16,562 registers against the patched RTL's netlist | pass; 10 of 54,420 compare points on 20,000 random cycles | pass (`rtl`, `equiv`) |
@@ -112,12 +112,12 @@ repair's buffers cost two endpoints 18 ps, and ends at **-32.5 ps** on the
 final extraction (`s2_valid` into `a[16]` and `b[16]`, TNS -42.1 ps), with
 hold at +2.5 ps. Detailed routing left **2 violations** (M3 spacing to a VSS
 strap near the west edge), and clk_core insertion is 355.6 ps. Its sign-off
-run, started at 19:02, reached 24 of its checks before the session ended:
+run, started at 19:02, reached 25 of its checks before the session ended:
 `slack` fails (setup/func/SS -32.5 ps, 2 of 38,524 endpoints), and the rest
 of those pass, `electrical` (no slew pin over the limit now), `gatesim` (24
 of 24, `xon` at seed 3 and `reset_core` under random register values among
 them), `drc`, `lvs`, `rtl`, `equiv`, `bench`, `coverage`, `mutants`, `power`
-and `macros` among them. `ir`, `routing`, `clocks`, `sdc`, `exceptions`,
+`macros` and `ir` among them. `routing`, `clocks`, `sdc`, `exceptions`,
 `constrained`, `goals` and `record` had not reported, and the run ended with
 the session. The project's checks on r44's final database pass except the
 insertion: scan shift through 10 chains of 17,200 flip-flops and four-state
@@ -138,8 +138,7 @@ Open items:
   `u_reorder.u_decode.rc_ready` (no useful-skew buffer was placed).
 - Detailed routing left 2 M3 spacing violations to a VSS strap at x = 7.9 um
   in r44 after its twenty iterations.
-- r44's sign-off run ended with its session before `ir`, `routing`,
-  `clocks`, `sdc`, `exceptions`, `constrained`, `goals` and `record`
+- r44's sign-off run ended with its session before `routing`, `clocks`, `sdc`, `exceptions`, `constrained`, `goals` and `record`
   reported, so those are not known for r44.
 - A head slot in the middle of a packet, taken by a reserve read of a channel
   that then goes XOFF, is never given back. Two such slots among the last
