@@ -138,8 +138,9 @@ Open items:
   `u_reorder.u_decode.rc_ready` (no useful-skew buffer was placed).
 - Detailed routing left 2 M3 spacing violations to a VSS strap at x = 7.9 um
   in r44 after its twenty iterations.
-- r44's sign-off run ended with its session before `routing`, `clocks`, `sdc`, `exceptions`, `constrained`, `goals` and `record`
-  reported, so those are not known for r44.
+- r44's sign-off run ended with its session before `routing`, `clocks`, `sdc`,
+  `exceptions`, `constrained`, `goals` and `record` reported, so those are
+  not known for r44.
 - A head slot in the middle of a packet, taken by a reserve read of a channel
   that then goes XOFF, is never given back. Two such slots among the last
   three can stall an XON channel until another channel's XON rises
