@@ -183,9 +183,8 @@ Sign-off
 
 ``signoff run signoff/rawson_dma.toml -j 14 --out build/signoff/rawson_dma
 --record`` started at 19:02 under ``make signoff``. By the end of the
-session it had reported 25 checks, and the run ended with the session before
-``routing``, ``clocks``, ``sdc``, ``exceptions``, ``constrained``,
-``goals`` and ``record``, so it gave no verdict and wrote no
+session it had reported 29 checks, and the run ended with the session before
+``routing``, ``goals`` and ``record``, so it gave no verdict and wrote no
 ``runs/signoff.csv``; the figures in that file are still r42's::
 
     PASS  lock, size, structure, design, placement, crossings, equiv, grid
@@ -204,6 +203,10 @@ session it had reported 25 checks, and the run ended with the session before
             fail setup/func/SS: -0.032516 ns (at least 0), u_scheduler.s2_valid$_SDFF_PP0_/QN to u_scheduler.a[16]$_DFFE_PP_/D; 2 of 38524 endpoints miss, by 0.0421 ns in all
     PASS  corners      11 of 11 items passed, 3039 s
     PASS  ir           2 of 2 items passed, 3214 s
+    PASS  exceptions   3 of 3 items passed, 4153 s
+    PASS  clocks       22 of 22 items passed, 4153 s
+    PASS  constrained  19 of 19 items passed, 4154 s
+    PASS  sdc          24 of 24 items passed, 4155 s
 
 Hold reads +23.2, +14.8 and +5.6 ps at SS, TT and FF in the functional mode
 (first lines of ``timing/func/*/hold.rpt``). The slew pins of r42 are gone,

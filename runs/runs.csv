@@ -111,4 +111,4 @@ r44,global route,same,-18.6,-19.8,198.5,559.4,-15.6,0,,14194.9,95001,r44_revisio
 r44,hold at FF alone,same,,,,,5.02,,,,,r44_revision2_unshared_pass.rst
 r44,detailed route (stage metrics on placement estimates),same,12.9,0.0,216.8,565.5,-57.8,,2,14196.1,95018,r44_revision2_unshared_pass.rst
 r44,final (extracted),same,-32.5,-42.1,212.2,571.3,2.5,,2,14196.1,95018,r44_revision2_unshared_pass.rst
-r44,sign-off (stopped after 25 checks: slack FAIL; electrical and gatesim pass),same,-32.5,-42.1,,,5.6,0,2,14196.1,95018,r44_revision2_unshared_pass.rst
+r44,sign-off (stopped after 29 checks: slack FAIL; electrical and gatesim pass),same,-32.5,-42.1,,,5.6,0,2,14196.1,95018,r44_revision2_unshared_pass.rst

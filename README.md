@@ -44,7 +44,7 @@ on the same final database.
 | hold, SS / TT / FF (extracted, both modes) | >= 0 | +19.6 / +9.37 / +1.44 ps | +19.6 / +9.37 / +1.18 ps | +15.8 / +9.2 / +1.4 ps | +23.2 / +14.8 / +5.6 ps (functional mode) |
 | setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps | (frozen placement); +0.5 ps for its RTL placed from scratch (r38a) | -11.9 ps (TNS -28.7 ps, on the slot loop) | +0.2 ps (t4, THREADS=7) |
 | clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 340.8 / 61.8 ps | 342.1 / 61.7 ps | **360.5** / 72.4 ps (latest `u_scheduler.a[7]`, behind a useful-skew buffer) | **355.6** / 73.6 ps (latest `u_reorder.u_decode.rc_ready`) |
-| clock skew / port skew / clock slew | sign-off's | pass | pass | pass | not reached by sign-off |
+| clock skew / port skew / clock slew | sign-off's | pass | pass | pass | pass |
 | slew, capacitance and fanout of signals | Liberty's | pass | pass | **12 pins over the slew limit at SS** (worst 0.374 ns against 0.32 ns) | pass |
 | SLVT share | 35% | 9.3% (8,241 of 88,863) | 9.3% (8,249 of 89,112) | 10.4% (9,786 of 93,810) | 8.3% (7,839 of 95,018) |
 | static IR drop | 2.5% | 1.51% (estimate) | 1.51% (estimate) | 1.51% (estimate) | pass (figure not read from the stopped run) |
@@ -112,13 +112,13 @@ repair's buffers cost two endpoints 18 ps, and ends at **-32.5 ps** on the
 final extraction (`s2_valid` into `a[16]` and `b[16]`, TNS -42.1 ps), with
 hold at +2.5 ps. Detailed routing left **2 violations** (M3 spacing to a VSS
 strap near the west edge), and clk_core insertion is 355.6 ps. Its sign-off
-run, started at 19:02, reached 25 of its checks before the session ended:
+run, started at 19:02, reached 29 of its checks before the session ended:
 `slack` fails (setup/func/SS -32.5 ps, 2 of 38,524 endpoints), and the rest
 of those pass, `electrical` (no slew pin over the limit now), `gatesim` (24
 of 24, `xon` at seed 3 and `reset_core` under random register values among
 them), `drc`, `lvs`, `rtl`, `equiv`, `bench`, `coverage`, `mutants`, `power`
-`macros` and `ir` among them. `routing`, `clocks`, `sdc`, `exceptions`,
-`constrained`, `goals` and `record` had not reported, and the run ended with
+`macros`, `ir`, `clocks`, `sdc`, `exceptions` and `constrained` among them.
+`routing`, `goals` and `record` had not reported, and the run ended with
 the session. The project's checks on r44's final database pass except the
 insertion: scan shift through 10 chains of 17,200 flip-flops and four-state
 on both netlists pass. `.ci/run`
@@ -138,9 +138,8 @@ Open items:
   `u_reorder.u_decode.rc_ready` (no useful-skew buffer was placed).
 - Detailed routing left 2 M3 spacing violations to a VSS strap at x = 7.9 um
   in r44 after its twenty iterations.
-- r44's sign-off run ended with its session before `routing`, `clocks`, `sdc`,
-  `exceptions`, `constrained`, `goals` and `record` reported, so those are
-  not known for r44.
+- r44's sign-off run ended with its session before `routing`, `goals` and
+  `record` reported, so those are not known for r44.
 - A head slot in the middle of a packet, taken by a reserve read of a channel
   that then goes XOFF, is never given back. Two such slots among the last
   three can stall an XON channel until another channel's XON rises
