@@ -6,6 +6,17 @@ source flow/report.tcl
 source flow/eco_swap.tcl
 source flow/useful_skew.tcl
 
+# the nets that a repair changed are routed again, its cells legalized, and the estimate renewed
+proc route_changed_nets {report} {
+  global build max_displacement
+  global_route -start_incremental
+  detailed_placement -max_displacement $max_displacement
+  global_route -end_incremental -congestion_report_file $build/reports/10_global_route.congestion_$report.rpt
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -global_routing
+}
+
 set corners {SS FF}
 set ::clock_tree_built 1
 # The first route and its estimate go in before the SDC, whose port budgets take their
@@ -66,13 +77,6 @@ repair_timing -setup -setup_margin $route_setup_margin -sequence $swap_sequence
 set swapped [swap_for_setup $eco_setup_margin $eco_hold_margin $eco_passes]
 puts "global route: [dict size $swapped] cells moved to SLVT"
 
-# What the swaps leave under the margin is mostly clock skew inside the scheduler's slot loop,
-# whose capturing leaves arrive before the launching ones; useful skew on the capturing
-# flip-flops (flow/useful_skew.tcl). The buffers are placed and routed with the repair below.
-set skewed [skew_for_setup $skew_select_margin $skew_keep_margin $hold_margin $skew_delay_estimate \
-  $skew_buffer]
-puts "global route: $skewed useful-skew buffers"
-
 # The setup and hold repairs above come after the electrical repair and undo part of it: in r26
 # this stage ended with 45 slew violations at SS on its own estimate (worst 0.421 ns on seven
 # nets of x1 drivers and BUFx2 over 66 to 162 um), which sign-off then finds on the routed wires.
@@ -82,17 +86,40 @@ puts "global route: $skewed useful-skew buffers"
 # rerouted nets while any is left, up to three rounds.
 for {set round 1} {$round <= 3} {incr round} {
   repair_electrical -cap_margin $cap_margin -slew_margin $slew_margin
-  global_route -start_incremental
-  detailed_placement -max_displacement $max_displacement
-  global_route -end_incremental -congestion_report_file $build/reports/10_global_route.congestion_slew.rpt
-  check_placement -verbose
-  global_connect
-  estimate_parasitics -global_routing
+  route_changed_nets slew
   set slew_left [sta::max_slew_violation_count]
   puts "global route: electrical repair $round leaves $slew_left slew violations"
   if {$slew_left == 0} {
     break
   }
+}
+
+# The electrical repair's buffers cost setup: in r44 the stage's setup stood at -0.7 ps after the
+# swaps above and at -18.6 ps after two electrical rounds (u_scheduler.a[16], whose path took three
+# wire buffers of 86 ps), and the final extraction read -32.5 ps there. Setup is repaired once
+# more on the estimate of the last round, then swapped, and what is still under the margin gets
+# useful skew: a[16]'s capture clock was 58 ps ahead of its launch in r44's extraction, at
+# 274.4 ps, well inside the insertion bound (flow/useful_skew.tcl). The repair's and the skew's
+# buffers are routed like the others, and the electrical repair runs again if they leave a slew
+# violation.
+puts "global route: [clock format [clock seconds] -format %T] setup repair after the electrical repair"
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+repair_timing -setup -setup_margin $route_setup_margin -sequence $repair_sequence -repair_tns $repair_tns_percent \
+  -max_passes $repair_passes
+set swapped [swap_for_setup $eco_setup_margin $eco_hold_margin $eco_passes]
+puts "global route: [dict size $swapped] cells moved to SLVT after the electrical repair"
+# What the swaps leave under the margin is mostly clock skew inside the scheduler's slot loop,
+# whose capturing leaves arrive before the launching ones; useful skew on the capturing
+# flip-flops.
+set skewed [skew_for_setup $skew_select_margin $skew_keep_margin $hold_margin $skew_delay_estimate \
+  $skew_buffer]
+puts "global route: $skewed useful-skew buffers"
+route_changed_nets skew
+set slew_left [sta::max_slew_violation_count]
+puts "global route: the setup repair and the skew leave $slew_left slew violations"
+if {$slew_left > 0} {
+  repair_electrical -cap_margin $cap_margin -slew_margin $slew_margin
+  route_changed_nets slew
 }
 report_check_types -max_slew -max_capacitance -violators
 puts "global route: [sta::max_slew_violation_count] slew violations at the end of the stage"

@@ -41,8 +41,11 @@ set route_setup_margin 30
 # an iteration takes under a minute. r28 cleared its last 13 in its eighth iteration, a
 # stubborn-tiles one (1 min 52 s), which the router starts when the count stops falling; r29
 # stopped at ten with one left, after its count had fallen at every iteration, so no such
-# iteration had come. Twenty leave room for it; what remains stands in the stage's report.
-set detail_route_iterations 20
+# iteration had come. r44 still had 6 from its 14th to its 18th iteration, 2 after the stubborn
+# tiles of its 19th and the same after its 20th, the last; those late iterations took 6 s to
+# 3 min 24 s each. Forty give room for more stubborn-tiles iterations; what remains stands in the
+# stage's report.
+set detail_route_iterations 40
 
 # Filler cells, largest first, of every flavour, since RVT and SLVT cells need neighbours of
 # their own flavour (DPL-0050 with LVT fillers alone). Decaps are left out, so that the grid
