@@ -145,10 +145,12 @@ until it samples ``reg_ack``, and then lowers ``reg_req`` for at least one
 cycle before it starts the next access. ``reg_ack`` comes at most 16
 ``clk_cfg`` cycles after the start while the core is out of reset, or later
 for a write that enables a channel while ``rq_ready`` is low (see Registers).
-An access that has not been acknowledged when ``rst_core_n`` is asserted
-waits, and is served from its start once the core has left reset. A write's
-effect is visible to every later access and to the data path once
-``reg_ack`` has been seen.
+An access that the core has taken before ``rst_core_n`` is asserted completes
+and is acknowledged, also while the core is in reset, and the reset clears a
+write so acknowledged with the rest of the core state. An access that the core
+has not taken waits, and is served from its start once the core has left
+reset. A write's effect is visible to every later access and to the data
+path once ``reg_ack`` has been seen.
 
 Registers
 ~~~~~~~~~

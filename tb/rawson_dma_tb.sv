@@ -1930,7 +1930,7 @@ module rawson_dma_tb;
     if (u_rx.closing_beats != 0 || u_rx.packet_count != 0)
       bench_fail("beats sent after a core reset with no packet open");
 
-    // a channel register access cut by a core reset is served again once the core is back
+    // a register read met by a core reset is answered, before the reset or once the core is back
     phase = "reset-core-register";
     u_reg.extra_slack = 8;
     // the reset steps through the access in half cycles of clk_core, so it also falls
