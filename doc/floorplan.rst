@@ -200,6 +200,11 @@ signal layer (M7), so their straps take no routing tracks.
      - 1.6
      - 21.6, plus one pair over the output FIFO column
 
+The core's M5 straps are placed so that the M3 pad of each M2 to M5 via
+stack is centred on an M3 track and keeps the minimum spacing to the tracks
+on either side. Off that grid, the pad stood 0.015 um from the next track,
+and the router left spacing violations there near the west edge.
+
 Each macro has M5 straps (0.12 um at 2.7 um) across its M4 supply rails,
 joined to the M6 straps of the core grid. Vias above M6 use cut pitches of
 0.078 um (V6, V7) and 0.114 um (V8), because pdngen's default via arrays break

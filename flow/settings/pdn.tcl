@@ -2,7 +2,11 @@
 set rail_width 0.018
 set rail_pitch 0.54
 set m5_width 0.12
-set m5_spacing 0.072
+# The M2-M5 via stack leaves an M3 pad 0.09 um wide under each strap. Centred on an M3 track, the
+# pad keeps exactly the 0.018 um spacing to the tracks beside it; at 0.3 and 0.072 it stood 0.015
+# um from the next track east, where the router left its M3 spacing violations of r29 and r44.
+set m5_offset 0.297
+set m5_spacing 0.096
 set m5_pitch 5.4
 set m6_width 0.288
 set m6_spacing 0.096
