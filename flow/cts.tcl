@@ -126,6 +126,35 @@ clock_tree_synthesis -clk_nets $root_nets -root_buf $root_buffer -buf_list $tree
   -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
   -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter -repair_clock_nets
 
+# The builder delays the free flip-flops' tree until it meets the gated flip-flops, counting each
+# gate's own delay, and the flip-flop buffers below then add one more buffer to that tree. The
+# delay buffer that drives each register tree's top buffer is taken out to give it back.
+set top_delay_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_regs_* [[$iterm getInst] getName]]} {
+      lappend top_delay_buffers $inst
+      break
+    }
+  }
+}
+foreach inst $top_delay_buffers {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+puts "cts: [llength $top_delay_buffers] delay buffers taken out"
+
 # leaf nets of the tree below a clock net: nets, reached through buffers only, that clock a
 # flip-flop or a gate
 proc tree_leaves {net_name} {
