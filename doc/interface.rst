@@ -572,14 +572,12 @@ pin register and the two-flop synchronizer takes one of those four places.
 The block reads from host memory while four of the 64 reorder slots are
 free. Below that, only a channel whose ``ilk_xon`` is high reads, and only
 for its next burst, which needs at most two slots. A slot that holds data
-for a channel whose ``ilk_xon`` is low and that no started burst needs is
-given back, and its block is requested again on ``rq`` later: at once if the
-slot was taken with fewer than four slots free, otherwise while fewer than
-two are free. A channel whose ``ilk_xon`` is high therefore waits for slots
-only until the reads in flight complete, whatever the ``ilk_xon`` of other
-channels, except while channels whose ``ilk_xon`` is low hold two of the
-last three slots in the middle of a packet, having taken them with fewer
-than four free (:doc:`spec`, Open items).
+for a channel whose ``ilk_xon`` is low and that no granted burst still reads
+is given back, and its block is requested again on ``rq`` later: at once if
+the slot was taken with fewer than four slots free, otherwise while fewer
+than two are free. A channel whose ``ilk_xon`` is high therefore waits for
+slots only until the reads in flight complete and the bursts already granted
+have been sent, whatever the ``ilk_xon`` of other channels.
 
 Throughput: in every ``clk_ilk`` cycle in which ``ilk_ready`` is high and some
 channel whose ``ilk_xon`` is high holds a full burst (256 bytes of one packet,

@@ -215,9 +215,9 @@ ready and need bits, and gives back the newest slot of an XOFF channel
    * - Stage
      - Work
    * - Pick
-     - A grant is picked by round robin among channels that are ready, XON and not in the pipeline, while one of the four places of the grant queue is free. Otherwise a grant in the read stage is chained, as described below. Otherwise an evaluation is picked, by round robin, among channels that are marked dirty and XOFF channels marked for a give-back check (set by the channel's XON, a link, the end of one of its reads, a give-back, an evaluation that met one of its reads in the issuer and the fall of the free count below two, and registered a cycle before the pick) whose newest slot was taken by a reserve read, or any such channel while fewer than two slots are free. The owner of every slot is compared with both candidates, and the row of slots that the picked channel owns is registered.
+     - A grant is picked by round robin among channels that are ready, XON and not in the pipeline, while one of the four places of the grant queue is free. Otherwise a grant in the read stage is chained, as described below. Otherwise an evaluation is picked, by round robin, among channels that are marked dirty and XOFF channels marked for a give-back check (set by the channel's XON, a link, the end of one of its reads, a give-back, an evaluation that met one of its reads in the issuer or, with its head slot in the middle of a packet, one of its granted bursts, and the fall of the free count below two, and registered a cycle before the pick) whose newest slot was taken by a reserve read, or any such channel while fewer than two slots are free. The owner of every slot is compared with both candidates, and the row of slots that the picked channel owns is registered.
    * - Read
-     - Two read ports of the slot table take the head and the second slot of the registered row, each through a 64:1 AND-OR mux. A chained operation selects its two slots by number instead. The channel's pointer and ready bits are taken, and the end of a packet in the second slot is compared with the head's offset. The newest slot of the registered row is found by its tail flag, with its done and end-of-packet bits and the slot before it, which each slot records when it is linked.
+     - Two read ports of the slot table take the head and the second slot of the registered row, each through a 64:1 AND-OR mux. A chained operation selects its two slots by number instead. The channel's pointer and ready bits are taken, and the end of a packet in the second slot is compared with the head's offset. The newest slot of the registered row is found by its tail flag, with its done and end-of-packet bits and the slot before it, which each slot records when it is linked. The channel is compared with those of the four places of the grant queue and of the burst that the segmenter reads.
    * - Write
      - The burst's fields go to the grant queue. The pointer, the ready, need and dirty bits and the head, second and tail flags are written.
 
@@ -383,7 +383,9 @@ following hold:
 
 * The slot's read has ended.
 * No granted burst reads the slot: it is not the channel's head slot, or it
-  is the head slot and the burst pointer is at the start of its packet.
+  is the head slot and either the burst pointer is at the start of its
+  packet or no burst of the channel is in the grant queue or being read by
+  the segmenter.
 * The issuer can read the block again: the slot does not end its packet, or
   it was taken by a reserve read.
 * The issuer has no read of the channel past the pick and will not pick one
@@ -395,16 +397,21 @@ The slot's data is discarded and the slot is freed. The issuer clears
 pointer back by one block, so the block is read again later. A slot given
 back takes its bad mark with it. The channel is evaluated again after each
 give-back, so its slots go one at a time, newest first, while the conditions
-hold.
+hold. A head slot given back in the middle of its packet leaves the burst
+pointer where it was, and the block is read again whole, since a read after
+a packet's first block starts at the block's first byte.
 
 An XON channel whose next burst needs new slots therefore waits for them at
-most until the reads in flight complete and up to two slots are given back,
-which takes a few cycles each once the reads have ended. Slots that XOFF
-channels keep are slots whose packets the issuer has let go, taken while
-four or more slots were free, the slots before them in their lists, and head
-slots in the middle of a packet. The first two groups are within the 61
-slots counted above. A head slot in the middle of a packet that was taken by
-a reserve read is the one exception (Open items).
+most until the reads in flight complete, the bursts already granted have
+left the grant queue and the segmenter, and up to two slots are given back,
+which takes a few cycles each once the reads have ended. The granted bursts
+are at most the four of the grant queue and the one being read, which leave
+within 104 beats, about 130 ns, while ``ilk_ready`` is high, since the
+segmenter waits only for room in the 64 lines of the output FIFO. Slots
+that XOFF channels then keep are slots whose packets the issuer has let go,
+taken while four or more slots were free, and the slots before them in
+their lists, all within the 61 slots counted above, whatever the XON of
+any channel.
 
 Requests leave through a pin register with one skid entry behind it. The pin
 register is clocked whenever it holds a request or one is written, and takes
@@ -965,12 +972,6 @@ Open items
 * No bench run flushes the output FIFO by an Interlaken reset while the write
   ring is full (:doc:`design_review`, E4). The core reset with a full ring is
   reached from the ports, but with no packet open.
-* The scheduler gives back a head slot only at the start of a packet, since
-  it does not record whether a granted burst still reads a head slot in the
-  middle of a packet. Two such slots that XOFF channels took by reserve reads
-  can hold two of the last three slots and stall an XON channel whose next
-  burst needs two new slots, until one of the channels is XON again. No
-  bench run reaches this case.
 * Of the four draws of the sweep outside sign-off that missed the line rate
   on revision 2 (the run record of the revision 2 sweep), one still misses
   it: ``workload +rounds=16`` loses one ``clk_ilk`` cycle in round

@@ -178,6 +178,9 @@ slots that bursts free and the slots it gives back.
    * - ``seg_free_valid``, ``seg_free_slot[5:0]``, ``seg_free_channel[5:0]``, ``seg_free_ready``
      - in/out
      - A slot released by the segmenter. ``seg_free_ready`` is low in a cycle in which a give-back takes the release path, and the release then waits a cycle. The scheduler passes it on as ``slot_free_*`` and ``free_*`` in the next cycle.
+   * - ``seg_active``, ``seg_active_channel[5:0]``
+     - in
+     - The segmenter is reading a burst's lines, and the burst's channel. A head slot in the middle of its packet is given back only while no burst of its channel is in the grant queue or being read.
 
 ``rdma_segmenter``
 ~~~~~~~~~~~~~~~~~~

@@ -67,6 +67,8 @@ sign-off's gate simulation.
    * -
      - Channels 2 to 5, XOFF, hold 61 slots with two 16 KB packets each. XON channel 1 posts two 16 KB packets, reads and goes XOFF before its data arrives, every data completion coming 4 us after its request. 8 us later XON channel 0 posts a 64-byte packet at the start of a block. The part runs with channel 1's packets at block offset 0, where its second read is read-ahead, and at 0x140, where both of its reads are for its first burst. Prints ``xon_after_xoff_0_first_beat_ns`` and ``xon_after_xoff_140_first_beat_ns`` and fails if channel 0's first beat comes later than 4,200 ns (descriptor completion 60 ns, data completion 4 us, fill time 40 ns and 100 ns) after its doorbell. The other channels turn XON at the first beat or 20 us after the doorbell.
    * -
+     - Channels 3 to 6, XOFF, hold 61 slots with packets of 8,192, 8,192, 8,192 and 6,656 bytes at the start of a block, their data completions coming 2 us after the request. XON channels 1 and 2 each post a 2,048-byte packet at the start of a block, whose first block completes in 300 ns and takes a reserve slot. After their first two bursts each reads its second block as a reserve, completed 4 us later, and goes XOFF within a ``clk_core`` cycle of that read on ``rq``, so each holds one head slot in the middle of its packet. 6 us later XON channel 0 posts a 64-byte packet at the start of a block, also completed 4 us after its read. Prints ``reserve_heads_first_beat_ns`` and fails if channel 0's first beat comes later than 4,200 ns after its doorbell, the allowance of the part above. Channels 1 to 6 turn XON at the first beat or 20 us after the doorbell.
+   * -
      - Channels 8 to 11 take 63 slots while XON, with their completions held back 4 us, and go XOFF. XON channel 31 then posts four 1,500-byte packets at block offset 0x140, which wait for the four channels' XON 6 us after the doorbell, as :doc:`design_review` R2-2 describes. Prints ``xoff_pinned_first_beat_cycles`` and the ``clk_ilk`` cycles from the XON to the first beat. The case checks every packet and does not fail on the stall.
    * - ``descriptors``
      - Doorbells on every channel at once, descriptor completions released in batches, eight channels over three groups of eight that get their descriptors in one batch and must each take at least two of the first 32 data reads, register writes racing doorbells on one channel, and small rings that wrap.

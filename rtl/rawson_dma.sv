@@ -224,6 +224,8 @@ module rawson_dma #(
   logic [5:0] seg_free_slot;
   logic [5:0] seg_free_channel;
   logic       seg_free_ready;
+  logic       seg_active;
+  logic [5:0] seg_active_channel;
 
   // segmenter and output FIFO
   logic         ofifo_valid;
@@ -468,7 +470,9 @@ module rawson_dma #(
     .seg_free_valid(seg_free_valid),
     .seg_free_slot(seg_free_slot),
     .seg_free_channel(seg_free_channel),
-    .seg_free_ready(seg_free_ready)
+    .seg_free_ready(seg_free_ready),
+    .seg_active(seg_active),
+    .seg_active_channel(seg_active_channel)
   );
 
   rdma_segmenter #(
@@ -513,7 +517,9 @@ module rawson_dma #(
     .seg_free_valid(seg_free_valid),
     .seg_free_slot(seg_free_slot),
     .seg_free_channel(seg_free_channel),
-    .seg_free_ready(seg_free_ready)
+    .seg_free_ready(seg_free_ready),
+    .seg_active(seg_active),
+    .seg_active_channel(seg_active_channel)
   );
 
   rdma_out_fifo u_out_fifo (

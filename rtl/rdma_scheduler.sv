@@ -51,7 +51,10 @@ module rdma_scheduler #(
   input  logic                seg_free_valid,
   input  logic [5:0]          seg_free_slot,
   input  logic [5:0]          seg_free_channel,
-  output logic                seg_free_ready
+  output logic                seg_free_ready,
+
+  input  logic                seg_active,
+  input  logic [5:0]          seg_active_channel
 );
 
   localparam int SLOTS = 64;
@@ -442,12 +445,15 @@ module rdma_scheduler #(
 
   // The newest slot of an evaluated XOFF channel, and the slot before it, for
   // a give-back. Only a slot that no granted burst reads and whose block the
-  // issuer can read again is given back: one after the head, or the head at
-  // the start of its packet, that does not end its packet unless it was read
-  // as a reserve, which keeps the descriptor. Its read must have ended, and
-  // the issuer must have no read of the channel past the pick or about to be
-  // picked, since the give-back moves the block pointer back. A reserve slot
-  // is given back at once, any other only while fewer than two slots are free.
+  // issuer can read again is given back: one after the head, the head at the
+  // start of its packet, or a head in the middle of its packet while no burst
+  // of the channel waits in the grant queue or is read by the segmenter, that
+  // does not end its packet unless it was read as a reserve, which keeps the
+  // descriptor. Its read must have ended, and the issuer must have no read of
+  // the channel past the pick or about to be picked, since the give-back moves
+  // the block pointer back. A reserve slot is given back at once, any other
+  // only while fewer than two slots are free. An evaluation that meets a read
+  // of the issuer or a granted burst of the channel asks for another.
   logic [SLOTS-1:0] tail_onehot;
   logic [5:0]       tail_slot;
   logic [5:0]       tail_prev;
@@ -456,6 +462,7 @@ module rdma_scheduler #(
   logic             tail_eop;
   logic             s1_xoff;
   logic             s1_kept;
+  logic             s1_queued;
 
   assign tail_onehot = slot_tail & s1_owned;
   assign s1_xoff = !(|(s1_row & xon_core));
@@ -477,8 +484,8 @@ module rdma_scheduler #(
     if (s1_valid) begin
       op_give <= !s1_grant && s1_xoff && !(|(s1_row & issuer_reading)) && |(slot_head & s1_owned) &&
                  |tail_onehot && tail_done && (!tail_eop || s1_kept) && (slots_short || s1_kept) &&
-                 (!(|(tail_onehot & slot_head)) || |(s1_row & chan_start & ~chan_upper));
-      op_retry <= !s1_grant && s1_xoff && |(s1_row & issuer_reading);
+                 (!(|(tail_onehot & slot_head)) || |(s1_row & chan_start & ~chan_upper) || !s1_queued);
+      op_retry <= !s1_grant && s1_xoff && (|(s1_row & issuer_reading) || (s1_queued && |(tail_onehot & slot_head)));
       op_linking <= slot_issue_valid && slot_issue_channel == s1_channel;
       op_tail <= tail_slot;
       op_prev <= tail_prev;
@@ -749,7 +756,6 @@ module rdma_scheduler #(
       next_ready = 1'b0;
       next_need = 1'b1;
     end else if (give_now && op_tail_head) begin
-      next_upper = 1'b0;
       next_ready = 1'b0;
       next_need = 1'b1;
     end else if (grant_now) begin
@@ -986,6 +992,14 @@ module rdma_scheduler #(
   assign burst_bad = grant_head.bad;
   assign burst_free_a = grant_head.free_a;
   assign burst_free_b = grant_head.free_b;
+
+  // granted bursts of the channel in the read stage that are not yet read, for its give-back
+  always_comb begin
+    s1_queued = seg_active && seg_active_channel == s1_channel;
+    for (int q = 0; q < QUEUE; q++) begin
+      s1_queued = s1_queued || (grant_queue_valid[q] && grant_queue_entry[q].channel == s1_channel);
+    end
+  end
 
   // released slots: a give-back takes the port, the segmenter's release waits a cycle
   assign seg_free_ready = !give_now;

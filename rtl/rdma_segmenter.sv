@@ -45,7 +45,10 @@ module rdma_segmenter #(
   output logic         seg_free_valid,
   output logic [5:0]   seg_free_slot,
   output logic [5:0]   seg_free_channel,
-  input  logic         seg_free_ready
+  input  logic         seg_free_ready,
+
+  output logic         seg_active,
+  output logic [5:0]   seg_active_channel
 );
 
   typedef struct packed {
@@ -164,6 +167,10 @@ module rdma_segmenter #(
   always_ff @(posedge clk) begin
     head_drop_ahead <= dropping[burst_channel];
   end
+
+  // the burst whose slots are being read, for the scheduler's give-back
+  assign seg_active = burst_active;
+  assign seg_active_channel = active_channel;
 
   assign rd_valid = burst_active && read_need && !read_blocked && (!last_beat || !frees_any || free_room);
   assign rd_line0 = read_line0;

@@ -1077,6 +1077,121 @@ module rawson_dma_tb;
                            x, first_beat_time, allowance_ns));
   endtask
 
+  // Four XOFF channels hold 61 slots. Two XON channels each take a reserve slot for the second
+  // block of a 2,048-byte packet, after its first two bursts, and go XOFF as that read leaves, so
+  // each holds one head slot in the middle of its packet. An XON channel's 64-byte packet must
+  // then be read and sent within the allowance while the six stay XOFF.
+  task automatic test_xon_behind_reserve_heads();
+    int x = 0;
+    int held_first = 1;
+    int held_last = 2;
+    int xoff_first = 3;
+    int xoff_last = 6;
+    int xoff_bytes[4] = '{8192, 8192, 8192, 6656};
+    real xoff_ns = 2000.0;
+    real first_block_ns = 300.0;
+    real data_ns = 4000.0;
+    real wait_ns = 6000.0;
+    real release_ns = 20000.0;
+    real allowance_ns;
+    real doorbell_time;
+    real start_time;
+    real first_beat_time;
+    int reads_before;
+    int reads;
+    int rereads_before;
+    longint doorbells_before;
+    longint beats_before;
+    longint unsigned second_block[2];
+    bit [1:0] gone;
+    bit released = 0;
+    rdma_packet packet;
+    phase = "reserve-heads-fill";
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    latency_min_ns = 40;
+    latency_max_ns = 60;
+    descriptor_latency_max_ns = 60;
+    combine_pct = 60;
+    rc_gap_pct = 0;
+    set_control(1);
+    u_xon.level = '1;
+    for (int c = x; c <= xoff_last; c++)
+      setup_channel(c, 4, 64);
+    reads_before = u_pcie.data_reads;
+    for (int c = xoff_first; c <= xoff_last; c++) begin
+      u_xon.level[c] = 0;
+      packet = post_now(c, xoff_bytes[c - xoff_first], 0);
+      for (int b = 0; b < xoff_bytes[c - xoff_first] / 512; b++)
+        u_pcie.delay_block(packet.address + 64'(b) * 64'h200, int'(xoff_ns) - 50);
+      ring_doorbell(c);
+    end
+    do begin
+      reads = u_pcie.data_reads;
+      #(300.0);
+    end while (u_pcie.data_reads != reads);
+    if (u_pcie.data_reads - reads_before != 61)
+      bench_fail($sformatf("XOFF channels took %0d slots, expected 61", u_pcie.data_reads - reads_before));
+
+    // first blocks in 300 ns, second blocks in 4 us; XOFF once the second block's read is taken
+    phase = "reserve-heads";
+    rereads_before = rereads;
+    for (int c = held_first; c <= held_last; c++) begin
+      packet = post_now(c, 2048, 0);
+      u_pcie.delay_block(packet.address, int'(first_block_ns) - 50);
+      second_block[c - held_first] = packet.address + 64'h200;
+      u_pcie.delay_block(second_block[c - held_first], int'(data_ns) - 50);
+    end
+    for (int c = held_first; c <= held_last; c++)
+      ring_doorbell(c);
+    gone = '0;
+    start_time = $realtime;
+    while (gone != 2'b11 && $realtime - start_time < 20000.0) begin
+      @(posedge clk_core);
+      foreach (u_pcie.outstanding[i])
+        for (int k = 0; k < 2; k++)
+          if (!gone[k] && u_pcie.t_address[u_pcie.outstanding[i]] == second_block[k]) begin
+            u_xon.level[held_first + k] = 0;
+            gone[k] = 1;
+          end
+    end
+    if (gone != 2'b11)
+      bench_fail($sformatf("the second blocks of channels %0d and %0d were not read (%b)", held_first, held_last, gone));
+
+    #(wait_ns);
+    beats_before = u_rx.channel_beats[x];
+    packet = post_now(x, 64, 0);
+    u_pcie.delay_block(packet.address, int'(data_ns) - 50);
+    doorbells_before = u_db.accepted;
+    ring_doorbell(x);
+    while (u_db.accepted == doorbells_before)
+      @(posedge clk_core);
+    doorbell_time = $realtime;
+    allowance_ns = real'(descriptor_latency_max_ns) + data_ns + FILL_NS + 100.0;
+    while (u_rx.channel_beats[x] == beats_before) begin
+      @(posedge clk_ilk);
+      if (!released && $realtime - doorbell_time > release_ns) begin
+        released = 1;
+        u_xon.level = '1;
+      end
+    end
+    first_beat_time = $realtime - doorbell_time;
+    u_xon.level = '1;
+    wait_done("reserve heads released");
+    $display("FIGURE reserve_heads_first_beat_ns %0.0f", first_beat_time);
+    $display("reserve_heads: first beat of channel %0d %0.0f ns after its doorbell, allowance %0.0f ns, %0d blocks read again",
+             x, first_beat_time, allowance_ns, rereads - rereads_before);
+    if (released)
+      $display("reserve_heads: channels %0d to %0d turned XON %0.0f ns after the doorbell, before that first beat",
+               held_first, xoff_last, release_ns);
+    for (int c = x; c <= xoff_last; c++)
+      check_channel(c);
+    check_globals(received_packets, 0);
+    if (first_beat_time > allowance_ns)
+      bench_fail($sformatf("XON channel %0d waited %0.0f ns for its first beat behind head slots of XOFF channels, allowance %0.0f ns",
+                           x, first_beat_time, allowance_ns));
+  endtask
+
   // completion order and slot reuse
   task automatic test_reorder();
     int x = 20;
@@ -1277,6 +1392,7 @@ module rawson_dma_tb;
     test_xoff_pinned();
     test_xon_after_xoff_reads(0);
     test_xon_after_xoff_reads(12'h140);
+    test_xon_behind_reserve_heads();
   endtask
 
   // every channel of the set has its share of the first reads

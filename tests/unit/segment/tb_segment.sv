@@ -113,6 +113,8 @@ module tb_segment #(
   logic [5:0]            seg_free_slot;
   logic [5:0]            seg_free_channel;
   logic                  seg_free_ready;
+  logic                  seg_active;
+  logic [5:0]            seg_active_channel;
 
   rdma_issuer #(.CHANNELS(CHANNELS)) u_issuer (
     .clk, .reset, .scan_en(1'b0),
@@ -142,7 +144,8 @@ module tb_segment #(
     .burst_valid, .burst_channel, .burst_slot_a, .burst_slot_b, .burst_offset, .burst_bytes, .burst_beats,
     .burst_sop, .burst_eop, .burst_bad, .burst_free_a, .burst_free_b,
     .burst_pop,
-    .seg_free_valid, .seg_free_slot, .seg_free_channel, .seg_free_ready
+    .seg_free_valid, .seg_free_slot, .seg_free_channel, .seg_free_ready,
+    .seg_active, .seg_active_channel
   );
 
   rdma_segmenter #(.CHANNELS(CHANNELS)) u_segmenter (
@@ -154,7 +157,8 @@ module tb_segment #(
     .ofifo_valid, .ofifo_data, .ofifo_channel, .ofifo_sop, .ofifo_eop, .ofifo_err, .ofifo_bytes,
     .ofifo_space, .ofifo_flush, .ofifo_clear,
     .pkt_done_valid, .pkt_done_channel, .pkt_done_dropped,
-    .seg_free_valid, .seg_free_slot, .seg_free_channel, .seg_free_ready
+    .seg_free_valid, .seg_free_slot, .seg_free_channel, .seg_free_ready,
+    .seg_active, .seg_active_channel
   );
 
   // test settings
