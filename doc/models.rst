@@ -52,8 +52,10 @@ slots, and then frees every slot whose last requested byte the burst
 carried. An XOFF channel gives back its newest slot once the slot's read
 has ended, if no granted burst reads it and the issuer still holds its
 packet: a reserve read at once, any other read while fewer than two slots
-are free and its packet is not fully requested. The channel's read pointer
-goes back to the first byte of that block.
+are free and its packet is not fully requested. A slot that the burst
+pointer has entered counts as read by a granted burst while a burst of its
+channel waits to be sent. The channel's read pointer goes back to the first
+byte of that block.
 
 The XON bit of each channel toggles at any time until a freeze rule fixes
 every XON bit for the rest of the run. Slot contents are modelled: every

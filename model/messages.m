@@ -429,8 +429,10 @@ end;
 
 -- An xoff channel gives back its newest slot once the slot's read has ended,
 -- if no granted burst reads it and the issuer can read its block again: a
--- reserve read at once, any other while fewer than two slots are free. The
--- read pointer goes back to the first byte of that block.
+-- reserve read at once, any other while fewer than two slots are free. A slot
+-- that the burst pointer has entered is given back only while no burst of the
+-- channel waits to be sent and the issuer holds its packet, which the RTL's
+-- reserve ensures. The read pointer goes back to the first byte of that block.
 function newest(c : channel_t; s : slot_t) : boolean;
 begin
   return !exists t : slot_t do
@@ -447,9 +449,15 @@ begin
   return chan[c].burst_offset = 0 | slot[s].block > block_of(c, p, chan[c].burst_offset);
 end;
 
+function unsent(c : channel_t) : boolean;
+begin
+  return !exists i : 0..GRANTS-1 do i < granted & grant[i].channel = c endexists;
+end;
+
 ruleset c : channel_t; s : slot_t do
   rule "give back"
-    !chan[c].xon & slot[s].busy & slot[s].channel = c & newest(c, s) & ungranted(c, s) &
+    !chan[c].xon & slot[s].busy & slot[s].channel = c & newest(c, s) &
+    (ungranted(c, s) | (unsent(c) & slot[s].packet = chan[c].taken - 1)) &
     (slot[s].ended | MUTANT = 4) &
     ((chan[c].kept & MUTANT != 3) |
      (free_slots() < 2 & slot[s].packet = chan[c].taken - 1 &
@@ -457,6 +465,7 @@ ruleset c : channel_t; s : slot_t do
   ==>
   begin
     cover "reserve slot given back" chan[c].kept;
+    cover "slot given back in the middle of its packet" !ungranted(c, s);
     -- waived at three slots, where every read is a reserve read
     cover "slot given back while slots are short" SLOTS < 2 + KEPT | !chan[c].kept;
     assert slot[s].packet = chan[c].taken - 1 "the packet of a slot given back is no longer held by the issuer";
