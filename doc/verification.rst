@@ -82,6 +82,8 @@ sign-off's gate simulation.
      - XON channel 47 reads 12 slots to its credit with its completions held back 13 us, and filler channels read 49 slots while XOFF, which leaves three free. Holders 0 to 7 each read a 64-byte packet there as a reserve, send it and go XOFF with a second packet posted. The request port then stalls behind three descriptor reads of channels 8 to 10, a filler sends and frees its slots, and the holders turn XON for 100 ns. Each holder's next read now waits on the port, so its give-back checks meet that read and are asked for again every fourth cycle, enough to fill an evaluation pick by lowest number, while the data of channel 47 arrives. Prints ``xon_reserve_line_rate_pct`` and fails if channel 47 misses the line rate or has not sent its six packets within 6 us.
    * -
      - A give-back of slot 1 that follows slot 59 in its channel's list. Slots are taken lowest first from an idle pool, so XOFF channel 12 reads a 64-byte packet into slot 0, XOFF channel 13 another into slot 1, XOFF channel 14 packets of 16 KB and 13 KB into slots 2 to 59, and channel 12 a second 64-byte packet into slot 60. Channel 13 then turns XON, and the first block of a 2 KB packet of channel 14 is read into the freed slot 1. XON channel 15 posts a 1,500-byte packet at block offset 0x140, whose first burst takes two reserve slots. Channel 14 gives slot 1 back, and channel 15's third read takes it, its data held back 3 us while every channel turns XON. The part checks each placement from the tags of the reads and fails if channel 14 reads no block again.
+   * -
+     - All channels but the top four, at ring size 64, credit 4 to 16, with 20 packets each of 64 to 1,518 bytes at random offsets, completions 40 to 600 ns after their request. The XON of each channel toggles on its own, high for up to 6 us and low for up to 3 us, so that give-back checks of many XOFF channels compete with the evaluations of XON channels whose bursts have filled. Prints ``xon_many_line_rate_pct`` and fails on any missed cycle that is not left out (Line rate).
    * - ``+rounds=K``
      - ``workload``, ``xon`` and ``misaligned`` repeat their traffic after their own rounds, reseeded with each ``K`` of the list, print ``workload_seedK_line_rate_pct`` (with ``workload_seedK_rc_accept_pct``), ``xon_seedK_line_rate_pct`` or ``misaligned_seedK_line_rate_pct``, and fail on any missed cycle. The rounds in ``design.json`` are draws of the line-rate sweep that miss on release 1.2.
    * - ``reset_core``

@@ -1599,6 +1599,7 @@ module rawson_dma_tb;
     end
     xon_reserve_holders();
     xon_give_back_after();
+    xon_many_channels();
   endtask
 
   // XOFF channels of low number whose newest slot was read as a reserve are checked for a
@@ -1813,6 +1814,46 @@ module rawson_dma_tb;
     check_channel(spacer);
     check_channel(reader);
     check_channel(x);
+    check_globals(received_packets, 0);
+  endtask
+
+  // All but four channels toggle XON on their own, high for up to 6 us and low for up to 3 us,
+  // so that many XOFF channels ask for give-back checks while XON channels hold full bursts.
+  // Every missed cycle fails the part, apart from those the receiver leaves out.
+  task automatic xon_many_channels();
+    int count = CHANNELS - 4;
+    phase = "xon-many";
+    ilk_ready_pct = 100;
+    rq_ready_pct = 100;
+    latency_min_ns = 40;
+    latency_max_ns = 600;
+    combine_pct = 60;
+    rc_gap_pct = 0;
+    set_control(1);
+    for (int c = 0; c < count; c++) begin
+      setup_channel(c, 6, range(4, 16));
+      for (int i = 0; i < 20; i++)
+        plan(c, range(64, 1518), OFFSET_RANDOM);
+    end
+    u_xon.level = '1;
+    u_xon.toggled = '1;
+    for (int c = 0; c < count; c++)
+      u_xon.hold_left[c] = range(1, u_xon.high_max_cycles);
+    u_xon.hold_mode = 1;
+    u_xon.toggle_mask = (CHANNELS'(1) << count) - 1;
+    start_measure();
+    start_feeder();
+    while (feeding)
+      #(100.0);
+    #(30000.0);
+    u_xon.toggle_mask = '0;
+    u_xon.hold_mode = 0;
+    wait_done("xon many channels");
+    stop_measure();
+    print_line_rate("xon_many_line_rate_pct");
+    if (u_rx.misses > 0)
+      bench_fail($sformatf("xon_many: %0d cycles without a beat while an XON channel held a full burst", u_rx.misses));
+    check_some_channels(6);
     check_globals(received_packets, 0);
   endtask
 
