@@ -215,21 +215,46 @@ ready and need bits, and gives back the newest slot of an XOFF channel
    * - Stage
      - Work
    * - Pick
-     - A grant is picked by round robin among channels that are ready, XON and not in the pipeline, while one of the four places of the grant queue is free. Otherwise a grant in the read stage is chained, as described below. Otherwise an evaluation is picked, by round robin, among channels that are marked dirty and XOFF channels marked for a give-back check (set by the channel's XON, a link, the end of one of its reads, a give-back, an evaluation that met one of its reads in the issuer and the fall of the free count below two, and registered a cycle before the pick) whose newest slot was taken by a reserve read, or any such channel while fewer than two slots are free. The owner of every slot is compared with both candidates, and the row of slots that the picked channel owns is registered.
+     - A grant is picked by round robin among channels that are ready, XON and not in the pipeline, while one of the four places of the grant queue is free. Otherwise a grant in the read stage is chained, as described below. Otherwise an evaluation is picked, in the order given below, among channels that are marked dirty and XOFF channels marked for a give-back check (set by the channel's XON, a link, the end of one of its reads, a give-back, an evaluation that met one of its reads in the issuer and the fall of the free count below two, and registered a cycle before the pick) whose newest slot was taken by a reserve read, or any such channel while fewer than two slots are free. The owner of every slot is compared with both candidates, and the row of slots that the picked channel owns is registered.
    * - Read
      - Two read ports of the slot table take the head and the second slot of the registered row, each through a 64:1 AND-OR mux. A chained operation selects its two slots by number instead. The channel's pointer and ready bits are taken, and the end of a packet in the second slot is compared with the head's offset. The newest slot of the registered row is found by its tail flag, with its done and end-of-packet bits and the slot before it, which each slot records when it is linked.
    * - Write
      - The burst's fields go to the grant queue. The pointer, the ready, need and dirty bits and the head, second and tail flags are written.
 
-An XOFF channel that holds the reserve asks for an evaluation in every cycle
-until its read has ended, so that the reserve is dropped without delay. The
-evaluation pick therefore takes the first requesting channel above the one it
-picked last, and wraps to channel 0. A channel that asks for an evaluation
-while it is not in the pipeline is evaluated before any other channel is
-evaluated twice, that is after at most 63 evaluations of other channels. Two
-priority encoders work in parallel, one on all requests and one on the
-requests above the last pick, masked by a register that each evaluation pick
-writes, and a 2:1 multiplexer selects between them.
+Evaluation requests form two groups. The urgent group holds the dirty XON
+channels, whose evaluation can make a held burst ready for a grant. The other
+group holds the dirty XOFF channels and the give-back checks. An XOFF channel
+that holds the reserve asks for an evaluation in every cycle until its read
+has ended, so that the reserve is dropped without delay, and give-back checks
+of many XOFF channels can fill a rotation. The urgent group is therefore
+picked first. After seven urgent evaluations in a row while a request of the
+other group waited in the cycle before, the next evaluation goes to the other
+group. Within a group the pick takes the first requesting channel above the
+one that the group picked last, and wraps to channel 0. The pick meets two
+bounds, which assertions in the scheduler check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Bound
+   * - Dirty XON channel not in the pipeline
+     - Evaluated before any other urgent channel is evaluated twice, with at most one evaluation of the other group after every seven urgent ones. With n other dirty XON channels it waits for at most n + ceil((n + 1) / 7) evaluations of other channels, 73 at 64 channels. The other group is evaluated only in its turn or while no urgent channel can be picked.
+   * - Request of the other group not in the pipeline
+     - Its group takes at least one of every eight evaluations while the request waits, so the channel waits for at most 63 evaluations of other channels of its group and 511 evaluations of other channels in all.
+
+The urgent bound keeps the evaluation of a channel whose burst has just filled
+well within the 40 ns that the Throughput rule of :doc:`interface` leaves to
+the completion path, the scheduler, the segmenter and the FIFO crossing, as
+long as few XON channels are dirty at once. The group is chosen a cycle ahead
+from the registered dirty, XON and offer rows, so the pick sees only
+registered terms ahead of the mask of busy channels. The choice counts only
+the urgent channels that will be out of the pipeline in the cycle of the pick.
+A channel granted in the cycle before is still counted, so it can leave the
+urgent group's turn with nothing to pick for one cycle. Two priority encoders
+work in parallel on the chosen group, one on all its requests and one on those
+above its last pick, masked by a register of the group that each of its
+evaluation picks writes, and a 2:1 multiplexer selects between them.
 
 A channel in the read or write stage is not picked again, with two
 exceptions. While no grant is in the read stage, a channel whose grant is in

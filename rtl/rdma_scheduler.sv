@@ -247,9 +247,25 @@ module rdma_scheduler #(
   logic [CHANNELS-1:0] chain_row;
   logic                grant_lost;
 
+  // Evaluations come in two groups, each in its own round robin: dirty XON
+  // channels (urgent), whose evaluation can lead to a grant, and the rest,
+  // which includes every give-back check. The group is chosen a cycle ahead,
+  // so the pick sees only registered terms ahead of the busy mask.
+  localparam int URGENT_RUN = 7;
+
+  logic [CHANNELS-1:0] chan_urgent;
+  logic                urgent_turn;
+  logic                rest_turn;
+  logic [2:0]          urgent_run;
+  logic [CHANNELS-1:0] urgent_mask;
+  logic [CHANNELS-1:0] eval_candidate;
+  logic [CHANNELS-1:0] eval_candidate_above;
+
   assign chain_row = (grant_now && !(s1_valid && s1_grant)) ? op_row : '0;
   assign request_grant = (chan_ready & xon_core & ~busy) | (chain_row & xon_core);
-  assign request_eval = (chan_dirty | chan_offer) & ~busy;
+  assign eval_candidate = urgent_turn ? chan_urgent : (chan_dirty | chan_offer) & ~chan_urgent;
+  assign eval_candidate_above = eval_candidate & (urgent_turn ? urgent_mask : eval_mask);
+  assign request_eval = eval_candidate & ~busy;
 
   rdma_rr_arbiter #(
     .WIDTH(CHANNELS)
@@ -260,9 +276,9 @@ module rdma_scheduler #(
     .index(grant_index)
   );
 
-  // Evaluations go round robin, the channels above the last pick first.
-  // XOFF reserve holders ask in every cycle, and a pick by lowest number
-  // would starve every channel above them.
+  // Within a group, the channels above the group's last pick go first. XOFF
+  // reserve holders ask in every cycle, and a pick by lowest number would
+  // starve every channel above them.
   logic [CHANNELS-1:0]         eval_mask;
   logic [CHANNELS-1:0]         eval_mask_next;
   logic                        eval_above_any;
@@ -273,7 +289,7 @@ module rdma_scheduler #(
   rdma_priority_encoder #(
     .WIDTH(CHANNELS)
   ) u_eval_pick_above (
-    .request(request_eval & eval_mask),
+    .request(eval_candidate_above & ~busy),
     .any(eval_above_any),
     .index(eval_above_index)
   );
@@ -316,6 +332,7 @@ module rdma_scheduler #(
       s2_valid <= 1'b0;
       grant_last <= '0;
       eval_mask <= '1;
+      urgent_mask <= '1;
       grant_credits <= '0;
     end else begin
       s1_valid <= take_grant || take_eval || take_chain;
@@ -323,7 +340,10 @@ module rdma_scheduler #(
       if (take_grant) begin
         grant_last <= grant_index;
       end
-      if (take_eval) begin
+      if (take_eval && urgent_turn) begin
+        urgent_mask <= eval_mask_next;
+      end
+      if (take_eval && !urgent_turn) begin
         eval_mask <= eval_mask_next;
       end
       grant_credits <= grant_credits + {2'b0, take_grant || take_chain} - {2'b0, burst_pop} - {2'b0, grant_lost};
@@ -836,6 +856,7 @@ module rdma_scheduler #(
   logic [CHANNELS-1:0] write_row;
   logic [CHANNELS-1:0] issue_channel_row;
   logic [CHANNELS-1:0] wake_row;
+  logic [CHANNELS-1:0] dirty_next;
   logic [CHANNELS-1:0] fill_ready_row;
   logic [CHANNELS-1:0] fill_owner_row;
   logic [5:0]          fill_owner;
@@ -846,6 +867,8 @@ module rdma_scheduler #(
 
   // need is withheld while the channel's list or pointer is changing
   assign need = chan_need & ~chan_dirty & ~busy & ~issue_channel_row;
+  assign dirty_next = (chan_dirty & ~s1_row) | wake_row | issue_channel_row | (write_row & {CHANNELS{next_dirty}}) |
+                      (chain_miss ? op_row : '0);
 
   // A fill wakes the owner of the slot unless it is ready and not being
   // evaluated; the pipeline clears ready and dirty in its read cycle. A fill
@@ -894,8 +917,60 @@ module rdma_scheduler #(
       chan_dirty <= '0;
     end else begin
       chan_ready <= (chan_ready & ~s1_row & ~write_row) | (write_row & {CHANNELS{next_ready || jump_ready}}) | fill_ready_row;
-      chan_dirty <= (chan_dirty & ~s1_row) | wake_row | issue_channel_row | (write_row & {CHANNELS{next_dirty}}) |
-                    (chain_miss ? op_row : '0);
+      chan_dirty <= dirty_next;
+    end
+  end
+
+  // Evaluation group of the next cycle. A channel in the read stage now is
+  // in the write stage then, and the channel picked now is in the read
+  // stage; after an urgent pick, two urgent channels must be left so that
+  // one of them can be picked. A channel granted now can still be counted,
+  // which costs at most the next cycle's evaluation. The rest have their turn
+  // after URGENT_RUN urgent evaluations in a row while one of them waited.
+  logic [CHANNELS-1:0] urgent_next;
+  logic [CHANNELS-1:0] urgent_left;
+  logic [CHANNELS-1:0] urgent_seen;
+  logic                urgent_two;
+  logic                rest_waiting;
+  logic                took_urgent;
+  logic [2:0]          urgent_run_next;
+  logic                rest_turn_next;
+
+  assign urgent_next = dirty_next & xon_core;
+  assign urgent_left = urgent_next & ~s1_row;
+  assign urgent_seen = (urgent_next | (chan_urgent & ~busy)) & ~s1_row;
+  assign rest_waiting = |((chan_dirty | chan_offer) & ~chan_urgent & ~busy);
+  assign took_urgent = take_eval && urgent_turn;
+
+  always_comb begin
+    logic [63:0] any_node;
+    logic [63:0] two_node;
+    any_node = 64'(urgent_seen);
+    two_node = '0;
+    for (int size = 2; size <= 64; size = size * 2) begin
+      for (int i = 0; i < 64; i = i + size) begin
+        two_node[i] = two_node[i] | two_node[i + size / 2] | (any_node[i] & any_node[i + size / 2]);
+        any_node[i] = any_node[i] | any_node[i + size / 2];
+      end
+    end
+    urgent_two = two_node[0];
+  end
+
+  assign urgent_run_next = (take_eval && !urgent_turn) ? '0 :
+                           (took_urgent && urgent_run != 3'(URGENT_RUN)) ? urgent_run + 3'd1 : urgent_run;
+  assign rest_turn_next = urgent_run_next == 3'(URGENT_RUN) && rest_waiting;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      chan_urgent <= '0;
+      urgent_turn <= 1'b0;
+      rest_turn <= 1'b0;
+      urgent_run <= '0;
+    end else begin
+      chan_urgent <= urgent_next;
+      urgent_turn <= (took_urgent ? urgent_two : |urgent_left) && !rest_turn_next;
+      rest_turn <= rest_turn_next;
+      urgent_run <= urgent_run_next;
     end
   end
 
@@ -1012,6 +1087,14 @@ module rdma_scheduler #(
 
   assert property (@(posedge clk) disable iff (reset)
     s1_valid |-> $countones(head_onehot) <= 1 && $countones(second_onehot) <= 1);
+
+  // the rest wait at most URGENT_RUN urgent evaluations
+  assert property (@(posedge clk) disable iff (reset)
+    urgent_run == 3'(URGENT_RUN) && $past(rest_waiting) |-> !urgent_turn);
+
+  // the rest are evaluated only in their turn or with no urgent channel to pick
+  assert property (@(posedge clk) disable iff (reset)
+    take_eval && !urgent_turn |-> rest_turn || !(|(chan_urgent & ~busy)));
 
   assert property (@(posedge clk) disable iff (reset)
     s2_valid && op_skipped |-> !b.exists);
