@@ -142,13 +142,10 @@ Release 1.2 misses the line rate in the short packets of ``single`` (77.78%), th
 XOFF case of ``credit`` (7.19%) and the added round of ``xon`` (99.83%, counted
 from the first arrival), so ``single``, ``credit`` and ``xon`` fail on it.
 Revision 2 meets the line rate in every run and round of the bench at seed 1.
-At seed 3, one of the seeds of sign-off's gate-level runs, each round of
-``xon +rounds=2`` has 7 cycles without a beat that are left out in this way.
-In both, XOFF channel 14 gives back the reserve slot that holds its packet's
-first block, and the block is requested again about 60 ns and 390 ns later, after
-its XON has risen. No other XON channel holds a full burst in those cycles.
-In the second round the packet's first read waits because it may not take
-the one slot left free.
+The rounds of ``xon +rounds=2`` leave no cycle out at seed 1 or at seed 3, one
+of the seeds of sign-off's gate-level runs. The last part of ``xon``, where
+XOFF channels give back slots while many channels compete for them, leaves
+out 215 cycles at seed 1 and 97 at seed 3.
 
 The resets aimed at a full write ring are timed from the ports, since the bench
 does not reach inside the design. At sign-off's seed the ring held two beats at
@@ -197,9 +194,8 @@ can make them pass without reaching it.
 * A missed cycle whose held bursts were all requested again is left out of
   the line rate whatever the channel's XON was at the give-back, since the
   give-back is not seen at the ports. A design that gave back the slot of an
-  XON channel would have its idle cycles hidden there. The cycles left out
-  reach only seed 3 of the ``xon`` rounds, and no run at sign-off's seed
-  takes this path.
+  XON channel would have its idle cycles hidden there. At sign-off's seed
+  only the last part of ``xon`` takes this path.
 
 Surviving mutants
 -----------------
