@@ -267,7 +267,6 @@ module rdma_scheduler #(
   assign chain_row = (grant_now && !(s1_valid && s1_grant)) ? op_row : '0;
   assign request_grant = (chan_ready & xon_core & ~busy) | (chain_row & xon_core);
   assign eval_candidate = urgent_turn ? chan_urgent : (chan_dirty | chan_offer) & ~chan_urgent;
-  assign eval_candidate_above = eval_candidate & (urgent_turn ? urgent_mask : eval_mask);
   assign request_eval = eval_candidate & ~busy;
 
   rdma_rr_arbiter #(
@@ -288,6 +287,8 @@ module rdma_scheduler #(
   logic                        eval_lowest_any;
   logic [$clog2(CHANNELS)-1:0] eval_above_index;
   logic [$clog2(CHANNELS)-1:0] eval_lowest_index;
+
+  assign eval_candidate_above = eval_candidate & (urgent_turn ? urgent_mask : eval_mask);
 
   rdma_priority_encoder #(
     .WIDTH(CHANNELS)
