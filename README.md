@@ -77,6 +77,16 @@ fails before it (the commit messages give input, cause and results):
   write's `reg_ack` (`registers`);
 - the scheduler's evaluation pick is a round robin, so channels asking for
   evaluations in every cycle no longer starve higher channel numbers (`xon`);
+- dirty XON channels are evaluated ahead of dirty XOFF channels and
+  give-back checks, which keep one evaluation in every eight, so a held
+  burst's evaluation no longer waits behind a rotation of give-back checks
+  (`xon`, its last part with all channels but four toggling XON; 38 missed
+  cycles at seed 1 before the mend);
+- a head slot in the middle of its packet is given back while no burst of
+  its channel waits in the grant queue or is read by the segmenter, so
+  reserve head slots of XOFF channels no longer stall an XON channel
+  (`credit`, its last part; channel 0's first beat 24,095 ns after its
+  doorbell before the mend, 4,111 ns after);
 - an Interlaken reset drops only packets with a beat in the output FIFO
   (`reset_ilk` and the segment unit bench);
 - a chained operation takes a slot linked in its grant's read cycle (the
@@ -140,10 +150,18 @@ Open items:
   in r44 after its twenty iterations.
 - r44's sign-off run ended with its session before `routing`, `goals` and
   `record` reported, so those are not known for r44.
-- A head slot in the middle of a packet, taken by a reserve read of a channel
-  that then goes XOFF, is never given back. Two such slots among the last
-  three can stall an XON channel until another channel's XON rises
-  (`doc/spec.rst`, Open items). No bench run reaches it.
+- A dirty XON channel waits at most 73 evaluations of others at 64
+  channels under the evaluation groups, past the 40 ns that the throughput
+  rule leaves; the rule holds while few XON channels are dirty at once,
+  which the `xon` draws show (longest wait 9 evaluations at 64 channels) and
+  nothing proves.
+- The last part of `xon` leaves 215 cycles out of its line rate at seed 1,
+  cycles whose held bursts were all requested again after a give-back, so
+  the weak case of that rule (`doc/verification.rst`, Weak cases) is reached
+  at sign-off's seed.
+- The message model has two channels and cannot reach a head slot given
+  back in the middle of its packet while a third, XON channel waits; the
+  give-back rule is checked there, its bound only by the `credit` part.
 - One draw of the line-rate sweep outside sign-off still misses:
   `workload +rounds=16` loses one `clk_ilk` cycle after a one-beat burst in
   the upper half of a slot, whose next grant is not chained. A read held by
