@@ -29,6 +29,16 @@ first clock edge. The assertions in the RTL are off until just before the
 first reset is released, because the unit reset registers hold their power-up
 value at the first ``clk_core`` edge.
 
+The two assertions on the scheduler's evaluation groups fire in
+``xon +rounds=2`` at seed 1 on a scheduler changed to break each of them, and
+not on the design. A scheduler that keeps the urgent group's turn after seven
+urgent evaluations while the other group waits fails the bound on that wait at
+6,331 ns. One that gives the turn to the other group after every urgent pick
+fails the rule that the other group is evaluated only in its turn or while no
+urgent channel can be picked, at 6,340 ns. Both changed schedulers meet the
+line rate and pass every check at the ports, so only the assertions catch
+them.
+
 Runs
 ----
 
