@@ -157,7 +157,7 @@ Revision 2 meets the line rate in every run and round of the bench at seed 1.
 The rounds of ``xon +rounds=2`` leave no cycle out at seed 1 or at seed 3, one
 of the seeds of sign-off's gate-level runs. The last part of ``xon``, where
 XOFF channels give back slots while many channels compete for them, leaves
-out 215 cycles at seed 1 and 97 at seed 3.
+out 73 cycles at seed 1 and 197 at seed 3.
 
 The resets aimed at a full write ring are timed from the ports, since the bench
 does not reach inside the design. At sign-off's seed the ring held two beats at

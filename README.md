@@ -155,7 +155,7 @@ Open items:
   rule leaves; the rule holds while few XON channels are dirty at once,
   which the `xon` draws show (longest wait 9 evaluations at 64 channels) and
   nothing proves.
-- The last part of `xon` leaves 215 cycles out of its line rate at seed 1,
+- The last part of `xon` leaves 73 cycles out of its line rate at seed 1,
   cycles whose held bursts were all requested again after a give-back, so
   the weak case of that rule (`doc/verification.rst`, Weak cases) is reached
   at sign-off's seed.
