@@ -208,6 +208,11 @@ can make them pass without reaching it.
   give-back is not seen at the ports. A design that gave back the slot of an
   XON channel would have its idle cycles hidden there. At sign-off's seed
   only the last part of ``xon`` takes this path.
+* The checks at the ports do not catch a scheduler that keeps the urgent
+  evaluation group past its run or takes a rest pick while an urgent
+  channel waits: ``xon +rounds=2`` passes at 100% on both. Only the RTL
+  assertions catch them, and a failed assertion ends the run with exit code
+  1 and no ``BENCH FAIL`` line.
 
 Surviving mutants
 -----------------
