@@ -158,8 +158,8 @@ module rdma_scheduler #(
   logic [CHANNELS-1:0] op_row;
   logic [CHANNELS-1:0] busy;
 
-  assign s1_row = s1_valid ? channel_row(s1_channel) : '0;
-  assign op_row = s2_valid ? channel_row(op_channel) : '0;
+  // Both rows are registered as one-hot vectors, so that the busy mask ahead
+  // of the pick encoders needs no channel decoder.
   assign busy = s1_row | op_row;
 
   // Slot table: fields of the read, written when it is issued. Table bits
@@ -334,6 +334,8 @@ module rdma_scheduler #(
     if (reset) begin
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
+      s1_row <= '0;
+      op_row <= '0;
       grant_last <= '0;
       eval_mask <= '1;
       urgent_mask <= '1;
@@ -341,6 +343,9 @@ module rdma_scheduler #(
     end else begin
       s1_valid <= take_grant || take_eval || take_chain;
       s2_valid <= s1_valid;
+      s1_row <= take_grant ? channel_row(6'(grant_index)) : take_eval ? channel_row(6'(eval_index)) :
+                take_chain ? s1_row : '0;
+      op_row <= s1_row;
       if (take_grant) begin
         grant_last <= grant_index;
       end
@@ -934,18 +939,30 @@ module rdma_scheduler #(
   // one of them can be picked. A channel granted now can still be counted,
   // which costs at most the next cycle's evaluation. The rest have their turn
   // after URGENT_RUN urgent evaluations in a row while one of them waited.
+  // The write stage's dirty bit comes late and marks only the channel of the
+  // write stage, so it joins the counts of the early rows at their end.
   logic [CHANNELS-1:0] urgent_next;
-  logic [CHANNELS-1:0] urgent_left;
+  logic [CHANNELS-1:0] urgent_early;
   logic [CHANNELS-1:0] urgent_seen;
+  logic [CHANNELS-1:0] urgent_op;
+  logic                urgent_late;
   logic                urgent_two;
+  logic                early_two;
+  logic                early_any;
+  logic                early_other;
   logic                rest_waiting;
   logic                took_urgent;
   logic [2:0]          urgent_run_next;
   logic                rest_turn_next;
 
   assign urgent_next = dirty_next & xon_core;
-  assign urgent_left = urgent_next & ~s1_row;
-  assign urgent_seen = (urgent_next | (chan_urgent & ~busy)) & ~s1_row;
+  assign urgent_early = ((chan_dirty & ~s1_row) | wake_row | issue_channel_row) & xon_core;
+  assign urgent_seen = (urgent_early | (chan_urgent & ~busy)) & ~s1_row;
+  assign urgent_op = op_row & ~s1_row & xon_core;
+  assign urgent_late = chain_miss || next_dirty;
+  assign early_any = |(urgent_early & ~s1_row);
+  assign early_other = |(urgent_seen & ~op_row);
+  assign urgent_two = early_two || (urgent_late && |urgent_op && early_other);
   assign rest_waiting = |((chan_dirty | chan_offer) & ~chan_urgent & ~busy);
   assign took_urgent = take_eval && urgent_turn;
 
@@ -960,7 +977,7 @@ module rdma_scheduler #(
         any_node[i] = any_node[i] | any_node[i + size / 2];
       end
     end
-    urgent_two = two_node[0];
+    early_two = two_node[0];
   end
 
   assign urgent_run_next = (take_eval && !urgent_turn) ? '0 :
@@ -975,7 +992,7 @@ module rdma_scheduler #(
       urgent_run <= '0;
     end else begin
       chan_urgent <= urgent_next;
-      urgent_turn <= (took_urgent ? urgent_two : |urgent_left) && !rest_turn_next;
+      urgent_turn <= (took_urgent ? urgent_two : early_any || (urgent_late && |urgent_op)) && !rest_turn_next;
       rest_turn <= rest_turn_next;
       urgent_run <= urgent_run_next;
     end
@@ -1102,6 +1119,10 @@ module rdma_scheduler #(
 
   assert property (@(posedge clk) disable iff (reset)
     s1_valid |-> $countones(head_onehot) <= 1 && $countones(second_onehot) <= 1);
+
+  // registered rows match the stages' channels
+  assert property (@(posedge clk) disable iff (reset)
+    s1_row == (s1_valid ? channel_row(s1_channel) : '0) && op_row == (s2_valid ? channel_row(op_channel) : '0));
 
   // the rest wait at most URGENT_RUN urgent evaluations
   assert property (@(posedge clk) disable iff (reset)
