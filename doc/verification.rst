@@ -37,7 +37,9 @@ urgent evaluations while the other group waits fails the bound on that wait at
 fails the rule that the other group is evaluated only in its turn or while no
 urgent channel can be picked, at 6,340 ns. Both changed schedulers meet the
 line rate and pass every check at the ports, so only the assertions catch
-them.
+them. The assertion that the scheduler's registered read-stage and
+write-stage rows match their channels fires at 861 ns in ``workload`` on a
+scheduler whose write-stage row drops channel 0.
 
 Runs
 ----
