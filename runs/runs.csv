@@ -112,3 +112,8 @@ r44,hold at FF alone,same,,,,,5.02,,,,,r44_revision2_unshared_pass.rst
 r44,detailed route (stage metrics on placement estimates),same,12.9,0.0,216.8,565.5,-57.8,,2,14196.1,95018,r44_revision2_unshared_pass.rst
 r44,final (extracted),same,-32.5,-42.1,212.2,571.3,2.5,,2,14196.1,95018,r44_revision2_unshared_pass.rst
 r44,sign-off (stopped after 29 checks: slack FAIL; electrical and gatesim pass),same,-32.5,-42.1,,,5.6,0,2,14196.1,95018,r44_revision2_unshared_pass.rst
+r45,global route (r44's clock-repair database),61a8383 with the route stage of 6dfdc41,10.9,0.0,198.5,559.4,-15.6,0,,14196.2,95007,r47_revision2_pass.rst
+r45,hold at FF alone,same,,,,,5.02,,,,,r47_revision2_pass.rst
+t46,global route (r44's placement; clock tree of 5f260ba),61a8383 with the flow of 5f260ba (THREADS=6),10.4,0.0,197.8,560.1,4.7,0,,14196.5,94918,r47_revision2_pass.rst
+r46,placed (ideal clocks),6500f79 (evaluation groups; mid-packet give-back),-44.3,-920.4,251.0,665.3,12.7,,,13006.1,88023,r47_revision2_pass.rst
+r47,placed (ideal clocks; THREADS=8),98e7f4a (registered stage rows),-2.1,-2.1,258.5,658.5,12.7,,,13079.6,88726,r47_revision2_pass.rst

@@ -1,0 +1,111 @@
+r47: revision 2 with the evaluation groups and the mid-packet give-back, full pass
+=================================================================================
+
+r44 ended at -32.5 ps on two slot-loop endpoints, with two router
+violations and clk_core insertion at 355.6 ps. This record holds the two
+trials on r44's databases that judged the flow's answers to those misses,
+the first placement r46 of the scheduler's two new mends, and the pass r47
+that carries all of them.
+
+Global route on r44's database (r45)
+------------------------------------
+
+r45 is r44's clone pulled to 6dfdc41 and run by ``make final THREADS=14
+STAGE_TIMEOUT=4h``, which reran only the global-route stage on r44's
+clock-repair database. 6dfdc41 repairs setup once more after the stage's
+last electrical repair, swaps and places useful skew there, and routes what
+that changed.
+
+The stage ran as r44's did up to its electrical rounds (2,400 slew
+violations in the first repair, 26 cells to SLVT after the setup repair,
+151 and 24 violations in the two rounds, none left). r44 ended there at
+-18.6 ps on ``u_scheduler.a[16]``. The new setup repair found 38 endpoints
+under its 30 ps margin, resized 167 cells (143 of them to a faster
+threshold), added 6 buffers and swapped pins on 22 cells. The swaps then
+found no endpoint within 5 ps, and no flip-flop was given useful skew. The
+stage ended at **+10.9 ps** (``s1_valid`` to ``s1_owned[25]``), with no slew
+violation on its estimate and hold at -15.6 ps, which the hold stage took to
++5.02 ps with 17 buffers. r45 was stopped at the start of detailed routing,
+so the change is not measured on an extraction.
+
+Clock tree on r44's placement (t46)
+-----------------------------------
+
+t46 ran flow/cts.tcl, scan_order.tcl, clock_repair.tcl and global_route.tcl
+of 5f260ba (THREADS=6) on r44's placed database in a folder of its own. The
+clock-tree stage takes out the delay buffer that the tree builder puts
+ahead of clk_core's register tree (``delaybuf_1_``): the builder balances
+the free flip-flops against the gated ones including the gates' delay, and
+the flow then adds a buffer behind every leaf of the free flip-flops only.
+On the stage's placement estimate at SS, the latest clk_core sink
+(``u_reorder.u_decode.tlp_take``) came from 400.6 to 387.3 ps, the skew from
+219.9 to 206.6 ps, the free flip-flops' mean from 361.1 to 347.8 ps against
+342.9 ps for the gated ones, and hold from -62.1 to -53.9 ps. After clock
+repair the latest source latency read 385.0 ps against r44's 398.3 ps, and
+setup +0.42 ps against +0.78 ps.
+
+Its global route (6dfdc41's stage) found 2,483 slew violations in the first
+electrical repair and 147 in the one round after the setup repairs, none
+left; the setup repair after it ended the stage at **+10.4 ps**
+(``s1_valid`` to ``s1_owned[9]``), hold at +4.7 ps, and no useful-skew
+buffer was placed. The latest clk_core source latency there read 387.8 ps
+(``u_reorder.u_decode.abort_valid``) against 407.5 ps in r45's stage of the
+same design with r44's tree, and the setup skew 148.9 ps against 166.9 ps.
+t46 was not routed further.
+
+The latest register clusters still hang far from their level-3 buffer:
+``clkbuf_3_0_0_clk_core_regs`` drives eight leaves over 68 by 48 um, and the
+farthest, ``clkbuf_leaf_1``, took 42.6 ps of wire and a slow input edge in
+r44. That is left as it is.
+
+Router violations
+-----------------
+
+r44's two violations and r29's one lie between the M3 pad of a VSS via
+stack of the core's M5 straps (x = 7.815 to 7.905 um) and a signal on the
+next M3 track (from 7.920 um), 0.015 um against the 0.018 um minimum. Every
+strap stood at the same place on the 0.036 um M3 grid, so every pad blocked
+a fourth track. 7523e3b moves the straps to an offset of 0.297 um and a
+spacing of 0.096 um, which centres both pads of a pair on tracks. pdngen on
+r44's floorplan put the VSS pad at 7.812 to 7.902 um and the VDD pad at 8.028
+to 8.118 um, both 0.018 um from the tracks beside them, and no longer removed
+the 7 M2 to M5 vias at each of seven straps that it removed before.
+
+First placement (r46)
+---------------------
+
+r46 is ``make place THREADS=8 STAGE_TIMEOUT=4h`` from a clean clone of
+6500f79 with ``build/`` on an empty folder: the two scheduler mends (the
+evaluation groups and the give-back of a head slot in the middle of its
+packet), the clock tree and grid changes above and 6dfdc41's route. It
+synthesized to 84,388 cells and placed at **-44.3 ps** (TNS -920.4 ps,
+88,023 cells):
+
+- ``op_channel[0]`` to ``s1_owned[56]`` through 28 levels: the channel
+  decoder of ``busy`` (280 ps at SS to its last gate), the pick encoder, and
+  three wire buffers and three fanout buffers on the picked index;
+- ``b[0]`` to ``urgent_turn`` at -39.4 ps through 29 levels: the write
+  stage's ``next_dirty`` through ``dirty_next`` into the tree that counts two
+  urgent channels.
+
+r46 was stopped there. 98e7f4a registers the read-stage and write-stage
+rows one-hot (set from the pick and from each other), so that ``busy`` comes
+from flip-flops, and adds the write stage's late dirty bit to the urgent
+counts in their last two levels. An assertion checks in every cycle that the
+rows equal the decoded channels. The bench's twelve lines gave the same
+figures as before.
+
+The pass (r47)
+--------------
+
+r47 is ``make place THREADS=8 STAGE_TIMEOUT=4h`` from a clean clone of
+98e7f4a with ``build/`` on an empty folder, then ``make signoff THREADS=14
+STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record`` in the same clone pulled to
+f4f2900 (a document change). It synthesized to 84,940 cells (11,445.5 um2)
+and placed at **-2.1 ps** (TNS -2.1 ps, one endpoint,
+``u_reorder.u_banks.fill_slot[0]`` to ``u_scheduler.urgent_turn`` through 26
+levels), 88,726 cells, 13,079.6 um2, 52.5% utilization, hold +12.7 ps. Its
+repair began at -78.1 ps on 1,098 endpoints.
+
+The clock tree, clock repair and global route of r47 were running when this
+record was written.

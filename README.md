@@ -133,6 +133,25 @@ the session. The project's checks on r44's final database pass except the
 insertion: scan shift through 10 chains of 17,200 flip-flops and four-state
 on both netlists pass. `.ci/run`
 on a clean checkout of dd8caaa with an empty HOME passed in 22 min 36 s.
+
+r44's three misses stand in `signoff/pending` with their figures, and the
+flow since answers each of them. The global route repairs setup, swaps and
+places useful skew after its last electrical repair (6dfdc41): on r44's
+clock-repair database the stage ends at +10.9 ps where r44's ended at
+-18.6 ps (r45). The clock tree takes out the delay buffer ahead of
+clk_core's register tree (e713572): on r44's placement the latest source
+latency at global route reads 387.8 ps against 407.5 ps (t46). The core's M5
+straps sit on the M3 track grid, so that the via pads under them keep their
+spacing to the tracks beside them (7523e3b). None of the three is measured
+on an extraction yet.
+
+The pass r47 (`runs/r47_revision2_pass.rst`) carries these and the two
+scheduler mends. It is `make place THREADS=8` from a clean clone of 98e7f4a
+with `build/` on an empty folder, then `make signoff THREADS=14
+STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record` in the same clone. It placed at
+-2.1 ps (one endpoint, `urgent_turn`, TNS -2.1 ps), where r46, the first
+placement of the mends before the stage rows were registered, read
+-44.3 ps. Its later stages and its sign-off have not run to their end.
 Release 2.0 is not signed off and not cut.
 
 Open items:
@@ -141,13 +160,16 @@ Open items:
   two endpoints, `a[16]` and `b[16]`, whose capturing clock arrives 58 ps
   before the launching one and whose last net runs through three wire
   buffers. They passed until the global route's last electrical repair,
-  which comes after the stage's setup repairs and its useful skew; a
-  threshold-only setup repair and the useful skew after that repair are the
-  next change of the stage.
+  which came after the stage's setup repairs and its useful skew. The stage
+  now repairs after it (r45: +10.9 ps at global route); not yet extracted.
 - clk_core insertion is 355.6 ps in r44, over its 350 ps limit, at
-  `u_reorder.u_decode.rc_ready` (no useful-skew buffer was placed).
+  `u_reorder.u_decode.rc_ready` (no useful-skew buffer was placed). The
+  register tree's delay buffer is taken out (t46: 19.7 ps earlier at global
+  route); not yet extracted. The leaf of that cluster still hangs 57 um from
+  its level-3 buffer.
 - Detailed routing left 2 M3 spacing violations to a VSS strap at x = 7.9 um
-  in r44 after its twenty iterations.
+  in r44 after its twenty iterations, at a via pad 0.015 um from the next
+  M3 track. The straps now keep the pads on the track grid; not yet routed.
 - r44's sign-off run ended with its session before `routing`, `goals` and
   `record` reported, so those are not known for r44.
 - A dirty XON channel waits at most 73 evaluations of others at 64
