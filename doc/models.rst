@@ -913,3 +913,35 @@ Every cover is hit at both sizes. The eight message mutants are caught with
 in 28 s and messages 8 in 24 s, every other one within 1 s. Messages 2 runs
 at three slots, because at four a reserve read with two or three slots free
 completes any spanning burst. The pipeline mutants were not run again.
+
+Give-back of a head slot in the middle of its packet
+----------------------------------------------------
+
+With the head slot given back while no burst of its channel waits, the
+message model was run with ``make -C model model THREADS=3 LIMIT=1800`` on a
+shared machine. Every cover is hit, and the 25 mutants are caught with
+``make -C model mutants THREADS=3 LIMIT=900``.
+
+.. list-table:: Runs, three threads
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - messages, four slots
+     - 8,452,726
+     - 42,225,454
+     - 284 s
+   * - messages, three slots
+     - 7,664,370
+     - 35,898,089
+     - 157 s
+   * - pipeline
+     - 5,130,251
+     - 12,871,019
+     - 179 s
+
+The model has two channels, so it never holds a head slot of an XOFF
+channel in the middle of its packet while a third, XON channel waits for
+slots. The bound of that wait is checked by the ``credit`` run alone.
