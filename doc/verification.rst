@@ -225,6 +225,8 @@ RTL, so every revision draws a set of its own. On b5a7405 the bench without its
 last parts of ``xon``, ``reset_ilk`` and ``descriptors`` leaves five survivors,
 1, 2, 10 and 19 over all modules and 96 in control logic, and both bars are
 met. Those three parts catch 1, 10 and 96 on the mutated netlist at seed 1.
+On b22e9a1 the draw in control logic also leaves 103 and 105, which change
+nothing that the documents bound at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +250,12 @@ met. Those three parts catch 1, 10 and 96 on the mutated netlist at seed 1.
    * - 19
      - ``u_ring.u_ring_ctx`` enabled in every cycle (``rtl/rdma_sram_sp.sv``)
      - The ring context macro also reads in idle cycles. Its data is captured only in the cycle after an operation's read, and no operation reads in another one's write cycle, so every captured entry is the same. Only power changes.
+   * - 103
+     - ``give_now && op_tail_head`` stuck at 0 in the scheduler's write stage (``rtl/rdma_scheduler.sv``), in the netlist only as the select of ``next_dirty``
+     - The dirty bit then takes the value of the grant branch below, which is 0 in every cycle of a give-back, because ``op_give`` and ``op_grant`` are loaded together from ``s1_grant`` and its inverse. The mutant therefore behaves as the design in every cycle. The same change on every output of the branch keeps a given-back head slot ready, and ``xon`` fails on it at 7,216 ns at seed 1.
+   * - 105
+     - The AND of the urgent-count tree's node over channels 32 to 47 inverted in the scheduler's ``early_two`` (``rtl/rdma_scheduler.sv``), so the bit is 1 unless the only two urgent channels seen lie on the two sides of that node
+     - Only the evaluation turns move. The cycle after the last urgent evaluation stays with the urgent group and is lost to the other one, whose bound counts evaluations, not cycles. With the two channels of the exception, the second waits for one evaluation of the other group, within the bound of 2 evaluations that the urgent group keeps for one other dirty XON channel (Scheduler, :doc:`spec`), and one cycle more with two dirty XON channels leaves their bursts well within the 40 ns of the Throughput rule of :doc:`interface`. In RTL simulation the scheduler's assertion that the other group is evaluated only in its turn fires on it in ``xon`` at 106,054 ns, and every other run passes.
 
 The unit benches under ``tests/unit/`` and the protocol models of
 :doc:`models` are run apart from this bench.
