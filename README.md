@@ -197,10 +197,14 @@ Open items:
 - The RTL's assertions are evaluated in the bench's runs (this Verilator
   enables them unless told otherwise) except during the power-on reset, when
   the unit reset registers still hold their power-up values.
-- Two mutants survive sign-off's check (CI on c84e877). Mutant 2 changes
-  only the order of reads between channel groups, which the interface leaves
-  free, and 19 changes no port (`doc/verification.rst`). On b5a7405 1, 10
-  and 96 survived as well, and the parts added since catch them.
+- Four mutants survive sign-off's check (CI on b22e9a1: 28 of 30 and 18 of
+  20 caught). Mutant 2 changes only the order of reads between channel
+  groups, which the interface leaves free, and 19 changes no port. Mutant
+  103 of the control draw acts only in a cycle that never comes (a give-back
+  and a grant in the write stage together), and 105 wastes an evaluation
+  cycle after an urgent one, inside every bound the documents state; only
+  an RTL assertion catches 105, and the netlist has none
+  (`doc/verification.rst`, Surviving mutants).
 - The pipeline model keeps XON high, so the give-back is checked by the
   message model alone; fairness is proved for two channels outside
   `make model`.
