@@ -37,11 +37,15 @@ load_stage $build/9_clock_repair.odb {
   # free horizontal track in a row of gcells, and the tree builder's double-spaced rule needs two:
   # in r42 the route ran 49 extra iterations on that net's overflow, then took the rule off by
   # itself (GRT-0273) and cleared in four more; the route took 50 min. The rule is taken off here.
-  set ilk_root [[ord::get_db_block] findNet clknet_0_clk_ilk_regs]
-  if {$ilk_root eq "NULL"} {
-    error "global route: no net clknet_0_clk_ilk_regs"
+  # clk_cfg's root net did the same in r47 (ten extra iterations before the router took the rule
+  # off, 48 min); with its rule taken off first, the same database routed in 3 min 39 s.
+  foreach root {clknet_0_clk_ilk_regs clknet_0_clk_cfg} {
+    set root_net [[ord::get_db_block] findNet $root]
+    if {$root_net eq "NULL"} {
+      error "global route: no net $root"
+    }
+    $root_net setNonDefaultRule NULL
   }
-  $ilk_root setNonDefaultRule NULL
   puts "global route: [clock format [clock seconds] -format %T] pin access"
   pin_access
   puts "global route: [clock format [clock seconds] -format %T] first route"

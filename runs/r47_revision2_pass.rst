@@ -107,5 +107,29 @@ and placed at **-2.1 ps** (TNS -2.1 ps, one endpoint,
 levels), 88,726 cells, 13,079.6 um2, 52.5% utilization, hold +12.7 ps. Its
 repair began at -78.1 ps on 1,098 endpoints.
 
-The clock tree, clock repair and global route of r47 were running when this
-record was written.
+The clock tree took out its delay buffer, and clock repair ended at
++0.3 ps (``fill_slot[1]`` to ``urgent_turn``), hold +4.3 ps, 94,511 cells,
+with the latest clk_core source latency at 369.9 ps (r44: 398.3 ps) and a
+setup skew of 132.3 ps (r44: 164.9 ps).
+
+The global route went wrong. Its first route took 48 min (r44's: 3 min):
+the root net of clk_cfg, ``clknet_0_clk_cfg``, kept its double-spacing rule
+and overflowed, and the router ran ten extra iterations before it took the
+rule off by itself (GRT-0273), as r42's route had done for clk_ilk's root.
+The electrical repair then found 2,431 slew violations and ran until 01:45,
+and the setup repair started from **-329.4 ps** on ``s2_valid`` to
+``a[26]``, where the last net, from ``_089395_`` at (115.0, 111.5) um to
+``_119023_`` at (184.9, 106.4) um, now ran through nine wire buffers
+(310 ps; 14.8 fF and 70.4 ps on the placement estimate, where the path had
++25.5 ps). The repair ended at -110.8 ps with 146 endpoints failing (r44:
+-16.6 ps), and r47 was stopped there, at 02:10. Its databases up to clock
+repair are kept.
+
+A route of r47's clock-repair database in a probe script, with the rule
+taken off ``clknet_0_clk_cfg`` (and clk_ilk's root, as the stage does)
+before it, took 3 min 39 s (seven fast extra iterations, no overflow left).
+On its estimate, before any repair, ``a[26]`` read -206.9 ps from
+``s1_chained``, and the last net of that path, from ``_089325_``, loaded
+25.5 fF. The stage now takes the rule off clk_cfg's root net too (this
+record's commit). Whether the electrical repair then still chains buffers
+on the slot loop's nets is not yet known.

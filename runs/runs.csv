@@ -117,3 +117,5 @@ r45,hold at FF alone,same,,,,,5.02,,,,,r47_revision2_pass.rst
 t46,global route (r44's placement; clock tree of 5f260ba),61a8383 with the flow of 5f260ba (THREADS=6),10.4,0.0,197.8,560.1,4.7,0,,14196.5,94918,r47_revision2_pass.rst
 r46,placed (ideal clocks),6500f79 (evaluation groups; mid-packet give-back),-44.3,-920.4,251.0,665.3,12.7,,,13006.1,88023,r47_revision2_pass.rst
 r47,placed (ideal clocks; THREADS=8),98e7f4a (registered stage rows),-2.1,-2.1,258.5,658.5,12.7,,,13079.6,88726,r47_revision2_pass.rst
+r47,clock tree repaired (estimate),98e7f4a (make place THREADS=8; later stages THREADS=14),0.3,0.0,227.0,552.7,4.3,,,14060.3,94511,r47_revision2_pass.rst
+r47,global route (stopped after its first setup repair),same,-110.8,-592.4,,,,0,,,,r47_revision2_pass.rst

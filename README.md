@@ -25,12 +25,12 @@ Each figure names its run: r32 for release 1.1, r37 for release 1.2, r42
 for revision 2 with its mends (RTL b5a7405, which is not signed off) and r44
 for the same design synthesized without resource sharing and with the chained
 read's rows decoded ahead of their select (61a8383), and r47 for the pass
-with the evaluation groups and the mid-packet give-back (98e7f4a, whose
-later stages have not run to their end), unless the cell names another. Sign-off figures are those of
+with the evaluation groups and the mid-packet give-back (98e7f4a, stopped
+in its global route), unless the cell names another. Sign-off figures are those of
 the `signoff` command; the rest are the project's own checks of `make checks`
 on the same final database.
 
-| target | limit | release 1.1 (r32) | release 1.2 (r37) | revision 2 mended (r42, SIGNOFF FAIL) | revision 2 unshared (r44, SIGNOFF FAIL on slack; run stopped before its last checks) | revision 2 with evaluation groups and mid-packet give-back (r47, in progress) |
+| target | limit | release 1.1 (r32) | release 1.2 (r37) | revision 2 mended (r42, SIGNOFF FAIL) | revision 2 unshared (r44, SIGNOFF FAIL on slack; run stopped before its last checks) | revision 2 with evaluation groups and mid-packet give-back (r47, stopped in global route) |
 | --- | --- | --- | --- | --- | --- | --- |
 | line rate with a full burst held (`bench_ilk_line_rate_pct`, workload) | 100 | 100 | 100 | 100 (sign-off's bench) | 100 (CI bench at dd8caaa) | 100 (bench at seed 1 on 98e7f4a; CI on b22e9a1) |
 | line rate, misaligned sweep (11 rounds) and single channel | 100 | 100 at the sign-off draw; rounds 3, 4, 7, 8 of the sweep 99.23 to 99.97 (r37 record) | 100 in all eleven rounds | 100 in all eleven rounds, single 100 (sign-off's bench) | 100 in all eleven rounds, single 100 (CI bench) | 100 in all eleven rounds, single 100 |
@@ -38,27 +38,27 @@ on the same final database.
 | line rate of an XON channel beside XOFF channels holding their slots (`xoff`) | 100 | not measured | 7.19; first beat 12,392 clk_ilk cycles after the doorbell (r38) | 100; first beat 294 clk_ilk cycles after the doorbell | 100; first beat 294 clk_ilk cycles after the doorbell (CI bench) | 100; first beat 271 clk_ilk cycles after the doorbell |
 | line rate under XON toggling (`xon`, `xon_seed2`) | 100 | not measured | 100 and 99.83 (r38) | 100 and 100, reserve holders 100 (seed 1); 99.94 and 99.95 at seed 3 (gate-level runs and RTL) | 100 and 100, reserve holders 100 (seed 1); 100 and 100 at seed 3 on the RTL, 7 cycles a round left out as blocks read again | 100, 100, reserve holders 100, all but four channels toggling 100 (seed 1); all 100 at seed 3, the last part leaving 73 and 197 cycles out as blocks read again |
 | completions accepted (`bench_rc_accept_pct`) | 100 | 100 | 100 | 100 | 100 (CI bench) | 100 |
-| bench, gate-level simulation | pass | 17 of 17, 24 of 24 gate-level runs | 17 of 17, 24 of 24 | 17 of 17; 22 of 24 gate-level runs (`xon +rounds=2` at seed 3 on both netlists) | 17 of 17; 24 of 24 gate-level runs | 17 of 17 (CI); gate-level runs not yet |
+| bench, gate-level simulation | pass | 17 of 17, 24 of 24 gate-level runs | 17 of 17, 24 of 24 | 17 of 17; 22 of 24 gate-level runs (`xon +rounds=2` at seed 3 on both netlists) | 17 of 17; 24 of 24 gate-level runs | 17 of 17 (CI); gate-level runs not reached |
 | coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 | pass | pass / pass, survivors 2 and 19 | pass / pass, survivors 2 and 19 (CI) | lines 99.8%, branches 99.6% / pass, survivors 2, 19, 103 and 105 (CI) |
-| setup, clk_core, SS (extracted) | >= 0 | +3.67 ps (`u_scheduler.a[23]` to `b[15]`) | +2.83 ps (same path) | **-63.8 ps** (`u_scheduler.op_start` to `a[14]`, 19 endpoints, TNS -413.4 ps) | **-32.5 ps** (`u_scheduler.s2_valid` to `a[16]`, 2 of 38,524 endpoints, 42.1 ps in all) | not yet |
-| setup, clk_ilk, clk_cfg, outputs and shift mode (SS) | >= 0 | pass (outputs +59.0 ps, shift +360.8 ps) | pass | pass (clk_ilk +231.4 ps, clk_cfg +568.4 ps, shift +350.5 ps) | pass (clk_ilk +212.2 ps, clk_cfg +571.3 ps at the final stage) | not yet |
-| hold, SS / TT / FF (extracted, both modes) | >= 0 | +19.6 / +9.37 / +1.44 ps | +19.6 / +9.37 / +1.18 ps | +15.8 / +9.2 / +1.4 ps | +23.2 / +14.8 / +5.6 ps (functional mode) | not yet |
+| setup, clk_core, SS (extracted) | >= 0 | +3.67 ps (`u_scheduler.a[23]` to `b[15]`) | +2.83 ps (same path) | **-63.8 ps** (`u_scheduler.op_start` to `a[14]`, 19 endpoints, TNS -413.4 ps) | **-32.5 ps** (`u_scheduler.s2_valid` to `a[16]`, 2 of 38,524 endpoints, 42.1 ps in all) | not reached; **-110.8 ps** at global route after its first setup repair (`a[26]`/`b[26]`, 146 endpoints) |
+| setup, clk_ilk, clk_cfg, outputs and shift mode (SS) | >= 0 | pass (outputs +59.0 ps, shift +360.8 ps) | pass | pass (clk_ilk +231.4 ps, clk_cfg +568.4 ps, shift +350.5 ps) | pass (clk_ilk +212.2 ps, clk_cfg +571.3 ps at the final stage) | not reached |
+| hold, SS / TT / FF (extracted, both modes) | >= 0 | +19.6 / +9.37 / +1.44 ps | +19.6 / +9.37 / +1.18 ps | +15.8 / +9.2 / +1.4 ps | +23.2 / +14.8 / +5.6 ps (functional mode) | not reached |
 | setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps | (frozen placement); +0.5 ps for its RTL placed from scratch (r38a) | -11.9 ps (TNS -28.7 ps, on the slot loop) | +0.2 ps (t4, THREADS=7) | -2.1 ps (one endpoint, `urgent_turn`; THREADS=8) |
-| clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 340.8 / 61.8 ps | 342.1 / 61.7 ps | **360.5** / 72.4 ps (latest `u_scheduler.a[7]`, behind a useful-skew buffer) | **355.6** / 73.6 ps (latest `u_reorder.u_decode.rc_ready`) | not yet |
-| clock skew / port skew / clock slew | sign-off's | pass | pass | pass | pass | not yet |
-| slew, capacitance and fanout of signals | Liberty's | pass | pass | **12 pins over the slew limit at SS** (worst 0.374 ns against 0.32 ns) | pass | not yet |
-| SLVT share | 35% | 9.3% (8,241 of 88,863) | 9.3% (8,249 of 89,112) | 10.4% (9,786 of 93,810) | 8.3% (7,839 of 95,018) | not yet |
-| static IR drop | 2.5% | 1.51% (estimate) | 1.51% (estimate) | 1.51% (estimate) | pass (figure not read from the stopped run) | not yet |
-| power with the workload (estimate) | none | 193.0 mW (macros 159.9, clock 13.5, leakage 3.2) | 192.7 mW | 194.8 mW | pass (figure not read from the stopped run) | not yet |
-| DRC / LVS | clean | pass / pass, 0 router violations | pass / pass, 0 router violations | pass / pass, 0 router violations | pass / pass; **2 router violations** (M3 spacing to VSS; sign-off's routing check not reached) | not yet |
-| netlist against RTL (`rtl`, `equiv`) | match | 568 of 568 outputs, 16,568 of 16,578 registers | 16,562 of 16,562 registers against the patched RTL's netlist | pass; 10 of 54,420 compare points on 20,000 random cycles | pass (`rtl`, `equiv`) | not yet |
+| clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 340.8 / 61.8 ps | 342.1 / 61.7 ps | **360.5** / 72.4 ps (latest `u_scheduler.a[7]`, behind a useful-skew buffer) | **355.6** / 73.6 ps (latest `u_reorder.u_decode.rc_ready`) | not reached |
+| clock skew / port skew / clock slew | sign-off's | pass | pass | pass | pass | not reached |
+| slew, capacitance and fanout of signals | Liberty's | pass | pass | **12 pins over the slew limit at SS** (worst 0.374 ns against 0.32 ns) | pass | not reached |
+| SLVT share | 35% | 9.3% (8,241 of 88,863) | 9.3% (8,249 of 89,112) | 10.4% (9,786 of 93,810) | 8.3% (7,839 of 95,018) | not reached |
+| static IR drop | 2.5% | 1.51% (estimate) | 1.51% (estimate) | 1.51% (estimate) | pass (figure not read from the stopped run) | not reached |
+| power with the workload (estimate) | none | 193.0 mW (macros 159.9, clock 13.5, leakage 3.2) | 192.7 mW | 194.8 mW | pass (figure not read from the stopped run) | not reached |
+| DRC / LVS | clean | pass / pass, 0 router violations | pass / pass, 0 router violations | pass / pass, 0 router violations | pass / pass; **2 router violations** (M3 spacing to VSS; sign-off's routing check not reached) | not reached |
+| netlist against RTL (`rtl`, `equiv`) | match | 568 of 568 outputs, 16,568 of 16,578 registers | 16,562 of 16,562 registers against the patched RTL's netlist | pass; 10 of 54,420 compare points on 20,000 random cycles | pass (`rtl`, `equiv`) | not reached |
 | cells (about 50,000 planned) | at most 150,000 | 78,409 synthesized, 88,863 placed and routed | 78,777 synthesized; 251 added and 2 removed by the ECO | 82,794 synthesized, 93,810 placed and routed | 82,667 synthesized, 95,018 placed and routed | 84,940 synthesized, 88,726 placed |
 | outline at 52% of the synthesized area with allowances | die 56,310 um2 | 289.656 x 194.400 um | unchanged | 289.656 x 194.400 um, fixed since 83d540a (r42) | 289.656 x 194.400 um | 289.656 x 194.400 um |
-| routing | no overflow, no violation | no overflow, 0 violations | 1,277 nets routed again, 0 violations | no overflow, 0 violations | no overflow, **2 violations** | not yet |
-| completion beat to line readable | 6 cycles | 6 | 6 | 6 | 6 | not yet |
-| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps (estimate from placement on the final database) | +466.7 ps (same estimate) | +441.3 ps (final extraction) | +426.4 ps (final extraction) | not yet |
-| scan shift through every chain | pass | ten chains, 16,543 scan flip-flops | ten chains, 16,546 | ten chains, 17,200 scan flip-flops | ten chains, 17,200 scan flip-flops | not yet |
-| no control output unknown after reset (four-state) | pass | pass on both netlists | pass on both netlists | pass on both netlists | pass on both netlists | not yet |
+| routing | no overflow, no violation | no overflow, 0 violations | 1,277 nets routed again, 0 violations | no overflow, 0 violations | no overflow, **2 violations** | not reached |
+| completion beat to line readable | 6 cycles | 6 | 6 | 6 | 6 | not reached |
+| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps (estimate from placement on the final database) | +466.7 ps (same estimate) | +441.3 ps (final extraction) | +426.4 ps (final extraction) | not reached |
+| scan shift through every chain | pass | ten chains, 16,543 scan flip-flops | ten chains, 16,546 | ten chains, 17,200 scan flip-flops | ten chains, 17,200 scan flip-flops | not reached |
+| no control output unknown after reset (four-state) | pass | pass on both netlists | pass on both netlists | pass on both netlists | pass on both netlists | not reached |
 | withdrawn fakeram_256x128 | no instance | none | none | none | none (shape check of every stage's database) | none so far (shape check of every stage's database) |
 | protocol models (`make model`) | pass | pass (b4faba8) | pass (patched copy) | pass: messages 3,211,326 states (four slots) and 3,039,058 (three slots), pipeline 5,130,251 (`make model THREADS=3` on b5a7405) | not run on this RTL | pass: messages 8,452,726 states (four slots) and 7,664,370 (three slots), pipeline 5,130,251; 25 mutants caught (`make model THREADS=3` on the merged models) |
 
@@ -152,11 +152,23 @@ with `build/` on an empty folder, then `make signoff THREADS=14
 STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record` in the same clone. It placed at
 -2.1 ps (one endpoint, `urgent_turn`, TNS -2.1 ps), where r46, the first
 placement of the mends before the stage rows were registered, read
--44.3 ps. Its later stages and its sign-off have not run to their end.
-Release 2.0 is not signed off and not cut.
+-44.3 ps, and its clock repair ended at +0.3 ps with the latest clk_core
+source latency 28 ps below r44's. Its global route went wrong: the first
+route took 48 min against overflow, the electrical repair stretched the
+slot loop's last nets through chains of wire buffers (nine on `a[26]`'s),
+and the setup repair ended at **-110.8 ps** on 146 endpoints, where r44's
+ended at -16.6 ps. r47 was stopped there; its databases up to clock repair
+are kept. Release 2.0 is not signed off and not cut.
 
 Open items:
 
+- The global route of r47 overflows in its first route (48 min, ten extra
+  iterations, with clk_cfg's root net on its double-spacing rule until the
+  router took it off) and ends its first setup repair at -110.8 ps on the
+  slot loop, whose last nets it routes far longer than placement estimated.
+  A route of r47's clock-repair database with that rule taken off first
+  took 3 min 39 s, and the stage now takes it off; whether the slot loop's
+  nets then come back to their placed length is not yet known.
 - Setup on the slot loop (design review R2-5): r44 misses it by 32.5 ps on
   two endpoints, `a[16]` and `b[16]`, whose capturing clock arrives 58 ps
   before the launching one and whose last net runs through three wire
@@ -216,7 +228,7 @@ Open items:
 | --- | --- | --- | --- |
 | 1.1 | 375a50f | the first signed-off design (r32; `runs/r32_closing_run.rst`) | `git worktree add ../rawson-1.1 375a50f`, then `make signoff THREADS=14 SIGNOFF_ARGS=--record` there |
 | 1.2 | f9933cf | ECO 1 on release 1.1's routed database: `rd_block` holds only the head write group's banks (r37; `runs/r37_eco1_signoff.rst`) | `git worktree add ../rawson-1.2 f9933cf`, then `make signoff-eco1 THREADS=14` there, which builds release 1.1's database first |
-| 2.0 | not cut | revision 2 with the mends above; its full pass r42 reads SIGNOFF FAIL (`runs/r42_revision2_mended_pass.rst`), r44 misses setup by 32.5 ps on its final extraction (`runs/r44_revision2_unshared_pass.rst`), and the pass r47 is under way (`runs/r47_revision2_pass.rst`) | `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a clean clone, `build/` on an empty folder |
+| 2.0 | not cut | revision 2 with the mends above; its full pass r42 reads SIGNOFF FAIL (`runs/r42_revision2_mended_pass.rst`), r44 misses setup by 32.5 ps on its final extraction (`runs/r44_revision2_unshared_pass.rst`), and the pass r47 was stopped in its global route at -110.8 ps (`runs/r47_revision2_pass.rst`) | `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a clean clone, `build/` on an empty folder |
 
 Each release is signed off by `signoff run` on its configuration with
 `--release` on its own build (`signoff/rawson_dma.toml` for 1.1 and 2.0,
