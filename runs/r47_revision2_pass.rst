@@ -131,5 +131,36 @@ before it, took 3 min 39 s (seven fast extra iterations, no overflow left).
 On its estimate, before any repair, ``a[26]`` read -206.9 ps from
 ``s1_chained``, and the last net of that path, from ``_089325_``, loaded
 25.5 fF. The stage now takes the rule off clk_cfg's root net too (this
-record's commit). Whether the electrical repair then still chains buffers
-on the slot loop's nets is not yet known.
+record's commit).
+
+Global route again, with both root rules taken off (74330ab)
+------------------------------------------------------------
+
+The same clone was pulled to 74330ab, whose only flow change from 98e7f4a
+is the global-route stage above, and ``make signoff THREADS=14
+STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record`` was started again at 03:21. The
+stamps reran the stages from the global route on, on the kept clock-repair
+database.
+
+The first route took 3 min 58 s with no overflow (M2 40.6%, M3 37.8%, M4
+35.8% used). The electrical repair resized 1,394 cells and added 2,859
+buffers on 1,360 nets. The setup repair then started from **-218.1 ps**
+(``b[2]`` to ``slot_second[54]``, 1,354 endpoints under the 30 ps margin;
+t46 began at -199.7 ps) and ended at -64.9 ps; the hold repair added 33
+buffers, and after the route of the changes the threshold swaps took the
+worst path from -70.8 to -29.3 ps. Two electrical rounds repaired 150 and
+23 slew violations, and the setup repair after them ended at **+0.05 ps**
+on the margin's terms (27 endpoints to 3). No useful-skew buffer was
+placed, and no slew violation was left. The stage's report reads
+**+4.5 ps** (``u_reorder.u_banks.fill_slot[0]`` to
+``u_scheduler.urgent_turn``; every other path +29.2 ps or more), 98,103
+cells, 14,619.7 um2 and 55.3% utilization. The hold stage took hold from
+-8.3 ps to **+5.01 ps** with 12 buffers, and detailed routing began at
+05:08.
+
+The worst path before the repair shows what the slot loop's nets cost on
+the route's estimate: from ``b[2]`` at (211.6, 119.9) um the path runs
+west through the channel decode to a fanout buffer at (177.3, 107.2) um,
+whose net of 43.1 fF reaches (129.9, 127.2) um, back east to the select
+at (165.7, 127.4) um and again to (215.4, 123.1) um: about 210 um of
+travel in one cycle across the scheduler's 90 um width.

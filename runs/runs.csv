@@ -119,3 +119,5 @@ r46,placed (ideal clocks),6500f79 (evaluation groups; mid-packet give-back),-44.
 r47,placed (ideal clocks; THREADS=8),98e7f4a (registered stage rows),-2.1,-2.1,258.5,658.5,12.7,,,13079.6,88726,r47_revision2_pass.rst
 r47,clock tree repaired (estimate),98e7f4a (make place THREADS=8; later stages THREADS=14),0.3,0.0,227.0,552.7,4.3,,,14060.3,94511,r47_revision2_pass.rst
 r47,global route (stopped after its first setup repair),same,-110.8,-592.4,,,,0,,,,r47_revision2_pass.rst
+r47,global route (74330ab's stage on the kept clock-repair database),98e7f4a with the flow of 74330ab (THREADS=14),4.5,0.0,211.6,543.7,-8.3,0,,14619.7,98103,r47_revision2_pass.rst
+r47,hold repair (global-route estimate),same,,,,,5.01,,,,,r47_revision2_pass.rst
