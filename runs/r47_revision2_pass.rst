@@ -1,5 +1,5 @@
 r47: revision 2 with the evaluation groups and the mid-packet give-back, full pass
-=================================================================================
+==================================================================================
 
 r44 ended at -32.5 ps on two slot-loop endpoints, with two router
 violations and clk_core insertion at 355.6 ps. This record holds the two
@@ -164,3 +164,107 @@ west through the channel decode to a fanout buffer at (177.3, 107.2) um,
 whose net of 43.1 fF reaches (129.9, 127.2) um, back east to the select
 at (165.7, 127.4) um and again to (215.4, 123.1) um: about 210 um of
 travel in one cycle across the scheduler's 90 um width.
+
+Detailed route, ECO and final stages
+------------------------------------
+
+Detailed routing ran from 05:08 to 06:40 (peak 43.4 GB): 38,390
+violations after the first iteration, 6 (three M4 end-of-line keep-outs
+and three rechecks) after the twelfth, and **0** after the fourteenth. No
+M3 spacing violation came up at the core straps. Its extraction read setup
++0.3 ps (``rq_ready`` to ``u_issuer.head[86]``) and hold -56.6 ps (SS and FF loaded together).
+The hold ECO moved 99 cells and 2 capturing flip-flops to slower
+thresholds (FF hold +2.07 ps), and the setup ECO moved 13 cells to SLVT
+(SS setup -4.20 to +5.53 ps) with no new routing violation. The final
+stage reads clk_core +5.5 ps (``s2_valid`` to ``a[26]``), clk_ilk
++230.1 ps, clk_cfg +550.2 ps and hold +2.3 ps, with 98,115 standard cells
+(14,620.6 um2, 37.4% of the core outside the macros).
+
+Sign-off
+--------
+
+``signoff run`` (1.6d, ``--record``, from the make target above) read
+SIGNOFF FAIL with 26 levels passed, and failed only ``slack`` and
+``routing``, each with "nothing fails under the pending row": the rows of
+r44's setup miss and of its M3 router violations, which the clone's
+``signoff/pending`` still held. Every other level passed: lock, design,
+equiv, placement, crossings, grid, bench (17 of 17), lvs, coverage, rtl,
+parasitics, electrical, corners, gatesim (24 of 24), drc, mutants (all:
+28 of 30 with survivors 2 and 19; control: 18 of 20 with survivors 103
+and 105), clocks, constrained, sdc, power, macros, ir and goals.
+
+=========================  ==================================================
+figure                     r47
+=========================  ==================================================
+setup, func, SS            +5.5 ps (``u_scheduler.s2_valid`` to ``a[26]``)
+setup, func, TT / FF       +117.9 / +156.9 ps (``rq_ready`` to
+                           ``u_issuer.head[75]``)
+setup, shift, SS           +351.1 ps
+hold, func, SS / TT / FF   +16.4 / +8.4 / +2.3 ps
+timed endpoints            79,065 (746 under the 23 exceptions)
+power (workload)           195.7 mW
+static IR drop             1.51% (VDD)
+wire length                1,040,680 um
+cells synthesized          84,917 (sign-off's count)
+=========================  ==================================================
+
+The two rows were removed (``signoff/pending`` at this record's commit)
+and ``signoff run --record`` was started again on the same build with its
+own ``--out``.
+
+The project's checks on the final database
+------------------------------------------
+
+Run from the clone's scripts on copies of ``final.odb`` and
+``final.spef`` while the sign-off ran:
+
+- ``clock_metrics``: clk_core insertion **372.5 ps** (limit 350) at
+  ``u_segmenter.line_kept[149]``, skew **86.6 ps** (limit 80), earliest
+  285.9 ps at ``u_issuer.commit_offset[1]``: both **FAIL**. SLVT 8.3%
+  (8,155 of 98,115) passes.
+- ``scan_shift``: PASS, ten chains, 17,396 scan flip-flops.
+- ``four_state``: PASS on the synthesized and the final netlist.
+- ``reorder_read``: +466.6 ps, PASS.
+- ``utilization``: standard cells 37.4% of the core outside the macros,
+  all instances 90.8% of the core.
+
+The latest sink's clock path on the extraction (SS): the port's input
+27.0 ps, two wire buffers that the global route's repair put on the port's
+net (at (59.6, 37.3) and (109.1, 71.5) um), the root at 117.6 ps, four
+tree levels to 228.0 ps, the gate-tree leaf ``clkbuf_leaf_108`` 41.6 um
+south of its level-4 buffer, driving 20 gate clock pins on 64.1 fF
+(71.8 ps, 56.8 ps slew), and the gate copy ``u_keep_gate.u_icg_copy1674``
+with 16 flip-flops on 12.9 fF (70.6 ps). The earliest sink sits behind a
+gate copy with a single load (23.2 ps). The placement estimate of the
+clock-repair database names the same sink at 394.6 ps, skew 79.2 ps, so
+it can judge changes to the tree.
+
+Clock-tree trials on r47's placement (t48)
+------------------------------------------
+
+Three runs of cts.tcl, scan_order.tcl and clock_repair.tcl (THREADS=4)
+on r47's placed database, each measured by ``scripts/clock_metrics.tcl``
+on the clock-repair estimate (r47: 394.6 ps, skew 79.2 ps, setup +0.3 ps,
+hold +4.3 ps):
+
+===========================================  ===========  ======  =======  ======
+change                                       insertion    skew    setup    hold
+===========================================  ===========  ======  =======  ======
+t48a: gate clusters of 10 within 30 um       380.2 ps     68.3    +0.1     +3.3
+(20 within 40 um)
+t48b: t48a and gate copies of 8 loads        379.5 ps     67.6    0.0      +0.6
+within 15 um (16 within 20 um); 1,053 more
+copies, +387 um2
+t48c: t48a and a buffer every 40 um on the   381.1 ps     58.4    0.0      +3.6
+tree's wires
+===========================================  ===========  ======  =======  ======
+
+Smaller gate clusters take 14 ps off the latest sink and 11 ps off the
+skew; the latest sink then moves to a free flip-flop of the read banks,
+``u_reorder.u_banks.rd_data1[251]``, behind a level-5 buffer whose leaf
+hangs 67 um south of it. None of the three reaches 350 ps on the estimate,
+which read 22 ps above the extraction in r47. About 115 ps of every sink's
+insertion lies between the south-west port and the root at the core's
+centre. The plan's answer to a built tree that misses its targets is a
+hand-placed trunk with the gated branches balanced by hand; that is not
+yet built.

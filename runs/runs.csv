@@ -121,3 +121,8 @@ r47,clock tree repaired (estimate),98e7f4a (make place THREADS=8; later stages T
 r47,global route (stopped after its first setup repair),same,-110.8,-592.4,,,,0,,,,r47_revision2_pass.rst
 r47,global route (74330ab's stage on the kept clock-repair database),98e7f4a with the flow of 74330ab (THREADS=14),4.5,0.0,211.6,543.7,-8.3,0,,14619.7,98103,r47_revision2_pass.rst
 r47,hold repair (global-route estimate),same,,,,,5.01,,,,,r47_revision2_pass.rst
+r47,detailed route (extracted),same,0.3,0.0,233.0,548.6,-56.6,,0,14620.6,98115,r47_revision2_pass.rst
+r47,final (extracted; signoff SS +5.5 ps and hold FF +2.3 ps),same,5.5,0.0,230.1,550.2,2.3,,0,14620.6,98115,r47_revision2_pass.rst
+t48a,clock repair (r47's placement; gate clusters of 10 within 30 um),d189fb4 with that change (THREADS=4),0.1,0.0,216.0,552.7,3.3,,,14110.1,94669,r47_revision2_pass.rst
+t48b,clock repair (t48a and gate copies of 8 loads within 15 um),d189fb4 with those changes (THREADS=4),0.0,0.0,220.8,536.8,0.6,,,14497.2,96373,r47_revision2_pass.rst
+t48c,clock repair (t48a and a tree buffer every 40 um),d189fb4 with those changes (THREADS=4),0.0,0.0,217.6,552.7,3.6,,,14095.9,94452,r47_revision2_pass.rst
