@@ -9,7 +9,7 @@ Interlaken stream (256 bits at 805.66 MHz), under per-channel XON flow
 control. It is a flat ASAP7 block at clk_core 1.0 GHz with 23 SRAM macros,
 built on the memory release that withdraws the 256x128 single-port shape.
 
-![final layout of r44 (revision 2 unshared, not signed off): cells blue, macros orange, pins red](doc/layout.png)
+![final layout of r47 (revision 2 with evaluation groups and mid-packet give-back, not signed off): cells blue, macros orange, pins red](doc/layout.png)
 
 The specification is in [doc/](doc/): the interface and registers
 (`doc/interface.rst`), the data path, clock tree and size (`doc/spec.rst`),
@@ -25,41 +25,41 @@ Each figure names its run: r32 for release 1.1, r37 for release 1.2, r42
 for revision 2 with its mends (RTL b5a7405, which is not signed off) and r44
 for the same design synthesized without resource sharing and with the chained
 read's rows decoded ahead of their select (61a8383), and r47 for the pass
-with the evaluation groups and the mid-packet give-back (98e7f4a, stopped
-in its global route), unless the cell names another. Sign-off figures are those of
+with the evaluation groups and the mid-packet give-back (98e7f4a with the
+flow of 74330ab), unless the cell names another. Sign-off figures are those of
 the `signoff` command; the rest are the project's own checks of `make checks`
 on the same final database.
 
-| target | limit | release 1.1 (r32) | release 1.2 (r37) | revision 2 mended (r42, SIGNOFF FAIL) | revision 2 unshared (r44, SIGNOFF FAIL on slack; run stopped before its last checks) | revision 2 with evaluation groups and mid-packet give-back (r47, stopped in global route) |
+| target | limit | release 1.1 (r32) | release 1.2 (r37) | revision 2 mended (r42, SIGNOFF FAIL) | revision 2 unshared (r44, SIGNOFF FAIL on slack; run stopped before its last checks) | revision 2 with evaluation groups and mid-packet give-back (r47; sign-off fails only on two stale pending rows, clock insertion and skew fail the project's check) |
 | --- | --- | --- | --- | --- | --- | --- |
-| line rate with a full burst held (`bench_ilk_line_rate_pct`, workload) | 100 | 100 | 100 | 100 (sign-off's bench) | 100 (CI bench at dd8caaa) | 100 (bench at seed 1 on 98e7f4a; CI on b22e9a1) |
+| line rate with a full burst held (`bench_ilk_line_rate_pct`, workload) | 100 | 100 | 100 | 100 (sign-off's bench) | 100 (CI bench at dd8caaa) | 100 (sign-off's bench) |
 | line rate, misaligned sweep (11 rounds) and single channel | 100 | 100 at the sign-off draw; rounds 3, 4, 7, 8 of the sweep 99.23 to 99.97 (r37 record) | 100 in all eleven rounds | 100 in all eleven rounds, single 100 (sign-off's bench) | 100 in all eleven rounds, single 100 (CI bench) | 100 in all eleven rounds, single 100 |
 | line rate, short packets of one and two channels (`short`, `short2`) | 100 | not measured | 77.78 and 100 (r38) | 100 and 100 | 100 and 100 (CI bench) | 100 and 100 |
 | line rate of an XON channel beside XOFF channels holding their slots (`xoff`) | 100 | not measured | 7.19; first beat 12,392 clk_ilk cycles after the doorbell (r38) | 100; first beat 294 clk_ilk cycles after the doorbell | 100; first beat 294 clk_ilk cycles after the doorbell (CI bench) | 100; first beat 271 clk_ilk cycles after the doorbell |
 | line rate under XON toggling (`xon`, `xon_seed2`) | 100 | not measured | 100 and 99.83 (r38) | 100 and 100, reserve holders 100 (seed 1); 99.94 and 99.95 at seed 3 (gate-level runs and RTL) | 100 and 100, reserve holders 100 (seed 1); 100 and 100 at seed 3 on the RTL, 7 cycles a round left out as blocks read again | 100, 100, reserve holders 100, all but four channels toggling 100 (seed 1); all 100 at seed 3, the last part leaving 73 and 197 cycles out as blocks read again |
 | completions accepted (`bench_rc_accept_pct`) | 100 | 100 | 100 | 100 | 100 (CI bench) | 100 |
-| bench, gate-level simulation | pass | 17 of 17, 24 of 24 gate-level runs | 17 of 17, 24 of 24 | 17 of 17; 22 of 24 gate-level runs (`xon +rounds=2` at seed 3 on both netlists) | 17 of 17; 24 of 24 gate-level runs | 17 of 17 (CI); gate-level runs not reached |
-| coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 | pass | pass / pass, survivors 2 and 19 | pass / pass, survivors 2 and 19 (CI) | lines 99.8%, branches 99.6% / pass, survivors 2, 19, 103 and 105 (CI) |
-| setup, clk_core, SS (extracted) | >= 0 | +3.67 ps (`u_scheduler.a[23]` to `b[15]`) | +2.83 ps (same path) | **-63.8 ps** (`u_scheduler.op_start` to `a[14]`, 19 endpoints, TNS -413.4 ps) | **-32.5 ps** (`u_scheduler.s2_valid` to `a[16]`, 2 of 38,524 endpoints, 42.1 ps in all) | not reached; **-110.8 ps** at global route after its first setup repair (`a[26]`/`b[26]`, 146 endpoints) |
-| setup, clk_ilk, clk_cfg, outputs and shift mode (SS) | >= 0 | pass (outputs +59.0 ps, shift +360.8 ps) | pass | pass (clk_ilk +231.4 ps, clk_cfg +568.4 ps, shift +350.5 ps) | pass (clk_ilk +212.2 ps, clk_cfg +571.3 ps at the final stage) | not reached |
-| hold, SS / TT / FF (extracted, both modes) | >= 0 | +19.6 / +9.37 / +1.44 ps | +19.6 / +9.37 / +1.18 ps | +15.8 / +9.2 / +1.4 ps | +23.2 / +14.8 / +5.6 ps (functional mode) | not reached |
+| bench, gate-level simulation | pass | 17 of 17, 24 of 24 gate-level runs | 17 of 17, 24 of 24 | 17 of 17; 22 of 24 gate-level runs (`xon +rounds=2` at seed 3 on both netlists) | 17 of 17; 24 of 24 gate-level runs | 17 of 17; 24 of 24 gate-level runs |
+| coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 | pass | pass / pass, survivors 2 and 19 | pass / pass, survivors 2 and 19 (CI) | pass / pass, 28 of 30 and 18 of 20, survivors 2, 19, 103 and 105 |
+| setup, clk_core, SS (extracted) | >= 0 | +3.67 ps (`u_scheduler.a[23]` to `b[15]`) | +2.83 ps (same path) | **-63.8 ps** (`u_scheduler.op_start` to `a[14]`, 19 endpoints, TNS -413.4 ps) | **-32.5 ps** (`u_scheduler.s2_valid` to `a[16]`, 2 of 38,524 endpoints, 42.1 ps in all) | +5.5 ps (`u_scheduler.s2_valid` to `a[26]`) |
+| setup, clk_ilk, clk_cfg, outputs and shift mode (SS) | >= 0 | pass (outputs +59.0 ps, shift +360.8 ps) | pass | pass (clk_ilk +231.4 ps, clk_cfg +568.4 ps, shift +350.5 ps) | pass (clk_ilk +212.2 ps, clk_cfg +571.3 ps at the final stage) | pass (clk_ilk +230.1 ps, clk_cfg +550.2 ps at the final stage; shift +351.1 ps) |
+| hold, SS / TT / FF (extracted, both modes) | >= 0 | +19.6 / +9.37 / +1.44 ps | +19.6 / +9.37 / +1.18 ps | +15.8 / +9.2 / +1.4 ps | +23.2 / +14.8 / +5.6 ps (functional mode) | +16.4 / +8.4 / +2.3 ps |
 | setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps | (frozen placement); +0.5 ps for its RTL placed from scratch (r38a) | -11.9 ps (TNS -28.7 ps, on the slot loop) | +0.2 ps (t4, THREADS=7) | -2.1 ps (one endpoint, `urgent_turn`; THREADS=8) |
-| clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 340.8 / 61.8 ps | 342.1 / 61.7 ps | **360.5** / 72.4 ps (latest `u_scheduler.a[7]`, behind a useful-skew buffer) | **355.6** / 73.6 ps (latest `u_reorder.u_decode.rc_ready`) | not reached |
-| clock skew / port skew / clock slew | sign-off's | pass | pass | pass | pass | not reached |
-| slew, capacitance and fanout of signals | Liberty's | pass | pass | **12 pins over the slew limit at SS** (worst 0.374 ns against 0.32 ns) | pass | not reached |
-| SLVT share | 35% | 9.3% (8,241 of 88,863) | 9.3% (8,249 of 89,112) | 10.4% (9,786 of 93,810) | 8.3% (7,839 of 95,018) | not reached |
-| static IR drop | 2.5% | 1.51% (estimate) | 1.51% (estimate) | 1.51% (estimate) | pass (figure not read from the stopped run) | not reached |
-| power with the workload (estimate) | none | 193.0 mW (macros 159.9, clock 13.5, leakage 3.2) | 192.7 mW | 194.8 mW | pass (figure not read from the stopped run) | not reached |
-| DRC / LVS | clean | pass / pass, 0 router violations | pass / pass, 0 router violations | pass / pass, 0 router violations | pass / pass; **2 router violations** (M3 spacing to VSS; sign-off's routing check not reached) | not reached |
-| netlist against RTL (`rtl`, `equiv`) | match | 568 of 568 outputs, 16,568 of 16,578 registers | 16,562 of 16,562 registers against the patched RTL's netlist | pass; 10 of 54,420 compare points on 20,000 random cycles | pass (`rtl`, `equiv`) | not reached |
-| cells (about 50,000 planned) | at most 150,000 | 78,409 synthesized, 88,863 placed and routed | 78,777 synthesized; 251 added and 2 removed by the ECO | 82,794 synthesized, 93,810 placed and routed | 82,667 synthesized, 95,018 placed and routed | 84,940 synthesized, 88,726 placed |
+| clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 340.8 / 61.8 ps | 342.1 / 61.7 ps | **360.5** / 72.4 ps (latest `u_scheduler.a[7]`, behind a useful-skew buffer) | **355.6** / 73.6 ps (latest `u_reorder.u_decode.rc_ready`) | **372.5** / **86.6** ps (latest `u_segmenter.line_kept[149]`, behind a clock-gate copy) |
+| clock skew / port skew / clock slew | sign-off's | pass | pass | pass | pass | pass |
+| slew, capacitance and fanout of signals | Liberty's | pass | pass | **12 pins over the slew limit at SS** (worst 0.374 ns against 0.32 ns) | pass | pass |
+| SLVT share | 35% | 9.3% (8,241 of 88,863) | 9.3% (8,249 of 89,112) | 10.4% (9,786 of 93,810) | 8.3% (7,839 of 95,018) | 8.3% (8,155 of 98,115) |
+| static IR drop | 2.5% | 1.51% (estimate) | 1.51% (estimate) | 1.51% (estimate) | pass (figure not read from the stopped run) | 1.51% |
+| power with the workload (estimate) | none | 193.0 mW (macros 159.9, clock 13.5, leakage 3.2) | 192.7 mW | 194.8 mW | pass (figure not read from the stopped run) | 195.7 mW |
+| DRC / LVS | clean | pass / pass, 0 router violations | pass / pass, 0 router violations | pass / pass, 0 router violations | pass / pass; **2 router violations** (M3 spacing to VSS; sign-off's routing check not reached) | pass / pass, 0 router violations |
+| netlist against RTL (`rtl`, `equiv`) | match | 568 of 568 outputs, 16,568 of 16,578 registers | 16,562 of 16,562 registers against the patched RTL's netlist | pass; 10 of 54,420 compare points on 20,000 random cycles | pass (`rtl`, `equiv`) | pass; 10 of 55,008 compare points on 20,000 random cycles |
+| cells (about 50,000 planned) | at most 150,000 | 78,409 synthesized, 88,863 placed and routed | 78,777 synthesized; 251 added and 2 removed by the ECO | 82,794 synthesized, 93,810 placed and routed | 82,667 synthesized, 95,018 placed and routed | 84,917 synthesized, 98,115 placed and routed |
 | outline at 52% of the synthesized area with allowances | die 56,310 um2 | 289.656 x 194.400 um | unchanged | 289.656 x 194.400 um, fixed since 83d540a (r42) | 289.656 x 194.400 um | 289.656 x 194.400 um |
-| routing | no overflow, no violation | no overflow, 0 violations | 1,277 nets routed again, 0 violations | no overflow, 0 violations | no overflow, **2 violations** | not reached |
-| completion beat to line readable | 6 cycles | 6 | 6 | 6 | 6 | not reached |
-| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps (estimate from placement on the final database) | +466.7 ps (same estimate) | +441.3 ps (final extraction) | +426.4 ps (final extraction) | not reached |
-| scan shift through every chain | pass | ten chains, 16,543 scan flip-flops | ten chains, 16,546 | ten chains, 17,200 scan flip-flops | ten chains, 17,200 scan flip-flops | not reached |
-| no control output unknown after reset (four-state) | pass | pass on both netlists | pass on both netlists | pass on both netlists | pass on both netlists | not reached |
-| withdrawn fakeram_256x128 | no instance | none | none | none | none (shape check of every stage's database) | none so far (shape check of every stage's database) |
+| routing | no overflow, no violation | no overflow, 0 violations | 1,277 nets routed again, 0 violations | no overflow, 0 violations | no overflow, **2 violations** | no overflow, 0 violations |
+| completion beat to line readable | 6 cycles | 6 | 6 | 6 | 6 | 6 |
+| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps (estimate from placement on the final database) | +466.7 ps (same estimate) | +441.3 ps (final extraction) | +426.4 ps (final extraction) | +466.6 ps (final extraction) |
+| scan shift through every chain | pass | ten chains, 16,543 scan flip-flops | ten chains, 16,546 | ten chains, 17,200 scan flip-flops | ten chains, 17,200 scan flip-flops | ten chains, 17,396 scan flip-flops |
+| no control output unknown after reset (four-state) | pass | pass on both netlists | pass on both netlists | pass on both netlists | pass on both netlists | pass on both netlists |
+| withdrawn fakeram_256x128 | no instance | none | none | none | none (shape check of every stage's database) | none (shape check of every stage's database) |
 | protocol models (`make model`) | pass | pass (b4faba8) | pass (patched copy) | pass: messages 3,211,326 states (four slots) and 3,039,058 (three slots), pipeline 5,130,251 (`make model THREADS=3` on b5a7405) | not run on this RTL | pass: messages 8,452,726 states (four slots) and 7,664,370 (three slots), pipeline 5,130,251; 25 mutants caught (`make model THREADS=3` on the merged models) |
 
 ## Status
@@ -135,54 +135,48 @@ insertion: scan shift through 10 chains of 17,200 flip-flops and four-state
 on both netlists pass. `.ci/run`
 on a clean checkout of dd8caaa with an empty HOME passed in 22 min 36 s.
 
-r44's three misses stand in `signoff/pending` with their figures, and the
-flow since answers each of them. The global route repairs setup, swaps and
+The flow since r44 answers each of its three misses. The global route repairs setup, swaps and
 places useful skew after its last electrical repair (6dfdc41): on r44's
 clock-repair database the stage ends at +10.9 ps where r44's ended at
 -18.6 ps (r45). The clock tree takes out the delay buffer ahead of
 clk_core's register tree (e713572): on r44's placement the latest source
 latency at global route reads 387.8 ps against 407.5 ps (t46). The core's M5
 straps sit on the M3 track grid, so that the via pads under them keep their
-spacing to the tracks beside them (7523e3b). None of the three is measured
-on an extraction yet.
+spacing to the tracks beside them (7523e3b). r47 below measures all three
+on its extraction.
 
 The pass r47 (`runs/r47_revision2_pass.rst`) carries these and the two
 scheduler mends. It is `make place THREADS=8` from a clean clone of 98e7f4a
 with `build/` on an empty folder, then `make signoff THREADS=14
-STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record` in the same clone. It placed at
--2.1 ps (one endpoint, `urgent_turn`, TNS -2.1 ps), where r46, the first
-placement of the mends before the stage rows were registered, read
--44.3 ps, and its clock repair ended at +0.3 ps with the latest clk_core
-source latency 28 ps below r44's. Its global route went wrong: the first
-route took 48 min against overflow, the electrical repair stretched the
-slot loop's last nets through chains of wire buffers (nine on `a[26]`'s),
-and the setup repair ended at **-110.8 ps** on 146 endpoints, where r44's
-ended at -16.6 ps. r47 was stopped there; its databases up to clock repair
-are kept. Release 2.0 is not signed off and not cut.
+STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record` in the same clone, whose global
+route was stopped once at -110.8 ps (clk_cfg's root net overflowed on its
+double-spacing rule) and ran again from the kept clock-repair database
+after the clone was pulled to 74330ab, which takes that rule off. It placed
+at -2.1 ps, ended clock repair at +0.3 ps and global route at +4.5 ps with
+no overflow, routed with **0 violations** after fourteen iterations, and
+reads at sign-off **+5.5 ps** setup at SS (`s2_valid` to `a[26]`) and
++2.3 ps hold at FF. `signoff run --record` read **SIGNOFF FAIL** on two
+levels only, `slack` and `routing`, because nothing failed under r44's
+pending rows for setup and the M3 router violations; 26 levels passed,
+gatesim 24 of 24 among them. Those rows are removed, and the sign-off runs
+again on the same build. The project's clock check fails: clk_core
+insertion is **372.5 ps** (limit 350) and skew **86.6 ps** (limit 80).
+Release 2.0 is not signed off and not cut.
 
 Open items:
 
-- The global route of r47 overflows in its first route (48 min, ten extra
-  iterations, with clk_cfg's root net on its double-spacing rule until the
-  router took it off) and ends its first setup repair at -110.8 ps on the
-  slot loop, whose last nets it routes far longer than placement estimated.
-  A route of r47's clock-repair database with that rule taken off first
-  took 3 min 39 s, and the stage now takes it off; whether the slot loop's
-  nets then come back to their placed length is not yet known.
-- Setup on the slot loop (design review R2-5): r44 misses it by 32.5 ps on
-  two endpoints, `a[16]` and `b[16]`, whose capturing clock arrives 58 ps
-  before the launching one and whose last net runs through three wire
-  buffers. They passed until the global route's last electrical repair,
-  which came after the stage's setup repairs and its useful skew. The stage
-  now repairs after it (r45: +10.9 ps at global route); not yet extracted.
-- clk_core insertion is 355.6 ps in r44, over its 350 ps limit, at
-  `u_reorder.u_decode.rc_ready` (no useful-skew buffer was placed). The
-  register tree's delay buffer is taken out (t46: 19.7 ps earlier at global
-  route); not yet extracted. The leaf of that cluster still hangs 57 um from
-  its level-3 buffer.
-- Detailed routing left 2 M3 spacing violations to a VSS strap at x = 7.9 um
-  in r44 after its twenty iterations, at a via pad 0.015 um from the next
-  M3 track. The straps now keep the pads on the track grid; not yet routed.
+- clk_core insertion is 372.5 ps and skew 86.6 ps in r47, over their 350
+  and 80 ps limits (`signoff/pending`, clock_metrics). The latest sink,
+  `u_segmenter.line_kept[149]`, sits behind a clock-gate copy with 16
+  flip-flops (70.6 ps) on a gate-tree leaf of 20 gates and 64.1 fF
+  (71.8 ps), and about 118 ps of every sink's insertion lies between the
+  south-west port and the root at the core's centre; the earliest sits
+  behind a gate copy with one load. Smaller gate clusters took the
+  estimate's latest sink from 394.6 to 380.2 ps and the skew from 79.2 to
+  68.3 ps on r47's placement (t48a), and neither smaller gate copies nor
+  buffers along the tree's wires reached 350 ps. The tree needs the
+  hand-placed trunk that the plan names for a built tree that misses its
+  targets; it is not built.
 - r44's sign-off run ended with its session before `routing`, `goals` and
   `record` reported, so those are not known for r44.
 - A dirty XON channel waits at most 73 evaluations of others at 64
@@ -228,7 +222,7 @@ Open items:
 | --- | --- | --- | --- |
 | 1.1 | 375a50f | the first signed-off design (r32; `runs/r32_closing_run.rst`) | `git worktree add ../rawson-1.1 375a50f`, then `make signoff THREADS=14 SIGNOFF_ARGS=--record` there |
 | 1.2 | f9933cf | ECO 1 on release 1.1's routed database: `rd_block` holds only the head write group's banks (r37; `runs/r37_eco1_signoff.rst`) | `git worktree add ../rawson-1.2 f9933cf`, then `make signoff-eco1 THREADS=14` there, which builds release 1.1's database first |
-| 2.0 | not cut | revision 2 with the mends above; its full pass r42 reads SIGNOFF FAIL (`runs/r42_revision2_mended_pass.rst`), r44 misses setup by 32.5 ps on its final extraction (`runs/r44_revision2_unshared_pass.rst`), and the pass r47 was stopped in its global route at -110.8 ps (`runs/r47_revision2_pass.rst`) | `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a clean clone, `build/` on an empty folder |
+| 2.0 | not cut | revision 2 with the mends above; its full pass r42 reads SIGNOFF FAIL (`runs/r42_revision2_mended_pass.rst`), r44 misses setup by 32.5 ps on its final extraction (`runs/r44_revision2_unshared_pass.rst`), and the pass r47 meets timing and routing but misses clk_core insertion (372.5 ps) and skew (86.6 ps) (`runs/r47_revision2_pass.rst`) | `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a clean clone, `build/` on an empty folder |
 
 Each release is signed off by `signoff run` on its configuration with
 `--release` on its own build (`signoff/rawson_dma.toml` for 1.1 and 2.0,
