@@ -60,7 +60,7 @@ by their ``+test`` plusarg.
      - A placed trunk with flat clock gates leaves gated branches unbalanced, past the 80 ps skew cap.
      - Serious
      - The tree is built from the root pin with clock wires estimated on M5, and the macros hang on the register tree.
-     - First clock tree run, with the project's insertion and skew script
+     - First clock tree run, with the project's insertion and skew script. The built tree misses both limits in r47 (372.5 ps and 86.6 ps on the extraction, ``runs/r47_revision2_pass.rst``), so the hand-placed trunk is still to come.
    * - D9
      - A posted head write-back has no end event, so "one outstanding" stops the second.
      - Minor
@@ -204,8 +204,8 @@ by their ``+test`` plusarg.
    * - R22
      - Detailed routing stopped after its ten iterations with one M3 spacing violation to ``VSS``, before the router had come to a stubborn-tiles iteration (r29).
      - Minor
-     - The stage allows up to 20 iterations; the router stops at the first that leaves none.
-     - Sign-off ``routing``; r32 (0 violations in its tenth iteration), ``runs/r32_closing_run.rst``
+     - The stage allows up to 40 iterations; the router stops at the first that leaves none. r44 still left two such violations after twenty, at via pads of the core's M5 straps 0.015 um from the next M3 track, and the straps now stand on the M3 track grid (7523e3b).
+     - Sign-off ``routing``; r32 (0 violations in its tenth iteration), ``runs/r32_closing_run.rst``; r47 (0 violations in its fourteenth), ``runs/r47_revision2_pass.rst``
    * - E1
      - A read and the head group on one bank, with the ring not full, then full (mask 0001), then a two-line read with one bank held against a group that wraps from bank 3 to bank 0 (mask 1001).
      - None
@@ -270,7 +270,7 @@ by their ``+test`` plusarg.
      - The slot loop at SS with 5% OCV and 30 ps of setup uncertainty on ``clk_core``, with the new terms of revision 2.
      - Serious
      - The by-number reads at ``after_slot`` lie on the loop. The select of ``a.next`` or ``b.next``, the 64:1 reads of ``slot_fill``, ``slot_done`` and ``slot_eop`` and the fill compare feed ``ready_span`` and ``rehead_ok``, and through ``next_ready``, ``chain_ok`` and ``jump_ready`` they reach ``op_ready`` and ``chan_ready``. They add the select and about four levels (compare, OR and AND) ahead of ``next_ready``, and ``jump_ready`` adds one OR at ``chan_ready``. ``rehead`` is two levels from registers and adds a 3:1 select ahead of the decoders of ``head_onehot`` and ``second_onehot``, away from the late part of the loop. The new term of ``read_chain`` is two levels from registers into ``take_chain`` and is not on the loop. A scratch placement of revision 2 by the project's flow misses setup on clk_core by 1.5 ps (4.6 ps in all, five endpoints, against +0.5 ps on release 1.2). Four of the five are ``rq_ready`` paths into the issuer's request head, which the change does not touch, and the fifth is the loop from ``a`` into ``b`` at -0.3 ps. ``op_ready`` has 15.0 ps from ``s2_valid`` and ``chan_ready`` 5.2 ps through 24 cells from ``op_skipped`` across the fill read, against 81.2 and 46.7 ps on release 1.2 (3.8 ps for the loop), and 9 of the 20 worst paths end in the scheduler (none on release 1.2). The placement repair started from -367.0 ps with 733 failing endpoints (-290.4 ps and 610). A placement without ``jump_ready`` met setup by 0.1 ps, with ``chan_ready`` at 7.3 ps. Release 1.2 needed useful skew after routing for the same loop (R19).
-     - r40 reached global route at -35.4 ps on this loop and r42 ended at -63.8 ps on the extraction (19 endpoints, from ``op_start`` and ``s2_valid`` into ``a`` and ``b``). The length came from synthesis: Yosys's ``share`` pass merged the ``slot_row`` decoder of the chained read's head row with the decoders of the grant's new head and second rows, so ``burst_last`` and ``frees_a`` of the write stage selected that decoder's input ahead of the slot reads. r43, whose rows are decoded from the registers before the rehead select, had another read-stage decoder merged the same way and placed at -157.0 ps. Without the pass (61a8383) the same RTL placed at +0.2 ps, with its paths into ``a`` through 17 levels, and read +0.8 ps after the clock repair in the full pass r44. Not closed: r44 ends at -32.5 ps on the extraction on two endpoints (``s2_valid`` into ``a[16]`` and ``b[16]``), which the global route's last electrical repair pushed under zero after its setup repairs and useful skew had run (run record r44).
+     - r40 reached global route at -35.4 ps on this loop and r42 ended at -63.8 ps on the extraction (19 endpoints, from ``op_start`` and ``s2_valid`` into ``a`` and ``b``). The length came from synthesis: Yosys's ``share`` pass merged the ``slot_row`` decoder of the chained read's head row with the decoders of the grant's new head and second rows, so ``burst_last`` and ``frees_a`` of the write stage selected that decoder's input ahead of the slot reads. r43, whose rows are decoded from the registers before the rehead select, had another read-stage decoder merged the same way and placed at -157.0 ps. Without the pass (61a8383) the same RTL placed at +0.2 ps, with its paths into ``a`` through 17 levels, and read +0.8 ps after the clock repair in the full pass r44. r44 ended at -32.5 ps on the extraction on two endpoints (``s2_valid`` into ``a[16]`` and ``b[16]``), which the global route's last electrical repair pushed under zero after its setup repairs and useful skew had run (run record r44). With the stage repairing setup after that repair, and the stage rows registered one-hot (98e7f4a), r47 placed at -2.1 ps, ended its global route at +4.5 ps and reads +5.5 ps at SS in sign-off (``s2_valid`` into ``a[26]``; run record r47).
    * - R2-6
      - The verification document says the XOFF channels of the ``credit`` XOFF case hold 63 of the 64 slots before the XON channel posts its packets.
      - Minor
