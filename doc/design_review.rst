@@ -60,7 +60,7 @@ by their ``+test`` plusarg.
      - A placed trunk with flat clock gates leaves gated branches unbalanced, past the 80 ps skew cap.
      - Serious
      - The tree is built from the root pin with clock wires estimated on M5, and the macros hang on the register tree.
-     - First clock tree run, with the project's insertion and skew script. The built tree misses both limits in r47 (372.5 ps and 86.6 ps on the extraction, ``runs/r47_revision2_pass.rst``), so the hand-placed trunk is still to come.
+     - First clock tree run, with the project's insertion and skew script. The built tree misses both limits in r47 (372.5 ps and 86.6 ps on the extraction, ``runs/r47_revision2_pass.rst``), so the plan's hand-placed trunk, with its gated branches balanced by hand, is still to come.
    * - D9
      - A posted head write-back has no end event, so "one outstanding" stops the second.
      - Minor
