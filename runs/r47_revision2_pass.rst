@@ -242,7 +242,7 @@ it can judge changes to the tree.
 Clock-tree trials on r47's placement (t48)
 ------------------------------------------
 
-Three runs of cts.tcl, scan_order.tcl and clock_repair.tcl (THREADS=4)
+Five runs of cts.tcl, scan_order.tcl and clock_repair.tcl (THREADS=4)
 on r47's placed database, each measured by ``scripts/clock_metrics.tcl``
 on the clock-repair estimate (r47: 394.6 ps, skew 79.2 ps, setup +0.3 ps,
 hold +4.3 ps):
@@ -257,12 +257,16 @@ within 15 um (16 within 20 um); 1,053 more
 copies, +387 um2
 t48c: t48a and a buffer every 40 um on the   381.1 ps     58.4    0.0      +3.6
 tree's wires
+t48d: t48a with ICGx5 gates (ICGx3)          388.7 ps     81.0    +0.7     +0.3
+t48e: t48a with BUFx24 at the root and in    403.5 ps     63.8    +0.8     +1.6
+the tree (BUFx16f, BUFx12f)
 ===========================================  ===========  ======  =======  ======
 
 Smaller gate clusters take 14 ps off the latest sink and 11 ps off the
 skew; the latest sink then moves to a free flip-flop of the read banks,
 ``u_reorder.u_banks.rd_data1[251]``, behind a level-5 buffer whose leaf
-hangs 67 um south of it. None of the three reaches 350 ps on the estimate,
+hangs 67 um south of it. Stronger gates and larger tree buffers made the
+latest sink later. None of the five reaches 350 ps on the estimate,
 which read 22 ps above the extraction in r47. About 115 ps of every sink's
 insertion lies between the south-west port and the root at the core's
 centre. The plan's answer to a built tree that misses its targets is a

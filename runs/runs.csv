@@ -126,3 +126,5 @@ r47,final (extracted; signoff SS +5.5 ps and hold FF +2.3 ps),same,5.5,0.0,230.1
 t48a,clock repair (r47's placement; gate clusters of 10 within 30 um),d189fb4 with that change (THREADS=4),0.1,0.0,216.0,552.7,3.3,,,14110.1,94669,r47_revision2_pass.rst
 t48b,clock repair (t48a and gate copies of 8 loads within 15 um),d189fb4 with those changes (THREADS=4),0.0,0.0,220.8,536.8,0.6,,,14497.2,96373,r47_revision2_pass.rst
 t48c,clock repair (t48a and a tree buffer every 40 um),d189fb4 with those changes (THREADS=4),0.0,0.0,217.6,552.7,3.6,,,14095.9,94452,r47_revision2_pass.rst
+t48d,clock repair (t48a with ICGx5 gates),d189fb4 with those changes (THREADS=4),0.7,0.0,214.8,551.3,0.3,,,14190.0,94747,r47_revision2_pass.rst
+t48e,clock repair (t48a with BUFx24 root and tree buffers),d189fb4 with those changes (THREADS=4),0.8,0.0,185.9,540.1,1.6,,,14203.1,94894,r47_revision2_pass.rst
