@@ -173,8 +173,8 @@ Open items:
   south-west port and the root at the core's centre; the earliest sits
   behind a gate copy with one load. Smaller gate clusters took the
   estimate's latest sink from 394.6 to 380.2 ps and the skew from 79.2 to
-  68.3 ps on r47's placement (t48a), and neither smaller gate copies nor
-  buffers along the tree's wires reached 350 ps. The tree needs the
+  68.3 ps on r47's placement (t48a); smaller gate copies, buffers along
+  the tree's wires, stronger gates and larger tree buffers did no better. The tree needs the
   hand-placed trunk that the plan names for a built tree that misses its
   targets; it is not built.
 - r44's sign-off run ended with its session before `routing`, `goals` and
