@@ -208,9 +208,14 @@ wire length                1,040,680 um
 cells synthesized          84,917 (sign-off's count)
 =========================  ==================================================
 
-The two rows were removed (``signoff/pending`` at this record's commit)
-and ``signoff run --record`` was started again on the same build with its
-own ``--out``.
+The two rows were removed (d189fb4), the clone was pulled to that commit
+(``signoff/pending`` and documents only), and ``signoff run
+signoff/rawson_dma.toml -j 12 --out build/signoff/rawson_dma_b --record``
+ran on the same build from 08:32 to 09:49: **SIGNOFF PASS**, 28 levels
+passed (``slack`` 39 of 39, ``routing`` 6 of 6, ``gatesim`` 24 of 24,
+``mutants``, ``ir``, ``goals`` 20 of 20 among them), with the same figures
+as the first run. ``runs/signoff.csv`` holds its 39 recorded figures. The
+project's clock check below still fails, so the design is not signed off.
 
 The project's checks on the final database
 ------------------------------------------

@@ -12,30 +12,32 @@ rawson_dma,bench_misaligned_seed7_line_rate_pct,100
 rawson_dma,bench_misaligned_seed8_line_rate_pct,100
 rawson_dma,bench_misaligned_seed9_line_rate_pct,100
 rawson_dma,bench_rc_accept_pct,100
+rawson_dma,bench_reserve_heads_first_beat_ns,4112
 rawson_dma,bench_short2_line_rate_pct,100
 rawson_dma,bench_short_line_rate_pct,100
 rawson_dma,bench_single_line_rate_pct,100
-rawson_dma,bench_xoff_first_beat_cycles,294
+rawson_dma,bench_xoff_first_beat_cycles,271
 rawson_dma,bench_xoff_line_rate_pct,100
-rawson_dma,bench_xoff_pinned_first_beat_cycles,393
-rawson_dma,bench_xon_after_xoff_0_first_beat_ns,4100
-rawson_dma,bench_xon_after_xoff_140_first_beat_ns,4108
+rawson_dma,bench_xoff_pinned_first_beat_cycles,296
+rawson_dma,bench_xon_after_xoff_0_first_beat_ns,4103
+rawson_dma,bench_xon_after_xoff_140_first_beat_ns,4114
 rawson_dma,bench_xon_line_rate_pct,100
+rawson_dma,bench_xon_many_line_rate_pct,100
 rawson_dma,bench_xon_reserve_line_rate_pct,100
 rawson_dma,bench_xon_seed2_line_rate_pct,100
-rawson_dma,cell_area_um2,14055.1
+rawson_dma,cell_area_um2,14620.6
 rawson_dma,core_area_um2,54236.7
 rawson_dma,die_area_um2,56309.1
 rawson_dma,excepted_endpoints,746
 rawson_dma,exceptions,23
-rawson_dma,hold_slack_ns,0.001368
+rawson_dma,hold_slack_ns,0.002346
 rawson_dma,max_delays_ns,0.8
 rawson_dma,period_ns,1
-rawson_dma,power_mw,194.783
-rawson_dma,setup_slack_ns,-0.063838
-rawson_dma,synth_cells,82794
-rawson_dma,timed_endpoints,78229
-rawson_dma,wire_length_um,1.01221e+06
+rawson_dma,power_mw,195.684
+rawson_dma,setup_slack_ns,0.005528
+rawson_dma,synth_cells,84917
+rawson_dma,timed_endpoints,79065
+rawson_dma,wire_length_um,1.04068e+06
 rawson_dma_eco1,bench_ilk_line_rate_pct,100
 rawson_dma_eco1,bench_misaligned_line_rate_pct,100
 rawson_dma_eco1,bench_misaligned_seed10_line_rate_pct,100

@@ -30,7 +30,7 @@ flow of 74330ab), unless the cell names another. Sign-off figures are those of
 the `signoff` command; the rest are the project's own checks of `make checks`
 on the same final database.
 
-| target | limit | release 1.1 (r32) | release 1.2 (r37) | revision 2 mended (r42, SIGNOFF FAIL) | revision 2 unshared (r44, SIGNOFF FAIL on slack; run stopped before its last checks) | revision 2 with evaluation groups and mid-packet give-back (r47; sign-off fails only on two stale pending rows, clock insertion and skew fail the project's check) |
+| target | limit | release 1.1 (r32) | release 1.2 (r37) | revision 2 mended (r42, SIGNOFF FAIL) | revision 2 unshared (r44, SIGNOFF FAIL on slack; run stopped before its last checks) | revision 2 with evaluation groups and mid-packet give-back (r47, SIGNOFF PASS; clock insertion and skew fail the project's check) |
 | --- | --- | --- | --- | --- | --- | --- |
 | line rate with a full burst held (`bench_ilk_line_rate_pct`, workload) | 100 | 100 | 100 | 100 (sign-off's bench) | 100 (CI bench at dd8caaa) | 100 (sign-off's bench) |
 | line rate, misaligned sweep (11 rounds) and single channel | 100 | 100 at the sign-off draw; rounds 3, 4, 7, 8 of the sweep 99.23 to 99.97 (r37 record) | 100 in all eleven rounds | 100 in all eleven rounds, single 100 (sign-off's bench) | 100 in all eleven rounds, single 100 (CI bench) | 100 in all eleven rounds, single 100 |
@@ -155,13 +155,13 @@ after the clone was pulled to 74330ab, which takes that rule off. It placed
 at -2.1 ps, ended clock repair at +0.3 ps and global route at +4.5 ps with
 no overflow, routed with **0 violations** after fourteen iterations, and
 reads at sign-off **+5.5 ps** setup at SS (`s2_valid` to `a[26]`) and
-+2.3 ps hold at FF. `signoff run --record` read **SIGNOFF FAIL** on two
-levels only, `slack` and `routing`, because nothing failed under r44's
-pending rows for setup and the M3 router violations; 26 levels passed,
-gatesim 24 of 24 among them. Those rows are removed, and the sign-off runs
-again on the same build. The project's clock check fails: clk_core
-insertion is **372.5 ps** (limit 350) and skew **86.6 ps** (limit 80).
-Release 2.0 is not signed off and not cut.
++2.3 ps hold at FF. Its first `signoff run --record` read SIGNOFF FAIL on
+two levels only, `slack` and `routing`, because nothing failed under r44's
+pending rows for setup and the M3 router violations. With those rows
+removed (d189fb4), `signoff run --record` on the same build reads
+**SIGNOFF PASS** (28 levels; `runs/signoff.csv`). The project's clock check
+fails: clk_core insertion is **372.5 ps** (limit 350) and skew **86.6 ps**
+(limit 80). Release 2.0 is not signed off and not cut.
 
 Open items:
 
@@ -222,7 +222,7 @@ Open items:
 | --- | --- | --- | --- |
 | 1.1 | 375a50f | the first signed-off design (r32; `runs/r32_closing_run.rst`) | `git worktree add ../rawson-1.1 375a50f`, then `make signoff THREADS=14 SIGNOFF_ARGS=--record` there |
 | 1.2 | f9933cf | ECO 1 on release 1.1's routed database: `rd_block` holds only the head write group's banks (r37; `runs/r37_eco1_signoff.rst`) | `git worktree add ../rawson-1.2 f9933cf`, then `make signoff-eco1 THREADS=14` there, which builds release 1.1's database first |
-| 2.0 | not cut | revision 2 with the mends above; its full pass r42 reads SIGNOFF FAIL (`runs/r42_revision2_mended_pass.rst`), r44 misses setup by 32.5 ps on its final extraction (`runs/r44_revision2_unshared_pass.rst`), and the pass r47 meets timing and routing but misses clk_core insertion (372.5 ps) and skew (86.6 ps) (`runs/r47_revision2_pass.rst`) | `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a clean clone, `build/` on an empty folder |
+| 2.0 | not cut | revision 2 with the mends above; its full pass r42 reads SIGNOFF FAIL (`runs/r42_revision2_mended_pass.rst`), r44 misses setup by 32.5 ps on its final extraction (`runs/r44_revision2_unshared_pass.rst`), and the pass r47 reads SIGNOFF PASS but misses clk_core insertion (372.5 ps) and skew (86.6 ps) in the project's check (`runs/r47_revision2_pass.rst`) | `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a clean clone, `build/` on an empty folder |
 
 Each release is signed off by `signoff run` on its configuration with
 `--release` on its own build (`signoff/rawson_dma.toml` for 1.1 and 2.0,
