@@ -503,8 +503,9 @@ A data read that ended with any of the last three results makes its packet
 bad: the packet is still sent at its full length, its bytes that were not
 delivered are undefined, and its last beat carries ``ilk_err``. A read whose
 slot is given back and whose block is requested again (see Throughput) makes
-its packet bad only if the new read fails. A descriptor read that ended with
-any of the last three results is a descriptor error of its channel.
+its packet bad only if the new read fails, or if a burst of the packet was
+read from the slot after the read had failed. A descriptor read that ended
+with any of the last three results is a descriptor error of its channel.
 
 None of the descriptors of a poisoned descriptor completion is used. The
 channel stops at the completion's first descriptor, after the descriptors of

@@ -420,7 +420,8 @@ following hold:
 The slot's data is discarded and the slot is freed. The issuer clears
 ``extra`` if the slot was a reserve read and otherwise moves the block
 pointer back by one block, so the block is read again later. A slot given
-back takes its bad mark with it. The channel is evaluated again after each
+back takes its bad mark with it. A burst already read from it has carried the
+mark to its packet. The channel is evaluated again after each
 give-back, so its slots go one at a time, newest first, while the conditions
 hold. A head slot given back in the middle of its packet leaves the burst
 pointer where it was, and the block is read again whole, since a read after
