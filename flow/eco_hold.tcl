@@ -23,14 +23,27 @@ puts "eco: [dict size $swapped] cells moved to a slower threshold for hold"
 # its capturing flip-flop as RVT read +0.15 ps with setup unchanged. The flip-flop moves one
 # threshold at a time while its endpoint misses, and only where its own data inputs and outputs
 # keep the setup guard at FF.
+# A clock gate is left alone where it captures an enable: its clock to GCLK delay is the clock of
+# every flip-flop behind it, so a slower gate delays their clock, which the guard on its outputs
+# cannot see, and the clk_core insertion limit does not allow: an RVT ICGx3 takes about 25 ps
+# longer than the SLVT one at SS on 12 fF.
 set slower {SL L L R}
 set captures {}
+set gates_left 0
 foreach path_end [worst_ends min $eco_hold_margin 100000] {
   set inst [capture_cell $path_end]
-  if {$inst ne "NULL"} {
-    lappend captures [get_full_name [$path_end pin]] $inst
+  if {$inst eq "NULL"} {
+    continue
   }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    incr gates_left
+    puts "eco: clock gate [$inst getName] left at its threshold, [get_full_name [$path_end pin]]\
+      [format %.2f [get_property [sta::find_pin [get_full_name [$path_end pin]]] slack_min]] ps"
+    continue
+  }
+  lappend captures [get_full_name [$path_end pin]] $inst
 }
+puts "eco: $gates_left clock gates among the capturing cells left at their threshold"
 set taken 0
 foreach {endpoint inst} $captures {
   while {[get_property [sta::find_pin $endpoint] slack_min] < $eco_hold_margin} {

@@ -13,10 +13,11 @@ set cluster_diameter 60
 set flop_span_um 30
 
 # The builder takes the clock gates for macros and clusters them apart from the flip-flops.
-# A gate's clock pin is 2.1 fF, so 40 gates within 60 um gave 160 ps of slew at SS on the gate
-# clock pins.
-set gate_cluster_size 20
-set gate_cluster_diameter 40
+# A gate's clock pin is 2.1 fF: 20 gates within 40 um put up to 58 fF and 74 ps of slew at SS
+# on a leaf, and 10 within 30 um take one more tree level but 14 ps off the latest gated
+# flip-flop and 11 ps off the skew on the clock-repair estimate.
+set gate_cluster_size 10
+set gate_cluster_diameter 30
 
 # Macro inputs need about 50 ps of hold at every corner; the margin covers the difference
 # between placement estimates and extracted wires.
