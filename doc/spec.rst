@@ -738,8 +738,8 @@ Clock tree
    which drives its group directly.
 #. ``clock_tree_synthesis`` runs on the three root nets alone, with clock
    wires estimated on M5, a BUFx16f root and BUFx16f and BUFx12f in the tree
-   (all SLVT), flip-flops clustered 30 within 60 um and gates 20 within
-   40 um. The builder takes the gate clock pins for macro sinks and builds
+   (all SLVT), flip-flops clustered 30 within 60 um and gates 10 within
+   30 um. The builder takes the gate clock pins for macro sinks and builds
    them a tree of their own, balanced against the free flip-flops. Its
    default gate clusters (four within 94 um) left leaf wires of up to 80 um.
 #. The free flip-flops of each leaf are split into groups of at most 30
@@ -773,12 +773,15 @@ Clock insertion budget
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The clk_core insertion is the latest rising-edge arrival at a flip-flop or
-macro clock pin at SS, with placement parasitics and every clock wire
-estimated on M5, as ``scripts/clock_metrics.tcl`` measures it on the final
-database. It must not exceed 350 ps, and the skew over the same pins must
-not exceed 80 ps. ``scripts/clock_budget.tcl`` splits each pin's arrival
-into five segments, and the budget gives each segment its share of the
-limit.
+macro clock pin at SS on the final database's extraction, as ``make checks``
+measures it with ``scripts/clock_metrics.tcl``. It must not exceed 350 ps,
+and the skew over the same pins must not exceed 80 ps. With no extraction
+named, the same script reads placement parasitics with every clock wire
+estimated on M5, which judges a tree before it is routed; on the long tree
+nets, which route on M6 and M7, that estimate reads the clock later than the
+extraction. ``scripts/clock_budget.tcl`` splits each pin's arrival into five
+segments on that estimate, and the budget gives each segment its share of
+the limit.
 
 .. list-table:: clk_core insertion by segment at SS, placement parasitics (ps)
    :header-rows: 1
@@ -856,11 +859,16 @@ corner alone, as sign-off times hold: ``flow/route_hold.tcl`` adds delay
 buffers on global-route parasitics before detailed routing, and
 ``flow/eco_hold.tcl`` moves cells of each missing hold path on the routed
 database to the next slower threshold (SLVT to LVT, LVT to RVT), from the
-endpoint back. It slows a cell only where its own setup slack at FF is at
-least 450 ps, because it cannot see the slow corner. ``flow/eco.tcl`` then
+endpoint back, and then the capturing flip-flop of a path that still
+misses. It slows a cell only where its own setup slack at FF is at least
+450 ps, because it cannot see the slow corner. It leaves every clock gate at
+its threshold, since a gate's delay is the clock of all its flip-flops and
+counts against the insertion limit. ``flow/eco.tcl`` then
 loads both corners, moves every cell of each path within 5 ps of a setup
 miss to SLVT, a round at a time, and takes a swap back where it leaves hold
-under 3 ps. The ECO changes no wire, and the router's own check over the
+under 3 ps. With both corners loaded it then moves the cells of each path
+still within 3 ps of a hold miss to the next slower threshold, a round at a
+time, where their outputs keep 20 ps of setup at SS. The ECO changes no wire, and the router's own check over the
 whole block must find no more violations after the swaps than detailed
 routing left. Repairs that change wires come before detailed routing,
 because the router's database of the routed block takes 38 to 43 GB.

@@ -21,6 +21,25 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Hold that the hold stage left. That stage loads FF alone, so it slows a cell only where its
+# setup slack at FF is 450 ps or more, and a path whose cells have less can keep its miss. Both
+# corners are loaded here, so a cell of a missing path moves to the next slower threshold where
+# its own outputs keep the setup guard below at the slow corner.
+# Each round takes the worst path of every missing endpoint, so the inputs of a wide select
+# (a reorder bank's write data from 64 slots) take a round each.
+set eco_hold_setup_guard_ss 20
+set eco_hold_rounds 40
+set slowed {}
+for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
+  set moved [swap_for_hold $eco_hold_margin $eco_hold_setup_guard_ss]
+  if {[dict size $moved] == 0} {
+    break
+  }
+  set slowed [dict merge $slowed $moved]
+}
+puts "eco: [dict size $slowed] cells moved to a slower threshold for hold with both corners loaded,\
+  [expr {$round - 1}] rounds"
+
 filler_placement $fillers
 global_connect
 check_placement -verbose
