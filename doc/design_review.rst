@@ -60,7 +60,7 @@ by their ``+test`` plusarg.
      - A placed trunk with flat clock gates leaves gated branches unbalanced, past the 80 ps skew cap.
      - Serious
      - The tree is built from the root pin with clock wires estimated on M5, and the macros hang on the register tree.
-     - First clock tree run, with the project's insertion and skew script. The built tree misses both limits in r47 (372.5 ps and 86.6 ps on the extraction, ``runs/r47_revision2_pass.rst``), so the plan's hand-placed trunk, with its gated branches balanced by hand, is still to come.
+     - First clock tree run, with the project's insertion and skew script. The built tree missed both limits in r47 (372.5 ps and 86.6 ps on the extraction, ``runs/r47_revision2_pass.rst``). With gate clusters of 10 within 30 um and every clock gate kept at SLVT by the hold ECO, r48 reads 353.8 ps and 79.8 ps (``runs/r48_clock_pass.rst``): the skew meets its limit and the insertion still misses it, behind one gate copy whose routed net carries 18.0 fF. The plan's hand-placed trunk, with its gated branches balanced by hand, is not built.
    * - D9
      - A posted head write-back has no end event, so "one outstanding" stops the second.
      - Minor
@@ -194,7 +194,7 @@ by their ``+test`` plusarg.
    * - R20
      - The routed wires took a scan input's hold at FF from the global-route repair's +5 ps margin to -8.61 ps, and the hold ECO, which had already slowed the launching flip-flop, left -0.61 ps (r29, ``u_scheduler.g_slot[47].last_n[2]/SI``).
      - Minor
-     - The hold ECO also moves the capturing flip-flop one threshold slower while its endpoint misses, where the flip-flop's own setup slack allows it.
+     - The hold ECO also moves the capturing flip-flop one threshold slower while its endpoint misses, where the flip-flop's own setup slack allows it. A clock gate that captures an enable is left at its threshold, since its delay is its flip-flops' clock.
      - Sign-off ``slack`` hold at FF; r30 and r32 (+1.44 ps), ``runs/r29_useful_skew.rst``, ``runs/r32_closing_run.rst``
    * - R21
      - A useful-skew buffer took ``u_scheduler.b[30]`` to 350.9 ps of clk_core insertion against the specification's 350 (r29). A bound on the global-route estimate instead left out every candidate (r31), since the estimate reads those clocks 42 to 52 ps later than extraction.

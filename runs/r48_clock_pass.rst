@@ -110,6 +110,14 @@ run on copies of ``final.odb`` and ``final.spef`` beside the sign-off:
   all instances 90.8%.
 - ``check_shape``: PASS.
 
+``make -k checks`` after the sign-off read the same clock figures and
+failed on them alone: ``scan_shift`` PASS (ten chains, 17,396 scan
+flip-flops), ``four_state`` PASS on both netlists, ``reorder_read``
++433.2 ps, completion to readable 6 cycles (PASS), and the same
+utilization. Its last step, the shape check of the ``checks`` target, did
+not run after the clock check failed; the run beside the sign-off above
+passed it.
+
 The clock on r48's extraction
 -----------------------------
 

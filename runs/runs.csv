@@ -128,3 +128,11 @@ t48b,clock repair (t48a and gate copies of 8 loads within 15 um),d189fb4 with th
 t48c,clock repair (t48a and a tree buffer every 40 um),d189fb4 with those changes (THREADS=4),0.0,0.0,217.6,552.7,3.6,,,14095.9,94452,r47_revision2_pass.rst
 t48d,clock repair (t48a with ICGx5 gates),d189fb4 with those changes (THREADS=4),0.7,0.0,214.8,551.3,0.3,,,14190.0,94747,r47_revision2_pass.rst
 t48e,clock repair (t48a with BUFx24 root and tree buffers),d189fb4 with those changes (THREADS=4),0.8,0.0,185.9,540.1,1.6,,,14203.1,94894,r47_revision2_pass.rst
+t49a,clock repair (placement of a clean clone of d447c22; the flow of d447c22),d447c22 (make place THREADS=8; clock stages THREADS=4),0.3,0.0,227.0,552.7,4.3,,,14060.3,94511,r48_clock_pass.rst
+t49b,clock repair (same placement; gate clusters of 10 within 30 um),d447c22 with that change (THREADS=4),0.1,0.0,216.0,552.7,3.3,,,14110.1,94669,r48_clock_pass.rst
+r48,placed (ideal clocks; THREADS=8),98e7f4a (clean clone of d447c22),-2.1,-2.1,258.5,658.5,12.7,,,13079.6,88726,r48_clock_pass.rst
+r48,clock tree repaired (estimate),98e7f4a with the flow of d4d2af0 (THREADS=14),0.1,0.0,216.0,552.7,3.3,,,14110.1,94669,r48_clock_pass.rst
+r48,global route,same,9.6,0.0,200.3,545.0,2.6,0,,14649.4,97983,r48_clock_pass.rst
+r48,hold repair (global-route estimate),same,,,,,5.02,,,,,r48_clock_pass.rst
+r48,detailed route (extracted),same,9.2,0.0,221.1,548.6,-48.3,,0,14649.5,97984,r48_clock_pass.rst
+r48,final (extracted; signoff SS +9.58 ps and hold FF -4.21 ps),same,9.6,0.0,220.1,548.2,-4.2,,0,14649.5,97984,r48_clock_pass.rst

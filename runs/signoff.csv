@@ -25,19 +25,19 @@ rawson_dma,bench_xon_line_rate_pct,100
 rawson_dma,bench_xon_many_line_rate_pct,100
 rawson_dma,bench_xon_reserve_line_rate_pct,100
 rawson_dma,bench_xon_seed2_line_rate_pct,100
-rawson_dma,cell_area_um2,14620.6
+rawson_dma,cell_area_um2,14649.5
 rawson_dma,core_area_um2,54236.7
 rawson_dma,die_area_um2,56309.1
 rawson_dma,excepted_endpoints,746
 rawson_dma,exceptions,23
-rawson_dma,hold_slack_ns,0.002346
+rawson_dma,hold_slack_ns,-0.00421
 rawson_dma,max_delays_ns,0.8
 rawson_dma,period_ns,1
-rawson_dma,power_mw,195.684
-rawson_dma,setup_slack_ns,0.005528
+rawson_dma,power_mw,196.714
+rawson_dma,setup_slack_ns,0.009585
 rawson_dma,synth_cells,84917
 rawson_dma,timed_endpoints,79065
-rawson_dma,wire_length_um,1.04068e+06
+rawson_dma,wire_length_um,1.03907e+06
 rawson_dma_eco1,bench_ilk_line_rate_pct,100
 rawson_dma_eco1,bench_misaligned_line_rate_pct,100
 rawson_dma_eco1,bench_misaligned_seed10_line_rate_pct,100

@@ -9,7 +9,7 @@ Interlaken stream (256 bits at 805.66 MHz), under per-channel XON flow
 control. It is a flat ASAP7 block at clk_core 1.0 GHz with 23 SRAM macros,
 built on the memory release that withdraws the 256x128 single-port shape.
 
-![final layout of r47 (revision 2 with evaluation groups and mid-packet give-back, not signed off): cells blue, macros orange, pins red](doc/layout.png)
+![final layout of r48 (revision 2 with the mended clock tree, not signed off): cells blue, macros orange, pins red](doc/layout.png)
 
 The specification is in [doc/](doc/): the interface and registers
 (`doc/interface.rst`), the data path, clock tree and size (`doc/spec.rst`),
@@ -21,46 +21,45 @@ closed is in `runs/`, one record a run, with the table `runs/runs.csv`.
 
 ## Targets
 
-Each figure names its run: r32 for release 1.1, r37 for release 1.2, r42
-for revision 2 with its mends (RTL b5a7405, which is not signed off) and r44
-for the same design synthesized without resource sharing and with the chained
-read's rows decoded ahead of their select (61a8383), and r47 for the pass
-with the evaluation groups and the mid-packet give-back (98e7f4a with the
-flow of 74330ab), unless the cell names another. Sign-off figures are those of
+Each figure names its run: r32 for release 1.1, r37 for release 1.2, r47
+for the pass of revision 2 with the evaluation groups and the mid-packet
+give-back (98e7f4a with the flow of 74330ab), and r48 for the same RTL with
+the clock tree of d4d2af0, unless the cell names another. The runs r42 and
+r44 of revision 2 before them are in `runs/` and `runs/runs.csv`. Sign-off figures are those of
 the `signoff` command; the rest are the project's own checks of `make checks`
 on the same final database.
 
-| target | limit | release 1.1 (r32) | release 1.2 (r37) | revision 2 mended (r42, SIGNOFF FAIL) | revision 2 unshared (r44, SIGNOFF FAIL on slack; run stopped before its last checks) | revision 2 with evaluation groups and mid-packet give-back (r47, SIGNOFF PASS; clock insertion and skew fail the project's check) |
-| --- | --- | --- | --- | --- | --- | --- |
-| line rate with a full burst held (`bench_ilk_line_rate_pct`, workload) | 100 | 100 | 100 | 100 (sign-off's bench) | 100 (CI bench at dd8caaa) | 100 (sign-off's bench) |
-| line rate, misaligned sweep (11 rounds) and single channel | 100 | 100 at the sign-off draw; rounds 3, 4, 7, 8 of the sweep 99.23 to 99.97 (r37 record) | 100 in all eleven rounds | 100 in all eleven rounds, single 100 (sign-off's bench) | 100 in all eleven rounds, single 100 (CI bench) | 100 in all eleven rounds, single 100 |
-| line rate, short packets of one and two channels (`short`, `short2`) | 100 | not measured | 77.78 and 100 (r38) | 100 and 100 | 100 and 100 (CI bench) | 100 and 100 |
-| line rate of an XON channel beside XOFF channels holding their slots (`xoff`) | 100 | not measured | 7.19; first beat 12,392 clk_ilk cycles after the doorbell (r38) | 100; first beat 294 clk_ilk cycles after the doorbell | 100; first beat 294 clk_ilk cycles after the doorbell (CI bench) | 100; first beat 271 clk_ilk cycles after the doorbell |
-| line rate under XON toggling (`xon`, `xon_seed2`) | 100 | not measured | 100 and 99.83 (r38) | 100 and 100, reserve holders 100 (seed 1); 99.94 and 99.95 at seed 3 (gate-level runs and RTL) | 100 and 100, reserve holders 100 (seed 1); 100 and 100 at seed 3 on the RTL, 7 cycles a round left out as blocks read again | 100, 100, reserve holders 100, all but four channels toggling 100 (seed 1); all 100 at seed 3, the last part leaving 73 and 197 cycles out as blocks read again |
-| completions accepted (`bench_rc_accept_pct`) | 100 | 100 | 100 | 100 | 100 (CI bench) | 100 |
-| bench, gate-level simulation | pass | 17 of 17, 24 of 24 gate-level runs | 17 of 17, 24 of 24 | 17 of 17; 22 of 24 gate-level runs (`xon +rounds=2` at seed 3 on both netlists) | 17 of 17; 24 of 24 gate-level runs | 17 of 17; 24 of 24 gate-level runs |
-| coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 | pass | pass / pass, survivors 2 and 19 | pass / pass, survivors 2 and 19 (CI) | pass / pass, 28 of 30 and 18 of 20, survivors 2, 19, 103 and 105 |
-| setup, clk_core, SS (extracted) | >= 0 | +3.67 ps (`u_scheduler.a[23]` to `b[15]`) | +2.83 ps (same path) | **-63.8 ps** (`u_scheduler.op_start` to `a[14]`, 19 endpoints, TNS -413.4 ps) | **-32.5 ps** (`u_scheduler.s2_valid` to `a[16]`, 2 of 38,524 endpoints, 42.1 ps in all) | +5.5 ps (`u_scheduler.s2_valid` to `a[26]`) |
-| setup, clk_ilk, clk_cfg, outputs and shift mode (SS) | >= 0 | pass (outputs +59.0 ps, shift +360.8 ps) | pass | pass (clk_ilk +231.4 ps, clk_cfg +568.4 ps, shift +350.5 ps) | pass (clk_ilk +212.2 ps, clk_cfg +571.3 ps at the final stage) | pass (clk_ilk +230.1 ps, clk_cfg +550.2 ps at the final stage; shift +351.1 ps) |
-| hold, SS / TT / FF (extracted, both modes) | >= 0 | +19.6 / +9.37 / +1.44 ps | +19.6 / +9.37 / +1.18 ps | +15.8 / +9.2 / +1.4 ps | +23.2 / +14.8 / +5.6 ps (functional mode) | +16.4 / +8.4 / +2.3 ps |
-| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps | (frozen placement); +0.5 ps for its RTL placed from scratch (r38a) | -11.9 ps (TNS -28.7 ps, on the slot loop) | +0.2 ps (t4, THREADS=7) | -2.1 ps (one endpoint, `urgent_turn`; THREADS=8) |
-| clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 340.8 / 61.8 ps | 342.1 / 61.7 ps | **360.5** / 72.4 ps (latest `u_scheduler.a[7]`, behind a useful-skew buffer) | **355.6** / 73.6 ps (latest `u_reorder.u_decode.rc_ready`) | **372.5** / **86.6** ps (latest `u_segmenter.line_kept[149]`, behind a clock-gate copy) |
-| clock skew / port skew / clock slew | sign-off's | pass | pass | pass | pass | pass |
-| slew, capacitance and fanout of signals | Liberty's | pass | pass | **12 pins over the slew limit at SS** (worst 0.374 ns against 0.32 ns) | pass | pass |
-| SLVT share | 35% | 9.3% (8,241 of 88,863) | 9.3% (8,249 of 89,112) | 10.4% (9,786 of 93,810) | 8.3% (7,839 of 95,018) | 8.3% (8,155 of 98,115) |
-| static IR drop | 2.5% | 1.51% (estimate) | 1.51% (estimate) | 1.51% (estimate) | pass (figure not read from the stopped run) | 1.51% |
-| power with the workload (estimate) | none | 193.0 mW (macros 159.9, clock 13.5, leakage 3.2) | 192.7 mW | 194.8 mW | pass (figure not read from the stopped run) | 195.7 mW |
-| DRC / LVS | clean | pass / pass, 0 router violations | pass / pass, 0 router violations | pass / pass, 0 router violations | pass / pass; **2 router violations** (M3 spacing to VSS; sign-off's routing check not reached) | pass / pass, 0 router violations |
-| netlist against RTL (`rtl`, `equiv`) | match | 568 of 568 outputs, 16,568 of 16,578 registers | 16,562 of 16,562 registers against the patched RTL's netlist | pass; 10 of 54,420 compare points on 20,000 random cycles | pass (`rtl`, `equiv`) | pass; 10 of 55,008 compare points on 20,000 random cycles |
-| cells (about 50,000 planned) | at most 150,000 | 78,409 synthesized, 88,863 placed and routed | 78,777 synthesized; 251 added and 2 removed by the ECO | 82,794 synthesized, 93,810 placed and routed | 82,667 synthesized, 95,018 placed and routed | 84,917 synthesized, 98,115 placed and routed |
-| outline at 52% of the synthesized area with allowances | die 56,310 um2 | 289.656 x 194.400 um | unchanged | 289.656 x 194.400 um, fixed since 83d540a (r42) | 289.656 x 194.400 um | 289.656 x 194.400 um |
-| routing | no overflow, no violation | no overflow, 0 violations | 1,277 nets routed again, 0 violations | no overflow, 0 violations | no overflow, **2 violations** | no overflow, 0 violations |
-| completion beat to line readable | 6 cycles | 6 | 6 | 6 | 6 | 6 |
-| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps (estimate from placement on the final database) | +466.7 ps (same estimate) | +441.3 ps (final extraction) | +426.4 ps (final extraction) | +466.6 ps (final extraction) |
-| scan shift through every chain | pass | ten chains, 16,543 scan flip-flops | ten chains, 16,546 | ten chains, 17,200 scan flip-flops | ten chains, 17,200 scan flip-flops | ten chains, 17,396 scan flip-flops |
-| no control output unknown after reset (four-state) | pass | pass on both netlists | pass on both netlists | pass on both netlists | pass on both netlists | pass on both netlists |
-| withdrawn fakeram_256x128 | no instance | none | none | none | none (shape check of every stage's database) | none (shape check of every stage's database) |
-| protocol models (`make model`) | pass | pass (b4faba8) | pass (patched copy) | pass: messages 3,211,326 states (four slots) and 3,039,058 (three slots), pipeline 5,130,251 (`make model THREADS=3` on b5a7405) | not run on this RTL | pass: messages 8,452,726 states (four slots) and 7,664,370 (three slots), pipeline 5,130,251; 25 mutants caught (`make model THREADS=3` on the merged models) |
+| target | limit | release 1.1 (r32) | release 1.2 (r37) | revision 2 with evaluation groups and mid-packet give-back (r47, SIGNOFF PASS; clock insertion and skew fail the project's check) | revision 2 with the mended clock tree (r48, SIGNOFF FAIL on hold at FF; clock insertion fails the project's check) |
+| --- | --- | --- | --- | --- | --- |
+| line rate with a full burst held (`bench_ilk_line_rate_pct`, workload) | 100 | 100 | 100 | 100 (sign-off's bench) | 100 (sign-off's bench) |
+| line rate, misaligned sweep (11 rounds) and single channel | 100 | 100 at the sign-off draw; rounds 3, 4, 7, 8 of the sweep 99.23 to 99.97 (r37 record) | 100 in all eleven rounds | 100 in all eleven rounds, single 100 | 100 in all eleven rounds, single 100 |
+| line rate, short packets of one and two channels (`short`, `short2`) | 100 | not measured | 77.78 and 100 (r38) | 100 and 100 | 100 and 100 |
+| line rate of an XON channel beside XOFF channels holding their slots (`xoff`) | 100 | not measured | 7.19; first beat 12,392 clk_ilk cycles after the doorbell (r38) | 100; first beat 271 clk_ilk cycles after the doorbell | 100; first beat 271 clk_ilk cycles after the doorbell |
+| line rate under XON toggling (`xon`, `xon_seed2`) | 100 | not measured | 100 and 99.83 (r38) | 100, 100, reserve holders 100, all but four channels toggling 100 (seed 1); all 100 at seed 3, the last part leaving 73 and 197 cycles out as blocks read again | 100, 100, reserve holders 100, all but four channels toggling 100 (seed 1) |
+| completions accepted (`bench_rc_accept_pct`) | 100 | 100 | 100 | 100 | 100 |
+| bench, gate-level simulation | pass | 17 of 17, 24 of 24 gate-level runs | 17 of 17, 24 of 24 | 17 of 17; 24 of 24 gate-level runs | 17 of 17; 24 of 24 gate-level runs |
+| coverage / mutants | 90% / 85% and 70% | lines 99.8%, branches 99.4% / 28 of 30 and 18 of 20 | pass | pass / pass, 28 of 30 and 18 of 20, survivors 2, 19, 103 and 105 | pass / pass |
+| setup, clk_core, SS (extracted) | >= 0 | +3.67 ps (`u_scheduler.a[23]` to `b[15]`) | +2.83 ps (same path) | +5.5 ps (`u_scheduler.s2_valid` to `a[26]`) | +9.58 ps |
+| setup, clk_ilk, clk_cfg, outputs and shift mode (SS) | >= 0 | pass (outputs +59.0 ps, shift +360.8 ps) | pass | pass (clk_ilk +230.1 ps, clk_cfg +550.2 ps at the final stage; shift +351.1 ps) | pass (clk_ilk +220.1 ps, clk_cfg +548.2 ps at the final stage) |
+| hold, SS / TT / FF (extracted, both modes) | >= 0 | +19.6 / +9.37 / +1.44 ps | +19.6 / +9.37 / +1.18 ps | +16.4 / +8.4 / +2.3 ps | **-4.21 ps at FF** in both modes (4 endpoints into `wd_in` of one reorder bank) |
+| setup, clk_core, placed (ideal clocks) | WNS >= -50 ps | +0.2 ps | (frozen placement); +0.5 ps for its RTL placed from scratch (r38a) | -2.1 ps (one endpoint, `urgent_turn`; THREADS=8) | -2.1 ps (r47's placement rebuilt; THREADS=8) |
+| clk_core insertion / skew (SS, extracted) | 350 / 80 ps | 340.8 / 61.8 ps | 342.1 / 61.7 ps | **372.5** / **86.6** ps (latest `u_segmenter.line_kept[149]`, behind a clock-gate copy) | **353.8** / 79.8 ps (latest `u_scheduler.g_slot[54].owner_n[3]`, behind a clock-gate copy) |
+| clock skew / port skew / clock slew | sign-off's | pass | pass | pass | pass |
+| slew, capacitance and fanout of signals | Liberty's | pass | pass | pass | pass |
+| SLVT share | 35% | 9.3% (8,241 of 88,863) | 9.3% (8,249 of 89,112) | 8.3% (8,155 of 98,115) | 8.5% (8,352 of 97,984) |
+| static IR drop | 2.5% | 1.51% (estimate) | 1.51% (estimate) | 1.51% | pass |
+| power with the workload (estimate) | none | 193.0 mW (macros 159.9, clock 13.5, leakage 3.2) | 192.7 mW | 195.7 mW | 196.7 mW |
+| DRC / LVS | clean | pass / pass, 0 router violations | pass / pass, 0 router violations | pass / pass, 0 router violations | pass / pass, 0 router violations |
+| netlist against RTL (`rtl`, `equiv`) | match | 568 of 568 outputs, 16,568 of 16,578 registers | 16,562 of 16,562 registers against the patched RTL's netlist | pass; 10 of 55,008 compare points on 20,000 random cycles | pass |
+| cells (about 50,000 planned) | at most 150,000 | 78,409 synthesized, 88,863 placed and routed | 78,777 synthesized; 251 added and 2 removed by the ECO | 84,917 synthesized, 98,115 placed and routed | 84,917 synthesized, 97,984 placed and routed |
+| outline at 52% of the synthesized area with allowances | die 56,310 um2 | 289.656 x 194.400 um | unchanged | 289.656 x 194.400 um | 289.656 x 194.400 um |
+| routing | no overflow, no violation | no overflow, 0 violations | 1,277 nets routed again, 0 violations | no overflow, 0 violations | no overflow, 0 violations |
+| completion beat to line readable | 6 cycles | 6 | 6 | 6 | 6 |
+| reorder read in one clk_core cycle | slack >= 0 | +466.7 ps (estimate from placement on the final database) | +466.7 ps (same estimate) | +466.6 ps (final extraction) | +433.2 ps (final extraction) |
+| scan shift through every chain | pass | ten chains, 16,543 scan flip-flops | ten chains, 16,546 | ten chains, 17,396 scan flip-flops | ten chains, 17,396 scan flip-flops |
+| no control output unknown after reset (four-state) | pass | pass on both netlists | pass on both netlists | pass on both netlists | pass on both netlists |
+| withdrawn fakeram_256x128 | no instance | none | none | none (shape check of every stage's database) | none (shape check of the final database) |
+| protocol models (`make model`) | pass | pass (b4faba8) | pass (patched copy) | pass: messages 8,452,726 states (four slots) and 7,664,370 (three slots), pipeline 5,130,251; 25 mutants caught (`make model THREADS=3` on the merged models) | not run again (r47's RTL) |
 
 ## Status
 
@@ -161,22 +160,42 @@ pending rows for setup and the M3 router violations. With those rows
 removed (d189fb4), `signoff run --record` on the same build reads
 **SIGNOFF PASS** (28 levels; `runs/signoff.csv`). The project's clock check
 fails: clk_core insertion is **372.5 ps** (limit 350) and skew **86.6 ps**
-(limit 80). Release 2.0 is not signed off and not cut.
+(limit 80).
+
+The pass r48 (`runs/r48_clock_pass.rst`) is the last finished layout. It is
+`make place THREADS=8` in a clean clone of d447c22 with `build/` on an empty
+folder (r47's RTL and placement inputs), then `make signoff THREADS=14
+STAGE_TIMEOUT=4h SIGNOFF_ARGS=--record` in the same clone pulled to d4d2af0,
+which reran every stage from the clock tree: gate clusters of 10 within
+30 um, and a hold ECO that leaves every clock gate at its threshold. A
+clean clone of d4d2af0 rebuilds the same placement, since no input of the
+stages up to it changed. Global route ended at +9.60 ps with no overflow,
+detailed routing at **0 violations**, and the final extraction reads
+**+9.58 ps** setup at SS. Sign-off reads **SIGNOFF FAIL** on `slack` alone
+(27 levels pass): hold at FF is **-4.21 ps** in both modes on four write
+data pins of one reorder bank. The project's clock check reads clk_core
+insertion **353.8 ps** (limit 350) and skew 79.8 ps (limit 80), so the
+insertion still fails by 3.8 ps, at seven flip-flops behind one clock-gate
+copy in the scheduler; every other check of `make checks` passes. The ECO
+stage since de71bc8 repairs hold with both corners loaded; on copies of
+r48's routed database it reaches -0.80 ps, and no pass has run it yet.
+Release 2.0 is not signed off and not cut.
 
 Open items:
 
-- clk_core insertion is 372.5 ps and skew 86.6 ps in r47, over their 350
-  and 80 ps limits (`signoff/pending`, clock_metrics). The latest sink,
-  `u_segmenter.line_kept[149]`, sits behind a clock-gate copy with 16
-  flip-flops (70.6 ps) on a gate-tree leaf of 20 gates and 64.1 fF
-  (71.8 ps), and about 118 ps of every sink's insertion lies between the
-  south-west port and the root at the core's centre; the earliest sits
-  behind a gate copy with one load. Smaller gate clusters took the
-  estimate's latest sink from 394.6 to 380.2 ps and the skew from 79.2 to
-  68.3 ps on r47's placement (t48a); smaller gate copies, buffers along
-  the tree's wires, stronger gates and larger tree buffers did no better. The tree needs the
-  hand-placed trunk that the plan names for a built tree that misses its
-  targets; it is not built.
+- clk_core insertion is 353.8 ps in r48, over its 350 ps limit, and the
+  skew of 79.8 ps is 0.2 ps inside its limit (`signoff/pending`,
+  clock_metrics). The seven latest sinks sit behind one clock-gate copy in
+  the scheduler's slot rows whose net extracts at 18.0 fF against 12.2 fF
+  on the clock-repair estimate, which reads the gate stage faster than the
+  extraction while it reads every tree level slower. The tree has no
+  hand-placed trunk; the plan names one for a built tree that misses its
+  targets.
+- Hold at FF misses by 4.21 ps in r48, in both modes, on `wd_in` of
+  `u_reorder_s1_b3` (`signoff/pending`). The ECO stage's hold rounds since
+  de71bc8 leave -0.80 ps on copies of r48's routed database, with every
+  cell of the last path at RVT, so the rest needs delay that threshold
+  swaps alone cannot add.
 - r44's sign-off run ended with its session before `routing`, `goals` and
   `record` reported, so those are not known for r44.
 - A dirty XON channel waits at most 73 evaluations of others at 64
@@ -222,7 +241,7 @@ Open items:
 | --- | --- | --- | --- |
 | 1.1 | 375a50f | the first signed-off design (r32; `runs/r32_closing_run.rst`) | `git worktree add ../rawson-1.1 375a50f`, then `make signoff THREADS=14 SIGNOFF_ARGS=--record` there |
 | 1.2 | f9933cf | ECO 1 on release 1.1's routed database: `rd_block` holds only the head write group's banks (r37; `runs/r37_eco1_signoff.rst`) | `git worktree add ../rawson-1.2 f9933cf`, then `make signoff-eco1 THREADS=14` there, which builds release 1.1's database first |
-| 2.0 | not cut | revision 2 with the mends above; its full pass r42 reads SIGNOFF FAIL (`runs/r42_revision2_mended_pass.rst`), r44 misses setup by 32.5 ps on its final extraction (`runs/r44_revision2_unshared_pass.rst`), and the pass r47 reads SIGNOFF PASS but misses clk_core insertion (372.5 ps) and skew (86.6 ps) in the project's check (`runs/r47_revision2_pass.rst`) | `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a clean clone, `build/` on an empty folder |
+| 2.0 | not cut | revision 2 with the mends above; its full pass r42 reads SIGNOFF FAIL (`runs/r42_revision2_mended_pass.rst`), r44 misses setup by 32.5 ps on its final extraction (`runs/r44_revision2_unshared_pass.rst`), the pass r47 reads SIGNOFF PASS but misses clk_core insertion (372.5 ps) and skew (86.6 ps) in the project's check (`runs/r47_revision2_pass.rst`), and r48 misses hold at FF by 4.21 ps and clk_core insertion by 3.8 ps (`runs/r48_clock_pass.rst`) | `make signoff THREADS=14 SIGNOFF_ARGS=--record` in a clean clone, `build/` on an empty folder |
 
 Each release is signed off by `signoff run` on its configuration with
 `--release` on its own build (`signoff/rawson_dma.toml` for 1.1 and 2.0,
